@@ -1,0 +1,145 @@
+# GMP mapper rules
+
+from parameters import (BLOCK_BITS, CM_BITS, CM_STEP, DEPTH_MAX, DEPTH_MIN, FRAC_BITS_PER_CYCLE,
+                        RESIDUE_BITS, WORD_BITS)
+
+CRC8_POLYNOMIAL = 0x0D
+CRC5_POLYNOMIAL = 0x03
+STUFF_WORD = 0
+WORD_MASK = (1 << WORD_BITS) - 1
+
+
+def crc(value, width, polynomial, degree):
+    """Shift value in MSB first from a zero register, with no final inversion."""
+    register = 0
+    mask = (1 << degree) - 1
+    for index in reversed(range(width)):
+        feedback = ((value >> index) & 1) ^ (register >> (degree - 1))
+        register = (register << 1) & mask
+        if feedback:
+            register ^= polynomial
+    return register
+
+
+def crc8(cm):
+    return crc(cm, CM_BITS, CRC8_POLYNOMIAL, 8)
+
+
+def crc5(residue):
+    return crc(residue, RESIDUE_BITS, CRC5_POLYNOMIAL, 5)
+
+
+def count_word(cm, residue):
+    cm &= (1 << CM_BITS) - 1
+    residue &= (1 << RESIDUE_BITS) - 1
+    word = (cm << 82) | (crc8(cm) << 74) | (residue << 64) | (crc5(residue) << 59)
+    return word
+
+
+def parse_count_word(word):
+    cm = (word >> 82) & 0x3FFF
+    cm_crc = (word >> 74) & 0xFF
+    residue = (word >> 64) & 0x3FF
+    residue_crc = (word >> 59) & 0x1F
+    return {
+        "cm": cm,
+        "crc8": cm_crc,
+        "residue": residue,
+        "crc5": residue_crc,
+        "cm_ok": crc8(cm) == cm_crc,
+        "residue_ok": crc5(residue) == residue_crc,
+        "spare_ok": word & ((1 << 59) - 1) == 0,
+    }
+
+
+def is_data_slot(slot, cm, slots):
+    """Slot j of 1 to P-1 carries data when (j x Cm) mod (P-1) < Cm."""
+    if slots < 2 or not 1 <= slot <= slots - 1:
+        return False
+    return (slot * cm) % (slots - 1) < cm
+
+
+class SlotAccumulator:
+    # Hold (j x Cm) mod (P-1) as the mapper does, with one add, compare and subtract per slot
+    def __init__(self):
+        self.value = 0
+
+    def start(self):
+        self.value = 0
+
+    def decide(self, cm, slots):
+        if slots < 2:
+            return False
+        total = self.value + cm
+        data = total >= slots - 1
+        if data:
+            total -= slots - 1
+        self.value = total
+        return data
+
+
+def slot_pattern(slots, cm):
+    accumulator = SlotAccumulator()
+    return [accumulator.decide(cm, slots) for _ in range(1, slots)]
+
+
+def blocks_for_word(fill):
+    return 1 if fill >= 31 else 2
+
+
+class Gearbox:
+    # Keep the 65-bit blocks as one bit stream, block bit 64 first
+    def __init__(self):
+        self.bits = 0
+        self.fill = 0
+
+    def push(self, block):
+        self.bits = (self.bits << BLOCK_BITS) | block
+        self.fill += BLOCK_BITS
+
+    def take_word(self):
+        if self.fill < WORD_BITS:
+            raise ValueError("gearbox holds less than one word")
+        self.fill -= WORD_BITS
+        word = self.bits >> self.fill
+        self.bits &= (1 << self.fill) - 1
+        return word
+
+
+def effective_depth(depth):
+    return min(max(depth, DEPTH_MIN), DEPTH_MAX)
+
+
+def fraction_bits(cycles):
+    return min(BLOCK_BITS, (cycles * FRAC_BITS_PER_CYCLE) >> 8)
+
+
+def next_cm(content, arrivals, cm_active, depth, cm_nominal, slots, disturbed):
+    """Cm for frame i+1 from S(i), A(i-1) and Cm(i)."""
+    if disturbed:
+        target = cm_nominal
+    else:
+        excess = content + 2 * arrivals - WORD_BITS * cm_active - BLOCK_BITS * effective_depth(depth)
+        target = max(0, (excess + WORD_BITS // 2) // WORD_BITS)
+
+    # Bound the step, then keep Cm inside the frame
+    cm = min(max(target, cm_active - CM_STEP), cm_active + CM_STEP)
+    return min(max(cm, 0), max(slots - 1, 0))
+
+
+def refill_ends(cause, fifo_count, fill, depth):
+    return not cause and fifo_count + fill >= effective_depth(depth)
+
+
+class ResidueCount:
+    # Carry the bits left below one byte from one frame to the next
+    def __init__(self):
+        self.carry = 0
+
+    def bytes_for(self, blocks):
+        count, self.carry = divmod(BLOCK_BITS * blocks + self.carry, 8)
+        return count
+
+
+def next_residue(residue, byte_count, cm):
+    return (residue + byte_count - (WORD_BITS // 8) * cm) % (1 << RESIDUE_BITS)
