@@ -1,0 +1,193 @@
+===========================
+Davangere-MAP design review
+===========================
+
+Before design work started, the first version of the specification was read
+against the requirements by reviewers who had no part in it. They worked
+concrete cases through it and reported only faults that they could show with
+a failing case. Findings R1 to R11 came from that review. R12 to R16 were
+found by a second reading of the same version. Every fix below is in the design and in *Davangere-MAP
+specification*, and the last column names the testbench run or the flow or
+sign-off step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. Gray pointers break at depths that are not a power of two.
+     - With 12 entries the pointer counts modulo 24. The wrap from
+       Gray(23) = 11100 to 00000 changes three bits, so clk_otn can capture
+       01100, which decodes to 8, and the reader copies 8 stale entries with
+       good parity into the buffer.
+     - high
+     - Only even depths from 4 to 16, a Gray range symmetric about
+       2^(k-1) for depths that are not a power of two, and a check that
+       fails elaboration on any other value.
+     - FIFO depth test at every allowed depth with random clock ratios,
+       checking that no word is lost or repeated.
+   * - R2. A reset of one domain does not empty the FIFO.
+     - ``rst_rx0_n`` alone returns the write pointer to 0 while the read
+       pointer stays at R, so the reader sees (0 - R) mod 16 entries and
+       delivers blocks a second time. ``rst_otn_n`` alone lets the writer
+       run past a pointer that the reader no longer has.
+     - high
+     - Each end is held by its own reset or the other's synchronized reset,
+       and both stay at the base until both synchronized pointers read it.
+       The minimum reset length covers this flush.
+     - reset_each (each reset alone at every pointer value in
+       mid-traffic), reset_all.
+   * - R3. An outage puts stuff in slots declared as data, and the next Cm
+       is far too low.
+     - A 10 us ``rst_rx0_n`` in mid-frame empties the buffer. The stuff
+       words that follow shift the far end's 65-bit boundary by 31 bits for
+       good. The next Cm, from a count of about 646 blocks, allows about 394
+       words against 1,269 needed, so about 1,000 blocks overflow.
+     - high
+     - A data slot with no block takes the replacement block. After a
+       disturbed frame Cm comes from the nominal count, with a bounded step
+       per frame. The stream restarts on a block boundary.
+     - outage (a 10 us reset and a loss of signal in mid-frame, with a
+       demapper model that checks each frame's data words against its Cm).
+   * - R4. Handshakes and configuration copies fall out of step when one
+       side is reset.
+     - After a write, request and acknowledge are both 1. ``rst_otn_n``
+       alone clears the lane's acknowledge toggle, so a write during the
+       reset is acknowledged but never made, and the lane later repeats the
+       last transfer. Its copies of depth and P return to defaults while the
+       register file still reads back the programmed values.
+       ``rst_cfg_n`` alone does the reverse and pushes address 0 and data 0
+       into a lane.
+     - high
+     - Both ends of every handshake are reset by both resets. Every domain's
+       reset state is synchronized into clk_cfg, and an access to a domain in
+       reset gets a defined answer. The whole configuration is sent again
+       when a domain leaves reset.
+     - reset_each (each reset alone at every phase of a handshake),
+       registers (read-back of every register after each reset, and an
+       access in the first cycle after each reset).
+   * - R5. The reset ports had interface budgets that their crossing bound
+       cannot meet.
+     - ``rst_cfg_n`` stood under the 5 ns west budget, so its 0.9 ns
+       maximum delay read about -4.1 ns, and the input delay made it a
+       clocked port whose hold check stayed.
+     - high
+     - The six reset ports are asynchronous, with no input delay, and are
+       bounded only from the pin to a synchronizer placed at the pin.
+     - sign-off early run on the placed design, clean on the reset ports.
+   * - R6. clk_otn skew goes over 80 ps with its own trunk and gated leaves.
+     - Free branches of about 1,000 registers under a tap take 110 to 125 ps
+       at SS and gated ones 70 to 85 ps. The end taps are about 60 um further
+       from the root than the middle ones, which adds 35 to 45 ps. The sum is
+       75 to 100 ps before OCV.
+     - high
+     - A trunk with equal delay to all four lane taps, and every gated net
+       brought level with its tap's free leaves by buffer insertion after
+       the tree is built.
+     - clock-tree skew script, per tap at SS and FF, from the first
+       clock-tree run.
+   * - R7. Single blocks cannot all have the same latency, and a small depth
+       reads unwritten addresses.
+     - Slot spacing, two-block words, stuff slots and Cm rounding spread
+       the latency of single blocks over several block periods in a frame.
+       With a depth under about 8 blocks the second read of a two-block
+       word reaches an address that has not been written, and the stale
+       block passes parity.
+     - medium
+     - The held latency is the stored content sampled at each frame pulse,
+       held at the depth. The spread of single blocks is derived and stated
+       as a separate figure. The depth is clamped to at least 8 blocks.
+     - workload (reports both figures per lane), min_depth (the smallest
+       depth, with every block checked).
+   * - R8. The throughput figure depended on where its window started.
+     - Over 8,000 blocks the bound of 249.9 allows a shortfall of 3 blocks,
+       while the stored content swings by 5 to 6, so a correct design could
+       read 249.875.
+     - medium
+     - The window runs from one frame pulse to another, starts after the
+       content has settled and holds at least 16,000 blocks per lane. Lost
+       and repeated blocks are counted separately and must be zero.
+     - workload (its FIGURE line and block counts).
+   * - R9. Registers behind a clock gate were not reset.
+     - ICGx1 passes edges only while ENA or SE is 1, and SE is 0 in a
+       functional reset. A gate whose enable is itself reset closes at the
+       first reset edge, and the registers behind it keep their power-on
+       values.
+     - medium
+     - The ``clock_gate`` wrapper enables its clock while its domain's
+       synchronized reset is asserted.
+     - four-state simulation from an all-unknown start, reset_all (resets
+       from random start states).
+   * - R10. One feed point per bump gives about 2.9% static drop.
+     - About 30 mW on 18,400 um2 is 1.6 W/mm2 on average and 5.3 W/mm2 over
+       each macro pair. One source point per bump at a 50 um pitch gave
+       2.7% at that density, plus the block's own 0.2%.
+     - medium
+     - A bump map with a VDD and a VSS bump over each lane's macro pair and
+       the rest on a regular pitch, each bump fed as several points on the
+       M9 straps under its pad.
+     - sign-off ir run with those sources, with the drop per net recorded.
+   * - R11. The first outline gave 55% utilization, not 52%.
+     - 7,000 um2 of cells, 3,000 of macros and about 150 of taps on
+       270 x 68 um is 55.3%.
+     - medium
+     - The core area is (cells + taps + macros) / 0.52 from the first
+       synthesis after the scan swap, with width 2 sqrt(A) and height
+       sqrt(A) / 2, rounded to rows and sites. The first estimate is
+       279.45 x 69.93 um.
+     - floorplan check in CI, which reads the utilization.
+   * - R12. After an outage the client blocks came back with replacement
+       blocks between them.
+     - Once blocks arrived again, each data word that found the buffer
+       short took a replacement block, so the stream ran B0 R B1 B2 R B3.
+       The far end lost the hyperframe, and the content restarted near zero
+       instead of at the depth.
+     - high
+     - The lane stays in REFILL, sending only replacement blocks, until the
+       stored content reaches the programmed depth. From then on it sends
+       client blocks without a gap.
+     - outage (the demapper model checks the block order after the restart
+       and the content against the depth).
+   * - R13. The sampled content could not always be held within one block.
+     - Arrivals move the content in 65-bit steps and Cm in 96-bit steps, so
+       a block due near the closing frame pulse can land on either side of
+       it. For 30 of the 96 possible remainders the sampled content is then
+       more than 65 bits from the depth.
+     - medium
+     - The fraction of the next block that has already arrived, timed in
+       clk_otn cycles, is added to the sampled content and to the rate
+       measurement. The remaining error is bounded by 72 bits, and exceeds
+       65 only when the last arrival before several pulses in a row falls
+       close to a clk_otn edge. The specification states both figures.
+     - workload and ppm (the deviation at every pulse, checked against the
+       bound, with the count beyond 65 bits).
+   * - R14. A stopped recovered clock hung the register port and hid the
+       loss of signal.
+     - A status read of a lane whose clk_rx had stopped waited for a
+       handshake that never completed, so every later access hung. The
+       lane's loss of signal and its reset reached clk_otn only through the
+       stopped clock.
+     - high
+     - A clk_cfg timeout of 64 cycles on every status handshake, answered
+       with 0xFFFFFFFF and an ALARM bit. A clk_rx-lost detector in clk_otn.
+       Every reset pin synchronized directly into clk_cfg and clk_otn.
+     - stopped_clock.
+   * - R15. The programmed depth had no upper limit.
+     - A depth near 256 blocks leaves no room in the buffer for the rise of
+       the content within a frame and the control error, so blocks are lost
+       continuously.
+     - medium
+     - The effective depth is clamped to at most 240 blocks.
+     - registers (clamping, read-back of the written value and the
+       effective depth in OTN_STATUS).
+   * - R16. It was not defined whether a grant in the frame-pulse cycle
+       belongs to the new frame.
+     - The lanes and the far end could number the slots of a frame one grant
+       apart, which moves every count word to the wrong lane and slot.
+     - medium
+     - A grant in the cycle of the frame pulse is grant 0 of the new frame.
+     - calendar (with and without a coincident grant), slots.

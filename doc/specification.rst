@@ -1,0 +1,1239 @@
+===========================
+Davangere-MAP specification
+===========================
+
+Davangere-MAP maps four CPRI option 7 clients (9.8304 Gb/s, 8b/10b) into
+slots of an ODU4 multiplexer. Each lane receives 20 bits per cycle of its
+recovered clock, decodes them, packs eight symbols into one 64B/65B block,
+crosses into the OTN clock through a Gray-pointer FIFO, waits in a lane buffer
+of two SRAM macros and leaves as 96-bit words. A GMP mapper decides, word by
+word, whether a slot carries client data or stuff, and holds the latency of the
+lane at a programmed depth. A round-robin calendar shares the south output
+between the four lanes, and a register port on the west edge programs and
+observes them.
+
+The block is one flat level, ``davangere_map``, in ASAP7. It holds about
+42,000 synthesized cells (about 9,800 flip-flops), about 50,000 placed
+instances with the clock tree, hold and repair buffers, and eight
+fakeram7_256x34 macros. The ports, registers and word formats are specified
+in *Davangere-MAP interface*. This document gives the function, derives the
+sizes and margins, and describes the floorplan, clocks, power grid and scan.
+
+Data flow
+=========
+
+The lane is one module, instantiated four times. Its units, in data-flow
+order, are listed below with the shared units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``rx_front``
+     - clk_rx
+     - Input register, comma alignment over a 40-bit window, two 8b/10b
+       decoders in series with running disparity and code-violation checks,
+       hyperframe lock on K28.5.
+   * - ``transcoder``
+     - clk_rx
+     - Eight 9-bit symbols into one 65-bit block in the GFP-T style, with
+       the hyperframe-start marker and two parity bits.
+   * - ``gray_fifo``
+     - clk_rx, clk_otn
+     - ``FIFO_ENTRIES`` words of 68 bits in flip-flops, Gray pointers, write
+       side in clk_rx and read side in clk_otn.
+   * - ``lane_buffer``
+     - clk_otn
+     - Two ``sram_256x34`` side by side on one address, write and read
+       pointers, fill level, parity check after the read.
+   * - ``gmp_mapper``
+     - clk_otn
+     - Rate measurement, data count Cm, per-slot data or stuff decision,
+       read-pointer advance, count word.
+   * - ``gearbox``
+     - clk_otn
+     - 65-bit blocks into 96-bit words.
+   * - ``output_calendar``
+     - clk_otn
+     - Grant and frame registers, slot strobes to the lanes, lane
+       multiplexer and south port registers (shared by the four lanes).
+   * - ``register_file``
+     - clk_cfg
+     - Register port, configuration and status registers, and the clk_cfg
+       ends of every handshake (shared).
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_256x34``, ``clock_gate``, ``synchronizer`` and ``reset_synchronizer``.
+The lane's handshake ends are the small modules ``config_receiver`` and
+``status_responder``.
+
+A FIFO word is the 65-bit block, the hyperframe-start marker and one even
+parity bit for each 34-bit half. The low half (``word[33:0]``) holds parity
+and block bits 32 to 0. The high half (``word[67:34]``) holds parity, the
+marker and block bits 64 to 33. The transcoder makes the parity and the lane
+buffer checks it after the SRAM read, so it covers the FIFO and both macros.
+The low half is stored in the west macro of the pair and the high half in the
+east one.
+
+Rates
+=====
+
+All clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - clk_otn
+     - 1,091.6 MHz (916 ps)
+     - ODU4 rate over a 96-bit word
+   * - clk_rx0 to clk_rx3
+     - 491.52 MHz (2,034 ps)
+     - 9.8304 Gb/s over 20 bits
+   * - clk_cfg
+     - 100 MHz (10 ns)
+     - board controller
+   * - blocks per lane
+     - 122.88 M/s, one per 8.138 ns
+     - eight symbols, two per clk_rx cycle, so one block per 4 clk_rx cycles
+   * - clk_otn cycles per block
+     - 8.884
+     - 1,091.6 / 122.88
+   * - client rate after transcoding
+     - 7.987 Gb/s per lane
+     - 122.88 M/s x 65 bits, 18.75% below the line rate
+   * - client bits per clk_otn cycle
+     - 7.317
+     - 7.987 Gb/s / 1,091.6 MHz
+   * - output share for data
+     - 7.62% of clk_otn cycles per lane, 30.49% for four lanes
+     - 7.987 Gb/s / (96 bits x 1,091.6 MHz)
+   * - output share with count words and stuff
+     - 30.77% at the nominal frame
+     - four grants in every 13 cycles
+   * - SRAM accesses
+     - 22.5% of clk_otn cycles per lane
+     - one write and one read per block, 2 / 8.884
+
+The nominal ODUflex frame is 16,653 clk_otn cycles (15.26 us) with grants at
+offsets 0, 3, 6 and 9 of every 13 cycles. Each lane then gets P = 1,281 slots
+per frame. One block arrives every 8.884 cycles, so 1,874.6 blocks or
+121,845 bits arrive per frame, which fill 1,269.26 words of 96 bits on
+average. Cm is therefore 1,269 in about three frames out of four and 1,270 in
+the rest. Other frame lengths, values of P and grant patterns work as well.
+Two slots of one lane are never closer than four cycles, because the calendar
+is round-robin.
+
+Receive side
+============
+
+The receive front registers ``rxN_data`` and ``rxN_los`` at the port. It
+forms a 40-bit window from the current and the previous word and searches it
+for K28.5 at all 20 offsets while the lane hunts. Once a comma is found the
+offset is held, and two decoders translate the two code groups of each
+aligned word into 9-bit symbols (K flag and byte) with error flags for code
+violations and disparity errors. A hyperframe counter checks that every
+hyperframe starts with K28.5. The lock states, the counters and the exact bit
+order are specified in *Davangere-MAP interface*, section Receive input.
+
+Words are grouped in fours from word 0 of each hyperframe, and each group is
+one block of eight symbols. A block is delivered when the lane is locked at
+its first word. The transcoder packs it as in the GFP-T 64B/65B code, with
+control characters moved to the front as 4-bit codes, and writes one FIFO
+word per block. While the lane is locked exactly one block leaves every four
+clk_rx cycles.
+
+Clock-crossing FIFO
+===================
+
+The FIFO holds ``FIFO_ENTRIES`` = N words in clk_rx flip-flops, with one
+clock gate per entry. Its pointers count over 2N values from a base of
+2^(k-1) - N, where k is the smallest width with 2^k >= 2N, and are Gray coded.
+This symmetric range makes exactly one bit change on every step, the wrap
+included, at every depth. The write pointer reaches clk_otn through three
+flip-flops and the read pointer reaches clk_rx through two. The read side
+reads the head entry straight from the storage, which is safe because an
+entry is only read once the synchronized write pointer shows it.
+
+.. list-table:: Pointer range for each allowed depth
+   :header-rows: 1
+
+   * - N
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+     - 14
+     - 16
+   * - pointer bits k
+     - 3
+     - 4
+     - 4
+     - 5
+     - 5
+     - 5
+     - 5
+   * - base
+     - 0
+     - 2
+     - 0
+     - 6
+     - 4
+     - 2
+     - 0
+
+N must be even and from 4 to 16. Elaboration fails on any other value.
+
+The FIFO only has to cover the round trip of one entry, from the write until
+the writer sees the entry freed. The worst case at each step is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Worst time
+   * - Write pointer seen in clk_otn (first edge, one more if the first
+       stage goes metastable, then two stages)
+     - 3.66 ns
+   * - Pop waits behind the reads of one slot (at most two cycles, because
+       slots of a lane are at least four cycles apart) and then pops
+     - 2.75 ns
+   * - Read pointer seen in clk_rx (first edge, one more if metastable,
+       then one stage)
+     - 6.10 ns
+   * - Round trip
+     - 12.5 ns
+
+The round trip is 1.54 block periods. When the writer writes a block, the
+block written 8.1 ns before it may still be counted, but the one before that
+is always freed. The writer therefore never sees more than two entries in
+use. Four entries leave two spare, and the planned eight leave six (49 ns of
+extra delay on the read side). Every even depth from 4 to 16 works, so the
+value is chosen for size. One entry costs about 600 instances over the four
+lanes, and ``FIFO_ENTRIES`` is set after trial synthesis to the even value
+that brings the placed instance count nearest to 50,000.
+
+A block that finds the FIFO full is dropped and counted. In normal operation
+the FIFO is never full. It fills only when the lane buffer is full, which
+needs grants to stop for about 2 us.
+
+Lane buffer
+===========
+
+The lane buffer is two fakeram7_256x34 macros side by side on one 8-bit
+address, 256 blocks deep. At 122.88 M blocks/s it holds 2.08 us. The size
+follows from the largest depth and the rise of the content above it, derived
+in section Depth range.
+
+The SRAM is single-port. A read has priority, so in a cycle in which the
+address register takes a read no write is issued. In any other cycle, if the
+FIFO has an entry and the fill is below 256, the head is popped into the
+write data register with its write address, and the SRAM writes it at the
+next edge. The fill counts the block at the pop. A write that meets a read
+simply waits in the FIFO, at most two cycles as shown above.
+
+The read register checks both parity bits. A block with a parity error is
+replaced by the replacement block (eight error control characters) and a
+parity event is counted.
+
+Output slots and words
+======================
+
+The multiplexer pulses ``otn_frame`` once per frame and raises ``otn_grant``
+in each cycle in which it takes a word. Counting from the frame pulse, grant k
+goes to lane k mod 4, and a grant in the cycle of the pulse is grant 0 of the
+new frame. A lane's first slot in a frame carries its count word, and its
+later slots are numbered j = 1, 2 and so on.
+
+Slot j, for 1 <= j <= P - 1, carries a data word when (j x Cm) mod (P - 1) is
+less than Cm, and a stuff word otherwise. This is the standard GMP rule
+(ITU-T G.709, Annex D). It gives exactly Cm data words in the frame, spread
+evenly over the P - 1 slots. The lane computes it with an accumulator. For
+each slot it adds Cm, the slot is data when the sum reaches P - 1, and then
+P - 1 is subtracted. A slot with j > P - 1 carries stuff and makes the frame a
+slot mismatch. At each frame pulse the lane compares the slots of the ending
+frame with P and counts one mismatch event when they differ. The first pulse
+after a clk_otn reset is not compared.
+
+The 65-bit blocks of a lane form one bit stream, bit 64 of each block first.
+A data word takes the next 96 bits of the stream. A stuff word is zero and
+leaves the stream where it was. A data word needs one block when the gearbox
+holds 31 or more bits, and two blocks otherwise. The gearbox fill r then
+becomes r + 65n - 96 for n blocks, so it always lies from 0 to 64.
+
+The count word carries Cm with a CRC-8 (x^8 + x^3 + x^2 + 1) and the residue
+count R with a CRC-5 (x^5 + x + 1). Both CRCs run over their field from the
+most significant bit, start at zero and are not inverted. R tells the far end
+the client bytes that Cm has not yet accounted for. With blocks(i) the
+arrivals in frame i, bytes(i) = floor((65 x blocks(i) + carry) / 8) keeps the
+remainder as the next carry, and
+
+   R(i+1) = (R(i) + bytes(i-1) - 12 x Cm(i-1)) mod 1024.
+
+R(i+1) is computed during frame i together with Cm(i+1) and is sent in frame
+i+1. It is zero after a clk_otn reset. The field layout and check values are
+in *Davangere-MAP interface*, section Output words.
+
+A frame must carry exactly Cm data words, because the far end counts on them.
+When the buffer has no block for a data word, the gearbox takes the
+replacement block in its place, so the stream stays on block boundaries.
+
+Read pipeline
+=============
+
+The pipeline is fixed. Edges are numbered from the grant cycle 0, and the
+grant is sampled at edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Edge
+     - Register
+     - Unit
+   * - 1
+     - grant and frame input registers
+     - ``output_calendar``
+   * - 2
+     - per-lane slot strobe and frame strobe registers, sent to the lanes
+     - ``output_calendar``
+   * - 3
+     - data or stuff decision, read-pointer advance, SRAM address register
+       (first read)
+     - ``gmp_mapper``, ``lane_buffer``
+   * - 4
+     - SRAM samples the first address, address register takes the second
+       read if there is one
+     - ``lane_buffer``
+   * - 5
+     - read register with parity check (first block), SRAM samples the
+       second address
+     - ``lane_buffer``
+   * - 6
+     - read register (second block), gearbox takes the first block
+     - ``lane_buffer``, ``gearbox``
+   * - 7
+     - lane word register (96 bits)
+     - ``gearbox``
+   * - 8
+     - output port registers ``otn_data``, ``otn_lane``, ``otn_valid``
+     - ``output_calendar``
+
+A grant in cycle t therefore gives its word on ``otn_data`` in cycle t + 8.
+This grant-to-word latency of 8 cycles holds for count, data and stuff words.
+
+Two paths are fixed by this pipeline and bound the timing of the lane.
+
+1. The decision, the read-pointer advance and the SRAM address register close
+   in one clk_otn cycle (edge 2 to edge 3). The path holds the accumulator
+   add, compare and subtract, the one-or-two-block choice from the gearbox
+   fill, the fill check and the pointer increment. Because one data word can
+   take two blocks, a slot can issue reads at edges 3 and 4. The next slot of
+   the lane is at least four cycles later, so two reads always fit.
+2. From the read address register to the output port register takes at most
+   five cycles (edge 3 to edge 8): address register, SRAM, read register with
+   parity check, gearbox, then the calendar multiplexer and the port
+   register at the south pins.
+
+The clock offsets in section Clock offsets serve both paths.
+
+Data count control
+==================
+
+Stored content
+--------------
+
+The stored content of a lane is the client data held in its FIFO, buffer and
+gearbox, in bits. The lane samples it at each frame pulse as
+
+   S = 65 x (FIFO count + buffer fill) + r + frac.
+
+The fraction term frac = min(65, (c x 1873) >> 8) estimates how much of the
+next block has already arrived. Here c counts clk_otn cycles since the last
+arrival strobe (0 in the arrival cycle, saturating at 15), and 1873 / 256 is
+the 7.317 client bits per clk_otn cycle in steps of 1/256. The arrivals over
+frame i are measured the same way as A(i) = 65 x (arrival strobes in the
+frame) + frac(end) - frac(start). With this term S moves smoothly between
+arrivals, rather than in 65-bit steps against the 96-bit steps of Cm.
+In a frame without an outage or missing grants, S and A obey
+S(i+1) = S(i) + A(i) - 96 x Cm(i) exactly, because the FIFO count and the fill
+then change only by arrivals and reads.
+
+Control law
+-----------
+
+At pulse i, which starts frame i, the lane latches S(i), A(i-1) and the
+depth, and the Cm computed during frame i-1 becomes the active Cm(i). During
+frame i a small sequential state machine computes the next count. It is not a
+multicycle path, and it finishes within 48 cycles.
+
+   D = 65 x clamp(depth, 8, 240)
+
+   X = S(i) + 2 x A(i-1) - 96 x Cm(i) - D
+
+   target = floor((X + 48) / 96), or 0 if negative
+
+   Cm(i+1) = clamp(target, Cm(i) - 64, Cm(i) + 64), then clamped to 0 .. P - 1
+
+The law predicts the content two pulses ahead. Frame i still runs on Cm(i),
+and both frames are expected to bring the arrivals of the last whole frame,
+so S(i+2) = D when Cm(i+1) equals X / 96. The count changes by at most 64
+words from one frame to the next.
+
+The target is the programmed nominal count instead when the frame before was
+disturbed or the lane is refilling (section Outages and refill). A frame is
+disturbed if any refill cycle, cause, full FIFO or reset happened during it.
+After a clk_otn reset Cm is the nominal count. If a pulse comes before the
+computation has finished, the unfinished value is dropped and Cm(i+1) = Cm(i).
+
+Held latency
+------------
+
+The latency that the lane holds is the sampled content S against D. Let e(k)
+be the timing error of the fraction term sampled at pulse k. Once settled,
+S(i+2) - D is the rounding remainder of Cm(i+1) plus
+e(i+2) - 3 x e(i) + 2 x e(i-1), because the law uses S(i) once and A(i-1)
+twice. The terms are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - Bits
+   * - Cm is a whole number of 96-bit words, so rounding leaves up to half a
+       word
+     - -48 to +47
+   * - Each e(k) spans one clk_otn cycle (7.32 bits) plus under one bit of
+       truncation, and enters with the weights 1, 3 and 2
+     - -25 to +25
+   * - Bound
+     - -72 to +71
+
+S is thus held to one block of the depth, 65 bits, except where the rounding
+and the timing terms both come near their limits. That needs the last block
+before three pulses in a row to arrive close to a clk_otn edge, which happens
+only at clock ratios where that phase moves by nearly a whole cycle from
+frame to frame, and even then rarely. The bound of 72 bits (1.11 blocks)
+holds at every ratio. The testbench checks the bound at every pulse after
+settling, and reports the largest deviation and the number of pulses beyond
+65 bits per lane.
+
+The held latency in time is S / 7.987 Gb/s plus the fixed delays of the
+receive front, the FIFO synchronizer and the read pipeline. At the default
+depth of 100 blocks, D is 6,500 bits or 814 ns.
+
+Per-block spread
+----------------
+
+Single blocks do not all wait equally long. The spread is given as a separate
+figure. It is measured at the ports, from the ``rxN_data`` word that carries
+a block's last code group to the ``otn_data`` word that carries its last bit,
+as the largest minus the smallest value over the blocks that leave in one
+frame, in block periods of 8.138 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Source
+     - Block periods
+   * - A block's last bit can be the first or the last bit of its word (95
+       bits)
+     - 1.46
+   * - Data slots come every 13 cycles at the nominal frame against blocks
+       every 8.884, and the modulo rule keeps each data word within one slot of an even spacing,
+       stuff slots included (13 cycles, 95 bits)
+     - 1.46
+   * - Arrival timing in clk_otn (one cycle, 7.3 bits)
+     - 0.11
+   * - The 1,280 slots after the count word carry Cm words at Cm / 1,280 per
+       slot, so the content falls by 96 x Cm - 121,754 bits through the frame
+       and rises again in the count slot (70 bits for Cm = 1,269, 166 for
+       1,270)
+     - 1.07 or 2.55
+   * - Spread, frame with Cm = 1,269
+     - up to 4.1
+   * - Spread, frame with Cm = 1,270
+     - up to 5.6
+
+The count alternates between 1,269 and 1,270 at the nominal rates, so the
+largest spread in a frame is about 4.1 or 5.6 block periods, depending on the
+frame's count. It does not add to the held latency, which is measured at the
+pulses.
+
+Depth range
+-----------
+
+The effective depth is the programmed value clamped to 8 .. 240 blocks.
+
+The lower limit keeps every read on a written address. Between pulses the
+buffer fill can fall below the depth by the terms below. The newest block is
+either a fraction or a FIFO entry that is not yet in the buffer, and at most
+one entry is visible at a time, so it counts once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - Bits
+   * - Control bound below D
+     - 72
+   * - A data word leaves at once
+     - 96
+   * - Gearbox fill r
+     - 64
+   * - Newest block (one FIFO entry with up to 21 bits of frac, or a
+       fraction)
+     - 86
+   * - Total
+     - 318 (4.9 blocks)
+
+A data word can read two blocks, so the depth must be at least 4.9 + 2 = 6.9
+blocks. The limit of 8 leaves 1.1 blocks of margin. It also covers the end of
+a refill, where the content is counted with the FIFO, which holds at most one
+visible block.
+
+The upper limit keeps the fill below 256. The content rises above D by at
+most the control bound (71 bits), the count slot (95 bits) and one data word
+before it leaves (96 bits), which is 262 bits or 4.0 blocks. At a depth of 240
+the fill reaches at most 244 blocks. The 12 blocks left cover the frames that
+run on the nominal count after a disturbance. Program the nominal count as
+the whole part of the client's mean count (1,269 at the nominal rates). Then
+those frames raise the content by less than one word each and never lower it.
+A nominal count k words above the mean lowers the content by 1.5 x k blocks
+in each such frame, and at small depths that empties the buffer.
+
+A change of depth settles in three frame pulses when it is at most 189 blocks
+(128 words of 96 bits, or two steps of 64). A larger change passes the new
+depth by the excess, up to 43 blocks for a change across the whole range,
+because Cm cannot come back by more than 64 words in one frame. That can run
+the buffer dry or full. Make such a change in two writes at least three frame
+pulses apart.
+
+Outages and refill
+==================
+
+A lane is in one of two states, RUN and REFILL. It enters REFILL at a clk_otn
+reset, at an underrun, and whenever a cause is active. The causes are:
+
+- a reset of the lane's clk_rx, as seen in clk_otn,
+- loss of signal or loss of lock (lock state not LOCK), as a level synchronized
+  from clk_rx,
+- the lane's clk_rx lost (section Stopped clocks).
+
+When a cause becomes active the lane buffer is flushed (the read pointer takes
+the write pointer), and the FIFO head is discarded as it arrives while the
+cause lasts. In REFILL every data slot carries replacement blocks and makes
+no read. The gearbox keeps its fill, so the stream stays on block boundaries.
+In RUN a data word that finds too few blocks in the buffer takes replacement
+blocks for the missing ones, counts an underrun and enters REFILL.
+
+REFILL ends at a data slot decision when no cause is active and
+65 x (FIFO count + buffer fill) >= 65 x depth. That slot and every later one
+read client blocks, with no replacement block between them. Replacement
+blocks are thus inserted only until the stored content reaches the depth, the
+hyperframe reaches the far end unbroken, and the latency is at the depth as
+soon as the lane runs again.
+
+A count computed while the lane refills, or just after a disturbed frame, is
+the nominal count. The two frames after the one in which refill ends therefore
+run on it, and the law sets the count again from the third. The count still
+moves by at most 64 words per frame. A 10 us outage in mid-frame
+therefore costs the blocks held at its start and those of the outage, and
+nothing more.
+
+Resets
+======
+
+Each domain has its own active-low reset pin: ``rst_otn_n``, ``rst_rx0_n`` to
+``rst_rx3_n`` and ``rst_cfg_n``. The pins are asynchronous. Each is
+synchronized into every domain that needs it, by one ``reset_synchronizer``
+per pin and receiving domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Domain
+     - Synchronized pins
+     - Stages
+   * - clk_otn
+     - ``rst_otn_n``, ``rst_rx0_n`` to ``rst_rx3_n``, ``rst_cfg_n``
+     - 3
+   * - clk_rxN
+     - ``rst_rxN_n``, ``rst_otn_n``, ``rst_cfg_n``
+     - 2
+   * - clk_cfg
+     - ``rst_cfg_n``, ``rst_otn_n``, ``rst_rx0_n`` to ``rst_rx3_n``
+     - 2
+
+A synchronized reset asserts and releases on its clock. Every flip-flop
+resets synchronously or has no reset (storage and synchronizer stages),
+because ASAP7 scan flip-flops have no asynchronous reset. The ``clock_gate``
+wrapper enables its clock while its domain's reset is asserted, so registers
+behind a gate are reset too. Each domain's synchronizer for its own pin is
+placed at that pin. The others are placed in the receiving domain, and the
+raw net to the first stage is bounded like a crossing.
+
+A structure with ends in two domains is reset from both. Each FIFO end is held
+by its own reset or by the other domain's reset synchronized into its clock,
+and after release the write end writes nothing until its synchronized read
+pointer reads the base, and the read end reads nothing until its synchronized
+write pointer does. Both ends of every handshake are held by both resets in
+the same way. The register file sees every reset pin through its own
+synchronizer, and answers an access to a domain in reset itself.
+
+What each reset does alone
+--------------------------
+
+``rst_otn_n`` resets the clk_otn logic of all four lanes and the shared
+calendar. The lane buffers, the FIFO read ends and, through their
+synchronizers, the FIFO write ends are emptied. Each lane enters REFILL with
+Cm at the nominal count, R at zero and its event counters cleared. The output
+ports drive zero, and grants and frame pulses are ignored. The clk_otn copies
+of the configuration return to their defaults, and the register file sends
+the programmed values again when it sees the release. The receive fronts keep
+their lock and counters. The FIFO write ends drop blocks while they are held,
+and their two block counters clear.
+
+``rst_rxN_n`` resets the clk_rx logic of lane N. The front returns to hunting
+with offset zero and running disparity negative, and its counters clear. The
+FIFO of the lane is emptied at both ends. The lane's clk_otn side sees the
+reset as a cause, flushes its buffer and fills its data slots with
+replacement blocks until blocks arrive again and the content reaches the
+depth. The other lanes and the shared output are not affected.
+
+``rst_cfg_n`` returns the register file to its defaults and clears ALARM.
+While it is asserted the register port acknowledges nothing. The lane ends of
+all handshakes are held through their synchronizers, but the data paths keep
+running on their current configuration. After the release the register file
+sends the default configuration to every domain, where it is applied by the
+rules of *Davangere-MAP interface*, section Configuration.
+
+Minimum reset length
+--------------------
+
+Every reset pin must stay low for at least 200 ns (20 clk_cfg cycles) while
+all clocks run. The length must cover every synchronizer, flush and
+handshake that the reset clears.
+
+A synchronized reset of S stages takes effect at the (S + 1)th edge after the
+pin falls, and the logic runs again from the (S + 1)th edge after the pin
+rises. Each takes one edge more when the first stage goes metastable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Stages
+     - Takes effect after the fall, at most
+     - Runs again after the rise
+   * - clk_otn
+     - 3
+     - 4.6 ns (5 edges)
+     - from the 4th or 5th edge, 2.7 to 4.6 ns
+   * - clk_rxN
+     - 2
+     - 8.1 ns (4 edges)
+     - from the 3rd or 4th edge, 4.1 to 8.1 ns
+   * - clk_cfg
+     - 2
+     - 40 ns (4 edges)
+     - from the 3rd or 4th edge, 20 to 40 ns
+
+A crossing is through its synchronizer within 3.7 ns into clk_otn, 6.1 ns
+into clk_rx and 30 ns into clk_cfg. The cases below follow from these
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 16
+
+   * - Case
+     - Length needed
+   * - clk_cfg samples the low pin cleanly at least once, so that
+       RESET_STATE shows it and the configuration is sent again (two
+       edges)
+     - 20 ns
+   * - FIFO flush: the write end's reset pointer reaches clk_otn (8.1 ns
+       plus 3.7 ns) before the read end runs again (at least 2.7 ns after
+       the rise)
+     - 9.1 ns
+   * - Handshake flush out of clk_cfg: the clk_cfg end is reset (40 ns) and
+       its toggle reaches clk_rx (6.1 ns) before the clk_rx end runs again
+       (at least 4.1 ns after the rise)
+     - 42 ns
+   * - Handshake flush into clk_cfg: the lane end is reset (8.1 ns) and its
+       toggle reaches clk_cfg (30 ns) before the clk_cfg end runs again (at
+       least 20 ns after the rise)
+     - 18 ns
+   * - Pipelines and gated registers (reset at the first edge, gates open)
+     - one edge
+
+The longest case is 42 ns. The minimum of 200 ns leaves more than four times
+that, which also covers a slow or drifting clk_cfg. It holds for each pin
+alone and for any set of pins together. A reset longer than the minimum does
+the same. A reset applied while its domain's clock is stopped takes effect in
+that domain only when the clock runs again, so hold it for 200 ns after the
+clock has returned.
+
+Stopped clocks
+==============
+
+Each lane's clk_otn side watches its clk_rx. A flip-flop in clk_rx toggles on
+every edge and has no reset, so it keeps toggling through a reset. Its output
+is synchronized into clk_otn, and when no change is seen for 32 clk_otn
+cycles (29 ns, about 14 clk_rx cycles) the lane raises clk_rx lost. That is a
+cause, so the lane refills with replacement blocks and its slots keep their
+data count. The flag clears at the first change seen again.
+
+The register file answers every status read within a timeout of 64 clk_cfg
+cycles. A domain whose clock has stopped never answers, so the read returns
+0xFFFFFFFF and sets the domain's ALARM bit, and the port is never hung.
+Because every reset pin is synchronized directly into clk_cfg and clk_otn,
+RESET_STATE and the lanes' causes see a reset even when the reset's own clock
+is stopped. A stopped clk_otn freezes the output ports at their last values
+and lets the FIFOs fill and drop. A stopped clk_cfg leaves the lanes running
+on their configuration. The host's view is specified in *Davangere-MAP
+interface*, section Status reads.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is 4:1 with the long edges north and south, sized for a
+utilization of 52% and frozen at RTL freeze. The core area is
+
+   A = (standard cells + taps + macros) / 0.52,
+
+with width 2 sqrt(A) and height sqrt(A) / 2, rounded up to whole rows of
+0.27 um and whole sites of 0.054 um. The standard-cell area is the one after
+the scan swap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - First estimate
+     - Trial synthesis
+   * - standard cells after scan swap (um2)
+     - 7,000
+     - to be measured
+   * - taps (um2)
+     - 150
+     - to be measured
+   * - macros, 8 x 8.93 x 42.0 um (um2)
+     - 3,000
+     - 3,000
+   * - A (um2)
+     - 19,519
+     - to be computed
+   * - width, 2 sqrt(A) (um)
+     - 279.42, rounded to 279.45 (5,175 sites)
+     - to be computed
+   * - height, sqrt(A) / 2 (um)
+     - 69.86, rounded to 69.93 (259 rows)
+     - to be computed
+   * - utilization
+     - 51.9%
+     - to be computed
+
+The last column is filled in from the trial synthesis run, which also fixes
+``FIFO_ENTRIES``. The floorplan script computes the outline from the same
+formula, and the floorplan check in CI reads the utilization back. The
+positions below are for the first estimate, 279.45 x 69.93 um. They scale
+with the outline, and the script finds every object by query.
+
+Columns and regions
+-------------------
+
+The register file takes a column of 283 sites (15.282 um) at the west end.
+The four lanes follow west to east in columns of 1,223 sites (66.042 um),
+each under its own north pins. Coordinates are in um from the lower left
+corner of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x from
+     - x to
+   * - register file
+     - 0
+     - 15.282
+   * - lane 0
+     - 15.282
+     - 81.324
+   * - lane 1
+     - 81.324
+     - 147.366
+   * - lane 2
+     - 147.366
+     - 213.408
+   * - lane 3
+     - 213.408
+     - 279.450
+
+Each lane's macros stand flush with the north edge, and its clk_rx logic and
+FIFO sit beside them under the lane's pins. The mapper and gearbox fill the
+south band below, from y = 0 to 27.93. The shared calendar and port registers
+take a region of the south band at the centre of the lane span, from x =
+122.646 to 172.086 and y = 0 to 10.8, where the south pins and clk_otn enter.
+The lane regions exclude it. Placement keeps every column and the shared
+region by placement regions, so that the data flow, not the placer, decides
+each lane's area. Clock and repair buffers belong to no region.
+
+Macros
+------
+
+Each macro is 8.93 um wide and 42.0 um tall, with all signal pins on one long
+edge. The macros stand upright from y = 27.93 to 69.93, flush with the north
+edge, because rows under 14 um beside a macro get no taps. The west macro of
+each pair is mirrored (MY) and the east one is not (R0), so both pin edges face
+a channel of 14.04 um (260 sites). The channel holds the SRAM wrapper
+registers and their hold buffers. Each macro has a placement halo of 1.08 um
+on its west, east and south sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - West macro (low half, MY), x
+     - Channel, x
+     - East macro (high half, R0), x
+   * - 0
+     - 32.326 to 41.256
+     - 41.256 to 55.296
+     - 55.296 to 64.226
+   * - 1
+     - 98.368 to 107.298
+     - 107.298 to 121.338
+     - 121.338 to 130.268
+   * - 2
+     - 164.410 to 173.340
+     - 173.340 to 187.380
+     - 187.380 to 196.310
+   * - 3
+     - 230.452 to 239.382
+     - 239.382 to 253.422
+     - 253.422 to 262.352
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Pins
+     - Place
+   * - north
+     - ``clk_rxN``, ``rst_rxN_n``, ``rxN_data[19:0]``, ``rxN_los``
+     - over lane N's column, on M5
+   * - south
+     - ``clk_otn``, ``rst_otn_n``, ``otn_frame``, ``otn_grant``,
+       ``otn_data[95:0]``, ``otn_lane[1:0]``, ``otn_valid``
+     - 103 pins at a pitch of 0.48 um from x = 122.646 to 172.086, with
+       ``clk_otn`` at the centre (x = 147.366), on M5
+   * - west
+     - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, ``test_mode``, ``scan_en``,
+       ``scan_in[9:0]``, ``scan_out[9:0]``
+     - spread over the west edge, on M4
+
+Signals and clocks are routed on M1 to M7. M8 and M9 carry only power.
+
+Clocks
+======
+
+Trees
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Clock
+     - Port
+     - Tree
+   * - clk_otn
+     - south, x = 147.366
+     - Own trunk from the root at the port to five taps, then leaves by the
+       tree builder below each tap
+   * - clk_rx0 to clk_rx3
+     - north, over its lane
+     - Local tree over the lane's north half
+   * - clk_cfg
+     - west
+     - Local tree over the register file
+
+The clk_otn trunk is an H-tree. From the root it rises to y = 21.6 and splits
+at x = 81.324 and 213.408, and each branch splits again to a tap on a lane's
+centre line (x = 48.276, 114.318, 180.360 and 246.402). Every root-to-tap
+path is about 121 um long with the same buffers, so the four lane taps get the
+same delay. Without this the end lanes would be about 60 um further from the root
+than the middle ones, which adds 35 to 45 ps of skew. A fifth tap at the root
+serves the shared calendar and port registers and is matched to the lane taps
+by buffers. The trunk is routed with double width and spacing. The tree
+builder then builds the tree below each tap net.
+
+The SRAM clock pins are taken off the tree before clock-tree synthesis and
+hung back on it afterwards with their offsets, because the tree builder does
+not take scheduled latencies on pins. The builder also balances gated
+branches coarsely against free ones under a tap. Under a tap, free branches
+of about 1,000 registers take 110 to 125 ps at SS and gated ones 70 to 85 ps,
+so after the tree is built every gated net is brought level with its tap's
+free leaves by buffer insertion. The clk_rx trees, which hold one gated net
+per FIFO entry, are levelled the same way.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Target
+     - Limit
+     - Measured by
+   * - insertion delay, every clock
+     - 350 ps
+     - clock-tree skew script, SS and FF
+   * - skew, clk_rx0 to clk_rx3 and clk_cfg
+     - 80 ps
+     - clock-tree skew script, SS and FF
+   * - clk_otn skew beyond the scheduled offsets, per tap and over the
+       block
+     - 80 ps
+     - clock-tree skew script, SS and FF
+   * - each clk_otn offset
+     - 150 ps
+     - clock-tree skew script, SS and FF
+
+Clock offsets
+-------------
+
+The offsets are scheduled from the free leaves of the sink's own tap. A
+positive offset clocks the sink later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 10 10 32
+
+   * - Sink
+     - Count
+     - Planned
+     - SS
+     - FF
+     - Path served
+   * - SRAM clock pins (``clk`` of each fakeram7_256x34)
+     - 8
+     - +50 ps
+     - to be measured
+     - to be measured
+     - SRAM setup from the read address group, the SRAM's 50 ps hold, and
+       the read data into the read register
+   * - Read address group of each lane: SRAM address, enable, write enable
+       and write data registers, and the decision registers that close with
+       them (accumulator, gearbox fill, read pointer, buffer fill)
+     - about 116 per lane
+     - +100 ps
+     - to be measured
+     - to be measured
+     - path 1 (decision, pointer advance and address register in one cycle)
+   * - South output port registers (``otn_data``, ``otn_lane``,
+       ``otn_valid``)
+     - 99
+     - -50 ps
+     - to be measured
+     - to be measured
+     - 410 ps output budget
+
+The SRAM inputs launch 50 ps after the SRAM clock, which gives the SRAM's
+50 ps hold that much margin without hold buffers and costs 50 ps of the ample
+setup into the SRAM. The read data launches 50 ps late into the read
+register, whose path is only the SRAM's 240 ps clock-to-output and a 34-bit
+parity tree. The read address group gains 100 ps for path 1, and pays with
+hold buffers on the short paths into it. The output port registers gain 50 ps towards the output budget, which counts from
+the mean clock arrival, and the lane multiplexer path into them gives up the
+same. The port registers are listed to sign-off as registers clocked apart
+for pin timing. All values are measured at SS and FF from the first
+clock-tree run and entered in this table.
+
+Crossings
+---------
+
+The crossings are of five kinds:
+
+- Gray pointers through synchronizers, three stages into clk_otn and two into
+  clk_rx,
+- FIFO words, qualified by the synchronized pointers,
+- configuration and status by toggle handshakes with held data, three stages
+  into clk_otn and two into clk_rx and clk_cfg,
+- loss of signal, lock state and the clk_rx toggle as synchronized levels,
+- resets through reset synchronizers.
+
+Every crossing, and every reset pin to its synchronizer's first stage, is
+bounded by ``set_max_delay -ignore_clock_latency`` of 0.9 ns with
+``set_false_path -hold``. The bound keeps each crossing within about one
+clk_otn period, which the synchronizer timing above assumes.
+
+Power grid and bumps
+====================
+
+Grid
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 20 42
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Use
+   * - M1
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows, doubled on M2 as in the kit's own grid
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, and 2.16 over macros
+     - straps between and over the macros, joined to the macros' M4 supply
+       bars and to the rails
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - mesh, joined to M5 by via stacks through M6 and M7
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+     - mesh, carries the bump feed points
+
+VDD and VSS alternate on each strap layer, offset by half the pitch. M6 and
+M7 carry only the via stacks of the grid and are otherwise free for signals.
+
+Bumps
+-----
+
+The supply comes from a bump map. A VDD and a VSS bump stand over each lane's
+macro pair, where the power density is highest, and the rest stand on a
+regular pitch of 33.021 um (half a lane column) along the south band. Each
+bump has a 16 um pad and is fed at every crossing of its net's M8 and M9
+straps inside the pad, which is nine points at the planned pitch and never
+fewer than four. Coordinates are the pad centres in um from the lower left
+corner of the core, for the 279.45 x 69.93 um outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump
+     - Net
+     - x
+     - y
+   * - lane 0 macro west
+     - VDD
+     - 36.791
+     - 48.930
+   * - lane 0 macro east
+     - VSS
+     - 59.761
+     - 48.930
+   * - lane 1 macro west
+     - VDD
+     - 102.833
+     - 48.930
+   * - lane 1 macro east
+     - VSS
+     - 125.803
+     - 48.930
+   * - lane 2 macro west
+     - VDD
+     - 168.875
+     - 48.930
+   * - lane 2 macro east
+     - VSS
+     - 191.845
+     - 48.930
+   * - lane 3 macro west
+     - VDD
+     - 234.917
+     - 48.930
+   * - lane 3 macro east
+     - VSS
+     - 257.887
+     - 48.930
+   * - south 0
+     - VSS
+     - 31.793
+     - 13.965
+   * - south 1
+     - VDD
+     - 64.814
+     - 13.965
+   * - south 2
+     - VSS
+     - 97.834
+     - 13.965
+   * - south 3
+     - VDD
+     - 130.856
+     - 13.965
+   * - south 4
+     - VSS
+     - 163.876
+     - 13.965
+   * - south 5
+     - VDD
+     - 196.897
+     - 13.965
+   * - south 6
+     - VSS
+     - 229.918
+     - 13.965
+   * - south 7
+     - VDD
+     - 262.940
+     - 13.965
+
+Each net has eight bumps, one for every 2,443 um2 of core, which is the
+density of a 49 um pitch. The two rows form a checkerboard, so every part of
+the core has both nets within about 35 um, apart from the register file
+corner, whose power is small.
+
+Estimated drop
+--------------
+
+The drop limit is 2% of the supply on each net. IR drop is judged at the
+workload's power with 2 mW for each macro. The power is estimated at about
+30 mW, 16 of it in the macros. The average is 1.6 W/mm2 and the density over
+each macro pair is 5.3 W/mm2.
+
+The estimate scales a known case. Fed at one point per bump at a 50 um pitch
+and this power density, the mesh drops 2.7% and the block's own rails,
+straps and via stacks 0.2% (see *Davangere-MAP design review*, finding R10).
+Around a feed, the mesh drop of a bump whose region of radius R draws a
+uniform current grows as ln(R / r) - (1 - r^2 / R^2) / 2, where r is the
+radius over which the current enters the mesh. With R = 28 um, one point
+(r about 0.8 um, one strap) gives 3.06 and a pad fed at all its crossings (r
+about 8 um) gives 0.79. The mesh share falls to 2.7% x 0.79 / 3.06 = 0.70%,
+and the estimate is about 0.9% per net with the block's own 0.2%. It leaves
+out the benefit of having the macro pairs' current directly under their
+bumps.
+
+This figure is an estimate. It rests on the assumed power, the 2 mW per
+macro and a scaled case, and it stands until the sign-off ir run gives the
+drop per net.
+
+Scan
+====
+
+Ten chains are stitched, each in one clock domain, so that no lockup latch is
+needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Chain
+     - Clock
+     - Contents
+   * - 0 to 3
+     - clk_rx0 to clk_rx3
+     - the lane's receive front, transcoder, FIFO write side and storage
+   * - 4 to 7
+     - clk_otn
+     - the clk_otn logic of lanes 0 to 3
+   * - 8
+     - clk_otn
+     - shared clk_otn logic (calendar, port registers, shared synchronizers)
+   * - 9
+     - clk_cfg
+     - register file
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Flip-flops are swapped
+to scan flip-flops after the floorplan and stitched by location after global
+placement. Chain lengths are measured after stitching. No chain ends on a
+synchronizer's first stage. ASAP7's scan flip-flop has only an inverted
+output, so data inverts along a chain, and the scan shift simulation accounts
+for it.
+
+``scan_en`` has its own buffer tree from its west pin. ``test_mode`` holds
+every synchronized reset released and turns on the test enable of every clock
+gate, so that every register shifts. In shift mode every clock runs at
+100 MHz from its own port, ``scan_en`` and ``test_mode`` are 1, and the scan
+ports have 3 ns each way. In functional mode both are 0.
+
+Figures to be measured
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 24 16
+
+   * - Figure
+     - Target
+     - Run
+     - Value
+   * - lowest lane's blocks per 1,000 clk_rx cycles
+     - 249.9 or more
+     - workload
+     - to be measured
+   * - lost and repeated blocks
+     - 0
+     - workload, ppm, outage
+     - to be measured
+   * - held latency per lane (mean S, in bits and ns)
+     - D within 72 bits
+     - workload
+     - to be measured
+   * - largest deviation of S from D, pulses beyond 65 bits
+     - 72 bits
+     - workload, ppm
+     - to be measured
+   * - per-block spread per frame
+     - up to 5.6 block periods
+     - workload
+     - to be measured
+   * - standard-cell area after scan swap, placed instances
+     - about 7,000 um2, about 50,000
+     - trial synthesis
+     - to be measured
+   * - utilization
+     - 52%
+     - floorplan check
+     - to be measured
+   * - insertion, skew and offsets per clock
+     - see Targets
+     - clock-tree skew script
+     - to be measured
+   * - hold buffers
+     - 8% of standard-cell area
+     - hold-buffer script on the routed design
+     - to be measured
+   * - SLVT share
+     - 32% of instances
+     - SLVT script on the routed design
+     - to be measured
+   * - static drop per net
+     - 2%
+     - sign-off ir
+     - estimate 0.9%
