@@ -1,0 +1,94 @@
+// Output calendar and south port
+
+module output_calendar (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        otn_frame,
+  input  logic        otn_grant,
+  output logic [3:0]  frame_strobe,
+  output logic [3:0]  slot_strobe,
+  input  logic [95:0] lane_word [4],
+  output logic [95:0] otn_data,
+  output logic [1:0]  otn_lane,
+  output logic        otn_valid);
+
+  // Tag stages hold edges 2 to 7
+  localparam int TAG_STAGES = 6;
+
+  logic                  frame_in;
+  logic                  grant_in;
+  logic [1:0]            grant_index;
+  logic [1:0]            grant_lane;
+  logic [TAG_STAGES-1:0] tag_valid;
+  logic [1:0]            tag_lane [TAG_STAGES];
+
+  // Register the south inputs at the pins (edge 1)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_in <= 1'b0;
+      grant_in <= 1'b0;
+    end else begin
+      frame_in <= otn_frame;
+      grant_in <= otn_grant;
+    end
+  end
+
+  // Number the grants from the frame pulse; a grant with the pulse is grant 0
+  assign grant_lane = frame_in ? 2'd0 : grant_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_index <= 2'd0;
+    end else if (frame_in) begin
+      grant_index <= {1'b0, grant_in};
+    end else if (grant_in) begin
+      grant_index <= grant_index + 2'd1;
+    end
+  end
+
+  // Send the strobes to the lanes (edge 2). Each lane gets its own copy of
+  // the frame strobe, placed in that lane, because both strobes feed the
+  // lane's one-cycle slot decision and must not cross the strip in that cycle.
+  // Synthesis must keep the four equal registers apart.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_strobe <= 4'd0;
+      slot_strobe <= 4'd0;
+    end else begin
+      frame_strobe <= {4{frame_in}};
+      for (int lane = 0; lane < 4; lane++) begin
+        slot_strobe[lane] <= grant_in && grant_lane == 2'(lane);
+      end
+    end
+  end
+
+  // Carry the lane tag beside the lane pipelines (edges 2 to 7)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_valid <= '0;
+      for (int stage = 0; stage < TAG_STAGES; stage++) begin
+        tag_lane[stage] <= 2'd0;
+      end
+    end else begin
+      tag_valid <= {tag_valid[TAG_STAGES-2:0], grant_in};
+      tag_lane[0] <= grant_lane;
+      for (int stage = 1; stage < TAG_STAGES; stage++) begin
+        tag_lane[stage] <= tag_lane[stage-1];
+      end
+    end
+  end
+
+  // Select the tagged lane word into the port registers (edge 8)
+  always_ff @(posedge clk) begin
+    if (reset || !tag_valid[TAG_STAGES-1]) begin
+      otn_data <= '0;
+      otn_lane <= 2'd0;
+      otn_valid <= 1'b0;
+    end else begin
+      otn_data <= lane_word[tag_lane[TAG_STAGES-1]];
+      otn_lane <= tag_lane[TAG_STAGES-1];
+      otn_valid <= 1'b1;
+    end
+  end
+
+endmodule
