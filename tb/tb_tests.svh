@@ -1,0 +1,1536 @@
+// Runs of the testbench
+
+  // Self-checks of the bench's own code tables
+  static task automatic self_check_tables();
+    int faults;
+    logic rd;
+    logic [79:0] symbols;
+    logic [79:0] decoded;
+    build_decode_tables(faults);
+    if (faults != 0) begin
+      fail($sformatf("8b/10b tables: %0d faults in the bench's own tables", faults));
+    end
+
+    // Check codes given by the specification
+    if (encode_8b10b(1'b1, 8'hBC, 1'b0, rd) != 10'b0101111100 || rd != 1'b1) begin
+      fail("8b/10b: K28.5 at RD- is not 0101111100 (j..a)");
+    end
+    if (encode_8b10b(1'b1, 8'hBC, 1'b1, rd) != ~10'b0101111100 || rd != 1'b0) begin
+      fail("8b/10b: K28.5 at RD+ is not the complement");
+    end
+    if (encode_8b10b(1'b0, 8'hB5, 1'b0, rd) != 10'b0101010101 || rd != 1'b0) begin
+      fail("8b/10b: D21.5 is not 1010101010");
+    end
+
+    // Eight error symbols make the replacement block
+    for (int i = 0; i < 8; i++) begin
+      symbols[10 * i +: 10] = 10'h200;
+    end
+    if (transcode(symbols) != REPLACEMENT) begin
+      fail($sformatf("transcoder: eight errors give %h, not the replacement block", transcode(symbols)));
+    end
+    if (!untranscode(REPLACEMENT, decoded) || decoded != symbols) begin
+      fail("transcoder: the replacement block does not decode to eight errors");
+    end
+
+    // Round trips over random symbol mixes
+    for (int trial = 0; trial < 2000; trial++) begin
+      for (int i = 0; i < 8; i++) begin
+        case (random32() % 4)
+          0: symbols[10 * i +: 10] = {2'b01, control_symbol(random_range(0, 11))};
+          1: symbols[10 * i +: 10] = (random32() % 3 == 0) ? 10'h200 : {2'b00, 8'(random32())};
+          default: symbols[10 * i +: 10] = {2'b00, 8'(random32())};
+        endcase
+      end
+      if (!untranscode(transcode(symbols), decoded) || decoded != normal_symbols(symbols)) begin
+        fail($sformatf("transcoder round trip of %h gives %h", symbols, decoded));
+      end
+    end
+    check_vectors();
+  endtask
+
+  // Register read-back with what the bench knows of each register
+
+  static task automatic check_all_registers(input string when);
+    logic [31:0] data;
+    longint frame;
+    int position;
+    cfg_expect(ADDR_ID, ID_VALUE, when);
+    cfg_read(ADDR_PARAMS, data);
+    if (int'(data) != fifo_entries) begin
+      fail($sformatf("%s: PARAMS reads %h, earlier %0d", when, data, fifo_entries));
+    end
+    cfg_expect(ADDR_RESET_STATE, 32'd0, when);
+    cfg_expect(ADDR_ALARM, 32'(alarm_expected), when);
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_expect(lane_address(lane, REG_DEPTH), 32'(cfg_depth[lane]), when);
+      cfg_expect(lane_address(lane, REG_SLOTS), 32'(cfg_slots[lane]), when);
+      cfg_expect(lane_address(lane, REG_CM_NOMINAL), 32'(cfg_cm_nominal[lane]), when);
+      cfg_expect(lane_address(lane, REG_HF_LENGTH), 32'(cfg_hf_length[lane]), when);
+
+      // Receive status: locked at the bench's bit offset
+      cfg_read(lane_address(lane, REG_RX_STATUS), data);
+      if (data[1:0] != 2'd2 || data[2] || int'(data[7:3]) != bit_offset[lane] || data[31:24] != 0) begin
+        fail($sformatf("%s: lane %0d RX_STATUS %h, expected LOCK, no LOS, offset %0d", when, lane, data, bit_offset[lane]));
+      end
+      cfg_read(lane_address(lane, REG_RX_ERRORS), data);
+      cfg_read(lane_address(lane, REG_RX_FIFO), data);
+      if (rx_dropped_known[lane] && longint'(data[15:0]) != rx_dropped_base[lane]) begin
+        fail($sformatf("%s: lane %0d RX_FIFO dropped blocks %0d, before %0d", when, lane, data[15:0], rx_dropped_base[lane]));
+      end
+
+      // Lane status on clk_otn
+      frame = frame_count;
+      position = odu_cycle_in_frame;
+      cfg_read(lane_address(lane, REG_OTN_STATUS), data);
+      if (data[14] || data[15] || int'(data[23:16]) != effective_depth(cfg_depth[lane]) || data[31:24] != 0) begin
+        fail($sformatf("%s: lane %0d OTN_STATUS %h, expected RUN, clock present, depth %0d", when, lane, data,
+                       effective_depth(cfg_depth[lane])));
+      end
+      if (frame == frame_count && position > 80 && frame_count_seen[lane][fr(frame)] &&
+          int'(data[13:0]) != frame_cm[lane][fr(frame)]) begin
+        fail($sformatf("%s: lane %0d OTN_STATUS Cm %0d, count word says %0d", when, lane, data[13:0], frame_cm[lane][fr(frame)]));
+      end
+      frame = frame_count;
+      cfg_read(lane_address(lane, REG_OTN_LATENCY), data);
+      if (frame == frame_count && frame_synced[lane][fr(frame - 1)] && int'(data[29:16]) != frame_slots_got[lane][fr(frame - 1)]) begin
+        fail($sformatf("%s: lane %0d OTN_LATENCY slots %0d, the lane got %0d", when, lane, data[29:16],
+                       frame_slots_got[lane][fr(frame - 1)]));
+      end
+      if (data[31:30] != 0) begin
+        fail($sformatf("%s: lane %0d OTN_LATENCY unused bits %h", when, lane, data));
+      end
+      cfg_read(lane_address(lane, REG_OTN_EVENTS), data);
+      if (data[15:8] != 0) begin
+        fail($sformatf("%s: lane %0d OTN_EVENTS shows %0d parity errors", when, lane, data[15:8]));
+      end
+      frame = frame_count;
+      position = odu_cycle_in_frame;
+      cfg_read(lane_address(lane, REG_OTN_RESIDUE), data);
+      if (frame == frame_count && position > 80 && frame_count_seen[lane][fr(frame)] &&
+          int'(data[9:0]) != frame_residue[lane][fr(frame)]) begin
+        fail($sformatf("%s: lane %0d OTN_RESIDUE R %0d, count word says %0d", when, lane, data[9:0], frame_residue[lane][fr(frame)]));
+      end
+      if (data[15:10] != 0 || data[31:24] != 0) begin
+        fail($sformatf("%s: lane %0d OTN_RESIDUE unused bits %h", when, lane, data));
+      end
+    end
+  endtask
+
+  static task automatic note_dropped();
+    logic [31:0] data;
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_read(lane_address(lane, REG_RX_FIFO), data);
+      rx_dropped_base[lane] = longint'(data[15:0]);
+      rx_dropped_known[lane] = 1'b1;
+    end
+  endtask
+
+  // Hold the stored content to the specification's bound of -72 to +71 bits over frames
+  static function automatic void content_check(input int lane, input longint first, input longint last, input string run,
+                                               output int taken);
+    int depth_bits;
+    longint deviation;
+    longint largest;
+    int beyond;
+    depth_bits = 65 * effective_depth(frame_depth_cfg[lane][fr(last)]);
+    largest = 0;
+    beyond = 0;
+    taken = 0;
+    for (longint f = first; f <= last; f++) begin
+      if (frame_content_read[lane][fr(f)]) begin
+        taken++;
+        deviation = frame_content_register[lane][fr(f)] - depth_bits;
+        if ((deviation < 0 ? -deviation : deviation) > (largest < 0 ? -largest : largest)) begin
+          largest = deviation;
+        end
+        if (deviation > 65 || deviation < -65) begin
+          beyond++;
+        end
+        if (deviation < -72 || deviation > 71) begin
+          fail($sformatf("lane %0d frame %0d stored content %0d bits, %0d from the depth, outside -72..+71", lane, f,
+                         frame_content_register[lane][fr(f)], deviation));
+        end
+      end
+    end
+    $display("FIGURE %s_lane%0d_content_largest_deviation_bits %0d", run, lane, largest);
+    $display("FIGURE %s_lane%0d_content_pulses_beyond_65_bits %0d", run, lane, beyond);
+  endfunction
+
+  // Helpers for disturbances
+
+  // Blocks a disturbance of this length may lose, with the buffer and FIFO content on top
+  static function automatic longint loss_bound(input real duration_ns);
+    return longint'(duration_ns / (4.0 * rx_period_nominal)) + longint'(effective_depth(run_depth)) +
+           longint'(fifo_entries) + 24;
+  endfunction
+
+  // After a relock the first block delivered is the one that starts the confirming hyperframe. K28.5 is held
+  // back from the start of the disturbance, so the first one sent after it starts VERIFY.
+  static task automatic expect_relock(input int lane, input longint from_index, input real started);
+    longint first;
+    longint second;
+    first = -1;
+    second = -1;
+    while (second < 0) begin
+      #(rx_period_nominal);
+      if (first < 0) begin
+        first = hyperframe_from(lane, from_index);
+      end
+      if (first >= 0) begin
+        second = hyperframe_from(lane, first + 1);
+      end
+    end
+    disturb_end(lane, second, loss_bound($realtime - started));
+  endtask
+
+  // Wait for a lane to relock after a receive reset; if it does not, tell which HF_LENGTH the lane holds
+  static task automatic wait_relock(input int lane, input string when);
+    logic [31:0] data;
+    logic [31:0] reset_state;
+    real start;
+    start = $realtime;
+    while (disturb_state[lane] != 0 && $realtime - start < 6000.0) begin
+      #(20.0);
+    end
+    if (disturb_state[lane] == 0) begin
+      return;
+    end
+    cfg_read(lane_address(lane, REG_RX_STATUS), data);
+    cfg_read(ADDR_RESET_STATE, reset_state);
+    fail($sformatf("%s: lane %0d delivers nothing 6 us after its reset, RX_STATUS %h, RESET_STATE %h", when, lane, data,
+                   reset_state));
+
+    // A loss of signal forces HUNT, which takes the lane's HF_LENGTH at once
+    disturb_end(lane, -1, NEVER);
+    los_request[lane] = 1'b1;
+    #(100.0);
+    k285_quiet_until[lane] = $realtime + 100.0;
+    los_request[lane] = 1'b0;
+    relock_wait(lane, start);
+    if (disturb_state[lane] == 0) begin
+      fail($sformatf("%s: lane %0d locks after a loss of signal, so it held HF_LENGTH %0d and took the bundle sent after its reset only after VERIFY had started",
+                     when, lane, cfg_hf_length[lane]));
+      return;
+    end
+    cfg_write_register(lane_address(lane, REG_HF_LENGTH), 32'(cfg_hf_length[lane]));
+    los_request[lane] = 1'b1;
+    #(100.0);
+    k285_quiet_until[lane] = $realtime + 100.0;
+    los_request[lane] = 1'b0;
+    relock_wait(lane, start);
+    if (disturb_state[lane] == 0) begin
+      fail($sformatf("%s: lane %0d locks only once HF_LENGTH is written again, so the bundle sent after its reset was lost", when, lane));
+    end else begin
+      fail($sformatf("%s: lane %0d does not lock even after HF_LENGTH is written again", when, lane));
+      disturb_state[lane] = 0;
+    end
+  endtask
+
+  static task automatic relock_wait(input int lane, input real started);
+    real start;
+    start = $realtime;
+    while ($realtime - start < 3000.0 && disturb_state[lane] != 0) begin
+      #(20.0);
+    end
+  endtask
+
+  // Wait until a lane delivers client blocks again
+  static task automatic wait_restart(input int lane, input real limit_ns);
+    real start;
+    start = $realtime;
+    while (disturb_state[lane] != 0 && $realtime - start < limit_ns) begin
+      #(20.0);
+    end
+    if (disturb_state[lane] != 0) begin
+      fail($sformatf("lane %0d does not deliver client blocks again within %0.0f ns", lane, limit_ns));
+      disturb_state[lane] = 0;
+    end
+  endtask
+
+  static task automatic rx_reset_pulse(input int lane, input real length_ns, input real quiet_ns);
+    real started;
+    longint mark;
+    disturb_begin(lane);
+    started = $realtime;
+
+    // Hold K28.5 back from the fall, because the first comma search after release takes words sampled in reset
+    k285_quiet_until[lane] = 1.0e18;
+    mark = block_index[lane] + 1;
+    set_rx_reset(lane, 1'b0);
+    #(length_ns);
+    k285_quiet_until[lane] = $realtime + quiet_ns;
+    set_rx_reset(lane, 1'b1);
+    fork
+      expect_relock(lane, mark, started);
+    join_none
+  endtask
+
+  // Runs
+  static task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "ppm": test_ppm();
+      "reset_each": test_reset_each();
+      "reset_all": test_reset_all();
+      "outage": test_outage();
+      "errors": test_errors();
+      "registers": test_registers();
+      "min_depth": test_min_depth();
+      "slots": test_slots();
+      "calendar": test_calendar();
+      "stopped_clock": test_stopped_clock();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run(0);
+      end
+    endcase
+  endtask
+
+  // Sustained traffic, throughput, content and latency figures
+  static task automatic test_workload();
+    longint window_start;
+    longint window_end;
+    int frames;
+    real blocks_per_frame;
+    real lowest;
+    real figure;
+    longint clients;
+    longint rx;
+    longint content_min;
+    longint content_max;
+    real content_sum;
+    longint bench_min;
+    longint bench_max;
+    real bench_sum;
+    int bench_frames;
+    int read_frames;
+    real latency_min;
+    real latency_max;
+    real latency_sum;
+    real spread;
+    int taken;
+    logic [31:0] events_before [4];
+    logic [31:0] fifo_before [4];
+    logic [31:0] status_before [4];
+    logic [31:0] errors_before [4];
+    longint sent_before [4];
+    longint hyperframes_before [4];
+    logic [31:0] data;
+    int remainders;
+    int depth_bits;
+    watchdog_ns = 250000.0;
+    bring_up();
+    content_reader_on = 1'b1;
+    content_reader_status = 1'b1;
+    wait_steady(3, 40);
+    wait_frames(4);
+    note("lanes steady; window opens at the next pulse");
+
+    // Counters at the window start
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_read(lane_address(lane, REG_OTN_EVENTS), events_before[lane]);
+      cfg_read(lane_address(lane, REG_RX_FIFO), fifo_before[lane]);
+      sent_before[lane] = block_index[lane];
+      cfg_read(lane_address(lane, REG_RX_STATUS), status_before[lane]);
+      cfg_read(lane_address(lane, REG_RX_ERRORS), errors_before[lane]);
+      hyperframes_before[lane] = hyperframes_sent[lane];
+    end
+    @(frame_pulse_event);
+    window_start = frame_count;
+    blocks_per_frame = real'(odu_frame_length) * otn_period / (4.0 * rx_period_nominal);
+    frames = int'(16000.0 / blocks_per_frame) + 2;
+    note($sformatf("window of %0d frames from frame %0d, %0.1f blocks per frame", frames, window_start, blocks_per_frame));
+    for (int i = 0; i < frames; i++) begin
+      @(frame_pulse_event);
+      if (i % 10 == 9) begin
+        note($sformatf("window frame %0d of %0d", i + 1, frames));
+      end
+    end
+    window_end = frame_count;
+    wait_otn_cycles(40);
+
+    // Throughput per lane over the window
+    lowest = 1.0e9;
+    depth_bits = 65 * effective_depth(run_depth);
+    for (int lane = 0; lane < 4; lane++) begin
+      clients = 0;
+      content_min = 1 << 30;
+      content_max = -(1 << 30);
+      content_sum = 0.0;
+      bench_min = 1 << 30;
+      bench_max = -(1 << 30);
+      bench_sum = 0.0;
+      bench_frames = 0;
+      read_frames = 0;
+      latency_min = 1.0e9;
+      latency_max = -1.0e9;
+      latency_sum = 0.0;
+      spread = 0.0;
+      for (longint f = window_start; f < window_end; f++) begin
+        clients += frame_clients[lane][fr(f)];
+        if (frame_replacements[lane][fr(f)] != 0) begin
+          fail($sformatf("lane %0d: %0d replacement blocks in window frame %0d", lane, frame_replacements[lane][fr(f)], f));
+        end
+        if (frame_latency_max[lane][fr(f)] - frame_latency_min[lane][fr(f)] > spread) begin
+          spread = frame_latency_max[lane][fr(f)] - frame_latency_min[lane][fr(f)];
+        end
+        if (frame_latency_min[lane][fr(f)] < latency_min) begin
+          latency_min = frame_latency_min[lane][fr(f)];
+        end
+        if (frame_latency_max[lane][fr(f)] > latency_max) begin
+          latency_max = frame_latency_max[lane][fr(f)];
+        end
+        latency_sum += frame_latency_sum[lane][fr(f)];
+      end
+      for (longint f = window_start; f <= window_end; f++) begin
+        if (frame_content_read[lane][fr(f)]) begin
+          read_frames++;
+          content_sum += real'(frame_content_register[lane][fr(f)]);
+          if (frame_content_register[lane][fr(f)] < content_min) begin
+            content_min = frame_content_register[lane][fr(f)];
+          end
+          if (frame_content_register[lane][fr(f)] > content_max) begin
+            content_max = frame_content_register[lane][fr(f)];
+          end
+        end
+        if (frame_content_bench_valid[lane][fr(f)]) begin
+          bench_frames++;
+          bench_sum += real'(frame_content_bench[lane][fr(f)]);
+          if (frame_content_bench[lane][fr(f)] < bench_min) begin
+            bench_min = frame_content_bench[lane][fr(f)];
+          end
+          if (frame_content_bench[lane][fr(f)] > bench_max) begin
+            bench_max = frame_content_bench[lane][fr(f)];
+          end
+        end
+      end
+      rx = frame_rx_cycles[lane][fr(window_end)] - frame_rx_cycles[lane][fr(window_start)];
+      figure = 1000.0 * real'(clients) / real'(rx);
+      if (figure < lowest) begin
+        lowest = figure;
+      end
+      if (clients < 16000) begin
+        fail($sformatf("lane %0d window holds %0d blocks, fewer than 16000", lane, clients));
+      end
+      if (read_frames < (window_end - window_start) - 2 || bench_frames < (window_end - window_start) - 2) begin
+        fail($sformatf("lane %0d content taken at %0d register and %0d bench pulses of %0d", lane, read_frames, bench_frames,
+                       window_end - window_start + 1));
+      end
+      // The bound spans 143 bits, and the bench counts whole blocks, which adds up to 65
+      if (bench_max - bench_min > 143 + 65 + 16) begin
+        fail($sformatf("lane %0d bench count of the content swings %0d..%0d bits", lane, bench_min, bench_max));
+      end
+      remainders = 0;
+      for (int r = 0; r < 65; r++) begin
+        remainders += (data_remainders_seen[lane][r] != 0) ? 1 : 0;
+      end
+      $display("FIGURE lane%0d_blocks_per_kcycle %0.3f", lane, figure);
+      $display("FIGURE lane%0d_window_blocks %0d", lane, clients);
+      $display("FIGURE lane%0d_content_register_bits %0.1f", lane, content_sum / real'(read_frames > 0 ? read_frames : 1));
+      $display("FIGURE lane%0d_content_register_min_bits %0d", lane, content_min);
+      $display("FIGURE lane%0d_content_register_max_bits %0d", lane, content_max);
+      $display("FIGURE lane%0d_content_bench_bits %0.1f", lane, bench_sum / real'(bench_frames > 0 ? bench_frames : 1));
+      $display("FIGURE lane%0d_content_bench_min_bits %0d", lane, bench_min);
+      $display("FIGURE lane%0d_content_bench_max_bits %0d", lane, bench_max);
+      $display("FIGURE lane%0d_latency_mean_ns %0.2f", lane, latency_sum / real'(clients > 0 ? clients : 1));
+      $display("FIGURE lane%0d_latency_min_ns %0.2f", lane, latency_min);
+      $display("FIGURE lane%0d_latency_max_ns %0.2f", lane, latency_max);
+      $display("FIGURE lane%0d_latency_spread_ns %0.2f", lane, spread);
+      $display("FIGURE lane%0d_latency_spread_blocks %0.2f", lane, spread / (4.0 * rx_period_nominal));
+      content_check(lane, window_start, window_end, "workload", taken);
+      $display("lane %0d: %0d of 65 gearbox remainders seen", lane, remainders);
+    end
+    $display("FIGURE lane_blocks_per_kcycle %0.3f", lowest);
+    $display("FIGURE depth_bits %0d", depth_bits);
+
+    // Counters over the window
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_read(lane_address(lane, REG_OTN_EVENTS), data);
+      if (data[7:0] != events_before[lane][7:0] || data[15:8] != 0 || data[23:16] != events_before[lane][23:16] ||
+          data[31:24] != events_before[lane][31:24]) begin
+        fail($sformatf("lane %0d OTN_EVENTS %h at the window end, %h at its start", lane, data, events_before[lane]));
+      end
+      cfg_read(lane_address(lane, REG_RX_FIFO), data);
+      if (data[15:0] != 0 || data[15:0] != fifo_before[lane][15:0]) begin
+        fail($sformatf("lane %0d RX_FIFO dropped blocks %0d", lane, data[15:0]));
+      end
+      if ((longint'(data[31:16]) - longint'(fifo_before[lane][31:16]) - (block_index[lane] - sent_before[lane]) + 65536 + 8) % 65536 > 16) begin
+        fail($sformatf("lane %0d RX_FIFO written count moved %0d, the bench sent %0d", lane,
+                       (longint'(data[31:16]) - longint'(fifo_before[lane][31:16]) + 65536) % 65536, block_index[lane] - sent_before[lane]));
+      end
+      cfg_read(lane_address(lane, REG_RX_STATUS), data);
+      if (data[15:8] != status_before[lane][15:8]) begin
+        fail($sformatf("lane %0d lost lock in the window (lock losses %0d to %0d)", lane, status_before[lane][15:8], data[15:8]));
+      end
+      if ((longint'(data[23:16]) - longint'(status_before[lane][23:16]) - (hyperframes_sent[lane] - hyperframes_before[lane]) + 256 + 2) % 256 > 4) begin
+        fail($sformatf("lane %0d hyperframe counter moved %0d, the bench sent %0d", lane,
+                       (longint'(data[23:16]) - longint'(status_before[lane][23:16]) + 256) % 256,
+                       hyperframes_sent[lane] - hyperframes_before[lane]));
+      end
+      cfg_read(lane_address(lane, REG_RX_ERRORS), data);
+      if (data != errors_before[lane]) begin
+        fail($sformatf("lane %0d RX_ERRORS %h at the window end, %h at its start, with clean traffic", lane, data, errors_before[lane]));
+      end
+    end
+    check_all_registers("after the window");
+    $display("FIGURE lost_blocks %0d", count_lost[0] + count_lost[1] + count_lost[2] + count_lost[3]);
+    $display("FIGURE repeated_blocks %0d", count_repeated[0] + count_repeated[1] + count_repeated[2] + count_repeated[3]);
+    $display("FIGURE cycles %0d", otn_cycle);
+    finish_run(16000);
+  endtask
+
+  // Clock offsets and a slow sweep
+  static task automatic test_ppm();
+    int depth_bits;
+    longint first_frame;
+    int remainders;
+    watchdog_ns = 200000.0;
+    rx_ppm[0] = 100.0;
+    rx_ppm[1] = -100.0;
+    rx_ppm[2] = -100.0;
+    rx_ppm[3] = 100.0;
+    bring_up();
+    content_reader_on = 1'b1;
+    content_reader_status = 1'b1;
+
+    // Sweep lanes 2 and 3 across the offset range while the run lasts
+    fork
+      begin
+        for (int step = 0; step <= 400; step++) begin
+          rx_ppm[2] = -100.0 + 0.5 * real'(step);
+          rx_ppm[3] = 100.0 - 0.5 * real'(step);
+          #(200.0);
+        end
+      end
+    join_none
+    wait_steady(3, 40);
+    wait_frames(3);
+    first_frame = frame_count;
+    note("sweeping lanes 2 and 3 from -100 to +100 ppm and back, lanes 0 and 1 at +100 and -100 ppm");
+    wait_frames(42);
+    wait_otn_cycles(40);
+    depth_bits = 65 * effective_depth(run_depth);
+    for (int lane = 0; lane < 4; lane++) begin
+      int taken;
+      content_check(lane, first_frame, frame_count, "ppm", taken);
+      remainders = 0;
+      for (int r = 0; r < 65; r++) begin
+        remainders += (data_remainders_seen[lane][r] != 0) ? 1 : 0;
+      end
+      note($sformatf("lane %0d at %0.1f ppm: content taken at %0d pulses, %0d of 65 gearbox remainders", lane, rx_ppm[lane],
+                     taken, remainders));
+      if (remainders != 65) begin
+        fail($sformatf("lane %0d passed %0d of the 65 gearbox remainders", lane, remainders));
+      end
+      if (taken < 38) begin
+        fail($sformatf("lane %0d content read at only %0d pulses", lane, taken));
+      end
+      if (count_law_checks[lane] < 30) begin
+        fail($sformatf("lane %0d Cm law checked in only %0d frames", lane, count_law_checks[lane]));
+      end
+    end
+    finish_run(8000);
+  endtask
+
+  // Each reset alone, stepped over pointer values and handshake phases
+
+  static task automatic reset_probe(input int domain, input int lane, input bit write, output logic [31:0] data,
+                             output int cycles);
+    bit aborted;
+    logic [15:0] address;
+    logic [31:0] value;
+    case (domain)
+      0: begin
+        address = write ? lane_address(lane, REG_DEPTH) : lane_address(lane, REG_OTN_STATUS);
+        value = 32'(cfg_depth[lane]);
+      end
+      1: begin
+        address = write ? lane_address(lane, REG_HF_LENGTH) : lane_address(lane, REG_RX_STATUS);
+        value = 32'(cfg_hf_length[lane]);
+      end
+      default: begin
+        address = write ? lane_address(lane, REG_CM_NOMINAL) : lane_address(lane, REG_RX_FIFO);
+        value = 32'(cfg_cm_nominal[lane]);
+      end
+    endcase
+    cfg_access(write, address, value, data, cycles, aborted);
+    if (write && !aborted) begin
+      bundle_push(lane);
+    end
+  endtask
+
+  // Judge a status read made around a domain reset: 0 while in reset, else a real value
+  static function automatic void judge_probe(input int domain, input int lane, input logic [31:0] data, input string when);
+    if (data === 32'hFFFF_FFFF) begin
+      fail($sformatf("%s: status read of lane %0d timed out (0xFFFFFFFF) although its clock runs", when, lane));
+    end else if (data !== 32'd0) begin
+      if (domain == 0 && (int'(data[23:16]) != effective_depth(cfg_depth[lane]) && int'(data[23:16]) != DEPTH_DEFAULT)) begin
+        fail($sformatf("%s: lane %0d OTN_STATUS %h has no plausible depth", when, lane, data));
+      end
+      if (domain == 1 && (data[2] || (data[1:0] == 2'd2 && int'(data[7:3]) != bit_offset[lane]) || data[31:24] != 0)) begin
+        fail($sformatf("%s: lane %0d RX_STATUS %h is not a plausible value", when, lane, data));
+      end
+    end
+  endfunction
+
+  static task automatic test_reset_each();
+    string domains;
+    int events;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    int cycles;
+    int first_cycles;
+    int entries2;
+    real handshake_offset;
+    real reset_start;
+    real phase;
+    int target;
+    int lane;
+    int domain;
+    longint restart_mark;
+    bit probe_write;
+    int covered;
+    int rx_events;
+    int otn_events;
+    int cfg_events;
+    watchdog_ns = 300000.0;
+    if (!$value$plusargs("domain=%s", domains)) begin
+      domains = "all";
+    end
+    run_depth = 24;
+    bring_up();
+    wait_steady(2, 40);
+    note_dropped();
+    check_all_registers("before the resets");
+    entries2 = 2 * fifo_entries;
+    for (int i = 0; i < 32; i++) begin
+      covered_otn_pointer[i] = 0;
+      for (int l = 0; l < 4; l++) begin
+        covered_pointer[l][i] = 0;
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      fifo_restart[l] = restart_index[l];
+    end
+    rx_events = (domains == "all" || domains == "rx") ? entries2 + 4 : 0;
+    otn_events = (domains == "all" || domains == "otn_cfg") ? entries2 : 0;
+    cfg_events = (domains == "all" || domains == "otn_cfg") ? 12 : 0;
+    events = 0;
+
+    // clk_rx resets, one lane at a time, stepped through the write pointer values
+    for (int k = 0; k < rx_events; k++) begin
+      lane = (k < entries2) ? 0 : k - entries2;
+      target = (k < entries2) ? k : random_range(0, entries2 - 1);
+      handshake_offset = -60.0 + real'((k * 37) % 180);
+      phase = real'((k * 7) % 23) * 0.35;
+      probe_write = (k % 2 == 1);
+
+      // Place the reset where the lane has written the target count since its FIFO restarted
+      restart_mark = fifo_restart[lane] + 2 * entries2 + target;
+      while (block_index[lane] < restart_mark + 1) begin
+        #(rx_period_nominal);
+      end
+      while ((block_index[lane] - 1 - fifo_restart[lane]) % entries2 != target) begin
+        #(rx_period_nominal);
+      end
+      #(phase);
+      reset_start = $realtime + (handshake_offset > 0.0 ? handshake_offset : 0.0);
+      covered_pointer[lane][target]++;
+      fork
+        begin
+          if (handshake_offset < 0.0) begin
+            #(-handshake_offset);
+          end
+          reset_probe(1, lane, probe_write, data, cycles);
+          if (!probe_write) begin
+            judge_probe(1, lane, data, $sformatf("rx reset %0d probe", k));
+          end
+        end
+        begin
+          if (handshake_offset > 0.0) begin
+            #(handshake_offset);
+          end
+          rx_reset_pulse(lane, RESET_MIN_NS, 200.0);
+        end
+      join
+
+      // Access in the first cycle after the reset ends
+      reset_probe(1, lane, 1'b0, first_data, first_cycles);
+      judge_probe(1, lane, first_data, $sformatf("rx reset %0d first access", k));
+      wait_relock(lane, $sformatf("rx reset %0d", k));
+      fifo_restart[lane] = restart_index[lane];
+      check_all_registers($sformatf("after rx reset %0d of lane %0d", k, lane));
+      events++;
+      note($sformatf("rx reset %0d on lane %0d at write pointer %0d, probe %0d ns %s", k, lane, target,
+                     int'(handshake_offset), probe_write ? "write" : "read"));
+    end
+
+    // clk_otn resets inside the first part of a frame, stepped through lane 0's pointer values
+    for (int k = 0; k < otn_events; k++) begin
+      target = k;
+      handshake_offset = -60.0 + real'((k * 41) % 180);
+      phase = real'((k * 5) % 17) * 0.23;
+      probe_write = (k % 2 == 0);
+      @(frame_pulse_event);
+      #(120.0);
+      while ((block_index[0] - 1 - fifo_restart[0]) % entries2 != target) begin
+        #(rx_period_nominal);
+      end
+      #(phase);
+      covered_otn_pointer[target]++;
+      for (int l = 0; l < 4; l++) begin
+        disturb_begin(l);
+      end
+      fork
+        begin
+          if (handshake_offset < 0.0) begin
+            #(-handshake_offset);
+          end
+          reset_probe(0, k % 4, probe_write, data, cycles);
+          if (!probe_write) begin
+            judge_probe(0, k % 4, data, $sformatf("otn reset %0d probe", k));
+          end
+        end
+        begin
+          if (handshake_offset > 0.0) begin
+            #(handshake_offset);
+          end
+          set_otn_reset(1'b0);
+          #(RESET_MIN_NS);
+          set_otn_reset(1'b1);
+          for (int l = 0; l < 4; l++) begin
+            demap_sync_after_cycle[l] = otn_cycle + 20;
+            disturb_end(l, -1, NEVER);
+            disturb_latest_first[l] = block_index[l] + 5;
+          end
+        end
+      join
+      reset_probe(0, k % 4, 1'b0, first_data, first_cycles);
+      judge_probe(0, k % 4, first_data, $sformatf("otn reset %0d first access", k));
+      for (int l = 0; l < 4; l++) begin
+        wait_restart(l, 8000.0);
+        fifo_restart[l] = restart_index[l];
+      end
+      wait_frames(1);
+      check_all_registers($sformatf("after otn reset %0d", k));
+      events++;
+      note($sformatf("otn reset %0d at lane 0 pointer %0d, probe %0d ns %s", k, target, int'(handshake_offset),
+                     probe_write ? "write" : "read"));
+    end
+
+    // clk_cfg resets just after a pulse, so the configuration is written again before the next one
+    for (int k = 0; k < cfg_events; k++) begin
+      handshake_offset = -40.0 + real'((k * 17) % 120);
+      probe_write = (k % 2 == 1);
+      @(frame_pulse_event);
+      #(40.0 + real'(k) * 3.1);
+      fork
+        begin
+          if (handshake_offset < 0.0) begin
+            #(-handshake_offset);
+          end
+          reset_probe(2, k % 4, probe_write, data, cycles);
+        end
+        begin
+          if (handshake_offset > 0.0) begin
+            #(handshake_offset);
+          end
+          set_cfg_reset(1'b0);
+          #(RESET_MIN_NS);
+          set_cfg_reset(1'b1);
+        end
+      join
+
+      // First-cycle access, defaults, then the configuration again
+      cfg_expect(ADDR_ID, ID_VALUE, $sformatf("first access after cfg reset %0d", k));
+      for (int l = 0; l < 4; l++) begin
+        cfg_expect(lane_address(l, REG_SLOTS), 32'(SLOTS_DEFAULT), $sformatf("after cfg reset %0d", k));
+        cfg_write_register(lane_address(l, REG_SLOTS), 32'(run_slots));
+        cfg_expect(lane_address(l, REG_DEPTH), 32'(DEPTH_DEFAULT), $sformatf("after cfg reset %0d", k));
+        cfg_write_register(lane_address(l, REG_DEPTH), 32'(run_depth));
+        cfg_expect(lane_address(l, REG_CM_NOMINAL), 32'(CM_NOMINAL_DEFAULT), $sformatf("after cfg reset %0d", k));
+        cfg_write_register(lane_address(l, REG_CM_NOMINAL), 32'(run_cm_nominal));
+      end
+      for (int l = 0; l < 4; l++) begin
+        cfg_expect(lane_address(l, REG_HF_LENGTH), 32'(HF_LENGTH_DEFAULT), $sformatf("after cfg reset %0d", k));
+        cfg_write_register(lane_address(l, REG_HF_LENGTH), 32'(run_hf));
+      end
+      wait_frames(1);
+      check_all_registers($sformatf("after cfg reset %0d", k));
+      events++;
+      note($sformatf("cfg reset %0d, probe %0d ns %s", k, int'(handshake_offset), probe_write ? "write" : "read"));
+    end
+
+    // Coverage of the pointer values
+    covered = 0;
+    for (int i = 0; i < entries2; i++) begin
+      covered += (covered_pointer[0][i] != 0) ? 1 : 0;
+    end
+    if (rx_events > 0) begin
+      note($sformatf("lane 0 rx resets covered %0d of %0d write pointer values", covered, entries2));
+      if (covered != entries2) begin
+        fail("rx resets missed write pointer values");
+      end
+    end
+    covered = 0;
+    for (int i = 0; i < entries2; i++) begin
+      covered += (covered_otn_pointer[i] != 0) ? 1 : 0;
+    end
+    if (otn_events > 0) begin
+      note($sformatf("otn resets covered %0d of %0d lane 0 pointer values", covered, entries2));
+      if (covered != entries2) begin
+        fail("otn resets missed pointer values");
+      end
+    end
+    note($sformatf("%0d resets done", events));
+    finish_run(1000);
+  endtask
+
+  // All resets together from random points in the traffic
+  static task automatic test_reset_all();
+    logic [31:0] data;
+    watchdog_ns = 200000.0;
+    bring_up();
+    wait_steady(2, 40);
+    for (int k = 0; k < 3; k++) begin
+      #(random_real(100.0, 2000.0));
+      note($sformatf("all resets together, event %0d", k));
+      for (int l = 0; l < 4; l++) begin
+        disturb_begin(l);
+        k285_quiet_until[l] = 1.0e18;
+      end
+      set_otn_reset(1'b0);
+      set_cfg_reset(1'b0);
+      for (int l = 0; l < 4; l++) begin
+        set_rx_reset(l, 1'b0);
+      end
+      #(RESET_MIN_NS);
+      for (int l = 0; l < 4; l++) begin
+        set_rx_reset(l, 1'b1);
+      end
+      set_cfg_reset(1'b1);
+      set_otn_reset(1'b1);
+
+      // Reset values, read in the first cycles after the resets end
+      cfg_expect(ADDR_ID, ID_VALUE, "after all resets");
+      cfg_expect(ADDR_RESET_STATE, 32'd0, "after all resets");
+      cfg_expect(ADDR_ALARM, 32'd0, "after all resets");
+      for (int l = 0; l < 4; l++) begin
+        cfg_expect(lane_address(l, REG_DEPTH), 32'(DEPTH_DEFAULT), "after all resets");
+        cfg_expect(lane_address(l, REG_SLOTS), 32'(SLOTS_DEFAULT), "after all resets");
+        cfg_expect(lane_address(l, REG_CM_NOMINAL), 32'(CM_NOMINAL_DEFAULT), "after all resets");
+        cfg_expect(lane_address(l, REG_HF_LENGTH), 32'(HF_LENGTH_DEFAULT), "after all resets");
+        cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+        if (data[23:0] != 0) begin
+          fail($sformatf("lane %0d OTN_EVENTS %h after all resets", l, data));
+        end
+        cfg_read(lane_address(l, REG_OTN_RESIDUE), data);
+        if (data != 0) begin
+          fail($sformatf("lane %0d OTN_RESIDUE %h after all resets", l, data));
+        end
+        cfg_read(lane_address(l, REG_RX_STATUS), data);
+        if (data[1:0] == 2'd2 || data[15:8] != 0) begin
+          fail($sformatf("lane %0d RX_STATUS %h after all resets: no lock and no lock losses expected yet", l, data));
+        end
+      end
+      program_all();
+      release_hyperframes(60.0);
+      for (int l = 0; l < 4; l++) begin
+        demap_sync_after_cycle[l] = otn_cycle + 20;
+        disturb_end(l, -1, NEVER);
+        disturb_latest_first[l] = block_index[l] + 5;
+      end
+      for (int l = 0; l < 4; l++) begin
+        wait_restart(l, 10000.0);
+      end
+      wait_frames(2);
+      note_dropped();
+      check_all_registers($sformatf("after all resets %0d", k));
+    end
+    wait_frames(3);
+    finish_run(2000);
+  endtask
+
+  // A 10 us receive reset and a loss of signal in mid-frame
+  static task automatic test_outage();
+    logic [31:0] events_before [4];
+    logic [31:0] data;
+    real started;
+    longint mark;
+    int disturbed;
+    watchdog_ns = 200000.0;
+    bring_up();
+    content_reader_on = 1'b1;
+    wait_steady(3, 40);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events_before[l]);
+    end
+
+    // Receive reset of lane 1 for 10 us, started in mid-frame
+    @(frame_pulse_event);
+    wait_otn_cycles(random_range(300, 1500));
+    note("rst_rx1_n low for 10 us");
+    rx_reset_pulse(1, 10000.0, 200.0);
+    wait_restart(1, 8000.0);
+    note("lane 1 delivers client blocks again");
+    wait_frames(4);
+
+    // Loss of signal on lane 2 for 3 us, in mid-frame
+    @(frame_pulse_event);
+    wait_otn_cycles(random_range(300, 1500));
+    note("loss of signal on lane 2 for 3 us");
+    disturb_begin(2);
+    started = $realtime;
+    k285_quiet_until[2] = 1.0e18;
+    mark = block_index[2] + 1;
+    los_request[2] = 1'b1;
+    #(3000.0);
+    k285_quiet_until[2] = $realtime + 200.0;
+    los_request[2] = 1'b0;
+    fork
+      expect_relock(2, mark, started);
+    join_none
+    wait_restart(2, 8000.0);
+    note("lane 2 delivers client blocks again");
+    wait_frames(6);
+
+    // Events: disturbed frames counted, no underrun
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      disturbed = int'(data[31:24] - events_before[l][31:24]);
+      if (data[7:0] != events_before[l][7:0]) begin
+        fail($sformatf("lane %0d counted %0d underruns over the outages", l, data[7:0] - events_before[l][7:0]));
+      end
+      if ((l == 1 && disturbed < 5) || (l == 2 && disturbed < 2) || ((l == 0 || l == 3) && disturbed != 0)) begin
+        fail($sformatf("lane %0d counted %0d disturbed frames", l, disturbed));
+      end
+      note($sformatf("lane %0d: %0d disturbed frames", l, disturbed));
+    end
+    finish_run(3000);
+  endtask
+
+  // Line errors, loss of signal, loss and regain of hyperframe lock
+  static task automatic test_errors();
+    logic [31:0] errors_before [4];
+    logic [31:0] status_before [4];
+    logic [31:0] data;
+    longint violations_before [4];
+    longint disparity_before [4];
+    longint hyperframes_before [4];
+    real started;
+    longint mark;
+    longint mark2;
+    watchdog_ns = 200000.0;
+    bring_up();
+    wait_steady(2, 40);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_ERRORS), errors_before[l]);
+      cfg_read(lane_address(l, REG_RX_STATUS), status_before[l]);
+      violations_before[l] = violations_sent[l];
+      disparity_before[l] = disparity_sent[l];
+      hyperframes_before[l] = hyperframes_sent[l];
+    end
+
+    // Code violations on lane 0, disparity errors on lane 1, both on lane 3
+    note("code violations and disparity errors");
+    inject_violation[0] = 7;
+    inject_disparity[1] = 7;
+    inject_violation[3] = 4;
+    inject_disparity[3] = 4;
+    while (inject_violation[0] + inject_disparity[1] + inject_violation[3] + inject_disparity[3] > 0) begin
+      #(100.0);
+    end
+    corrupt_k285[0] = 1;
+    wait_frames(2);
+    for (int l = 0; l < 4; l++) begin
+      longint expected_violations;
+      longint expected_disparity;
+      cfg_read(lane_address(l, REG_RX_ERRORS), data);
+      expected_violations = violations_sent[l] - violations_before[l];
+      expected_disparity = disparity_sent[l] - disparity_before[l];
+      if ((longint'(data[15:0]) - longint'(errors_before[l][15:0]) + 65536) % 65536 != expected_violations ||
+          (longint'(data[31:16]) - longint'(errors_before[l][31:16]) + 65536) % 65536 != expected_disparity) begin
+        fail($sformatf("lane %0d RX_ERRORS moved by %0d violations and %0d disparity errors, the line carried %0d and %0d",
+                       l, (longint'(data[15:0]) - longint'(errors_before[l][15:0]) + 65536) % 65536,
+                       (longint'(data[31:16]) - longint'(errors_before[l][31:16]) + 65536) % 65536,
+                       expected_violations, expected_disparity));
+      end
+      note($sformatf("lane %0d: %0d violations and %0d disparity errors sent", l, expected_violations, expected_disparity));
+    end
+    if (violations_sent[0] - violations_before[0] != 8 || disparity_sent[1] - disparity_before[1] != 7 ||
+        violations_sent[3] - violations_before[3] != 4 || disparity_sent[3] - disparity_before[3] != 4) begin
+      fail("bench: injected errors were not decoded as intended by the bench's own decoder");
+    end
+
+    // One and two missing K28.5 keep lock; the corrupted one on lane 0 too
+    note("one, then two missing K28.5 on lane 3");
+    skip_k285[3] = 1;
+    #(hf_words[3] * rx_period_nominal * 3.0);
+    skip_k285[3] = 2;
+    #(hf_words[3] * rx_period_nominal * 4.0);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_STATUS), data);
+      if (data[15:8] != status_before[l][15:8] || data[1:0] != 2'd2) begin
+        fail($sformatf("lane %0d RX_STATUS %h: lock must survive one or two mismatches", l, data));
+      end
+    end
+
+    // Three missing K28.5 lose lock; the lane hunts and locks again
+    note("three missing K28.5 on lane 3");
+    disturb_begin(3);
+    started = $realtime;
+    mark = block_index[3] + 1;
+    skip_k285[3] = 3;
+    while (skip_k285[3] > 0) begin
+      #(rx_period_nominal);
+    end
+    fork
+      expect_relock(3, mark, started);
+    join_none
+
+    // Loss of signal on lane 2
+    note("loss of signal on lane 2 for 600 ns");
+    disturb_begin(2);
+    started = $realtime;
+    k285_quiet_until[2] = 1.0e18;
+    mark2 = block_index[2] + 1;
+    los_request[2] = 1'b1;
+    #(300.0);
+    cfg_read(lane_address(2, REG_RX_STATUS), data);
+    if (data[2] != 1'b1 || data[1:0] != 2'd0) begin
+      fail($sformatf("lane 2 RX_STATUS %h during loss of signal: expected LOS and HUNT", data));
+    end
+    #(300.0);
+    k285_quiet_until[2] = $realtime + 150.0;
+    los_request[2] = 1'b0;
+    fork
+      expect_relock(2, mark2, started);
+    join_none
+    wait_restart(2, 6000.0);
+    wait_restart(3, 6000.0);
+    wait_frames(2);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_STATUS), data);
+      if (int'(data[15:8] - status_before[l][15:8]) != ((l == 2 || l == 3) ? 1 : 0) || data[1:0] != 2'd2) begin
+        fail($sformatf("lane %0d RX_STATUS %h: lock losses %0d before, expected %0d more", l, data, status_before[l][15:8],
+                       (l == 2 || l == 3) ? 1 : 0));
+      end
+      if (l < 2 && (longint'(data[23:16]) - longint'(status_before[l][23:16]) - (hyperframes_sent[l] - hyperframes_before[l]) + 256 + 2) % 256 > 4) begin
+        fail($sformatf("lane %0d hyperframe counter moved %0d, the bench sent %0d", l,
+                       (longint'(data[23:16]) - longint'(status_before[l][23:16]) + 256) % 256, hyperframes_sent[l] - hyperframes_before[l]));
+      end
+    end
+    note($sformatf("error symbols delivered as error codes: %0d", error_symbols_delivered));
+    if (error_symbols_delivered < 20) begin
+      fail($sformatf("only %0d error symbols came out", error_symbols_delivered));
+    end
+    finish_run(1500);
+  endtask
+
+  // Register port: reset values, access rules, domains in reset, clamping
+  static task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    int cycles;
+    logic [15:0] unmapped [$];
+    watchdog_ns = 200000.0;
+
+    // Idle line and no frames, so every status register keeps its reset value
+    odu_run = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      traffic_mode[l] = MODE_IDLE;
+    end
+    set_otn_reset(1'b0);
+    set_cfg_reset(1'b0);
+    for (int l = 0; l < 4; l++) begin
+      set_rx_reset(l, 1'b0);
+    end
+    #(RESET_MIN_NS + 50.0);
+    otn_checks_on = 1'b1;
+    cfg_checks_on = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      set_rx_reset(l, 1'b1);
+    end
+    set_cfg_reset(1'b1);
+    set_otn_reset(1'b1);
+    #(100.0);
+    note("reset values");
+    cfg_expect(ADDR_ID, ID_VALUE, "reset value");
+    read_params();
+    cfg_expect(ADDR_RESET_STATE, 32'd0, "reset value");
+    cfg_expect(ADDR_ALARM, 32'd0, "reset value");
+    for (int l = 0; l < 4; l++) begin
+      cfg_expect(lane_address(l, REG_DEPTH), 32'd100, "reset value");
+      cfg_expect(lane_address(l, REG_SLOTS), 32'd1281, "reset value");
+      cfg_expect(lane_address(l, REG_CM_NOMINAL), 32'd1269, "reset value");
+      cfg_expect(lane_address(l, REG_HF_LENGTH), 32'd32768, "reset value");
+      cfg_expect(lane_address(l, REG_RX_STATUS), 32'd0, "reset value");
+      cfg_expect(lane_address(l, REG_RX_ERRORS), 32'd0, "reset value");
+      cfg_expect(lane_address(l, REG_RX_FIFO), 32'd0, "reset value");
+      cfg_expect(lane_address(l, REG_OTN_STATUS), {8'd0, 8'd100, 1'b0, 1'b1, 14'd1269}, "reset value");
+      cfg_expect(lane_address(l, REG_OTN_LATENCY), 32'd0, "reset value");
+      cfg_expect(lane_address(l, REG_OTN_EVENTS), 32'd0, "reset value");
+      cfg_expect(lane_address(l, REG_OTN_RESIDUE), 32'd0, "reset value");
+    end
+
+    // Write and read back with every bit set, then random values
+    note("write and read-back");
+    for (int l = 0; l < 4; l++) begin
+      cfg_write_register(lane_address(l, REG_DEPTH), 32'hFFFF_FFFF);
+      cfg_expect(lane_address(l, REG_DEPTH), 32'h0000_00FF, "read-back");
+      cfg_write_register(lane_address(l, REG_SLOTS), 32'hFFFF_FFFF);
+      cfg_expect(lane_address(l, REG_SLOTS), 32'h0000_3FFF, "read-back");
+      cfg_write_register(lane_address(l, REG_CM_NOMINAL), 32'hFFFF_FFFF);
+      cfg_expect(lane_address(l, REG_CM_NOMINAL), 32'h0000_3FFF, "read-back");
+      cfg_write_register(lane_address(l, REG_HF_LENGTH), 32'hFFFF_FFFF);
+      cfg_expect(lane_address(l, REG_HF_LENGTH), 32'h0000_FFFF, "read-back");
+    end
+    for (int trial = 0; trial < 3; trial++) begin
+      for (int l = 0; l < 4; l++) begin
+        value = random32();
+        cfg_write_register(lane_address(l, REG_DEPTH), value);
+        value = random32();
+        cfg_write_register(lane_address(l, REG_SLOTS), value);
+        value = random32();
+        cfg_write_register(lane_address(l, REG_CM_NOMINAL), value);
+        value = random32();
+        cfg_write_register(lane_address(l, REG_HF_LENGTH), value);
+      end
+      for (int l = 0; l < 4; l++) begin
+        cfg_expect(lane_address(l, REG_DEPTH), 32'(cfg_depth[l]), "random read-back");
+        cfg_expect(lane_address(l, REG_SLOTS), 32'(cfg_slots[l]), "random read-back");
+        cfg_expect(lane_address(l, REG_CM_NOMINAL), 32'(cfg_cm_nominal[l]), "random read-back");
+        cfg_expect(lane_address(l, REG_HF_LENGTH), 32'(cfg_hf_length[l]), "random read-back");
+      end
+    end
+
+    // Read-only registers ignore writes
+    note("read-only and unmapped addresses");
+    cfg_write_register(ADDR_ID, 32'hFFFF_FFFF);
+    cfg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    cfg_write_register(ADDR_PARAMS, 32'hFFFF_FFFF);
+    cfg_expect(ADDR_PARAMS, 32'(fifo_entries), "PARAMS after a write");
+    cfg_write_register(ADDR_RESET_STATE, 32'hFFFF_FFFF);
+    cfg_expect(ADDR_RESET_STATE, 32'd0, "RESET_STATE after a write");
+    cfg_write_register(ADDR_ALARM, 32'hFFFF_FFFF);
+    cfg_expect(ADDR_ALARM, 32'd0, "ALARM after a write of ones");
+    for (int l = 0; l < 4; l++) begin
+      int offsets [7] = '{REG_RX_STATUS, REG_RX_ERRORS, REG_RX_FIFO, REG_OTN_STATUS, REG_OTN_LATENCY, REG_OTN_EVENTS, REG_OTN_RESIDUE};
+      foreach (offsets[i]) begin
+        cfg_read(lane_address(l, offsets[i]), value);
+        cfg_write_register(lane_address(l, offsets[i]), ~value);
+        cfg_expect(lane_address(l, offsets[i]), value, "status register after a write");
+      end
+    end
+
+    // Unmapped addresses read 0 and ignore writes
+    unmapped = '{16'h0004, 16'h0005, 16'h000F, 16'h0010, 16'h00FF, 16'h0104, 16'h010F, 16'h0113, 16'h011F, 16'h0120 + 16'h0004,
+                 16'h0130, 16'h01FF, 16'h0500, 16'h0600, 16'h0900, 16'h1100, 16'h1000, 16'h8100, 16'h8000, 16'hFFFF,
+                 16'h0424, 16'h0414, 16'h0204, 16'h0301 + 16'h1000};
+    foreach (unmapped[i]) begin
+      cfg_expect(unmapped[i], 32'd0, "unmapped address");
+      cfg_write_register(unmapped[i], 32'hFFFF_FFFF);
+      cfg_expect(unmapped[i], 32'd0, "unmapped address after a write");
+    end
+    for (int l = 0; l < 4; l++) begin
+      cfg_expect(lane_address(l, REG_DEPTH), 32'(cfg_depth[l]), "config after unmapped writes");
+      cfg_expect(lane_address(l, REG_SLOTS), 32'(cfg_slots[l]), "config after unmapped writes");
+      cfg_expect(lane_address(l, REG_CM_NOMINAL), 32'(cfg_cm_nominal[l]), "config after unmapped writes");
+      cfg_expect(lane_address(l, REG_HF_LENGTH), 32'(cfg_hf_length[l]), "config after unmapped writes");
+    end
+    cfg_expect(ADDR_ID, ID_VALUE, "ID after unmapped writes");
+
+    // Back-to-back accesses, request low for one cycle between them
+    note("back-to-back accesses");
+    for (int trial = 0; trial < 24; trial++) begin
+      int l;
+      l = trial % 4;
+      if (trial % 3 == 0) begin
+        cfg_write_register(lane_address(l, REG_DEPTH), 32'(random_range(0, 255)));
+      end else if (trial % 3 == 1) begin
+        cfg_expect(lane_address(l, REG_DEPTH), 32'(cfg_depth[l]), "back-to-back");
+      end else begin
+        cfg_expect(lane_address(l, REG_RX_FIFO), 32'd0, "back-to-back status");
+      end
+    end
+
+    // A request held high after its acknowledge must not be served twice
+    note("request held after the acknowledge");
+    @(negedge clk_cfg);
+    cfg_busy = 1'b1;
+    cfg_req = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = ADDR_ID;
+    cfg_access_write = 1'b0;
+    cycles = 0;
+    while (cfg_ack !== 1'b1 && cycles < 50) begin
+      @(negedge clk_cfg);
+      cycles++;
+    end
+    if (cfg_rdata !== ID_VALUE) begin
+      fail($sformatf("held request: ID reads %h", cfg_rdata));
+    end
+    for (int i = 0; i < 8; i++) begin
+      @(negedge clk_cfg);
+      if (cfg_ack === 1'b1) begin
+        fail("the port served a request that stayed high after its acknowledge");
+      end
+    end
+    cfg_req = 1'b0;
+    cfg_busy = 1'b0;
+    cfg_expect(ADDR_ID, ID_VALUE, "after a held request");
+
+    // Each reset seen in RESET_STATE while its pin is low
+    note("RESET_STATE");
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      if (bit_index == 0) begin
+        set_otn_reset(1'b0);
+      end else begin
+        set_rx_reset(bit_index - 1, 1'b0);
+      end
+      #(60.0);
+      cfg_expect(ADDR_RESET_STATE, 32'(1 << bit_index), "RESET_STATE during a reset");
+      if (bit_index == 0) begin
+        cfg_expect(lane_address(1, REG_OTN_STATUS), 32'd0, "otn status read while clk_otn logic is in reset");
+      end else begin
+        cfg_expect(lane_address(bit_index - 1, REG_RX_STATUS), 32'd0, "rx status read while clk_rx logic is in reset");
+      end
+      #(RESET_MIN_NS);
+      if (bit_index == 0) begin
+        set_otn_reset(1'b1);
+      end else begin
+        set_rx_reset(bit_index - 1, 1'b1);
+      end
+      #(60.0);
+      cfg_expect(ADDR_RESET_STATE, 32'd0, "RESET_STATE after a reset");
+    end
+
+    // Depth clamping seen in OTN_STATUS after a frame pulse
+    note("depth clamping and writes to domains in reset");
+    run_slots = 160;
+    for (int l = 0; l < 4; l++) begin
+      cfg_write_register(lane_address(l, REG_SLOTS), 32'd160);
+      cfg_write_register(lane_address(l, REG_CM_NOMINAL), 32'd158);
+      cfg_write_register(lane_address(l, REG_HF_LENGTH), 32'd64);
+    end
+    odu_nominal(160);
+    odu_cycle_in_frame = 0;
+    odu_run = 1'b1;
+    begin
+      int depths [6] = '{250, 241, 240, 3, 0, 8};
+      foreach (depths[i]) begin
+        cfg_write_register(lane_address(0, REG_DEPTH), 32'(depths[i]));
+        cfg_expect(lane_address(0, REG_DEPTH), 32'(depths[i]), "depth read-back");
+        wait_frames(2);
+        cfg_read(lane_address(0, REG_OTN_STATUS), data);
+        if (int'(data[23:16]) != clamp_int(depths[i], 8, 240)) begin
+          fail($sformatf("depth %0d: OTN_STATUS effective depth %0d, expected %0d", depths[i], data[23:16], clamp_int(depths[i], 8, 240)));
+        end
+      end
+    end
+
+    // SLOTS written as 0 is used as 1, which leaves only the count word and Cm 0
+    cfg_write_register(lane_address(3, REG_SLOTS), 32'd0);
+    cfg_expect(lane_address(3, REG_SLOTS), 32'd0, "SLOTS written as 0");
+    wait_frames(3);
+    cfg_read(lane_address(3, REG_OTN_STATUS), data);
+    if (data[13:0] != 0) begin
+      fail($sformatf("SLOTS 0: lane 3 OTN_STATUS Cm %0d, expected 0", data[13:0]));
+    end
+    cfg_write_register(lane_address(3, REG_SLOTS), 32'd160);
+
+    // A write while clk_otn logic is in reset is applied after it
+    set_otn_reset(1'b0);
+    #(60.0);
+    cfg_write_register(lane_address(1, REG_DEPTH), 32'd37);
+    cfg_expect(lane_address(1, REG_DEPTH), 32'd37, "depth written during otn reset");
+    cfg_expect(lane_address(1, REG_OTN_STATUS), 32'd0, "otn status during otn reset");
+    #(RESET_MIN_NS);
+    set_otn_reset(1'b1);
+    wait_frames(2);
+    cfg_read(lane_address(1, REG_OTN_STATUS), data);
+    if (int'(data[23:16]) != 37) begin
+      fail($sformatf("depth written during otn reset: OTN_STATUS effective depth %0d, expected 37", data[23:16]));
+    end
+
+    // A hyperframe length written while clk_rx logic is in reset is applied after it
+    set_rx_reset(2, 1'b0);
+    #(60.0);
+    cfg_write_register(lane_address(2, REG_HF_LENGTH), 32'd128);
+    hf_words_next[2] = 128;
+    traffic_mode[2] = MODE_CPRI;
+    k285_quiet_until[2] = 1.0e18;
+    #(RESET_MIN_NS);
+    cfg_expect(lane_address(2, REG_RX_STATUS), 32'd0, "rx status during rx reset");
+    k285_quiet_until[2] = $realtime + 200.0;
+    set_rx_reset(2, 1'b1);
+    begin
+      real start;
+      start = $realtime;
+      data = 0;
+      while (data[1:0] != 2'd2 && $realtime - start < 3000.0) begin
+        cfg_read(lane_address(2, REG_RX_STATUS), data);
+      end
+      if (data[1:0] != 2'd2) begin
+        fail($sformatf("lane 2 not locked 3 us after its reset with 128-word hyperframes: RX_STATUS %h", data));
+      end else begin
+        note($sformatf("lane 2 locked %0.0f ns after its reset, hyperframe length 128 applied", $realtime - start));
+      end
+    end
+    finish_run(0);
+  endtask
+
+  // The smallest depth with every block checked
+  static task automatic test_min_depth();
+    logic [31:0] events_before [4];
+    logic [31:0] data;
+    longint first_frame;
+    int taken;
+    watchdog_ns = 200000.0;
+    run_depth = 5;
+    bring_up();
+    content_reader_on = 1'b1;
+    content_reader_status = 1'b1;
+    wait_steady(3, 40);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events_before[l]);
+    end
+    first_frame = frame_count;
+    wait_frames(24);
+    wait_otn_cycles(40);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      if (data[7:0] != events_before[l][7:0] || data[31:24] != events_before[l][31:24]) begin
+        fail($sformatf("lane %0d OTN_EVENTS %h, at the start %h: underruns or disturbed frames at depth 8", l, data, events_before[l]));
+      end
+      content_check(l, first_frame, frame_count, "min_depth", taken);
+      if (taken < 20) begin
+        fail($sformatf("lane %0d content read at only %0d pulses", l, taken));
+      end
+    end
+    finish_run(5000);
+  endtask
+
+  // Frames whose grants differ from P
+  static task automatic test_slots();
+    logic [31:0] events_before [4];
+    logic [31:0] data;
+    longint expected_before [4];
+    int shapes [7] = '{162, 160, 157, 160, 161, 160, 160};
+    watchdog_ns = 200000.0;
+    bring_up();
+    content_reader_on = 1'b1;
+    wait_steady(3, 40);
+    @(frame_pulse_event);
+    wait_otn_cycles(200);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events_before[l]);
+      expected_before[l] = mismatch_expected[l];
+    end
+
+    // More, fewer and uneven grants, each followed by nominal frames
+    note("frames with more, fewer and uneven grants");
+    foreach (shapes[i]) begin
+      odu_next_length.push_back(13 * shapes[i]);
+      odu_next_grants.push_back(i == 4 ? 4 * 160 + 2 : 4 * shapes[i]);
+      odu_next_start.push_back(0);
+    end
+    wait_frames(9);
+    wait_otn_cycles(200);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      if (longint'(data[23:16] - events_before[l][23:16]) != mismatch_expected[l] - expected_before[l]) begin
+        fail($sformatf("lane %0d slot mismatches moved by %0d, expected %0d", l, data[23:16] - events_before[l][23:16],
+                       mismatch_expected[l] - expected_before[l]));
+      end
+      note($sformatf("lane %0d: %0d slot mismatch events", l, mismatch_expected[l] - expected_before[l]));
+    end
+    if (mismatch_expected[0] - expected_before[0] != 3 || mismatch_expected[2] - expected_before[2] != 2) begin
+      fail("bench: the frame script did not make the intended mismatches");
+    end
+    wait_frames(3);
+    finish_run(3000);
+  endtask
+
+  // Frame pulses with and without a coincident grant
+  static task automatic test_calendar();
+    logic [31:0] events_before [4];
+    logic [31:0] data;
+    longint expected_before [4];
+    watchdog_ns = 200000.0;
+    bring_up();
+    content_reader_on = 1'b1;
+    wait_steady(3, 40);
+    @(frame_pulse_event);
+    wait_otn_cycles(200);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events_before[l]);
+      expected_before[l] = mismatch_expected[l];
+    end
+    note("pulses without a coincident grant, in mid-pattern, right after a grant and 20 cycles apart");
+
+    // Grants start one cycle after the pulse
+    odu_next_length.push_back(13 * 160 + 1);
+    odu_next_grants.push_back(4 * 160);
+    odu_next_start.push_back(1);
+
+    // Grants start five cycles after the pulse, and the last grant is the cycle before the next pulse
+    odu_next_length.push_back(13 * 160 + 5);
+    odu_next_grants.push_back(4 * 160);
+    odu_next_start.push_back(5);
+
+    // Coincident grant again
+    odu_next_length.push_back(13 * 160);
+    odu_next_grants.push_back(4 * 160);
+    odu_next_start.push_back(0);
+
+    // The next pulse cuts the pattern in the middle of a group
+    odu_next_length.push_back(13 * 160 - 6);
+    odu_next_grants.push_back(100000);
+    odu_next_start.push_back(0);
+
+    // The last grant of the frame is the cycle before the next pulse
+    odu_next_length.push_back(13 * 159 + 10);
+    odu_next_grants.push_back(100000);
+    odu_next_start.push_back(0);
+
+    // A pulse 20 cycles after the last one keeps Cm and R
+    odu_next_length.push_back(20);
+    odu_next_grants.push_back(100000);
+    odu_next_start.push_back(0);
+
+    for (int i = 0; i < 3; i++) begin
+      odu_next_length.push_back(13 * 160);
+      odu_next_grants.push_back(4 * 160);
+      odu_next_start.push_back(0);
+    end
+    wait_frames(10);
+    wait_otn_cycles(200);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      if (longint'(data[23:16] - events_before[l][23:16]) != mismatch_expected[l] - expected_before[l]) begin
+        fail($sformatf("lane %0d slot mismatches moved by %0d, expected %0d", l, data[23:16] - events_before[l][23:16],
+                       mismatch_expected[l] - expected_before[l]));
+      end
+    end
+    if (close_pulse_checks < 4) begin
+      fail($sformatf("the frame after the 20-cycle frame was checked on %0d lanes", close_pulse_checks));
+    end
+    wait_frames(3);
+    finish_run(3000);
+  endtask
+
+  // A lane clock that stops, and a stopped clk_otn
+  static task automatic test_stopped_clock();
+    logic [31:0] data;
+    int cycles;
+    real started;
+    longint mark;
+    watchdog_ns = 200000.0;
+    bring_up();
+    wait_steady(2, 40);
+    note_dropped();
+
+    // Stop clk_rx2 in mid-frame
+    @(frame_pulse_event);
+    wait_otn_cycles(500);
+    note("clk_rx2 stops");
+    disturb_begin(2);
+    started = $realtime;
+    rx_clock_run[2] = 1'b0;
+    #(200.0);
+    cfg_read_timed(lane_address(2, REG_RX_STATUS), data, cycles);
+    if (data !== 32'hFFFF_FFFF || cycles < STATUS_TIMEOUT || cycles > STATUS_TIMEOUT + 1) begin
+      fail($sformatf("stopped lane: RX_STATUS reads %h after %0d cycles, expected 0xFFFFFFFF after the %0d-cycle timeout",
+                     data, cycles, STATUS_TIMEOUT));
+    end
+    alarm_expected = alarm_expected | 8'h04;
+    cfg_read_timed(lane_address(1, REG_RX_STATUS), data, cycles);
+    if (data[1:0] != 2'd2 || int'(data[7:3]) != bit_offset[1] || cycles > 20) begin
+      fail($sformatf("lane 1 RX_STATUS %h after %0d cycles while lane 2 is stopped", data, cycles));
+    end
+    cfg_read_timed(lane_address(2, REG_RX_ERRORS), data, cycles);
+    if (data !== 32'hFFFF_FFFF || cycles < STATUS_TIMEOUT || cycles > STATUS_TIMEOUT + 1) begin
+      fail($sformatf("stopped lane: second read gives %h after %0d cycles", data, cycles));
+    end
+    cfg_expect(ADDR_ALARM, 32'h0000_0004, "ALARM after a receive status timeout");
+    cfg_read_timed(lane_address(0, REG_OTN_STATUS), data, cycles);
+    if (data[14] || cycles > 20) begin
+      fail($sformatf("lane 0 OTN_STATUS %h after %0d cycles while lane 2 is stopped", data, cycles));
+    end
+    cfg_read(lane_address(2, REG_OTN_STATUS), data);
+    if (!data[15] || !data[14]) begin
+      fail($sformatf("lane 2 OTN_STATUS %h: expected clk_rx lost and REFILL", data));
+    end
+    cfg_write_register(ADDR_ALARM, 32'h0000_0004);
+    cfg_expect(ADDR_ALARM, 32'h0000_0000, "ALARM after clearing");
+    #(1000.0);
+
+    // Start it again without a reset: the late acknowledge must not confuse later reads
+    note("clk_rx2 runs again");
+    rx_clock_run[2] = 1'b1;
+    disturb_end(2, -1, loss_bound($realtime - started));
+    #(200.0);
+    for (int i = 0; i < 3; i++) begin
+      cfg_read_timed(lane_address(2, REG_RX_STATUS), data, cycles);
+      if (data[1:0] != 2'd2 || int'(data[7:3]) != bit_offset[2] || data[2] || cycles > 20) begin
+        fail($sformatf("lane 2 RX_STATUS %h after %0d cycles once its clock runs again", data, cycles));
+      end
+    end
+    wait_restart(2, 6000.0);
+    wait_frames(2);
+
+    // Reset the lane while its clock is stopped
+    note("rst_rx2_n while clk_rx2 is stopped");
+    @(frame_pulse_event);
+    wait_otn_cycles(300);
+    disturb_begin(2);
+    started = $realtime;
+    rx_clock_run[2] = 1'b0;
+    #(100.0);
+    k285_quiet_until[2] = 1.0e18;
+    mark = block_index[2] + 1;
+    set_rx_reset(2, 1'b0);
+    #(60.0);
+    cfg_expect(ADDR_RESET_STATE, 32'h0000_0008, "RESET_STATE with rst_rx2_n low and clk_rx2 stopped");
+    cfg_read_timed(lane_address(2, REG_RX_STATUS), data, cycles);
+    if (data !== 32'd0 || cycles > 10) begin
+      fail($sformatf("lane 2 in reset: RX_STATUS %h after %0d cycles, expected 0 at once", data, cycles));
+    end
+    #(500.0);
+    rx_clock_run[2] = 1'b1;
+    #(RESET_MIN_NS);
+    k285_quiet_until[2] = $realtime + 200.0;
+    set_rx_reset(2, 1'b1);
+    fork
+      expect_relock(2, mark, started);
+    join_none
+    wait_restart(2, 6000.0);
+    wait_frames(2);
+    check_all_registers("after the lane clock stops");
+
+    // Stop clk_otn: otn status reads time out, the port keeps serving the rest
+    note("clk_otn stops; output checks end here");
+    otn_checks_on = 1'b0;
+    otn_clock_run = 1'b0;
+    #(100.0);
+    cfg_read_timed(lane_address(0, REG_OTN_LATENCY), data, cycles);
+    if (data !== 32'hFFFF_FFFF || cycles < STATUS_TIMEOUT || cycles > STATUS_TIMEOUT + 1) begin
+      fail($sformatf("stopped clk_otn: OTN_LATENCY reads %h after %0d cycles", data, cycles));
+    end
+    alarm_expected = alarm_expected | 8'h10;
+    cfg_read_timed(lane_address(3, REG_RX_STATUS), data, cycles);
+    if (data[1:0] != 2'd2 || cycles > 20) begin
+      fail($sformatf("lane 3 RX_STATUS %h after %0d cycles while clk_otn is stopped", data, cycles));
+    end
+    cfg_expect(ADDR_ALARM, 32'h0000_0010, "ALARM after an otn status timeout");
+    cfg_expect(ADDR_ID, ID_VALUE, "ID while clk_otn is stopped");
+    otn_clock_run = 1'b1;
+    #(500.0);
+    cfg_read_timed(lane_address(3, REG_OTN_STATUS), data, cycles);
+    if (data === 32'hFFFF_FFFF || cycles > 20 || int'(data[23:16]) != effective_depth(run_depth)) begin
+      fail($sformatf("lane 3 OTN_STATUS %h after %0d cycles once clk_otn runs again", data, cycles));
+    end
+    finish_run(2000);
+  endtask
