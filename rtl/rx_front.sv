@@ -235,8 +235,8 @@ module rx_front (
 
   // Search the window for K28.5 at every offset
   logic [38:0] search_window;
-  logic [19:0] comma_minus;
-  logic [19:0] comma_plus;
+  logic [31:0] comma_minus;
+  logic [31:0] comma_plus;
   logic        comma_found;
   logic [4:0]  comma_first;
 
@@ -245,6 +245,8 @@ module rx_front (
   always_comb begin
     comma_found = 1'b0;
     comma_first = 5'd0;
+    comma_minus = '0;
+    comma_plus = '0;
     for (int o = 19; o >= 0; o--) begin
       comma_minus[o] = search_window[o +: 10] == COMMA_MINUS;
       comma_plus[o] = search_window[o +: 10] == COMMA_PLUS;
@@ -355,7 +357,7 @@ module rx_front (
   end
 
   // Align the word and carry its block flags
-  logic [38:0] align_window;
+  logic [50:0] align_window;
   logic first_word;
   logic deliver_word;
   logic hyperframe_word;
@@ -363,7 +365,8 @@ module rx_front (
   logic lock_loss_event;
   logic hyperframe_event;
 
-  assign align_window = {data_previous[18:0], data_older};
+  // Pad the window so that every offset code selects defined bits
+  assign align_window = {12'd0, data_previous[18:0], data_older};
 
   always_ff @(posedge clk) begin
     aligned <= align_window[{1'b0, shift} +: 20];

@@ -5,7 +5,7 @@ module synchronizer #(parameter int STAGES = 2, parameter int WIDTH = 1) (
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q);
 
-  logic [STAGES-1:0][WIDTH-1:0] stage;
+  logic [WIDTH-1:0] stage [STAGES];
 
   // Check the stage count
   if (STAGES < 2 || STAGES > 3) begin : gen_stages_check
@@ -14,7 +14,10 @@ module synchronizer #(parameter int STAGES = 2, parameter int WIDTH = 1) (
 
   // Shift the foreign signal through the stages
   always_ff @(posedge clk) begin
-    stage <= {stage[STAGES-2:0], d};
+    stage[0] <= d;
+    for (int index = 1; index < STAGES; index++) begin
+      stage[index] <= stage[index - 1];
+    end
   end
 
   assign q = stage[STAGES-1];
