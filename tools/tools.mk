@@ -1,0 +1,114 @@
+# Team tool commands
+
+DESIGN ?= davangere_map
+BUILD_DIR ?= build/$(DESIGN)
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+TOOL_THREADS ?= 4
+
+# Source list and include folders, read from the design description
+DESIGN_FIELD = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]]))' $(1))
+ifndef RTL_FILES
+RTL_FILES := $(call DESIGN_FIELD,files)
+endif
+ifndef RTL_INCLUDES
+RTL_INCLUDES := $(call DESIGN_FIELD,inc)
+endif
+
+# Slow corner views: LVT first, SLVT allowed, the macro last
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS = \
+  $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/fakeram7_256x34.lib
+# The layout may also resize flip-flops into SLVT
+LAYOUT_LIBS = $(SLOW_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+SLOW_LEFS = \
+  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+
+# Synthesis
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+SYNTH_TOP ?= $(DESIGN)
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_CMD = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/synth.v
+
+$(SYNTH_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SDC) design.json tools/synth.tcl tools/tools.mk tools/cell_report.py
+	mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_DIR)/synth.run.json
+	SYNTH_TOP='$(SYNTH_TOP)' \
+	SYNTH_FILES='$(RTL_FILES)' \
+	SYNTH_INCLUDES='$(RTL_INCLUDES)' \
+	SYNTH_SDC='$(SYNTH_SDC)' \
+	SYNTH_LIBS='$(SLOW_LIBS)' \
+	SYNTH_LEFS='$(SLOW_LEFS)' \
+	SYNTH_RC='$(PLATFORM_DIR)/setRC.tcl' \
+	SYNTH_OUT='$(SYNTH_DIR)' \
+	SYNTH_THREADS='$(TOOL_THREADS)' \
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 tools/cell_report.py --netlist $(SYNTH_DIR)/synth.v --top $(SYNTH_TOP) \
+	  --libs '$(SLOW_LIBS)' --out $(SYNTH_DIR)/cell_count.txt
+	cat $(SYNTH_DIR)/cell_count.txt
+
+# Layout: each stage script runs in a fresh session and exits
+PNR_CMD = laypnr -no_init -no_splash -exit
+
+# Simulation: four-state simulation that compiles and runs at once
+SIM_CMD = poppy sim
+
+# Equivalence of the last netlist of the flow through global placement with the RTL
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
+EQUIV_STAGES = scan_stitch/scan_stitch.v global_place/global_place.v synth/synth.v
+EQUIV_NETLIST ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,$(EQUIV_STAGES))) $(SYNTH_DIR)/synth.v)
+ifndef EQUIV_CLOCKS
+EQUIV_CLOCKS := $(shell python3 -c 'import json; print(",".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+endif
+EQUIV_REMOVED_PORTS ?= scan_out
+EQUIV_HELD_PORTS ?= scan_en=0
+EQUIV_WALL_S ?= 3600
+EQUIV_REF_CMD = gatesyn ref
+EQUIV_CMD = eqcheck --config
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	python3 tools/equiv_run.py \
+	  --top $(DESIGN) \
+	  --netlist $(EQUIV_NETLIST) \
+	  --stages $(SYNTH_DIR)/stages \
+	  --rtl '$(RTL_FILES)' \
+	  --includes '$(RTL_INCLUDES)' \
+	  --libs '$(LAYOUT_LIBS)' \
+	  --clocks '$(EQUIV_CLOCKS)' \
+	  --remove-ports '$(EQUIV_REMOVED_PORTS)' \
+	  --hold '$(EQUIV_HELD_PORTS)' \
+	  --wall $(EQUIV_WALL_S) \
+	  --threads $(TOOL_THREADS) \
+	  --template tools/equiv.yaml.in \
+	  --ref-cmd '$(EQUIV_REF_CMD)' \
+	  --equiv-cmd '$(EQUIV_CMD)' \
+	  --work $(EQUIV_DIR)
+
+# Check that every team tool is installed, and print its version
+TEAM_TOOLS = gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TEAM_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@gatesyn --version
+	@laypnr -version
+	@poppy --version
+	@eqcheck --version
