@@ -3,7 +3,7 @@
 package davangere_pkg;
 
   // Sizing
-  localparam int FIFO_ENTRIES = 8;
+  localparam int FIFO_ENTRIES = 16;
 
   // Word widths
   localparam int BLOCK_BITS = 65;

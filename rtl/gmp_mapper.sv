@@ -141,8 +141,9 @@ module gmp_mapper
     return whole > 7'(BLOCK_BITS) ? 7'(BLOCK_BITS) : whole;
   endfunction
 
-  // Classify the slot: count word first, then the numbered slots
-  assign count_pending = slots == 14'd0;
+  // Classify the slot: count word first, then the numbered slots. Slots
+  // before the first pulse after reset are counted but carry stuff.
+  assign count_pending = slots == 14'd0 && framed;
   assign count_slot = slot_strobe & (frame_strobe | count_pending);
   assign numbered_slot = slot_strobe & !frame_strobe & !count_pending & in_range;
 
@@ -185,7 +186,7 @@ module gmp_mapper
       word_double <= 1'b0;
       word_count <= 1'b0;
     end else begin
-      in_range <= slots < slots_active;
+      in_range <= framed && slots < slots_active;
       if (frame_strobe) begin
         slots <= {13'd0, slot_strobe};
       end else if (slot_strobe && slots != 14'h3FFF) begin
@@ -409,9 +410,10 @@ module gmp_mapper
     end
   end
 
-  // Apply Cm at the pulse and keep it within the new P - 1. The threshold
-  // P - 1 - Cm follows in the same step, so that the prepared accumulator
-  // values are ready before the lane's first numbered slot of the frame.
+  // Apply Cm at the pulse, the nominal count at the first pulse after reset,
+  // and keep it within the new P - 1. The threshold P - 1 - Cm follows in the
+  // same step, so that the prepared accumulator values are ready before the
+  // lane's first numbered slot of the frame.
   assign threshold_signed = {1'b0, slot_limit} - {1'b0, cm_active};
 
   always_ff @(posedge clk) begin
@@ -422,7 +424,9 @@ module gmp_mapper
     end else begin
       if (frame_strobe) begin
         cm_previous <= cm_active[7:0];
-        if (done) begin
+        if (!framed) begin
+          cm_active <= configuration.cm_nominal;
+        end else if (done) begin
           cm_active <= cm_next;
         end
       end else if (step == 6'd1 && threshold_signed[14]) begin

@@ -55,7 +55,9 @@ module lane_buffer
     write_data <= fifo_word;
   end
 
-  // Advance the pointers and count the fill
+  // Advance the pointers and count the fill. A flush in the cycle of a second
+  // read must win over its pointer advance, because the fill already counts
+  // both blocks of the slot.
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= 8'd0;
