@@ -119,7 +119,9 @@ sign-off step that covers it.
        values.
      - medium
      - The ``clock_gate`` wrapper enables its clock while its domain's
-       synchronized reset is asserted.
+       synchronized reset is asserted. The FIFO storage, which has no reset,
+       gives its gates no reset term, because an open gate during a reset of
+       the write end would overwrite entries that the read end can still pop.
      - four-state simulation from an all-unknown start, reset_all (resets
        from random start states).
    * - R10. One feed point per bump gives about 2.9% static drop.

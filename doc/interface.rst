@@ -261,7 +261,9 @@ are numbered from 0 at the frame pulse, and a grant in the cycle of the pulse
 is grant 0 of the new frame. Grant k goes to lane k mod 4 and is that lane's
 slot j = floor(k / 4). Slot 0 carries the lane's count word. Slots 1 to P - 1
 carry data or stuff words by the rule of *Davangere-MAP specification*,
-section Output slots and words, and slots beyond P - 1 carry stuff.
+section Output slots and words, and slots beyond P - 1 carry stuff. After a
+clk_otn reset the grants are numbered from the release until the first frame
+pulse, and the word of every grant before that pulse is a stuff word.
 
 The word for a grant in cycle t is on the output in cycle t + 8, with
 ``otn_valid`` = 1 and ``otn_lane`` = k mod 4. In every other cycle
@@ -301,8 +303,9 @@ The 65-bit blocks of a lane form one bit stream, bit 64 of each block first.
 Each data word takes the next 96 bits of the lane's stream, the first of them
 on ``otn_data[95]``. Replacement blocks enter the stream as whole blocks, so
 client blocks always start on a 65-bit boundary of it. A stuff word is 96
-zero bits and does not advance the stream. After a clk_otn reset each lane's
-stream starts with bit 64 of its first block.
+zero bits and does not advance the stream. After a clk_otn reset every slot
+carries a stuff word until the first frame pulse, so each lane's stream
+starts with bit 64 of a block in the first data word after that pulse.
 
 Register port
 =============
@@ -315,22 +318,26 @@ The register file samples ``cfg_req``, ``cfg_write``, ``cfg_addr`` and
 
 1. You start an access by raising ``cfg_req`` with ``cfg_write`` (1 for a
    write), ``cfg_addr`` (a register index) and, for a write, ``cfg_wdata``.
-   Hold them until you see ``cfg_ack``.
+   Hold ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until you see
+   ``cfg_ack``.
 2. The port takes a request at an edge that samples ``cfg_req`` high, provided
    an edge has sampled it low since the last request was taken. After a
-   clk_cfg reset it counts as having seen ``cfg_req`` low. The fields are
-   captured at that edge, and later changes do not affect the access.
+   clk_cfg reset it counts as having seen ``cfg_req`` low. A write and a read
+   of a register held in clk_cfg are done at that edge. A read of a lane's
+   status uses ``cfg_addr`` at every edge until its acknowledge, which is why
+   the fields must be held.
 3. ``cfg_ack`` is high for exactly one cycle per access. ``cfg_rdata`` holds
    the read value in that cycle and is 0 in every other cycle and for writes.
 4. For writes, for reads of registers held in clk_cfg and for reads answered
-   at once because the domain is in reset, ``cfg_ack`` is driven high by the
-   first or second edge after the taking edge.
+   at once because the domain is in reset, the taking edge itself drives
+   ``cfg_ack`` high, so it is high in the cycle after that edge.
 5. For reads of a lane's status, ``cfg_ack`` is driven high by the edge that
-   takes the reply, the reset answer or the timeout, no later than 132 edges
-   after the taking edge (section Status reads).
+   takes the reply, the reset answer or the timeout, at the latest the 64th
+   edge after the taking edge (section Status reads).
 6. Drop ``cfg_req`` after ``cfg_ack``. The next access is taken only after an
    edge has sampled ``cfg_req`` low. A request dropped before its
-   acknowledge still completes and is still acknowledged.
+   acknowledge still completes and is still acknowledged, and its fields
+   must still be held until then.
 7. While the clk_cfg logic is in reset, ``cfg_ack`` and ``cfg_rdata`` are 0
    and no request is taken.
 
@@ -451,7 +458,7 @@ Reset values are those after the reset of the domain that holds the field.
    * - PARAMS
      - 4:0
      - FIFO_ENTRIES
-     - the build's value (8 as planned)
+     - the build's value (16)
    * - RESET_STATE
      - 0
      - 1 while ``rst_otn_n``, synchronized into clk_cfg, is low
@@ -477,7 +484,7 @@ Reset values are those after the reset of the domain that holds the field.
      - 100 (0x64)
    * - SLOTS
      - 13:0
-     - P, used as 2 when written below 2
+     - P, used as 1 when written as 0
      - 1,281 (0x501)
    * - CM_NOMINAL
      - 13:0
@@ -505,15 +512,19 @@ Reset values are those after the reset of the domain that holds the field.
      - 0
    * - RX_STATUS
      - 23:16
-     - hyperframes whose first word passed its check in VERIFY or LOCK
+     - hyperframes that start in LOCK after the check of their word 0,
+       so the one that confirms lock and those whose K28.5 is missed while
+       lock holds
      - 0
    * - RX_ERRORS
      - 15:0
-     - code violations, counted in VERIFY and LOCK
+     - code violations, counted on the words that the hyperframe counter
+       counts (from the word that starts VERIFY, never in HUNT or while
+       ``rxN_los`` is 1)
      - 0
    * - RX_ERRORS
      - 31:16
-     - disparity errors, counted in VERIFY and LOCK
+     - disparity errors, counted on the same words as code violations
      - 0
    * - RX_FIFO
      - 15:0
@@ -545,7 +556,8 @@ Reset values are those after the reset of the domain that holds the field.
      - 0
    * - OTN_LATENCY
      - 29:16
-     - slots the lane got in the last frame, saturating at 16,383
+     - slots the lane got in the last frame, saturating at 16,383 (at the
+       first pulse after a clk_otn reset, the slots since the reset)
      - 0
    * - OTN_EVENTS
      - 7:0
@@ -561,11 +573,13 @@ Reset values are those after the reset of the domain that holds the field.
      - 0
    * - OTN_EVENTS
      - 31:24
-     - disturbed frames
+     - disturbed frames (the part-frame before the first pulse after a
+       clk_otn reset counts as one)
      - 0
    * - OTN_RESIDUE
      - 9:0
-     - R sent in the current frame's count word
+     - R sent in the current frame's count word (0 in the first two
+       frames after a clk_otn reset)
      - 0
    * - OTN_RESIDUE
      - 23:16
@@ -573,7 +587,10 @@ Reset values are those after the reset of the domain that holds the field.
      - 0
 
 The RX_FIFO counters belong to the FIFO's write end, which is held by either
-``rst_rxN_n`` or ``rst_otn_n``, so both resets clear them.
+``rst_rxN_n`` or ``rst_otn_n``, so both resets clear them. ``rst_cfg_n`` does
+not. A block delivered while the write end is held, or after its release
+before it has seen the read pointer at the base, is neither written nor
+counted.
 
 Program CM_NOMINAL to the whole part of the client's mean data count (1,269
 at the nominal rates), and change DEPTH by at most 189 blocks in one write.
@@ -603,31 +620,36 @@ the domain's clock runs and it is not in reset.
   clock runs again.
 - When a domain leaves reset the register file sends it its whole
   configuration again.
-- After ``rst_cfg_n`` the register file holds the defaults and sends them to
-  every domain. You must program the lanes again.
+- ``rst_cfg_n`` returns the lanes' own copies to the defaults at once, and
+  after the release the register file holds the defaults and sends them to
+  every domain again. You must program the lanes again.
 
 Status reads
 ============
 
 A read of a lane's status register is served by the domain that holds it.
 The register file toggles the domain's request with the held 2-bit register
-offset. The domain loads the addressed 32-bit word into a held reply register
-in the cycle in which it sees the toggle and toggles its acknowledge. The
-register file puts the reply on ``cfg_rdata`` and raises ``cfg_ack``. The
-reply is one snapshot of the word from that cycle.
+offset at the first edge after the taking edge, or later while an earlier
+request is still outstanding (see below). The domain takes the offset in
+the cycle in which it sees the toggle. In the next cycle it loads the
+addressed 32-bit word into a held reply register and toggles its
+acknowledge. The register file puts the reply on ``cfg_rdata`` and raises
+``cfg_ack``. The reply is one snapshot of the word from that cycle.
 
 - If RESET_STATE shows the domain in reset when the read is taken, the read is
   answered 0 at once, without a handshake and without ALARM.
 - If the domain enters reset while the read waits for its reply, the read is
   answered 0 in the cycle in which the register file sees the reset, without
   ALARM.
-- If the reply has not arrived 64 clk_cfg cycles after the request toggle,
-  the read is answered 0xFFFFFFFF and the domain's ALARM bit is set.
+- If the reply has not arrived by the 64th edge after the taking edge, that
+  edge answers 0xFFFFFFFF and sets the domain's ALARM bit.
 - A request that timed out stays outstanding and is never toggled again. A
-  later read of that domain first waits up to 64 cycles for the outstanding
-  acknowledge. If it arrives, the stale reply is dropped and the read makes
-  its own request with its own timeout. If it does not, the read is answered
-  0xFFFFFFFF and sets the ALARM bit again.
+  later read of that domain first waits for the outstanding acknowledge. If
+  it arrives, the stale reply is dropped and the read makes its own request.
+  The 64 edges count from the taking edge and cover both waits, so a stale
+  acknowledge that arrives late leaves the new request less time.
+- When the same edge sees the domain in reset, the reply and the timeout,
+  the reset answer wins, and a reply wins over the timeout.
 
 A read therefore never hangs the port. When a lane's clk_rx has stopped, each
 read of its receive status takes 64 cycles and returns 0xFFFFFFFF with the
@@ -669,22 +691,30 @@ Where requests meet
    * - Two accesses back to back
      - The second is taken only after an edge has sampled ``cfg_req`` low.
    * - A read of a domain while another read to it is outstanding
-     - The new read waits up to 64 cycles for the outstanding acknowledge,
-       then makes its own request, or is answered 0xFFFFFFFF with ALARM.
+     - The new read waits for the outstanding acknowledge, then makes its own
+       request. If its reply has not arrived by the 64th edge after the
+       taking edge, it is answered 0xFFFFFFFF with ALARM.
    * - DEPTH written outside 8 .. 240
      - Clamped. DEPTH reads back the written value and OTN_STATUS shows the
        effective one from the pulse that applies it.
-   * - SLOTS written below 2
-     - Used as 2.
-   * - Frame pulses less than 64 cycles apart
+   * - SLOTS written as 0 or 1
+     - 0 is used as 1. With P = 1 a frame holds only the count word and Cm
+       is 0.
+   * - Frame pulses less than 33 cycles apart
      - Each pulse starts a new frame, with count words, new slot numbers and
-       the slot comparison. At 64 cycles or more the next Cm and R are the
-       computed values. Closer than that, the order is free and the lane
-       uses either the computed values or keeps the current Cm and R.
+       the slot comparison. At 33 cycles or more the next Cm and R are the
+       computed values. Closer than that, the lane keeps the current Cm and
+       R, and the frame whose count was cut short is left out of R.
+   * - A lane's count slot in the last four cycles before its next frame
+       strobe
+     - The count word can carry Cm and R of the next frame. That slot is then
+       the lane's only one in its frame, so no data slot depends on it.
    * - ``otn_frame`` high in several cycles in a row
      - Each such cycle is a frame pulse.
-   * - A timeout and a clearing write of the same ALARM bit in one cycle
-     - The bit is set.
+   * - A timeout and a clearing write of the same ALARM bit
+     - They cannot meet, because the port serves one access at a time. The
+       timeout sets the bit at the end of its own read, and a clearing write
+       is a later access.
    * - A configuration write while the domain's bundle is being resent
        after a reset
      - The domain receives the latest copy, in the resent bundle or in the
@@ -714,15 +744,18 @@ until the reset takes effect.
        bit 0 is 1.
      - A grant or frame pulse sampled at the 4th clk_otn edge (5th if the
        first stage goes metastable). Grants are numbered from the release
-       as if a frame had started there, so the first grant gives lane 0's
-       count word. The first frame pulse after the release is not compared
-       with P.
+       as if a frame had started there, so the first grant gives a word
+       tagged lane 0. Until each lane's first frame pulse its words are
+       stuff words (``otn_valid`` = 1). The first pulse is not compared with
+       P, and its frame runs on the nominal count.
    * - ``rst_rxN_n``
      - ``rxN_data`` and ``rxN_los`` are ignored and lane N delivers no
        block. Receive status reads of lane N are answered 0 while RESET_STATE
        bit N + 1 is 1. Lane N's data slots carry replacement blocks.
-     - An input word sampled at the 3rd clk_rxN edge (4th if metastable).
-       The lane starts in HUNT.
+     - Input words are sampled at every edge, in reset too. The lock state
+       runs from the 3rd clk_rxN edge (4th if metastable) and starts in
+       HUNT. Its first comma search takes the words sampled two and three
+       edges earlier. A comma found there only starts VERIFY.
    * - ``rst_cfg_n``
      - ``cfg_ack`` and ``cfg_rdata`` are 0 and no request is taken.
      - A request sampled at the 3rd clk_cfg edge (4th if metastable), with

@@ -127,8 +127,10 @@ per frame. One block arrives every 8.884 cycles, so 1,874.6 blocks or
 121,845 bits arrive per frame, which fill 1,269.26 words of 96 bits on
 average. Cm is therefore 1,269 in about three frames out of four and 1,270 in
 the rest. Other frame lengths, values of P and grant patterns work as well.
-Two slots of one lane are never closer than four cycles, because the calendar
-is round-robin.
+Two slots of one lane in one frame are never closer than four cycles, because
+the calendar is round-robin. At a frame pulse, lane 0's count slot can follow
+its last slot of the ending frame in the next cycle. A count slot makes no
+read and does not use the accumulator, so this is safe.
 
 Receive side
 ============
@@ -153,13 +155,17 @@ Clock-crossing FIFO
 ===================
 
 The FIFO holds ``FIFO_ENTRIES`` = N words in clk_rx flip-flops, with one
-clock gate per entry. Its pointers count over 2N values from a base of
-2^(k-1) - N, where k is the smallest width with 2^k >= 2N, and are Gray coded.
-This symmetric range makes exactly one bit change on every step, the wrap
-included, at every depth. The write pointer reaches clk_otn through three
-flip-flops and the read pointer reaches clk_rx through two. The read side
-reads the head entry straight from the storage, which is safe because an
-entry is only read once the synchronized write pointer shows it.
+clock gate per entry that opens only to write that entry. The storage has no
+reset, and its gates take no reset term. A gate that opened during a reset of
+the write end would overwrite entries that the read end can still pop.
+
+The pointers count over 2N values from a base of 2^(k-1) - N, where k is the
+smallest width with 2^k >= 2N, and are Gray coded. This symmetric range makes
+exactly one bit change on every step, the wrap included, at every depth. The
+write pointer reaches clk_otn through three flip-flops and the read pointer
+reaches clk_rx through two. The read side reads the head entry straight from
+the storage, which is safe because an entry is only read once the
+synchronized write pointer shows it.
 
 .. list-table:: Pointer range for each allowed depth
    :header-rows: 1
@@ -189,7 +195,10 @@ entry is only read once the synchronized write pointer shows it.
      - 2
      - 0
 
-N must be even and from 4 to 16. Elaboration fails on any other value.
+N must be even and from 4 to 16. Any other value stops synthesis and lint
+with an elaboration error. A Verilator build with ``-Wno-fatal`` only prints
+the error as a warning and builds anyway, so such a build proves nothing about
+the value.
 
 The FIFO only has to cover the round trip of one entry, from the write until
 the writer sees the entry freed. The worst case at each step is:
@@ -215,8 +224,8 @@ the writer sees the entry freed. The worst case at each step is:
 The round trip is 1.54 block periods. When the writer writes a block, the
 block written 8.1 ns before it may still be counted, but the one before that
 is always freed. The writer therefore never sees more than two entries in
-use. Four entries leave two spare, and the planned eight leave six (49 ns of
-extra delay on the read side). Every even depth from 4 to 16 works, so the
+use. Four entries leave two spare, and the 16 of the build leave 14 (114 ns
+of extra delay on the read side). Every even depth from 4 to 16 works, so the
 value is chosen for size. One entry costs about 600 instances over the four
 lanes, and ``FIFO_ENTRIES`` is set after trial synthesis to the even value
 that brings the placed instance count nearest to 50,000.
@@ -240,6 +249,18 @@ write data register with its write address, and the SRAM writes it at the
 next edge. The fill counts the block at the pop. A write that meets a read
 simply waits in the FIFO, at most two cycles as shown above.
 
+A slot's decision takes its blocks off the fill at once, both blocks of a
+two-block word included. The read pointer advances at each of the two address
+loads, so in the cycle of a second read the pointers differ from the fill by
+one. While a cause is active (section Outages and refill) the buffer is
+flushed in every cycle. The read pointer then takes the write pointer, the
+fill is zero, no write is made and the FIFO head is discarded. The flush has
+priority over the read-pointer advance. A flush that falls on the second read
+of a slot therefore still leaves the pointers equal, and the second block,
+already addressed, still reaches the gearbox. No first read is made in a
+flush cycle, because the decision and the flush use the same registered
+cause.
+
 The read register checks both parity bits. A block with a parity error is
 replaced by the replacement block (eight error control characters) and a
 parity event is counted.
@@ -253,6 +274,11 @@ goes to lane k mod 4, and a grant in the cycle of the pulse is grant 0 of the
 new frame. A lane's first slot in a frame carries its count word, and its
 later slots are numbered j = 1, 2 and so on.
 
+After a clk_otn reset the grants are numbered from the release, as if a frame
+had started there, but every slot carries a stuff word until the lane's first
+frame pulse. The gearbox is then empty at that pulse, and the stream that the
+far end demaps from its first whole frame starts on a block boundary.
+
 Slot j, for 1 <= j <= P - 1, carries a data word when (j x Cm) mod (P - 1) is
 less than Cm, and a stuff word otherwise. This is the standard GMP rule
 (ITU-T G.709, Annex D). It gives exactly Cm data words in the frame, spread
@@ -261,7 +287,8 @@ each slot it adds Cm, the slot is data when the sum reaches P - 1, and then
 P - 1 is subtracted. A slot with j > P - 1 carries stuff and makes the frame a
 slot mismatch. At each frame pulse the lane compares the slots of the ending
 frame with P and counts one mismatch event when they differ. The first pulse
-after a clk_otn reset is not compared.
+after a clk_otn reset is not compared. A P of 0 is used as 1. With P = 1 the
+frame holds only the count word, and Cm is 0.
 
 The 65-bit blocks of a lane form one bit stream, bit 64 of each block first.
 A data word takes the next 96 bits of the stream. A stuff word is zero and
@@ -279,8 +306,18 @@ remainder as the next carry, and
    R(i+1) = (R(i) + bytes(i-1) - 12 x Cm(i-1)) mod 1024.
 
 R(i+1) is computed during frame i together with Cm(i+1) and is sent in frame
-i+1. It is zero after a clk_otn reset. The field layout and check values are
-in *Davangere-MAP interface*, section Output words.
+i+1. Frames are numbered from 0 at the first pulse after a clk_otn reset. R(0)
+and R(1) are zero, the carry starts at zero in frame 0, and the formula holds
+from R(2). A computation that a close pulse cuts short (section Control law)
+leaves R and the carry as they were, so the bytes and words of the frame that
+it was counting (frame i-1) are left out of R. The field layout and check
+values are in *Davangere-MAP interface*, section Output words.
+
+The gearbox reads Cm and R for a count word four cycles after the slot's
+decision. A count slot decided in the last four cycles before the lane's next
+frame strobe can thus carry the counts of the next frame. That happens only
+when the count slot is the lane's last slot of its frame, so no data slot of
+the frame depends on it.
 
 A frame must carry exactly Cm data words, because the far end counts on them.
 When the buffer has no block for a data word, the gearbox takes the
@@ -303,7 +340,8 @@ grant is sampled at edge 1.
      - grant and frame input registers
      - ``output_calendar``
    * - 2
-     - per-lane slot strobe and frame strobe registers, sent to the lanes
+     - per-lane slot strobe registers, and four equal frame strobe
+       registers, one placed in each lane
      - ``output_calendar``
    * - 3
      - data or stuff decision, read-pointer advance, SRAM address register
@@ -333,17 +371,27 @@ This grant-to-word latency of 8 cycles holds for count, data and stuff words.
 Two paths are fixed by this pipeline and bound the timing of the lane.
 
 1. The decision, the read-pointer advance and the SRAM address register close
-   in one clk_otn cycle (edge 2 to edge 3). The path holds the accumulator
-   add, compare and subtract, the one-or-two-block choice from the gearbox
-   fill, the fill check and the pointer increment. Because one data word can
-   take two blocks, a slot can issue reads at edges 3 and 4. The next slot of
-   the lane is at least four cycles later, so two reads always fit.
+   in one clk_otn cycle (edge 2 to edge 3). The accumulator moves only in a
+   slot cycle, so both of its next values, acc + Cm and
+   acc - (P - 1 - Cm), are registered in the cycles between slots. The slot
+   cycle only selects one by the sign of the second. The path then holds that
+   select, the one-or-two-block choice from the gearbox fill, the fill check,
+   the refill exit against the content registered in the cycle before, and
+   the pointer increment. The causes also enter the path from one register.
+   The threshold P - 1 - Cm is updated in the second cycle after a frame
+   strobe, and the first numbered slot of a lane comes at least four cycles
+   after it, so the prepared values are always ready. Because one data word
+   can take two blocks, a slot can issue reads at edges 3 and 4. The next slot
+   of the lane is at least four cycles later, so two reads always fit.
 2. From the read address register to the output port register takes at most
    five cycles (edge 3 to edge 8): address register, SRAM, read register with
    parity check, gearbox, then the calendar multiplexer and the port
    register at the south pins.
 
-The clock offsets in section Clock offsets serve both paths.
+The clock offsets in section Clock offsets serve both paths. The frame strobe
+feeds the decision of every lane, so the calendar keeps one copy of its
+register in each lane rather than one that crosses the strip within path 1.
+Synthesis keeps every register of the RTL, so the four copies stay apart.
 
 Data count control
 ==================
@@ -363,7 +411,10 @@ the 7.317 client bits per clk_otn cycle in steps of 1/256. The arrivals over
 frame i are measured the same way as A(i) = 65 x (arrival strobes in the
 frame) + frac(end) - frac(start). With this term S moves smoothly between
 arrivals, rather than in 65-bit steps against the 96-bit steps of Cm.
-In a frame without an outage or missing grants, S and A obey
+The lane samples S and A in the cycle of its frame strobe (edge 2 after the
+pulse). It takes the FIFO count, the buffer fill, the gearbox fill r and frac
+of that cycle. An arrival in that cycle belongs to the ending frame, and frac
+is then 0. In a frame without an outage or missing grants, S and A obey
 S(i+1) = S(i) + A(i) - 96 x Cm(i) exactly, because the FIFO count and the fill
 then change only by arrivals and reads.
 
@@ -373,7 +424,7 @@ Control law
 At pulse i, which starts frame i, the lane latches S(i), A(i-1) and the
 depth, and the Cm computed during frame i-1 becomes the active Cm(i). During
 frame i a small sequential state machine computes the next count. It is not a
-multicycle path, and it finishes within 48 cycles.
+multicycle path, and it takes 32 cycles.
 
    D = 65 x clamp(depth, 8, 240)
 
@@ -389,10 +440,16 @@ so S(i+2) = D when Cm(i+1) equals X / 96. The count changes by at most 64
 words from one frame to the next.
 
 The target is the programmed nominal count instead when the frame before was
-disturbed or the lane is refilling (section Outages and refill). A frame is
-disturbed if any refill cycle, cause, full FIFO or reset happened during it.
-After a clk_otn reset Cm is the nominal count. If a pulse comes before the
-computation has finished, the unfinished value is dropped and Cm(i+1) = Cm(i).
+disturbed or the lane is refilling at the pulse (section Outages and refill).
+A frame is disturbed if any refill cycle, cause, full FIFO or reset happened
+during it. The part-frame from a clk_otn reset to the first pulse counts as
+disturbed.
+
+The first pulse after a clk_otn reset applies the configuration that the lane
+holds and sets Cm(0) to its nominal count, clamped to P - 1. A later pulse
+that comes 33 or more cycles after the one before applies the computed Cm and
+R. A pulse closer than that keeps the current Cm and R, and the computation
+starts again from it.
 
 Held latency
 ------------
@@ -531,19 +588,21 @@ reset, at an underrun, and whenever a cause is active. The causes are:
   from clk_rx,
 - the lane's clk_rx lost (section Stopped clocks).
 
-When a cause becomes active the lane buffer is flushed (the read pointer takes
-the write pointer), and the FIFO head is discarded as it arrives while the
-cause lasts. In REFILL every data slot carries replacement blocks and makes
-no read. The gearbox keeps its fill, so the stream stays on block boundaries.
-In RUN a data word that finds too few blocks in the buffer takes replacement
-blocks for the missing ones, counts an underrun and enters REFILL.
+The lane registers the OR of its causes once in clk_otn, and everything below
+acts on that register, one cycle after a cause is seen. While a cause is
+active the lane buffer is flushed in every cycle (section Lane buffer), and
+the FIFO head is discarded as it arrives. In REFILL every data slot carries
+replacement blocks and makes no read. The gearbox keeps its fill, so the
+stream stays on block boundaries. In RUN a data word that finds too few
+blocks in the buffer reads those that are there, takes replacement blocks for
+the missing ones, counts one underrun and enters REFILL.
 
-REFILL ends at a data slot decision when no cause is active and
-65 x (FIFO count + buffer fill) >= 65 x depth. That slot and every later one
-read client blocks, with no replacement block between them. Replacement
-blocks are thus inserted only until the stored content reaches the depth, the
-hyperframe reaches the far end unbroken, and the latency is at the depth as
-soon as the lane runs again.
+REFILL ends at a data slot decision when no cause is active and the FIFO
+count plus the buffer fill of the cycle before the decision is at least the
+depth. That slot and every later one read client blocks, with no replacement
+block between them. Replacement blocks are thus inserted only until the
+stored content reaches the depth, the hyperframe reaches the far end
+unbroken, and the latency is at the depth as soon as the lane runs again.
 
 A count computed while the lane refills, or just after a disturbed frame, is
 the nominal count. The two frames after the one in which refill ends therefore
@@ -580,10 +639,15 @@ per pin and receiving domain.
 A synchronized reset asserts and releases on its clock. Every flip-flop
 resets synchronously or has no reset (storage and synchronizer stages),
 because ASAP7 scan flip-flops have no asynchronous reset. The ``clock_gate``
-wrapper enables its clock while its domain's reset is asserted, so registers
-behind a gate are reset too. Each domain's synchronizer for its own pin is
-placed at that pin. The others are placed in the receiving domain, and the
-raw net to the first stage is bounded like a crossing.
+wrapper enables its clock while the reset given to it is asserted, so
+registers behind a gate are reset too. The FIFO storage is the only gated
+logic, and its gates are given no reset (section Clock-crossing FIFO). Its
+entries stay unknown until written, and the read end never shows an entry
+that has not been written since both ends left reset.
+
+Each domain's synchronizer for its own pin is placed at that pin. The others
+are placed in the receiving domain, and the raw net to the first stage is
+bounded like a crossing.
 
 A structure with ends in two domains is reset from both. Each FIFO end is held
 by its own reset or by the other domain's reset synchronized into its clock,
@@ -598,13 +662,15 @@ What each reset does alone
 
 ``rst_otn_n`` resets the clk_otn logic of all four lanes and the shared
 calendar. The lane buffers, the FIFO read ends and, through their
-synchronizers, the FIFO write ends are emptied. Each lane enters REFILL with
-Cm at the nominal count, R at zero and its event counters cleared. The output
-ports drive zero, and grants and frame pulses are ignored. The clk_otn copies
-of the configuration return to their defaults, and the register file sends
-the programmed values again when it sees the release. The receive fronts keep
-their lock and counters. The FIFO write ends drop blocks while they are held,
-and their two block counters clear.
+synchronizers, the FIFO write ends are emptied. Each lane enters REFILL with R
+at zero and its event counters cleared. The output ports drive zero, and
+grants and frame pulses are ignored. The clk_otn copies of the configuration
+return to their defaults, and the register file sends the programmed values
+again when it sees the release. After the release each lane sends stuff words
+until its first frame pulse. That pulse applies the configuration that the
+lane then holds and sets Cm to its nominal count (section Control law). The
+receive fronts keep their lock and counters. The FIFO write ends drop blocks
+while they are held, and their two block counters clear.
 
 ``rst_rxN_n`` resets the clk_rx logic of lane N. The front returns to hunting
 with offset zero and running disparity negative, and its counters clear. The
@@ -615,10 +681,12 @@ depth. The other lanes and the shared output are not affected.
 
 ``rst_cfg_n`` returns the register file to its defaults and clears ALARM.
 While it is asserted the register port acknowledges nothing. The lane ends of
-all handshakes are held through their synchronizers, but the data paths keep
-running on their current configuration. After the release the register file
-sends the default configuration to every domain, where it is applied by the
-rules of *Davangere-MAP interface*, section Configuration.
+all handshakes are held through their synchronizers, and the configuration
+that they hold returns to the defaults at once. The data paths take the
+defaults by the usual rules (DEPTH, SLOTS and CM_NOMINAL at the next frame
+pulse, HF_LENGTH at the next hyperframe boundary). After the release the
+register file sends the defaults to every domain again. See
+*Davangere-MAP interface*, section Configuration.
 
 Minimum reset length
 --------------------
@@ -677,7 +745,8 @@ figures.
        toggle reaches clk_cfg (30 ns) before the clk_cfg end runs again (at
        least 20 ns after the rise)
      - 18 ns
-   * - Pipelines and gated registers (reset at the first edge, gates open)
+   * - Pipelines (reset at the first edge). The FIFO storage, the only
+       gated logic, has no reset and needs none.
      - one edge
 
 The longest case is 42 ns. The minimum of 200 ns leaves more than four times
@@ -691,11 +760,16 @@ Stopped clocks
 ==============
 
 Each lane's clk_otn side watches its clk_rx. A flip-flop in clk_rx toggles on
-every edge and has no reset, so it keeps toggling through a reset. Its output
-is synchronized into clk_otn, and when no change is seen for 32 clk_otn
-cycles (29 ns, about 14 clk_rx cycles) the lane raises clk_rx lost. That is a
-cause, so the lane refills with replacement blocks and its slots keep their
-data count. The flag clears at the first change seen again.
+every edge outside a reset of the lane's clk_rx logic. Its output reaches
+clk_otn through three synchronizer stages, and a counter there counts the
+cycles since the last change. After 32 clk_otn cycles without a change
+(29 ns, about 14 clk_rx cycles) the lane raises clk_rx lost. That is a cause,
+so the lane refills with replacement blocks and its slots keep their data
+count. The flag clears in the cycle after the next change is seen. The
+counter is held at zero while clk_otn sees ``rst_rxN_n``, because the
+toggle stops during that reset. After the release the toggle is seen again
+within about 12 ns, well inside the 32 cycles, so a reset alone never raises
+the flag.
 
 The register file answers every status read within a timeout of 64 clk_cfg
 cycles. A domain whose clock has stopped never answers, so the read returns

@@ -22,6 +22,12 @@ LANES = output_calendar.LANES
 # Flops on the write pointer into clk_otn
 SYNC_STAGES = 3
 
+# Slot count at which the lane stops counting
+SLOTS_SATURATED = (1 << 14) - 1
+
+# Cycles from a count slot's decision to the gearbox reading Cm and R
+COUNT_WORD_DELAY = 4
+
 
 @dataclass
 class LaneConfig:
@@ -63,8 +69,9 @@ class OtnLane:
         self.reset()
 
     def reset(self):
-        self.config = replace(self.reset_config)
-        self.pending_config = None
+        # Run on the defaults until the first pulse applies the configuration sent after reset
+        self.config = LaneConfig()
+        self.pending_config = replace(self.reset_config)
         self.cycle = 0
 
         # Storage and read side
@@ -76,7 +83,10 @@ class OtnLane:
         self.state = REFILL
         self.previous_cause = False
         self.previous_full = False
-        self.cycles_since_arrival = 0
+        self.previous_content = 0
+
+        # Start one below zero, so that the first cycle after reset counts 0 as the RTL does
+        self.cycles_since_arrival = -1
 
         # Frame state
         self.framed = False
@@ -90,8 +100,9 @@ class OtnLane:
         self.cm = self.config.cm_nominal
         self.cm_next = self.cm
         self.residue = 0
-        self.residue_next = 0
+        self.residue_next = None
         self.residue_count = mapper.ResidueCount()
+        self.carry_next = 0
         self.content = 0
 
         # Event counters
@@ -102,6 +113,7 @@ class OtnLane:
         self.overflow_full = 0
 
         self.output_line = output_calendar.DelayLine(output_calendar.LANE_WORD_DELAY)
+        self.count_words = []
         self.pulses = []
 
     def configure(self, config):
@@ -138,7 +150,8 @@ class OtnLane:
         decided = None
         reads = 0
         if slot:
-            decided, reads = self.decide_slot(cause, fifo_count)
+            decided, reads = self.decide_slot(cause, self.previous_content)
+        self.previous_content = fifo_count + len(self.buffer)
 
         # Move the FIFO head into the buffer unless the SRAM reads in this cycle
         read_cycle = reads > 0 or self.second_read_pending
@@ -156,44 +169,63 @@ class OtnLane:
         if cause:
             self.state = REFILL
 
+        # Fill each count word with Cm and R as they stand four cycles after its decision
+        waiting = []
+        for word, cycles in self.count_words:
+            if cycles == 0:
+                word.value = mapper.count_word(self.cm, self.residue)
+            else:
+                waiting.append((word, cycles - 1))
+        self.count_words = waiting
+
         self.cycle += 1
         return self.output_line.shift(decided)
 
+    def slots(self):
+        # Take P of 0 as 1
+        return max(1, self.config.slots)
+
     def frame_pulse(self, fifo_count, fraction, disturbed_now):
         ending_disturbed = self.disturbed or disturbed_now
+        cm_ending = self.cm
         blocks = self.arrivals_in_frame
         arrivals = BLOCK_BITS * blocks + fraction - self.fraction_at_pulse
         if ending_disturbed:
             self.disturbed_frames = (self.disturbed_frames + 1) & 0xFF
 
         # Compare the slots of the ending frame with P, except after reset
-        if self.framed and self.slots_in_frame != self.config.slots:
+        if self.framed and self.slots_in_frame != self.slots():
             self.slot_mismatches = (self.slot_mismatches + 1) & 0xFF
         self.slots_last = self.slots_in_frame
-        cm_sent = self.cm if self.framed else 0
 
         # Apply the configuration at the pulse
         if self.pending_config is not None:
             self.config = self.pending_config
             self.pending_config = None
 
-        # Switch to the Cm and residue computed during the ending frame
+        # Switch to the Cm and residue computed during the ending frame, if it finished
         finished = self.cycle - self.pulse_cycle > CM_LATENCY
         if not self.framed:
             self.cm = self.config.cm_nominal
         elif finished:
             self.cm = self.cm_next
-            self.residue = self.residue_next
-        self.cm = min(self.cm, max(self.config.slots - 1, 0))
+            if self.residue_next is not None:
+                self.residue = self.residue_next
+                self.residue_count.carry = self.carry_next
+        self.cm = min(self.cm, self.slots() - 1)
 
         # Latch the stored content and compute the next frame's counts
         self.content = (BLOCK_BITS * (fifo_count + len(self.buffer)) + self.gearbox.fill
                         + fraction)
         self.cm_next = mapper.next_cm(self.content, arrivals, self.cm, self.config.depth,
-                                      self.config.cm_nominal, self.config.slots,
+                                      self.config.cm_nominal, self.slots(),
                                       ending_disturbed or self.state == REFILL)
-        byte_count = self.residue_count.bytes_for(blocks)
-        self.residue_next = mapper.next_residue(self.residue, byte_count, cm_sent)
+
+        # Count the residue only over whole frames, which start at a pulse
+        self.residue_next = None
+        if self.framed:
+            byte_count, self.carry_next = self.residue_count.bytes_and_carry(blocks)
+            self.residue_next = mapper.next_residue(self.residue, byte_count, cm_ending)
 
         self.pulses.append(PulseRecord(self.cycle, self.content,
                                        BLOCK_BITS * mapper.effective_depth(self.config.depth),
@@ -209,25 +241,26 @@ class OtnLane:
         self.fraction_at_pulse = fraction
         self.disturbed = False
 
-    def decide_slot(self, cause, fifo_count):
-        # Send stuff until the first frame pulse after reset
+    def decide_slot(self, cause, content_before):
+        # Count every slot, but send stuff until the first frame pulse after reset
+        self.slots_in_frame = min(self.slots_in_frame + 1, SLOTS_SATURATED)
         if not self.framed:
             return LaneWord("stuff", mapper.STUFF_WORD), 0
         slot = self.slot_index
         self.slot_index += 1
-        self.slots_in_frame += 1
 
         if slot == 0:
             self.accumulator.start()
-            return LaneWord("count", mapper.count_word(self.cm, self.residue), 0), 0
-        if slot > self.config.slots - 1:
+            word = LaneWord("count", mapper.count_word(self.cm, self.residue), 0)
+            self.count_words.append((word, COUNT_WORD_DELAY - 1))
+            return word, 0
+        if slot > self.slots() - 1:
             return LaneWord("stuff", mapper.STUFF_WORD, slot), 0
-        if not self.accumulator.decide(self.cm, self.config.slots):
+        if not self.accumulator.decide(self.cm, self.slots()):
             return LaneWord("stuff", mapper.STUFF_WORD, slot), 0
 
-        # Leave REFILL at a data slot once the programmed depth is stored
-        if self.state == REFILL and mapper.refill_ends(cause, fifo_count, len(self.buffer),
-                                                       self.config.depth):
+        # Leave REFILL at a data slot once the depth was stored in the cycle before
+        if self.state == REFILL and mapper.refill_ends(cause, content_before, self.config.depth):
             self.state = RUN
 
         # Read the blocks of this word, or put replacement blocks in their place

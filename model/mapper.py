@@ -127,8 +127,9 @@ def next_cm(content, arrivals, cm_active, depth, cm_nominal, slots, disturbed):
     return min(max(cm, 0), max(slots - 1, 0))
 
 
-def refill_ends(cause, fifo_count, fill, depth):
-    return not cause and fifo_count + fill >= effective_depth(depth)
+def refill_ends(cause, blocks, depth):
+    """blocks: FIFO count plus buffer fill in the cycle before the decision."""
+    return not cause and blocks >= effective_depth(depth)
 
 
 class ResidueCount:
@@ -139,6 +140,10 @@ class ResidueCount:
     def bytes_for(self, blocks):
         count, self.carry = divmod(BLOCK_BITS * blocks + self.carry, 8)
         return count
+
+    def bytes_and_carry(self, blocks):
+        """Return the bytes and the next carry without taking them."""
+        return divmod(BLOCK_BITS * blocks + self.carry, 8)
 
 
 def next_residue(residue, byte_count, cm):

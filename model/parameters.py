@@ -3,7 +3,7 @@
 BLOCK_BITS = 65
 WORD_BITS = 96
 FIFO_WIDTH = 68
-FIFO_ENTRIES = 8
+FIFO_ENTRIES = 16
 
 DEPTH_DEFAULT = 100
 SLOTS_DEFAULT = 1281
@@ -22,8 +22,8 @@ REPLACEMENT_BLOCK = 0x1_8D9DADBDCDDDED7D
 CM_BITS = 14
 RESIDUE_BITS = 10
 
-# Cycles the Cm state machine may take after a frame pulse
-CM_LATENCY = 48
+# Cycles the Cm state machine takes after a frame pulse
+CM_LATENCY = 32
 
 # Receive side
 LOCK_MISSES = 3

@@ -53,9 +53,7 @@ class ReceiveFront:
 
     def decode_group(self, group):
         symbol, violation, disparity_error = self.decoder.decode(group)
-        self.code_violations = (self.code_violations + violation) & 0xFFFF
-        self.disparity_errors = (self.disparity_errors + disparity_error) & 0xFFFF
-        return symbol, violation or disparity_error
+        return (symbol, violation or disparity_error), violation, disparity_error
 
     def find_comma(self, window):
         for offset in range(20):
@@ -78,8 +76,8 @@ class ReceiveFront:
 
         # Decode both groups of the aligned word in time order
         aligned = (window >> self.offset) & 0xFFFFF
-        first = self.decode_group(aligned & 0x3FF)
-        second = self.decode_group(aligned >> 10)
+        first, first_violation, first_disparity = self.decode_group(aligned & 0x3FF)
+        second, second_violation, second_disparity = self.decode_group(aligned >> 10)
 
         # Count hyperframe words and check each word 0
         counting = False
@@ -101,6 +99,13 @@ class ReceiveFront:
                 self.word_index = 0
                 self.hyperframe_words = effective_hyperframe_length(self.hf_length)
                 check = True
+
+        # Count errors only on the words that the hyperframe counter counts
+        if counting:
+            self.code_violations = (self.code_violations + first_violation
+                                    + second_violation) & 0xFFFF
+            self.disparity_errors = (self.disparity_errors + first_disparity
+                                     + second_disparity) & 0xFFFF
 
         if check:
             match = first == (line_code.K28_5, False)

@@ -253,6 +253,18 @@ class ReceiveTest(unittest.TestCase):
         self.assertEqual(first_delivery, 1 + 8 + 48 * 4)
         self.assertEqual(front.lock_losses, 0)
 
+    def test_errors_counted_only_on_counted_words(self):
+        print("sending code violations before and after lock")
+        blocks = davangere_model.client_blocks(80, self.hf_length, 0)
+        words = encoded_client(blocks)
+        words[2] = 0
+        front, _ = self.run_front(words[:100])
+        self.assertEqual(front.code_violations, 0)
+        words[300] = 0
+        front, outputs = self.run_front(words[:320])
+        self.assertEqual(outputs[300].lock_state, receive.LOCK)
+        self.assertEqual(front.code_violations, 2)
+
     def test_loss_of_signal_forces_hunt(self):
         print("asserting loss of signal in LOCK")
         blocks = davangere_model.client_blocks(120, self.hf_length, 0)
@@ -429,6 +441,78 @@ class LaneTest(unittest.TestCase):
         words = lane_frames(lane, 3, 11, 12)
         self.assertEqual(lane.slot_mismatches, 2)
         self.assertEqual([word.kind for word in words[:11]][-1], "stuff")
+
+    def test_stuff_before_first_pulse(self):
+        print("granting slots before the first frame pulse")
+        lane = davangere_model.OtnLane(davangere_model.LaneConfig(8, 11, 6))
+        sent = []
+        for cycle in range(60):
+            slot = cycle % 12 == 0
+            visible = lane.step(cycle % 9 == 0, slot, cycle == 48, False,
+                                transcode.fifo_word(cycle, False) if cycle % 9 == 0 else None)
+            if visible is not None:
+                sent.append(visible)
+        self.assertEqual([word.kind for word in sent], ["stuff"] * 4 + ["count"])
+        self.assertEqual(lane.pulses[0].slots, 4)
+        self.assertEqual(lane.pulses[0].cm, 6)
+        self.assertEqual(lane.slot_mismatches, 0)
+
+    def test_refill_ends_on_the_content_of_the_cycle_before(self):
+        print("bringing the eighth block in the cycle of a data slot")
+        lane = davangere_model.OtnLane(davangere_model.LaneConfig(8, 3, 2))
+        states = []
+        for cycle in range(40):
+            arrival = 1 <= cycle <= 7 or cycle == 20
+            slot = cycle in (0, 20, 32)
+            word = transcode.fifo_word(cycle, False) if arrival else None
+            lane.step(arrival, slot, cycle == 0, False, word)
+            states.append(lane.state)
+        self.assertEqual(states[20], davangere_model.REFILL)
+        self.assertEqual(states[32], davangere_model.RUN)
+
+    def run_pulses(self, lane, pulses, slots=(), cycles=None):
+        words = {}
+        for cycle in range(cycles or max(pulses) + 20):
+            if cycle == 50:
+                lane.configure(davangere_model.LaneConfig(8, 101, 7))
+            visible = lane.step(False, cycle in slots, cycle in pulses)
+            if visible is not None:
+                words[cycle - output_calendar.LANE_WORD_DELAY] = visible
+        return words
+
+    def test_close_pulses_keep_cm(self):
+        for gap, expected in ((32, 5), (33, 7)):
+            print(f"pulses {gap} cycles apart")
+            lane = davangere_model.OtnLane(davangere_model.LaneConfig(8, 101, 5))
+            self.run_pulses(lane, (0, 100, 100 + gap))
+            self.assertEqual([pulse.cm for pulse in lane.pulses], [5, 5, expected])
+
+    def test_count_word_takes_counts_four_cycles_late(self):
+        for slot, expected in ((196, 5), (197, 7)):
+            print(f"count slot {200 - slot} cycles before a pulse")
+            lane = davangere_model.OtnLane(davangere_model.LaneConfig(8, 101, 5))
+            words = self.run_pulses(lane, (0, 100, 200), slots=(0, slot), cycles=220)
+            self.assertEqual(words[slot].kind, "count")
+            self.assertEqual(mapper.parse_count_word(words[slot].value)["cm"], expected)
+
+    def test_slots_zero_used_as_one(self):
+        print("running a lane with P written as 0")
+        lane = davangere_model.OtnLane(davangere_model.LaneConfig(8, 0, 5))
+        words = lane_frames(lane, 3, 1, 12)
+        self.assertEqual([word.kind for word in words], ["count"] * 3)
+        self.assertEqual({mapper.parse_count_word(word.value)["cm"] for word in words}, {0})
+        self.assertEqual(lane.slot_mismatches, 0)
+
+    def test_residue_starts_with_frame_zero(self):
+        print("counting the residue from the first whole frame")
+        lane = davangere_model.OtnLane(davangere_model.LaneConfig(8, 101, 92))
+        lane_frames(lane, 4, 101, 12, arrival_period=9)
+        residues = [pulse.residue for pulse in lane.pulses]
+        blocks = [pulse.blocks for pulse in lane.pulses]
+        self.assertGreater(blocks[0], 0)
+        self.assertEqual(residues[:2], [0, 0])
+        expected = (65 * blocks[1] // 8 - 12 * lane.pulses[0].cm) % 1024
+        self.assertEqual(residues[2], expected)
 
 
 class EndToEndTest(unittest.TestCase):
