@@ -1,0 +1,168 @@
+# Davangere-MAP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Tool commands and the synthesis target
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+DESIGN ?= davangere_map
+BUILD_DIR ?= build/$(DESIGN)
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+NETLIST ?= $(BUILD_DIR)/synth/synth.v
+SDC_FILE ?= constraints/func.sdc
+THREADS ?= $(or $(TOOL_THREADS),4)
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+export DESIGN BUILD_DIR PLATFORM_DIR NETLIST SDC_FILE THREADS
+
+# Hooks that the tool include may name for a step (CTS_OPTIONS_HOOK and the like)
+export $(filter %_HOOK,$(.VARIABLES))
+
+# Kit views that the helpers read
+LEF_FILES = \
+  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+LEF_OPTIONS = $(addprefix --lef ,$(LEF_FILES))
+
+FLOW_COMMON = flow/setup.tcl $(SDC_FILE) $(TOOLS_MK)
+B = $(BUILD_DIR)
+
+# Run one layout script, keeping its log beside its results
+define run_layout
+	@test -n '$(PNR_CMD)' || { echo "$(TOOLS_MK) defines no PNR_CMD"; exit 1; }
+	@echo "=== $(1) ($$(date +%H:%M:%S))"
+	$(PNR_CMD) flow/$(1).tcl 2>&1 | tee $(B)/$(1)/$(1).log
+endef
+
+# Rewrite a stage's input signature only when an input's content changes, so
+# that make reruns the stage then and not on a new time stamp alone
+define signature
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $(@D)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: layout floorplan scan_swap global_place scan_stitch place detail_place cts route final
+layout: final
+floorplan: $(B)/floorplan/floorplan.odb
+scan_swap: $(B)/scan_swap/scan_swap.odb
+global_place: $(B)/global_place/global_place.odb
+scan_stitch: $(B)/scan_stitch/scan_stitch.odb
+place: scan_stitch
+detail_place: $(B)/detail_place/detail_place.odb
+cts: $(B)/cts/cts.odb
+route: $(B)/route/route.odb
+final: $(B)/final/final.gds
+
+# Floorplan: outline from the netlist, macros, pins, taps and grid
+$(B)/floorplan/inputs.sha: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_size.py \
+    flow/lefsize.py flow/bump_map.py FORCE
+	$(signature)
+
+$(B)/floorplan/floorplan.odb: $(B)/floorplan/inputs.sha
+	$(PYTHON) flow/floorplan_size.py --netlist $(NETLIST) $(LEF_OPTIONS) \
+	  --json $(@D)/floorplan_size.json --tcl $(@D)/floorplan_size.tcl
+	$(call run_layout,floorplan)
+	$(PYTHON) flow/bump_map.py --def $(@D)/floorplan.def --floorplan $(@D)/floorplan.json \
+	  --out $(@D)/bumps.toml --svg $(@D)/bumps.svg
+
+# Scan swap, right after the floorplan
+$(B)/scan_swap/inputs.sha: $(B)/floorplan/floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl FORCE
+	$(signature)
+
+$(B)/scan_swap/scan_swap.odb: $(B)/scan_swap/inputs.sha
+	$(call run_layout,scan_swap)
+
+# Global placement by lane regions
+$(B)/global_place/inputs.sha: $(B)/scan_swap/scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl FORCE
+	$(signature)
+
+$(B)/global_place/global_place.odb: $(B)/global_place/inputs.sha
+	$(call run_layout,global_place)
+
+# Scan stitching by location
+$(B)/scan_stitch/inputs.sha: $(B)/global_place/global_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
+	$(signature)
+
+$(B)/scan_stitch/scan_stitch.odb: $(B)/scan_stitch/inputs.sha
+	$(call run_layout,scan_stitch)
+
+# Legalization, repair and detailed placement
+$(B)/detail_place/inputs.sha: $(B)/scan_stitch/scan_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl \
+    flow/layout_picture.py FORCE
+	$(signature)
+
+$(B)/detail_place/detail_place.odb: $(B)/detail_place/inputs.sha
+	$(call run_layout,detail_place)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/layout_picture.py $(LEF_OPTIONS) \
+	  --def $(@D)/detail_place.def --png $(@D)/detail_place.png
+
+# Clock trees, only once placement meets its bound
+$(B)/cts/inputs.sha: $(B)/detail_place/detail_place.odb $(FLOW_COMMON) flow/cts.tcl FORCE
+	$(signature)
+
+$(B)/cts/cts.odb: $(B)/cts/inputs.sha
+	@grep -q '^met' $(B)/detail_place/placement_bound.txt || \
+	  { cat $(B)/detail_place/placement_bound.txt; echo "placement misses its bound: no clock tree"; exit 1; }
+	$(call run_layout,cts)
+
+# Routing, fill and the final views
+$(B)/route/inputs.sha: $(B)/cts/cts.odb $(FLOW_COMMON) flow/route.tcl FORCE
+	$(signature)
+
+$(B)/route/route.odb: $(B)/route/inputs.sha
+	@mkdir -p $(B)/final
+	$(call run_layout,route)
+
+$(B)/final/final.gds: $(B)/route/route.odb flow/merge_gds.py flow/layout_picture.py
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(B)/final/final.def --top $(DESIGN) \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_OPTIONS) \
+	  $(addprefix --gds ,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)) \
+	  --abstract fakeram7_256x34 --out $@
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/layout_picture.py $(LEF_OPTIONS) --wires \
+	  --def $(B)/final/final.def --png $(B)/final/final.png
+
+# Placed design against the floorplan and scan targets
+CHECKED_STAGE ?= $(if $(wildcard $(B)/detail_place/detail_place.def),detail_place,scan_stitch)
+CHECK_PLACED_INPUTS = $(PYTHON) flow/check_placed.py $(LEF_OPTIONS) \
+  --floorplan $(B)/floorplan/floorplan.json --size $(B)/floorplan/floorplan_size.json \
+  --chains $(B)/scan_stitch/scan_chains.txt
+
+.PHONY: check-placed check-faults check-placed-faults
+check-placed: $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb
+	$(CHECK_PLACED_INPUTS) --settings $(B)/$(CHECKED_STAGE)/layout_settings.json \
+	  --def $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).def
+
+# Each case edits a copy of the placed design or its settings, and the check
+# must fail on it for the reason that the case states
+PLACED_CASES = $(wildcard tests/cases/check_placed_*.sed)
+CHECKED_DEF = $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).def
+CHECKED_SETTINGS = $(B)/$(CHECKED_STAGE)/layout_settings.json
+check-faults: check-placed-faults
+check-placed-faults: $(patsubst tests/cases/%.sed,$(B)/cases/%.log,$(PLACED_CASES))
+	@echo "check_placed failed on each of $(words $(PLACED_CASES)) bad designs, as it must"
+
+$(B)/cases/%.log: tests/cases/%.sed $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb flow/check_placed.py flow/defread.py
+	@mkdir -p $(@D)
+	@echo "=== $*: $$(sed -n '1s/^# //p' $<)"
+	@case $* in \
+	  *settings*) cp $(CHECKED_DEF) $(@D)/$*.def; sed -f $< $(CHECKED_SETTINGS) > $(@D)/$*.json ;; \
+	  *) sed -f $< $(CHECKED_DEF) > $(@D)/$*.def; cp $(CHECKED_SETTINGS) $(@D)/$*.json ;; \
+	esac
+	@if cmp -s $(CHECKED_DEF) $(@D)/$*.def && cmp -s $(CHECKED_SETTINGS) $(@D)/$*.json; then \
+	  echo "$*: the edit changed nothing"; exit 1; fi
+	@if $(CHECK_PLACED_INPUTS) --settings $(@D)/$*.json --def $(@D)/$*.def > $@.out 2>&1; then \
+	  cat $@.out; echo "$*: the check passed a bad design"; exit 1; fi
+	@grep -E "$$(sed -n 's/^# expect: //p' $<)" $@.out || \
+	  { cat $@.out; echo "$*: the check failed, but not for the expected reason"; exit 1; }
+	@mv $@.out $@

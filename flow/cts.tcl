@@ -1,0 +1,411 @@
+# Clock trees
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage detail_place
+free_test_ports
+source $build/floorplan/floorplan_record.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set stage_dir $build/cts
+file mkdir $stage_dir
+
+proc dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+proc iterm_location {iterm} {
+  global dbu
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc input_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Place a clock buffer from an existing net into a new one and keep it as built
+proc add_clock_buffer {name master x y input_net} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Take the lane buffer macros off the clock; they join the register tree after it is built
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend macro_pins [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins held off the tree"
+
+# Sort the clk_otn sinks into the four lanes and the shared logic
+set otn_net [[$block findBTerm clk_otn] getNet]
+set groups [dict create]
+foreach iterm [input_iterms $otn_net] {
+  if {[regexp {^u_lane([0-3])[./]} [[$iterm getInst] getName] -> lane]} {
+    dict lappend groups lane$lane $iterm
+  } else {
+    dict lappend groups shared $iterm
+  }
+}
+
+proc centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# Build the clk_otn trunk from the south-centre pin: the root feeds a west and
+# an east branch at the lane 0/1 and 2/3 borders, each feeding the taps of its
+# two lanes half a column away, so that the four lane taps see equal wire and
+# equal stages. The shared logic hangs on a short centre branch.
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set centre $floorplan_lane_span_centre
+set width $floorplan_lane_width
+set trunk_y [expr {$floorplan_core_y0 + 0.5}]
+set lane_y 0.0
+foreach lane {0 1 2 3} {
+  set lane_y [expr {$lane_y + [lindex [centroid [dict get $groups lane$lane]] 1] / 4.0}]
+}
+set trunk_net [add_clock_buffer clk_otn_root $trunk_buffer $centre $trunk_y $otn_net]
+set west_net [add_clock_buffer clk_otn_west $trunk_buffer [expr {$centre - $width}] $trunk_y $trunk_net]
+set east_net [add_clock_buffer clk_otn_east $trunk_buffer [expr {$centre + $width}] $trunk_y $trunk_net]
+set centre_net [add_clock_buffer clk_otn_centre $trunk_buffer $centre $trunk_y $trunk_net]
+set tap_nets {}
+foreach lane {0 1 2 3} branch [list $west_net $west_net $east_net $east_net] {
+  set x [expr {$floorplan_lane_x0 + ($lane + 0.5) * $width}]
+  lappend tap_nets [add_clock_buffer clk_otn_tap$lane $trunk_buffer $x $lane_y $branch]
+}
+lassign [centroid [dict get $groups shared]] shared_x shared_y
+lappend tap_nets [add_clock_buffer clk_otn_tap_shared $trunk_buffer $centre $shared_y $centre_net]
+
+# Move each sink to its tap
+foreach group {lane0 lane1 lane2 lane3 shared} tap_net $tap_nets {
+  foreach iterm [dict get $groups $group] {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  puts "cts: tap [$tap_net getName] takes [llength [dict get $groups $group]] clk_otn sinks"
+}
+set trunk_cells [get_cells {clk_otn_root clk_otn_west clk_otn_east clk_otn_centre clk_otn_tap*}]
+set_dont_touch $trunk_cells
+
+# List the nets that get a tree: the taps, the other clocks' roots and every gated clock
+set tree_nets [lmap net $tap_nets {$net getName}]
+foreach port {clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_cfg} {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+set gated_nets {}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    lappend gated_nets [[$gated getNet] getName]
+  }
+}
+lappend tree_nets {*}$gated_nets
+puts "cts: trees for [llength $tree_nets] nets, [llength $gated_nets] of them behind clock gates"
+
+# Build the trees; a tool hook may add options that bound skew
+set tree_options {}
+source_hook cts_options
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -clk_nets $tree_nets -sink_clustering_enable -balance_levels {*}$tree_options
+detailed_placement
+
+# Time the built trees
+set ::clock_tree_built 1
+read_constraints
+free_test_ports
+estimate_parasitics -placement
+
+# Collect the clock nets below a net, through buffers and inverters
+proc subtree_nets {net} {
+  set nets [list $net]
+  set index 0
+  while {$index < [llength $nets]} {
+    set current [lindex $nets $index]
+    incr index
+    foreach iterm [input_iterms $current] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc early_arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_min_rise]
+}
+
+# Register clock pins on the free leaves of a subtree, outside clock gates
+proc free_leaves {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [input_iterms $net] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_late {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late_arrival $pin]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc driver_arrival {net} {
+  set driver [driver_of_net $net]
+  if {$driver eq ""} {
+    set port [lindex [$net getBTerms] 0]
+    return [list [get_property [get_ports [$port getName]] arrival_max_rise] {*}[bterm_location $port]]
+  }
+  return [list [late_arrival $driver] {*}[iterm_location $driver]]
+}
+
+proc bterm_location {bterm} {
+  global dbu
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Connect a clock pin to the net of a tree that brings a measured arrival
+# nearest to its target. The nets within reach are ranked by their driver's
+# arrival and the wire to the pin, and the best few are tried and timed.
+proc hang_on_tree {iterm nets target reach predict measure} {
+  lassign [iterm_location $iterm] pin_x pin_y
+  set ranked {}
+  foreach net $nets {
+    lassign [driver_arrival $net] arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set estimate [{*}$predict [expr {$arrival + 0.3 * $distance}]]
+    lappend ranked [list [expr {abs($estimate - $target)}] $net]
+  }
+  if {[llength $ranked] == 0} {
+    error "cts: no clock net within $reach um of [pin_name $iterm]"
+  }
+  set best ""
+  set best_error 1e30
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
+    set net [lindex $candidate 1]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([{*}$measure] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  return $best
+}
+
+# Hang each macro on its lane's tree at the scheduled offset from the lane's
+# registers. An early macro clock gives the 50 ps macro hold and the read path
+# time, and takes it from the address setup, which has most of a period to spare.
+set macro_offset -60.0
+set offset_rows {}
+foreach record $macro_pins {
+  lassign $record inst old_net
+  regexp {^u_lane([0-3])[./]} [$inst getName] -> lane
+  set nets [subtree_nets [$block findNet clk_otn_tap${lane}_net]]
+  set target [expr {[mean_late [free_leaves $nets]] + $macro_offset}]
+  set clock_pin [$inst findITerm clk]
+  $clock_pin connect [lindex $nets 0]
+  estimate_parasitics -placement
+  set net [hang_on_tree $clock_pin $nets $target 60.0 {expr 0 +} [list late_arrival $clock_pin]]
+  lappend offset_rows [list [$inst getName] $lane [$net getName] $target]
+}
+
+# Bring each gated branch level with the free leaves of its tree. The tree
+# builder leaves gated branches late by the gate and their own tree, so the
+# gate is first hung on an earlier net of the tree, and a gated branch that
+# still comes early gets buffers after its gate.
+proc gated_mean {gate} {
+  return [mean_late [free_leaves [subtree_nets [[$gate findITerm GCLK] getNet]]]]
+}
+
+set level_rows {}
+set trees [concat [lmap net $tap_nets {$net getName}] [lrange $tree_nets 5 9]]
+foreach root $trees {
+  set nets [subtree_nets [$block findNet $root]]
+  set free_mean [mean_late [free_leaves $nets]]
+  set gates {}
+  foreach net $nets {
+    foreach iterm [input_iterms $net] {
+      if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set before [gated_mean $gate]
+    set branch_delay [expr {$before - [late_arrival $clock_pin]}]
+    if {$before - $free_mean > 12.0} {
+      hang_on_tree $clock_pin $nets [expr {$free_mean - 3.0}] 80.0 [list expr $branch_delay +] [list gated_mean $gate]
+    }
+    set added 0
+    while {$free_mean - [gated_mean $gate] > 12.0 && $added < 4} {
+      set gated_net [[$gate findITerm GCLK] getNet]
+      set name [string map {. _ / _ [ _ ] _ \\ {}} [$gate getName]]_level$added
+      lassign [iterm_location [$gate findITerm GCLK]] x y
+      insert_buffer -net [$gated_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      estimate_parasitics -placement
+      incr added
+    }
+    lappend level_rows [format "%-56s %-24s %8.1f %9.1f %8.1f %2d" [$gate getName] $root $free_mean \
+      $before [gated_mean $gate] $added]
+  }
+}
+set level_file [open $stage_dir/gated_levels.txt w]
+puts $level_file [format "%-56s %-24s %8s %9s %8s %2s" gate tree free_ps before_ps after_ps buffers]
+puts $level_file [join $level_rows "\n"]
+close $level_file
+detailed_placement
+
+# Repair setup and hold at both corners, counting the hold buffers
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before_hold [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+
+# Report timing, the trees and the offsets
+estimate_parasitics -placement
+report_clock_slack $stage_dir/clock_slack.txt ss
+report_clock_slack $stage_dir/hold_slack_ff.txt ff min
+report_clock_slack $stage_dir/hold_slack_ss.txt ss min
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $stage_dir/setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $stage_dir/hold_paths.txt
+report_clock_skew > $stage_dir/clock_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
+
+set tree_file [open $stage_dir/clock_trees.txt w]
+puts $tree_file [format "%-18s %7s %9s %9s %9s %9s %9s" tree sinks late_min late_max late_mean early_min early_max]
+foreach root $trees {
+  set leaves {}
+  foreach net [subtree_nets [$block findNet $root]] {
+    foreach iterm [input_iterms $net] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $iterm
+      }
+    }
+    foreach iterm [input_iterms $net] {
+      set gate [$iterm getInst]
+      if {[regexp {^ICG} [[$gate getMaster] getName]]} {
+        lappend leaves {*}[free_leaves [subtree_nets [[$gate findITerm GCLK] getNet]]]
+      }
+    }
+  }
+  set late [lsort -real [lmap pin $leaves {late_arrival $pin}]]
+  set early [lsort -real [lmap pin $leaves {early_arrival $pin}]]
+  if {[llength $late] == 0} {
+    continue
+  }
+  puts $tree_file [format "%-18s %7d %9.1f %9.1f %9.1f %9.1f %9.1f" $root [llength $late] \
+    [lindex $late 0] [lindex $late end] [mean_late $leaves] [lindex $early 0] [lindex $early end]]
+}
+close $tree_file
+
+set offset_file [open $stage_dir/offsets.txt w]
+puts $offset_file [format "%-42s %4s %-32s %9s %9s %9s" sink lane net target_ps late_ps offset_ps]
+foreach row $offset_rows {
+  lassign $row name lane net target
+  set pin [[$block findInst $name] findITerm clk]
+  set leaves [free_leaves [subtree_nets [$block findNet clk_otn_tap${lane}_net]]]
+  set arrival [late_arrival $pin]
+  puts $offset_file [format "%-42s %4d %-32s %9.1f %9.1f %9.1f" $name $lane $net $target $arrival \
+    [expr {$arrival - [mean_late $leaves]}]]
+}
+close $offset_file
+
+set hold_file [open $stage_dir/hold_buffers.txt w]
+puts $hold_file [format "hold_buffers %d" $hold_count]
+puts $hold_file [format "hold_buffer_area_um2 %.2f" $hold_area]
+puts $hold_file [format "standard_cell_area_um2 %.2f" $cell_area]
+puts $hold_file [format "hold_buffer_share %.2f%%" [expr {100.0 * $hold_area / $cell_area}]]
+close $hold_file
+puts "cts: [format {%d hold buffers, %.1f um2, %.2f%% of standard-cell area} $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]"
+
+report_design_area
+write_layout_settings $stage_dir/layout_settings.json
+save_stage cts

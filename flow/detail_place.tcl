@@ -1,0 +1,86 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage scan_stitch
+free_test_ports
+set block [ord::get_db_block]
+set stage_dir $build/detail_place
+file mkdir $stage_dir
+
+# Repair slew, load and fanout, the scan enable tree among them
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup at the slow corner with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supply_grid
+
+# Report timing at the slow corner with the constraints' derates and uncertainty
+estimate_parasitics -placement
+report_clock_slack $stage_dir/clock_slack.txt ss
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $stage_dir/setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
+report_design_area
+report_design_area > $stage_dir/area.txt
+
+# Count cells by kind and threshold voltage
+set counts [dict create cells 0 slvt 0 flops 0 buffers 0 taps 0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[string match TAPCELL* $master]} {
+    dict incr counts taps
+    continue
+  }
+  dict incr counts cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    dict incr counts slvt
+  }
+  if {[string match SDFH* $master]} {
+    dict incr counts flops
+  }
+  if {[regexp {^(BUF|HB)} $master]} {
+    dict incr counts buffers
+  }
+}
+set cell_file [open $stage_dir/cells.txt w]
+dict for {kind count} $counts {
+  puts $cell_file [format "%-8s %7d" $kind $count]
+}
+puts $cell_file [format "slvt_share %.1f%%" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
+close $cell_file
+
+write_layout_settings $stage_dir/layout_settings.json
+
+# Hold the clock tree until placement meets its bound at the slow corner
+set bounds {clk_otn -46 clk_rx0 -102 clk_rx1 -102 clk_rx2 -102 clk_rx3 -102}
+set met 1
+set bound_lines {}
+foreach {clock bound} $bounds {
+  set paths [find_timing_paths -path_delay max -to [get_clocks $clock] -corner ss]
+  set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+  foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -corner ss -group_path_count 100] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  set verdict [expr {$worst >= $bound ? "met" : "missed"}]
+  if {$verdict eq "missed"} {
+    set met 0
+  }
+  lappend bound_lines [format "%-8s wns %8.1f ps bound %5d ps %s" $clock $worst $bound $verdict]
+}
+set bound_file [open $stage_dir/placement_bound.txt w]
+puts $bound_file [expr {$met ? "met" : "missed"}]
+puts $bound_file [join $bound_lines "\n"]
+close $bound_file
+puts [join $bound_lines "\n"]
+
+save_stage detail_place

@@ -1,0 +1,97 @@
+# Routing
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+open_stage cts
+free_test_ports
+set block [ord::get_db_block]
+set stage_dir $build/route
+set final_dir $build/final
+file mkdir $stage_dir $final_dir
+
+# Route globally, holding back a quarter of the pin layers for the detailed
+# router and a tenth of M5 to M7, which carry the long buses over the macros
+# and few pin vias
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+foreach old_report [glob -nocomplain $stage_dir/congestion*.rpt] {
+  file delete $old_report
+}
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion_first.rpt -verbose
+
+# Repair against the routed wires at both corners, then route again from the start
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+# Fail on any overflow: the congestion reports hold only congested edges
+foreach file [glob -nocomplain $stage_dir/congestion.rpt] {
+  if {[file size $file] > 0} {
+    error "route: global routing left congestion, listed in $file"
+  }
+}
+estimate_parasitics -global_routing
+report_clock_slack $stage_dir/clock_slack_global.txt ss
+
+# Check antennas; the kit's LEF has no antenna rules, so a count here is a fault
+check_antennas -report_file $stage_dir/antennas.txt
+set antennas [ant::antenna_violation_count]
+if {$antennas > 0} {
+  error "route: $antennas antenna violations, listed in $stage_dir/antennas.txt"
+}
+
+# Fill every row before detailed routing, decaps first, so that the router
+# sees their metal. Each threshold voltage takes fill of its own implant.
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supply_grid
+
+# Route in detail
+detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+set drc_count 0
+if {[file exists $stage_dir/route_drc.rpt]} {
+  set report [open $stage_dir/route_drc.rpt]
+  set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read $report]]]
+  close $report
+}
+puts "route: $drc_count routing violations"
+
+# Time the routed block from extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/route.spef
+read_spef $stage_dir/route.spef
+report_clock_slack $stage_dir/clock_slack.txt ss
+report_clock_slack $stage_dir/hold_slack_ff.txt ff min
+report_clock_slack $stage_dir/hold_slack_ss.txt ss min
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $stage_dir/setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $stage_dir/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
+report_design_area
+
+set summary [open $stage_dir/route_summary.txt w]
+puts $summary "congested_edges 0"
+puts $summary "antenna_violations $antennas"
+puts $summary "routing_violations $drc_count"
+close $summary
+
+write_layout_settings $stage_dir/layout_settings.json
+save_stage route
+
+# Write the views that sign-off and the GDS merge read
+write_db $final_dir/final.odb
+write_def $final_dir/final.def
+write_verilog $final_dir/final.v
+write_sdc $final_dir/final.sdc
