@@ -236,20 +236,6 @@
     return word;
   endfunction
 
-  // Return the first block from an index on that starts a hyperframe with a K28.5 sent
-  static function automatic longint hyperframe_from(input int lane, input longint from_index);
-    longint index;
-    index = from_index;
-    while (index < block_index[lane]) begin
-      if (expected_hf_start[lane][index % BLOCK_RING] && expected_k285[lane][index % BLOCK_RING]) begin
-        return index;
-      end
-      index++;
-    end
-    return -1;
-  endfunction
-
-
   static function automatic longint bundle_pack(input int depth, input int slots, input int cm_nominal);
     return (longint'(depth) << 32) | (longint'(slots) << 16) | longint'(cm_nominal);
   endfunction
@@ -364,6 +350,7 @@
         odu_frame_length = odu_next_length.pop_front();
         odu_grants = odu_next_grants.pop_front();
         odu_grant_start = odu_next_start.pop_front();
+        odu_dense = odu_next_dense.pop_front();
       end
       frame = 1'b1;
       odu_grant_in_frame = 0;
@@ -371,7 +358,7 @@
     end
     position = odu_cycle_in_frame - odu_grant_start;
     if (position >= 0 && odu_grant_in_frame < odu_grants) begin
-      if (position % 13 == odu_offsets[0] || position % 13 == odu_offsets[1] || position % 13 == odu_offsets[2] ||
+      if (odu_dense || position % 13 == odu_offsets[0] || position % 13 == odu_offsets[1] || position % 13 == odu_offsets[2] ||
           position % 13 == odu_offsets[3]) begin
         grant = 1'b1;
       end
@@ -415,6 +402,14 @@
     restart_valid[lane] = 1'b0;
     frames_since_sync[lane] = 0;
     sync_first_pulse[lane] = (frame_pulse_cycle[fr(frame - 1)] <= otn_reset_rise_cycle + 4);
+
+    // Forget the frames before the reset, because Cm and R start again from it
+    for (int f = 0; f < FRAME_RING; f++) begin
+      if (f != fr(frame)) begin
+        frame_synced[lane][f] = 1'b0;
+        frame_count_seen[lane][f] = 1'b0;
+      end
+    end
     if (seq_next[lane] >= 0) begin
       seq_in_refill[lane] = 1'b1;
     end
@@ -455,8 +450,11 @@
           fail($sformatf("lane %0d restarts at block %0d after block %0d was delivered: repeated blocks",
                          lane, index, seq_next[lane] - 1));
         end else if (disturb_state[lane] == 0) begin
-          count_lost[lane] += gap;
-          fail($sformatf("lane %0d restarts at block %0d with no disturbance, %0d blocks lost", lane, index, gap));
+          // Allow a refill after an underrun, which continues with the next block
+          if (gap > 0) begin
+            count_lost[lane] += gap;
+            fail($sformatf("lane %0d restarts at block %0d with no disturbance, %0d blocks lost", lane, index, gap));
+          end
         end else if (disturb_state[lane] == 1) begin
           count_lost[lane] += gap;
           fail($sformatf("lane %0d delivers block %0d while its disturbance is still active", lane, index));
@@ -598,8 +596,13 @@
       if (stream_aligned[lane]) begin
         stream_count[lane] -= offset;
         stream_consumed[lane] += offset;
-        if (offset != 0) begin
-          fail_kind("stream offset after otn reset", $sformatf("lane %0d stream starts %0d bits into a block in the first data words after the first pulse", lane, offset));
+
+        // Check the boundary only in the first frame after a clk_otn reset, because a later frame continues the stream
+        if (sync_first_pulse[lane]) begin
+          first_pulse_alignments[lane]++;
+          if (offset != 0) begin
+            fail_kind("stream offset after otn reset", $sformatf("lane %0d stream starts %0d bits into a block in the first data words after the first pulse", lane, offset));
+          end
         end
         return;
       end
@@ -709,11 +712,13 @@
         close_pulse_checks++;
       end
 
-      // A frame fully in refill two frames back fixes Cm to the nominal rate
+      // A disturbed frame two frames back, or the part-frame before the first pulse after an otn reset, fixes Cm
+      // to the nominal count that the pulse between them applied. Replacement blocks in three or more blocks mean
+      // at least two data words, and the later one was decided in REFILL.
       depth = frame_depth_cfg[lane][fr(f1)];
       cm_nominal = frame_cm_nominal_cfg[lane][fr(f1)];
-      if (frame_synced[lane][fr(f2)] && frame_data_words[lane][fr(f2)] >= 8 &&
-          frame_clients[lane][fr(f2)] == 0 && frame_replacements[lane][fr(f2)] > 0 &&
+      if (((frame_synced[lane][fr(f2)] && frame_replacements[lane][fr(f2)] >= 3) ||
+           (sync_first_pulse[lane] && frames_since_sync[lane] == 2)) &&
           frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)] > 60) begin
         low = cm_law(0, 0, previous_cm, depth, cm_nominal, slots, 1'b1);
         if (cm != low) begin
@@ -973,6 +978,14 @@
 
   static function automatic int effective_depth(input int depth);
     return clamp_int(depth, 8, 240);
+  endfunction
+
+  // Queue a frame shape, with a grant in every cycle instead of the pattern when dense is set
+  static function automatic void odu_queue(input int length, input int grants, input int start, input bit dense);
+    odu_next_length.push_back(length);
+    odu_next_grants.push_back(grants);
+    odu_next_start.push_back(start);
+    odu_next_dense.push_back(dense);
   endfunction
 
   // Set the ODU4 side to P slots per lane in frames of 13 P cycles

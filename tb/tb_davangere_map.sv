@@ -182,6 +182,12 @@ module tb_davangere_map;
   // Value applied at a pulse; ambiguous when a different value arrived in the last 250 ns
   localparam real CONFIG_SETTLE_NS = 110.0;
 
+  // Allow each reset event in the watchdog more than it takes, which is about 3.3 us for a receive reset and
+  // about four and three frames for clk_otn and clk_cfg resets
+  localparam real RX_RESET_EVENT_NS = 5000.0;
+  localparam real OTN_RESET_EVENT_FRAMES = 5.5;
+  localparam real CFG_RESET_EVENT_FRAMES = 4.5;
+
   // ODU4 multiplexer side: frame pulses and grants
   bit  odu_run;
   int  odu_offsets [4];
@@ -193,6 +199,9 @@ module tb_davangere_map;
   int  odu_next_length [$];
   int  odu_next_grants [$];
   int  odu_next_start [$];
+  bit  odu_next_dense [$];
+  bit  odu_dense;
+  real otn_negedge_time;
   longint frame_count;
   event frame_pulse_event;
 
@@ -272,6 +281,7 @@ module tb_davangere_map;
   longint close_pulse_checks;
   int     frames_since_sync [4];
   bit     sync_first_pulse [4];
+  int     first_pulse_alignments [4];
   longint disturb_latest_first [4];
 
   // Register port: host driver and protocol monitor
@@ -394,6 +404,7 @@ module tb_davangere_map;
     logic grant;
     int index;
     otn_cycle = otn_cycle + 1;
+    otn_negedge_time = $realtime;
 
     // Judge this cycle's output against the grant of eight cycles before
     index = int'(otn_cycle % 16);
@@ -519,6 +530,8 @@ module tb_davangere_map;
     odu_run = 1'b1;
     odu_cycle_in_frame = 0;
     odu_grant_in_frame = 0;
+    odu_dense = 1'b0;
+    otn_negedge_time = 0.0;
     content_reader_on = 1'b0;
     content_reader_status = 1'b0;
     for (int i = 0; i < 16; i++) begin
@@ -598,6 +611,7 @@ module tb_davangere_map;
       disturb_latest_first[lane] = -1;
       frames_since_sync[lane] = 0;
       sync_first_pulse[lane] = 1'b0;
+      first_pulse_alignments[lane] = 0;
       underrun_allowed[lane] = 1'b0;
       restart_index[lane] = 0;
       restart_position[lane] = 0;

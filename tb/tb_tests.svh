@@ -160,28 +160,45 @@
   // Helpers for disturbances
 
   // Blocks a disturbance of this length may lose, with the buffer and FIFO content on top
-  static function automatic longint loss_bound(input real duration_ns);
-    return longint'(duration_ns / (4.0 * rx_period_nominal)) + longint'(effective_depth(run_depth)) +
-           longint'(fifo_entries) + 24;
-  endfunction
+  static function automatic longint loss_bound(input int lane, input real duration_ns);
+    int depth;
 
-  // After a relock the first block delivered is the one that starts the confirming hyperframe. K28.5 is held
-  // back from the start of the disturbance, so the first one sent after it starts VERIFY.
-  static task automatic expect_relock(input int lane, input longint from_index, input real started);
-    longint first;
-    longint second;
-    first = -1;
-    second = -1;
-    while (second < 0) begin
-      #(rx_period_nominal);
-      if (first < 0) begin
-        first = hyperframe_from(lane, from_index);
-      end
-      if (first >= 0) begin
-        second = hyperframe_from(lane, first + 1);
+    // Take the deepest depth of the last frames, because the content follows a depth change over a few frames
+    depth = effective_depth(run_depth);
+    for (longint f = frame_count - 8; f <= frame_count; f++) begin
+      if (f >= 0 && effective_depth(frame_depth_cfg[lane][fr(f)]) > depth) begin
+        depth = effective_depth(frame_depth_cfg[lane][fr(f)]);
       end
     end
-    disturb_end(lane, second, loss_bound($realtime - started));
+    return longint'(duration_ns / (4.0 * rx_period_nominal)) + longint'(depth) + longint'(fifo_entries) + 24;
+  endfunction
+
+  // After a relock the first block delivered is the one that starts the confirming hyperframe. Follow the lock
+  // states over the hyperframe starts sent from the disturbance on: a K28.5 in HUNT starts VERIFY, and the next
+  // hyperframe start confirms lock with its K28.5 or returns to HUNT without it. K28.5 is held back from the start
+  // of the disturbance, so the first one sent after it starts VERIFY.
+  static function automatic longint relock_block(input int lane, input longint from_index);
+    bit verify;
+    verify = 1'b0;
+    for (longint index = from_index; index < block_index[lane]; index++) begin
+      if (expected_hf_start[lane][index % BLOCK_RING]) begin
+        if (verify && expected_k285[lane][index % BLOCK_RING]) begin
+          return index;
+        end
+        verify = !verify && expected_k285[lane][index % BLOCK_RING];
+      end
+    end
+    return -1;
+  endfunction
+
+  static task automatic expect_relock(input int lane, input longint from_index, input real started);
+    longint first;
+    first = -1;
+    while (first < 0) begin
+      #(rx_period_nominal);
+      first = relock_block(lane, from_index);
+    end
+    disturb_end(lane, first, loss_bound(lane, $realtime - started));
   endtask
 
   // Wait for a lane to relock after a receive reset; if it does not, tell which HF_LENGTH the lane holds
@@ -248,7 +265,7 @@
     end
   endtask
 
-  static task automatic rx_reset_pulse(input int lane, input real length_ns, input real quiet_ns);
+  static task automatic rx_reset_pulse(input int lane, input real length_ns, input real quiet_ns, input bit early_comma);
     real started;
     longint mark;
     disturb_begin(lane);
@@ -259,8 +276,40 @@
     mark = block_index[lane] + 1;
     set_rx_reset(lane, 1'b0);
     #(length_ns);
+
+    // Start a hyperframe at the next block boundary when asked, so that its K28.5 reaches the lane before the
+    // register file can send the configuration again
+    if (early_comma) begin
+      hf_position[lane] = hf_words[lane] - (4 - block_word[lane]);
+      k285_quiet_until[lane] = $realtime;
+      set_rx_reset(lane, 1'b1);
+      return;
+    end
     k285_quiet_until[lane] = $realtime + quiet_ns;
     set_rx_reset(lane, 1'b1);
+    fork
+      expect_relock(lane, mark, started);
+    join_none
+  endtask
+
+  // After a receive reset the lane's own HF_LENGTH is the default until the register file sends the programmed
+  // one. A K28.5 found before that starts VERIFY with the default length, so the lane cannot confirm lock within
+  // the short hyperframes. A loss of signal then makes it hunt again with the length that has arrived meanwhile.
+  static task automatic relock_after_default_length(input int lane, input real started);
+    logic [31:0] data;
+    longint mark;
+    #(1000.0);
+    cfg_read(lane_address(lane, REG_RX_STATUS), data);
+    if (data[1:0] != 2'd1 || int'(data[7:3]) != bit_offset[lane]) begin
+      fail($sformatf("lane %0d RX_STATUS %h 1 us after a K28.5 that came before the configuration sent after its reset: expected VERIFY with the default hyperframe length at offset %0d",
+                     lane, data, bit_offset[lane]));
+    end
+    k285_quiet_until[lane] = 1.0e18;
+    mark = block_index[lane] + 1;
+    los_request[lane] = 1'b1;
+    #(100.0);
+    k285_quiet_until[lane] = $realtime + 100.0;
+    los_request[lane] = 1'b0;
     fork
       expect_relock(lane, mark, started);
     join_none
@@ -590,11 +639,13 @@
     int domain;
     longint restart_mark;
     bit probe_write;
+    bit early_comma;
     int covered;
     int rx_events;
     int otn_events;
     int cfg_events;
-    watchdog_ns = 300000.0;
+    real frame_ns;
+    watchdog_ns = 100000.0;
     if (!$value$plusargs("domain=%s", domains)) begin
       domains = "all";
     end
@@ -618,6 +669,13 @@
     cfg_events = (domains == "all" || domains == "otn_cfg") ? 12 : 0;
     events = 0;
 
+    // Give the watchdog the planned events, whose number follows the FIFO depth
+    frame_ns = real'(odu_frame_length) * otn_period;
+    watchdog_ns = $realtime + 20000.0 + real'(rx_events) * RX_RESET_EVENT_NS +
+                  real'(otn_events) * OTN_RESET_EVENT_FRAMES * frame_ns + real'(cfg_events) * CFG_RESET_EVENT_FRAMES * frame_ns;
+    note($sformatf("%0d receive, %0d clk_otn and %0d clk_cfg resets planned, watchdog at %0.0f ns", rx_events, otn_events,
+                   cfg_events, watchdog_ns));
+
     // clk_rx resets, one lane at a time, stepped through the write pointer values
     for (int k = 0; k < rx_events; k++) begin
       lane = (k < entries2) ? 0 : k - entries2;
@@ -625,6 +683,9 @@
       handshake_offset = -60.0 + real'((k * 37) % 180);
       phase = real'((k * 7) % 23) * 0.35;
       probe_write = (k % 2 == 1);
+
+      // Send K28.5 at once after the release in the last reset of each lane
+      early_comma = (k >= entries2);
 
       // Place the reset where the lane has written the target count since its FIFO restarted
       restart_mark = fifo_restart[lane] + 2 * entries2 + target;
@@ -651,13 +712,16 @@
           if (handshake_offset > 0.0) begin
             #(handshake_offset);
           end
-          rx_reset_pulse(lane, RESET_MIN_NS, 200.0);
+          rx_reset_pulse(lane, RESET_MIN_NS, 200.0, early_comma);
         end
       join
 
       // Access in the first cycle after the reset ends
       reset_probe(1, lane, 1'b0, first_data, first_cycles);
       judge_probe(1, lane, first_data, $sformatf("rx reset %0d first access", k));
+      if (early_comma) begin
+        relock_after_default_length(lane, reset_start);
+      end
       wait_relock(lane, $sformatf("rx reset %0d", k));
       fifo_restart[lane] = restart_index[lane];
       check_all_registers($sformatf("after rx reset %0d of lane %0d", k, lane));
@@ -790,15 +854,21 @@
   // All resets together from random points in the traffic
   static task automatic test_reset_all();
     logic [31:0] data;
+    longint mark [4];
+    int alignments [4];
+    real started;
     watchdog_ns = 200000.0;
     bring_up();
     wait_steady(2, 40);
     for (int k = 0; k < 3; k++) begin
       #(random_real(100.0, 2000.0));
       note($sformatf("all resets together, event %0d", k));
+      started = $realtime;
       for (int l = 0; l < 4; l++) begin
         disturb_begin(l);
         k285_quiet_until[l] = 1.0e18;
+        mark[l] = block_index[l] + 1;
+        alignments[l] = first_pulse_alignments[l];
       end
       set_otn_reset(1'b0);
       set_cfg_reset(1'b0);
@@ -811,6 +881,11 @@
       end
       set_cfg_reset(1'b1);
       set_otn_reset(1'b1);
+
+      // Demap from the first pulse, which starts each stream on a block boundary
+      for (int l = 0; l < 4; l++) begin
+        demap_sync_after_cycle[l] = otn_cycle + 10;
+      end
 
       // Reset values, read in the first cycles after the resets end
       cfg_expect(ADDR_ID, ID_VALUE, "after all resets");
@@ -834,15 +909,27 @@
           fail($sformatf("lane %0d RX_STATUS %h after all resets: no lock and no lock losses expected yet", l, data));
         end
       end
+
+      // Program just after a pulse, so that no bundle reaches a lane close to the next one
+      @(frame_pulse_event);
+      wait_otn_cycles(20);
       program_all();
+
+      // Expect the first client block to start the hyperframe that confirms lock, because the lanes hunt again
       release_hyperframes(60.0);
       for (int l = 0; l < 4; l++) begin
-        demap_sync_after_cycle[l] = otn_cycle + 20;
-        disturb_end(l, -1, NEVER);
-        disturb_latest_first[l] = block_index[l] + 5;
+        automatic int lane = l;
+        fork
+          expect_relock(lane, mark[lane], started);
+        join_none
       end
       for (int l = 0; l < 4; l++) begin
         wait_restart(l, 10000.0);
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (first_pulse_alignments[l] == alignments[l]) begin
+          fail($sformatf("lane %0d: the block boundary was not checked at the first pulse after reset %0d", l, k));
+        end
       end
       wait_frames(2);
       note_dropped();
@@ -871,7 +958,7 @@
     @(frame_pulse_event);
     wait_otn_cycles(random_range(300, 1500));
     note("rst_rx1_n low for 10 us");
-    rx_reset_pulse(1, 10000.0, 200.0);
+    rx_reset_pulse(1, 10000.0, 200.0, 1'b0);
     wait_restart(1, 8000.0);
     note("lane 1 delivers client blocks again");
     wait_frames(4);
@@ -921,6 +1008,7 @@
     real started;
     longint mark;
     longint mark2;
+    longint hyperframes_skipped;
     watchdog_ns = 200000.0;
     bring_up();
     wait_steady(2, 40);
@@ -976,8 +1064,9 @@
       end
     end
 
-    // Three missing K28.5 lose lock; the lane hunts and locks again
-    note("three missing K28.5 on lane 3");
+    // Three missing K28.5 lose lock; the lane hunts, finds the next K28.5, misses the one after it in VERIFY,
+    // hunts again and locks
+    note("three missing K28.5 on lane 3, then one more after the first found in HUNT");
     disturb_begin(3);
     started = $realtime;
     mark = block_index[3] + 1;
@@ -985,6 +1074,11 @@
     while (skip_k285[3] > 0) begin
       #(rx_period_nominal);
     end
+    hyperframes_skipped = hyperframes_sent[3];
+    while (hyperframes_sent[3] == hyperframes_skipped) begin
+      #(rx_period_nominal);
+    end
+    skip_k285[3] = 1;
     fork
       expect_relock(3, mark, started);
     join_none
@@ -1001,6 +1095,10 @@
     if (data[2] != 1'b1 || data[1:0] != 2'd0) begin
       fail($sformatf("lane 2 RX_STATUS %h during loss of signal: expected LOS and HUNT", data));
     end
+
+    // Write HF_LENGTH alone while the lane hunts, which takes it at once, and send hyperframes of that length
+    cfg_write_register(lane_address(2, REG_HF_LENGTH), 32'd128);
+    hf_words_next[2] = 128;
     #(300.0);
     k285_quiet_until[2] = $realtime + 150.0;
     los_request[2] = 1'b0;
@@ -1332,9 +1430,7 @@
     // More, fewer and uneven grants, each followed by nominal frames
     note("frames with more, fewer and uneven grants");
     foreach (shapes[i]) begin
-      odu_next_length.push_back(13 * shapes[i]);
-      odu_next_grants.push_back(i == 4 ? 4 * 160 + 2 : 4 * shapes[i]);
-      odu_next_start.push_back(0);
+      odu_queue(13 * shapes[i], i == 4 ? 4 * 160 + 2 : 4 * shapes[i], 0, 1'b0);
     end
     wait_frames(9);
     wait_otn_cycles(200);
@@ -1350,7 +1446,65 @@
       fail("bench: the frame script did not make the intended mismatches");
     end
     wait_frames(3);
+    burst_underrun();
+    wait_frames(3);
     finish_run(3000);
+  endtask
+
+  // A frame whose grants come in every cycle drains the buffers faster than blocks arrive. Each lane counts one
+  // underrun and refills with replacement blocks until its content reaches the depth, then continues with the next
+  // client block, so no block is lost. The burst frame and the refill make the next two counts nominal. A nominal
+  // count written just after the pulse that closes the burst frame must wait for the pulse after that.
+  static task automatic burst_underrun();
+    logic [31:0] events_start [4];
+    logic [31:0] data;
+    longint burst_frame;
+    longint pulse_cycle;
+    int steps;
+    note("a frame with a grant in every cycle");
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events_start[l]);
+      underrun_allowed[l] = 1'b1;
+    end
+    odu_queue(13 * 160, 4 * 160, 0, 1'b1);
+    for (int i = 0; i < 3; i++) begin
+      odu_queue(13 * 160, 4 * 160, 0, 1'b0);
+    end
+    @(frame_pulse_event);
+    burst_frame = frame_count;
+    wait_otn_cycles(4 * 160 + 20);
+    cfg_read(lane_address(0, REG_OTN_STATUS), data);
+    if (!data[14]) begin
+      fail($sformatf("lane 0 OTN_STATUS %h after the burst: expected REFILL", data));
+    end
+
+    // End the burst frame 5 to 6 ns before a clk_cfg edge that takes a write of lane 0's nominal count
+    @(negedge clk_cfg);
+    steps = int'($ceil(($realtime + 5.0 - otn_negedge_time) / otn_period));
+    odu_frame_length = odu_cycle_in_frame - 1 + steps;
+    pulse_cycle = otn_cycle + longint'(steps);
+    cfg_write_register(lane_address(0, REG_CM_NOMINAL), 32'(run_cm_nominal - 8));
+    if (frame_count != burst_frame + 1 || frame_pulse_cycle[fr(frame_count)] != pulse_cycle) begin
+      fail("bench: the burst frame did not end just before the nominal count was written");
+    end
+    wait_frames(1);
+    wait_otn_cycles(300);
+    cfg_write_register(lane_address(0, REG_CM_NOMINAL), 32'(run_cm_nominal));
+    wait_frames(3);
+    wait_otn_cycles(200);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      if (data[7:0] - events_start[l][7:0] != 8'd1) begin
+        fail($sformatf("lane %0d counted %0d underruns over the burst, expected 1", l, data[7:0] - events_start[l][7:0]));
+      end
+      if (frame_replacements[l][fr(burst_frame)] < 3 || seq_in_refill[l]) begin
+        fail($sformatf("lane %0d: %0d replacement blocks in the burst frame, refill %0d: the burst did not run as planned", l,
+                       frame_replacements[l][fr(burst_frame)], seq_in_refill[l]));
+      end
+      underrun_allowed[l] = 1'b0;
+      note($sformatf("lane %0d: %0d replacement blocks in the burst frame, %0d in the next", l,
+                     frame_replacements[l][fr(burst_frame)], frame_replacements[l][fr(burst_frame + 1)]));
+    end
   endtask
 
   // Frame pulses with and without a coincident grant
@@ -1371,39 +1525,25 @@
     note("pulses without a coincident grant, in mid-pattern, right after a grant and 20 cycles apart");
 
     // Grants start one cycle after the pulse
-    odu_next_length.push_back(13 * 160 + 1);
-    odu_next_grants.push_back(4 * 160);
-    odu_next_start.push_back(1);
+    odu_queue(13 * 160 + 1, 4 * 160, 1, 1'b0);
 
     // Grants start five cycles after the pulse, and the last grant is the cycle before the next pulse
-    odu_next_length.push_back(13 * 160 + 5);
-    odu_next_grants.push_back(4 * 160);
-    odu_next_start.push_back(5);
+    odu_queue(13 * 160 + 5, 4 * 160, 5, 1'b0);
 
     // Coincident grant again
-    odu_next_length.push_back(13 * 160);
-    odu_next_grants.push_back(4 * 160);
-    odu_next_start.push_back(0);
+    odu_queue(13 * 160, 4 * 160, 0, 1'b0);
 
     // The next pulse cuts the pattern in the middle of a group
-    odu_next_length.push_back(13 * 160 - 6);
-    odu_next_grants.push_back(100000);
-    odu_next_start.push_back(0);
+    odu_queue(13 * 160 - 6, 100000, 0, 1'b0);
 
     // The last grant of the frame is the cycle before the next pulse
-    odu_next_length.push_back(13 * 159 + 10);
-    odu_next_grants.push_back(100000);
-    odu_next_start.push_back(0);
+    odu_queue(13 * 159 + 10, 100000, 0, 1'b0);
 
     // A pulse 20 cycles after the last one keeps Cm and R
-    odu_next_length.push_back(20);
-    odu_next_grants.push_back(100000);
-    odu_next_start.push_back(0);
+    odu_queue(20, 100000, 0, 1'b0);
 
     for (int i = 0; i < 3; i++) begin
-      odu_next_length.push_back(13 * 160);
-      odu_next_grants.push_back(4 * 160);
-      odu_next_start.push_back(0);
+      odu_queue(13 * 160, 4 * 160, 0, 1'b0);
     end
     wait_frames(10);
     wait_otn_cycles(200);
@@ -1470,7 +1610,7 @@
     // Start it again without a reset: the late acknowledge must not confuse later reads
     note("clk_rx2 runs again");
     rx_clock_run[2] = 1'b1;
-    disturb_end(2, -1, loss_bound($realtime - started));
+    disturb_end(2, -1, loss_bound(2, $realtime - started));
     #(200.0);
     for (int i = 0; i < 3; i++) begin
       cfg_read_timed(lane_address(2, REG_RX_STATUS), data, cycles);
