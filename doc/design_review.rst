@@ -3,9 +3,8 @@ Davangere-MAP design review
 ===========================
 
 Before design work started, the first version of the specification was read
-against the requirements by reviewers who had no part in it. They worked
-concrete cases through it and reported only faults that they could show with
-a failing case. Findings R1 to R11 came from that review. R12 to R16 were
+against the requirements, working concrete cases through it, and only faults
+that a failing case could show were reported. Findings R1 to R11 came from that review. R12 to R16 were
 found by a second reading of the same version. Every fix below is in the design and in *Davangere-MAP
 specification*, and the last column names the testbench run or the flow or
 sign-off step that covers it.
@@ -162,9 +161,10 @@ sign-off step that covers it.
      - medium
      - The fraction of the next block that has already arrived, timed in
        clk_otn cycles, is added to the sampled content and to the rate
-       measurement. The remaining error is bounded by 72 bits, and exceeds
-       65 only when the last arrival before several pulses in a row falls
-       close to a clk_otn edge. The specification states both figures.
+       measurement, and the rate term is averaged over the last four clean
+       frames. The remaining error is bounded by about 61 bits, inside one
+       block. With the rate of the last frame alone the bound was 72 bits,
+       and a sweep of client offsets found pulses beyond 65.
      - workload and ppm (the deviation at every pulse, checked against the
        bound, with the count beyond 65 bits).
    * - R14. A stopped recovered clock hung the register port and hid the

@@ -596,6 +596,16 @@ Program CM_NOMINAL to the whole part of the client's mean data count (1,269
 at the nominal rates), and change DEPTH by at most 189 blocks in one write.
 *Davangere-MAP specification*, section Depth range, gives the reasons.
 
+With a steady client, OTN_LATENCY[15:0] stays within 65 bits (one block) of
+65 x the effective depth at every pulse whose six frames before it were
+clean, once the content has settled after a disturbance or a change of
+depth. A disturbed frame is one with refill, a cause, a full FIFO or a reset
+in it, and OTN_EVENTS[31:24] counts them. A disturbed frame gives the frame
+after next the nominal count, and the rate is then taken from the last frame
+alone until four clean frames have passed, so the content is held less
+closely in that time. *Davangere-MAP specification*, section Data count
+control, gives the law and the bound.
+
 Configuration
 =============
 
@@ -704,7 +714,9 @@ Where requests meet
      - Each pulse starts a new frame, with count words, new slot numbers and
        the slot comparison. At 33 cycles or more the next Cm and R are the
        computed values. Closer than that, the lane keeps the current Cm and
-       R, and the frame whose count was cut short is left out of R.
+       R, and the frame whose count was cut short is left out of R. A short
+       frame that is not disturbed counts as a clean frame, and its arrivals
+       enter the rate of the next four computations.
    * - A lane's count slot in the last four cycles before its next frame
        strobe
      - The count word can carry Cm and R of the next frame. That slot is then

@@ -424,26 +424,49 @@ Control law
 At pulse i, which starts frame i, the lane latches S(i), A(i-1) and the
 depth, and the Cm computed during frame i-1 becomes the active Cm(i). During
 frame i a small sequential state machine computes the next count. It is not a
-multicycle path, and it takes 32 cycles.
+multicycle path. Every step is registered, and it takes 32 cycles.
+
+The rate enters the law as W, the arrivals over four frames. A frame is clean
+when it is not disturbed (see below). When the four frames before pulse i
+were all clean, W is the sum of their arrivals, which telescopes to the
+strobes and two fraction terms.
+
+   W = A(i-1) + A(i-2) + A(i-3) + A(i-4)
+
+   W = 65 x (arrival strobes in the four frames) + frac(i) - frac(i-4)
+
+Otherwise W = 4 x A(i-1). The count of clean frames starts again from zero
+after each disturbed frame, so the three pulses that follow the first clean
+frame use the last frame alone, and the fourth brings back the sum.
 
    D = 65 x clamp(depth, 8, 240)
 
-   X = S(i) + 2 x A(i-1) - 96 x Cm(i) - D
+   X = 2 x S(i) + W - 192 x Cm(i) - 2 x D
 
-   target = floor((X + 48) / 96), or 0 if negative
+   target = floor((X + 96) / 192), or 0 if negative
 
    Cm(i+1) = clamp(target, Cm(i) - 64, Cm(i) + 64), then clamped to 0 .. P - 1
 
 The law predicts the content two pulses ahead. Frame i still runs on Cm(i),
-and both frames are expected to bring the arrivals of the last whole frame,
-so S(i+2) = D when Cm(i+1) equals X / 96. The count changes by at most 64
-words from one frame to the next.
+and both frames are expected to bring half the arrivals of W, so
+S(i+2) = D when Cm(i+1) equals X / 192. With W = 4 x A(i-1) this is the same
+law as floor((S(i) + 2 x A(i-1) - 96 x Cm(i) - D + 48) / 96). The count
+changes by at most 64 words from one frame to the next. The law expects
+frames of equal length, as the ODUflex frame has. A frame of another length
+(a close pulse, missing or extra grants) moves the content and the rate
+estimate, and the following frames remove the error.
 
 The target is the programmed nominal count instead when the frame before was
 disturbed or the lane is refilling at the pulse (section Outages and refill).
 A frame is disturbed if any refill cycle, cause, full FIFO or reset happened
 during it. The part-frame from a clk_otn reset to the first pulse counts as
 disturbed.
+
+For W the lane keeps the arrival strobe count of each of the last four frames
+(15 bits each, saturating) and frac at the last five pulses. The state
+machine adds one term per cycle into a 25-bit sum, ten terms in all. It then
+divides by 192 as a shift by 6 and 18 steps of a restoring division by 3,
+bounds the step and clamps the result to P - 1, one step each.
 
 The first pulse after a clk_otn reset applies the configuration that the lane
 holds and sets Cm(0) to its nominal count, clamped to P - 1. A later pulse
@@ -455,10 +478,10 @@ Held latency
 ------------
 
 The latency that the lane holds is the sampled content S against D. Let e(k)
-be the timing error of the fraction term sampled at pulse k. Once settled,
-S(i+2) - D is the rounding remainder of Cm(i+1) plus
-e(i+2) - 3 x e(i) + 2 x e(i-1), because the law uses S(i) once and A(i-1)
-twice. The terms are:
+be the timing error of the fraction term sampled at pulse k. With a steady
+client and W summed over four frames, S(i+2) - D is the rounding remainder
+of Cm(i+1) plus e(i+2) - 1.5 x e(i) + 0.5 x e(i-4). The law uses S(i) once,
+and W holds frac only at pulses i and i-4. The terms are:
 
 .. list-table::
    :header-rows: 1
@@ -466,23 +489,28 @@ twice. The terms are:
 
    * - Term
      - Bits
-   * - Cm is a whole number of 96-bit words, so rounding leaves up to half a
-       word
-     - -48 to +47
-   * - Each e(k) spans one clk_otn cycle (7.32 bits) plus under one bit of
-       truncation, and enters with the weights 1, 3 and 2
-     - -25 to +25
-   * - Bound
-     - -72 to +71
+   * - Cm is a whole number of 96-bit words, and 2 x S + W can be odd, so
+       rounding leaves up to half a word in steps of half a bit
+     - -48 to +47.5
+   * - Each e(k) lies within one clk_otn cycle (7.32 bits) plus under one
+       bit of truncation, 8.3 bits in all. The weights 1, -1.5 and 0.5 sum
+       to zero, so the term spans 1.5 x 8.3 bits
+     - -12.5 to +12.5
+   * - Sum
+     - -60.5 to +60
 
-S is thus held to one block of the depth, 65 bits, except where the rounding
-and the timing terms both come near their limits. That needs the last block
-before three pulses in a row to arrive close to a clk_otn edge, which happens
-only at clock ratios where that phase moves by nearly a whole cycle from
-frame to frame, and even then rarely. The bound of 72 bits (1.11 blocks)
-holds at every ratio. The testbench checks the bound at every pulse after
-settling, and reports the largest deviation and the number of pulses beyond
-65 bits per lane.
+S is thus held within one block of the depth, 65 bits, with about 4 bits to
+spare. This bound holds for S(i+2) when the six frames before pulse i+2 were
+clean and Cm(i+1) came from the law without the 64-word step or the clamp to
+P - 1 acting. It holds at every clock ratio. The testbench checks it at every
+pulse after settling and reports the largest deviation per lane.
+
+In the frames after a disturbance the content is still settling. There the
+law uses W = 4 x A(i-1), whose timing term is e(i+2) - 3 x e(i) + 2 x e(i-1)
+with positive weights of 3, so up to 25 bits. With the rounding of -48 to
++47 bits (2 x S + W is even in this form) that gives -73 to +72 bits even at
+a steady client rate. It reaches the content at the second to fourth pulse
+after the end of the first clean frame.
 
 The held latency in time is S / 7.987 Gb/s plus the fixed delays of the
 receive front, the FIFO synchronizer and the read pipeline. At the default
@@ -544,7 +572,7 @@ one entry is visible at a time, so it counts once.
    * - Term
      - Bits
    * - Control bound below D
-     - 72
+     - 65
    * - A data word leaves at once
      - 96
    * - Gearbox fill r
@@ -553,16 +581,16 @@ one entry is visible at a time, so it counts once.
        fraction)
      - 86
    * - Total
-     - 318 (4.9 blocks)
+     - 311 (4.8 blocks)
 
-A data word can read two blocks, so the depth must be at least 4.9 + 2 = 6.9
-blocks. The limit of 8 leaves 1.1 blocks of margin. It also covers the end of
+A data word can read two blocks, so the depth must be at least 4.8 + 2 = 6.8
+blocks. The limit of 8 leaves 1.2 blocks of margin. It also covers the end of
 a refill, where the content is counted with the FIFO, which holds at most one
 visible block.
 
 The upper limit keeps the fill below 256. The content rises above D by at
-most the control bound (71 bits), the count slot (95 bits) and one data word
-before it leaves (96 bits), which is 262 bits or 4.0 blocks. At a depth of 240
+most the control bound (65 bits), the count slot (95 bits) and one data word
+before it leaves (96 bits), which is 256 bits or 3.9 blocks. At a depth of 240
 the fill reaches at most 244 blocks. The 12 blocks left cover the frames that
 run on the nominal count after a disturbance. Program the nominal count as
 the whole part of the client's mean count (1,269 at the nominal rates). Then
@@ -1276,11 +1304,11 @@ Figures to be measured
      - workload, ppm, outage
      - to be measured
    * - held latency per lane (mean S, in bits and ns)
-     - D within 72 bits
+     - D within 65 bits
      - workload
      - to be measured
-   * - largest deviation of S from D, pulses beyond 65 bits
-     - 72 bits
+   * - largest deviation of S from D after settling
+     - 65 bits
      - workload, ppm
      - to be measured
    * - per-block spread per frame

@@ -50,6 +50,7 @@ class PulseRecord:
     content: int
     target: int
     arrivals: int
+    window: int
     blocks: int
     cm: int
     cm_next: int
@@ -96,6 +97,7 @@ class OtnLane:
         self.slots_last = 0
         self.arrivals_in_frame = 0
         self.fraction_at_pulse = 0
+        self.clean_arrivals = deque(maxlen=mapper.WINDOW_FRAMES)
         self.disturbed = True
         self.cm = self.config.cm_nominal
         self.cm_next = self.cm
@@ -214,12 +216,19 @@ class OtnLane:
                 self.residue_count.carry = self.carry_next
         self.cm = min(self.cm, self.slots() - 1)
 
+        # Keep the arrivals of the clean frames since the last disturbed one
+        law_disturbed = ending_disturbed or self.state == REFILL
+        if law_disturbed:
+            self.clean_arrivals.clear()
+        else:
+            self.clean_arrivals.append(arrivals)
+        window = mapper.arrival_window(self.clean_arrivals) if self.clean_arrivals else 0
+
         # Latch the stored content and compute the next frame's counts
         self.content = (BLOCK_BITS * (fifo_count + len(self.buffer)) + self.gearbox.fill
                         + fraction)
-        self.cm_next = mapper.next_cm(self.content, arrivals, self.cm, self.config.depth,
-                                      self.config.cm_nominal, self.slots(),
-                                      ending_disturbed or self.state == REFILL)
+        self.cm_next = mapper.next_cm(self.content, window, self.cm, self.config.depth,
+                                      self.config.cm_nominal, self.slots(), law_disturbed)
 
         # Count the residue only over whole frames, which start at a pulse
         self.residue_next = None
@@ -229,8 +238,9 @@ class OtnLane:
 
         self.pulses.append(PulseRecord(self.cycle, self.content,
                                        BLOCK_BITS * mapper.effective_depth(self.config.depth),
-                                       arrivals, blocks, self.cm, self.cm_next, self.residue,
-                                       ending_disturbed, self.slots_last, self.state))
+                                       arrivals, window, blocks, self.cm, self.cm_next,
+                                       self.residue, ending_disturbed, self.slots_last,
+                                       self.state))
 
         # Start the new frame
         self.framed = True

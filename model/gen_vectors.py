@@ -181,13 +181,58 @@ def cm_control_rows(generator):
     return rows
 
 
+def cm_law_value(row, window):
+    """Pack one law row, whose second column is A(i-1) or W, with W given for the law."""
+    content, column, cm_previous, depth, cm_nominal, slots, disturbed = row
+    cm_next = mapper.next_cm(content, window, cm_previous, depth, cm_nominal, slots, disturbed)
+    return ((content << 96) | (column << 76) | (cm_previous << 60) | (depth << 52)
+            | (cm_nominal << 36) | (slots << 20) | (disturbed << 16) | cm_next)
+
+
 def cm_control_values(generator):
-    values = []
-    for content, arrivals, cm_previous, depth, cm_nominal, slots, disturbed in cm_control_rows(generator):
-        cm_next = mapper.next_cm(content, arrivals, cm_previous, depth, cm_nominal, slots, disturbed)
-        values.append((content << 96) | (arrivals << 76) | (cm_previous << 60) | (depth << 52)
-                      | (cm_nominal << 36) | (slots << 20) | (disturbed << 16) | cm_next)
-    return values
+    # Take the law's form after a disturbance, where W is four times A(i-1)
+    return [cm_law_value(row, mapper.WINDOW_FRAMES * row[1]) for row in cm_control_rows(generator)]
+
+
+def cm_window_rows(generator):
+    nominal_window = 4 * 121850
+    target = BLOCK_BITS * DEPTH_DEFAULT
+    rows = [
+        (target, nominal_window, 1269, 100, 1269, 1281, 0),
+        (target, nominal_window - 8, 1269, 100, 1269, 1281, 0),
+        (target, nominal_window - 9, 1269, 100, 1269, 1281, 0),
+        (target + 1, nominal_window - 11, 1269, 100, 1269, 1281, 0),
+        (target + 65, nominal_window + 63, 1269, 100, 1269, 1281, 0),
+        (target - 65, nominal_window - 63, 1270, 100, 1269, 1281, 0),
+        (17809, nominal_window, 1200, 100, 1269, 1281, 0),
+        (0, 0, 1269, 100, 1269, 1281, 0),
+        (0, 0, 30, 100, 1269, 1281, 0),
+        (17809, 4 * 130000 + 3, 1279, 100, 1269, 1281, 0),
+        (target, nominal_window, 1000, 100, 1269, 1281, 1),
+        (target, nominal_window + 1, 1300, 100, 1269, 1281, 1),
+        (1560, 4 * 8868 + 1, 92, 24, 92, 101, 0),
+        (1600, 4 * 8868 - 1, 93, 24, 92, 101, 0),
+        (520, 4 * 8868 + 2, 92, 0, 92, 101, 0),
+        (520, 4 * 8868 + 2, 92, 8, 92, 101, 0),
+        (15600, nominal_window - 5, 1269, 240, 1269, 1281, 0),
+        (15600, nominal_window - 5, 1269, 255, 1269, 1281, 0),
+        (5, 801, 1, 8, 1, 2, 0),
+    ]
+    while len(rows) < 64:
+        slots, cm_nominal, depth = SLOTS_DEFAULT, CM_NOMINAL_DEFAULT, DEPTH_DEFAULT
+        if generator.below(4) == 0:
+            slots, cm_nominal, depth = 101, 92, generator.below(256)
+        content = max(0, BLOCK_BITS * mapper.effective_depth(depth) + generator.below(1200) - 600)
+        window = sum((cm_nominal * 96 * (950 + generator.below(100))) // 1000 + generator.below(65)
+                     for _ in range(mapper.WINDOW_FRAMES))
+        cm_previous = max(0, min(slots - 1, cm_nominal + generator.below(161) - 80))
+        disturbed = int(generator.below(6) == 0)
+        rows.append((content, window, cm_previous, depth, cm_nominal, slots, disturbed))
+    return rows
+
+
+def cm_window_values(generator):
+    return [cm_law_value(row, row[1]) for row in cm_window_rows(generator)]
 
 
 def generate(folder):
@@ -213,9 +258,14 @@ def generate(folder):
                   "[1311:1296] P, [1295:1280] Cm, [1279:0] slot j at bit 1280-j, 1 = data, 0 = "
                   "stuff, zero past slot P-1", 1312, slot_pattern_values())
     write_vectors(folder / "cm_control.hex",
-                  "[115:96] S(i) bits, [95:76] A(i-1) bits, [75:60] Cm(i), [59:52] programmed "
-                  "depth, [51:36] cm_nominal, [35:20] P, [16] disturbed or REFILL, [15:0] Cm(i+1)",
-                  116, cm_control_values(generator))
+                  "Cm law with fewer than four clean frames, [115:96] S(i) bits, [95:76] A(i-1) "
+                  "bits, [75:60] Cm(i), [59:52] programmed depth, [51:36] cm_nominal, [35:20] P, "
+                  "[16] disturbed or REFILL, [15:0] Cm(i+1)", 116, cm_control_values(generator))
+    write_vectors(folder / "cm_window.hex",
+                  "Cm law with four clean frames, [115:96] S(i) bits, [95:76] W = A(i-1) + "
+                  "A(i-2) + A(i-3) + A(i-4) bits, [75:60] Cm(i), [59:52] programmed depth, "
+                  "[51:36] cm_nominal, [35:20] P, [16] disturbed or REFILL, [15:0] Cm(i+1)", 116,
+                  cm_window_values(generator))
 
 
 def check(folder):

@@ -8,6 +8,9 @@ CRC5_POLYNOMIAL = 0x03
 STUFF_WORD = 0
 WORD_MASK = (1 << WORD_BITS) - 1
 
+# Clean frames whose arrivals the Cm law sums
+WINDOW_FRAMES = 4
+
 
 def crc(value, width, polynomial, degree):
     """Shift value in MSB first from a zero register, with no final inversion."""
@@ -114,13 +117,25 @@ def fraction_bits(cycles):
     return min(BLOCK_BITS, (cycles * FRAC_BITS_PER_CYCLE) >> 8)
 
 
-def next_cm(content, arrivals, cm_active, depth, cm_nominal, slots, disturbed):
-    """Cm for frame i+1 from S(i), A(i-1) and Cm(i)."""
+def arrival_window(history):
+    """W in bits from the A of the clean frames since the last disturbed one, newest last.
+
+    Four clean frames give the sum of their A. Fewer give four times the newest A.
+    """
+    recent = list(history)[-WINDOW_FRAMES:]
+    if len(recent) == WINDOW_FRAMES:
+        return sum(recent)
+    return WINDOW_FRAMES * recent[-1]
+
+
+def next_cm(content, window, cm_active, depth, cm_nominal, slots, disturbed):
+    """Cm for frame i+1 from S(i), the arrivals W over four frames and Cm(i)."""
     if disturbed:
         target = cm_nominal
     else:
-        excess = content + 2 * arrivals - WORD_BITS * cm_active - BLOCK_BITS * effective_depth(depth)
-        target = max(0, (excess + WORD_BITS // 2) // WORD_BITS)
+        excess = (2 * content + window - 2 * WORD_BITS * cm_active
+                  - 2 * BLOCK_BITS * effective_depth(depth))
+        target = max(0, (excess + WORD_BITS) // (2 * WORD_BITS))
 
     # Bound the step, then keep Cm inside the frame
     cm = min(max(target, cm_active - CM_STEP), cm_active + CM_STEP)

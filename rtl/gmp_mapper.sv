@@ -31,6 +31,9 @@ module gmp_mapper
   localparam logic [5:0] STEP_BOUND = 6'd31;
   localparam logic [5:0] STEP_LAST = 6'd32;
 
+  // Half a word, and one for each of the two inverted terms
+  localparam logic [24:0] ROUNDING = 25'(WORD_BITS + 2);
+
   // Active configuration
   logic [7:0]  depth_active;
   logic [13:0] slots_active;
@@ -68,8 +71,12 @@ module gmp_mapper
   logic [14:0] arrivals_total;
   logic [6:0]  fraction_end;
   logic [6:0]  fraction_start;
+  logic [2:0][6:0] fraction_older;
   logic [6:0]  bits_at_pulse;
   logic [14:0] blocks_at_pulse;
+  logic [2:0][14:0] blocks_older;
+  logic [2:0]  clean_frames;
+  logic        window_full;
   logic        disturbed;
   logic        disturbed_now;
   logic        disturbed_last;
@@ -79,8 +86,12 @@ module gmp_mapper
   // Cm computation
   logic [5:0]  step;
   logic        done;
-  logic [23:0] operand;
-  logic [23:0] sum;
+  logic [14:0] blocks_term;
+  logic [21:0] blocks_bits;
+  logic [24:0] fraction_four;
+  logic [24:0] fraction_one;
+  logic [24:0] operand;
+  logic [24:0] sum;
   logic [17:0] quotient;
   logic [1:0]  remainder;
   logic [2:0]  partial;
@@ -272,8 +283,11 @@ module gmp_mapper
       nominal_active <= 14'(CM_NOMINAL_DEFAULT);
       fraction_end <= 7'd0;
       fraction_start <= 7'd0;
+      fraction_older <= '0;
       bits_at_pulse <= 7'd0;
       blocks_at_pulse <= 15'd0;
+      blocks_older <= '0;
+      clean_frames <= 3'd0;
       disturbed <= 1'b1;
       disturbed_last <= 1'b1;
       framed <= 1'b0;
@@ -297,8 +311,15 @@ module gmp_mapper
       nominal_active <= configuration.cm_nominal;
       fraction_end <= fraction_now;
       fraction_start <= fraction_end;
+      fraction_older <= {fraction_older[1:0], fraction_start};
       bits_at_pulse <= gearbox_bits;
       blocks_at_pulse <= arrivals_total;
+      blocks_older <= {blocks_older[1:0], blocks_at_pulse};
+      if (disturbed || disturbed_now) begin
+        clean_frames <= 3'd0;
+      end else if (!window_full) begin
+        clean_frames <= clean_frames + 3'd1;
+      end
       disturbed <= 1'b0;
       disturbed_last <= disturbed | disturbed_now;
       framed <= 1'b1;
@@ -325,46 +346,71 @@ module gmp_mapper
     end
   end
 
-  // Select one term of X + 48 per step. Subtracted terms enter inverted, and
-  // the last constant adds back their four missing ones.
+  // Sum A over four clean frames, or take four times the last one while
+  // fewer than four frames have passed since a disturbed one
+  assign window_full = clean_frames[2];
+
+  // Fetch each frame count one step before its term, so that the multiply
+  // by 65 starts from a register
   always_ff @(posedge clk) begin
     if (reset) begin
-      operand <= 24'd0;
+      blocks_term <= 15'd0;
     end else begin
       case (step)
-        6'd1: operand <= 24'(content_blocks) * 24'(BLOCK_BITS);
-        6'd2: operand <= 24'(bits_at_pulse) + 24'(fraction_end);
-        6'd3: operand <= {16'd0, fraction_end, 1'b0} - {16'd0, fraction_start, 1'b0};
-        6'd4: operand <= {2'd0, blocks_at_pulse, 7'd0};
-        6'd5: operand <= {8'd0, blocks_at_pulse, 1'b0};
-        6'd6: operand <= ~{4'd0, cm_active, 6'd0};
-        6'd7: operand <= ~{5'd0, cm_active, 5'd0};
-        6'd8: operand <= ~{10'd0, depth_active, 6'd0};
-        6'd9: operand <= ~{16'd0, depth_active};
-        6'd10: operand <= 24'd52;
-        default: operand <= 24'd0;
+        6'd3: blocks_term <= blocks_at_pulse;
+        6'd4: blocks_term <= blocks_older[0];
+        6'd5: blocks_term <= blocks_older[1];
+        6'd6: blocks_term <= blocks_older[2];
+        default: ;
       endcase
     end
   end
 
-  // Accumulate X + 48 in bits
+  assign blocks_bits = 22'(blocks_term) * 22'(BLOCK_BITS);
+  assign fraction_four = 25'(fraction_end) - 25'(fraction_older[2]);
+  assign fraction_one = 25'(fraction_end) - 25'(fraction_start);
+
+  // Select one term of 2 S + W - 192 Cm - 2 D + 96 per step. Subtracted
+  // terms enter inverted, and the last step adds back their two missing ones
+  // with the rounding.
   always_ff @(posedge clk) begin
     if (reset) begin
-      sum <= 24'd0;
+      operand <= 25'd0;
+    end else begin
+      case (step)
+        6'd1: operand <= 25'(content_blocks) * 25'(2 * BLOCK_BITS);
+        6'd2: operand <= (25'(bits_at_pulse) + 25'(fraction_end)) << 1;
+        6'd3: operand <= window_full ? fraction_four : fraction_one << 2;
+        6'd4: operand <= window_full ? 25'(blocks_bits) : 25'(blocks_bits) << 2;
+        6'd5: operand <= window_full ? 25'(blocks_bits) : 25'd0;
+        6'd6: operand <= window_full ? 25'(blocks_bits) : 25'd0;
+        6'd7: operand <= window_full ? 25'(blocks_bits) : 25'd0;
+        6'd8: operand <= ~(25'(cm_active) * 25'(2 * WORD_BITS));
+        6'd9: operand <= ~(25'(depth_active) * 25'(2 * BLOCK_BITS));
+        6'd10: operand <= ROUNDING;
+        default: operand <= 25'd0;
+      endcase
+    end
+  end
+
+  // Accumulate the terms in bits, and take S from 2 S after the first two
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum <= 25'd0;
       latency <= 16'd0;
     end else begin
       if (step == 6'd1) begin
-        sum <= 24'd0;
+        sum <= 25'd0;
       end else begin
         sum <= sum + operand;
       end
       if (step == STEP_LATENCY) begin
-        latency <= sum[15:0];
+        latency <= sum[16:1];
       end
     end
   end
 
-  // Divide by 96 as a shift by 5 and a restoring division by 3
+  // Divide by 192 as a shift by 6 and a restoring division by 3
   assign partial = {remainder, quotient[17]};
   assign partial_ge = partial >= 3'd3;
 
@@ -373,7 +419,7 @@ module gmp_mapper
       quotient <= 18'd0;
       remainder <= 2'd0;
     end else if (step == STEP_DIVIDE) begin
-      quotient <= sum[23] ? 18'd0 : sum[22:5];
+      quotient <= sum[24] ? 18'd0 : sum[23:6];
       remainder <= 2'd0;
     end else if (step > STEP_DIVIDE && step < STEP_BOUND) begin
       quotient <= {quotient[16:0], partial_ge};

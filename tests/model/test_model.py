@@ -1,5 +1,6 @@
 # Reference model self-checks
 
+import math
 import shutil
 import sys
 import tempfile
@@ -338,17 +339,27 @@ class MapperTest(unittest.TestCase):
 
     def test_control_law(self):
         print("working the Cm control law by hand")
-        arrivals = 121850
-        self.assertEqual(mapper.next_cm(6500, arrivals, 1269, 100, 1269, 1281, False), 1270)
-        self.assertEqual(mapper.next_cm(6500 - 60, arrivals, 1269, 100, 1269, 1281, False), 1269)
-        self.assertEqual(mapper.next_cm(17809, arrivals, 1200, 100, 1269, 1281, False), 1264)
+        window = 4 * 121850
+        self.assertEqual(mapper.next_cm(6500, window, 1269, 100, 1269, 1281, False), 1270)
+        self.assertEqual(mapper.next_cm(6500 - 60, window, 1269, 100, 1269, 1281, False), 1269)
+        self.assertEqual(mapper.next_cm(17809, window, 1200, 100, 1269, 1281, False), 1264)
         self.assertEqual(mapper.next_cm(0, 0, 1269, 100, 1269, 1281, False), 1205)
         self.assertEqual(mapper.next_cm(0, 0, 30, 100, 1269, 1281, False), 0)
-        self.assertEqual(mapper.next_cm(17809, 130000, 1279, 100, 1269, 1281, False), 1280)
-        self.assertEqual(mapper.next_cm(6500, arrivals, 1000, 100, 1269, 1281, True), 1064)
-        self.assertEqual(mapper.next_cm(520, 8868, 92, 0, 92, 101, False),
-                         mapper.next_cm(520, 8868, 92, 8, 92, 101, False))
+        self.assertEqual(mapper.next_cm(17809, 4 * 130000, 1279, 100, 1269, 1281, False), 1280)
+        self.assertEqual(mapper.next_cm(6500, window, 1000, 100, 1269, 1281, True), 1064)
+        self.assertEqual(mapper.next_cm(520, 4 * 8868, 92, 0, 92, 101, False),
+                         mapper.next_cm(520, 4 * 8868, 92, 8, 92, 101, False))
         self.assertEqual(mapper.effective_depth(255), 240)
+
+        # Round at half a word of 2 S + W, where W can be odd
+        self.assertEqual(mapper.next_cm(6500, 487392, 1269, 100, 1269, 1281, False), 1270)
+        self.assertEqual(mapper.next_cm(6500, 487391, 1269, 100, 1269, 1281, False), 1269)
+
+    def test_arrival_window(self):
+        print("summing the arrivals of the last clean frames")
+        self.assertEqual(mapper.arrival_window([121850]), 487400)
+        self.assertEqual(mapper.arrival_window([121800, 121850, 121900]), 487600)
+        self.assertEqual(mapper.arrival_window([1, 121800, 121850, 121900, 121830]), 487380)
 
     def test_fraction(self):
         print("checking the fractional content term")
@@ -503,6 +514,32 @@ class LaneTest(unittest.TestCase):
         self.assertEqual({mapper.parse_count_word(word.value)["cm"] for word in words}, {0})
         self.assertEqual(lane.slot_mismatches, 0)
 
+    def test_window_restarts_after_a_disturbed_frame(self):
+        print("counting clean frames again after loss of signal")
+        lane = davangere_model.OtnLane(davangere_model.LaneConfig(8, 101, 92))
+        for cycle in range(16 * 1212 + 1):
+            arrival = cycle % 9 == 0
+            word = transcode.fifo_word(cycle, False) if arrival else None
+            lane.step(arrival, cycle % 12 == 0, cycle % 1212 == 0, 7300 <= cycle < 7400, word)
+
+        # Rebuild each pulse's W from the disturbed flags
+        clean = []
+        forms = []
+        for pulse in lane.pulses:
+            if pulse.disturbed:
+                clean = []
+                forms.append("nominal")
+                continue
+            clean.append(pulse.arrivals)
+            expected = sum(clean[-4:]) if len(clean) >= 4 else 4 * clean[-1]
+            self.assertEqual(pulse.window, expected)
+            forms.append("four" if len(clean) >= 4 else "one")
+        print(f"  forms by pulse: {' '.join(forms)}")
+        outage = forms.index("nominal", 2)
+        self.assertIn("four", forms[:outage])
+        after = next(index for index in range(outage, len(forms)) if forms[index] != "nominal")
+        self.assertEqual(forms[after:after + 4], ["one", "one", "one", "four"])
+
     def test_residue_starts_with_frame_zero(self):
         print("counting the residue from the first whole frame")
         lane = davangere_model.OtnLane(davangere_model.LaneConfig(8, 101, 92))
@@ -513,6 +550,38 @@ class LaneTest(unittest.TestCase):
         self.assertEqual(residues[:2], [0, 0])
         expected = (65 * blocks[1] // 8 - 12 * lane.pulses[0].cm) % 1024
         self.assertEqual(residues[2], expected)
+
+
+def offset_client_pulses(ppm, frames, settle=10):
+    # Run one lane on short frames with blocks every 8.884 cycles shifted by ppm
+    period = 1_091_600 / 122_880 * (1 + ppm * 1e-6)
+    lane = davangere_model.OtnLane(davangere_model.LaneConfig(24, 101, 92))
+    next_arrival = 0
+    for cycle in range(frames * 1212 + 6):
+        arrival = cycle >= math.ceil(next_arrival * period)
+        next_arrival += arrival
+        word = transcode.fifo_word(next_arrival, False) if arrival else None
+        active = cycle >= 5
+        lane.step(arrival, active and (cycle - 5) % 12 == 0, active and (cycle - 5) % 1212 == 0,
+                  False, word)
+    return [pulse.content - pulse.target for pulse in lane.pulses[settle:]]
+
+
+class ControlBoundTest(unittest.TestCase):
+    # At -81.5 ppm the last block before the pulses drifts across clk_otn edges, and taking
+    # A(i-1) alone for the rate puts the content 68 bits over the depth at pulse 20
+    def test_content_within_one_block_at_offset(self):
+        print("running a client 81.5 ppm slow for 30 short frames")
+        deviations = offset_client_pulses(-81.5, 30)
+        print(f"  content minus depth from {min(deviations)} to {max(deviations)} bits")
+        self.assertLessEqual(max(abs(value) for value in deviations), BLOCK_BITS)
+
+    def test_one_frame_rate_leaves_one_block(self):
+        print("running the same client with the rate taken from the last frame alone")
+        with mock.patch.object(mapper, "arrival_window", lambda history: 4 * list(history)[-1]):
+            deviations = offset_client_pulses(-81.5, 30)
+        print(f"  content minus depth from {min(deviations)} to {max(deviations)} bits")
+        self.assertGreater(max(abs(value) for value in deviations), BLOCK_BITS)
 
 
 class EndToEndTest(unittest.TestCase):
