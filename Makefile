@@ -166,3 +166,17 @@ $(B)/cases/%.log: tests/cases/%.sed $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb f
 	@grep -E "$$(sed -n 's/^# expect: //p' $<)" $@.out || \
 	  { cat $@.out; echo "$*: the check failed, but not for the expected reason"; exit 1; }
 	@mv $@.out $@
+
+# Reference model self-checks and its committed vector files
+.PHONY: model-test
+model-test:
+	PYTHONPYCACHEPREFIX=$(abspath build)/pycache $(PYTHON) -m unittest discover -s tests/model
+	PYTHONPYCACHEPREFIX=$(abspath build)/pycache $(PYTHON) model/gen_vectors.py --check
+
+# Gray FIFO at every allowed depth, and its bad inputs
+.PHONY: fifo-test fifo-faults
+fifo-test:
+	$(PYTHON) tests/fifo/run_fifo.py --out build/fifo
+fifo-faults:
+	$(PYTHON) tests/fifo/run_fifo.py --out build/fifo-faults --fault
+check-faults: fifo-faults

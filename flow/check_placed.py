@@ -265,7 +265,7 @@ def check_chains(check, design, cells, chain_file):
             order.append(inst)
             inst, pin, _ = netlist.back_through_buffers(inst, "SI")
         check.expect(inst == "PIN" and pin == f"scan_in[{chain}]", "chains",
-                     f"chain {chain} starts at {pin}, not scan_in[{chain}]")
+                     f"chain {chain} starts at {pin or 'an undriven net'}, not scan_in[{chain}]")
         order.reverse()
         expected_order = listed.get(chain, [])
         check.expect(order == expected_order, "chains",

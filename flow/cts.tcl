@@ -327,6 +327,7 @@ set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
+time_scan_inputs_for_hold
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

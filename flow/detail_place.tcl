@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 set stage_dir $build/detail_place
 file mkdir $stage_dir
 
+# Buffer every input port, so that no port drives logic straight from its pin
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # Repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 repair_design

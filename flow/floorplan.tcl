@@ -39,7 +39,10 @@ set core_y0 [expr {$bottom_rows * $row_height}]
 set core_x1 [expr {$core_x0 + $sites * $site_width}]
 set core_y1 [expr {$core_y0 + $rows * $row_height}]
 set die_x1 [expr {$core_x1 + 2.16}]
-set die_y1 [expr {$core_y1 + 2.16}]
+
+# Leave a wider margin over the north edge, which is the only room where wires
+# cross the macros on M2 and M4 as well as M6
+set die_y1 [expr {$core_y1 + 3.24}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [um $die_x1] [um $die_y1]] \
   -core_area [list [um $core_x0] [um $core_y0] [um $core_x1] [um $core_y1]]

@@ -11,10 +11,14 @@ set final_dir $build/final
 file mkdir $stage_dir $final_dir
 
 # Route globally, holding back a quarter of the pin layers for the detailed
-# router and a tenth of M5 to M7, which carry the long buses over the macros
-# and few pin vias
+# router and a tenth of M5 and M7, which carry the long buses over the macros
+# and few pin vias. M6 keeps all its tracks: the grid's via stacks from M5 to
+# M8 already take some of them near the north edge, where the first run left
+# two M6 edges over the reduced capacity.
 set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.10
 foreach old_report [glob -nocomplain $stage_dir/congestion*.rpt] {
   file delete $old_report
 }
@@ -24,6 +28,7 @@ global_route -congestion_iterations 50 -congestion_report_file $stage_dir/conges
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
+time_scan_inputs_for_hold
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose
@@ -67,6 +72,16 @@ if {[file exists $stage_dir/route_drc.rpt]} {
 }
 puts "route: $drc_count routing violations"
 
+# Save the routed block before extraction, which drops the router's patches
+write_layout_settings $stage_dir/layout_settings.json
+save_stage route
+
+# Write the views that sign-off and the GDS merge read
+write_db $final_dir/final.odb
+write_def $final_dir/final.def
+write_verilog $final_dir/final.v
+write_sdc $final_dir/final.sdc
+
 # Time the routed block from extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/route.spef
@@ -87,11 +102,3 @@ puts $summary "antenna_violations $antennas"
 puts $summary "routing_violations $drc_count"
 close $summary
 
-write_layout_settings $stage_dir/layout_settings.json
-save_stage route
-
-# Write the views that sign-off and the GDS merge read
-write_db $final_dir/final.odb
-write_def $final_dir/final.def
-write_verilog $final_dir/final.v
-write_sdc $final_dir/final.sdc

@@ -143,15 +143,46 @@ foreach inst $flops {
 }
 puts "scan_stitch: [dict size $previous_stage] synchronizer stages follow another stage"
 
-# Order a chain's units by location, in rows that run west and east in turn
-# from the south-west, each unit being a flip-flop or a whole synchronizer bit
-proc order_chain {members} {
-  global previous_stage next_stage dbu
-  set units {}
+# Sort units {x y members} into rows that run west and east in turn from the south-west
+proc serpentine {units} {
   set x0 1e30
   set y0 1e30
   set x1 -1e30
   set y1 -1e30
+  foreach unit $units {
+    lassign $unit x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  set area [expr {max(1.0, ($x1 - $x0) * ($y1 - $y0))}]
+  set row [expr {max(1.08, min(10.8, sqrt(2.0 * $area / max(1, [llength $units]))))}]
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y
+    set band [expr {int(($y - $y0) / $row)}]
+    lappend keyed [list $band [expr {$band % 2 == 0 ? $x : -$x}] $unit]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && ![is_port $driver] && [[$driver getMTerm] getName] eq "GCLK"} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+# Order a chain by location, each unit being a flip-flop or a whole
+# synchronizer bit. The flip-flops behind one clock gate go together, because
+# they share a branch of the tree: a link between branches skews, and would
+# need hold buffers on the scan input.
+proc order_chain {members} {
+  global previous_stage next_stage dbu
+  set groups [dict create]
   foreach inst $members {
     if {[dict exists $previous_stage $inst]} {
       continue
@@ -163,26 +194,24 @@ proc order_chain {members} {
       lappend unit $stage
     }
     lassign [$inst getLocation] x y
-    set x [expr {$x / double($dbu)}]
-    set y [expr {$y / double($dbu)}]
-    lappend units [list $x $y $unit]
-    set x0 [expr {min($x0, $x)}]
-    set y0 [expr {min($y0, $y)}]
-    set x1 [expr {max($x1, $x)}]
-    set y1 [expr {max($y1, $y)}]
+    dict lappend groups [clock_gate_of $inst] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $unit]
   }
-  set area [expr {max(1.0, ($x1 - $x0) * ($y1 - $y0))}]
-  set row [expr {max(1.08, min(10.8, sqrt(2.0 * $area / max(1, [llength $units]))))}]
-  set keyed {}
-  foreach unit $units {
-    lassign $unit x y members
-    set band [expr {int(($y - $y0) / $row)}]
-    set key [expr {$band % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $band $key $members]
+  set blocks {}
+  dict for {gate units} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach unit $units {
+      set sx [expr {$sx + [lindex $unit 0]}]
+      set sy [expr {$sy + [lindex $unit 1]}]
+    }
+    set count [llength $units]
+    lappend blocks [list [expr {$sx / $count}] [expr {$sy / $count}] [serpentine $units]]
   }
   set ordered {}
-  foreach unit [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered {*}[lindex $unit 2]
+  foreach block [serpentine $blocks] {
+    foreach unit [lindex $block 2] {
+      lappend ordered {*}[lindex $unit 2]
+    }
   }
   return $ordered
 }

@@ -105,6 +105,35 @@ proc free_test_ports {} {
   }
 }
 
+# Time the scan inputs for hold. The functional constraints leave them untimed,
+# and the shift mode checks their hold against the first flip-flop of each chain
+# from a minimum delay of 0 at the mean clock arrival. Taking the false path back
+# and setting the maximum delay to 0 too lets hold repair buffer these paths
+# without seeing a setup miss that only the functional clock would give.
+proc time_scan_inputs_for_hold {} {
+  set scan_inputs [get_ports -quiet scan_in*]
+  if {[llength [get_fanout -from $scan_inputs -flat -endpoints_only]] == 0} {
+    return
+  }
+  unset_path_exceptions -from $scan_inputs
+  set chain_clocks [dict create]
+  set chains [open $::build/scan_stitch/scan_chains.txt]
+  foreach line [split [read $chains] "\n"] {
+    if {[regexp {^(\d+)\s+0\s+\S+\s+(\S+)} $line -> chain clock]} {
+      dict set chain_clocks $chain $clock
+    }
+  }
+  close $chains
+  if {[dict size $chain_clocks] == 0} {
+    error "flow: no chain clocks in $::build/scan_stitch/scan_chains.txt"
+  }
+  dict for {chain clock} $chain_clocks {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 0 [get_ports "scan_in\[$chain\]"]
+  }
+  puts "flow: scan inputs timed for hold against their chains' clocks"
+}
+
 proc save_stage {stage {with_def 1}} {
   global build
   file mkdir $build/$stage
