@@ -648,6 +648,22 @@
     frame_content_bench_valid[lane][fr(frame)] = 1'b1;
   endfunction
 
+  // A frame whose output shows no disturbance and whose configuration was settled at its pulse
+  static function automatic bit frames_clean(input int lane, input longint first, input longint last);
+    for (longint f = first; f <= last; f++) begin
+      if (f < 0 || f <= frame_count - FRAME_RING || !frame_synced[lane][fr(f)] || frame_replacements[lane][fr(f)] != 0 ||
+          frame_disturbed_bench[lane][fr(f)] || frame_cfg_ambiguous[lane][fr(f)]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Client bits sent to a lane between two pulses, by the bench's count of line words
+  static function automatic longint arrivals_between(input int lane, input longint first, input longint last);
+    return (65 * (frame_rx_cycles[lane][fr(last)] - frame_rx_cycles[lane][fr(first)])) / 4;
+  endfunction
+
   // Check a count word and the control law that produced its Cm
   static function automatic void count_word_check(input int lane, input logic [95:0] word, input longint frame);
     int cm;
@@ -663,7 +679,12 @@
     int cm_nominal;
     int residue_step;
     int residue_error;
-    bit clean;
+    longint content;
+    longint window;
+    int form;
+    int low_summed;
+    int high_summed;
+    string form_name;
     cm = int'(word[95:82]);
     residue = int'(word[73:64]);
     if (word != count_word(cm, residue)) begin
@@ -728,26 +749,51 @@
         count_law_checks[lane]++;
       end
 
-      // In steady state the law holds within the bench's arrival estimate
-      clean = frame_content_read[lane][fr(f1)];
-      for (longint f = frame - 4; f <= frame; f++) begin
-        if (f < 0 || !frame_synced[lane][fr(f)] || frame_replacements[lane][fr(f)] != 0 || frame_disturbed_bench[lane][fr(f)] ||
-            frame_cfg_ambiguous[lane][fr(f)]) begin
-          clean = 1'b0;
+      // Check the law within the bench's arrival estimate once frame f2 and the frames after it are clean
+      if (frame_content_read[lane][fr(f1)] && frames_clean(lane, f2, frame) &&
+          frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)] > 60 && seq_next[lane] >= 0) begin
+        content = frame_content_register[lane][fr(f1)];
+        arrivals = arrivals_between(lane, f1 - 1, f1);
+        window = arrivals_between(lane, f1 - 4, f1);
+
+        // Pick the lane's form of W. A replacement block that ends in frame k was decided in refill in frame k or
+        // k - 1, so clean frames f1 - 4 to f1 mean four clean frames before pulse f1, and a replacement in
+        // frame f1 - 3 or f1 - 2 means fewer. Anything else allows either form.
+        if (frames_clean(lane, f1 - 4, f1)) begin
+          form = 0;
+          low = cm_law(content, window - 40, previous_cm, depth, cm_nominal, slots, 1'b0);
+          high = cm_law(content, window + 40, previous_cm, depth, cm_nominal, slots, 1'b0);
+        end else begin
+          form = 2;
+          for (longint f = f1 - 3; f <= f1 - 2; f++) begin
+            if (f >= 0 && frame_synced[lane][fr(f)] && frame_replacements[lane][fr(f)] != 0) begin
+              form = 1;
+            end
+          end
+          low = cm_law(content, 4 * (arrivals - 40), previous_cm, depth, cm_nominal, slots, 1'b0);
+          high = cm_law(content, 4 * (arrivals + 40), previous_cm, depth, cm_nominal, slots, 1'b0);
+          if (form == 2) begin
+            low_summed = cm_law(content, window - 40, previous_cm, depth, cm_nominal, slots, 1'b0);
+            high_summed = cm_law(content, window + 40, previous_cm, depth, cm_nominal, slots, 1'b0);
+            low = low_summed < low ? low_summed : low;
+            high = high_summed > high ? high_summed : high;
+          end
         end
-      end
-      if (clean && frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)] > 60 && seq_next[lane] >= 0) begin
-        arrivals = (65 * (frame_rx_cycles[lane][fr(f1)] - frame_rx_cycles[lane][fr(f2)])) / 4;
-        low = cm_law(frame_content_register[lane][fr(f1)], arrivals - 40, previous_cm, depth, cm_nominal, slots, 1'b0);
-        high = cm_law(frame_content_register[lane][fr(f1)], arrivals + 40, previous_cm, depth, cm_nominal, slots, 1'b0);
         if (cm < low || cm > high) begin
-          fail($sformatf("lane %0d frame %0d Cm %0d outside the law's %0d..%0d (S %0d, A about %0d, Cm %0d, depth %0d)",
-                         lane, frame, cm, low, high, frame_content_register[lane][fr(f1)], arrivals, previous_cm, depth));
+          form_name = "summed";
+          if (form == 1) begin
+            form_name = "of the last frame";
+          end else if (form == 2) begin
+            form_name = "of either form";
+          end
+          fail($sformatf("lane %0d frame %0d Cm %0d outside the law's %0d..%0d with W %s (S %0d, W about %0d, A about %0d, Cm %0d, depth %0d)",
+                         lane, frame, cm, low, high, form_name, content, window, arrivals, previous_cm, depth));
         end
         count_law_checks[lane]++;
+        count_law_forms[lane][form]++;
 
         // Residue count: R(i+1) = R(i) + bytes(i-1) - 12 Cm(i-1)
-        if (frame_count_seen[lane][fr(f2)] && frame_count_seen[lane][fr(f1)]) begin
+        if (frames_clean(lane, f1 - 3, f1 - 2) && frame_count_seen[lane][fr(f2)] && frame_count_seen[lane][fr(f1)]) begin
           residue_step = residue - frame_residue[lane][fr(f1)];
           residue_error = residue_step - int'((arrivals / 8) - 12 * frame_cm[lane][fr(f2)]);
           residue_error = ((residue_error % 1024) + 1024 + 512) % 1024 - 512;
@@ -1172,6 +1218,8 @@
       $display("lane %0d: %0d count words, %0d data words, %0d stuff words, %0d law checks, %0d residue checks",
                lane, count_count_words[lane], count_data_words[lane], count_stuff_words[lane],
                count_law_checks[lane], count_residue_checks[lane]);
+      $display("lane %0d: law checks with W summed %0d, of the last frame %0d, of either form %0d", lane,
+               count_law_forms[lane][0], count_law_forms[lane][1], count_law_forms[lane][2]);
       if (count_clients[lane] < minimum_clients) begin
         fail($sformatf("lane %0d delivered %0d client blocks, the run needs at least %0d", lane, count_clients[lane],
                        minimum_clients));

@@ -181,22 +181,25 @@
     return int'(q);
   endfunction
 
-  // Next Cm from the stored content, last frame's arrivals, the active Cm and the depth
-  static function automatic int cm_law(input longint content, input longint arrivals, input int cm_active,
+  // Target count from S(i), the arrivals W over four frames and Cm(i), before the step and P bounds
+  static function automatic longint cm_target(input longint content, input longint window, input int cm_active,
+                                              input int depth);
+    longint x;
+    longint target;
+    x = 2 * content + window - 192 * longint'(cm_active) - 2 * longint'(65 * clamp_int(depth, 8, 240));
+    target = longint'(floor_div(x + 96, 192));
+    return target < 0 ? 0 : target;
+  endfunction
+
+  // Next Cm from S(i), W, the active Cm and the depth
+  static function automatic int cm_law(input longint content, input longint window, input int cm_active,
                                 input int depth, input int cm_nominal, input int slots, input logic disturbed);
     longint target;
-    longint x;
-    int depth_bits;
-    depth_bits = 65 * clamp_int(depth, 8, 240);
     if (disturbed) begin
       target = cm_nominal;
     end else begin
-      x = content + 2 * arrivals - 96 * longint'(cm_active) - depth_bits;
-      target = floor_div(x + 48, 96);
-      if (target < 0) begin
-        target = 0;
-      end
+      target = cm_target(content, window, cm_active, depth);
     end
     target = clamp_int(int'(target), cm_active - 64, cm_active + 64);
-    return clamp_int(int'(target), 0, slots - 1);
+    return clamp_int(int'(target), 0, slots > 1 ? slots - 1 : 0);
   endfunction

@@ -276,6 +276,7 @@ module tb_davangere_map;
   longint count_stuff_words [4];
   longint count_data_words [4];
   longint count_law_checks [4];
+  longint count_law_forms [4][3];
   longint count_residue_checks [4];
   longint error_symbols_delivered;
   longint close_pulse_checks;
@@ -322,6 +323,7 @@ module tb_davangere_map;
   logic [141:0]  vector_count_words [64];
   logic [1311:0] vector_slot_patterns [12];
   logic [115:0]  vector_cm_control [64];
+  logic [115:0]  vector_cm_window [64];
 
   // Bench procedures, as class methods so that the simulator compiles each once
   class tb;
@@ -627,6 +629,7 @@ module tb_davangere_map;
       count_stuff_words[lane] = 0;
       count_data_words[lane] = 0;
       count_law_checks[lane] = 0;
+      count_law_forms[lane] = '{0, 0, 0};
       count_residue_checks[lane] = 0;
       mismatch_expected[lane] = 0;
       mismatch_compare[lane] = 1'b0;

@@ -126,35 +126,79 @@
     end
   endtask
 
-  // Hold the stored content to the specification's bound of -72 to +71 bits over frames
+  // Tell whether S at a pulse falls under the content bound: 0 when it does, 1 while the content settles, 2 when the
+  // step or P - 1 bound may have set the Cm before it, 3 when S was not read. The bound needs six clean lane frames
+  // with one configuration before the pulse, and clean output frames up to the pulse show them.
+  static function automatic int content_settled(input int lane, input longint pulse);
+    longint f;
+    int slots;
+    int cm_last;
+    longint target;
+    if (!frame_content_read[lane][fr(pulse)]) begin
+      return 3;
+    end
+    if (!frames_clean(lane, pulse - 6, pulse)) begin
+      return 1;
+    end
+    for (f = pulse - 6; f < pulse; f++) begin
+      if (frame_depth_cfg[lane][fr(f)] != frame_depth_cfg[lane][fr(pulse)] ||
+          frame_slots_cfg[lane][fr(f)] != frame_slots_cfg[lane][fr(pulse)]) begin
+        return 1;
+      end
+    end
+    if (!frame_count_seen[lane][fr(pulse - 1)] || !frame_count_seen[lane][fr(pulse - 2)]) begin
+      return 1;
+    end
+
+    // Leave out a Cm one step from the last, or at P - 1 where the bench's estimate of the target reaches past it
+    slots = frame_slots_cfg[lane][fr(pulse)];
+    cm_last = frame_cm[lane][fr(pulse - 2)];
+    if (frame_cm[lane][fr(pulse - 1)] >= cm_last + 64 || frame_cm[lane][fr(pulse - 1)] <= cm_last - 64) begin
+      return 2;
+    end
+    if (frame_cm[lane][fr(pulse - 1)] == slots - 1) begin
+      if (!frame_content_read[lane][fr(pulse - 2)]) begin
+        return 2;
+      end
+      target = cm_target(frame_content_register[lane][fr(pulse - 2)], arrivals_between(lane, pulse - 6, pulse - 2) + 40,
+                         cm_last, frame_depth_cfg[lane][fr(pulse)]);
+      if (target > longint'(slots - 1)) begin
+        return 2;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Hold the stored content within the specification's bound of 65 bits at every settled pulse
   static function automatic void content_check(input int lane, input longint first, input longint last, input string run,
                                                output int taken);
     int depth_bits;
     longint deviation;
     longint largest;
-    int beyond;
-    depth_bits = 65 * effective_depth(frame_depth_cfg[lane][fr(last)]);
+    int state;
+    int tally [4];
     largest = 0;
-    beyond = 0;
-    taken = 0;
+    tally = '{0, 0, 0, 0};
     for (longint f = first; f <= last; f++) begin
-      if (frame_content_read[lane][fr(f)]) begin
-        taken++;
+      state = content_settled(lane, f);
+      tally[state] = tally[state] + 1;
+      if (state == 0) begin
+        depth_bits = 65 * effective_depth(frame_depth_cfg[lane][fr(f)]);
         deviation = frame_content_register[lane][fr(f)] - depth_bits;
         if ((deviation < 0 ? -deviation : deviation) > (largest < 0 ? -largest : largest)) begin
           largest = deviation;
         end
-        if (deviation > 65 || deviation < -65) begin
-          beyond++;
-        end
-        if (deviation < -72 || deviation > 71) begin
-          fail($sformatf("lane %0d frame %0d stored content %0d bits, %0d from the depth, outside -72..+71", lane, f,
+        if (deviation < -65 || deviation > 65) begin
+          fail($sformatf("lane %0d frame %0d stored content %0d bits, %0d from the depth, outside -65..+65", lane, f,
                          frame_content_register[lane][fr(f)], deviation));
         end
       end
     end
+    note($sformatf("lane %0d content bound checked at %0d pulses of %0d, %0d settling, %0d after a bounded Cm, %0d not read",
+                   lane, tally[0], int'(last - first + 1), tally[1], tally[2], tally[3]));
     $display("FIGURE %s_lane%0d_content_largest_deviation_bits %0d", run, lane, largest);
-    $display("FIGURE %s_lane%0d_content_pulses_beyond_65_bits %0d", run, lane, beyond);
+    $display("FIGURE %s_lane%0d_content_pulses_checked %0d", run, lane, tally[0]);
+    taken = tally[0];
   endfunction
 
   // Helpers for disturbances
@@ -351,6 +395,8 @@
     real content_sum;
     longint bench_min;
     longint bench_max;
+    longint settled_min;
+    longint settled_max;
     real bench_sum;
     int bench_frames;
     int read_frames;
@@ -409,6 +455,8 @@
       content_sum = 0.0;
       bench_min = 1 << 30;
       bench_max = -(1 << 30);
+      settled_min = 1 << 30;
+      settled_max = -(1 << 30);
       bench_sum = 0.0;
       bench_frames = 0;
       read_frames = 0;
@@ -452,6 +500,10 @@
           if (frame_content_bench[lane][fr(f)] > bench_max) begin
             bench_max = frame_content_bench[lane][fr(f)];
           end
+          if (content_settled(lane, f) == 0) begin
+            settled_min = frame_content_bench[lane][fr(f)] < settled_min ? frame_content_bench[lane][fr(f)] : settled_min;
+            settled_max = frame_content_bench[lane][fr(f)] > settled_max ? frame_content_bench[lane][fr(f)] : settled_max;
+          end
         end
       end
       rx = frame_rx_cycles[lane][fr(window_end)] - frame_rx_cycles[lane][fr(window_start)];
@@ -466,9 +518,10 @@
         fail($sformatf("lane %0d content taken at %0d register and %0d bench pulses of %0d", lane, read_frames, bench_frames,
                        window_end - window_start + 1));
       end
-      // The bound spans 143 bits, and the bench counts whole blocks, which adds up to 65
-      if (bench_max - bench_min > 143 + 65 + 16) begin
-        fail($sformatf("lane %0d bench count of the content swings %0d..%0d bits", lane, bench_min, bench_max));
+      // Allow the bound's 130 bits at settled pulses, up to 65 for the bench's count in whole blocks, and 16 more
+      if (settled_max - settled_min > 130 + 65 + 16) begin
+        fail($sformatf("lane %0d bench count of the content swings %0d..%0d bits at settled pulses", lane, settled_min,
+                       settled_max));
       end
       remainders = 0;
       for (int r = 0; r < 65; r++) begin
@@ -488,6 +541,9 @@
       $display("FIGURE lane%0d_latency_spread_ns %0.2f", lane, spread);
       $display("FIGURE lane%0d_latency_spread_blocks %0.2f", lane, spread / (4.0 * rx_period_nominal));
       content_check(lane, window_start, window_end, "workload", taken);
+      if (taken < window_end - window_start - 2) begin
+        fail($sformatf("lane %0d content bound checked at only %0d pulses of the window", lane, taken));
+      end
       $display("lane %0d: %0d of 65 gearbox remainders seen", lane, remainders);
     end
     $display("FIGURE lane_blocks_per_kcycle %0.3f", lowest);

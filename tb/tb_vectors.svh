@@ -31,6 +31,7 @@
       vector_blocks[i] = '1;
       vector_count_words[i] = '1;
       vector_cm_control[i] = '1;
+      vector_cm_window[i] = '1;
     end
     for (int i = 0; i < 12; i++) begin
       vector_slot_patterns[i] = '1;
@@ -41,6 +42,7 @@
     $readmemh("tb/vectors/count_words.hex", vector_count_words);
     $readmemh("tb/vectors/slot_patterns.hex", vector_slot_patterns);
     $readmemh("tb/vectors/cm_control.hex", vector_cm_control);
+    $readmemh("tb/vectors/cm_window.hex", vector_cm_window);
 
     // 8b/10b encoding from both disparities
     faults = 0;
@@ -119,10 +121,10 @@
     end
     vector_report("slot_patterns.hex", 12, faults);
 
-    // Cm control law rows
+    // Cm law rows with fewer than four clean frames, where W is four times A(i-1)
     faults = 0;
     for (int i = 0; i < 64; i++) begin
-      next_cm = cm_law(longint'(vector_cm_control[i][115:96]), longint'(vector_cm_control[i][95:76]),
+      next_cm = cm_law(longint'(vector_cm_control[i][115:96]), 4 * longint'(vector_cm_control[i][95:76]),
                        int'(vector_cm_control[i][75:60]), int'(vector_cm_control[i][59:52]),
                        int'(vector_cm_control[i][51:36]), int'(vector_cm_control[i][35:20]), vector_cm_control[i][16]);
       if (next_cm != int'(vector_cm_control[i][15:0])) begin
@@ -133,6 +135,21 @@
       end
     end
     vector_report("cm_control.hex", 64, faults);
+
+    // Cm law rows with four clean frames, where W is the sum of their arrivals
+    faults = 0;
+    for (int i = 0; i < 64; i++) begin
+      next_cm = cm_law(longint'(vector_cm_window[i][115:96]), longint'(vector_cm_window[i][95:76]),
+                       int'(vector_cm_window[i][75:60]), int'(vector_cm_window[i][59:52]),
+                       int'(vector_cm_window[i][51:36]), int'(vector_cm_window[i][35:20]), vector_cm_window[i][16]);
+      if (next_cm != int'(vector_cm_window[i][15:0])) begin
+        faults++;
+        if (faults <= 3) begin
+          fail($sformatf("cm_window.hex line %0d: bench law gives %0d, model %0d", i, next_cm, vector_cm_window[i][15:0]));
+        end
+      end
+    end
+    vector_report("cm_window.hex", 64, faults);
   endtask
 
   static function automatic void vector_report(input string name, input int rows, input int faults);
