@@ -8,6 +8,7 @@ SHELL := /bin/bash
 # Tool commands and the synthesis target
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
+include tools/sim.mk
 
 DESIGN ?= davangere_map
 BUILD_DIR ?= build/$(DESIGN)
@@ -180,3 +181,150 @@ fifo-test:
 fifo-faults:
 	$(PYTHON) tests/fifo/run_fifo.py --out build/fifo-faults --fault
 check-faults: fifo-faults
+
+# Project checks: clock trees, hold buffers, threshold voltages, utilization,
+# lane latency, scan shift and four-state simulation
+CHECK_DIR ?= $(B)/checks
+OPENROAD ?= openroad -no_init -no_splash -exit
+FINAL_DEF ?= $(B)/final/final.def
+FINAL_SPEF ?= $(B)/route/route.spef
+OFFSETS_FILE ?= $(B)/cts/offsets.tsv
+OFFSET_TABLE ?= doc/offset_table.rst
+CHECK_STAGES = floorplan global_place scan_stitch detail_place cts route final
+REPAIR_LOGS = $(addprefix --log ,$(B)/detail_place/detail_place.log $(B)/cts/cts.log $(B)/route/route.log)
+CHECK_MODELS = tests/models/fakeram7_256x34.v tests/models/clock_gate_cell.v
+CELL_LEFS = --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SIM_CELLS = --kit $(PLATFORM_DIR)/verilog/stdcell $(CELL_LEFS)
+SIM_INPUTS = $(SIM_CELLS) $(addprefix --model ,$(CHECK_MODELS))
+SCAN_NETLISTS ?= $(B)/scan_stitch/scan_stitch.v $(wildcard $(B)/final/final.v)
+STATE_NETLISTS ?= $(NETLIST) $(wildcard $(B)/final/final.v)
+WORKLOAD_LOG ?= $(CHECK_DIR)/workload/workload.log
+
+# The specification's minimum reset length (section Minimum reset length)
+RESET_MIN_NS = 200
+
+.PHONY: checks check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
+  check-lane-latency check-scan-shift check-four-state
+checks: check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
+  check-lane-latency check-scan-shift check-four-state
+
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_OFFSETS=$(OFFSETS_FILE) OFFSET_TABLE=$(OFFSET_TABLE) \
+	  $(OPENROAD) checks/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_tree.log | grep '^clock_tree:'
+
+check-clock-slew:
+	@mkdir -p $(CHECK_DIR)
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	    $(OPENROAD) checks/clock_slew.tcl 2>&1 | tee $(CHECK_DIR)/clock_slew_$$mode.log | grep '^clock_slew:' || exit 1; \
+	done
+
+check-hold-buffers:
+	$(PYTHON) checks/hold_buffers.py --def $(FINAL_DEF) $(LEF_OPTIONS) $(REPAIR_LOGS)
+
+check-vt-share:
+	$(PYTHON) checks/vt_share.py --def $(FINAL_DEF) $(LEF_OPTIONS)
+
+check-utilization:
+	$(PYTHON) checks/utilization.py $(LEF_OPTIONS) $(foreach stage,$(CHECK_STAGES),--stage $(stage)=$(B)/$(stage)/$(stage).def)
+
+check-lane-latency: $(WORKLOAD_LOG)
+	$(PYTHON) checks/lane_latency.py --log $(WORKLOAD_LOG)
+
+# Run the testbench's workload on the RTL; the latency check judges its log
+$(CHECK_DIR)/workload/workload.log: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) $(CHECK_MODELS) checks/cell_models.py tools/sim.mk
+	@mkdir -p $(@D)
+	$(PYTHON) checks/cell_models.py $(SIM_CELLS) --out $(@D)/cells.v --list $(@D)/cells.f
+	{ echo +incdir+tb; cat $(@D)/cells.f; printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) tb/tb_davangere_map.sv; } > $(@D)/files.f
+	$(BENCH_SIM_CMD) $(@D)/files.f +test=workload +period_ns=0.916 > $@ 2>&1 || echo "simulator exit $$?" >> $@
+
+check-scan-shift:
+	for netlist in $(SCAN_NETLISTS); do \
+	  $(PYTHON) checks/scan_shift.py --netlist $$netlist --chains $(B)/scan_stitch/scan_chains.txt $(SIM_INPUTS) \
+	    --work $(CHECK_DIR)/scan_shift/$$(basename $$netlist .v) --sim '$(GATE_SIM_CMD)' || exit 1; \
+	done
+
+check-four-state:
+	for netlist in $(STATE_NETLISTS); do \
+	  $(PYTHON) checks/four_state.py --netlist $$netlist $(SIM_INPUTS) --reset-ns $(RESET_MIN_NS) \
+	    --work $(CHECK_DIR)/four_state/$$(basename $$netlist .v) --sim '$(GATE_SIM_CMD)' || exit 1; \
+	done
+
+# Each check must fail on its bad input, for the reason that the case states
+# The first four need the synthesized and placed design, the others the final layout
+CHECK_FAULTS = $(CHECK_DIR)/faults
+
+define expect_failure
+	@echo "=== $(1): $$(sed -n '1s/^# //p' $(2))"
+	@if $(3) > $(CHECK_FAULTS)/$(1).out 2>&1; then cat $(CHECK_FAULTS)/$(1).out; echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep -E "$$(sed -n 's/^# expect: //p' $(2))" $(CHECK_FAULTS)/$(1).out || \
+	  { tail -20 $(CHECK_FAULTS)/$(1).out; echo "$(1): the check failed, but not for the expected reason"; exit 1; }
+endef
+
+define edited
+	@mkdir -p $(CHECK_FAULTS)
+	@sed -f $(1) $(2) > $(3)
+	@if cmp -s $(2) $(3); then echo "$(1): the edit changed nothing"; exit 1; fi
+endef
+
+.PHONY: own-check-faults own-check-faults-placed own-check-faults-routed fault-clock-tree fault-clock-slew \
+  fault-hold-buffers fault-vt-share fault-utilization fault-lane-latency fault-scan-shift fault-four-state
+check-faults: own-check-faults-placed
+own-check-faults: own-check-faults-placed own-check-faults-routed
+own-check-faults-placed: fault-utilization fault-lane-latency fault-scan-shift fault-four-state
+	@echo "utilization, lane_latency, scan_shift and four_state failed on their bad inputs, as they must"
+own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fault-vt-share
+	@echo "clock_tree, clock_slew, hold_buffers and vt_share failed on their bad inputs, as they must"
+
+fault-clock-tree:
+	@mkdir -p $(CHECK_FAULTS)
+	$(call expect_failure,clock_tree,tests/cases/clock_tree/offset_over_limit.tsv,\
+	  env CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_OFFSETS=tests/cases/clock_tree/offset_over_limit.tsv \
+	  OFFSET_TABLE=$(CHECK_FAULTS)/offset_table.rst $(OPENROAD) checks/clock_tree.tcl)
+
+fault-clock-slew:
+	@mkdir -p $(CHECK_FAULTS)
+	$(call expect_failure,clock_slew,tests/cases/clock_slew/tight_limit.sdc,\
+	  env CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=tests/cases/clock_slew/tight_limit.sdc \
+	  $(OPENROAD) checks/clock_slew.tcl)
+
+fault-hold-buffers:
+	$(call edited,tests/cases/hold_buffers/hold_renamed.sed,$(FINAL_DEF),$(CHECK_FAULTS)/hold_renamed.def)
+	$(call expect_failure,hold_buffers,tests/cases/hold_buffers/hold_renamed.sed,\
+	  $(PYTHON) checks/hold_buffers.py --def $(CHECK_FAULTS)/hold_renamed.def $(LEF_OPTIONS) $(REPAIR_LOGS))
+
+fault-vt-share:
+	$(call edited,tests/cases/vt_share/all_slvt.sed,$(FINAL_DEF),$(CHECK_FAULTS)/all_slvt.def)
+	$(call expect_failure,vt_share,tests/cases/vt_share/all_slvt.sed,\
+	  $(PYTHON) checks/vt_share.py --def $(CHECK_FAULTS)/all_slvt.def $(LEF_OPTIONS))
+
+fault-utilization:
+	$(call edited,tests/cases/utilization/rows_removed.sed,$(B)/floorplan/floorplan.def,$(CHECK_FAULTS)/rows_removed.def)
+	$(call expect_failure,utilization,tests/cases/utilization/rows_removed.sed,\
+	  $(PYTHON) checks/utilization.py $(LEF_OPTIONS) --stage floorplan=$(CHECK_FAULTS)/rows_removed.def)
+
+fault-lane-latency: $(WORKLOAD_LOG)
+	$(call edited,tests/cases/lane_latency/lane_missing.sed,$(WORKLOAD_LOG),$(CHECK_FAULTS)/lane_missing.log)
+	$(call expect_failure,lane_latency,tests/cases/lane_latency/lane_missing.sed,\
+	  $(PYTHON) checks/lane_latency.py --log $(CHECK_FAULTS)/lane_missing.log)
+
+fault-scan-shift:
+	$(call edited,tests/cases/scan_shift/scan_input_moved.sed,$(B)/scan_stitch/scan_stitch.v,$(CHECK_FAULTS)/scan_input_moved.v)
+	$(call expect_failure,scan_shift,tests/cases/scan_shift/scan_input_moved.sed,\
+	  $(PYTHON) checks/scan_shift.py --netlist $(CHECK_FAULTS)/scan_input_moved.v --chains $(B)/scan_stitch/scan_chains.txt \
+	  $(SIM_INPUTS) --work $(CHECK_FAULTS)/scan_shift --sim '$(GATE_SIM_CMD)')
+
+fault-four-state:
+	$(call edited,tests/cases/four_state/reset_cut.sed,$(NETLIST),$(CHECK_FAULTS)/reset_cut.v)
+	$(call expect_failure,four_state,tests/cases/four_state/reset_cut.sed,\
+	  $(PYTHON) checks/four_state.py --netlist $(CHECK_FAULTS)/reset_cut.v $(SIM_INPUTS) --reset-ns $(RESET_MIN_NS) \
+	  --work $(CHECK_FAULTS)/four_state --sim '$(GATE_SIM_CMD)')
+
+# Rebuild the level to GDS, run the whole sign-off in both modes, then the
+# project's own checks
+.PHONY: signoff
+signoff: final
+	signoff run signoff/davangere_map.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory checks own-check-faults-routed
+SIGNOFF_JOBS ?= 10

@@ -284,7 +284,6 @@ set level_rows {}
 set trees [concat [lmap net $tap_nets {$net getName}] [lrange $tree_nets 5 9]]
 foreach root $trees {
   set nets [subtree_nets [$block findNet $root]]
-  set free_mean [mean_late [free_leaves $nets]]
   set gates {}
   foreach net $nets {
     foreach iterm [input_iterms $net] {
@@ -293,7 +292,9 @@ foreach root $trees {
       }
     }
   }
-  foreach gate $gates {
+  # Go over the gates twice, since each move loads the nets that the others read
+  foreach gate [concat $gates $gates] {
+    set free_mean [mean_late [free_leaves $nets]]
     set clock_pin [$gate findITerm CLK]
     set before [gated_mean $gate]
     set branch_delay [expr {$before - [late_arrival $clock_pin]}]
@@ -386,6 +387,12 @@ foreach root $trees {
     [lindex $late 0] [lindex $late end] [mean_late $leaves] [lindex $early 0] [lindex $early end]]
 }
 close $tree_file
+
+# Write the offset schedule that the clock-tree check compares the sinks with
+set schedule_file [open $stage_dir/offsets.tsv w]
+puts $schedule_file "# sink pattern, scheduled offset in ps, path served"
+puts $schedule_file "u_lane*.u_buffer.u_sram_*.u_macro\t$macro_offset\tread address register to the SRAM address pins in one clk_otn cycle, and the SRAM's 50 ps hold"
+close $schedule_file
 
 set offset_file [open $stage_dir/offsets.txt w]
 puts $offset_file [format "%-42s %4s %-32s %9s %9s %9s" sink lane net target_ps late_ps offset_ps]

@@ -1,0 +1,10 @@
+# Simulator commands of the project's own checks
+
+# Run in four states on at most the tool thread count
+SIM_THREAD_OPTIONS = --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+
+# Netlists: no cell delays or timing checks, testbench top tb, sources from a file list
+GATE_SIM_CMD = $(SIM_CMD) $(SIM_THREAD_OPTIONS) -nospecify --top tb -f
+
+# Testbench on the RTL, sources from a file list
+BENCH_SIM_CMD = $(SIM_CMD) $(SIM_THREAD_OPTIONS) --top tb_davangere_map -f
