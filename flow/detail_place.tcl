@@ -87,3 +87,4 @@ close $bound_file
 puts [join $bound_lines "\n"]
 
 save_stage detail_place
+write_verilog $build/detail_place/detail_place.v
