@@ -70,7 +70,7 @@ SIM_CMD = poppy sim
 
 # Equivalence of the last netlist of the flow through global placement with the RTL
 EQUIV_DIR ?= $(BUILD_DIR)/equiv
-EQUIV_STAGES = scan_stitch/scan_stitch.v global_place/global_place.v synth/synth.v
+EQUIV_STAGES = detail_place/detail_place.v scan_stitch/scan_stitch.v global_place/global_place.v synth/synth.v
 EQUIV_NETLIST ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,$(EQUIV_STAGES))) $(SYNTH_DIR)/synth.v)
 ifndef EQUIV_CLOCKS
 EQUIV_CLOCKS := $(shell python3 -c 'import json; print(",".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
