@@ -239,16 +239,19 @@ $(CHECK_DIR)/workload/workload.log: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) $(
 	{ echo +incdir+tb; cat $(@D)/cells.f; printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) tb/tb_davangere_map.sv; } > $(@D)/files.f
 	$(BENCH_SIM_CMD) $(@D)/files.f +test=workload +period_ns=0.916 > $@ 2>&1 || echo "simulator exit $$?" >> $@
 
+# The simulator reads no path through a symbolic link, and build/ may be one
 check-scan-shift:
+	@mkdir -p $(CHECK_DIR)
 	for netlist in $(SCAN_NETLISTS); do \
 	  $(PYTHON) checks/scan_shift.py --netlist $$netlist --chains $(B)/scan_stitch/scan_chains.txt $(SIM_INPUTS) \
-	    --work $(CHECK_DIR)/scan_shift/$$(basename $$netlist .v) --sim '$(GATE_SIM_CMD)' || exit 1; \
+	    --work $$(readlink -f $(CHECK_DIR))/scan_shift/$$(basename $$netlist .v) --sim '$(GATE_SIM_CMD)' || exit 1; \
 	done
 
 check-four-state:
+	@mkdir -p $(CHECK_DIR)
 	for netlist in $(STATE_NETLISTS); do \
 	  $(PYTHON) checks/four_state.py --netlist $$netlist $(SIM_INPUTS) --reset-ns $(RESET_MIN_NS) \
-	    --work $(CHECK_DIR)/four_state/$$(basename $$netlist .v) --sim '$(GATE_SIM_CMD)' || exit 1; \
+	    --work $$(readlink -f $(CHECK_DIR))/four_state/$$(basename $$netlist .v) --sim '$(GATE_SIM_CMD)' || exit 1; \
 	done
 
 # Each check must fail on its bad input, for the reason that the case states
@@ -313,13 +316,13 @@ fault-scan-shift:
 	$(call edited,tests/cases/scan_shift/scan_input_moved.sed,$(B)/scan_stitch/scan_stitch.v,$(CHECK_FAULTS)/scan_input_moved.v)
 	$(call expect_failure,scan_shift,tests/cases/scan_shift/scan_input_moved.sed,\
 	  $(PYTHON) checks/scan_shift.py --netlist $(CHECK_FAULTS)/scan_input_moved.v --chains $(B)/scan_stitch/scan_chains.txt \
-	  $(SIM_INPUTS) --work $(CHECK_FAULTS)/scan_shift --sim '$(GATE_SIM_CMD)')
+	  $(SIM_INPUTS) --work $$(readlink -f $(CHECK_FAULTS))/scan_shift --sim '$(GATE_SIM_CMD)')
 
 fault-four-state:
 	$(call edited,tests/cases/four_state/reset_cut.sed,$(NETLIST),$(CHECK_FAULTS)/reset_cut.v)
 	$(call expect_failure,four_state,tests/cases/four_state/reset_cut.sed,\
 	  $(PYTHON) checks/four_state.py --netlist $(CHECK_FAULTS)/reset_cut.v $(SIM_INPUTS) --reset-ns $(RESET_MIN_NS) \
-	  --work $(CHECK_FAULTS)/four_state --sim '$(GATE_SIM_CMD)')
+	  --work $$(readlink -f $(CHECK_FAULTS))/four_state --sim '$(GATE_SIM_CMD)')
 
 # Rebuild the level to GDS, run the whole sign-off in both modes, then the
 # project's own checks
