@@ -84,15 +84,18 @@ def main():
     core_x0, core_y0, core_x1, core_y1 = plan["core"]
     half = PAD / 2
 
-    # Put a VDD bump over the west macro and a VSS bump over the east macro of each pair
+    # Put a VDD and a VSS bump over each macro, one above the other and in
+    # turn between the two macros of a pair. With one rail's bump over each
+    # macro, the other rail's drop at that macro was 2.2% and 2.6%.
     bumps = []
     macro_row = None
     for lane in range(4):
         pair = {m["half"]: m for m in plan["macros"] if m["lane"] == lane}
-        for half_name, net in (("west", "VDD"), ("east", "VSS")):
+        for half_name, nets in (("west", ("VDD", "VSS")), ("east", ("VSS", "VDD"))):
             x0, y0, x1, y1 = pair[half_name]["box"]
             macro_row = (y0 + y1) / 2
-            bumps.append(((x0 + x1) / 2, macro_row, net))
+            for net, shift in zip(nets, (half + 1.0, -half - 1.0)):
+                bumps.append(((x0 + x1) / 2, macro_row + shift, net))
 
     # Give the register file a pair in the macro row
     register_x = max(core_x0 + half, core_x0 + plan["register_file_width"] / 2)

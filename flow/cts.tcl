@@ -319,6 +319,34 @@ set level_file [open $stage_dir/gated_levels.txt w]
 puts $level_file [format "%-56s %-24s %8s %9s %8s %2s" gate tree free_ps before_ps after_ps buffers]
 puts $level_file [join $level_rows "\n"]
 close $level_file
+
+# Bring the shared tap level with the lane taps. Its tree has about 150 sinks
+# against about 1,100 on each lane tap, so it comes out early by the depth of
+# the larger trees, which puts the south port registers far from the mean
+# clock arrival. Buffers between the trunk and its tap buffer delay it, until
+# the gap is under half a buffer's delay.
+proc tap_mean {net_name} {
+  return [mean_late [free_leaves [subtree_nets [[ord::get_db_block] findNet $net_name]]]]
+}
+set lane_mean 0.0
+foreach lane {0 1 2 3} {
+  set lane_mean [expr {$lane_mean + [tap_mean clk_otn_tap${lane}_net] / 4.0}]
+}
+set shared_before [tap_mean clk_otn_tap_shared_net]
+set shared_buffers 0
+while {$lane_mean - [tap_mean clk_otn_tap_shared_net] > 12.0 && $shared_buffers < 10} {
+  set tap_input [[$block findInst clk_otn_tap_shared] findITerm A]
+  set delayed [add_clock_buffer clk_otn_shared_delay$shared_buffers BUFx4_ASAP7_75t_L \
+    $centre [expr {$trunk_y + 1.0}] [$tap_input getNet]]
+  unset_dont_touch [get_cells clk_otn_tap_shared]
+  $tap_input disconnect
+  $tap_input connect $delayed
+  set_dont_touch [get_cells {clk_otn_tap_shared clk_otn_shared_delay*}]
+  estimate_parasitics -placement
+  incr shared_buffers
+}
+puts "cts: shared tap [format {%.1f} $shared_before] ps, now [format {%.1f} [tap_mean clk_otn_tap_shared_net]] ps, lane taps [format {%.1f} $lane_mean] ps, $shared_buffers buffers"
+
 detailed_placement
 
 # Repair setup and hold at both corners, counting the hold buffers
