@@ -830,31 +830,33 @@ the scan swap.
 
    * - Quantity
      - First estimate
-     - Trial synthesis
+     - Synthesis with 16 FIFO entries
    * - standard cells after scan swap (um2)
      - 7,000
-     - to be measured
+     - 7,228.4 (6,372.5 synthesized and 855.9 of scan swap)
    * - taps (um2)
      - 150
-     - to be measured
+     - 106.6
    * - macros, 8 x 8.93 x 42.0 um (um2)
      - 3,000
      - 3,000
    * - A (um2)
      - 19,519
-     - to be computed
+     - 19,849
    * - width, 2 sqrt(A) (um)
      - 279.42, rounded to 279.45 (5,175 sites)
-     - to be computed
+     - 281.77, rounded to 281.988 (5,222 sites)
    * - height, sqrt(A) / 2 (um)
      - 69.86, rounded to 69.93 (259 rows)
-     - to be computed
+     - 70.44, rounded to 70.47 (261 rows)
    * - utilization
      - 51.9%
-     - to be computed
+     - 52.0%
 
-The last column is filled in from the trial synthesis run, which also fixes
-``FIFO_ENTRIES``. The floorplan script computes the outline from the same
+The last column comes from the synthesis at commit 8a23fe8 with
+``FIFO_ENTRIES`` = 16 (see the run records). The outline is frozen at these
+figures: a core of 281.988 x 70.470 um at (2.160, 2.970) in a die of
+286.308 x 76.680 um. The floorplan script computes the outline from the same
 formula, and the floorplan check in CI reads the utilization back. The
 positions below are for the first estimate, 279.45 x 69.93 um. They scale
 with the outline, and the script finds every object by query.
@@ -1028,52 +1030,38 @@ Targets
 Clock offsets
 -------------
 
-The offsets are scheduled from the free leaves of the sink's own tap. A
-positive offset clocks the sink later.
+The offsets are scheduled from the mean arrival of the clk_otn sinks that
+have no offset. A negative offset clocks the sink early. The clock-tree check
+measures every offset on the routed design at SS and FF and writes the table
+*Clock offsets* (``doc/offset_table.rst``), which is generated and committed
+with the check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 10 10 10 32
+   :widths: 30 8 12 50
 
    * - Sink
      - Count
-     - Planned
-     - SS
-     - FF
+     - Scheduled
      - Path served
    * - SRAM clock pins (``clk`` of each fakeram7_256x34)
      - 8
-     - +50 ps
-     - to be measured
-     - to be measured
-     - SRAM setup from the read address group, the SRAM's 50 ps hold, and
-       the read data into the read register
-   * - Read address group of each lane: SRAM address, enable, write enable
-       and write data registers, and the decision registers that close with
-       them (accumulator, gearbox fill, read pointer, buffer fill)
-     - about 116 per lane
-     - +100 ps
-     - to be measured
-     - to be measured
-     - path 1 (decision, pointer advance and address register in one cycle)
-   * - South output port registers (``otn_data``, ``otn_lane``,
-       ``otn_valid``)
-     - 99
-     - -50 ps
-     - to be measured
-     - to be measured
-     - 410 ps output budget
+     - -60 ps
+     - the read address register to the SRAM address pins in one cycle,
+       with the SRAM's 50 ps hold met by the early clock, and the read data
+       into the read register, which gains the same time
 
-The SRAM inputs launch 50 ps after the SRAM clock, which gives the SRAM's
-50 ps hold that much margin without hold buffers and costs 50 ps of the ample
-setup into the SRAM. The read data launches 50 ps late into the read
-register, whose path is only the SRAM's 240 ps clock-to-output and a 34-bit
-parity tree. The read address group gains 100 ps for path 1, and pays with
-hold buffers on the short paths into it. The output port registers gain 50 ps towards the output budget, which counts from
-the mean clock arrival, and the lane multiplexer path into them gives up the
-same. The port registers are listed to sign-off as registers clocked apart
-for pin timing. All values are measured at SS and FF from the first
-clock-tree run and entered in this table.
+The plan also named the read address group (+100 ps) and the south port
+registers (-50 ps). Neither is scheduled. Path 1 closes at the slow corner
+without an offset, and the sign-off holds the port registers within 5% of the
+period of the mean arrival, which the port budgets count from, so the shared
+tap that clocks them is brought level with the lane taps instead. At the
+routed design of commit c38b750 the SRAM clock pins measure -47 to -110 ps at
+SS and -19 to -57 ps at FF, each within the 150 ps limit, and the skew beyond
+the scheduled offsets is 71.7 ps at SS and 49.8 ps at FF. The spread of the
+SRAM offsets comes from hanging each macro on the nearest net of its lane's
+tree, and tightening it is open work.
+
 
 Crossings
 ---------
@@ -1284,8 +1272,8 @@ gate, so that every register shifts. In shift mode every clock runs at
 100 MHz from its own port, ``scan_en`` and ``test_mode`` are 1, and the scan
 ports have 3 ns each way. In functional mode both are 0.
 
-Figures to be measured
-======================
+Measured figures
+================
 
 .. list-table::
    :header-rows: 1
@@ -1298,43 +1286,43 @@ Figures to be measured
    * - lowest lane's blocks per 1,000 clk_rx cycles
      - 249.9 or more
      - workload
-     - to be measured
+     - 249.99 (workload run, commit 72f6042)
    * - lost and repeated blocks
      - 0
      - workload, ppm, outage
-     - to be measured
+     - 0 (workload, ppm, outage runs)
    * - held latency per lane (mean S, in bits and ns)
      - D within 65 bits
      - workload
-     - to be measured
+     - 4,157 to 4,161 bits against 4,160, about 521 ns (workload run)
    * - largest deviation of S from D after settling
      - 65 bits
      - workload, ppm
-     - to be measured
+     - 53 bits in the workload run, 55 in the ppm run
    * - per-block spread per frame
      - up to 5.6 block periods
      - workload
-     - to be measured
+     - 3.51 block periods, 28.6 ns (workload run)
    * - standard-cell area after scan swap, placed instances
      - about 7,000 um2, about 50,000
      - trial synthesis
-     - to be measured
+     - 7,228 um2; 48,465 placed instances with taps and macros (commit c38b750)
    * - utilization
      - 52%
      - floorplan check
-     - to be measured
+     - 52.04% at the floorplan, 54.6% after routing (commit c38b750)
    * - insertion, skew and offsets per clock
      - see Targets
      - clock-tree skew script
-     - to be measured
+     - clk_otn insertion 139 to 271 ps, skew beyond offsets 71.7 ps at SS; other clocks skew 41.8 ps or less (commit c38b750)
    * - hold buffers
      - 8% of standard-cell area
      - hold-buffer script on the routed design
-     - to be measured
+     - 1.04% (commit c38b750)
    * - SLVT share
      - 32% of instances
      - SLVT script on the routed design
-     - to be measured
+     - 0.38% (commit c38b750)
    * - static drop per net
      - 2%
      - sign-off ir

@@ -1,0 +1,43 @@
+====
+Runs
+====
+
+Each row is one build of the flow from a committed state. Figures are at the
+slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold,
+with the constraints' 5% derates and uncertainty. Slacks in ps. Figures that
+rest on the SRAM's typical-only view are estimates. The record of each run
+that decided something is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_otn / clk_rx
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Standard-cell area (um2)
+     - Record
+   * - trial-fifo8
+     - ee1fab1
+     - detail placement
+     - +85.3 / +325.2
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 5,322 (synthesis)
+     - trial_synthesis.rst
+   * - place-fifo16
+     - 8c0861d
+     - detail placement
+     - +100.5 / +565.2
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 6,372 (synthesis)
+     - placement_fifo16.rst
