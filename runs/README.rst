@@ -41,3 +41,33 @@ that decided something is in the file named in the last column.
      - not routed
      - 6,372 (synthesis)
      - placement_fifo16.rst
+   * - first-route
+     - 20853be (from its working tree)
+     - routed, GDS
+     - +111.7 / +534.3
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 (router)
+     - 7,746
+     - first_route.rst
+   * - signoff-1
+     - 53cee02
+     - whole sign-off
+     - +118.3 (all clocks)
+     - 0
+     - +5.4
+     - 0
+     - 64 (V1.S.3)
+     - 7,746
+     - signoff_1.rst
+   * - signoff-2
+     - c38b750
+     - whole sign-off
+     - +85.1 (all clocks)
+     - 0
+     - +5.3
+     - 0
+     - 61 (V1.S.3)
+     - 7,687
+     - signoff_2.rst

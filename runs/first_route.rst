@@ -2,9 +2,10 @@
 First routed builds
 =====================
 
-The first clock-tree and routing runs of the full design, at commit 8c0861d
-with the flow of that time, and their fixes. Every figure below is from
-``make final`` in the project's build folder.
+The first clock-tree and routing runs of the full design, and their fixes.
+They ran from the working tree between commits 14d73ee and 20853be, with the
+RTL that commit 8a23fe8 later landed and the flow that commit 20853be landed.
+Every figure below is from ``make final`` in the project's build folder.
 
 Clock tree and hold buffers
 ---------------------------
