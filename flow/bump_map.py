@@ -8,7 +8,7 @@ import re
 import sys
 
 PAD = 16.0
-FEED_OFFSETS = (-5.0, 0.0, 5.0)
+FEED_OFFSETS = (-6.0, -3.0, 0.0, 3.0, 6.0)
 
 
 def read_straps(def_path, layer):
