@@ -1033,8 +1033,7 @@ Clock offsets
 The offsets are scheduled from the mean arrival of the clk_otn sinks that
 have no offset. A negative offset clocks the sink early. The clock-tree check
 measures every offset on the routed design at SS and FF and writes the table
-*Clock offsets* (``doc/offset_table.rst``), which is generated and committed
-with the check.
+*Clock offsets*, which is generated and committed with the check.
 
 .. list-table::
    :header-rows: 1
