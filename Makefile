@@ -23,7 +23,7 @@ export DESIGN BUILD_DIR PLATFORM_DIR NETLIST SDC_FILE THREADS
 # Hooks that the tool include may name for a step (CTS_OPTIONS_HOOK and the like)
 export $(filter %_HOOK,$(.VARIABLES))
 
-# Kit views that the helpers read
+# Kit views that the Python scripts read
 LEF_FILES = \
   $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

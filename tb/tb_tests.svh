@@ -201,7 +201,7 @@
     taken = tally[0];
   endfunction
 
-  // Helpers for disturbances
+  // Disturbance tasks
 
   // Blocks a disturbance of this length may lose, with the buffer and FIFO content on top
   static function automatic longint loss_bound(input int lane, input real duration_ns);
