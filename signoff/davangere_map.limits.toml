@@ -83,3 +83,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_lane_blocks_per_kcycle"
 min = 249.9
+
+# outline frozen at RTL freeze: die 286.308 x 76.680 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21954.1
