@@ -241,18 +241,22 @@ set tap_cell TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo_bottom
 
-# Build the grid: M1 rails, M5 straps over the whole core and so over the
-# macros, whose supply bars are on M4, and an M8 and M9 mesh for the bumps
+# Build the grid: M1 rails doubled on M2, M5 straps over the whole core and
+# so over the macros, whose supply bars are on M4, and an M8 and M9 mesh for
+# the bumps. The V1 cuts sit inside the M2 rails, because a V1 under a short
+# M2 landing has no end-cap and breaks the corner spacing to pin vias beside it.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 
 # Space the stacked vias as the deck needs (V6 and V8 spacing). Over the
 # macros M6 is the only horizontal signal layer, and a stack as tall as the
