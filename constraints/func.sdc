@@ -77,8 +77,8 @@ if {$stitched} {
   }
 
   # Leave the scan ports untimed in functional mode
-  # With scan_en at 0 the scan inputs reach no flip-flop, and each scan output shows the last
-  # flip-flop of its chain, which nothing outside reads in this mode.
+  # With scan_en at 0 the scan inputs reach no flip-flop, and with test_mode at 0 each scan
+  # output is held low by its gate after the last flip-flop of its chain.
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
 }
