@@ -53,7 +53,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: layout floorplan scan_swap global_place scan_stitch place detail_place cts route final
+.PHONY: layout floorplan scan_swap global_place scan_stitch place detail_place cts route eco final
 layout: final
 floorplan: $(B)/floorplan/floorplan.odb
 scan_swap: $(B)/scan_swap/scan_swap.odb
@@ -63,6 +63,7 @@ place: scan_stitch
 detail_place: $(B)/detail_place/detail_place.odb
 cts: $(B)/cts/cts.odb
 route: $(B)/route/route.odb
+eco: $(B)/eco/eco.odb
 final: $(B)/final/final.gds
 
 # Floorplan: outline from the netlist, macros, pins, taps and grid
@@ -122,10 +123,17 @@ $(B)/route/inputs.sha: $(B)/cts/cts.odb $(FLOW_COMMON) flow/route.tcl FORCE
 	$(signature)
 
 $(B)/route/route.odb: $(B)/route/inputs.sha
-	@mkdir -p $(B)/final
 	$(call run_layout,route)
 
-$(B)/final/final.gds: $(B)/route/route.odb flow/merge_gds.py flow/layout_picture.py
+# ECO round on the routed block; it writes the final views
+$(B)/eco/inputs.sha: $(B)/route/route.odb $(FLOW_COMMON) flow/eco.tcl FORCE
+	$(signature)
+
+$(B)/eco/eco.odb: $(B)/eco/inputs.sha
+	@mkdir -p $(B)/final
+	$(call run_layout,eco)
+
+$(B)/final/final.gds: $(B)/eco/eco.odb flow/merge_gds.py flow/layout_picture.py
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(B)/final/final.def --top $(DESIGN) \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_OPTIONS) \
 	  $(addprefix --gds ,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)) \
@@ -187,11 +195,11 @@ check-faults: fifo-faults
 CHECK_DIR ?= $(B)/checks
 OPENROAD ?= openroad -no_init -no_splash -exit
 FINAL_DEF ?= $(B)/final/final.def
-FINAL_SPEF ?= $(B)/route/route.spef
+FINAL_SPEF ?= $(B)/eco/eco.spef
 OFFSETS_FILE ?= $(B)/cts/offsets.tsv
 OFFSET_TABLE ?= doc/offset_table.rst
-CHECK_STAGES = floorplan global_place scan_stitch detail_place cts route final
-REPAIR_LOGS = $(addprefix --log ,$(B)/detail_place/detail_place.log $(B)/cts/cts.log $(B)/route/route.log)
+CHECK_STAGES = floorplan global_place scan_stitch detail_place cts route eco final
+REPAIR_LOGS = $(addprefix --log ,$(B)/detail_place/detail_place.log $(B)/cts/cts.log $(B)/route/route.log $(B)/eco/eco.log)
 CHECK_MODELS = tests/models/fakeram7_256x34.v tests/models/clock_gate_cell.v
 CELL_LEFS = --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SIM_CELLS = --kit $(PLATFORM_DIR)/verilog/stdcell $(CELL_LEFS)
@@ -331,3 +339,11 @@ signoff: final
 	signoff run signoff/davangere_map.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory checks own-check-faults-routed
 SIGNOFF_JOBS ?= 10
+
+# Static drop by metal and via level on the final layout, a diagnosis of the
+# power grid; sign-off judges the drop limit
+.PHONY: ir-levels
+ir-levels:
+	@mkdir -p $(CHECK_DIR)/ir_levels
+	CHECK_DEF=$(FINAL_DEF) CHECK_BUMPS=signoff/bumps.toml CHECK_OUT=$(CHECK_DIR)/ir_levels/ir_levels.txt \
+	  $(OPENROAD) checks/ir_levels.tcl 2>&1 | tee $(CHECK_DIR)/ir_levels/ir_levels.log | grep '^ir_levels:'

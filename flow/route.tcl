@@ -7,8 +7,7 @@ open_stage cts
 free_test_ports
 set block [ord::get_db_block]
 set stage_dir $build/route
-set final_dir $build/final
-file mkdir $stage_dir $final_dir
+file mkdir $stage_dir
 
 # Route globally, holding back a quarter of the pin layers for the detailed
 # router and a tenth of M5 and M7, which carry the long buses over the macros
@@ -76,13 +75,7 @@ puts "route: $drc_count routing violations"
 write_layout_settings $stage_dir/layout_settings.json
 save_stage route
 
-# Write the views that sign-off and the GDS merge read
-write_db $final_dir/final.odb
-write_def $final_dir/final.def
-write_verilog $final_dir/final.v
-write_sdc $final_dir/final.sdc
-
-# Time the routed block from extracted wires
+# Time the routed block from extracted wires, which the ECO stage reads
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/route.spef
 read_spef $stage_dir/route.spef
