@@ -8,6 +8,11 @@ create_clock -name clk_rx2 -period 10000 [get_ports clk_rx2]
 create_clock -name clk_rx3 -period 10000 [get_ports clk_rx3]
 create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
 
+# Limit the slew of every clock network to 80 ps at each corner
+# The specification derives the limit in its clock tree section, from the slew tables of the
+# buffers and clock gates at SS and the flip-flops' characterized clock slews.
+set_max_transition -clock_path 80 [all_clocks]
+
 # Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

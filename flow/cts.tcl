@@ -219,31 +219,49 @@ proc bterm_location {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Read the worst slew at the loads of a net, at SS
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [input_iterms $net] {
+    set pin [get_pins [pin_name $iterm]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+
+# Aim the tree's estimated slews at 4/5 of the constraints' clock-path limit of
+# 80 ps, which leaves room for the routed wires
+set clock_slew_aim 64.0
+
 # Connect a clock pin to the net of a tree that brings a measured arrival
 # nearest to its target. The nets within reach are ranked by their driver's
-# arrival and the wire to the pin, and the best few are tried and timed.
+# arrival and the wire to the pin, and the best few are tried and timed. A net
+# whose slew the pin would take past the aim is passed over, and the pin stays
+# where it was if every one is.
 proc hang_on_tree {iterm nets target reach predict measure} {
   lassign [iterm_location $iterm] pin_x pin_y
   set ranked {}
   foreach net $nets {
     lassign [driver_arrival $net] arrival x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance > $reach} {
+    if {$distance > $reach || [driver_of_net $net] eq ""} {
       continue
     }
     set estimate [{*}$predict [expr {$arrival + 0.3 * $distance}]]
     lappend ranked [list [expr {abs($estimate - $target)}] $net]
   }
-  if {[llength $ranked] == 0} {
-    error "cts: no clock net within $reach um of [pin_name $iterm]"
-  }
-  set best ""
+  set best [$iterm getNet]
   set best_error 1e30
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
     set net [lindex $candidate 1]
     $iterm disconnect
     $iterm connect $net
     estimate_parasitics -placement
+    if {[net_slew $net] > $::clock_slew_aim} {
+      continue
+    }
     set error [expr {abs([{*}$measure] - $target)}]
     if {$error < $best_error} {
       set best $net
@@ -252,24 +270,8 @@ proc hang_on_tree {iterm nets target reach predict measure} {
   }
   $iterm disconnect
   $iterm connect $best
-  return $best
-}
-
-# Hang each macro on its lane's tree at the scheduled offset from the lane's
-# registers. An early macro clock gives the 50 ps macro hold and the read path
-# time, and takes it from the address setup, which has most of a period to spare.
-set macro_offset -60.0
-set offset_rows {}
-foreach record $macro_pins {
-  lassign $record inst old_net
-  regexp {^u_lane([0-3])[./]} [$inst getName] -> lane
-  set nets [subtree_nets [$block findNet clk_otn_tap${lane}_net]]
-  set target [expr {[mean_late [free_leaves $nets]] + $macro_offset}]
-  set clock_pin [$inst findITerm clk]
-  $clock_pin connect [lindex $nets 0]
   estimate_parasitics -placement
-  set net [hang_on_tree $clock_pin $nets $target 60.0 {expr 0 +} [list late_arrival $clock_pin]]
-  lappend offset_rows [list [$inst getName] $lane [$net getName] $target]
+  return $best
 }
 
 # Bring each gated branch level with the free leaves of its tree. The tree
@@ -292,6 +294,17 @@ foreach root $trees {
       }
     }
   }
+  # Give the gates under a port a buffer of their own at their centroid. The
+  # port net is the only one early enough for them, and its driver, which the
+  # constraints model at the port, cannot drive them within the slew limit.
+  set gate_driver ""
+  if {[driver_of_net [$block findNet $root]] eq "" && [llength $gates]} {
+    lassign [centroid [lmap gate $gates {$gate findITerm CLK}]] x y
+    set gate_driver [add_clock_buffer ${root}_gates BUFx12f_ASAP7_75t_L $x $y [$block findNet $root]]
+    lappend nets $gate_driver
+    estimate_parasitics -placement
+  }
+
   # Go over the gates twice, since each move loads the nets that the others read
   foreach gate [concat $gates $gates] {
     set free_mean [mean_late [free_leaves $nets]]
@@ -313,6 +326,13 @@ foreach root $trees {
     }
     lappend level_rows [format "%-56s %-24s %8.1f %9.1f %8.1f %2d" [$gate getName] $root $free_mean \
       $before [gated_mean $gate] $added]
+  }
+  if {$gate_driver ne "" && [llength [input_iterms $gate_driver]] == 0} {
+    odb::dbInst_destroy [$block findInst ${root}_gates]
+    odb::dbNet_destroy $gate_driver
+    puts "cts: no gate of $root took its gate buffer"
+  } elseif {$gate_driver ne ""} {
+    puts "cts: [llength [input_iterms $gate_driver]] gates of $root on their own buffer"
   }
 }
 set level_file [open $stage_dir/gated_levels.txt w]
@@ -349,6 +369,129 @@ puts "cts: shared tap [format {%.1f} $shared_before] ps, now [format {%.1f} [tap
 
 detailed_placement
 
+# Realize the SRAM clock offsets, last of all the steps that move arrivals.
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the net of
+# its lane's tree and sized so that its late arrival at SS comes nearest to the
+# scheduled offset from the mean of the clk_otn registers. The mean is taken
+# over the registers that have no offset, as the clock-tree check takes it.
+set macro_offset -60.0
+set offset_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+set reference_pins {}
+foreach pin [all_registers -clock clk_otn -edge_triggered -clock_pins] {
+  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend reference_pins [get_full_name $pin]
+  }
+}
+puts "cts: offsets are set from the mean of [llength $reference_pins] clk_otn register clock pins"
+
+proc reference_arrival {} {
+  set sum 0.0
+  foreach name $::reference_pins {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $::reference_pins]}]
+}
+
+proc iterm_pin_location {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc offset_error {clock_pin target} {
+  estimate_parasitics -placement
+  return [expr {[late_arrival $clock_pin] - $target}]
+}
+
+# Try the best few nets with a mid-size buffer, then every size on the best net
+proc realize_offset {record target} {
+  global block db offset_buffers
+  lassign $record inst buffer_name lane
+  set clock_pin [$inst findITerm clk]
+  set buffer [$block findInst $buffer_name]
+  set input [$buffer findITerm A]
+  lassign [iterm_location $input] x y
+  set ranked {}
+  foreach net [subtree_nets [$block findNet clk_otn_tap${lane}_net]] {
+    if {[string match clk_otn_sram* [$net getName]]} {
+      continue
+    }
+    lassign [driver_arrival $net] arrival driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > 60.0} {
+      continue
+    }
+    set estimate [expr {$arrival + 0.3 * $distance + 20.0}]
+    lappend ranked [list [expr {abs($estimate - $target)}] $net]
+  }
+  if {[llength $ranked] == 0} {
+    error "cts: no clk_otn net of lane $lane within 60 um of $buffer_name"
+  }
+  $buffer swapMaster [$db findMaster BUFx4_ASAP7_75t_L]
+  set best_net ""
+  set best_error 1e30
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+    set net [lindex $candidate 1]
+    $input disconnect
+    $input connect $net
+    set error [offset_error $clock_pin $target]
+    if {[net_slew $net] > $::clock_slew_aim} {
+      continue
+    }
+    if {abs($error) < abs($best_error)} {
+      set best_net $net
+      set best_error $error
+    }
+  }
+  if {$best_net eq ""} {
+    error "cts: every clk_otn net of lane $lane near $buffer_name would pass the slew aim"
+  }
+  $input disconnect
+  $input connect $best_net
+  set best_master BUFx4_ASAP7_75t_L
+  foreach master $offset_buffers {
+    $buffer swapMaster [$db findMaster $master]
+    set error [offset_error $clock_pin $target]
+    if {[net_slew $best_net] > $::clock_slew_aim || [net_slew [$clock_pin getNet]] > $::clock_slew_aim} {
+      continue
+    }
+    if {abs($error) < abs($best_error)} {
+      set best_master $master
+      set best_error $error
+    }
+  }
+  $buffer swapMaster [$db findMaster $best_master]
+  return [list [$best_net getName] $best_master [offset_error $clock_pin $target]]
+}
+
+# Place each SRAM's buffer beside its clock pin, outside the macro's halo
+set offset_records {}
+foreach record $macro_pins {
+  lassign $record inst old_net
+  regexp {^u_lane([0-3])[./]u_buffer[./]u_sram_(\w+)[./]} [$inst getName] -> lane half
+  set clock_pin [$inst findITerm clk]
+  lassign [iterm_pin_location $clock_pin] pin_x pin_y
+  lassign [iterm_location $clock_pin] centre_x centre_y
+  set side [expr {$pin_x < $centre_x ? -1.0 : 1.0}]
+  set name clk_otn_sram${lane}_$half
+  set output [add_clock_buffer $name BUFx4_ASAP7_75t_L [expr {$pin_x + $side * 3.5}] [expr {$pin_y - 1.0}] \
+    [$block findNet clk_otn_tap${lane}_net]]
+  $clock_pin connect $output
+  lappend offset_records [list $inst $name $lane]
+}
+detailed_placement
+
+set reference [reference_arrival]
+set offset_rows [dict create]
+foreach record $offset_records {
+  lassign [realize_offset $record [expr {$reference + $macro_offset}]] net master error
+  dict set offset_rows [lindex $record 1] [list $net $master $error]
+  puts "cts: [lindex $record 1] on $net as $master, [format {%.1f} $error] ps from its target"
+}
+set_dont_touch [get_cells clk_otn_sram*]
+
 # Repair setup and hold at both corners, counting the hold buffers
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
@@ -360,6 +503,31 @@ time_scan_inputs_for_hold
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
+
+# Trim any offset that repair and legalization moved by more than 5 ps, and
+# repair hold again behind a trimmed one
+estimate_parasitics -placement
+set moved_reference [reference_arrival]
+puts "cts: repair moved the clk_otn register mean by [format {%.1f} [expr {$moved_reference - $reference}]] ps"
+set trimmed 0
+foreach record $offset_records {
+  set name [lindex $record 1]
+  set target [expr {$moved_reference + $macro_offset}]
+  set error [offset_error [[lindex $record 0] findITerm clk] $target]
+  if {abs($error) > 5.0} {
+    lassign [realize_offset $record $target] net master error
+    puts "cts: $name trimmed to $net as $master, [format {%.1f} $error] ps from its target"
+    incr trimmed
+  }
+  dict set offset_rows $name [lreplace [dict get $offset_rows $name] 2 2 $error]
+}
+if {$trimmed} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement -verbose
+}
 
 set hold_area 0.0
 set hold_count 0
@@ -418,19 +586,21 @@ close $tree_file
 
 # Write the offset schedule that the clock-tree check compares the sinks with
 set schedule_file [open $stage_dir/offsets.tsv w]
-puts $schedule_file "# sink pattern, scheduled offset in ps, path served"
-puts $schedule_file "u_lane*.u_buffer.u_sram_*.u_macro\t$macro_offset\tread address register to the SRAM address pins in one clk_otn cycle, and the SRAM's 50 ps hold"
+puts $schedule_file "# sink pattern, scheduled offset in ps at SS, path served, path that pays"
+puts $schedule_file [join [list u_lane*.u_buffer.u_sram_*.u_macro $macro_offset \
+  "SRAM read (clock to rd_out into the read register), and the SRAM's 50 ps hold at its inputs" \
+  "register to SRAM address and write inputs, setup"] "\t"]
 close $schedule_file
 
 set offset_file [open $stage_dir/offsets.txt w]
-puts $offset_file [format "%-42s %4s %-32s %9s %9s %9s" sink lane net target_ps late_ps offset_ps]
-foreach row $offset_rows {
-  lassign $row name lane net target
-  set pin [[$block findInst $name] findITerm clk]
-  set leaves [free_leaves [subtree_nets [$block findNet clk_otn_tap${lane}_net]]]
-  set arrival [late_arrival $pin]
-  puts $offset_file [format "%-42s %4d %-32s %9.1f %9.1f %9.1f" $name $lane $net $target $arrival \
-    [expr {$arrival - [mean_late $leaves]}]]
+set reference [reference_arrival]
+puts $offset_file [format "%-38s %-18s %-26s %-19s %9s %9s %9s" sink buffer net cell target_ps late_ps offset_ps]
+foreach record $offset_records {
+  lassign $record inst name lane
+  lassign [dict get $offset_rows $name] net master
+  set arrival [late_arrival [$inst findITerm clk]]
+  puts $offset_file [format "%-38s %-18s %-26s %-19s %9.1f %9.1f %9.1f" [$inst getName] $name $net $master \
+    [expr {$reference + $macro_offset}] $arrival [expr {$arrival - $reference}]]
 }
 close $offset_file
 
