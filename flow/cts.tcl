@@ -327,6 +327,40 @@ foreach root $trees {
     lappend level_rows [format "%-56s %-24s %8.1f %9.1f %8.1f %2d" [$gate getName] $root $free_mean \
       $before [gated_mean $gate] $added]
   }
+
+  # Delay the free branches under a port until the gated ones are level with
+  # them. A gated branch carries the gate and a tree of its own, and stays
+  # about 60 ps late at SS even from its own buffer, so each buffer goes in
+  # between the port and every free load of the port net.
+  if {$gate_driver ne ""} {
+    set gated_leaves {}
+    foreach gate $gates {
+      lappend gated_leaves {*}[free_leaves [subtree_nets [[$gate findITerm GCLK] getNet]]]
+    }
+    set delayed 0
+    set free_before [mean_late [free_leaves [subtree_nets [$block findNet $root]]]]
+    while {[mean_late $gated_leaves] - [mean_late [free_leaves [subtree_nets [$block findNet $root]]]] > 12.0
+           && $delayed < 6} {
+      set port_net [$block findNet $root]
+      set free_inputs {}
+      foreach iterm [input_iterms $port_net] {
+        if {[[$iterm getInst] getName] ne "${root}_gates"} {
+          lappend free_inputs $iterm
+        }
+      }
+      lassign [centroid $free_inputs] x y
+      set delayed_net [add_clock_buffer ${root}_free_delay$delayed BUFx4_ASAP7_75t_L $x $y $port_net]
+      foreach iterm $free_inputs {
+        $iterm disconnect
+        $iterm connect $delayed_net
+      }
+      estimate_parasitics -placement
+      incr delayed
+    }
+    puts [format "cts: free branches of %s %.1f ps, now %.1f ps, gated ones %.1f ps, %d buffers" $root $free_before \
+      [mean_late [free_leaves [subtree_nets [$block findNet $root]]]] [mean_late $gated_leaves] $delayed]
+  }
+
   if {$gate_driver ne "" && [llength [input_iterms $gate_driver]] == 0} {
     odb::dbInst_destroy [$block findInst ${root}_gates]
     odb::dbNet_destroy $gate_driver
