@@ -210,15 +210,17 @@ checks: check-clock-tree check-clock-slew check-hold-buffers check-vt-share chec
 
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)
-	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_OFFSETS=$(OFFSETS_FILE) OFFSET_TABLE=$(OFFSET_TABLE) \
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF='$(FINAL_SPEF)' CHECK_OFFSETS=$(OFFSETS_FILE) OFFSET_TABLE=$(OFFSET_TABLE) \
 	  $(OPENROAD) checks/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_tree.log | grep '^clock_tree:'
 
 check-clock-slew:
 	@mkdir -p $(CHECK_DIR)
-	for mode in func shift; do \
-	  CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
-	    $(OPENROAD) checks/clock_slew.tcl 2>&1 | tee $(CHECK_DIR)/clock_slew_$$mode.log | grep '^clock_slew:' || exit 1; \
-	done
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  log=$(CHECK_DIR)/clock_slew_$${mode}_$$corner.log; \
+	  CHECK_MODE=$$mode CHECK_CORNERS=$$corner CHECK_SDC=constraints/$$mode.sdc CHECK_DEF=$(FINAL_DEF) \
+	    CHECK_SPEF='$(FINAL_SPEF)' $(OPENROAD) checks/clock_slew.tcl > $$log 2>&1 || status=1; \
+	  grep '^clock_slew:' $$log; grep -q '^clock_slew: PASS' $$log || status=1; \
+	done; done; exit $$status
 
 check-hold-buffers:
 	$(PYTHON) checks/hold_buffers.py --def $(FINAL_DEF) $(LEF_OPTIONS) $(REPAIR_LOGS)
@@ -282,15 +284,18 @@ own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fa
 
 fault-clock-tree:
 	@mkdir -p $(CHECK_FAULTS)
-	$(call expect_failure,clock_tree,tests/cases/clock_tree/offset_over_limit.tsv,\
-	  env CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_OFFSETS=tests/cases/clock_tree/offset_over_limit.tsv \
+	$(call expect_failure,clock_tree_over_limit,tests/cases/clock_tree/offset_over_limit.tsv,\
+	  env CHECK_DEF=$(FINAL_DEF) CHECK_SPEF='$(FINAL_SPEF)' CHECK_OFFSETS=tests/cases/clock_tree/offset_over_limit.tsv \
+	  OFFSET_TABLE=$(CHECK_FAULTS)/offset_table.rst $(OPENROAD) checks/clock_tree.tcl)
+	$(call expect_failure,clock_tree_off_schedule,tests/cases/clock_tree/offset_off_schedule.tsv,\
+	  env CHECK_DEF=$(FINAL_DEF) CHECK_SPEF='$(FINAL_SPEF)' CHECK_OFFSETS=tests/cases/clock_tree/offset_off_schedule.tsv \
 	  OFFSET_TABLE=$(CHECK_FAULTS)/offset_table.rst $(OPENROAD) checks/clock_tree.tcl)
 
 fault-clock-slew:
 	@mkdir -p $(CHECK_FAULTS)
 	$(call expect_failure,clock_slew,tests/cases/clock_slew/tight_limit.sdc,\
-	  env CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=tests/cases/clock_slew/tight_limit.sdc \
-	  $(OPENROAD) checks/clock_slew.tcl)
+	  env CHECK_MODE=func CHECK_CORNERS=ss CHECK_DEF=$(FINAL_DEF) CHECK_SPEF='$(FINAL_SPEF)' \
+	  CHECK_SDC=tests/cases/clock_slew/tight_limit.sdc $(OPENROAD) checks/clock_slew.tcl)
 
 fault-hold-buffers:
 	$(call edited,tests/cases/hold_buffers/hold_renamed.sed,$(FINAL_DEF),$(CHECK_FAULTS)/hold_renamed.def)

@@ -14,21 +14,62 @@ proc check_fail {message} {
 
 set def_file [check_setting CHECK_DEF ""]
 set sdc_file [check_setting CHECK_SDC constraints/func.sdc]
-set spef_file [check_setting CHECK_SPEF ""]
+set spef_setting [check_setting CHECK_SPEF ""]
+set check_corners [check_setting CHECK_CORNERS "ss ff"]
 
 # Take the kit views, corners and wire settings of the flow
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
 
+# Name the SPEF of each corner: one file for every corner, or CORNER=FILE pairs
+proc corner_spef {corner} {
+  global spef_setting
+  set common ""
+  foreach item $spef_setting {
+    if {[regexp {^(\w+)=(.+)$} $item -> name file]} {
+      if {$name eq $corner} {
+        return $file
+      }
+    } else {
+      set common $item
+    }
+  }
+  return $common
+}
+
 proc open_clock_views {name} {
-  global def_file sdc_file spef_file platform parasitics_source
+  global def_file sdc_file check_corners tech_lef cell_lefs macro_lefs parasitics_source
+  foreach corner $check_corners {
+    if {![dict exists $::corner_files $corner]} {
+      check_fail "no corner '$corner' in the flow's views"
+    }
+  }
   foreach file [list $def_file $sdc_file] {
     if {$file eq "" || ![file exists $file]} {
       check_fail "no file '$file' to read"
     }
   }
-  read_views
+  set spef_files {}
+  foreach corner $check_corners {
+    set spef [corner_spef $corner]
+    if {$spef eq "" || ![file exists $spef]} {
+      check_fail "no parasitics file '$spef' for corner $corner"
+    }
+    lappend spef_files $corner $spef
+  }
+
+  # Read only the corners asked for, so that one session times one corner
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  define_corners {*}$check_corners
+  foreach corner $check_corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
   read_def $def_file
-  puts "$name: read $def_file"
+  puts "$name: read $def_file, corners $check_corners"
 
   # Read the constraints as sign-off does, with the built trees propagated
   set ::clock_tree_built 1
@@ -36,25 +77,9 @@ proc open_clock_views {name} {
   puts "$name: read $sdc_file"
   set_layer_parasitics
 
-  # Take the SPEF if there is one, else the routed wires, else the placement
-  set routed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
+  foreach {corner spef} $spef_files {
+    read_spef -corner $corner $spef
   }
-  if {$spef_file ne "" && [file exists $spef_file]} {
-    foreach corner {ss ff} {
-      read_spef -corner $corner $spef_file
-    }
-    set parasitics_source "parasitics from $spef_file"
-  } elseif {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics_source "parasitics extracted from its routed wires"
-  } else {
-    estimate_parasitics -placement
-    set parasitics_source "parasitics estimated from the placement, since it has no routed wires"
-  }
+  set parasitics_source "parasitics from [join [lsort -unique [dict values $spef_files]] {, }]"
   puts "$name: $parasitics_source"
 }
