@@ -994,14 +994,61 @@ serves the shared calendar and port registers and is matched to the lane taps
 by buffers. The trunk is routed with double width and spacing. The tree
 builder then builds the tree below each tap net.
 
-The SRAM clock pins are taken off the tree before clock-tree synthesis and
-hung back on it afterwards with their offsets, because the tree builder does
-not take scheduled latencies on pins. The builder also balances gated
-branches coarsely against free ones under a tap. Under a tap, free branches
-of about 1,000 registers take 110 to 125 ps at SS and gated ones 70 to 85 ps,
-so after the tree is built every gated net is brought level with its tap's
-free leaves by buffer insertion. The clk_rx trees, which hold one gated net
-per FIFO entry, are levelled the same way.
+The builder balances gated branches coarsely against free ones, so every
+gated net is then brought level with the free leaves of its tree. Under a
+clk_otn tap, free branches of about 1,000 registers take 110 to 125 ps at SS
+and gated ones 70 to 85 ps, and a gated branch that comes early gets buffers
+after its gate. A clk_rx tree holds one gated net per FIFO entry, and there
+the gated branches come late: a gate with its own tree of 68 registers takes
+about 60 ps more than the free branches. Each lane's gates therefore hang on
+a buffer of their own at their centroid, fed from the port, and the free
+branches are delayed by buffers between the port and their root until the two
+are level. The port net drives nothing else, because the driver that the
+constraints put at the port gives 200 to 230 ps of slew to 16 gates spread
+over the lane.
+
+The SRAM clock pins are taken off the tree before clock-tree synthesis,
+because the builder does not take scheduled latencies on pins. They are
+clocked again as the last step of the tree, after the gated branches and the
+shared tap have been levelled, since both move the mean arrival. Each SRAM
+gets a clock buffer of its own beside its clock pin, fed from its lane's tree,
+and the net and the buffer size are chosen so that the pin's late arrival at
+SS comes nearest to its scheduled offset. After timing repair the offsets are
+measured again and any that moved by more than 5 ps is trimmed, and repair
+runs again behind it.
+
+Clock slew
+----------
+
+Every pin of every clock tree, from the port through buffers and clock gates
+to the register and SRAM clock pins, must have a slew of 80 ps or less at SS
+and FF in both modes. Both modes' constraints set this limit with
+``set_max_transition -clock_path``, and the tree builder aims at it.
+
+The limit comes from the following figures of the ASAP7 tables:
+
+- The sign-off holds clock-pin slew at the typical corner to 60 ps. The LVT
+  buffers' output transition at SS is 1.42 to 1.52 times that at TT for the
+  same load (BUFx4 at 23 fF gives 74.3 ps at SS and 49.1 ps at TT, BUFx12f
+  30.2 ps and 21.2 ps), so 60 ps at TT is 85 to 91 ps at SS where the cell
+  sets the edge. The wire's share of a slew does not scale with the corner,
+  so the limit is set below that range, at 80 ps.
+- The flip-flops are characterized for clock slews from 5 to 320 ps. At SS,
+  SDFHx1 takes 77.5 ps from clock to output at a 40 ps clock slew and 83.5 ps
+  at 80 ps, and its setup and hold move by less than 5 ps over that range, so
+  the limit costs the data paths at most 6 ps.
+- At SS with a 40 ps input slew, the buffers reach 80 ps at these loads:
+  BUFx4 25 fF (29 fF in SLVT), BUFx6f 38 fF (44 fF), BUFx12f 71 fF (81 fF).
+  ICGx1 reaches 80 ps at 6.6 fF, so a gate drives only the root of its own
+  tree. A clock pin of SDFHx1 is 0.46 fF and M5 wire about 0.17 fF per um,
+  so a leaf buffer of the tree (BUFx8 or BUFx12f with 20 to 45 registers and
+  30 to 60 um of wire) stays within the limit with room to spare.
+
+A net that the placement estimates at more than 64 ps (four fifths of the
+limit) is not loaded further when gates and SRAM clock buffers are hung on the
+tree, which leaves room for the routed wires. The clock-slew check reads every
+tree pin on the final layout with its extracted parasitics, in one session for
+each corner and mode.
 
 Targets
 -------
@@ -1026,41 +1073,61 @@ Targets
    * - each clk_otn offset
      - 150 ps
      - clock-tree skew script, SS and FF
+   * - each clk_otn offset against its schedule
+     - 15 ps
+     - clock-tree skew script, SS and FF
+   * - slew at every clock-tree pin, both modes
+     - 80 ps
+     - clock-slew script, SS and FF
 
 Clock offsets
 -------------
 
-The offsets are scheduled from the mean arrival of the clk_otn sinks that
-have no offset. A negative offset clocks the sink early. The clock-tree check
+The offsets are scheduled at SS from the mean late arrival of the clk_otn
+sinks that have no offset. A negative offset clocks the sink early. The flow
+writes the schedule beside the clock-tree stage, and the clock-tree check
 measures every offset on the routed design at SS and FF and writes the table
-*Clock offsets*, which is generated and committed with the check.
+*Clock offsets*, which is generated and committed with the check. At FF the
+schedule is scaled by the ratio of the FF and SS reference arrivals (0.58),
+because the offset is built of the same cells and wires as the tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 12 50
+   :widths: 22 6 10 32 30
 
    * - Sink
      - Count
      - Scheduled
      - Path served
+     - Path that pays
    * - SRAM clock pins (``clk`` of each fakeram7_256x34)
      - 8
      - -60 ps
-     - the read address register to the SRAM address pins in one cycle,
-       with the SRAM's 50 ps hold met by the early clock, and the read data
-       into the read register, which gains the same time
+     - the SRAM read, from the clock through ``rd_out`` into the read
+       register, and the SRAM's 50 ps hold at its inputs
+     - setup from the address and write registers into the SRAM's inputs
+
+Each measured offset must lie within 15 ps of its schedule at SS and FF. The
+tolerance is a quarter of the offset, and it follows from the slacks that the
+offset moves, which the table *Clock offsets* gives with and without it:
+
+- The offset exists for the SRAM's input hold. Without it, hold into the SRAM
+  inputs fails by 12 to 21 ps at FF, and with it the inputs hold by 14 ps or
+  more with no hold buffers on 7 of the 8 SRAMs. An offset 15 ps short at SS
+  is 8.7 ps short at FF, which still leaves about 5 ps of hold, and repair
+  adds at most one buffer an input for the rest.
+- The read path has 160 ps or more at SS without the offset, so it does not
+  bind the tolerance.
+- The input setup pays. It has 603 ps or more at SS without the offset, so an
+  offset 15 ps larger than scheduled still leaves over 540 ps.
+- The tolerance adds up to 15 ps to the clk_otn skew beyond the scheduled
+  offsets, which is 15 ps at SS on the routed design, against the 80 ps limit.
 
 The plan also named the read address group (+100 ps) and the south port
 registers (-50 ps). Neither is scheduled. Path 1 closes at the slow corner
 without an offset, and the sign-off holds the port registers within 5% of the
 period of the mean arrival, which the port budgets count from, so the shared
-tap that clocks them is brought level with the lane taps instead. At the
-routed design of commit c38b750 the SRAM clock pins measure -47 to -110 ps at
-SS and -19 to -57 ps at FF, each within the 150 ps limit, and the skew beyond
-the scheduled offsets is 71.7 ps at SS and 49.8 ps at FF. The spread of the
-SRAM offsets comes from hanging each macro on the nearest net of its lane's
-tree, and tightening it is open work.
-
+tap that clocks them is brought level with the lane taps instead.
 
 Crossings
 ---------
@@ -1313,7 +1380,11 @@ Measured figures
    * - insertion, skew and offsets per clock
      - see Targets
      - clock-tree skew script
-     - clk_otn insertion 139 to 271 ps, skew beyond offsets 71.7 ps at SS; other clocks skew 41.8 ps or less (commit c38b750)
+     - clk_otn insertion 163 to 232 ps, skew beyond offsets 14.9 ps at SS; SRAM offsets -56.3 to -61.9 ps at SS against -60 ps; clk_rx skew 12.8 to 77.9 ps (layout of commit 33e8f7d)
+   * - clock-tree slew, every pin
+     - 80 ps
+     - clock-slew script, SS and FF, both modes
+     - 69.0 ps at SS, at the clk_rx0 gate buffer's input (layout of commit 33e8f7d)
    * - hold buffers
      - 8% of standard-cell area
      - hold-buffer script on the routed design
