@@ -1,0 +1,138 @@
+# Hand-off views and their read-back checks
+
+VIEWS_DIR ?= $(B)/views
+VIEWS_WORK ?= $(B)/views_work
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_BUMPS ?= signoff/bumps.toml
+FINAL_ODB ?= $(B)/final/final.odb
+FINAL_GDS ?= $(B)/final/final.gds
+STA ?= sta -no_init -no_splash -exit
+export VIEWS_DIR VIEWS_WORK
+
+# The views read the routed build as it stands and never start the layout
+# stages, whose time stamps can be newer than their results in a fresh
+# checkout: run make final first for a new layout
+VIEW_SOURCES = $(FINAL_ODB) $(FINAL_GDS) $(FINAL_DEF) constraints/func.sdc constraints/shift.sdc \
+  $(VIEW_BUMPS) flow/setup.tcl flow/views.tcl $(TOOLS_MK)
+
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+  $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v $(VIEWS_DIR)/$(DESIGN).gds
+
+.PHONY: views view-files check-views check-view-liberty check-view-layout check-view-sdc check-view-netlist \
+  check-view-spef fault-views
+views: check-views
+view-files: $(VIEW_FILES)
+
+$(VIEWS_WORK)/inputs.sha: FORCE
+	@for file in $(VIEW_SOURCES); do \
+	  test -f $$file || { echo "views: no $$file to read; make final builds the layout"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@sha256sum $(VIEW_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: views"; fi
+
+# Functional constraints without the ports' driving cell, for the timing models
+$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	@if grep -n 'set_driving_cell' $@; then echo "views: a driving cell is left in $@"; rm -f $@; exit 1; fi
+
+# Timing model and parasitics, one session a corner
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/func_model.sdc
+	@echo "=== views $* ($$(date +%H:%M:%S))"
+	VIEWS_STEP=$* VIEWS_MODEL_SDC=$(VIEWS_WORK)/func_model.sdc $(PNR_CMD) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/$*.log
+
+# Constraints, one session a mode, with every corner's parasitics
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_WORK)/inputs.sha $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+	@echo "=== views $* ($$(date +%H:%M:%S))"
+	VIEWS_STEP=$* $(PNR_CMD) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/$*.log
+
+# Abstract and netlists
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v &: $(VIEWS_WORK)/inputs.sha
+	@echo "=== views abstract ($$(date +%H:%M:%S))"
+	VIEWS_STEP=abstract VIEWS_BUMPS=$(VIEW_BUMPS) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_WORK)/inputs.sha
+	@mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+
+# Read-back checks
+VIEW_CHECK_DIR = $(VIEWS_WORK)/checks
+LIBERTY_CHECK = $(PYTHON) checks/views_liberty.py --sta '$(STA)' --work $(VIEW_CHECK_DIR)/liberty
+LAYOUT_CHECK = $(KLAYOUT_PYTHON) checks/views_layout.py --def $(FINAL_DEF) --bumps $(VIEW_BUMPS)
+SDC_CHECK = env CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(STA) checks/views_sdc.tcl
+NETLIST_CHECK = env CHECK_DEF=$(FINAL_DEF) $(OPENROAD) checks/views_netlist.tcl
+SPEF_CHECK = env CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(STA) checks/views_spef.tcl
+
+check-views: check-view-liberty check-view-layout check-view-sdc check-view-netlist check-view-spef
+	@echo "views: every view read back and agreed with the routed block"
+
+check-view-liberty: $(VIEW_FILES)
+	$(LIBERTY_CHECK) --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc \
+	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+	  --spef $(VIEWS_DIR)/$(DESIGN)_ss.spef 2>&1 | tee $(VIEWS_WORK)/check_liberty.log
+
+check-view-layout: $(VIEW_FILES)
+	cmp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	$(LAYOUT_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --gds $(VIEWS_DIR)/$(DESIGN).gds 2>&1 | tee $(VIEWS_WORK)/check_layout.log
+
+check-view-sdc: $(VIEW_FILES)
+	for mode in $(VIEW_MODES); do \
+	  CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc $(SDC_CHECK) 2>&1 | tee $(VIEWS_WORK)/check_sdc_$$mode.log \
+	    | grep '^views_sdc:' || exit 1; \
+	done
+
+check-view-netlist: $(VIEW_FILES)
+	for netlist in $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v; do \
+	  CHECK_NETLIST=$$netlist $(NETLIST_CHECK) 2>&1 | tee $(VIEWS_WORK)/check_netlist_$$(basename $$netlist .v).log \
+	    | grep '^views_netlist:' || exit 1; \
+	done
+
+check-view-spef: $(VIEW_FILES)
+	for corner in $(VIEW_CORNERS); do \
+	  CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$$corner.spef $(SPEF_CHECK) 2>&1 | tee $(VIEWS_WORK)/check_spef_$$corner.log \
+	    | grep '^views_spef:' || exit 1; \
+	done
+
+# Each view check on its bad input, which must fail for the reason that the case states
+VIEW_CASES = tests/cases/views
+
+fault-views: fault-view-liberty fault-view-layout fault-view-sdc-file fault-view-sdc-object fault-view-netlist \
+  fault-view-spef
+	@echo "views_liberty, views_layout, views_sdc, views_netlist and views_spef failed on their bad inputs, as they must"
+
+.PHONY: fault-view-liberty fault-view-layout fault-view-sdc-file fault-view-sdc-object fault-view-netlist fault-view-spef
+fault-view-liberty: $(VIEW_FILES)
+	$(call edited,$(VIEW_CASES)/liberty_no_hold.sed,$(VIEWS_DIR)/$(DESIGN)_ss.lib,$(CHECK_FAULTS)/liberty_no_hold.lib)
+	$(call expect_failure,views_liberty,$(VIEW_CASES)/liberty_no_hold.sed,\
+	  $(PYTHON) checks/views_liberty.py --sta '$(STA)' --work $(CHECK_FAULTS)/views_liberty \
+	  --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc \
+	  --lib ss=$(CHECK_FAULTS)/liberty_no_hold.lib --lib tt=$(VIEWS_DIR)/$(DESIGN)_tt.lib \
+	  --lib ff=$(VIEWS_DIR)/$(DESIGN)_ff.lib --spef $(VIEWS_DIR)/$(DESIGN)_ss.spef)
+
+fault-view-layout: $(VIEW_FILES)
+	$(call edited,$(VIEW_CASES)/lef_pin_moved.sed,$(VIEWS_DIR)/$(DESIGN).lef,$(CHECK_FAULTS)/lef_pin_moved.lef)
+	$(call expect_failure,views_layout,$(VIEW_CASES)/lef_pin_moved.sed,\
+	  $(LAYOUT_CHECK) --lef $(CHECK_FAULTS)/lef_pin_moved.lef --gds $(VIEWS_DIR)/$(DESIGN).gds)
+
+fault-view-sdc-file: $(VIEW_FILES)
+	$(call edited,$(VIEW_CASES)/sdc_sources_helper.sed,$(VIEWS_DIR)/$(DESIGN)_func.sdc,$(CHECK_FAULTS)/sdc_sources_helper.sdc)
+	$(call expect_failure,views_sdc_file,$(VIEW_CASES)/sdc_sources_helper.sed,\
+	  env CHECK_SDC=$(CHECK_FAULTS)/sdc_sources_helper.sdc $(SDC_CHECK))
+
+fault-view-sdc-object: $(VIEW_FILES)
+	$(call edited,$(VIEW_CASES)/sdc_pin_renamed.sed,$(VIEWS_DIR)/$(DESIGN)_shift.sdc,$(CHECK_FAULTS)/sdc_pin_renamed.sdc)
+	$(call expect_failure,views_sdc_object,$(VIEW_CASES)/sdc_pin_renamed.sed,\
+	  env CHECK_SDC=$(CHECK_FAULTS)/sdc_pin_renamed.sdc $(SDC_CHECK))
+
+fault-view-netlist: $(VIEW_FILES)
+	$(call edited,$(VIEW_CASES)/netlist_supply_swapped.sed,$(VIEWS_DIR)/$(DESIGN)_pg.v,$(CHECK_FAULTS)/netlist_supply_swapped.v)
+	$(call expect_failure,views_netlist,$(VIEW_CASES)/netlist_supply_swapped.sed,\
+	  env CHECK_NETLIST=$(CHECK_FAULTS)/netlist_supply_swapped.v $(NETLIST_CHECK))
+
+fault-view-spef: $(VIEW_FILES)
+	$(call edited,$(VIEW_CASES)/spef_net_renamed.sed,$(VIEWS_DIR)/$(DESIGN)_ff.spef,$(CHECK_FAULTS)/spef_net_renamed.spef)
+	$(call expect_failure,views_spef,$(VIEW_CASES)/spef_net_renamed.sed,\
+	  env CHECK_SPEF=$(CHECK_FAULTS)/spef_net_renamed.spef $(SPEF_CHECK))
