@@ -231,6 +231,9 @@ def main():
         handle.write("\n".join(flat_lines) + "\n")
     with open(model_sdc, "w") as handle:
         handle.write("\n".join(model_lines) + "\n")
+    plain_sdc = os.path.join(args.work, "model_underated.sdc")
+    with open(plain_sdc, "w") as handle:
+        handle.write("\n".join(line for line in model_lines if not line.startswith("set_timing_derate")) + "\n")
 
     top = models["ss"][1]["cell"]
     ports = port_declarations(args.netlist)
@@ -247,8 +250,13 @@ def main():
     run_side(args, "model", {"CHECK_NETLIST": wrapper, "CHECK_TOP": "views_top", "CHECK_SDC": model_sdc,
                              "CHECK_LIBERTY": models["ss"][0], "CHECK_OUT": model_out},
              os.path.join(args.work, "model.log"))
+    plain_out = os.path.join(args.work, "model_underated_slack.txt")
+    run_side(args, "model", {"CHECK_NETLIST": wrapper, "CHECK_TOP": "views_top", "CHECK_SDC": plain_sdc,
+                             "CHECK_LIBERTY": models["ss"][0], "CHECK_OUT": plain_out},
+             os.path.join(args.work, "model_underated.log"))
     flat = read_slacks(flat_out)
     model = read_slacks(model_out)
+    plain = read_slacks(plain_out)
     if sorted(flat) != sorted(model):
         fail(f"the model's ports differ from the block's: {sorted(set(flat) ^ set(model))[:5]}")
 
@@ -277,6 +285,15 @@ def main():
             if difference > OPTIMISTIC_PS or -difference > PESSIMISTIC_PS:
                 faults.append(f"{port} {check}: block {block_slack} ps, model {model_slack} ps, "
                               f"{difference:+.2f} ps")
+
+    # Report, without judging it, what the block's derates on the model change
+    shifts = [(float(plain[port][index]) - float(flat[port][index]), port, check)
+              for port in flat for index, check in ((1, "setup"), (2, "hold"))
+              if "none" not in (flat[port][index], plain.get(port, ("", "none", "none"))[index])]
+    if shifts:
+        shift, port, check = max(shifts)
+        print(f"views_liberty: ss: without the block's derates on it the model reads up to {shift:+.2f} ps "
+              f"({port} {check})")
 
     print(f"views_liberty: ss: {compared} port checks compared against the flat block")
     for side in ("optimistic", "pessimistic"):

@@ -104,13 +104,17 @@ fault-views: fault-view-liberty fault-view-layout fault-view-sdc-file fault-view
 	@echo "views_liberty, views_layout, views_sdc, views_netlist and views_spef failed on their bad inputs, as they must"
 
 .PHONY: fault-view-liberty fault-view-layout fault-view-sdc-file fault-view-sdc-object fault-view-netlist fault-view-spef
+LIBERTY_FAULT = $(PYTHON) checks/views_liberty.py --sta '$(STA)' --netlist $(VIEWS_DIR)/$(DESIGN).v \
+  --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc --spef $(VIEWS_DIR)/$(DESIGN)_ss.spef \
+  --lib tt=$(VIEWS_DIR)/$(DESIGN)_tt.lib --lib ff=$(VIEWS_DIR)/$(DESIGN)_ff.lib
+
 fault-view-liberty: $(VIEW_FILES)
 	$(call edited,$(VIEW_CASES)/liberty_no_hold.sed,$(VIEWS_DIR)/$(DESIGN)_ss.lib,$(CHECK_FAULTS)/liberty_no_hold.lib)
-	$(call expect_failure,views_liberty,$(VIEW_CASES)/liberty_no_hold.sed,\
-	  $(PYTHON) checks/views_liberty.py --sta '$(STA)' --work $(CHECK_FAULTS)/views_liberty \
-	  --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc \
-	  --lib ss=$(CHECK_FAULTS)/liberty_no_hold.lib --lib tt=$(VIEWS_DIR)/$(DESIGN)_tt.lib \
-	  --lib ff=$(VIEWS_DIR)/$(DESIGN)_ff.lib --spef $(VIEWS_DIR)/$(DESIGN)_ss.spef)
+	$(call expect_failure,views_liberty_arcs,$(VIEW_CASES)/liberty_no_hold.sed,\
+	  $(LIBERTY_FAULT) --work $(CHECK_FAULTS)/liberty_no_hold --lib ss=$(CHECK_FAULTS)/liberty_no_hold.lib)
+	$(call edited,$(VIEW_CASES)/liberty_values_shifted.sed,$(VIEWS_DIR)/$(DESIGN)_ss.lib,$(CHECK_FAULTS)/liberty_values_shifted.lib)
+	$(call expect_failure,views_liberty_timing,$(VIEW_CASES)/liberty_values_shifted.sed,\
+	  $(LIBERTY_FAULT) --work $(CHECK_FAULTS)/liberty_values_shifted --lib ss=$(CHECK_FAULTS)/liberty_values_shifted.lib)
 
 fault-view-layout: $(VIEW_FILES)
 	$(call edited,$(VIEW_CASES)/lef_pin_moved.sed,$(VIEWS_DIR)/$(DESIGN).lef,$(CHECK_FAULTS)/lef_pin_moved.lef)

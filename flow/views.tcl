@@ -38,6 +38,33 @@ proc write_insertion {file corner} {
   close $out
 }
 
+# Write the worst setup and hold slack of each port group at each corner
+proc write_port_slack {file corners} {
+  set groups {
+    "rx0 in" {rx0_data* rx0_los} "rx1 in" {rx1_data* rx1_los} "rx2 in" {rx2_data* rx2_los}
+    "rx3 in" {rx3_data* rx3_los} "otn in" {otn_frame otn_grant} "otn out" {otn_data* otn_lane* otn_valid}
+    "cfg in" {cfg_req cfg_write cfg_addr* cfg_wdata*} "cfg out" {cfg_rdata* cfg_ack}
+    "scan in" {scan_in*} "scan out" {scan_out*}
+  }
+  set out [open $file w]
+  puts $out [format "%-9s %-6s %9s %9s" ports corner setup_ps hold_ps]
+  foreach {name patterns} $groups {
+    set ports [get_ports $patterns]
+    set from [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
+    foreach corner $corners {
+      set row {}
+      foreach delay {max min} {
+        set slacks [lmap path [find_timing_paths $from $ports -path_delay $delay -corner $corner] {
+          get_property $path slack
+        }]
+        lappend row [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "untimed"}]
+      }
+      puts $out [format "%-9s %-6s %9s %9s" $name $corner {*}$row]
+    }
+  }
+  close $out
+}
+
 switch -glob -- $step {
   ss - tt - ff {
     set corner $step
@@ -92,6 +119,9 @@ switch -glob -- $step {
     }
     close $out
     puts "views: wrote the $mode constraints"
+
+    write_port_slack $work_dir/port_slack_$mode.txt $corners
+    puts [read [open $work_dir/port_slack_$mode.txt]]
   }
 
   abstract {
