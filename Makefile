@@ -331,6 +331,4 @@ signoff: final
 	signoff run signoff/davangere_map.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory checks own-check-faults-routed
 SIGNOFF_JOBS ?= 10
-
-# Hand-off views
 include flow/views.mk

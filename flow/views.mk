@@ -12,7 +12,7 @@ export VIEWS_DIR VIEWS_WORK
 
 # The views read the routed build as it stands and never start the layout
 # stages, whose time stamps can be newer than their results in a fresh
-# checkout: run make final first for a new layout
+# checkout. Run make final first for a new layout.
 VIEW_SOURCES = $(FINAL_ODB) $(FINAL_GDS) $(FINAL_DEF) constraints/func.sdc constraints/shift.sdc \
   $(VIEW_BUMPS) flow/setup.tcl flow/views.tcl $(TOOLS_MK)
 
@@ -99,11 +99,11 @@ check-view-spef: $(VIEW_FILES)
 # Each view check on its bad input, which must fail for the reason that the case states
 VIEW_CASES = tests/cases/views
 
-fault-views: fault-view-liberty fault-view-layout fault-view-sdc-file fault-view-sdc-object fault-view-netlist \
+fault-views: fault-view-liberty fault-view-layout fault-view-gds fault-view-sdc-file fault-view-sdc-object fault-view-netlist \
   fault-view-spef
 	@echo "views_liberty, views_layout, views_sdc, views_netlist and views_spef failed on their bad inputs, as they must"
 
-.PHONY: fault-view-liberty fault-view-layout fault-view-sdc-file fault-view-sdc-object fault-view-netlist fault-view-spef
+.PHONY: fault-view-liberty fault-view-layout fault-view-gds fault-view-sdc-file fault-view-sdc-object fault-view-netlist fault-view-spef
 LIBERTY_FAULT = $(PYTHON) checks/views_liberty.py --sta '$(STA)' --netlist $(VIEWS_DIR)/$(DESIGN).v \
   --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc --spef $(VIEWS_DIR)/$(DESIGN)_ss.spef \
   --lib tt=$(VIEWS_DIR)/$(DESIGN)_tt.lib --lib ff=$(VIEWS_DIR)/$(DESIGN)_ff.lib
@@ -121,10 +121,16 @@ fault-view-layout: $(VIEW_FILES)
 	$(call expect_failure,views_layout,$(VIEW_CASES)/lef_pin_moved.sed,\
 	  $(LAYOUT_CHECK) --lef $(CHECK_FAULTS)/lef_pin_moved.lef --gds $(VIEWS_DIR)/$(DESIGN).gds)
 
+# The case file names what it breaks; the bad input is the kit's cell library GDS
+fault-view-gds: $(VIEW_FILES)
+	@mkdir -p $(CHECK_FAULTS)
+	$(call expect_failure,views_layout_gds,$(VIEW_CASES)/gds_other_layout.txt,\
+	  $(LAYOUT_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds)
+
 fault-view-sdc-file: $(VIEW_FILES)
-	$(call edited,$(VIEW_CASES)/sdc_sources_helper.sed,$(VIEWS_DIR)/$(DESIGN)_func.sdc,$(CHECK_FAULTS)/sdc_sources_helper.sdc)
-	$(call expect_failure,views_sdc_file,$(VIEW_CASES)/sdc_sources_helper.sed,\
-	  env CHECK_SDC=$(CHECK_FAULTS)/sdc_sources_helper.sdc $(SDC_CHECK))
+	$(call edited,$(VIEW_CASES)/sdc_sources_file.sed,$(VIEWS_DIR)/$(DESIGN)_func.sdc,$(CHECK_FAULTS)/sdc_sources_file.sdc)
+	$(call expect_failure,views_sdc_file,$(VIEW_CASES)/sdc_sources_file.sed,\
+	  env CHECK_SDC=$(CHECK_FAULTS)/sdc_sources_file.sdc $(SDC_CHECK))
 
 fault-view-sdc-object: $(VIEW_FILES)
 	$(call edited,$(VIEW_CASES)/sdc_pin_renamed.sed,$(VIEWS_DIR)/$(DESIGN)_shift.sdc,$(CHECK_FAULTS)/sdc_pin_renamed.sdc)
