@@ -1,0 +1,619 @@
+=========================
+Davangere-MAP integration
+=========================
+
+Davangere-MAP is delivered as a routed macro, ``davangere_map``, for the
+fronthaul transport chip. The chip places three instances between the SerDes
+quads on their north edge and the ODU4 multiplexer on their south edge. Each
+instance maps four CPRI option 7 clients into ODU4 slots, and is programmed
+through a register port on its west edge. The function, ports and registers
+are specified in *Davangere-MAP specification* and *Davangere-MAP interface*.
+This guide tells you what you need to place, clock, power, time and test the
+macro in the chip, and how to read the views that come with it.
+
+Figures of this layout
+======================
+
+The figures that change with the layout are collected in the table below,
+each with the run that made it, so that you can replace them together when the
+last layout is released. The sections below repeat some of them and take the
+rest from the same runs. The views run is ``make THREADS=4 views``, with its
+read-back checks, on the routed build that ``make final`` leaves in the build
+folder. Per the README, that is the layout
+of commit c38b750 (RTL of commit 8a23fe8), which the later commits rebuild
+unchanged. The run record *Second whole sign-off, both modes* was made on the
+same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Figure
+     - Value
+     - Run
+   * - die outline
+     - 286.308 x 76.680 um (21,954.1 um2)
+     - views run (abstract)
+   * - placed cells, taps and macros (fill left out)
+     - 48,465
+     - README, final DEF
+   * - instances in either netlist (with fill, decap and taps)
+     - 110,513
+     - views run (netlist check)
+   * - worst setup slack, both modes, every corner
+     - +85.1 ps (func, SS)
+     - second whole sign-off
+   * - worst hold slack
+     - +5.3 ps (FF)
+     - second whole sign-off
+   * - mean clk_otn arrival at the registers, SS / TT / FF
+     - 207.4 / 153.2 / 123.8 ps
+     - views run (ideal edge at the pin)
+   * - mean clk_rx0 to clk_rx3 arrival, SS / TT / FF
+     - 118.4 to 126.7 / 92.0 to 100.3 / 77.8 to 86.3 ps
+     - views run (ideal edge at the pin)
+   * - mean clk_cfg arrival, SS / TT / FF
+     - 97.8 / 73.6 / 60.4 ps
+     - views run (ideal edge at the pin)
+   * - clk_otn insertion, least and largest, at SS
+     - 104.7 to 233.5 ps (slow model), 139.0 to 270.7 ps (with the BUFx4
+       driver and the 5% derate)
+     - views run, ``make check-clock-tree`` (README)
+   * - clk_otn port registers off the mean arrival
+     - 0 beyond 5% of the period, port skew 21.0 ps
+     - second whole sign-off
+   * - south port slack, setup at SS / hold at FF
+     - inputs +254.2 / +22.1 ps, outputs +321.2 / +25.0 ps
+     - views run (functional constraints)
+   * - static drop, worst rail
+     - 1.97% of the supply
+     - sign-off power and ir on the same layout, feed points of commit 7f504da (README)
+   * - power on the workload, one instance
+     - 55.2 mW, 40.7 mW of it in the eight macros (estimate)
+     - second whole sign-off
+   * - slow timing model against the flat block
+     - 504 port checks, +0.09 ps most optimistic, -11.09 ps most pessimistic
+     - views run (Liberty check)
+   * - scan chains
+     - 10, of 1,665, 1,098, 147 and 542 flip-flops
+     - scan stitch of the routed build
+   * - bumps
+     - 27 (13 VDD, 14 VSS), 62 supply pin rectangles
+     - views run (abstract)
+   * - DRC
+     - 61 markers of V1.S.3 (open)
+     - second whole sign-off
+
+The block is not signed off. The open items are listed in the README. The DRC
+class V1.S.3 is what a chip-level DRC will find inside the macro.
+
+Pins
+====
+
+Signal pins are on the edges, on M4 (west) and M5 (north and south), each a
+0.024 um wide rectangle reaching 0.192 um into the outline. Positions are pin
+centres in um from the lower left corner of the die. Pins are listed in order along each
+edge, from south to north on the west edge and from west to east on the
+others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 32 22 28
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Span
+     - Pitch
+   * - west
+     - M4
+     - ``scan_out[9]`` to ``[0]``, ``scan_in[9]`` to ``[0]``, ``scan_en``,
+       ``test_mode``, ``cfg_rdata[0]`` to ``[31]``, ``cfg_ack``,
+       ``rst_cfg_n``, ``clk_cfg``, ``cfg_write``, ``cfg_req``,
+       ``cfg_wdata[0]`` to ``[31]``, ``cfg_addr[0]`` to ``[15]``
+     - y = 3.900 to 72.636
+     - 0.576 or 0.624, with wider gaps between some groups
+   * - south
+     - M5
+     - ``otn_data[95]`` to ``[48]``, ``rst_otn_n``, ``otn_frame``,
+       ``otn_grant``, ``clk_otn``, ``otn_valid``, ``otn_lane[1]``,
+       ``otn_lane[0]``, ``otn_data[47]`` to ``[0]``
+     - x = 127.644 to 166.812, ``clk_otn`` at 147.228
+     - 0.384
+   * - north, lane N
+     - M5
+     - ``rxN_data[0]`` to ``[9]``, ``clk_rxN``, ``rst_rxN_n``,
+       ``rxN_los``, ``rxN_data[10]`` to ``[19]``
+     - lane 0 at x = 11.052 to 23.916, lane 1 at 79.548 to 92.364, lane 2
+       at 147.996 to 160.860, lane 3 at 216.492 to 229.308
+     - 0.576 or 0.624
+
+The south pins sit at the centre of the lane span, under the shared calendar
+and port registers, with the halves of ``otn_data`` on either side of the
+clock. Route the ODU4 bus to the south edge of each instance straight from
+the multiplexer. The north pins of lane N sit over that lane's column, so that
+each SerDes quad feeds its own lane.
+
+Signals use M1 to M7 inside the block, and the abstract blocks M1 to M9 over
+the whole outline. M8 and M9 carry the block's supply mesh, so nothing of the
+chip's may be routed over the macro.
+
+Clocks
+======
+
+Every clock enters at its own pin and has its own tree inside the block. The
+clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Source in the chip
+   * - ``clk_otn``
+     - 916 ps (1,091.6 MHz)
+     - 10 ns
+     - the ODU4 multiplexer's clock, shared with it
+   * - ``clk_rx0`` to ``clk_rx3``
+     - 2,034 ps (491.52 MHz)
+     - 10 ns
+     - each from its SerDes quad's recovered clock
+   * - ``clk_cfg``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - the board controller's clock
+
+Insertion delay
+---------------
+
+Every port budget counts from the mean clock arrival at the block's registers.
+The chip's tree must therefore match that arrival, not the arrival at the
+block's clock pin. The table gives the mean from the pin, with an ideal edge
+at the pin, as the timing models see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_otn``
+     - 207.4
+     - 153.2
+     - 123.8
+   * - ``clk_rx0``
+     - 126.7
+     - 100.3
+     - 86.3
+   * - ``clk_rx1``
+     - 119.2
+     - 92.3
+     - 77.8
+   * - ``clk_rx2``
+     - 126.3
+     - 99.5
+     - 85.3
+   * - ``clk_rx3``
+     - 118.4
+     - 92.0
+     - 77.9
+   * - ``clk_cfg``
+     - 97.8
+     - 73.6
+     - 60.4
+
+The chip's buffer that drives the pin adds its own delay, and its slew
+lengthens the block's first stages. The clock-tree check, which times the
+block with the BUFx4_ASAP7_75t_R that the constraints assume and with the 5%
+late derate, reads a clk_otn insertion of 139.0 to 270.7 ps at SS. The slow
+model, which has neither, gives 104.7 to 233.5 ps. Each timing model carries
+the insertion of every clock as its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, which a tree builder can read to balance the
+macro's clock pin.
+
+clk_otn and the ODU4 multiplexer
+--------------------------------
+
+The south budgets (input delay 460 ps, output delay 410 ps) assume that the
+block's port registers and the multiplexer's registers are clocked by the same
+edge at the same time. Deliver ``clk_otn`` to each instance's pin earlier than
+to the multiplexer's registers by the block's mean insertion, 207.4 ps at SS
+and 123.8 ps at FF without your driver. Give the three instances the same
+arrival, because each talks to the same multiplexer.
+
+The block holds every clk_otn port register within 5% of the period of its
+mean arrival, so the balance is set by the mean and not by the register. The
+insertion falls by 83.6 ps from SS to FF. A chip tree built of buffers that
+track the block's keeps the balance over the corners. Any error in it moves
+the block's edge against the multiplexer's, and the slack on either side of
+the port absorbs it. On the block's side the south ports keep +22.1 ps of hold
+at FF on the inputs and +25.0 ps on the outputs, and +254.2 ps and +321.2 ps
+of setup at SS. Hold at FF is therefore the bound. Keep the balance error
+well inside 22 ps at the fast corner, less what the multiplexer's own hold
+needs.
+
+The north and west ports follow the same rule with their own clocks. Their
+budgets leave more room (810 ps on the receive inputs, 5 ns on the register
+port).
+
+Resets
+======
+
+Every reset pin is asynchronous and active low, and is synchronized inside
+the block into every domain that needs it. Drive each from your reset
+controller without a timing relation to any clock. The timing models carry
+setup and hold arcs on the reset pins, which the model writer derived from
+the block's 0.9 ns bound between each pin and its first synchronizer stage.
+They are not timing requirements. Time the reset pins as asynchronous at the
+chip level.
+
+Each pin must stay low for at least 200 ns while every clock runs, and for
+200 ns after a stopped clock has returned (*Davangere-MAP specification*,
+section Minimum reset length). The longest flush inside needs 42 ns, so the
+minimum leaves more than four times that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Pin
+     - Minimum low
+     - What it does alone
+   * - ``rst_otn_n``
+     - 200 ns
+     - Resets the clk_otn logic of all four lanes and the shared calendar.
+       The lane buffers and FIFOs are emptied, the outputs drive zero and
+       grants and frame pulses are ignored. After the release each lane sends
+       stuff words until its first frame pulse. The receive fronts keep their
+       lock.
+   * - ``rst_rx0_n`` to ``rst_rx3_n``
+     - 200 ns
+     - Resets the receive logic of one lane, which hunts again. Its FIFO is
+       emptied, and its data slots carry replacement blocks until the buffer
+       has refilled to its depth. The other lanes and the output are not
+       affected.
+   * - ``rst_cfg_n``
+     - 200 ns
+     - Returns the register file to its defaults and clears ALARM. The lanes'
+       configuration returns to the defaults too, so you must program them
+       again. The register port acknowledges nothing while it is low.
+
+The details, and what each domain sees of the others' resets, are in
+*Davangere-MAP specification*, section What each reset does alone, and
+*Davangere-MAP interface*, section Resets at the ports.
+
+Port budgets
+============
+
+Budgets count from the mean arrival of the port's clock at the block's
+registers. Every input is assumed driven by a BUFx4_ASAP7_75t_R and every
+output loaded with 5 fF. Every output comes straight from a flip-flop, and the
+receive and south inputs are registered at the port, so the block's share of
+those paths is a buffer and the port wire.
+
+The slack in the table is the block's own margin against its budget, taken
+by the views run with the handed constraints and the extracted parasitics of
+each corner. Each figure is the worst of SS, TT and FF. Setup is always worst
+at SS, and hold at FF except on the receive inputs, where it is worst at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 24 18 18
+
+   * - Ports
+     - Clock
+     - Mode
+     - Budget (max / min)
+     - Setup slack (SS)
+     - Hold slack (corner)
+   * - ``rxN_data``, ``rxN_los``
+     - ``clk_rxN``
+     - func
+     - input 810 / 50 ps
+     - +1,017.4 ps (lane 3)
+     - +19.7 ps (lane 0, SS)
+   * - ``otn_frame``, ``otn_grant``
+     - ``clk_otn``
+     - func
+     - input 460 / 0 ps
+     - +254.2 ps
+     - +22.1 ps (FF)
+   * - ``otn_data``, ``otn_lane``, ``otn_valid``
+     - ``clk_otn``
+     - func
+     - output 410 / 0 ps
+     - +321.2 ps
+     - +25.0 ps (FF)
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``clk_cfg``
+     - func
+     - input 5 / 0 ns
+     - +3,886.2 ps
+     - +8.3 ps (FF)
+   * - ``cfg_rdata``, ``cfg_ack``
+     - ``clk_cfg``
+     - func
+     - output 5 / 0 ns
+     - +4,523.9 ps
+     - +40.1 ps (FF)
+   * - ``scan_in``
+     - chain's clock
+     - shift
+     - input 3 / 0 ns
+     - +6,405.6 ps
+     - +16.5 ps (FF)
+   * - ``scan_out``
+     - chain's clock
+     - shift
+     - output 3 / 0 ns
+     - +6,421.0 ps
+     - +29.2 ps (FF)
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0, the scan
+ports are not timed, and ``cfg_wdata[31:16]`` is read by nothing. In shift
+mode both are held at 1 and only the scan ports are timed. The reset pins
+have no port budget in either mode.
+
+The handed constraints state each budget as a number against a named
+register clock pin (``-reference_pin``). The constraints of the block compute
+the mean arrival of each clock over its registers at SS, TT and FF, and name
+the register whose arrival stays nearest that mean at all three. Written out
+with that register, the constraints hold no procedure and no path of the
+build machine, and they state the same budgets as the block's own
+constraints. The port slacks above were taken with them.
+
+Scan
+====
+
+Ten chains are stitched, each in one clock domain, so that none needs a
+lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+     - Contents
+   * - 0 to 3
+     - ``clk_rx0`` to ``clk_rx3``
+     - 1,665 each
+     - receive front, transcoder, FIFO write side and storage of lane n
+   * - 4 to 7
+     - ``clk_otn``
+     - 1,098 each
+     - clk_otn logic of lanes 0 to 3
+   * - 8
+     - ``clk_otn``
+     - 147
+     - calendar, port registers and shared synchronizers
+   * - 9
+     - ``clk_cfg``
+     - 542
+     - register file
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and run every clock at up to
+100 MHz from its own pin. ``test_mode`` holds every synchronized reset
+released and opens every clock gate. The scan ports have 3 ns each way
+against the mean arrival of their chain's clock. A full load of the longest
+chains takes 1,665 cycles, 16.65 us at 100 MHz. ASAP7's scan flip-flop has
+only an inverted output, so data inverts at every stage of a chain. The
+chain lengths are those of the scan stitch of the routed build.
+
+After a reset, ``scan_out[0]`` and ``scan_out[6]`` stay unknown until their
+chains are loaded, because chains 0 and 6 end on storage flip-flops without a
+reset.
+This is an open item of the block. Mask those two outputs until the chain has
+been loaded once.
+
+Power
+=====
+
+Supply pins and bumps
+---------------------
+
+The block has one supply, VDD, and its ground, VSS. Its mesh runs on M8
+(horizontal) and M9 (vertical), with M9 straps 1.6 um wide every 4 um,
+alternating between the nets. The supply enters through 27 bumps with 16 um
+pads, 13 on VDD and 14 on VSS, and the abstract's supply pins are the M9
+straps of each pad's net under the pad, 62 rectangles in all. Connect your
+bumps there and nowhere else. Each row is given by the y of its pad centres,
+and each pad by the x of the M9 straps under it, in um from the lower left
+corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Row
+     - Net
+     - Pads, by the x of the M9 straps that they cover
+   * - macro row, upper (y = 61.44)
+     - VDD
+     - 23.16 to 39.16, 95.16 to 103.16, 159.16 to 175.16, 231.16 to 239.16
+   * - macro row, upper (y = 61.44)
+     - VSS
+     - 51.16 to 59.16, 123.16 to 131.16, 187.16 to 203.16, 259.16 to 267.16
+   * - macro row, lower (y = 43.44)
+     - VDD
+     - 55.16 to 63.16, 119.16 to 135.16, 191.16 to 199.16, 255.16 to 271.16
+   * - macro row, lower (y = 43.44)
+     - VSS
+     - 27.16 to 35.16, 91.16 to 107.16, 163.16 to 171.16, 235.16 to 243.16
+   * - register file (y = 62.44 and 42.44)
+     - VSS, VDD
+     - 3.16 to 11.16 (VSS, upper), 7.16 to 15.16 (VDD, lower)
+   * - south row (y = 17.205)
+     - VDD
+     - 47.16 to 55.16, 103.16 to 119.16, 167.16 to 183.16, 231.16 to 239.16
+   * - south row (y = 17.205)
+     - VSS
+     - 11.16 to 19.16, 75.16 to 83.16, 139.16 to 147.16, 203.16 to 211.16,
+       267.16 to 275.16
+
+The macro rows put a VDD and a VSS bump over each SRAM macro, where the power
+density is highest. The sign-off's drop analysis feeds each pad at five
+points 3 um apart on every strap under it, which is where your bump's current
+is taken to enter.
+
+Static drop
+-----------
+
+The block drops 1.97% of the supply on its worst rail, from its bumps to its
+cells, at the workload's power (13.8 mV at the typical corner's 0.70 V). The
+specification allows 2%, so the block uses almost all of its own allowance.
+The drops of the levels add, because the drop from the chip's supply to the
+block's bumps comes on top of the 1.97%. Taking the sign-off's default bar of 5% of
+the supply as the chip's budget, the block takes 39% of it and leaves 3.03%
+(21 mV at 0.70 V) for the package, the bumps and the chip's distribution.
+Replace the 5% by your chip's own budget.
+
+Workload power
+--------------
+
+One instance draws 55.2 mW on the testbench's workload, 40.7 mW of it in the
+eight lane-buffer macros. The three instances draw 165.6 mW. The figure comes
+from the sign-off's power check, which runs the workload on the final netlist
+with clk_otn at 916 ps, at the typical corner and with extracted parasitics.
+It rests on the macros' Liberty power, which is a typical-only view, and on
+the specification's 2 mW for each macro, so it is an estimate, and so is the
+drop that it drives. The plan had estimated about 30 mW.
+
+Estimates on the SRAM's typical view
+====================================
+
+fakeram7_256x34 has a typical Liberty view only. The block's constraints
+derate it by 10% early and late in place of slow and fast views. These
+figures rest on that view and are estimates:
+
+- the slack of the lane buffer's SRAM paths at SS and FF,
+- the SRAM clock offsets, -47 to -110 ps at SS around the scheduled -60 ps
+  (README),
+- the workload power and the macros' 40.7 mW in it,
+- the static drop, which follows the power.
+
+No SRAM path binds the clock. The slow model's clk_otn minimum period of
+836.7 ps is the period less the worst clk_otn setup slack in the route
+stage's report (79.3 ps), which is on a path of the mapper.
+
+The macro also has no layout of its own in the kit. The GDS holds its LEF
+abstract in its place, so a chip-level DRC and LVS see the macro as that
+abstract.
+
+Views
+=====
+
+``make THREADS=4 views`` writes the views into ``build/davangere_map/views/``
+from the final database and reads each one back. Run ``make final`` first
+after a change of the layout, because the views never start the layout
+stages.
+Nothing in the folder is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``davangere_map.gds``
+     - the merged layout with fill cells that the sign-off reads, a copy of
+       the final GDS
+   * - ``davangere_map.lef``
+     - abstract: outline, signal pins, supply pins at the bump pads and
+       obstructions on M1 to M9 over the whole outline
+   * - ``davangere_map_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models of the functional mode, one cell ``davangere_map``
+   * - ``davangere_map_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted parasitics at each corner
+   * - ``davangere_map_func.sdc``, ``_shift.sdc``
+     - constraints of each mode, standalone
+   * - ``davangere_map.v``, ``davangere_map_pg.v``
+     - final netlist without and with the supply connections, fill, decap
+       and taps included
+
+Reading the timing models
+-------------------------
+
+Each model was written in a session with its corner alone, from the routed
+block and that corner's parasitics, under the functional constraints without
+their driving cell. Read the model of the corner that you time, and note the
+following when you do.
+
+- The delay arcs of the models are written without on-chip variation. Set
+  your derates on the macro's instances as on any cell. The Liberty check
+  applies the block's own 5% and then agrees with the flat block. Without
+  them the slow model reads up to 16.61 ps optimistic (``otn_data[85]``
+  setup).
+- There are no arcs for ``scan_en`` and ``test_mode`` (held at 0), for
+  ``scan_in`` (not timed in functional mode) and for ``cfg_wdata[31:16]``
+  (read by nothing).
+- ``scan_out`` has clock-to-output arcs, because the model writer leaves out
+  exceptions given with ``-to``. Its value means nothing in functional mode.
+- The reset pins have setup and hold arcs that come from the block's internal
+  bound, as section Resets explains.
+- The clock pins carry their insertion (``min_clock_tree_path`` and
+  ``max_clock_tree_path``), minimum period and minimum pulse width. The
+  Liberty check times the clocks propagated, as the block was timed.
+
+Parasitics and constraints
+--------------------------
+
+ASAP7 has one set of extraction rules, so the three SPEF files are extracted
+with the same rules, one run a corner. They agree but for a few hundred of
+their 2.1 million lines, where the extraction varies from run to run. In the
+views run the largest such difference is 0.67 ohm on one resistor of 25 ohm.
+They are given per corner so that your scripts read one a corner. The constraint files name ports, clocks,
+library cells and the block's own instances and pins, and nothing else.
+Their driving cell names no library, so that they read at any corner.
+
+Read-back checks
+----------------
+
+Each view is read back in the tool that you would use, and each check was seen
+to fail on a bad input (``make fault-views``). These are the results of the
+views run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Check
+     - What it compares
+     - Result
+   * - Liberty (OpenSTA)
+     - Every port's worst setup and hold slack through the slow model, against
+       the flat routed block with the slow parasitics. Also each corner's
+       arcs, clock pins and nominal voltage, and that every clock-to-output
+       arc gets faster from SS to TT to FF.
+     - 504 port checks within +0.09 and -11.09 ps, 284 clock-to-output arcs
+       in order. The reset pins are not compared.
+   * - Layout (KLayout)
+     - The abstract's outline, signal pins and layers against the DEF, its
+       supply pins against the bump map's feed points, and its M1 to M7
+       obstructions. The GDS's top cell, extent and pin labels and shapes
+       against the DEF.
+     - 302 signal pins, 304 GDS pin labels and the outline equal, 62 supply
+       pin shapes over every feed point
+   * - Constraints (OpenSTA)
+     - Each mode's file read with the final netlist. Any warning, any command
+       that is not a constraint and any path or variable fails.
+     - both modes read clean, 6 clocks
+   * - Netlists (OpenROAD)
+     - Both netlists linked with the cells' LEF, their instance count against
+       the DEF, and every supply pin on its own net.
+     - 110,513 instances each, 221,026 supply pins on VDD and VSS
+   * - Parasitics (OpenSTA)
+     - Each corner's file read with the final netlist, without a warning, and
+       every net with a load annotated.
+     - all three clean; 325 outputs that drive nothing have no net
+
+The slow model reads up to 11.09 ps pessimistic on a few ports of the
+register port (``cfg_wdata[15]`` hold), because it holds one table per port
+and clock for all the registers behind the port. The check allows 15 ps of
+pessimism and 1 ps of optimism.
+
+Release notes
+=============
