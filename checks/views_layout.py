@@ -2,7 +2,6 @@
 # Abstract and GDS against the routed block
 
 import argparse
-import os
 import re
 import sys
 

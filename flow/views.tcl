@@ -33,7 +33,9 @@ proc write_insertion {file corner} {
   set out [open $file w]
   puts $out [format "%-8s %-6s %8s" clock corner mean_ps]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    puts $out [format "%-8s %-6s %8.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+    set line [format "%-8s %-6s %8.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+    puts $out $line
+    puts "views: $line"
   }
   close $out
 }
@@ -59,7 +61,9 @@ proc write_port_slack {file corners} {
         }]
         lappend row [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "untimed"}]
       }
-      puts $out [format "%-9s %-6s %9s %9s" $name $corner {*}$row]
+      set line [format "%-9s %-6s %9s %9s" $name $corner {*}$row]
+      puts $out $line
+      puts "views: $line"
     }
   }
   close $out
@@ -71,7 +75,7 @@ switch -glob -- $step {
     open_final [list $corner]
     set_layer_parasitics
 
-    # Extract at the corner's RC; ASAP7 has one rule set, so every corner reads the same rules
+    # Extract at the corner's RC. ASAP7 has one rule set, so every corner reads the same rules.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef $views_dir/${design}_$corner.spef
     write_spef $spef
@@ -85,7 +89,6 @@ switch -glob -- $step {
     puts "views: wrote the $corner timing model and parasitics"
 
     write_insertion $work_dir/insertion_$corner.txt $corner
-    puts [read [open $work_dir/insertion_$corner.txt]]
   }
 
   func - shift {
@@ -121,7 +124,6 @@ switch -glob -- $step {
     puts "views: wrote the $mode constraints"
 
     write_port_slack $work_dir/port_slack_$mode.txt $corners
-    puts [read [open $work_dir/port_slack_$mode.txt]]
   }
 
   abstract {
