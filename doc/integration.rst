@@ -18,11 +18,11 @@ The figures that change with the layout are collected in the table below,
 each with the run that made it, so that you can replace them together when the
 last layout is released. The sections below repeat some of them and take the
 rest from the same runs. The views run is ``make THREADS=4 views``, with its
-read-back checks, on the routed build that ``make final`` leaves in the build
-folder. Per the README, that is the layout
-of commit c38b750 (RTL of commit 8a23fe8), which the later commits rebuild
-unchanged. The run record *Second whole sign-off, both modes* was made on the
-same layout.
+read-back checks, at commit ed433b0 on the routed build that ``make final``
+leaves in the build folder. Per the README, that is the layout of commit
+c38b750 (RTL of commit 8a23fe8), which the later commits rebuild unchanged.
+The run record *Second whole sign-off, both modes* was made on the same
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +292,7 @@ Budgets count from the mean arrival of the port's clock at the block's
 registers. Every input is assumed driven by a BUFx4_ASAP7_75t_R and every
 output loaded with 5 fF. Every output comes straight from a flip-flop, and the
 receive and south inputs are registered at the port, so the block's share of
-those paths is a buffer and the port wire.
+those paths is the port wire and its input buffering.
 
 The slack in the table is the block's own margin against its budget, taken
 by the views run with the handed constraints and the extracted parasitics of
@@ -543,10 +543,11 @@ their driving cell. Read the model of the corner that you time, and note the
 following when you do.
 
 - The delay arcs of the models are written without on-chip variation. Set
-  your derates on the macro's instances as on any cell. The Liberty check
-  applies the block's own 5% and then agrees with the flat block. Without
-  them the slow model reads up to 16.61 ps optimistic (``otn_data[85]``
-  setup).
+  your cell delay derates on the macro's instances as on any cell. The setup
+  and hold arcs are checks, which a cell delay derate leaves alone. The
+  Liberty check applies the block's own 5% and then agrees with the flat
+  block. Without them the slow model reads up to 16.61 ps optimistic
+  (``otn_data[85]`` setup).
 - There are no arcs for ``scan_en`` and ``test_mode`` (held at 0), for
   ``scan_in`` (not timed in functional mode) and for ``cfg_wdata[31:16]``
   (read by nothing).
