@@ -352,3 +352,6 @@ ir-levels:
 	@mkdir -p $(CHECK_DIR)/ir_levels
 	CHECK_DEF=$(FINAL_DEF) CHECK_BUMPS=signoff/bumps.toml CHECK_OUT=$(CHECK_DIR)/ir_levels/ir_levels.txt \
 	  $(OPENROAD) checks/ir_levels.tcl 2>&1 | tee $(CHECK_DIR)/ir_levels/ir_levels.log | grep '^ir_levels:'
+
+# Hand-off views and their read-back checks
+include flow/views.mk
