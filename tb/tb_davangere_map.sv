@@ -96,6 +96,9 @@ module tb_davangere_map;
   localparam longint NEVER = 64'h0FFF_FFFF_FFFF_FFFF;
   localparam int FRAME_RING = 512;
 
+  // Blocks dropped while clk_otn is stopped, enough to set the top bit of a 16-bit count
+  localparam int DROP_TARGET = 32768 + 64;
+
   // Run control
   string test_name;
   int unsigned seed;

@@ -1623,7 +1623,14 @@
     int cycles;
     real started;
     longint mark;
-    watchdog_ns = 200000.0;
+    logic [31:0] fifo_start [4];
+    logic [31:0] fifo_end [4];
+    longint sent_start [4];
+    longint sent_end [4];
+    longint dropped;
+    longint expected;
+    bit waiting;
+    watchdog_ns = 600000.0;
     bring_up();
     wait_steady(2, 40);
     note_dropped();
@@ -1722,6 +1729,46 @@
     end
     cfg_expect(ADDR_ALARM, 32'h0000_0010, "ALARM after an otn status timeout");
     cfg_expect(ADDR_ID, ID_VALUE, "ID while clk_otn is stopped");
+
+    // Keep clk_otn stopped until each lane has dropped more than 32,768 blocks, so that the top bit of every
+    // dropped count is set. This holds the run for about 270 us of simulated time.
+    note($sformatf("clk_otn stays stopped for %0d blocks per lane; every FIFO is full and drops", DROP_TARGET));
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), fifo_start[l]);
+      sent_start[l] = block_index[l];
+    end
+    waiting = 1'b1;
+    while (waiting) begin
+      #(1000.0);
+      waiting = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        if (block_index[l] - sent_start[l] < longint'(DROP_TARGET)) begin
+          waiting = 1'b1;
+        end
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), fifo_end[l]);
+      sent_end[l] = block_index[l];
+    end
+
+    // Every block between the two reads is dropped and none is written
+    for (int l = 0; l < 4; l++) begin
+      dropped = (longint'(fifo_end[l][15:0]) - longint'(fifo_start[l][15:0]) + 65536) % 65536;
+      expected = sent_end[l] - sent_start[l];
+      note($sformatf("lane %0d: RX_FIFO %h, then %h after %0d blocks sent", l, fifo_start[l], fifo_end[l], expected));
+      if (fifo_end[l][31:16] != fifo_start[l][31:16]) begin
+        fail($sformatf("lane %0d wrote %0d blocks into its FIFO while clk_otn was stopped", l,
+                       (longint'(fifo_end[l][31:16]) - longint'(fifo_start[l][31:16]) + 65536) % 65536));
+      end
+      if (dropped < expected - 4 || dropped > expected + 4) begin
+        fail($sformatf("lane %0d dropped count moved by %0d while clk_otn was stopped, the bench sent %0d blocks", l,
+                       dropped, expected));
+      end
+      if (longint'(fifo_start[l][15:0]) + expected < 32768 + 8 || longint'(fifo_start[l][15:0]) + expected > 65535 - 8) begin
+        fail($sformatf("bench: lane %0d dropped count does not end between 32,768 and 65,535", l));
+      end
+    end
     otn_clock_run = 1'b1;
     #(500.0);
     cfg_read_timed(lane_address(3, REG_OTN_STATUS), data, cycles);
