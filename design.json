@@ -107,7 +107,8 @@
       "+test=min_depth",
       "+test=slots",
       "+test=calendar",
-      "+test=stopped_clock"
+      "+test=stopped_clock",
+      "+test=otn_release"
     ]
   },
   "spec": "doc/specification.rst",

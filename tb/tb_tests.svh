@@ -373,6 +373,7 @@
       "slots": test_slots();
       "calendar": test_calendar();
       "stopped_clock": test_stopped_clock();
+      "otn_release": test_otn_release();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -1774,6 +1775,132 @@
     cfg_read_timed(lane_address(3, REG_OTN_STATUS), data, cycles);
     if (data === 32'hFFFF_FFFF || cycles > 20 || int'(data[23:16]) != effective_depth(run_depth)) begin
       fail($sformatf("lane 3 OTN_STATUS %h after %0d cycles once clk_otn runs again", data, cycles));
+    end
+    finish_run(2000);
+  endtask
+
+  // Return within 0.1 ns after a falling edge of clk_rx0, once the source has put its next word on the line
+  static task automatic rx_falling_edge();
+    longint cycle;
+    cycle = rx_cycles[0];
+    while (rx_cycles[0] == cycle) begin
+      #(0.1);
+    end
+  endtask
+
+  // rst_otn_n released in each clk_rx cycle of a block, with the four lanes on one clock phase and one bit offset.
+  // The lanes then see the same release edge, because no synchronizer goes metastable in simulation, and each
+  // writes the same first block after it. A write end that starts one edge late loses that block when one
+  // arrives in the first cycle after its release.
+  static task automatic test_otn_release();
+    longint released [4];
+    longint first [4];
+    longint earliest;
+    longint latest;
+    logic [31:0] data;
+    bit differ;
+    watchdog_ns = 150000.0;
+
+    // Park the receive clocks, give every lane the line state of lane 0 and start the clocks together
+    for (int l = 0; l < 4; l++) begin
+      rx_clock_run[l] = 1'b0;
+    end
+    #(2.0 * rx_period_nominal);
+    for (int l = 1; l < 4; l++) begin
+      bit_offset[l] = bit_offset[0];
+      line_bits[l] = line_bits[0];
+      line_count[l] = line_count[0];
+      line_rd[l] = line_rd[0];
+      reference_rd[l] = reference_rd[0];
+      hf_position[l] = hf_position[0];
+      block_word[l] = block_word[0];
+      block_symbols[l] = block_symbols[0];
+      block_index[l] = block_index[0];
+      block_hf_start[l] = block_hf_start[0];
+      block_k285[l] = block_k285[0];
+      rx_cycles[l] = rx_cycles[0];
+    end
+    for (int l = 0; l < 4; l++) begin
+      rx_clock_run[l] = 1'b1;
+    end
+    bring_up();
+    wait_steady(2, 40);
+
+    // Check that the lanes run in step: their falling clk_rx edges are counted alike just after and just before
+    // one of clk_rx0
+    rx_falling_edge();
+    for (int check = 0; check < 2; check++) begin
+      for (int l = 1; l < 4; l++) begin
+        if (rx_cycles[l] != rx_cycles[0]) begin
+          fail($sformatf("bench: lane %0d has seen %0d clk_rx cycles, lane 0 %0d", l, rx_cycles[l], rx_cycles[0]));
+        end
+      end
+      #(rx_period_nominal - 0.25);
+    end
+    for (int l = 1; l < 4; l++) begin
+      if (block_index[l] != block_index[0] || block_word[l] != block_word[0] || hf_position[l] != hf_position[0]) begin
+        fail($sformatf("bench: lane %0d source at block %0d word %0d, lane 0 at block %0d word %0d", l, block_index[l],
+                       block_word[l], block_index[0], block_word[0]));
+      end
+    end
+
+    earliest = NEVER;
+    latest = -NEVER;
+    for (int position = 0; position < 4; position++) begin
+      @(frame_pulse_event);
+      #(120.0);
+      for (int l = 0; l < 4; l++) begin
+        disturb_begin(l);
+      end
+      set_otn_reset(1'b0);
+      #(RESET_MIN_NS);
+
+      // Release just after the falling clk_rx edge that puts word `position` of a block on the line, half a cycle
+      // from the rising edges that sample the pin
+      rx_falling_edge();
+      while (block_word[0] != position) begin
+        rx_falling_edge();
+      end
+      set_otn_reset(1'b1);
+      for (int l = 0; l < 4; l++) begin
+        released[l] = block_index[l];
+        demap_sync_after_cycle[l] = otn_cycle + 20;
+        disturb_end(l, -1, NEVER);
+        disturb_latest_first[l] = block_index[l] + 5;
+      end
+      for (int l = 0; l < 4; l++) begin
+        wait_restart(l, 8000.0);
+        first[l] = restart_index[l] - released[l];
+      end
+
+      // Expect the same first block in every lane
+      differ = 1'b0;
+      for (int l = 1; l < 4; l++) begin
+        differ = differ || first[l] != first[0];
+      end
+      note($sformatf("release at block word %0d: first blocks %0d, %0d, %0d and %0d, counted from the source's block at the release",
+                     position, first[0], first[1], first[2], first[3]));
+      if (differ) begin
+        fail($sformatf("release at block word %0d: the lanes restart with different blocks (%0d, %0d, %0d and %0d from the source's block at the release)",
+                       position, first[0], first[1], first[2], first[3]));
+      end
+      earliest = first[0] < earliest ? first[0] : earliest;
+      latest = first[0] > latest ? first[0] : latest;
+    end
+
+    // The four releases span one block, so one of them meets a block in the first cycle after the release
+    if (latest - earliest != 1) begin
+      fail($sformatf("bench: the first block moved by %0d over the four releases, not by one", latest - earliest));
+    end
+
+    // Check the registers, and that no block was dropped
+    wait_frames(2);
+    check_all_registers("after the releases");
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      if (data[15:0] != 0) begin
+        fail($sformatf("lane %0d dropped %0d blocks over the releases", l, data[15:0]));
+      end
     end
     finish_run(2000);
   endtask
