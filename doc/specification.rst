@@ -1271,6 +1271,171 @@ gate, so that every register shifts. In shift mode every clock runs at
 100 MHz from its own port, ``scan_en`` and ``test_mode`` are 1, and the scan
 ports have 3 ns each way. In functional mode both are 0.
 
+Verification
+============
+
+The testbench ``tb_davangere_map`` drives every port of the block. It sends
+CPRI-like 8b/10b traffic on the four receive inputs, plays the ODU4
+multiplexer with frame pulses and grants, and programs and reads the block
+through the register port. Every output word is demapped as the far end would
+do it: the count word with its CRCs and the control law, the data words
+against Cm, and the 65-bit stream block by block against the blocks sent, so
+a lost, repeated, unknown or misplaced block fails the run. The register port
+protocol is checked at every clk_cfg edge, and the bench's code tables are
+checked against the reference model's vector files at the start of every run.
+
+You choose a run with ``+test=NAME``. The sign-off runs all twelve, and a run
+passes when it ends with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - workload
+     - Steady traffic on all lanes at the nominal rates, depth 64 blocks,
+       P = 160, and a window of at least 16,000 blocks per lane
+     - Throughput, no lost or repeated block, stored content within 65 bits
+       of the depth at every settled pulse, latency and spread figures, event
+       counters and registers over the window
+   * - ppm
+     - Lanes 0 and 1 at +100 and -100 ppm, lanes 2 and 3 swept from -100 to
+       +100 ppm and back
+     - Content bound at every settled pulse, all 65 gearbox remainders, the
+       Cm law in at least 30 frames per lane
+   * - reset_each
+     - Each reset alone, with a register access at a stepped phase of the
+       handshake: ``rst_rx0_n`` at every write pointer value and one receive
+       reset on each lane, ``rst_otn_n`` at every pointer value of lane 0,
+       and ``rst_cfg_n`` twelve times just after a pulse
+     - Relock at the confirming hyperframe, blocks lost only within the
+       disturbance bound, the answer to each access, register read-back after
+       each reset
+   * - reset_all
+     - All six resets together, three times, from random points in the
+       traffic
+     - Reset values, relock after reprogramming, the block boundary at the
+       first pulse
+   * - outage
+     - A 10 us ``rst_rx1_n`` and a 3 us loss of signal on lane 2, each in
+       mid-frame
+     - Refill and restart at the relock block, disturbed frames counted, no
+       underrun
+   * - errors
+     - Code violations, disparity errors, one, two and three missing K28.5,
+       loss of signal, and HF_LENGTH written while the lane hunts
+     - RX_ERRORS against the errors sent, lock kept and lost by the lock
+       rules, lock losses and hyperframes counted, error symbols delivered
+   * - registers
+     - Reset values, write and read-back, read-only and unmapped addresses,
+       back-to-back accesses, a request held high, RESET_STATE for each pin,
+       depth clamping, SLOTS written as 0, writes to domains in reset
+     - Each value read, the acknowledge timing, the effective depth in
+       OTN_STATUS
+   * - min_depth
+     - DEPTH 5 (used as 8) for 24 frames
+     - No underrun or disturbed frame, content bound at every settled pulse
+   * - slots
+     - Frames with more, fewer and uneven grants, then a frame with a grant in
+       every cycle
+     - Slot mismatch events, one underrun per lane over the burst, refill and
+       the nominal counts after it
+   * - calendar
+     - Frame pulses without a coincident grant, in mid-pattern, right after a
+       grant and 20 cycles apart
+     - Slot mismatch events, Cm and R kept over the close pulse
+   * - stopped_clock
+     - clk_rx2 stopped and started again, ``rst_rx2_n`` while it is stopped,
+       then clk_otn stopped for 32,832 blocks per lane
+     - Status timeouts and ALARM, clk_rx lost and REFILL, relock. While
+       clk_otn is stopped, every block between two reads of RX_FIFO is
+       dropped and counted and none is written, so each dropped count is
+       read back above 32,768
+   * - otn_release
+     - All lanes on one clk_rx phase and one bit offset, and ``rst_otn_n``
+       released in each of the four clk_rx cycles of a block
+     - Every lane restarts after its refill with the same block, so that
+       every write end starts at the same edge
+
+The otn_release run relies on simulation having no metastability. With equal
+clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same
+edge, and a write end that starts later than the others drops the block that
+arrives in the first cycle after its release. The run compares the lanes with
+each other, so a fault shared by all four would pass it.
+
+The stopped_clock run holds clk_otn stopped for about 270 us of simulated
+time, because a 16-bit count needs 32,768 drops to set its top bit. The run
+now simulates 294 us instead of 25 us, and otn_release adds 28 us, so the
+twelve runs together simulate 1,292 us against 995 us before (sign-off bench
+check on commit 975d5f6, in which stopped_clock took 4.8 s of the 30 s that
+all runs took, four at a time).
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and a mutant is caught when some run fails on it. Four
+survived the runs as they were before otn_release and the long stop of
+clk_otn were added. With both, the mutant check on commit 975d5f6 catches 29
+of 30 over all modules and 19 of 20 in control logic, and mutants 14 and 105
+survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 14
+     - Write enable of lane 0's east SRAM macro stuck at 1
+     - Equivalent at the ports, see below
+   * - 95
+     - Lane 2's FIFO write end forgets a sighting of the read pointer at the
+       base made during a hold, so it writes from one edge later after the
+       release
+     - Caught by otn_release
+   * - 100
+     - Bit 15 of lane 0's dropped-block count stuck at 0
+     - Caught by stopped_clock
+   * - 105
+     - Lane 1's clk_rx bundle always pending, so the register file sends it
+       again as soon as each transfer is acknowledged
+     - Not caught, see below
+
+Mutant 14 is equivalent at the ports. The macro is enabled only in a cycle
+that writes or reads. In a write cycle the stuck enable changes nothing. In a
+read cycle the address register holds the read pointer, so the east macro also
+writes the high half of the write data register at the address being read. The
+macro returns the word stored before the write in a cycle that writes, so the
+read itself returns the block that was written there. Only that entry is
+overwritten, and no later read needs it. A read is made only while the fill
+counts a block, the read pointer only moves forward (by a read or by a flush to
+the write pointer), and an address is therefore read again only after the write
+pointer has passed it and written both halves anew. A clk_otn reset clears the
+pointers and the fill together, and a cause only flushes the buffer, so
+neither breaks this order. No input at the ports, ``test_mode`` and ``scan_en`` included, can
+make the lane read an entry whose last access was such a read. The mutant
+check cannot prove this, because its proof cuts the macros out, so the mutant
+stays a survivor in its report.
+
+Mutant 105 is not equivalent, but no check that the documents support can
+catch it. The bundle that is always in flight carries the unchanged
+HF_LENGTH, which the lane takes again without effect. A new HF_LENGTH waits for
+the transfer in flight, which started at the latest at the write's taking
+edge. That toggle reaches clk_rx within 6.1 ns, the lane acknowledges about two
+clk_rx cycles later, the acknowledge reaches clk_cfg within 30 ns and the next
+transfer starts at the following edge. The new value thus reaches the lane
+about 58 ns after the taking edge at most, by the synchronizer times of section
+Minimum reset length, and *Davangere-MAP interface*, section Configuration,
+allows 100 ns. A test that caught the mutant would hold the bundle to a tighter
+time than the interface states, which tests the RTL rather than the documents.
+The mutant is an open item. An exact send rule for configuration bundles,
+such as the one that *Davangere-MAP interface*, section Status reads, gives
+for status requests, would let a test catch it.
+
 Measured figures
 ================
 
