@@ -1370,7 +1370,10 @@ time, because a 16-bit count needs 32,768 drops to set its top bit. The run
 now simulates 294 us instead of 25 us, and otn_release adds 28 us, so the
 twelve runs together simulate 1,292 us against 995 us before (sign-off bench
 check on commit 975d5f6, in which stopped_clock took 4.8 s of the 30 s that
-all runs took, four at a time).
+all runs took, four at a time). On the synthesized netlist of commit 916323e
+the sign-off's gate-level check passed all twelve runs from each of its four
+starts, with stopped_clock taking 43 to 49 s and otn_release about 6 s of
+each start. The final netlist was not built for that check.
 
 Mutants
 -------
