@@ -951,8 +951,8 @@ Pins
    * - south
      - ``clk_otn``, ``rst_otn_n``, ``otn_frame``, ``otn_grant``,
        ``otn_data[95:0]``, ``otn_lane[1:0]``, ``otn_valid``
-     - 103 pins at a pitch of 0.48 um from x = 122.646 to 172.086, with
-       ``clk_otn`` at the centre (x = 147.366), on M5
+     - 103 pins at a pitch of 0.384 um from x = 127.644 to 166.812, with
+       ``clk_otn`` at the centre (x = 147.228), on M5
    * - west
      - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, ``test_mode``, ``scan_en``,
        ``scan_in[9:0]``, ``scan_out[9:0]``
@@ -1155,149 +1155,100 @@ Grid
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 12 20 42
+   :widths: 10 12 12 14 14 38
 
    * - Layer
      - Direction
      - Width (um)
+     - Spacing (um)
      - Pitch per net (um)
      - Use
    * - M1
      - horizontal
      - 0.018
+     - row
      - 0.54
-     - rails along the rows, doubled on M2 as in the kit's own grid
+     - rails along the rows
+   * - M2
+     - horizontal
+     - 0.018
+     - row
+     - 0.54
+     - rails over the M1 rails, which hold the grid's V1 cuts
    * - M5
      - vertical
      - 0.12
-     - 5.4, and 2.16 over macros
-     - straps between and over the macros, joined to the macros' M4 supply
-       bars and to the rails
+     - 0.072
+     - 5.4
+     - straps over the whole core and so over the macros, joined to the
+       macros' M4 supply bars and to the M2 rails
    * - M8
      - horizontal
      - 1.6
-     - 5.4
+     - 2.4
+     - 8.0
      - mesh, joined to M5 by via stacks through M6 and M7
    * - M9
      - vertical
      - 1.6
-     - 5.4
+     - 2.4
+     - 8.0
      - mesh, carries the bump feed points
 
-VDD and VSS alternate on each strap layer, offset by half the pitch. M6 and
-M7 carry only the via stacks of the grid and are otherwise free for signals.
+VDD and VSS alternate on each strap layer. M6 and M7 carry only the grid's via
+stacks and are otherwise free for signals.
+
+The V1 cuts of the grid must sit inside an M2 rail. A V1 under a short M2
+landing has no end-cap, and the pin vias beside it then break the V1
+corner-to-corner spacing (run record *DRC V1.S.3: grid vias without
+end-cap*).
+
+Each stack from M5 to M8 has up to eight rows of cuts at a pitch of 0.078 um,
+which the V5 and V6 spacing rules need. A stack closes the M6 tracks that it
+crosses, and over the macros M6 is the only horizontal signal layer. Eight
+rows close about 1% of the M6 tracks at global routing. Four rows left most
+of the drop at the macros in the stacks (run record *Static drop margin*).
 
 Bumps
 -----
 
-The supply comes from a bump map. A VDD and a VSS bump stand over each lane's
-macro pair, where the power density is highest, and the rest stand on a
-regular pitch of 33.021 um (half a lane column) along the south band. Each
-bump has a 16 um pad and is fed at every crossing of its net's M8 and M9
-straps inside the pad, which is nine points at the planned pitch and never
-fewer than four. Coordinates are the pad centres in um from the lower left
-corner of the core, for the 279.45 x 69.93 um outline.
+The supply comes from a bump map that ``flow/bump_map.py`` builds from the
+floorplan. Every bump has a 16 um pad.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bump
-     - Net
-     - x
-     - y
-   * - lane 0 macro west
-     - VDD
-     - 36.791
-     - 48.930
-   * - lane 0 macro east
-     - VSS
-     - 59.761
-     - 48.930
-   * - lane 1 macro west
-     - VDD
-     - 102.833
-     - 48.930
-   * - lane 1 macro east
-     - VSS
-     - 125.803
-     - 48.930
-   * - lane 2 macro west
-     - VDD
-     - 168.875
-     - 48.930
-   * - lane 2 macro east
-     - VSS
-     - 191.845
-     - 48.930
-   * - lane 3 macro west
-     - VDD
-     - 234.917
-     - 48.930
-   * - lane 3 macro east
-     - VSS
-     - 257.887
-     - 48.930
-   * - south 0
-     - VSS
-     - 31.793
-     - 13.965
-   * - south 1
-     - VDD
-     - 64.814
-     - 13.965
-   * - south 2
-     - VSS
-     - 97.834
-     - 13.965
-   * - south 3
-     - VDD
-     - 130.856
-     - 13.965
-   * - south 4
-     - VSS
-     - 163.876
-     - 13.965
-   * - south 5
-     - VDD
-     - 196.897
-     - 13.965
-   * - south 6
-     - VSS
-     - 229.918
-     - 13.965
-   * - south 7
-     - VDD
-     - 262.940
-     - 13.965
+   * - Bumps
+     - Nets
+     - Place
+   * - 16
+     - a VDD and a VSS over each macro
+     - one above the other over the macro's centre, the order turning between
+       the two macros of a lane, so that each macro has both nets overhead
+   * - 2
+     - VDD and VSS
+     - over the register file, in the macro row
+   * - 9
+     - VSS and VDD in turn
+     - on an even pitch of 31.3 um along the south band
 
-Each net has eight bumps, one for every 2,443 um2 of core, which is the
-density of a 49 um pitch. The two rows form a checkerboard, so every part of
-the core has both nets within about 35 um, apart from the register file
-corner, whose power is small.
+Each bump feeds its net at five points, 3 um apart, on every M9 strap of that
+net under its pad. The generator writes these points into
+``signoff/bumps.toml``, where the sign-off's drop analysis reads them, and a
+bump with fewer than two points stops it. With one point for each bump, a
+rail's drop at the macros was 2.2 to 2.7%.
 
-Estimated drop
---------------
+Drop
+----
 
 The drop limit is 2% of the supply on each net. IR drop is judged at the
-workload's power with 2 mW for each macro. The power is estimated at about
-30 mW, 16 of it in the macros. The average is 1.6 W/mm2 and the density over
-each macro pair is 5.3 W/mm2.
-
-The estimate scales a known case. Fed at one point per bump at a 50 um pitch
-and this power density, the mesh drops 2.7% and the block's own rails,
-straps and via stacks 0.2% (see *Davangere-MAP design review*, finding R10).
-Around a feed, the mesh drop of a bump whose region of radius R draws a
-uniform current grows as ln(R / r) - (1 - r^2 / R^2) / 2, where r is the
-radius over which the current enters the mesh. With R = 28 um, one point
-(r about 0.8 um, one strap) gives 3.06 and a pad fed at all its crossings (r
-about 8 um) gives 0.79. The mesh share falls to 2.7% x 0.79 / 3.06 = 0.70%,
-and the estimate is about 0.9% per net with the block's own 0.2%. It leaves
-out the benefit of having the macro pairs' current directly under their
-bumps.
-
-This figure is an estimate. It rests on the assumed power, the 2 mW per
-macro and a scaled case, and it stands until the sign-off ir run gives the
-drop per net.
+workload's power with 2 mW for each macro. The macros' current enters the
+grid at their M4 bars and climbs through the M5 straps and the via stacks to
+the mesh, so the worst drop of both nets is at the macros of lane 1, whose
+bumps lie furthest from the south band's. The figure of each net comes from
+the sign-off's ir run and is given in the README's table with its run. It
+rests on the 2 mW per macro and on the macros' typical-only view, so it is an
+estimate.
 
 Scan
 ====
