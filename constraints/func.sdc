@@ -81,11 +81,10 @@ if {$stitched} {
     set_output_delay {*}$outside -min 0 $scan_output
   }
 
-  # Leave the scan ports untimed in functional mode
-  # With scan_en at 0 the scan inputs reach no flip-flop, and with test_mode at 0 each scan
-  # output is held low by its gate after the last flip-flop of its chain.
+  # Leave the scan inputs untimed in functional mode
+  # With scan_en at 0 the scan inputs reach no flip-flop. The scan outputs need no exception,
+  # because test_mode at 0 holds each of them low at its gate after the last flip-flop.
   set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
 }
 
 # Derate cells and nets for on-chip variation

@@ -103,6 +103,10 @@ proc free_test_ports {} {
   foreach port {scan_en test_mode} {
     unset_case_analysis [get_ports $port]
   }
+
+  # Keep the scan outputs out of functional timing, where test_mode would
+  # otherwise let a clk_otn chain reach its pin against a 3 ns output delay
+  set_false_path -to [get_ports -quiet scan_out*]
 }
 
 # Time the scan inputs for hold. The functional constraints leave them untimed,
