@@ -338,12 +338,17 @@ fault-four-state:
 	  --work $$(readlink -f $(CHECK_FAULTS))/four_state --sim '$(GATE_SIM_CMD)')
 
 # Rebuild the level to GDS, run the whole sign-off in both modes, then the
-# project's own checks
+# project's own checks and the hand-off views; a failure of any part fails
+# the target once every part has run
 .PHONY: signoff
-signoff: final
-	signoff run signoff/davangere_map.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory checks own-check-faults-routed
 SIGNOFF_JOBS ?= 10
+SIGNOFF_ARGS ?=
+signoff: final
+	status=0; \
+	signoff run signoff/davangere_map.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks own-check-faults-routed views fault-views || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
+	exit $$status
 
 # Static drop by metal and via level on the final layout, a diagnosis of the
 # power grid; sign-off judges the drop limit
