@@ -302,7 +302,19 @@ foreach root $trees {
     lassign [centroid [lmap gate $gates {$gate findITerm CLK}]] x y
     set gate_driver [add_clock_buffer ${root}_gates BUFx12f_ASAP7_75t_L $x $y [$block findNet $root]]
     lappend nets $gate_driver
+
+    # Move every gate onto it. A gate left on a net of the free tree is delayed
+    # again by the buffers that level the free branches below, and comes out
+    # about 55 ps late at SS.
+    foreach gate $gates {
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $gate_driver
+    }
     estimate_parasitics -placement
+    if {[net_slew $gate_driver] > $::clock_slew_aim} {
+      error "cts: the gate buffer of $root passes the slew aim at [format {%.1f} [net_slew $gate_driver]] ps"
+    }
   }
 
   # Go over the gates twice, since each move loads the nets that the others read
@@ -311,7 +323,7 @@ foreach root $trees {
     set clock_pin [$gate findITerm CLK]
     set before [gated_mean $gate]
     set branch_delay [expr {$before - [late_arrival $clock_pin]}]
-    if {$before - $free_mean > 12.0} {
+    if {$gate_driver eq "" && $before - $free_mean > 12.0} {
       hang_on_tree $clock_pin $nets [expr {$free_mean - 3.0}] 80.0 [list expr $branch_delay +] [list gated_mean $gate]
     }
     set added 0
@@ -361,11 +373,7 @@ foreach root $trees {
       [mean_late [free_leaves [subtree_nets [$block findNet $root]]]] [mean_late $gated_leaves] $delayed]
   }
 
-  if {$gate_driver ne "" && [llength [input_iterms $gate_driver]] == 0} {
-    odb::dbInst_destroy [$block findInst ${root}_gates]
-    odb::dbNet_destroy $gate_driver
-    puts "cts: no gate of $root took its gate buffer"
-  } elseif {$gate_driver ne ""} {
+  if {$gate_driver ne ""} {
     puts "cts: [llength [input_iterms $gate_driver]] gates of $root on their own buffer"
   }
 }
