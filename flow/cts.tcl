@@ -536,7 +536,7 @@ set_dont_touch [get_cells clk_otn_sram*]
 
 # Repair setup and hold at both corners, counting the hold buffers
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -few_cells
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
