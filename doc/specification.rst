@@ -1005,7 +1005,12 @@ a buffer of their own at their centroid, fed from the port, and the free
 branches are delayed by buffers between the port and their root until the two
 are level. The port net drives nothing else, because the driver that the
 constraints put at the port gives 200 to 230 ps of slew to 16 gates spread
-over the lane.
+over the lane. Every gate of the lane is moved onto that buffer. A gate left
+on a net of the builder's tree sits behind the delay buffers as well, and its
+entry then comes out about 55 ps late at SS. With one or two gates so placed
+in three lanes the clk_rx skew was 67.2 to 78.5 ps at SS (layout of commit
+6c7c30b), and with all 16 gates of every lane on their buffer it is 17.8 to
+31.4 ps (layout of commit 7b465e7).
 
 The SRAM clock pins are taken off the tree before clock-tree synthesis,
 because the builder does not take scheduled latencies on pins. They are

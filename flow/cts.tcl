@@ -534,7 +534,10 @@ foreach record $offset_records {
 }
 set_dont_touch [get_cells clk_otn_sram*]
 
-# Repair setup and hold at both corners, counting the hold buffers
+# Repair setup and hold at both corners, counting the hold buffers. Setup
+# repair touches failing paths alone, because setup is met here and the
+# whole-design sizing was seen to trade away 40 ps on the mapper sum chains
+# that routing could not win back.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -few_cells
 set before_hold [dict create]
