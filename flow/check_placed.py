@@ -255,6 +255,14 @@ def check_chains(check, design, cells, chain_file):
         # Walk from the scan output back to the scan input
         order = []
         inst, pin, _ = netlist.back_through_buffers("PIN", out)
+
+        # Pass the gate that holds the scan output low outside test mode
+        gate_inputs = netlist.inputs(inst) if inst not in (None, "PIN") else []
+        held = [p for p in gate_inputs if netlist.back_through_buffers(inst, p)[:2] == ("PIN", "test_mode")]
+        others = [p for p in gate_inputs if p not in held]
+        if check.expect(inst not in (None, "PIN") and netlist.master(inst).startswith("AND2") and len(held) == 1,
+                        "chains", f"chain {chain}: {out} is not driven by an AND gate with test_mode"):
+            inst, pin, _ = netlist.back_through_buffers(inst, others[0])
         while inst is not None and inst != "PIN":
             if not check.expect(inst in flops and pin == "QN", "chains",
                                 f"chain {chain} reaches {inst}/{pin}, which is no scan flip-flop output"):
