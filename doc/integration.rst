@@ -17,12 +17,11 @@ Figures of this layout
 The figures that change with the layout are collected in the table below,
 each with the run that made it, so that you can replace them together when the
 last layout is released. The sections below repeat some of them and take the
-rest from the same runs. The views run is ``make THREADS=4 views``, with its
-read-back checks, at commit ed433b0 on the routed build that ``make final``
-leaves in the build folder. Per the README, that is the layout of commit
-c38b750 (RTL of commit 8a23fe8), which the later commits rebuild unchanged.
-The run record *Second whole sign-off, both modes* was made on the same
-layout.
+rest from the same runs. Every figure comes from one command, ``make
+signoff`` from a clean checkout of commit 36b8ac3 (RTL of commit 8a23fe8),
+which built the layout, ran the whole sign-off (the clean sign-off, run record
+*Clean sign-off from one make command*), the project's own checks, and the
+views with their read-back checks (the views run).
 
 .. list-table::
    :header-rows: 1
@@ -38,41 +37,40 @@ layout.
      - 48,465
      - README, final DEF
    * - instances in either netlist (with fill, decap and taps)
-     - 110,513
+     - 110,192
      - views run (netlist check)
    * - worst setup slack, both modes, every corner
-     - +85.1 ps (func, SS)
-     - second whole sign-off
+     - +109.2 ps (func, SS)
+     - clean sign-off
    * - worst hold slack
-     - +5.3 ps (FF)
-     - second whole sign-off
+     - +9.8 ps (FF)
+     - clean sign-off
    * - mean clk_otn arrival at the registers, SS / TT / FF
-     - 207.4 / 153.2 / 123.8 ps
+     - 184.9 / 138.0 / 112.0 ps
      - views run (ideal edge at the pin)
    * - mean clk_rx0 to clk_rx3 arrival, SS / TT / FF
-     - 118.4 to 126.7 / 92.0 to 100.3 / 77.8 to 86.3 ps
+     - 142.2 to 148.5 / 105.7 to 111.2 / 84.9 to 90.3 ps
      - views run (ideal edge at the pin)
    * - mean clk_cfg arrival, SS / TT / FF
-     - 97.8 / 73.6 / 60.4 ps
+     - 107.7 / 83.0 / 69.2 ps
      - views run (ideal edge at the pin)
    * - clk_otn insertion, least and largest, at SS
-     - 104.7 to 233.5 ps (slow model), 139.0 to 270.7 ps (with the BUFx4
-       driver and the 5% derate)
-     - views run, ``make check-clock-tree`` (README)
+     - 163.3 to 232.4 ps (with the BUFx4 driver and the 5% derate)
+     - ``make check-clock-tree`` in the same command
    * - clk_otn port registers off the mean arrival
-     - 0 beyond 5% of the period, port skew 21.0 ps
-     - second whole sign-off
+     - 0 beyond 5% of the period, port skew 11.2 ps
+     - clean sign-off
    * - south port slack, setup at SS / hold at FF
-     - inputs +254.2 / +22.1 ps, outputs +321.2 / +25.0 ps
+     - inputs +267.9 / +19.0 ps, outputs +317.0 / +22.1 ps
      - views run (functional constraints)
    * - static drop, worst rail
-     - 1.97% of the supply
-     - sign-off power and ir on the same layout, feed points of commit 7f504da (README)
+     - 1.37% of the supply (VSS), 1.31% (VDD)
+     - clean sign-off
    * - power on the workload, one instance
-     - 55.2 mW, 40.7 mW of it in the eight macros (estimate)
-     - second whole sign-off
+     - 54.67 mW, 40.66 mW of it in the eight macros (estimate)
+     - clean sign-off
    * - slow timing model against the flat block
-     - 504 port checks, +0.09 ps most optimistic, -11.09 ps most pessimistic
+     - 504 port checks, +0.16 ps most optimistic, -10.95 ps most pessimistic
      - views run (Liberty check)
    * - scan chains
      - 10, of 1,665, 1,098, 147 and 542 flip-flops
@@ -81,11 +79,12 @@ layout.
      - 27 (13 VDD, 14 VSS), 62 supply pin rectangles
      - views run (abstract)
    * - DRC
-     - 61 markers of V1.S.3 (open)
-     - second whole sign-off
+     - no rule beyond a stock block's in the windows checked
+     - clean sign-off and further seeds
 
-The block is not signed off. The open items are listed in the README. The DRC
-class V1.S.3 is what a chip-level DRC will find inside the macro.
+The block is signed off: the clean sign-off ended SIGNOFF PASS, and the
+project's own checks passed in the same command. The open items are listed in
+the README.
 
 Pins
 ====
@@ -297,7 +296,8 @@ those paths is the port wire and its input buffering.
 The slack in the table is the block's own margin against its budget, taken
 by the views run with the handed constraints and the extracted parasitics of
 each corner. Each figure is the worst of SS, TT and FF. Setup is always worst
-at SS, and hold at FF except on the receive inputs, where it is worst at SS.
+at SS, and hold at FF except on the receive inputs, where the three corners
+lie within 3 ps of each other.
 
 .. list-table::
    :header-rows: 1
@@ -313,44 +313,44 @@ at SS, and hold at FF except on the receive inputs, where it is worst at SS.
      - ``clk_rxN``
      - func
      - input 810 / 50 ps
-     - +1,017.4 ps (lane 3)
-     - +19.7 ps (lane 0, SS)
+     - +1,044.8 ps (lane 2)
+     - +31.9 ps (lane 0, TT)
    * - ``otn_frame``, ``otn_grant``
      - ``clk_otn``
      - func
      - input 460 / 0 ps
-     - +254.2 ps
-     - +22.1 ps (FF)
+     - +267.9 ps
+     - +19.0 ps (FF)
    * - ``otn_data``, ``otn_lane``, ``otn_valid``
      - ``clk_otn``
      - func
      - output 410 / 0 ps
-     - +321.2 ps
-     - +25.0 ps (FF)
+     - +317.0 ps
+     - +22.1 ps (FF)
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ``clk_cfg``
      - func
      - input 5 / 0 ns
-     - +3,886.2 ps
-     - +8.3 ps (FF)
+     - +3,868.5 ps
+     - +16.5 ps (FF)
    * - ``cfg_rdata``, ``cfg_ack``
      - ``clk_cfg``
      - func
      - output 5 / 0 ns
-     - +4,523.9 ps
-     - +40.1 ps (FF)
+     - +4,512.6 ps
+     - +38.2 ps (FF)
    * - ``scan_in``
      - chain's clock
      - shift
      - input 3 / 0 ns
-     - +6,405.6 ps
-     - +16.5 ps (FF)
+     - +6,413.9 ps
+     - +21.8 ps (FF)
    * - ``scan_out``
      - chain's clock
      - shift
      - output 3 / 0 ns
-     - +6,421.0 ps
-     - +29.2 ps (FF)
+     - +6,303.3 ps
+     - +56.8 ps (FF)
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0, the scan
 ports are not timed, and ``cfg_wdata[31:16]`` is read by nothing. In shift
@@ -403,11 +403,10 @@ chains takes 1,665 cycles, 16.65 us at 100 MHz. ASAP7's scan flip-flop has
 only an inverted output, so data inverts at every stage of a chain. The
 chain lengths are those of the scan stitch of the routed build.
 
-After a reset, ``scan_out[0]`` and ``scan_out[6]`` stay unknown until their
-chains are loaded, because chains 0 and 6 end on storage flip-flops without a
-reset.
-This is an open item of the block. Mask those two outputs until the chain has
-been loaded once.
+Each scan output passes through an AND gate with ``test_mode`` and a buffer
+at its pin, so in functional mode every ``scan_out`` is held low, as the RTL
+ties it. In test mode a scan output shows the last flip-flop of its chain,
+which may hold no reset value until the chain has been loaded once.
 
 Power
 =====
@@ -462,20 +461,20 @@ is taken to enter.
 Static drop
 -----------
 
-The block drops 1.97% of the supply on its worst rail, from its bumps to its
-cells, at the workload's power (13.8 mV at the typical corner's 0.70 V). The
-specification allows 2%, so the block uses almost all of its own allowance.
-The drops of the levels add, because the drop from the chip's supply to the
-block's bumps comes on top of the 1.97%. Taking the sign-off's default bar of 5% of
-the supply as the chip's budget, the block takes 39% of it and leaves 3.03%
-(21 mV at 0.70 V) for the package, the bumps and the chip's distribution.
-Replace the 5% by your chip's own budget.
+The block drops 1.37% of the supply on its worst rail (VSS) and 1.31% on
+VDD, from its bumps to its cells, at the workload's power (9.6 mV at the
+typical corner's 0.70 V), both at the macros of lane 1. The specification
+allows 2%. The drops of the levels add, because the drop from the chip's
+supply to the block's bumps comes on top of the block's own. Taking the
+sign-off's default bar of 5% of the supply as the chip's budget, the block
+takes 27% of it and leaves 3.63% (25 mV at 0.70 V) for the package, the bumps
+and the chip's distribution. Replace the 5% by your chip's own budget.
 
 Workload power
 --------------
 
-One instance draws 55.2 mW on the testbench's workload, 40.7 mW of it in the
-eight lane-buffer macros. The three instances draw 165.6 mW. The figure comes
+One instance draws 54.67 mW on the testbench's workload, 40.66 mW of it in the
+eight lane-buffer macros. The three instances draw 164.0 mW. The figure comes
 from the sign-off's power check, which runs the workload on the final netlist
 with clk_otn at 916 ps, at the typical corner and with extracted parasitics.
 It rests on the macros' Liberty power, which is a typical-only view, and on
@@ -546,13 +545,12 @@ following when you do.
   your cell delay derates on the macro's instances as on any cell. The setup
   and hold arcs are checks, which a cell delay derate leaves alone. The
   Liberty check applies the block's own 5% and then agrees with the flat
-  block. Without them the slow model reads up to 16.61 ps optimistic
+  block. Without them the slow model reads up to 15.69 ps optimistic
   (``otn_data[85]`` setup).
 - There are no arcs for ``scan_en`` and ``test_mode`` (held at 0), for
   ``scan_in`` (not timed in functional mode) and for ``cfg_wdata[31:16]``
   (read by nothing).
-- ``scan_out`` has clock-to-output arcs, because the model writer leaves out
-  exceptions given with ``-to``. Its value means nothing in functional mode.
+- ``scan_out`` is held low in functional mode and has no arcs.
 - The reset pins have setup and hold arcs that come from the block's internal
   bound, as section Resets explains.
 - The clock pins carry their insertion (``min_clock_tree_path`` and
@@ -565,9 +563,11 @@ Parasitics and constraints
 ASAP7 has one set of extraction rules, so the three SPEF files are extracted
 with the same rules, one run a corner. They agree but for a few hundred of
 their 2.1 million lines, where the extraction varies from run to run. In the
-views run the largest such difference is 0.67 ohm on one resistor of 25 ohm.
-They are given per corner so that your scripts read one a corner. The constraint files name ports, clocks,
-library cells and the block's own instances and pins, and nothing else.
+first views run, on an earlier layout, the largest such difference was
+0.67 ohm on one resistor of 25 ohm; it was not measured again. They are given
+per corner so that your scripts read one a corner. The constraint files name
+ports, clocks, library cells and the block's own instances and pins, and
+nothing else.
 Their driving cell names no library, so that they read at any corner.
 
 Read-back checks
@@ -589,7 +589,7 @@ views run.
        the flat routed block with the slow parasitics. Also each corner's
        arcs, clock pins and nominal voltage, and that every clock-to-output
        arc gets faster from SS to TT to FF.
-     - 504 port checks within +0.09 and -11.09 ps, 284 clock-to-output arcs
+     - 504 port checks within +0.16 and -10.95 ps, 264 clock-to-output arcs
        in order. The reset pins are not compared.
    * - Layout (KLayout)
      - The abstract's outline, signal pins and layers against the DEF, its
@@ -605,13 +605,13 @@ views run.
    * - Netlists (OpenROAD)
      - Both netlists linked with the cells' LEF, their instance count against
        the DEF, and every supply pin on its own net.
-     - 110,513 instances each, 221,026 supply pins on VDD and VSS
+     - 110,192 instances each, 220,384 supply pins on VDD and VSS
    * - Parasitics (OpenSTA)
      - Each corner's file read with the final netlist, without a warning, and
        every net with a load annotated.
-     - all three clean; 325 outputs that drive nothing have no net
+     - all three clean; 322 outputs that drive nothing have no net
 
-The slow model reads up to 11.09 ps pessimistic on a few ports of the
+The slow model reads up to 10.95 ps pessimistic on a few ports of the
 register port (``cfg_wdata[15]`` hold), because it holds one table per port
 and clock for all the registers behind the port. The check allows 15 ps of
 pessimism and 1 ps of optimism.

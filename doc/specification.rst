@@ -1476,7 +1476,7 @@ Measured figures
    * - lowest lane's blocks per 1,000 clk_rx cycles
      - 249.9 or more
      - workload
-     - 249.99 (workload run, commit 72f6042)
+     - 249.99 (workload run of the clean sign-off, commit 36b8ac3)
    * - lost and repeated blocks
      - 0
      - workload, ppm, outage
@@ -1484,7 +1484,7 @@ Measured figures
    * - held latency per lane (mean S, in bits and ns)
      - D within 65 bits
      - workload
-     - 4,157 to 4,161 bits against 4,160, about 521 ns (workload run)
+     - 4,157.0 to 4,161.4 bits against 4,160, about 521 ns (workload run, commit 36b8ac3)
    * - largest deviation of S from D after settling
      - 65 bits
      - workload, ppm
@@ -1496,28 +1496,28 @@ Measured figures
    * - standard-cell area after scan swap, placed instances
      - about 7,000 um2, about 50,000
      - trial synthesis
-     - 7,228 um2; 48,465 placed instances with taps and macros (commit c38b750)
+     - 7,228 um2; 47,871 placed instances with taps and macros (commit 36b8ac3)
    * - utilization
      - 52%
      - floorplan check
-     - 52.04% at the floorplan, 54.6% after routing (commit c38b750)
+     - 52.04% at the floorplan, 54.00% after the ECO stage (commit 36b8ac3)
    * - insertion, skew and offsets per clock
      - see Targets
      - clock-tree skew script
-     - clk_otn insertion 163 to 232 ps, skew beyond offsets 14.9 ps at SS; SRAM offsets -56.3 to -61.9 ps at SS against -60 ps; clk_rx skew 12.8 to 77.9 ps (layout of commit 33e8f7d)
+     - clk_otn insertion 163.3 to 232.4 ps, skew beyond offsets 21.6 ps at SS; SRAM offsets -56.2 to -61.9 ps at SS against -60 ps; clk_rx skew 17.8 to 31.4 ps, clk_cfg 6.6 ps (commit 36b8ac3)
    * - clock-tree slew, every pin
      - 80 ps
      - clock-slew script, SS and FF, both modes
-     - 69.0 ps at SS, at the clk_rx0 gate buffer's input (layout of commit 33e8f7d)
+     - 75.0 ps at SS, at the clk_rx3 gate buffer's input (commit 36b8ac3)
    * - hold buffers
      - 8% of standard-cell area
      - hold-buffer script on the routed design
-     - 1.04% (commit c38b750)
+     - 0.42% (commit 36b8ac3)
    * - SLVT share
      - 32% of instances
      - SLVT script on the routed design
-     - 0.38% (commit c38b750)
+     - 0.77% (commit 36b8ac3)
    * - static drop per net
      - 2%
      - sign-off ir
-     - estimate 0.9%
+     - VDD 1.31%, VSS 1.37% (commit 36b8ac3; estimated at the plan as 0.9%)

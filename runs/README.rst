@@ -71,3 +71,33 @@ that decided something is in the file named in the last column.
      - 61 (V1.S.3)
      - 7,687
      - signoff_2.rst
+   * - signoff-3
+     - e0cccb3
+     - whole sign-off
+     - +83.1 (all clocks)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,770
+     - signoff_3.rst, drc_v1_end_cap.rst, ir_margin.rst
+   * - signoff-4
+     - 6c7c30b
+     - whole sign-off
+     - +86.0 (all clocks)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 7,644
+     - signoff_4.rst
+   * - clean-signoff
+     - 36b8ac3
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +109.2 (all clocks)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,618
+     - signoff_clean.rst

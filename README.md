@@ -18,45 +18,48 @@ design review*). Run records are in `runs/`.
 
 ## Targets and results
 
-Measured on the layout that `make final` builds at commit c38b750 (RTL of
-commit 8a23fe8), by the second whole sign-off run (run record *Second whole sign-off, both modes*) and
-the project's own checks (`make checks`) on the same layout, unless the row
-names another run. Figures that rest on the SRAM's typical-only timing view
-are estimates.
+Measured on the layout that `make signoff` builds from a clean checkout of
+commit 36b8ac3 (RTL of commit 8a23fe8), by the sign-off run inside it, which
+ended **SIGNOFF PASS**, and by the project's own checks in the same command
+(run record *Clean sign-off from one make command*). Figures that rest on the
+SRAM's typical-only timing view or on the specification's 2 mW per macro are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C) with 5% OCV, both modes | slack >= 0 | +85.1 ps (func, SS); shift +399 ps | sign-off slack |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +5.3 ps (FF), +19.9 ps (SS) | sign-off slack |
-| Lowest lane's blocks per 1,000 clk_rx cycles | >= 249.9 | 249.99, 0 lost, 0 repeated | workload run |
-| Content held at the frame pulse, per lane | within 65 bits of the depth | 4,157 to 4,161 bits against 4,160 (largest deviation 53 bits; 55 in the ppm run) | workload run, `make check-lane-latency` |
-| Per-block latency spread in a frame | stated separately | 3.51 block periods (28.6 ns) | workload run |
-| clk_otn insertion | <= 350 ps | 139.0 to 270.7 ps (SS) | `make check-clock-tree` |
-| clk_otn skew beyond scheduled offsets | <= 80 ps | 71.7 ps (SS), 49.8 ps (FF) | `make check-clock-tree` |
-| clk_otn offsets, each | <= 150 ps | SRAM clock pins -47 to -110 ps (SS), -19 to -57 ps (FF), scheduled -60 ps | *Clock offsets* (generated) |
-| clk_rx0..3 and clk_cfg insertion and skew | <= 350 ps, <= 80 ps | insertion <= 234.7 ps, skew <= 41.8 ps | `make check-clock-tree` |
-| Hold buffers | <= 8% of standard-cell area | 1.04% | `make check-hold-buffers` |
-| SLVT share of instances | <= 32% | 0.38% | `make check-vt-share` |
-| Static IR drop per rail | <= 2% | 1.97% at worst (2.015% on VSS in the second whole run, before the bump feed points went from three to five) | sign-off power and ir on the same layout, with the feed points of commit 7f504da |
-| Utilization at the floorplan | 52% | 52.04% (54.6% after routing) | `make check-utilization` |
-| Placed instances | about 50,000 | 48,465 (cells, taps and macros; fill excluded) | final DEF |
-| DRC, LVS | no class beyond a stock block's | LVS passes; DRC finds 61 markers of V1.S.3, a class that stock blocks do not have (open) | sign-off drc, lvs |
+| Setup at SS (0.63 V, 100 C) with 5% OCV, both modes | slack >= 0 | +109.2 ps (func, SS); shift +369.9 ps | sign-off slack |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +9.8 ps (FF), +26.5 ps (SS) | sign-off slack |
+| Lowest lane's blocks per 1,000 clk_rx cycles | >= 249.9 | 249.99 (lane 0), 0 lost, 0 repeated | workload run |
+| Content held at the frame pulse, per lane | within 65 bits of the depth | 4,157.0 to 4,161.4 bits against 4,160 (largest deviation 53 bits; 55 in the ppm run) | workload run, `make check-lane-latency` |
+| Per-lane latency, mean (min to max) | stated | lane 0 550.2 (529.8 to 570.5) ns, lane 1 552.9 (532.7 to 572.8) ns, lane 2 555.6 (534.3 to 575.7) ns, lane 3 558.3 (537.6 to 578.5) ns | workload run |
+| clk_otn insertion | <= 350 ps | 163.3 to 232.4 ps (SS) | `make check-clock-tree` |
+| clk_otn skew beyond scheduled offsets | <= 80 ps | 21.6 ps (SS), 38.5 ps (FF) | `make check-clock-tree` |
+| clk_otn offsets, each | <= 150 ps, within 15 ps of schedule | SRAM clock pins -56.2 to -61.9 ps (SS) against -60 ps, -32.6 to -35.5 ps (FF) against -34.9 ps | *Clock offsets* (generated) |
+| clk_rx0..3 and clk_cfg insertion and skew | <= 350 ps, <= 80 ps | insertion <= 216.8 ps, skew <= 31.4 ps (clk_rx1, SS) | `make check-clock-tree` |
+| Clock-tree slew, every pin, SS and FF, both modes | <= 80 ps | 75.0 ps (SS, `clk_rx3_gates/A`) | `make check-clock-slew` |
+| Hold buffers | <= 8% of standard-cell area | 0.42% | `make check-hold-buffers` |
+| SLVT share of instances | <= 32% | 0.77% | `make check-vt-share` |
+| Static IR drop per rail | <= 2% | VDD 1.31%, VSS 1.37% (9.6 mV) | sign-off ir |
+| Die area (frozen outline) | <= 21,954.1 um2 | 21,954.1 um2 | sign-off goals |
+| Utilization at the floorplan | 52% | 52.04% (54.00% after the ECO stage) | `make check-utilization` |
+| Placed instances | about 50,000 | 47,871 (44,023 cells, 3,840 taps, 8 macros; fill left out) | final DEF |
+| DRC, LVS | no class beyond a stock block's | none; LVS passes | sign-off drc, lvs |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | sign-off mutants |
+| Power on the workload (estimate) | | 54.67 mW at TT, 40.66 mW of it in the macros | sign-off power |
 
 The outline, frozen at RTL freeze: die 286.308 x 76.680 um, core
 281.988 x 70.470 um at (2.160, 2.970), sized for 52% utilization.
 
 ## Status
 
-The block is **not signed off**. The second whole sign-off run (layout of
-commit c38b750) ended SIGNOFF FAIL on ir and drc. The drop was then brought
-within 2% by feeding each bump at more points (a run of power and ir alone on
-the same layout), and the DRC class is listed in `signoff/pending`, so a whole
-run on the current commit is expected to end SIGNOFF OPEN; that whole run has
-not been made. The figures in the table come from commit c38b750's layout,
-which the current commit's `make final` rebuilds unchanged (only the sign-off's
-feed points and documents changed since).
+The block is **signed off**. `make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_ARGS=--record`, run as one command from a clean checkout of commit
+36b8ac3 with an empty build folder, rebuilt the level to GDS through the ECO
+stage and ended `SIGNOFF PASS davangere_map: 29 passed`; every own check in it
+passed, and so did the hand-off views and their read-back checks. The
+figures above and in `runs/signoff.csv` come from that run. Later commits
+change documents and the placed-design check of CI only.
 
 RTL freeze: the RTL is frozen at commit 8a23fe8, with `FIFO_ENTRIES` = 16 and
 the outline above. A later RTL change needs a reason from a report, a review
@@ -64,34 +67,38 @@ or a failing test, written in its commit.
 
 Closed:
 - Specification, interface and design review (`doc/`), reference model
-  (`model/`), RTL of every unit, and the self-checking testbench with eleven
+  (`model/`), RTL of every unit, and the self-checking testbench with twelve
   runs, all passing, with coverage and mutants over their bars.
-- Constraints for `func` and `shift`; synthesis, floorplan, scan swap and
-  stitching, placement, clock trees, routing and the GDS merge, from `make`.
-- Setup and hold in both modes at every corner, crossings, equivalence with
-  the RTL, structure, LVS, routing and electrical checks in the sign-off.
-- The project's own checks of clock insertion, skew and offsets, hold-buffer
-  area, SLVT share, utilization, lane latency, the scan shift simulation of
-  the stitched and final netlists, and the four-state simulation of the
-  synthesized netlist.
+- Constraints for `func` and `shift`, with an 80 ps limit on clock-path
+  slew; synthesis, floorplan and power grid, scan swap and stitching,
+  placement, clock trees with the SRAM offsets realized last, routing, an
+  ECO stage on the routed database and the GDS merge, from `make`.
+- Every check of the sign-off in both modes, DRC and the static drop among
+  them (run records *DRC V1.S.3: grid vias without end-cap* and *Static drop
+  margin*).
+- The project's own checks of clock insertion, skew and offsets, clock-tree
+  slew, hold-buffer area, SLVT share, utilization, lane latency, the scan
+  shift simulation of the stitched and final netlists, and the four-state
+  simulation of the synthesized and final netlists.
+- Hand-off views (`make views`): GDS, abstract LEF, Liberty models at SS, TT
+  and FF, netlists with and without supplies, SPEF per corner and standalone
+  SDC per mode, each read back by a check that fails on its bad input. The
+  integration notes are *Davangere-MAP integration* in `doc/`.
 
 Open:
-- DRC rule V1.S.3 (corner-to-corner spacing of V1 cuts without an M2
-  end-cap): 61 markers in the windows checked, a class that stock blocks do
-  not have. The router's own checker holds the technology LEF, which lacks
-  the rule, and finds nothing.
-- Four-state simulation of the final netlist: `scan_out[0]` and `scan_out[6]`
-  stay unknown after reset, because the scan stitch ends chains 0 and 6 on
-  storage flip-flops that have no reset. The synthesized netlist passes.
-- The SRAM clock offsets spread from -47 to -110 ps at SS around the
-  scheduled -60 ps; each is inside the 150 ps limit, but the spread is wide.
-- `make signoff` has been run stage by stage (layout, the whole sign-off and
-  each own check), not yet as one command from a clean checkout.
-- Four mutants survive within the bars (an SRAM write enable stuck at 1 that
-  only rewrites an entry already read, a FIFO start one edge later, bit 15 of
-  the dropped-block counter, and a resend of an unchanged configuration).
-- Power on the workload is 55.2 mW against the plan's estimate of about
-  30 mW, 40.7 mW of it in the macros' Liberty power and the specification's
+- The DRC deck of the sign-off checks 47 of the die's 232 windows of 10 um
+  in a run. With further seeds on the final layout it has checked 154 of
+  232 windows, all clean; the other 78 were not checked (run record
+  *Clean sign-off from one make command*).
+- Mutant 105 (lane 1's clk_rx configuration always pending, so the unchanged
+  bundle is sent again after each acknowledge) survives. Its only effect at
+  the ports is a later arrival of a new HF_LENGTH that still lies within the
+  100 ns that *Davangere-MAP interface*, section Configuration, allows, so no
+  test of the documents can catch it. Mutant 14 (an SRAM write enable stuck at
+  1) is equivalent at the ports; the argument is in the specification's
+  verification section, and the sign-off still lists it as a survivor.
+- Power on the workload is 54.67 mW against the plan's estimate of about
+  30 mW, 40.66 mW of it in the macros' Liberty power and the specification's
   2 mW per macro; it is an estimate, since the SRAM has a typical view only.
 
 ## Building and testing
@@ -106,13 +113,15 @@ command that names them lives in `tools/`.
 | Command | What it does |
 |---|---|
 | `signoff run signoff/davangere_map.toml --only lock,design,bench` | the test command: the locked limits, the design description and every testbench run on the RTL |
-| `.ci/run` | what continuous integration runs: the model and FIFO tests, the sign-off's function checks with mutants, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases |
+| `.ci/run` | what continuous integration runs, in about 20 minutes on this machine (20 min 20 s at commit 57d04d4, beside other runs): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases |
 | `make synth` | synthesis at the slow corner into `build/davangere_map/synth/` |
 | `make place` | floorplan, scan swap, global placement and scan stitching |
-| `make final` | detailed placement, clock trees, routing and the GDS in `build/davangere_map/final/` |
+| `make final` | detailed placement, clock trees, routing, the ECO stage and the GDS in `build/davangere_map/final/` |
+| `make views` | the hand-off views in `build/davangere_map/views/` and their read-back checks (`make fault-views` shows each check failing on a bad input) |
+| `make ir-levels` | a diagnosis of where the static drop is spent, by metal and via level |
 | `make equiv` | equivalence of the last placed netlist with the RTL |
 | `make check-placed`, `make check-faults` | the placed design against the floorplan and scan targets, and each own check on its bad inputs |
-| `make signoff` | rebuilds the level to GDS, runs the whole sign-off in both modes and the project's own checks |
+| `make signoff` | rebuilds the level to GDS, runs the whole sign-off in both modes, the project's own checks with their bad inputs and the hand-off views; pin the thread count (`THREADS=8`) to repeat a layout exactly |
 | `make model-test`, `make fifo-test` | the reference model's self-checks and vector files, and the Gray FIFO at every allowed depth |
 
 `build/` is where every result goes; it is not committed, and `make` rebuilds
