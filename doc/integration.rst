@@ -180,35 +180,35 @@ at the pin, as the timing models see it.
      - TT (ps)
      - FF (ps)
    * - ``clk_otn``
-     - 207.4
-     - 153.2
-     - 123.8
+     - 184.9
+     - 138.0
+     - 112.0
    * - ``clk_rx0``
-     - 126.7
-     - 100.3
-     - 86.3
+     - 143.2
+     - 107.2
+     - 86.9
    * - ``clk_rx1``
-     - 119.2
-     - 92.3
-     - 77.8
+     - 142.9
+     - 105.7
+     - 84.9
    * - ``clk_rx2``
-     - 126.3
-     - 99.5
-     - 85.3
+     - 142.2
+     - 106.0
+     - 85.7
    * - ``clk_rx3``
-     - 118.4
-     - 92.0
-     - 77.9
+     - 148.5
+     - 111.2
+     - 90.3
    * - ``clk_cfg``
-     - 97.8
-     - 73.6
-     - 60.4
+     - 107.7
+     - 83.0
+     - 69.2
 
 The chip's buffer that drives the pin adds its own delay, and its slew
 lengthens the block's first stages. The clock-tree check, which times the
 block with the BUFx4_ASAP7_75t_R that the constraints assume and with the 5%
-late derate, reads a clk_otn insertion of 139.0 to 270.7 ps at SS. The slow
-model, which has neither, gives 104.7 to 233.5 ps. Each timing model carries
+late derate, reads a clk_otn insertion of 163.3 to 232.4 ps at SS. The slow
+model has neither, so it gives less. Each timing model carries
 the insertion of every clock as its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, which a tree builder can read to balance the
 macro's clock pin.
@@ -219,19 +219,19 @@ clk_otn and the ODU4 multiplexer
 The south budgets (input delay 460 ps, output delay 410 ps) assume that the
 block's port registers and the multiplexer's registers are clocked by the same
 edge at the same time. Deliver ``clk_otn`` to each instance's pin earlier than
-to the multiplexer's registers by the block's mean insertion, 207.4 ps at SS
-and 123.8 ps at FF without your driver. Give the three instances the same
+to the multiplexer's registers by the block's mean insertion, 184.9 ps at SS
+and 112.0 ps at FF without your driver. Give the three instances the same
 arrival, because each talks to the same multiplexer.
 
 The block holds every clk_otn port register within 5% of the period of its
 mean arrival, so the balance is set by the mean and not by the register. The
-insertion falls by 83.6 ps from SS to FF. A chip tree built of buffers that
+insertion falls by 72.9 ps from SS to FF. A chip tree built of buffers that
 track the block's keeps the balance over the corners. Any error in it moves
 the block's edge against the multiplexer's, and the slack on either side of
-the port absorbs it. On the block's side the south ports keep +22.1 ps of hold
-at FF on the inputs and +25.0 ps on the outputs, and +254.2 ps and +321.2 ps
+the port absorbs it. On the block's side the south ports keep +19.0 ps of hold
+at FF on the inputs and +22.1 ps on the outputs, and +267.9 ps and +317.0 ps
 of setup at SS. Hold at FF is therefore the bound. Keep the balance error
-well inside 22 ps at the fast corner, less what the multiplexer's own hold
+well inside 19 ps at the fast corner, less what the multiplexer's own hold
 needs.
 
 The north and west ports follow the same rule with their own clocks. Their
@@ -489,14 +489,14 @@ derate it by 10% early and late in place of slow and fast views. These
 figures rest on that view and are estimates:
 
 - the slack of the lane buffer's SRAM paths at SS and FF,
-- the SRAM clock offsets, -47 to -110 ps at SS around the scheduled -60 ps
-  (README),
-- the workload power and the macros' 40.7 mW in it,
+- the SRAM clock offsets, -56.2 to -61.9 ps at SS around the scheduled
+  -60 ps (README),
+- the workload power and the macros' 40.66 mW in it,
 - the static drop, which follows the power.
 
 No SRAM path binds the clock. The slow model's clk_otn minimum period of
-836.7 ps is the period less the worst clk_otn setup slack in the route
-stage's report (79.3 ps), which is on a path of the mapper.
+813.5 ps is the period less the worst clk_otn setup slack in the ECO stage's
+report (102.5 ps), which is on a path of the mapper.
 
 The macro also has no layout of its own in the kit. The GDS holds its LEF
 abstract in its place, so a chip-level DRC and LVS see the macro as that
