@@ -618,3 +618,25 @@ pessimism and 1 ps of optimism.
 
 Release notes
 =============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 798ef89, the first release of the block. Built from a
+clean checkout of that commit with ``make signoff``, under the sign-off's
+release bars, it ended SIGNOFF PASS in both modes with the figures of this
+guide, and the project's own checks and the views' read-back checks passed
+in the same command (run record *Release 1.0 sign-off*).
+
+What you should know before you use it:
+
+- The sign-off's DRC judges a sample of the die. Six draws on this layout
+  covered 154 of its 232 windows of 10 um, all clean; the other 78 were not
+  checked. Run your chip's DRC over the whole macro.
+- The SRAM macros are black boxes with a typical-only timing view, so the
+  paths through them, the power and the static drop are estimates.
+- Power on the workload is 54.67 mW an instance, against about 30 mW in the
+  plan, most of it in the macros' Liberty power.
+- One mutant of the register file's configuration handshake survives the
+  testbench; its only effect at the ports stays within the 100 ns that
+  *Davangere-MAP interface*, section Configuration, allows.

@@ -101,3 +101,13 @@ that decided something is in the file named in the last column.
      - 0
      - 7,618
      - signoff_clean.rst
+   * - release-1.0
+     - 798ef89
+     - ``make signoff`` with ``--release`` from a clean checkout, SIGNOFF PASS
+     - +109.2 (all clocks)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,618
+     - release_1_0.rst

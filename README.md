@@ -61,6 +61,12 @@ passed, and so did the hand-off views and their read-back checks. The
 figures above and in `runs/signoff.csv` come from that run. Later commits
 change documents and the placed-design check of CI only.
 
+Release 1.0 is commit 798ef89. `make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--release`, run as one command from a clean checkout of that
+commit, ended `SIGNOFF PASS davangere_map: 30 passed` under the release bars,
+with its figures equal to those above, and every own check and view check passing (run record *Release
+1.0 sign-off*). Commits after it change documents only.
+
 RTL freeze: the RTL is frozen at commit 8a23fe8, with `FIFO_ENTRIES` = 16 and
 the outline above. A later RTL change needs a reason from a report, a review
 or a failing test, written in its commit.
