@@ -2,7 +2,7 @@
 DRC V1.S.3: grid vias without end-cap
 =====================================
 
-The second whole sign-off run (``signoff_2.rst``, layout of commit c38b750)
+The second whole sign-off run (run record *Second whole sign-off, both modes*, layout of commit c38b750)
 failed drc on 61 markers of V1.S.3, the corner-to-corner spacing of 30 nm
 between two V1 cuts that both lack a 5 nm M2 end-cap. Stock blocks have no
 marker of this rule.

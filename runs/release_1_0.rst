@@ -10,7 +10,7 @@ release bars and then the own checks and the hand-off views::
 
 This run is both the release run of the sign-off and the clean ``make
 signoff`` of the release commit. Since commit 36b8ac3, whose clean run
-(``signoff_clean.rst``) wrote ``runs/signoff.csv``, only documents, the
+(run record *Clean sign-off from one make command*) wrote ``runs/signoff.csv``, only documents, the
 generated offset table and the placed-design check of CI had changed.
 
 .. code-block:: text
@@ -78,6 +78,6 @@ The command took 63 minutes and ended with exit status 0.
    views_liberty, views_layout, views_sdc (func, shift), views_netlist (both), views_spef (ss, tt, ff): PASS
    views_liberty, views_layout, views_sdc, views_netlist and views_spef failed on their bad inputs, as they must
 
-Not checked: the 78 DRC windows that no draw covered (``signoff_clean.rst``);
+Not checked: the 78 DRC windows that no draw covered (run record *Clean sign-off from one make command*);
 the seeds were not drawn again on this run, whose layout equals the clean
 run's.

@@ -4,7 +4,7 @@ Second whole sign-off, both modes
 
 ``signoff run signoff/davangere_map.toml -j 9 --record`` on the layout that
 ``make final`` builds at commit c38b750 (RTL of commit 8a23fe8), after the
-fixes of the first whole run (``signoff_1.rst``). It took 28 minutes.
+fixes of the first whole run (run record *First whole sign-off, both modes*). It took 28 minutes.
 
 .. code-block:: text
 

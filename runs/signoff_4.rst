@@ -31,7 +31,7 @@ What it decided
 Every check of the design passed. The record check failed only because
 ``runs/signoff.csv`` still held the second run's figures, from before the
 scan output gates and the removed exception; it is written again by the
-recorded clean run (``signoff_clean.rst``).
+recorded clean run (run record *Clean sign-off from one make command*).
 
 The project's clock-tree check on the same layout read clk_rx skews of 70.4,
 78.5, 67.2 and 19.2 ps at SS against the 80 ps limit. A few FIFO clock gates
