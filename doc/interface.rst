@@ -634,6 +634,38 @@ the domain's clock runs and it is not in reset.
   after the release the register file holds the defaults and sends them to
   every domain again. You must program the lanes again.
 
+Send rule
+---------
+
+The register file sends each domain's bundles by an exact rule, as it sends
+status requests (section Status reads), and handles each domain of each lane
+on its own.
+
+- It sends a domain a bundle only after a write to that domain's registers,
+  when the domain leaves reset as RESET_STATE shows it, and after the release
+  of ``rst_cfg_n``. It never sends a bundle again unasked, and a write to one
+  domain sends nothing to any other.
+- It toggles the domain's request, with the held bundle, at the first clk_cfg
+  edge after the taking edge. If the domain's previous bundle is still
+  unacknowledged, it toggles instead at the first edge at which it sees that
+  acknowledge through its two-stage synchronizer, with the configuration as
+  it stands at that edge.
+- The domain sees the toggle through a synchronizer of S stages (two in
+  clk_rx, three in clk_otn), takes the bundle at its next edge and toggles
+  its acknowledge one edge later.
+
+At the nominal clocks (clk_cfg 10 ns, clk_rx 2.03 ns, clk_otn 0.92 ns) a
+bundle is therefore acknowledged, as the register file sees it, within four
+clk_cfg cycles of its toggle. A write that comes 100 ns or more after the
+previous write to the same domain of the same lane, and 100 ns or more after
+that domain left reset, finds no bundle of that domain unacknowledged. Its
+bundle then reaches the domain within one clk_cfg cycle and S + 2 cycles of
+the domain's clock after the taking edge, one cycle more than the rule needs:
+18.2 ns for the clk_rx bundle and 14.6 ns for the clk_otn bundle. In HUNT, a
+K28.5 that enters ``rxN_data`` at that time or later starts a hyperframe of
+the new HF_LENGTH. A frame pulse at that time or later applies the new clk_otn
+bundle.
+
 Status reads
 ============
 
