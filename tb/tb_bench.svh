@@ -61,6 +61,7 @@
       otn_config_reset();
     end else begin
       otn_reset_rise_cycle = otn_cycle;
+      otn_reset_rise_time = $realtime;
       prepulse_tag = 0;
       otn_config_resend();
     end
@@ -80,8 +81,8 @@
 
   static task automatic set_rx_reset(input int lane, input logic level);
     rst_rx_n[lane] = level;
-    if (!level) begin
-    end else begin
+    if (level) begin
+      rx_reset_rise_time[lane] = $realtime;
     end
   endtask
 
@@ -126,6 +127,17 @@
     logic [8:0] decoded;
     logic hyperframe_slot;
     longint slot;
+
+    // Start a hyperframe with this word where a run asks for one, and drop the unfinished block
+    if ($realtime >= hyperframe_at[lane]) begin
+      hyperframe_at[lane] = 1.0e18;
+      hyperframe_made_at[lane] = $realtime;
+      hyperframe_made_cycle[lane] = rx_cycles[lane];
+      hf_position[lane] = 0;
+      block_word[lane] = 0;
+      block_hf_start[lane] = 1'b0;
+      block_k285[lane] = 1'b0;
+    end
     for (int s = 0; s < 2; s++) begin
       hyperframe_slot = (hf_position[lane] == 0 && s == 0);
 
@@ -140,6 +152,7 @@
           end
         end else begin
           symbol = {1'b1, 8'hBC};
+          k285_sent[lane]++;
         end
       end else begin
         symbol = traffic_symbol(lane);
@@ -242,16 +255,24 @@
 
   static function automatic void bundle_push(input int lane);
     bundle_time[lane].push_back($realtime);
+    bundle_sure[lane].push_back($realtime + CONFIG_SETTLE_NS);
     bundle_value[lane].push_back(bundle_pack(cfg_depth[lane], cfg_slots[lane], cfg_cm_nominal[lane]));
     while (bundle_time[lane].size() > 16) begin
       void'(bundle_time[lane].pop_front());
+      void'(bundle_sure[lane].pop_front());
       void'(bundle_value[lane].pop_front());
     end
+  endfunction
+
+  // A write under the send rule is in use from the bound after its taking edge
+  static function automatic void bundle_sure_from(input int lane, input real when);
+    bundle_sure[lane][bundle_sure[lane].size() - 1] = when;
   endfunction
 
   static function automatic void otn_config_reset();
     for (int lane = 0; lane < 4; lane++) begin
       bundle_time[lane].push_back($realtime);
+      bundle_sure[lane].push_back($realtime + CONFIG_SETTLE_NS);
       bundle_value[lane].push_back(bundle_pack(DEPTH_DEFAULT, SLOTS_DEFAULT, CM_NOMINAL_DEFAULT));
     end
   endfunction
@@ -275,15 +296,18 @@
 
   static function automatic longint bundle_at_pulse(input int lane, input real when, output bit ambiguous);
     longint settled;
+    int latest;
     settled = bundle_pack(DEPTH_DEFAULT, SLOTS_DEFAULT, CM_NOMINAL_DEFAULT);
+    latest = -1;
     ambiguous = 1'b0;
     for (int i = 0; i < bundle_time[lane].size(); i++) begin
-      if (bundle_time[lane][i] <= when - CONFIG_SETTLE_NS) begin
+      if (bundle_sure[lane][i] <= when) begin
         settled = bundle_value[lane][i];
+        latest = i;
       end
     end
-    for (int i = 0; i < bundle_time[lane].size(); i++) begin
-      if (bundle_time[lane][i] > when - CONFIG_SETTLE_NS && bundle_value[lane][i] != settled) begin
+    for (int i = latest + 1; i < bundle_time[lane].size(); i++) begin
+      if (bundle_value[lane][i] != settled) begin
         ambiguous = 1'b1;
       end
     end
@@ -1000,6 +1024,9 @@
       endcase
       if (offset <= REG_CM_NOMINAL) begin
         bundle_push(lane);
+        otn_config_time[lane] = cfg_rise_time;
+      end else if (offset == REG_HF_LENGTH) begin
+        rx_config_time[lane] = cfg_rise_time;
       end
     end
   endtask

@@ -126,6 +126,8 @@ module tb_davangere_map;
   // Reset pins and the windows in which outputs are not judged
   longint otn_reset_fall_cycle;
   longint otn_reset_rise_cycle;
+  real otn_reset_rise_time;
+  real rx_reset_rise_time [4];
   real cfg_reset_fall_time;
   real cfg_reset_rise_time;
   bit otn_checks_on;
@@ -151,6 +153,10 @@ module tb_davangere_map;
   logic        block_hf_start [4];
   logic        block_k285 [4];
   real         k285_quiet_until [4];
+  real         hyperframe_at [4];
+  real         hyperframe_made_at [4];
+  longint      hyperframe_made_cycle [4];
+  longint      k285_sent [4];
   int          skip_k285 [4];
   int          corrupt_k285 [4];
   int          inject_violation [4];
@@ -178,12 +184,31 @@ module tb_davangere_map;
   int cfg_hf_length [4];
   logic [7:0] alarm_expected;
 
-  // History of the otn bundle each lane may hold: time and value
+  // History of the otn bundle each lane may hold: from when it may apply, from when it must, and its value
   real    bundle_time [4][$];
+  real    bundle_sure [4][$];
   longint bundle_value [4][$];
+
+  // Last write of each lane's bundles, by its taking edge
+  real rx_config_time [4];
+  real otn_config_time [4];
 
   // Value applied at a pulse; ambiguous when a different value arrived in the last 250 ns
   localparam real CONFIG_SETTLE_NS = 110.0;
+
+  // Send rule of the bundles at the nominal clocks: quiet time before a write, and reach after its taking edge
+  localparam real CONFIG_QUIET_NS = 100.0;
+  localparam real CONFIG_RX_REACH_NS = 18.2;
+  localparam real CONFIG_OTN_REACH_NS = 14.6;
+
+  // Half the time precision, so that an edge that falls on a bound within rounding counts as at the bound
+  localparam real ROUNDING_NS = 0.0005;
+
+  // Send rule trials: HF_LENGTH writes per lane and their spacing in clk_cfg cycles, one cycle more each trial,
+  // and DEPTH writes over all lanes
+  localparam int RULE_RX_TRIALS = 8;
+  localparam int RULE_RX_SPACING = 40;
+  localparam int RULE_OTN_TRIALS = 12;
 
   // Allow each reset event in the watchdog more than it takes, which is about 3.3 us for a receive reset and
   // about four and three frames for clk_otn and clk_cfg resets
@@ -294,6 +319,7 @@ module tb_davangere_map;
   bit cfg_ack_previous;
   bit cfg_request_low_seen;
   longint cfg_accesses;
+  real cfg_rise_time;
 
   // Common sequences
   int run_depth;
@@ -387,6 +413,7 @@ module tb_davangere_map;
 
   always @(posedge clk_cfg) begin
     cfg_cycle <= cfg_cycle + 1;
+    cfg_rise_time = $realtime;
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_rx_source
@@ -529,6 +556,8 @@ module tb_davangere_map;
     cfg_accesses = 0;
     otn_reset_fall_cycle = 0;
     otn_reset_rise_cycle = NEVER;
+    otn_reset_rise_time = 0.0;
+    cfg_rise_time = 0.0;
     cfg_reset_fall_time = 0.0;
     cfg_reset_rise_time = 1.0e18;
     frame_count = 0;
@@ -585,6 +614,13 @@ module tb_davangere_map;
       block_hf_start[lane] = 1'b0;
       block_k285[lane] = 1'b0;
       k285_quiet_until[lane] = 1.0e18;
+      hyperframe_at[lane] = 1.0e18;
+      hyperframe_made_at[lane] = 0.0;
+      hyperframe_made_cycle[lane] = 0;
+      k285_sent[lane] = 0;
+      rx_reset_rise_time[lane] = 0.0;
+      rx_config_time[lane] = 0.0;
+      otn_config_time[lane] = 0.0;
       skip_k285[lane] = 0;
       corrupt_k285[lane] = 0;
       inject_violation[lane] = 0;
@@ -637,6 +673,7 @@ module tb_davangere_map;
       mismatch_expected[lane] = 0;
       mismatch_compare[lane] = 1'b0;
       bundle_time[lane].delete();
+      bundle_sure[lane].delete();
       bundle_value[lane].delete();
     end
     run_depth = 64;
