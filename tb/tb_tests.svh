@@ -374,6 +374,7 @@
       "calendar": test_calendar();
       "stopped_clock": test_stopped_clock();
       "otn_release": test_otn_release();
+      "config_timing": test_config_timing();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -1180,6 +1181,7 @@
     if (error_symbols_delivered < 20) begin
       fail($sformatf("only %0d error symbols came out", error_symbols_delivered));
     end
+    send_rule_trials();
     finish_run(1500);
   endtask
 
@@ -1903,4 +1905,225 @@
       end
     end
     finish_run(2000);
+  endtask
+
+  // Configuration send rule
+
+  // Find the last event that sent a lane's bundle of one domain: a write, the domain's reset release or that of
+  // rst_cfg_n. A trial's write must come the quiet time after it.
+  static function automatic real config_sent_last(input int lane, input bit otn);
+    real last;
+    last = otn ? otn_config_time[lane] : rx_config_time[lane];
+    last = otn ? (otn_reset_rise_time > last ? otn_reset_rise_time : last) :
+                 (rx_reset_rise_time[lane] > last ? rx_reset_rise_time[lane] : last);
+    return cfg_reset_rise_time > last ? cfg_reset_rise_time : last;
+  endfunction
+
+  // Write a lane's register so that the clk_cfg edge at `planned` takes it, and return that edge
+  static task automatic write_taken_at(input logic [15:0] address, input logic [31:0] data, input real planned,
+                                       output real taken);
+    if (cfg_busy || $realtime > planned - cfg_period + 0.5) begin
+      fail($sformatf("bench: write of %h planned for the edge at %0.3f ns cannot be placed there", address, planned));
+    end
+    while ($realtime < planned - cfg_period - 0.5) begin
+      @(posedge clk_cfg);
+    end
+    cfg_write_register(address, data);
+    taken = cfg_rise_time;
+    if (taken < planned - 0.01 || taken > planned + 0.01) begin
+      fail($sformatf("bench: write of %h taken at %0.3f ns, planned for %0.3f ns", address, taken, planned));
+    end
+  endtask
+
+  // HF_LENGTH trials of one lane. Each forces HUNT by a loss of signal on a line without K28.5, writes a new
+  // length, and sends K28.5 from the first clk_rx edge at the bound, then once more the new length later and
+  // not again. The lane reaches LOCK only if the first K28.5 started a hyperframe of the new length. The write of
+  // each trial comes one clk_cfg cycle later after the last one than the one before, so the trials meet the
+  // handshakes at different phases.
+  static task automatic send_rule_rx(input int lane);
+    logic [31:0] data;
+    real started;
+    real planned;
+    real taken;
+    real bound;
+    real quiet;
+    longint mark;
+    longint first_cycle;
+    longint k285_before;
+    int length;
+    int previous;
+    note($sformatf("lane %0d: HF_LENGTH send rule, %0d trials", lane, RULE_RX_TRIALS));
+    disturb_begin(lane);
+    started = $realtime;
+    planned = cfg_rise_time + real'(RULE_RX_SPACING) * cfg_period;
+    for (int trial = 0; trial < RULE_RX_TRIALS; trial++) begin
+      length = (trial % 2 == 0) ? 32 : 48;
+      previous = cfg_hf_length[lane];
+
+      // Hunt on a line without K28.5
+      k285_quiet_until[lane] = 1.0e18;
+      mark = block_index[lane] + 1;
+      los_request[lane] = 1'b1;
+      #(30.0);
+      los_request[lane] = 1'b0;
+      #(20.0);
+      cfg_read(lane_address(lane, REG_RX_STATUS), data);
+      if (data[1:0] != 2'd0 || data[2]) begin
+        fail($sformatf("lane %0d trial %0d: RX_STATUS %h after a loss of signal on a line without K28.5, expected HUNT without LOS",
+                       lane, trial, data));
+      end
+
+      // Write the new length after the quiet time
+      if (trial > 0) begin
+        planned = taken + real'(RULE_RX_SPACING + trial) * cfg_period;
+      end
+      quiet = planned - config_sent_last(lane, 1'b0);
+      if (quiet < CONFIG_QUIET_NS) begin
+        fail($sformatf("bench: lane %0d trial %0d writes HF_LENGTH %0.1f ns after the last send, under the quiet time",
+                       lane, trial, quiet));
+      end
+      write_taken_at(lane_address(lane, REG_HF_LENGTH), 32'(length), planned, taken);
+      hf_words[lane] = length;
+      hf_words_next[lane] = length;
+      bound = taken + CONFIG_RX_REACH_NS;
+      k285_before = k285_sent[lane];
+      k285_quiet_until[lane] = bound - ROUNDING_NS;
+      hyperframe_at[lane] = bound - ROUNDING_NS;
+
+      // Send K28.5 at the first clk_rx edge at the bound and once more the new length later
+      while (hyperframe_at[lane] < 1.0e17) begin
+        #(rx_period_nominal / 4.0);
+      end
+      first_cycle = hyperframe_made_cycle[lane];
+      if (hyperframe_made_at[lane] < bound - ROUNDING_NS || hyperframe_made_at[lane] >= bound + rx_period_nominal) begin
+        fail($sformatf("bench: lane %0d trial %0d: K28.5 put on the line at %0.3f ns, not at the first edge from %0.3f ns",
+                       lane, trial, hyperframe_made_at[lane], bound));
+      end
+      while (rx_cycles[lane] < first_cycle + longint'(length)) begin
+        #(rx_period_nominal / 2.0);
+      end
+      k285_quiet_until[lane] = 1.0e18;
+      if (k285_sent[lane] - k285_before != 2) begin
+        fail($sformatf("bench: lane %0d trial %0d sent %0d K28.5, not two", lane, trial, k285_sent[lane] - k285_before));
+      end
+
+      // Read the lock state while the lock made by the second K28.5 still holds
+      while (rx_cycles[lane] < first_cycle + longint'(length) + 16) begin
+        #(rx_period_nominal);
+      end
+      cfg_read(lane_address(lane, REG_RX_STATUS), data);
+      note($sformatf("lane %0d trial %0d: HF_LENGTH %0d (was %0d) taken at %0.3f ns, %0.1f ns after the last send; K28.5 at %0.3f ns, bound + %0.3f ns; RX_STATUS %h",
+                     lane, trial, length, previous, taken, quiet, hyperframe_made_at[lane], hyperframe_made_at[lane] - bound, data));
+      if (data[1:0] != 2'd2 || int'(data[7:3]) != bit_offset[lane]) begin
+        fail($sformatf("lane %0d trial %0d: RX_STATUS %h, expected LOCK at offset %0d. HF_LENGTH %0d (was %0d) was taken at %0.3f ns and K28.5 entered at %0.3f ns, at or after the bound at %0.3f ns, and %0d words later",
+                       lane, trial, data, bit_offset[lane], length, previous, taken, hyperframe_made_at[lane], bound, length));
+      end
+    end
+
+    // Keep K28.5 on the line, so that the last lock holds and the lane delivers blocks again
+    k285_quiet_until[lane] = $realtime;
+    expect_relock(lane, mark, started);
+    wait_restart(lane, 8000.0);
+  endtask
+
+  // DEPTH trials, one lane a frame. The write is taken 7 to 17 ns before the frame's natural pulse, and the
+  // frame is stretched or cut by a few cycles so that its closing pulse comes at the first clk_otn edge at the
+  // bound. No grant is lost by that. OTN_STATUS must show the old depth before the write and the new one in the
+  // frame that the pulse starts.
+  static task automatic send_rule_otn();
+    logic [31:0] data;
+    int lane;
+    int depth;
+    int previous;
+    int steps;
+    int length;
+    longint pulse_cycle;
+    real pulse_time;
+    real natural;
+    real planned;
+    real taken;
+    real bound;
+    real quiet;
+    note($sformatf("DEPTH send rule, %0d trials over the lanes", RULE_OTN_TRIALS));
+    @(frame_pulse_event);
+    for (int trial = 0; trial < RULE_OTN_TRIALS; trial++) begin
+      lane = trial % 4;
+      previous = cfg_depth[lane];
+      depth = (previous == run_depth) ? run_depth + 8 : run_depth;
+      wait_otn_cycles(200);
+      cfg_read(lane_address(lane, REG_OTN_STATUS), data);
+      if (int'(data[23:16]) != effective_depth(previous)) begin
+        fail($sformatf("lane %0d DEPTH trial %0d: OTN_STATUS %h before the write, expected depth %0d", lane, trial, data,
+                       effective_depth(previous)));
+      end
+
+      // Find the clk_cfg edge that takes the write 7 to 17 ns before the natural pulse
+      if (odu_next_length.size() != 0) begin
+        fail("bench: frame shapes are queued before a DEPTH trial");
+      end
+      forever begin
+        @(posedge clk_cfg);
+        natural = otn_negedge_time + real'(odu_frame_length - odu_cycle_in_frame + 1) * otn_period;
+        if (natural - $realtime - cfg_period < 17.0) begin
+          break;
+        end
+      end
+      planned = $realtime + cfg_period;
+      if (natural - planned < 7.0) begin
+        fail($sformatf("bench: DEPTH trial %0d found no clk_cfg edge 7 to 17 ns before the pulse at %0.3f ns", trial, natural));
+      end
+      quiet = planned - config_sent_last(lane, 1'b1);
+      if (quiet < CONFIG_QUIET_NS) begin
+        fail($sformatf("bench: lane %0d DEPTH trial %0d writes %0.1f ns after the last send, under the quiet time", lane,
+                       trial, quiet));
+      end
+      write_taken_at(lane_address(lane, REG_DEPTH), 32'(depth), planned, taken);
+      bound = taken + CONFIG_OTN_REACH_NS;
+      bundle_sure_from(lane, bound);
+
+      // Move the pulse to the first falling clk_otn edge at the bound, which drives it
+      @(posedge clk_otn);
+      steps = int'($ceil((bound - ROUNDING_NS - otn_negedge_time) / otn_period));
+      length = odu_cycle_in_frame - 1 + steps;
+      if (odu_cycle_in_frame == 0 || length < 13 * run_slots - 3 || length > 13 * run_slots + 12) begin
+        fail($sformatf("bench: DEPTH trial %0d would make a frame of %0d cycles", trial, length));
+      end
+      odu_queue(13 * run_slots, 4 * run_slots, 0, 1'b0);
+      odu_frame_length = length;
+      pulse_cycle = otn_cycle + longint'(steps);
+      @(frame_pulse_event);
+      pulse_time = otn_negedge_time;
+      if (otn_cycle != pulse_cycle || pulse_time < bound - ROUNDING_NS || pulse_time >= bound + otn_period ||
+          frame_depth_cfg[lane][fr(frame_count)] != depth) begin
+        fail($sformatf("bench: DEPTH trial %0d pulse at cycle %0d (%0.3f ns), planned %0d from %0.3f ns, bench depth %0d",
+                       trial, otn_cycle, pulse_time, pulse_cycle, bound, frame_depth_cfg[lane][fr(frame_count)]));
+      end
+
+      // The frame that the pulse starts uses the new depth
+      wait_otn_cycles(20);
+      cfg_read(lane_address(lane, REG_OTN_STATUS), data);
+      note($sformatf("lane %0d DEPTH trial %0d: %0d (was %0d) taken at %0.3f ns, %0.1f ns after the last send; pulse driven at %0.3f ns, bound + %0.3f ns; OTN_STATUS %h",
+                     lane, trial, depth, previous, taken, quiet, pulse_time, pulse_time - bound, data));
+      if (int'(data[23:16]) != effective_depth(depth)) begin
+        fail($sformatf("lane %0d DEPTH trial %0d: OTN_STATUS %h shows depth %0d in the frame from the pulse at %0.3f ns, expected %0d. DEPTH %0d (was %0d) was taken at %0.3f ns, and the bound is %0.3f ns",
+                       lane, trial, data, data[23:16], pulse_time, effective_depth(depth), depth, previous, taken, bound));
+      end
+    end
+  endtask
+
+  static task automatic send_rule_trials();
+    wait_steady(2, 40);
+    for (int lane = 0; lane < 4; lane++) begin
+      send_rule_rx(lane);
+    end
+    send_rule_otn();
+    wait_frames(2);
+  endtask
+
+  // The send rule of configuration bundles, alone; the errors run ends with the same trials
+  static task automatic test_config_timing();
+    watchdog_ns = 200000.0;
+    bring_up();
+    send_rule_trials();
+    finish_run(1500);
   endtask
