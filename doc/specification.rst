@@ -1307,8 +1307,10 @@ a lost, repeated, unknown or misplaced block fails the run. The register port
 protocol is checked at every clk_cfg edge, and the bench's code tables are
 checked against the reference model's vector files at the start of every run.
 
-You choose a run with ``+test=NAME``. The sign-off runs all twelve, and a run
-passes when it ends with ``BENCH PASS``.
+You choose a run with ``+test=NAME``. A run passes when it ends with ``BENCH
+PASS``. The sign-off runs the twelve runs of the design description, which is
+as many as it allows, so the errors run ends with the trials of config_timing.
+You can run config_timing alone, but the sign-off does not.
 
 .. list-table::
    :header-rows: 1
@@ -1348,9 +1350,11 @@ passes when it ends with ``BENCH PASS``.
        underrun
    * - errors
      - Code violations, disparity errors, one, two and three missing K28.5,
-       loss of signal, and HF_LENGTH written while the lane hunts
+       loss of signal, and HF_LENGTH written while the lane hunts, then the
+       trials of config_timing
      - RX_ERRORS against the errors sent, lock kept and lost by the lock
-       rules, lock losses and hyperframes counted, error symbols delivered
+       rules, lock losses and hyperframes counted, error symbols delivered,
+       and the checks of config_timing
    * - registers
      - Reset values, write and read-back, read-only and unmapped addresses,
        back-to-back accesses, a request held high, RESET_STATE for each pin,
@@ -1381,12 +1385,39 @@ passes when it ends with ``BENCH PASS``.
        released in each of the four clk_rx cycles of a block
      - Every lane restarts after its refill with the same block, so that
        every write end starts at the same edge
+   * - config_timing
+     - Eight HF_LENGTH writes per lane (32 and 48 words in turn), each while
+       the lane hunts on a line without K28.5, the write of trial k taken
+       40 + k clk_cfg cycles after that of trial k - 1. K28.5 enters
+       ``rxN_data`` at the first
+       clk_rx edge at or after 18.2 ns from the taking edge, and once more the
+       new length later. Then twelve DEPTH writes (64 and 72 blocks in turn),
+       one lane a frame, each followed by a frame pulse at the first clk_otn
+       edge at or after 14.6 ns
+     - The send rule of *Davangere-MAP interface*, section Configuration:
+       LOCK in RX_STATUS after the second K28.5, and in OTN_STATUS the old
+       depth before the write and the new one in the frame that the pulse
+       starts
 
 The otn_release run relies on simulation having no metastability. With equal
 clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same
 edge, and a write end that starts later than the others drops the block that
 arrives in the first cycle after its release. The run compares the lanes with
 each other, so a fault shared by all four would pass it.
+
+Every trial of config_timing keeps to the rule's conditions. Each write comes
+at least 100 ns after the last event that sent the same bundle (a write, the
+domain's reset release or that of ``rst_cfg_n``), and the bench fails the run
+if a write is not taken at its planned clk_cfg edge or a K28.5 or pulse is not
+placed at its planned edge. Only two K28.5 are sent per trial, because a lane
+that took the new length late would otherwise lock on the third. The bench
+drives ``rxN_data`` and ``otn_frame`` at falling edges, so the block samples a
+K28.5 or a pulse half a cycle after it is driven, and the test is that much
+looser than the rule. In the errors run of the sign-off's bench check on commit
+bea3d57, the first K28.5 of the 32 HF_LENGTH trials was driven 0.07 to 1.98 ns
+after the bound and the pulse of the 12 DEPTH trials 0.06 to 0.91 ns after it.
+The trials make no write within 100 ns of a reset release, and they run only
+at the nominal clocks, for which the rule's figures are stated.
 
 The stopped_clock run holds clk_otn stopped for about 270 us of simulated
 time, because a 16-bit count needs 32,768 drops to set its top bit. The run
@@ -1396,7 +1427,12 @@ check on commit 975d5f6, in which stopped_clock took 4.8 s of the 30 s that
 all runs took, four at a time). On the synthesized netlist of commit 916323e
 the sign-off's gate-level check passed all twelve runs from each of its four
 starts, with stopped_clock taking 43 to 49 s and otn_release about 6 s of
-each start. The final netlist was not built for that check.
+each start. The final netlist was not built for that check. The trials of
+config_timing take the errors run from 16 us to 62 us, so the twelve runs
+simulate 1,338 us. The sign-off's bench check
+(``signoff run signoff/davangere_map.toml --only bench -j 4``) took 40 s on
+commit bea3d57 against 36 s on commit a6e8e21. The gate-level check has not
+been run with the new trials.
 
 Mutants
 -------
@@ -1404,9 +1440,13 @@ Mutants
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when some run fails on it. Four
 survived the runs as they were before otn_release and the long stop of
-clk_otn were added. With both, the mutant check on commit 975d5f6 catches 29
+clk_otn were added. With both, the mutant check on commit 975d5f6 caught 29
 of 30 over all modules and 19 of 20 in control logic, and mutants 14 and 105
-survive.
+survived. With the trials of config_timing at the end of the errors run, the
+mutant check on commit bea3d57
+(``signoff run signoff/davangere_map.toml --only mutants -j 4``) catches 29
+of 30 over all modules and 20 of 20 in control logic, and only mutant 14
+survives.
 
 .. list-table::
    :header-rows: 1
@@ -1429,7 +1469,7 @@ survive.
    * - 105
      - Lane 1's clk_rx bundle always pending, so the register file sends it
        again as soon as each transfer is acknowledged
-     - Not caught, see below
+     - Caught by the trials of config_timing in the errors run, see below
 
 Mutant 14 is equivalent at the ports. The macro is enabled only in a cycle
 that writes or reads. In a write cycle the stuck enable changes nothing. In a
@@ -1447,20 +1487,18 @@ make the lane read an entry whose last access was such a read. The mutant
 check cannot prove this, because its proof cuts the macros out, so the mutant
 stays a survivor in its report.
 
-Mutant 105 is not equivalent, but no check that the documents support can
-catch it. The bundle that is always in flight carries the unchanged
-HF_LENGTH, which the lane takes again without effect. A new HF_LENGTH waits for
-the transfer in flight, which started at the latest at the write's taking
-edge. That toggle reaches clk_rx within 6.1 ns, the lane acknowledges about two
-clk_rx cycles later, the acknowledge reaches clk_cfg within 30 ns and the next
-transfer starts at the following edge. The new value thus reaches the lane
-about 58 ns after the taking edge at most, by the synchronizer times of section
-Minimum reset length, and *Davangere-MAP interface*, section Configuration,
-allows 100 ns. A test that caught the mutant would hold the bundle to a tighter
-time than the interface states, which tests the RTL rather than the documents.
-The mutant is an open item. An exact send rule for configuration bundles,
-such as the one that *Davangere-MAP interface*, section Status reads, gives
-for status requests, would let a test catch it.
+Mutant 105 keeps a transfer of lane 1's clk_rx bundle in flight at all times,
+each carrying the unchanged HF_LENGTH. A new HF_LENGTH must wait for the
+acknowledge of the transfer in flight, which the register file sees up to four
+clk_cfg cycles after that transfer's toggle, instead of leaving at the first
+edge after the taking edge. At most alignments of the write with that loop it
+therefore reaches the lane one or more clk_cfg cycles after the send rule's
+bound of 18.2 ns. The first K28.5 of the trial then starts a hyperframe of
+the old length, VERIFY fails at its word 0, and without a third K28.5 the lane
+does not reach LOCK. Only a write taken just as the acknowledge is seen leaves
+at the next edge as it would without the mutant. In the mutant check on commit
+bea3d57, six of lane 1's eight trials (1, 2 and 4 to 7) read RX_STATUS in
+VERIFY or HUNT instead of LOCK, and the run failed.
 
 Measured figures
 ================
