@@ -1389,9 +1389,8 @@ You can run config_timing alone, but the sign-off does not.
      - Eight HF_LENGTH writes per lane (32 and 48 words in turn), each while
        the lane hunts on a line without K28.5, the write of trial k taken
        40 + k clk_cfg cycles after that of trial k - 1. K28.5 enters
-       ``rxN_data`` at the first
-       clk_rx edge at or after 18.2 ns from the taking edge, and once more the
-       new length later. Then twelve DEPTH writes (64 and 72 blocks in turn),
+       ``rxN_data`` at the first clk_rx edge at or after 18.2 ns from the
+       taking edge, and once more the new length later. Then twelve DEPTH writes (64 and 72 blocks in turn),
        one lane a frame, each followed by a frame pulse at the first clk_otn
        edge at or after 14.6 ns
      - The send rule of *Davangere-MAP interface*, section Configuration:
