@@ -657,14 +657,14 @@ on its own.
 At the nominal clocks (clk_cfg 10 ns, clk_rx 2.03 ns, clk_otn 0.92 ns) a
 bundle is therefore acknowledged, as the register file sees it, within four
 clk_cfg cycles of its toggle. A write that comes 100 ns or more after the
-previous write to the same domain of the same lane, and 100 ns or more after
-that domain left reset, finds no bundle of that domain unacknowledged. Its
-bundle then reaches the domain within one clk_cfg cycle and S + 2 cycles of
-the domain's clock after the taking edge, one cycle more than the rule needs:
-18.2 ns for the clk_rx bundle and 14.6 ns for the clk_otn bundle. In HUNT, a
-K28.5 that enters ``rxN_data`` at that time or later starts a hyperframe of
-the new HF_LENGTH. A frame pulse at that time or later applies the new clk_otn
-bundle.
+previous write to the same domain of the same lane, 100 ns or more after that
+domain left reset and 100 ns or more after the release of ``rst_cfg_n``, finds
+no bundle of that domain unacknowledged. Its bundle then reaches the domain
+within one clk_cfg cycle and S + 2 cycles of the domain's clock after the
+taking edge, one cycle more than the rule needs: 18.2 ns for the clk_rx bundle
+and 14.6 ns for the clk_otn bundle. In HUNT, a K28.5 that enters ``rxN_data``
+at that time or later starts a hyperframe of the new HF_LENGTH. A frame pulse
+at that time or later applies the new clk_otn bundle.
 
 Status reads
 ============
