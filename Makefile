@@ -212,9 +212,9 @@ WORKLOAD_LOG ?= $(CHECK_DIR)/workload/workload.log
 RESET_MIN_NS = 200
 
 .PHONY: checks check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
-  check-lane-latency check-scan-shift check-four-state
+  check-lane-latency check-scan-shift check-four-state check-drc-unsampled
 checks: check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
-  check-lane-latency check-scan-shift check-four-state
+  check-lane-latency check-scan-shift check-four-state check-drc-unsampled
 
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)
@@ -287,8 +287,9 @@ check-faults: own-check-faults-placed
 own-check-faults: own-check-faults-placed own-check-faults-routed
 own-check-faults-placed: fault-utilization fault-lane-latency fault-scan-shift fault-four-state
 	@echo "utilization, lane_latency, scan_shift and four_state failed on their bad inputs, as they must"
-own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fault-vt-share
-	@echo "clock_tree, clock_slew, hold_buffers and vt_share failed on their bad inputs, as they must"
+own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fault-vt-share fault-drc-windows \
+  fault-drc-unsampled
+	@echo "clock_tree, clock_slew, hold_buffers, vt_share, drc_windows and drc_unsampled failed on their bad inputs, as they must"
 
 fault-clock-tree:
 	@mkdir -p $(CHECK_FAULTS)
@@ -349,6 +350,52 @@ signoff: final
 	$(MAKE) --no-print-directory -k checks own-check-faults-routed views fault-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
 	exit $$status
+
+# Further draws of the sign-off's DRC deck on the final layout, one --seed
+# each, until every window of the die has been checked; the seeds were chosen
+# by the windows that each draws (run record *DRC windows of the whole die*)
+.PHONY: drc-windows drc-draws check-drc-windows fault-drc-windows
+DRC_SEEDS ?= 1 2 3 4 5 6 7 9 16 21 28 30 33 39 45 47 61 62 63 71 101 103 118 126
+SIGNOFF_DIR ?= build/signoff
+DRC_DRAWS ?= $(SIGNOFF_DIR)/$(DESIGN) $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_DIR)/drc_seed$(seed))
+drc-draws: final
+	@mkdir -p $(SIGNOFF_DIR)
+	status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/davangere_map.toml --only drc --seed $$seed --out $(SIGNOFF_DIR)/drc_seed$$seed \
+	    -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/drc_seed$$seed.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) +drc|^SIGNOFF' $(SIGNOFF_DIR)/drc_seed$$seed.log; \
+	done; exit $$status
+
+drc-windows: drc-draws
+	$(MAKE) --no-print-directory check-drc-windows
+
+check-drc-windows:
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --def $(FINAL_DEF) $(DRC_DRAWS)
+
+fault-drc-windows:
+	@mkdir -p $(CHECK_FAULTS)
+	$(call expect_failure,drc_windows_default_draw,tests/cases/drc_windows/default_draw_alone.txt,\
+	  $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(FINAL_DEF) $(SIGNOFF_DIR)/$(DESIGN))
+	$(call expect_failure,drc_windows_other_layout,tests/cases/drc_windows/other_layout.txt,\
+	  $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(B)/detail_place/detail_place.def $(DRC_DRAWS))
+
+# The kit's deck on the windows that no draw of the sign-off ever holds,
+# judged on the rules that the sign-off judges (run record *DRC windows of
+# the whole die*)
+.PHONY: check-drc-unsampled fault-drc-unsampled
+DRC_UNSAMPLED ?= 26,4 26,5 26,6 26,7
+DRC_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
+UNSAMPLED_CHECK = $(KLAYOUT_PYTHON) checks/drc_unsampled.py --def $(FINAL_DEF) --deck $(DRC_DECK) \
+  --stock-from $(SIGNOFF_DIR)/$(DESIGN)
+check-drc-unsampled:
+	$(UNSAMPLED_CHECK) $(addprefix --window ,$(DRC_UNSAMPLED)) --gds $(B)/final/final.gds --work $(CHECK_DIR)/drc_unsampled
+
+SLIVER_WINDOW = 26,5
+fault-drc-unsampled:
+	@mkdir -p $(CHECK_FAULTS)
+	$(KLAYOUT_PYTHON) tests/cases/drc_unsampled/m3_sliver.py $(B)/final/final.gds $(CHECK_FAULTS)/m3_sliver.gds
+	$(call expect_failure,drc_unsampled_m3_sliver,tests/cases/drc_unsampled/m3_sliver.py,\
+	  $(UNSAMPLED_CHECK) --window $(SLIVER_WINDOW) --gds $(CHECK_FAULTS)/m3_sliver.gds --work $(CHECK_FAULTS)/drc_unsampled)
 
 # Static drop by metal and via level on the final layout, a diagnosis of the
 # power grid; sign-off judges the drop limit

@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+# DRC windows covered by the sign-off's draws
+
+import argparse
+import glob
+import hashlib
+import json
+import math
+import os
+import re
+import sys
+
+WINDOW_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
+DIE_AREA = re.compile(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+UNITS = re.compile(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)")
+
+
+def fail(text):
+    print(f"drc_windows: FAIL: {text}")
+    return 1
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--layer", type=int, default=21, help="GDS layer that locates a window (V2)")
+    parser.add_argument("--margin-um", type=float, default=1.0, help="how far a window's shapes reach past its box")
+    parser.add_argument("draws", nargs="+", help="sign-off output folders of drc runs")
+    args = parser.parse_args()
+
+    try:
+        import klayout.db as kdb
+    except ImportError as error:
+        return fail(f"cannot load the klayout module: {error}")
+
+    # Read the die from the layout that the draws must have judged
+    try:
+        head = open(args.def_file).read(200000)
+    except OSError as error:
+        return fail(f"cannot read {args.def_file}: {error}")
+    units = UNITS.search(head)
+    area = DIE_AREA.search(head)
+    if not units or not area:
+        return fail(f"no UNITS or DIEAREA in {args.def_file}")
+    scale = int(units.group(1))
+    x0, y0, x1, y1 = (int(value) / scale for value in area.groups())
+    width, height = x1 - x0, y1 - y0
+    columns, rows = math.ceil(width / 10.0), math.ceil(height / 10.0)
+    pitch_x, pitch_y = width / columns, height / rows
+    layout_sha = sha256(args.def_file)
+    print(f"drc_windows: die {width:.3f} x {height:.3f} um, {columns} x {rows} windows of "
+          f"{pitch_x:.3f} x {pitch_y:.3f} um, layout {layout_sha[:12]}")
+
+    checked = {}
+    status = 0
+    for draw in args.draws:
+        name = os.path.basename(os.path.normpath(draw))
+
+        # Take only a passing drc run on the same layout
+        try:
+            report = json.load(open(os.path.join(draw, "report.json")))
+        except (OSError, ValueError) as error:
+            return fail(f"{name}: cannot read report.json: {error}")
+        drc = report.get("checks", {}).get("drc")
+        if drc is None:
+            return fail(f"{name}: the report holds no drc check")
+        if drc.get("status") != "pass":
+            print(f"drc_windows: FAIL: {name}: drc is {drc.get('status')}, not pass")
+            status = 1
+        inputs = report.get("inputs", {})
+        judged = [value for key, value in inputs.items() if key.endswith(".def")]
+        if judged != [layout_sha]:
+            return fail(f"{name}: judged another layout ({', '.join(v[:12] for v in judged) or 'no DEF'})")
+        notes = [WINDOW_NOTE.search(note) for note in drc.get("notes", [])]
+        notes = [note for note in notes if note]
+        if len(notes) != 1:
+            return fail(f"{name}: no note says how many windows the deck ran on")
+        drawn, total = int(notes[0].group(1)), int(notes[0].group(2))
+        if total != columns * rows:
+            return fail(f"{name}: the die has {total} windows, not {columns} x {rows}")
+
+        # Place each window on the one grid position whose box, grown by the
+        # deck's margin, holds all of its vias
+        files = glob.glob(os.path.join(draw, "drc", "window*.gds"))
+        if len(files) != drawn:
+            return fail(f"{name}: {len(files)} window files, but the deck ran on {drawn}")
+        placed = set()
+        for path in sorted(files):
+            layout = kdb.Layout()
+            layout.read(path)
+            top = layout.top_cell()
+            index = layout.find_layer(args.layer, 0)
+            if index is None:
+                return fail(f"{name}: {os.path.basename(path)} has no layer {args.layer}")
+            box = kdb.Region(top.begin_shapes_rec(index)).bbox()
+            if box.empty():
+                return fail(f"{name}: {os.path.basename(path)} has no shape on layer {args.layer}")
+            left, bottom = box.left * layout.dbu - x0, box.bottom * layout.dbu - y0
+            right, upper = box.right * layout.dbu - x0, box.top * layout.dbu - y0
+            fits = [(column, row) for column in range(columns) for row in range(rows)
+                    if left >= column * pitch_x - args.margin_um and right <= (column + 1) * pitch_x + args.margin_um
+                    and bottom >= row * pitch_y - args.margin_um and upper <= (row + 1) * pitch_y + args.margin_um]
+            if len(fits) != 1:
+                return fail(f"{name}: {os.path.basename(path)} spans ({left:.2f}, {bottom:.2f}) to "
+                            f"({right:.2f}, {upper:.2f}) um and fits {len(fits)} grid positions, not one")
+            placed.add(fits[0])
+        if len(placed) != drawn:
+            return fail(f"{name}: {drawn} windows place on only {len(placed)} grid positions")
+        new = placed - set(checked)
+        for window in placed:
+            checked.setdefault(window, name)
+        print(f"drc_windows: {name}: drc {drc.get('status')}, {drawn} windows, {len(new)} new, "
+              f"{len(checked)} checked so far")
+
+    # Draw the map, north row first
+    for row in reversed(range(rows)):
+        print("drc_windows: " + "".join("#" if (column, row) in checked else "." for column in range(columns)))
+    missing = columns * rows - len(checked)
+    if missing:
+        print(f"drc_windows: FAIL: {missing} of {columns * rows} windows were not checked")
+        return 1
+    if status:
+        return status
+    print(f"drc_windows: PASS: all {columns * rows} windows checked by {len(args.draws)} draws")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
