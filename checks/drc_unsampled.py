@@ -108,8 +108,9 @@ def main():
             clip_top.shapes(target).insert(region)
             shapes += region.count()
         name = f"window_{column}_{row}"
-        gds = os.path.join(args.work, f"{name}.gds")
-        report = os.path.join(args.work, f"{name}.lyrdb")
+        # Hand the deck whole paths, since it reads its report path from its own folder
+        gds = os.path.realpath(os.path.join(args.work, f"{name}.gds"))
+        report = os.path.realpath(os.path.join(args.work, f"{name}.lyrdb"))
         clip.write(gds)
 
         # Run the kit's deck on it
