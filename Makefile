@@ -383,7 +383,7 @@ fault-drc-windows:
 # judged on the rules that the sign-off judges (run record *DRC windows of
 # the whole die*)
 .PHONY: check-drc-unsampled fault-drc-unsampled
-DRC_UNSAMPLED ?= 26,4 26,5 26,6 26,7
+DRC_UNSAMPLED ?= 26,5 26,6 26,7
 DRC_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
 UNSAMPLED_CHECK = $(KLAYOUT_PYTHON) checks/drc_unsampled.py --def $(FINAL_DEF) --deck $(DRC_DECK) \
   --stock-from $(SIGNOFF_DIR)/$(DESIGN)

@@ -31,8 +31,11 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--layer", type=int, default=21, help="GDS layer that locates a window (V2)")
+    parser.add_argument("--layer", type=int, action="append",
+                        help="GDS via layer that locates a window (default V2 to V7; cells hold no V5 to V7, "
+                             "and a black-box macro no V2)")
     parser.add_argument("--margin-um", type=float, default=1.0, help="how far a window's shapes reach past its box")
+    parser.add_argument("--gap-um", type=float, default=0.1, help="how much better the chosen position must fit")
     parser.add_argument("draws", nargs="+", help="sign-off output folders of drc runs")
     args = parser.parse_args()
 
@@ -87,8 +90,7 @@ def main():
         if total != columns * rows:
             return fail(f"{name}: the die has {total} windows, not {columns} x {rows}")
 
-        # Place each window on the one grid position whose box, grown by the
-        # deck's margin, holds all of its vias
+        # Place each window on the grid position whose box its vias fit best
         files = glob.glob(os.path.join(draw, "drc", "window*.gds"))
         if len(files) != drawn:
             return fail(f"{name}: {len(files)} window files, but the deck ran on {drawn}")
@@ -97,20 +99,25 @@ def main():
             layout = kdb.Layout()
             layout.read(path)
             top = layout.top_cell()
-            index = layout.find_layer(args.layer, 0)
-            if index is None:
-                return fail(f"{name}: {os.path.basename(path)} has no layer {args.layer}")
-            box = kdb.Region(top.begin_shapes_rec(index)).bbox()
+            box = kdb.Box()
+            for layer in args.layer or [21, 25, 35, 45, 55, 65, 75]:
+                index = layout.find_layer(layer, 0)
+                if index is not None:
+                    box += kdb.Region(top.begin_shapes_rec(index)).bbox()
             if box.empty():
-                return fail(f"{name}: {os.path.basename(path)} has no shape on layer {args.layer}")
+                return fail(f"{name}: {os.path.basename(path)} has no via to locate it by")
             left, bottom = box.left * layout.dbu - x0, box.bottom * layout.dbu - y0
             right, upper = box.right * layout.dbu - x0, box.top * layout.dbu - y0
-            fits = [(column, row) for column in range(columns) for row in range(rows)
-                    if left >= column * pitch_x - args.margin_um and right <= (column + 1) * pitch_x + args.margin_um
-                    and bottom >= row * pitch_y - args.margin_um and upper <= (row + 1) * pitch_y + args.margin_um]
-            if len(fits) != 1:
+            # Rank the positions by how far the vias reach past each box
+            reach = sorted((max(column * pitch_x - left, right - (column + 1) * pitch_x,
+                                row * pitch_y - bottom, upper - (row + 1) * pitch_y), column, row)
+                           for column in range(columns) for row in range(rows))
+            fits = [(column, row) for over, column, row in reach if over <= args.margin_um]
+            if not fits or (len(reach) > 1 and reach[1][0] - reach[0][0] < args.gap_um):
                 return fail(f"{name}: {os.path.basename(path)} spans ({left:.2f}, {bottom:.2f}) to "
-                            f"({right:.2f}, {upper:.2f}) um and fits {len(fits)} grid positions, not one")
+                            f"({right:.2f}, {upper:.2f}) um, and no grid position holds it clearly "
+                            f"(reach {reach[0][0]:.2f} and {reach[1][0]:.2f} um)")
+            fits = [reach[0][1:]]
             placed.add(fits[0])
         if len(placed) != drawn:
             return fail(f"{name}: {drawn} windows place on only {len(placed)} grid positions")
