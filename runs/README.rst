@@ -111,3 +111,13 @@ that decided something is in the file named in the last column.
      - 0
      - 7,618
      - release_1_0.rst
+   * - clean-signoff-2
+     - d84d076
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS; the new DRC stand-in failed on a path, fixed in 28e5610
+     - +109.2 (all clocks)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,618
+     - signoff_clean_2.rst, drc_windows.rst

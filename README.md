@@ -43,9 +43,9 @@ estimates.
 | Die area (frozen outline) | <= 21,954.1 um2 | 21,954.1 um2 | sign-off goals |
 | Utilization at the floorplan | 52% | 52.04% (54.00% after the ECO stage) | `make check-utilization` |
 | Placed instances | about 50,000 | 47,871 (44,023 cells, 3,840 taps, 8 macros; fill left out) | final DEF |
-| DRC, LVS | no class beyond a stock block's | none; LVS passes | sign-off drc, lvs |
+| DRC, LVS | no class beyond a stock block's | none in 229 of 232 windows over 24 draws; the other 3 by an own run of the kit's deck only; LVS passes | sign-off drc, lvs; `make check-drc-windows`, `make check-drc-unsampled` |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (clean run at d84d076; 19 of 20 before the send-rule trials) | sign-off mutants |
 | Power on the workload (estimate) | | 54.67 mW at TT, 40.66 mW of it in the macros | sign-off power |
 
 The outline, frozen at RTL freeze: die 286.308 x 76.680 um, core
@@ -65,7 +65,19 @@ Release 1.0 is commit 798ef89. `make signoff THREADS=8 SIGNOFF_JOBS=12
 SIGNOFF_ARGS=--release`, run as one command from a clean checkout of that
 commit, ended `SIGNOFF PASS davangere_map: 30 passed` under the release bars,
 with its figures equal to those above, and every own check and view check passing (run record *Release
-1.0 sign-off*). Commits after it change documents only.
+1.0 sign-off*).
+
+After the release, the interface gained an exact send rule for configuration
+bundles, the testbench checks it at the end of the errors run (catching
+mutant 105), and DRC draws and an own check cover the die's windows. `make
+signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` from a clean checkout
+of commit d84d076 ended `SIGNOFF PASS davangere_map: 29 passed` with the same
+layout and the same recorded figures, and every own and view check passed,
+but the command ended with a failure of the new DRC stand-in, which handed the
+deck a relative path. Commit 28e5610 fixed it, and the stand-in and its bad
+input then passed and failed as they must on the same build; the command has
+not been run again as a whole since (run record *Clean sign-off with the
+send-rule trials*). The RTL and flow are unchanged since the release.
 
 RTL freeze: the RTL is frozen at commit 8a23fe8, with `FIFO_ENTRIES` = 16 and
 the outline above. A later RTL change needs a reason from a report, a review
@@ -91,18 +103,22 @@ Closed:
   SDC per mode, each read back by a check that fails on its bad input. The
   integration notes are *Davangere-MAP integration* in `doc/`.
 
+- DRC over the die: 24 draws of the sign-off's deck (`make drc-windows`)
+  checked 229 of the 232 windows of 10 um, all clean (run record *DRC
+  windows of the whole die*).
+- Mutant 105 is caught by the send-rule trials. Mutant 14 (an SRAM write
+  enable stuck at 1) is equivalent at the ports; the argument is in the
+  specification's verification section, and the sign-off still lists it as
+  a survivor.
+
 Open:
-- The DRC deck of the sign-off checks 47 of the die's 232 windows of 10 um
-  in a run. With further seeds on the final layout it has checked 154 of
-  232 windows, all clean; the other 78 were not checked (run record
-  *Clean sign-off from one make command*).
-- Mutant 105 (lane 1's clk_rx configuration always pending, so the unchanged
-  bundle is sent again after each acknowledge) survives. Its only effect at
-  the ports is a later arrival of a new HF_LENGTH that still lies within the
-  100 ns that *Davangere-MAP interface*, section Configuration, allows, so no
-  test of the documents can catch it. Mutant 14 (an SRAM write enable stuck at
-  1) is equivalent at the ports; the argument is in the specification's
-  verification section, and the sign-off still lists it as a survivor.
+- Three DRC windows (column 26, rows 5 to 7, beside lane 3's east SRAM) are
+  in none of the draws run, so `make check-drc-windows` fails. The kit's deck
+  run on them by `make check-drc-unsampled` finds nothing in the rules that
+  the sign-off judges, but it does not hold the SRAM's pins, so spacing to
+  them is unchecked there. The item stands in `signoff/pending`.
+- `make signoff` has not been run as one command since the fix of the DRC
+  stand-in in commit 28e5610.
 - Power on the workload is 54.67 mW against the plan's estimate of about
   30 mW, 40.66 mW of it in the macros' Liberty power and the specification's
   2 mW per macro; it is an estimate, since the SRAM has a typical view only.
