@@ -102,7 +102,6 @@ Closed:
   and FF, netlists with and without supplies, SPEF per corner and standalone
   SDC per mode, each read back by a check that fails on its bad input. The
   integration notes are *Davangere-MAP integration* in `doc/`.
-
 - DRC over the die: 24 draws of the sign-off's deck (`make drc-windows`)
   checked 229 of the 232 windows of 10 um, all clean (run record *DRC
   windows of the whole die*).
