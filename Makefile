@@ -355,7 +355,7 @@ signoff: final
 # each, until every window of the die has been checked; the seeds were chosen
 # by the windows that each draws (run record *DRC windows of the whole die*)
 .PHONY: drc-windows drc-draws check-drc-windows fault-drc-windows
-DRC_SEEDS ?= 1 2 3 4 5 6 7 9 16 21 28 30 33 39 45 47 61 62 63 71 101 103 118 126
+DRC_SEEDS ?= 1 2 3 4 5 6 7 9 16 21 28 30 33 39 45 47 61 62 63 71 101 103 118 126 237 247
 SIGNOFF_DIR ?= build/signoff
 DRC_DRAWS ?= $(SIGNOFF_DIR)/$(DESIGN) $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_DIR)/drc_seed$(seed))
 drc-draws: final
@@ -383,7 +383,7 @@ fault-drc-windows:
 # judged on the rules that the sign-off judges (run record *DRC windows of
 # the whole die*)
 .PHONY: check-drc-unsampled fault-drc-unsampled
-DRC_UNSAMPLED ?= 26,5 26,6 26,7
+DRC_UNSAMPLED ?= 26,7
 DRC_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
 UNSAMPLED_CHECK = $(KLAYOUT_PYTHON) checks/drc_unsampled.py --def $(FINAL_DEF) --deck $(DRC_DECK) \
   --stock-from $(SIGNOFF_DIR)/$(DESIGN)

@@ -5,7 +5,7 @@ DRC windows of the whole die
 The sign-off's drc runs the kit's deck on 47 of the die's 232 windows of
 10 um, and each ``--seed`` draws another 47. This record covers the draws
 that were added to check the whole die, the own check that reads them, and
-the deck run that stands in for the three windows that no draw held. Every
+the deck run that stands in for the window that no draw held. Every
 draw ran on the final layout whose DEF has the SHA-256 7a4ca2c8e6f6..., the
 DEF of the clean runs at commits 36b8ac3 and d84d076 and of the release run
 at 798ef89.
@@ -27,9 +27,11 @@ west. The check below places a window by its V2 to V7 vias instead, on the
 grid position that they fit best (the cells hold no V5 to V7, the macros no
 V2), and fails when two positions fit almost equally. With it, window46 of
 seed 118, first read as column 25, is window (26, 4). The windows that the
-seeds were picked for are therefore a little off beside the SRAMs, and three
-windows of column 26 stayed out of every draw that was run. Seeds that hold
-them were not looked for again in this session.
+seeds were picked for were therefore a little off beside the SRAMs, and three
+windows of column 26 stayed out of the first 24 draws. Seeds 231 to 320 were
+then read with the new placement: seed 247 holds (26, 5) and seeds 237, 246
+and 256 hold (26, 6), but none holds (26, 7), which lies in the north-east
+corner of the SRAM's column.
 
 Draws
 =====
@@ -37,7 +39,7 @@ Draws
 ``make drc-windows`` runs the draws of ``DRC_SEEDS`` and then
 ``make check-drc-windows`` (checks/drc_windows.py). The check takes only
 passing drc runs on the final layout's DEF, places each window file on the
-grid and fails while any window is unchecked. Its output on the 24 draws
+grid and fails while any window is unchecked. Its output on the 26 draws
 (the default draw of the clean run at d84d076, seeds 1 to 5 from the clean
 build of 36b8ac3 and the others from the release build of 798ef89, each with
 ``PASS  drc  3 of 3 items passed``)::
@@ -68,21 +70,23 @@ build of 36b8ac3 and the others from the release build of 798ef89, each with
    drc_windows: drc_seed103: drc pass, 47 windows, 1 new, 225 checked so far
    drc_windows: drc_seed118: drc pass, 47 windows, 3 new, 228 checked so far
    drc_windows: drc_seed126: drc pass, 47 windows, 1 new, 229 checked so far
+   drc_windows: drc_seed237: drc pass, 47 windows, 1 new, 230 checked so far
+   drc_windows: drc_seed247: drc pass, 47 windows, 1 new, 231 checked so far
    drc_windows: ##########################.##
-   drc_windows: ##########################.##
-   drc_windows: ##########################.##
    drc_windows: #############################
    drc_windows: #############################
    drc_windows: #############################
    drc_windows: #############################
    drc_windows: #############################
-   drc_windows: FAIL: 3 of 232 windows were not checked
+   drc_windows: #############################
+   drc_windows: #############################
+   drc_windows: FAIL: 1 of 232 windows were not checked
 
 Columns count from the west edge, rows from the south edge, and the map shows
-the north row first. The three windows left are column 26, rows 5 to 7.
+the north row first. The window left is column 26, row 7.
 
-Stand-in for the three windows
-==============================
+Stand-in for the last window
+============================
 
 ``make check-drc-unsampled`` (checks/drc_unsampled.py, inside ``make
 signoff``) cuts each listed window from the final GDS with every shape
@@ -115,7 +119,8 @@ unchecked) and on a layout that no draw judged.
 Open
 ====
 
-Three windows (column 26, rows 5 to 7) were checked only by the stand-in, not
-by the sign-off's deck, and the stand-in leaves out the SRAM's pins. They stay
-in signoff/pending, and ``make check-drc-windows`` fails until a draw
-holds them.
+Window (26, 7) was checked only by the stand-in, not by the sign-off's deck,
+and the stand-in leaves out the SRAM's pins. It stays in signoff/pending, and
+``make check-drc-windows`` fails until a draw holds it. ``make
+check-drc-unsampled`` now lists that window alone; the run quoted above, with
+four windows, was made before seeds 237 and 247 were drawn.

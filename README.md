@@ -43,7 +43,7 @@ estimates.
 | Die area (frozen outline) | <= 21,954.1 um2 | 21,954.1 um2 | sign-off goals |
 | Utilization at the floorplan | 52% | 52.04% (54.00% after the ECO stage) | `make check-utilization` |
 | Placed instances | about 50,000 | 47,871 (44,023 cells, 3,840 taps, 8 macros; fill left out) | final DEF |
-| DRC, LVS | no class beyond a stock block's | none in 229 of 232 windows over 24 draws; the other 3 by an own run of the kit's deck only; LVS passes | sign-off drc, lvs; `make check-drc-windows`, `make check-drc-unsampled` |
+| DRC, LVS | no class beyond a stock block's | none in 231 of 232 windows over 26 draws; the last one by an own run of the kit's deck only; LVS passes | sign-off drc, lvs; `make check-drc-windows`, `make check-drc-unsampled` |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (clean run at d84d076; 19 of 20 before the send-rule trials) | sign-off mutants |
 | Power on the workload (estimate) | | 54.67 mW at TT, 40.66 mW of it in the macros | sign-off power |
@@ -102,8 +102,8 @@ Closed:
   and FF, netlists with and without supplies, SPEF per corner and standalone
   SDC per mode, each read back by a check that fails on its bad input. The
   integration notes are *Davangere-MAP integration* in `doc/`.
-- DRC over the die: 24 draws of the sign-off's deck (`make drc-windows`)
-  checked 229 of the 232 windows of 10 um, all clean (run record *DRC
+- DRC over the die: 26 draws of the sign-off's deck (`make drc-windows`)
+  checked 231 of the 232 windows of 10 um, all clean (run record *DRC
   windows of the whole die*).
 - Mutant 105 is caught by the send-rule trials. Mutant 14 (an SRAM write
   enable stuck at 1) is equivalent at the ports; the argument is in the
@@ -111,11 +111,11 @@ Closed:
   a survivor.
 
 Open:
-- Three DRC windows (column 26, rows 5 to 7, beside lane 3's east SRAM) are
-  in none of the draws run, so `make check-drc-windows` fails. The kit's deck
-  run on them by `make check-drc-unsampled` finds nothing in the rules that
-  the sign-off judges, but it does not hold the SRAM's pins, so spacing to
-  them is unchecked there. The item stands in `signoff/pending`.
+- One DRC window (column 26, row 7, beside lane 3's east SRAM) is in none
+  of the draws run, so `make check-drc-windows` fails. The kit's deck run on
+  it by `make check-drc-unsampled` finds nothing in the rules that the
+  sign-off judges, but it does not hold the SRAM's pins, so spacing to them
+  is unchecked there. The item stands in `signoff/pending`.
 - `make signoff` has not been run as one command since the fix of the DRC
   stand-in in commit 28e5610.
 - Power on the workload is 54.67 mW against the plan's estimate of about
