@@ -28,7 +28,7 @@ grid position that they fit best (the cells hold no V5 to V7, the macros no
 V2), and fails when two positions fit almost equally. With it, window46 of
 seed 118, first read as column 25, is window (26, 4). The windows that the
 seeds were picked for were therefore a little off beside the SRAMs, and three
-windows of column 26 stayed out of the first 24 draws. Seeds 231 to 320 were
+windows of column 26 stayed out of the first 24 draws. Seeds 231 to 328 were
 then read with the new placement: seed 247 holds (26, 5) and seeds 237, 246
 and 256 hold (26, 6), but none holds (26, 7), which lies in the north-east
 corner of the SRAM's column.
