@@ -385,17 +385,24 @@ fault-drc-windows:
 .PHONY: check-drc-unsampled fault-drc-unsampled
 DRC_UNSAMPLED ?= 26,7
 DRC_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
+# The SRAM has no GDS: its pins are drawn from its LEF, as the sign-off's draws hold them
 UNSAMPLED_CHECK = $(KLAYOUT_PYTHON) checks/drc_unsampled.py --def $(FINAL_DEF) --deck $(DRC_DECK) \
-  --stock-from $(SIGNOFF_DIR)/$(DESIGN)
+  --stock-from $(SIGNOFF_DIR)/$(DESIGN) --macro-lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt
 check-drc-unsampled:
 	$(UNSAMPLED_CHECK) $(addprefix --window ,$(DRC_UNSAMPLED)) --gds $(B)/final/final.gds --work $(CHECK_DIR)/drc_unsampled
 
 SLIVER_WINDOW = 26,5
+PIN_WINDOW = 26,7
 fault-drc-unsampled:
 	@mkdir -p $(CHECK_FAULTS)
 	$(KLAYOUT_PYTHON) tests/cases/drc_unsampled/m3_sliver.py $(B)/final/final.gds $(CHECK_FAULTS)/m3_sliver.gds
 	$(call expect_failure,drc_unsampled_m3_sliver,tests/cases/drc_unsampled/m3_sliver.py,\
 	  $(UNSAMPLED_CHECK) --window $(SLIVER_WINDOW) --gds $(CHECK_FAULTS)/m3_sliver.gds --work $(CHECK_FAULTS)/drc_unsampled)
+	$(KLAYOUT_PYTHON) tests/cases/drc_unsampled/m4_near_sram_pin.py $(B)/final/final.gds $(FINAL_DEF) \
+	  $(CHECK_FAULTS)/m4_near_sram_pin.gds
+	$(call expect_failure,drc_unsampled_m4_near_sram_pin,tests/cases/drc_unsampled/m4_near_sram_pin.py,\
+	  $(UNSAMPLED_CHECK) --window $(PIN_WINDOW) --gds $(CHECK_FAULTS)/m4_near_sram_pin.gds --work $(CHECK_FAULTS)/drc_unsampled_pin)
 
 # Static drop by metal and via level on the final layout, a diagnosis of the
 # power grid; sign-off judges the drop limit
