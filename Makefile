@@ -367,7 +367,7 @@ drc-draws: final
 	done; exit $$status
 
 drc-windows: drc-draws
-	$(MAKE) --no-print-directory check-drc-windows
+	$(MAKE) --no-print-directory check-drc-windows compare-drc-unsampled fault-drc-unsampled-compare
 
 check-drc-windows:
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --def $(FINAL_DEF) $(DRC_DRAWS)
@@ -403,6 +403,20 @@ fault-drc-unsampled:
 	  $(CHECK_FAULTS)/m4_near_sram_pin.gds
 	$(call expect_failure,drc_unsampled_m4_near_sram_pin,tests/cases/drc_unsampled/m4_near_sram_pin.py,\
 	  $(UNSAMPLED_CHECK) --window $(PIN_WINDOW) --gds $(CHECK_FAULTS)/m4_near_sram_pin.gds --work $(CHECK_FAULTS)/drc_unsampled_pin)
+
+# The stand-in against the draws on every drawn window that holds an SRAM's
+# pins: the deck's markers by rule and the markers listed must be equal
+.PHONY: compare-drc-unsampled fault-drc-unsampled-compare
+COMPARE_CHECK = $(KLAYOUT_PYTHON) checks/drc_unsampled_compare.py --def $(FINAL_DEF) --stand-in '$(UNSAMPLED_CHECK)' \
+  --macro-lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef --jobs 4
+compare-drc-unsampled:
+	$(COMPARE_CHECK) --gds $(B)/final/final.gds --work $(CHECK_DIR)/drc_unsampled_compare $(DRC_DRAWS)
+
+# The bad input: the GDS with the M3 sliver in window 26,5, against the draw of seed 247, which holds that window
+fault-drc-unsampled-compare: fault-drc-unsampled
+	$(call expect_failure,drc_unsampled_compare,tests/cases/drc_unsampled/compare_sliver.txt,\
+	  $(COMPARE_CHECK) --gds $(CHECK_FAULTS)/m3_sliver.gds --work $(CHECK_FAULTS)/drc_unsampled_compare \
+	  $(SIGNOFF_DIR)/drc_seed247)
 
 # Static drop by metal and via level on the final layout, a diagnosis of the
 # power grid; sign-off judges the drop limit
