@@ -212,9 +212,9 @@ WORKLOAD_LOG ?= $(CHECK_DIR)/workload/workload.log
 RESET_MIN_NS = 200
 
 .PHONY: checks check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
-  check-lane-latency check-scan-shift check-four-state check-drc-unsampled
+  check-lane-latency check-scan-shift check-four-state
 checks: check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
-  check-lane-latency check-scan-shift check-four-state check-drc-unsampled
+  check-lane-latency check-scan-shift check-four-state
 
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)
@@ -287,9 +287,8 @@ check-faults: own-check-faults-placed
 own-check-faults: own-check-faults-placed own-check-faults-routed
 own-check-faults-placed: fault-utilization fault-lane-latency fault-scan-shift fault-four-state
 	@echo "utilization, lane_latency, scan_shift and four_state failed on their bad inputs, as they must"
-own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fault-vt-share fault-drc-windows \
-  fault-drc-unsampled
-	@echo "clock_tree, clock_slew, hold_buffers, vt_share, drc_windows and drc_unsampled failed on their bad inputs, as they must"
+own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fault-vt-share fault-drc-windows
+	@echo "clock_tree, clock_slew, hold_buffers, vt_share and drc_windows failed on their bad inputs, as they must"
 
 fault-clock-tree:
 	@mkdir -p $(CHECK_FAULTS)
@@ -355,7 +354,7 @@ signoff: final
 # each, until every window of the die has been checked; the seeds were chosen
 # by the windows that each draws (run record *DRC windows of the whole die*)
 .PHONY: drc-windows drc-draws check-drc-windows fault-drc-windows
-DRC_SEEDS ?= 1 2 3 4 5 6 7 9 16 21 28 30 33 39 45 47 61 62 63 71 101 103 118 126 237 247
+DRC_SEEDS ?= 1 2 3 4 5 6 7 9 16 21 28 30 33 39 45 47 61 62 63 71 101 103 118 126 237 247 474
 SIGNOFF_DIR ?= build/signoff
 DRC_DRAWS ?= $(SIGNOFF_DIR)/$(DESIGN) $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_DIR)/drc_seed$(seed))
 drc-draws: final
@@ -379,11 +378,13 @@ fault-drc-windows:
 	$(call expect_failure,drc_windows_other_layout,tests/cases/drc_windows/other_layout.txt,\
 	  $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(B)/detail_place/detail_place.def $(DRC_DRAWS))
 
-# The kit's deck on the windows that no draw of the sign-off ever holds,
-# judged on the rules that the sign-off judges (run record *DRC windows of
-# the whole die*)
+# The kit's deck on windows that no draw of DRC_SEEDS holds, judged on the
+# rules that the sign-off judges (run record *DRC windows of the whole die*).
+# The draws now hold every window of the final layout, so no window is
+# listed; the target fails without one. Its bad inputs run in make
+# drc-windows, where the comparison with the draws needs them.
 .PHONY: check-drc-unsampled fault-drc-unsampled
-DRC_UNSAMPLED ?= 26,7
+DRC_UNSAMPLED ?=
 DRC_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
 # The SRAM has no GDS: its pins are drawn from its LEF, as the sign-off's draws hold them
 UNSAMPLED_CHECK = $(KLAYOUT_PYTHON) checks/drc_unsampled.py --def $(FINAL_DEF) --deck $(DRC_DECK) \

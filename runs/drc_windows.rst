@@ -4,11 +4,11 @@ DRC windows of the whole die
 
 The sign-off's drc runs the kit's deck on 47 of the die's 232 windows of
 10 um, and each ``--seed`` draws another 47. This record covers the draws
-that were added to check the whole die, the own check that reads them, and
-the deck run that stands in for the window that no draw held. Every
-draw ran on the final layout whose DEF has the SHA-256 7a4ca2c8e6f6..., the
-DEF of the clean runs at commits 36b8ac3 and d84d076 and of the release run
-at 798ef89.
+that were added to check the whole die, the own check that reads them, the
+own deck run that stood in for the last window until a draw held it, and
+the comparison of that stand-in with the draws. Every draw ran on the final
+layout whose DEF has the SHA-256 7a4ca2c8e6f6..., the DEF of the clean runs
+at commits 36b8ac3 and d84d076 and of the release run at 798ef89.
 
 Choosing the seeds
 ==================
@@ -33,16 +33,24 @@ then read with the new placement: seed 247 holds (26, 5) and seeds 237, 246
 and 256 hold (26, 6), but none holds (26, 7), which lies in the north-east
 corner of the SRAM's column.
 
+The draws do not pick windows with equal chance. Of the 249 seeds from 231
+to 479 read this way, the window (27, 2) was in 107, while windows at
+the north and south edges and over the SRAMs were in a few: (26, 7), (28,
+7) and (11, 0) in one each. Seeds 329 to 479 were read six at a time, one
+thread each, until seed 474 held (26, 7); it was then run in full with
+``-j 4`` and passed (``PASS  drc  3 of 3 items passed, 666 s``).
+
 Draws
 =====
 
 ``make drc-windows`` runs the draws of ``DRC_SEEDS`` and then
-``make check-drc-windows`` (checks/drc_windows.py). The check takes only
-passing drc runs on the final layout's DEF, places each window file on the
-grid and fails while any window is unchecked. Its output on the 26 draws
-(the default draw of the clean run at d84d076, seeds 1 to 5 from the clean
-build of 36b8ac3 and the others from the release build of 798ef89, each with
-``PASS  drc  3 of 3 items passed``)::
+``make check-drc-windows`` (checks/drc_windows.py), the comparison below and
+its bad input. The check takes only passing drc runs on the final layout's
+DEF, places each window file on the grid and fails while any window is
+unchecked. Its output on the 28 draws (the default draw of the clean run at
+d84d076, seeds 1 to 5 from the clean build of 36b8ac3 and the other 22 seeds
+from the release build of 798ef89, each with ``PASS  drc  3 of 3 items
+passed``)::
 
    drc_windows: die 286.308 x 76.680 um, 29 x 8 windows of 9.873 x 9.585 um, layout 7a4ca2c8e6f6
    drc_windows: davangere_map: drc pass, 47 windows, 47 new, 47 checked so far
@@ -72,7 +80,7 @@ build of 36b8ac3 and the others from the release build of 798ef89, each with
    drc_windows: drc_seed126: drc pass, 47 windows, 1 new, 229 checked so far
    drc_windows: drc_seed237: drc pass, 47 windows, 1 new, 230 checked so far
    drc_windows: drc_seed247: drc pass, 47 windows, 1 new, 231 checked so far
-   drc_windows: ##########################.##
+   drc_windows: drc_seed474: drc pass, 47 windows, 1 new, 232 checked so far
    drc_windows: #############################
    drc_windows: #############################
    drc_windows: #############################
@@ -80,47 +88,85 @@ build of 36b8ac3 and the others from the release build of 798ef89, each with
    drc_windows: #############################
    drc_windows: #############################
    drc_windows: #############################
-   drc_windows: FAIL: 1 of 232 windows were not checked
+   drc_windows: #############################
+   drc_windows: PASS: all 232 windows checked by 28 draws
 
 Columns count from the west edge, rows from the south edge, and the map shows
-the north row first. The window left is column 26, row 7.
+the north row first. Every draw passed, so no window of the die holds a
+marker of a rule that the sign-off judges. The check fails on the sign-off's
+default draw alone (185 windows unchecked) and on a layout that no draw
+judged (``make fault-drc-windows``).
 
-Stand-in for the last window
-============================
+Stand-in for unsampled windows
+==============================
 
-``make check-drc-unsampled`` (checks/drc_unsampled.py, inside ``make
-signoff``) cuts each listed window from the final GDS with every shape
-that touches the window grown by 1 um, as the sign-off's window files hold
-them, runs the kit's KLayout deck on it, and counts the markers inside the
-window by rule. It fails on any marker of a rule outside the twelve whose
-markers the sign-off's default draw lists and does not judge.
+Before seed 474 was found, window (26, 7) was checked by an own run of the
+kit's deck only: ``make check-drc-unsampled`` (checks/drc_unsampled.py)
+cuts each listed window from the final GDS with every shape that touches
+the window grown by 1 um, as the sign-off's window files hold them, runs the
+kit's KLayout deck on it, and counts the markers inside the window by rule.
+It fails on any marker of a rule outside the twelve whose markers the
+sign-off's default draw lists and does not judge. It ran inside ``make
+signoff`` from commit d84d076 until the draws held every window; it now
+lists no window and is no longer part of ``make signoff``.
 
-On window (27, 2), which seed 6 drew, it found the same 437 markers in the
-same eight unjudged rules inside the window as the sign-off's draw. On window
-(26, 4), which seed 118 drew, it found 145 markers in three unjudged rules,
-where the draw found those 145 and 25 more of M4.S.2 and M4.S.3, which the
-sign-off also does not judge. The draw holds the SRAM's LEF pins as shapes, and
-the cut from the final GDS does not, so the stand-in does not check spacing
-to the macro's pins. That is a weakness of the stand-in beside every SRAM.
+The first form cut its windows from the final GDS alone, where the SRAM is
+an empty abstract. The sign-off's draws hold the SRAM as its LEF pins (its
+note: "black boxes with no layout, taken as their LEF pins"). On window
+(26, 4), which seed 118 drew, that form found 145 markers where the draw's
+deck found those and 25 more of M4.S.2 and M4.S.3, so spacing to the SRAM's
+pins went unchecked. Commit 182c4bc mended it: the stand-in now places each
+macro's LEF pin shapes from the DEF into the cut, and leaves out a marker
+of the pins' layer that touches those pins only. Those markers lie between
+the abstract's own signal pins and its supply pins, 24 nm apart in the
+LEF, and the sign-off's list of markers leaves them out too: the 25 markers
+of (26, 4) are in the window's deck report of seed 118 and not in its
+violations list. A wire of the layout next to a pin still gives a marker on
+the wire, which counts.
 
-In the clean build of d84d076, after the fix of commit 28e5610 (the deck wrote
-no report under a relative path, and the check failed for it)::
+Its bad inputs: a 20 nm square of M3 in window (26, 5) fails it with
+``drc_unsampled: FAIL: window_26_5: 1 markers of M3.A.1``; an M4 wire
+16 nm from a supply pin of lane 3's east SRAM in window (26, 7), placed more
+than 100 nm from every M4 shape of the GDS, fails it with
+``drc_unsampled: FAIL: window_26_7: 1 markers of M4.S.1``. The first form,
+without the pins, passed that wire.
 
-   drc_unsampled: window_26_5 (256.690, 47.925) to (266.563, 57.510) um, 19582 shapes, 258 rules run, 151 markers in unjudged rules
-   drc_unsampled: window_26_6 (256.690, 57.510) to (266.563, 67.095) um, 19004 shapes, 258 rules run, 101 markers in unjudged rules
-   drc_unsampled: window_26_7 (256.690, 67.095) to (266.563, 76.680) um, 11661 shapes, 258 rules run, 73 markers in unjudged rules
+Comparison with the draws
+=========================
 
-That run listed (26, 4) as well and passed all four windows. Its bad input, a
-20 nm square of M3 in window (26, 5), failed it with
-``drc_unsampled: FAIL: window_26_5: 1 markers of M3.A.1``. The check on
-the whole-die draws fails on the sign-off's default draw alone (185 windows
-unchecked) and on a layout that no draw judged.
+``make compare-drc-unsampled`` (checks/drc_unsampled_compare.py) finds the
+windows that hold a macro's edge pins, takes each from the first draw that
+holds it, runs the stand-in on it and requires both the deck's markers that
+reach into the window, by rule, and the markers listed (the draw's
+violations list against the stand-in's count outside the pins) to be
+equal. On the 27 draws before seed 474 (run at commit 24b7e6a's scripts on
+the clean build of d84d076), all 49 drawn windows of the 50 were equal;
+excerpt::
+
+   drc_unsampled_compare: 50 windows hold a macro's edge pins
+   drc_unsampled_compare: 49 of them drawn; not drawn: [(26, 7)]
+     window         draw   deck stand-in listed stand-in on pins
+      3,3      drc_seed2    304      304    283      283      21 same
+      5,7   davangere_map    369      369    355      355      14 same
+     24,7      drc_seed4    286      286    272      272      14 same
+     26,4    drc_seed118    170      170    145      145      25 same
+     26,5    drc_seed247    177      177    151      151      26 same
+     26,6    drc_seed237    126      126    101      101      25 same
+   drc_unsampled_compare: PASS: the stand-in found the draws' markers in all 49 windows
+
+and on seed 474 alone, which holds eight of them, window (26, 7) among them::
+
+     26,7    drc_seed474     87       87     73       73      14 same
+   drc_unsampled_compare: PASS: the stand-in found the draws' markers in all 8 windows
+
+So the stand-in's earlier result on (26, 7), nothing in a judged rule, is
+the draw's. The comparison's bad input, the GDS with the M3 square in
+(26, 5) against seed 247's draw, fails it with
+``drc_unsampled_compare:   M3.A.1: draw 0, stand-in 1``.
 
 Open
 ====
 
-Window (26, 7) was checked only by the stand-in, not by the sign-off's deck,
-and the stand-in leaves out the SRAM's pins. It stays in signoff/pending, and
-``make check-drc-windows`` fails until a draw holds it. ``make
-check-drc-unsampled`` now lists that window alone; the run quoted above, with
-four windows, was made before seeds 237 and 247 were drawn.
+Nothing in this record. The draws hold every window of this layout only: a
+new layout needs its own draws, and ``make drc-windows`` fails until they
+cover it.
