@@ -79,8 +79,8 @@ views with their read-back checks (the views run).
      - 27 (13 VDD, 14 VSS), 62 supply pin rectangles
      - views run (abstract)
    * - DRC
-     - no rule beyond a stock block's in the windows checked
-     - clean sign-off and further seeds
+     - no rule beyond a stock block's in any of the 232 windows of 10 um
+     - the clean sign-off's draw and 27 further seeds
 
 The block is signed off: the clean sign-off ended SIGNOFF PASS, and the
 project's own checks passed in the same command. The open items are listed in
@@ -640,3 +640,18 @@ What you should know before you use it:
 - One mutant of the register file's configuration handshake survives the
   testbench; its only effect at the ports stays within the 100 ns that
   *Davangere-MAP interface*, section Configuration, allows.
+
+Since release 1.0
+-----------------
+
+The RTL, the flow and the layout are unchanged since release 1.0: the final
+DEF of the clean runs after it is the same file. Two of the points above
+have changed:
+
+- The sign-off's DRC deck has now judged every one of the 232 windows of
+  this layout: the default draw and 27 further seeds, all clean (run record
+  *DRC windows of the whole die*). Your chip's DRC should still run over
+  the whole macro, since the SRAM's layout is yours to merge.
+- The testbench now checks the configuration send rule of *Davangere-MAP
+  interface*, section Configuration, at the ports, and catches the mutant
+  of the configuration handshake that survived at the release.

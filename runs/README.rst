@@ -121,3 +121,13 @@ that decided something is in the file named in the last column.
      - 0
      - 7,618
      - signoff_clean_2.rst, drc_windows.rst
+   * - clean-signoff-3
+     - 45ce2e4
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, status 0; every DRC window drawn
+     - +109.2 (all clocks)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,618
+     - signoff_clean_3.rst, drc_windows.rst

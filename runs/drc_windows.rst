@@ -139,25 +139,27 @@ windows that hold a macro's edge pins, takes each from the first draw that
 holds it, runs the stand-in on it and requires both the deck's markers that
 reach into the window, by rule, and the markers listed (the draw's
 violations list against the stand-in's count outside the pins) to be
-equal. On the 27 draws before seed 474 (run at commit 24b7e6a's scripts on
-the clean build of d84d076), all 49 drawn windows of the 50 were equal;
-excerpt::
+equal. Its run on all 28 draws (the scripts of commit 45ce2e4, the final
+layout of the clean build of d84d076, 9 min with four jobs), excerpt::
 
    drc_unsampled_compare: 50 windows hold a macro's edge pins
-   drc_unsampled_compare: 49 of them drawn; not drawn: [(26, 7)]
+   drc_unsampled_compare: 50 of them drawn; not drawn: []
      window         draw   deck stand-in listed stand-in on pins
       3,3      drc_seed2    304      304    283      283      21 same
       5,7   davangere_map    369      369    355      355      14 same
+     12,4     drc_seed28    265      265    240      240      25 same
+     16,5     drc_seed63    286      286    286      286       0 same
      24,7      drc_seed4    286      286    272      272      14 same
      26,4    drc_seed118    170      170    145      145      25 same
      26,5    drc_seed247    177      177    151      151      26 same
      26,6    drc_seed237    126      126    101      101      25 same
-   drc_unsampled_compare: PASS: the stand-in found the draws' markers in all 49 windows
-
-and on seed 474 alone, which holds eight of them, window (26, 7) among them::
-
      26,7    drc_seed474     87       87     73       73      14 same
-   drc_unsampled_compare: PASS: the stand-in found the draws' markers in all 8 windows
+   drc_unsampled_compare: PASS: the stand-in found the draws' markers in all 50 windows
+
+Columns 16 and 23 hold no pin at an edge; they are listed because a supply
+pin that spans the macro is taken by its centre, and they compare equal
+with no marker on a pin. Before seed 474 was drawn, the same comparison on
+the other 27 draws found the 49 windows equal and (26, 7) not drawn.
 
 So the stand-in's earlier result on (26, 7), nothing in a judged rule, is
 the draw's. The comparison's bad input, the GDS with the M3 square in

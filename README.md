@@ -19,9 +19,12 @@ design review*). Run records are in `runs/`.
 ## Targets and results
 
 Measured on the layout that `make signoff` builds from a clean checkout of
-commit 36b8ac3 (RTL of commit 8a23fe8), by the sign-off run inside it, which
+commit 45ce2e4 (RTL of commit 8a23fe8), by the sign-off run inside it, which
 ended **SIGNOFF PASS**, and by the project's own checks in the same command
-(run record *Clean sign-off from one make command*). Figures that rest on the
+(run record *Clean sign-off with every DRC window drawn*). The layout and
+the recorded figures equal those of the clean run at 36b8ac3 (run record
+*Clean sign-off from one make command*), where the specification's figures
+come from. Figures that rest on the
 SRAM's typical-only timing view or on the specification's 2 mW per macro are
 estimates.
 
@@ -43,9 +46,9 @@ estimates.
 | Die area (frozen outline) | <= 21,954.1 um2 | 21,954.1 um2 | sign-off goals |
 | Utilization at the floorplan | 52% | 52.04% (54.00% after the ECO stage) | `make check-utilization` |
 | Placed instances | about 50,000 | 47,871 (44,023 cells, 3,840 taps, 8 macros; fill left out) | final DEF |
-| DRC, LVS | no class beyond a stock block's | none in 231 of 232 windows over 26 draws; the last one by an own run of the kit's deck only; LVS passes | sign-off drc, lvs; `make check-drc-windows`, `make check-drc-unsampled` |
+| DRC, LVS | no class beyond a stock block's | none in all 232 windows of 10 um, over the default draw and 27 seeds; LVS passes | sign-off drc, lvs; `make drc-windows` |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (clean run at d84d076; 19 of 20 before the send-rule trials) | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (19 of 20 before the send-rule trials) | sign-off mutants |
 | Power on the workload (estimate) | | 54.67 mW at TT, 40.66 mW of it in the macros | sign-off power |
 
 The outline, frozen at RTL freeze: die 286.308 x 76.680 um, core
@@ -55,29 +58,24 @@ The outline, frozen at RTL freeze: die 286.308 x 76.680 um, core
 
 The block is **signed off**. `make signoff THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_ARGS=--record`, run as one command from a clean checkout of commit
-36b8ac3 with an empty build folder, rebuilt the level to GDS through the ECO
-stage and ended `SIGNOFF PASS davangere_map: 29 passed`; every own check in it
-passed, and so did the hand-off views and their read-back checks. The
-figures above and in `runs/signoff.csv` come from that run. Later commits
-change documents and the placed-design check of CI only.
+45ce2e4 with an empty build folder, rebuilt the level to GDS through the ECO
+stage and ended `SIGNOFF PASS davangere_map: 29 passed`; every own check in
+it passed, the checks of the routed block failed on their bad inputs, and
+the hand-off views and their read-back checks passed. The command ended with status 0 (run
+record *Clean sign-off with every DRC window drawn*). The final DEF is the
+same file as in the clean run at 36b8ac3 and the release run, and the
+figures written to `runs/signoff.csv` are equal. Later commits change
+documents only.
 
 Release 1.0 is commit 798ef89. `make signoff THREADS=8 SIGNOFF_JOBS=12
 SIGNOFF_ARGS=--release`, run as one command from a clean checkout of that
 commit, ended `SIGNOFF PASS davangere_map: 30 passed` under the release bars,
-with its figures equal to those above, and every own check and view check passing (run record *Release
-1.0 sign-off*).
-
-After the release, the interface gained an exact send rule for configuration
-bundles, the testbench checks it at the end of the errors run (catching
-mutant 105), and DRC draws and an own check cover the die's windows. `make
-signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` from a clean checkout
-of commit d84d076 ended `SIGNOFF PASS davangere_map: 29 passed` with the same
-layout and the same recorded figures, and every own and view check passed,
-but the command ended with a failure of the new DRC stand-in, which handed the
-deck a relative path. Commit 28e5610 fixed it, and the stand-in and its bad
-input then passed and failed as they must on the same build; the command has
-not been run again as a whole since (run record *Clean sign-off with the
-send-rule trials*). The RTL and flow are unchanged since the release.
+with its figures equal to those above, and every own check and view check
+passing (run record *Release 1.0 sign-off*). Since the release, the RTL,
+the flow and the layout are unchanged; the interface gained an exact send
+rule for configuration bundles, which the testbench checks (catching mutant
+105), and the sign-off's DRC deck has judged every window of the die over
+28 draws.
 
 RTL freeze: the RTL is frozen at commit 8a23fe8, with `FIFO_ENTRIES` = 16 and
 the outline above. A later RTL change needs a reason from a report, a review
@@ -102,25 +100,22 @@ Closed:
   and FF, netlists with and without supplies, SPEF per corner and standalone
   SDC per mode, each read back by a check that fails on its bad input. The
   integration notes are *Davangere-MAP integration* in `doc/`.
-- DRC over the die: 26 draws of the sign-off's deck (`make drc-windows`)
-  checked 231 of the 232 windows of 10 um, all clean (run record *DRC
-  windows of the whole die*).
+- DRC over the die: the sign-off's default draw and 27 seeded draws
+  (`make drc-windows`) checked all 232 windows of 10 um, all clean. The
+  own deck run that stood in for the last window until seed 474 drew it
+  now draws the SRAM's LEF pins as the sign-off does, and equals the
+  draws on all 50 windows that hold an SRAM pin (run record *DRC windows
+  of the whole die*).
 - Mutant 105 is caught by the send-rule trials. Mutant 14 (an SRAM write
   enable stuck at 1) is equivalent at the ports; the argument is in the
   specification's verification section, and the sign-off still lists it as
   a survivor.
 
 Open:
-- One DRC window (column 26, row 7, beside lane 3's east SRAM) is in none
-  of the draws run, so `make check-drc-windows` fails. The kit's deck run on
-  it by `make check-drc-unsampled` finds nothing in the rules that the
-  sign-off judges, but it does not hold the SRAM's pins, so spacing to them
-  is unchecked there. The item stands in `signoff/pending`.
-- `make signoff` has not been run as one command since the fix of the DRC
-  stand-in in commit 28e5610.
 - Power on the workload is 54.67 mW against the plan's estimate of about
   30 mW, 40.66 mW of it in the macros' Liberty power and the specification's
   2 mW per macro; it is an estimate, since the SRAM has a typical view only.
+  No limit of the specification applies to it.
 
 ## Building and testing
 
@@ -142,6 +137,7 @@ command that names them lives in `tools/`.
 | `make ir-levels` | a diagnosis of where the static drop is spent, by metal and via level |
 | `make equiv` | equivalence of the last placed netlist with the RTL |
 | `make check-placed`, `make check-faults` | the placed design against the floorplan and scan targets, and each own check on its bad inputs |
+| `make drc-windows` | the sign-off's DRC deck on the final layout once for each seed of `DRC_SEEDS`, then the check that the draws hold every window, and the own deck run compared with the draws on every window with an SRAM pin (about 13 minutes a draw at `-j 4`) |
 | `make signoff` | rebuilds the level to GDS, runs the whole sign-off in both modes, the project's own checks with their bad inputs and the hand-off views; pin the thread count (`THREADS=8`) to repeat a layout exactly |
 | `make model-test`, `make fifo-test` | the reference model's self-checks and vector files, and the Gray FIFO at every allowed depth |
 
