@@ -429,3 +429,4 @@ ir-levels:
 
 # Hand-off views and their read-back checks
 include flow/views.mk
+include eco/eco.mk

@@ -376,7 +376,8 @@ base (n + 1) x 0x0100, so 0x0100, 0x0200, 0x0300 and 0x0400.
      - RW1C
      - clk_cfg
      - [3:0] receive status timeouts of lanes 0 to 3, [7:4] OTN status
-       timeouts of lanes 0 to 3
+       timeouts of lanes 0 to 3, [11:8] lock losses of lanes 0 to 3,
+       [15:12] clk_rx lost of lanes 0 to 3
    * - base + 0x00
      - DEPTH
      - RW
@@ -477,6 +478,16 @@ Reset values are those after the reset of the domain that holds the field.
      - 7:4
      - bit 4 + n set by a timeout of an OTN status read of lane n, cleared by
        writing 1
+     - 0
+   * - ALARM
+     - 11:8
+     - bit 8 + n set when lane n leaves LOCK for HUNT (each count of
+       RX_STATUS[15:8]), cleared by writing 1
+     - 0
+   * - ALARM
+     - 15:12
+     - bit 12 + n set when clk_rx of lane n is found lost (OTN_STATUS[15]
+       rising), cleared by writing 1
      - 0
    * - DEPTH
      - 7:0
@@ -697,6 +708,45 @@ A read therefore never hangs the port. When a lane's clk_rx has stopped, each
 read of its receive status takes 64 cycles and returns 0xFFFFFFFF with the
 ALARM bit set, and its OTN status shows clk_rx lost.
 
+Lane alarms
+===========
+
+ALARM[15:8] tells software that a lane went down without a read of each
+lane's status through its handshake. Bit 8 + n is set by every lock loss of
+lane n that RX_STATUS[15:8] counts. Bit 12 + n is set when lane n's clk_otn
+side finds its clk_rx lost, which OTN_STATUS[15] shows. Each bit stays set
+until software writes 1 to it or ``rst_cfg_n`` clears ALARM. A read returns
+ALARM[7:0] and ALARM[15:8] from the same taking edge, and bits 31:16 read 0.
+ALARM[15:8] is part of release 1.1. Release 1.0 reads these bits as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - ALARM bit reads 1, with clk_cfg at 100 MHz
+   * - RX_STATUS[15:8] of lane n counts at a clk_rxN edge
+     - Bit 8 + n in every read taken at the 5th clk_cfg edge after that
+       edge or later (6th if a synchronizer stage goes metastable), so
+       within 60 ns
+   * - OTN_STATUS[15] of lane n rises at a clk_otn edge
+     - Bit 12 + n in every read taken at the 4th clk_cfg edge after the
+       next clk_otn edge or later (5th if metastable), so within 51 ns
+
+Bit 12 + n reports a stopped clk_rx once. If ``rst_rxN_n`` is pulsed while
+the clock stays stopped, OTN_STATUS[15] falls during the reset and rises
+again after it, but the bit is not set again, because the lane has not run
+in between. After ``rst_otn_n`` a clock that is still stopped is found lost
+again and sets the bit as a new event.
+
+No reset sets a bit of ALARM[15:8], whether it comes alone or with others,
+at any phase of the clocks, and with any clk_rx running or stopped.
+``rst_rxN_n`` and ``rst_otn_n`` leave the bits as they are. ``rst_cfg_n``
+clears them, and an event from the fall of ``rst_cfg_n`` until 10 ns after
+its rise is counted in RX_STATUS or shown in OTN_STATUS but may be missing
+from ALARM. Every later event is reported. *Davangere-MAP specification*,
+section Lane alarms, shows the crossings and the resets cycle by cycle.
+
 Where requests meet
 ===================
 
@@ -755,6 +805,13 @@ Where requests meet
        the lane's only one in its frame, so no data slot depends on it.
    * - ``otn_frame`` high in several cycles in a row
      - Each such cycle is a frame pulse.
+   * - A lane event and a clearing write of the same bit of ALARM[15:8] in
+       one clk_cfg cycle
+     - The bit stays set, so no event is lost to a clear.
+   * - Two lock losses of one lane close together
+     - Each sets ALARM[8 + n] again, however close they come (18 clk_rx
+       cycles at the 16-word minimum hyperframe), so a clear between them
+       never hides the second.
    * - A timeout and a clearing write of the same ALARM bit
      - They cannot meet, because the port serves one access at a time. The
        timeout sets the bit at the end of its own read, and a clearing write
@@ -801,7 +858,9 @@ until the reset takes effect.
        HUNT. Its first comma search takes the words sampled two and three
        edges earlier. A comma found there only starts VERIFY.
    * - ``rst_cfg_n``
-     - ``cfg_ack`` and ``cfg_rdata`` are 0 and no request is taken.
+     - ``cfg_ack`` and ``cfg_rdata`` are 0 and no request is taken. ALARM
+       is cleared, and lane events in this time and up to 10 ns after the
+       rise are not reported in ALARM[15:8].
      - A request sampled at the 3rd clk_cfg edge (4th if metastable), with
        ``cfg_req`` counted as having been low.
 

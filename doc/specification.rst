@@ -809,6 +809,187 @@ and lets the FIFOs fill and drop. A stopped clk_cfg leaves the lanes running
 on their configuration. The host's view is specified in *Davangere-MAP
 interface*, section Status reads.
 
+Lane alarms
+===========
+
+Release 1.1 adds ALARM[15:8], which reports lock losses and lost clocks of
+each lane in clk_cfg (*Davangere-MAP interface*, section Lane alarms). It is
+made as an ECO on the routed database of release 1.0, so it adds a small
+amount of logic beside the existing units and changes none of their
+function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Logic
+     - Clock
+     - Function
+   * - lock-loss toggle, one per lane
+     - clk_rxN
+     - Flips at the edge at which RX_STATUS[15:8] counts. Reset only by
+       ``rst_cfg_n`` as clk_rxN sees it.
+   * - held lost level, one per lane
+     - clk_otn
+     - Rises one edge after clk_rx lost (OTN_STATUS[15]) rises. Stays high
+       until the synchronized divide-by-2 of clk_rxN changes. Reset by
+       ``rst_otn_n``.
+   * - ``u_sync_lock_loss``
+     - clk_cfg
+     - Three stages for each lane's toggle
+   * - ``u_sync_rx_lost``
+     - clk_cfg
+     - Two stages for each lane's held level
+   * - references
+     - clk_cfg
+     - The last stage of each synchronizer, one edge later. They load at
+       every edge, in reset too, and have no reset value of their own.
+   * - lane alarms
+     - clk_cfg
+     - ALARM[15:8]. At each edge a bit takes its old value without the
+       clearing write, OR its event. Reset by ``rst_cfg_n``.
+   * - alarm reply
+     - clk_cfg
+     - ALARM[15:8] loaded at the taking edge of a read of ALARM, 0 at other
+       edges. ``cfg_rdata[15:8]`` is the OR of the register file's read data
+       and this register.
+
+A lock-loss event is a change of the synchronized toggle against its
+reference. A lost-clock event is a rise of the synchronized held level
+against its reference. An event and a clearing write of the same bit in one
+cycle leave the bit set. There are 52 new flip-flops: 4 in clk_rx, 4 in
+clk_otn and 44 in clk_cfg.
+
+Event to bit
+------------
+
+Cycle by cycle, with C1 the first clk_cfg edge after the far end's edge that
+samples the new value cleanly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge
+     - Lock loss of lane n
+     - clk_rx of lane n lost
+   * - far end
+     - R1 (clk_rxN): RX_STATUS[15:8] counts and the toggle flips
+     - O1 (clk_otn): the held level rises, one edge after OTN_STATUS[15]
+   * - C1
+     - stage 0 takes the new toggle
+     - stage 0 takes the held level
+   * - C2
+     - stage 1
+     - stage 1, which differs from the reference
+   * - C3
+     - stage 2, which differs from the reference
+     - the bit is set
+   * - C4
+     - the bit is set
+     - a read taken here returns 1
+   * - C5
+     - a read taken here returns 1
+     -
+
+A metastable stage 0 moves every row after it by one edge. The bound is
+therefore one clk_rxN cycle plus five clk_cfg cycles (60 ns) for a lock loss
+and one clk_otn cycle plus five clk_cfg cycles (51 ns) for a lost clock.
+
+Two lock losses come at least 18 clk_rxN cycles apart (36.6 ns): LOCK needs
+a verified comma at the 16-word minimum hyperframe. Each toggle value then
+stays for at least three clk_cfg edges, two of them clean, so stage 0 takes
+every value and no loss is missed while its bit is clear. This holds for any
+clk_cfg period up to 18 ns. Because the event is the change against the
+reference and not the level, a clear between two losses never hides the
+second.
+
+Resets
+------
+
+No reset moves a far-end value in a way that the clk_cfg end could take for
+an event, except ``rst_cfg_n`` itself, which holds the clk_cfg end at the
+same time:
+
+- ``rst_rxN_n`` does not touch the toggle. It returns the front to HUNT
+  without a count, so no toggle flips. It holds the clk_otn side's lost
+  counter at zero, so OTN_STATUS[15] may fall and, with the clock still
+  stopped, rise again 32 clk_otn cycles after the release. The held level
+  keeps its value through both, because the divide-by-2 does not move.
+- ``rst_otn_n`` clears the held level. A fall is never an event. With the
+  clock still stopped, clk_rx lost rises 32 clk_otn cycles after the clk_otn
+  logic runs again (at least 32 ns after the pin rises) and the held level
+  follows, which is the new event that the interface asks for. The clk_cfg
+  end is not held by ``rst_otn_n``, so no race between two synchronizers
+  decides whether it is seen.
+- ``rst_cfg_n`` resets the toggles through the lanes' own synchronizers of
+  the pin and holds the clk_cfg end. The table below shows the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Time after the pin falls
+     - What happens
+   * - 4.1 to 8.1 ns (3rd or 4th clk_rxN edge)
+     - Each toggle that was 1 goes to 0, if its clk_rx runs
+   * - 20 to 40 ns (3rd or 4th clk_cfg edge)
+     - The register file is in reset. ALARM is cleared and held at 0.
+   * - the 4th clk_cfg edge after the toggle moved, or later
+     - The move would set the bit here. That edge is at or after the 4th
+       clk_cfg edge after the fall, so the reset holds the bit at 0.
+   * - every edge in reset
+     - Each reference loads the last stage of its synchronizer
+   * - 20 to 40 ns after the rise (3rd or 4th clk_cfg edge)
+     - The register file runs again. Each reference equals its stage, so
+       no change is seen.
+
+The three-stage toggle synchronizer is what makes this order safe: the
+move reaches the compare no earlier than the 4th clk_cfg edge after the
+fall, where the reset has taken effect even when its first stage went
+metastable. A clk_rx that is stopped through the reset keeps its toggle, and
+the reference loads the synchronized value of that toggle, so the release
+shows no change. The same holds for a high held level.
+
+A toggle leaves reset 4.1 to 8.1 ns after the rise. A loss counted after
+that flips it, and the flip reaches the compare at or after the 4th clk_cfg
+edge after the rise, where the register file runs. A held level that rises
+more than one clk_cfg cycle after the rise is taken by stage 0 no earlier
+than the 2nd clk_cfg edge after the rise, so its bit is set no earlier than
+the 4th, where the register file runs too. Events from the fall of ``rst_cfg_n``
+until 10 ns after its rise may therefore be missing from ALARM, and every
+later event is reported. The interface states this window. Losses before
+the fall are cleared with the rest of ALARM.
+
+A reset that lasts at least the minimum length (section Minimum reset
+length) with every clock running behaves as above. If clk_rxN stops during
+a ``rst_cfg_n`` pulse after its synchronizer has taken the low pin and runs
+again after the release, the toggle goes to 0 late and a toggle that held 1
+sets bit 8 + n. The minimum length rule excludes this case, because the
+reset must be held for 200 ns after the clock returns.
+
+Every new flip-flop but the references is reset, and each reference loads a
+reset value within three clk_cfg edges of the reset, so no ALARM bit is
+unknown after reset in a four-state simulation.
+
+As an ECO
+---------
+
+The logic is added to the routed database of release 1.0 by a script
+(``eco/lane_alarms.tcl``). The patched RTL is synthesized with the release's
+script, and the script copies the fan-in cones of the new flip-flops and of
+``cfg_rdata[15:8]`` from that netlist into the database. It places the new
+cells in free sites, where no existing cell moves. Each new flip-flop is
+clocked from the nearest leaf of its own clock's tree that no clock gate
+controls. Near the receive fronts most clk_rx leaves feed FIFO entries
+behind their gates, which open once in 64 cycles in LOCK and never in HUNT,
+so a flip-flop on such a leaf would miss the one-cycle event. The script
+checks each leaf's gating and its slew against the 80 ps limit before it
+connects the clock. Each new flip-flop joins its domain's scan chain where
+the chain passes nearest (the lane's clk_rx chain, the lane's clk_otn chain,
+chain 9 for clk_cfg). The changed nets are routed again, and the release's
+ECO repair step then repairs, fills and writes the views.
+
 Floorplan
 =========
 
@@ -1137,7 +1318,7 @@ tap that clocks them is brought level with the lane taps instead.
 Crossings
 ---------
 
-The crossings are of five kinds:
+The crossings are of six kinds:
 
 - Gray pointers through synchronizers, three stages into clk_otn and two into
   clk_rx,
@@ -1145,6 +1326,8 @@ The crossings are of five kinds:
 - configuration and status by toggle handshakes with held data, three stages
   into clk_otn and two into clk_rx and clk_cfg,
 - loss of signal, lock state and the clk_rx toggle as synchronized levels,
+- from release 1.1, each lane's lock-loss toggle (three stages) and held
+  lost level (two stages) into clk_cfg,
 - resets through reset synchronizers.
 
 Every crossing, and every reset pin to its synchronizer's first stage, is
