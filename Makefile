@@ -366,7 +366,7 @@ drc-draws: final
 	done; exit $$status
 
 drc-windows: drc-draws
-	$(MAKE) --no-print-directory check-drc-windows compare-drc-unsampled fault-drc-unsampled-compare
+	$(MAKE) --no-print-directory check-drc-windows
 
 check-drc-windows:
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --def $(FINAL_DEF) $(DRC_DRAWS)
@@ -377,47 +377,6 @@ fault-drc-windows:
 	  $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(FINAL_DEF) $(SIGNOFF_DIR)/$(DESIGN))
 	$(call expect_failure,drc_windows_other_layout,tests/cases/drc_windows/other_layout.txt,\
 	  $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(B)/detail_place/detail_place.def $(DRC_DRAWS))
-
-# The kit's deck on windows that no draw of DRC_SEEDS holds, judged on the
-# rules that the sign-off judges (run record *DRC windows of the whole die*).
-# The draws now hold every window of the final layout, so no window is
-# listed; the target fails without one. Its bad inputs run in make
-# drc-windows, where the comparison with the draws needs them.
-.PHONY: check-drc-unsampled fault-drc-unsampled
-DRC_UNSAMPLED ?=
-DRC_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
-# The SRAM has no GDS: its pins are drawn from its LEF, as the sign-off's draws hold them
-UNSAMPLED_CHECK = $(KLAYOUT_PYTHON) checks/drc_unsampled.py --def $(FINAL_DEF) --deck $(DRC_DECK) \
-  --stock-from $(SIGNOFF_DIR)/$(DESIGN) --macro-lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
-  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt
-check-drc-unsampled:
-	$(UNSAMPLED_CHECK) $(addprefix --window ,$(DRC_UNSAMPLED)) --gds $(B)/final/final.gds --work $(CHECK_DIR)/drc_unsampled
-
-SLIVER_WINDOW = 26,5
-PIN_WINDOW = 26,7
-fault-drc-unsampled:
-	@mkdir -p $(CHECK_FAULTS)
-	$(KLAYOUT_PYTHON) tests/cases/drc_unsampled/m3_sliver.py $(B)/final/final.gds $(CHECK_FAULTS)/m3_sliver.gds
-	$(call expect_failure,drc_unsampled_m3_sliver,tests/cases/drc_unsampled/m3_sliver.py,\
-	  $(UNSAMPLED_CHECK) --window $(SLIVER_WINDOW) --gds $(CHECK_FAULTS)/m3_sliver.gds --work $(CHECK_FAULTS)/drc_unsampled)
-	$(KLAYOUT_PYTHON) tests/cases/drc_unsampled/m4_near_sram_pin.py $(B)/final/final.gds $(FINAL_DEF) \
-	  $(CHECK_FAULTS)/m4_near_sram_pin.gds
-	$(call expect_failure,drc_unsampled_m4_near_sram_pin,tests/cases/drc_unsampled/m4_near_sram_pin.py,\
-	  $(UNSAMPLED_CHECK) --window $(PIN_WINDOW) --gds $(CHECK_FAULTS)/m4_near_sram_pin.gds --work $(CHECK_FAULTS)/drc_unsampled_pin)
-
-# The stand-in against the draws on every drawn window that holds an SRAM's
-# pins: the deck's markers by rule and the markers listed must be equal
-.PHONY: compare-drc-unsampled fault-drc-unsampled-compare
-COMPARE_CHECK = $(KLAYOUT_PYTHON) checks/drc_unsampled_compare.py --def $(FINAL_DEF) --stand-in '$(UNSAMPLED_CHECK)' \
-  --macro-lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef --jobs 4
-compare-drc-unsampled:
-	$(COMPARE_CHECK) --gds $(B)/final/final.gds --work $(CHECK_DIR)/drc_unsampled_compare $(DRC_DRAWS)
-
-# The bad input: the GDS with the M3 sliver in window 26,5, against the draw of seed 247, which holds that window
-fault-drc-unsampled-compare: fault-drc-unsampled
-	$(call expect_failure,drc_unsampled_compare,tests/cases/drc_unsampled/compare_sliver.txt,\
-	  $(COMPARE_CHECK) --gds $(CHECK_FAULTS)/m3_sliver.gds --work $(CHECK_FAULTS)/drc_unsampled_compare \
-	  $(SIGNOFF_DIR)/drc_seed247)
 
 # Static drop by metal and via level on the final layout, a diagnosis of the
 # power grid; sign-off judges the drop limit

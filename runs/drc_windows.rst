@@ -100,6 +100,12 @@ judged (``make fault-drc-windows``).
 Stand-in for unsampled windows
 ==============================
 
+The stand-in and its comparison were removed from the project for release
+1.1, because the sign-off's own draws now hold every window and the project
+writes no copy of a sign-off check. The text below records what they did
+while they stood in, and ``make drc-windows`` keeps the draws and their
+check of the windows.
+
 Before seed 474 was found, window (26, 7) was checked by an own run of the
 kit's deck only: ``make check-drc-unsampled`` (checks/drc_unsampled.py)
 cuts each listed window from the final GDS with every shape that touches
