@@ -207,6 +207,9 @@ SIM_INPUTS = $(SIM_CELLS) $(addprefix --model ,$(CHECK_MODELS))
 SCAN_NETLISTS ?= $(B)/scan_stitch/scan_stitch.v $(wildcard $(B)/final/final.v)
 STATE_NETLISTS ?= $(NETLIST) $(wildcard $(B)/final/final.v)
 WORKLOAD_LOG ?= $(CHECK_DIR)/workload/workload.log
+BENCH_TOP_FILE ?= tb/tb_davangere_map.sv
+BENCH_INCLUDE ?= tb
+UTILIZATION_STAGES ?= $(foreach stage,$(CHECK_STAGES),$(stage)=$(B)/$(stage)/$(stage).def)
 
 # The specification's minimum reset length (section Minimum reset length)
 RESET_MIN_NS = 200
@@ -237,16 +240,16 @@ check-vt-share:
 	$(PYTHON) checks/vt_share.py --def $(FINAL_DEF) $(LEF_OPTIONS)
 
 check-utilization:
-	$(PYTHON) checks/utilization.py $(LEF_OPTIONS) $(foreach stage,$(CHECK_STAGES),--stage $(stage)=$(B)/$(stage)/$(stage).def)
+	$(PYTHON) checks/utilization.py $(LEF_OPTIONS) $(addprefix --stage ,$(UTILIZATION_STAGES))
 
 check-lane-latency: $(WORKLOAD_LOG)
 	$(PYTHON) checks/lane_latency.py --log $(WORKLOAD_LOG)
 
 # Run the testbench's workload on the RTL; the latency check judges its log
-$(CHECK_DIR)/workload/workload.log: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) $(CHECK_MODELS) checks/cell_models.py tools/sim.mk
+$(CHECK_DIR)/workload/workload.log: $(RTL_FILES) $(wildcard $(BENCH_INCLUDE)/*.sv $(BENCH_INCLUDE)/*.svh) $(CHECK_MODELS) checks/cell_models.py tools/sim.mk
 	@mkdir -p $(@D)
 	$(PYTHON) checks/cell_models.py $(SIM_CELLS) --out $(@D)/cells.v --list $(@D)/cells.f
-	{ echo +incdir+tb; cat $(@D)/cells.f; printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) tb/tb_davangere_map.sv; } > $(@D)/files.f
+	{ echo +incdir+$(BENCH_INCLUDE); cat $(@D)/cells.f; printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(BENCH_TOP_FILE); } > $(@D)/files.f
 	$(BENCH_SIM_CMD) $(@D)/files.f +test=workload +period_ns=0.916 > $@ 2>&1 || echo "simulator exit $$?" >> $@
 
 # The simulator reads no path through a symbolic link, and build/ may be one
@@ -338,8 +341,9 @@ fault-four-state:
 	  --work $$(readlink -f $(CHECK_FAULTS))/four_state --sim '$(GATE_SIM_CMD)')
 
 # Rebuild the level to GDS, run the whole sign-off in both modes, then the
-# project's own checks and the hand-off views; a failure of any part fails
-# the target once every part has run
+# project's own checks and the hand-off views, for release 1.0 and then for
+# the ECO of release 1.1; a failure of any part fails the target once every
+# part has run
 .PHONY: signoff
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
@@ -347,6 +351,7 @@ signoff: final
 	status=0; \
 	signoff run signoff/davangere_map.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks own-check-faults-routed views fault-views || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
 	exit $$status
 
@@ -356,27 +361,32 @@ signoff: final
 .PHONY: drc-windows drc-draws check-drc-windows fault-drc-windows
 DRC_SEEDS ?= 1 2 3 4 5 6 7 9 16 21 28 30 33 39 45 47 61 62 63 71 101 103 118 126 237 247 474
 SIGNOFF_DIR ?= build/signoff
-DRC_DRAWS ?= $(SIGNOFF_DIR)/$(DESIGN) $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_DIR)/drc_seed$(seed))
+DRC_CONFIG ?= signoff/davangere_map.toml
+DRC_NAME ?= $(DESIGN)
+DRC_PREFIX ?=
+DRC_CHANGED_FROM ?=
+DRC_DRAWS ?= $(SIGNOFF_DIR)/$(DRC_NAME) $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_DIR)/$(DRC_PREFIX)drc_seed$(seed))
 drc-draws: final
 	@mkdir -p $(SIGNOFF_DIR)
 	status=0; for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/davangere_map.toml --only drc --seed $$seed --out $(SIGNOFF_DIR)/drc_seed$$seed \
-	    -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/drc_seed$$seed.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) +drc|^SIGNOFF' $(SIGNOFF_DIR)/drc_seed$$seed.log; \
+	  signoff run $(DRC_CONFIG) --only drc --seed $$seed --out $(SIGNOFF_DIR)/$(DRC_PREFIX)drc_seed$$seed \
+	    -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/$(DRC_PREFIX)drc_seed$$seed.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) +drc|^SIGNOFF' $(SIGNOFF_DIR)/$(DRC_PREFIX)drc_seed$$seed.log; \
 	done; exit $$status
 
 drc-windows: drc-draws
 	$(MAKE) --no-print-directory check-drc-windows
 
 check-drc-windows:
-	$(KLAYOUT_PYTHON) checks/drc_windows.py --def $(FINAL_DEF) $(DRC_DRAWS)
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --def $(FINAL_DEF) $(if $(DRC_CHANGED_FROM),--changed-from $(DRC_CHANGED_FROM)) $(DRC_DRAWS)
 
+DRC_OTHER_DEF ?= $(B)/detail_place/detail_place.def
 fault-drc-windows:
 	@mkdir -p $(CHECK_FAULTS)
 	$(call expect_failure,drc_windows_default_draw,tests/cases/drc_windows/default_draw_alone.txt,\
-	  $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(FINAL_DEF) $(SIGNOFF_DIR)/$(DESIGN))
+	  $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(FINAL_DEF) $(SIGNOFF_DIR)/$(DRC_NAME))
 	$(call expect_failure,drc_windows_other_layout,tests/cases/drc_windows/other_layout.txt,\
-	  $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(B)/detail_place/detail_place.def $(DRC_DRAWS))
+	  $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(DRC_OTHER_DEF) $(DRC_DRAWS))
 
 # Static drop by metal and via level on the final layout, a diagnosis of the
 # power grid; sign-off judges the drop limit

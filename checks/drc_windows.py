@@ -13,11 +13,82 @@ import sys
 WINDOW_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 DIE_AREA = re.compile(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 UNITS = re.compile(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)")
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+PLACED = re.compile(r"^-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.S)
 
 
 def fail(text):
     print(f"drc_windows: FAIL: {text}")
     return 1
+
+
+def def_sections(path):
+    """Components and nets of a DEF, each as its whole statement"""
+    components, nets = {}, {}
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("COMPONENTS "):
+                section = components
+                continue
+            if text.startswith("NETS "):
+                section = nets
+                continue
+            if text.startswith("END "):
+                section = None
+                statement = []
+                continue
+            if section is None:
+                continue
+            if text.startswith("- "):
+                statement = [text]
+            elif statement:
+                statement.append(text)
+            if statement and text.endswith(";"):
+                whole = " ".join(statement)
+                section[whole.split()[1]] = whole
+                statement = []
+    return components, nets
+
+
+def changed_boxes(base_path, path, scale):
+    """Boxes in um of every cell and route that differ between two layouts"""
+    base_components, base_nets = def_sections(base_path)
+    components, nets = def_sections(path)
+    boxes = []
+    cells = 0
+    for name in set(components) | set(base_components):
+        if components.get(name) == base_components.get(name):
+            continue
+        cells += 1
+        for text in (components.get(name), base_components.get(name)):
+            match = PLACED.match(text) if text else None
+            if match:
+                x, y = int(match.group(3)) / scale, int(match.group(4)) / scale
+                boxes.append((x, y, x + 2.0, y + 0.27))
+    routes = 0
+    for name in set(nets) | set(base_nets):
+        if nets.get(name) == base_nets.get(name):
+            continue
+        routes += 1
+        for text in (nets.get(name), base_nets.get(name)):
+            if not text:
+                continue
+            for path_text in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", text)[1:]:
+                last = None
+                for x_text, y_text in POINT.findall(path_text):
+                    x = last[0] if x_text == "*" and last else int(x_text) if x_text != "*" else None
+                    y = last[1] if y_text == "*" and last else int(y_text) if y_text != "*" else None
+                    if x is None or y is None:
+                        continue
+                    point = (x, y)
+                    start = last or point
+                    boxes.append((min(start[0], x) / scale, min(start[1], y) / scale,
+                                  max(start[0], x) / scale, max(start[1], y) / scale))
+                    last = point
+    return boxes, cells, routes
 
 
 def sha256(path):
@@ -36,6 +107,8 @@ def main():
                              "and a black-box macro no V2)")
     parser.add_argument("--margin-um", type=float, default=1.0, help="how far a window's shapes reach past its box")
     parser.add_argument("--gap-um", type=float, default=0.1, help="how much better the chosen position must fit")
+    parser.add_argument("--changed-from", help="a start layout's DEF: only the windows that hold a cell or a route "
+                        "that differs from it must be checked")
     parser.add_argument("draws", nargs="+", help="sign-off output folders of drc runs")
     args = parser.parse_args()
 
@@ -61,6 +134,23 @@ def main():
     layout_sha = sha256(args.def_file)
     print(f"drc_windows: die {width:.3f} x {height:.3f} um, {columns} x {rows} windows of "
           f"{pitch_x:.3f} x {pitch_y:.3f} um, layout {layout_sha[:12]}")
+
+    # Windows that must be checked: every one, or those that an ECO changed
+    required = {(column, row) for column in range(columns) for row in range(rows)}
+    if args.changed_from:
+        try:
+            boxes, cells, routes = changed_boxes(args.changed_from, args.def_file, scale)
+        except OSError as error:
+            return fail(f"cannot read {args.changed_from}: {error}")
+        if not boxes:
+            return fail(f"no cell or route differs from {args.changed_from}")
+        required = set()
+        for left, bottom, right, upper in boxes:
+            for column in range(max(0, math.floor((left - x0) / pitch_x)), min(columns, math.floor((right - x0) / pitch_x) + 1)):
+                for row in range(max(0, math.floor((bottom - y0) / pitch_y)), min(rows, math.floor((upper - y0) / pitch_y) + 1)):
+                    required.add((column, row))
+        print(f"drc_windows: {cells} cells and {routes} nets differ from {args.changed_from}, "
+              f"in {len(required)} windows")
 
     checked = {}
     status = 0
@@ -127,16 +217,21 @@ def main():
         print(f"drc_windows: {name}: drc {drc.get('status')}, {drawn} windows, {len(new)} new, "
               f"{len(checked)} checked so far")
 
-    # Draw the map, north row first
+    # Draw the map, north row first: # checked, + required and not checked, . neither
     for row in reversed(range(rows)):
-        print("drc_windows: " + "".join("#" if (column, row) in checked else "." for column in range(columns)))
-    missing = columns * rows - len(checked)
+        print("drc_windows: " + "".join("#" if (column, row) in checked else "+" if (column, row) in required else "."
+                                        for column in range(columns)))
+    missing = required - set(checked)
     if missing:
-        print(f"drc_windows: FAIL: {missing} of {columns * rows} windows were not checked")
+        print(f"drc_windows: FAIL: {len(missing)} of {len(required)} windows were not checked: "
+              + " ".join(f"({column},{row})" for column, row in sorted(missing)))
         return 1
     if status:
         return status
-    print(f"drc_windows: PASS: all {columns * rows} windows checked by {len(args.draws)} draws")
+    if args.changed_from:
+        print(f"drc_windows: PASS: all {len(required)} changed windows checked by {len(args.draws)} draws")
+    else:
+        print(f"drc_windows: PASS: all {columns * rows} windows checked by {len(args.draws)} draws")
     return 0
 
 

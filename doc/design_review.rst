@@ -193,3 +193,125 @@ sign-off step that covers it.
      - medium
      - A grant in the cycle of the frame pulse is grant 0 of the new frame.
      - calendar (with and without a coincident grant), slots.
+
+Release 1.1: lane alarms
+========================
+
+The plan of the release 1.1 change (ALARM[15:8], made as an ECO) was read
+against the requirements and the released interface, specification and RTL,
+and three faults were shown (E1 to E3). The changed interface and
+specification were then read by a reader who had not written them, with the
+requirements and those documents only, and eight more faults were shown (E4
+to E11). Each fix is in *Davangere-MAP specification*, section Lane alarms,
+and in *Davangere-MAP interface*, section Lane alarms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1. A new clk_rx flip-flop on a gated leaf misses the event.
+     - Near the receive front most clk_rx3 sinks are FIFO entries behind
+       their clock gates, which open once in 64 cycles in LOCK and never in
+       HUNT. A flip-flop on such a leaf catches the one-cycle event with a
+       probability of 1/64, and equivalence fails on an enable that the RTL
+       lacks.
+     - high
+     - The ECO clocks each new flip-flop from the nearest leaf that no clock
+       gate controls, checked together with the leaf's slew.
+     - The ECO's check of each clock connection, which fails on a gated
+       leaf (make fault-eco-gated-leaf); equivalence of the ECO netlist;
+       lock losses in the testbench on the ECO netlist (gate simulation).
+   * - E2. ``rst_cfg_n`` loses counted losses, and with a stopped clk_rx it
+       sets the bit.
+     - A loss in the middle of a 200 ns ``rst_cfg_n`` is counted but never
+       crosses. With clk_rx3 stopped and the far end holding an odd count, a
+       clk_cfg end reset to 0 sees a change on release and sets ALARM[11].
+     - medium
+     - The clk_cfg end loads its reference from the synchronized far-end
+       value at every edge, in reset too, and the window of events that may
+       be missing is stated.
+     - The bench's reset runs, each reset alone at every phase with each
+       clk_rx running and stopped.
+   * - E3. A clk_rx that stops in LOCK is never reported.
+     - The SerDes stops clk_rx2 without raising ``rx2_los``. The front
+       stays in LOCK, so no loss is counted, while the clk_otn side finds
+       the clock lost after 32 cycles. ALARM stays 0.
+     - medium
+     - ALARM[15:12] is set when the clk_otn side finds clk_rx lost.
+     - The bench's stopped clock in LOCK with ``rx_los`` low.
+   * - E4. A short clk_rx outage was lost.
+     - The first form crossed the held lost level into clk_cfg as a level.
+       A clock that returns just after the 32-cycle finding leaves the level
+       high for one to three clk_otn cycles, which no clk_cfg edge samples,
+       while the lane refills.
+     - high
+     - The clk_otn side flips a toggle at each finding, and the toggle
+       crosses through three stages like the lock-loss toggle.
+     - The bench's short outage just longer than the detection time.
+   * - E5. The reset list put the synchronizer stages in reset.
+     - Stages reset by ``rst_cfg_n`` read 0 on release while a stopped far
+       end holds 1, so ``rst_cfg_n`` alone set bits 8 and 12.
+     - medium
+     - The stages and references have no reset, as every synchronizer of
+       the block. The specification says so.
+     - The bench's ``rst_cfg_n`` with a stopped clk_rx.
+   * - E6. ``rst_cfg_n`` set bit 8 + n when clk_rxN stopped or started
+       during the pulse.
+     - The first form reset the lock-loss toggle by ``rst_cfg_n`` as clk_rx
+       saw it. A clock that stops after taking the low pin, or starts late
+       in the pulse, resets the toggle after the clk_cfg end runs again.
+     - medium
+     - ``rst_cfg_n`` moves no toggle. Each toggle is reset by its own
+       domain's reset only, and the clk_cfg end takes no event while it
+       sees that reset.
+     - The bench's reset runs with a clock stopped before, during and
+       after the reset.
+   * - E7. ALARM[8 + n] stayed unknown in a four-state simulation when
+       clk_rxN did not run during the reset.
+     - The toggle, reset only from clk_rx by ``rst_cfg_n``, stayed unknown,
+       and so did its stages, its reference and the bit.
+     - low
+     - The toggle is reset by the lane's own reset, which the minimum reset
+       length holds while its clock runs. The four-state simulation runs
+       every clock during the resets.
+     - The four-state simulation of the ECO netlist.
+   * - E8. The documents gave opposite outcomes for a lost clock after
+       ``rst_rxN_n``.
+     - The field table said bit 12 + n follows every rise of OTN_STATUS[15],
+       and the text said a lane reset with the clock still stopped does not
+       set it again.
+     - low
+     - The field table and the event table now define the finding by the
+       held level, as the text does.
+     - The bench's ``rst_rxN_n`` with a stopped clock.
+   * - E9. The edge counts of the bound failed with wire delay.
+     - A clk_cfg edge within the 0.9 ns crossing delay samples the old
+       value cleanly, so the bit came one edge later than the interface
+       stated without any metastability.
+     - low
+     - The bounds are given in ns from the far-end edge, with the crossing
+       delay and a metastable stage included (61 and 62 ns).
+     - The bench's bound checks in mid-traffic.
+   * - E10. Two sections disagreed on the ``rst_cfg_n`` window.
+     - One said events up to 10 ns after the rise are not reported, the
+       other that they may be missing, and some are reported.
+     - low
+     - One table of windows in the interface, derived in the specification.
+     - The bench's reset runs.
+   * - E11. ``cfg_rdata[15:8]`` no longer came straight from a flip-flop.
+     - The first form ORed a reply register into the port, against the
+       interface's rule for every output.
+     - low
+     - ALARM[15:8] is read through the register file's read data register,
+       whose D logic the ECO replaces for bits 15:8.
+     - Equivalence and the rtl check of the ECO netlist, the registers run.
+
+The same reading noted that software cannot tell release 1.1 from release
+1.0 by a register. No field was added, because the change request keeps the
+register map apart from ALARM. The integration notes give the release of
+each build.

@@ -481,13 +481,13 @@ Reset values are those after the reset of the domain that holds the field.
      - 0
    * - ALARM
      - 11:8
-     - bit 8 + n set when lane n leaves LOCK for HUNT (each count of
-       RX_STATUS[15:8]), cleared by writing 1
+     - bit 8 + n set by each lock loss that RX_STATUS[15:8] of lane n
+       counts, cleared by writing 1
      - 0
    * - ALARM
      - 15:12
-     - bit 12 + n set when clk_rx of lane n is found lost (OTN_STATUS[15]
-       rising), cleared by writing 1
+     - bit 12 + n set when the clk_otn side finds clk_rx of lane n lost
+       (section Lane alarms), cleared by writing 1
      - 0
    * - DEPTH
      - 7:0
@@ -715,37 +715,69 @@ ALARM[15:8] tells software that a lane went down without a read of each
 lane's status through its handshake. Bit 8 + n is set by every lock loss of
 lane n that RX_STATUS[15:8] counts. Bit 12 + n is set when lane n's clk_otn
 side finds its clk_rx lost, which OTN_STATUS[15] shows. Each bit stays set
-until software writes 1 to it or ``rst_cfg_n`` clears ALARM. A read returns
-ALARM[7:0] and ALARM[15:8] from the same taking edge, and bits 31:16 read 0.
-ALARM[15:8] is part of release 1.1. Release 1.0 reads these bits as 0.
+until software writes 1 to it or ``rst_cfg_n`` clears ALARM, so a set bit
+means at least one event since the last clear. RX_STATUS[15:8] gives the
+count of lock losses. A read returns ALARM[7:0] and ALARM[15:8] from the
+same taking edge, and bits 31:16 read 0. ALARM[15:8] is part of release
+1.1. Release 1.0 reads these bits as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - ALARM bit
+   * - RX_STATUS[15:8] of lane n counts at a clk_rxN edge
+     - Bit 8 + n reads 1 in every read taken 61 ns or more after that edge
+   * - clk_rx of lane n is found lost: OTN_STATUS[15] rises at a clk_otn
+       edge, and the clock has not run since it was last found lost
+     - Bit 12 + n reads 1 in every read taken 62 ns or more after that
+       edge
+
+The bounds hold with clk_cfg at 100 MHz, for any phase of the clocks and
+with the crossing's wire delay. Two lock losses of one lane come at least
+18 clk_rx cycles apart, and each sets its bit again, so a clear between them
+never hides the second. Two findings of a lost clock come at least 32
+clk_otn cycles apart, and each sets its bit, however short the outage
+between them.
+
+Bit 12 + n reports a stopped clk_rx once. If ``rst_rxN_n`` is pulsed while
+the clock stays stopped, OTN_STATUS[15] falls during the reset and rises
+again after it, but the bit is not set again, because the clock has not run
+in between. After ``rst_otn_n`` the clk_otn side starts afresh: a clock that
+is still stopped 32 clk_otn cycles after the clk_otn logic runs again
+(about 33 ns after the pin rises) is found lost again, and that sets bit
+12 + n as a new event.
+
+No reset sets a bit by itself, whether it comes alone or with others, at
+any phase of the clocks, and with any clk_rx running or stopped. The new
+finding after ``rst_otn_n`` above is the one event that can follow a reset.
+``rst_rxN_n`` and ``rst_otn_n`` leave the bits as they are. ``rst_cfg_n``
+clears them.
+
+Events close to a reset can be missing from ALARM, as the table below
+states. Every other event is reported.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Event
-     - ALARM bit reads 1, with clk_cfg at 100 MHz
-   * - RX_STATUS[15:8] of lane n counts at a clk_rxN edge
-     - Bit 8 + n in every read taken at the 5th clk_cfg edge after that
-       edge or later (6th if a synchronizer stage goes metastable), so
-       within 60 ns
-   * - OTN_STATUS[15] of lane n rises at a clk_otn edge
-     - Bit 12 + n in every read taken at the 4th clk_cfg edge after the
-       next clk_otn edge or later (5th if metastable), so within 51 ns
+   * - Reset
+     - Events that may be missing from ALARM
+   * - ``rst_cfg_n``
+     - Lock losses and lost clocks of every lane from 50 ns before the pin
+       falls until it rises. They are counted in RX_STATUS and shown in
+       OTN_STATUS. The reset clears ALARM in this time anyway.
+   * - ``rst_rxN_n``
+     - Lock losses of lane N from 50 ns before the pin falls. The reset
+       clears their count too. No loss can come during the reset or in the
+       first hyperframe after it, because the lane hunts.
+   * - ``rst_otn_n``
+     - Lost clocks of every lane from 50 ns before the pin falls. The reset
+       clears OTN_STATUS[15] too.
 
-Bit 12 + n reports a stopped clk_rx once. If ``rst_rxN_n`` is pulsed while
-the clock stays stopped, OTN_STATUS[15] falls during the reset and rises
-again after it, but the bit is not set again, because the lane has not run
-in between. After ``rst_otn_n`` a clock that is still stopped is found lost
-again and sets the bit as a new event.
-
-No reset sets a bit of ALARM[15:8], whether it comes alone or with others,
-at any phase of the clocks, and with any clk_rx running or stopped.
-``rst_rxN_n`` and ``rst_otn_n`` leave the bits as they are. ``rst_cfg_n``
-clears them, and an event from the fall of ``rst_cfg_n`` until 10 ns after
-its rise is counted in RX_STATUS or shown in OTN_STATUS but may be missing
-from ALARM. Every later event is reported. *Davangere-MAP specification*,
-section Lane alarms, shows the crossings and the resets cycle by cycle.
+*Davangere-MAP specification*, section Lane alarms, shows the crossings and
+the resets cycle by cycle.
 
 Where requests meet
 ===================
@@ -859,8 +891,8 @@ until the reset takes effect.
        edges earlier. A comma found there only starts VERIFY.
    * - ``rst_cfg_n``
      - ``cfg_ack`` and ``cfg_rdata`` are 0 and no request is taken. ALARM
-       is cleared, and lane events in this time and up to 10 ns after the
-       rise are not reported in ALARM[15:8].
+       is cleared, and lane events in this time may be missing from
+       ALARM[15:8] (section Lane alarms).
      - A request sampled at the 3rd clk_cfg edge (4th if metastable), with
        ``cfg_req`` counted as having been low.
 

@@ -827,103 +827,86 @@ function.
      - Function
    * - lock-loss toggle, one per lane
      - clk_rxN
-     - Flips at the edge at which RX_STATUS[15:8] counts. Reset only by
-       ``rst_cfg_n`` as clk_rxN sees it.
+     - Flips at the edge at which RX_STATUS[15:8] counts. Reset by
+       ``rst_rxN_n``.
    * - held lost level, one per lane
      - clk_otn
-     - Rises one edge after clk_rx lost (OTN_STATUS[15]) rises. Stays high
-       until the synchronized divide-by-2 of clk_rxN changes. Reset by
-       ``rst_otn_n``.
-   * - ``u_sync_lock_loss``
+     - Set at the edge after clk_rx lost (OTN_STATUS[15]) is 1. Cleared at an
+       edge that sees no lost clock and a change of the synchronized
+       divide-by-2 of clk_rxN. Reset by ``rst_otn_n``.
+   * - lost-clock toggle, one per lane
+     - clk_otn
+     - Flips at the edge at which the held level rises, that is when clk_rx
+       lost is 1 and the held level is 0. Reset by ``rst_otn_n``.
+   * - ``u_sync_lock_loss``, ``u_sync_rx_lost``
      - clk_cfg
-     - Three stages for each lane's toggle
-   * - ``u_sync_rx_lost``
-     - clk_cfg
-     - Two stages for each lane's held level
+     - Three stages for each toggle, without reset
    * - references
      - clk_cfg
-     - The last stage of each synchronizer, one edge later. They load at
-       every edge, in reset too, and have no reset value of their own.
+     - The last stage of each synchronizer, one edge later, without reset.
+       They load at every edge, in reset too.
    * - lane alarms
      - clk_cfg
      - ALARM[15:8]. At each edge a bit takes its old value without the
        clearing write, OR its event. Reset by ``rst_cfg_n``.
-   * - alarm reply
-     - clk_cfg
-     - ALARM[15:8] loaded at the taking edge of a read of ALARM, 0 at other
-       edges. ``cfg_rdata[15:8]`` is the OR of the register file's read data
-       and this register.
 
-A lock-loss event is a change of the synchronized toggle against its
-reference. A lost-clock event is a rise of the synchronized held level
-against its reference. An event and a clearing write of the same bit in one
-cycle leave the bit set. There are 52 new flip-flops: 4 in clk_rx, 4 in
-clk_otn and 44 in clk_cfg.
+An event is a change of a synchronized toggle against its reference, taken
+only while neither this end nor the toggle's far end is in reset as clk_cfg
+sees it (``rst_cfg_n`` for every bit, ``rst_rxN_n`` for bit 8 + n and
+``rst_otn_n`` for bits 15:12). An event and a clearing write of the same bit
+in one cycle leave the bit set. ALARM[15:8] is read through the register
+file's read data register like ALARM[7:0], so ``cfg_rdata`` still comes
+straight from flip-flops. There are 52 new flip-flops: 4 in clk_rx, 8 in
+clk_otn and 40 in clk_cfg.
+
+The held level keeps a stopped clock from being reported twice. A pulse of
+``rst_rxN_n`` holds the lost counter at zero, so clk_rx lost falls and, with
+the clock still stopped, rises again 32 clk_otn cycles after the release.
+The held level stays 1 through both, because the divide-by-2 does not move,
+and the toggle does not flip. Once the clock runs the divide-by-2 changes
+within two clk_otn cycles, the held level clears, and the next loss of the
+clock flips the toggle again.
 
 Event to bit
 ------------
 
-Cycle by cycle, with C1 the first clk_cfg edge after the far end's edge that
-samples the new value cleanly:
+A far-end flip reaches stage 0 within the 0.9 ns crossing bound. Stage 0
+takes it at the next clk_cfg edge, or one edge later if it goes metastable.
+Stages 1 and 2 follow at the next two edges, the reference one edge after
+stage 2, and the bit is set at the edge at which stage 2 first differs from
+the reference. A read returns the bit from the next taking edge. The worst
+case is therefore 0.9 ns plus six clk_cfg cycles after the flip, 60.9 ns at
+100 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 40 30 30
 
-   * - Edge
-     - Lock loss of lane n
-     - clk_rx of lane n lost
-   * - far end
-     - R1 (clk_rxN): RX_STATUS[15:8] counts and the toggle flips
-     - O1 (clk_otn): the held level rises, one edge after OTN_STATUS[15]
-   * - C1
-     - stage 0 takes the new toggle
-     - stage 0 takes the held level
-   * - C2
-     - stage 1
-     - stage 1, which differs from the reference
-   * - C3
-     - stage 2, which differs from the reference
-     - the bit is set
-   * - C4
-     - the bit is set
-     - a read taken here returns 1
-   * - C5
-     - a read taken here returns 1
-     -
+   * - Event
+     - Flip
+     - Bit read as 1, at most
+   * - Lock loss of lane n
+     - at the edge that counts RX_STATUS[15:8]
+     - 61 ns after that edge
+   * - clk_rx of lane n found lost
+     - one clk_otn edge after OTN_STATUS[15] rises
+     - 62 ns after the rise
 
-A metastable stage 0 moves every row after it by one edge. The bound is
-therefore one clk_rxN cycle plus five clk_cfg cycles (60 ns) for a lock loss
-and one clk_otn cycle plus five clk_cfg cycles (51 ns) for a lost clock.
-
-Two lock losses come at least 18 clk_rxN cycles apart (36.6 ns): LOCK needs
-a verified comma at the 16-word minimum hyperframe. Each toggle value then
-stays for at least three clk_cfg edges, two of them clean, so stage 0 takes
-every value and no loss is missed while its bit is clear. This holds for any
-clk_cfg period up to 18 ns. Because the event is the change against the
-reference and not the level, a clear between two losses never hides the
-second.
+Two lock losses come at least 18 clk_rxN cycles apart (36.6 ns), because
+LOCK needs a verified comma at the 16-word minimum hyperframe. Two findings
+of a lost clock come at least 33 clk_otn cycles apart (30 ns), because the
+counter needs 32 cycles without a change. Each toggle value therefore stays
+for more than two clk_cfg cycles, so stage 0 takes every value cleanly at
+least once and the stages pass every change on. This holds for any clk_cfg
+period up to 14 ns. Because the event is the change against the reference,
+a clear between two events never hides the second.
 
 Resets
 ------
 
-No reset moves a far-end value in a way that the clk_cfg end could take for
-an event, except ``rst_cfg_n`` itself, which holds the clk_cfg end at the
-same time:
-
-- ``rst_rxN_n`` does not touch the toggle. It returns the front to HUNT
-  without a count, so no toggle flips. It holds the clk_otn side's lost
-  counter at zero, so OTN_STATUS[15] may fall and, with the clock still
-  stopped, rise again 32 clk_otn cycles after the release. The held level
-  keeps its value through both, because the divide-by-2 does not move.
-- ``rst_otn_n`` clears the held level. A fall is never an event. With the
-  clock still stopped, clk_rx lost rises 32 clk_otn cycles after the clk_otn
-  logic runs again (at least 32 ns after the pin rises) and the held level
-  follows, which is the new event that the interface asks for. The clk_cfg
-  end is not held by ``rst_otn_n``, so no race between two synchronizers
-  decides whether it is seen.
-- ``rst_cfg_n`` resets the toggles through the lanes' own synchronizers of
-  the pin and holds the clk_cfg end. The table below shows the order.
+Each toggle is reset only by its own domain's reset, and the clk_cfg end
+takes no event while it sees that reset. The order between the toggle's move
+and the reset that clk_cfg sees is fixed by the stage counts:
 
 .. list-table::
    :header-rows: 1
@@ -931,46 +914,57 @@ same time:
 
    * - Time after the pin falls
      - What happens
-   * - 4.1 to 8.1 ns (3rd or 4th clk_rxN edge)
-     - Each toggle that was 1 goes to 0, if its clk_rx runs
+   * - ``rst_rxN_n``: 4.1 to 8.1 ns (3rd or 4th clk_rxN edge);
+       ``rst_otn_n``: 2.7 to 4.6 ns (4th or 5th clk_otn edge)
+     - The toggle goes to 0 if it was 1 and its clock runs
    * - 20 to 40 ns (3rd or 4th clk_cfg edge)
-     - The register file is in reset. ALARM is cleared and held at 0.
-   * - the 4th clk_cfg edge after the toggle moved, or later
-     - The move would set the bit here. That edge is at or after the 4th
-       clk_cfg edge after the fall, so the reset holds the bit at 0.
-   * - every edge in reset
+     - RESET_STATE shows the reset, and the clk_cfg end of the toggle takes
+       no event from this edge on
+   * - the 4th clk_cfg edge after the move, or later
+     - The move would count as an event here. That edge is at or after the
+       4th clk_cfg edge after the fall, so the end already ignores it, even
+       when the reset's own first stage went metastable.
+   * - every edge
      - Each reference loads the last stage of its synchronizer
    * - 20 to 40 ns after the rise (3rd or 4th clk_cfg edge)
-     - The register file runs again. Each reference equals its stage, so
-       no change is seen.
+     - The clk_cfg end takes events again. Each reference equals its stage,
+       and the toggle has not moved since it was reset, so no change is
+       seen.
 
-The three-stage toggle synchronizer is what makes this order safe: the
-move reaches the compare no earlier than the 4th clk_cfg edge after the
-fall, where the reset has taken effect even when its first stage went
-metastable. A clk_rx that is stopped through the reset keeps its toggle, and
-the reference loads the synchronized value of that toggle, so the release
-shows no change. The same holds for a high held level.
+A clock that is stopped through its domain's reset leaves its toggle as it
+was, and the reference loads the synchronized value of that toggle, so the
+release shows no change. A clock that stops in the middle of its domain's
+reset and runs again after the release resets the toggle late, which can
+count as a loss. The specification's minimum reset length excludes this,
+because a reset must be held for 200 ns after its clock has returned
+(section Minimum reset length).
 
-A toggle leaves reset 4.1 to 8.1 ns after the rise. A loss counted after
-that flips it, and the flip reaches the compare at or after the 4th clk_cfg
-edge after the rise, where the register file runs. A held level that rises
-more than one clk_cfg cycle after the rise is taken by stage 0 no earlier
-than the 2nd clk_cfg edge after the rise, so its bit is set no earlier than
-the 4th, where the register file runs too. Events from the fall of ``rst_cfg_n``
-until 10 ns after its rise may therefore be missing from ALARM, and every
-later event is reported. The interface states this window. Losses before
-the fall are cleared with the rest of ALARM.
+``rst_cfg_n`` moves no toggle. It clears ALARM and holds the clk_cfg end,
+whose references keep following the stages, so a far end whose clock is
+stopped, with its toggle at 0 or 1, shows no change on release. An event
+whose change reaches the compare at an edge in reset is not reported. A flip
+after the pin rises reaches the compare at the 4th clk_cfg edge after the
+rise or later, where the register file runs again, so every event after the
+rise is reported.
 
-A reset that lasts at least the minimum length (section Minimum reset
-length) with every clock running behaves as above. If clk_rxN stops during
-a ``rst_cfg_n`` pulse after its synchronizer has taken the low pin and runs
-again after the release, the toggle goes to 0 late and a toggle that held 1
-sets bit 8 + n. The minimum length rule excludes this case, because the
-reset must be held for 200 ns after the clock returns.
+After ``rst_otn_n`` with clk_rxN still stopped, the clk_otn logic runs again
+at least 2.7 ns after the rise, and clk_rx lost rises 32 cycles later, at
+least 32 ns after the rise. The held level and the toggle follow one edge
+later. The flip reaches the compare at least three clk_cfg cycles later
+still, past the 40 ns by which the clk_cfg end takes events again, so this
+new finding is reported.
 
-Every new flip-flop but the references is reset, and each reference loads a
-reset value within three clk_cfg edges of the reset, so no ALARM bit is
-unknown after reset in a four-state simulation.
+An event whose flip comes shortly before its domain's reset can be lost in
+two ways: the reset returns the toggle before stage 0 has taken the flip, or
+the change reaches the compare after the clk_cfg end sees the reset. The
+flip reaches the compare within 50.9 ns, and the end ignores events from
+20 ns after the fall at the earliest, so only flips within 31 ns before the
+fall are affected. The interface states 50 ns.
+
+Every new flip-flop in clk_rx and clk_otn is reset, the synchronizer stages
+follow their toggles, and each reference follows its last stage, so in a
+four-state simulation in which every clock runs during its reset no ALARM
+bit is unknown once the resets have ended.
 
 As an ECO
 ---------
@@ -978,7 +972,8 @@ As an ECO
 The logic is added to the routed database of release 1.0 by a script
 (``eco/lane_alarms.tcl``). The patched RTL is synthesized with the release's
 script, and the script copies the fan-in cones of the new flip-flops and of
-``cfg_rdata[15:8]`` from that netlist into the database. It places the new
+the read data register ``cfg_rdata[15:8]`` from that netlist into the
+database, and removes the old cones of those eight bits. It places the new
 cells in free sites, where no existing cell moves. Each new flip-flop is
 clocked from the nearest leaf of its own clock's tree that no clock gate
 controls. Near the receive fronts most clk_rx leaves feed FIFO entries
@@ -1326,8 +1321,8 @@ The crossings are of six kinds:
 - configuration and status by toggle handshakes with held data, three stages
   into clk_otn and two into clk_rx and clk_cfg,
 - loss of signal, lock state and the clk_rx toggle as synchronized levels,
-- from release 1.1, each lane's lock-loss toggle (three stages) and held
-  lost level (two stages) into clk_cfg,
+- from release 1.1, each lane's lock-loss and lost-clock toggles into
+  clk_cfg, three stages each,
 - resets through reset synchronizers.
 
 Every crossing, and every reset pin to its synchronizer's first stage, is

@@ -21,8 +21,42 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.s
 	  $(if $(wildcard eco/lane_alarms_bench.json),--bench eco/lane_alarms_bench.json) --out $@
 
 # Synthesis of the patched copy with the release's script
-ECO_RTL_FILES = $(if $(wildcard $(ECO_SOURCE)/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))'))
+ECO_FIELD = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["$(1)"]))')
 eco-synth: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory $(ECO_SYNTH) SYNTH_DIR=$(ECO_BUILD)/synth \
-	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" \
-	  RTL_INCLUDES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["inc"]))')"
+	  RTL_FILES="$(call ECO_FIELD,files)" RTL_INCLUDES="$(call ECO_FIELD,inc)"
+
+# Layout of the ECO on release 1.0's final database
+-include eco/eco_layout.mk
+
+# Own checks of release 1.1 on the ECO layout. The stages up to the clock
+# tree are release 1.0's, and the offsets are its schedule.
+ECO_STAGE_DEFS = $(foreach stage,floorplan global_place scan_stitch detail_place cts,$(stage)=$(BASE_BUILD)/$(stage)/$(stage).def) \
+  $(foreach stage,route eco final,$(stage)=$(ECO_BUILD)/$(stage)/$(stage).def)
+ECO_REPAIR_LOGS = $(addprefix --log ,$(BASE_BUILD)/detail_place/detail_place.log $(BASE_BUILD)/cts/cts.log \
+  $(BASE_BUILD)/route/route.log $(BASE_BUILD)/eco/eco.log $(ECO_BUILD)/eco/eco.log)
+ECO_DRC_SEEDS ?=
+ECO_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) NETLIST=$(ECO_SYNTH) \
+  OFFSETS_FILE=$(BASE_BUILD)/cts/offsets.tsv OFFSET_TABLE=$(ECO_BUILD)/checks/offset_table.rst \
+  RTL_FILES="$(call ECO_FIELD,files)" BENCH_TOP_FILE=$(ECO_SOURCE)/tb/tb_davangere_map.sv BENCH_INCLUDE=$(ECO_SOURCE)/tb \
+  UTILIZATION_STAGES="$(ECO_STAGE_DEFS)" SCAN_NETLISTS=$(ECO_BUILD)/final/final.v REPAIR_LOGS="$(ECO_REPAIR_LOGS)" \
+  DRC_CONFIG=signoff/$(ECO_DESIGN).toml DRC_NAME=$(ECO_DESIGN) DRC_PREFIX=eco_ DRC_SEEDS="$(ECO_DRC_SEEDS)" \
+  DRC_CHANGED_FROM=$(BASE_BUILD)/final/final.def DRC_OTHER_DEF=$(BASE_BUILD)/final/final.def
+
+.PHONY: eco-checks eco-views eco-drc-windows eco-signoff
+eco-checks: eco-source
+	$(MAKE) --no-print-directory -k checks own-check-faults-routed fault-eco-gated-leaf $(ECO_CHECK_VARS)
+
+eco-views:
+	$(MAKE) --no-print-directory views fault-views $(ECO_CHECK_VARS)
+
+eco-drc-windows: eco-layout
+	$(MAKE) --no-print-directory drc-windows $(ECO_CHECK_VARS)
+
+# Sign-off of release 1.1, then its own checks and hand-off views
+eco-signoff: eco-layout
+	status=0; \
+	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-views || status=1; \
+	if [ $$status -ne 0 ]; then echo "make eco-signoff: a part failed"; fi; \
+	exit $$status
