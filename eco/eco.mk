@@ -27,7 +27,7 @@ eco-synth: $(ECO_SOURCE)/design.json
 	  RTL_FILES="$(call ECO_FIELD,files)" RTL_INCLUDES="$(call ECO_FIELD,inc)"
 
 # Layout of the ECO on release 1.0's final database
--include eco/eco_layout.mk
+include eco/eco_layout.mk
 
 # Own checks of release 1.1 on the ECO layout. The stages up to the clock
 # tree are release 1.0's, and the offsets are its schedule.
@@ -50,11 +50,13 @@ eco-checks: eco-source
 eco-views:
 	$(MAKE) --no-print-directory views fault-views $(ECO_CHECK_VARS)
 
-eco-drc-windows: eco-layout
+eco-drc-windows:
 	$(MAKE) --no-print-directory drc-windows $(ECO_CHECK_VARS)
 
 # Sign-off of release 1.1, then its own checks and hand-off views
-eco-signoff: eco-layout
+eco-signoff:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout
 	status=0; \
 	signoff run signoff/$(ECO_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks eco-views || status=1; \

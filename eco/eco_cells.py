@@ -334,6 +334,20 @@ def main():
             cones.used.add(pins["D"])
             cones.collect(pins["D"])
 
+        # Collect the cones of the start registers whose next state now reads a new register
+        changed = []
+        for instance in sorted(netlist.cells):
+            cell = netlist.cells[instance]
+            if not FLOP_MASTER.match(cell["master"]) or instance in new_flops:
+                continue
+            if cones.reads_new_flop(cell["pins"]["D"]):
+                changed.append(instance)
+                cones.used.add(cell["pins"]["D"])
+                cones.collect(cell["pins"]["D"])
+        changed_names = {instance: cones.existing_register(instance, "QN") for instance in changed}
+        print(f"eco_cells: {len(changed)} start registers read a new register: "
+              f"{' '.join(changed_names[instance] for instance in changed)}")
+
         # Collect the cones of the outputs that read a new register
         outputs = sorted(port for port, kind in netlist.ports.items()
                          if kind == "output" and port in netlist.driver and cones.reads_new_flop(port))
@@ -380,6 +394,12 @@ def main():
         lines.append(f"  {{{tcl_word(args.prefix + '.' + flat(gate))} {cell['master']} {connections}}}")
     lines.append("}")
     lines.append("")
+    lines.append("# Start registers whose D pin moves to a copied net")
+    lines.append("set eco_changed {")
+    for instance in changed:
+        lines.append(f"  {{{tcl_word(changed_names[instance])} {{D {reference(netlist.cells[instance]['pins']['D'])}}}}}")
+    lines.append("}")
+    lines.append("")
     lines.append("# Output ports and the copied net that drives each")
     lines.append("set eco_outputs {")
     for port in outputs:
@@ -395,7 +415,8 @@ def main():
     masters = {}
     for gate in cones.gates:
         masters[netlist.cells[gate]["master"]] = masters.get(netlist.cells[gate]["master"], 0) + 1
-    print(f"eco_cells: {len(new_flops)} flip-flops and {len(cones.gates)} gates to add")
+    print(f"eco_cells: {len(new_flops)} flip-flops and {len(cones.gates)} gates to add, "
+          f"{len(changed)} start registers and {len(outputs)} output ports to move onto them")
     print(f"eco_cells: cones stop at {kinds.get('register', 0)} existing register outputs, "
           f"{kinds.get('port', 0)} ports, {kinds.get('macro', 0)} macro outputs and {kinds.get('new', 0)} new register outputs")
     for master, count in sorted(masters.items()):

@@ -347,16 +347,47 @@ if {$stage eq "edit"} {
     }
     lappend new_insts $inst
   }
+
+  # Move each changed start register's D pin onto its copied cone
+  set register_moves {}
+  set old_nets {}
+  foreach change $eco_changed {
+    lassign $change name connection
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^SDFH} [[$inst getMaster] getName]]} {
+      fail "no scan flip-flop $name to move onto its copied cone"
+    }
+    set pin [lindex $connection 0]
+    set iterm [$inst findITerm $pin]
+    set old_net [$iterm getNet]
+    if {$old_net eq "NULL"} {
+      fail "$name has no net on its pin $pin"
+    }
+    set new_net [reference_net [lrange $connection 1 end]]
+    $iterm disconnect
+    $iterm connect $new_net
+    lappend old_nets $old_net
+    lappend changed_nets [$old_net getName]
+    lappend register_moves "$name/$pin: [$old_net getName] -> [$new_net getName]"
+  }
+  foreach move $register_moves {
+    say "register $move"
+  }
   dict for {name net} $new_nets {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       fail "net $name has [llength [$net getITerms]] pins only"
     }
   }
 
-  # Remove the release's port drivers once they drive nothing, and what fed only them
+  # Remove what drove the moved pins once it drives nothing, and what fed only
+  # that, back to the registers, ports and macros
   set removed {}
-  proc sweep {inst} {
-    global block removed changed_nets
+  proc sweep_inst {inst} {
+    global removed changed_nets
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF|ICG|TAP)} $master] || [[$inst getMaster] isBlock]} {
+      return
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set net [$iterm getNet]
@@ -364,10 +395,6 @@ if {$stage eq "edit"} {
           return
         }
       }
-    }
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDFH|ICG|TAP)} $master] || [[$inst getMaster] isBlock]} {
-      fail "[$inst getName] ($master) would be swept"
     }
     set inputs {}
     foreach iterm [$inst getITerms] {
@@ -380,32 +407,76 @@ if {$stage eq "edit"} {
         odb::dbNet_destroy $net
       } else {
         lappend inputs $net
+        lappend changed_nets [$net getName]
       }
     }
     lappend removed "[$inst getName] $master"
     odb::dbInst_destroy $inst
-    foreach net $inputs {
-      if {[llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0} {
-        set driver [driver_of $net]
-        if {$driver ne "NULL" && ![is_port $driver]} {
-          sweep [$driver getInst]
-        }
-      }
+    foreach name [lsort -unique [lmap net $inputs {$net getName}]] {
+      sweep_net $name
+    }
+  }
+  proc sweep_net {name} {
+    global block
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [loads_of $net]] > 0 || [llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && ![is_port $driver]} {
+      sweep_inst [$driver getInst]
     }
   }
   foreach inst $old_drivers {
-    sweep $inst
+    sweep_inst $inst
   }
+  foreach net [lsort -unique [lmap net $old_nets {$net getName}]] {
+    sweep_net $net
+  }
+  set removed_counts [dict create]
   foreach line $removed {
-    say "removed $line"
+    dict incr removed_counts [lindex $line 1]
   }
+  say "[llength $removed] start cells removed: [join [lmap {master count} $removed_counts {set _ "$count $master"}] {, }]"
   global_connect
+
+  # Clock port of a start flip-flop, through buffers, inverters and clock gates
+  set start_domains [dict create]
+  proc start_domain {inst} {
+    global start_domains
+    if {[dict exists $start_domains $inst]} {
+      return [dict get $start_domains $inst]
+    }
+    set clocks {}
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+          break
+        }
+        if {[is_port $driver]} {
+          set clocks [list [$driver getName]]
+          break
+        }
+        set source [$driver getInst]
+        set input [expr {[regexp {^ICG} [[$source getMaster] getName]] ? [$source findITerm CLK] : [lindex [inputs_of $source] 0]}]
+        set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+      }
+    }
+    dict set start_domains $inst $clocks
+    return $clocks
+  }
 
   # Give each new cell the clocks of the new flip-flops that its output
   # reaches, or failing that, of those that feed it
   set domains [dict create]
   foreach flop $eco_flops {
     dict set domains [$block findInst [lindex $flop 0]] [list [lindex $flop 2]]
+  }
+  foreach change $eco_changed {
+    set inst [$block findInst [lindex $change 0]]
+    dict set domains $inst [start_domain $inst]
   }
   foreach direction {forward backward} {
     for {set round 0} {$round < 64} {incr round} {
@@ -444,34 +515,6 @@ if {$stage eq "edit"} {
         break
       }
     }
-  }
-
-  # Clock port of a start flip-flop, through buffers, inverters and clock gates
-  set start_domains [dict create]
-  proc start_domain {inst} {
-    global start_domains
-    if {[dict exists $start_domains $inst]} {
-      return [dict get $start_domains $inst]
-    }
-    set clocks {}
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-      for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-          break
-        }
-        if {[is_port $driver]} {
-          set clocks [list [$driver getName]]
-          break
-        }
-        set source [$driver getInst]
-        set input [expr {[regexp {^ICG} [[$source getMaster] getName]] ? [$source findITerm CLK] : [lindex [inputs_of $source] 0]}]
-        set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
-      }
-    }
-    dict set start_domains $inst $clocks
-    return $clocks
   }
 
   proc shares_clock {inst other} {
@@ -585,6 +628,9 @@ if {$stage eq "edit"} {
       lappend held $inst
     }
   }
+  # Pad the new cells by a site on each side, which spreads the copied read
+  # logic enough that its wires find tracks beside the SRAMs
+  set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 1 -right 1
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -633,10 +679,12 @@ if {$stage eq "edit"} {
     [list "# edit" $timing_before \
       "cells_added [llength $new_insts]" "flip_flops_added [llength $eco_flops]" "gates_added [llength $eco_gates]" \
       "nets_added $created_nets" \
+      "registers_moved_onto_copies [llength $register_moves]" \
       "cells_removed [llength $removed]" "start_cells_moved $moved_start" \
       [format "placement_move_mean_um %.2f" [expr {$total / [llength $new_insts]}]] \
       [format "placement_move_largest_um %.2f" $largest]] \
     [lmap line $port_moves {set line "port $line"}] \
+    [lmap line $register_moves {set line "register $line"}] \
     [lmap line $removed {set line "removed $line"}] $moves]
   write_db $work_dir/edit.odb
   say "edit stage saved in $work_dir/edit.odb"
@@ -843,8 +891,8 @@ if {$stage eq "connect" || $stage eq "clock"} {
       }
       set chosen $net
       dict incr added_sinks [$net getName]
-      set row [format "%-62s %-8s %-34s %7.1f um %6.1f ps extracted %6.1f ps estimated %6.1f ps" [$inst getName] $port \
-        [$net getName] $gap [dict get $slew_extracted $net] $slew $estimate]
+      set row [format "%-62s %-8s %-34s %5.1f um, slew %5.1f ps before, %5.1f ps after (placement estimate %5.1f ps)" \
+        [$inst getName] $port [$net getName] $gap [dict get $slew_extracted $net] $slew $estimate]
       lappend clock_rows $row
       say "clock: $row"
       lappend changed_nets [$net getName]
@@ -1195,6 +1243,17 @@ if {$stage eq "route"} {
   }
   say "$drc_count routing violations"
   global_connect
+
+  # Check that every changed net has its wires again
+  set unrouted {}
+  dict for {name net} $rerouted {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted $name
+    }
+  }
+  if {[llength $unrouted]} {
+    fail "[llength $unrouted] changed nets have no wires, such as [lrange $unrouted 0 4]"
+  }
 
   check_antennas -report_file $route_dir/antennas.txt
   set antennas [ant::antenna_violation_count]
