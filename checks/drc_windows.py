@@ -57,17 +57,20 @@ def changed_boxes(base_path, path, scale):
     """Boxes in um of every cell and route that differ between two layouts"""
     base_components, base_nets = def_sections(base_path)
     components, nets = def_sections(path)
-    boxes = []
-    cells = 0
-    for name in set(components) | set(base_components):
-        if components.get(name) == base_components.get(name):
-            continue
-        cells += 1
-        for text in (components.get(name), base_components.get(name)):
-            match = PLACED.match(text) if text else None
+    # A cell counts by its master and place, not its name, since fill that
+    # is placed again takes new names where nothing moved
+    def placements(table):
+        found = set()
+        for text in table.values():
+            match = PLACED.match(text)
             if match:
-                x, y = int(match.group(3)) / scale, int(match.group(4)) / scale
-                boxes.append((x, y, x + 2.0, y + 0.27))
+                found.add((match.group(2), int(match.group(3)), int(match.group(4))))
+        return found
+    boxes = []
+    changed = placements(components) ^ placements(base_components)
+    cells = len(changed)
+    for master, x, y in changed:
+        boxes.append((x / scale, y / scale, x / scale + 2.0, y / scale + 0.27))
     routes = 0
     for name in set(nets) | set(base_nets):
         if nets.get(name) == base_nets.get(name):
@@ -169,9 +172,10 @@ def main():
             print(f"drc_windows: FAIL: {name}: drc is {drc.get('status')}, not pass")
             status = 1
         inputs = report.get("inputs", {})
-        judged = [value for key, value in inputs.items() if key.endswith(".def")]
-        if judged != [layout_sha]:
-            return fail(f"{name}: judged another layout ({', '.join(v[:12] for v in judged) or 'no DEF'})")
+        # An ECO's run also reads its start layout, so match the DEF by its path
+        judged = {key: value for key, value in inputs.items() if key.endswith(".def")}
+        if judged.get(os.path.normpath(args.def_file)) != layout_sha:
+            return fail(f"{name}: judged another layout ({', '.join(v[:12] for v in judged.values()) or 'no DEF'})")
         notes = [WINDOW_NOTE.search(note) for note in drc.get("notes", [])]
         notes = [note for note in notes if note]
         if len(notes) != 1:
