@@ -730,7 +730,8 @@ same taking edge, and bits 31:16 read 0. ALARM[15:8] is part of release
    * - RX_STATUS[15:8] of lane n counts at a clk_rxN edge
      - Bit 8 + n reads 1 in every read taken 61 ns or more after that edge
    * - clk_rx of lane n is found lost: OTN_STATUS[15] rises at a clk_otn
-       edge, and the clock has not run since it was last found lost
+       edge, and the clock has given at least two edges since it was last
+       found lost, or ``rst_otn_n`` came in between
      - Bit 12 + n reads 1 in every read taken 62 ns or more after that
        edge
 
@@ -738,8 +739,9 @@ The bounds hold with clk_cfg at 100 MHz, for any phase of the clocks and
 with the crossing's wire delay. Two lock losses of one lane come at least
 18 clk_rx cycles apart, and each sets its bit again, so a clear between them
 never hides the second. Two findings of a lost clock come at least 32
-clk_otn cycles apart, and each sets its bit, however short the outage
-between them.
+clk_otn cycles apart, and each sets its bit, however short the outage. A
+clock that gives a single edge between two stops makes no new finding,
+because the clk_otn side sees it run only from the second edge.
 
 Bit 12 + n reports a stopped clk_rx once. If ``rst_rxN_n`` is pulsed while
 the clock stays stopped, OTN_STATUS[15] falls during the reset and rises

@@ -931,8 +931,10 @@ and the reset that clk_cfg sees is fixed by the stage counts:
        and the toggle has not moved since it was reset, so no change is
        seen.
 
-A clock that is stopped through its domain's reset leaves its toggle as it
-was, and the reference loads the synchronized value of that toggle, so the
+A clock that is stopped through its domain's reset takes none of that
+reset: its logic, the toggle included, keeps its state, while the clk_otn
+and clk_cfg sides see the pin through their own synchronizers. Such a clock
+leaves its toggle as it was, and the reference loads the synchronized value of that toggle, so the
 release shows no change. A clock that stops in the middle of its domain's
 reset and runs again after the release resets the toggle late, which can
 count as a loss. The specification's minimum reset length excludes this,
@@ -1611,6 +1613,71 @@ simulate 1,338 us. The sign-off's bench check
 commit bea3d57 against 36 s on commit a6e8e21. The gate-level check has not
 been run with the new trials.
 
+Lane alarm checks
+-----------------
+
+Release 1.1 adds its checks to four of the twelve runs, so the sign-off still
+runs twelve. The change is a patch to the testbench of release 1.0, which
+make applies to a copy. Every read of ALARM is compared in all 32 bits. The
+reads and clearing writes of the timed checks are placed at planned clk_cfg
+edges, and the bench fails the run if one is taken at another edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Added stimulus
+     - Added checks
+   * - outage
+     - Four losses of signal in LOCK on each lane in mid-traffic, each at
+       one clk_cfg phase against the edge R1 at which the lane leaves LOCK.
+       Then 32 pairs of losses on lane 1 at the 16-word hyperframe, 17 and
+       18 clk_rx cycles apart, with the bit cleared between them
+     - ALARM[8 + n] clear at the 3rd and 4th clk_cfg edge after R1 and set
+       61 ns after it. A clear one edge after the setting edge clears the
+       bit, and one at that edge leaves it set. One lock loss counted per
+       loss. Writes clear exactly the bits written with 1. Two losses 18
+       cycles apart set the bit again after the clear, and no pair 17
+       cycles apart counts twice
+   * - stopped_clock
+     - Four stops of each clk_rx in LOCK with rx_los low, each at one
+       clk_cfg and clk_otn phase, and a stop after a run of two to five
+       clk_rx edges
+     - ALARM[12 + n] clear at the 4th clk_cfg edge after the earliest flip
+       and set 62 ns after the latest rise of clk_rx lost. The same clears
+       as for lock losses. Set once per stop, not again while the clock
+       stays stopped or when it starts, anew after a short run, and never
+       ALARM[8 + n]
+   * - errors
+     - As before
+     - ALARM[10] and ALARM[11] after the losses by loss of signal and by
+       missing K28.5, and ALARM[8 + n] after the HF_LENGTH trials of lane n
+   * - reset_all
+     - 80 resets: each pin alone and all together at ten phase steps, with
+       every clk_rx running and with one stopped. Events around the rise of
+       ``rst_cfg_n`` and before the fall of ``rst_rxN_n`` and ``rst_otn_n``.
+       A full reset with every clock running
+     - No reset sets a bit, ``rst_rxN_n`` and ``rst_otn_n`` leave every bit
+       and ``rst_cfg_n`` clears all. An access at the first edge after each
+       release. A clock still stopped after ``rst_otn_n`` sets its bit anew.
+       Events after the rise of ``rst_cfg_n``, and more than 50 ns before
+       the fall of ``rst_rxN_n`` or ``rst_otn_n``, are reported. Clean output
+       after the full reset
+
+In each reset step the pin falls 0.5 to 9.5 ns after a clk_cfg edge in
+steps of 1 ns and in a chosen quarter of a clk_rx cycle, and rises at
+another clk_cfg phase and in a chosen quarter of a clk_otn cycle. A reset
+held while a clk_rx was stopped does not reach that clock's domain, so the
+bench resets that lane again with every clock running before the next step,
+and the output checks pause during the sweep. Simulation has no
+metastability and the bench sees no wire delay, so the bounds are checked
+without either, and the events inside the stated windows are recorded but
+not required. The stop phases of the lost-clock checks were chosen so that
+every stop of a lane sets the bit at the same edge, and a change of the
+RTL's timing may need them moved. The twelve runs simulate 1,593 us against
+1,338 us before.
+
 Mutants
 -------
 
@@ -1676,6 +1743,18 @@ does not reach LOCK. Only a write taken just as the acknowledge is seen leaves
 at the next edge as it would without the mutant. In the mutant check on commit
 bea3d57, six of lane 1's eight trials (1, 2 and 4 to 7) read RX_STATUS in
 VERIFY or HUNT instead of LOCK, and the run failed.
+
+On the patched RTL of release 1.1 the sign-off's mutant check (the same
+default draw, run in the ECO's sign-off at commit 96e4645) caught 29 of 30
+and 20 of 20, with mutant 14 again the only survivor. While the bench patch
+was written, two other draws (``--seed 2`` and ``--seed 3``) were run once
+on the bench before its last revision. Both passed their bars, and seed 3's
+lost-clock counter mutant was caught by the stopped_clock run. They left
+survivors in release 1.0 logic (seed 2: 0, 18, 25, 26, 91, 92, 101 and 104;
+seed 3: 29, 94, 95, 96, 98, 101 and 110, in the GMP mapper, transcoder, lane
+buffer, receive front, configuration receiver and the register file's status
+and configuration logic). No test has been written for them yet, and no
+argument of equivalence has been made, so they stay listed as open.
 
 Measured figures
 ================
