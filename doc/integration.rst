@@ -655,3 +655,27 @@ have changed:
 - The testbench now checks the configuration send rule of *Davangere-MAP
   interface*, section Configuration, at the ports, and catches the mutant
   of the configuration handshake that survived at the release.
+
+Release 1.1: lane alarms
+------------------------
+
+Release 1.1 adds ALARM[15:8] to the register map (*Davangere-MAP interface*,
+section Lane alarms). Bit 8 + n is set by each lock loss of lane n that
+RX_STATUS[15:8] counts, and bit 12 + n when lane n's clk_rx is found lost.
+Both are cleared by writing 1, as ALARM[7:0] is, and a set bit reads 1
+within 62 ns of its event. Your software can watch ALARM alone and read a
+lane's RX_STATUS and OTN_STATUS through their handshakes only when a bit is
+set. A read of ALARM that a release 1.0 build answers has 0 in bits 15:8, so
+the same driver serves both releases, but it cannot tell them apart by a
+register. Nothing else in the register map changes.
+
+The change is an ECO on the routed database of release 1.0. The ports,
+their pins and order, the outline, the supply pins and the place of every
+cell of release 1.0 are unchanged, and the sign-off's frozen check holds the
+ECO to that. The ECO adds 601 cells (52 flip-flops) in free sites and removes
+186 cells of the old read logic of ``cfg_rdata[15:8]``. ``cfg_rdata`` still
+comes straight from its flip-flops, and every port budget is met as before.
+Setup at SS is +109.9 ps and hold at FF +9.8 ps in the
+ECO's sign-off (run record *Release 1.1: the lane alarm ECO*). Take the
+release 1.1 views from ``make eco-views``, which writes them from the ECO's
+layout into ``build/davangere_map_eco/views/`` under the same names.

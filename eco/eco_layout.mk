@@ -53,13 +53,15 @@ $(ECO_BUILD)/eco/eco.odb: $(ECO_BUILD)/eco/inputs.sha
 	@echo "=== eco ($$(date +%H:%M:%S))"
 	env BUILD_DIR=$(ECO_BUILD) THREADS=$(ECO_THREADS) $(PNR_CMD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-$(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/eco/eco.odb flow/merge_gds.py flow/layout_picture.py
+$(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/eco/eco.odb flow/merge_gds.py flow/layout_picture.py eco/eco_picture.py
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(ECO_BUILD)/final/final.def --top $(DESIGN) \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_OPTIONS) \
 	  $(addprefix --gds ,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)) \
 	  --abstract fakeram7_256x34 --out $@
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/layout_picture.py $(LEF_OPTIONS) --wires \
 	  --def $(ECO_BUILD)/final/final.def --png $(ECO_BUILD)/final/final.png
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) eco/eco_picture.py $(LEF_OPTIONS) --start $(BASE_BUILD)/final/final.def \
+	  --def $(ECO_BUILD)/final/final.def --png $(ECO_BUILD)/final/eco_cells.png
 
 # The clock step forced onto a gated leaf must stop, for the reason that the case states
 ECO_GATED_CASE = tests/cases/eco/gated_leaf.txt

@@ -131,3 +131,23 @@ that decided something is in the file named in the last column.
      - 0
      - 7,618
      - signoff_clean_3.rst, drc_windows.rst
+   * - eco-1.1-first
+     - 96e4645
+     - lane alarm ECO on release 1.0's database, repair step, whole sign-off of the ECO: every check but record (no figures yet)
+     - +109.9 (all clocks)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,663
+     - eco_lane_alarms.rst
+   * - eco-1.1-record
+     - d6a9161
+     - the same layout, whole sign-off of the ECO with --record and the final testbench patch, SIGNOFF PASS
+     - +109.9 (all clocks)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,663
+     - eco_lane_alarms.rst
