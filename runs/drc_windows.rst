@@ -172,6 +172,28 @@ the draw's. The comparison's bad input, the GDS with the M3 square in
 (26, 5) against seed 247's draw, fails it with
 ``drc_unsampled_compare:   M3.A.1: draw 0, stand-in 1``.
 
+Release 1.1 ECO
+===============
+
+The lane alarm ECO changes 176 windows: those that hold a cell that differs
+from release 1.0's final layout by master and place (787 logic cells and
+3,509 fill and decap cells placed again) or a net whose routing differs
+(1,343 nets). The seeds were chosen greedily from the windows that each drew
+on release 1.0's layout, 17 besides the default draw, and each ran in full
+on the ECO's layout (final DEF d35dded4ead6...) with ``-j 5``, all passing.
+A seed draws nearly the same windows on both layouts (seed 28 exactly the
+same, the default draw 44 of its 47), and ``make eco-drc-windows`` confirms
+the cover:
+
+.. code-block:: text
+
+   drc_windows: 4296 cells and 1343 nets differ from build/davangere_map/final/final.def, in 176 windows
+   drc_windows: eco_drc_seed237: drc pass, 47 windows, 4 new, 225 checked so far
+   drc_windows: PASS: all 176 changed windows checked by 18 draws
+
+The draws also hold 49 windows that the ECO did not change, and 7 windows
+of the ECO layout were not drawn, none of them changed.
+
 Open
 ====
 

@@ -52,7 +52,7 @@ estimates.
 | Utilization at the floorplan | 52% | 52.04% (54.00% after the ECO stage) | 54.23% after the ECO | `make check-utilization` |
 | Placed instances | about 50,000 | 47,871 (44,023 cells, 3,840 taps, 8 macros; fill left out) | 48,286 (601 added, 186 removed) | final DEF |
 | ECO size | own goals: <= 640 added, <= 205 removed, 0 moved or resized, <= 1,500 nets rerouted | not an ECO | 601 added, 186 removed, 0 moved, 0 resized, 1,343 nets rerouted | sign-off frozen, goals |
-| DRC, LVS | no class beyond a stock block's | none in all 232 windows of 10 um, over the default draw and 27 seeds; LVS passes | none in the default draw; the draws of the 176 windows that the ECO changed are listed under Status; LVS passes | sign-off drc, lvs; `make drc-windows`, `make eco-drc-windows` |
+| DRC, LVS | no class beyond a stock block's | none in all 232 windows of 10 um, over the default draw and 27 seeds; LVS passes | none in the 176 windows that the ECO changed, over the default draw and 17 seeds; LVS passes | sign-off drc, lvs; `make drc-windows`, `make eco-drc-windows` |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | 99.7% lines, 99.2% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (19 of 20 before the send-rule trials) | 29 of 30, 20 of 20 | sign-off mutants |
 | Power on the workload (estimate) | | 54.67 mW at TT, 40.66 mW of it in the macros | 54.71 mW, 40.67 mW in the macros | sign-off power |
