@@ -43,7 +43,7 @@ ECO_REPAIR_LOGS = $(addprefix --log ,$(BASE_BUILD)/detail_place/detail_place.log
 # chosen from the windows that each seed drew on release 1.0's layout (run
 # record *Release 1.1: the lane alarm ECO*); check-drc-windows confirms them
 ECO_DRC_SEEDS ?= 1 3 4 6 9 16 21 28 30 39 45 47 63 101 103 118 237
-ECO_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) NETLIST=$(ECO_SYNTH) \
+ECO_CHECK_VARS = BUILD_DIR=$(ECO_BUILD) NETLIST=$(ECO_SYNTH) VIEWS_DIR=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views_work \
   OFFSETS_FILE=$(BASE_BUILD)/cts/offsets.tsv OFFSET_TABLE=$(ECO_BUILD)/checks/offset_table.rst \
   RTL_FILES="$(call ECO_FIELD,files)" BENCH_TOP_FILE=$(ECO_SOURCE)/tb/tb_davangere_map.sv BENCH_INCLUDE=$(ECO_SOURCE)/tb \
   UTILIZATION_STAGES="$(ECO_STAGE_DEFS)" SCAN_NETLISTS=$(ECO_BUILD)/final/final.v REPAIR_LOGS="$(ECO_REPAIR_LOGS)" \
