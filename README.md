@@ -123,7 +123,9 @@ Closed:
   which fails on a gated leaf (`make fault-eco-gated-leaf`); the ECO's own
   sign-off configuration with the [frozen] table and its size goals; the
   ECO's whole sign-off (SIGNOFF PASS, recorded); every own check on the ECO
-  layout; CI runs the ECO's lock, design and bench.
+  layout; the hand-off views of the ECO layout (`make eco-views`), each read
+  back by its check, which fails on its bad input; CI runs the ECO's lock,
+  design and bench.
 - Mutant 105 is caught by the send-rule trials. Mutant 14 (an SRAM write
   enable stuck at 1) is equivalent at the ports; the argument is in the
   specification's verification section, and the sign-off still lists it as
@@ -131,9 +133,9 @@ Closed:
 
 Open:
 - Release 1.1 is not marked. Still to do: `signoff run --release` on the
-  ECO configuration, and
-  `make signoff` once from a clean checkout of the release commit, compared
-  with this table. The ECO's views (`make eco-views`) have not been built yet.
+  ECO configuration, and `make signoff` once from a clean checkout of the
+  release commit, which rebuilds and signs off both releases, compared with
+  this table.
 - Mutant draws other than the sign-off's, run once on the patched RTL
   (seeds 2 and 3), left survivors in release 1.0 logic that have no better
   test yet (*Davangere-MAP specification*, section Mutants).
