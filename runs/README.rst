@@ -151,3 +151,13 @@ that decided something is in the file named in the last column.
      - 0
      - 7,663
      - eco_lane_alarms.rst
+   * - eco-1.1-release-bars
+     - d75cf7c
+     - the same layout, whole sign-off of the ECO with --release, SIGNOFF PASS (31 passed)
+     - +109.9 (all clocks)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,663
+     - eco_lane_alarms.rst

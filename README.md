@@ -82,10 +82,12 @@ release's final database without moving a cell. On the ECO layout of commit
 96e4645 every own check passed with its bad inputs (`make eco-checks`), and
 the ECO's whole sign-off with `--record`, at commit d6a9161 with the final
 testbench patch, ended `SIGNOFF PASS davangere_map_eco: 30 passed`; its
-figures are in `runs/signoff.csv`. `make signoff` now signs off release 1.0
-and then the ECO. Release 1.1 is **not yet marked**: `--release` on the ECO
-and one `make signoff` from a clean checkout of the release commit are still
-to come (Open below).
+figures are in `runs/signoff.csv`. Under the release bars, `signoff run
+signoff/davangere_map_eco.toml --release` at commit d75cf7c on the same
+layout ended `SIGNOFF PASS davangere_map_eco: 31 passed`, with every recorded
+figure within its bound. `make signoff` now signs off release 1.0 and then
+the ECO. Release 1.1 is **not yet marked**: one `make signoff` from a clean
+checkout of the release commit is still to come (Open below).
 
 RTL freeze: the RTL is frozen at commit 8a23fe8, with `FIFO_ENTRIES` = 16 and
 the outline above. A later RTL change needs a reason from a report, a review
@@ -122,7 +124,8 @@ Closed:
   author than the RTL patch's; the ECO script with its clock-leaf check,
   which fails on a gated leaf (`make fault-eco-gated-leaf`); the ECO's own
   sign-off configuration with the [frozen] table and its size goals; the
-  ECO's whole sign-off (SIGNOFF PASS, recorded); every own check on the ECO
+  ECO's whole sign-off (SIGNOFF PASS, recorded, and again under the release
+  bars); every own check on the ECO
   layout; the hand-off views of the ECO layout (`make eco-views`), each read
   back by its check, which fails on its bad input; CI runs the ECO's lock,
   design and bench.
@@ -132,10 +135,9 @@ Closed:
   a survivor.
 
 Open:
-- Release 1.1 is not marked. Still to do: `signoff run --release` on the
-  ECO configuration, and `make signoff` once from a clean checkout of the
-  release commit, which rebuilds and signs off both releases, compared with
-  this table.
+- Release 1.1 is not marked. Still to do: `make signoff` once from a clean
+  checkout of the release commit, which rebuilds and signs off both
+  releases, compared with this table.
 - Mutant draws other than the sign-off's, run once on the patched RTL
   (seeds 2 and 3), left survivors in release 1.0 logic that have no better
   test yet (*Davangere-MAP specification*, section Mutants).
