@@ -659,6 +659,14 @@ have changed:
 Release 1.1: lane alarms
 ------------------------
 
+Release 1.1 is commit 2f9c35a. Built from a clean checkout of that commit,
+``make signoff`` rebuilt release 1.0 and signed it off unchanged, applied
+the ECO to its final database and signed the ECO off, each ending SIGNOFF
+PASS with the figures of this guide, and the own checks and the views'
+read-back checks of both layouts passed in the same command (run record
+*Release 1.1 sign-off*). The ECO had passed the sign-off's release bars
+before, on the same layout.
+
 Release 1.1 adds ALARM[15:8] to the register map (*Davangere-MAP interface*,
 section Lane alarms). Bit 8 + n is set by each lock loss of lane n that
 RX_STATUS[15:8] counts, and bit 12 + n when lane n's clk_rx is found lost.
@@ -679,3 +687,17 @@ Setup at SS is +109.9 ps and hold at FF +9.8 ps in the
 ECO's sign-off (run record *Release 1.1: the lane alarm ECO*). Take the
 release 1.1 views from ``make eco-views``, which writes them from the ECO's
 layout into ``build/davangere_map_eco/views/`` under the same names.
+
+What you should know before you use release 1.1:
+
+- The SRAM's typical-only view still makes the paths through the macros,
+  the power and the static drop estimates.
+- The sign-off's DRC draws hold every window that the ECO changed, all
+  clean (run record *Release 1.1: the lane alarm ECO*). Your chip's DRC
+  should still run over the whole macro.
+- Events from 50 ns before ``rst_cfg_n`` falls until it rises can be
+  missing from ALARM[15:8], and events just before the other resets as
+  *Davangere-MAP interface*, section Lane alarms, states. They are still
+  counted in RX_STATUS or shown in OTN_STATUS unless that reset clears
+  them too.
+- Power on the workload is 54.71 mW an instance, 0.04 mW above release 1.0.

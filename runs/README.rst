@@ -161,3 +161,13 @@ that decided something is in the file named in the last column.
      - 0
      - 7,663
      - eco_lane_alarms.rst
+   * - release-1.1
+     - 2f9c35a
+     - ``make signoff`` with ``--record`` from a clean checkout: release 1.0 and the lane alarm ECO rebuilt and signed off, SIGNOFF PASS for both, figures the same to the byte
+     - +109.2 / +109.9 (release 1.0 / 1.1, all clocks)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,618 / 7,663
+     - release_1_1.rst

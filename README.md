@@ -27,12 +27,14 @@ run at 36b8ac3 (run record *Clean sign-off from one make command*) and of the
 release run at 798ef89. Release 1.1 figures were measured on the lane alarm
 ECO built at commit 96e4645, by the ECO's whole sign-off run with
 `--record` at commit d6a9161 (SIGNOFF PASS) and `make eco-checks` on that
-layout (run record *Release 1.1: the lane alarm ECO*);
-release 1.1 is not yet marked, see Status. Figures that rest on the SRAM's
+layout (run record *Release 1.1: the lane alarm ECO*). The same figures came
+out of `make signoff` from a clean checkout of commit 2f9c35a, release 1.1,
+which rebuilt both layouts to the same files and signed off both releases
+(run record *Release 1.1 sign-off*). Figures that rest on the SRAM's
 typical-only timing view or on the specification's 2 mW per macro are
 estimates.
 
-| Target | Limit | Release 1.0 (45ce2e4, clean run) | Release 1.1 ECO (96e4645) | Source |
+| Target | Limit | Release 1.0 (45ce2e4, clean run) | Release 1.1 (ECO of 96e4645; clean run of 2f9c35a) | Source |
 |---|---|---|---|---|
 | Setup at SS (0.63 V, 100 C) with 5% OCV, both modes | slack >= 0 | +109.2 ps (func, SS); shift +369.9 ps | +109.9 ps; shift +371.8 ps | sign-off slack |
 | Hold at SS, TT and FF, both modes | slack >= 0 | +9.8 ps (FF), +26.5 ps (SS) | +9.8 ps (FF), +26.5 ps (SS) | sign-off slack |
@@ -85,9 +87,14 @@ testbench patch, ended `SIGNOFF PASS davangere_map_eco: 30 passed`; its
 figures are in `runs/signoff.csv`. Under the release bars, `signoff run
 signoff/davangere_map_eco.toml --release` at commit d75cf7c on the same
 layout ended `SIGNOFF PASS davangere_map_eco: 31 passed`, with every recorded
-figure within its bound. `make signoff` now signs off release 1.0 and then
-the ECO. Release 1.1 is **not yet marked**: one `make signoff` from a clean
-checkout of the release commit is still to come (Open below).
+figure within its bound. `make signoff` signs off release 1.0 and then the
+ECO. Release 1.1 is **signed off**, and is commit 2f9c35a. `make signoff
+THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`, run as one command from a
+clean checkout of that commit with an empty build folder, ended `SIGNOFF
+PASS davangere_map: 29 passed` and `SIGNOFF PASS davangere_map_eco: 30
+passed`, rebuilt both final DEFs to the same files, rewrote
+`runs/signoff.csv` to the same bytes, and passed every own check and view
+check of both layouts (run record *Release 1.1 sign-off*).
 
 RTL freeze: the RTL is frozen at commit 8a23fe8, with `FIFO_ENTRIES` = 16 and
 the outline above. A later RTL change needs a reason from a report, a review
@@ -117,7 +124,7 @@ Closed:
   clean (run record *DRC windows of the whole die*). The own deck run that
   stood in for the last window until seed 474 drew it has been removed,
   with its comparison, since the draws hold every window.
-- Release 1.1 so far: the change specified in the interface and the
+- Release 1.1: the change specified in the interface and the
   specification, reviewed from those documents and the requirements
   (findings E1 to E11 in *Davangere-MAP design review*, each fixed); the RTL
   and testbench patches, the testbench written from the documents by another
@@ -128,16 +135,14 @@ Closed:
   bars); every own check on the ECO
   layout; the hand-off views of the ECO layout (`make eco-views`), each read
   back by its check, which fails on its bad input; CI runs the ECO's lock,
-  design and bench.
+  design and bench; `make signoff` from a clean checkout of the release
+  commit, which signed off both releases with the figures of the table.
 - Mutant 105 is caught by the send-rule trials. Mutant 14 (an SRAM write
   enable stuck at 1) is equivalent at the ports; the argument is in the
   specification's verification section, and the sign-off still lists it as
   a survivor.
 
 Open:
-- Release 1.1 is not marked. Still to do: `make signoff` once from a clean
-  checkout of the release commit, which rebuilds and signs off both
-  releases, compared with this table.
 - Mutant draws other than the sign-off's, run once on the patched RTL
   (seeds 2 and 3), left survivors in release 1.0 logic that have no better
   test yet (*Davangere-MAP specification*, section Mutants).
