@@ -1678,6 +1678,80 @@ every stop of a lane sets the bit at the same edge, and a change of the
 RTL's timing may need them moved. The twelve runs simulate 1,593 us against
 1,338 us before.
 
+Checks for other mutant draws
+-----------------------------
+
+Two draws of mutants other than the sign-off's (``--seed 2`` and ``--seed
+3``) left survivors in release 1.0 logic on the patched RTL. The checks below
+were written for them from this specification and *Davangere-MAP
+interface*, and added to the patch of the testbench. They read only the
+ports and the registers. The sign-off still runs twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Added stimulus
+     - Added checks
+   * - every run
+     - None
+     - Cm of every settled clean frame against the law with W taken exactly
+       from OTN_LATENCY and the counts of the four frames before, and R of
+       every frame against a whole number of 65-bit blocks with the carries
+       that earlier frames leave possible
+   * - ppm
+     - Twelve frames of P = 200, then 500 frames of P = 84 in 336 cycles
+       with a nominal Cm of 25, OTN_LATENCY read in each frame
+     - The exact Cm and R checks above in each frame
+   * - min_depth, calendar
+     - 500 frames of P = 84 as in ppm
+     - The same
+   * - outage
+     - Every clk_rx stopped for 100 ns after each of the four clk_rx edges
+       of a block in turn, and ALARM[15:12] cleared after each stop
+     - The content that the bench counts less OTN_LATENCY returns to its
+       value from before the stops, within 32 bits
+   * - slots
+     - Dense frames at depth 8 with a nominal count of P - 1, about 150
+       underruns per lane
+     - The underrun count of OTN_EVENTS moves by the number of restarts,
+       modulo 256
+   * - stopped_clock
+     - Twice, every clk_rx stopped for the last 100 ns of a ``rst_otn_n``
+       pulse and started 5 ns after its release. Then the grants stopped
+       for 3 us
+     - No ALARM bit set and OTN_STATUS[15] clear after each reset.
+       OTN_RESIDUE[23:16] counts exactly one full-FIFO event per lane while
+       the grants are stopped
+   * - errors
+     - Two missing K28.5 on every lane, twice. A code violation and a
+       disparity error at each of the eight symbols of a block on every
+       lane. K28.5 of both running disparities at each of the 20 bit
+       offsets on every lane, two per trial, each after DEPTH and SLOTS are
+       written unchanged and a new HF_LENGTH two edges later
+     - LOCK kept with no lock loss counted. RX_ERRORS against the errors
+       sent and 16 error symbols delivered on each lane. LOCK at the
+       offset of each trial
+   * - registers
+     - A status read of each domain of each lane alone, and two back to
+       back with the second taken at the edge after the first's
+       acknowledge. Two ``rst_cfg_n`` pulses after new depths
+     - Each status read acknowledged at the 4th edge after its taking edge.
+       DEPTH and the depth in OTN_STATUS back at the default two frames
+       after the reset
+
+The status read timing of the registers run counts edges at the nominal
+clocks, where simulation has no metastability. A metastable stage of a
+handshake's synchronizer would add one edge in silicon, which the interface
+allows. The exact Cm check rests on W as the count words and OTN_LATENCY
+give it, so it takes only settled frames with one configuration and every
+grant. The twelve runs now simulate 2,293 us against 1,593 us before. Run
+one after another on one core, they took 36.6 s in all. The sign-off's
+bench check (``signoff run signoff/davangere_map_eco.toml --only
+bench,coverage -j 4``), run beside a layout's sign-off, passed and noted
+42 s, over the 40 s that its guide gives for all runs together.
+
 Mutants
 -------
 
@@ -1748,13 +1822,110 @@ On the patched RTL of release 1.1 the sign-off's mutant check (the same
 default draw, run in the ECO's sign-off at commit 96e4645) caught 29 of 30
 and 20 of 20, with mutant 14 again the only survivor. While the bench patch
 was written, two other draws (``--seed 2`` and ``--seed 3``) were run once
-on the bench before its last revision. Both passed their bars, and seed 3's
-lost-clock counter mutant was caught by the stopped_clock run. They left
-survivors in release 1.0 logic (seed 2: 0, 18, 25, 26, 91, 92, 101 and 104;
-seed 3: 29, 94, 95, 96, 98, 101 and 110, in the GMP mapper, transcoder, lane
-buffer, receive front, configuration receiver and the register file's status
-and configuration logic). No test has been written for them yet, and no
-argument of equivalence has been made, so they stay listed as open.
+on the bench before its last revision. They left survivors in release 1.0
+logic (seed 2: 0, 18, 25, 26, 91, 92, 101 and 104; seed 3: 29, 94, 95, 96,
+98, 101 and 110). After release 1.1 the checks of section Checks for other
+mutant draws were added for them. With those checks the two draws, run
+again on the patched RTL (``signoff run signoff/davangere_map_eco.toml
+--only mutants --seed 2 -j 3``, and ``--seed 3``), caught every mutant but
+two of seed 2, which are argued below. The mutant check proved three others
+equivalent (seed 2: 90 and 96, seed 3: 10 and 90 in its numbering).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Draw
+     - Mutant
+     - Change
+     - Answer
+   * - 2
+     - 0
+     - Bit 0 of lane 1's fraction end stuck at 1 in the GMP mapper
+     - Caught by the exact Cm law check (calendar). The mutant changes Cm
+       only in about one frame in 650, so the catch rests on the 1,500
+       dense frames of P = 84 and would be missed by a shorter run
+   * - 2
+     - 18
+     - A code error on the 8th symbol of a block not marked in lane 0
+     - Caught by the error symbols at each place (errors)
+   * - 2
+     - 25
+     - Lane 3's buffer still written during a flush
+     - Caught by the clk_rx stops of outage
+   * - 2
+     - 26
+     - The OTN status address of lane 0 loaded one edge early and until
+       the acknowledge
+     - Equivalent at the ports, see below
+   * - 2
+     - 91
+     - Lane 2's receive status responder ignores its reset for the seen
+       request toggle
+     - Equivalent at the ports for resets of the stated width, see below
+   * - 2
+     - 92
+     - Lane 1 misses a comma of negative running disparity at bit offset 3
+     - Caught by the comma trials of errors
+   * - 2
+     - 101
+     - Bit 7 of lane 1's underrun count stuck at 0
+     - Caught by the underrun count of slots
+   * - 2
+     - 104
+     - The register file sends a spare status request at each acknowledge
+     - Caught by the back-to-back status reads of registers
+   * - 3
+     - 29
+     - Bit 1 of lane 1's residue carry inverted
+     - Caught by the exact R check (slots)
+   * - 3
+     - 94
+     - Lane 2 drops LOCK on a matching K28.5 after two missing ones
+     - Caught by the missing K28.5 of errors
+   * - 3
+     - 95
+     - Every lane register write also sends lane 2's HF_LENGTH
+     - Caught by the comma trials of errors
+   * - 3
+     - 96
+     - Lane 3's lost counter not reset by ``rst_otn_n``
+     - Caught by the clk_otn resets with stopped clocks (stopped_clock)
+   * - 3
+     - 98
+     - ``rst_cfg_n`` does not reset the clk_otn handshake ends
+     - Caught by the clk_cfg resets of registers
+   * - 3
+     - 101
+     - Bit 8 of lane 2's arrival count stuck at 0
+     - Caught by the Cm law check in the frames of P = 200 (ppm)
+   * - 3
+     - 110
+     - Lane 3's full-FIFO events never counted
+     - Caught by the grant stop of stopped_clock
+
+Mutant 26 of seed 2 loads lane 0's OTN status address at every edge at
+which no request is outstanding, instead of at the edge that issues the
+request. The address feeds only lane 0's OTN status responder, which copies
+it once, when it sees a new request. A request is issued at least one edge
+after its taking edge, and you hold ``cfg_addr`` from the taking edge until
+the acknowledge (*Davangere-MAP interface*, section Register port), so the
+register holds the same address at the issuing edge in both designs and
+until the responder has copied it. A timed-out request may be copied later
+with another address, but its reply is dropped (section Status reads). Only
+a host that changes ``cfg_addr`` before the acknowledge can tell the two
+apart, and the interface leaves that case undefined.
+
+Mutant 91 of seed 2 keeps lane 2's receive status responder from clearing
+its copy of the request toggle in reset. Both ends of that handshake are
+reset by ``rst_rx2_n`` and ``rst_cfg_n``. The clk_cfg end holds the toggle
+at 0 from at most 40 ns after the pin falls until at least 20 ns after it
+rises, and the toggle reaches the clk_rx end within 6.1 ns, so after any
+reset of 42 ns or more the copy is 0 at release in both designs. The
+stated minimum width is 200 ns. A shorter pulse, or ``test_mode`` raised
+while a reset pin is low, would show the mutant (a reply from RX_STATUS for
+another register). The argument rests on those conditions of the interface
+and was not checked by a tool.
 
 Measured figures
 ================
