@@ -701,3 +701,13 @@ What you should know before you use release 1.1:
   counted in RX_STATUS or shown in OTN_STATUS unless that reset clears
   them too.
 - Power on the workload is 54.71 mW an instance, 0.04 mW above release 1.0.
+
+Since release 1.1
+-----------------
+
+The RTL, the flow and both layouts are unchanged since release 1.1. The
+testbench patch gained checks for the survivors of two other mutant draws
+(*Davangere-MAP specification*, section Checks for other mutant draws), so
+the twelve runs simulate 2,293 us instead of 1,593 us. Two survivors of
+those draws remain, argued equivalent at the ports under the interface's
+conditions.

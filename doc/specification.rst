@@ -1750,7 +1750,10 @@ grant. The twelve runs now simulate 2,293 us against 1,593 us before. Run
 one after another on one core, they took 36.6 s in all. The sign-off's
 bench check (``signoff run signoff/davangere_map_eco.toml --only
 bench,coverage -j 4``), run beside a layout's sign-off, passed and noted
-42 s, over the 40 s that its guide gives for all runs together.
+42 s, over the 40 s that its guide gives for all runs together. In the
+ECO's whole sign-off at commit 1c73216 the gate-level check passed all
+twelve runs from each of its four starts on the synthesized and the final
+netlist, and reset_each took up to 470 s of CPU time on the final one.
 
 Mutants
 -------

@@ -171,3 +171,13 @@ that decided something is in the file named in the last column.
      - 0
      - 7,618 / 7,663
      - release_1_1.rst
+   * - release-1.1-checks
+     - 1c73216
+     - the release 1.1 layout, whole sign-off of the ECO with --release after the checks for other mutant draws, SIGNOFF PASS (31 passed)
+     - +109.9 (all clocks)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,663
+     - release_1_1.rst

@@ -153,3 +153,61 @@ Not checked
 The DRC seeds were not drawn again in this command; the layouts are the
 files whose windows the draws of run record *DRC windows of the whole die*
 and of the ECO's record already hold, all clean.
+
+After the release: checks for other mutant draws
+================================================
+
+Commit 1c73216 added checks to the testbench patch for the survivors of
+two mutant draws other than the sign-off's (*Davangere-MAP specification*,
+sections Checks for other mutant draws and Mutants). The RTL and both
+layouts are unchanged. On the working tree that became that commit,
+``signoff run signoff/davangere_map_eco.toml --only mutants --seed 2 -j 3``
+and the same with ``--seed 3`` passed. The rows before are the same draws
+on release 1.1's bench, run in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - seed 2, before
+     - 26 of 30
+     - 16 of 20 (2 proved equivalent)
+     - 0, 18, 25, 26, 91, 92, 101, 104
+   * - seed 2, with the checks
+     - 29 of 30
+     - 19 of 20 (2 proved equivalent)
+     - 26, 91 (argued equivalent)
+   * - seed 3, before
+     - 29 of 30 (1 proved equivalent)
+     - 14 of 20 (1 proved equivalent)
+     - 29, 94, 95, 96, 98, 101, 110
+   * - seed 3, with the checks
+     - 30 of 30 (1 proved equivalent)
+     - 20 of 20 (1 proved equivalent)
+     - none
+
+Then the ECO's whole sign-off under the release bars ran at commit 1c73216
+on the release 1.1 layout of the clean run above (``signoff run
+signoff/davangere_map_eco.toml --release -j 14``, 2,336 s):
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 196 s
+           note: the runs took 59 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      24 of 24 items passed, 1886 s
+   PASS  mutants      2 of 2 items passed, 2168 s
+           note: survivor 14 (all): .../rtl/sram_256x34.sv:11: u_lane0.u_buffer.sram_write stuck at 1 at pin we_in of u_lane0.u_buffer.u_sram_high.u_macro
+   PASS  record       96 of 96 items passed, 0 s
+   SIGNOFF PASS davangere_map_eco: 31 passed; not applicable: antenna, levels, faults
+
+Coverage stayed at 99.69% of lines and 99.15% of branches,
+and the default draw gave 29 of 30 and 20 of 20 as before. The twelve runs
+now simulate 2,293 us against 1,593 us. One after another on one core they
+took 36.6 s of the sign-off's guide of 40 s for all runs together, but run
+beside the other checks of a whole sign-off they took 59 s, and the
+gate-level check took 1,886 s from the start of the run; its slowest run
+(reset_each on the final netlist) took up to 470 s of CPU time. That is a
+weakness of the added checks, listed in the README.

@@ -137,15 +137,31 @@ Closed:
   back by its check, which fails on its bad input; CI runs the ECO's lock,
   design and bench; `make signoff` from a clean checkout of the release
   commit, which signed off both releases with the figures of the table.
+- After release 1.1, checks written from the documents for the survivors
+  of two other mutant draws (seeds 2 and 3) were added to the testbench
+  patch (*Davangere-MAP specification*, section Checks for other mutant
+  draws). On the patched RTL of commit 1c73216 those draws catch every
+  mutant that their proofs leave, but two of seed 2. The RTL and the
+  layouts are unchanged by them. The ECO's whole sign-off under the release
+  bars at that commit, on the release 1.1 layout, ended `SIGNOFF PASS
+  davangere_map_eco: 31 passed` (run record *Release 1.1 sign-off*).
 - Mutant 105 is caught by the send-rule trials. Mutant 14 (an SRAM write
   enable stuck at 1) is equivalent at the ports; the argument is in the
   specification's verification section, and the sign-off still lists it as
   a survivor.
 
 Open:
-- Mutant draws other than the sign-off's, run once on the patched RTL
-  (seeds 2 and 3), left survivors in release 1.0 logic that have no better
-  test yet (*Davangere-MAP specification*, section Mutants).
+- Two mutants of the draw with seed 2 (26 and 91) survive the checks added
+  after release 1.1. Both are argued equivalent at the ports under the
+  interface's conditions, 91 only for resets of the stated width and with
+  `test_mode` low; neither argument was checked by a tool
+  (*Davangere-MAP specification*, section Mutants).
+- The added checks make the twelve runs take 36.6 s together on one core,
+  near the sign-off's guide of 40 s, and 59 s beside the other checks of a
+  whole sign-off, where the gate-level check then took 1,886 s.
+- One of the added checks (the exact Cm law) catches mutant 0 of seed 2
+  only because that mutant changes Cm in about one frame in 650, so a
+  shorter run could miss it.
 - Power on the workload is 54.67 mW against the plan's estimate of about
   30 mW, 40.66 mW of it in the macros' Liberty power and the specification's
   2 mW per macro; it is an estimate, since the SRAM has a typical view only.
