@@ -341,9 +341,8 @@ fault-four-state:
 	  --work $$(readlink -f $(CHECK_FAULTS))/four_state --sim '$(GATE_SIM_CMD)')
 
 # Rebuild the level to GDS, run the whole sign-off in both modes, then the
-# project's own checks and the hand-off views, for release 1.0 and then for
-# the ECO of release 1.1; a failure of any part fails the target once every
-# part has run
+# project's own checks and the hand-off views; a failure of any part fails
+# the target once every part has run
 .PHONY: signoff
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
@@ -351,9 +350,23 @@ signoff: final
 	status=0; \
 	signoff run signoff/davangere_map.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks own-check-faults-routed views fault-views || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
 	exit $$status
+
+# Earlier releases, rebuilt and signed off from their own commits. The
+# commit's tree is exported into the build folder and its own make signoff
+# runs there: release 1.1's commit rebuilds and signs off release 1.0 and
+# then the ECO of release 1.1. An exported tree has no locked copy beside
+# it, so its lock check reads not applicable.
+RELEASE_1_1_COMMIT = 2f9c35a
+RELEASE_DIR = build/release_1_1
+.PHONY: release-1.1
+release-1.1:
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	git archive --format=tar $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_DIR)
+	cd $$(readlink -f $(RELEASE_DIR)) && $(MAKE) --no-print-directory signoff THREADS=$(THREADS) \
+	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
 
 # Further draws of the sign-off's DRC deck on the final layout, one --seed
 # each, until every window of the die has been checked; the seeds were chosen
@@ -398,4 +411,3 @@ ir-levels:
 
 # Hand-off views and their read-back checks
 include flow/views.mk
-include eco/eco.mk

@@ -685,7 +685,8 @@ ECO to that. The ECO adds 601 cells (52 flip-flops) in free sites and removes
 comes straight from its flip-flops, and every port budget is met as before.
 Setup at SS is +109.9 ps and hold at FF +9.8 ps in the
 ECO's sign-off (run record *Release 1.1: the lane alarm ECO*). Take the
-release 1.1 views from ``make eco-views``, which writes them from the ECO's
+release 1.1 views from ``make eco-views`` at release 1.1's commit 2f9c35a
+(``make release-1.1`` runs it there), which writes them from the ECO's
 layout into ``build/davangere_map_eco/views/`` under the same names.
 
 What you should know before you use release 1.1:

@@ -971,8 +971,10 @@ bit is unknown once the resets have ended.
 As an ECO
 ---------
 
-The logic is added to the routed database of release 1.0 by a script
-(``eco/lane_alarms.tcl``). The patched RTL is synthesized with the release's
+The logic was added to the routed database of release 1.0 by a script
+(``eco/lane_alarms.tcl`` at release 1.1's commit 2f9c35a; the script and
+its patches left the head when release 1.1 was folded into ``rtl/`` and
+``tb/``, and ``make release-1.1`` runs them from that commit). The patched RTL is synthesized with the release's
 script, and the script copies the fan-in cones of the new flip-flops and of
 the read data register ``cfg_rdata[15:8]`` from that netlist into the
 database, and removes the old cones of those eight bits. It places the new

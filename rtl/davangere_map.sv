@@ -63,6 +63,8 @@ module davangere_map (
   logic [1:0]  rx_status_address [4];
   logic [3:0]  rx_status_acknowledge;
   logic [31:0] rx_status_data [4];
+  logic [3:0]  lock_loss_toggle;
+  logic [3:0]  rx_lost_toggle;
 
   // Synchronize every reset pin into clk_otn
   reset_synchronizer #(.STAGES(3)) u_reset_otn (
@@ -243,7 +245,9 @@ module davangere_map (
     .rx_status_request(rx_status_request[0]),
     .rx_status_address(rx_status_address[0]),
     .rx_status_acknowledge(rx_status_acknowledge[0]),
-    .rx_status_data(rx_status_data[0]));
+    .rx_status_data(rx_status_data[0]),
+    .lock_loss_toggle(lock_loss_toggle[0]),
+    .rx_lost_toggle(rx_lost_toggle[0]));
 
   // Receive and map lane 1
   lane #(.LANE(1)) u_lane1 (
@@ -274,7 +278,9 @@ module davangere_map (
     .rx_status_request(rx_status_request[1]),
     .rx_status_address(rx_status_address[1]),
     .rx_status_acknowledge(rx_status_acknowledge[1]),
-    .rx_status_data(rx_status_data[1]));
+    .rx_status_data(rx_status_data[1]),
+    .lock_loss_toggle(lock_loss_toggle[1]),
+    .rx_lost_toggle(rx_lost_toggle[1]));
 
   // Receive and map lane 2
   lane #(.LANE(2)) u_lane2 (
@@ -305,7 +311,9 @@ module davangere_map (
     .rx_status_request(rx_status_request[2]),
     .rx_status_address(rx_status_address[2]),
     .rx_status_acknowledge(rx_status_acknowledge[2]),
-    .rx_status_data(rx_status_data[2]));
+    .rx_status_data(rx_status_data[2]),
+    .lock_loss_toggle(lock_loss_toggle[2]),
+    .rx_lost_toggle(rx_lost_toggle[2]));
 
   // Receive and map lane 3
   lane #(.LANE(3)) u_lane3 (
@@ -336,7 +344,9 @@ module davangere_map (
     .rx_status_request(rx_status_request[3]),
     .rx_status_address(rx_status_address[3]),
     .rx_status_acknowledge(rx_status_acknowledge[3]),
-    .rx_status_data(rx_status_data[3]));
+    .rx_status_data(rx_status_data[3]),
+    .lock_loss_toggle(lock_loss_toggle[3]),
+    .rx_lost_toggle(rx_lost_toggle[3]));
 
   // Share the south port between the lanes
   output_calendar u_calendar (
@@ -376,7 +386,9 @@ module davangere_map (
     .rx_status_request(rx_status_request),
     .rx_status_address(rx_status_address),
     .rx_status_acknowledge(rx_status_acknowledge),
-    .rx_status_data(rx_status_data));
+    .rx_status_data(rx_status_data),
+    .lock_loss_toggle(lock_loss_toggle),
+    .rx_lost_toggle(rx_lost_toggle));
 
   // Tie the scan outputs until the chains are stitched
   assign scan_out = 10'd0;

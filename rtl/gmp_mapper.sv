@@ -23,7 +23,8 @@ module gmp_mapper
   output logic              word_double,
   output logic              word_count,
   output logic [36:0]       count_field,
-  output logic [3:0][31:0]  status);
+  output logic [3:0][31:0]  status,
+  output logic              rx_lost_toggle);
 
   // Steps of the Cm computation after the frame pulse
   localparam logic [5:0] STEP_LATENCY = 6'd4;
@@ -116,6 +117,7 @@ module gmp_mapper
   logic [5:0]  lost_count;
   logic        toggle_last;
   logic        rx_lost;
+  logic        rx_lost_held;
   logic        full_last;
   logic [15:0] latency;
   logic [13:0] slots_last;
@@ -251,6 +253,21 @@ module gmp_mapper
   end
 
   assign rx_lost = lost_count[5];
+
+  // Hold a lost clock until its divide-by-2 moves again. A lane reset with
+  // the clock still stopped makes rx_lost fall and rise, and the held level
+  // stays high through both, so the loss flips the toggle once.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rx_lost_held <= 1'b0;
+      rx_lost_toggle <= 1'b0;
+    end else begin
+      rx_lost_held <= rx_lost | (rx_lost_held & (rx_toggle == toggle_last));
+      if (rx_lost && !rx_lost_held) begin
+        rx_lost_toggle <= ~rx_lost_toggle;
+      end
+    end
+  end
 
   // Measure the fraction of the block under way
   assign cycles_since = fifo_arrival ? 4'd0 : since_arrival;

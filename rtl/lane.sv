@@ -32,7 +32,9 @@ module lane
   input  logic        rx_status_request,
   input  logic [1:0]  rx_status_address,
   output logic        rx_status_acknowledge,
-  output logic [31:0] rx_status_data);
+  output logic [31:0] rx_status_data,
+  output logic        lock_loss_toggle,
+  output logic        rx_lost_toggle);
 
   // Handshake ends and the FIFO ends are held by either domain's reset
   logic rx_handshake_reset;
@@ -57,6 +59,7 @@ module lane
   logic [15:0] disparity_errors;
   logic [7:0]  lock_losses;
   logic [7:0]  hyperframes;
+  logic        lock_loss;
   logic        fifo_write_valid;
   logic [FIFO_WIDTH-1:0] fifo_write_word;
   logic [15:0] dropped_count;
@@ -128,6 +131,7 @@ module lane
     .code_violations(code_violations),
     .disparity_errors(disparity_errors),
     .lock_losses(lock_losses),
+    .lock_loss(lock_loss),
     .hyperframes(hyperframes));
 
   // Transcode eight symbols into a block
@@ -171,6 +175,15 @@ module lane
     end else begin
       rx_down <= los || lock_state != 2'd2;
       rx_toggle <= ~rx_toggle;
+    end
+  end
+
+  // Carry each lock loss to clk_cfg as a toggle
+  always_ff @(posedge clk_rx) begin
+    if (rx_reset) begin
+      lock_loss_toggle <= 1'b0;
+    end else if (lock_loss) begin
+      lock_loss_toggle <= ~lock_loss_toggle;
     end
   end
 
@@ -239,7 +252,8 @@ module lane
     .word_double(word_double),
     .word_count(word_count),
     .count_field(count_field),
-    .status(otn_status));
+    .status(otn_status),
+    .rx_lost_toggle(rx_lost_toggle));
 
   // Hold the blocks between FIFO and gearbox
   lane_buffer u_buffer (

@@ -26,7 +26,9 @@ module register_file
   output logic [3:0]  rx_status_request,
   output logic [1:0]  rx_status_address [4],
   input  logic [3:0]  rx_status_acknowledge,
-  input  logic [31:0] rx_status_data [4]);
+  input  logic [31:0] rx_status_data [4],
+  input  logic [3:0]  lock_loss_toggle,
+  input  logic [3:0]  rx_lost_toggle);
 
   localparam logic [31:0] ID_VALUE = 32'h4D41_5034;
   localparam logic [5:0] TIMER_LAST = 6'(HANDSHAKE_TIMEOUT - 1);
@@ -53,6 +55,14 @@ module register_file
   logic        timed_out;
   logic        issue;
   logic [7:0]  alarm;
+  logic [3:0]  lock_loss_seen;
+  logic [3:0]  lock_loss_reference;
+  logic [3:0]  rx_lost_seen;
+  logic [3:0]  rx_lost_reference;
+  logic [7:0]  lane_held;
+  logic [7:0]  lane_event;
+  logic [7:0]  lane_clear;
+  logic [7:0]  lane_alarm;
 
   otn_config_t otn_config [4];
   rx_config_t  rx_config [4];
@@ -88,7 +98,7 @@ module register_file
         8'h00: local_data = ID_VALUE;
         8'h01: local_data = {27'd0, 5'(FIFO_ENTRIES)};
         8'h02: local_data = {27'd0, rx_in_reset, otn_in_reset};
-        8'h03: local_data = {24'd0, alarm};
+        8'h03: local_data = {16'd0, lane_alarm, alarm};
         default: local_data = '0;
       endcase
     end
@@ -166,6 +176,40 @@ module register_file
           end
         end
       end
+    end
+  end
+
+  // Bring the lock-loss and lost-clock toggles into clk_cfg
+  synchronizer #(.STAGES(3), .WIDTH(4)) u_sync_lock_loss (
+    .clk(clk),
+    .d(lock_loss_toggle),
+    .q(lock_loss_seen));
+
+  synchronizer #(.STAGES(3), .WIDTH(4)) u_sync_rx_lost (
+    .clk(clk),
+    .d(rx_lost_toggle),
+    .q(rx_lost_seen));
+
+  // Follow the far ends at every edge, in reset too
+  always_ff @(posedge clk) begin
+    lock_loss_reference <= lock_loss_seen;
+    rx_lost_reference <= rx_lost_seen;
+  end
+
+  // Take no event while this end or the far end is in reset. A far end's
+  // reset moves its toggle, and the move reaches the compare no earlier than
+  // the fourth clk_cfg edge after the pin falls, where the reset holds this
+  // end already.
+  assign lane_held = {{4{otn_in_reset}}, rx_in_reset} | {8{reset}};
+  assign lane_event = {rx_lost_seen ^ rx_lost_reference, lock_loss_seen ^ lock_loss_reference} & ~lane_held;
+  assign lane_clear = (write_enable && global_page && offset == 8'h03) ? cfg_wdata[15:8] : 8'd0;
+
+  // Set the lane alarms; an event wins over a clearing write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_alarm <= 8'd0;
+    end else begin
+      lane_alarm <= (lane_alarm & ~lane_clear) | lane_event;
     end
   end
 

@@ -21,6 +21,7 @@ module rx_front (
   output logic [15:0] code_violations,
   output logic [15:0] disparity_errors,
   output logic [7:0]  lock_losses,
+  output logic        lock_loss,
   output logic [7:0]  hyperframes);
 
   localparam logic [1:0] HUNT = 2'd0;
@@ -462,6 +463,7 @@ module rx_front (
   end
 
   assign lock_state = state;
+  assign lock_loss = lock_loss_event;
   assign los = los_search;
 
 endmodule

@@ -188,6 +188,7 @@
           inject_disparity[lane]--;
         end
       end
+      line_request(lane, s, hyperframe_slot, symbol, group, rd_next);
       line_rd[lane] = rd_next;
 
       // Decode as the receiver must
@@ -291,7 +292,7 @@
       cfg_hf_length[lane] = HF_LENGTH_DEFAULT;
       bundle_push(lane);
     end
-    alarm_expected = 8'h00;
+    alarm_expected = 16'h0000;
   endfunction
 
   static function automatic longint bundle_at_pulse(input int lane, input real when, output bit ambiguous);
@@ -829,6 +830,7 @@
         end
       end
     end
+    mapper_count_word(lane, frame);
     demap_cm[lane] = cm;
   endfunction
 
@@ -926,6 +928,7 @@
     cfg_busy = 1'b1;
     @(negedge clk_cfg);
     cfg_req = 1'b1;
+    cfg_request_time = $realtime;
     cfg_write = write;
     cfg_addr = address;
     cfg_wdata = data;
@@ -1012,7 +1015,7 @@
     lane = int'(address[15:8]) - 1;
     offset = int'(address[7:0]);
     if (address == ADDR_ALARM) begin
-      alarm_expected = alarm_expected & ~data[7:0];
+      alarm_expected = alarm_expected & ~data[15:0];
     end
     if (lane >= 0 && lane < 4) begin
       case (offset)
@@ -1252,6 +1255,7 @@
                        minimum_clients));
       end
     end
+    mapper_summary();
     foreach (failure_kinds[kind]) begin
       $display("failures of kind '%s': %0d", kind, failure_kinds[kind]);
     end

@@ -122,6 +122,8 @@ module tb_davangere_map;
   longint otn_cycle;
   longint cfg_cycle;
   longint rx_cycles [4];
+  real rx_rise_time [4];
+  longint rx_rises [4];
 
   // Reset pins and the windows in which outputs are not judged
   longint otn_reset_fall_cycle;
@@ -182,7 +184,7 @@ module tb_davangere_map;
   int cfg_slots [4];
   int cfg_cm_nominal [4];
   int cfg_hf_length [4];
-  logic [7:0] alarm_expected;
+  logic [15:0] alarm_expected;
 
   // History of the otn bundle each lane may hold: from when it may apply, from when it must, and its value
   real    bundle_time [4][$];
@@ -216,6 +218,17 @@ module tb_davangere_map;
   localparam real OTN_RESET_EVENT_FRAMES = 5.5;
   localparam real CFG_RESET_EVENT_FRAMES = 4.5;
 
+  // Bounds from a lane event to its ALARM bit, and the clk_otn edges from the last clk_rx edge to the rise of clk_rx
+  // lost. The early end counts three synchronizer stages and 32 cycles, the late end one more edge for a metastable
+  // first stage and one for the flag's register.
+  localparam real LOCK_ALARM_NS = 61.0;
+  localparam real LOST_ALARM_NS = 62.0;
+  localparam int LOST_FLAG_EARLY_EDGES = 35;
+  localparam int LOST_FLAG_LATE_EDGES = 37;
+
+  // Phase steps of the reset pins over a clk_cfg period in the lane alarm sweep
+  localparam int ALARM_RESET_STEPS = 10;
+
   // ODU4 multiplexer side: frame pulses and grants
   bit  odu_run;
   int  odu_offsets [4];
@@ -230,6 +243,7 @@ module tb_davangere_map;
   bit  odu_next_dense [$];
   bit  odu_dense;
   real otn_negedge_time;
+  real otn_rise_time;
   longint frame_count;
   event frame_pulse_event;
 
@@ -320,6 +334,7 @@ module tb_davangere_map;
   bit cfg_request_low_seen;
   longint cfg_accesses;
   real cfg_rise_time;
+  real cfg_request_time;
 
   // Common sequences
   int run_depth;
@@ -361,6 +376,9 @@ module tb_davangere_map;
     `include "tb_bench.svh"
     `include "tb_vectors.svh"
     `include "tb_tests.svh"
+    `include "tb_alarms.svh"
+    `include "tb_mapper_checks.svh"
+    `include "tb_control_checks.svh"
   endclass
 
   initial begin : otn_clock
@@ -393,6 +411,10 @@ module tb_davangere_map;
   for (genvar lane = 0; lane < 4; lane++) begin : g_rx_clock
     logic clock;
     assign clk_rx[lane] = clock;
+    always @(posedge clock) begin
+      rx_rise_time[lane] = $realtime;
+      rx_rises[lane] = rx_rises[lane] + 1;
+    end
     initial begin
       real next_edge;
       clock = 1'b0;
@@ -409,6 +431,10 @@ module tb_davangere_map;
         clock = ~clock;
       end
     end
+  end
+
+  always @(posedge clk_otn) begin
+    otn_rise_time = $realtime;
   end
 
   always @(posedge clk_cfg) begin
@@ -529,7 +555,7 @@ module tb_davangere_map;
     cfg_cycle = 0;
     otn_clock_run = 1'b1;
     fifo_entries = 8;
-    alarm_expected = 8'h00;
+    alarm_expected = 16'h0000;
     error_symbols_delivered = 0;
     close_pulse_checks = 0;
 
@@ -558,6 +584,7 @@ module tb_davangere_map;
     otn_reset_rise_cycle = NEVER;
     otn_reset_rise_time = 0.0;
     cfg_rise_time = 0.0;
+    cfg_request_time = 0.0;
     cfg_reset_fall_time = 0.0;
     cfg_reset_rise_time = 1.0e18;
     frame_count = 0;
@@ -566,6 +593,7 @@ module tb_davangere_map;
     odu_grant_in_frame = 0;
     odu_dense = 1'b0;
     otn_negedge_time = 0.0;
+    otn_rise_time = 0.0;
     content_reader_on = 1'b0;
     content_reader_status = 1'b0;
     for (int i = 0; i < 16; i++) begin
@@ -597,6 +625,8 @@ module tb_davangere_map;
       rx_phase[lane] = tb::random_real(0.0, rx_period_nominal);
       rx_clock_run[lane] = 1'b1;
       rx_cycles[lane] = 0;
+      rx_rise_time[lane] = 0.0;
+      rx_rises[lane] = 0;
       los_request[lane] = 1'b0;
       traffic_mode[lane] = MODE_CPRI;
       bit_offset[lane] = tb::random_range(0, 19);

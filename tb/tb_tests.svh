@@ -637,6 +637,8 @@
         fail($sformatf("lane %0d Cm law checked in only %0d frames", lane, count_law_checks[lane]));
       end
     end
+    long_frames();
+    short_frames(500);
     finish_run(8000);
   endtask
 
@@ -915,7 +917,7 @@
     longint mark [4];
     int alignments [4];
     real started;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 500000.0;
     bring_up();
     wait_steady(2, 40);
     for (int k = 0; k < 3; k++) begin
@@ -993,6 +995,7 @@
       note_dropped();
       check_all_registers($sformatf("after all resets %0d", k));
     end
+    alarm_reset_sweep();
     wait_frames(3);
     finish_run(2000);
   endtask
@@ -1052,6 +1055,14 @@
       end
       note($sformatf("lane %0d: %0d disturbed frames", l, disturbed));
     end
+
+    // The receive reset leaves ALARM as it was, and the loss of signal on lane 2 set its lane alarm
+    alarm_expected = alarm_expected | lock_bit(2);
+    cfg_expect(ADDR_ALARM, 32'(alarm_expected), "ALARM after the outages");
+    cfg_write_register(ADDR_ALARM, 32'(lock_bit(2)));
+    alarm_lock_events();
+    alarm_double_loss(1);
+    lost_clock_phases();
     finish_run(3000);
   endtask
 
@@ -1181,6 +1192,13 @@
     if (error_symbols_delivered < 20) begin
       fail($sformatf("only %0d error symbols came out", error_symbols_delivered));
     end
+
+    // The loss by three missing K28.5 on lane 3 and the loss of signal on lane 2 each set their lane alarm
+    alarm_expected = alarm_expected | lock_bit(2) | lock_bit(3);
+    cfg_expect(ADDR_ALARM, 32'(alarm_expected), "ALARM after the lock losses");
+    cfg_write_register(ADDR_ALARM, 32'(lock_bit(2) | lock_bit(3)));
+    cfg_expect(ADDR_ALARM, 32'(alarm_expected), "ALARM after clearing the lock losses");
+    line_control_checks();
     send_rule_trials();
     finish_run(1500);
   endtask
@@ -1435,6 +1453,7 @@
         note($sformatf("lane 2 locked %0.0f ns after its reset, hyperframe length 128 applied", $realtime - start));
       end
     end
+    register_port_checks();
     finish_run(0);
   endtask
 
@@ -1466,6 +1485,7 @@
         fail($sformatf("lane %0d content read at only %0d pulses", l, taken));
       end
     end
+    short_frames(500);
     finish_run(5000);
   endtask
 
@@ -1507,6 +1527,7 @@
     wait_frames(3);
     burst_underrun();
     wait_frames(3);
+    underrun_count_wrap();
     finish_run(3000);
   endtask
 
@@ -1617,6 +1638,7 @@
       fail($sformatf("the frame after the 20-cycle frame was checked on %0d lanes", close_pulse_checks));
     end
     wait_frames(3);
+    short_frames(500);
     finish_run(3000);
   endtask
 
@@ -1651,7 +1673,7 @@
       fail($sformatf("stopped lane: RX_STATUS reads %h after %0d cycles, expected 0xFFFFFFFF after the %0d-cycle timeout",
                      data, cycles, STATUS_TIMEOUT));
     end
-    alarm_expected = alarm_expected | 8'h04;
+    alarm_expected = alarm_expected | 16'h0004;
     cfg_read_timed(lane_address(1, REG_RX_STATUS), data, cycles);
     if (data[1:0] != 2'd2 || int'(data[7:3]) != bit_offset[1] || cycles > 20) begin
       fail($sformatf("lane 1 RX_STATUS %h after %0d cycles while lane 2 is stopped", data, cycles));
@@ -1660,7 +1682,8 @@
     if (data !== 32'hFFFF_FFFF || cycles < STATUS_TIMEOUT || cycles > STATUS_TIMEOUT + 1) begin
       fail($sformatf("stopped lane: second read gives %h after %0d cycles", data, cycles));
     end
-    cfg_expect(ADDR_ALARM, 32'h0000_0004, "ALARM after a receive status timeout");
+    alarm_expected = alarm_expected | lost_bit(2);
+    cfg_expect(ADDR_ALARM, 32'(alarm_expected), "ALARM after a receive status timeout and a lost clk_rx2");
     cfg_read_timed(lane_address(0, REG_OTN_STATUS), data, cycles);
     if (data[14] || cycles > 20) begin
       fail($sformatf("lane 0 OTN_STATUS %h after %0d cycles while lane 2 is stopped", data, cycles));
@@ -1670,6 +1693,8 @@
       fail($sformatf("lane 2 OTN_STATUS %h: expected clk_rx lost and REFILL", data));
     end
     cfg_write_register(ADDR_ALARM, 32'h0000_0004);
+    cfg_expect(ADDR_ALARM, 32'(lost_bit(2)), "ALARM after clearing the timeout");
+    cfg_write_register(ADDR_ALARM, 32'(lost_bit(2)));
     cfg_expect(ADDR_ALARM, 32'h0000_0000, "ALARM after clearing");
     #(1000.0);
 
@@ -1700,6 +1725,10 @@
     set_rx_reset(2, 1'b0);
     #(60.0);
     cfg_expect(ADDR_RESET_STATE, 32'h0000_0008, "RESET_STATE with rst_rx2_n low and clk_rx2 stopped");
+
+    // The clock stopped 160 ns ago, which is a new lost clock
+    alarm_expected = alarm_expected | lost_bit(2);
+    cfg_expect(ADDR_ALARM, 32'(alarm_expected), "ALARM with clk_rx2 stopped again");
     cfg_read_timed(lane_address(2, REG_RX_STATUS), data, cycles);
     if (data !== 32'd0 || cycles > 10) begin
       fail($sformatf("lane 2 in reset: RX_STATUS %h after %0d cycles, expected 0 at once", data, cycles));
@@ -1715,6 +1744,8 @@
     wait_restart(2, 6000.0);
     wait_frames(2);
     check_all_registers("after the lane clock stops");
+    cfg_write_register(ADDR_ALARM, 32'(lost_bit(2)));
+    alarm_lost_events();
 
     // Stop clk_otn: otn status reads time out, the port keeps serving the rest
     note("clk_otn stops; output checks end here");
@@ -1725,7 +1756,7 @@
     if (data !== 32'hFFFF_FFFF || cycles < STATUS_TIMEOUT || cycles > STATUS_TIMEOUT + 1) begin
       fail($sformatf("stopped clk_otn: OTN_LATENCY reads %h after %0d cycles", data, cycles));
     end
-    alarm_expected = alarm_expected | 8'h10;
+    alarm_expected = alarm_expected | 16'h0010;
     cfg_read_timed(lane_address(3, REG_RX_STATUS), data, cycles);
     if (data[1:0] != 2'd2 || cycles > 20) begin
       fail($sformatf("lane 3 RX_STATUS %h after %0d cycles while clk_otn is stopped", data, cycles));
@@ -1778,6 +1809,7 @@
     if (data === 32'hFFFF_FFFF || cycles > 20 || int'(data[23:16]) != effective_depth(run_depth)) begin
       fail($sformatf("lane 3 OTN_STATUS %h after %0d cycles once clk_otn runs again", data, cycles));
     end
+    clk_otn_restart_checks();
     finish_run(2000);
   endtask
 
@@ -2115,6 +2147,11 @@
     wait_steady(2, 40);
     for (int lane = 0; lane < 4; lane++) begin
       send_rule_rx(lane);
+
+      // Every trial forces HUNT from LOCK by a loss of signal
+      alarm_expected = alarm_expected | lock_bit(lane);
+      cfg_expect(ADDR_ALARM, 32'(alarm_expected), $sformatf("ALARM after the HF_LENGTH trials of lane %0d", lane));
+      cfg_write_register(ADDR_ALARM, 32'(lock_bit(lane)));
     end
     send_rule_otn();
     wait_frames(2);

@@ -64,6 +64,16 @@ The outline, frozen at RTL freeze: die 286.308 x 76.680 um, core
 
 ## Status
 
+Release 1.2, power recovery by clock gating, is **in work**: the same
+function as release 1.1 at every port, laid out again from synthesis in the
+frozen outline with the same pins. Release 1.1's RTL and testbench patches
+are folded into `rtl/` and `tb/`, byte for byte the copies that the patches
+built at release 1.1, and the ECO machinery that applied them has left the
+head. The testbench is now locked. The layout that `make` builds at the head
+is not signed off, and every figure in the table above belongs to the
+release and commit that its column names. Releases 1.0 and 1.1 are rebuilt
+and signed off from release 1.1's commit by `make release-1.1` (below).
+
 Release 1.0 is **signed off**. `make signoff THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_ARGS=--record`, run as one command from a clean checkout of commit
 45ce2e4 with an empty build folder, rebuilt the level to GDS through the ECO
@@ -179,7 +189,7 @@ command that names them lives in `tools/`.
 | Command | What it does |
 |---|---|
 | `signoff run signoff/davangere_map.toml --only lock,design,bench` | the test command: the locked limits, the design description and every testbench run on the RTL |
-| `.ci/run` | what continuous integration runs, in 15 to 20 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the ECO's lock, design and bench, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases |
+| `.ci/run` | what continuous integration runs, in 15 to 20 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
 | `make synth` | synthesis at the slow corner into `build/davangere_map/synth/` |
 | `make place` | floorplan, scan swap, global placement and scan stitching |
 | `make final` | detailed placement, clock trees, routing, the ECO stage and the GDS in `build/davangere_map/final/` |
@@ -187,12 +197,9 @@ command that names them lives in `tools/`.
 | `make ir-levels` | a diagnosis of where the static drop is spent, by metal and via level |
 | `make equiv` | equivalence of the last placed netlist with the RTL |
 | `make check-placed`, `make check-faults` | the placed design against the floorplan and scan targets, and each own check on its bad inputs |
-| `make drc-windows` | the sign-off's DRC deck on the final layout once for each seed of `DRC_SEEDS`, then the check that the draws hold every window (about 13 minutes a draw at `-j 4`); `make eco-drc-windows` does the same on the ECO layout for the windows that the ECO changed |
-| `make signoff` | rebuilds the level to GDS, runs the whole sign-off in both modes, the project's own checks with their bad inputs and the hand-off views, then does the same for the ECO of release 1.1; pin the thread count (`THREADS=8`) to repeat a layout exactly |
-| `make eco-source`, `make eco-synth` | release 1.1: the patched copy of the RTL, testbench and design description in `build/davangere_map_eco/source/`, and its synthesis with the release's script |
-| `signoff run signoff/davangere_map_eco.toml --only lock,design,bench` | the test command of release 1.1, on the patched copy (run `make eco-source` first) |
-| `make eco-layout` | the lane alarm ECO on release 1.0's final database, then the release's repair step, into `build/davangere_map_eco/final/` (about four minutes) |
-| `make eco-checks`, `make eco-views`, `make eco-signoff` | the project's own checks, the hand-off views and the whole sign-off of the ECO layout |
+| `make drc-windows` | the sign-off's DRC deck on the final layout once for each seed of `DRC_SEEDS`, then the check that the draws hold every window (about 13 minutes a draw at `-j 4`) |
+| `make signoff` | rebuilds the level to GDS, runs the whole sign-off in both modes, the project's own checks with their bad inputs and the hand-off views; pin the thread count (`THREADS=8`) to repeat a layout exactly |
+| `make release-1.1` | exports release 1.1's commit (2f9c35a) into `build/release_1_1/` and runs its own `make signoff` there, which rebuilds release 1.0 to GDS, applies the lane alarm ECO of release 1.1 to it, and signs off both with their own checks and views; the exported tree has no locked copy of the limits and testbench beside it, so the lock check of both sign-offs reads not applicable. Pass `THREADS` and `SIGNOFF_JOBS` as for `make signoff`. CI does not run it |
 | `make model-test`, `make fifo-test` | the reference model's self-checks and vector files, and the Gray FIFO at every allowed depth |
 
 `build/` is where every result goes; it is not committed, and `make` rebuilds
