@@ -8,3 +8,6 @@ GATE_SIM_CMD = $(SIM_CMD) $(SIM_THREAD_OPTIONS) -nospecify --top tb -f
 
 # Testbench on the RTL, sources from a file list
 BENCH_SIM_CMD = $(SIM_CMD) $(SIM_THREAD_OPTIONS) --top tb_davangere_map -f
+
+# Load-rate monitor around the testbench, sources from a file list
+LOAD_RATE_SIM_CMD = $(SIM_CMD) $(SIM_THREAD_OPTIONS) --top tb_load_rates -f
