@@ -411,3 +411,6 @@ ir-levels:
 
 # Hand-off views and their read-back checks
 include flow/views.mk
+
+# Power by part and unit, and the load rates of the register groups
+include checks/power.mk
