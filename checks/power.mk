@@ -9,7 +9,7 @@ POWER_GOAL_MW ?= 35.0
 POWER_PARTS = $(PYTHON) checks/power_parts.py --netlist $(POWER_NETLIST) --limits $(POWER_LIMITS) \
   --macro-lib $(POWER_MACRO_LIB)
 
-.PHONY: power-parts load-rates fault-power-parts fault-load-rates
+.PHONY: power-parts load-rates load-rate-runs fault-power-parts fault-load-rates
 power-parts:
 	$(POWER_PARTS) --power-dir $(POWER_DIR)
 
@@ -32,6 +32,20 @@ $(LOAD_RATE_LOG): $(RTL_FILES) $(wildcard $(BENCH_INCLUDE)/*.sv $(BENCH_INCLUDE)
 load-rates: $(LOAD_RATE_LOG)
 	$(POWER_PARTS) --power-dir $(POWER_DIR) --rates $(LOAD_RATE_LOG) --cell-lib $(POWER_CELL_LIB) \
 	  --goal-mw $(POWER_GOAL_MW)
+
+# Run every run of the testbench with the counters bound in: in each one, a
+# group whose gate would be shut must keep its value
+LOAD_RATE_TESTS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+load-rate-runs: $(LOAD_RATE_LOG)
+	@mkdir -p $(LOAD_RATE_DIR)/runs
+	@status=0; for test in $(LOAD_RATE_TESTS); do \
+	  log=$(LOAD_RATE_DIR)/runs/$$test.log; \
+	  if $(LOAD_RATE_SIM_CMD) $(LOAD_RATE_DIR)/files.f +test=$$test > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    echo "load-rate-runs: $$test: BENCH PASS, $$(grep -c '^load_rates' $$log) groups, no shut gate lost a value"; \
+	  else \
+	    grep -E 'load_rates:|^BENCH' $$log | head -5; echo "load-rate-runs: $$test: FAIL"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # Each case edits a copy of the report or of the bench, which must then fail
 POWER_FAULT_DIR = $(CHECK_FAULTS)/power_parts
