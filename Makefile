@@ -368,6 +368,24 @@ release-1.1:
 	cd $$(readlink -f $(RELEASE_DIR)) && $(MAKE) --no-print-directory signoff THREADS=$(THREADS) \
 	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
 
+# Outline, macros and pins of release 1.1's final layout, which the sign-off's
+# [frozen] table keeps; the committed extract is compared with one made again
+# from the DEF that make release-1.1 builds
+RELEASE_1_1_DEF ?= $(RELEASE_DIR)/build/davangere_map_eco/final/final.def
+FROZEN_EXTRACT = signoff/release_1_1_outline.def
+.PHONY: check-frozen-extract fault-frozen-extract
+check-frozen-extract:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) flow/frozen_extract.py --def $(RELEASE_1_1_DEF) --release 1.1 --out $(CHECK_DIR)/release_1_1_outline.def
+	diff <(grep -v '^#' $(FROZEN_EXTRACT)) <(grep -v '^#' $(CHECK_DIR)/release_1_1_outline.def) \
+	  && echo "frozen extract: PASS: $(FROZEN_EXTRACT) equals the extract of $(RELEASE_1_1_DEF) but for its header"
+
+fault-frozen-extract:
+	$(call edited,tests/cases/frozen_extract/pin_moved.sed,$(RELEASE_1_1_DEF),$(CHECK_FAULTS)/pin_moved.def)
+	$(call expect_failure,frozen_extract,tests/cases/frozen_extract/pin_moved.sed,\
+	  $(PYTHON) flow/frozen_extract.py --def $(CHECK_FAULTS)/pin_moved.def --release 1.1 --out $(CHECK_FAULTS)/pin_moved_outline.def \
+	  && diff <(grep -v '^#' $(FROZEN_EXTRACT)) <(grep -v '^#' $(CHECK_FAULTS)/pin_moved_outline.def))
+
 # Further draws of the sign-off's DRC deck on the final layout, one --seed
 # each, until every window of the die has been checked; the seeds were chosen
 # by the windows that each draws (run record *DRC windows of the whole die*)
