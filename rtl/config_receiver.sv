@@ -7,6 +7,7 @@ module config_receiver #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_mode,
   input  logic             request,
   input  logic [WIDTH-1:0] data,
   output logic             acknowledge,
@@ -14,6 +15,8 @@ module config_receiver #(
 
   logic request_sync;
   logic seen;
+  logic config_clock_enable;
+  logic config_clk;
 
   // Bring the request toggle into the domain
   synchronizer #(.STAGES(STAGES), .WIDTH(1)) u_sync_request (
@@ -21,8 +24,18 @@ module config_receiver #(
     .d(request),
     .q(request_sync));
 
+  // Gate the handshake end while no transfer is under way
+  assign config_clock_enable = (request_sync ^ seen) | (seen ^ acknowledge);
+
+  clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_clock_enable),
+    .reset(reset),
+    .test_enable(test_mode),
+    .gated_clk(config_clk));
+
   // Capture the held bundle when the toggle changes, acknowledge a cycle later
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (reset) begin
       seen <= 1'b0;
       acknowledge <= 1'b0;

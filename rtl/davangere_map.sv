@@ -352,6 +352,7 @@ module davangere_map (
   output_calendar u_calendar (
     .clk(clk_otn),
     .reset(otn_reset),
+    .test_mode(test_mode),
     .otn_frame(otn_frame),
     .otn_grant(otn_grant),
     .frame_strobe(frame_strobe),

@@ -5,6 +5,7 @@ module gearbox
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  test_mode,
   input  logic                  word_data,
   input  logic                  word_double,
   input  logic                  word_count,
@@ -26,6 +27,9 @@ module gearbox
   logic [HOLD_BITS-1:0] first_placed;
   logic [30:0]          second_head;
   logic [BLOCK_BITS-1:0] second_rest;
+  logic                 emit_last;
+  logic                 pack_clock_enable;
+  logic                 pack_clk;
 
   // Delay the word kind from the decision (edge 3) to edges 6 and 7, and
   // decode it a stage early so that the wide selects start at registers
@@ -54,8 +58,28 @@ module gearbox
   assign second_head = block[64:34] >> fill;
   assign second_rest = block << (7'd31 - fill);
 
-  // Take the first block (edge 6), then form the word (edge 7)
+  // Clock the held bits and the word only around a data or count word. The
+  // word loads zero in every other cycle, so the cycle after each word takes
+  // the zero once and the register then holds it.
   always_ff @(posedge clk) begin
+    if (reset) begin
+      emit_last <= 1'b0;
+    end else begin
+      emit_last <= emit_single | emit_double | emit_count;
+    end
+  end
+
+  assign pack_clock_enable = data_stage[1] | emit_single | emit_double | emit_count | emit_last;
+
+  clock_gate u_pack_gate (
+    .clk(clk),
+    .enable(pack_clock_enable),
+    .reset(reset),
+    .test_enable(test_mode),
+    .gated_clk(pack_clk));
+
+  // Take the first block (edge 6), then form the word (edge 7)
+  always_ff @(posedge pack_clk) begin
     if (reset) begin
       fill <= 7'd0;
       hold <= '0;

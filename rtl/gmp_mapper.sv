@@ -5,6 +5,7 @@ module gmp_mapper
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_mode,
   input  logic              frame_strobe,
   input  logic              slot_strobe,
   input  otn_config_t       configuration,
@@ -127,6 +128,15 @@ module gmp_mapper
   logic [7:0]  disturbed_frames;
   logic [7:0]  overflow_events;
 
+  // Clock gates
+  logic        slot_last;
+  logic        slot_clock_enable;
+  logic        frame_clock_enable;
+  logic        step_clock_enable;
+  logic        slot_clk;
+  logic        frame_clk;
+  logic        step_clk;
+
   // Compute CRC-8 (x^8+x^3+x^2+1) MSB first
   function automatic logic [7:0] crc8(input logic [13:0] value);
     logic [7:0] crc;
@@ -154,6 +164,50 @@ module gmp_mapper
     return whole > 7'(BLOCK_BITS) ? 7'(BLOCK_BITS) : whole;
   endfunction
 
+  // Gate the slot state and the event counts around slots, pulses, causes
+  // and events. The prepared accumulator values and in_range follow other
+  // registers one cycle late, so slot_last opens the gate for that cycle. It
+  // starts at 1 to load them in the first cycle after reset as well.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_last <= 1'b1;
+    end else begin
+      slot_last <= frame_strobe | slot_strobe | step == 6'd1;
+    end
+  end
+
+  assign slot_clock_enable = frame_strobe | slot_strobe | slot_last | cause | parity_error | fifo_full | full_last;
+
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(slot_clock_enable),
+    .reset(reset),
+    .test_enable(test_mode),
+    .gated_clk(slot_clk));
+
+  // Gate the per-frame samples and the configuration at the pulse, and
+  // while the frame is being marked disturbed
+  assign frame_clock_enable = frame_strobe | disturbed_now;
+
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(frame_clock_enable),
+    .reset(reset),
+    .test_enable(test_mode),
+    .gated_clk(frame_clk));
+
+  // Gate the Cm and R computation while its steps run. Step passes 11 to 32
+  // before it stops, and those steps load operand with zero, so sum also
+  // holds while the gate is shut.
+  assign step_clock_enable = frame_strobe | step != 6'd0;
+
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(step_clock_enable),
+    .reset(reset),
+    .test_enable(test_mode),
+    .gated_clk(step_clk));
+
   // Classify the slot: count word first, then the numbered slots. Slots
   // before the first pulse after reset are counted but carry stuff.
   assign count_pending = slots == 14'd0 && framed;
@@ -164,7 +218,7 @@ module gmp_mapper
   // moves in slot cycles, which are at least four cycles apart, so both of its
   // next values are prepared in between. The slot cycle then selects by the
   // sign of acc - (P - 1 - Cm).
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (reset) begin
       accumulator_less <= 15'd0;
       accumulator_more <= 14'd0;
@@ -188,7 +242,7 @@ module gmp_mapper
   assign underrun = run_slot & (two_blocks ? !fill_two : !fill_one);
 
   // Update the slot state and issue the word (edge 3)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (reset) begin
       slots <= 14'd0;
       in_range <= 1'b0;
@@ -292,7 +346,7 @@ module gmp_mapper
   assign disturbed_now = refill | cause | fifo_full;
 
   // Sample the frame at its pulse and apply the configuration
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (reset) begin
       depth_active <= 8'(DEPTH_DEFAULT);
       slots_active <= 14'(SLOTS_DEFAULT);
@@ -348,7 +402,7 @@ module gmp_mapper
   end
 
   // Step the Cm computation once per cycle after the pulse
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (reset) begin
       step <= 6'd0;
       done <= 1'b0;
@@ -369,7 +423,7 @@ module gmp_mapper
 
   // Fetch each frame count one step before its term, so that the multiply
   // by 65 starts from a register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (reset) begin
       blocks_term <= 15'd0;
     end else begin
@@ -390,7 +444,7 @@ module gmp_mapper
   // Select one term of 2 S + W - 192 Cm - 2 D + 96 per step. Subtracted
   // terms enter inverted, and the last step adds back their two missing ones
   // with the rounding.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (reset) begin
       operand <= 25'd0;
     end else begin
@@ -411,7 +465,7 @@ module gmp_mapper
   end
 
   // Accumulate the terms in bits, and take S from 2 S after the first two
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (reset) begin
       sum <= 25'd0;
       latency <= 16'd0;
@@ -431,7 +485,7 @@ module gmp_mapper
   assign partial = {remainder, quotient[17]};
   assign partial_ge = partial >= 3'd3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (reset) begin
       quotient <= 18'd0;
       remainder <= 2'd0;
@@ -447,7 +501,7 @@ module gmp_mapper
   // Bound the step of Cm, then keep it within P - 1
   assign target = disturbed_last ? {4'd0, nominal_active} : quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (reset) begin
       cm_high <= 15'd0;
       cm_low <= 15'd0;
@@ -479,7 +533,7 @@ module gmp_mapper
   // lane's first numbered slot of the frame.
   assign threshold_signed = {1'b0, slot_limit} - {1'b0, cm_active};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (reset) begin
       cm_active <= 14'(CM_NOMINAL_DEFAULT);
       cm_previous <= 8'(CM_NOMINAL_DEFAULT);
@@ -503,7 +557,7 @@ module gmp_mapper
 
   // Count the residue in bytes modulo 1024, 65 bits a block in and 12 bytes a
   // data word out, with the odd bits carried to the next frame
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (reset) begin
       residue_bits <= 13'd0;
       residue_work <= 10'd0;
@@ -523,7 +577,7 @@ module gmp_mapper
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (reset) begin
       residue <= 10'd0;
       carry <= 3'd0;
@@ -537,7 +591,7 @@ module gmp_mapper
   assign count_field = {cm_active, crc8(cm_active), residue, crc5(residue)};
 
   // Count events
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (reset) begin
       full_last <= 1'b0;
       underruns <= 8'd0;

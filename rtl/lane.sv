@@ -104,6 +104,7 @@ module lane
   ) u_rx_config (
     .clk(clk_rx),
     .reset(rx_handshake_reset),
+    .test_mode(test_mode),
     .request(rx_config_request),
     .data(rx_config_data),
     .acknowledge(rx_config_acknowledge),
@@ -219,6 +220,7 @@ module lane
   ) u_otn_config (
     .clk(clk_otn),
     .reset(otn_handshake_reset),
+    .test_mode(test_mode),
     .request(otn_config_request),
     .data(otn_config_data),
     .acknowledge(otn_config_acknowledge),
@@ -234,6 +236,7 @@ module lane
   gmp_mapper u_mapper (
     .clk(clk_otn),
     .reset(otn_reset),
+    .test_mode(test_mode),
     .frame_strobe(frame_strobe),
     .slot_strobe(slot_strobe),
     .configuration(otn_configuration),
@@ -259,6 +262,7 @@ module lane
   lane_buffer u_buffer (
     .clk(clk_otn),
     .reset(otn_reset),
+    .test_mode(test_mode),
     .fifo_count(fifo_count),
     .fifo_word(fifo_word),
     .fifo_pop(fifo_pop),
@@ -273,6 +277,7 @@ module lane
   gearbox u_gearbox (
     .clk(clk_otn),
     .reset(otn_reset),
+    .test_mode(test_mode),
     .word_data(word_data),
     .word_double(word_double),
     .word_count(word_count),

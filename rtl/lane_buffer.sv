@@ -5,6 +5,7 @@ module lane_buffer
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  test_mode,
   input  logic [4:0]            fifo_count,
   input  logic [FIFO_WIDTH-1:0] fifo_word,
   output logic                  fifo_pop,
@@ -29,6 +30,9 @@ module lane_buffer
   logic [33:0]           read_low;
   logic [33:0]           read_high;
   logic                  parity_bad;
+  logic                  read_last;
+  logic                  block_clock_enable;
+  logic                  block_clk;
 
   // Give reads the address register, so that a write waits in the FIFO
   assign read_now = read_first | second_read;
@@ -87,6 +91,7 @@ module lane_buffer
   // Store the low half west and the high half east
   sram_256x34 u_sram_low (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(sram_enable),
     .write(sram_write),
     .address(sram_address),
@@ -95,6 +100,7 @@ module lane_buffer
 
   sram_256x34 u_sram_high (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(sram_enable),
     .write(sram_write),
     .address(sram_address),
@@ -112,10 +118,30 @@ module lane_buffer
     end
   end
 
+  // Clock the read register in a read cycle and the cycle after it. Without
+  // a read it loads the replacement block, so the cycle after takes that
+  // value once and the register then holds it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_last <= 1'b0;
+    end else begin
+      read_last <= sram_read;
+    end
+  end
+
+  assign block_clock_enable = sram_read | read_last;
+
+  clock_gate u_block_gate (
+    .clk(clk),
+    .enable(block_clock_enable),
+    .reset(reset),
+    .test_enable(test_mode),
+    .gated_clk(block_clk));
+
   // Check even parity of both halves and replace a bad block
   assign parity_bad = (^read_low) | (^read_high);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     if (reset) begin
       block <= REPLACEMENT_BLOCK;
       parity_error <= 1'b0;

@@ -3,6 +3,7 @@
 module output_calendar (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_mode,
   input  logic        otn_frame,
   input  logic        otn_grant,
   output logic [3:0]  frame_strobe,
@@ -21,6 +22,11 @@ module output_calendar (
   logic [1:0]            grant_lane;
   logic [TAG_STAGES-1:0] tag_valid;
   logic [1:0]            tag_lane [TAG_STAGES];
+  logic [47:0]           otn_data_high;
+  logic [47:0]           otn_data_low;
+  logic                  port_clock_enable;
+  logic                  port_high_clk;
+  logic                  port_low_clk;
 
   // Register the south inputs at the pins (edge 1)
   always_ff @(posedge clk) begin
@@ -78,17 +84,47 @@ module output_calendar (
     end
   end
 
+  // Gate the port registers on a tagged word and the cycle after it. Without
+  // a tag they load zero, so otn_valid, high after every tagged word, opens
+  // the gate once more to take the zero. The west half of the word has a gate
+  // of its own, because its pins lie in another lane's column.
+  assign port_clock_enable = tag_valid[TAG_STAGES-1] | otn_valid;
+
+  clock_gate u_port_high_gate (
+    .clk(clk),
+    .enable(port_clock_enable),
+    .reset(reset),
+    .test_enable(test_mode),
+    .gated_clk(port_high_clk));
+
+  clock_gate u_port_low_gate (
+    .clk(clk),
+    .enable(port_clock_enable),
+    .reset(reset),
+    .test_enable(test_mode),
+    .gated_clk(port_low_clk));
+
   // Select the tagged lane word into the port registers (edge 8)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_high_clk) begin
     if (reset || !tag_valid[TAG_STAGES-1]) begin
-      otn_data <= '0;
+      otn_data_high <= '0;
+    end else begin
+      otn_data_high <= lane_word[tag_lane[TAG_STAGES-1]][95:48];
+    end
+  end
+
+  always_ff @(posedge port_low_clk) begin
+    if (reset || !tag_valid[TAG_STAGES-1]) begin
+      otn_data_low <= '0;
       otn_lane <= 2'd0;
       otn_valid <= 1'b0;
     end else begin
-      otn_data <= lane_word[tag_lane[TAG_STAGES-1]];
+      otn_data_low <= lane_word[tag_lane[TAG_STAGES-1]][47:0];
       otn_lane <= tag_lane[TAG_STAGES-1];
       otn_valid <= 1'b1;
     end
   end
+
+  assign otn_data = {otn_data_high, otn_data_low};
 
 endmodule
