@@ -7,6 +7,12 @@ This document specifies what you see at the ports and registers of
 The function behind the ports, the sizes and the reset lengths are derived in
 *Davangere-MAP specification*.
 
+Release 1.2 changes nothing at the ports. It has the same ports and pins, the
+same timing at the ports, the same register map and the same reset values as
+release 1.1, and for the same inputs every output takes the value of release
+1.1 in every cycle. It only draws less power, by clock gating inside the block
+(*Davangere-MAP specification*, section Power).
+
 Ports
 =====
 

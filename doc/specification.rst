@@ -67,6 +67,7 @@ order, are listed below with the shared units.
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 ``sram_256x34``, ``clock_gate``, ``synchronizer`` and ``reset_synchronizer``.
+The macro's own clock gate is part of ``sram_256x34`` (section Power).
 The lane's handshake ends are the small modules ``config_receiver`` and
 ``status_responder``.
 
@@ -668,8 +669,9 @@ A synchronized reset asserts and releases on its clock. Every flip-flop
 resets synchronously or has no reset (storage and synchronizer stages),
 because ASAP7 scan flip-flops have no asynchronous reset. The ``clock_gate``
 wrapper enables its clock while the reset given to it is asserted, so
-registers behind a gate are reset too. The FIFO storage is the only gated
-logic, and its gates are given no reset (section Clock-crossing FIFO). Its
+registers behind a gate are reset too. Every gated register with a reset has
+a gate that opens on each of its resets (section Power). The FIFO storage
+has no reset, and its gates are given none (section Clock-crossing FIFO). Its
 entries stay unknown until written, and the read end never shows an entry
 that has not been written since both ends left reset.
 
@@ -773,8 +775,9 @@ figures.
        toggle reaches clk_cfg (30 ns) before the clk_cfg end runs again (at
        least 20 ns after the rise)
      - 18 ns
-   * - Pipelines (reset at the first edge). The FIFO storage, the only
-       gated logic, has no reset and needs none.
+   * - Pipelines and gated registers (reset at the first edge, because
+       their gates open in reset). The FIFO storage has no reset and needs
+       none.
      - one edge
 
 The longest case is 42 ns. The minimum of 200 ns leaves more than four times
@@ -1475,6 +1478,453 @@ every synchronized reset released and turns on the test enable of every clock
 gate, so that every register shifts. In shift mode every clock runs at
 100 MHz from its own port, ``scan_en`` and ``test_mode`` are 1, and the scan
 ports have 3 ns each way. In functional mode both are 0.
+
+Power
+=====
+
+Release 1.2 has the function of release 1.1, cycle for cycle at every port,
+and draws less power. The lane buffer macros are clocked only in the cycles
+in which they are enabled, and the wide clk_otn registers only around the
+cycles in which they can change. The ports, the register map, the reset
+values and the next-state expression of every register are those of release
+1.1.
+
+Where the power goes
+--------------------
+
+On the workload run, release 1.1 draws 54.7 mW at TT in the sign-off's power
+check, against about 30 mW in the plan. The run record *Power of release 1.1*
+breaks the figure down by part, unit and register group, gives the load rate
+of each group on the workload, and estimates the saving of each measure below.
+Two parts of it are clock edges that do no work:
+
+- Each macro draws 3.08 mW in its Liberty view, 2.94 mW of it as clock-pin
+  energy that every edge costs, whether ``ce_in`` is high or not. A macro is
+  enabled in 22.5% of the cycles (section Rates).
+- The flip-flops draw 8.7 mW, most of it through their clock pins on
+  clk_otn. Many wide registers load in few cycles: the mapper's per-frame
+  samples and its Cm and R computation, the gearbox, the lane buffer's read
+  register and the south port registers.
+
+The clock tree below a closed gate stops as well. The tree is built again at
+layout, so that share is left to the power check of the new layout.
+
+Gating rule
+-----------
+
+Every gate keeps one invariant, so that release 1.2 equals release 1.1
+register by register:
+
+   A gate may be closed (enable low, no reset, ``test_mode`` low) only in a
+   cycle in which the release 1.1 next-state expression of every register
+   behind it equals that register's present value.
+
+An enable can therefore be any cheap superset of the cycles in which a
+register would change. A gate that opens more often than needed only costs
+power, and one that opens less often is a fault. Each gated register keeps
+its release 1.1 ``always_ff`` body with its reset branch and next-state
+expression, and only the clock in its event control is the gated one. The
+south port registers are the one exception, because their block is split into
+two halves with the same expressions (section Placement of the gates).
+
+The enable follows from the register's idle next state, that is its next
+state in a cycle without its load condition:
+
+- A register whose idle next state is its own value (a counter, a sample
+  taken at the frame pulse, a configuration copy) is gated by its load
+  condition.
+- A register whose idle next state is a constant is gated by its load
+  condition or that condition one cycle late. The read register loads the
+  replacement block, and the gearbox word and the port registers load zero.
+  The late cycle loads the constant once, and the register then holds it
+  while the gate is shut. Gated by the load condition alone, it would keep its
+  last value, so the last block, data word or parity error would repeat.
+
+No register is held by a multiplexer at its D input instead, so a port never
+shows a value that release 1.1 would not show.
+
+The ``clock_gate`` wrapper (ICGx1) ORs its reset input into the enable. Each
+gate is given every reset of the registers behind it, not only its own
+clock's reset. The clk_otn configuration copies return to their defaults on
+``rst_cfg_n`` alone (section What each reset does alone), so their gate opens
+on that reset as seen in clk_otn too. Every gate takes ``test_mode`` at its
+test enable, as the FIFO entry gates do, so that every gate is open through
+scan shift and capture (section Scan).
+
+An enable is timed by the clock-gating check against the gate's own clock,
+which arrives earlier than that of the registers behind it. Every enable is
+therefore an OR of register outputs, with at most an XOR of two registers or
+a compare of one register before it, and a term that is needed one cycle
+late comes from a flip-flop of its own on the free clock. No enable enters the one-cycle path of the data or stuff decision,
+the read-pointer advance and the SRAM address register (section Read
+pipeline), whose logic is unchanged.
+
+Gates
+-----
+
+Every lane has the gates below, and the calendar has the two port gates
+once. Instances are given below ``u_laneN`` and ``u_calendar``, and each
+enable is a named signal in its module. The flip-flop counts are those of
+the synthesized netlist, which drops two unused bits of the clk_rx
+configuration copy. With the 64 FIFO entry gates, release 1.2 has 102 clock
+gates, and 3,607 of its 11,805 flip-flops are behind the new ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 24 7 21 9 9
+
+   * - Module
+     - Gate
+     - Registers
+     - Flip-flops
+     - Enable
+     - Opened by
+     - Idle next state
+   * - ``sram_256x34``
+     - ``u_buffer.u_sram_low.u_clock_gate``, ``u_buffer.u_sram_high.u_clock_gate``
+       (ICGx8DC)
+     - the clock pin of ``u_macro``
+     - one macro each
+     - ``sram_enable``, the registered ``ce_in``
+     - no reset
+     - array unchanged
+   * - ``lane_buffer``
+     - ``u_buffer.u_block_gate``
+     - ``block``, ``parity_error``
+     - 66
+     - ``block_clock_enable`` = ``sram_read | read_last``
+     - ``rst_otn_n``
+     - constant
+   * - ``gearbox``
+     - ``u_gearbox.u_pack_gate``
+     - ``hold``, ``fill``, ``word``
+     - 232
+     - ``pack_clock_enable`` = ``data_stage[1] | emit_single | emit_double
+       | emit_count | emit_last``
+     - ``rst_otn_n``
+     - own (``hold``, ``fill``), constant (``word``)
+   * - ``gmp_mapper``
+     - ``u_mapper.u_slot_gate``
+     - ``accumulator_less``, ``accumulator_more``, ``slots``,
+       ``in_range``, ``accumulator``, ``gearbox_bits``, ``refill``,
+       ``word_data``, ``word_double``, ``word_count``, ``full_last``,
+       ``underruns``, ``parity_errors``, ``slot_mismatches``,
+       ``disturbed_frames``, ``overflow_events``
+     - 110
+     - ``slot_clock_enable`` = ``frame_strobe | slot_strobe | slot_last |
+       cause | parity_error | fifo_full | full_last``
+     - ``rst_otn_n``
+     - own, constant (``word_data``, ``word_double``, ``word_count``)
+   * - ``gmp_mapper``
+     - ``u_mapper.u_frame_gate``
+     - ``depth_active``, ``slots_active``, ``slot_limit``,
+       ``nominal_active``, ``fraction_end``, ``fraction_start``,
+       ``fraction_older``, ``bits_at_pulse``, ``blocks_at_pulse``,
+       ``blocks_older``, ``clean_frames``, ``disturbed``,
+       ``disturbed_last``, ``framed``, ``residue_valid``, ``slots_last``
+     - 173
+     - ``frame_clock_enable`` = ``frame_strobe | disturbed_now``
+     - ``rst_otn_n``
+     - own
+   * - ``gmp_mapper``
+     - ``u_mapper.u_step_gate``
+     - ``step``, ``done``, ``blocks_term``, ``operand``, ``sum``,
+       ``latency``, ``quotient``, ``remainder``, ``cm_high``, ``cm_low``,
+       ``bounded``, ``cm_next``, ``cm_active``, ``cm_previous``,
+       ``threshold``, ``residue_bits``, ``residue_work``, ``carry_next``,
+       ``residue``, ``carry``
+     - 242
+     - ``step_clock_enable`` = ``frame_strobe | step != 0``
+     - ``rst_otn_n``
+     - own, constant (``operand``)
+   * - ``config_receiver``
+     - ``u_otn_config.u_config_gate``
+     - ``configuration``, ``seen``, ``acknowledge``
+     - 38
+     - ``config_clock_enable`` = ``(request_sync ^ seen) | (seen ^
+       acknowledge)``
+     - ``rst_otn_n``, ``rst_cfg_n``
+     - own
+   * - ``config_receiver``
+     - ``u_rx_config.u_config_gate`` (clk_rxN)
+     - ``configuration``, ``seen``, ``acknowledge``
+     - 16
+     - as above
+     - ``rst_rxN_n``, ``rst_cfg_n``
+     - own
+   * - ``output_calendar``
+     - ``u_calendar.u_port_high_gate``
+     - ``otn_data_high`` (``otn_data[95:48]``)
+     - 48, shared
+     - ``port_clock_enable`` = ``tag_valid[5] | otn_valid``
+     - ``rst_otn_n``
+     - constant
+   * - ``output_calendar``
+     - ``u_calendar.u_port_low_gate``
+     - ``otn_data_low`` (``otn_data[47:0]``), ``otn_lane``, ``otn_valid``
+     - 51, shared
+     - as above
+     - ``rst_otn_n``
+     - constant
+
+The gates add three flip-flops to each lane, ``read_last``, ``emit_last``
+and ``slot_last``, each on the free clk_otn and reset by ``rst_otn_n``. A few
+enables need a note:
+
+- ``read_last`` and ``emit_last`` are the load conditions one cycle late,
+  for the registers with a constant idle state. The port gates use
+  ``otn_valid`` for the same purpose, because it is 1 exactly in the cycle
+  after each tagged word.
+- ``slot_last`` is ``frame_strobe | slot_strobe | step == 1`` one cycle
+  late. ``accumulator_less``, ``accumulator_more`` and ``in_range`` load a
+  function of other registers in every cycle, so they change one cycle after
+  those registers (``accumulator``, ``threshold``, ``cm_active``, ``slots``,
+  ``slots_active``, ``framed``), and ``slot_last`` opens the gate for that
+  cycle. It also covers the constant zero of ``word_data``, ``word_double``
+  and ``word_count``. Its reset value is 1, because after a reset these
+  registers hold their reset values, which are not yet the function of their
+  inputs.
+- ``frame_clock_enable`` opens at the pulse and while ``disturbed_now``
+  (refill, a cause or a full FIFO) can set ``disturbed``. It is open in every
+  cycle of a refill, which costs power only during an outage.
+- The step counter always passes steps 11 to 32 before it stops at 0, and
+  those steps load ``operand`` with zero. ``operand`` is therefore zero
+  whenever the step gate is shut, and ``sum`` keeps its value there too.
+
+Macro gates
+-----------
+
+Each macro is clocked through an ICGx8DC in its wrapper, whose enable is the
+registered ``sram_enable`` that also drives ``ce_in``. The gate takes its
+enable while the clock is low, before the edge at which the macro samples
+``ce_in``, so the macro sees exactly the edges at which ``ce_in`` is high.
+An edge with ``ce_in`` low writes nothing and changes nothing in the macro
+but ``rd_out``, which becomes unknown in the kit's model. The lane reads
+``rd_out`` only in the cycle after an enabled read, when ``sram_read`` is 1
+and the read register takes it, so neither the registers nor the ports can
+see the missing edges. With the gate, ``rd_out`` keeps the last word read in
+the other cycles instead. The macro has no reset, so its gate takes none,
+and ``sram_enable`` is 0 while ``rst_otn_n`` is applied.
+
+The macro's clock pin is 25 fF. ICGx1 reaches the 80 ps slew limit at 6.6 fF
+(section Clock slew), while ICGx8DC gives about 37 ps at SS into 23 fF. The
+gate is placed beside the macro's clock pin in the channel, and the tree
+above it realizes the scheduled offset of -60 ps at the pin (section Clock
+offsets). The offset table names the gate and the macro pin.
+
+Placement of the gates
+----------------------
+
+A gate drives at least 8 flip-flops and is placed at the centre of its
+sinks. A group spread over more than one lane's column gets one gate for
+each column. The per-lane modules already give one gate for each lane.
+
+The south port registers are placed in the calendar region at the south
+centre, which straddles the boundary between lane 1's and lane 2's columns
+at the ``clk_otn`` pin (section Pins). On the final layout of release 1.1
+the pins of ``otn_data[95:48]`` lie west of ``clk_otn`` (x = 127.6 to
+145.7 um) and those of ``otn_valid``, ``otn_lane`` and ``otn_data[47:0]``
+east of it (x = 147.6 to 166.8 um). The port registers therefore have two gates
+with the same enable: ``u_port_high_gate`` for ``otn_data[95:48]`` in the
+west half and ``u_port_low_gate`` for ``otn_data[47:0]``, ``otn_lane`` and
+``otn_valid`` in the east half. The release 1.1 block that loaded all of them
+is split into two blocks with the same reset branch and the same next-state
+expressions, one for each half, and ``otn_data`` is the concatenation of the
+two halves.
+
+Gated branches and the macro gates change the clock tree, which is built again
+at layout. Every gated branch must still meet the clock targets (section
+Targets), and the south port registers must still be clocked near the mean
+arrival that the port budgets count from.
+
+Enable rates
+------------
+
+The share of cycles in which each enable is high follows from the rates of
+section Rates, at the nominal frame with four grants in every 13 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Gate
+     - Enable high
+     - Derivation
+   * - macro gates
+     - 22.5%
+     - one write and one read a block
+   * - ``u_block_gate``
+     - 18.9%
+     - each read cycle and the one after. A lane sends data words in 7.62%
+       of the cycles, each with 1.48 blocks on average, and the two reads of
+       a two-block word are adjacent, so a word costs 2 or 3 cycles
+   * - ``u_pack_gate``
+     - 22.9%
+     - three cycles for each data word (``data_stage[1]``, the emit and
+       ``emit_last``) and two for each count word
+   * - ``u_slot_gate``
+     - 15.4%
+     - each slot of the lane (7.69% of the cycles) and the cycle after, plus
+       a few cycles at each pulse
+   * - ``u_frame_gate``
+     - 1 cycle a frame
+     - the pulse in RUN, and every cycle of a refill, a cause or a full
+       FIFO
+   * - ``u_step_gate``
+     - 33 cycles a frame
+     - the pulse and steps 1 to 32, 0.2% of a 16,653-cycle frame
+   * - ``u_config_gate``
+     - a few cycles
+     - two cycles for each transfer of the handshake
+   * - ``u_port_high_gate``, ``u_port_low_gate``
+     - 61.5%
+     - each tagged cycle and the one after. Grants are at least three
+       cycles apart, so 8 of every 13 cycles
+
+Not gated
+---------
+
+The transcoder is not gated. Its symbol registers take a new pair of symbols
+in every clk_rx cycle of a locked lane, and its placed bytes and its word
+register are functions of all eight symbols, loaded in every cycle. Their
+next state therefore differs from their value in nearly every cycle, and a
+gate that keeps the rule above would be open almost always. Gating the word
+register to the cycles of ``word_valid`` would change its value in the other
+cycles. The FIFO writes it only with ``word_valid``, so the ports would not
+show that, but the register would no longer equal release 1.1, which the rule
+does not allow.
+
+In the named groups a few registers are left on the free clock, because they
+change in most cycles: the mapper's ``since_arrival`` and ``arrivals`` (one
+``always_ff`` block, in which ``since_arrival`` counts in every cycle between
+arrivals),
+``cause`` and ``content_blocks`` (the content follows the fill and the FIFO
+count), ``toggle_last`` and ``lost_count`` (the divided clk_rx changes every
+2.2 cycles), and the gearbox's stage registers (12 flip-flops, below the
+gain of a gate).
+
+Data toggling is not reduced. The registers of release 1.2 hold the values
+of release 1.1 in every cycle, so its logic toggles as before. The lane words
+already return to zero after each word, so the calendar's word multiplexer
+toggles mostly when a word is carried, and holding its inputs would add
+logic to path 2 of section Read pipeline for a gain that was not measured.
+
+Mutants and equivalence
+-----------------------
+
+A mutant that only makes a gate open more often (an enable term, the reset
+input or the test enable stuck at 1) changes power and nothing else, so it is
+equivalent at the ports. At each extra edge the registers behind the gate
+take their release 1.1 next state, which the rule makes equal to the value
+that they hold, so every register and every port keeps its value in every
+cycle. A survivor of that kind is answered by this argument. A mutant that
+closes a gate where it must open changes a register. The testbench sees it
+only where the changed value reaches a port, which is not always so (section
+Checks of release 1.2).
+
+The rule rests on the argument above. The named enables are there for an
+assertion bench beside the testbench to check it in every cycle, which the
+project does not have yet. The register-by-register proof of the synthesized netlist against release 1.1's
+RTL treats the gates as enables, so it does not see a register whose closed
+gate relies on a held constant (``block``, ``parity_error``, ``word``,
+``operand``, the port registers, and the registers that ``slot_last``
+covers). Those rest on the rule's argument and on simulation.
+
+Checks of release 1.2
+---------------------
+
+These checks were run on the RTL of commit 97b3984 with the locked testbench
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Check
+     - Result
+   * - ``signoff lock`` against the locked copy, and the sign-off's lock,
+       design and bench checks (``--only lock,design,bench -j 4``)
+     - lock passes, design 14 of 14, bench 20 of 20 with BENCH PASS in all
+       twelve runs. The runs took 79 s against 54 s for release 1.1 in the
+       same check
+   * - sign-off coverage
+     - 99.70% of lines, 98.96% of branches. Release 1.1 gives 99.69% and
+       99.15% in the same check. The one branch that is no longer covered
+       is the step counter's hold (``step`` at 0 without a pulse), because
+       the step gate is shut in exactly those cycles
+   * - sign-off mutants (default draw)
+     - 27 of 30 over all modules and 19 of 20 in control logic, one of each
+       proved equivalent. Survivors 12, 13, 14 and 106 are answered below
+   * - every register compared with release 1.1 in every cycle of the
+       twelve runs, by a bench outside the project that runs the release 1.1
+       RTL beside the testbench's block
+     - no difference
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 12
+     - Test enable of lane 2's step gate stuck at 1
+     - Equivalent at the ports, because it only opens a gate (section
+       Mutants and equivalence)
+   * - 13
+     - Write enable of lane 0's east macro stuck at 1
+     - Equivalent at the ports by the argument for mutant 14 of release 1.1
+       (section Mutants). The gate passes the same edges at which the macro
+       was enabled before, so the argument holds unchanged
+   * - 14
+     - Lane 2's clk_otn configuration copy loads when ``request_sync``
+       equals ``seen`` instead of when it differs
+     - Not equivalent, and not caught. With the gate open only during a
+       transfer, the copy takes the bundle one clk_otn edge late, which the
+       14.6 ns of the send rule still covers (*Davangere-MAP interface*,
+       section Send rule). It needs a better test
+   * - 106
+     - Lane 1's ``fraction_start`` loads at every edge of its gate, not only
+       at the pulse
+     - Not equivalent, and not caught. The frame gate also opens while the
+       frame is disturbed, so ``fraction_start`` changes then, and
+       ``fraction_older`` at the next pulse. In the twelve runs the change
+       reached the sums of the Cm computation but not Cm or R. It needs a
+       better test
+
+The register comparison with release 1.1 saw mutants 14 and 106 in all twelve
+runs, when they were planted in every lane, because every run programs the
+configuration and starts with a refill. The testbench is locked, so their
+test must come from a bench beside it, for example the assertion bench that
+checks the gating rule or a register comparison with release 1.1.
+
+Faults of the gating rule were planted one at a time in a copy of the RTL,
+and the sign-off's bench check was run on each copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Runs that fail
+   * - ``emit_last`` left out of ``pack_clock_enable``
+     - 11 of 12, all but registers
+   * - ``read_last`` left out of ``block_clock_enable``
+     - 8 of 12: ppm, reset_each, outage, errors, min_depth, slots, calendar,
+       stopped_clock
+   * - ``otn_valid`` left out of ``port_clock_enable``
+     - 12 of 12
+   * - the configuration gates given no reset
+     - reset_each
+   * - ``slot_last`` reset to 0
+     - none
+
+The last fault leaves ``accumulator_less`` and ``accumulator_more`` at their
+reset values after a reset until the first grant or pulse opens the slot
+gate. No data or stuff decision reads them before the first pulse, so the
+ports cannot show it, but the register comparison with release 1.1, run on
+this fault alone, saw it in every run. This is why the rule is stated for
+every register and not only for the ports.
 
 Verification
 ============
