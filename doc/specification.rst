@@ -1846,7 +1846,9 @@ unchanged.
        design and bench checks (``--only lock,design,bench -j 4``)
      - lock passes, design 14 of 14, bench 20 of 20 with BENCH PASS in all
        twelve runs. The runs took 79 s against 54 s for release 1.1 in the
-       same check
+       same check, with other work on the machine. Single runs repeated in
+       turn took 1.0 to 1.9 times the CPU time of release 1.1 (workload
+       about the same, ppm the most)
    * - sign-off coverage
      - 99.70% of lines, 98.96% of branches. Release 1.1 gives 99.69% and
        99.15% in the same check. The one branch that is no longer covered
