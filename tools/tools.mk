@@ -100,6 +100,32 @@ equiv: $(EQUIV_NETLIST)
 	  --equiv-cmd '$(EQUIV_CMD)' \
 	  --work $(EQUIV_DIR)
 
+# Equivalence of the synthesized netlist with release 1.1's RTL, the clock
+# gates taken as enables. Release 1.1's RTL is rtl/ at commit 548bbdd, where
+# it was folded into the source.
+EQUIV_RELEASE_COMMIT ?= 548bbdd
+EQUIV_RELEASE_DIR ?= $(BUILD_DIR)/equiv_release
+.PHONY: equiv-release
+equiv-release: $(SYNTH_DIR)/synth.v
+	rm -rf $(EQUIV_RELEASE_DIR)/source
+	mkdir -p $(EQUIV_RELEASE_DIR)/source
+	git archive --format=tar $(EQUIV_RELEASE_COMMIT) rtl design.json | tar -x -C $(EQUIV_RELEASE_DIR)/source
+	python3 tools/equiv_run.py \
+	  --top $(DESIGN) \
+	  --netlist $(SYNTH_DIR)/synth.v \
+	  --stages $(SYNTH_DIR)/stages \
+	  --rtl "$$(cd $(EQUIV_RELEASE_DIR)/source && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed 's|rtl/|$(EQUIV_RELEASE_DIR)/source/rtl/|g')" \
+	  --libs '$(LAYOUT_LIBS)' \
+	  --clocks '$(EQUIV_CLOCKS)' \
+	  --remove-ports '$(EQUIV_REMOVED_PORTS)' \
+	  --hold '$(EQUIV_HELD_PORTS)' \
+	  --wall $(EQUIV_WALL_S) \
+	  --threads $(TOOL_THREADS) \
+	  --template tools/equiv_release.yaml.in \
+	  --ref-cmd '$(EQUIV_REF_CMD)' \
+	  --equiv-cmd '$(EQUIV_CMD)' \
+	  --work $(EQUIV_RELEASE_DIR)/run
+
 # Check that every team tool is installed, and print its version
 TEAM_TOOLS = gatesyn laypnr poppy eqcheck
 
