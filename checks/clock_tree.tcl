@@ -310,6 +310,8 @@ proc place_at_reference {corner} {
 }
 
 dict for {name row} $offset_rows {
+  set driver [sink_driver [get_pins $name]]
+  dict set offset_rows $name driver [list [get_full_name $driver] [get_property $driver ref_name]]
   dict set offset_rows $name slacks [sink_slacks [get_pins $name]]
   dict set offset_rows $name hold_buffers [input_hold_buffers [get_pins $name]]
 }
@@ -344,12 +346,13 @@ puts $handle "within [format %.0f $offset_tolerance] ps of its schedule.\n"
 puts $handle "Slacks are the worst of the paths that the offset serves and pays for: setup at SS of the"
 puts $handle "read from the SRAM into the read register, hold at FF into the SRAM's inputs, and setup at SS"
 puts $handle "into the SRAM's inputs. The zero-offset slacks were timed again in the same session, after"
-puts $handle "the buffer that drives each SRAM clock pin alone was derated (set_timing_derate on the instance,"
+puts $handle "the cell that drives each SRAM clock pin alone was derated (set_timing_derate on the instance,"
 puts $handle "early and late) until the pin's early and late arrivals equalled the reference means of the"
 puts $handle "corner, which the check reads back. Hold buffers are those that repair put in series on the"
-puts $handle "SRAM's input nets, counted from the netlist.\n"
+puts $handle "SRAM's input nets, counted from the netlist. The driver is the cell that drives the SRAM"
+puts $handle "clock pin: the SRAM's clock gate where it has one, with the offset built in the tree above it.\n"
 puts $handle ".. list-table::\n   :header-rows: 1\n"
-puts $handle "   * - Sink\n     - Scheduled SS / FF (ps)\n     - Measured SS / FF (ps)\n     - Path served\n     - Path that pays"
+puts $handle "   * - Sink\n     - Driver\n     - Scheduled SS / FF (ps)\n     - Measured SS / FF (ps)\n     - Path served\n     - Path that pays"
 puts $handle "     - Read setup SS, with / at zero (ps)\n     - Input hold FF, with / at zero (ps)"
 puts $handle "     - Input setup SS, with / at zero (ps)\n     - Hold buffers on inputs"
 dict for {name row} $offset_rows {
@@ -357,6 +360,7 @@ dict for {name row} $offset_rows {
   lassign [dict get $row slacks] read hold setup
   lassign [dict get $row zero] read_zero hold_zero setup_zero
   puts $handle "   * - ``$name``"
+  puts $handle "     - ``[lindex [dict get $row driver] 0]`` ([lindex [dict get $row driver] 1])"
   puts $handle [format "     - %.0f / %.1f" [dict get $row scheduled_ss] [dict get $row scheduled_ff]]
   puts $handle [format "     - %.1f / %.1f" [dict get $row ss] [dict get $row ff]]
   puts $handle "     - $served"

@@ -45,16 +45,34 @@ proc add_clock_buffer {name master x y input_net} {
   return $output
 }
 
-# Take the lane buffer macros off the clock; they join the register tree after it is built
+# Find the clock gate that drives a macro's clock pin, if any
+proc macro_gate {inst} {
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Take the lane buffer macros off the clock, each with its clock gate; they
+# join the register tree after it is built
 set macro_pins {}
+set macro_gate_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend macro_pins [list $inst [[$iterm getNet] getName]]
+    set gate [macro_gate $inst]
+    if {$gate ne ""} {
+      set iterm [$gate findITerm CLK]
+      lappend macro_gate_nets [[[$gate findITerm GCLK] getNet] getName]
+    } else {
+      set iterm [$inst findITerm clk]
+    }
+    lappend macro_pins [list $inst [[$iterm getNet] getName] $gate]
     $iterm disconnect
   }
 }
-puts "cts: [llength $macro_pins] macro clock pins held off the tree"
+puts "cts: [llength $macro_pins] macro clock pins held off the tree, [llength $macro_gate_nets] of them behind their own gates"
 
 # Sort the clk_otn sinks into the four lanes and the shared logic
 set otn_net [[$block findBTerm clk_otn] getNet]
@@ -122,7 +140,7 @@ foreach port {clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_cfg} {
 set gated_nets {}
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
-  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL" && [lsearch -exact $macro_gate_nets [[$gated getNet] getName]] < 0} {
     lappend gated_nets [[$gated getNet] getName]
   }
 }
@@ -298,23 +316,59 @@ foreach root $trees {
   # port net is the only one early enough for them, and its driver, which the
   # constraints model at the port, cannot drive them within the slew limit.
   set gate_driver ""
+  set gate_drivers {}
   if {[driver_of_net [$block findNet $root]] eq "" && [llength $gates]} {
-    lassign [centroid [lmap gate $gates {$gate findITerm CLK}]] x y
-    set gate_driver [add_clock_buffer ${root}_gates BUFx12f_ASAP7_75t_L $x $y [$block findNet $root]]
-    lappend nets $gate_driver
-
     # Move every gate onto it. A gate left on a net of the free tree is delayed
     # again by the buffers that level the free branches below, and comes out
-    # about 55 ps late at SS.
+    # about 55 ps late at SS. Where the buffer would pass the slew aim, it
+    # drives two or three buffers that split the gates from west to east, so
+    # that the port net still carries one gate buffer.
+    lassign [centroid [lmap gate $gates {$gate findITerm CLK}]] x y
+    set top_net [add_clock_buffer ${root}_gates BUFx12f_ASAP7_75t_L $x $y [$block findNet $root]]
     foreach gate $gates {
       set clock_pin [$gate findITerm CLK]
       $clock_pin disconnect
-      $clock_pin connect $gate_driver
+      $clock_pin connect $top_net
     }
+    set gate_drivers [list $top_net]
     estimate_parasitics -placement
-    if {[net_slew $gate_driver] > $::clock_slew_aim} {
-      error "cts: the gate buffer of $root passes the slew aim at [format {%.1f} [net_slew $gate_driver]] ps"
+    set worst [net_slew $top_net]
+    set by_x [lsort -real -index 0 [lmap gate $gates {list [lindex [iterm_location [$gate findITerm CLK]] 0] $gate}]]
+    for {set parts 2} {$parts <= 3 && $worst > $::clock_slew_aim} {incr parts} {
+      foreach net [lrange $gate_drivers 1 end] {
+        foreach iterm [input_iterms $net] {
+          $iterm disconnect
+          $iterm connect $top_net
+        }
+        set buffer [[driver_of_net $net] getInst]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      set gate_drivers [list $top_net]
+      for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * [llength $by_x] / $parts}]
+        set last [expr {($part + 1) * [llength $by_x] / $parts - 1}]
+        set members [lmap entry [lrange $by_x $first $last] {lindex $entry 1}]
+        lassign [centroid [lmap gate $members {$gate findITerm CLK}]] x y
+        set part_net [add_clock_buffer ${root}_gates_part$part BUFx12f_ASAP7_75t_L $x $y $top_net]
+        foreach gate $members {
+          set clock_pin [$gate findITerm CLK]
+          $clock_pin disconnect
+          $clock_pin connect $part_net
+        }
+        lappend gate_drivers $part_net
+      }
+      estimate_parasitics -placement
+      set worst 0.0
+      foreach net $gate_drivers {
+        set worst [expr {max($worst, [net_slew $net])}]
+      }
     }
+    if {$worst > $::clock_slew_aim} {
+      error "cts: the gate buffers of $root pass the slew aim at [format {%.1f} $worst] ps"
+    }
+    set gate_driver [lindex $gate_drivers 0]
+    lappend nets {*}$gate_drivers
   }
 
   # Go over the gates twice, since each move loads the nets that the others read
@@ -356,7 +410,7 @@ foreach root $trees {
       set port_net [$block findNet $root]
       set free_inputs {}
       foreach iterm [input_iterms $port_net] {
-        if {[[$iterm getInst] getName] ne "${root}_gates"} {
+        if {![string match "${root}_gates*" [[$iterm getInst] getName]]} {
           lappend free_inputs $iterm
         }
       }
@@ -374,7 +428,7 @@ foreach root $trees {
   }
 
   if {$gate_driver ne ""} {
-    puts "cts: [llength [input_iterms $gate_driver]] gates of $root on their own buffer"
+    puts "cts: [llength $gates] gates of $root on [llength $gate_drivers] buffers of their own"
   }
 }
 set level_file [open $stage_dir/gated_levels.txt w]
@@ -447,10 +501,75 @@ proc offset_error {clock_pin target} {
   return [expr {[late_arrival $clock_pin] - $target}]
 }
 
+# Hang a macro's own clock gate straight on a net of its lane's tree or on
+# the lane's trunk branch, and size it. With a buffer in front of it, the gate
+# brought the macro about 25 ps later than its offset even from the lane's
+# tap, so the gate itself is the last stage of the offset.
+set gate_masters {ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+proc realize_gate_offset {record target} {
+  global block db gate_masters
+  lassign $record inst name lane gate
+  set clock_pin [$inst findITerm clk]
+  set input [$gate findITerm CLK]
+  lassign [iterm_location $input] x y
+  set branch [expr {$lane < 2 ? "clk_otn_west_net" : "clk_otn_east_net"}]
+  set ranked {}
+  foreach net [concat [list [$block findNet $branch] [$block findNet clk_otn_sram_tap${lane}_net]] \
+                 [subtree_nets [$block findNet clk_otn_tap${lane}_net]]] {
+    lassign [driver_arrival $net] arrival driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > 90.0} {
+      continue
+    }
+    set estimate [expr {$arrival + 0.3 * $distance + 30.0}]
+    lappend ranked [list [expr {abs($estimate - $target)}] $net]
+  }
+  if {[llength $ranked] == 0} {
+    error "cts: no clk_otn net of lane $lane within 90 um of [$gate getName]"
+  }
+  set best_net ""
+  set best_error 1e30
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+    set net [lindex $candidate 1]
+    $input disconnect
+    $input connect $net
+    set error [offset_error $clock_pin $target]
+    if {[net_slew $net] > $::clock_slew_aim || [net_slew [$clock_pin getNet]] > $::clock_slew_aim} {
+      continue
+    }
+    if {abs($error) < abs($best_error)} {
+      set best_net $net
+      set best_error $error
+    }
+  }
+  if {$best_net eq ""} {
+    error "cts: every clk_otn net of lane $lane near [$gate getName] would pass the slew aim"
+  }
+  $input disconnect
+  $input connect $best_net
+  set best_master [[$gate getMaster] getName]
+  foreach master $gate_masters {
+    $gate swapMaster [$db findMaster $master]
+    set error [offset_error $clock_pin $target]
+    if {[net_slew $best_net] > $::clock_slew_aim || [net_slew [$clock_pin getNet]] > $::clock_slew_aim} {
+      continue
+    }
+    if {abs($error) < abs($best_error)} {
+      set best_master $master
+      set best_error $error
+    }
+  }
+  $gate swapMaster [$db findMaster $best_master]
+  return [list [$best_net getName] $best_master [offset_error $clock_pin $target]]
+}
+
 # Try the best few nets with a mid-size buffer, then every size on the best net
 proc realize_offset {record target} {
   global block db offset_buffers
-  lassign $record inst buffer_name lane
+  lassign $record inst buffer_name lane gate
+  if {$gate ne ""} {
+    return [realize_gate_offset $record $target]
+  }
   set clock_pin [$inst findITerm clk]
   set buffer [$block findInst $buffer_name]
   set input [$buffer findITerm A]
@@ -508,20 +627,41 @@ proc realize_offset {record target} {
   return [list [$best_net getName] $best_master [offset_error $clock_pin $target]]
 }
 
-# Place each SRAM's buffer beside its clock pin, outside the macro's halo
+# Hang each SRAM's own clock gate on its lane's tap for a start, or give an
+# ungated SRAM clock pin a buffer beside it, outside the macro's halo
 set offset_records {}
+set lane_gates [dict create]
 foreach record $macro_pins {
-  lassign $record inst old_net
+  lassign $record inst old_net gate
   regexp {^u_lane([0-3])[./]u_buffer[./]u_sram_(\w+)[./]} [$inst getName] -> lane half
   set clock_pin [$inst findITerm clk]
   lassign [iterm_pin_location $clock_pin] pin_x pin_y
   lassign [iterm_location $clock_pin] centre_x centre_y
   set side [expr {$pin_x < $centre_x ? -1.0 : 1.0}]
   set name clk_otn_sram${lane}_$half
-  set output [add_clock_buffer $name BUFx4_ASAP7_75t_L [expr {$pin_x + $side * 3.5}] [expr {$pin_y - 1.0}] \
-    [$block findNet clk_otn_tap${lane}_net]]
-  $clock_pin connect $output
-  lappend offset_records [list $inst $name $lane]
+  if {$gate ne ""} {
+    [$gate findITerm CLK] connect [$block findNet clk_otn_tap${lane}_net]
+    dict lappend lane_gates $lane [$gate findITerm CLK]
+    set name [$gate getName]
+  } else {
+    set output [add_clock_buffer $name BUFx4_ASAP7_75t_L [expr {$pin_x + $side * 3.5}] [expr {$pin_y - 1.0}] \
+      [$block findNet clk_otn_tap${lane}_net]]
+    $clock_pin connect $output
+  }
+  lappend offset_records [list $inst $name $lane $gate]
+}
+
+# Give each lane's SRAM gates a tap of their own from the lane's trunk branch,
+# at their centroid. Both gates on the lane tap's net took it past the slew aim
+# over their long wires, and a gate on a lower net of the tree came 43 ps late.
+dict for {lane pins} $lane_gates {
+  lassign [centroid $pins] x y
+  set branch [$block findNet [expr {$lane < 2 ? "clk_otn_west_net" : "clk_otn_east_net"}]]
+  set sram_tap [add_clock_buffer clk_otn_sram_tap$lane BUFx12f_ASAP7_75t_L $x $y $branch]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $sram_tap
+  }
 }
 detailed_placement
 
@@ -532,7 +672,10 @@ foreach record $offset_records {
   dict set offset_rows [lindex $record 1] [list $net $master $error]
   puts "cts: [lindex $record 1] on $net as $master, [format {%.1f} $error] ps from its target"
 }
-set_dont_touch [get_cells clk_otn_sram*]
+foreach record $offset_records {
+  set_dont_touch [get_cells [lindex $record 1]]
+}
+set_dont_touch [get_cells clk_otn_sram_tap*]
 
 # Repair setup and hold at both corners, counting the hold buffers. Setup
 # repair touches failing paths alone, because setup is met here and the
@@ -560,7 +703,9 @@ foreach record $offset_records {
   set target [expr {$moved_reference + $macro_offset}]
   set error [offset_error [[lindex $record 0] findITerm clk] $target]
   if {abs($error) > 5.0} {
+    unset_dont_touch [get_cells $name]
     lassign [realize_offset $record $target] net master error
+    set_dont_touch [get_cells $name]
     puts "cts: $name trimmed to $net as $master, [format {%.1f} $error] ps from its target"
     incr trimmed
   }
@@ -639,12 +784,12 @@ close $schedule_file
 
 set offset_file [open $stage_dir/offsets.txt w]
 set reference [reference_arrival]
-puts $offset_file [format "%-38s %-18s %-26s %-19s %9s %9s %9s" sink buffer net cell target_ps late_ps offset_ps]
+puts $offset_file [format "%-38s %-44s %-26s %-22s %9s %9s %9s" sink driver net cell target_ps late_ps offset_ps]
 foreach record $offset_records {
-  lassign $record inst name lane
+  lassign $record inst name lane gate
   lassign [dict get $offset_rows $name] net master
   set arrival [late_arrival [$inst findITerm clk]]
-  puts $offset_file [format "%-38s %-18s %-26s %-19s %9.1f %9.1f %9.1f" [$inst getName] $name $net $master \
+  puts $offset_file [format "%-38s %-44s %-26s %-22s %9.1f %9.1f %9.1f" [$inst getName] $name $net $master \
     [expr {$reference + $macro_offset}] $arrival [expr {$arrival - $reference}]]
 }
 close $offset_file

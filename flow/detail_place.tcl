@@ -8,6 +8,58 @@ set block [ord::get_db_block]
 set stage_dir $build/detail_place
 file mkdir $stage_dir
 
+# Place each clock gate at the centre of its sinks. A macro's gate goes
+# beside the macro's clock pin, outside the halo, so that the gate drives the
+# 25 fF pin over a short wire and the offset is built above the gate.
+set dbu [$block getDbUnitsPerMicron]
+set gate_rows {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set macro_pin ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro_pin $iterm
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  if {$macro_pin ne ""} {
+    set pin_box [$macro_pin getBBox]
+    set macro_box [[$macro_pin getInst] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    set x [expr {$side < 0 ? [$macro_box xMin] - round(3.5 * $dbu) : [$macro_box xMax] + round(2.5 * $dbu)}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  } else {
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend gate_rows [format "%-52s %-22s %5d %9.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+    [llength $sinks] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set gate_file [open $stage_dir/clock_gates.txt w]
+puts $gate_file [format "%-52s %-22s %5s %9s %8s" gate cell sinks x_um y_um]
+puts $gate_file [join $gate_rows "\n"]
+close $gate_file
+puts "detail_place: [llength $gate_rows] clock gates placed at their sinks"
+detailed_placement
+
 # Buffer every input port, so that no port drives logic straight from its pin
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 
