@@ -1515,7 +1515,7 @@ Gating rule
 Every gate keeps one invariant, so that release 1.2 equals release 1.1
 register by register:
 
-   A gate may be closed (enable low, no reset, ``test_mode`` low) only in a
+   A gate may be closed (enable low, no reset, ``scan_en`` low) only in a
    cycle in which the release 1.1 next-state expression of every register
    behind it equals that register's present value.
 
@@ -1547,9 +1547,11 @@ The ``clock_gate`` wrapper (ICGx1) ORs its reset input into the enable. Each
 gate is given every reset of the registers behind it, not only its own
 clock's reset. The clk_otn configuration copies return to their defaults on
 ``rst_cfg_n`` alone (section What each reset does alone), so their gate opens
-on that reset as seen in clk_otn too. Every gate takes ``test_mode`` at its
-test enable, as the FIFO entry gates do, so that every gate is open through
-scan shift and capture (section Scan).
+on that reset as seen in clk_otn too. Every new gate takes ``scan_en`` at its
+test enable, so it is open through scan shift and follows its enable in
+capture, where the test patterns reach the enable logic. The FIFO entry gates
+of release 1.0 keep ``test_mode`` at their test enable and are open through
+both (section Scan).
 
 An enable is timed by the clock-gating check against the gate's own clock,
 which arrives earlier than that of the registers behind it. Every enable is

@@ -7,7 +7,7 @@ module config_receiver #(
 ) (
   input  logic             clk,
   input  logic             reset,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             request,
   input  logic [WIDTH-1:0] data,
   output logic             acknowledge,
@@ -31,7 +31,7 @@ module config_receiver #(
     .clk(clk),
     .enable(config_clock_enable),
     .reset(reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(config_clk));
 
   // Capture the held bundle when the toggle changes, acknowledge a cycle later

@@ -5,7 +5,7 @@ module gearbox
 (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
   input  logic                  word_data,
   input  logic                  word_double,
   input  logic                  word_count,
@@ -75,7 +75,7 @@ module gearbox
     .clk(clk),
     .enable(pack_clock_enable),
     .reset(reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(pack_clk));
 
   // Take the first block (edge 6), then form the word (edge 7)

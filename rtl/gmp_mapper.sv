@@ -5,7 +5,7 @@ module gmp_mapper
 (
   input  logic              clk,
   input  logic              reset,
-  input  logic              test_mode,
+  input  logic              scan_en,
   input  logic              frame_strobe,
   input  logic              slot_strobe,
   input  otn_config_t       configuration,
@@ -182,7 +182,7 @@ module gmp_mapper
     .clk(clk),
     .enable(slot_clock_enable),
     .reset(reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(slot_clk));
 
   // Gate the per-frame samples and the configuration at the pulse, and
@@ -193,7 +193,7 @@ module gmp_mapper
     .clk(clk),
     .enable(frame_clock_enable),
     .reset(reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(frame_clk));
 
   // Gate the Cm and R computation while its steps run. Step passes 11 to 32
@@ -205,7 +205,7 @@ module gmp_mapper
     .clk(clk),
     .enable(step_clock_enable),
     .reset(reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(step_clk));
 
   // Classify the slot: count word first, then the numbered slots. Slots

@@ -16,6 +16,7 @@ module lane
   input  logic        otn_rx_reset,
   input  logic        otn_cfg_reset,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        frame_strobe,
   input  logic        slot_strobe,
   output logic [95:0] lane_word,
@@ -104,7 +105,7 @@ module lane
   ) u_rx_config (
     .clk(clk_rx),
     .reset(rx_handshake_reset),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .request(rx_config_request),
     .data(rx_config_data),
     .acknowledge(rx_config_acknowledge),
@@ -220,7 +221,7 @@ module lane
   ) u_otn_config (
     .clk(clk_otn),
     .reset(otn_handshake_reset),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .request(otn_config_request),
     .data(otn_config_data),
     .acknowledge(otn_config_acknowledge),
@@ -236,7 +237,7 @@ module lane
   gmp_mapper u_mapper (
     .clk(clk_otn),
     .reset(otn_reset),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .frame_strobe(frame_strobe),
     .slot_strobe(slot_strobe),
     .configuration(otn_configuration),
@@ -262,7 +263,7 @@ module lane
   lane_buffer u_buffer (
     .clk(clk_otn),
     .reset(otn_reset),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .fifo_count(fifo_count),
     .fifo_word(fifo_word),
     .fifo_pop(fifo_pop),
@@ -277,7 +278,7 @@ module lane
   gearbox u_gearbox (
     .clk(clk_otn),
     .reset(otn_reset),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .word_data(word_data),
     .word_double(word_double),
     .word_count(word_count),

@@ -5,7 +5,7 @@ module lane_buffer
 (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
   input  logic [4:0]            fifo_count,
   input  logic [FIFO_WIDTH-1:0] fifo_word,
   output logic                  fifo_pop,
@@ -91,7 +91,7 @@ module lane_buffer
   // Store the low half west and the high half east
   sram_256x34 u_sram_low (
     .clk(clk),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .enable(sram_enable),
     .write(sram_write),
     .address(sram_address),
@@ -100,7 +100,7 @@ module lane_buffer
 
   sram_256x34 u_sram_high (
     .clk(clk),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .enable(sram_enable),
     .write(sram_write),
     .address(sram_address),
@@ -135,7 +135,7 @@ module lane_buffer
     .clk(clk),
     .enable(block_clock_enable),
     .reset(reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(block_clk));
 
   // Check even parity of both halves and replace a bad block

@@ -3,7 +3,7 @@
 module output_calendar (
   input  logic        clk,
   input  logic        reset,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        otn_frame,
   input  logic        otn_grant,
   output logic [3:0]  frame_strobe,
@@ -94,14 +94,14 @@ module output_calendar (
     .clk(clk),
     .enable(port_clock_enable),
     .reset(reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(port_high_clk));
 
   clock_gate u_port_low_gate (
     .clk(clk),
     .enable(port_clock_enable),
     .reset(reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(port_low_clk));
 
   // Select the tagged lane word into the port registers (edge 8)
