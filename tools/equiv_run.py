@@ -21,7 +21,26 @@ def run(command, cwd=None, log=None):
     return process.returncode
 
 
-def strip_netlist(source, target, top, ports):
+def bypass_gates(body, patterns):
+    """Replace each clock gate whose instance matches a pattern by a wire from its clock to its output"""
+    count = 0
+
+    def replace(match):
+        nonlocal count
+        name = match.group(2).lstrip("\\").strip()
+        if not any(fnmatch.fnmatch(name, pattern) for pattern in patterns):
+            return match.group(0)
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3)))
+        if "CLK" not in pins or "GCLK" not in pins:
+            sys.exit(f"equiv: clock gate {name} has no CLK or GCLK connection")
+        count += 1
+        return f"assign {pins['GCLK']} = {pins['CLK']};"
+
+    body = re.sub(r"(ICG\w+)\s+(\\?\S+)\s*\((.*?)\)\s*;", replace, body, flags=re.S)
+    return body, count
+
+
+def strip_netlist(source, target, top, ports, bypass=()):
     """Copy the netlist without the named output ports and without physical-only cells"""
     with open(source) as handle:
         text = handle.read()
@@ -52,6 +71,11 @@ def strip_netlist(source, target, top, ports):
             statements[index] = ""
             removed += 1
     body = ";".join(statement for statement in statements if statement != "")
+    if bypass:
+        body, bypassed = bypass_gates(body, bypass)
+        if bypassed == 0:
+            sys.exit(f"equiv: no clock gate of {source} matches " + " ".join(bypass))
+        print(f"equiv: {target}: {bypassed} clock gates matching {' '.join(bypass)} replaced by wires")
     with open(target, "w") as handle:
         handle.write(text[:module.start()] + header + body)
     print(f"equiv: {target}: removed ports {' '.join(ports)} and {removed} physical-only cells")
@@ -67,6 +91,7 @@ def main():
     parser.add_argument("--libs", required=True)
     parser.add_argument("--clocks", required=True, help="clock ports, separated by commas")
     parser.add_argument("--remove-ports", default="")
+    parser.add_argument("--bypass", default="", help="clock gate instances, as patterns, wired through in the netlist")
     parser.add_argument("--hold", default="", help="inputs held constant, as NAME=VALUE")
     parser.add_argument("--wall", type=int, required=True)
     parser.add_argument("--threads", type=int, required=True)
@@ -106,7 +131,7 @@ def main():
     print(f"equiv: golden_x {golden_x}")
 
     # Copy the netlist and the synthesis stages
-    strip_netlist(options.netlist, os.path.join(inputs, "netlist.v"), options.top, ports)
+    strip_netlist(options.netlist, os.path.join(inputs, "netlist.v"), options.top, ports, options.bypass.split())
     hints = []
     if os.path.isdir(options.stages):
         shutil.copytree(options.stages, os.path.join(inputs, "stages"))

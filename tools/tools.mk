@@ -105,6 +105,10 @@ equiv: $(EQUIV_NETLIST)
 # it was folded into the source.
 EQUIV_RELEASE_COMMIT ?= 548bbdd
 EQUIV_RELEASE_DIR ?= $(BUILD_DIR)/equiv_release
+# The SRAM clock gates are wired through: the reference compares the macros at
+# their pins, and a gated SRAM clock differs there by design (the specification
+# argues that the ports cannot see it, and the gate-level runs simulate it)
+EQUIV_RELEASE_BYPASS ?= u_lane*.u_buffer.u_sram_*.u_clock_gate
 .PHONY: equiv-release
 equiv-release: $(SYNTH_DIR)/synth.v
 	rm -rf $(EQUIV_RELEASE_DIR)/source
@@ -121,6 +125,7 @@ equiv-release: $(SYNTH_DIR)/synth.v
 	  --hold '$(EQUIV_HELD_PORTS)' \
 	  --wall $(EQUIV_WALL_S) \
 	  --threads $(TOOL_THREADS) \
+	  --bypass '$(EQUIV_RELEASE_BYPASS)' \
 	  --template tools/equiv_release.yaml.in \
 	  --ref-cmd '$(EQUIV_REF_CMD)' \
 	  --equiv-cmd '$(EQUIV_CMD)' \
