@@ -315,3 +315,178 @@ The same reading noted that software cannot tell release 1.1 from release
 1.0 by a register. No field was added, because the change request keeps the
 register map apart from ALARM. The integration notes give the release of
 each build.
+
+Release 1.2: power recovery
+===========================
+
+The plan of release 1.2 (clock gates for the macros and the wide clk_otn
+registers, the same function cycle for cycle) was read against the
+requirements, the released RTL of the lane buffer, mapper, gearbox and
+calendar, the macro's models and Liberty, and the constraints, and four faults
+and one risk were shown (P1 to P5). The changed specification and interface
+were then read by a reader who had not written them, with the requirements,
+those documents and the run record *Power of release 1.1* only, and eleven
+more findings were shown (R1 to R11). The fixes are in *Davangere-MAP
+specification*, section Power, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1. A read block register gated by ``sram_read`` keeps the last
+       client block.
+     - ``block`` loads the replacement block in every cycle without a read.
+       Gated by ``sram_read`` alone, every data slot of an outage or refill
+       repeats the last block read, and ``parity_error`` stays high after one
+       bad read, so the mapper counts an error in every cycle.
+     - high
+     - A register whose idle next state is a constant is gated by its load
+       condition or that condition one cycle late (``sram_read | read_last``
+       for the read register).
+     - The locked testbench's outage, reset and error runs on the gated RTL;
+       the clock-gate assertions in every cycle of every run.
+   * - P2. A gated gearbox word register sends the last data word in a stuff
+       slot.
+     - ``word`` loads zero in every cycle without a word. Gated by the emit
+       terms alone, the 10 or 11 stuff slots of a frame carry the previous
+       data word with ``otn_valid`` high.
+     - medium
+     - The rule of P1: the gearbox gate also opens in the cycle after each
+       word (``emit_last``).
+     - The workload run's comparison of every port word; the clock-gate
+       assertions.
+   * - P3. Holding the south port register at its D input changes the port.
+     - The port registers load zero in every cycle without a tagged grant.
+       Holding them at their D input would show the last word in 69% of
+       cycles and repeat words with ``otn_valid``.
+     - medium
+     - No port register is held at its D input. The port registers are
+       clock-gated by the rule of P1 (tag valid or ``otn_valid``).
+     - The locked testbench's calendar and slot runs, which compare every
+       port cycle; the clock-gate assertions.
+   * - P4. Gated clk_otn configuration copies miss the ``rst_cfg_n`` reset.
+     - ``rst_cfg_n`` alone returns the copies to their defaults while
+       ``rst_otn_n`` is released and no handshake loads. With the gate shut, a
+       frame pulse inside that reset applies the programmed values.
+     - medium
+     - Each gate opens on every reset of the registers behind it: the
+       configuration gates on ``rst_cfg_n`` as seen in their clock too.
+     - The locked testbench's reset runs (``rst_cfg_n`` alone across a frame
+       pulse in mid-traffic); the four-state simulation.
+   * - P5. The macro gate may not drive the macro clock pin inside the slew
+       limit and the offset.
+     - ICGx1 reaches 80 ps of slew at about 6.6 fF and the pin is 25 fF. A
+       gate behind its own buffer brought the pin 25 ps later than its
+       -60 ps offset even from the lane's tap.
+     - risk
+     - A strong gate (ICGx8DC, sized by the tree step) beside the macro's
+       pin, hung on a tap of its lane's trunk branch that feeds the two
+       SRAM gates alone, so that the tree above the gate realizes the offset
+       (*Davangere-MAP specification*, section Trees).
+     - The clock-tree check with its offset table (within 15 ps of the
+       schedule at SS and FF) and the clock-slew check in both modes.
+   * - R1. Nothing in the project showed release 1.2 equal to release 1.1
+       cycle for cycle.
+     - The locked testbench checks the interface's bounds, not equality.
+       A ``slot_last`` reset to 0, mutant 14 (a configuration copy loaded one
+       edge late) and mutant 106 (``fraction_start`` loaded at every opening
+       of its gate) pass all its runs.
+     - high
+     - An assertion bench beside the locked testbench checks every gated
+       register in every cycle of every run, and the synthesized netlist is
+       proved against release 1.1's RTL where the equivalence checker can.
+     - The clock-gate assertion bench; ``make equiv-release``; what neither
+       shows is listed in the README.
+   * - R2. The interface promised timing and power that no run had shown.
+     - The ports' timing, the power and every layout check of release 1.2
+       rested on no run when the documents were read.
+     - medium
+     - The interface states them as requirements of the release, which its
+       sign-off shows; the integration notes give release 1.2's figures with
+       their run.
+     - The sign-off of the release 1.2 layout and the project's own checks
+       on it (run record *Release 1.2 layout*).
+   * - R3. The macro gates conflicted with the tree rules that build the SRAM
+       offset.
+     - If the gate-to-pin net were levelled like other gated nets, the offset
+       would be lost and hold into the SRAM inputs at FF would fail by 12.5
+       to 20.4 ps.
+     - medium
+     - The tree step takes each SRAM gate's clock input off the tree, leaves
+       the gate-to-pin net out of the levelling and realizes the offset by the
+       gate's net and size; the offset table names the gate as the pin's
+       driver and derates it for the zero-offset case.
+     - The clock-tree check's offset table on the release 1.2 layout.
+   * - R4. With ``test_mode`` at their test enable, scan could not test any
+       new gate's enable.
+     - A defect holding an enable low freezes the registers behind the gate,
+       and every capture still passes because the gate is open in capture.
+     - medium
+     - The new gates take ``scan_en`` at their test enable: open in shift,
+       on their enables in capture.
+     - The scan-shift simulation through every chain on the stitched and
+       final netlists.
+   * - R5. The clk_rx configuration gate had no stated place in the clk_rx
+       tree.
+     - A gate left on the tree builder's tree comes out about 55 ps late and
+       took clk_rx skew to 67 to 78 ps in an earlier layout.
+     - medium
+     - Every clk_rx gate hangs below the port's gate buffer, which drives two
+       or three buffers that split the gates from west to east when one
+       would pass the slew aim, and the branches are levelled.
+     - The clock-tree check's clk_rx skew and the clock-slew check.
+   * - R6. Path 1 runs between gated and free clock branches.
+     - The decision registers move behind the slot gate while the read
+       pointer and SRAM address register stay on free leaves, so skew between
+       the branches eats the path's slack.
+     - risk
+     - The tree step levels each gated branch with the free leaves of its
+       tap; the slack is read at the tree step and in sign-off.
+     - The sign-off's setup at SS with OCV; the hold-buffer check.
+   * - R7. Gating the south port registers puts the port budgets at risk.
+     - The port registers must stay near the mean clk_otn arrival, and two
+       gated branches may not.
+     - risk
+     - The two port gates are levelled with the shared tap's free leaves.
+     - The sign-off's port timing at SS and FF.
+   * - R8. The reset values of the constant-idle registers and of the late
+       flip-flops were not given.
+     - After a reset the gate closes, and a register whose reset value
+       differed from its idle constant would keep it.
+     - low
+     - The gate table gives each reset value; each equals the idle constant,
+       and ``slot_last`` resets to 1 so that the slot gate opens after a
+       reset.
+     - The clock-gate assertions in the first cycles after each reset
+       (``reset_each``, ``reset_all``).
+   * - R9. The argument for ``slot_last`` seemed to leave out ``cause``.
+     - If the accumulator loaded on a one-cycle cause, its prepared next
+       values would be stale at the next data-slot decision.
+     - low
+     - Only ``refill`` loads on ``cause``, and ``cause`` is a term of the slot
+       gate's enable; the accumulator loads only at the frame pulse and in
+       numbered slots.
+     - The clock-gate assertions on the slot gate in the outage runs.
+   * - R10. The power claim was not derived for the gates specified, and most
+       of the saving rests on the macro model.
+     - The run record priced 121 gates; release 1.2 has 38, and 18.2 mW of
+       the saving comes from the kit's SRAM Liberty view.
+     - low
+     - The power of the release 1.2 layout is measured by the sign-off and
+       split by part; the macro share is marked as a model figure.
+     - The sign-off's power check on the release 1.2 layout, split with
+       ``make power-parts``.
+   * - R11. "Every output equals release 1.1 in every cycle" cannot hold
+       across builds at the clock-domain crossings.
+     - Where a synchronizer sees a change depends on wire delay and
+       metastability, so two layouts can differ by a cycle at a crossing.
+     - low
+     - The interface limits the statement to RTL simulation; in the built
+       block every bound of the interface holds as before.
+     - The assertion bench in RTL simulation; the gate-level runs of the
+       sign-off on the release 1.2 netlists.
