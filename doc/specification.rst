@@ -1177,33 +1177,77 @@ serves the shared calendar and port registers and is matched to the lane taps
 by buffers. The trunk is routed with double width and spacing. The tree
 builder then builds the tree below each tap net.
 
-The builder balances gated branches coarsely against free ones, so every
-gated net is then brought level with the free leaves of its tree. Under a
-clk_otn tap, free branches of about 1,000 registers take 110 to 125 ps at SS
-and gated ones 70 to 85 ps, and a gated branch that comes early gets buffers
-after its gate. A clk_rx tree holds one gated net per FIFO entry, and there
-the gated branches come late: a gate with its own tree of 68 registers takes
-about 60 ps more than the free branches. Each lane's gates therefore hang on
-a buffer of their own at their centroid, fed from the port, and the free
-branches are delayed by buffers between the port and their root until the two
-are level. The port net drives nothing else, because the driver that the
-constraints put at the port gives 200 to 230 ps of slew to 16 gates spread
-over the lane. Every gate of the lane is moved onto that buffer. A gate left
-on a net of the builder's tree sits behind the delay buffers as well, and its
-entry then comes out about 55 ps late at SS. With one or two gates so placed
-in three lanes the clk_rx skew was 67.2 to 78.5 ps at SS (layout of commit
-6c7c30b), and with all 16 gates of every lane on their buffer it is 17.8 to
-31.4 ps (layout of commit 7b465e7).
+Every clock gate is placed at the centre of its sinks before legalization,
+and an SRAM gate beside its macro's clock pin (section Placement of the
+gates). The builder balances gated branches coarsely against free ones, so
+every gated net except that of an SRAM gate is then brought level with the
+free leaves of its tree. Under a clk_otn tap, free branches of about 1,000
+registers take 110 to 125 ps at SS and gated ones 70 to 85 ps. A gated
+branch that comes more than 12 ps late is hung on an earlier net of the
+tree, and one that comes more than 12 ps early gets up to four buffers after
+its gate. The lane gates and the two port gates under the shared tap are
+levelled in this way.
 
-The SRAM clock pins are taken off the tree before clock-tree synthesis,
-because the builder does not take scheduled latencies on pins. They are
-clocked again as the last step of the tree, after the gated branches and the
-shared tap have been levelled, since both move the mean arrival. Each SRAM
-gets a clock buffer of its own beside its clock pin, fed from its lane's tree,
-and the net and the buffer size are chosen so that the pin's late arrival at
-SS comes nearest to its scheduled offset. After timing repair the offsets are
-measured again and any that moved by more than 5 ps is trimmed, and repair
-runs again behind it.
+A clk_rx tree holds one gated net for each of the 16 FIFO entries and, from
+release 1.2, one for the clk_rx configuration copy
+(``u_rx_config.u_config_gate``). There the gated branches come late. A
+gate with its own tree of 68 registers takes about 60 ps more than the free
+branches. The gates of each lane
+therefore hang below a buffer of their own (BUFx12f) at their centroid, fed
+from the port, and the free branches are delayed by buffers between the port
+and their root until the two are level. The port net drives nothing else,
+because the driver that the constraints put at the port gives 200 to 230 ps
+of slew to gates spread over the lane. Where the gate buffer would pass the
+64 ps slew aim (section Clock slew), it drives two or three buffers instead,
+which split the gates by position from west to east, and the port net still
+carries one gate buffer. On the trial layout of commit 97b3984 named below,
+one buffer carrying all 17 gates of a lane reached 92 ps.
+
+Every gate of the lane is moved below the gate buffer. A gate left on a net
+of the builder's tree sits behind the delay buffers as well, and its entry
+then comes out about 55 ps late at SS. With one or two gates so placed in
+three lanes the clk_rx skew was 67.2 to 78.5 ps at SS (layout of commit
+6c7c30b), and with all 16 gates of every lane on their buffer it was 17.8 to
+31.4 ps (layout of commit 7b465e7). The configuration gate drives 16
+flip-flops against a FIFO entry's 68, so its branch is shorter. It is
+levelled against the free leaves before these are delayed to the mean of the
+gated leaves, so it can stay early by part of that delay. The clock-tree
+check's clk_rx skew on the release 1.2 layout shows by how much.
+
+The SRAM clocks are gated (section Macro gates), and each SRAM's offset is
+built in the tree above its gate. Before the trees are built, the tree step
+takes the clock input of every SRAM gate off the tree. The gate's output
+net, which drives the macro's clock pin alone, is left out of the nets that
+get a tree and out of the levelling of gated branches. The builder does not
+take scheduled latencies on pins, and levelling that net would remove the
+offset, which would fail hold into the SRAM inputs at FF (section Clock
+offsets).
+
+The SRAM gates are clocked again as the last step of the tree, after the
+gated branches and the shared tap have been levelled, since both move the
+mean arrival. Each lane's two SRAM gates first get a tap of their own, a
+BUFx12f (``clk_otn_sram_tapN``) at their centroid, fed from the lane's
+trunk branch (``clk_otn_west`` or ``clk_otn_east``). For each gate the
+step then chooses a net among those whose driver lies within 90 um of the
+gate (that tap, the trunk branch and the nets of the lane's tree), and then
+a size for the gate (ICGx8DC, ICGx6p67DC, ICGx5p33DC or ICGx5), so that the pin's late arrival at SS comes nearest to
+its scheduled offset from the mean of the clk_otn registers. A net or size
+that would take the gate's input or output net past the slew aim is passed
+over. After timing repair the offsets
+are measured again, any that moved by more than 5 ps is chosen again in the
+same way, and hold repair runs again behind it.
+
+These choices rest on a trial layout of commit 97b3984, which was not kept:
+
+- The gate is the last stage of the offset. With a buffer in front of each
+  gate, the pin came about 25 ps later than its offset even from the lane's
+  tap.
+- The SRAM gates have a tap of their own. With both gates of a lane on the
+  lane tap's net, their long wires took that net past the slew aim, and a
+  gate on a lower net of the tree came 43 ps late.
+- A trim resizes the gate, because no buffer stands between the gate and
+  the pin. With the net and the size chosen in this way, the SRAM clock pins
+  came within 0.6 ps of their offset at the tree step.
 
 Clock slew
 ----------
@@ -1228,13 +1272,16 @@ The limit comes from the following figures of the ASAP7 tables:
 - At SS with a 40 ps input slew, the buffers reach 80 ps at these loads:
   BUFx4 25 fF (29 fF in SLVT), BUFx6f 38 fF (44 fF), BUFx12f 71 fF (81 fF).
   ICGx1 reaches 80 ps at 6.6 fF, so a gate drives only the root of its own
-  tree. A clock pin of SDFHx1 is 0.46 fF and M5 wire about 0.17 fF per um,
-  so a leaf buffer of the tree (BUFx8 or BUFx12f with 20 to 45 registers and
-  30 to 60 um of wire) stays within the limit with room to spare.
+  tree. The SRAM gates, which drive a macro's clock pin, are larger cells
+  (section Macro gates). A clock pin of SDFHx1 is 0.46 fF and M5 wire about
+  0.17 fF per um, so a leaf buffer of the tree (BUFx8 or BUFx12f with 20
+  to 45 registers and 30 to 60 um of wire) stays within the limit with room
+  to spare.
 
 A net that the placement estimates at more than 64 ps (four fifths of the
-limit) is not loaded further when gates and SRAM clock buffers are hung on the
-tree, which leaves room for the routed wires. The clock-slew check reads every
+limit) is not loaded further when gates are hung on the tree or an SRAM gate
+is moved for its offset, which leaves room for the routed wires. This 64 ps
+is the tree step's slew aim. The clock-slew check reads every
 tree pin on the final layout with its extracted parasitics, in one session for
 each corner and mode.
 
@@ -1295,9 +1342,21 @@ because the offset is built of the same cells and wires as the tree.
        register, and the SRAM's 50 ps hold at its inputs
      - setup from the address and write registers into the SRAM's inputs
 
+The table *Clock offsets* names the cell that drives each SRAM clock pin,
+which in release 1.2 is the SRAM's clock gate, with the gate's cell. The
+offset is built in the tree above the gate (section Trees). The table also
+gives each served and paying slack at zero offset. For these the check
+derates the pin's driver alone (``set_timing_derate`` on the instance, early
+and late) until the pin's early and late arrivals equal the reference means
+of the corner, reads the arrivals back, and times the paths again in the same
+session. With the gate as the driver, the derate lengthens the gate's delay
+by about the offset, and the tree above the gate is left as built.
+
 Each measured offset must lie within 15 ps of its schedule at SS and FF. The
 tolerance is a quarter of the offset, and it follows from the slacks that the
-offset moves, which the table *Clock offsets* gives with and without it:
+offset moves. The figures below are those of the table as generated on the
+release 1.1 layout (commit 36b8ac3), where each SRAM had a clock buffer of its
+own, and the check writes the table again on the release 1.2 layout:
 
 - The offset exists for the SRAM's input hold. Without it, hold into the SRAM
   inputs fails by 12 to 21 ps at FF, and with it the inputs hold by 14 ps or
@@ -1696,30 +1755,67 @@ enables need a note:
 Macro gates
 -----------
 
-Each macro is clocked through an ICGx8DC in its wrapper, whose enable is the
-registered ``sram_enable`` that also drives ``ce_in``. The gate takes its
-enable while the clock is low, before the edge at which the macro samples
-``ce_in``, so the macro sees exactly the edges at which ``ce_in`` is high.
-An edge with ``ce_in`` low writes nothing and changes nothing in the macro
-but ``rd_out``, which becomes unknown in the kit's model. The lane reads
-``rd_out`` only in the cycle after an enabled read, when ``sram_read`` is 1
-and the read register takes it, so neither the registers nor the ports can
-see the missing edges. With the gate, ``rd_out`` keeps the last word read in
-the other cycles instead. The macro has no reset, so its gate takes none,
-and ``sram_enable`` is 0 while ``rst_otn_n`` is applied.
+Each macro is clocked through a clock gate in its wrapper, whose enable is
+the registered ``sram_enable`` that also drives ``ce_in`` and whose test
+enable is ``scan_en``. The gate takes its enable while the clock is low,
+before the edge at which the macro samples ``ce_in``, so the macro sees
+exactly the edges at which ``ce_in`` is high. An edge with ``ce_in`` low
+writes nothing and changes nothing in the macro but ``rd_out``, which becomes
+unknown in the kit's model. The lane reads ``rd_out`` only in the cycle
+after an enabled read, when ``sram_read`` is 1 and the read register takes
+it, so neither the registers nor the ports can see the missing edges. With
+the gate, ``rd_out`` keeps the last word read in the other cycles instead.
+The macro has no reset, so its gate takes none, and ``sram_enable`` is 0
+while ``rst_otn_n`` is applied.
 
-The macro's clock pin is 25 fF. ICGx1 reaches the 80 ps slew limit at 6.6 fF
-(section Clock slew), while ICGx8DC gives about 37 ps at SS into 23 fF. The
-gate is placed beside the macro's clock pin in the channel, and the tree
-above it realizes the scheduled offset of -60 ps at the pin (section Clock
-offsets). The offset table names the gate and the macro pin.
+The wrapper instantiates ICGx8DC, and the tree step may resize the gate to
+ICGx6p67DC, ICGx5p33DC or ICGx5 when it realizes the offset (section
+Trees). The macro's clock pin is 25 fF. The gate is placed beside the pin,
+just outside the macro's halo, so its output net adds only a few um of wire
+to the pin. With a 40 ps slew at the gate's clock input, the kit's LVT
+Liberty tables at SS give these rising output slews:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Gate
+     - Slew at 25 fF (ps)
+     - Slew at 30 fF (ps)
+   * - ICGx8DC
+     - 40.9
+     - 47.9
+   * - ICGx6p67DC
+     - 47.8
+     - 56.4
+   * - ICGx5p33DC
+     - 58.3
+     - 69.1
+   * - ICGx5
+     - 65.3
+     - 76.8
+
+ICGx1, the cell of the ``clock_gate`` wrapper, reaches the 80 ps limit at
+6.6 fF (section Clock slew), so the macro's gate is a larger cell. The tree
+step passes over any size that takes the gate's output net past its 64 ps
+slew aim, and the clock-slew check reads that net on the final layout with
+its extracted parasitics.
+
+The clock-gating check of ``sram_enable`` is timed at the gate's clock
+input, which arrives about one gate delay before the pin, so the check closes
+the gate delay and the 60 ps of the offset earlier than at a free leaf.
+``sram_enable`` comes straight from a register, so this path is short.
 
 Placement of the gates
 ----------------------
 
-A gate drives at least 8 flip-flops and is placed at the centre of its
-sinks. A group spread over more than one lane's column gets one gate for
-each column. The per-lane modules already give one gate for each lane.
+A gate drives at least 8 flip-flops. Every clock gate, the 64 FIFO entry
+gates included, is placed at the mean of its sinks' centres before
+legalization, and an SRAM gate beside its macro's clock pin at the pin's
+height, outside the macro's halo (3.5 um west of the macro or 2.5 um east of
+it, on the side of the pin). A group spread over more than one lane's column
+gets one gate for each column. The per-lane modules already give one gate
+for each lane.
 
 The south port registers are placed in the calendar region at the south
 centre, which straddles the boundary between lane 1's and lane 2's columns
@@ -1734,10 +1830,11 @@ is split into two blocks with the same reset branch and the same next-state
 expressions, one for each half, and ``otn_data`` is the concatenation of the
 two halves.
 
-Gated branches and the macro gates change the clock tree, which is built again
-at layout. Every gated branch must still meet the clock targets (section
-Targets), and the south port registers must still be clocked near the mean
-arrival that the port budgets count from.
+The tree step hangs and levels the gates as section Trees describes. Every
+gated branch must meet the clock targets (section Targets). The two port
+gates hang under the shared tap, and the port registers behind them must
+stay within 5% of the period of the mean arrival that the port budgets count
+from (section Clock offsets).
 
 Enable rates
 ------------
