@@ -1533,20 +1533,26 @@ output, so data inverts along a chain, and the scan shift simulation accounts
 for it.
 
 ``scan_en`` has its own buffer tree from its west pin. ``test_mode`` holds
-every synchronized reset released and turns on the test enable of every clock
-gate, so that every register shifts. In shift mode every clock runs at
-100 MHz from its own port, ``scan_en`` and ``test_mode`` are 1, and the scan
-ports have 3 ns each way. In functional mode both are 0.
+every synchronized reset released and turns on the test enable of the 64 FIFO
+entry gates. The 38 clock gates added in release 1.2 take ``scan_en`` at
+their test enable instead (section Gating rule). Every gate is therefore open
+in shift, so that every register shifts. In capture (``scan_en`` 0,
+``test_mode`` 1) the gates of release 1.2 follow their functional enables,
+so that the test patterns reach their enable logic, while the FIFO entry
+gates stay open. In shift mode every clock runs at 100 MHz from its own port,
+``scan_en`` and ``test_mode`` are 1, and the scan ports have 3 ns each way. In
+functional mode both are 0.
 
 Power
 =====
 
-Release 1.2 has the function of release 1.1, cycle for cycle at every port,
-and draws less power. The lane buffer macros are clocked only in the cycles
-in which they are enabled, and the wide clk_otn registers only around the
-cycles in which they can change. The ports, the register map, the reset
-values and the next-state expression of every register are those of release
-1.1.
+Release 1.2 has the function of release 1.1 and draws less power. The lane
+buffer macros are clocked only in the cycles in which they are enabled, and
+the wide clk_otn registers only around the cycles in which they can change.
+The ports, the register map, the reset values and the next-state expression
+of every register are those of release 1.1. In RTL simulation release 1.2
+equals release 1.1 register by register in every cycle (section Gating rule),
+and section Checks of release 1.2 gives the checks that show it.
 
 Where the power goes
 --------------------
@@ -1598,6 +1604,9 @@ state in a cycle without its load condition:
   The late cycle loads the constant once, and the register then holds it
   while the gate is shut. Gated by the load condition alone, it would keep its
   last value, so the last block, data word or parity error would repeat.
+- A register that loads a function of other registers in every cycle is
+  gated by an enable that holds the load conditions of those registers one
+  cycle late.
 
 No register is held by a multiplexer at its D input instead, so a port never
 shows a value that release 1.1 would not show.
@@ -1616,9 +1625,10 @@ An enable is timed by the clock-gating check against the gate's own clock,
 which arrives earlier than that of the registers behind it. Every enable is
 therefore an OR of register outputs, with at most an XOR of two registers or
 a compare of one register before it, and a term that is needed one cycle
-late comes from a flip-flop of its own on the free clock. No enable enters the one-cycle path of the data or stuff decision,
-the read-pointer advance and the SRAM address register (section Read
-pipeline), whose logic is unchanged.
+late comes from a flip-flop of its own on the free clock. No enable enters
+the one-cycle path of the data or stuff decision, the read-pointer advance
+and the SRAM address register (section Read pipeline), whose logic is
+unchanged.
 
 Gates
 -----
@@ -1628,11 +1638,14 @@ once. Instances are given below ``u_laneN`` and ``u_calendar``, and each
 enable is a named signal in its module. The flip-flop counts are those of
 the synthesized netlist, which drops two unused bits of the clk_rx
 configuration copy. With the 64 FIFO entry gates, release 1.2 has 102 clock
-gates, and 3,607 of its 11,805 flip-flops are behind the new ones.
+gates, and 3,607 of its 11,805 flip-flops are behind the new ones. The reset
+values are those of release 1.1. The defaults named in the table are the
+reset values of DEPTH, SLOTS, CM_NOMINAL and HF_LENGTH (*Davangere-MAP
+interface*, section Fields).
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 17 24 7 21 9 9
+   :widths: 11 15 22 6 18 8 10 10
 
    * - Module
      - Gate
@@ -1641,21 +1654,24 @@ gates, and 3,607 of its 11,805 flip-flops are behind the new ones.
      - Enable
      - Opened by
      - Idle next state
+     - Reset value
    * - ``sram_256x34``
      - ``u_buffer.u_sram_low.u_clock_gate``, ``u_buffer.u_sram_high.u_clock_gate``
-       (ICGx8DC)
+       (ICGx8DC, resized by the tree step)
      - the clock pin of ``u_macro``
      - one macro each
      - ``sram_enable``, the registered ``ce_in``
      - no reset
      - array unchanged
+     - none, the macro has no reset
    * - ``lane_buffer``
      - ``u_buffer.u_block_gate``
      - ``block``, ``parity_error``
      - 66
      - ``block_clock_enable`` = ``sram_read | read_last``
      - ``rst_otn_n``
-     - constant
+     - constant (the replacement block, 0)
+     - the replacement block, 0
    * - ``gearbox``
      - ``u_gearbox.u_pack_gate``
      - ``hold``, ``fill``, ``word``
@@ -1663,7 +1679,8 @@ gates, and 3,607 of its 11,805 flip-flops are behind the new ones.
      - ``pack_clock_enable`` = ``data_stage[1] | emit_single | emit_double
        | emit_count | emit_last``
      - ``rst_otn_n``
-     - own (``hold``, ``fill``), constant (``word``)
+     - own (``hold``, ``fill``), constant 0 (``word``)
+     - 0
    * - ``gmp_mapper``
      - ``u_mapper.u_slot_gate``
      - ``accumulator_less``, ``accumulator_more``, ``slots``,
@@ -1675,7 +1692,10 @@ gates, and 3,607 of its 11,805 flip-flops are behind the new ones.
      - ``slot_clock_enable`` = ``frame_strobe | slot_strobe | slot_last |
        cause | parity_error | fifo_full | full_last``
      - ``rst_otn_n``
-     - own, constant (``word_data``, ``word_double``, ``word_count``)
+     - own, constant 0 (``word_data``, ``word_double``, ``word_count``),
+       a function of other registers (``accumulator_less``,
+       ``accumulator_more``, ``in_range``)
+     - 1 (``refill``), 0 for the rest
    * - ``gmp_mapper``
      - ``u_mapper.u_frame_gate``
      - ``depth_active``, ``slots_active``, ``slot_limit``,
@@ -1687,6 +1707,9 @@ gates, and 3,607 of its 11,805 flip-flops are behind the new ones.
      - ``frame_clock_enable`` = ``frame_strobe | disturbed_now``
      - ``rst_otn_n``
      - own
+     - the defaults (``depth_active``, ``slots_active``, ``nominal_active``,
+       and ``slot_limit`` one less than SLOTS), 1 (``disturbed``,
+       ``disturbed_last``), 0 for the rest
    * - ``gmp_mapper``
      - ``u_mapper.u_step_gate``
      - ``step``, ``done``, ``blocks_term``, ``operand``, ``sum``,
@@ -1697,7 +1720,9 @@ gates, and 3,607 of its 11,805 flip-flops are behind the new ones.
      - 242
      - ``step_clock_enable`` = ``frame_strobe | step != 0``
      - ``rst_otn_n``
-     - own, constant (``operand``)
+     - own, constant 0 (``operand``)
+     - the defaults (``cm_active``, the low 8 bits for ``cm_previous``,
+       and ``threshold`` from SLOTS and CM_NOMINAL), 0 for the rest
    * - ``config_receiver``
      - ``u_otn_config.u_config_gate``
      - ``configuration``, ``seen``, ``acknowledge``
@@ -1706,6 +1731,7 @@ gates, and 3,607 of its 11,805 flip-flops are behind the new ones.
        acknowledge)``
      - ``rst_otn_n``, ``rst_cfg_n``
      - own
+     - the defaults (``configuration``), 0 (``seen``, ``acknowledge``)
    * - ``config_receiver``
      - ``u_rx_config.u_config_gate`` (clk_rxN)
      - ``configuration``, ``seen``, ``acknowledge``
@@ -1713,38 +1739,85 @@ gates, and 3,607 of its 11,805 flip-flops are behind the new ones.
      - as above
      - ``rst_rxN_n``, ``rst_cfg_n``
      - own
+     - the default of HF_LENGTH (``configuration``), 0 (``seen``,
+       ``acknowledge``)
    * - ``output_calendar``
      - ``u_calendar.u_port_high_gate``
      - ``otn_data_high`` (``otn_data[95:48]``)
      - 48, shared
      - ``port_clock_enable`` = ``tag_valid[5] | otn_valid``
      - ``rst_otn_n``
-     - constant
+     - constant 0
+     - 0
    * - ``output_calendar``
      - ``u_calendar.u_port_low_gate``
      - ``otn_data_low`` (``otn_data[47:0]``), ``otn_lane``, ``otn_valid``
      - 51, shared
      - as above
      - ``rst_otn_n``
-     - constant
+     - constant 0
+     - 0
 
 The gates add three flip-flops to each lane, ``read_last``, ``emit_last``
-and ``slot_last``, each on the free clk_otn and reset by ``rst_otn_n``. A few
-enables need a note:
+and ``slot_last``, each on the free clk_otn and reset by ``rst_otn_n``.
+
+Every register whose idle next state is a constant resets to that constant
+(``block`` to the replacement block, and ``parity_error``, ``word``,
+``word_data``, ``word_double``, ``word_count``, ``operand`` and the port
+registers ``otn_data``, ``otn_lane`` and ``otn_valid`` to 0). A gate is open
+during reset and closes in the first cycle after it in which its enable is
+low. A constant-idle register then already holds what release 1.1 loads at
+that edge. With any other reset value it would keep that value until its
+next load, where release 1.1 replaces it at the first edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 46
+
+   * - Flip-flop
+     - Value
+     - Reset value
+     - Why the reset value is safe
+   * - ``read_last``
+     - ``sram_read`` one cycle late
+     - 0
+     - ``sram_read`` is 0 in reset, and ``block`` and ``parity_error``
+       reset to their idle constants, so they need no load in the first
+       cycle after reset
+   * - ``emit_last``
+     - ``emit_single | emit_double | emit_count`` one cycle late
+     - 0
+     - The emit terms are 0 in reset, and ``word`` resets to its idle
+       constant 0
+   * - ``slot_last``
+     - ``frame_strobe | slot_strobe | step == 1`` one cycle late
+     - 1
+     - ``accumulator_less`` and ``accumulator_more`` reset to 0, which is
+       not the function of their inputs' reset values. The slot gate must
+       open in the first cycle after reset so that they load it
+
+A few enables need a note:
 
 - ``read_last`` and ``emit_last`` are the load conditions one cycle late,
   for the registers with a constant idle state. The port gates use
   ``otn_valid`` for the same purpose, because it is 1 exactly in the cycle
   after each tagged word.
-- ``slot_last`` is ``frame_strobe | slot_strobe | step == 1`` one cycle
-  late. ``accumulator_less``, ``accumulator_more`` and ``in_range`` load a
-  function of other registers in every cycle, so they change one cycle after
-  those registers (``accumulator``, ``threshold``, ``cm_active``, ``slots``,
-  ``slots_active``, ``framed``), and ``slot_last`` opens the gate for that
-  cycle. It also covers the constant zero of ``word_data``, ``word_double``
-  and ``word_count``. Its reset value is 1, because after a reset these
-  registers hold their reset values, which are not yet the function of their
-  inputs.
+- ``accumulator_less``, ``accumulator_more`` and ``in_range`` load a
+  function of other registers in every cycle (``accumulator``,
+  ``threshold``, ``cm_active``, ``slots``, ``slots_active``, ``framed``),
+  so they change one cycle after those registers. Those registers load only
+  at the frame pulse, in a slot of the lane or at step 1, and ``slot_last``
+  opens the gate for the cycle after each. It also covers the constant zero
+  of ``word_data``, ``word_double`` and ``word_count``.
+- Of the slot gate's registers, only ``refill`` loads on ``cause``. It is
+  set by a cause or an underrun and cleared in a run slot. ``slots``,
+  ``accumulator`` and ``gearbox_bits`` load only at the frame pulse or in a
+  slot of the lane, and ``refill`` is not an input of ``accumulator_less``,
+  ``accumulator_more`` or ``in_range``. A cause one cycle long therefore
+  needs no late cycle after it, and ``cause`` is itself a term of
+  ``slot_clock_enable`` for the cycle in which ``refill`` loads. The run
+  record *Power of release 1.1* gives ``frame_strobe | slot_strobe |
+  cause`` as the load condition of the four registers together.
 - ``frame_clock_enable`` opens at the pulse and while ``disturbed_now``
   (refill, a cause or a full FIFO) can set ``disturbed``. It is open in every
   cycle of a refill, which costs power only during an outage.
