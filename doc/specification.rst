@@ -1574,6 +1574,114 @@ Two parts of it are clock edges that do no work:
 The clock tree below a closed gate stops as well. The tree is built again at
 layout, so that share is left to the power check of the new layout.
 
+Expected power
+--------------
+
+The run record *Power of release 1.1* prices a gate for every register group
+that it found (121 gates on 4,627 flip-flops) and one for each macro. Release
+1.2 gates fewer groups (section Not gated). Its expected power is release
+1.1's figure less the record's savings of the groups that release 1.2 gates.
+
+.. list-table:: Savings of the release 1.2 gates, from the run record *Power of release 1.1* (four lanes)
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Gates
+     - Groups of the record
+     - Saving (mW)
+   * - macro gates
+     - the two macros of each lane
+     - 18.230
+   * - ``u_step_gate``
+     - ``cm_active``, ``cm_previous``, ``threshold``, ``cm_high``,
+       ``cm_low``, ``quotient``, ``remainder``, ``bounded``, ``cm_next``,
+       ``blocks_term``, ``latency``, ``residue_bits``, ``residue_work``,
+       ``carry_next``, ``operand``, ``sum``
+     - 1.187
+   * - ``u_pack_gate``
+     - ``hold``, ``fill``, ``word``
+     - 1.128
+   * - ``u_frame_gate``
+     - the per-frame samples and configuration (``depth_active`` to
+       ``slots_last``, with ``residue`` and ``carry``, which release 1.2
+       puts behind ``u_step_gate``)
+     - 1.003
+   * - ``u_slot_gate``
+     - the event counters, ``slots``, ``accumulator``, ``gearbox_bits``,
+       ``refill``, ``accumulator_less``, ``accumulator_more``
+     - 0.533
+   * - ``u_block_gate``
+     - ``block``, ``parity_error``
+     - 0.316
+   * - ``u_otn_config.u_config_gate``
+     - the clk_otn configuration copy
+     - 0.198
+   * - ``u_port_high_gate``, ``u_port_low_gate``
+     - ``otn_data``, ``otn_lane``, ``otn_valid``
+     - 0.066
+   * - ``u_rx_config.u_config_gate``
+     - the clk_rx configuration copy
+     - 0.034
+   * - All
+     -
+     - 22.695
+
+.. list-table:: Expected power of release 1.2 at TT on the workload run
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - Release 1.1, run release-1.1-checks (mW)
+     - Release 1.2, expected (mW)
+   * - Macros, the specification's 2 mW each
+     - 16.000
+     - 16.000
+   * - Macros, Liberty clock pin
+     - 23.493
+     - 5.263
+   * - Macros, Liberty other pins, nets and leakage
+     - 1.172
+     - 1.172
+   * - Flip-flops, with the gates and late flip-flops of the gated groups
+     - 8.694
+     - 4.229
+   * - Clock gates of release 1.1
+     - 0.016
+     - 0.016
+   * - Clock-tree buffers and their nets
+     - 3.538
+     - 3.538
+   * - Other logic, nets and standard-cell leakage
+     - 1.793
+     - 1.793
+   * - power_mw
+     - 54.706
+     - 32.011
+
+The expected 32.0 mW meets the power goal of at most 35.0 mW in release
+1.2's sign-off configuration with about 3 mW to spare. The figure leaves out
+three things. The clock tree below a closed gate is not counted, because the
+record's estimate of it (1.67 mW) covers all of its groups and the tree is
+built again. Release 1.2 also gates
+a few registers that the record did not price (``step``, ``done``,
+``disturbed``, ``in_range``, ``word_data``, ``word_double``,
+``word_count``, ``full_last``). Its shared enables are wider than the
+record's enables for some groups, which costs a little of the saving. For
+example, the event counters open with every slot of their lane under
+``u_slot_gate``, where the record priced them at 0.05% of the cycles.
+
+18.23 mW of the expected 22.7 mW saving is the macros' clock-pin energy in
+the kit's SRAM Liberty view (``fakeram7_256x34``). That view charges 1.345 pJ
+on every clock edge whether ``ce_in`` is high or not, so gating the clock
+saves that energy in the model. The share is a figure of the model, not of
+silicon. A compiled SRAM that gates its own internal clock with its enable
+does not draw that energy in the first place, and the saving on silicon
+depends on the SRAM that takes the model's place.
+
+The measured figure is that of the sign-off's power check on the release 1.2
+layout, split by part with ``make power-parts``. See the run record *Release
+1.2 layout*.
+
 Gating rule
 -----------
 
@@ -1956,24 +2064,75 @@ section Rates, at the nominal frame with four grants in every 13 cycles.
 Not gated
 ---------
 
-The transcoder is not gated. Its symbol registers take a new pair of symbols
-in every clk_rx cycle of a locked lane, and its placed bytes and its word
-register are functions of all eight symbols, loaded in every cycle. Their
-next state therefore differs from their value in nearly every cycle, and a
-gate that keeps the rule above would be open almost always. Gating the word
-register to the cycles of ``word_valid`` would change its value in the other
-cycles. The FIFO writes it only with ``word_valid``, so the ports would not
-show that, but the register would no longer equal release 1.1, which the rule
-does not allow.
+Release 1.2 leaves on the free clock several groups that the run record
+*Power of release 1.1* prices. By the record's figures they would save
+0.721 mW in all.
 
-In the named groups a few registers are left on the free clock, because they
-change in most cycles: the mapper's ``since_arrival`` and ``arrivals`` (one
-``always_ff`` block, in which ``since_arrival`` counts in every cycle between
-arrivals),
-``cause`` and ``content_blocks`` (the content follows the fill and the FIFO
-count), ``toggle_last`` and ``lost_count`` (the divided clk_rx changes every
-2.2 cycles), and the gearbox's stage registers (12 flip-flops, below the
-gain of a gate).
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 40
+
+   * - Group
+     - Flip-flops, four lanes
+     - Saving in the record (mW)
+     - Reason
+   * - transcoder symbols, error flags and marker, one gate for each of the
+       four symbol pairs
+     - 324
+     - 0.153
+     - left out, see below
+   * - receive front counters (``code_violations``, ``disparity_errors``,
+       ``lock_losses``, ``hyperframes``)
+     - 192
+     - 0.114
+     - left out
+   * - receive front ``last_block``
+     - 56
+     - 0.033
+     - left out
+   * - FIFO write side (``write_gray``, ``write_index``, ``written_count``,
+       ``dropped_count``)
+     - 164
+     - 0.074
+     - left out
+   * - status replies (``u_rx_status.reply``, ``u_otn_status.reply``)
+     - 256
+     - 0.248
+     - left out
+   * - mapper ``arrivals``
+     - 60
+     - 0.070
+     - shares its ``always_ff`` block with ``since_arrival``, which counts
+       in every cycle between arrivals, and a gated register keeps its
+       block whole
+   * - gearbox stage registers (``data_stage``, ``double_stage``,
+       ``count_stage``, ``emit_single``, ``emit_double``, ``emit_count``)
+     - 36
+     - 0.029
+     - left out, 9 flip-flops a lane for a small gain
+
+Each of the transcoder's four symbol pairs (two symbols and their error
+flags, and the marker with the first pair) loads in 24.87% of the clk_rx
+cycles of the workload, when ``(start | more) & slot == k``, and holds its
+value otherwise. The gating rule allows one gate for each pair, and release
+1.2 leaves them out. They would add four gated branches to each clk_rx
+tree, which already needs its gate buffer split (section Trees), for
+0.153 mW over the four lanes.
+
+The transcoder's placed bytes and its word register are loaded in every
+clk_rx cycle from the symbols and change in 99.5% of them, so the rule
+leaves nothing to gain. Gating the word register to the cycles of
+``word_valid`` would change its value in the other cycles. The FIFO writes it
+only with ``word_valid``, so the ports would not show that, but the register
+would no longer equal release 1.1, which the rule does not allow. The lane
+buffer's ``write_data`` follows the FIFO head in every cycle and is left
+free for the same reason.
+
+A few registers in the gated modules are left on the free clock, because
+they change in most cycles: the mapper's ``since_arrival``, ``cause`` and
+``content_blocks`` (the content follows the fill and the FIFO count), and
+``toggle_last`` and ``lost_count`` (the divided clk_rx changes every 2.2
+cycles).
 
 Data toggling is not reduced. The registers of release 1.2 hold the values
 of release 1.1 in every cycle, so its logic toggles as before. The lane words
