@@ -2140,124 +2140,12 @@ already return to zero after each word, so the calendar's word multiplexer
 toggles mostly when a word is carried, and holding its inputs would add
 logic to path 2 of section Read pipeline for a gain that was not measured.
 
-Mutants and equivalence
------------------------
+Not done in release 1.2:
 
-A mutant that only makes a gate open more often (an enable term, the reset
-input or the test enable stuck at 1) changes power and nothing else, so it is
-equivalent at the ports. At each extra edge the registers behind the gate
-take their release 1.1 next state, which the rule makes equal to the value
-that they hold, so every register and every port keeps its value in every
-cycle. A survivor of that kind is answered by this argument. A mutant that
-closes a gate where it must open changes a register. The testbench sees it
-only where the changed value reaches a port, which is not always so (section
-Checks of release 1.2).
-
-The rule rests on the argument above. The named enables are there for an
-assertion bench beside the testbench to check it in every cycle, which the
-project does not have yet. The register-by-register proof of the synthesized netlist against release 1.1's
-RTL treats the gates as enables, so it does not see a register whose closed
-gate relies on a held constant (``block``, ``parity_error``, ``word``,
-``operand``, the port registers, and the registers that ``slot_last``
-covers). Those rest on the rule's argument and on simulation.
-
-Checks of release 1.2
----------------------
-
-These checks were run on the RTL of commit 97b3984 with the locked testbench
-unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 56
-
-   * - Check
-     - Result
-   * - ``signoff lock`` against the locked copy, and the sign-off's lock,
-       design and bench checks (``--only lock,design,bench -j 4``)
-     - lock passes, design 14 of 14, bench 20 of 20 with BENCH PASS in all
-       twelve runs. The runs took 79 s against 54 s for release 1.1 in the
-       same check, with other work on the machine. Single runs repeated in
-       turn took 1.0 to 1.9 times the CPU time of release 1.1 (workload
-       about the same, ppm the most)
-   * - sign-off coverage
-     - 99.70% of lines, 98.96% of branches. Release 1.1 gives 99.69% and
-       99.15% in the same check. The one branch that is no longer covered
-       is the step counter's hold (``step`` at 0 without a pulse), because
-       the step gate is shut in exactly those cycles
-   * - sign-off mutants (default draw)
-     - 27 of 30 over all modules and 19 of 20 in control logic, one of each
-       proved equivalent. Survivors 12, 13, 14 and 106 are answered below
-   * - every register compared with release 1.1 in every cycle of the
-       twelve runs, by a bench outside the project that runs the release 1.1
-       RTL beside the testbench's block
-     - no difference
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 46 46
-
-   * - Mutant
-     - Change
-     - Answer
-   * - 12
-     - Test enable of lane 2's step gate stuck at 1
-     - Equivalent at the ports, because it only opens a gate (section
-       Mutants and equivalence)
-   * - 13
-     - Write enable of lane 0's east macro stuck at 1
-     - Equivalent at the ports by the argument for mutant 14 of release 1.1
-       (section Mutants). The gate passes the same edges at which the macro
-       was enabled before, so the argument holds unchanged
-   * - 14
-     - Lane 2's clk_otn configuration copy loads when ``request_sync``
-       equals ``seen`` instead of when it differs
-     - Not equivalent, and not caught. With the gate open only during a
-       transfer, the copy takes the bundle one clk_otn edge late, which the
-       14.6 ns of the send rule still covers (*Davangere-MAP interface*,
-       section Send rule). It needs a better test
-   * - 106
-     - Lane 1's ``fraction_start`` loads at every edge of its gate, not only
-       at the pulse
-     - Not equivalent, and not caught. The frame gate also opens while the
-       frame is disturbed, so ``fraction_start`` changes then, and
-       ``fraction_older`` at the next pulse. In the twelve runs the change
-       reached the sums of the Cm computation but not Cm or R. It needs a
-       better test
-
-The register comparison with release 1.1 saw mutants 14 and 106 in all twelve
-runs, when they were planted in every lane, because every run programs the
-configuration and starts with a refill. The testbench is locked, so their
-test must come from a bench beside it, for example the assertion bench that
-checks the gating rule or a register comparison with release 1.1.
-
-Faults of the gating rule were planted one at a time in a copy of the RTL,
-and the sign-off's bench check was run on each copy.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Fault
-     - Runs that fail
-   * - ``emit_last`` left out of ``pack_clock_enable``
-     - 11 of 12, all but registers
-   * - ``read_last`` left out of ``block_clock_enable``
-     - 8 of 12: ppm, reset_each, outage, errors, min_depth, slots, calendar,
-       stopped_clock
-   * - ``otn_valid`` left out of ``port_clock_enable``
-     - 12 of 12
-   * - the configuration gates given no reset
-     - reset_each
-   * - ``slot_last`` reset to 0
-     - none
-
-The last fault leaves ``accumulator_less`` and ``accumulator_more`` at their
-reset values after a reset until the first grant or pulse opens the slot
-gate. No data or stuff decision reads them before the first pulse, so the
-ports cannot show it, but the register comparison with release 1.1, run on
-this fault alone, saw it in every run. This is why the rule is stated for
-every register and not only for the ports.
+- the gates of the groups in the table above that are marked left out,
+  0.651 mW by the record's figures,
+- a search of the register file on clk_cfg for groups, which the record did
+  not make (the whole unit draws 0.077 mW).
 
 Verification
 ============
@@ -2714,6 +2602,177 @@ stated minimum width is 200 ns. A shorter pulse, or ``test_mode`` raised
 while a reset pin is low, would show the mutant (a reply from RX_STATUS for
 another register). The argument rests on those conditions of the interface
 and was not checked by a tool.
+
+Checks of release 1.2
+---------------------
+
+Release 1.2 must equal release 1.1 register by register in every cycle of
+an RTL simulation (section Gating rule). The locked testbench checks the
+bounds of *Davangere-MAP interface*, not that equality, so a register that
+departs from release 1.1 passes every run as long as the change does not
+reach a port. The checks below stand for the equality.
+
+A mutant that only makes a gate open more often (an enable term, the reset
+input or the test enable stuck at 1) changes power and nothing else, so it is
+equivalent at the ports. At each extra edge the registers behind the gate
+take their release 1.1 next state, which the rule makes equal to the value
+that they hold, so every register and every port keeps its value in every
+cycle. A survivor of that kind is answered by this argument. A mutant that
+closes a gate where it must open, or changes what a register loads, changes a
+register, and the testbench sees it only where the changed value reaches a
+port.
+
+The clock-gate assertion bench runs beside the locked testbench, on its
+twelve runs and without changing it. It checks every register behind a gate
+of release 1.2 against release 1.1's next-state expression in every cycle of
+every run. The expressions are written from release 1.1's RTL, not taken
+from release 1.2's, so that a fault in the gated RTL is seen. A register
+that departs from release 1.1 fails the run even where no port shows it.
+
+``make equiv-release`` compares the synthesized netlist with release 1.1's
+RTL (``rtl/`` at commit 548bbdd). Each clock gate is read as a load enable
+of the registers behind it, and the eight SRAM gates are wired through,
+because the comparison takes the macros at their clock pins, where a gated
+clock differs by design (section Macro gates gives the argument that no
+register or port can see it). The equivalence checker starts both designs
+from an arbitrary state. From such a state a closed gate can hold a value
+that release 1.1 would replace. The proof therefore cannot show the
+following registers equal, because their equality holds only in the states
+that the design reaches from reset (a constant held behind a closed gate, or
+a late flip-flop that opens the gate):
+
+- the registers that load a constant when idle (``block``,
+  ``parity_error``, ``word``, ``word_data``, ``word_double``,
+  ``word_count``, ``operand`` and the port registers),
+- the registers that follow other registers one cycle late
+  (``accumulator_less``, ``accumulator_more``, ``in_range``), whose
+  equality also rests on ``slot_last`` being 1 after reset,
+- the registers and ports that these feed.
+
+Those registers rest on the assertion bench. With the SRAM gates wired
+through (the run recorded with commit b3bb1e8), the checker answered not
+equivalent. Its first difference was at ``otn_data[10]``, its suspects
+included ``u_port_low_gate``, ``otn_data_low``, lane 0's ``u_step_gate``
+and ``operand``, and it found no input sequence that leads to the
+difference. A check that ends not equivalent proves nothing about the other
+registers either. ``make equiv-release`` therefore fails on release 1.2 as
+it stands, continuous integration fails at that step, and the proof is
+unmet.
+
+The first three checks below were run on the RTL of commit 97b3984 with the
+locked testbench unchanged. Commit d4bfb88 has since moved the test enable
+of the new gates from ``test_mode`` to ``scan_en``, and their results were
+not recorded again on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Check
+     - Result
+   * - ``signoff lock`` against the locked copy, and the sign-off's lock,
+       design and bench checks (``--only lock,design,bench -j 4``)
+     - lock passes, design 14 of 14, bench 20 of 20 with BENCH PASS in all
+       twelve runs. The runs took 79 s against 54 s for release 1.1 in the
+       same check, with other work on the machine. Single runs repeated in
+       turn took 1.0 to 1.9 times the CPU time of release 1.1 (workload
+       about the same, ppm the most)
+   * - sign-off coverage
+     - 99.70% of lines, 98.96% of branches. Release 1.1 gives 99.69% and
+       99.15% in the same check. The one branch that is no longer covered
+       is the step counter's hold (``step`` at 0 without a pulse), because
+       the step gate is shut in exactly those cycles. No functional run can
+       reach it, and it is left uncovered for that reason
+   * - sign-off mutants (default draw)
+     - 27 of 30 over all modules and 19 of 20 in control logic, one of each
+       proved equivalent. Survivors 12, 13, 14 and 106 are answered below
+   * - ``make equiv-release`` (commit b3bb1e8)
+     - not equivalent, on registers that rest on a held constant, as above
+   * - clock-gate assertion bench
+     - no result recorded in this specification yet
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 12
+     - Test enable of lane 2's step gate stuck at 1
+     - Equivalent at the ports, because it only opens a gate (see above)
+   * - 13
+     - Write enable of lane 0's east macro stuck at 1
+     - Equivalent at the ports by the argument for mutant 14 of release 1.1
+       (section Mutants). The gate passes the same edges at which the macro
+       was enabled before, so the argument holds unchanged
+   * - 14
+     - Lane 2's clk_otn configuration copy loads when ``request_sync``
+       equals ``seen`` instead of when it differs
+     - Not equivalent, and not caught. With the gate open only during a
+       transfer, the copy takes the bundle one clk_otn edge late, which the
+       14.6 ns of the send rule still covers (*Davangere-MAP interface*,
+       section Send rule). It needs a better test
+   * - 106
+     - Lane 1's ``fraction_start`` loads at every edge of its gate, not only
+       at the pulse
+     - Not equivalent, and not caught. The frame gate also opens while the
+       frame is disturbed, so ``fraction_start`` changes then, and
+       ``fraction_older`` at the next pulse. In the twelve runs the change
+       reached the sums of the Cm computation but not Cm or R. It needs a
+       better test
+
+Both survivors change a register in a cycle in which its gate is open.
+Mutant 14 stays inside the interface's bounds, and mutant 106 reached no
+port in the twelve runs. The testbench is
+locked, so their test must come from a bench beside it that compares the
+register with release 1.1 in that cycle. No result of such a test on these
+two mutants is recorded yet, and they remain listed as survivors.
+
+Faults of the gating rule were planted one at a time in a copy of the RTL,
+and the sign-off's bench check was run on each copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Runs that fail
+   * - ``emit_last`` left out of ``pack_clock_enable``
+     - 11 of 12, all but registers
+   * - ``read_last`` left out of ``block_clock_enable``
+     - 8 of 12: ppm, reset_each, outage, errors, min_depth, slots, calendar,
+       stopped_clock
+   * - ``otn_valid`` left out of ``port_clock_enable``
+     - 12 of 12
+   * - the configuration gates given no reset
+     - reset_each
+   * - ``slot_last`` reset to 0
+     - none
+
+The last fault leaves ``accumulator_less`` and ``accumulator_more`` at their
+reset values after a reset until the first grant or pulse opens the slot
+gate. No data or stuff decision reads them before the first pulse, so the
+ports cannot show it. Only a check of every register, such as the assertion
+bench, can see it, and this is why the rule is stated for every register and
+not only for the ports.
+
+The following have no result for release 1.2 in this specification. They
+are made on the release 1.2 layout by the sign-off and by the project's own
+checks, and their results are in the run record *Release 1.2 layout*:
+
+- the equivalence of the placed netlist with the RTL (``make equiv``),
+- the early sign-off on the placed design,
+- the scan shift simulation through every chain,
+- the four-state simulation,
+- the gate-level runs of the testbench on the synthesized and final
+  netlists,
+- the clock-tree, clock-slew and offset checks,
+- the port budgets, the hold-buffer share, the power and the IR drop.
+
+No check in the project applies a capture with a new gate's enable forced
+low. That the capture reaches the new enables (section Scan) rests on the
+RTL's connection of ``scan_en`` to the gates' test enable alone.
 
 Measured figures
 ================
