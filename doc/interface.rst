@@ -7,11 +7,17 @@ This document specifies what you see at the ports and registers of
 The function behind the ports, the sizes and the reset lengths are derived in
 *Davangere-MAP specification*.
 
-Release 1.2 changes nothing at the ports. It has the same ports and pins, the
-same timing at the ports, the same register map and the same reset values as
-release 1.1, and for the same inputs every output takes the value of release
-1.1 in every cycle. It only draws less power, by clock gating inside the block
-(*Davangere-MAP specification*, section Power).
+Release 1.2 gates clocks inside the block to draw less power than release
+1.1 (*Davangere-MAP specification*, section Power), and changes nothing that
+this document specifies. Its ports, pins and pin order, the port
+budgets of its timing views, the register map and the reset values are those
+of release 1.1. In RTL simulation, which has no wire delay and no
+metastability, release 1.2 equals release 1.1 register by register in every
+cycle for the same inputs. In the built block every bound of this document
+holds as before. A synchronizer can take a change one edge later in one
+build or chip than in another, as the bounds allow, so two builds need not
+agree cycle for cycle at the ports. The timing and power of the release are
+those that its sign-off shows (run record *Release 1.2 layout*).
 
 Ports
 =====
