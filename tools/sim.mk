@@ -11,3 +11,6 @@ BENCH_SIM_CMD = $(SIM_CMD) $(SIM_THREAD_OPTIONS) --top tb_davangere_map -f
 
 # Load-rate monitor around the testbench, sources from a file list
 LOAD_RATE_SIM_CMD = $(SIM_CMD) $(SIM_THREAD_OPTIONS) --top tb_load_rates -f
+
+# Clock gate checkers around the testbench, sources from a file list
+GATING_SIM_CMD = $(SIM_CMD) $(SIM_THREAD_OPTIONS) --top tb_gating -f
