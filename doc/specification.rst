@@ -1932,6 +1932,172 @@ while a reset pin is low, would show the mutant (a reply from RX_STATUS for
 another register). The argument rests on those conditions of the interface
 and was not checked by a tool.
 
+Clock gate assertions
+---------------------
+
+The bench ``tb_gating`` checks the gating rule of section Power in every
+cycle of the twelve runs. It instantiates ``tb_davangere_map`` unchanged and
+binds a checker beside each gate of that section's table, in
+``sram_256x34``, ``lane_buffer``, ``gearbox``, ``gmp_mapper``,
+``config_receiver`` and ``output_calendar``. A checker reads the gate's
+enable, the reset and ``test_mode`` that open it, the registers behind it
+and the signals that release 1.1's next-state expressions of those registers
+read. The expressions are written again in the checker from release 1.1's
+RTL, so that a changed expression in the gated RTL is seen as well.
+
+At each rising edge of the free clock, with the gate's reset and
+``test_mode`` low, a checker makes two immediate assertions for each register
+behind its gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Check
+     - Taken at
+     - Assertion
+   * - Closed gate
+     - Every edge with the enable low
+     - Release 1.1's next state equals the register's value
+   * - After the edge
+     - Every edge that follows an edge out of reset, open or closed
+     - The register holds the release 1.1 next state formed before that
+       edge
+
+A macro has no register to compare. Its checker looks for the edge of the
+macro's clock pin half a cycle after each free edge. An edge that is left
+out must fall in a cycle with ``sram_enable`` low, because release 1.1's
+macro, enabled by the same pin, would have written or read in it. The read
+register's checker also asserts that ``sram_read`` follows an edge with
+``sram_enable`` high, so that the read data it takes are those of release
+1.1. Every enable must be known out of reset.
+
+At the end of a run each checker prints one line with its gate, the cycles
+out of reset, the closed cycles that it checked, the edges that it followed
+and its misses. A gate that is never closed in the workload run fails that
+run, because its closed-gate check would then have checked nothing.
+
+``make gating-bench`` runs the twelve runs on the RTL in the simulator, one
+after another, each with ``+period_ns=0.916`` last. A run passes only when
+the simulator exits without an error, ``BENCH PASS`` is the testbench's last
+line, no error line is printed and each of the 38 gates prints its line with
+no miss. ``make fault-gating-bench`` edits copies of the RTL with the cases
+below and expects the workload run to fail for the reason that each case
+states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Case
+     - Fault
+     - Failure
+   * - word_late_term_removed
+     - ``pack_clock_enable`` without ``emit_last``
+     - Closed gate, ``word`` keeps a data word where release 1.1 loads zero
+   * - block_gate_always_open
+     - ``block_clock_enable`` tied to 1
+     - ``u_block_gate`` is never closed in the workload run
+   * - macro_gate_on_write
+     - The macro gates enabled by writes alone
+     - Closed gate in a cycle with ``ce_in`` high
+   * - port_half_shifted
+     - ``otn_data[47:0]`` loaded one bit off
+     - After the edge, the east half differs from release 1.1
+   * - read_one_cycle_early
+     - ``sram_read`` one cycle early
+     - The read register takes the macro output after a disabled edge
+
+The testbench alone fails on every case but block_gate_always_open, which
+only opens a gate more often and so changes no register. The check that an
+enable is known failed as well in macro_gate_on_write, where the unknown read
+data reach the slot gate's enable.
+
+The closed cycles below are those of the workload run of ``make
+gating-bench`` on the gated RTL of commit 97b3984. Lanes 1 to 3 are within
+200 closed cycles of lane 0, and every gate had no miss in each of the twelve
+runs. The twelve runs took 68 s in all, from 2 s (otn_release) to 10 s (ppm
+and reset_each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Gate in lane 0
+     - Closed cycles
+     - Cycles out of reset
+     - Open
+   * - ``u_buffer.u_sram_low.u_clock_gate``, ``u_buffer.u_sram_high.u_clock_gate``
+     - 130,913
+     - 168,530
+     - 22.3%
+   * - ``u_buffer.u_block_gate``
+     - 136,767
+     - 168,254
+     - 18.7%
+   * - ``u_gearbox.u_pack_gate``
+     - 129,761
+     - 168,254
+     - 22.9%
+   * - ``u_mapper.u_slot_gate``
+     - 141,548
+     - 168,254
+     - 15.9%
+   * - ``u_mapper.u_frame_gate``
+     - 166,720
+     - 168,254
+     - 0.9%
+   * - ``u_mapper.u_step_gate``
+     - 165,581
+     - 168,254
+     - 1.6%
+   * - ``u_otn_config.u_config_gate``
+     - 168,246
+     - 168,254
+     - 8 cycles
+   * - ``u_rx_config.u_config_gate`` (clk_rx0)
+     - 75,748
+     - 75,752
+     - 4 cycles
+   * - ``u_calendar.u_port_high_gate``, ``u_calendar.u_port_low_gate``
+     - 65,074
+     - 168,254
+     - 61.3%
+
+The macro gates count every free edge with ``test_mode`` low, reset
+included, and the others only the edges out of reset. The frame gate is open
+through the refill after reset, which gives most of its 1,534 open cycles. In
+the registers run the slot and frame gates of lanes 0, 1 and 3 are never
+closed, because those lanes carry an idle line and never lock, so ``cause``
+and ``refill`` are high in every cycle.
+
+When the sign-off configuration lists ``tb_gating`` as an extra bench, its
+coverage and mutant checks run it and its bench check does not. In a
+coverage run with the bench listed (``signoff run signoff/davangere_map.toml
+--only coverage -j 4``), Verilator built it, and the twelve runs passed with
+no miss at any gate. They took 150 s of CPU time with line coverage, against
+86 s for the testbench alone, so the bench adds to the time of the mutant
+check.
+
+The bench cannot see the following:
+
+- Only the states that the twelve runs reach are checked. This is
+  simulation and not a proof.
+- Nothing is checked while ``test_mode`` is high, and no run raises it, so
+  scan shift and capture are not covered.
+- The macros' read data are not compared. Release 1.1's model makes them
+  unknown after a disabled edge, while release 1.2 holds the last word read.
+  The bench checks only that the lane takes them after an enabled edge.
+- It runs on the RTL. The clock-gating check of each enable, the gates in the
+  netlist and the clock tree are left to static timing, the equivalence
+  checker and the layout.
+- It checks the registers that the table of section Power puts behind each
+  gate. A register moved behind a gate without a change to the table is
+  checked by the testbench alone, and the FIFO entry gates are left to the
+  FIFO test (section Clock-crossing FIFO).
+- Unknown values do not exist in the sign-off's two-state simulation, so
+  there the check that each enable is known does nothing.
+
 Measured figures
 ================
 
