@@ -1975,7 +1975,10 @@ register's checker also asserts that ``sram_read`` follows an edge with
 At the end of a run each checker prints one line with its gate, the cycles
 out of reset, the closed cycles that it checked, the edges that it followed
 and its misses. A gate that is never closed in the workload run fails that
-run, because its closed-gate check would then have checked nothing.
+run, because its closed-gate check would then have checked nothing. The
+bench also counts its checkers, and a run in which fewer than the 38 new
+gates got one fails, because a checker whose module is missing or renamed is
+silently left out by elaboration.
 
 ``make gating-bench`` runs the twelve runs on the RTL in the simulator, one
 after another, each with ``+period_ns=0.916`` last. A run passes only when
@@ -2007,17 +2010,21 @@ states.
    * - read_one_cycle_early
      - ``sram_read`` one cycle early
      - The read register takes the macro output after a disabled edge
+   * - mapper_unbound
+     - ``gmp_mapper`` renamed
+     - 26 checkers bound for 38 gates
 
-The testbench alone fails on every case but block_gate_always_open, which
-only opens a gate more often and so changes no register. The check that an
+The testbench alone fails on every case but block_gate_always_open and
+mapper_unbound. The first only opens a gate more often and so changes no
+register, and the second changes no logic. The check that an
 enable is known failed as well in macro_gate_on_write, where the unknown read
 data reach the slot gate's enable.
 
 The closed cycles below are those of the workload run of ``make
-gating-bench`` on the gated RTL of commit 97b3984. Lanes 1 to 3 are within
-200 closed cycles of lane 0, and every gate had no miss in each of the twelve
-runs. The twelve runs took 68 s in all, from 2 s (otn_release) to 10 s (ppm
-and reset_each).
+gating-bench`` at commit de257a0, on the gated RTL of commit 97b3984. Lanes 1
+to 3 are within 200 closed cycles of lane 0, and every gate had no miss in
+each of the twelve runs. The twelve runs took 56 s in all, from 2 s
+(registers and otn_release) to 7 s (ppm, reset_each and stopped_clock).
 
 .. list-table::
    :header-rows: 1
@@ -2025,7 +2032,7 @@ and reset_each).
 
    * - Gate in lane 0
      - Closed cycles
-     - Cycles out of reset
+     - Cycles counted
      - Open
    * - ``u_buffer.u_sram_low.u_clock_gate``, ``u_buffer.u_sram_high.u_clock_gate``
      - 130,913
@@ -2065,7 +2072,7 @@ and reset_each).
      - 61.3%
 
 The macro gates count every free edge with ``test_mode`` low, reset
-included, and the others only the edges out of reset. The frame gate is open
+included, and the other gates only the edges out of reset. The frame gate is open
 through the refill after reset, which gives most of its 1,534 open cycles. In
 the registers run the slot and frame gates of lanes 0, 1 and 3 are never
 closed, because those lanes carry an idle line and never lock, so ``cause``
@@ -2073,11 +2080,11 @@ and ``refill`` are high in every cycle.
 
 When the sign-off configuration lists ``tb_gating`` as an extra bench, its
 coverage and mutant checks run it and its bench check does not. In a
-coverage run with the bench listed (``signoff run signoff/davangere_map.toml
---only coverage -j 4``), Verilator built it, and the twelve runs passed with
-no miss at any gate. They took 150 s of CPU time with line coverage, against
-86 s for the testbench alone, so the bench adds to the time of the mutant
-check.
+coverage run at commit de257a0 with the bench listed (``signoff run
+signoff/davangere_map.toml --only coverage -j 4``), Verilator built it, and
+the twelve runs passed with no miss at any gate. They took 144 s of CPU time
+with line coverage, against 94 s for the testbench alone, so the bench adds
+to the time of the mutant check.
 
 The bench cannot see the following:
 

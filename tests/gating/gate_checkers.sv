@@ -4,6 +4,9 @@
 
 package gating;
 
+  // Checkers that elaboration bound in
+  int checkers;
+
   // Tell the workload run, which is also the testbench's default
   function automatic bit workload_run();
     string test_name;
@@ -88,6 +91,7 @@ module gate_tally #(
   initial begin
     gate = gating::gate_path($sformatf("%m"), 2, GATE);
     followed = 1'b0;
+    gating::checkers++;
   end
 
   assign functional = reset === 1'b0 && test_mode === 1'b0;
@@ -135,6 +139,7 @@ module macro_gate_checker #(
 
   initial begin
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
+    gating::checkers++;
   end
 
   // Sample the wrapper at the free edge and watch for the macro's own edge

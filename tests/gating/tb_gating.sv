@@ -50,6 +50,18 @@ bind output_calendar port_gate_checker #(.GATE("u_port_low_gate"), .LOW(0), .HIG
 
 module tb_gating;
 
+  // New clock gates of release 1.2, nine in each lane and two at the south port
+  localparam int GATES = 38;
+
   tb_davangere_map bench ();
+
+  // Fail a run in which some checker found no module to bind to. A design
+  // flattened into one module, as for mutant runs, leaves every one unbound.
+  final begin
+    $display("gating: %0d checkers bound for %0d gates", gating::checkers, GATES);
+    if (gating::checkers != GATES) begin
+      $error("gating: %0d checkers bound for %0d gates, so the run checked too little", gating::checkers, GATES);
+    end
+  end
 
 endmodule
