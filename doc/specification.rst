@@ -2021,10 +2021,10 @@ enable is known failed as well in macro_gate_on_write, where the unknown read
 data reach the slot gate's enable.
 
 The closed cycles below are those of the workload run of ``make
-gating-bench`` at commit de257a0, on the gated RTL of commit 97b3984. Lanes 1
+gating-bench`` at commit ee3613f, on the gated RTL of commit 97b3984. Lanes 1
 to 3 are within 200 closed cycles of lane 0, and every gate had no miss in
-each of the twelve runs. The twelve runs took 56 s in all, from 2 s
-(registers and otn_release) to 7 s (ppm, reset_each and stopped_clock).
+each of the twelve runs. The twelve runs took 67 s in all, from 3 s
+(registers and otn_release) to 9 s (reset_each).
 
 .. list-table::
    :header-rows: 1
@@ -2080,11 +2080,20 @@ and ``refill`` are high in every cycle.
 
 When the sign-off configuration lists ``tb_gating`` as an extra bench, its
 coverage and mutant checks run it and its bench check does not. In a
-coverage run at commit de257a0 with the bench listed (``signoff run
+coverage run at commit ee3613f with the bench listed (``signoff run
 signoff/davangere_map.toml --only coverage -j 4``), Verilator built it, and
-the twelve runs passed with no miss at any gate. They took 144 s of CPU time
-with line coverage, against 94 s for the testbench alone, so the bench adds
-to the time of the mutant check.
+the twelve runs passed with all 38 checkers bound and no miss at any gate.
+They took 136 s of CPU time with line coverage, against 87 s for the
+testbench alone.
+
+The mutant check simulates the design as the synthesis front end reads it,
+flattened into one module, so no checker can bind there. At commit de257a0,
+before the bench counted its checkers, the mutant check with the bench listed
+passed (27 of 30 and 19 of 20 caught, in 24 minutes), while the runs of
+``tb_gating`` in it checked no gate. At commit ee3613f the same check stops
+with an error, because the run of ``tb_gating`` with no mutant on reports 0
+checkers bound for 38 gates. The bench must therefore not be listed as an
+extra bench of the sign-off, and ``make gating-bench`` runs it instead.
 
 The bench cannot see the following:
 
@@ -2104,6 +2113,8 @@ The bench cannot see the following:
   FIFO test (section Clock-crossing FIFO).
 - Unknown values do not exist in the sign-off's two-state simulation, so
   there the check that each enable is known does nothing.
+- It catches no mutant of the sign-off's mutant check, which runs a
+  flattened design that no checker can bind to.
 
 Measured figures
 ================
