@@ -109,6 +109,9 @@ EQUIV_RELEASE_DIR ?= $(BUILD_DIR)/equiv_release
 # their pins, and a gated SRAM clock differs there by design (the specification
 # argues that the ports cannot see it, and the gate-level runs simulate it)
 EQUIV_RELEASE_BYPASS ?= u_lane*.u_buffer.u_sram_*.u_clock_gate
+# The functional mode holds test_mode low as well; in test mode the resets do
+# not reach the gates, which the scan simulations cover instead
+EQUIV_RELEASE_HELD_PORTS ?= scan_en=0 test_mode=0
 .PHONY: equiv-release
 equiv-release: $(SYNTH_DIR)/synth.v
 	rm -rf $(EQUIV_RELEASE_DIR)/source
@@ -122,7 +125,7 @@ equiv-release: $(SYNTH_DIR)/synth.v
 	  --libs '$(LAYOUT_LIBS)' \
 	  --clocks '$(EQUIV_CLOCKS)' \
 	  --remove-ports '$(EQUIV_REMOVED_PORTS)' \
-	  --hold '$(EQUIV_HELD_PORTS)' \
+	  --hold '$(EQUIV_RELEASE_HELD_PORTS)' \
 	  --wall $(EQUIV_WALL_S) \
 	  --threads $(TOOL_THREADS) \
 	  --bypass '$(EQUIV_RELEASE_BYPASS)' \
