@@ -432,3 +432,6 @@ include flow/views.mk
 
 # Power by part and unit, and the load rates of the register groups
 include checks/power.mk
+
+# Clock gate assertion bench beside the locked testbench
+include tests/gating/gating.mk

@@ -2782,13 +2782,13 @@ cycle of the twelve runs. It instantiates ``tb_davangere_map`` unchanged and
 binds a checker beside each gate of that section's table, in
 ``sram_256x34``, ``lane_buffer``, ``gearbox``, ``gmp_mapper``,
 ``config_receiver`` and ``output_calendar``. A checker reads the gate's
-enable, the reset and ``test_mode`` that open it, the registers behind it
+enable, the reset and ``scan_en`` that open it, the registers behind it
 and the signals that release 1.1's next-state expressions of those registers
 read. The expressions are written again in the checker from release 1.1's
 RTL, so that a changed expression in the gated RTL is seen as well.
 
 At each rising edge of the free clock, with the gate's reset and
-``test_mode`` low, a checker makes two immediate assertions for each register
+``scan_en`` low, a checker makes two immediate assertions for each register
 behind its gate.
 
 .. list-table::
@@ -2913,7 +2913,7 @@ each of the twelve runs. The twelve runs took 67 s in all, from 3 s
      - 168,254
      - 61.3%
 
-The macro gates count every free edge with ``test_mode`` low, reset
+The macro gates count every free edge with ``scan_en`` low, reset
 included, and the other gates only the edges out of reset. The frame gate is open
 through the refill after reset, which gives most of its 1,534 open cycles. In
 the registers run the slot and frame gates of lanes 0, 1 and 3 are never
@@ -2941,7 +2941,7 @@ The bench cannot see the following:
 
 - Only the states that the twelve runs reach are checked. This is
   simulation and not a proof.
-- Nothing is checked while ``test_mode`` is high, and no run raises it, so
+- Nothing is checked while ``scan_en`` is high, and no run raises it, so
   scan shift and capture are not covered.
 - The macros' read data are not compared. Release 1.1's model makes them
   unknown after a disabled edge, while release 1.2 holds the last word read.

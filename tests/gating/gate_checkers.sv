@@ -77,7 +77,7 @@ module gate_tally #(
   input  logic   clk,
   input  logic   enable,
   input  logic   reset,
-  input  logic   test_mode,
+  input  logic   test_enable,
   input  longint misses,
   output logic   closed,
   output logic   followed);
@@ -94,7 +94,7 @@ module gate_tally #(
     gating::checkers++;
   end
 
-  assign functional = reset === 1'b0 && test_mode === 1'b0;
+  assign functional = reset === 1'b0 && test_enable === 1'b0;
   assign closed = functional && enable === 1'b0;
 
   // Count on the free clock, and mark the edge after one out of reset
@@ -183,7 +183,7 @@ module block_gate_checker
 ) (
   input logic                  clk,
   input logic                  reset,
-  input logic                  test_mode,
+  input logic                  test_enable,
   input logic                  enable,
   input logic                  sram_enable,
   input logic                  sram_read,
@@ -207,7 +207,7 @@ module block_gate_checker
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_mode, .misses, .closed, .followed);
+  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 next state
   assign parity_bad = (^read_low) | (^read_high);
@@ -236,7 +236,7 @@ module pack_gate_checker
 ) (
   input logic                   clk,
   input logic                   reset,
-  input logic                   test_mode,
+  input logic                   test_enable,
   input logic                   enable,
   input logic [1:0]             data_stage,
   input logic                   emit_single,
@@ -268,7 +268,7 @@ module pack_gate_checker
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_mode, .misses, .closed, .followed);
+  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 next state
   assign first_placed = {block, 64'd0} >> fill;
@@ -312,7 +312,7 @@ module slot_gate_checker #(
 ) (
   input logic        clk,
   input logic        reset,
-  input logic        test_mode,
+  input logic        test_enable,
   input logic        enable,
   input logic        frame_strobe,
   input logic        slot_strobe,
@@ -381,7 +381,7 @@ module slot_gate_checker #(
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_mode, .misses, .closed, .followed);
+  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 slot decision
   assign count_pending = slots == 14'd0 && framed;
@@ -470,7 +470,7 @@ module frame_gate_checker
 ) (
   input logic            clk,
   input logic            reset,
-  input logic            test_mode,
+  input logic            test_enable,
   input logic            enable,
   input logic            frame_strobe,
   input otn_config_t     configuration,
@@ -536,7 +536,7 @@ module frame_gate_checker
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_mode, .misses, .closed, .followed);
+  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 measurement at the pulse
   assign cycles_since = fifo_arrival ? 4'd0 : since_arrival;
@@ -629,7 +629,7 @@ module step_gate_checker
 ) (
   input logic             clk,
   input logic             reset,
-  input logic             test_mode,
+  input logic             test_enable,
   input logic             enable,
   input logic             frame_strobe,
   input otn_config_t      configuration,
@@ -707,7 +707,7 @@ module step_gate_checker
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_mode, .misses, .closed, .followed);
+  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 terms
   assign window_full = clean_frames[2];
@@ -862,7 +862,7 @@ module config_gate_checker #(
 ) (
   input logic             clk,
   input logic             reset,
-  input logic             test_mode,
+  input logic             test_enable,
   input logic             enable,
   input logic             request_sync,
   input logic [WIDTH-1:0] data,
@@ -882,7 +882,7 @@ module config_gate_checker #(
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_mode, .misses, .closed, .followed);
+  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 next state
   assign seen_next_state = request_sync;
@@ -906,7 +906,7 @@ module port_gate_checker #(
 ) (
   input logic         clk,
   input logic         reset,
-  input logic         test_mode,
+  input logic         test_enable,
   input logic         enable,
   input logic         tag_valid,
   input logic [1:0]   tag_lane,
@@ -931,7 +931,7 @@ module port_gate_checker #(
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_mode, .misses, .closed, .followed);
+  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 next state
   assign lane_word = lane_words[tag_lane*96 +: 96];
