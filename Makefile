@@ -67,12 +67,17 @@ eco: $(B)/eco/eco.odb
 final: $(B)/final/final.gds
 
 # Floorplan: outline from the netlist, macros, pins, taps and grid
-$(B)/floorplan/inputs.sha: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_size.py \
+# The outline, macros and pins of release 1.1's final layout, which release
+# 1.2 keeps; an empty FLOORPLAN_OUTLINE sizes the core from the netlist again
+FLOORPLAN_OUTLINE ?= signoff/release_1_1_outline.def
+export FLOORPLAN_OUTLINE
+
+$(B)/floorplan/inputs.sha: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_size.py $(FLOORPLAN_OUTLINE) \
     flow/lefsize.py flow/bump_map.py FORCE
 	$(signature)
 
 $(B)/floorplan/floorplan.odb: $(B)/floorplan/inputs.sha
-	$(PYTHON) flow/floorplan_size.py --netlist $(NETLIST) $(LEF_OPTIONS) \
+	$(PYTHON) flow/floorplan_size.py --netlist $(NETLIST) $(LEF_OPTIONS) $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE)) \
 	  --json $(@D)/floorplan_size.json --tcl $(@D)/floorplan_size.tcl
 	$(call run_layout,floorplan)
 	$(PYTHON) flow/bump_map.py --def $(@D)/floorplan.def --floorplan $(@D)/floorplan.json \

@@ -84,6 +84,40 @@ set macro_master_db [[dict get $macros 0 west] getMaster]
 set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
 
+# Read the macros and pins of a frozen outline, if the build keeps one
+set outline_file [expr {[info exists ::env(FLOORPLAN_OUTLINE)] ? $::env(FLOORPLAN_OUTLINE) : ""}]
+set outline_macros [dict create]
+set outline_pins [dict create]
+if {$outline_file ne ""} {
+  set handle [open $outline_file]
+  set text [read $handle]
+  close $handle
+  foreach {- name x y orient} [regexp -all -inline -line \
+      {^\s*- (\S+) fakeram7_256x34 \+ FIXED \( (-?\d+) (-?\d+) \) (\S+)} $text] {
+    dict set outline_macros $name [list $x $y [dict get {N R0 FN MY S R180 FS MX} $orient]]
+  }
+  set pins_section [lindex [regexp -inline {\nPINS \d+ ;(.*?)\nEND PINS} $text] 1]
+  foreach entry [lrange [split [string map {"\n    - " "\x01"} $pins_section] "\x01"] 1 end] {
+    # Leave the supply pins to the power grid
+    if {[string match "* + SPECIAL *" $entry]} {
+      continue
+    }
+    if {![regexp {^(\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*PLACED \( (-?\d+) (-?\d+) \) (\S+)} \
+        $entry -> name layer lx ly ux uy x y orient]} {
+      error "floorplan: unparsed pin in $outline_file: [string range $entry 0 60]"
+    }
+    if {$orient ne "N"} {
+      error "floorplan: pin $name in $outline_file is not placed N"
+    }
+    dict set outline_pins $name [list $layer [expr {($x + ($lx + $ux) / 2.0) / $dbu}] [expr {($y + ($ly + $uy) / 2.0) / $dbu}] \
+      [expr {($ux - $lx) / double($dbu)}] [expr {($uy - $ly) / double($dbu)}]]
+  }
+  if {[dict size $outline_macros] != 8 || [dict size $outline_pins] != [llength [$block getBTerms]]} {
+    error "floorplan: $outline_file holds [dict size $outline_macros] macros and [dict size $outline_pins] pins, not 8 and [llength [$block getBTerms]]"
+  }
+  puts "floorplan: macros and pins kept from $outline_file"
+}
+
 # Size the register file column from its cells at the column density
 proc instance_area {pattern} {
   global dbu
@@ -136,14 +170,22 @@ foreach lane {0 1 2 3} {
   set east_x [snap_up [expr {$west_x + $macro_width + $channel}] $site_width $core_x0]
   foreach half {west east} x [list $west_x $east_x] orient {MY R0} {
     set inst [dict get $macros $lane $half]
+    set y $macro_y
+    if {[dict exists $outline_macros [$inst getName]]} {
+      lassign [dict get $outline_macros [$inst getName]] x y orient
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+    } elseif {$outline_file ne ""} {
+      error "floorplan: macro [$inst getName] is not in $outline_file"
+    }
     $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     lappend macro_records [list [$inst getName] $lane $half $orient \
       [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    puts "floorplan: lane $lane $half macro [$inst getName] at ([um $x], [um $macro_y]) $orient"
+    puts "floorplan: lane $lane $half macro [$inst getName] at ([um $x], [um $y]) $orient"
   }
 }
 
@@ -222,6 +264,13 @@ set test_pins [concat test_mode scan_en [bus scan_in 0 9] [bus scan_out 0 9]]
 set edge_split [expr {$core_y0 + 0.28 * $core_height}]
 place_pin_row [lreverse $register_pins] west [expr {$edge_split + 0.5}] [expr {$core_y1 - 0.5}]
 place_pin_row [lreverse $test_pins] west [expr {$core_y0 + 0.5}] [expr {$edge_split - 0.5}]
+
+# Put every pin where the frozen outline has it
+dict for {name pin} $outline_pins {
+  lassign $pin layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list [um $x] [um $y]] -pin_size [list [um $width] [um $height]] \
+    -force_to_die_boundary -placed_status
+}
 
 # Check that every port has a place
 foreach bterm [$block getBTerms] {

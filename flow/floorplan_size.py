@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Core outline from the netlist's area
+# Core outline from the netlist's area, or a frozen one
 
 import argparse
 import json
@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--site", type=float, default=0.054)
     parser.add_argument("--tap-cell", default="TAPCELL_ASAP7_75t_L")
     parser.add_argument("--tap-distance", type=float, default=25.0)
+    parser.add_argument("--outline", help="DEF of a frozen outline whose rows and sites the core keeps")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
@@ -82,6 +83,27 @@ def main():
             break
         taps = new_taps
 
+    # Keep a frozen outline's rows and sites, and report the utilization that it gives
+    if args.outline:
+        rows = {}
+        with open(args.outline) as handle:
+            for line in handle:
+                match = re.match(r"ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", line)
+                if match:
+                    x, y, count, step = (int(value) for value in match.groups())
+                    rows.setdefault(y, []).append((x, x + count * step))
+        if not rows:
+            sys.exit(f"floorplan_size: no rows in {args.outline}")
+        spans = [span for row in rows.values() for span in row]
+        left = min(x0 for x0, _ in spans) / 1000.0
+        right = max(x1 for _, x1 in spans) / 1000.0
+        width = right - left
+        height = len(rows) * args.row
+        taps = tap_area(width, height, args, tap)
+        area = width * height
+        print(f"floorplan_size: outline of {args.outline} kept, {len(rows)} rows of {width:.3f} um, "
+              f"{100.0 * (standard_area + growth + taps + macro_area) / area:.2f}% utilization as sized")
+
     result = {
         "netlist": args.netlist,
         "standard_cell_area_um2": round(standard_area, 3),
@@ -90,6 +112,7 @@ def main():
         "tap_area_estimate_um2": round(taps, 3),
         "macro_area_um2": round(macro_area, 3),
         "utilization_target": args.utilization,
+        "outline": args.outline,
         "core_area_target_um2": round(area, 3),
         "core_width_um": round(width, 4),
         "core_height_um": round(height, 4),
