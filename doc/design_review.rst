@@ -400,10 +400,11 @@ specification*, section Power, unless the row says otherwise.
      - An assertion bench beside the locked testbench checks every gated
        register in every cycle of every run, and the synthesized netlist is
        proved against release 1.1's RTL where the equivalence checker can.
-     - The clock-gate assertion bench. ``make equiv-release``, which ends
-       not equivalent on the registers that rest on a held constant (commit
-       b3bb1e8). What neither shows is listed in *Davangere-MAP
-       specification*, section Checks of release 1.2.
+     - The clock-gate assertion bench, which also catches mutants 14 and
+       106 made in every lane or receiver. ``make equiv-release``, which
+       ends without a proof on the registers that rest on a held constant.
+       What neither shows is listed in *Davangere-MAP specification*,
+       section Checks of release 1.2, and in the README.
    * - R2. The interface promised timing and power that no run had shown.
      - The ports' timing, the power and every layout check of release 1.2
        rested on no run when the documents were read.

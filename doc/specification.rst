@@ -2650,19 +2650,19 @@ a late flip-flop that opens the gate):
 - the registers and ports that these feed.
 
 Those registers rest on the assertion bench. With the SRAM gates wired
-through (the run recorded with commit b3bb1e8), the checker answered not
-equivalent. Its first difference was at ``otn_data[10]``, its suspects
-included ``u_port_low_gate``, ``otn_data_low``, lane 0's ``u_step_gate``
-and ``operand``, and it found no input sequence that leads to the
-difference. A check that ends not equivalent proves nothing about the other
-registers either. ``make equiv-release`` therefore fails on release 1.2 as
-it stands, continuous integration fails at that step, and the proof is
-unmet.
+through and only ``scan_en`` held low (commit b3bb1e8), the checker refuted
+``otn_data[10]`` from a start with ``test_mode`` high, in which the resets do
+not reach the gates. With ``test_mode`` held low as well, as the functional
+mode holds it (commit c5d4dfa), it gave no answer: the designs differ from
+some start state, and no difference was found after a reset. A job that
+started both designs from the six resets held low for six cycles had not
+decided after 30 minutes and was stopped. ``make equiv-release`` therefore
+ends without a proof, and the proof is unmet. Continuous integration does
+not run it.
 
-The first three checks below were run on the RTL of commit 97b3984 with the
-locked testbench unchanged. Commit d4bfb88 has since moved the test enable
-of the new gates from ``test_mode`` to ``scan_en``, and their results were
-not recorded again on that RTL.
+The checks below were run by continuous integration at commit 88131c1, on
+the RTL with the new gates on ``scan_en`` and the locked testbench
+unchanged, unless the row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -2673,10 +2673,10 @@ not recorded again on that RTL.
    * - ``signoff lock`` against the locked copy, and the sign-off's lock,
        design and bench checks (``--only lock,design,bench -j 4``)
      - lock passes, design 14 of 14, bench 20 of 20 with BENCH PASS in all
-       twelve runs. The runs took 79 s against 54 s for release 1.1 in the
-       same check, with other work on the machine. Single runs repeated in
-       turn took 1.0 to 1.9 times the CPU time of release 1.1 (workload
-       about the same, ppm the most)
+       twelve runs. The runs took 85 s against 54 s for release 1.1, with
+       other work on the machine. Single runs repeated in turn took 1.0 to
+       1.9 times the CPU time of release 1.1 (workload about the same, ppm
+       the most; RTL of commit 97b3984)
    * - sign-off coverage
      - 99.70% of lines, 98.96% of branches. Release 1.1 gives 99.69% and
        99.15% in the same check. The one branch that is no longer covered
@@ -2686,10 +2686,13 @@ not recorded again on that RTL.
    * - sign-off mutants (default draw)
      - 27 of 30 over all modules and 19 of 20 in control logic, one of each
        proved equivalent. Survivors 12, 13, 14 and 106 are answered below
-   * - ``make equiv-release`` (commit b3bb1e8)
-     - not equivalent, on registers that rest on a held constant, as above
-   * - clock-gate assertion bench
-     - no result recorded in this specification yet
+   * - ``make equiv-release`` (commits b3bb1e8 and c5d4dfa)
+     - no proof: refuted from a start in test mode, then no answer with
+       ``test_mode`` held low, as above
+   * - clock-gate assertion bench (``make gating-bench
+       fault-gating-bench``)
+     - all twelve runs pass with 38 gates checked and no miss; each of the
+       nine faulty RTL copies fails for its stated reason
 
 .. list-table::
    :header-rows: 1
@@ -2709,25 +2712,32 @@ not recorded again on that RTL.
    * - 14
      - Lane 2's clk_otn configuration copy loads when ``request_sync``
        equals ``seen`` instead of when it differs
-     - Not equivalent, and not caught. With the gate open only during a
-       transfer, the copy takes the bundle one clk_otn edge late, which the
-       14.6 ns of the send rule still covers (*Davangere-MAP interface*,
-       section Send rule). It needs a better test
+     - Not equivalent. With the gate open only during a transfer, the copy
+       takes the bundle one clk_otn edge late, which the 14.6 ns of the send
+       rule still covers (*Davangere-MAP interface*, section Send rule), so
+       the locked testbench passes it. The assertion bench catches it: the
+       faulty copy ``config_loaded_late`` makes the same change in every
+       configuration receiver, and the workload run fails on
+       ``configuration`` after the edge
    * - 106
      - Lane 1's ``fraction_start`` loads at every edge of its gate, not only
        at the pulse
-     - Not equivalent, and not caught. The frame gate also opens while the
-       frame is disturbed, so ``fraction_start`` changes then, and
-       ``fraction_older`` at the next pulse. In the twelve runs the change
-       reached the sums of the Cm computation but not Cm or R. It needs a
-       better test
+     - Not equivalent. The frame gate also opens while the frame is
+       disturbed, so ``fraction_start`` changes then, and ``fraction_older``
+       at the next pulse. In the twelve runs the change reached the sums of
+       the Cm computation but not Cm or R. The assertion bench catches the
+       same change made in every lane (faulty copy ``frame_block_always``),
+       at the first register of the frame gate that departs
+       (``disturbed``); that lane 1 alone is caught rests on the same check
+       running in every lane
 
 Both survivors change a register in a cycle in which its gate is open.
 Mutant 14 stays inside the interface's bounds, and mutant 106 reached no
-port in the twelve runs. The testbench is
-locked, so their test must come from a bench beside it that compares the
-register with release 1.1 in that cycle. No result of such a test on these
-two mutants is recorded yet, and they remain listed as survivors.
+port in the twelve runs. The testbench is locked, so their test is the
+assertion bench's check after each edge, which compares every gated
+register with release 1.1's next state whether its gate was open or not.
+The sign-off's mutant check cannot run that bench (section Clock gate
+assertions), so it still counts both as survivors.
 
 Faults of the gating rule were planted one at a time in a copy of the RTL,
 and the sign-off's bench check was run on each copy.
@@ -2855,9 +2865,18 @@ states.
    * - mapper_unbound
      - ``gmp_mapper`` renamed
      - 26 checkers bound for 38 gates
+   * - config_loaded_late
+     - Mutant 14 of the default draw in every configuration receiver: the
+       copy loads when ``request_sync`` equals ``seen``
+     - After the edge, ``configuration`` differs from release 1.1
+   * - frame_block_always
+     - Mutant 106 of the default draw in every lane: the frame block loads
+       at every open edge of the frame gate
+     - After the edge, ``disturbed`` differs from release 1.1
 
-The testbench alone fails on every case but block_gate_always_open and
-mapper_unbound. The first only opens a gate more often and so changes no
+The testbench alone fails on every case but block_gate_always_open,
+mapper_unbound and config_loaded_late (the last was seen passing the
+testbench in the sign-off's mutant check, as mutant 14). The first only opens a gate more often and so changes no
 register, and the second changes no logic. The check that an
 enable is known failed as well in macro_gate_on_write, where the unknown read
 data reach the slot gate's enable.
