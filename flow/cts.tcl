@@ -323,7 +323,13 @@ foreach root $trees {
     # about 55 ps late at SS. Where the buffer would pass the slew aim, it
     # drives two or three buffers that split the gates from west to east, so
     # that the port net still carries one gate buffer.
+    # Put the buffer halfway from the port's pin to the gates, which halves the
+    # port net's wire to it: at the gates' centroid it took the port net of
+    # clk_rx2 to 85 ps at SS, behind the port's modelled driver.
     lassign [centroid [lmap gate $gates {$gate findITerm CLK}]] x y
+    lassign [bterm_location [$block findBTerm $root]] pin_x pin_y
+    set x [expr {($x + $pin_x) / 2.0}]
+    set y [expr {($y + min($pin_y, $::floorplan_core_y1 - 1.0)) / 2.0}]
     set top_net [add_clock_buffer ${root}_gates BUFx12f_ASAP7_75t_L $x $y [$block findNet $root]]
     foreach gate $gates {
       set clock_pin [$gate findITerm CLK]
