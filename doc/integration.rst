@@ -16,7 +16,10 @@ Figures of this layout
 
 The figures that change with the layout are collected in the table below,
 each with the run that made it, so that you can replace them together when the
-last layout is released. The sections below repeat some of them and take the
+last layout is released. The table gives release 1.0's layout, which release
+1.1 kept; release 1.2 is a new layout, and its figures are in section Release
+1.2: power recovery and in the README until this table is made again from
+its views. The sections below repeat some of them and take the
 rest from the same runs. Every figure comes from one command, ``make
 signoff`` from a clean checkout of commit 36b8ac3 (RTL of commit 8a23fe8),
 which built the layout, ran the whole sign-off (the clean sign-off, run record
@@ -712,3 +715,90 @@ testbench patch gained checks for the survivors of two other mutant draws
 the twelve runs simulate 2,293 us instead of 1,593 us. Two survivors of
 those draws remain, argued equivalent at the ports under the interface's
 conditions.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 has the function of release 1.1, cycle for cycle at every port
+in RTL simulation, with clock gates on the eight lane buffer macros and on
+3,607 flip-flops of the mapper, gearbox, lane buffer, configuration copies
+and south port (*Davangere-MAP specification*, section Power). It is a new
+layout from synthesis, in the same outline and with the same pins, so it
+drops into the chip in place of release 1.1:
+
+- the ports, their pins, pin order and layers, the outline and the supply
+  pins are release 1.1's, and the sign-off's frozen check holds the layout
+  to an extract of release 1.1's final DEF;
+- the register map, its reset values and every bound of *Davangere-MAP
+  interface* are unchanged, and the port budgets of the timing views are
+  the same constraints;
+- the timing views, abstract, netlists and parasitics are new, written from
+  the release 1.2 layout by ``make views``, under the same names.
+
+Power on the workload is 31.15 mW an instance and 93.4 mW for the
+three instances, against 54.71 and 164.1 mW for release 1.1 (run records
+*Power of release 1.1* and *Release 1.2 layout*).
+
+.. list-table:: Power on the workload at TT, one instance
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - Macros, the specification's 2 mW each
+     - 16.000
+     - 16.000
+   * - Macros, Liberty clock pin
+     - 23.493
+     - 5.305
+   * - Macros, Liberty other pins and read data nets
+     - 0.141
+     - 0.047
+   * - Macros, Liberty leakage
+     - 1.031
+     - 1.031
+   * - Flip-flops and their output nets
+     - 8.694
+     - 4.420
+   * - Clock gates and their gated nets
+     - 0.016
+     - 0.078
+   * - Clock-tree buffers and their nets
+     - 3.538
+     - 2.394
+   * - Other logic and its nets
+     - 1.722
+     - 1.805
+   * - Standard-cell leakage
+     - 0.071
+     - 0.069
+   * - Sum
+     - 54.706
+     - 31.149
+
+Most of the saving is the macros' clock-pin energy in the kit's SRAM
+Liberty view, which charges every clock edge whether the macro is enabled
+or not. A compiled SRAM of your chip may gate its internal clock by its
+enable already, and then saves less; treat the macro figures as estimates of
+the model.
+
+What you should know before you use release 1.2:
+
+- The new gates take ``scan_en`` at their test enable, so they are open in
+  scan shift and follow their enables in capture. The FIFO entry gates of
+  release 1.0 keep ``test_mode``.
+- Each lane's SRAM clock pins are driven by their own clock gate, and the
+  -60 ps offset of the SRAM clocks is built in the tree above the gates.
+- The SRAM offsets now sit between -53.9 and -62.5 ps at SS (release 1.1:
+  -56.4 to -62.1 ps), clk_otn insertion is 182.7 to 264.4 ps at SS and its
+  skew beyond the offsets 47.1 ps, against 163.3 to 232.4 and 21.6 ps.
+  Balance the chip's clk_otn tree to the new views' latencies, not to release
+  1.1's.
+- Setup at SS is +99.0 ps and hold at FF +9.9 ps in the sign-off of the
+  release 1.2 layout; the static drop is 0.76% of the supply (VSS).
+- The slow timing model reads the hold check of ``cfg_addr[4]`` 15.8 ps
+  more pessimistic than the flat block, beyond the 15 ps that the views'
+  check allows; the model errs on the safe side.
+- Release 1.2 has not been released yet: it is signed off on its layout,
+  but its sign-off under the release bars and the clean-checkout run are
+  still open, as is the DRC of every window of its layout (README).

@@ -181,3 +181,33 @@ that decided something is in the file named in the last column.
      - 0
      - 7,663
      - release_1_1.rst
+   * - release-1.1-export
+     - 548bbdd
+     - ``make release-1.1``: releases 1.0 and 1.1 rebuilt from commit 2f9c35a and signed off, SIGNOFF PASS for both (lock not applicable), both final DEFs the releases' files
+     - +109.2 / +109.9 (release 1.0 / 1.1, all clocks)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,618 / 7,663
+     - README (Status)
+   * - release-1.2-trials
+     - 97b3984 to 88131c1
+     - five trial layouts of the gated RTL, one with the power check each where named; none kept
+     - +98.1 to +109.4 (clk_otn, after repair)
+     - 0
+     - +8.9 to +10.5
+     - 0
+     - 0
+     - 7,650 to 7,702
+     - release_1_2_layout.rst
+   * - release-1.2-layout
+     - ccfaebc
+     - whole sign-off with --record, SIGNOFF PASS (30 passed), own checks; power 31.15 mW
+     - +99.0 (all clocks)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,705
+     - release_1_2_layout.rst

@@ -1,0 +1,237 @@
+==================
+Release 1.2 layout
+==================
+
+Release 1.2 is release 1.1's function with clock gates on the eight lane
+buffer macros and on 3,607 flip-flops of the mapper, gearbox, lane buffer,
+configuration copies and south port (*Davangere-MAP specification*, section
+Power). It was laid out again from synthesis with the release's scripts, in
+the frozen outline with release 1.1's pins. This record gives the trial
+layouts that decided the flow changes, the kept layout, and its power by
+part against release 1.1 (run record *Power of release 1.1*).
+
+Trial layouts
+=============
+
+Every trial ran ``make final THREADS=8`` and, where named, ``signoff run
+signoff/davangere_map.toml --only power`` with its own ``--out``. None of
+them is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - RTL
+     - What was tried
+     - What it showed
+   * - trial-gates-1
+     - 97b3984
+     - the tree step with each SRAM gate behind a buffer from the lane's tap
+     - SRAM clock pins 21.5 to 27.7 ps later than their -60 ps offset with
+       the largest buffer
+   * - trial-gates-2
+     - 97b3984
+     - each SRAM gate hung straight on the lane's tap or a lower tree net
+     - six pins within 5.7 ps; two east pins 43 ps late, because both gates
+       on the tap passed the 64 ps slew aim over their long wires and the
+       east gate went to a lower net
+   * - trial-gates-3
+     - 97b3984
+     - a BUFx12f tap for each lane's two SRAM gates from its trunk branch
+     - every SRAM pin within 0.6 ps of its offset; 166 hold buffers at the
+       tree step. Routed: setup +109.2 ps, hold +8.9 ps. The clock-slew check
+       failed on the clk_rx port nets (84.6 to 91.9 ps at SS), where two gate
+       buffers split the 17 gates of a lane side by side. Power 30.96 mW
+   * - trial-gates-4
+     - 97b3984
+     - one gate buffer on each clk_rx port net, driving two or three
+       buffers that split the gates from west to east
+     - clock slew within 80 ps in both modes at SS and FF; setup +109.4 ps
+       after routing
+   * - trial-outline
+     - d4bfb88 (gates on ``scan_en``)
+     - the same flow
+     - power 30.977 mW, setup +98.1 ps, hold +10.5 ps; but the floorplan had
+       sized the core from the new netlist, 286.902 um wide with 292 pins
+       moved, and the sign-off's frozen check failed pins and outline
+   * - trial-pins
+     - d4bfb88, floorplan of 88131c1
+     - the floorplan keeping release 1.1's rows, sites, macros and pins
+     - frozen check passes; power 31.149 mW, setup +106.7 ps, hold +10.3 ps
+       after the repair step. The clock-slew check failed on the port nets
+       of clk_rx2 (85.0 ps at ``clk_rx2_gates/A``) and clk_rx3 (82.4 ps),
+       whose gate buffers stood at their gates' centroid, far from the pins
+       that release 1.1 fixes
+
+The kept layout
+===============
+
+The kept layout is the one that ``make final THREADS=8`` builds at commit
+ccfaebc (run release-1.2-layout): the floorplan keeps release 1.1's rows,
+sites, macros and signal pins from the committed extract, and each clk_rx
+port's gate buffer stands halfway from the pin to its gates. The whole
+sign-off ran on it with ``--record`` (``signoff run
+signoff/davangere_map.toml -j 8 --record``), and the project's own checks,
+their bad inputs and the hand-off views ran beside it (``make -k checks
+own-check-faults-routed views fault-views``).
+
+Two whole sign-offs before it were stopped. The first, on the layout of
+trial-pins, failed crossings: the lane alarm toggles' entries had left with
+release 1.1's ECO configuration, and they were added to the level's
+configuration (commit 91476fb). The second was
+stopped when the clock-slew check failed on trial-pins. The third ran on the
+kept layout:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  grid         7 of 7 items passed, 64 s
+   PASS  size         2 of 2 items passed, 69 s
+   PASS  structure    7 of 7 items passed, 74 s
+   PASS  macros       7 of 7 items passed, 99 s
+   PASS  design       14 of 14 items passed, 130 s
+   PASS  frozen       4 of 4 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  lvs          7 of 7 items passed, 267 s
+   PASS  electrical   13 of 13 items passed, 272 s
+   PASS  parasitics   3 of 3 items passed, 275 s
+   PASS  corners      11 of 11 items passed, 276 s
+   PASS  slack        36 of 36 items passed, 278 s
+   PASS  crossings    14 of 14 items passed, 290 s
+   PASS  coverage     3 of 3 items passed, 454 s
+   PASS  routing      6 of 6 items passed, 736 s
+   PASS  rtl          6 of 6 items passed, 986 s
+   PASS  bench        20 of 20 items passed, 1210 s
+   PASS  exceptions   3 of 3 items passed, 1422 s
+   PASS  clocks       40 of 40 items passed, 1422 s
+   PASS  constrained  19 of 19 items passed, 1422 s
+   PASS  sdc          27 of 27 items passed, 1423 s
+   PASS  power        8 of 8 items passed, 1443 s
+   PASS  ir           2 of 2 items passed, 2090 s
+   PASS  drc          3 of 3 items passed, 2172 s
+   PASS  gatesim      24 of 24 items passed, 2659 s
+   PASS  mutants      2 of 2 items passed, 3043 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS davangere_map: 30 passed; not applicable: antenna, levels, faults, record
+
+Its main figures: setup +99.0 ps (func, SS) and +315.2 ps (shift, SS), hold
++9.9 ps (FF) and +31.5 ps (SS); static drop 0.73% (VDD) and 0.76% (VSS);
+power 31.15 mW; coverage 99.7% of lines and 99.0% of branches; mutants 27 of
+30 and 19 of 20, with survivors 12, 13, 14 and 106 (*Davangere-MAP
+specification*, section Checks of release 1.2); the frozen check 0 changes of
+ports, pins, pin order and outline against release 1.1's extract; equivalence
+of the final netlist with the synthesized one, 11,813 registers. The bench's
+twelve runs took 64 s in the check.
+
+.. list-table:: Own checks on the kept layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock tree (SS / FF)
+     - clk_otn insertion 182.7 to 264.4 ps, skew beyond the offsets 47.1 /
+       52.4 ps; clk_rx0 to clk_rx3 insertion 163.0 to 219.9 ps, skew 35.5 to
+       55.7 ps (clk_rx0, SS); clk_cfg skew 13.5 ps
+   * - SRAM clock offsets
+     - -53.9 to -62.5 ps at SS against -60 ps, -32.5 to -37.6 ps at FF
+       against -35.6 ps; each pin driven by its own clock gate (table
+       *Clock offsets*, generated)
+   * - clock-tree slew
+     - worst 74.2 ps at SS (``clk_otn_sram_tap0/A``), both modes
+   * - hold buffers
+     - 887 buffers, 71.1 um2, 0.92% of standard-cell area
+   * - SLVT share
+     - 0.38%
+   * - utilization
+     - 52.25% at the floorplan as sized, 54.44% final
+   * - lane latency
+     - every lane within one block of the depth (4,157.0 to 4,161.4 bits)
+   * - scan shift, four-state
+     - pass on the stitched and final netlists, and on the synthesized and
+       final netlists
+   * - hand-off views
+     - every read-back check passes but the slow Liberty model's: the model
+       reads the hold check of ``cfg_addr[4]`` 15.82 ps pessimistic against
+       the flat block (block 17.1 ps, model 1.3 ps), over the check's bound
+       of 15.0 ps. Release 1.0's model was at most 10.95 ps pessimistic. The
+       miss is on the safe side and stays open
+
+Power of the kept layout
+========================
+
+The sign-off's power check on the kept layout, split by ``make power-parts``
+(``POWER_DIR=build/signoff/davangere_map/power``):
+
+.. list-table:: Power by part at TT on the workload, release 1.1 (run release-1.1-checks) and release 1.2 (run release-1.2-layout)
+   :header-rows: 1
+
+   * - Part
+     - Cells, 1.1 / 1.2
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - Macros, the specification's 2 mW each
+     - 8
+     - 16.000
+     - 16.000
+   * - Macros, Liberty clock pin
+     - 8
+     - 23.493
+     - 5.305
+   * - Macros, Liberty other pins and read data nets
+     - 
+     - 0.141
+     - 0.047
+   * - Macros, Liberty leakage
+     - 
+     - 1.031
+     - 1.031
+   * - Flip-flops and their output nets
+     - 11,793 / 11,805
+     - 8.694
+     - 4.420
+   * - Clock gates and their gated nets
+     - 64 / 102
+     - 0.016
+     - 0.078
+   * - Clock-tree buffers and their nets
+     - 940 / 1,034
+     - 3.538
+     - 2.394
+   * - Other logic and its nets
+     - 
+     - 1.722
+     - 1.805
+   * - Standard-cell leakage
+     - 
+     - 0.071
+     - 0.069
+   * - Sum, the sign-off's power_mw
+     - 
+     - 54.706
+     - 31.149
+
+The macros' Liberty clock-pin power fell from 23.49 to 5.31 mW, since each
+macro now sees an edge only in the 22.4% of cycles in which it is enabled,
+and the flip-flops' from 8.69 to 4.42 mW. The clock tree has more buffers
+(1,034 against 940) and draws 2.39 mW against 3.54 mW. The run record
+*Power of release 1.1* expected 32.0 mW for this set of gates. The macro
+figures are those of the kit's SRAM Liberty view, which charges every edge,
+and not of silicon.
+
+What was not run or is open
+===========================
+
+- ``make drc-windows``: the seeded draws that hold every window of the
+  release 1.2 layout have not all run; the default draw of the sign-off is
+  clean.
+- The sign-off under the release bars and ``make signoff`` from a clean
+  checkout have not been run on release 1.2.
+- The slow Liberty model's hold check on ``cfg_addr[4]`` is beyond the view
+  check's bound, as above.
+
+.. figure:: images/final_1_2.png
+
+   The kept layout of release 1.2, written by the flow's picture step from
+   the final DEF.
