@@ -801,4 +801,5 @@ What you should know before you use release 1.2:
   check allows; the model errs on the safe side.
 - Release 1.2 has not been released yet: it is signed off on its layout,
   but its sign-off under the release bars and the clean-checkout run are
-  still open, as is the DRC of every window of its layout (README).
+  still open, and the sign-off's DRC deck has judged 222 of the 232 windows
+  of its layout, all clean (README).

@@ -211,3 +211,13 @@ that decided something is in the file named in the last column.
      - 0
      - 7,705
      - release_1_2_layout.rst
+   * - release-1.2-drc
+     - 4397cfa
+     - the kept layout of ccfaebc, the DRC deck with release 1.0's 27 seeds: every draw clean, 222 of 232 windows held
+     - as release-1.2-layout
+     - 0
+     - as release-1.2-layout
+     - 0
+     - 0 in 222 windows
+     - 7,705
+     - release_1_2_layout.rst

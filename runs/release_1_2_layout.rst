@@ -220,12 +220,33 @@ and the flip-flops' from 8.69 to 4.42 mW. The clock tree has more buffers
 figures are those of the kit's SRAM Liberty view, which charges every edge,
 and not of silicon.
 
+DRC windows
+===========
+
+The sign-off's deck judges 47 of the die's 232 windows of 10 um in a draw.
+The 27 seeds that held every window of release 1.0's die were drawn on the
+kept layout (``make drc-draws``, four series side by side at ``-j 3``), and
+every draw passed. A draw depends on the layout as well as on its seed, so
+together with the whole sign-off's default draw they hold 222 windows, and
+``make check-drc-windows`` fails on the other ten:
+
+.. code-block:: text
+
+   drc_windows: die 286.308 x 76.680 um, 29 x 8 windows of 9.873 x 9.585 um, layout ad8f65bbd6bb
+   drc_windows: davangere_map: drc pass, 47 windows, 47 new, 47 checked so far
+   drc_windows: drc_seed1: drc pass, 47 windows, 37 new, 84 checked so far
+   drc_windows: FAIL: 10 of 232 windows were not checked: (1,0) (1,3) (6,0) (19,0) (19,5) (20,0) (26,0) (26,5) (27,0) (28,6)
+
+Further seeds must be drawn until those ten windows are held, and
+``DRC_SEEDS`` changed to the seeds that the layout needs.
+
 What was not run or is open
 ===========================
 
-- ``make drc-windows``: the seeded draws that hold every window of the
-  release 1.2 layout have not all run; the default draw of the sign-off is
-  clean.
+- ``make drc-windows``: 10 of the 232 windows are not drawn yet (below).
+- A sign-off under the release bars on the kept layout was started and
+  stopped after eleven checks, all passed, to give the DRC draws the
+  machine; it is no result.
 - The sign-off under the release bars and ``make signoff`` from a clean
   checkout have not been run on release 1.2.
 - The slow Liberty model's hold check on ``cfg_addr[4]`` is beyond the view
