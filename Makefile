@@ -392,10 +392,13 @@ fault-frozen-extract:
 	  && diff <(grep -v '^#' $(FROZEN_EXTRACT)) <(grep -v '^#' $(CHECK_FAULTS)/pin_moved_outline.def))
 
 # Further draws of the sign-off's DRC deck on the final layout, one --seed
-# each, until every window of the die has been checked; the seeds were chosen
-# by the windows that each draws (run record *DRC windows of the whole die*)
+# each, until every window of the die has been checked. A draw depends on the
+# layout as well as on its seed; these 19 seeds with the whole sign-off's own
+# draw hold every window of release 1.2's layout (run record *Release 1.2
+# layout*, section DRC windows). Release 1.0's layout needed another set (run
+# record *DRC windows of the whole die*).
 .PHONY: drc-windows drc-draws check-drc-windows fault-drc-windows
-DRC_SEEDS ?= 1 2 3 4 5 6 7 9 16 21 28 30 33 39 45 47 61 62 63 71 101 103 118 126 237 247 474
+DRC_SEEDS ?= 1 3 6 7 21 28 33 39 62 71 101 103 118 237 500 615 784 1528 1698
 SIGNOFF_DIR ?= build/signoff
 DRC_CONFIG ?= signoff/davangere_map.toml
 DRC_NAME ?= $(DESIGN)

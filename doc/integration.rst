@@ -16,15 +16,13 @@ Figures of this layout
 
 The figures that change with the layout are collected in the table below,
 each with the run that made it, so that you can replace them together when the
-last layout is released. The table gives release 1.0's layout, which release
-1.1 kept; release 1.2 is a new layout, and its figures are in section Release
-1.2: power recovery and in the README until this table is made again from
-its views. The sections below repeat some of them and take the
-rest from the same runs. Every figure comes from one command, ``make
-signoff`` from a clean checkout of commit 36b8ac3 (RTL of commit 8a23fe8),
-which built the layout, ran the whole sign-off (the clean sign-off, run record
-*Clean sign-off from one make command*), the project's own checks, and the
-views with their read-back checks (the views run).
+last layout is released. The table and the sections below give release 1.2's
+layout, the layout that ``make`` builds at commit ccfaebc. The figures of
+release 1.0's layout, which release 1.1 kept, are in the run records of those
+releases. The sign-off figures come from the whole sign-off of release 1.2's
+layout with ``--record`` (the layout's sign-off, run record *Release 1.2
+layout*), the others from ``make views`` on the same layout (the views run)
+and from the project's own checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -34,60 +32,61 @@ views with their read-back checks (the views run).
      - Value
      - Run
    * - die outline
-     - 286.308 x 76.680 um (21,954.1 um2)
+     - 286.308 x 76.680 um (21,954.1 um2), release 1.1's
      - views run (abstract)
    * - placed cells, taps and macros (fill left out)
-     - 48,465
+     - 48,635
      - README, final DEF
    * - instances in either netlist (with fill, decap and taps)
-     - 110,192
+     - 110,676
      - views run (netlist check)
    * - worst setup slack, both modes, every corner
-     - +109.2 ps (func, SS)
-     - clean sign-off
+     - +99.0 ps (func, SS)
+     - the layout's sign-off
    * - worst hold slack
-     - +9.8 ps (FF)
-     - clean sign-off
+     - +9.9 ps (FF)
+     - the layout's sign-off
    * - mean clk_otn arrival at the registers, SS / TT / FF
-     - 184.9 / 138.0 / 112.0 ps
+     - 201.7 / 151.8 / 124.5 ps
      - views run (ideal edge at the pin)
    * - mean clk_rx0 to clk_rx3 arrival, SS / TT / FF
-     - 142.2 to 148.5 / 105.7 to 111.2 / 84.9 to 90.3 ps
+     - 134.3 to 147.2 / 100.1 to 108.8 / 81.0 to 87.2 ps
      - views run (ideal edge at the pin)
    * - mean clk_cfg arrival, SS / TT / FF
-     - 107.7 / 83.0 / 69.2 ps
+     - 95.5 / 71.5 / 58.4 ps
      - views run (ideal edge at the pin)
    * - clk_otn insertion, least and largest, at SS
-     - 163.3 to 232.4 ps (with the BUFx4 driver and the 5% derate)
-     - ``make check-clock-tree`` in the same command
+     - 182.7 to 264.4 ps (with the BUFx4 driver and the 5% derate)
+     - ``make check-clock-tree`` on the same layout
    * - clk_otn port registers off the mean arrival
-     - 0 beyond 5% of the period, port skew 11.2 ps
-     - clean sign-off
+     - 0 of 101 beyond 5% of the period, port skew 25.1 ps (SS)
+     - the layout's sign-off
    * - south port slack, setup at SS / hold at FF
-     - inputs +267.9 / +19.0 ps, outputs +317.0 / +22.1 ps
+     - inputs +261.0 / +26.2 ps, outputs +247.6 / +30.7 ps
      - views run (functional constraints)
    * - static drop, worst rail
-     - 1.37% of the supply (VSS), 1.31% (VDD)
-     - clean sign-off
+     - 0.76% of the supply (VSS), 0.73% (VDD)
+     - the layout's sign-off
    * - power on the workload, one instance
-     - 54.67 mW, 40.66 mW of it in the eight macros (estimate)
-     - clean sign-off
+     - 31.15 mW, 22.38 mW of it in the eight macros (estimate)
+     - the layout's sign-off
    * - slow timing model against the flat block
-     - 504 port checks, +0.16 ps most optimistic, -10.95 ps most pessimistic
+     - 504 port checks, +0.39 ps most optimistic, -15.82 ps most pessimistic
      - views run (Liberty check)
    * - scan chains
-     - 10, of 1,665, 1,098, 147 and 542 flip-flops
+     - 10, of 1,666, 1,103, 147 and 582 flip-flops
      - scan stitch of the routed build
    * - bumps
      - 27 (13 VDD, 14 VSS), 62 supply pin rectangles
      - views run (abstract)
    * - DRC
      - no rule beyond a stock block's in any of the 232 windows of 10 um
-     - the clean sign-off's draw and 27 further seeds
+     - the layout's sign-off's draw and the 19 seeds of ``DRC_SEEDS``
 
-The block is signed off: the clean sign-off ended SIGNOFF PASS, and the
-project's own checks passed in the same command. The open items are listed in
-the README.
+The layout passed its whole sign-off, and the project's own checks passed on
+it but the views' Liberty check (section Read-back checks). Section Release
+notes says how each release was signed off; the open items are listed in the
+README.
 
 Pins
 ====
@@ -183,34 +182,34 @@ at the pin, as the timing models see it.
      - TT (ps)
      - FF (ps)
    * - ``clk_otn``
-     - 184.9
-     - 138.0
-     - 112.0
+     - 201.7
+     - 151.8
+     - 124.5
    * - ``clk_rx0``
-     - 143.2
-     - 107.2
-     - 86.9
+     - 140.8
+     - 105.4
+     - 85.4
    * - ``clk_rx1``
-     - 142.9
-     - 105.7
-     - 84.9
+     - 147.2
+     - 108.8
+     - 87.2
    * - ``clk_rx2``
-     - 142.2
-     - 106.0
-     - 85.7
+     - 140.7
+     - 105.0
+     - 84.7
    * - ``clk_rx3``
-     - 148.5
-     - 111.2
-     - 90.3
+     - 134.3
+     - 100.1
+     - 81.0
    * - ``clk_cfg``
-     - 107.7
-     - 83.0
-     - 69.2
+     - 95.5
+     - 71.5
+     - 58.4
 
 The chip's buffer that drives the pin adds its own delay, and its slew
 lengthens the block's first stages. The clock-tree check, which times the
 block with the BUFx4_ASAP7_75t_R that the constraints assume and with the 5%
-late derate, reads a clk_otn insertion of 163.3 to 232.4 ps at SS. The slow
+late derate, reads a clk_otn insertion of 182.7 to 264.4 ps at SS. The slow
 model has neither, so it gives less. Each timing model carries
 the insertion of every clock as its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, which a tree builder can read to balance the
@@ -222,19 +221,19 @@ clk_otn and the ODU4 multiplexer
 The south budgets (input delay 460 ps, output delay 410 ps) assume that the
 block's port registers and the multiplexer's registers are clocked by the same
 edge at the same time. Deliver ``clk_otn`` to each instance's pin earlier than
-to the multiplexer's registers by the block's mean insertion, 184.9 ps at SS
-and 112.0 ps at FF without your driver. Give the three instances the same
+to the multiplexer's registers by the block's mean insertion, 201.7 ps at SS
+and 124.5 ps at FF without your driver. Give the three instances the same
 arrival, because each talks to the same multiplexer.
 
 The block holds every clk_otn port register within 5% of the period of its
 mean arrival, so the balance is set by the mean and not by the register. The
-insertion falls by 72.9 ps from SS to FF. A chip tree built of buffers that
+insertion falls by 77.2 ps from SS to FF. A chip tree built of buffers that
 track the block's keeps the balance over the corners. Any error in it moves
 the block's edge against the multiplexer's, and the slack on either side of
-the port absorbs it. On the block's side the south ports keep +19.0 ps of hold
-at FF on the inputs and +22.1 ps on the outputs, and +267.9 ps and +317.0 ps
+the port absorbs it. On the block's side the south ports keep +26.2 ps of hold
+at FF on the inputs and +30.7 ps on the outputs, and +261.0 ps and +247.6 ps
 of setup at SS. Hold at FF is therefore the bound. Keep the balance error
-well inside 19 ps at the fast corner, less what the multiplexer's own hold
+well inside 26 ps at the fast corner, less what the multiplexer's own hold
 needs.
 
 The north and west ports follow the same rule with their own clocks. Their
@@ -300,7 +299,7 @@ The slack in the table is the block's own margin against its budget, taken
 by the views run with the handed constraints and the extracted parasitics of
 each corner. Each figure is the worst of SS, TT and FF. Setup is always worst
 at SS, and hold at FF except on the receive inputs, where the three corners
-lie within 3 ps of each other.
+lie within 7 ps of each other.
 
 .. list-table::
    :header-rows: 1
@@ -316,44 +315,44 @@ lie within 3 ps of each other.
      - ``clk_rxN``
      - func
      - input 810 / 50 ps
-     - +1,044.8 ps (lane 2)
-     - +31.9 ps (lane 0, TT)
+     - +1,063.7 ps (lane 3)
+     - +35.1 ps (lane 2, TT)
    * - ``otn_frame``, ``otn_grant``
      - ``clk_otn``
      - func
      - input 460 / 0 ps
-     - +267.9 ps
-     - +19.0 ps (FF)
+     - +261.0 ps
+     - +26.2 ps (FF)
    * - ``otn_data``, ``otn_lane``, ``otn_valid``
      - ``clk_otn``
      - func
      - output 410 / 0 ps
-     - +317.0 ps
-     - +22.1 ps (FF)
+     - +247.6 ps
+     - +30.7 ps (FF)
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ``clk_cfg``
      - func
      - input 5 / 0 ns
-     - +3,868.5 ps
-     - +16.5 ps (FF)
+     - +3,607.9 ps
+     - +17.4 ps (FF)
    * - ``cfg_rdata``, ``cfg_ack``
      - ``clk_cfg``
      - func
      - output 5 / 0 ns
-     - +4,512.6 ps
-     - +38.2 ps (FF)
+     - +4,524.0 ps
+     - +37.6 ps (FF)
    * - ``scan_in``
      - chain's clock
      - shift
      - input 3 / 0 ns
-     - +6,413.9 ps
-     - +21.8 ps (FF)
+     - +6,447.0 ps
+     - +13.6 ps (FF)
    * - ``scan_out``
      - chain's clock
      - shift
      - output 3 / 0 ns
-     - +6,303.3 ps
-     - +56.8 ps (FF)
+     - +6,316.6 ps
+     - +58.5 ps (FF)
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0, the scan
 ports are not timed, and ``cfg_wdata[31:16]`` is read by nothing. In shift
@@ -383,11 +382,11 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - Contents
    * - 0 to 3
      - ``clk_rx0`` to ``clk_rx3``
-     - 1,665 each
+     - 1,666 each
      - receive front, transcoder, FIFO write side and storage of lane n
    * - 4 to 7
      - ``clk_otn``
-     - 1,098 each
+     - 1,103 each
      - clk_otn logic of lanes 0 to 3
    * - 8
      - ``clk_otn``
@@ -395,14 +394,14 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - calendar, port registers and shared synchronizers
    * - 9
      - ``clk_cfg``
-     - 542
+     - 582
      - register file
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and run every clock at up to
 100 MHz from its own pin. ``test_mode`` holds every synchronized reset
 released and opens every clock gate. The scan ports have 3 ns each way
 against the mean arrival of their chain's clock. A full load of the longest
-chains takes 1,665 cycles, 16.65 us at 100 MHz. ASAP7's scan flip-flop has
+chains takes 1,666 cycles, 16.66 us at 100 MHz. ASAP7's scan flip-flop has
 only an inverted output, so data inverts at every stage of a chain. The
 chain lengths are those of the scan stitch of the routed build.
 
@@ -464,20 +463,22 @@ is taken to enter.
 Static drop
 -----------
 
-The block drops 1.37% of the supply on its worst rail (VSS) and 1.31% on
-VDD, from its bumps to its cells, at the workload's power (9.6 mV at the
+The block drops 0.76% of the supply on its worst rail (VSS) and 0.73% on
+VDD, from its bumps to its cells, at the workload's power (5.3 mV at the
 typical corner's 0.70 V), both at the macros of lane 1. The specification
 allows 2%. The drops of the levels add, because the drop from the chip's
 supply to the block's bumps comes on top of the block's own. Taking the
 sign-off's default bar of 5% of the supply as the chip's budget, the block
-takes 27% of it and leaves 3.63% (25 mV at 0.70 V) for the package, the bumps
-and the chip's distribution. Replace the 5% by your chip's own budget.
+takes 15% of it and leaves 4.24% (29.7 mV at 0.70 V) for the package, the
+bumps and the chip's distribution. Replace the 5% by your chip's own budget.
 
 Workload power
 --------------
 
-One instance draws 54.67 mW on the testbench's workload, 40.66 mW of it in the
-eight lane-buffer macros. The three instances draw 164.0 mW. The figure comes
+One instance draws 31.15 mW on the testbench's workload, 22.38 mW of it in
+the eight lane-buffer macros. The three instances draw 93.4 mW. Release 1.1
+drew 54.71 mW (164.1 mW for three); section Release 1.2: power recovery
+gives both by part. The figure comes
 from the sign-off's power check, which runs the workload on the final netlist
 with clk_otn at 916 ps, at the typical corner and with extracted parasitics.
 It rests on the macros' Liberty power, which is a typical-only view, and on
@@ -492,14 +493,13 @@ derate it by 10% early and late in place of slow and fast views. These
 figures rest on that view and are estimates:
 
 - the slack of the lane buffer's SRAM paths at SS and FF,
-- the SRAM clock offsets, -56.2 to -61.9 ps at SS around the scheduled
+- the SRAM clock offsets, -53.9 to -62.5 ps at SS around the scheduled
   -60 ps (README),
-- the workload power and the macros' 40.66 mW in it,
+- the workload power and the macros' 22.38 mW in it,
 - the static drop, which follows the power.
 
-No SRAM path binds the clock. The slow model's clk_otn minimum period of
-813.5 ps is the period less the worst clk_otn setup slack in the ECO stage's
-report (102.5 ps), which is on a path of the mapper.
+No SRAM path binds the clock. The slow model's clk_otn minimum period is
+821.6 ps, 94.4 ps less than the period.
 
 The macro also has no layout of its own in the kit. The GDS holds its LEF
 abstract in its place, so a chip-level DRC and LVS see the macro as that
@@ -548,8 +548,8 @@ following when you do.
   your cell delay derates on the macro's instances as on any cell. The setup
   and hold arcs are checks, which a cell delay derate leaves alone. The
   Liberty check applies the block's own 5% and then agrees with the flat
-  block. Without them the slow model reads up to 15.69 ps optimistic
-  (``otn_data[85]`` setup).
+  block. Without them the slow model reads up to 19.66 ps optimistic
+  (``otn_data[4]`` setup).
 - There are no arcs for ``scan_en`` and ``test_mode`` (held at 0), for
   ``scan_in`` (not timed in functional mode) and for ``cfg_wdata[31:16]``
   (read by nothing).
@@ -592,8 +592,9 @@ views run.
        the flat routed block with the slow parasitics. Also each corner's
        arcs, clock pins and nominal voltage, and that every clock-to-output
        arc gets faster from SS to TT to FF.
-     - 504 port checks within +0.16 and -10.95 ps, 264 clock-to-output arcs
-       in order. The reset pins are not compared.
+          - 504 port checks, 503 within +0.39 and -15.0 ps; the hold check of
+       ``cfg_addr[4]`` reads 15.82 ps pessimistic and fails the check. 264
+       clock-to-output arcs in order. The reset pins are not compared.
    * - Layout (KLayout)
      - The abstract's outline, signal pins and layers against the DEF, its
        supply pins against the bump map's feed points, and its M1 to M7
@@ -608,16 +609,20 @@ views run.
    * - Netlists (OpenROAD)
      - Both netlists linked with the cells' LEF, their instance count against
        the DEF, and every supply pin on its own net.
-     - 110,192 instances each, 220,384 supply pins on VDD and VSS
+          - 110,676 instances each, 221,352 supply pins on VDD and VSS
    * - Parasitics (OpenSTA)
      - Each corner's file read with the final netlist, without a warning, and
        every net with a load annotated.
-     - all three clean; 322 outputs that drive nothing have no net
+          - all three clean; 319 outputs that drive nothing have no net
 
-The slow model reads up to 10.95 ps pessimistic on a few ports of the
-register port (``cfg_wdata[15]`` hold), because it holds one table per port
-and clock for all the registers behind the port. The check allows 15 ps of
-pessimism and 1 ps of optimism.
+The slow model reads up to 15.82 ps pessimistic on the register port's
+address (``cfg_addr[4]`` hold: 17.1 ps in the flat block, 1.3 ps in the
+model), because it holds one table per port and clock for all the registers
+behind the port. The check allows 15 ps of pessimism and 1 ps of optimism,
+so ``make views`` fails on this one port; the model errs on the safe side,
+and a hold check that you time on ``cfg_addr`` through it may read up to
+16 ps less slack than the block has. Release 1.0's model was at most
+10.95 ps pessimistic.
 
 Release notes
 =============

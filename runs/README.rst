@@ -213,11 +213,11 @@ that decided something is in the file named in the last column.
      - release_1_2_layout.rst
    * - release-1.2-drc
      - 4397cfa
-     - the kept layout of ccfaebc, the DRC deck with release 1.0's 27 seeds: every draw clean, 222 of 232 windows held
+     - the kept layout of ccfaebc, the DRC deck with release 1.0's 27 seeds and seeds 500 to 503, 615, 784, 1528 and 1698: every draw clean, all 232 windows held by the default draw and 19 seeds
      - as release-1.2-layout
      - 0
      - as release-1.2-layout
      - 0
-     - 0 in 222 windows
+          - 0 in 232 windows
      - 7,705
      - release_1_2_layout.rst

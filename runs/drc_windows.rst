@@ -43,6 +43,12 @@ thread each, until seed 474 held (26, 7); it was then run in full with
 Draws
 =====
 
+The 27 seeds of release 1.0's layout are 1 to 7, 9, 16, 21, 28, 30, 33, 39,
+45, 47, 61 to 63, 71, 101, 103, 118, 126, 237, 247 and 474. Since release
+1.2, ``DRC_SEEDS`` lists the seeds of release 1.2's layout instead (run
+record *Release 1.2 layout*); give release 1.0's on the command line to draw
+them again.
+
 ``make drc-windows`` runs the draws of ``DRC_SEEDS`` and then
 ``make check-drc-windows`` (checks/drc_windows.py), the comparison below and
 its bad input. The check takes only passing drc runs on the final layout's

@@ -225,25 +225,64 @@ DRC windows
 
 The sign-off's deck judges 47 of the die's 232 windows of 10 um in a draw.
 The 27 seeds that held every window of release 1.0's die were drawn on the
-kept layout (``make drc-draws``, four series side by side at ``-j 3``), and
-every draw passed. A draw depends on the layout as well as on its seed, so
-together with the whole sign-off's default draw they hold 222 windows, and
-``make check-drc-windows`` fails on the other ten:
+kept layout first (``make drc-draws``, four series side by side at
+``-j 3``), and every draw passed. A draw depends on the layout as well as
+on its seed, so together with the whole sign-off's default draw they held
+222 windows, and ``make check-drc-windows`` failed on the other ten: (1,0)
+(1,3) (6,0) (19,0) (19,5) (20,0) (26,0) (26,5) (27,0) (28,6).
+
+Seeds 500 to 503 were then drawn in full and passed; seed 500 added (6,0).
+The draw favours windows that hold many signal wires, and the nine left lie
+at the die's edges, where few wires run, so that a seed drawn at random
+takes any one of them in only a few draws of a hundred. The further seeds
+were chosen by computing, for seeds 1 to 2,999, which windows the draw
+takes on this layout: a scratch script, not committed, ranked the windows
+by the draw's own rule from the seed and the layout's signal wires as the
+sign-off had read them in seed 500's run. Its windows for seed 500 were
+those that the check placed from that run's window files. Seeds 615, 784,
+1528 and 1698 hold the nine windows between them, and each was then run in
+full (``make drc-draws``, four side by side at ``-j 3``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1301 s    (seed 615)
+   PASS  drc          3 of 3 items passed, 1210 s    (seed 784)
+   PASS  drc          3 of 3 items passed, 1087 s    (seed 1528)
+   PASS  drc          3 of 3 items passed, 1065 s    (seed 1698)
+
+Of the 32 seeds drawn on this layout, the 19 that ``DRC_SEEDS`` now lists
+hold every window with the default draw; the other 13 (2, 4, 5, 9, 16, 30,
+45, 47, 61, 63, 126, 247 and 474 of release 1.0's set, and 501 to 503) add
+none and passed too. ``make check-drc-windows`` on the kept layout:
 
 .. code-block:: text
 
    drc_windows: die 286.308 x 76.680 um, 29 x 8 windows of 9.873 x 9.585 um, layout ad8f65bbd6bb
    drc_windows: davangere_map: drc pass, 47 windows, 47 new, 47 checked so far
    drc_windows: drc_seed1: drc pass, 47 windows, 37 new, 84 checked so far
-   drc_windows: FAIL: 10 of 232 windows were not checked: (1,0) (1,3) (6,0) (19,0) (19,5) (20,0) (26,0) (26,5) (27,0) (28,6)
-
-Further seeds must be drawn until those ten windows are held, and
-``DRC_SEEDS`` changed to the seeds that the layout needs.
+   drc_windows: drc_seed3: drc pass, 47 windows, 25 new, 109 checked so far
+   drc_windows: drc_seed6: drc pass, 47 windows, 22 new, 131 checked so far
+   drc_windows: drc_seed7: drc pass, 47 windows, 16 new, 147 checked so far
+   drc_windows: drc_seed21: drc pass, 47 windows, 14 new, 161 checked so far
+   drc_windows: drc_seed28: drc pass, 47 windows, 12 new, 173 checked so far
+   drc_windows: drc_seed33: drc pass, 47 windows, 10 new, 183 checked so far
+   drc_windows: drc_seed39: drc pass, 47 windows, 3 new, 186 checked so far
+   drc_windows: drc_seed62: drc pass, 47 windows, 4 new, 190 checked so far
+   drc_windows: drc_seed71: drc pass, 47 windows, 9 new, 199 checked so far
+   drc_windows: drc_seed101: drc pass, 47 windows, 6 new, 205 checked so far
+   drc_windows: drc_seed103: drc pass, 47 windows, 1 new, 206 checked so far
+   drc_windows: drc_seed118: drc pass, 47 windows, 2 new, 208 checked so far
+   drc_windows: drc_seed237: drc pass, 47 windows, 4 new, 212 checked so far
+   drc_windows: drc_seed500: drc pass, 47 windows, 2 new, 214 checked so far
+   drc_windows: drc_seed615: drc pass, 47 windows, 3 new, 217 checked so far
+   drc_windows: drc_seed784: drc pass, 47 windows, 5 new, 222 checked so far
+   drc_windows: drc_seed1528: drc pass, 47 windows, 6 new, 228 checked so far
+   drc_windows: drc_seed1698: drc pass, 47 windows, 4 new, 232 checked so far
+   drc_windows: PASS: all 232 windows checked by 20 draws
 
 What was not run or is open
 ===========================
 
-- ``make drc-windows``: 10 of the 232 windows are not drawn yet (below).
 - A sign-off under the release bars on the kept layout was started and
   stopped after eleven checks, all passed, to give the DRC draws the
   machine; it is no result.

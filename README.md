@@ -46,7 +46,7 @@ estimates.
 | Utilization at the floorplan | 52% | 54.23% after the ECO | 52.25% as sized in the frozen outline, 54.44% final | `make check-utilization` |
 | Placed instances | about 50,000 | 48,286 | 48,635 (44,787 cells, 3,840 taps, 8 macros; fill left out) | final DEF |
 | Scan shift, four-state | every chain shifts, no unknown output | pass on the stitched and final netlists | pass on the stitched and final netlists | `make check-scan-shift`, `make check-four-state` |
-| DRC, LVS | no class beyond a stock block's | none in the 176 windows that the ECO changed, over the default draw and 17 seeds; LVS passes | none in 222 of the 232 windows of 10 um, over the default draw and release 1.0's 27 seeds; 10 windows not yet drawn; LVS passes | sign-off drc, lvs; `make drc-windows` |
+| DRC, LVS | no class beyond a stock block's | none in the 176 windows that the ECO changed, over the default draw and 17 seeds; LVS passes | none in any of the 232 windows of 10 um, over the default draw and 19 seeds (`DRC_SEEDS`); LVS passes | sign-off drc, lvs; `make drc-windows` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | 99.7% lines, 99.0% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 (survivors 12 and 13 argued equivalent; 14 and 106 caught by the assertion bench) | sign-off mutants |
 | Power on the workload at TT (estimate) | own goal <= 35.0 mW | 54.71 mW | 31.15 mW; three instances 93.4 mW | sign-off power, goals |
@@ -110,8 +110,10 @@ Closed for release 1.2:
   and 106 of the default draw among them (`make fault-gating-bench`).
 - The layout from synthesis in the frozen outline with release 1.1's pins:
   the gates placed at the centre of their sinks, the SRAM gates at their
-  macros with the -60 ps offset built above them, and every target of the
-  table above met on it but the DRC of every window, which is open.
+    macros with the -60 ps offset built above them, and every target of the
+  table above met on it, DRC of all 232 windows included (the default draw
+  and the 19 seeds of `DRC_SEEDS`, all clean; `make check-drc-windows`
+  passes).
 - The layout's whole sign-off with `--record`: `SIGNOFF PASS davangere_map:
   30 passed; not applicable: antenna, levels, faults, record`, power
   31.15 mW against the goal of 35.0 mW; the project's own checks and the
@@ -123,11 +125,7 @@ Open:
   signoff/davangere_map.toml --release`) and `make signoff` from a clean
   checkout of the release commit have not been run, so release 1.2 is not
   marked.
-- DRC over the whole die of release 1.2: the sign-off's default draw and the
-  27 seeds that held every window of release 1.0 are all clean on the kept
-  layout, but they draw 222 of its 232 windows, since a draw depends on the
-  layout; windows (1,0) (1,3) (6,0) (19,0) (19,5) (20,0) (26,0) (26,5)
-  (27,0) (28,6) need further seeds (`make check-drc-windows` fails on them).
+
 - No tool proof of release 1.2 against release 1.1's RTL: `make
   equiv-release` gives no answer, because from an arbitrary start state a
   closed gate can hold a value that release 1.1 would replace; a job from
