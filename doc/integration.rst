@@ -592,7 +592,7 @@ views run.
        the flat routed block with the slow parasitics. Also each corner's
        arcs, clock pins and nominal voltage, and that every clock-to-output
        arc gets faster from SS to TT to FF.
-          - 504 port checks, 503 within +0.39 and -15.0 ps; the hold check of
+     - 504 port checks, 503 within +0.39 and -15.0 ps; the hold check of
        ``cfg_addr[4]`` reads 15.82 ps pessimistic and fails the check. 264
        clock-to-output arcs in order. The reset pins are not compared.
    * - Layout (KLayout)
@@ -609,11 +609,11 @@ views run.
    * - Netlists (OpenROAD)
      - Both netlists linked with the cells' LEF, their instance count against
        the DEF, and every supply pin on its own net.
-          - 110,676 instances each, 221,352 supply pins on VDD and VSS
+     - 110,676 instances each, 221,352 supply pins on VDD and VSS
    * - Parasitics (OpenSTA)
      - Each corner's file read with the final netlist, without a warning, and
        every net with a load annotated.
-          - all three clean; 319 outputs that drive nothing have no net
+     - all three clean; 319 outputs that drive nothing have no net
 
 The slow model reads up to 15.82 ps pessimistic on the register port's
 address (``cfg_addr[4]`` hold: 17.1 ps in the flat block, 1.3 ps in the
@@ -724,6 +724,11 @@ conditions.
 Release 1.2: power recovery
 ---------------------------
 
+Release 1.2 is signed off under the sign-off's release bars on the layout
+that ``make`` builds at commit ccfaebc: SIGNOFF PASS, with the figures of
+this guide (run record *Release 1.2 layout*). Take its views from ``make
+views`` at the release commit.
+
 Release 1.2 has the function of release 1.1, cycle for cycle at every port
 in RTL simulation, with clock gates on the eight lane buffer macros and on
 3,607 flip-flops of the mapper, gearbox, lane buffer, configuration copies
@@ -804,7 +809,7 @@ What you should know before you use release 1.2:
 - The slow timing model reads the hold check of ``cfg_addr[4]`` 15.8 ps
   more pessimistic than the flat block, beyond the 15 ps that the views'
   check allows; the model errs on the safe side.
-- Release 1.2 has not been released yet: it is signed off on its layout,
-  but its sign-off under the release bars and the clean-checkout run are
-  still open, and the sign-off's DRC deck has judged 222 of the 232 windows
-  of its layout, all clean (README).
+- The sign-off's DRC deck has judged every one of the 232 windows of the
+  release 1.2 layout, over its default draw and 19 further seeds, all clean
+  (run record *Release 1.2 layout*). Your chip's DRC should still run over
+  the whole macro.

@@ -218,6 +218,16 @@ that decided something is in the file named in the last column.
      - 0
      - as release-1.2-layout
      - 0
-          - 0 in 232 windows
+     - 0 in 232 windows
+     - 7,705
+     - release_1_2_layout.rst
+   * - release-1.2-release
+     - 97744cf
+     - the kept layout of ccfaebc, whole sign-off under the release bars: SIGNOFF PASS (31 passed; record 96 of 96)
+     - +99.0 (all clocks)
+     - 0
+     - +9.9
+     - 0
+     - 0
      - 7,705
      - release_1_2_layout.rst

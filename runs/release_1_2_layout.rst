@@ -280,14 +280,44 @@ none and passed too. ``make check-drc-windows`` on the kept layout:
    drc_windows: drc_seed1698: drc pass, 47 windows, 4 new, 232 checked so far
    drc_windows: PASS: all 232 windows checked by 20 draws
 
+Sign-off under the release bars
+===============================
+
+``signoff run signoff/davangere_map.toml --release --out
+build/signoff_release -j 12`` on the kept layout (the layout that ``make``
+builds at ccfaebc, final DEF ad8f65bbd6bb...), started at commit 97744cf,
+took 47 minutes (run release-1.2-release). Excerpt of its output:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 261 s
+   PASS  coverage     3 of 3 items passed, 279 s
+   PASS  slack        36 of 36 items passed, 369 s
+   PASS  lvs          7 of 7 items passed, 474 s
+   PASS  drc          3 of 3 items passed, 1833 s
+   PASS  power        8 of 8 items passed, 2003 s
+   PASS  ir           2 of 2 items passed, 2138 s
+   PASS  gatesim      24 of 24 items passed, 2350 s
+   PASS  mutants      2 of 2 items passed, 2526 s
+           note: survivor 12 (all): rtl/clock_gate.sv:15: u_lane0.u_buffer.u_block_gate.test_enable stuck at 1 at pin SE of u_lane2.u_mapper.u_step_gate.u_icg
+           note: survivor 13 (all): rtl/sram_256x34.sv:24: u_lane0.u_buffer.sram_write stuck at 1 at pin we_in of u_lane0.u_buffer.u_sram_high.u_macro
+           note: survivor 14 (all): rtl/config_receiver.sv:46: u_lane2.u_otn_config.seen inverted in 'request_sync != seen', in the logic of u_lane2.u_otn_config.configuration
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       96 of 96 items passed, 0 s
+   SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna, levels, faults
+
+Its figures are those of the run with ``--record``: setup +98.983 ps (func,
+SS), hold +9.898 ps (FF), power 31.149 mW (22.383 mW in the macros), 249.99
+blocks per 1,000 cycles, coverage 99.695% of lines and 98.96% of branches,
+mutants 27 of 30 and 19 of 20 (survivors 12, 13, 14 and 106, as in section
+The kept layout). The twelve runs took 83 s in all.
+
 What was not run or is open
 ===========================
 
-- A sign-off under the release bars on the kept layout was started and
-  stopped after eleven checks, all passed, to give the DRC draws the
-  machine; it is no result.
-- The sign-off under the release bars and ``make signoff`` from a clean
-  checkout have not been run on release 1.2.
+- ``make signoff`` from a clean checkout of the release commit has not been
+  run yet.
 - The slow Liberty model's hold check on ``cfg_addr[4]`` is beyond the view
   check's bound, as above.
 

@@ -22,8 +22,9 @@ Release 1.1 figures are those of `make signoff` from a clean checkout of
 commit 2f9c35a (run record *Release 1.1 sign-off*). Release 1.2 figures were
 measured on the layout that `make` builds at commit ccfaebc, by the whole
 sign-off with `--record` (SIGNOFF PASS davangere_map: 30 passed, figures in
-`runs/signoff.csv`) and the project's own checks on that layout (run record
-*Release 1.2 layout*). Figures that rest on the SRAM's typical-only timing
+`runs/signoff.csv`), the same layout's sign-off under the release bars
+(SIGNOFF PASS, 31 passed, the same figures) and the project's own checks on
+that layout (run record *Release 1.2 layout*). Figures that rest on the SRAM's typical-only timing
 view, on its Liberty power or on the specification's 2 mW per macro are
 estimates.
 
@@ -73,77 +74,66 @@ The outline, frozen at RTL freeze: die 286.308 x 76.680 um, core
 
 ## Status
 
-Release 1.0 (commit 798ef89) and release 1.1 (commit 2f9c35a) are **signed
-off**. `make release-1.1` rebuilds and signs off both from release 1.1's
-commit; at commit 548bbdd it rebuilt release 1.0's and release 1.1's final
-DEFs to the same files as the releases' (SHA-256 7a4ca2c8e6f6... and
-d35dded4ead6...) and ended `SIGNOFF PASS davangere_map: 29 passed; not
-applicable: lock, frozen, antenna, levels, faults` and `SIGNOFF PASS
-davangere_map_eco: 30 passed; not applicable: lock, antenna, levels,
-faults`, with every own check and view check of both layouts passing. The
-lock check reads not applicable because the exported tree has no locked
-copy beside it. The command's own exit status was lost: its outer make was
-stopped by mistake while the ECO's sign-off ran, and every part ran to its
-end regardless.
+Release 1.0 (commit 798ef89), release 1.1 (commit 2f9c35a) and release 1.2
+(the commit that adds this paragraph) are **signed off**.
 
-Release 1.2, power recovery by clock gating, is **laid out and signed off
-with `--record`, but not released**: its sign-off under the release bars and
-the clean-checkout run have not been made yet.
+Release 1.2, power recovery by clock gating, was signed off under the
+release bars on the layout that `make` builds at commit ccfaebc:
+`signoff run signoff/davangere_map.toml --release` ended `SIGNOFF PASS
+davangere_map: 31 passed; not applicable: antenna, levels, faults`, with
+record 96 of 96 against `runs/signoff.csv`, power 31.149 mW against the goal
+of 35.0 mW, setup +99.0 ps and hold +9.9 ps (run record *Release 1.2
+layout*). `make signoff` from a clean checkout of the release commit beside
+the locked copy has not been run yet.
+
+`make release-1.1` rebuilds and signs off releases 1.0 and 1.1 from release
+1.1's commit; at commit 548bbdd it rebuilt both final DEFs to the releases'
+files (SHA-256 7a4ca2c8e6f6... and d35dded4ead6...) and ended `SIGNOFF PASS
+davangere_map: 29 passed; not applicable: lock, frozen, antenna, levels,
+faults` and `SIGNOFF PASS davangere_map_eco: 30 passed; not applicable:
+lock, antenna, levels, faults`, with every own and view check passing. The
+lock check reads not applicable because the exported tree has no locked copy
+beside it. That command's own exit status was lost (its outer make was
+stopped by mistake while the ECO's sign-off ran; every part ran to its end).
 
 Closed for release 1.2:
-- Release 1.1's RTL and testbench folded into `rtl/` and `tb/`, byte for
-  byte the patched copies; the testbench is locked and `signoff lock`
-  passes; the ECO machinery has left the head.
+- Release 1.1's RTL and testbench folded into `rtl/` and `tb/`; the
+  testbench is locked and `signoff lock` passes; the ECO machinery has left
+  the head.
 - The power analysis of release 1.1 by part, unit, lane and register group
-  (run record *Power of release 1.1*), which is the reason for the RTL
-  change.
+  (run record *Power of release 1.1*), the reason for the RTL change.
 - Clock gates on the eight macros and on 3,607 flip-flops in 30 gates
   (*Davangere-MAP specification*, section Power); the interface states that
-  nothing at the ports changes; the plan's findings P1 to P5 and eleven
-  findings of a reading of the changed documents by someone who had not
-  written them, each with its fix and test (*Davangere-MAP design
-  review*).
-- The locked testbench passes unchanged on the gated RTL, and a clock gate
+  nothing at the ports changes; findings P1 to P5 and eleven findings of an
+  independent reading of the changed documents, each with its fix and test
+  (*Davangere-MAP design review*).
+- The locked testbench passes unchanged on the gated RTL; the clock gate
   assertion bench beside it checks every gated register against release
   1.1's next-state logic in every cycle of its twelve runs (`make
-  gating-bench`), and fails on each of nine faulty RTL copies, mutants 14
-  and 106 of the default draw among them (`make fault-gating-bench`).
-- The layout from synthesis in the frozen outline with release 1.1's pins:
-  the gates placed at the centre of their sinks, the SRAM gates at their
-    macros with the -60 ps offset built above them, and every target of the
-  table above met on it, DRC of all 232 windows included (the default draw
-  and the 19 seeds of `DRC_SEEDS`, all clean; `make check-drc-windows`
-  passes).
-- The layout's whole sign-off with `--record`: `SIGNOFF PASS davangere_map:
-  30 passed; not applicable: antenna, levels, faults, record`, power
-  31.15 mW against the goal of 35.0 mW; the project's own checks and the
-  hand-off views of the layout, each check failing on its bad input (run
-  record *Release 1.2 layout*).
+  gating-bench`) and fails on each of nine faulty RTL copies (`make
+  fault-gating-bench`).
+- The layout from synthesis in the frozen outline with release 1.1's pins,
+  every target of the table above met on it, DRC of all 232 windows included
+  (the default draw and the 19 seeds of `DRC_SEEDS`, all clean).
+- The sign-off with `--record` and under the release bars, and the
+  integration notes' figures and release notes for release 1.2.
 
 Open:
-- Release 1.2's sign-off under the release bars (`signoff run
-  signoff/davangere_map.toml --release`) and `make signoff` from a clean
-  checkout of the release commit have not been run, so release 1.2 is not
-  marked.
-
+- `make signoff` from a clean checkout of the release commit.
 - No tool proof of release 1.2 against release 1.1's RTL: `make
-  equiv-release` gives no answer, because from an arbitrary start state a
-  closed gate can hold a value that release 1.1 would replace; a job from
-  reset had not decided after 30 minutes. The registers whose equality rests
-  on a held constant rest on the assertion bench alone (*Davangere-MAP
-  specification*, section Checks of release 1.2).
-- The sign-off's mutant check cannot run the assertion bench (it simulates
-  a flattened design that no checker can bind to), so mutants 14 and 106
-  stay survivors there (27 of 30 and 19 of 20, above the bars); the bench
-  catches both made in every lane or receiver.
+  equiv-release` gives no answer. From an arbitrary start state a closed
+  gate can hold a value that release 1.1 would replace; with the resets
+  named and held for six cycles the search found no relation between the
+  registers within an hour. The gated registers rest on the assertion bench
+  (*Davangere-MAP specification*, section Checks of release 1.2).
+- The sign-off's mutant check cannot run the assertion bench, so mutants 14
+  and 106 stay survivors there (27 of 30 and 19 of 20, above the bars); the
+  bench catches both made in every lane or receiver.
 - No check applies a scan capture with a new gate's enable forced low.
-- The slow Liberty view of the release 1.2 layout reads the hold check of
-  `cfg_addr[4]` 15.82 ps more pessimistic than the flat block, beyond the
-  15.0 ps that the views' own check allows (`make views` fails on it); the
-  integration notes' table of layout figures still gives release 1.0's
-  layout.
-- The twelve runs take 85 s together beside other work, against the
-  sign-off's guide of 40 s; the gate-level check took 2,659 s in the sign-off of the kept layout.
+- The slow Liberty view reads the hold check of `cfg_addr[4]` 15.82 ps more
+  pessimistic than the flat block, beyond the 15.0 ps that the views' own
+  check allows (`make views` fails on it; the model errs on the safe side).
+- The twelve runs take 83 s together against the sign-off's guide of 40 s.
 - From before: mutants 26 and 91 of the seed-2 draw, argued equivalent at
   the ports without a tool; mutant 0 of seed 2 caught by chance in about one
   frame in 650.
