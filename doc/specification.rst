@@ -2656,7 +2656,11 @@ not reach the gates. With ``test_mode`` held low as well, as the functional
 mode holds it (commit c5d4dfa), it gave no answer: the designs differ from
 some start state, and no difference was found after a reset. A job that
 started both designs from the six resets held low for six cycles had not
-decided after 30 minutes and was stopped. ``make equiv-release`` therefore
+decided after 30 minutes and was stopped. A copy of the job of ``make
+equiv-release`` with the same six resets named and held for six cycles,
+run by hand (commit 81a4664, three threads), spent its budget of an hour and ended without an answer: it found
+no relation between the registers, and left 47,878 compare points
+undecided. ``make equiv-release`` therefore
 ends without a proof, and the proof is unmet. Continuous integration does
 not run it.
 
@@ -2686,9 +2690,10 @@ unchanged, unless the row names another run.
    * - sign-off mutants (default draw)
      - 27 of 30 over all modules and 19 of 20 in control logic, one of each
        proved equivalent. Survivors 12, 13, 14 and 106 are answered below
-   * - ``make equiv-release`` (commits b3bb1e8 and c5d4dfa)
+      * - ``make equiv-release`` (commits b3bb1e8, c5d4dfa and 81a4664)
      - no proof: refuted from a start in test mode, then no answer with
-       ``test_mode`` held low, as above
+       ``test_mode`` held low, and no answer within an hour with the resets
+       named, as above
    * - clock-gate assertion bench (``make gating-bench
        fault-gating-bench``)
      - all twelve runs pass with 38 gates checked and no miss; each of the
