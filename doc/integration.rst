@@ -617,8 +617,13 @@ views run.
 
 The slow model reads up to 15.82 ps pessimistic on the register port's
 address (``cfg_addr[4]`` hold: 17.1 ps in the flat block, 1.3 ps in the
-model), because it holds one table per port and clock for all the registers
-behind the port. The check allows 15 ps of pessimism and 1 ps of optimism,
+model). In the flat block both edges of ``cfg_addr[4]`` reach the same
+register, ``cfg_ack``, with 18.0 ps (rising) and 17.1 ps (falling) of hold
+slack, the falling edge through one more inverter. The model's hold table for
+the rising edge lies about 15 ps above its table for the falling edge
+(-9.3 against -24.0 ps at the smallest slews), so the model writer's table
+for that edge, not the block, sets the figure; it holds one table per port
+and clock for all the registers behind the port. The check allows 15 ps of pessimism and 1 ps of optimism,
 so ``make views`` fails on this one port; the model errs on the safe side,
 and a hold check that you time on ``cfg_addr`` through it may read up to
 16 ps less slack than the block has. Release 1.0's model was at most
