@@ -222,7 +222,7 @@ RESET_MIN_NS = 200
 .PHONY: checks check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
   check-lane-latency check-scan-shift check-four-state
 checks: check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
-  check-lane-latency check-scan-shift check-four-state
+  check-lane-latency check-scan-shift check-four-state check-scan-capture
 
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)
@@ -265,6 +265,27 @@ check-scan-shift:
 	    --work $$(readlink -f $(CHECK_DIR))/scan_shift/$$(basename $$netlist .v) --sim '$(GATE_SIM_CMD)' || exit 1; \
 	done
 
+# Scan capture through the clock gates on the final netlist (design review R4):
+# every gated flip-flop captures as its gate's enable says, and an enable
+# forced low changes captured bits behind every gate on scan_en
+SCAN_CAPTURE_PATTERNS ?= 8
+SCAN_CAPTURE_NETLIST ?= $(B)/final/final.v
+TEST_MODE_GATES = '\.u_fifo\.gen_entry\['
+SCAN_CAPTURE = $(PYTHON) checks/scan_capture.py --chains $(B)/scan_stitch/scan_chains.txt $(SIM_INPUTS) \
+  --patterns $(SCAN_CAPTURE_PATTERNS) --test-mode-gates $(TEST_MODE_GATES) --sim '$(GATE_SIM_CMD)'
+.PHONY: check-scan-capture fault-scan-capture
+check-scan-capture:
+	@mkdir -p $(CHECK_DIR)
+	$(SCAN_CAPTURE) --netlist $(SCAN_CAPTURE_NETLIST) --work $$(readlink -f $(CHECK_DIR))/scan_capture
+
+fault-scan-capture:
+	$(call edited,tests/cases/scan_capture/enable_stuck_low.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/enable_stuck_low.v)
+	$(call expect_failure,scan_capture_enable,tests/cases/scan_capture/enable_stuck_low.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/enable_stuck_low.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	$(call edited,tests/cases/scan_capture/test_enable_on_test_mode.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/test_enable_on_test_mode.v)
+	$(call expect_failure,scan_capture_test_enable,tests/cases/scan_capture/test_enable_on_test_mode.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/test_enable_on_test_mode.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+
 check-four-state:
 	@mkdir -p $(CHECK_DIR)
 	for netlist in $(STATE_NETLISTS); do \
@@ -295,8 +316,8 @@ check-faults: own-check-faults-placed
 own-check-faults: own-check-faults-placed own-check-faults-routed
 own-check-faults-placed: fault-utilization fault-lane-latency fault-scan-shift fault-four-state
 	@echo "utilization, lane_latency, scan_shift and four_state failed on their bad inputs, as they must"
-own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fault-vt-share fault-drc-windows
-	@echo "clock_tree, clock_slew, hold_buffers, vt_share and drc_windows failed on their bad inputs, as they must"
+own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fault-vt-share fault-drc-windows fault-scan-capture
+	@echo "clock_tree, clock_slew, hold_buffers, vt_share, drc_windows and scan_capture failed on their bad inputs, as they must"
 
 fault-clock-tree:
 	@mkdir -p $(CHECK_FAULTS)

@@ -433,7 +433,11 @@ specification*, section Power, unless the row says otherwise.
      - The new gates take ``scan_en`` at their test enable: open in shift,
        on their enables in capture.
      - The scan-shift simulation through every chain on the stitched and
-       final netlists.
+       final netlists, and the scan capture check on the final netlist
+       (``make check-scan-capture``): every flip-flop behind a gate captures
+       as the gate's enable says, and an enable forced low changes captured
+       bits behind each of the 30 gates on ``scan_en`` in eight random loads.
+       The eight SRAM gates are not judged by it.
    * - R5. The clk_rx configuration gate had no stated place in the clk_rx
        tree.
      - A gate left on the tree builder's tree comes out about 55 ps late and

@@ -2698,6 +2698,19 @@ unchanged, unless the row names another run.
        fault-gating-bench``)
      - all twelve runs pass with 38 gates checked and no miss; each of the
        nine faulty RTL copies fails for its stated reason
+   * - scan capture through the gates on the final netlist of the release
+       1.2 layout (``make check-scan-capture fault-scan-capture``, run on
+       the layout of ccfaebc when the check was added)
+     - eight random loads, each captured twice with ``scan_en`` low and
+       ``test_mode`` high, once as built and once with the enable of every
+       gate on ``scan_en`` forced low: all 7,959 flip-flops behind the 94
+       register gates captured as their gate's enable said, with no unknown
+       enable, and the forced enable changed captured bits behind each of
+       the 30 gates on ``scan_en`` (36 to 771 bits a gate). The 64 FIFO
+       entry gates take ``test_mode`` and are open in capture. The eight
+       SRAM gates clock only their macros and are not judged. It fails on a
+       gate with its enable tied low and on a gate with ``test_mode`` at its
+       test enable
 
 .. list-table::
    :header-rows: 1

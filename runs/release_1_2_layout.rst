@@ -313,6 +313,37 @@ blocks per 1,000 cycles, coverage 99.695% of lines and 98.96% of branches,
 mutants 27 of 30 and 19 of 20 (survivors 12, 13, 14 and 106, as in section
 The kept layout). The twelve runs took 83 s in all.
 
+Scan capture through the gates
+==============================
+
+The command of ``make check-scan-capture`` (checks/scan_capture.py, added after the release
+run) was run on the final netlist of the kept layout with three simulator
+threads, beside the clean-checkout run, and took 11 minutes. It loads the
+chains with eight random patterns and captures each twice with ``scan_en``
+low and ``test_mode`` high: once as built, and once with the enable of every
+gate on ``scan_en`` forced low. Excerpt (lane 0 and the south port):
+
+.. code-block:: text
+
+   scan_capture: not judged: u_lane0.u_buffer.u_sram_high.u_clock_gate clocks only u_lane0.u_buffer.u_sram_high.u_macro, test enable scan_en
+   scan_capture: 94 register gates, 7959 flip-flops, 8 random loads captured twice each, seed 1
+   scan_capture: summary captures 16 flops_checked 127344 unknown 0 errors 0
+   scan_capture: gate 0 u_calendar.u_port_high_gate.u_icg: open for 96 flip-flop captures, enable forced low changed 46 captured bits: seen
+   scan_capture: gate 1 u_calendar.u_port_low_gate.u_icg: open for 102 flip-flop captures, enable forced low changed 45 captured bits: seen
+   scan_capture: gate 2 u_lane0.u_buffer.u_block_gate.u_icg: open for 462 flip-flop captures, enable forced low changed 159 captured bits: seen
+   scan_capture: gate 3 u_lane0.u_fifo.gen_entry[0].u_gate.u_icg: test enable test_mode, open in capture for 544 flip-flop captures, not forced
+   scan_capture: gate 19 u_lane0.u_gearbox.u_pack_gate.u_icg: open for 1856 flip-flop captures, enable forced low changed 771 captured bits: seen
+   scan_capture: gate 20 u_lane0.u_mapper.u_frame_gate.u_icg: open for 1384 flip-flop captures, enable forced low changed 444 captured bits: seen
+   scan_capture: gate 21 u_lane0.u_mapper.u_slot_gate.u_icg: open for 880 flip-flop captures, enable forced low changed 266 captured bits: seen
+   scan_capture: gate 22 u_lane0.u_mapper.u_step_gate.u_icg: open for 1936 flip-flop captures, enable forced low changed 296 captured bits: seen
+   scan_capture: gate 23 u_lane0.u_otn_config.u_config_gate.u_icg: open for 190 flip-flop captures, enable forced low changed 81 captured bits: seen
+   scan_capture: gate 24 u_lane0.u_rx_config.u_config_gate.u_icg: open for 96 flip-flop captures, enable forced low changed 34 captured bits: seen
+   scan_capture: PASS: every flip-flop behind the 94 register gates captured as its gate's enable says, and an enable forced low changed captured bits behind each of the 30 gates on scan_en
+
+``make fault-scan-capture`` failed, as it must, on the netlist with the
+enable of lane 0's gearbox gate tied low (``NOT SEEN``) and on the netlist
+with lane 0's block gate on ``test_mode`` (design review R4).
+
 What was not run or is open
 ===========================
 

@@ -117,6 +117,12 @@ Closed for release 1.2:
   (the default draw and the 19 seeds of `DRC_SEEDS`, all clean).
 - The sign-off with `--record` and under the release bars, and the
   integration notes' figures and release notes for release 1.2.
+- Scan capture through the gates on the final netlist (`make
+  check-scan-capture`, design review R4): every flip-flop behind the 94
+  register gates captures as its gate's enable says, and an enable forced
+  low changes captured bits behind each of the 30 gates on `scan_en` in
+  eight random loads; the eight SRAM gates clock only their macros and are
+  not judged by it.
 
 Open:
 - `make signoff` from a clean checkout of the release commit.
@@ -129,7 +135,6 @@ Open:
 - The sign-off's mutant check cannot run the assertion bench, so mutants 14
   and 106 stay survivors there (27 of 30 and 19 of 20, above the bars); the
   bench catches both made in every lane or receiver.
-- No check applies a scan capture with a new gate's enable forced low.
 - The slow Liberty view reads the hold check of `cfg_addr[4]` 15.82 ps more
   pessimistic than the flat block, beyond the 15.0 ps that the views' own
   check allows (`make views` fails on it; the model errs on the safe side).
@@ -160,6 +165,7 @@ command that names them lives in `tools/`.
 | `make views` | the hand-off views in `build/davangere_map/views/` and their read-back checks (`make fault-views` shows each check failing on a bad input) |
 | `make ir-levels` | a diagnosis of where the static drop is spent, by metal and via level |
 | `make equiv` | equivalence of the last placed netlist with the RTL |
+| `make check-scan-capture`, `make fault-scan-capture` | scan capture through the clock gates on the final netlist: eight random loads captured as built and with every `scan_en` gate's enable forced low (about 11 minutes beside other work), and the two bad netlists that it must fail |
 | `make check-placed`, `make check-faults` | the placed design against the floorplan and scan targets, and each own check on its bad inputs |
 | `make drc-windows` | the sign-off's DRC deck on the final layout once for each seed of `DRC_SEEDS`, then the check that the draws hold every window (about 13 minutes a draw at `-j 4`) |
 | `make signoff` | rebuilds the level to GDS, runs the whole sign-off in both modes, the project's own checks with their bad inputs and the hand-off views; pin the thread count (`THREADS=8`) to repeat a layout exactly |
