@@ -729,10 +729,13 @@ conditions.
 Release 1.2: power recovery
 ---------------------------
 
-Release 1.2 is signed off under the sign-off's release bars on the layout
-that ``make`` builds at commit ccfaebc: SIGNOFF PASS, with the figures of
-this guide (run record *Release 1.2 layout*). Take its views from ``make
-views`` at the release commit.
+Release 1.2 is commit 23d3a48. Built from a clean checkout of that commit,
+``make signoff`` under the sign-off's release bars rebuilt the layout of
+commit ccfaebc to the same final DEF and ended SIGNOFF PASS with the figures
+of this guide, and the own checks and the views' read-back checks passed in
+the same command but the slow model's hold check on ``cfg_addr[4]`` (section
+Read-back checks; run record *Release 1.2 layout*). Take its views from
+``make views`` at that commit.
 
 Release 1.2 has the function of release 1.1, cycle for cycle at every port
 in RTL simulation, with clock gates on the eight lane buffer macros and on

@@ -231,3 +231,13 @@ that decided something is in the file named in the last column.
      - 0
      - 7,705
      - release_1_2_layout.rst
+   * - release-1.2-clean
+     - 23d3a48
+     - make signoff from a clean checkout of the release commit, under the release bars: the same final DEF, SIGNOFF PASS (31 passed), the same figures; own checks pass; views pass but the slow model's cfg_addr[4] hold check
+     - +99.0 (all clocks)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,705
+     - release_1_2_layout.rst

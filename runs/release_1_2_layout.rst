@@ -313,6 +313,46 @@ blocks per 1,000 cycles, coverage 99.695% of lines and 98.96% of branches,
 mutants 27 of 30 and 19 of 20 (survivors 12, 13, 14 and 106, as in section
 The kept layout). The twelve runs took 83 s in all.
 
+Clean-checkout run of the release commit
+========================================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` in a fresh
+clone of the release commit 23d3a48, beside the locked copy of the limits
+and testbench, with an empty build folder (run release-1.2-clean). It took
+62 minutes: synthesis and the layout to GDS in 4, the sign-off under the
+release bars in 41, the own checks with their bad inputs and the views with
+their read-back checks in the rest.
+
+- The final DEF is the kept layout's file (SHA-256 ad8f65bbd6bb...), and the
+  three timing models are byte for byte those of the kept layout's views
+  run.
+- The sign-off's verdicts are those of the release run check by check, and
+  its 364 figures the same but the simulators' run time (69.1 s against
+  83.4 s):
+
+  .. code-block:: text
+
+     PASS  lock         3 of 3 items passed, 0 s
+     PASS  frozen       4 of 4 items passed, 176 s
+     PASS  drc          3 of 3 items passed, 1406 s
+     PASS  mutants      2 of 2 items passed, 1911 s
+     PASS  record       96 of 96 items passed, 0 s
+     SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna, levels, faults
+
+- Every own check passed with the figures of section The kept layout
+  (clock tree: clk_otn 182.7 to 264.4 ps at SS, skew 47.1 ps; hold buffers
+  0.92%; SLVT 0.38%; scan shift and four-state on both netlists), and every
+  own check and view check failed on its bad input, as it must.
+- The views were written and read back; every read-back check passed but
+  the slow Liberty model's, which reads the hold check of ``cfg_addr[4]``
+  15.82 ps pessimistic (block 17.116 ps, model 1.300 ps), as on the kept
+  layout. The command therefore ended ``make signoff: a part failed`` with
+  exit status 2, for that check alone.
+
+The scan capture check was added after the release commit and is not part
+of this run; it ran on the same final netlist (section Scan capture through
+the gates).
+
 Scan capture through the gates
 ==============================
 
@@ -347,8 +387,6 @@ with lane 0's block gate on ``test_mode`` (design review R4).
 What was not run or is open
 ===========================
 
-- ``make signoff`` from a clean checkout of the release commit has not been
-  run yet.
 - The slow Liberty model's hold check on ``cfg_addr[4]`` is beyond the view
   check's bound, as above.
 

@@ -20,7 +20,8 @@ design review*). Run records are in `runs/`.
 
 Release 1.1 figures are those of `make signoff` from a clean checkout of
 commit 2f9c35a (run record *Release 1.1 sign-off*). Release 1.2 figures were
-measured on the layout that `make` builds at commit ccfaebc, by the whole
+measured on the layout that `make` builds at commit ccfaebc and at the
+release commit 23d3a48 (the same final DEF), by the whole
 sign-off with `--record` (SIGNOFF PASS davangere_map: 30 passed, figures in
 `runs/signoff.csv`), the same layout's sign-off under the release bars
 (SIGNOFF PASS, 31 passed, the same figures) and the project's own checks on
@@ -75,7 +76,7 @@ The outline, frozen at RTL freeze: die 286.308 x 76.680 um, core
 ## Status
 
 Release 1.0 (commit 798ef89), release 1.1 (commit 2f9c35a) and release 1.2
-(the commit that adds this paragraph) are **signed off**.
+(commit 23d3a48) are **signed off**.
 
 Release 1.2, power recovery by clock gating, was signed off under the
 release bars on the layout that `make` builds at commit ccfaebc:
@@ -83,8 +84,14 @@ release bars on the layout that `make` builds at commit ccfaebc:
 davangere_map: 31 passed; not applicable: antenna, levels, faults`, with
 record 96 of 96 against `runs/signoff.csv`, power 31.149 mW against the goal
 of 35.0 mW, setup +99.0 ps and hold +9.9 ps (run record *Release 1.2
-layout*). `make signoff` from a clean checkout of the release commit beside
-the locked copy has not been run yet.
+layout*). `make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`
+from a clean checkout of the release commit 23d3a48 beside the locked copy
+rebuilt the same final DEF (SHA-256 ad8f65bbd6bb...) in 62 minutes and
+ended `SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna,
+levels, faults`, with every verdict and figure as above but the simulators'
+run time; every own check passed and failed on its bad input, and the views
+passed their read-back checks but for the slow model's hold check on
+`cfg_addr[4]` (below), for which the command ended with exit status 2.
 
 `make release-1.1` rebuilds and signs off releases 1.0 and 1.1 from release
 1.1's commit; at commit 548bbdd it rebuilt both final DEFs to the releases'
@@ -125,7 +132,6 @@ Closed for release 1.2:
   not judged by it.
 
 Open:
-- `make signoff` from a clean checkout of the release commit.
 - No tool proof of release 1.2 against release 1.1's RTL: `make
   equiv-release` gives no answer. From an arbitrary start state a closed
   gate can hold a value that release 1.1 would replace; with the resets
