@@ -2660,7 +2660,14 @@ decided after 30 minutes and was stopped. A copy of the job of ``make
 equiv-release`` with the same six resets named and held for six cycles,
 run by hand (commit 81a4664, three threads), spent its budget of an hour and ended without an answer: it found
 no relation between the registers, and left 47,878 compare points
-undecided. ``make equiv-release`` therefore
+undecided. A job on the gearbox alone, its release 1.2 netlist synthesized
+by itself against release 1.1's gearbox RTL with ``scan_en`` held low and
+both designs started by three cycles of reset (run by hand at commit
+488a52e; its files are not committed), ended not equivalent without a
+trace: it found no run in which the designs part, and named the late copy
+``emit_last``, which has no partner in release 1.1, as the register whose
+relation it could not find. The gearbox's registers rest on the assertion
+bench as above. ``make equiv-release`` therefore
 ends without a proof, and the proof is unmet. Continuous integration does
 not run it.
 
