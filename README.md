@@ -136,7 +136,8 @@ Open:
   equiv-release` gives no answer. From an arbitrary start state a closed
   gate can hold a value that release 1.1 would replace; with the resets
   named and held for six cycles the search found no relation between the
-  registers within an hour. The gated registers rest on the assertion bench
+  registers within an hour, and a job on the gearbox alone from reset found
+  none for its late copy `emit_last`. The gated registers rest on the assertion bench
   (*Davangere-MAP specification*, section Checks of release 1.2).
 - The sign-off's mutant check cannot run the assertion bench, so mutants 14
   and 106 stay survivors there (27 of 30 and 19 of 20, above the bars); the
