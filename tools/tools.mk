@@ -134,6 +134,59 @@ equiv-release: $(SYNTH_DIR)/synth.v
 	  --equiv-cmd '$(EQUIV_CMD)' \
 	  --work $(EQUIV_RELEASE_DIR)/run
 
+# Equivalence of each unit that release 1.2 changed with release 1.1's unit,
+# from the unit's reset, the clock gates taken as enables. Each unit is
+# synthesized alone by tools/synth.tcl. The SRAM clock gates of the lane
+# buffer are wired through, as in equiv-release.
+EQUIV_UNITS_DIR ?= $(BUILD_DIR)/equiv_units
+EQUIV_UNITS ?= gearbox gmp_mapper lane_buffer:u_sram_*.u_clock_gate output_calendar \
+  config_receiver_rx config_receiver_otn
+EQUIV_UNITS_ADDED_PORTS ?= gearbox:scan_en,gmp_mapper:scan_en,lane_buffer:scan_en,output_calendar:scan_en,config_receiver:scan_en
+EQUIV_UNITS_RESET_CYCLES ?= 4
+EQUIV_UNITS_WALL_S ?= 1200
+.PHONY: equiv-release-units
+equiv-release-units:
+	rm -rf $(EQUIV_UNITS_DIR)/source
+	mkdir -p $(EQUIV_UNITS_DIR)/source
+	git archive --format=tar $(EQUIV_RELEASE_COMMIT) rtl | tar -x -C $(EQUIV_UNITS_DIR)/source
+	python3 tools/equiv_units.py \
+	  --units '$(EQUIV_UNITS)' \
+	  --new-files '$(RTL_FILES)' \
+	  --old-dir $(EQUIV_UNITS_DIR)/source/rtl \
+	  --extra tools/equiv_unit_wrappers.sv \
+	  --add-port '$(EQUIV_UNITS_ADDED_PORTS)' \
+	  --libs '$(SLOW_LIBS)' \
+	  --lefs '$(SLOW_LEFS)' \
+	  --rc $(PLATFORM_DIR)/setRC.tcl \
+	  --reset-cycles $(EQUIV_UNITS_RESET_CYCLES) \
+	  --hold 'scan_en=0' \
+	  --wall $(EQUIV_UNITS_WALL_S) \
+	  --threads $(TOOL_THREADS) \
+	  --template tools/equiv_unit.yaml.in --own-template tools/equiv.yaml.in \
+	  --synth-cmd 'gatesyn tools/synth.tcl' \
+	  --ref-cmd '$(EQUIV_REF_CMD)' \
+	  --equiv-cmd '$(EQUIV_CMD)' \
+	  --work $(EQUIV_UNITS_DIR)/run
+
+# The unit job on a faulty copy of the current RTL must end not equivalent
+EQUIV_UNITS_CASE = tests/cases/equiv_units/gearbox_late_term_removed.sed
+EQUIV_UNITS_FAULT_DIR = $(EQUIV_UNITS_DIR)/fault
+.PHONY: fault-equiv-release-units
+fault-equiv-release-units:
+	rm -rf $(EQUIV_UNITS_FAULT_DIR)
+	mkdir -p $(EQUIV_UNITS_FAULT_DIR)/rtl $(EQUIV_UNITS_FAULT_DIR)/source
+	cp $(RTL_FILES) $(EQUIV_UNITS_FAULT_DIR)/rtl/
+	$(call edited,$(EQUIV_UNITS_CASE),rtl/gearbox.sv,$(EQUIV_UNITS_FAULT_DIR)/rtl/gearbox.sv)
+	git archive --format=tar $(EQUIV_RELEASE_COMMIT) rtl | tar -x -C $(EQUIV_UNITS_FAULT_DIR)/source
+	$(call expect_failure,equiv_units,$(EQUIV_UNITS_CASE),\
+	  python3 tools/equiv_units.py --units gearbox \
+	  --new-files '$(addprefix $(EQUIV_UNITS_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES)))' \
+	  --old-dir $(EQUIV_UNITS_FAULT_DIR)/source/rtl --add-port gearbox:scan_en \
+	  --libs '$(SLOW_LIBS)' --lefs '$(SLOW_LEFS)' --rc $(PLATFORM_DIR)/setRC.tcl \
+	  --reset-cycles $(EQUIV_UNITS_RESET_CYCLES) --hold 'scan_en=0' --wall $(EQUIV_UNITS_WALL_S) \
+	  --threads $(TOOL_THREADS) --template tools/equiv_unit.yaml.in --own-template tools/equiv.yaml.in --synth-cmd 'gatesyn tools/synth.tcl' \
+	  --ref-cmd '$(EQUIV_REF_CMD)' --equiv-cmd '$(EQUIV_CMD)' --work $(EQUIV_UNITS_FAULT_DIR)/run)
+
 # Check that every team tool is installed, and print its version
 TEAM_TOOLS = gatesyn laypnr poppy eqcheck
 
