@@ -401,10 +401,14 @@ specification*, section Power, unless the row says otherwise.
        register in every cycle of every run, and the synthesized netlist is
        proved against release 1.1's RTL where the equivalence checker can.
      - The clock-gate assertion bench, which also catches mutants 14 and
-       106 made in every lane or receiver. ``make equiv-release``, which
-       ends without a proof on the registers that rest on a held constant.
-       What neither shows is listed in *Davangere-MAP specification*,
-       section Checks of release 1.2, and in the README.
+       106 made in every lane or receiver. ``make equiv-release-units``
+       proves each changed unit, synthesized alone, equal to release 1.1's
+       unit from its reset (SRAM gates wired through) and to the current
+       RTL, and fails on a gearbox without its gate's late term; continuous
+       integration runs it. ``make equiv-release``, on the whole netlist,
+       ends without an answer. What neither shows is listed in
+       *Davangere-MAP specification*, section Checks of release 1.2, and in
+       the README.
    * - R2. The interface promised timing and power that no run had shown.
      - The ports' timing, the power and every layout check of release 1.2
        rested on no run when the documents were read.

@@ -2629,47 +2629,74 @@ every run. The expressions are written from release 1.1's RTL, not taken
 from release 1.2's, so that a fault in the gated RTL is seen. A register
 that departs from release 1.1 fails the run even where no port shows it.
 
-``make equiv-release`` compares the synthesized netlist with release 1.1's
-RTL (``rtl/`` at commit 548bbdd). Each clock gate is read as a load enable
-of the registers behind it, and the eight SRAM gates are wired through,
-because the comparison takes the macros at their clock pins, where a gated
-clock differs by design (section Macro gates gives the argument that no
-register or port can see it). The equivalence checker starts both designs
-from an arbitrary state. From such a state a closed gate can hold a value
-that release 1.1 would replace. The proof therefore cannot show the
-following registers equal, because their equality holds only in the states
-that the design reaches from reset (a constant held behind a closed gate, or
-a late flip-flop that opens the gate):
+``make equiv-release-units`` proves with the equivalence checker each unit
+that release 1.2 changed equal to release 1.1's unit (``rtl/`` at commit
+548bbdd): ``gearbox``, ``gmp_mapper``, ``lane_buffer``, ``output_calendar``
+and ``config_receiver`` with each of the two parameter sets that ``lane``
+gives it. Each unit of the current RTL is synthesized alone by the project's
+synthesis script, without timing constraints, and its netlist goes through
+two jobs:
 
-- the registers that load a constant when idle (``block``,
-  ``parity_error``, ``word``, ``word_data``, ``word_double``,
-  ``word_count``, ``operand`` and the port registers),
-- the registers that follow other registers one cycle late
-  (``accumulator_less``, ``accumulator_more``, ``in_range``), whose
-  equality also rests on ``slot_last`` being 1 after reset,
-- the registers and ports that these feed.
+- against release 1.1's unit, both designs started by four cycles of the
+  unit's reset and then run on any inputs, with ``scan_en`` held low and
+  each clock gate read as the load enable of the registers behind it. The
+  checker pairs the registers itself (registers free): the reference writer
+  numbers release 1.1's registers, so they do not pair by name, and the late
+  copies ``emit_last``, ``read_last`` and ``slot_last`` have no partner. The
+  control rule is on. Release 1.1's units have no ``scan_en`` input, so the
+  exported copy of each gains an unread one, and the two receivers are read
+  through a wrapper that gives them the lane's parameters. The two SRAM
+  gates of ``lane_buffer`` are wired through in this job, because the macros
+  are compared at their pins and a gated macro clock differs there by design;
+- against the current unit's RTL, as ``make equiv`` does for the whole
+  design, with the SRAM gates in place.
 
-Those registers rest on the assertion bench. With the SRAM gates wired
+All twelve jobs ended equivalent, in about a minute at four threads, when
+the target was added on top of commit 18df659 (the RTL of release 1.2);
+continuous integration runs them on every commit. A copy of the gearbox without the late term of its gate ends not
+equivalent in the first job (``make fault-equiv-release-units``). Four reset
+cycles are needed: with one, the job on ``gmp_mapper`` gave no answer within
+20 minutes. Every reset pin stays low for at least 200 ns (section Minimum
+reset length), which holds each changed unit's reset for about 98 cycles of
+``clk_rx`` or 218 of ``clk_otn``, far more than four.
+
+The two RTLs differ only in these units and in ``lane`` and
+``davangere_map``, whose only change connects ``scan_en`` to the units, held
+low in the functional mode. Each changed unit of release 1.2 therefore acts
+as release 1.1's at its ports in every cycle after its reset, and the unchanged
+logic around the units is the same in both, so the block's ports agree cycle
+for cycle after the resets. That composition is argued here and not run by a
+tool, and the unit netlists are synthesized alone, not cut from the
+release's netlist; the release's placed netlist is proved equal to the
+current RTL by ``make equiv``. What the unit jobs leave out rests on other
+checks:
+
+- the eight SRAM gates, wired through: the argument of section Macro gates,
+  the macro gate checkers of the assertion bench, and the four-state runs;
+- the registers behind the gates in the runs of the locked testbench: the
+  assertion bench checks each against release 1.1's next-state expression in
+  every cycle, also where no port shows it.
+
+``make equiv-release`` compares the whole synthesized netlist with release
+1.1's RTL in one job, with the SRAM gates wired through, and gives no answer.
+The checker starts both designs from an arbitrary state, and from such a
+state a closed gate can hold a value that release 1.1 would replace: the
+registers that load a constant when idle (``block``, ``parity_error``,
+``word``, ``word_data``, ``word_double``, ``word_count``, ``operand`` and the
+port registers) and those that follow other registers one cycle late
+(``accumulator_less``, ``accumulator_more``, ``in_range``) are equal only in
+the states that the design reaches from reset. With the SRAM gates wired
 through and only ``scan_en`` held low (commit b3bb1e8), the checker refuted
 ``otn_data[10]`` from a start with ``test_mode`` high, in which the resets do
-not reach the gates. With ``test_mode`` held low as well, as the functional
-mode holds it (commit c5d4dfa), it gave no answer: the designs differ from
-some start state, and no difference was found after a reset. A job that
-started both designs from the six resets held low for six cycles had not
-decided after 30 minutes and was stopped. A copy of the job of ``make
-equiv-release`` with the same six resets named and held for six cycles,
-run by hand (commit 81a4664, three threads), spent its budget of an hour and ended without an answer: it found
-no relation between the registers, and left 47,878 compare points
-undecided. A job on the gearbox alone, its release 1.2 netlist synthesized
-by itself against release 1.1's gearbox RTL with ``scan_en`` held low and
-both designs started by three cycles of reset (run by hand at commit
-488a52e; its files are not committed), ended not equivalent without a
-trace: it found no run in which the designs part, and named the late copy
-``emit_last``, which has no partner in release 1.1, as the register whose
-relation it could not find. The gearbox's registers rest on the assertion
-bench as above. ``make equiv-release`` therefore
-ends without a proof, and the proof is unmet. Continuous integration does
-not run it.
+not reach the gates. With ``test_mode`` held low as well (commit c5d4dfa), it
+gave no answer. A copy of its job with the six resets named and held for six
+cycles, run by hand (commit 81a4664, three threads), spent its hour and left
+47,878 compare points undecided. The same copy started from the resets
+(mode reset, commit 18df659, four threads, 3,000 s budget) used up its search
+at 2,242 s with 5,588 of release 1.1's registers unknown, and a job on one
+whole ``lane`` from its six resets (commit 18df659, four threads) at 1,723 s,
+both without an answer. The whole-design job is not run by continuous
+integration; the unit jobs stand for it as above.
 
 The checks below were run by continuous integration at commit 88131c1, on
 the RTL with the new gates on ``scan_en`` and the locked testbench
@@ -2697,10 +2724,16 @@ unchanged, unless the row names another run.
    * - sign-off mutants (default draw)
      - 27 of 30 over all modules and 19 of 20 in control logic, one of each
        proved equivalent. Survivors 12, 13, 14 and 106 are answered below
-      * - ``make equiv-release`` (commits b3bb1e8, c5d4dfa and 81a4664)
+   * - ``make equiv-release`` (commits b3bb1e8, c5d4dfa, 81a4664 and
+       18df659)
      - no proof: refuted from a start in test mode, then no answer with
        ``test_mode`` held low, and no answer within an hour with the resets
-       named, as above
+       named, nor from the resets, as above
+   * - ``make equiv-release-units fault-equiv-release-units`` (continuous
+       integration)
+     - each of the six changed units equivalent to release 1.1's from four
+       cycles of its reset, and to the current RTL; the gearbox copy without
+       its gate's late term not equivalent
    * - clock-gate assertion bench (``make gating-bench
        fault-gating-bench``)
      - all twelve runs pass with 38 gates checked and no miss; each of the

@@ -130,15 +130,25 @@ Closed for release 1.2:
   low changes captured bits behind each of the 30 gates on `scan_en` in
   eight random loads; the eight SRAM gates clock only their macros and are
   not judged by it.
+- Equivalence with release 1.1 unit by unit (`make equiv-release-units`,
+  run by continuous integration): each of the six units that release 1.2
+  changed (gearbox, GMP mapper, lane buffer, output calendar, both
+  configuration receivers), synthesized alone, is proved equal to release
+  1.1's unit from four cycles of its reset with the clock gates read as
+  enables, and equal to the current RTL; a gearbox without its gate's late
+  term fails (`make fault-equiv-release-units`).
 
 Open:
-- No tool proof of release 1.2 against release 1.1's RTL: `make
-  equiv-release` gives no answer. From an arbitrary start state a closed
-  gate can hold a value that release 1.1 would replace; with the resets
-  named and held for six cycles the search found no relation between the
-  registers within an hour, and a job on the gearbox alone from reset found
-  none for its late copy `emit_last`. The gated registers rest on the assertion bench
-  (*Davangere-MAP specification*, section Checks of release 1.2).
+- No single tool proof of the whole synthesized netlist against release
+  1.1's RTL: `make equiv-release` gives no answer (from an arbitrary start,
+  and from the six resets held for six cycles, where 5,588 of release 1.1's
+  registers stayed unknown after 2,242 s), and neither did one whole lane.
+  What stands for it: each changed unit proved by the equivalence checker
+  (closed above), the composition of the units argued in *Davangere-MAP
+  specification*, section Checks of release 1.2, and `make equiv` for the
+  netlist against the current RTL. The eight SRAM gates are wired through
+  in the unit proofs and rest on the macro gate checkers of the assertion
+  bench and on the argument of section Macro gates.
 - The sign-off's mutant check cannot run the assertion bench, so mutants 14
   and 106 stay survivors there (27 of 30 and 19 of 20, above the bars); the
   bench catches both made in every lane or receiver.
@@ -165,7 +175,7 @@ command that names them lives in `tools/`.
 | Command | What it does |
 |---|---|
 | `signoff run signoff/davangere_map.toml --only lock,design,bench` | the test command: the locked limits, the design description and every testbench run on the RTL |
-| `.ci/run` | what continuous integration runs, in 15 to 20 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
+| `.ci/run` | what continuous integration runs, in 15 to 20 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, equivalence of release 1.2's changed units with release 1.1's and its bad input, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
 | `make synth` | synthesis at the slow corner into `build/davangere_map/synth/` |
 | `make place` | floorplan, scan swap, global placement and scan stitching |
 | `make final` | detailed placement with the clock gates at their sinks, clock trees, routing, the ECO stage and the GDS in `build/davangere_map/final/`; the floorplan keeps release 1.1's outline, macros and pins (`FLOORPLAN_OUTLINE`) |
@@ -178,6 +188,7 @@ command that names them lives in `tools/`.
 | `make signoff` | rebuilds the level to GDS, runs the whole sign-off in both modes, the project's own checks with their bad inputs and the hand-off views; pin the thread count (`THREADS=8`) to repeat a layout exactly |
 | `make gating-bench`, `make fault-gating-bench` | the clock gate assertion bench beside the locked testbench: the twelve runs with every gated register checked against release 1.1's next-state logic in every cycle, and the faulty RTL copies that it must fail (about 2 minutes) |
 | `make equiv-release` | the synthesized netlist against release 1.1's RTL (commit 548bbdd), clock gates as enables; it gives no answer on release 1.2 (Status) |
+| `make equiv-release-units`, `make fault-equiv-release-units` | each unit that release 1.2 changed, synthesized alone, against release 1.1's unit from its reset (clock gates as enables, SRAM gates wired through) and against the current RTL, about a minute; and the faulty gearbox copy that must fail |
 | `make power-parts` | the sign-off's power split by part, unit and lane (`POWER_DIR`, `POWER_NETLIST`); `make load-rates` measures the register groups' load rates on the workload |
 | `make check-frozen-extract` | the committed outline, macros and pins of release 1.1 against a new extract of release 1.1's final DEF (run `make release-1.1` first) |
 | `make release-1.1` | exports release 1.1's commit (2f9c35a) into `build/release_1_1/` and runs its own `make signoff` there, which rebuilds release 1.0 to GDS, applies the lane alarm ECO of release 1.1 to it, and signs off both with their own checks and views; the exported tree has no locked copy of the limits and testbench beside it, so the lock check of both sign-offs reads not applicable. Pass `THREADS` and `SIGNOFF_JOBS` as for `make signoff`. CI does not run it |
