@@ -155,6 +155,8 @@ Open:
 - The slow Liberty view reads the hold check of `cfg_addr[4]` 15.82 ps more
   pessimistic than the flat block, beyond the 15.0 ps that the views' own
   check allows (`make views` fails on it; the model errs on the safe side).
+  It stands as the project's own row `views_liberty` in `signoff/pending`,
+  added after the release run (commit 23d3a48 had no pending file).
 - The twelve runs take 83 s together against the sign-off's guide of 40 s.
 - From before: mutants 26 and 91 of the seed-2 draw, argued equivalent at
   the ports without a tool; mutant 0 of seed 2 caught by chance in about one
