@@ -464,3 +464,4 @@ include checks/power.mk
 
 # Clock gate assertion bench beside the locked testbench
 include tests/gating/gating.mk
+include tests/formal/formal.mk

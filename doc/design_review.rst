@@ -405,7 +405,9 @@ specification*, section Power, unless the row says otherwise.
        proves each changed unit, synthesized alone, equal to release 1.1's
        unit from its reset (SRAM gates wired through) and to the current
        RTL, and fails on a gearbox without its gate's late term; continuous
-       integration runs it. ``make equiv-release``, on the whole netlist,
+       integration runs it. The SRAM gates, which it wires through, rest on
+       the k-induction proof of the lane buffer's read timing (``make
+       check-macro-read``). ``make equiv-release``, on the whole netlist,
        ends without an answer. What neither shows is listed in
        *Davangere-MAP specification*, section Checks of release 1.2, and in
        the README.

@@ -1949,6 +1949,19 @@ the gate, ``rd_out`` keeps the last word read in the other cycles instead.
 The macro has no reset, so its gate takes none, and ``sram_enable`` is 0
 while ``rst_otn_n`` is applied.
 
+``make check-macro-read`` proves the read timing that this rests on for all
+runs from a reset, by k-induction with SymbiYosys on ``lane_buffer``: in
+every cycle in which ``sram_read`` is 1, and the block register can take the
+macros' data, the cycle before had ``sram_enable`` 1 and ``sram_write`` 0,
+so the last macro edge was an enabled read. The clock-gate cells and the
+macros are replaced by stand-ins that pass the clock and give free read data;
+neither reaches the three registers that the property reads. The proof fails
+on a copy whose read register takes the data one cycle early (``make
+fault-macro-read``). That each gated macro receives exactly the edges with
+``ce_in`` high is the gate's function, which the unit equivalence jobs take
+as given for library clock gates and the macro gate checkers of the
+assertion bench check in simulation.
+
 The wrapper instantiates ICGx8DC, and the tree step may resize the gate to
 ICGx6p67DC, ICGx5p33DC or ICGx5 when it realizes the offset (section
 Trees). The macro's clock pin is 25 fF. The gate is placed beside the pin,
@@ -2672,7 +2685,9 @@ current RTL by ``make equiv``. What the unit jobs leave out rests on other
 checks:
 
 - the eight SRAM gates, wired through: the argument of section Macro gates,
-  the macro gate checkers of the assertion bench, and the four-state runs;
+  whose step on the lane buffer's read timing is proved by k-induction
+  (``make check-macro-read``, below), the macro gate checkers of the
+  assertion bench, and the four-state runs;
 - the registers behind the gates in the runs of the locked testbench: the
   assertion bench checks each against release 1.1's next-state expression in
   every cycle, also where no port shows it.
@@ -2729,6 +2744,9 @@ unchanged, unless the row names another run.
      - no proof: refuted from a start in test mode, then no answer with
        ``test_mode`` held low, and no answer within an hour with the resets
        named, nor from the resets, as above
+   * - ``make check-macro-read fault-macro-read`` (continuous integration)
+     - proved by k-induction: every read of the macros' data follows an
+       enabled read edge; the copy with the read one cycle early fails
    * - ``make equiv-release-units fault-equiv-release-units`` (continuous
        integration)
      - each of the six changed units equivalent to release 1.1's from four
