@@ -465,3 +465,24 @@ include checks/power.mk
 # Clock gate assertion bench beside the locked testbench
 include tests/gating/gating.mk
 include tests/formal/formal.mk
+
+# Release 1.1 against the current RTL outside the units that the unit equivalence proves
+RELEASE_DIFF_DIR = $(B)/release_diff
+RELEASE_DIFF_PROVED = gearbox.sv gmp_mapper.sv lane_buffer.sv sram_256x34.sv output_calendar.sv config_receiver.sv
+RELEASE_DIFF_OLD_COMMIT = 548bbdd
+.PHONY: check-release-diff fault-release-diff
+check-release-diff:
+	rm -rf $(RELEASE_DIFF_DIR)/old && mkdir -p $(RELEASE_DIFF_DIR)/old
+	git archive --format=tar $(RELEASE_DIFF_OLD_COMMIT) rtl | tar -x -C $(RELEASE_DIFF_DIR)/old
+	$(PYTHON) checks/release_diff.py --old-dir $(RELEASE_DIFF_DIR)/old/rtl --new-files '$(RTL_FILES)' \
+	  --proved '$(RELEASE_DIFF_PROVED)'
+
+RELEASE_DIFF_CASE = tests/cases/release_diff/lane_sync_stages.sed
+fault-release-diff:
+	rm -rf $(RELEASE_DIFF_DIR)/fault && mkdir -p $(RELEASE_DIFF_DIR)/fault/old $(RELEASE_DIFF_DIR)/fault/rtl
+	git archive --format=tar $(RELEASE_DIFF_OLD_COMMIT) rtl | tar -x -C $(RELEASE_DIFF_DIR)/fault/old
+	cp $(RTL_FILES) $(RELEASE_DIFF_DIR)/fault/rtl/
+	$(call edited,$(RELEASE_DIFF_CASE),rtl/lane.sv,$(RELEASE_DIFF_DIR)/fault/rtl/lane.sv)
+	$(call expect_failure,release_diff,$(RELEASE_DIFF_CASE),\
+	  $(PYTHON) checks/release_diff.py --old-dir $(RELEASE_DIFF_DIR)/fault/old/rtl \
+	  --new-files '$(addprefix $(RELEASE_DIFF_DIR)/fault/rtl/,$(notdir $(RTL_FILES)))' --proved '$(RELEASE_DIFF_PROVED)')

@@ -2675,7 +2675,11 @@ reset length), which holds each changed unit's reset for about 98 cycles of
 
 The two RTLs differ only in these units and in ``lane`` and
 ``davangere_map``, whose only change connects ``scan_en`` to the units, held
-low in the functional mode. Each changed unit of release 1.2 therefore acts
+low in the functional mode. ``make check-release-diff`` checks that premise
+on the files: every RTL file outside the proved units differs from release
+1.1's only by an added ``scan_en`` input and ``.scan_en(scan_en)``
+connections, and it fails on a copy of ``lane`` whose link-state
+synchronizer lost a stage (``make fault-release-diff``). Each changed unit of release 1.2 therefore acts
 as release 1.1's at its ports in every cycle after its reset, and the unchanged
 logic around the units is the same in both, so the block's ports agree cycle
 for cycle after the resets. That composition is argued here and not run by a
@@ -2744,6 +2748,11 @@ unchanged, unless the row names another run.
      - no proof: refuted from a start in test mode, then no answer with
        ``test_mode`` held low, and no answer within an hour with the resets
        named, nor from the resets, as above
+   * - ``make check-release-diff fault-release-diff`` (continuous
+       integration)
+     - the 11 files outside the proved units differ from release 1.1 only
+       by ``scan_en`` (``lane`` 6 lines, ``davangere_map`` 5); the copy with
+       a changed synchronizer fails
    * - ``make check-macro-read fault-macro-read`` (continuous integration)
      - proved by k-induction: every read of the macros' data follows an
        enabled read edge; the copy with the read one cycle early fails

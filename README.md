@@ -136,7 +136,9 @@ Closed for release 1.2:
   configuration receivers), synthesized alone, is proved equal to release
   1.1's unit from four cycles of its reset with the clock gates read as
   enables, and equal to the current RTL; a gearbox without its gate's late
-  term fails (`make fault-equiv-release-units`).
+  term fails (`make fault-equiv-release-units`); every other RTL file differs
+  from release 1.1 only by the `scan_en` input and its connections (`make
+  check-release-diff`, which fails on a changed synchronizer).
 - The lane buffer's read timing under the SRAM gates proved by k-induction
   (`make check-macro-read`, run by continuous integration): the block
   register takes the macros' data only after an enabled read edge, so a
@@ -182,7 +184,7 @@ command that names them lives in `tools/`.
 | Command | What it does |
 |---|---|
 | `signoff run signoff/davangere_map.toml --only lock,design,bench` | the test command: the locked limits, the design description and every testbench run on the RTL |
-| `.ci/run` | what continuous integration runs, in 15 to 20 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, equivalence of release 1.2's changed units with release 1.1's and the proof of the lane buffer's read timing, each with its bad input, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
+| `.ci/run` | what continuous integration runs, in 15 to 20 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, equivalence of release 1.2's changed units with release 1.1's, the check of the files outside them and the proof of the lane buffer's read timing, each with its bad input, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
 | `make synth` | synthesis at the slow corner into `build/davangere_map/synth/` |
 | `make place` | floorplan, scan swap, global placement and scan stitching |
 | `make final` | detailed placement with the clock gates at their sinks, clock trees, routing, the ECO stage and the GDS in `build/davangere_map/final/`; the floorplan keeps release 1.1's outline, macros and pins (`FLOORPLAN_OUTLINE`) |
@@ -195,6 +197,7 @@ command that names them lives in `tools/`.
 | `make signoff` | rebuilds the level to GDS, runs the whole sign-off in both modes, the project's own checks with their bad inputs and the hand-off views; pin the thread count (`THREADS=8`) to repeat a layout exactly |
 | `make gating-bench`, `make fault-gating-bench` | the clock gate assertion bench beside the locked testbench: the twelve runs with every gated register checked against release 1.1's next-state logic in every cycle, and the faulty RTL copies that it must fail (about 2 minutes) |
 | `make equiv-release` | the synthesized netlist against release 1.1's RTL (commit 548bbdd), clock gates as enables; it gives no answer on release 1.2 (Status) |
+| `make check-release-diff`, `make fault-release-diff` | that the RTL files outside the units that `make equiv-release-units` proves differ from release 1.1's only by the `scan_en` input and its connections, and the changed copy that must fail |
 | `make check-macro-read`, `make fault-macro-read` | the k-induction proof (SymbiYosys) that the lane buffer reads the macros' data only after an enabled read edge, in seconds, and the faulty copy that must fail |
 | `make equiv-release-units`, `make fault-equiv-release-units` | each unit that release 1.2 changed, synthesized alone, against release 1.1's unit from its reset (clock gates as enables, SRAM gates wired through) and against the current RTL, about a minute; and the faulty gearbox copy that must fail |
 | `make power-parts` | the sign-off's power split by part, unit and lane (`POWER_DIR`, `POWER_NETLIST`); `make load-rates` measures the register groups' load rates on the workload |
