@@ -2668,8 +2668,8 @@ All twelve jobs ended equivalent, in about a minute at four threads, when
 the target was added on top of commit 18df659 (the RTL of release 1.2);
 continuous integration runs them on every commit. A copy of the gearbox without the late term of its gate ends not
 equivalent in the first job (``make fault-equiv-release-units``). Four reset
-cycles are needed: with one, the job on ``gmp_mapper`` gave no answer within
-20 minutes. Every reset pin stays low for at least 200 ns (section Minimum
+cycles are needed: with one, the job on ``gmp_mapper`` ended without an
+answer after 13 minutes of its 20-minute budget. Every reset pin stays low for at least 200 ns (section Minimum
 reset length), which holds each changed unit's reset for about 98 cycles of
 ``clk_rx`` or 218 of ``clk_otn``, far more than four.
 
@@ -2682,8 +2682,8 @@ connections, and it fails on a copy of ``lane`` whose link-state
 synchronizer lost a stage (``make fault-release-diff``). Each changed unit of release 1.2 therefore acts
 as release 1.1's at its ports in every cycle after its reset, and the unchanged
 logic around the units is the same in both, so the block's ports agree cycle
-for cycle after the resets. That composition is argued here and not run by a
-tool, and the unit netlists are synthesized alone, not cut from the
+for cycle after the resets. That step from the units to the block is argued here, on
+the premise that the script checks, and not run by a tool; the unit netlists are synthesized alone, not cut from the
 release's netlist; the release's placed netlist is proved equal to the
 current RTL by ``make equiv``. What the unit jobs leave out rests on other
 checks:
