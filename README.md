@@ -51,6 +51,7 @@ estimates.
 | DRC, LVS | no class beyond a stock block's | none in the 176 windows that the ECO changed, over the default draw and 17 seeds; LVS passes | none in any of the 232 windows of 10 um, over the default draw and 19 seeds (`DRC_SEEDS`); LVS passes | sign-off drc, lvs; `make drc-windows` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | 99.7% lines, 99.0% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 (survivors 12 and 13 argued equivalent; 14 and 106 caught by the assertion bench) | sign-off mutants |
+| Same function as release 1.1 at every port | cycle for cycle after the resets | (the reference) | each of the six changed units proved equal to release 1.1's from its reset, clock gates as enables, SRAM gates wired through; every other RTL file unchanged but for `scan_en`; the lane buffer's read timing under the SRAM gates proved; the whole netlist in one job: no answer (Status) | `make equiv-release-units`, `make check-release-diff`, `make check-macro-read` (CI) |
 | Power on the workload at TT (estimate) | own goal <= 35.0 mW | 54.71 mW | 31.15 mW; three instances 93.4 mW | sign-off power, goals |
 
 Power by part on the workload at TT, split from the sign-off's instance list
