@@ -404,7 +404,8 @@ specification*, section Power, unless the row says otherwise.
        106 made in every lane or receiver. ``make equiv-release-units``
        proves each changed unit, synthesized alone, equal to release 1.1's
        unit from its reset (SRAM gates wired through) and to the current
-       RTL, and fails on a gearbox without its gate's late term; continuous
+       RTL, and fails on a gearbox without its gate's late term and on
+       mutants 14 and 106; continuous
        integration runs it. The SRAM gates, which it wires through, rest on
        the k-induction proof of the lane buffer's read timing (``make
        check-macro-read``). ``make equiv-release``, on the whole netlist,

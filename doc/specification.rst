@@ -2666,8 +2666,10 @@ two jobs:
 
 All twelve jobs ended equivalent, in about a minute at four threads, when
 the target was added on top of commit 18df659 (the RTL of release 1.2);
-continuous integration runs them on every commit. A copy of the gearbox without the late term of its gate ends not
-equivalent in the first job (``make fault-equiv-release-units``). Four reset
+continuous integration runs them on every commit. The first job ends not equivalent on each of three faulty copies (``make
+fault-equiv-release-units``): the gearbox without the late term of its
+gate, and mutants 14 and 106 of the sign-off's default draw made in every
+receiver or lane (below). Four reset
 cycles are needed: with one, the job on ``gmp_mapper`` ended without an
 answer after 13 minutes of its 20-minute budget. Every reset pin stays low for at least 200 ns (section Minimum
 reset length), which holds each changed unit's reset for about 98 cycles of
@@ -2759,8 +2761,9 @@ unchanged, unless the row names another run.
    * - ``make equiv-release-units fault-equiv-release-units`` (continuous
        integration)
      - each of the six changed units equivalent to release 1.1's from four
-       cycles of its reset, and to the current RTL; the gearbox copy without
-       its gate's late term not equivalent
+       cycles of its reset, and to the current RTL; not equivalent on each
+       of three faulty copies: the gearbox without its gate's late term, and
+       mutants 14 and 106 (below)
    * - clock-gate assertion bench (``make gating-bench
        fault-gating-bench``)
      - all twelve runs pass with 38 gates checked and no miss; each of the
@@ -2821,8 +2824,11 @@ Mutant 14 stays inside the interface's bounds, and mutant 106 reached no
 port in the twelve runs. The testbench is locked, so their test is the
 assertion bench's check after each edge, which compares every gated
 register with release 1.1's next state whether its gate was open or not.
-The sign-off's mutant check cannot run that bench (section Clock gate
-assertions), so it still counts both as survivors.
+The unit equivalence against release 1.1 also ends not equivalent on both
+(``make fault-equiv-release-units``, cases ``config_loaded_late`` on the
+receiver and ``frame_block_always`` on the mapper). The sign-off's mutant
+check runs neither (section Clock gate assertions), so it still counts both
+as survivors.
 
 Faults of the gating rule were planted one at a time in a copy of the RTL,
 and the sign-off's bench check was run on each copy.

@@ -50,7 +50,7 @@ estimates.
 | Scan shift, four-state | every chain shifts, no unknown output | pass on the stitched and final netlists | pass on the stitched and final netlists | `make check-scan-shift`, `make check-four-state` |
 | DRC, LVS | no class beyond a stock block's | none in the 176 windows that the ECO changed, over the default draw and 17 seeds; LVS passes | none in any of the 232 windows of 10 um, over the default draw and 19 seeds (`DRC_SEEDS`); LVS passes | sign-off drc, lvs; `make drc-windows` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | 99.7% lines, 99.0% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 (survivors 12 and 13 argued equivalent; 14 and 106 caught by the assertion bench) | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 (survivors 12 and 13 argued equivalent; 14 and 106 caught by the assertion bench and by the unit equivalence against release 1.1) | sign-off mutants |
 | Same function as release 1.1 at every port | cycle for cycle after the resets | (the reference) | each of the six changed units proved equal to release 1.1's from its reset, clock gates as enables, SRAM gates wired through; every other RTL file unchanged but for `scan_en`; the lane buffer's read timing under the SRAM gates proved; the whole netlist in one job: no answer (Status) | `make equiv-release-units`, `make check-release-diff`, `make check-macro-read` (CI) |
 | Power on the workload at TT (estimate) | own goal <= 35.0 mW | 54.71 mW | 31.15 mW; three instances 93.4 mW | sign-off power, goals |
 
@@ -137,7 +137,7 @@ Closed for release 1.2:
   configuration receivers), synthesized alone, is proved equal to release
   1.1's unit from four cycles of its reset with the clock gates read as
   enables, and equal to the current RTL; a gearbox without its gate's late
-  term fails (`make fault-equiv-release-units`); every other RTL file differs
+  term and mutants 14 and 106 fail (`make fault-equiv-release-units`); every other RTL file differs
   from release 1.1 only by the `scan_en` input and its connections (`make
   check-release-diff`, which fails on a changed synchronizer).
 - The lane buffer's read timing under the SRAM gates proved by k-induction
@@ -159,7 +159,8 @@ Open:
   checkers of the assertion bench.
 - The sign-off's mutant check cannot run the assertion bench, so mutants 14
   and 106 stay survivors there (27 of 30 and 19 of 20, above the bars); the
-  bench catches both made in every lane or receiver.
+  bench catches both made in every lane or receiver, and the unit
+  equivalence against release 1.1 ends not equivalent on both.
 - The slow Liberty view reads the hold check of `cfg_addr[4]` 15.82 ps more
   pessimistic than the flat block, beyond the 15.0 ps that the views' own
   check allows (`make views` fails on it; the model errs on the safe side).
@@ -200,7 +201,7 @@ command that names them lives in `tools/`.
 | `make equiv-release` | the synthesized netlist against release 1.1's RTL (commit 548bbdd), clock gates as enables; it gives no answer on release 1.2 (Status) |
 | `make check-release-diff`, `make fault-release-diff` | that the RTL files outside the units that `make equiv-release-units` proves differ from release 1.1's only by the `scan_en` input and its connections, and the changed copy that must fail |
 | `make check-macro-read`, `make fault-macro-read` | the k-induction proof (SymbiYosys) that the lane buffer reads the macros' data only after an enabled read edge, in seconds, and the faulty copy that must fail |
-| `make equiv-release-units`, `make fault-equiv-release-units` | each unit that release 1.2 changed, synthesized alone, against release 1.1's unit from its reset (clock gates as enables, SRAM gates wired through) and against the current RTL, about a minute; and the faulty gearbox copy that must fail |
+| `make equiv-release-units`, `make fault-equiv-release-units` | each unit that release 1.2 changed, synthesized alone, against release 1.1's unit from its reset (clock gates as enables, SRAM gates wired through) and against the current RTL, about a minute; and the three faulty copies that must fail (a gearbox gate without its late term, mutants 14 and 106) |
 | `make power-parts` | the sign-off's power split by part, unit and lane (`POWER_DIR`, `POWER_NETLIST`); `make load-rates` measures the register groups' load rates on the workload |
 | `make check-frozen-extract` | the committed outline, macros and pins of release 1.1 against a new extract of release 1.1's final DEF (run `make release-1.1` first) |
 | `make release-1.1` | exports release 1.1's commit (2f9c35a) into `build/release_1_1/` and runs its own `make signoff` there, which rebuilds release 1.0 to GDS, applies the lane alarm ECO of release 1.1 to it, and signs off both with their own checks and views; the exported tree has no locked copy of the limits and testbench beside it, so the lock check of both sign-offs reads not applicable. Pass `THREADS` and `SIGNOFF_JOBS` as for `make signoff`. CI does not run it |
