@@ -168,24 +168,32 @@ equiv-release-units:
 	  --equiv-cmd '$(EQUIV_CMD)' \
 	  --work $(EQUIV_UNITS_DIR)/run
 
-# The unit job on a faulty copy of the current RTL must end not equivalent
-EQUIV_UNITS_CASE = tests/cases/equiv_units/gearbox_late_term_removed.sed
+# The unit job on each faulty copy of the current RTL must end not equivalent.
+# Each case edits the RTL files and names the unit that it breaks.
+EQUIV_UNITS_CASES = $(wildcard tests/cases/equiv_units/*.sed)
 EQUIV_UNITS_FAULT_DIR = $(EQUIV_UNITS_DIR)/fault
 .PHONY: fault-equiv-release-units
-fault-equiv-release-units:
-	rm -rf $(EQUIV_UNITS_FAULT_DIR)
-	mkdir -p $(EQUIV_UNITS_FAULT_DIR)/rtl $(EQUIV_UNITS_FAULT_DIR)/source
-	cp $(RTL_FILES) $(EQUIV_UNITS_FAULT_DIR)/rtl/
-	$(call edited,$(EQUIV_UNITS_CASE),rtl/gearbox.sv,$(EQUIV_UNITS_FAULT_DIR)/rtl/gearbox.sv)
-	git archive --format=tar $(EQUIV_RELEASE_COMMIT) rtl | tar -x -C $(EQUIV_UNITS_FAULT_DIR)/source
-	$(call expect_failure,equiv_units,$(EQUIV_UNITS_CASE),\
-	  python3 tools/equiv_units.py --units gearbox \
-	  --new-files '$(addprefix $(EQUIV_UNITS_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES)))' \
-	  --old-dir $(EQUIV_UNITS_FAULT_DIR)/source/rtl --add-port gearbox:scan_en \
+fault-equiv-release-units: $(patsubst tests/cases/equiv_units/%.sed,fault-equiv-units-%,$(EQUIV_UNITS_CASES))
+	@echo "equiv-units: each of $(words $(EQUIV_UNITS_CASES)) faulty RTL copies ended not equivalent, as it must"
+
+fault-equiv-units-%: tests/cases/equiv_units/%.sed
+	rm -rf $(EQUIV_UNITS_FAULT_DIR)/$*
+	mkdir -p $(EQUIV_UNITS_FAULT_DIR)/$*/rtl $(EQUIV_UNITS_FAULT_DIR)/$*/source
+	@changed=0; for file in $(RTL_FILES); do \
+	  sed -f $< $$file > $(EQUIV_UNITS_FAULT_DIR)/$*/$$file; cmp -s $$file $(EQUIV_UNITS_FAULT_DIR)/$*/$$file || changed=1; \
+	done; test $$changed = 1 || { echo "$<: the edit changed nothing"; exit 1; }
+	@grep -q '^# unit: ' $< || { echo "$<: no unit line"; exit 1; }
+	git archive --format=tar $(EQUIV_RELEASE_COMMIT) rtl | tar -x -C $(EQUIV_UNITS_FAULT_DIR)/$*/source
+	$(call expect_failure,equiv_units_$*,$<,\
+	  python3 tools/equiv_units.py --units "$$(sed -n 's/^# unit: //p' $<)" \
+	  --new-files '$(addprefix $(EQUIV_UNITS_FAULT_DIR)/$*/,$(RTL_FILES))' \
+	  --old-dir $(EQUIV_UNITS_FAULT_DIR)/$*/source/rtl --extra tools/equiv_unit_wrappers.sv \
+	  --add-port '$(EQUIV_UNITS_ADDED_PORTS)' \
 	  --libs '$(SLOW_LIBS)' --lefs '$(SLOW_LEFS)' --rc $(PLATFORM_DIR)/setRC.tcl \
 	  --reset-cycles $(EQUIV_UNITS_RESET_CYCLES) --hold 'scan_en=0' --wall $(EQUIV_UNITS_WALL_S) \
-	  --threads $(TOOL_THREADS) --template tools/equiv_unit.yaml.in --own-template tools/equiv.yaml.in --synth-cmd 'gatesyn tools/synth.tcl' \
-	  --ref-cmd '$(EQUIV_REF_CMD)' --equiv-cmd '$(EQUIV_CMD)' --work $(EQUIV_UNITS_FAULT_DIR)/run)
+	  --threads $(TOOL_THREADS) --template tools/equiv_unit.yaml.in --own-template tools/equiv.yaml.in \
+	  --synth-cmd 'gatesyn tools/synth.tcl' --ref-cmd '$(EQUIV_REF_CMD)' --equiv-cmd '$(EQUIV_CMD)' \
+	  --work $(EQUIV_UNITS_FAULT_DIR)/$*/run)
 
 # Check that every team tool is installed, and print its version
 TEAM_TOOLS = gatesyn laypnr poppy eqcheck
