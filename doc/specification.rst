@@ -2715,8 +2715,8 @@ cycles, run by hand (commit 81a4664, three threads), spent its hour and left
 47,878 compare points undecided. The same copy started from the resets
 (mode reset, commit 18df659, four threads, 3,000 s budget) used up its search
 at 2,242 s with 5,588 of release 1.1's registers unknown, and a job on one
-whole ``lane`` from its six resets (commit 18df659, four threads) at 1,723 s,
-both without an answer. The whole-design job is not run by continuous
+whole ``lane`` from its six resets (commit 18df659, four threads) at 1,723 s
+with four reset cycles and at 2,444 s with eight, all without an answer. The whole-design job is not run by continuous
 integration; the unit jobs stand for it as above.
 
 The checks below were run by continuous integration at commit 88131c1, on
