@@ -178,7 +178,7 @@ fault-equiv-release-units: $(patsubst tests/cases/equiv_units/%.sed,fault-equiv-
 
 fault-equiv-units-%: tests/cases/equiv_units/%.sed
 	rm -rf $(EQUIV_UNITS_FAULT_DIR)/$*
-	mkdir -p $(EQUIV_UNITS_FAULT_DIR)/$*/rtl $(EQUIV_UNITS_FAULT_DIR)/$*/source
+	mkdir -p $(EQUIV_UNITS_FAULT_DIR)/$*/rtl $(EQUIV_UNITS_FAULT_DIR)/$*/source $(CHECK_FAULTS)
 	@changed=0; for file in $(RTL_FILES); do \
 	  sed -f $< $$file > $(EQUIV_UNITS_FAULT_DIR)/$*/$$file; cmp -s $$file $(EQUIV_UNITS_FAULT_DIR)/$*/$$file || changed=1; \
 	done; test $$changed = 1 || { echo "$<: the edit changed nothing"; exit 1; }
