@@ -2716,7 +2716,10 @@ cycles, run by hand (commit 81a4664, three threads), spent its hour and left
 (mode reset, commit 18df659, four threads, 3,000 s budget) used up its search
 at 2,242 s with 5,588 of release 1.1's registers unknown, and a job on one
 whole ``lane`` from its six resets (commit 18df659, four threads) at 1,723 s
-with four reset cycles and at 2,444 s with eight, all without an answer. The whole-design job is not run by continuous
+with four reset cycles and at 2,444 s with eight, all without an answer; so
+did the lane with its FIFO as a black box, and the top with the four lanes as
+black boxes ended not equivalent at a lane's input pin, which the checker
+compares in every frame (*Tools*, section Make targets, gives the jobs). The whole-design job is not run by continuous
 integration; the unit jobs stand for it as above.
 
 The checks below were run by continuous integration at commit 88131c1, on
