@@ -394,6 +394,18 @@ release-1.1:
 	cd $$(readlink -f $(RELEASE_DIR)) && $(MAKE) --no-print-directory signoff THREADS=$(THREADS) \
 	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
 
+# Release 1.2, rebuilt and signed off from its own commit in the same way. Its
+# layout repeats exactly at the thread count that made it (THREADS=8).
+RELEASE_1_2_COMMIT = 23d3a48
+RELEASE_1_2_DIR = build/release_1_2
+.PHONY: release-1.2
+release-1.2:
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_DIR)
+	git archive --format=tar $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_DIR)
+	cd $$(readlink -f $(RELEASE_1_2_DIR)) && $(MAKE) --no-print-directory signoff THREADS=$(THREADS) \
+	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
+
 # Outline, macros and pins of release 1.1's final layout, which the sign-off's
 # [frozen] table keeps; the committed extract is compared with one made again
 # from the DEF that make release-1.1 builds
