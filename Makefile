@@ -53,10 +53,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: layout floorplan scan_swap global_place scan_stitch place detail_place cts route eco final
+.PHONY: layout floorplan scan_swap spares global_place scan_stitch place detail_place cts route eco final
 layout: final
 floorplan: $(B)/floorplan/floorplan.odb
 scan_swap: $(B)/scan_swap/scan_swap.odb
+spares: $(B)/spares/spares.odb
 global_place: $(B)/global_place/global_place.odb
 scan_stitch: $(B)/scan_stitch/scan_stitch.odb
 place: scan_stitch
@@ -67,17 +68,20 @@ eco: $(B)/eco/eco.odb
 final: $(B)/final/final.gds
 
 # Floorplan: outline from the netlist, macros, pins, taps and grid
-# The outline, macros and pins of release 1.1's final layout, which release
-# 1.2 keeps; an empty FLOORPLAN_OUTLINE sizes the core from the netlist again
-FLOORPLAN_OUTLINE ?= signoff/release_1_1_outline.def
+# The derivative sizes its core at 65% utilization with the spare cells
+# counted; a FLOORPLAN_OUTLINE keeps the outline, macros and pins of a DEF
+FLOORPLAN_UTILIZATION ?= 0.65
+FLOORPLAN_OUTLINE ?=
+SPARE_PLAN = flow/spare_plan.txt
 export FLOORPLAN_OUTLINE
 
 $(B)/floorplan/inputs.sha: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_size.py $(FLOORPLAN_OUTLINE) \
-    flow/lefsize.py flow/bump_map.py FORCE
+    $(SPARE_PLAN) flow/lefsize.py flow/bump_map.py FORCE
 	$(signature)
 
 $(B)/floorplan/floorplan.odb: $(B)/floorplan/inputs.sha
 	$(PYTHON) flow/floorplan_size.py --netlist $(NETLIST) $(LEF_OPTIONS) $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE)) \
+	  --utilization $(FLOORPLAN_UTILIZATION) --spares $(SPARE_PLAN) \
 	  --json $(@D)/floorplan_size.json --tcl $(@D)/floorplan_size.tcl
 	$(call run_layout,floorplan)
 	$(PYTHON) flow/bump_map.py --def $(@D)/floorplan.def --floorplan $(@D)/floorplan.json \
@@ -90,8 +94,18 @@ $(B)/scan_swap/inputs.sha: $(B)/floorplan/floorplan.odb $(FLOW_COMMON) flow/scan
 $(B)/scan_swap/scan_swap.odb: $(B)/scan_swap/inputs.sha
 	$(call run_layout,scan_swap)
 
-# Global placement by lane regions
-$(B)/global_place/inputs.sha: $(B)/scan_swap/scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl FORCE
+# Spare-cell islands, fixed before global placement
+$(B)/spares/inputs.sha: $(B)/scan_swap/scan_swap.odb $(FLOW_COMMON) flow/spares.tcl $(SPARE_PLAN) FORCE
+	$(signature)
+
+$(B)/spares/spares.odb: $(B)/spares/inputs.sha
+	$(call run_layout,spares)
+
+# Global placement by lane regions, at a target density above the 60% that
+# the rows outside the macros hold at 65% utilization
+PLACEMENT_DENSITY ?= 0.70
+export PLACEMENT_DENSITY
+$(B)/global_place/inputs.sha: $(B)/spares/spares.odb $(FLOW_COMMON) flow/global_place.tcl FORCE
 	$(signature)
 
 $(B)/global_place/global_place.odb: $(B)/global_place/inputs.sha

@@ -78,7 +78,7 @@ puts "cts: [llength $macro_pins] macro clock pins held off the tree, [llength $m
 set otn_net [[$block findBTerm clk_otn] getNet]
 set groups [dict create]
 foreach iterm [input_iterms $otn_net] {
-  if {[regexp {^u_lane([0-3])[./]} [[$iterm getInst] getName] -> lane]} {
+  if {[regexp {^(u_|spare_)lane([0-3])[./_]} [[$iterm getInst] getName] -> - lane]} {
     dict lappend groups lane$lane $iterm
   } else {
     dict lappend groups shared $iterm
@@ -103,19 +103,19 @@ proc centroid {iterms} {
 # equal stages. The shared logic hangs on a short centre branch.
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set centre $floorplan_lane_span_centre
-set width $floorplan_lane_width
 set trunk_y [expr {$floorplan_core_y0 + 0.5}]
+set column_centres [lmap {x0 x1} $floorplan_lane_columns {expr {($x0 + $x1) / 2.0}}]
 set lane_y 0.0
 foreach lane {0 1 2 3} {
   set lane_y [expr {$lane_y + [lindex [centroid [dict get $groups lane$lane]] 1] / 4.0}]
 }
 set trunk_net [add_clock_buffer clk_otn_root $trunk_buffer $centre $trunk_y $otn_net]
-set west_net [add_clock_buffer clk_otn_west $trunk_buffer [expr {$centre - $width}] $trunk_y $trunk_net]
-set east_net [add_clock_buffer clk_otn_east $trunk_buffer [expr {$centre + $width}] $trunk_y $trunk_net]
+set west_net [add_clock_buffer clk_otn_west $trunk_buffer [lindex $floorplan_lane_columns 2] $trunk_y $trunk_net]
+set east_net [add_clock_buffer clk_otn_east $trunk_buffer [lindex $floorplan_lane_columns 6] $trunk_y $trunk_net]
 set centre_net [add_clock_buffer clk_otn_centre $trunk_buffer $centre $trunk_y $trunk_net]
 set tap_nets {}
 foreach lane {0 1 2 3} branch [list $west_net $west_net $east_net $east_net] {
-  set x [expr {$floorplan_lane_x0 + ($lane + 0.5) * $width}]
+  set x [lindex $column_centres $lane]
   lappend tap_nets [add_clock_buffer clk_otn_tap$lane $trunk_buffer $x $lane_y $branch]
 }
 lassign [centroid [dict get $groups shared]] shared_x shared_y
@@ -307,7 +307,8 @@ foreach root $trees {
   set gates {}
   foreach net $nets {
     foreach iterm [input_iterms $net] {
-      if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"
+          && ![string match spare_* [[$iterm getInst] getName]]} {
         lappend gates [$iterm getInst]
       }
     }
@@ -765,7 +766,7 @@ foreach root $trees {
     }
     foreach iterm [input_iterms $net] {
       set gate [$iterm getInst]
-      if {[regexp {^ICG} [[$gate getMaster] getName]]} {
+      if {[regexp {^ICG} [[$gate getMaster] getName]] && [[$gate findITerm GCLK] getNet] ne "NULL"} {
         lappend leaves {*}[free_leaves [subtree_nets [[$gate findITerm GCLK] getNet]]]
       }
     }

@@ -118,29 +118,55 @@ if {$outline_file ne ""} {
   puts "floorplan: macros and pins kept from $outline_file"
 }
 
-# Size the register file column from its cells at the column density
+# Size the register file column and the lane columns from their cells at the
+# utilization that sized the core. A flip-flop counts at the size of its scan
+# twin, which replaces it after the floorplan.
 proc instance_area {pattern} {
   global dbu
+  set db [ord::get_db]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      set master [$inst getMaster]
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {![regexp $pattern [$inst getName]]} {
+      continue
     }
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+      set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   }
   return $area
 }
-set column_density 0.60
+set column_density $floorplan_utilization_target
 set core_height [expr {$core_y1 - $core_y0}]
 set core_width [expr {$core_x1 - $core_x0}]
 set register_file_area [instance_area {^u_register_file[./]}]
 set register_file_width [snap_up [expr {$register_file_area / $column_density / $core_height}] $site_width 0]
 set register_file_width [expr {max($register_file_width, 8.1)}]
-set lane_width [snap_down [expr {($core_width - $register_file_width) / 4.0}] $site_width 0]
-set register_file_width [expr {$core_width - 4 * $lane_width}]
 set lane_x0 [expr {$core_x0 + $register_file_width}]
-set lane_span_centre [expr {$lane_x0 + 2 * $lane_width}]
-puts "floorplan: register file [um $register_file_width] um wide ([um $register_file_area] um2), lanes [um $lane_width] um wide"
+
+# Share the rest among the lanes by their cells and macros; the last lane
+# takes what the sites leave over
+set lane_areas {}
+foreach lane {0 1 2 3} {
+  lappend lane_areas [instance_area "^u_lane${lane}\[./\]"]
+}
+set lane_area_sum [expr {[tcl::mathop::+ {*}$lane_areas]}]
+set lane_columns {}
+set column_x0 $lane_x0
+foreach lane {0 1 2 3} area $lane_areas {
+  if {$lane == 3} {
+    set column_x1 $core_x1
+  } else {
+    set column_x1 [snap_down [expr {$column_x0 + ($core_x1 - $lane_x0) * $area / $lane_area_sum}] $site_width $core_x0]
+  }
+  lappend lane_columns [list $column_x0 $column_x1]
+  puts "floorplan: lane $lane column [um $column_x0] to [um $column_x1] um ([um [expr {$column_x1 - $column_x0}]] um, [um $area] um2)"
+  set column_x0 $column_x1
+}
+set lane_width [expr {($core_x1 - $lane_x0) / 4.0}]
+set lane_span_centre [expr {($lane_x0 + $core_x1) / 2.0}]
+puts "floorplan: register file [um $register_file_width] um wide ([um $register_file_area] um2)"
 
 # Size the calendar band at the south centre from its cells
 set calendar_area [instance_area {^u_calendar[./]}]
@@ -164,9 +190,9 @@ set macro_y [expr {$core_y1 - $macro_height}]
 set macro_halo_bottom [expr {$macro_y - [snap_down $macro_y $row_height $core_y0]}]
 set macro_records {}
 foreach lane {0 1 2 3} {
-  set column_x0 [expr {$lane_x0 + $lane * $lane_width}]
+  lassign [lindex $lane_columns $lane] column_x0 column_x1
   set pair_width [expr {2 * $macro_width + $channel}]
-  set west_x [snap_down [expr {$column_x0 + ($lane_width - $pair_width) / 2}] $site_width $core_x0]
+  set west_x [snap_down [expr {($column_x0 + $column_x1 - $pair_width) / 2}] $site_width $core_x0]
   set east_x [snap_up [expr {$west_x + $macro_width + $channel}] $site_width $core_x0]
   foreach half {west east} x [list $west_x $east_x] orient {MY R0} {
     set inst [dict get $macros $lane $half]
@@ -241,7 +267,7 @@ proc bus {name first last} {
 
 # Place each lane's north pins over its column, beside the west macro
 foreach lane {0 1 2 3} {
-  set column_x0 [expr {$lane_x0 + $lane * $lane_width}]
+  set column_x0 [lindex $lane_columns $lane 0]
   set west_box [[dict get $macros $lane west] getBBox]
   set strip_x1 [expr {[$west_box xMin] / double($dbu) - $macro_halo}]
   set pins [concat [bus rx${lane}_data 0 9] clk_rx$lane rst_rx${lane}_n rx${lane}_los [bus rx${lane}_data 10 19]]
@@ -326,6 +352,7 @@ foreach name {core_x0 core_y0 core_x1 core_y1 die_x1 die_y1 register_file_width 
   lane_span_centre calendar_x0 calendar_x1 calendar_height macro_halo macro_halo_bottom channel} {
   puts $record "set floorplan_$name [um [set $name]]"
 }
+puts $record "set floorplan_lane_columns {[join [lmap column $lane_columns {list [um [lindex $column 0]] [um [lindex $column 1]]}]]}"
 close $record
 
 set json [open $stage_dir/floorplan.json w]
@@ -335,6 +362,7 @@ puts $json "  \"die\": \[0, 0, [um $die_x1], [um $die_y1]\],"
 puts $json "  \"register_file_width\": [um $register_file_width],"
 puts $json "  \"lane_x0\": [um $lane_x0],"
 puts $json "  \"lane_width\": [um $lane_width],"
+puts $json "  \"lane_columns\": \[[join [lmap column $lane_columns {format {[%s, %s]} [um [lindex $column 0]] [um [lindex $column 1]]}] {, }]\],"
 puts $json "  \"lane_span_centre\": [um $lane_span_centre],"
 puts $json "  \"calendar\": \[[um $calendar_x0], [um $core_y0], [um $calendar_x1], [um [expr {$core_y0 + $calendar_height}]]\],"
 puts $json "  \"macro_halo\": \[[um $macro_halo], [um $macro_halo_bottom], [um $macro_halo], 0\],"

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage scan_swap
+open_stage spares
 source $build/floorplan/floorplan_record.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,9 +59,9 @@ set calendar_x1 [expr {$floorplan_calendar_x1 + $channel}]
 set calendar_top [expr {$calendar_top + $channel}]
 
 # Keep each lane in its column, around the calendar band
-foreach lane {0 1 2 3} {
-  set x0 [expr {$floorplan_lane_x0 + $lane * $floorplan_lane_width + $half_channel}]
-  set x1 [expr {$x0 + $floorplan_lane_width - $channel}]
+foreach {column_x0 column_x1} $floorplan_lane_columns lane {0 1 2 3} {
+  set x0 [expr {$column_x0 + $half_channel}]
+  set x1 [expr {$column_x1 - $half_channel}]
   if {$lane == 3} {
     set x1 $floorplan_core_x1
   }
@@ -81,7 +81,7 @@ foreach lane {0 1 2 3} {
 }
 
 # Place for timing with ideal clocks
-set placement_density 0.60
+set placement_density $::env(PLACEMENT_DENSITY)
 global_placement -timing_driven -density $placement_density
 
 check_design_inputs $stage_dir/design_check.txt

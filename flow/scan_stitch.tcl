@@ -74,8 +74,15 @@ proc clock_port {iterm} {
 # Sort the scan flip-flops into their chains by clock domain and lane
 set chains [dict create]
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+
+  # Leave the spare flip-flops off the chains until a fix uses one
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   lappend flops $inst
@@ -95,7 +102,7 @@ foreach inst [$block getInsts] {
   dict lappend chains $chain $inst
   dict set flop_clock $inst $clock
 }
-puts "scan_stitch: [llength $flops] scan flip-flops"
+puts "scan_stitch: [llength $flops] scan flip-flops, $spare_flops spare ones left off the chains"
 
 # Find the stages of each synchronizer. A stage follows another when its D is
 # the other's QN, directly or through one inverter or buffer, within the same
