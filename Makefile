@@ -438,6 +438,29 @@ fault-frozen-extract:
 	  $(PYTHON) flow/frozen_extract.py --def $(CHECK_FAULTS)/pin_moved.def --release 1.1 --out $(CHECK_FAULTS)/pin_moved_outline.def \
 	  && diff <(grep -v '^#' $(FROZEN_EXTRACT)) <(grep -v '^#' $(CHECK_FAULTS)/pin_moved_outline.def))
 
+# Die, macros and pins of release 1.2's final layout, against which a smaller
+# derivative keeps the ports and the order of the pins along each edge; the
+# committed extract is compared, below its header, with one made again from
+# the DEF that make release-1.2 builds
+RELEASE_1_2_DEF ?= $(RELEASE_1_2_DIR)/build/davangere_map/final/final.def
+RELEASE_1_2_EXTRACT = signoff/release_1_2_pins.def
+RELEASE_1_2_CASE = tests/cases/frozen_extract/pins_swapped.sed
+DEF_BELOW_HEADER = awk 'body || !/^\#/ { body = 1; print }'
+.PHONY: check-release-1-2-extract fault-release-1-2-extract
+check-release-1-2-extract:
+	@test -f $(RELEASE_1_2_DEF) || { echo "release 1.2 extract: FAIL: $(RELEASE_1_2_DEF) is missing (make release-1.2 builds it)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) flow/frozen_extract.py --def $(RELEASE_1_2_DEF) --release 1.2 --keep pins --out $(CHECK_DIR)/release_1_2_pins.def
+	diff <($(DEF_BELOW_HEADER) $(RELEASE_1_2_EXTRACT)) <($(DEF_BELOW_HEADER) $(CHECK_DIR)/release_1_2_pins.def) \
+	  && echo "release 1.2 extract: PASS: $(RELEASE_1_2_EXTRACT) equals the extract of $(RELEASE_1_2_DEF) below its header"
+
+fault-release-1-2-extract:
+	$(call edited,$(RELEASE_1_2_CASE),$(RELEASE_1_2_DEF),$(CHECK_FAULTS)/pins_swapped.def)
+	$(call expect_failure,release_1_2_extract,$(RELEASE_1_2_CASE),\
+	  $(PYTHON) flow/frozen_extract.py --def $(CHECK_FAULTS)/pins_swapped.def --release 1.2 --keep pins \
+	  --out $(CHECK_FAULTS)/pins_swapped_pins.def \
+	  && diff <($(DEF_BELOW_HEADER) $(RELEASE_1_2_EXTRACT)) <($(DEF_BELOW_HEADER) $(CHECK_FAULTS)/pins_swapped_pins.def))
+
 # Further draws of the sign-off's DRC deck on the final layout, one --seed
 # each, until every window of the die has been checked. A draw depends on the
 # layout as well as on its seed; these 19 seeds with the whole sign-off's own

@@ -204,6 +204,7 @@ command that names them lives in `tools/`.
 | `make equiv-release-units`, `make fault-equiv-release-units` | each unit that release 1.2 changed, synthesized alone, against release 1.1's unit from its reset (clock gates as enables, SRAM gates wired through) and against the current RTL, about a minute; and the three faulty copies that must fail (a gearbox gate without its late term, mutants 14 and 106) |
 | `make power-parts` | the sign-off's power split by part, unit and lane (`POWER_DIR`, `POWER_NETLIST`); `make load-rates` measures the register groups' load rates on the workload |
 | `make check-frozen-extract` | the committed outline, macros and pins of release 1.1 against a new extract of release 1.1's final DEF (run `make release-1.1` first) |
+| `make check-release-1-2-extract`, `make fault-release-1-2-extract` | the committed die, macros and pins of release 1.2 (`signoff/release_1_2_pins.def`, the start of a derivative that keeps the ports and the pin order) against a new extract of release 1.2's final DEF (run `make release-1.2` first, or name the DEF in `RELEASE_1_2_DEF`), and a copy with two south pins swapped that it must fail |
 | `make release-1.1` | exports release 1.1's commit (2f9c35a) into `build/release_1_1/` and runs its own `make signoff` there, which rebuilds release 1.0 to GDS, applies the lane alarm ECO of release 1.1 to it, and signs off both with their own checks and views; the exported tree has no locked copy of the limits and testbench beside it, so the lock check of both sign-offs reads not applicable. Pass `THREADS` and `SIGNOFF_JOBS` as for `make signoff`. CI does not run it |
 | `make model-test`, `make fifo-test` | the reference model's self-checks and vector files, and the Gray FIFO at every allowed depth |
 
