@@ -128,6 +128,14 @@ $(B)/detail_place/detail_place.odb: $(B)/detail_place/inputs.sha
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/layout_picture.py $(LEF_OPTIONS) \
 	  --def $(@D)/detail_place.def --png $(@D)/detail_place.png
 
+# Trial global route of the placed design before the clock tree, with overflow
+# by layer, density by region and setup at SS (run record *Derivative outline
+# trial*)
+.PHONY: trial-route
+trial-route: $(B)/detail_place/detail_place.odb flow/trial_route.tcl
+	@mkdir -p $(B)/trial_route
+	$(call run_layout,trial_route)
+
 # Clock trees, only once placement meets its bound
 $(B)/cts/inputs.sha: $(B)/detail_place/detail_place.odb $(FLOW_COMMON) flow/cts.tcl FORCE
 	$(signature)
