@@ -233,8 +233,15 @@ puts "spares: [llength $islands] islands, $spare_cells cells, [format %.1f $spar
 
 # Keep the spare gates and tie nets through every repair. The flip-flops and
 # clock gates stay free of dont_touch, which the tree builder refuses on a sink.
-set_dont_touch [get_cells -quiet {spare_*_tie* spare_*_inv* spare_*_buf* spare_*_nand* spare_*_nor* spare_*_aoi* spare_*_oai* spare_*_xor*}]
-set_dont_touch [get_nets spare_*_tie*]
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_.*_(tie|inv|buf|nand|nor|aoi|oai|xor)[0-9]+$} [$inst getName]]} {
+    lappend kept_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $kept_cells]
+set_dont_touch [get_nets -regexp {spare_.*_tie[0-9]+}]
+puts "spares: [llength $kept_cells] gates and tie cells kept from repair"
 
 report_design_area
 save_stage spares
