@@ -469,6 +469,23 @@ fault-release-1-2-extract:
 	  --out $(CHECK_FAULTS)/pins_swapped_pins.def \
 	  && diff <($(DEF_BELOW_HEADER) $(RELEASE_1_2_EXTRACT)) <($(DEF_BELOW_HEADER) $(CHECK_FAULTS)/pins_swapped_pins.def))
 
+# Position of every signal pin of the final layout for the integration notes,
+# written only when the ports and the edge and order of every pin are release
+# 1.2's. The bad input swaps two pins by name, so it applies to any layout.
+PIN_TABLE ?= doc/pin_positions.rst
+RELEASE_1_2_PINS = $(RELEASE_1_2_EXTRACT)
+PIN_TABLE_CASE = tests/cases/pin_table/pins_swapped.sed
+.PHONY: pin-table fault-pin-table
+pin-table:
+	$(PYTHON) flow/pin_table.py --def $(FINAL_DEF) --reference $(RELEASE_1_2_PINS) --release 2.0 --reference-release 1.2 \
+	  --out $(PIN_TABLE)
+
+fault-pin-table:
+	$(call edited,$(PIN_TABLE_CASE),$(FINAL_DEF),$(CHECK_FAULTS)/pin_table_swapped.def)
+	$(call expect_failure,pin_table,$(PIN_TABLE_CASE),\
+	  $(PYTHON) flow/pin_table.py --def $(CHECK_FAULTS)/pin_table_swapped.def --reference $(RELEASE_1_2_PINS) \
+	  --out $(CHECK_FAULTS)/pin_positions.rst)
+
 # Further draws of the sign-off's DRC deck on the final layout, one --seed
 # each, until every window of the die has been checked. A draw depends on the
 # layout as well as on its seed; these 19 seeds with the whole sign-off's own
