@@ -13,6 +13,18 @@ file mkdir $stage_dir
 # 25 fF pin over a short wire and the offset is built above the gate.
 set dbu [$block getDbUnitsPerMicron]
 set gate_rows {}
+
+# Find the macros' keep-outs, their halos included
+set macro_keepouts {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    set box [$macro getBBox]
+    set halo [$macro getHalo]
+    lappend macro_keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+}
+set moved_off_macros 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
     continue
@@ -47,6 +59,27 @@ foreach inst [$block getInsts] {
     }
     set x [expr {$x / [llength $sinks]}]
     set y [expr {$y / [llength $sinks]}]
+
+    # Move a centre that falls on a macro or its halo beside it, on the side
+    # that holds more of the sinks. Left to legalization, a FIFO gate went to
+    # the far side of a macro from its tree's root buffer, and the wire
+    # between them took the clock slew past 80 ps.
+    foreach keepout $macro_keepouts {
+      lassign $keepout kx0 ky0 kx1 ky1
+      if {$x <= $kx0 || $x >= $kx1 || $y <= $ky0 || $y >= $ky1} {
+        continue
+      }
+      set west 0
+      foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        if {([$box xMin] + [$box xMax]) / 2 < ($kx0 + $kx1) / 2} {
+          incr west
+        }
+      }
+      set gate_width [[$inst getMaster] getWidth]
+      set x [expr {2 * $west >= [llength $sinks] ? $kx0 - $gate_width : $kx1}]
+      incr moved_off_macros
+    }
   }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -57,7 +90,7 @@ set gate_file [open $stage_dir/clock_gates.txt w]
 puts $gate_file [format "%-52s %-22s %5s %9s %8s" gate cell sinks x_um y_um]
 puts $gate_file [join $gate_rows "\n"]
 close $gate_file
-puts "detail_place: [llength $gate_rows] clock gates placed at their sinks"
+puts "detail_place: [llength $gate_rows] clock gates placed at their sinks, $moved_off_macros of them beside a macro"
 detailed_placement
 
 # Buffer every input port, so that no port drives logic straight from its pin

@@ -51,6 +51,35 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 
+# Upsize a register gate whose gated net comes within 4 ps of the 80 ps clock
+# slew limit at SS. repair_design leaves clock nets alone, and a FIFO gate
+# whose tree root stands across a macro from it drives a long wire there.
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set upsized {}
+foreach inst [$block getInsts] {
+  set index [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
+  set gated [$inst findITerm GCLK]
+  if {$index < 0 || $index == [llength $gate_sizes] - 1 || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[$gated getNet] getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  if {$worst > 76.0} {
+    set bigger [lindex $gate_sizes [expr {$index + 1}]]
+    replace_cell [get_cells [$inst getName]] $bigger
+    lappend upsized [format "%s %.1f ps, now %s" [$inst getName] $worst $bigger]
+  }
+}
+puts "eco: [llength $upsized] register gates upsized for clock slew"
+foreach line $upsized {
+  puts "eco:   $line"
+}
+
 # Place new and resized cells; every other cell stays where it was
 set held {}
 foreach inst [$block getInsts] {
