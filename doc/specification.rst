@@ -2160,6 +2160,165 @@ Not done in release 1.2:
 - a search of the register file on clk_cfg for groups, which the record did
   not make (the whole unit draws 0.077 mW).
 
+Release 2.0: compact derivative
+===============================
+
+Release 2.0 is release 1.2's function in a smaller outline, for a chip whose
+mapper strip is shorter. The RTL, the constraints, the clocks, the modes, the
+port budgets and the register map are release 1.2's, and every port behaves
+cycle for cycle as in release 1.2. The ports, the edge of each pin and the
+order of the pins along each edge are release 1.2's as well, but the outline
+and the pin positions are new, so release 2.0 is not a drop-in for release
+1.x. Release 1.2 stays buildable for the first chip (``make release-1.2``).
+The only addition to the design is the spare cells below, which the layout
+flow inserts.
+
+Release 2.0 outline
+-------------------
+
+The core keeps the 4:1 aspect and the formula of section Outline, with the
+spare cells counted and 0.65 in place of 0.52:
+
+   A = (standard cells after scan swap + spare cells + taps + macros) / 0.65.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 2.0
+   * - standard cells after scan swap (um2)
+     - 7,271.5 (6,410.9 synthesized and 860.6 of scan swap)
+   * - spare cells (um2)
+     - 79.8 (38 islands)
+   * - taps, estimated (um2)
+     - 89.1
+   * - macros (um2)
+     - 3,000.5
+   * - A (um2)
+     - 16,062.9
+   * - core (um)
+     - 253.476 x 63.450 (4,694 sites, 235 rows) at (2.160, 3.510)
+   * - die (um)
+     - 257.796 x 70.200 = 18,097.3 um2
+
+The die adds 2.16 um on the east and west, 3.24 um on the north and 3.51 um
+on the south, where the bottom margin brings the core's top edge onto the M4
+pitch of the macro pins. The goal for the die is 18,100 um2 at most.
+
+At 65% the rows outside the macros and their halos hold about 65% of cells
+after placement, against 46% in release 1.x. Global placement therefore runs
+at a target density of 0.70 instead of 0.60. The outline was tried before it
+was frozen: the netlist with the spares was placed and routed globally in
+this floorplan, and it routed without overflow and met setup at SS with 79 ps
+to spare (run record *Derivative outline trial*).
+
+The plan of section Floorplan scales to the new outline, and the floorplan
+script finds every position by query. The register file column takes its
+cells at 65% (8.316 um, 154 sites). The four lane columns share the rest by
+each lane's cells and macros; the lanes are equal, so each column is
+61.290 um wide. Each lane's macros stand flush with the north edge, with the
+14.04 um channel between their pin edges at the column's centre. The south
+band under the macros is 21.45 um tall (28.47 um in release 1.x), and the
+shared region of 20.088 x 8.1 um stands at the centre of the lane span over
+the south pins. The clk_otn trunk branches at the lane 0/1 and 2/3 borders
+and feeds taps at the column centres and the shared tap, as in section Trees.
+
+The pins keep the rules of section Pins: each lane's north pins over its
+column beside its west macro, the south pins at a pitch of 0.384 um with
+``clk_otn`` at the centre of the lane span, and the west pins spread over the
+west edge, on the same layers. *Davangere-MAP integration notes* give every
+pin's position.
+
+The placed-design check (``make check-placed``) and the utilization check
+take their bounds from this outline. The utilization as sized must be 65%
+within 0.5 points, as the formula gives. The placed utilization may not pass
+70%, the target density of global placement: above it the rows could not hold
+the cells at the density that the placer spreads them to, and the clock tree
+and repair would have no room. The channel must stay at 14 um or more, as
+before.
+
+Spare cells
+-----------
+
+A production base carries spare cells, so that a later fix can change only
+metal. Release 2.0 has 38 islands of them in a regular grid over every
+column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Islands
+     - Clock
+   * - register file column
+     - 3, stacked at equal spacing
+     - clk_cfg
+   * - each lane's north band
+     - 3: the strip west of the macros, the channel, the strip east of them
+     - clk_rxN in the strips, clk_otn in the channel
+   * - each lane's south band
+     - 5, at equal spacing across the column
+     - clk_otn
+   * - shared region
+     - 3, across the region
+     - clk_otn
+
+Each island holds 16 cells in two rows, 2.1 um2 in all: two TIELOx1 tie
+cells, two INVx2, two BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1,
+an XOR2x1, two SDFHx1 scan flip-flops and an ICGx1 clock gate, all LVT. The
+38 islands take 79.8 um2, 1.1% of the standard-cell area. The flip-flops are
+the design's own scan flip-flop, so that a fix can link a used one into its
+column's chain and keep scan shift and four-state simulation whole. The kit's
+asynchronous-reset flip-flop has no scan input, so it is not used.
+
+The first tie cell drives every input of the gates, the second the data,
+scan enable and scan inputs of the flip-flops and the enable and test enable
+of the clock gate. Every output is left open. The clock pins of the
+flip-flops and the clock gate are on their domain's clock, and the tree
+builder hangs them on the nearest leaf of that domain's free tree, the part
+that no clock gate controls. No register clock pin is therefore unclocked,
+and a fix needs no new clock wire. The clock-tree and clock-slew checks count
+the spares as sinks. No spare is on a scan chain.
+
+The spares are inserted by a stage of the layout flow (``flow/spares.tcl``,
+from ``flow/spare_plan.txt``) after the scan swap and before global
+placement, not written in the RTL. An RTL module of unread cells would be
+removed by synthesis unless every instance were kept by attribute, and its
+cells would give the mutant draw faults that no port can show. Each island is
+placed by query from the floorplan's columns and macros, as fixed instances
+beside the taps. Names start with ``spare_`` (for example
+``spare_lane2_south3_nand1``). The gates and tie cells are marked
+dont_touch, so that no repair removes or resizes them. The flip-flops and
+clock gates stay free of that mark, which the tree builder refuses on a sink,
+and are kept by their fixed placement and their open outputs, which no repair
+step buffers.
+
+The checks treat the spares as follows:
+
+- Coverage and mutants run on the RTL, which has no spares, so they are
+  unchanged.
+- Equivalence of the placed netlist with the RTL (``make equiv``) and the
+  sign-off's equivalence checks see the spares as registers and gates that
+  reach no output, which the checkers leave unmatched.
+- The structure checks see tie cells and open outputs. The placed-design
+  check and the scan capture check count the spares apart from the design's
+  flip-flops and clock gates, check each island's cells, tie-offs and clocks,
+  and fail on a spare that is used or left untied.
+- Power counts the spares: their clock pins load the trees, and the power
+  split of ``make power-parts`` gives them a part of their own.
+- The utilization counts them as cells.
+
+A metal-only fix picks the nearest island, removes the tie wire from the
+inputs it needs and wires the spare into the logic. A used spare flip-flop is
+linked into its column's chain between two neighbours, with its scan enable
+on ``scan_en``. Such a change keeps ``base_layers`` in the sign-off's
+[frozen] table with no exception, since using a spare changes only wires,
+never a master or a place. ``spare_*`` belongs in ``except`` only beside a
+kept item that the rewiring does change, such as ``netlist``.
+
+*Davangere-MAP integration notes* give the table of islands (position, cells,
+clock), generated from the final layout.
+
 Verification
 ============
 
