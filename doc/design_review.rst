@@ -504,3 +504,80 @@ specification*, section Power, unless the row says otherwise.
        block every bound of the interface holds as before.
      - The assertion bench in RTL simulation; the gate-level runs of the
        sign-off on the release 1.2 netlists.
+
+Release 2.0: compact derivative
+===============================
+
+The plan of release 2.0 (release 1.2's function in an outline sized at 65%
+utilization, with spare-cell islands) was read against the requirements, the
+flow's scripts, the project's own checks and the sign-off's checks, and five
+faults were shown (D1 to D5). The fixes are in *Davangere-MAP
+specification*, section Release 2.0: compact derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1. The flow's placement density and the own checks' bounds reject
+       the 65% outline.
+     - At 65% the rows outside the macros hold about 60% of cells before
+       the clock tree and 68% after it. Global placement ran at a density
+       of 0.60, and the placed-design check failed any utilization over 62%
+       and any sizing but 52% within 0.5 points.
+     - high
+     - The outline is tried first with the netlist and the spares at 65%,
+       at a placement density of 0.70; the placed-design and utilization
+       checks take the target of 65% from the floorplan and a ceiling of
+       70%, the placer's density. The goal of 18,100 um2 stays.
+     - The trial placement and global route (run record *Derivative outline
+       trial*: no overflow, setup +79.3 ps at SS); ``make check-placed``
+       and ``make check-utilization`` with their bad inputs.
+   * - D2. Spare flip-flops and clock gates with tied clock pins are
+       unclocked registers.
+     - About 100 register clock pins without a clock fail the sign-off's
+       constraints check, and their data and enable pins are unconstrained
+       endpoints that the flow's design check fails at global placement.
+     - high
+     - Every spare flip-flop and clock gate takes its domain's clock, and
+       the tree builder hangs it on the nearest leaf of the domain's free
+       tree; data, enable and scan inputs are tied.
+     - The flow's design check at global placement (it failed on 76
+       unclocked spare clock pins until the spare stage connected them);
+       the sign-off's constraints and clocks groups; the clock-tree and
+       clock-slew checks, which count the spares.
+   * - D3. The scan capture check fails on the first spare clock gate.
+     - It takes every clock gate, and a spare gate has a tied test enable
+       and an open output.
+     - medium
+     - The scan capture and placed-design checks count the spares apart,
+       check their tie-offs and clocks, and fail on a spare that is used or
+       untied.
+     - ``make check-scan-capture`` and ``make check-placed`` on the
+       derivative, each with a bad input of a spare with a floating input
+       and of a spare wired into the logic.
+   * - D4. Spare flip-flops with asynchronous reset cannot be used under the
+       project's ECO rule.
+     - The kit's asynchronous-reset flip-flop has no scan input, so a fix
+       using it would add a register that no chain reaches, and the
+       placed-design check counts only scan flip-flops.
+     - medium
+     - The spares are the design's own scan flip-flop (SDFHx1) with scan
+       enable and scan input tied, placed so that a fix can link them into
+       their column's chain.
+     - The placed-design check's count of spare scan flip-flops by island.
+   * - D5. ``spare_*`` in ``except`` with ``base_layers`` kept fails a true
+       metal-only change.
+     - ``base_layers`` compares masters and places, which a metal-only use
+       of spares does not change, so the exception matches nothing and the
+       frozen check fails on it.
+     - medium
+     - A metal-only change keeps ``base_layers`` with no exception;
+       ``spare_*`` goes into ``except`` only beside a kept item that the
+       rewiring changes, such as ``netlist``.
+     - Section Spare cells states the rule. No metal-only change has been
+       made yet, so the frozen check of one has not run.
