@@ -65,6 +65,9 @@ $(SYNTH_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SDC) design.json tools/synth.tcl tool
 # Layout: each stage script runs in a fresh session and exits
 PNR_CMD = laypnr -no_init -no_splash -exit
 
+# Timing models: gate inputs timed one by one, not as switching together
+VIEWS_MODEL_HOOK = tools/views_model.tcl
+
 # Simulation: four-state simulation that compiles and runs at once
 SIM_CMD = poppy sim
 
