@@ -14,7 +14,7 @@ export VIEWS_DIR VIEWS_WORK
 # stages, whose time stamps can be newer than their results in a fresh
 # checkout. Run make final first for a new layout.
 VIEW_SOURCES = $(FINAL_ODB) $(FINAL_GDS) $(FINAL_DEF) constraints/func.sdc constraints/shift.sdc \
-  $(VIEW_BUMPS) flow/setup.tcl flow/views.tcl $(TOOLS_MK)
+  $(VIEW_BUMPS) flow/setup.tcl flow/views.tcl $(TOOLS_MK) $(VIEWS_MODEL_HOOK)
 
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \

@@ -85,6 +85,12 @@ switch -glob -- $step {
     # model would otherwise count into every arc of the clock ports
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_MODEL_SDC)
+
+    # Time each input of a gate on its own, as the flat sign-off timing does.
+    # Timed as switching together, the inputs that one port reaches by two ways
+    # give a faster early delay, and the model's hold tables read up to 16 ps
+    # more pessimistic than the block (cfg_addr[4] at SS).
+    source_hook views_model
     write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
     puts "views: wrote the $corner timing model and parasitics"
 
