@@ -22,7 +22,10 @@ release 1.0's layout, which release 1.1 kept, are in the run records of those
 releases. The sign-off figures come from the whole sign-off of release 1.2's
 layout with ``--record`` (the layout's sign-off, run record *Release 1.2
 layout*), the others from ``make views`` on the same layout (the views run)
-and from the project's own checks on it.
+and from the project's own checks on it. The timing models and their
+Liberty check come from ``make views`` at commit 884ed69 on the same layout
+(the model run, run record *Hold of cfg_addr[4] in the slow timing model*),
+which writes the models as the section Read-back checks describes.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +74,8 @@ and from the project's own checks on it.
      - 31.15 mW, 22.38 mW of it in the eight macros (estimate)
      - the layout's sign-off
    * - slow timing model against the flat block
-     - 504 port checks, +0.39 ps most optimistic, -15.82 ps most pessimistic
-     - views run (Liberty check)
+     - 504 port checks, +0.39 ps most optimistic, -0.75 ps most pessimistic
+     - model run (Liberty check)
    * - scan chains
      - 10, of 1,666, 1,103, 147 and 582 flip-flops
      - scan stitch of the routed build
@@ -83,10 +86,10 @@ and from the project's own checks on it.
      - no rule beyond a stock block's in any of the 232 windows of 10 um
      - the layout's sign-off's draw and the 19 seeds of ``DRC_SEEDS``
 
-The layout passed its whole sign-off, and the project's own checks passed on
-it but the views' Liberty check (section Read-back checks). Section Release
-notes says how each release was signed off; the open items are listed in the
-README.
+The layout passed its whole sign-off, and the project's own checks and the
+views' read-back checks passed on it, the Liberty check since the model run
+(section Read-back checks). Section Release notes says how each release was
+signed off; the open items are listed in the README.
 
 Pins
 ====
@@ -499,7 +502,7 @@ figures rest on that view and are estimates:
 - the static drop, which follows the power.
 
 No SRAM path binds the clock. The slow model's clk_otn minimum period is
-821.6 ps, 94.4 ps less than the period.
+821.4 ps, 94.6 ps less than the period (model run).
 
 The macro also has no layout of its own in the kit. The GDS holds its LEF
 abstract in its place, so a chip-level DRC and LVS see the macro as that
@@ -541,7 +544,8 @@ Reading the timing models
 
 Each model was written in a session with its corner alone, from the routed
 block and that corner's parasitics, under the functional constraints without
-their driving cell. Read the model of the corner that you time, and note the
+their driving cell. The session times each input of a gate on its own, as the
+sign-off does. Read the model of the corner that you time, and note the
 following when you do.
 
 - The delay arcs of the models are written without on-chip variation. Set
@@ -592,8 +596,7 @@ views run.
        the flat routed block with the slow parasitics. Also each corner's
        arcs, clock pins and nominal voltage, and that every clock-to-output
        arc gets faster from SS to TT to FF.
-     - 504 port checks, 503 within +0.39 and -15.0 ps; the hold check of
-       ``cfg_addr[4]`` reads 15.82 ps pessimistic and fails the check. 264
+     - 504 port checks, all within +0.39 and -0.75 ps (model run). 264
        clock-to-output arcs in order. The reset pins are not compared.
    * - Layout (KLayout)
      - The abstract's outline, signal pins and layers against the DEF, its
@@ -615,19 +618,47 @@ views run.
        every net with a load annotated.
      - all three clean; 319 outputs that drive nothing have no net
 
-The slow model reads up to 15.82 ps pessimistic on the register port's
-address (``cfg_addr[4]`` hold: 17.1 ps in the flat block, 1.3 ps in the
-model). In the flat block both edges of ``cfg_addr[4]`` reach the same
-register, ``cfg_ack``, with 18.0 ps (rising) and 17.1 ps (falling) of hold
-slack, the falling edge through one more inverter. The model's hold table for
-the rising edge lies about 15 ps above its table for the falling edge
-(-9.3 against -24.0 ps at the smallest slews), so the model writer's table
-for that edge, not the block, sets the figure; it holds one table per port
-and clock for all the registers behind the port. The check allows 15 ps of pessimism and 1 ps of optimism,
-so ``make views`` fails on this one port; the model errs on the safe side,
-and a hold check that you time on ``cfg_addr`` through it may read up to
-16 ps less slack than the block has. Release 1.0's model was at most
-10.95 ps pessimistic.
+The models written at the release commit read the register port up to
+15.82 ps pessimistic. The hold check of ``cfg_addr[4]`` had 1.30 ps of slack
+through the slow model and 17.12 ps in the flat block, so ``make views``
+failed there. The session that wrote them timed the inputs of a gate that
+carry one signal as switching together, and ``cfg_addr[4]`` reaches both
+``C1`` and ``C2`` of one AO332x1 gate in the register file by two ways. In
+that session the early delay from ``C1`` to the gate's output was 16.40 ps,
+where the flat block has 32.02 ps, so the model's rising hold table read
+-9.30 ps at the smallest slews where the flat block gives -26.02 ps. The
+sign-off and the Liberty check time each input alone, so the model session
+now does the same. The table reads -26.02 ps (rising) and -25.11 ps
+(falling), and the hold check of ``cfg_addr[4]`` 17.11 ps through the model.
+The same change took the other register port checks that had read 1.1 to
+11.2 ps pessimistic, hold and setup, to within 0.75 ps of the flat block.
+The check allows 15 ps of pessimism and 1 ps of optimism.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow model against the flat block
+     - Release commit (23d3a48)
+     - Model run (884ed69)
+   * - ``cfg_addr[4]`` hold, model / flat block
+     - 1.30 / 17.12 ps
+     - 17.11 / 17.12 ps
+   * - most pessimistic port check
+     - -15.82 ps (``cfg_addr[4]`` hold)
+     - -0.75 ps (``otn_valid`` hold)
+   * - most optimistic port check
+     - +0.39 ps (``otn_data[6]`` setup)
+     - +0.39 ps (``otn_data[6]`` setup)
+   * - port checks beyond 1 ps pessimistic
+     - 15 of 504
+     - none
+   * - ``make views``
+     - fails on the Liberty check
+     - every read-back check passes
+
+A hold check that you time on ``cfg_addr`` through the models of the release
+commit reads up to 16 ps less slack than the block has. Release 1.0's model
+was at most 10.95 ps pessimistic.
 
 Release notes
 =============
@@ -814,10 +845,25 @@ What you should know before you use release 1.2:
   1.1's.
 - Setup at SS is +99.0 ps and hold at FF +9.9 ps in the sign-off of the
   release 1.2 layout; the static drop is 0.76% of the supply (VSS).
-- The slow timing model reads the hold check of ``cfg_addr[4]`` 15.8 ps
-  more pessimistic than the flat block, beyond the 15 ps that the views'
-  check allows; the model errs on the safe side.
+- The slow timing model of the release commit reads the hold check of
+  ``cfg_addr[4]`` 15.8 ps more pessimistic than the flat block, beyond the
+  15 ps that the views' check allows; the model errs on the safe side.
+  Section Since release 1.2 tells how to take models without it.
 - The sign-off's DRC deck has judged every one of the 232 windows of the
   release 1.2 layout, over its default draw and 19 further seeds, all clean
   (run record *Release 1.2 layout*). Your chip's DRC should still run over
   the whole macro.
+
+Since release 1.2
+-----------------
+
+The RTL, the flow's layout stages and the layout are unchanged since release
+1.2. The timing models are now written with each input of a gate timed on
+its own (section Read-back checks). In the slow model this changes 34 of the
+144 hold tables and 27 of the 144 setup tables, all on the register port, and
+the minimum period of every clock: 19.3 to 21.6 ps less for ``clk_rx0`` to
+``clk_rx3`` and under 0.3 ps less for ``clk_otn`` and ``clk_cfg``. The
+clock-to-output arcs, pulse widths and clock tree delays are unchanged. Take
+the views of release 1.2's layout from ``make views`` at commit 884ed69 or
+later. On that layout every read-back check passes, and each check fails on
+its bad input (run record *Hold of cfg_addr[4] in the slow timing model*).

@@ -241,3 +241,13 @@ that decided something is in the file named in the last column.
      - 0
      - 7,705
      - release_1_2_layout.rst
+   * - views-liberty-hold
+     - 884ed69
+     - the kept layout of ccfaebc, make views and make fault-views with the models' gate inputs timed one by one: every read-back check passes and fails on its bad input; slow model within -0.75 / +0.39 ps of the flat block
+     - as release-1.2-layout
+     - 0
+     - as release-1.2-layout
+     - 0
+     - not run
+     - 7,705
+     - views_liberty_hold.rst

@@ -92,7 +92,8 @@ ended `SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna,
 levels, faults`, with every verdict and figure as above but the simulators'
 run time; every own check passed and failed on its bad input, and the views
 passed their read-back checks but for the slow model's hold check on
-`cfg_addr[4]` (below), for which the command ended with exit status 2.
+`cfg_addr[4]`, for which the command ended with exit status 2 (fixed since,
+see the last item of the list below).
 
 `make release-1.1` rebuilds and signs off releases 1.0 and 1.1 from release
 1.1's commit; at commit 548bbdd it rebuilt both final DEFs to the releases'
@@ -144,6 +145,16 @@ Closed for release 1.2:
   (`make check-macro-read`, run by continuous integration): the block
   register takes the macros' data only after an enabled read edge, so a
   missing macro edge cannot be seen; a copy that reads one cycle early fails.
+- The slow timing model's hold check on `cfg_addr[4]`, which read 1.30 ps
+  against the flat block's 17.12 ps at the release commit, 15.82 ps more
+  pessimistic where the views' check allows 15 ps. The model session timed
+  the two inputs of one register file gate that `cfg_addr[4]` reaches as
+  switching together, where the sign-off times each alone. Since commit 884ed69 it times them alone,
+  the slow model reads 17.11 ps there and is within -0.75 and +0.39 ps of
+  the flat block on all 504 port checks, and `make views` and `make
+  fault-views` pass on the release 1.2 layout (run record *Hold of
+  cfg_addr[4] in the slow timing model*). Its row left `signoff/pending`,
+  which was then empty and is gone.
 
 Open:
 - No single tool proof of the whole synthesized netlist against release
@@ -161,11 +172,6 @@ Open:
   and 106 stay survivors there (27 of 30 and 19 of 20, above the bars); the
   bench catches both made in every lane or receiver, and the unit
   equivalence against release 1.1 ends not equivalent on both.
-- The slow Liberty view reads the hold check of `cfg_addr[4]` 15.82 ps more
-  pessimistic than the flat block, beyond the 15.0 ps that the views' own
-  check allows (`make views` fails on it; the model errs on the safe side).
-  It stands as the project's own row `views_liberty` in `signoff/pending`,
-  added after the release run (commit 23d3a48 had no pending file).
 - The twelve runs take 83 s together against the sign-off's guide of 40 s.
 - From before: mutants 26 and 91 of the seed-2 draw, argued equivalent at
   the ports without a tool; mutant 0 of seed 2 caught by chance in about one
