@@ -207,7 +207,7 @@ foreach island $islands {
       set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
       incr spare_cells
       if {$role eq "tie"} {
-        set tie_net [odb::dbNet_create $block ${name}_$suffix]
+        set tie_net [odb::dbNet_create $block ${name}_${suffix}_low]
         [$inst findITerm L] connect $tie_net
         continue
       }
@@ -240,7 +240,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $kept_cells]
-set_dont_touch [get_nets -regexp {spare_.*_tie[0-9]+}]
+set_dont_touch [get_nets -regexp {spare_.*_tie[0-9]+_low}]
 puts "spares: [llength $kept_cells] gates and tie cells kept from repair"
 
 report_design_area
