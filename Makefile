@@ -168,11 +168,14 @@ $(B)/final/final.gds: $(B)/eco/eco.odb flow/merge_gds.py flow/layout_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/layout_picture.py $(LEF_OPTIONS) --wires \
 	  --def $(B)/final/final.def --png $(B)/final/final.png
 
-# Placed design against the floorplan and scan targets
+# Placed design against the floorplan and scan targets. The utilization
+# target is the floorplan's own; the ceiling on the placed design is
+# provisional until the derivative's trial layout sets it.
 CHECKED_STAGE ?= $(if $(wildcard $(B)/detail_place/detail_place.def),detail_place,scan_stitch)
+PLACED_CEILING ?= 0.72
 CHECK_PLACED_INPUTS = $(PYTHON) flow/check_placed.py $(LEF_OPTIONS) \
   --floorplan $(B)/floorplan/floorplan.json --size $(B)/floorplan/floorplan_size.json \
-  --chains $(B)/scan_stitch/scan_chains.txt
+  --chains $(B)/scan_stitch/scan_chains.txt --spares $(SPARE_PLAN) --ceiling $(PLACED_CEILING)
 
 .PHONY: check-placed check-faults check-placed-faults
 check-placed: $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb
@@ -188,7 +191,8 @@ check-faults: check-placed-faults
 check-placed-faults: $(patsubst tests/cases/%.sed,$(B)/cases/%.log,$(PLACED_CASES))
 	@echo "check_placed failed on each of $(words $(PLACED_CASES)) bad designs, as it must"
 
-$(B)/cases/%.log: tests/cases/%.sed $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb flow/check_placed.py flow/defread.py
+$(B)/cases/%.log: tests/cases/%.sed $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb flow/check_placed.py flow/defread.py \
+    flow/spare_plan.py $(SPARE_PLAN)
 	@mkdir -p $(@D)
 	@echo "=== $*: $$(sed -n '1s/^# //p' $<)"
 	@case $* in \

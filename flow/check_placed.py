@@ -8,10 +8,10 @@ import sys
 
 from defread import Design
 from lefsize import read_cells
+from spare_plan import PlanError, island_cells, island_of, islands, is_spare, read_plan
 
-UTILIZATION_TARGET = 0.52
 UTILIZATION_TOLERANCE = 0.005
-UTILIZATION_CEILING = 0.62
+SPARE_AREA_TOLERANCE = 0.01
 CHANNEL_MIN = 14.0
 CHAIN_COUNT = 10
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -41,8 +41,9 @@ def area(cells, master):
     return cell["width"] * cell["height"]
 
 
-def check_utilization(check, design, cells, plan, size):
+def check_utilization(check, design, cells, plan, size, ceiling):
     core_x0, core_y0, core_x1, core_y1 = plan["core"]
+    target = size["utilization_target"]
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     taps = sum(area(cells, c["master"]) for c in design.components.values()
                if cells[c["master"]]["class"] == "CORE WELLTAP")
@@ -52,16 +53,22 @@ def check_utilization(check, design, cells, plan, size):
                  if not cells[c["master"]]["class"].startswith("BLOCK")
                  and cells[c["master"]]["class"] not in ("CORE WELLTAP", "CORE SPACER"))
 
-    # Size as the floorplan was sized: cells of the netlist after the scan swap, taps and macros
-    sized = (size["standard_cell_area_um2"] + size["scan_swap_growth_um2"] + taps + macros) / core_area
-    check.report("utilization", f"{100 * sized:.2f}% as sized (target {100 * UTILIZATION_TARGET:.0f}%), "
-                 f"{100 * (placed + taps + macros) / core_area:.2f}% as placed")
-    check.expect(abs(sized - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE, "utilization",
-                 f"the outline gives {100 * sized:.2f}%, not {100 * UTILIZATION_TARGET:.0f}% within "
+    spares = sum(area(cells, c["master"]) for name, c in design.components.items() if is_spare(name))
+
+    # Size as the floorplan was sized: cells of the netlist after the scan swap, spares, taps and macros
+    planned_spares = size.get("spare_area_um2", 0.0)
+    sized = (size["standard_cell_area_um2"] + size["scan_swap_growth_um2"] + planned_spares + taps + macros) / core_area
+    check.report("utilization", f"{100 * sized:.2f}% as sized (target {100 * target:.1f}%), "
+                 f"{100 * (placed + taps + macros) / core_area:.2f}% as placed, "
+                 f"{spares:.1f} um2 of it spare cells (sized for {planned_spares:.1f} um2)")
+    check.expect(abs(sized - target) <= UTILIZATION_TOLERANCE, "utilization",
+                 f"the outline gives {100 * sized:.2f}%, not {100 * target:.1f}% within "
                  f"{100 * UTILIZATION_TOLERANCE:.1f} points")
-    check.expect((placed + taps + macros) / core_area <= UTILIZATION_CEILING, "utilization",
+    check.expect(abs(spares - planned_spares) <= SPARE_AREA_TOLERANCE, "utilization",
+                 f"the design holds {spares:.3f} um2 of spare cells, the floorplan was sized for {planned_spares:.3f} um2")
+    check.expect((placed + taps + macros) / core_area <= ceiling, "utilization",
                  f"the placed design fills {100 * (placed + taps + macros) / core_area:.1f}% of the core, "
-                 f"over the ceiling of {100 * UTILIZATION_CEILING:.0f}%")
+                 f"over the ceiling of {100 * ceiling:.1f}%")
     aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
     check.expect(3.95 <= aspect <= 4.05, "outline", f"the core is {aspect:.3f}:1, not 4:1")
 
@@ -108,8 +115,7 @@ def check_macros(check, design, cells, plan):
         channel = east_box[0] - west_box[2]
         check.expect(channel >= CHANNEL_MIN, "channel",
                      f"lane {lane} channel is {channel:.2f} um, under {CHANNEL_MIN} um")
-        column_x0 = plan["lane_x0"] + lane * plan["lane_width"]
-        column_x1 = column_x0 + plan["lane_width"]
+        column_x0, column_x1 = plan["lane_columns"][lane]
         check.expect(west_box[0] >= column_x0 and east_box[2] <= column_x1, "columns",
                      f"lane {lane} macros lie outside the column {column_x0:.2f} to {column_x1:.2f} um")
         pairs.append((lane, west_box[0]))
@@ -166,8 +172,8 @@ def check_pins(check, design, plan):
             wrong.append(f"{name} is on {pin['layer']}, not {layers[wanted]}")
         elif wanted == "north":
             lane = int(re.search(r"(\d)", name).group(1))
-            column_x0 = plan["lane_x0"] + lane * plan["lane_width"]
-            if not column_x0 <= x <= column_x0 + plan["lane_width"]:
+            column_x0, column_x1 = plan["lane_columns"][lane]
+            if not column_x0 <= x <= column_x1:
                 wrong.append(f"{name} at x {x:.2f} um is outside the column of lane {lane}")
     clock = design.pins.get("clk_otn")
     if check.expect(clock is not None and clock["x"] is not None, "pins", "clk_otn is not placed"):
@@ -230,9 +236,8 @@ class Netlist:
         return None, None, inversions
 
 
-def check_chains(check, design, cells, chain_file):
-    netlist = Netlist(design, cells)
-    flops = {name for name, c in design.components.items() if c["master"].startswith("SDFH")}
+def check_chains(check, design, netlist, chain_file):
+    flops = {name for name, c in design.components.items() if c["master"].startswith("SDFH") and not is_spare(name)}
 
     listed = {}
     with open(chain_file) as handle:
@@ -241,6 +246,7 @@ def check_chains(check, design, cells, chain_file):
                 continue
             chain, position, inst, clock, link, parity = line.split()
             listed.setdefault(int(chain), []).append(inst)
+            check.expect(not is_spare(inst), "chains", f"the chain list puts spare {inst} on chain {chain}")
 
     domain_of = {}
     for flop in flops:
@@ -264,6 +270,8 @@ def check_chains(check, design, cells, chain_file):
                         "chains", f"chain {chain}: {out} is not driven by an AND gate with test_mode"):
             inst, pin, _ = netlist.back_through_buffers(inst, others[0])
         while inst is not None and inst != "PIN":
+            if not check.expect(not is_spare(inst), "chains", f"chain {chain} runs through spare {inst}/{pin}"):
+                break
             if not check.expect(inst in flops and pin == "QN", "chains",
                                 f"chain {chain} reaches {inst}/{pin}, which is no scan flip-flop output"):
                 break
@@ -307,6 +315,97 @@ def check_chains(check, design, cells, chain_file):
     check.expect(not missing, "chains", f"{len(missing)} scan flip-flops are on no chain, first {sorted(missing)[:3]}")
 
 
+def check_spares(check, design, cells, netlist, plan_file):
+    try:
+        plan_cells, regions = read_plan(plan_file)
+        planned = islands(regions)
+        layout = island_cells(plan_cells)
+    except PlanError as error:
+        check.expect(False, "spares", str(error))
+        return
+    names = {f"{island}_{suffix}" for island, _ in planned for suffix, _, _ in layout}
+    strays = sorted(name for name in design.components if is_spare(name) and name not in names)
+    check.expect(not strays, "spares", f"{len(strays)} spare cells belong to no planned island, first {strays[:3]}")
+
+    total = {"cells": 0, "ff": 0, "icg": 0}
+    for island, domain in planned:
+        members = [(f"{island}_{suffix}", master, role) for suffix, master, role in layout]
+        missing = [name for name, _, _ in members if name not in design.components]
+        if not check.expect(not missing, "spares", f"{island} lacks {len(missing)} of its {len(members)} cells, "
+                            f"first {missing[:3]}"):
+            continue
+        wrong = [f"{name} is {design.components[name]['master']}, not {master}" for name, master, _ in members
+                 if design.components[name]["master"] != master]
+        check.expect(not wrong, "spares", f"{island} differs from the plan: {wrong[:3]}")
+
+        # Find the island's tie nets, each driven by one of its own tie cells
+        ties = {}
+        for name, master, role in members:
+            if role != "tie":
+                continue
+            net = netlist.pin_net.get((name, "L"))
+            if check.expect(net is not None and netlist.driver.get(net) == (name, "L")
+                            and design.components[name]["master"].startswith("TIELO"),
+                            "spares", f"{name} drives no tie net of its own"):
+                ties[net] = name
+                strangers = [f"{inst}/{pin}" for inst, pin in netlist.loads.get(net, []) if island_of(inst) != island]
+                check.expect(not strangers, "spares", f"{name} is used: its tie net {net} reaches {strangers[:3]}")
+
+        # Check every cell's pins: inputs on a tie net, clock on the domain's tree, outputs open
+        clock_nets = set()
+        for name, master, role in members:
+            component = design.components[name]
+            check.expect(component["status"] == "FIXED", "spares", f"{name} is {component['status']}, not FIXED")
+            if role == "tie":
+                continue
+            for pin in netlist.inputs(name):
+                net = netlist.pin_net.get((name, pin))
+                if pin == "CLK":
+                    clock_nets.add(check_spare_clock(check, netlist, name, net, domain))
+                elif net is None:
+                    check.expect(False, "spares", f"{name} is untied: input {pin} floats")
+                elif net not in ties:
+                    source = netlist.driver.get(net)
+                    check.expect(False, "spares", f"{name} is used: input {pin} is on net {net}, driven by "
+                                 f"{'/'.join(source) if source else 'nothing'}, not on a tie net of {island}")
+            for pin, direction in cells[master]["pins"].items():
+                net = netlist.pin_net.get((name, pin))
+                if direction == "OUTPUT" and net is not None and netlist.loads.get(net):
+                    loads = [f"{inst}/{load}" for inst, load in netlist.loads[net]]
+                    check.expect(False, "spares", f"{name} is used: output {pin} drives {', '.join(loads[:3])}")
+        kinds = {}
+        for name, master, role in members:
+            kind = name[len(island) + 1:].rstrip("0123456789")
+            kinds[kind] = kinds.get(kind, 0) + 1
+        total["cells"] += len(members)
+        total["ff"] += kinds.get("ff", 0)
+        total["icg"] += kinds.get("icg", 0)
+        check.report("spares", f"{island}: {len(members)} cells ({', '.join(f'{n} {k}' for k, n in kinds.items())}), "
+                     f"{kinds.get('ff', 0)} spare scan flip-flops, clock {domain} on "
+                     f"{', '.join(sorted(str(net) for net in clock_nets))}")
+
+    design_flops = sum(1 for name, c in design.components.items() if c["master"].startswith("SDFH") and not is_spare(name))
+    design_gates = sum(1 for name, c in design.components.items() if c["master"].startswith("ICG") and not is_spare(name))
+    check.report("spares", f"{total['cells']} spare cells in {len(planned)} islands, {total['ff']} spare scan "
+                 f"flip-flops and {total['icg']} spare clock gates, apart from the design's {design_flops} scan "
+                 f"flip-flops and {design_gates} clock gates")
+
+
+def check_spare_clock(check, netlist, name, net, domain):
+    """Check that a spare's clock pin hangs on its domain's tree through buffers alone; return its net."""
+    if net is None:
+        check.expect(False, "spares", f"{name} is untied: input CLK floats")
+        return None
+    source, pin, inversions = netlist.back_through_buffers(name, "CLK")
+    if source == "PIN":
+        check.expect(pin == domain and inversions % 2 == 0, "spares",
+                     f"{name} takes {pin}{' inverted' if inversions % 2 else ''} at CLK, not {domain}")
+    else:
+        check.expect(False, "spares", f"{name} has CLK on net {net}, which reaches "
+                     f"{f'{source}/{pin}' if source else 'no driver'} before any clock port, not the tree of {domain}")
+    return net
+
+
 def check_layers(check, design, settings):
     def rank(layer):
         return LAYER_ORDER.index(layer) if layer in LAYER_ORDER else 99
@@ -333,6 +432,8 @@ def main():
     parser.add_argument("--size", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--spares", required=True, help="spare-cell plan")
+    parser.add_argument("--ceiling", type=float, required=True, help="highest utilization of the placed design")
     args = parser.parse_args()
 
     cells = read_cells(args.lef)
@@ -348,12 +449,20 @@ def main():
     if unknown:
         sys.exit(f"check_placed: FAIL: cells without a LEF view: {unknown[:5]}")
 
+    columns = plan.get("lane_columns")
+    if not isinstance(columns, list) or len(columns) != 4 or any(len(column) != 2 for column in columns):
+        sys.exit(f"check_placed: FAIL: {args.floorplan} gives no four lane_columns")
+    if "utilization_target" not in size:
+        sys.exit(f"check_placed: FAIL: {args.size} gives no utilization_target")
+
     check = Check()
-    check_utilization(check, design, cells, plan, size)
+    netlist = Netlist(design, cells)
+    check_utilization(check, design, cells, plan, size, args.ceiling)
     macros = check_macros(check, design, cells, plan)
     check_keepouts(check, design, cells, plan, macros)
     check_pins(check, design, plan)
-    check_chains(check, design, cells, args.chains)
+    check_chains(check, design, netlist, args.chains)
+    check_spares(check, design, cells, netlist, args.spares)
     check_layers(check, design, settings)
 
     for failure in check.failures:
@@ -361,7 +470,7 @@ def main():
     if check.failures:
         print(f"check_placed: {len(check.failures)} targets missed")
         sys.exit(1)
-    print("check_placed: PASS: utilization, keep-outs, pins, macros, chains and routing layers meet the floorplan")
+    print("check_placed: PASS: utilization, keep-outs, pins, macros, chains, spare cells and routing layers meet the floorplan")
 
 
 if __name__ == "__main__":
