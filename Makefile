@@ -270,8 +270,10 @@ check-hold-buffers:
 check-vt-share:
 	$(PYTHON) checks/vt_share.py --def $(FINAL_DEF) $(LEF_OPTIONS)
 
+UTILIZATION = $(PYTHON) checks/utilization.py $(LEF_OPTIONS) --spares $(SPARE_PLAN) \
+  --target-pct $$(awk 'BEGIN { print 100 * $(FLOORPLAN_UTILIZATION) }')
 check-utilization:
-	$(PYTHON) checks/utilization.py $(LEF_OPTIONS) $(addprefix --stage ,$(UTILIZATION_STAGES))
+	$(UTILIZATION) $(addprefix --stage ,$(UTILIZATION_STAGES))
 
 check-lane-latency: $(WORKLOAD_LOG)
 	$(PYTHON) checks/lane_latency.py --log $(WORKLOAD_LOG)
@@ -373,7 +375,7 @@ fault-vt-share:
 fault-utilization:
 	$(call edited,tests/cases/utilization/rows_removed.sed,$(B)/floorplan/floorplan.def,$(CHECK_FAULTS)/rows_removed.def)
 	$(call expect_failure,utilization,tests/cases/utilization/rows_removed.sed,\
-	  $(PYTHON) checks/utilization.py $(LEF_OPTIONS) --stage floorplan=$(CHECK_FAULTS)/rows_removed.def)
+	  $(UTILIZATION) --stage floorplan=$(CHECK_FAULTS)/rows_removed.def)
 
 fault-lane-latency: $(WORKLOAD_LOG)
 	$(call edited,tests/cases/lane_latency/lane_missing.sed,$(WORKLOAD_LOG),$(CHECK_FAULTS)/lane_missing.log)
