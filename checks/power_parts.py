@@ -17,6 +17,8 @@ GATE_CELL = re.compile(r"^ICG")
 FLOP_CELL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 
+SPARE_PREFIX = "spare_"
+
 LANE_UNITS = ["u_rx_front", "u_transcoder", "u_fifo", "u_buffer", "u_mapper", "u_gearbox"]
 CONFIG_UNITS = {"u_rx_config", "u_otn_config", "u_rx_status", "u_otn_status"}
 TOP_UNITS = ["u_calendar", "u_register_file"]
@@ -139,7 +141,8 @@ def trace_clocks(cells, pins, clocks):
                 pending.append((pins[name]["Y"], clock, name, behind_gate))
             elif GATE_CELL.match(cell) and pin == "CLK":
                 gates.add(name)
-                pending.append((pins[name]["GCLK"], clock, name, True))
+                if "GCLK" in pins[name]:
+                    pending.append((pins[name]["GCLK"], clock, name, True))
             elif pin.lower() != "clk":
                 continue
             clock_of[name] = clock
@@ -193,6 +196,8 @@ def clock_pin_capacitance(path, cell):
 
 def unit_of(name):
     """Lane and unit of an instance, from the module path in its name."""
+    if name.startswith(SPARE_PREFIX):
+        return None, "spare cells"
     parts = name.split(".")
     for index, part in enumerate(parts[:-1]):
         lane = re.fullmatch(r"u_lane(\d)", part)
@@ -283,6 +288,11 @@ def parts_and_units(arguments):
             counts["macros, Liberty clock pin"] += 1
             counts["macros, specification's figure"] += 1
             continue
+        # Keep a spare's leakage in its own part, which then gives the whole cost of the spares
+        if name.startswith(SPARE_PREFIX):
+            parts["spare cells"] += mw(internal + switching + leakage)
+            counts["spare cells"] += 1
+            continue
         if FLOP_CELL.match(cell):
             part = "flip-flops and their output nets"
         elif name in gates:
@@ -297,7 +307,8 @@ def parts_and_units(arguments):
     order = ["macros, specification's figure", "macros, Liberty clock pin",
              "macros, Liberty other pins and read data nets", "macros, Liberty leakage",
              "flip-flops and their output nets", "clock gates and their gated nets",
-             "clock-tree buffers and their nets", "other logic and its nets", "standard-cell leakage"]
+             "clock-tree buffers and their nets", "other logic and its nets", "spare cells",
+             "standard-cell leakage"]
     total = sum(parts.values())
     rows = [[part, str(counts[part]) if counts[part] else "", f"{parts[part]:.3f}",
              f"{100 * parts[part] / figures['power_mw']:.1f}"] for part in order]
@@ -336,7 +347,7 @@ def parts_and_units(arguments):
     for unit in lane_rows:
         values = [units[(lane, unit)] for lane in range(4)]
         rows.append([unit] + [f"{value:.3f}" for value in values] + [f"{sum(values):.3f}"])
-    for unit in TOP_UNITS + ["top, clock tree", "top, reset synchronizers", "top, other cells"]:
+    for unit in TOP_UNITS + ["top, clock tree", "top, reset synchronizers", "top, other cells", "spare cells"]:
         rows.append([unit, "", "", "", "", f"{units[(None, unit)]:.3f}"])
     unit_total = sum(units.values())
     rows.append(["sum", "", "", "", "", f"{unit_total:.3f}"])
@@ -408,7 +419,7 @@ def group_savings(arguments, design):
     # Index the flip-flops by unit path and register
     flops = defaultdict(list)
     for name, (cell, *_) in instances.items():
-        if FLOP_CELL.match(cell):
+        if FLOP_CELL.match(cell) and not name.startswith(SPARE_PREFIX):
             base = name.split("$", 1)[0]
             flops[base.rsplit(".", 1)[0] if "." in base else ""].append((base.rsplit(".", 1)[-1], name))
 
@@ -423,10 +434,11 @@ def group_savings(arguments, design):
     print(f"power_parts: gate price from {len(reference)} {reference_cell} cells: {1e3 * gate_dynamic:.3f} uW "
           f"at {reference_clock} ns and {1e3 * gate_leakage:.4f} uW leakage")
 
-    # Take the lowest figure of each cell and clock among ungated flip-flops as clock-pin power alone
+    # Take the lowest figure of each cell and clock among the design's ungated flip-flops as clock-pin power alone
     floor = {}
     for name, (cell, internal, *_) in instances.items():
-        if FLOP_CELL.match(cell) and name in design["clock_of"] and name not in design["gated"]:
+        if FLOP_CELL.match(cell) and name in design["clock_of"] and name not in design["gated"] \
+                and not name.startswith(SPARE_PREFIX):
             key = (cell, clock_name(clocks[design["clock_of"][name]], clocks))
             floor[key] = min(floor.get(key, internal), internal)
 
