@@ -528,6 +528,22 @@ fault-drc-windows:
 	$(call expect_failure,drc_windows_other_layout,tests/cases/drc_windows/other_layout.txt,\
 	  $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(DRC_OTHER_DEF) $(DRC_DRAWS))
 
+# Table of the spare-cell islands on the final layout, and the bad layouts
+# that it must refuse
+SPARE_TABLE ?= doc/spare_cells.rst
+SPARE_TABLE_CMD = $(PYTHON) flow/spare_table.py $(LEF_OPTIONS) --spares $(SPARE_PLAN)
+.PHONY: spare-table fault-spare-table
+spare-table:
+	$(SPARE_TABLE_CMD) --def $(FINAL_DEF) --out $(SPARE_TABLE)
+
+fault-spare-table:
+	$(call edited,tests/cases/spare_table/island_incomplete.sed,$(FINAL_DEF),$(CHECK_FAULTS)/island_incomplete.def)
+	$(call expect_failure,spare_table_incomplete,tests/cases/spare_table/island_incomplete.sed,\
+	  $(SPARE_TABLE_CMD) --def $(CHECK_FAULTS)/island_incomplete.def --out $(CHECK_FAULTS)/spare_cells.rst)
+	$(call edited,tests/cases/spare_table/island_missing.sed,$(FINAL_DEF),$(CHECK_FAULTS)/island_missing.def)
+	$(call expect_failure,spare_table_missing,tests/cases/spare_table/island_missing.sed,\
+	  $(SPARE_TABLE_CMD) --def $(CHECK_FAULTS)/island_missing.def --out $(CHECK_FAULTS)/spare_cells.rst)
+
 # Static drop by metal and via level on the final layout, a diagnosis of the
 # power grid; sign-off judges the drop limit
 .PHONY: ir-levels
