@@ -300,7 +300,7 @@ SCAN_CAPTURE_PATTERNS ?= 8
 SCAN_CAPTURE_NETLIST ?= $(B)/final/final.v
 TEST_MODE_GATES = '\.u_fifo\.gen_entry\['
 SCAN_CAPTURE = $(PYTHON) checks/scan_capture.py --chains $(B)/scan_stitch/scan_chains.txt $(SIM_INPUTS) \
-  --patterns $(SCAN_CAPTURE_PATTERNS) --test-mode-gates $(TEST_MODE_GATES) --sim '$(GATE_SIM_CMD)'
+  --patterns $(SCAN_CAPTURE_PATTERNS) --test-mode-gates $(TEST_MODE_GATES) --spares $(SPARE_PLAN) --sim '$(GATE_SIM_CMD)'
 .PHONY: check-scan-capture fault-scan-capture
 check-scan-capture:
 	@mkdir -p $(CHECK_DIR)
@@ -313,6 +313,12 @@ fault-scan-capture:
 	$(call edited,tests/cases/scan_capture/test_enable_on_test_mode.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/test_enable_on_test_mode.v)
 	$(call expect_failure,scan_capture_test_enable,tests/cases/scan_capture/test_enable_on_test_mode.sed,\
 	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/test_enable_on_test_mode.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	$(call edited,tests/cases/scan_capture/spare_enable_floating.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/spare_enable_floating.v)
+	$(call expect_failure,scan_capture_spare_floating,tests/cases/scan_capture/spare_enable_floating.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_enable_floating.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	$(call edited,tests/cases/scan_capture/spare_gate_clocks_flop.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/spare_gate_clocks_flop.v)
+	$(call expect_failure,scan_capture_spare_used,tests/cases/scan_capture/spare_gate_clocks_flop.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_gate_clocks_flop.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
 
 check-four-state:
 	@mkdir -p $(CHECK_DIR)

@@ -14,6 +14,9 @@ from cell_models import write_cell_models
 from layout_views import ReadError
 from scan_shift import CLOCKS, LOW_INPUTS, RESETS, escaped, read_chains
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from spare_plan import PlanError, island_cells, island_of, islands, is_spare, read_plan  # noqa: E402
+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);\s*$", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 GATE_MASTER = re.compile(r"^ICGx")
@@ -21,6 +24,7 @@ FLOP_MASTER = re.compile(r"^SDFH")
 MACRO_MASTER = re.compile(r"^fakeram")
 BUFFER_MASTER = re.compile(r"^(BUF|HB\d)")
 INVERTER_MASTER = re.compile(r"^(INV|CKINV)")
+TIE_MASTER = re.compile(r"^TIELO")
 TEST_PORTS = ("scan_en", "test_mode")
 HALF_PERIOD_NS = 5
 MISMATCHES_SHOWN = 20
@@ -36,7 +40,7 @@ def read_netlist(path):
         master, name = match.group(1), match.group(2).strip()
         if master in ("input", "output", "wire", "inout", "assign", "module", "endmodule"):
             continue
-        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3)) if net.strip()}
         if not pins:
             continue
         instances[name.lstrip("\\")] = (master, pins)
@@ -45,7 +49,7 @@ def read_netlist(path):
     loads, drivers = {}, {}
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
-            if pin in ("Y", "GCLK", "QN", "Q") or pin.startswith("rd_out"):
+            if pin in ("Y", "GCLK", "QN", "Q", "L", "H") or pin.startswith("rd_out"):
                 drivers[net] = (name, pin)
             else:
                 loads.setdefault(net, []).append((name, pin))
@@ -94,6 +98,66 @@ def test_source(instances, drivers, assigns, net):
             return f"{name}/{pin} ({master})"
         net = pins["A"]
     return "a chain of more than 64 buffers"
+
+
+def clock_source(instances, drivers, assigns, net):
+    """The clock port that reaches a net through buffers and inverters, or what else drives it"""
+    parity = 0
+    for _ in range(64):
+        net = assigns.get(net, net)
+        if net in CLOCKS:
+            return net, parity
+        if net not in drivers:
+            return f"undriven net {net}", parity
+        name, pin = drivers[net]
+        master, pins = instances[name]
+        if INVERTER_MASTER.match(master):
+            parity ^= 1
+        elif not BUFFER_MASTER.match(master) or "A" not in pins:
+            return f"{name}/{pin} ({master})", parity
+        net = pins["A"]
+    return "a chain of more than 64 buffers", parity
+
+
+def spare_gate_faults(name, pins, domain, instances, loads, drivers, assigns):
+    """Why a spare clock gate is used or untied: inputs on its island's tie cells, output open, clock from its port"""
+    island = island_of(name)
+    faults = []
+    for pin in ("ENA", "SE"):
+        if pin not in pins:
+            faults.append(f"{name} is untied: input {pin} floats")
+            continue
+        net = assigns.get(pins[pin], pins[pin])
+        source = drivers.get(net)
+        if source is None:
+            faults.append(f"{name} is untied: input {pin} is on net {net}, which nothing drives")
+        elif island_of(source[0]) != island or not TIE_MASTER.match(instances[source[0]][0]):
+            faults.append(f"{name} is used: input {pin} is on net {net}, driven by {source[0]}/{source[1]}, "
+                          f"not by a tie cell of {island}")
+    if "GCLK" in pins and loads.get(pins["GCLK"]):
+        used = [f"{load}/{pin}" for load, pin in loads[pins["GCLK"]]]
+        faults.append(f"{name} is used: GCLK drives {', '.join(used[:3])}")
+    if "CLK" not in pins:
+        faults.append(f"{name} is untied: input CLK floats")
+    else:
+        source, parity = clock_source(instances, drivers, assigns, pins["CLK"])
+        if source != domain or parity:
+            faults.append(f"{name} takes {source}{' inverted' if parity else ''} at CLK, not {domain} through "
+                          "buffers")
+    return faults
+
+
+def check_spare_gates(spare_gates, instances, loads, drivers, assigns, plan_path):
+    """Judge the spare clock gates against the plan; return the faults found"""
+    plan_cells, regions = read_plan(plan_path)
+    planned = islands(regions)
+    per_island = [suffix for suffix, master, _ in island_cells(plan_cells) if GATE_MASTER.match(master)]
+    wanted = {f"{island}_{suffix}": domain for island, domain in planned for suffix in per_island}
+    faults = [f"{name} is a spare clock gate of no planned island" for name in sorted(set(spare_gates) - set(wanted))]
+    faults += [f"{name} is missing, a planned spare clock gate" for name in sorted(set(wanted) - set(spare_gates))]
+    for name in sorted(set(spare_gates) & set(wanted)):
+        faults += spare_gate_faults(name, spare_gates[name], wanted[name], instances, loads, drivers, assigns)
+    return faults, len(wanted)
 
 
 def write_bench(work, chains, summaries, gates, patterns, seed):
@@ -321,6 +385,7 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command that takes a file list and runs tb")
     parser.add_argument("--test-mode-gates", required=True,
                         help="regular expression of the gates whose test enable is test_mode; every other gate's is scan_en")
+    parser.add_argument("--spares", required=True, help="spare-cell plan")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -335,10 +400,25 @@ def main():
         print(f"scan_capture: FAIL: {error}")
         return 1
 
+    # Judge the spare clock gates by their tie-offs and clock alone; the simulation leaves them out
+    spare_gates = {name: pins for name, (master, pins) in instances.items()
+                   if GATE_MASTER.match(master) and is_spare(name)}
+    try:
+        faults, planned = check_spare_gates(spare_gates, instances, loads, drivers, assigns, args.spares)
+    except PlanError as error:
+        print(f"scan_capture: FAIL: {error}")
+        return 1
+    for fault in faults:
+        print(f"scan_capture: FAIL: spare gate {fault}")
+    if faults:
+        return 1
+    print(f"scan_capture: {len(spare_gates)} spare clock gates of {planned} planned, each with ENA and SE on its "
+          "island's tie cell, GCLK open and CLK on its domain's tree; not simulated")
+
     # Every clock gate, what it clocks and what drives its test enable
     gates = []
     for name, (master, pins) in sorted(instances.items()):
-        if not GATE_MASTER.match(master):
+        if not GATE_MASTER.match(master) or is_spare(name):
             continue
         missing = [pin for pin in ("CLK", "ENA", "SE", "GCLK") if pin not in pins]
         if missing:
