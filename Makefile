@@ -169,10 +169,10 @@ $(B)/final/final.gds: $(B)/eco/eco.odb flow/merge_gds.py flow/layout_picture.py
 	  --def $(B)/final/final.def --png $(B)/final/final.png
 
 # Placed design against the floorplan and scan targets. The utilization
-# target is the floorplan's own; the ceiling on the placed design is
-# provisional until the derivative's trial layout sets it.
+# target is the floorplan's own, and the placed design may not fill the core
+# beyond the density that global placement spreads it to.
 CHECKED_STAGE ?= $(if $(wildcard $(B)/detail_place/detail_place.def),detail_place,scan_stitch)
-PLACED_CEILING ?= 0.72
+PLACED_CEILING ?= $(PLACEMENT_DENSITY)
 CHECK_PLACED_INPUTS = $(PYTHON) flow/check_placed.py $(LEF_OPTIONS) \
   --floorplan $(B)/floorplan/floorplan.json --size $(B)/floorplan/floorplan_size.json \
   --chains $(B)/scan_stitch/scan_chains.txt --spares $(SPARE_PLAN) --ceiling $(PLACED_CEILING)
