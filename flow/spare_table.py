@@ -136,16 +136,16 @@ def island_rows(design, cells, plan_path):
             failures.append(f"{island}: {error}")
             continue
 
+        statuses = sorted({str(design.components[name]["status"]) for name, _, _ in members})
+        if statuses != ["FIXED"]:
+            failures.append(f"{island} holds cells that are {', '.join(s for s in statuses if s != 'FIXED')}, not FIXED")
+            continue
         x = min(design.components[name]["x"] for name, _, _ in members)
         y = min(design.components[name]["y"] for name, _, _ in members)
         kinds = {}
         for name, _, _ in members:
             kind = name[len(island) + 1:].rstrip("0123456789")
             kinds[kind] = kinds.get(kind, 0) + 1
-        statuses = sorted({design.components[name]["status"] for name, _, _ in members})
-        if statuses != ["FIXED"]:
-            failures.append(f"{island} holds cells that are {', '.join(s for s in statuses if s != 'FIXED')}, not FIXED")
-            continue
         rows.append((island, f"{x:.3f}, {y:.3f}", ", ".join(f"{count} {kind}" for kind, count in kinds.items()),
                      domain, "; ".join(f"{net} from {driver_text(design, first)}" for net, first in sorted(nets.items()))))
     return rows, failures, layout
@@ -201,7 +201,7 @@ def main():
     for failure in failures:
         print(f"spare_table: FAIL: {failure}")
     if failures:
-        print(f"spare_table: {len(failures)} islands missing or incomplete, {args.out} not written")
+        print(f"spare_table: {len(failures)} islands refused, {args.out} not written")
         return 1
     write_table(args.out, args.def_file, digest, rows, layout)
     print(f"spare_table: PASS: {len(rows)} islands of {len(layout)} cells, each clocked from its own domain; "
