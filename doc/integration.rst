@@ -11,21 +11,25 @@ are specified in *Davangere-MAP specification* and *Davangere-MAP interface*.
 This guide tells you what you need to place, clock, power, time and test the
 macro in the chip, and how to read the views that come with it.
 
+This guide serves release 2.0, the compact derivative of release 1.2 for a
+chip whose mapper strip is shorter. Release 2.0 has release 1.2's RTL, ports,
+constraints, port budgets and register map, but a smaller outline, new pin
+positions, new bumps and 38 islands of spare cells, so it is not a drop-in
+for release 1.2. If you integrate release 1.2 in the first chip, read its
+figures in section Release 1.2 layout and in the release 1.2 columns of the
+tables, and use release 1.2's own views.
+
 Figures of this layout
 ======================
 
 The figures that change with the layout are collected in the table below,
-each with the run that made it, so that you can replace them together when the
-last layout is released. The table and the sections below give release 1.2's
-layout, the layout that ``make`` builds at commit ccfaebc. The figures of
-release 1.0's layout, which release 1.1 kept, are in the run records of those
-releases. The sign-off figures come from the whole sign-off of release 1.2's
-layout with ``--record`` (the layout's sign-off, run record *Release 1.2
-layout*), the others from ``make views`` on the same layout (the views run)
-and from the project's own checks on it. The timing models and their
-Liberty check come from ``make views`` at commit 884ed69 on the same layout
-(the model run, run record *Hold of cfg_addr[4] in the slow timing model*),
-which writes the models as the section Read-back checks describes.
+each with the run that made it, so that you can replace them together when
+the next layout is released. The table and the sections below give release
+2.0's layout, the layout that ``make`` builds at commit 08702a1. The sign-off
+figures come from the whole sign-off of that layout (the release 2.0 layout's
+sign-off), the views' figures from ``make views`` at the same commit on the
+same layout (the release 2.0 views run), and the others from the project's
+own checks on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -35,70 +39,164 @@ which writes the models as the section Read-back checks describes.
      - Value
      - Run
    * - die outline
-     - 286.308 x 76.680 um (21,954.1 um2), release 1.1's
-     - views run (abstract)
-   * - placed cells, taps and macros (fill left out)
-     - 48,635
-     - README, final DEF
+     - 257.796 x 70.200 um (18,097.3 um2)
+     - release 2.0 views run (abstract)
+   * - core and utilization
+     - 253.476 x 63.450 um at (2.160, 3.510), 67.5% utilization
+     - the layout's sign-off
+   * - placed cells, taps and macros (fill and decap left out)
+     - 48,499 (45,120 cells with the 608 spare cells, 3,371 taps, 8 macros)
+     - final DEF
    * - instances in either netlist (with fill, decap and taps)
-     - 110,676
-     - views run (netlist check)
+     - 92,468
+     - release 2.0 views run (netlist check)
+   * - spare cells
+     - 38 islands of 16 cells, 608 cells, 79.8 um2
+     - spare-cell stage of the layout
    * - worst setup slack, both modes, every corner
-     - +99.0 ps (func, SS)
+     - +75.1 ps (func, SS); shift +311.3 ps
      - the layout's sign-off
    * - worst hold slack
      - +9.9 ps (FF)
      - the layout's sign-off
    * - mean clk_otn arrival at the registers, SS / TT / FF
-     - 201.7 / 151.8 / 124.5 ps
-     - views run (ideal edge at the pin)
+     - 193.9 / 144.9 / 117.8 ps
+     - release 2.0 views run (ideal edge at the pin)
    * - mean clk_rx0 to clk_rx3 arrival, SS / TT / FF
-     - 134.3 to 147.2 / 100.1 to 108.8 / 81.0 to 87.2 ps
-     - views run (ideal edge at the pin)
+     - 137.0 to 150.7 / 101.6 to 111.4 / 81.7 to 89.2 ps
+     - release 2.0 views run (ideal edge at the pin)
    * - mean clk_cfg arrival, SS / TT / FF
-     - 95.5 / 71.5 / 58.4 ps
-     - views run (ideal edge at the pin)
+     - 81.2 / 61.0 / 49.7 ps
+     - release 2.0 views run (ideal edge at the pin)
    * - clk_otn insertion, least and largest, at SS
-     - 182.7 to 264.4 ps (with the BUFx4 driver and the 5% derate)
-     - ``make check-clock-tree`` on the same layout
+     - 175.8 to 262.9 ps (with the BUFx4 driver and the 5% derate)
+     - ``make check-clock-tree`` on the layout
    * - clk_otn port registers off the mean arrival
-     - 0 of 101 beyond 5% of the period, port skew 25.1 ps (SS)
+     - 0 of 101 beyond 5% of the period, port skew 28.9 ps (SS)
      - the layout's sign-off
    * - south port slack, setup at SS / hold at FF
-     - inputs +261.0 / +26.2 ps, outputs +247.6 / +30.7 ps
-     - views run (functional constraints)
+     - inputs +259.0 / +27.1 ps, outputs +290.6 / +20.4 ps
+     - release 2.0 views run (functional constraints)
    * - static drop, worst rail
-     - 0.76% of the supply (VSS), 0.73% (VDD)
+     - 0.77% of the supply (VSS), 0.73% (VDD)
      - the layout's sign-off
    * - power on the workload, one instance
-     - 31.15 mW, 22.38 mW of it in the eight macros (estimate)
+     - 31.20 mW, 22.37 mW of it in the eight macros (estimate)
      - the layout's sign-off
+   * - power on the workload, three instances
+     - 93.6 mW (estimate)
+     - the layout's sign-off
+   * - slow timing model against the flat block
+     - 504 port checks, +0.09 ps most optimistic, -0.69 ps most pessimistic
+     - release 2.0 views run (Liberty check)
+   * - scan chains
+     - 10, of 1,666, 1,103, 147 and 582 flip-flops; no spare flip-flop on
+       a chain
+     - scan stitch of the layout
+   * - bumps
+     - 26 (13 VDD, 13 VSS), 57 supply pin rectangles
+     - release 2.0 views run (abstract)
+   * - DRC
+     - no rule beyond a stock block's in the 42 of the die's 208 windows of
+       10 um that the sign-off drew; every window: see README
+
+       .. TODO-LEAD: DRC of every window of the release 2.0 layout, from the
+          windows check that is still running
+     - the layout's sign-off; ``make drc-windows``
+
+Every check of the release 2.0 layout's sign-off that applies passed
+(section Release 2.0: compact derivative). On the same layout the clock-tree
+check passed, the clock-slew check passed in both modes at SS and FF (worst
+73.9 ps against 80 ps), and the views' read-back checks passed and each
+failed on its bad input. Section Release notes says how each
+release was signed off, and the open items are listed in the README.
+
+Release 1.2 layout
+------------------
+
+Release 1.2 keeps its own outline, pins, bumps and views. Its figures are
+those of the run record *Release 1.2 layout* and of ``make views`` at commit
+884ed69 on that layout (the model run, run record *Hold of cfg_addr[4] in the
+slow timing model*). Its insertion delays and port slacks are in the release
+1.2 columns of sections Insertion delay and Port budgets. Its scan chains
+have the lengths of release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Figure
+     - Release 1.2
+     - Run
+   * - die outline
+     - 286.308 x 76.680 um (21,954.1 um2), core 281.988 x 70.470 um at
+       (2.160, 2.970)
+     - its views run (abstract)
+   * - west pins (M4)
+     - y = 3.900 to 72.636, pitch 0.576 or 0.624, with wider gaps between
+       some groups
+     - its final DEF
+   * - south pins (M5)
+     - x = 127.644 to 166.812, ``clk_otn`` at 147.228, pitch 0.384
+     - its final DEF
+   * - north pins (M5)
+     - lane 0 at x = 11.052 to 23.916, lane 1 at 79.548 to 92.364, lane 2 at
+       147.996 to 160.860, lane 3 at 216.492 to 229.308, pitch 0.576 or
+       0.624
+     - its final DEF
+   * - placed cells, taps and macros (fill and decap left out)
+     - 48,635
+     - its final DEF
+   * - instances in either netlist
+     - 110,676
+     - its views run (netlist check)
+   * - worst setup and hold slack
+     - +99.0 ps (func, SS), +9.9 ps (FF)
+     - its sign-off
+   * - clk_otn insertion, least and largest, at SS
+     - 182.7 to 264.4 ps
+     - ``make check-clock-tree``
+   * - clk_otn port registers off the mean arrival
+     - 0 of 101 beyond 5% of the period, port skew 25.1 ps (SS)
+     - its sign-off
+   * - static drop, worst rail
+     - 0.76% of the supply (VSS), 0.73% (VDD)
+     - its sign-off
+   * - power on the workload, one and three instances
+     - 31.15 mW (22.38 mW in the macros) and 93.4 mW (estimate)
+     - its sign-off
    * - slow timing model against the flat block
      - 504 port checks, +0.39 ps most optimistic, -0.75 ps most pessimistic
      - model run (Liberty check)
-   * - scan chains
-     - 10, of 1,666, 1,103, 147 and 582 flip-flops
-     - scan stitch of the routed build
    * - bumps
-     - 27 (13 VDD, 14 VSS), 62 supply pin rectangles
-     - views run (abstract)
+     - 27 (13 VDD, 14 VSS), 62 supply pin rectangles, in rows at y = 61.44
+       and 43.44 (macros), 62.44 and 42.44 (register file) and 17.205
+       (south)
+     - its views run (abstract)
    * - DRC
      - no rule beyond a stock block's in any of the 232 windows of 10 um
-     - the layout's sign-off's draw and the 19 seeds of ``DRC_SEEDS``
+     - its sign-off's draw and the 19 seeds of ``DRC_SEEDS``
 
-The layout passed its whole sign-off, and the project's own checks and the
-views' read-back checks passed on it, the Liberty check since the model run
-(section Read-back checks). Section Release notes says how each release was
-signed off; the open items are listed in the README.
+*Davangere-MAP pin positions* gives every pin's position in release 1.2 beside
+its position in release 2.0.
 
-Pins
-====
+Outline and pins
+================
+
+The die of release 2.0 is 257.796 x 70.200 um (18,097.3 um2), with its core of
+253.476 x 63.450 um at (2.160, 3.510). Release 1.2's die is 286.308 x
+76.680 um (21,954.1 um2).
 
 Signal pins are on the edges, on M4 (west) and M5 (north and south), each a
-0.024 um wide rectangle reaching 0.192 um into the outline. Positions are pin
-centres in um from the lower left corner of the die. Pins are listed in order along each
-edge, from south to north on the west edge and from west to east on the
-others.
+0.024 um wide rectangle reaching 0.192 um into the outline. Every pin is on
+the same edge, on the same layer and in the same order along its edge as in
+release 1.2, but at a new position. *Davangere-MAP pin positions* lists every
+pin with its layer and centre in both releases. It is generated from the final
+DEF by ``make pin-table``, which fails unless the ports, edges and order are
+release 1.2's. Positions are pin centres in um from the lower left corner of
+the die. Pins are listed in order along each edge, from south to north on the
+west edge and from west to east on the others. The table below sums them up
+by edge, measured from the release 2.0 final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -115,28 +213,31 @@ others.
        ``test_mode``, ``cfg_rdata[0]`` to ``[31]``, ``cfg_ack``,
        ``rst_cfg_n``, ``clk_cfg``, ``cfg_write``, ``cfg_req``,
        ``cfg_wdata[0]`` to ``[31]``, ``cfg_addr[0]`` to ``[15]``
-     - y = 3.900 to 72.636
-     - 0.576 or 0.624, with wider gaps between some groups
+     - y = 4.380 to 66.204
+     - 0.768 (0.720 twice) from ``scan_out[9]`` to ``test_mode``, 1.632 to
+       ``cfg_rdata[0]``, then 0.528 or 0.480
    * - south
      - M5
      - ``otn_data[95]`` to ``[48]``, ``rst_otn_n``, ``otn_frame``,
        ``otn_grant``, ``clk_otn``, ``otn_valid``, ``otn_lane[1]``,
        ``otn_lane[0]``, ``otn_data[47]`` to ``[0]``
-     - x = 127.644 to 166.812, ``clk_otn`` at 147.228
+     - x = 113.484 to 152.652, ``clk_otn`` at 133.068
      - 0.384
    * - north, lane N
      - M5
      - ``rxN_data[0]`` to ``[9]``, ``clk_rxN``, ``rst_rxN_n``,
        ``rxN_los``, ``rxN_data[10]`` to ``[19]``
-     - lane 0 at x = 11.052 to 23.916, lane 1 at 79.548 to 92.364, lane 2
-       at 147.996 to 160.860, lane 3 at 216.492 to 229.308
-     - 0.576 or 0.624
+     - lane 0 at x = 11.196 to 20.652, lane 1 at 72.492 to 81.900, lane 2
+       at 133.788 to 143.196, lane 3 at 195.084 to 204.492
+     - 0.432 or 0.384
 
 The south pins sit at the centre of the lane span, under the shared calendar
 and port registers, with the halves of ``otn_data`` on either side of the
 clock. Route the ODU4 bus to the south edge of each instance straight from
-the multiplexer. The north pins of lane N sit over that lane's column, so that
-each SerDes quad feeds its own lane.
+the multiplexer. The north pins of lane N sit over that lane's column, beside
+its west macro, so that each SerDes quad feeds its own lane. Your routes to
+the quads, the multiplexer and the register port must be drawn again for
+release 2.0, since every pin has moved.
 
 Signals use M1 to M7 inside the block, and the abstract blocks M1 to M9 over
 the whole outline. M8 and M9 carry the block's supply mesh, so nothing of the
@@ -175,7 +276,8 @@ Insertion delay
 Every port budget counts from the mean clock arrival at the block's registers.
 The chip's tree must therefore match that arrival, not the arrival at the
 block's clock pin. The table gives the mean from the pin, with an ideal edge
-at the pin, as the timing models see it.
+at the pin, as the timing models see it: release 2.0's from the release 2.0
+views run, release 1.2's from the model run on its layout.
 
 .. list-table::
    :header-rows: 1
@@ -184,39 +286,46 @@ at the pin, as the timing models see it.
      - SS (ps)
      - TT (ps)
      - FF (ps)
+     - Release 1.2, SS / TT / FF (ps)
    * - ``clk_otn``
-     - 201.7
-     - 151.8
-     - 124.5
+     - 193.9
+     - 144.9
+     - 117.8
+     - 201.7 / 151.8 / 124.5
    * - ``clk_rx0``
-     - 140.8
-     - 105.4
-     - 85.4
+     - 146.2
+     - 108.2
+     - 86.7
+     - 140.8 / 105.4 / 85.4
    * - ``clk_rx1``
-     - 147.2
-     - 108.8
-     - 87.2
+     - 150.7
+     - 111.4
+     - 89.2
+     - 147.2 / 108.8 / 87.2
    * - ``clk_rx2``
-     - 140.7
-     - 105.0
-     - 84.7
+     - 141.9
+     - 105.9
+     - 85.5
+     - 140.7 / 105.0 / 84.7
    * - ``clk_rx3``
-     - 134.3
-     - 100.1
-     - 81.0
+     - 137.0
+     - 101.6
+     - 81.7
+     - 134.3 / 100.1 / 81.0
    * - ``clk_cfg``
-     - 95.5
-     - 71.5
-     - 58.4
+     - 81.2
+     - 61.0
+     - 49.7
+     - 95.5 / 71.5 / 58.4
 
 The chip's buffer that drives the pin adds its own delay, and its slew
 lengthens the block's first stages. The clock-tree check, which times the
 block with the BUFx4_ASAP7_75t_R that the constraints assume and with the 5%
-late derate, reads a clk_otn insertion of 182.7 to 264.4 ps at SS. The slow
-model has neither, so it gives less. Each timing model carries
-the insertion of every clock as its ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, which a tree builder can read to balance the
-macro's clock pin.
+late derate, reads a clk_otn insertion of 175.8 to 262.9 ps at SS on the
+release 2.0 layout (182.7 to 264.4 ps on release 1.2's). The slow model has
+neither, so it gives less. Each timing model carries the insertion of every
+clock as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a
+tree builder can read to balance the macro's clock pin.
 
 clk_otn and the ODU4 multiplexer
 --------------------------------
@@ -224,20 +333,22 @@ clk_otn and the ODU4 multiplexer
 The south budgets (input delay 460 ps, output delay 410 ps) assume that the
 block's port registers and the multiplexer's registers are clocked by the same
 edge at the same time. Deliver ``clk_otn`` to each instance's pin earlier than
-to the multiplexer's registers by the block's mean insertion, 201.7 ps at SS
-and 124.5 ps at FF without your driver. Give the three instances the same
-arrival, because each talks to the same multiplexer.
+to the multiplexer's registers by the block's mean insertion, 193.9 ps at SS
+and 117.8 ps at FF without your driver (release 1.2: 201.7 and 124.5 ps).
+Give the three instances the same arrival, because each talks to the same
+multiplexer.
 
 The block holds every clk_otn port register within 5% of the period of its
 mean arrival, so the balance is set by the mean and not by the register. The
-insertion falls by 77.2 ps from SS to FF. A chip tree built of buffers that
+insertion falls by 76.1 ps from SS to FF. A chip tree built of buffers that
 track the block's keeps the balance over the corners. Any error in it moves
 the block's edge against the multiplexer's, and the slack on either side of
-the port absorbs it. On the block's side the south ports keep +26.2 ps of hold
-at FF on the inputs and +30.7 ps on the outputs, and +261.0 ps and +247.6 ps
+the port absorbs it. On the block's side the south ports keep +27.1 ps of hold
+at FF on the inputs and +20.4 ps on the outputs, and +259.0 ps and +290.6 ps
 of setup at SS. Hold at FF is therefore the bound. Keep the balance error
-well inside 26 ps at the fast corner, less what the multiplexer's own hold
-needs.
+well inside 20 ps at the fast corner, less what the multiplexer's own hold
+needs. Release 1.2 keeps +26.2 ps and +30.7 ps of hold there, so its bound is
+26 ps.
 
 The north and west ports follow the same rule with their own clocks. Their
 budgets leave more room (810 ps on the receive inputs, 5 ns on the register
@@ -299,14 +410,15 @@ receive and south inputs are registered at the port, so the block's share of
 those paths is the port wire and its input buffering.
 
 The slack in the table is the block's own margin against its budget, taken
-by the views run with the handed constraints and the extracted parasitics of
-each corner. Each figure is the worst of SS, TT and FF. Setup is always worst
-at SS, and hold at FF except on the receive inputs, where the three corners
-lie within 7 ps of each other.
+by the release 2.0 views run with the handed constraints and the extracted
+parasitics of each corner. Each figure is the worst of SS, TT and FF. Setup is
+always worst at SS, and hold at FF except on the receive inputs of lane 3,
+where the three corners lie within 1 ps of each other. The last column gives
+release 1.2's slacks, from its views run, in the same way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 10 24 18 18
+   :widths: 16 12 8 16 14 16 18
 
    * - Ports
      - Clock
@@ -314,48 +426,56 @@ lie within 7 ps of each other.
      - Budget (max / min)
      - Setup slack (SS)
      - Hold slack (corner)
+     - Release 1.2, setup / hold
    * - ``rxN_data``, ``rxN_los``
      - ``clk_rxN``
      - func
      - input 810 / 50 ps
-     - +1,063.7 ps (lane 3)
-     - +35.1 ps (lane 2, TT)
+     - +1,043.1 ps (lane 1)
+     - +34.3 ps (lane 3, TT)
+     - +1,063.7 ps (lane 3) / +35.1 ps (lane 2, TT)
    * - ``otn_frame``, ``otn_grant``
      - ``clk_otn``
      - func
      - input 460 / 0 ps
-     - +261.0 ps
-     - +26.2 ps (FF)
+     - +259.0 ps
+     - +27.1 ps (FF)
+     - +261.0 / +26.2 ps (FF)
    * - ``otn_data``, ``otn_lane``, ``otn_valid``
      - ``clk_otn``
      - func
      - output 410 / 0 ps
-     - +247.6 ps
-     - +30.7 ps (FF)
+     - +290.6 ps
+     - +20.4 ps (FF)
+     - +247.6 / +30.7 ps (FF)
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ``clk_cfg``
      - func
      - input 5 / 0 ns
-     - +3,607.9 ps
-     - +17.4 ps (FF)
+     - +3,589.2 ps
+     - +12.9 ps (FF)
+     - +3,607.9 / +17.4 ps (FF)
    * - ``cfg_rdata``, ``cfg_ack``
      - ``clk_cfg``
      - func
      - output 5 / 0 ns
-     - +4,524.0 ps
-     - +37.6 ps (FF)
+     - +4,534.4 ps
+     - +36.6 ps (FF)
+     - +4,524.0 / +37.6 ps (FF)
    * - ``scan_in``
      - chain's clock
      - shift
      - input 3 / 0 ns
-     - +6,447.0 ps
-     - +13.6 ps (FF)
+     - +6,410.4 ps
+     - +19.9 ps (FF)
+     - +6,447.0 / +13.6 ps (FF)
    * - ``scan_out``
      - chain's clock
      - shift
      - output 3 / 0 ns
-     - +6,316.6 ps
-     - +58.5 ps (FF)
+     - +6,345.0 ps
+     - +55.3 ps (FF)
+     - +6,316.6 / +58.5 ps (FF)
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0, the scan
 ports are not timed, and ``cfg_wdata[31:16]`` is read by nothing. In shift
@@ -402,16 +522,67 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and run every clock at up to
 100 MHz from its own pin. ``test_mode`` holds every synchronized reset
-released and opens every clock gate. The scan ports have 3 ns each way
-against the mean arrival of their chain's clock. A full load of the longest
-chains takes 1,666 cycles, 16.66 us at 100 MHz. ASAP7's scan flip-flop has
-only an inverted output, so data inverts at every stage of a chain. The
-chain lengths are those of the scan stitch of the routed build.
+released and opens every clock gate but the spare ones. The scan ports have
+3 ns each way against the mean arrival of their chain's clock. A full load of
+the longest chains takes 1,666 cycles, 16.66 us at 100 MHz. ASAP7's scan
+flip-flop has only an inverted output, so data inverts at every stage of a
+chain. The chain lengths are those of the scan stitch of the release 2.0
+layout, and release 1.2's chains have the same lengths. The 76 spare
+flip-flops of release 2.0 are on no chain.
 
 Each scan output passes through an AND gate with ``test_mode`` and a buffer
 at its pin, so in functional mode every ``scan_out`` is held low, as the RTL
 ties it. In test mode a scan output shows the last flip-flop of its chain,
 which may hold no reset value until the chain has been loaded once.
+
+Spare cells
+===========
+
+Release 2.0 carries 38 islands of spare cells, so that a later fix can change
+only metal (*Davangere-MAP specification*, section Spare cells). Release 1.2
+has none. Each island holds 16 LVT cells in two rows: two TIELOx1 tie cells,
+two INVx2, two BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an
+XOR2x1, two SDFHx1 scan flip-flops and an ICGx1 clock gate. The 608 cells take
+79.8 um2. Every input but the clock pins is tied low and every output is left
+open, so the spare clock gates stay closed in every mode. The clock pins of
+the spare flip-flops and clock gates hang on their island's clock tree, so
+they load the trees and are counted in every clock, timing and power figure
+of this guide. Their instance names begin with ``spare_``.
+
+*Davangere-MAP spare cells* lists every island with its position, cells and
+clock. It is generated from the final layout by ``make spare-table``. The
+table below sums it up by region, from the spare-cell stage of the release
+2.0 layout. Positions are the lower left corner of the island in um from the
+lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 28 20
+
+   * - Region
+     - Islands
+     - Position
+     - Clock
+   * - register file column
+     - 3
+     - x = 4.374, y = 13.770, 35.100 and 56.160
+     - ``clk_cfg``
+   * - each lane's north band
+     - 3: the strip west of the macros, the channel, the strip east of them
+     - y = 45.630
+     - ``clk_rxN`` in the strips, ``clk_otn`` in the channel
+   * - each lane's south band
+     - 5, across the column
+     - y = 13.770
+     - ``clk_otn``
+   * - shared region
+     - 3
+     - x = 122.958 to 137.808, y = 7.290
+     - ``clk_otn``
+
+In all, 27 islands are on ``clk_otn``, two on each ``clk_rxN`` and three on
+``clk_cfg``. A fix that uses spares rewires them in metal and keeps the
+outline, the pins, the bumps and the place of every cell.
 
 Power
 =====
@@ -421,40 +592,55 @@ Supply pins and bumps
 
 The block has one supply, VDD, and its ground, VSS. Its mesh runs on M8
 (horizontal) and M9 (vertical), with M9 straps 1.6 um wide every 4 um,
-alternating between the nets. The supply enters through 27 bumps with 16 um
-pads, 13 on VDD and 14 on VSS, and the abstract's supply pins are the M9
-straps of each pad's net under the pad, 62 rectangles in all. Connect your
-bumps there and nowhere else. Each row is given by the y of its pad centres,
-and each pad by the x of the M9 straps under it, in um from the lower left
-corner of the die.
+alternating between the nets. In release 2.0 the supply enters through 26
+bumps with 16 um pads, 13 on VDD and 13 on VSS, and the abstract's supply pins
+are the M9 straps of each pad's net under the pad, 57 rectangles in all.
+Release 1.2 has 27 bumps (13 on VDD, 14 on VSS) and 62 such rectangles in its
+own abstract. Connect your bumps there and nowhere else. Each row is given by
+the y of its pad centres, and each pad by the x of the M9 straps under it, in
+um from the lower left corner of the die. Release 2.0's pads are those of its
+bump map, every feed point of which the release 2.0 views run found on the
+abstract's supply pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 22 10 34 34
 
-   * - Row
+   * - Row (y in release 2.0; in release 1.2)
      - Net
-     - Pads, by the x of the M9 straps that they cover
-   * - macro row, upper (y = 61.44)
+     - Release 2.0 pads, by the x of the M9 straps that they cover
+     - Release 1.2 pads
+   * - macro row, upper (54.96; 61.44)
      - VDD
+     - 23.16 to 31.16, 87.16 to 95.16, 143.16 to 151.16, 207.16 to 215.16
      - 23.16 to 39.16, 95.16 to 103.16, 159.16 to 175.16, 231.16 to 239.16
-   * - macro row, upper (y = 61.44)
+   * - macro row, upper (54.96; 61.44)
      - VSS
+     - 51.16 to 59.16, 115.16 to 123.16, 171.16 to 179.16, 235.16 to 243.16
      - 51.16 to 59.16, 123.16 to 131.16, 187.16 to 203.16, 259.16 to 267.16
-   * - macro row, lower (y = 43.44)
+   * - macro row, lower (36.96; 43.44)
      - VDD
+     - 47.16 to 63.16, 111.16 to 119.16, 175.16 to 183.16, 231.16 to 247.16
      - 55.16 to 63.16, 119.16 to 135.16, 191.16 to 199.16, 255.16 to 271.16
-   * - macro row, lower (y = 43.44)
+   * - macro row, lower (36.96; 43.44)
      - VSS
+     - 19.16 to 35.16, 83.16 to 91.16, 147.16 to 155.16, 203.16 to 219.16
      - 27.16 to 35.16, 91.16 to 107.16, 163.16 to 171.16, 235.16 to 243.16
-   * - register file (y = 62.44 and 42.44)
-     - VSS, VDD
-     - 3.16 to 11.16 (VSS, upper), 7.16 to 15.16 (VDD, lower)
-   * - south row (y = 17.205)
-     - VDD
-     - 47.16 to 55.16, 103.16 to 119.16, 167.16 to 183.16, 231.16 to 239.16
-   * - south row (y = 17.205)
+   * - register file, upper (55.96; 62.44)
      - VSS
+     - 3.16 to 11.16
+     - 3.16 to 11.16
+   * - register file, lower (35.96; 42.44)
+     - VDD
+     - 7.16 to 15.16
+     - 7.16 to 15.16
+   * - south row (14.235; 17.205)
+     - VDD
+     - 47.16 to 55.16, 111.16 to 119.16, 175.16 to 183.16, 231.16 to 247.16
+     - 47.16 to 55.16, 103.16 to 119.16, 167.16 to 183.16, 231.16 to 239.16
+   * - south row (14.235; 17.205)
+     - VSS
+     - 11.16 to 19.16, 75.16 to 83.16, 139.16 to 147.16, 203.16 to 211.16
      - 11.16 to 19.16, 75.16 to 83.16, 139.16 to 147.16, 203.16 to 211.16,
        267.16 to 275.16
 
@@ -466,27 +652,30 @@ is taken to enter.
 Static drop
 -----------
 
-The block drops 0.76% of the supply on its worst rail (VSS) and 0.73% on
-VDD, from its bumps to its cells, at the workload's power (5.3 mV at the
-typical corner's 0.70 V), both at the macros of lane 1. The specification
-allows 2%. The drops of the levels add, because the drop from the chip's
-supply to the block's bumps comes on top of the block's own. Taking the
-sign-off's default bar of 5% of the supply as the chip's budget, the block
-takes 15% of it and leaves 4.24% (29.7 mV at 0.70 V) for the package, the
-bumps and the chip's distribution. Replace the 5% by your chip's own budget.
+The block drops 0.77% of the supply on its worst rail (VSS) and 0.73% on VDD,
+from its bumps to its cells, at the workload's power (5.4 mV at the typical
+corner's 0.70 V), both at lane 1's west macro (the release 2.0 layout's
+sign-off). Release 1.2 drops 0.76% and 0.73%. The specification allows 2%. The
+drops of the levels add, because the drop from the chip's supply to the
+block's bumps comes on top of the block's own. Taking the sign-off's default
+bar of 5% of the supply as the chip's budget, the block takes 15% of it and
+leaves 4.23% (29.6 mV at 0.70 V) for the package, the bumps and the chip's
+distribution. Replace the 5% by your chip's own budget.
 
 Workload power
 --------------
 
-One instance draws 31.15 mW on the testbench's workload, 22.38 mW of it in
-the eight lane-buffer macros. The three instances draw 93.4 mW. Release 1.1
-drew 54.71 mW (164.1 mW for three); section Release 1.2: power recovery
-gives both by part. The figure comes
-from the sign-off's power check, which runs the workload on the final netlist
-with clk_otn at 916 ps, at the typical corner and with extracted parasitics.
-It rests on the macros' Liberty power, which is a typical-only view, and on
-the specification's 2 mW for each macro, so it is an estimate, and so is the
-drop that it drives. The plan had estimated about 30 mW.
+One instance of release 2.0 draws 31.20 mW on the testbench's workload,
+22.37 mW of it in the eight lane-buffer macros, and the three instances draw
+93.6 mW (the release 2.0 layout's sign-off). The spare cells' clock pins are
+included. Release 1.2 draws 31.15 mW (93.4 mW for three), and release 1.1
+drew 54.71 mW (164.1 mW for three); section Release 1.2: power recovery gives
+both by part. The figure comes from the sign-off's power check, which runs the
+workload on the final netlist with clk_otn at 916 ps, at the typical corner
+and with extracted parasitics. It rests on the macros' Liberty power, which is
+a typical-only view, and on the specification's 2 mW for each macro, so it is
+an estimate, and so is the drop that it drives. The plan had estimated about
+30 mW.
 
 Estimates on the SRAM's typical view
 ====================================
@@ -496,13 +685,14 @@ derate it by 10% early and late in place of slow and fast views. These
 figures rest on that view and are estimates:
 
 - the slack of the lane buffer's SRAM paths at SS and FF,
-- the SRAM clock offsets, -53.9 to -62.5 ps at SS around the scheduled
-  -60 ps (README),
-- the workload power and the macros' 22.38 mW in it,
+- the SRAM clock offsets, -57.0 to -60.8 ps at SS around the scheduled
+  -60 ps (``make check-clock-tree`` on the release 2.0 layout),
+- the workload power and the macros' 22.37 mW in it,
 - the static drop, which follows the power.
 
-No SRAM path binds the clock. The slow model's clk_otn minimum period is
-821.4 ps, 94.6 ps less than the period (model run).
+The worst setup path of the release 2.0 layout's sign-off lies in a lane's
+GMP mapper, not on a macro. The slow model's clk_otn minimum period is
+848.9 ps, 67.1 ps less than the period (release 2.0 views run).
 
 The macro also has no layout of its own in the kit. The GDS holds its LEF
 abstract in its place, so a chip-level DRC and LVS see the macro as that
@@ -514,7 +704,8 @@ Views
 ``make THREADS=4 views`` writes the views into ``build/davangere_map/views/``
 from the final database and reads each one back. Run ``make final`` first
 after a change of the layout, because the views never start the layout
-stages.
+stages. At commit 08702a1, whose ``make final`` builds release 2.0's layout,
+they are release 2.0's views, under the same file names as release 1.2's.
 Nothing in the folder is committed.
 
 .. list-table::
@@ -552,8 +743,8 @@ following when you do.
   your cell delay derates on the macro's instances as on any cell. The setup
   and hold arcs are checks, which a cell delay derate leaves alone. The
   Liberty check applies the block's own 5% and then agrees with the flat
-  block. Without them the slow model reads up to 19.66 ps optimistic
-  (``otn_data[4]`` setup).
+  block. Without them the slow model reads up to 17.54 ps optimistic
+  (``otn_data[51]`` setup, release 2.0 views run).
 - There are no arcs for ``scan_en`` and ``test_mode`` (held at 0), for
   ``scan_in`` (not timed in functional mode) and for ``cfg_wdata[31:16]``
   (read by nothing).
@@ -569,7 +760,9 @@ Parasitics and constraints
 
 ASAP7 has one set of extraction rules, so the three SPEF files are extracted
 with the same rules, one run a corner. They agree but for a few hundred of
-their 2.1 million lines, where the extraction varies from run to run. In the
+their 2.1 million lines, where the extraction varies from run to run (in
+the release 2.0 views run, 390 lines of the TT file and 420 of the FF file
+differ from the SS file). In the
 first views run, on an earlier layout, the largest such difference was
 0.67 ohm on one resistor of 25 ohm; it was not measured again. They are given
 per corner so that your scripts read one a corner. The constraint files name
@@ -582,7 +775,8 @@ Read-back checks
 
 Each view is read back in the tool that you would use, and each check was seen
 to fail on a bad input (``make fault-views``). These are the results of the
-views run.
+release 2.0 views run, in which every check passed and failed on its bad
+input.
 
 .. list-table::
    :header-rows: 1
@@ -596,14 +790,14 @@ views run.
        the flat routed block with the slow parasitics. Also each corner's
        arcs, clock pins and nominal voltage, and that every clock-to-output
        arc gets faster from SS to TT to FF.
-     - 504 port checks, all within +0.39 and -0.75 ps (model run). 264
-       clock-to-output arcs in order. The reset pins are not compared.
+     - 504 port checks, all within +0.09 and -0.69 ps. 264 clock-to-output
+       arcs in order. The reset pins are not compared.
    * - Layout (KLayout)
      - The abstract's outline, signal pins and layers against the DEF, its
        supply pins against the bump map's feed points, and its M1 to M7
        obstructions. The GDS's top cell, extent and pin labels and shapes
        against the DEF.
-     - 302 signal pins, 304 GDS pin labels and the outline equal, 62 supply
+     - 302 signal pins, 304 GDS pin labels and the outline equal, 57 supply
        pin shapes over every feed point
    * - Constraints (OpenSTA)
      - Each mode's file read with the final netlist. Any warning, any command
@@ -612,53 +806,12 @@ views run.
    * - Netlists (OpenROAD)
      - Both netlists linked with the cells' LEF, their instance count against
        the DEF, and every supply pin on its own net.
-     - 110,676 instances each, 221,352 supply pins on VDD and VSS
+     - 92,468 instances each, 184,936 supply pins on VDD and VSS
    * - Parasitics (OpenSTA)
      - Each corner's file read with the final netlist, without a warning, and
        every net with a load annotated.
-     - all three clean; 319 outputs that drive nothing have no net
-
-The models written at the release commit read the register port up to
-15.82 ps pessimistic. The hold check of ``cfg_addr[4]`` had 1.30 ps of slack
-through the slow model and 17.12 ps in the flat block, so ``make views``
-failed there. The session that wrote them timed the inputs of a gate that
-carry one signal as switching together, and ``cfg_addr[4]`` reaches both
-``C1`` and ``C2`` of one AO332x1 gate in the register file by two ways. In
-that session the early delay from ``C1`` to the gate's output was 16.40 ps,
-where the flat block has 32.02 ps, so the model's rising hold table read
--9.30 ps at the smallest slews where the flat block gives -26.02 ps. The
-sign-off and the Liberty check time each input alone, so the model session
-now does the same. The table reads -26.02 ps (rising) and -25.11 ps
-(falling), and the hold check of ``cfg_addr[4]`` 17.11 ps through the model.
-The same change took the other register port checks that had read 1.1 to
-11.2 ps pessimistic, hold and setup, to within 0.75 ps of the flat block.
-The check allows 15 ps of pessimism and 1 ps of optimism.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slow model against the flat block
-     - Release commit (23d3a48)
-     - Model run (884ed69)
-   * - ``cfg_addr[4]`` hold, model / flat block
-     - 1.30 / 17.12 ps
-     - 17.11 / 17.12 ps
-   * - most pessimistic port check
-     - -15.82 ps (``cfg_addr[4]`` hold)
-     - -0.75 ps (``otn_valid`` hold)
-   * - most optimistic port check
-     - +0.39 ps (``otn_data[6]`` setup)
-     - +0.39 ps (``otn_data[6]`` setup)
-   * - port checks beyond 1 ps pessimistic
-     - 15 of 504
-     - none
-   * - ``make views``
-     - fails on the Liberty check
-     - every read-back check passes
-
-A hold check that you time on ``cfg_addr`` through the models of the release
-commit reads up to 16 ps less slack than the block has. Release 1.0's model
-was at most 10.95 ps pessimistic.
+     - all three clean; 847 outputs that drive nothing, the spare cells'
+       open outputs among them, have no net
 
 Release notes
 =============
@@ -668,8 +821,8 @@ Release 1.0
 
 Release 1.0 is commit 798ef89, the first release of the block. Built from a
 clean checkout of that commit with ``make signoff``, under the sign-off's
-release bars, it ended SIGNOFF PASS in both modes with the figures of this
-guide, and the project's own checks and the views' read-back checks passed
+release bars, it ended SIGNOFF PASS in both modes with the figures of its run
+record, and the project's own checks and the views' read-back checks passed
 in the same command (run record *Release 1.0 sign-off*).
 
 What you should know before you use it:
@@ -706,7 +859,7 @@ Release 1.1: lane alarms
 Release 1.1 is commit 2f9c35a. Built from a clean checkout of that commit,
 ``make signoff`` rebuilt release 1.0 and signed it off unchanged, applied
 the ECO to its final database and signed the ECO off, each ending SIGNOFF
-PASS with the figures of this guide, and the own checks and the views'
+PASS with the figures of its run record, and the own checks and the views'
 read-back checks of both layouts passed in the same command (run record
 *Release 1.1 sign-off*). The ECO had passed the sign-off's release bars
 before, on the same layout.
@@ -763,10 +916,10 @@ Release 1.2: power recovery
 Release 1.2 is commit 23d3a48. Built from a clean checkout of that commit,
 ``make signoff`` under the sign-off's release bars rebuilt the layout of
 commit ccfaebc to the same final DEF and ended SIGNOFF PASS with the figures
-of this guide, and the own checks and the views' read-back checks passed in
-the same command but the slow model's hold check on ``cfg_addr[4]`` (section
-Read-back checks; run record *Release 1.2 layout*). Take its views from
-``make views`` at that commit.
+of section Release 1.2 layout, and the own checks and the views' read-back
+checks passed in the same command but the slow model's hold check on
+``cfg_addr[4]`` (section Since release 1.2; run record *Release 1.2
+layout*). Take its views from ``make views`` at that commit.
 
 Release 1.2 has the function of release 1.1, cycle for cycle at every port
 in RTL simulation, with clock gates on the eight lane buffer macros and on
@@ -857,13 +1010,138 @@ What you should know before you use release 1.2:
 Since release 1.2
 -----------------
 
-The RTL, the flow's layout stages and the layout are unchanged since release
-1.2. The timing models are now written with each input of a gate timed on
-its own (section Read-back checks). In the slow model this changes 34 of the
-144 hold tables and 27 of the 144 setup tables, all on the register port, and
-the minimum period of every clock: 19.3 to 21.6 ps less for ``clk_rx0`` to
+The RTL and release 1.2's layout are unchanged since release 1.2. The timing
+models are now written with each input of a gate timed on its own (section
+Reading the timing models). In the slow model this changes 34 of the 144 hold
+tables and 27 of the 144 setup tables, all on the register port, and the
+minimum period of every clock: 19.3 to 21.6 ps less for ``clk_rx0`` to
 ``clk_rx3`` and under 0.3 ps less for ``clk_otn`` and ``clk_cfg``. The
 clock-to-output arcs, pulse widths and clock tree delays are unchanged. Take
-the views of release 1.2's layout from ``make views`` at commit 884ed69 or
-later. On that layout every read-back check passes, and each check fails on
-its bad input (run record *Hold of cfg_addr[4] in the slow timing model*).
+the views of release 1.2's layout from ``make views`` at commit 884ed69 on
+that layout. On it every read-back check passes, and each check fails on its
+bad input (run record *Hold of cfg_addr[4] in the slow timing model*).
+
+The models written at the release commit read the register port up to
+15.82 ps pessimistic. The hold check of ``cfg_addr[4]`` had 1.30 ps of slack
+through the slow model and 17.12 ps in the flat block, so ``make views``
+failed there. The session that wrote them timed the inputs of a gate that
+carry one signal as switching together, and ``cfg_addr[4]`` reaches both
+``C1`` and ``C2`` of one AO332x1 gate in the register file by two ways. In
+that session the early delay from ``C1`` to the gate's output was 16.40 ps,
+where the flat block has 32.02 ps, so the model's rising hold table read
+-9.30 ps at the smallest slews where the flat block gives -26.02 ps. The
+sign-off and the Liberty check time each input alone, so the model session
+now does the same. The table reads -26.02 ps (rising) and -25.11 ps
+(falling), and the hold check of ``cfg_addr[4]`` 17.11 ps through the model.
+The same change took the other register port checks that had read 1.1 to
+11.2 ps pessimistic, hold and setup, to within 0.75 ps of the flat block.
+The check allows 15 ps of pessimism and 1 ps of optimism.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow model against the flat block
+     - Release commit (23d3a48)
+     - Model run (884ed69)
+   * - ``cfg_addr[4]`` hold, model / flat block
+     - 1.30 / 17.12 ps
+     - 17.11 / 17.12 ps
+   * - most pessimistic port check
+     - -15.82 ps (``cfg_addr[4]`` hold)
+     - -0.75 ps (``otn_valid`` hold)
+   * - most optimistic port check
+     - +0.39 ps (``otn_data[6]`` setup)
+     - +0.39 ps (``otn_data[6]`` setup)
+   * - port checks beyond 1 ps pessimistic
+     - 15 of 504
+     - none
+   * - ``make views``
+     - fails on the Liberty check
+     - every read-back check passes
+
+A hold check that you time on ``cfg_addr`` through the models of the release
+commit reads up to 16 ps less slack than the block has. Release 1.0's model
+was at most 10.95 ps pessimistic.
+
+Release 2.0: compact derivative
+-------------------------------
+
+Release 2.0 is release 1.2's function in a smaller outline, for a chip whose
+mapper strip is shorter (*Davangere-MAP specification*, section Release 2.0:
+compact derivative). Its layout is the one that ``make`` builds at commit
+08702a1. The whole sign-off of that layout, not under the release bars, ended
+``SIGNOFF PASS davangere_map: 30 passed; not applicable: antenna, levels,
+faults, record`` with the figures of this guide. In it the final netlist was
+proved equal to the RTL in functional mode (11,813 registers), the frozen
+check found no change of the ports or of the pin order against release 1.2,
+and the function checks on the RTL gave release 1.2's coverage (99.7% of
+lines, 99.0% of branches) and mutant scores (27 of 30, 19 of 20). The
+clock-tree and clock-slew checks passed on the same layout, and the release
+2.0 views run wrote the views and passed every read-back check. Take release
+2.0's views from ``make views`` on that layout.
+
+Release 2.0 keeps from release 1.2:
+
+- the RTL, so that every port behaves cycle for cycle as in release 1.2, and
+  the scan chains with their lengths;
+- the ports, the edge and layer of each pin and the order of the pins along
+  each edge;
+- the constraints, the clocks, the modes and the port budgets, the register
+  map with its reset values and every bound of *Davangere-MAP interface*, so
+  the same software drives both releases.
+
+It changes the following, so it is not a drop-in for release 1.2:
+
+- the outline, 257.796 x 70.200 um (18,097.3 um2) against 286.308 x
+  76.680 um (21,954.1 um2);
+- the position of every pin (section Outline and pins, and *Davangere-MAP
+  pin positions*);
+- the bumps, 26 in new rows against 27 (section Supply pins and bumps);
+- 38 islands of spare cells (section Spare cells);
+- the timing views, the abstract, the netlists and the parasitics, written
+  from the release 2.0 layout under the same names.
+
+.. list-table:: Release 2.0 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - utilization, final
+     - 54.4%
+     - 67.5%
+   * - worst setup slack (func, SS)
+     - +99.0 ps
+     - +75.1 ps
+   * - worst hold slack (FF)
+     - +9.9 ps
+     - +9.9 ps
+   * - mean clk_otn arrival at SS, ideal edge at the pin
+     - 201.7 ps
+     - 193.9 ps
+   * - clk_otn insertion at SS, with the driver
+     - 182.7 to 264.4 ps
+     - 175.8 to 262.9 ps
+   * - hold slack of the south outputs at FF
+     - +30.7 ps
+     - +20.4 ps
+   * - static drop, worst rail
+     - 0.76% (VSS)
+     - 0.77% (VSS)
+   * - power on the workload, one and three instances
+     - 31.15 and 93.4 mW
+     - 31.20 and 93.6 mW
+
+What you should know before you use release 2.0:
+
+- Balance the chip's clk_otn tree to release 2.0's views. The south outputs
+  keep 20.4 ps of hold at FF against 30.7 ps in release 1.2, so the balance
+  error must stay smaller (section clk_otn and the ODU4 multiplexer).
+- Setup at SS has 75.1 ps to spare, 23.9 ps less than in release 1.2, on a
+  path inside a lane's GMP mapper.
+- The spare cells are tied off and unused, and their clock pins load the
+  trees. A fix that uses them changes only metal.
+- The SRAM's typical-only view still makes the paths through the macros, the
+  power and the static drop estimates.
+- Your chip's DRC should run over the whole macro, since the SRAM's layout is
+  yours to merge.
