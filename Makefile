@@ -248,7 +248,7 @@ RESET_MIN_NS = 200
 .PHONY: checks check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
   check-lane-latency check-scan-shift check-four-state
 checks: check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
-  check-lane-latency check-scan-shift check-four-state check-scan-capture
+  check-lane-latency check-scan-shift check-four-state check-scan-capture check-placed spare-table pin-table
 
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)
@@ -350,8 +350,9 @@ check-faults: own-check-faults-placed
 own-check-faults: own-check-faults-placed own-check-faults-routed
 own-check-faults-placed: fault-utilization fault-lane-latency fault-scan-shift fault-four-state
 	@echo "utilization, lane_latency, scan_shift and four_state failed on their bad inputs, as they must"
-own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fault-vt-share fault-drc-windows fault-scan-capture
-	@echo "clock_tree, clock_slew, hold_buffers, vt_share, drc_windows and scan_capture failed on their bad inputs, as they must"
+own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fault-vt-share fault-drc-windows fault-scan-capture \
+  fault-spare-table fault-pin-table
+	@echo "clock_tree, clock_slew, hold_buffers, vt_share, drc_windows, scan_capture, spare_table and pin_table failed on their bad inputs, as they must"
 
 fault-clock-tree:
 	@mkdir -p $(CHECK_FAULTS)
@@ -501,11 +502,12 @@ fault-pin-table:
 # Further draws of the sign-off's DRC deck on the final layout, one --seed
 # each, until every window of the die has been checked. A draw depends on the
 # layout as well as on its seed; these 19 seeds with the whole sign-off's own
-# draw hold every window of release 1.2's layout (run record *Release 1.2
-# layout*, section DRC windows). Release 1.0's layout needed another set (run
-# record *DRC windows of the whole die*).
+# draw hold every window of release 2.0's layout (run record *Release 2.0
+# layout*, section DRC windows). Release 1.2's layout needed another set (1 3 6
+# 7 21 28 33 39 62 71 101 103 118 237 500 615 784 1528 1698), and release 1.0's
+# a third (run record *DRC windows of the whole die*).
 .PHONY: drc-windows drc-draws check-drc-windows fault-drc-windows
-DRC_SEEDS ?= 1 3 6 7 21 28 33 39 62 71 101 103 118 237 500 615 784 1528 1698
+DRC_SEEDS ?= 3 4 5 6 7 10 13 24 25 30 36 39 40 50 63 64 71 72 80
 SIGNOFF_DIR ?= build/signoff
 DRC_CONFIG ?= signoff/davangere_map.toml
 DRC_NAME ?= $(DESIGN)

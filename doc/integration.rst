@@ -116,7 +116,7 @@ Release 1.2 layout
 
 Release 1.2 keeps its own outline, pins, bumps and views. Its figures are
 those of the run record *Release 1.2 layout* and of ``make views`` at commit
-884ed69 on that layout (the model run, run record *Hold of cfg_addr[4] in the
+250eb6e on that layout (the model run, run record *Hold of cfg_addr[4] in the
 slow timing model*). Its insertion delays and port slacks are in the release
 1.2 columns of sections Insertion delay and Port budgets. Its scan chains
 have the lengths of release 2.0's.
@@ -1017,7 +1017,7 @@ tables and 27 of the 144 setup tables, all on the register port, and the
 minimum period of every clock: 19.3 to 21.6 ps less for ``clk_rx0`` to
 ``clk_rx3`` and under 0.3 ps less for ``clk_otn`` and ``clk_cfg``. The
 clock-to-output arcs, pulse widths and clock tree delays are unchanged. Take
-the views of release 1.2's layout from ``make views`` at commit 884ed69 on
+the views of release 1.2's layout from ``make views`` at commit 250eb6e on
 that layout. On it every read-back check passes, and each check fails on its
 bad input (run record *Hold of cfg_addr[4] in the slow timing model*).
 
@@ -1042,7 +1042,7 @@ The check allows 15 ps of pessimism and 1 ps of optimism.
 
    * - Slow model against the flat block
      - Release commit (23d3a48)
-     - Model run (884ed69)
+     - Model run (250eb6e)
    * - ``cfg_addr[4]`` hold, model / flat block
      - 1.30 / 17.12 ps
      - 17.11 / 17.12 ps

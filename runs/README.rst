@@ -242,7 +242,7 @@ that decided something is in the file named in the last column.
      - 7,705
      - release_1_2_layout.rst
    * - views-liberty-hold
-     - 884ed69
+     - 250eb6e
      - the kept layout of ccfaebc, make views and make fault-views with the models' gate inputs timed one by one: every read-back check passes and fails on its bad input; slow model within -0.75 / +0.39 ps of the flat block
      - as release-1.2-layout
      - 0

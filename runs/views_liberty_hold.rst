@@ -6,7 +6,10 @@ Hold of cfg_addr[4] in the slow timing model
 DEF SHA-256 ad8f65bbd6bb...) failed one read-back check. Through the slow
 Liberty model the hold check of ``cfg_addr[4]`` had 1.30 ps of slack, and the
 flat routed block had 17.12 ps, 15.82 ps more pessimistic than the 15.0 ps
-that the Liberty check allows. The run at commit 09f01b8 ended so:
+that the Liberty check allows. The run at commit 09f01b8 ended so (the runs
+below were made on a branch from 09f01b8 whose two commits went into main
+unchanged as e1e5d34 and 250eb6e, so the views scripts named here are those
+of main):
 
 .. code-block:: text
 
@@ -80,8 +83,8 @@ Fix
 
 ``flow/views.tcl`` sources the timing model hook (``VIEWS_MODEL_HOOK``)
 after the model's constraints and before ``write_timing_model``, in the
-session of each corner (commit 884ed69). The hook, which holds the tool's
-own setting, times each input on its own (commit 07fe3f2, *Tools*, section
+session of each corner (commit 250eb6e). The hook, which holds the tool's
+own setting, times each input on its own (commit e1e5d34, *Tools*, section
 Timing model settings). The hook is among the inputs of the views, so a
 change to it writes the views again. Neither the Liberty check nor its
 bounds were changed.
@@ -89,7 +92,7 @@ bounds were changed.
 Result
 ======
 
-``make views THREADS=4`` at commit 884ed69, in a build folder that links the
+``make views THREADS=4`` at commit 250eb6e, in a build folder that links the
 layout folders of the release 1.2 build, wrote every view again and passed
 every read-back check:
 
@@ -111,7 +114,7 @@ failed on 319 port checks.
 
    * - Slow model (SS)
      - Before (09f01b8)
-     - After (884ed69)
+     - After (250eb6e)
    * - ``cfg_addr[4]`` hold table, first entry, rising / falling input
      - -9.30 / -24.01 ps
      - -26.02 / -25.11 ps

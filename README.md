@@ -149,7 +149,7 @@ Closed for release 1.2:
   against the flat block's 17.12 ps at the release commit, 15.82 ps more
   pessimistic where the views' check allows 15 ps. The model session timed
   the two inputs of one register file gate that `cfg_addr[4]` reaches as
-  switching together, where the sign-off times each alone. Since commit 884ed69 it times them alone,
+  switching together, where the sign-off times each alone. Since commit 250eb6e it times them alone,
   the slow model reads 17.11 ps there and is within -0.75 and +0.39 ps of
   the flat block on all 504 port checks, and `make views` and `make
   fault-views` pass on the release 1.2 layout (run record *Hold of
