@@ -251,3 +251,33 @@ that decided something is in the file named in the last column.
      - not run
      - 7,705
      - views_liberty_hold.rst
+   * - release-1.2-export
+     - 09f01b8
+     - make release-1.2: release 1.2's commit exported and rebuilt, the release's final DEF again, SIGNOFF PASS (30 passed; record 96 of 96); own checks pass; views fail only on release 1.2's slow model (cfg_addr[4] hold)
+     - +99.0 (all clocks)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,705
+     - README (Status)
+   * - derivative-trial
+     - 68846cc
+     - global route before the tree at 65% (trial 1): no overflow, 65.6% cell density over the rows, outline frozen
+     - +79.3 / +544.3 (ideal clocks)
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 7,611
+     - derivative_outline_trial.rst
+   * - release-2.0-layout
+     - 08702a1
+     - make final, whole sign-off with --record: SIGNOFF PASS (30 passed), die 18,097.3 um2, power 31.195 mW
+     - +75.1 (all clocks)
+     - 0
+     - +9.9
+     - 0
+     - the sign-off's draw (42 of 208 windows)
+     - 7,761
+     - release_2_0_layout.rst

@@ -10,175 +10,153 @@ calendar shares the south output between the four lanes, and a register port
 on the west edge programs and observes them. The block is one flat level,
 `davangere_map`, with eight fakeram7_256x34 macros.
 
-![Routed layout of release 1.2](runs/images/final_1_2.png)
+Release 2.0 is the compact derivative: release 1.2's function, ports and pin
+order in an outline sized at 65% utilization instead of 52%, with 38
+spare-cell islands for later metal-only fixes. It is not a drop-in for
+release 1.x, whose outline and pin positions differ; release 1.2 stays
+buildable from its own commit (`make release-1.2`).
 
-The specification, the interface and the design review are in `doc/`
-(*Davangere-MAP specification*, *Davangere-MAP interface*, *Davangere-MAP
-design review*). Run records are in `runs/`.
+![Routed layout of release 2.0](runs/images/final_2_0.png)
+
+The specification, the interface, the integration notes and the design
+review are in `doc/` (*Davangere-MAP specification*, *Davangere-MAP
+interface*, *Davangere-MAP integration*, *Davangere-MAP design review*). Run
+records are in `runs/`.
 
 ## Targets and results
 
-Release 1.1 figures are those of `make signoff` from a clean checkout of
-commit 2f9c35a (run record *Release 1.1 sign-off*). Release 1.2 figures were
-measured on the layout that `make` builds at commit ccfaebc and at the
-release commit 23d3a48 (the same final DEF), by the whole
-sign-off with `--record` (SIGNOFF PASS davangere_map: 30 passed, figures in
-`runs/signoff.csv`), the same layout's sign-off under the release bars
-(SIGNOFF PASS, 31 passed, the same figures) and the project's own checks on
-that layout (run record *Release 1.2 layout*). Figures that rest on the SRAM's typical-only timing
-view, on its Liberty power or on the specification's 2 mW per macro are
-estimates.
+Release 1.2 figures were measured on the layout that `make` built at commit
+ccfaebc and at the release commit 23d3a48 (the same final DEF, SHA-256
+ad8f65bbd6bb...), run record *Release 1.2 layout*. Release 2.0 figures were
+measured on the layout that `make` builds at commit 08702a1 and later (final
+DEF SHA-256 468762f30a05...): the whole sign-off with `--record` (SIGNOFF
+PASS davangere_map: 30 passed, figures in `runs/signoff.csv`) and the
+project's own checks on that layout (run record *Release 2.0 layout*).
+Figures that rest on the SRAM's typical-only timing view, on its Liberty
+power or on the specification's 2 mW per macro are estimates.
 
-| Target | Limit | Release 1.1 (clean run of 2f9c35a) | Release 1.2 (layout of ccfaebc) | Source |
+| Target | Limit | Release 1.2 (layout of ccfaebc) | Release 2.0 (layout of 08702a1) | Source |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C) with 5% OCV, both modes | slack >= 0 | +109.9 ps; shift +371.8 ps | +99.0 ps (func, SS); shift +315.2 ps | sign-off slack |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +9.8 ps (FF), +26.5 ps (SS) | +9.9 ps (FF), +31.5 ps (SS) | sign-off slack |
-| Lowest lane's blocks per 1,000 clk_rx cycles | >= 249.9 | 249.99 (lane 0), 0 lost, 0 repeated | 249.99 (lane 0), 0 lost, 0 repeated | workload run |
-| Content held at the frame pulse, per lane | within 65 bits of the depth | 4,157.0 to 4,161.4 bits against 4,160 | 4,157.0 to 4,161.4 bits | workload run, `make check-lane-latency` |
-| Per-lane latency, mean | stated | 550.2 to 558.3 ns (lanes 0 to 3) | 549.7 to 558.4 ns | workload run |
-| clk_otn insertion | <= 350 ps | 163.3 to 232.4 ps (SS) | 182.7 to 264.4 ps (SS) | `make check-clock-tree` |
-| clk_otn skew beyond scheduled offsets | <= 80 ps | 21.6 ps (SS), 38.4 ps (FF) | 47.1 ps (SS), 52.4 ps (FF) | `make check-clock-tree` |
-| clk_otn offsets, each | <= 150 ps, within 15 ps of schedule | SRAM clock pins -56.4 to -62.1 ps (SS) against -60 ps | SRAM clock pins, each driven by its own gate: -53.9 to -62.5 ps (SS) against -60 ps, -32.5 to -37.6 ps (FF) against -35.6 ps | *Clock offsets* (generated) |
-| clk_rx0..3 and clk_cfg insertion and skew | <= 350 ps, <= 80 ps | insertion <= 216.8 ps, skew <= 31.6 ps (clk_rx1, SS) | insertion <= 219.9 ps, skew <= 55.7 ps (clk_rx0, SS); clk_cfg skew 13.5 ps | `make check-clock-tree` |
-| Clock-tree slew, every pin, SS and FF, both modes | <= 80 ps | 74.9 ps (SS, `clk_rx3_gates/A`) | 74.2 ps (SS, `clk_otn_sram_tap0/A`) | `make check-clock-slew` |
-| Hold buffers | <= 8% of standard-cell area | 0.44% | 0.92% | `make check-hold-buffers` |
-| SLVT share of instances | <= 32% | 1.04% | 0.38% | `make check-vt-share` |
-| Static IR drop per rail | <= 2% | VDD 1.31%, VSS 1.37% (9.6 mV) | VDD 0.73%, VSS 0.76% (5.3 mV) | sign-off ir |
-| Die area (frozen outline) | <= 21,954.1 um2 | 21,954.1 um2 | 21,954.1 um2; ports, pins, pin order and outline kept against release 1.1's final DEF | sign-off goals, frozen |
-| Utilization at the floorplan | 52% | 54.23% after the ECO | 52.25% as sized in the frozen outline, 54.44% final | `make check-utilization` |
-| Placed instances | about 50,000 | 48,286 | 48,635 (44,787 cells, 3,840 taps, 8 macros; fill left out) | final DEF |
-| Scan shift, four-state | every chain shifts, no unknown output | pass on the stitched and final netlists | pass on the stitched and final netlists | `make check-scan-shift`, `make check-four-state` |
-| DRC, LVS | no class beyond a stock block's | none in the 176 windows that the ECO changed, over the default draw and 17 seeds; LVS passes | none in any of the 232 windows of 10 um, over the default draw and 19 seeds (`DRC_SEEDS`); LVS passes | sign-off drc, lvs; `make drc-windows` |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | 99.7% lines, 99.0% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 (survivors 12 and 13 argued equivalent; 14 and 106 caught by the assertion bench and by the unit equivalence against release 1.1) | sign-off mutants |
-| Same function as release 1.1 at every port | cycle for cycle after the resets | (the reference) | each of the six changed units proved equal to release 1.1's from its reset, clock gates as enables, SRAM gates wired through; every other RTL file unchanged but for `scan_en`; the lane buffer's read timing under the SRAM gates proved; the whole netlist in one job: no answer (Status) | `make equiv-release-units`, `make check-release-diff`, `make check-macro-read` (CI) |
-| Power on the workload at TT (estimate) | own goal <= 35.0 mW | 54.71 mW | 31.15 mW; three instances 93.4 mW | sign-off power, goals |
+| Setup at SS (0.63 V, 100 C) with 5% OCV, both modes | slack >= 0 | +99.0 ps (func); shift +315.2 ps | +75.1 ps (func); shift +311.3 ps | sign-off slack |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +9.9 ps (FF), +31.5 ps (SS) | +9.9 ps (FF), +30.9 ps (SS) | sign-off slack |
+| Lowest lane's blocks per 1,000 clk_rx cycles | >= 249.9 | 249.99 (lane 0), 0 lost, 0 repeated | 249.99 (lane 0), 0 lost, 0 repeated (the RTL is release 1.2's) | sign-off bench |
+| Content held at the frame pulse, per lane | within 65 bits of the depth | 4,157.0 to 4,161.4 bits against 4,160 | 4,159.7 to 4,161.4 bits (register mean by lane); largest deviation 53 bits | sign-off bench |
+| Per-lane latency, mean | stated | 549.7 to 558.4 ns | 550.2 to 558.3 ns | sign-off bench |
+| clk_otn insertion | <= 350 ps | 182.7 to 264.4 ps (SS) | 175.8 to 262.9 ps (SS) | `make check-clock-tree` |
+| clk_otn skew beyond scheduled offsets | <= 80 ps | 47.1 ps (SS), 52.4 ps (FF) | 56.9 ps (SS), 50.5 ps (FF) | `make check-clock-tree` |
+| clk_otn offsets, each | <= 150 ps, within 15 ps of schedule | SRAM clock pins -53.9 to -62.5 ps (SS) against -60 ps | SRAM clock pins -57.0 to -60.8 ps (SS) against -60 ps, -33.6 to -36.5 ps (FF) against -35.0 ps, each driven by its own gate | *Clock offsets* (generated) |
+| clk_rx0..3 and clk_cfg insertion and skew | <= 350 ps, <= 80 ps | insertion <= 219.9 ps, skew <= 55.7 ps (clk_rx0, SS); clk_cfg skew 13.5 ps | insertion <= 216.2 ps, skew <= 62.4 ps (clk_rx0, SS); clk_cfg skew 8.9 ps | `make check-clock-tree` |
+| Clock-tree slew, every pin, SS and FF, both modes | <= 80 ps | 74.2 ps (SS, `clk_otn_sram_tap0/A`) | 73.9 ps (SS, `clkbuf_0_u_lane0_u_fifo__0037_/A`) | `make check-clock-slew` |
+| Hold buffers | <= 8% of standard-cell area | 0.92% | 0.68% | `make check-hold-buffers` |
+| SLVT share of instances | <= 32% | 0.38% | 0.18% | `make check-vt-share` |
+| Static IR drop per rail | <= 2% | VDD 0.73%, VSS 0.76% (5.3 mV) | VDD 0.73%, VSS 0.77% (5.4 mV), 26 bumps | sign-off ir |
+| Die area, one instance | goal <= 18,100 um2 for release 2.0 | 286.308 x 76.680 um = 21,954.1 um2 | 257.796 x 70.200 um = 18,097.3 um2 | sign-off goals |
+| Die area, three instances | | 65,862.3 um2 | 54,291.8 um2 (18% less) | |
+| Utilization | 52% (release 1.x), 65% (release 2.0), as sized | 52.25% as sized, 54.44% final | 64.98% as sized with the spares, 65.97% placed, 67.52% final | `make check-utilization`, `make check-placed` |
+| Ports and pin order | release 1.2's | (the reference) | the same ports, and every pin on release 1.2's edge in release 1.2's order, at new positions | sign-off frozen against `signoff/release_1_2_pins.def`; *Davangere-MAP pin positions* |
+| Placed instances | about 50,000 | 48,635 (44,787 cells, 3,840 taps, 8 macros) | 48,499 (45,120 cells with 608 spare cells, 3,371 taps, 8 macros; fill left out) | final DEF |
+| Spare cells | about 1% of standard-cell area | none | 38 islands of 16 cells, 79.8 um2 (1.1%), 76 spare scan flip-flops and 38 spare clock gates, none used | `make check-placed`, *Davangere-MAP spare cells* |
+| Scan shift, scan capture, four-state | every chain shifts, capture follows the gates, no unknown output | pass | pass on the stitched and final netlists | `make check-scan-shift`, `make check-scan-capture`, `make check-four-state` |
+| DRC, LVS | no class beyond a stock block's | none in any of the 232 windows of 10 um (the default draw and 19 seeds); LVS passes | the sign-off's own draw of 42 of the 208 windows passes; the 19 draws of `DRC_SEEDS` that hold the other windows had not all ended at this commit (Open); LVS passes | sign-off drc, lvs; `make drc-windows` |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.0% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 (the same survivors 12, 13, 14 and 106) | sign-off mutants |
+| Power on the workload at TT (estimate) | goal <= 35.0 mW | 31.15 mW; three instances 93.4 mW | 31.20 mW; three instances 93.6 mW | sign-off power, goals |
 
 Power by part on the workload at TT, split from the sign-off's instance list
-by `make power-parts` (run records *Power of release 1.1* and *Release 1.2
+by `make power-parts` (run records *Release 1.2 layout* and *Release 2.0
 layout*):
 
-| Part | Release 1.1 (mW) | Release 1.2 (mW) |
+| Part | Release 1.2 (mW) | Release 2.0 (mW) |
 |---|---|---|
 | Macros, the specification's 2 mW each | 16.000 | 16.000 |
-| Macros, Liberty clock pin | 23.493 | 5.305 |
-| Macros, Liberty other pins and read data nets | 0.141 | 0.047 |
+| Macros, Liberty clock pin | 5.305 | 5.305 |
+| Macros, Liberty other pins and read data nets | 0.047 | 0.038 |
 | Macros, Liberty leakage | 1.031 | 1.031 |
-| Flip-flops and their output nets | 8.694 | 4.420 |
-| Clock gates and their gated nets | 0.016 | 0.078 |
-| Clock-tree buffers and their nets | 3.538 | 2.394 |
-| Other logic and its nets | 1.722 | 1.805 |
-| Standard-cell leakage | 0.071 | 0.069 |
-| **Sum, the sign-off's power_mw** | **54.706** | **31.149** |
+| Flip-flops and their output nets | 4.420 | 4.420 |
+| Clock gates and their gated nets | 0.078 | 0.079 |
+| Clock-tree buffers and their nets | 2.394 | 2.392 |
+| Other logic and its nets | 1.805 | 1.766 |
+| Spare cells | | 0.098 |
+| Standard-cell leakage | 0.069 | 0.068 |
+| **Sum, the sign-off's power_mw** | **31.149** | **31.195** |
 
-The outline, frozen at RTL freeze: die 286.308 x 76.680 um, core
-281.988 x 70.470 um at (2.160, 2.970), sized for 52% utilization.
+Outlines: release 1.2's die is 286.308 x 76.680 um with a core of 281.988 x
+70.470 um at (2.160, 2.970); release 2.0's die is 257.796 x 70.200 um with a
+core of 253.476 x 63.450 um at (2.160, 3.510), frozen at the first trial
+(run record *Derivative outline trial*).
 
 ## Status
 
 Release 1.0 (commit 798ef89), release 1.1 (commit 2f9c35a) and release 1.2
-(commit 23d3a48) are **signed off**.
+(commit 23d3a48) are **signed off**. Release 2.0 is laid out and its whole sign-off passes, but it is not yet released (Open).
 
-Release 1.2, power recovery by clock gating, was signed off under the
-release bars on the layout that `make` builds at commit ccfaebc:
-`signoff run signoff/davangere_map.toml --release` ended `SIGNOFF PASS
-davangere_map: 31 passed; not applicable: antenna, levels, faults`, with
-record 96 of 96 against `runs/signoff.csv`, power 31.149 mW against the goal
-of 35.0 mW, setup +99.0 ps and hold +9.9 ps (run record *Release 1.2
-layout*). `make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`
-from a clean checkout of the release commit 23d3a48 beside the locked copy
-rebuilt the same final DEF (SHA-256 ad8f65bbd6bb...) in 62 minutes and
-ended `SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna,
-levels, faults`, with every verdict and figure as above but the simulators'
-run time; every own check passed and failed on its bad input, and the views
-passed their read-back checks but for the slow model's hold check on
-`cfg_addr[4]`, for which the command ended with exit status 2 (fixed since,
-see the last item of the list below).
+Release 2.0, the compact derivative:
 
-`make release-1.1` rebuilds and signs off releases 1.0 and 1.1 from release
-1.1's commit; at commit 548bbdd it rebuilt both final DEFs to the releases'
-files (SHA-256 7a4ca2c8e6f6... and d35dded4ead6...) and ended `SIGNOFF PASS
-davangere_map: 29 passed; not applicable: lock, frozen, antenna, levels,
-faults` and `SIGNOFF PASS davangere_map_eco: 30 passed; not applicable:
-lock, antenna, levels, faults`, with every own and view check passing. The
-lock check reads not applicable because the exported tree has no locked copy
-beside it. That command's own exit status was lost (its outer make was
-stopped by mistake while the ECO's sign-off ran; every part ran to its end).
-
-Closed for release 1.2:
-- Release 1.1's RTL and testbench folded into `rtl/` and `tb/`; the
-  testbench is locked and `signoff lock` passes; the ECO machinery has left
-  the head.
-- The power analysis of release 1.1 by part, unit, lane and register group
-  (run record *Power of release 1.1*), the reason for the RTL change.
-- Clock gates on the eight macros and on 3,607 flip-flops in 30 gates
-  (*Davangere-MAP specification*, section Power); the interface states that
-  nothing at the ports changes; findings P1 to P5 and eleven findings of an
-  independent reading of the changed documents, each with its fix and test
-  (*Davangere-MAP design review*).
-- The locked testbench passes unchanged on the gated RTL; the clock gate
-  assertion bench beside it checks every gated register against release
-  1.1's next-state logic in every cycle of its twelve runs (`make
-  gating-bench`) and fails on each of nine faulty RTL copies (`make
-  fault-gating-bench`).
-- The layout from synthesis in the frozen outline with release 1.1's pins,
-  every target of the table above met on it, DRC of all 232 windows included
-  (the default draw and the 19 seeds of `DRC_SEEDS`, all clean).
-- The sign-off with `--record` and under the release bars, and the
-  integration notes' figures and release notes for release 1.2.
-- Scan capture through the gates on the final netlist (`make
-  check-scan-capture`, design review R4): every flip-flop behind the 94
-  register gates captures as its gate's enable says, and an enable forced
-  low changes captured bits behind each of the 30 gates on `scan_en` in
-  eight random loads; the eight SRAM gates clock only their macros and are
-  not judged by it.
-- Equivalence with release 1.1 unit by unit (`make equiv-release-units`,
-  run by continuous integration): each of the six units that release 1.2
-  changed (gearbox, GMP mapper, lane buffer, output calendar, both
-  configuration receivers), synthesized alone, is proved equal to release
-  1.1's unit from four cycles of its reset with the clock gates read as
-  enables, and equal to the current RTL; a gearbox without its gate's late
-  term and mutants 14 and 106 fail (`make fault-equiv-release-units`); every other RTL file differs
-  from release 1.1 only by the `scan_en` input and its connections (`make
-  check-release-diff`, which fails on a changed synchronizer).
-- The lane buffer's read timing under the SRAM gates proved by k-induction
-  (`make check-macro-read`, run by continuous integration): the block
-  register takes the macros' data only after an enabled read edge, so a
-  missing macro edge cannot be seen; a copy that reads one cycle early fails.
-- The slow timing model's hold check on `cfg_addr[4]`, which read 1.30 ps
-  against the flat block's 17.12 ps at the release commit, 15.82 ps more
-  pessimistic where the views' check allows 15 ps. The model session timed
-  the two inputs of one register file gate that `cfg_addr[4]` reaches as
-  switching together, where the sign-off times each alone. Since commit 250eb6e it times them alone,
-  the slow model reads 17.11 ps there and is within -0.75 and +0.39 ps of
-  the flat block on all 504 port checks, and `make views` and `make
-  fault-views` pass on the release 1.2 layout (run record *Hold of
-  cfg_addr[4] in the slow timing model*). Its row left `signoff/pending`,
-  which was then empty and is gone.
+Closed for release 2.0:
+- Release 1.2 kept buildable: `make release-1.2` exports commit 23d3a48
+  into `build/release_1_2/` and runs its own `make signoff` there. At commit
+  09f01b8 it rebuilt the release's final DEF (SHA-256 ad8f65bbd6bb..., the
+  release's) and ended `SIGNOFF PASS davangere_map: 30 passed; not
+  applicable: lock, antenna, levels, faults`, with record 96 of 96 against
+  release 1.2's `runs/signoff.csv`; the lock check reads not applicable
+  because the exported tree has no locked copy beside it. Every own check
+  passed and failed on its bad input, and the views passed their read-back
+  checks but release 1.2's slow model on `cfg_addr[4]` (next item), so the
+  exported `make signoff` ended with exit status 2, as release 1.2's commit
+  must.
+- The slow timing model's hold on `cfg_addr[4]`, 15.82 ps more pessimistic
+  than the flat block in release 1.2, fixed at its cause in the model's
+  generation: the model session timed the two inputs of one register file
+  gate that `cfg_addr[4]` reaches as switching together, and since commit
+  250eb6e it times them one by one, as the sign-off does. On the release
+  1.2 layout the slow model then reads 17.11 ps against the block's 17.12
+  ps and every view passes its read-back checks (run record *Hold of
+  cfg_addr[4] in the slow timing model*); `signoff/pending` is gone.
+- The offset table names its layout by the SHA-256 of its DEF and SPEF, so
+  a clean `make signoff` leaves the checkout unchanged.
+- A committed extract of release 1.2's final DEF (`signoff/release_1_2_pins.def`,
+  die, macros and pins, generated by `flow/frozen_extract.py --keep pins`)
+  and `make check-release-1-2-extract`, which passed on the exported
+  release's DEF and fails on a copy with two south pins swapped.
+- The outline trial at 65% (run record *Derivative outline trial*): it
+  placed at a density of 0.70, routed globally without overflow and met
+  setup with 79.3 ps at SS, so the outline was frozen at it. The own checks'
+  bounds follow the derivative (*Davangere-MAP specification*, section
+  Release 2.0 outline): 65% within 0.5 points as sized and a placed ceiling
+  of 70%, each seen to fail on its bad input.
+- Spare cells (section Spare cells): 38 islands inserted by a flow stage as
+  fixed cells, clocked from their domains' free trees, kept through every
+  repair; the placed-design and scan capture checks count them apart and
+  fail on a spare that is used or left untied; the island table and every
+  pin's position are generated from the final DEF (*Davangere-MAP spare
+  cells*, *Davangere-MAP pin positions*).
+- The layout from synthesis with every target of the table met, findings
+  D1 to D5 and the findings of an independent reading of the changed
+  documents in *Davangere-MAP design review*, and the integration notes for
+  release 2.0.
 
 Open:
+- Release 2.0 is not released: the DRC draws of `DRC_SEEDS` over every window, the sign-off under the release bars and `make signoff` from a clean checkout of the release commit had not ended at this commit.
 - No single tool proof of the whole synthesized netlist against release
-  1.1's RTL: `make equiv-release` gives no answer (from an arbitrary start,
-  and from the six resets held for six cycles, where 5,588 of release 1.1's
-  registers stayed unknown after 2,242 s), and neither did one whole lane.
-  What stands for it: each changed unit proved by the equivalence checker
-  (closed above), the composition of the units argued in *Davangere-MAP
-  specification*, section Checks of release 1.2, and `make equiv` for the
-  netlist against the current RTL. The eight SRAM gates are wired through
-  in the unit proofs and rest on the argument of section Macro gates, the
-  k-induction proof of the read timing (closed above) and the macro gate
-  checkers of the assertion bench.
-- The sign-off's mutant check cannot run the assertion bench, so mutants 14
-  and 106 stay survivors there (27 of 30 and 19 of 20, above the bars); the
-  bench catches both made in every lane or receiver, and the unit
-  equivalence against release 1.1 ends not equivalent on both.
+  1.1's RTL (release 1.2's open item, unchanged by release 2.0, whose RTL is
+  release 1.2's): each changed unit of release 1.2 is proved by the
+  equivalence checker (`make equiv-release-units`), the composition is
+  argued in *Davangere-MAP specification*, section Checks of release 1.2,
+  and `make equiv` proves the placed netlist, spares included, equal to the
+  current RTL.
+- The sign-off's mutant check cannot run the clock gate assertion bench, so
+  mutants 14 and 106 stay survivors there (27 of 30 and 19 of 20, above the
+  bars); the bench and the unit equivalence both catch them.
 - The twelve runs take 83 s together against the sign-off's guide of 40 s.
-- From before: mutants 26 and 91 of the seed-2 draw, argued equivalent at
-  the ports without a tool; mutant 0 of seed 2 caught by chance in about one
-  frame in 650.
+- Mutants 26 and 91 of the seed-2 draw are argued equivalent at the ports
+  without a tool; mutant 0 of seed 2 is caught by chance in about one frame
+  in 650.
 - Power is an estimate: the SRAM has a typical view only, and most of the
-  saving is the clock-pin energy that the kit's SRAM Liberty view charges on
-  every edge, which a compiled SRAM may already save by its own enable.
+  saving of release 1.2 is the clock-pin energy that the kit's SRAM Liberty
+  view charges on every edge.
+- No metal-only fix has used a spare yet, so the rule of design review D5
+  (keep `base_layers` with no exception) has not been run through the
+  frozen check.
 
 ## Building and testing
 
@@ -195,12 +173,15 @@ command that names them lives in `tools/`.
 | `.ci/run` | what continuous integration runs, in 15 to 20 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it; 20 min 58 s at commit 615b515, with the unit equivalence, the check of the files outside the units and the read-timing proof added, and an equivalence job beside it; 23 min 22 s at commit fc2713a, with the unit equivalence's three bad inputs and two equivalence jobs beside it): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, equivalence of release 1.2's changed units with release 1.1's, the check of the files outside them and the proof of the lane buffer's read timing, each with its bad input, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
 | `make synth` | synthesis at the slow corner into `build/davangere_map/synth/` |
 | `make place` | floorplan, scan swap, global placement and scan stitching |
-| `make final` | detailed placement with the clock gates at their sinks, clock trees, routing, the ECO stage and the GDS in `build/davangere_map/final/`; the floorplan keeps release 1.1's outline, macros and pins (`FLOORPLAN_OUTLINE`) |
+| `make final` | spare-cell islands, global placement, detailed placement with the clock gates at their sinks, clock trees, routing, the ECO stage and the GDS in `build/davangere_map/final/`; the floorplan sizes the core at 65% with the spares counted (`FLOORPLAN_UTILIZATION`) |
+| `make trial-route` | the placed design routed globally before the clock tree, with overflow by layer, density by region and setup at SS in `build/davangere_map/trial_route/` (run record *Derivative outline trial*) |
+| `make spare-table`, `make pin-table` | *Davangere-MAP spare cells* and *Davangere-MAP pin positions*, generated from the final DEF; the second fails unless every pin keeps release 1.2's edge and order (`make fault-spare-table`, `make fault-pin-table` show each failing on a bad input) |
+| `make release-1.2` | exports release 1.2's commit (23d3a48) into `build/release_1_2/` and runs its own `make signoff` there, which rebuilds and signs off release 1.2 (and offers its own `make release-1.1`); the lock check reads not applicable there, and its views fail on release 1.2's slow model (Status). Pass `THREADS=8`, the count that made release 1.2's layout. CI does not run it |
 | `make views` | the hand-off views in `build/davangere_map/views/` and their read-back checks (`make fault-views` shows each check failing on a bad input) |
 | `make ir-levels` | a diagnosis of where the static drop is spent, by metal and via level |
 | `make equiv` | equivalence of the last placed netlist with the RTL |
 | `make check-scan-capture`, `make fault-scan-capture` | scan capture through the clock gates on the final netlist: eight random loads captured as built and with every `scan_en` gate's enable forced low (about 11 minutes beside other work), and the two bad netlists that it must fail |
-| `make check-placed`, `make check-faults` | the placed design against the floorplan and scan targets, and each own check on its bad inputs |
+| `make check-placed`, `make check-faults` | the placed design against the floorplan, scan and spare-cell targets (65% as sized, at most 70% placed, every spare tied, clocked and unused), and each own check on its bad inputs |
 | `make drc-windows` | the sign-off's DRC deck on the final layout once for each seed of `DRC_SEEDS`, then the check that the draws hold every window (about 13 minutes a draw at `-j 4`) |
 | `make signoff` | rebuilds the level to GDS, runs the whole sign-off in both modes, the project's own checks with their bad inputs and the hand-off views; pin the thread count (`THREADS=8`) to repeat a layout exactly |
 | `make gating-bench`, `make fault-gating-bench` | the clock gate assertion bench beside the locked testbench: the twelve runs with every gated register checked against release 1.1's next-state logic in every cycle, and the faulty RTL copies that it must fail (about 2 minutes) |
