@@ -581,3 +581,110 @@ specification*, section Release 2.0: compact derivative.
        rewiring changes, such as ``netlist``.
      - Section Spare cells states the rule. No metal-only change has been
        made yet, so the frozen check of one has not run.
+
+The changed specification, integration notes, run record *Derivative outline
+trial* and the generated tables were then read by a reader who had not
+written them, with the requirements and those documents only, and ten more
+findings were shown (R1 to R10). Each is fixed in the documents or listed as
+open in the README with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. The register file column is placed above the placer's target
+       density.
+     - The column is sized from its 341.9 um2 of cells after the scan swap
+       at 65%, without its three spare islands (6.3 um2), its taps and its
+       repair cells. In the trial it holds 375.0 um2 on 527.7 um2 of rows,
+       71.1%, above the target density of 0.70.
+     - medium
+     - Open for the next layout: size the column from its cells, spares
+       and taps, and bound each region's density in the placed-design
+       check, not only the core's. The column's paths run on clk_cfg with
+       over 300 ps to spare, and it routed without overflow, so release 2.0
+       keeps it.
+     - The trial's density table; the sign-off's timing and routing of the
+       release 2.0 layout. Listed in the README.
+   * - R2. The own checks reject every fix that uses a spare.
+     - A metal-only fix that wires ``spare_lane2_south3_nand1`` into the
+       logic fails the placed-design and scan capture checks, which fail on
+       a used spare by design (D3).
+     - high
+     - Open: the checks gain a list of the spares that a fix consumes,
+       kept with the fix, judge the listed ones as design cells, and keep
+       failing on a used spare that is not listed. Until then section Spare
+       cells says so.
+     - Listed in the README; no fix has used a spare yet.
+   * - R3. The rule for using a spare was ambiguous for scan, and the
+       written ECO flow would break ``base_layers``.
+     - A lane column holds chain N (clk_rxN) and chain 4+N (clk_otn), so
+       "its column's chain" can mix domains. A used spare gate's test enable
+       left tied stops shift behind it. The repair step of the ECO flow
+       resizes and moves cells, which ``base_layers`` forbids.
+     - medium
+     - Section Spare cells: a used flip-flop joins the chain of its own
+       clock domain in that lane, a used gate's test enable goes to
+       ``scan_en``, and a metal-only fix routes without the repair step.
+     - No metal-only fix has been made yet (README, Open).
+   * - R4. The integration notes presented release 2.0 as ready.
+     - The DRC row covered 42 of 208 windows, a marker was left in the
+       file, no release commit was named, and the hold-buffer share and the
+       clk_otn skew beyond offsets were missing.
+     - medium
+     - The notes say what is signed off and give the missing figures; the
+       README's Status gives the release's state.
+     - The README and the integration notes.
+   * - R5. Two bumps of release 2.0 are closer than the others.
+     - The register file's lower VDD pad and lane 0's lower VSS pad are
+       16.0 um apart centre to centre, where 16 um pads touch; every other
+       pair is 18 um or more apart.
+     - risk
+     - Open: the bump map is the chip's to set; the integration notes give
+       the feed points and the README lists the pair.
+     - Listed in the README.
+   * - R6. The density figures behind the 70% ceiling disagreed, and D2
+       miscounted the clock pins.
+     - D1 said 60% before the tree; the trial measured 65.6% of the rows
+       after detailed placement. D2 said about 100 pins; the spares have
+       114 (76 flip-flops and 38 gates).
+     - low
+     - The ceiling bounds the placed utilization that ``make check-placed``
+       prints (cells, taps and macros over the core); D1 and D2 keep the
+       plan's estimates, and the trial's measured figures stand in its run
+       record.
+     - ``make check-placed``; the run record.
+   * - R7. The trial record's claims went beyond its figures.
+     - It reported a hotspot at 115% beside "no overflow", a core row that
+       double-counts nothing only because the shared region lies in the
+       lane 1 and 2 south bands, and compared ideal-clock slack with a
+       routed one.
+     - low
+     - The record states what each figure measures.
+     - The run record *Derivative outline trial*.
+   * - R8. "Cycle for cycle as in release 1.2" lacked its condition.
+     - Two layouts can differ by a cycle at a clock-domain crossing.
+     - low
+     - The statement holds in RTL simulation; in the built block every
+       bound of the interface holds.
+     - Section Release 2.0: compact derivative.
+   * - R9. Release 1.2's test patterns cannot be reused.
+     - The chains are stitched by placement, so their order differs.
+     - low
+     - The integration notes say to generate patterns from release 2.0's
+       netlist and chain list.
+     - The integration notes, section Scan.
+   * - R10. The utilization checks read their target from the floorplan
+       that they check.
+     - An edited ``FLOORPLAN_UTILIZATION`` moves the outline and the check
+       together.
+     - risk
+     - The die area goal of 18,100 um2 in the sign-off configuration
+       bounds the outline apart from the flow; a denser outline would still
+       pass it, which stays open.
+     - The sign-off's goals. Listed in the README.

@@ -96,15 +96,18 @@ own checks on that layout.
    * - bumps
      - 26 (13 VDD, 13 VSS), 57 supply pin rectangles
      - release 2.0 views run (abstract)
+   * - hold buffers, clk_otn skew beyond the offsets
+     - 0.68% of the standard-cell area; 56.9 ps (SS), 50.5 ps (FF)
+     - ``make check-hold-buffers``, ``make check-clock-tree`` on the layout
    * - DRC
      - no rule beyond a stock block's in the 42 of the die's 208 windows of
-       10 um that the sign-off drew; every window: see README
-
-       .. TODO-LEAD: DRC of every window of the release 2.0 layout, from the
-          windows check that is still running
+       about 10 um that the sign-off drew; the draws of the other windows
+       are in the README's Status
      - the layout's sign-off; ``make drc-windows``
 
-Every check of the release 2.0 layout's sign-off that applies passed
+Release 2.0 is signed off only once its release run has passed; the README's
+Status says what is closed and what is open. Every check of the release 2.0
+layout's sign-off that applies passed
 (section Release 2.0: compact derivative). On the same layout the clock-tree
 check passed, the clock-slew check passed in both modes at SS and FF (worst
 73.9 ps against 80 ps), and the views' read-back checks passed and each
@@ -528,7 +531,10 @@ the longest chains takes 1,666 cycles, 16.66 us at 100 MHz. ASAP7's scan
 flip-flop has only an inverted output, so data inverts at every stage of a
 chain. The chain lengths are those of the scan stitch of the release 2.0
 layout, and release 1.2's chains have the same lengths. The 76 spare
-flip-flops of release 2.0 are on no chain.
+flip-flops of release 2.0 are on no chain. The chains are stitched by
+placement, so the order of the flip-flops differs from release 1.2's:
+generate the test patterns from release 2.0's netlist and its chain list
+(``scan_chains.txt`` of the scan stitch), not from release 1.2's.
 
 Each scan output passes through an AND gate with ``test_mode`` and a buffer
 at its pin, so in functional mode every ``scan_out`` is held low, as the RTL

@@ -2165,8 +2165,9 @@ Release 2.0: compact derivative
 
 Release 2.0 is release 1.2's function in a smaller outline, for a chip whose
 mapper strip is shorter. The RTL, the constraints, the clocks, the modes, the
-port budgets and the register map are release 1.2's, and every port behaves
-cycle for cycle as in release 1.2. The ports, the edge of each pin and the
+port budgets and the register map are release 1.2's, and in RTL simulation
+every port behaves cycle for cycle as in release 1.2. In the built block
+every bound of *Davangere-MAP interface* holds, as for release 1.2. The ports, the edge of each pin and the
 order of the pins along each edge are release 1.2's as well, but the outline
 and the pin positions are new, so release 2.0 is not a drop-in for release
 1.x. Release 1.2 stays buildable for the first chip (``make release-1.2``).
@@ -2310,11 +2311,23 @@ The checks treat the spares as follows:
 
 A metal-only fix picks the nearest island, removes the tie wire from the
 inputs it needs and wires the spare into the logic. A used spare flip-flop is
-linked into its column's chain between two neighbours, with its scan enable
-on ``scan_en``. Such a change keeps ``base_layers`` in the sign-off's
-[frozen] table with no exception, since using a spare changes only wires,
-never a master or a place. ``spare_*`` belongs in ``except`` only beside a
-kept item that the rewiring does change, such as ``netlist``.
+linked between two neighbours into the chain of its own clock domain in that
+lane (chain N for clk_rxN, chain 4+N for a lane's clk_otn, 8 for the shared
+region, 9 for the register file), with its scan enable on ``scan_en``. A used
+spare clock gate takes ``scan_en`` at its test enable, like the gates of
+release 1.2, so that its registers shift. The fix routes the changed nets
+without the flow's repair step, which would resize or move cells. Such a
+change keeps ``base_layers`` in the sign-off's [frozen] table with no
+exception, since using a spare changes only wires, never a master or a
+place. ``spare_*`` belongs in ``except`` only beside a kept item that the
+rewiring does change, such as ``netlist``.
+
+The placed-design and scan capture checks fail on any spare that is used.
+A fix that uses spares must therefore give them a list of the spares it
+consumes, kept with the fix, so that they judge the listed ones as design
+cells and still fail on a used spare that is not listed. The checks do not
+take such a list yet (*Davangere-MAP design review*, finding R2 of release
+2.0).
 
 *Davangere-MAP integration notes* give the table of islands (position, cells,
 clock), generated from the final layout.

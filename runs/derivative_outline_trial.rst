@@ -102,7 +102,9 @@ the final report shows no overflow on any layer.
      - 10.7%
      - 0
 
-The router names the tightest area at (22.8, 61.6) to (25.1, 63.8) um, at 115%
+No edge is over its capacity after the last round. The router also
+estimates how full each area will be for the detailed router, which is not
+overflow: it names the tightest area at (22.8, 61.6) to (25.1, 63.8) um, at 115%
 of what detailed routing can fill, with 0.2% of the die above 100%. It lies
 at the north edge beside the west halo of lane 0's west macro, under the
 lane's north pins.
@@ -112,7 +114,9 @@ Density by region
 
 Cell area over the row area of each region after detailed placement
 (``build/davangere_map/trial_route/density.txt``). The north bands are the rows
-of a lane column beside its macros, the south bands the rows under them.
+of a lane column beside its macros, the south bands the rows under them. The
+shared region lies inside the south bands of lanes 1 and 2, so its row counts
+there too, and the core row is the sum of the register file and the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +179,9 @@ Setup at SS
      - +342.9
 
 The placement bound of the flow (clk_otn at -46 ps, clk_rx at -102 ps) was
-met with room. Release 1.2 had +99.0 ps on clk_otn after routing; the smaller
-outline costs none of the bound here.
+met with room. These slacks are with ideal clocks; the routed layout of
+release 2.0 ended at +75.1 ps against release 1.2's +99.0 ps (run record
+*Release 2.0 layout*).
 
 .. image:: images/derivative_trial_place.png
    :width: 100%
