@@ -157,6 +157,20 @@ Open:
 - No metal-only fix has used a spare yet, so the rule of design review D5
   (keep `base_layers` with no exception) has not been run through the
   frozen check.
+- The placed-design and scan capture checks fail on any used spare; a fix
+  that uses spares needs them to take a list of the spares it consumes,
+  which they do not yet (design review R2 of release 2.0).
+- The register file column was placed at 71.1% of its rows in the outline
+  trial, above the placer's target of 0.70: it is sized without its spares
+  and taps, and the placed-design check bounds only the whole core (design
+  review R1 of release 2.0). Its paths keep over 300 ps of slack and it
+  routed without overflow, so release 2.0 keeps it.
+- Two bumps of release 2.0 (the register file's lower VDD pad and lane 0's
+  lower VSS pad) are 16.0 um apart centre to centre, where 16 um pads touch
+  (design review R5 of release 2.0); the chip's bump plan must move one.
+- The utilization checks read their target from the floorplan that they
+  check; the die area goal bounds the outline from above only (design
+  review R10 of release 2.0).
 
 ## Building and testing
 
