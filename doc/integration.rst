@@ -525,7 +525,9 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and run every clock at up to
 100 MHz from its own pin. ``test_mode`` holds every synchronized reset
-released and opens every clock gate but the spare ones. The scan ports have
+released and opens the 64 FIFO entry gates, and ``scan_en`` opens the other
+register and SRAM gates, so every gate but the spare ones is open in shift.
+The scan ports have
 3 ns each way against the mean arrival of their chain's clock. A full load of
 the longest chains takes 1,666 cycles, 16.66 us at 100 MHz. ASAP7's scan
 flip-flop has only an inverted output, so data inverts at every stage of a
