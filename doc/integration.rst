@@ -100,10 +100,10 @@ own checks on that layout.
      - 0.68% of the standard-cell area; 56.9 ps (SS), 50.5 ps (FF)
      - ``make check-hold-buffers``, ``make check-clock-tree`` on the layout
    * - DRC
-     - no rule beyond a stock block's in the 42 of the die's 208 windows of
-       about 10 um that the sign-off drew; the draws of the other windows
-       are in the README's Status
-     - the layout's sign-off; ``make drc-windows``
+     - no rule beyond a stock block's in any of the die's 208 windows of
+       9.915 x 8.775 um
+     - the layout's sign-off's draw and the 19 seeds of ``DRC_SEEDS``
+       (``make drc-windows``)
 
 Release 2.0 is signed off only once its release run has passed; the README's
 Status says what is closed and what is open. Every check of the release 2.0

@@ -278,6 +278,6 @@ that decided something is in the file named in the last column.
      - 0
      - +9.9
      - 0
-     - the sign-off's draw (42 of 208 windows)
+     - none in all 208 windows (the sign-off's draw and 19 seeds)
      - 7,761
      - release_2_0_layout.rst

@@ -131,7 +131,30 @@ seeds that, with the whole sign-off's own draw, holds every window was then
 picked, and each was run in full with ``-j 4``:
 ``DRC_SEEDS`` = 3 4 5 6 7 10 13 24 25 30 36 39 40 50 63 64 71 72 80.
 
-The draws had not all ended when this record was first written; the README gives their state.
+Every draw passed (``PASS  drc  3 of 3 items passed``, 650 to 1,322 s
+each, three side by side with other runs), and ``make check-drc-windows``
+read them all on the final DEF:
+
+.. code-block:: text
+
+   drc_windows: die 257.796 x 70.200 um, 26 x 8 windows of 9.915 x 8.775 um, layout 468762f30a05
+   drc_windows: davangere_map: drc pass, 42 windows, 42 new, 42 checked so far
+   drc_windows: drc_seed3: drc pass, 42 windows, 33 new, 75 checked so far
+   ...
+   drc_windows: drc_seed72: drc pass, 42 windows, 2 new, 205 checked so far
+   drc_windows: drc_seed80: drc pass, 42 windows, 3 new, 208 checked so far
+   drc_windows: ##########################
+   drc_windows: ##########################
+   drc_windows: ##########################
+   drc_windows: ##########################
+   drc_windows: ##########################
+   drc_windows: ##########################
+   drc_windows: ##########################
+   drc_windows: ##########################
+   drc_windows: PASS: all 208 windows checked by 20 draws
+
+The map prints the north row first; ``#`` is a window that a passing draw
+held. No window holds a rule beyond a stock block's.
 
 .. image:: images/final_2_0.png
    :width: 100%
