@@ -270,8 +270,11 @@ check-hold-buffers:
 check-vt-share:
 	$(PYTHON) checks/vt_share.py --def $(FINAL_DEF) $(LEF_OPTIONS)
 
+# The target is the specification's 65% for release 2.0, kept apart from the
+# floorplan's setting so that an edited setting fails the check
+UTILIZATION_TARGET_PCT = 65
 UTILIZATION = $(PYTHON) checks/utilization.py $(LEF_OPTIONS) --spares $(SPARE_PLAN) \
-  --target-pct $$(awk 'BEGIN { print 100 * $(FLOORPLAN_UTILIZATION) }')
+  --target-pct $(UTILIZATION_TARGET_PCT)
 check-utilization:
 	$(UTILIZATION) $(addprefix --stage ,$(UTILIZATION_STAGES))
 
@@ -345,11 +348,11 @@ define edited
 endef
 
 .PHONY: own-check-faults own-check-faults-placed own-check-faults-routed fault-clock-tree fault-clock-slew \
-  fault-hold-buffers fault-vt-share fault-utilization fault-lane-latency fault-scan-shift fault-four-state
+  fault-hold-buffers fault-vt-share fault-utilization fault-bump-map fault-lane-latency fault-scan-shift fault-four-state
 check-faults: own-check-faults-placed
 own-check-faults: own-check-faults-placed own-check-faults-routed
-own-check-faults-placed: fault-utilization fault-lane-latency fault-scan-shift fault-four-state
-	@echo "utilization, lane_latency, scan_shift and four_state failed on their bad inputs, as they must"
+own-check-faults-placed: fault-utilization fault-bump-map fault-lane-latency fault-scan-shift fault-four-state
+	@echo "utilization, bump_map, lane_latency, scan_shift and four_state failed on their bad inputs, as they must"
 own-check-faults-routed: fault-clock-tree fault-clock-slew fault-hold-buffers fault-vt-share fault-drc-windows fault-scan-capture \
   fault-spare-table fault-pin-table
 	@echo "clock_tree, clock_slew, hold_buffers, vt_share, drc_windows, scan_capture, spare_table and pin_table failed on their bad inputs, as they must"
@@ -379,10 +382,24 @@ fault-vt-share:
 	$(call expect_failure,vt_share,tests/cases/vt_share/all_slvt.sed,\
 	  $(PYTHON) checks/vt_share.py --def $(CHECK_FAULTS)/all_slvt.def $(LEF_OPTIONS))
 
-fault-utilization:
+# A floorplan of the same netlist at another setting, in a folder of its own
+SETTING_CASE_DIR = $(B)/cases/floorplan_70
+
+fault-utilization: $(NETLIST)
 	$(call edited,tests/cases/utilization/rows_removed.sed,$(B)/floorplan/floorplan.def,$(CHECK_FAULTS)/rows_removed.def)
 	$(call expect_failure,utilization,tests/cases/utilization/rows_removed.sed,\
 	  $(UTILIZATION) --stage floorplan=$(CHECK_FAULTS)/rows_removed.def)
+	$(MAKE) --no-print-directory floorplan BUILD_DIR=$(SETTING_CASE_DIR) NETLIST=$(NETLIST) FLOORPLAN_UTILIZATION=0.70 \
+	  > $(CHECK_FAULTS)/floorplan_70.log 2>&1 || { tail -20 $(CHECK_FAULTS)/floorplan_70.log; exit 1; }
+	$(call expect_failure,utilization_setting,tests/cases/utilization/setting_70.txt,\
+	  $(UTILIZATION) --stage floorplan=$(SETTING_CASE_DIR)/floorplan/floorplan.def)
+
+# The case file names the bad input, a south band pitch that brings pads within the gap
+fault-bump-map:
+	@mkdir -p $(CHECK_FAULTS)
+	$(call expect_failure,bump_map,tests/cases/bump_map/south_pitch_17.txt,\
+	  $(PYTHON) flow/bump_map.py --def $(B)/floorplan/floorplan.def --floorplan $(B)/floorplan/floorplan.json \
+	  --out $(CHECK_FAULTS)/bumps_south_pitch_17.toml --south-pitch 17)
 
 fault-lane-latency: $(WORKLOAD_LOG)
 	$(call edited,tests/cases/lane_latency/lane_missing.sed,$(WORKLOAD_LOG),$(CHECK_FAULTS)/lane_missing.log)

@@ -643,11 +643,17 @@ open in the README with its reason.
    * - R5. Two bumps of release 2.0 are closer than the others.
      - The register file's lower VDD pad and lane 0's lower VSS pad are
        16.0 um apart centre to centre, where 16 um pads touch; every other
-       pair is 18 um or more apart.
+       pair is 18 um or more apart. (The reading measured from the straps
+       under the pads; the generator's pad centres were 17.3 um apart, a gap
+       of 1.3 um.)
      - risk
-     - Open: the bump map is the chip's to set; the integration notes give
-       the feed points and the README lists the pair.
-     - Listed in the README.
+     - The bump map generator keeps at least 2 um between every two pads and
+       stops on a closer pair. It places the register file's pads 18 um west
+       of lane 0's, at x = 9.469 um. They cover the same straps as before, so
+       the feed points and the sign-off's drop figures are unchanged.
+     - ``make fault-bump-map`` (a south band pitch of 17 um, which the
+       generator must refuse); the bump map rebuilt by the floorplan stage
+       equals the committed one (the sign-off's rebuilt check).
    * - R6. The density figures behind the 70% ceiling disagreed, and D2
        miscounted the clock pins.
      - D1 said 60% before the tree; the trial measured 65.6% of the rows

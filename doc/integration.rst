@@ -653,7 +653,10 @@ abstract's supply pins.
        267.16 to 275.16
 
 The macro rows put a VDD and a VSS bump over each SRAM macro, where the power
-density is highest. The sign-off's drop analysis feeds each pad at five
+density is highest. Every two pads keep at least 2 um between their edges. In
+release 2.0 the register file's two pads are centred at x = 9.469 um, 18 um
+west of lane 0's west pads (27.469 um), and the pads over each macro are
+centred on the macro. The sign-off's drop analysis feeds each pad at five
 points 3 um apart on every strap under it, which is where your bump's current
 is taken to enter.
 

@@ -1476,10 +1476,18 @@ floorplan. Every bump has a 16 um pad.
        the two macros of a lane, so that each macro has both nets overhead
    * - 2
      - VDD and VSS
-     - over the register file, in the macro row
-   * - 9
+     - over the register file, in the macro row, one above the other
+   * - 9 (8 in release 2.0)
      - VSS and VDD in turn
-     - on an even pitch of 31.3 um along the south band
+     - on an even pitch of 31.3 um along the south band (31.7 um in release
+       2.0)
+
+Every two pads keep at least 2 um between their edges. The register file's
+pads therefore stand 18 um west of lane 0's west pads, at x = 9.469 um in
+release 2.0. With their west edges on the core's edge, as in release 1.x,
+they stood 1.3 um from lane 0's pads in the narrower derivative. The
+generator stops on any pair closer than that, and ``make fault-bump-map``
+shows it stopping on a south band pitch of 17 um.
 
 Each bump feeds its net at five points, 3 um apart, on every M9 strap of that
 net under its pad. The generator writes these points into

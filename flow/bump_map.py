@@ -8,6 +8,7 @@ import re
 import sys
 
 PAD = 16.0
+PAD_GAP = 2.0
 FEED_OFFSETS = (-6.0, -3.0, 0.0, 3.0, 6.0)
 
 
@@ -97,8 +98,14 @@ def main():
             for net, shift in zip(nets, (half + 1.0, -half - 1.0)):
                 bumps.append(((x0 + x1) / 2, macro_row + shift, net))
 
-    # Give the register file a pair in the macro row
-    register_x = max(core_x0 + half, core_x0 + plan["register_file_width"] / 2)
+    # Give the register file a pair in the macro row. Keep it a full gap west
+    # of lane 0's pads, which the derivative's narrower column brings within
+    # touching distance of the column's centre.
+    die_x0 = plan["die"][0]
+    lane_x = min(x for x, _, _ in bumps)
+    register_x = min(max(core_x0 + half, core_x0 + plan["register_file_width"] / 2), lane_x - PAD - PAD_GAP)
+    if register_x < die_x0 + half:
+        sys.exit(f"bump_map: the register file's pads at x = {register_x:.2f} would reach past the die's west edge")
     bumps.append((register_x, macro_row + half + 2.0, "VSS"))
     bumps.append((register_x, macro_row - half - 2.0, "VDD"))
 
@@ -110,11 +117,12 @@ def main():
         net = "VSS" if index % 2 == 0 else "VDD"
         bumps.append((core_x0 + (index + 0.5) * pitch, south_y, net))
 
-    # Check that no two pads overlap
+    # Check that every two pads keep the gap
     for i, (xa, ya, _) in enumerate(bumps):
         for xb, yb, _ in bumps[i + 1:]:
-            if abs(xa - xb) < PAD and abs(ya - yb) < PAD:
-                sys.exit(f"bump_map: pads at ({xa:.1f}, {ya:.1f}) and ({xb:.1f}, {yb:.1f}) overlap")
+            if abs(xa - xb) < PAD + PAD_GAP and abs(ya - yb) < PAD + PAD_GAP:
+                sys.exit(f"bump_map: pads at ({xa:.2f}, {ya:.2f}) and ({xb:.2f}, {yb:.2f}) are less than "
+                         f"{PAD_GAP:.1f} um apart")
 
     sources = {"VDD": [], "VSS": []}
     for bump in bumps:
