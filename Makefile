@@ -419,15 +419,15 @@ fault-four-state:
 	  --work $$(readlink -f $(CHECK_FAULTS))/four_state --sim '$(GATE_SIM_CMD)')
 
 # Rebuild the level to GDS, run the whole sign-off in both modes, then the
-# project's own checks and the hand-off views; a failure of any part fails
-# the target once every part has run
+# project's own checks with their bad inputs and the hand-off views; a
+# failure of any part fails the target once every part has run
 .PHONY: signoff
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	signoff run signoff/davangere_map.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks own-check-faults-routed views fault-views || status=1; \
+	$(MAKE) --no-print-directory -k checks check-faults own-check-faults-routed views fault-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
 	exit $$status
 
