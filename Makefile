@@ -75,6 +75,10 @@ FLOORPLAN_OUTLINE ?=
 SPARE_PLAN = flow/spare_plan.txt
 export FLOORPLAN_OUTLINE
 
+# Spare cells that metal-only fixes consume, which the own checks judge as
+# design cells (specification, section Spare cells)
+USED_SPARES ?= flow/used_spares.txt
+
 $(B)/floorplan/inputs.sha: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_size.py $(FLOORPLAN_OUTLINE) \
     $(SPARE_PLAN) flow/lefsize.py flow/bump_map.py FORCE
 	$(signature)
@@ -178,12 +182,13 @@ CHECK_PLACED_INPUTS = $(PYTHON) flow/check_placed.py $(LEF_OPTIONS) \
   --chains $(B)/scan_stitch/scan_chains.txt --spares $(SPARE_PLAN) --ceiling $(PLACED_CEILING)
 
 .PHONY: check-placed check-faults check-placed-faults
-check-placed: $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb
+check-placed: $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb $(USED_SPARES)
 	$(CHECK_PLACED_INPUTS) --settings $(B)/$(CHECKED_STAGE)/layout_settings.json \
-	  --def $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).def
+	  --def $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).def --used-spares $(USED_SPARES)
 
 # Each case edits a copy of the placed design or its settings, and the check
-# must fail on it for the reason that the case states
+# must fail on it for the reason that the case states. A case's "# used:"
+# lines, if it has any, are its list of used spares in place of USED_SPARES.
 PLACED_CASES = $(wildcard tests/cases/check_placed_*.sed)
 CHECKED_DEF = $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).def
 CHECKED_SETTINGS = $(B)/$(CHECKED_STAGE)/layout_settings.json
@@ -192,20 +197,46 @@ check-placed-faults: $(patsubst tests/cases/%.sed,$(B)/cases/%.log,$(PLACED_CASE
 	@echo "check_placed failed on each of $(words $(PLACED_CASES)) bad designs, as it must"
 
 $(B)/cases/%.log: tests/cases/%.sed $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb flow/check_placed.py flow/defread.py \
-    flow/spare_plan.py $(SPARE_PLAN)
+    flow/spare_plan.py $(SPARE_PLAN) $(USED_SPARES)
 	@mkdir -p $(@D)
 	@echo "=== $*: $$(sed -n '1s/^# //p' $<)"
 	@case $* in \
 	  *settings*) cp $(CHECKED_DEF) $(@D)/$*.def; sed -f $< $(CHECKED_SETTINGS) > $(@D)/$*.json ;; \
 	  *) sed -f $< $(CHECKED_DEF) > $(@D)/$*.def; cp $(CHECKED_SETTINGS) $(@D)/$*.json ;; \
 	esac
-	@if cmp -s $(CHECKED_DEF) $(@D)/$*.def && cmp -s $(CHECKED_SETTINGS) $(@D)/$*.json; then \
-	  echo "$*: the edit changed nothing"; exit 1; fi
-	@if $(CHECK_PLACED_INPUTS) --settings $(@D)/$*.json --def $(@D)/$*.def > $@.out 2>&1; then \
+	@$(call case_used_spares,$<,$(@D)/$*.used)
+	@if cmp -s $(CHECKED_DEF) $(@D)/$*.def && cmp -s $(CHECKED_SETTINGS) $(@D)/$*.json \
+	  && cmp -s $(USED_SPARES) $(@D)/$*.used; then echo "$*: the edit changed nothing"; exit 1; fi
+	@if $(CHECK_PLACED_INPUTS) --settings $(@D)/$*.json --def $(@D)/$*.def --used-spares $(@D)/$*.used > $@.out 2>&1; then \
 	  cat $@.out; echo "$*: the check passed a bad design"; exit 1; fi
 	@grep -E "$$(sed -n 's/^# expect: //p' $<)" $@.out || \
 	  { cat $@.out; echo "$*: the check failed, but not for the expected reason"; exit 1; }
 	@mv $@.out $@
+
+# A case's list of used spares: its "# used:" lines, or USED_SPARES if it has none
+define case_used_spares
+if grep -q '^# used: ' $(1); then sed -n 's/^# used: //p' $(1) > $(2); else cp $(USED_SPARES) $(2); fi
+endef
+
+# A metal fix that wires a spare NAND to a design net, with a list naming the
+# spare, which the check must pass; the same design with USED_SPARES must
+# still fail for the reason that the case states
+PLACED_USED_CASE = tests/cases/used_spares/check_placed_nand_used.sed
+.PHONY: check-placed-used-spare
+check-placed-used-spare: $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb $(USED_SPARES)
+	@mkdir -p $(B)/cases
+	@echo "=== check-placed-used-spare: $$(sed -n '1s/^# //p' $(PLACED_USED_CASE))"
+	@sed -f $(PLACED_USED_CASE) $(CHECKED_DEF) > $(B)/cases/used_spare.def
+	@if cmp -s $(CHECKED_DEF) $(B)/cases/used_spare.def; then echo "$(PLACED_USED_CASE): the edit changed nothing"; exit 1; fi
+	@$(call case_used_spares,$(PLACED_USED_CASE),$(B)/cases/used_spare.used)
+	$(CHECK_PLACED_INPUTS) --settings $(CHECKED_SETTINGS) --def $(B)/cases/used_spare.def \
+	  --used-spares $(B)/cases/used_spare.used | tee $(B)/cases/used_spare.log | grep -E 'listed|PASS|FAIL'
+	@if $(CHECK_PLACED_INPUTS) --settings $(CHECKED_SETTINGS) --def $(B)/cases/used_spare.def \
+	  --used-spares $(USED_SPARES) > $(B)/cases/used_spare_unlisted.log 2>&1; then \
+	  echo "check-placed-used-spare: the check passed the used spare without the list"; exit 1; fi
+	@grep -E "$$(sed -n 's/^# expect unlisted: //p' $(PLACED_USED_CASE))" $(B)/cases/used_spare_unlisted.log || \
+	  { tail -20 $(B)/cases/used_spare_unlisted.log; echo "check-placed-used-spare: without the list the check failed, but not for the expected reason"; exit 1; }
+	@echo "check-placed-used-spare: passed with the spare listed, failed without, as it must"
 
 # Reference model self-checks and its committed vector files
 .PHONY: model-test
@@ -248,7 +279,8 @@ RESET_MIN_NS = 200
 .PHONY: checks check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
   check-lane-latency check-scan-shift check-four-state
 checks: check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
-  check-lane-latency check-scan-shift check-four-state check-scan-capture check-placed spare-table pin-table
+  check-lane-latency check-scan-shift check-four-state check-scan-capture check-placed check-placed-used-spare \
+  spare-table pin-table
 
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)

@@ -8,7 +8,8 @@ import sys
 
 from defread import Design
 from lefsize import read_cells
-from spare_plan import PlanError, island_cells, island_of, islands, is_spare, read_plan
+from spare_plan import PlanError, island_cells, island_of, islands, is_spare, planned_cells, read_plan, read_used, \
+    spare_chain
 
 UTILIZATION_TOLERANCE = 0.005
 SPARE_AREA_TOLERANCE = 0.01
@@ -236,8 +237,9 @@ class Netlist:
         return None, None, inversions
 
 
-def check_chains(check, design, netlist, chain_file):
-    flops = {name for name, c in design.components.items() if c["master"].startswith("SDFH") and not is_spare(name)}
+def check_chains(check, design, netlist, chain_file, planned, used):
+    flops = {name for name, c in design.components.items()
+             if c["master"].startswith("SDFH") and (not is_spare(name) or name in used)}
 
     listed = {}
     with open(chain_file) as handle:
@@ -246,7 +248,8 @@ def check_chains(check, design, netlist, chain_file):
                 continue
             chain, position, inst, clock, link, parity = line.split()
             listed.setdefault(int(chain), []).append(inst)
-            check.expect(not is_spare(inst), "chains", f"the chain list puts spare {inst} on chain {chain}")
+            check.expect(not is_spare(inst) or inst in used, "chains",
+                         f"the chain list puts spare {inst}, which is not listed as used, on chain {chain}")
 
     domain_of = {}
     for flop in flops:
@@ -254,6 +257,7 @@ def check_chains(check, design, netlist, chain_file):
         domain_of[flop] = pin if source == "PIN" else None
 
     seen = set()
+    chain_of = {}
     for chain in range(CHAIN_COUNT):
         out = f"scan_out[{chain}]"
         if not check.expect(out in design.pins, "chains", f"no port {out}"):
@@ -270,7 +274,8 @@ def check_chains(check, design, netlist, chain_file):
                         "chains", f"chain {chain}: {out} is not driven by an AND gate with test_mode"):
             inst, pin, _ = netlist.back_through_buffers(inst, others[0])
         while inst is not None and inst != "PIN":
-            if not check.expect(not is_spare(inst), "chains", f"chain {chain} runs through spare {inst}/{pin}"):
+            if not check.expect(not is_spare(inst) or inst in used, "chains",
+                                f"chain {chain} runs through spare {inst}/{pin}, which is not listed as used"):
                 break
             if not check.expect(inst in flops and pin == "QN", "chains",
                                 f"chain {chain} reaches {inst}/{pin}, which is no scan flip-flop output"):
@@ -278,6 +283,7 @@ def check_chains(check, design, netlist, chain_file):
             if not check.expect(inst not in seen, "chains", f"chain {chain} meets {inst} twice"):
                 break
             seen.add(inst)
+            chain_of[inst] = chain
             order.append(inst)
             inst, pin, _ = netlist.back_through_buffers(inst, "SI")
         check.expect(inst == "PIN" and pin == f"scan_in[{chain}]", "chains",
@@ -292,10 +298,10 @@ def check_chains(check, design, netlist, chain_file):
         check.expect(domains == set(expected), "chains",
                      f"chain {chain} is clocked by {sorted(str(d) for d in domains)}, not {expected[0]} alone")
         if 4 <= chain < 8:
-            strays = [flop for flop in order if not re.match(rf"^u_lane{chain - 4}[./]", flop)]
+            strays = [flop for flop in order if not re.match(rf"^(u_lane{chain - 4}[./]|spare_lane{chain - 4}_)", flop)]
             check.expect(not strays, "chains", f"chain {chain} holds {len(strays)} cells of other lanes")
         if chain == 8:
-            strays = [flop for flop in order if re.match(r"^u_lane[0-3][./]", flop)]
+            strays = [flop for flop in order if re.match(r"^(u_lane[0-3][./]|spare_lane[0-3]_)", flop)]
             check.expect(not strays, "chains", f"chain 8 holds {len(strays)} lane cells")
         if order:
             last = order[-1]
@@ -311,18 +317,27 @@ def check_chains(check, design, netlist, chain_file):
             early_stage = synchronizer and any(f.startswith(synchronizer.group(1)) for f in followers if f in flops)
             check.expect(not early_stage, "chains", f"chain {chain} ends on {last}, a synchronizer stage that is not the last")
         check.report("chains", f"chain {chain}: {len(order)} flip-flops, {sorted(str(d) for d in domains)}")
-    missing = flops - seen
+    missing = {flop for flop in flops - seen if not is_spare(flop)}
     check.expect(not missing, "chains", f"{len(missing)} scan flip-flops are on no chain, first {sorted(missing)[:3]}")
 
+    # Listed spare flip-flops, each on the chain of its island's clock domain
+    for name in sorted(used):
+        island, domain, master, role = planned[name]
+        if role != "flop":
+            continue
+        wanted = spare_chain(island, domain)
+        if name not in chain_of:
+            check.expect(False, "chains", f"listed spare {name} is on no scan chain, not on chain {wanted} of {domain}")
+            continue
+        check.expect(chain_of[name] == wanted, "chains",
+                     f"listed spare {name} is on chain {chain_of[name]}, not on chain {wanted} of {domain} "
+                     f"beside {island}")
+        check.report("chains", f"listed spare {name} on chain {chain_of[name]} of {domain}")
 
-def check_spares(check, design, cells, netlist, plan_file):
-    try:
-        plan_cells, regions = read_plan(plan_file)
-        planned = islands(regions)
-        layout = island_cells(plan_cells)
-    except PlanError as error:
-        check.expect(False, "spares", str(error))
-        return
+
+def check_spares(check, design, cells, netlist, plan_cells, regions, used):
+    planned = islands(regions)
+    layout = island_cells(plan_cells)
     names = {f"{island}_{suffix}" for island, _ in planned for suffix, _, _ in layout}
     strays = sorted(name for name in design.components if is_spare(name) and name not in names)
     check.expect(not strays, "spares", f"{len(strays)} spare cells belong to no planned island, first {strays[:3]}")
@@ -337,6 +352,7 @@ def check_spares(check, design, cells, netlist, plan_file):
         wrong = [f"{name} is {design.components[name]['master']}, not {master}" for name, master, _ in members
                  if design.components[name]["master"] != master]
         check.expect(not wrong, "spares", f"{island} differs from the plan: {wrong[:3]}")
+        uses = {name: [] for name, _, _ in members}
 
         # Find the island's tie nets, each driven by one of its own tie cells
         ties = {}
@@ -349,7 +365,8 @@ def check_spares(check, design, cells, netlist, plan_file):
                             "spares", f"{name} drives no tie net of its own"):
                 ties[net] = name
                 strangers = [f"{inst}/{pin}" for inst, pin in netlist.loads.get(net, []) if island_of(inst) != island]
-                check.expect(not strangers, "spares", f"{name} is used: its tie net {net} reaches {strangers[:3]}")
+                if strangers:
+                    uses[name].append(f"its tie net {net} reaches {strangers[:3]}")
 
         # Check every cell's pins: inputs on a tie net, clock on the domain's tree, outputs open
         clock_nets = set()
@@ -360,19 +377,31 @@ def check_spares(check, design, cells, netlist, plan_file):
                 continue
             for pin in netlist.inputs(name):
                 net = netlist.pin_net.get((name, pin))
-                if pin == "CLK":
+                if pin == "CLK" and role == "flop" and name in used:
+                    # A used flip-flop may take a gated clock; its chain check names the domain
+                    clock_nets.add(net)
+                elif pin == "CLK":
                     clock_nets.add(check_spare_clock(check, netlist, name, net, domain))
                 elif net is None:
                     check.expect(False, "spares", f"{name} is untied: input {pin} floats")
                 elif net not in ties:
                     source = netlist.driver.get(net)
-                    check.expect(False, "spares", f"{name} is used: input {pin} is on net {net}, driven by "
-                                 f"{'/'.join(source) if source else 'nothing'}, not on a tie net of {island}")
+                    uses[name].append(f"input {pin} is on net {net}, driven by "
+                                      f"{'/'.join(source) if source else 'nothing'}, not on a tie net of {island}")
             for pin, direction in cells[master]["pins"].items():
                 net = netlist.pin_net.get((name, pin))
                 if direction == "OUTPUT" and net is not None and netlist.loads.get(net):
                     loads = [f"{inst}/{load}" for inst, load in netlist.loads[net]]
-                    check.expect(False, "spares", f"{name} is used: output {pin} drives {', '.join(loads[:3])}")
+                    uses[name].append(f"output {pin} drives {', '.join(loads[:3])}")
+
+        # Judge each use against the list of used spares
+        for name, _, _ in members:
+            if name in used:
+                check.expect(uses[name], "spares", f"{name} is listed as used, but the layout leaves it tied and open "
+                             "as inserted")
+            else:
+                for use in uses[name]:
+                    check.expect(False, "spares", f"{name} is used: {use}")
         kinds = {}
         for name, master, role in members:
             kind = name[len(island) + 1:].rstrip("0123456789")
@@ -380,15 +409,17 @@ def check_spares(check, design, cells, netlist, plan_file):
         total["cells"] += len(members)
         total["ff"] += kinds.get("ff", 0)
         total["icg"] += kinds.get("icg", 0)
+        listed = sorted(name for name, _, _ in members if name in used)
         check.report("spares", f"{island}: {len(members)} cells ({', '.join(f'{n} {k}' for k, n in kinds.items())}), "
                      f"{kinds.get('ff', 0)} spare scan flip-flops, clock {domain} on "
-                     f"{', '.join(sorted(str(net) for net in clock_nets))}")
+                     f"{', '.join(sorted(str(net) for net in clock_nets))}"
+                     f"{', listed as used: ' + ', '.join(listed) if listed else ''}")
 
     design_flops = sum(1 for name, c in design.components.items() if c["master"].startswith("SDFH") and not is_spare(name))
     design_gates = sum(1 for name, c in design.components.items() if c["master"].startswith("ICG") and not is_spare(name))
     check.report("spares", f"{total['cells']} spare cells in {len(planned)} islands, {total['ff']} spare scan "
                  f"flip-flops and {total['icg']} spare clock gates, apart from the design's {design_flops} scan "
-                 f"flip-flops and {design_gates} clock gates")
+                 f"flip-flops and {design_gates} clock gates; {len(used)} listed as used")
 
 
 def check_spare_clock(check, netlist, name, net, domain):
@@ -433,6 +464,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--spares", required=True, help="spare-cell plan")
+    parser.add_argument("--used-spares", required=True, help="spare cells that metal-only fixes consume")
     parser.add_argument("--ceiling", type=float, required=True, help="highest utilization of the placed design")
     args = parser.parse_args()
 
@@ -454,6 +486,13 @@ def main():
         sys.exit(f"check_placed: FAIL: {args.floorplan} gives no four lane_columns")
     if "utilization_target" not in size:
         sys.exit(f"check_placed: FAIL: {args.size} gives no utilization_target")
+    try:
+        plan_cells, regions = read_plan(args.spares)
+        planned = planned_cells(plan_cells, regions)
+        used = read_used(args.used_spares, planned)
+    except PlanError as error:
+        sys.exit(f"check_placed: FAIL: spares: {error}")
+    print(f"check_placed: reading {args.used_spares}: {len(used)} spare cells listed as used")
 
     check = Check()
     netlist = Netlist(design, cells)
@@ -461,8 +500,8 @@ def main():
     macros = check_macros(check, design, cells, plan)
     check_keepouts(check, design, cells, plan, macros)
     check_pins(check, design, plan)
-    check_chains(check, design, netlist, args.chains)
-    check_spares(check, design, cells, netlist, args.spares)
+    check_chains(check, design, netlist, args.chains, planned, used)
+    check_spares(check, design, cells, netlist, plan_cells, regions, used)
     check_layers(check, design, settings)
 
     for failure in check.failures:

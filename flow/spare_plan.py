@@ -74,3 +74,39 @@ def is_spare(name):
 def island_of(name):
     match = SPARE_NAME.match(name)
     return match.group(1) if match else None
+
+
+def planned_cells(cells, regions):
+    """Island, clock domain, master and role of every planned spare cell, by instance name."""
+    return {f"{island}_{suffix}": (island, domain, master, role)
+            for island, domain in islands(regions) for suffix, master, role in island_cells(cells)}
+
+
+def read_used(path, planned):
+    """Spare cells that a fix consumes: one instance name a line, each a cell of the plan."""
+    used = set()
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise PlanError(f"cannot read the list of used spares {path}: {error}")
+    with handle:
+        for number, line in enumerate(handle, start=1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 1:
+                raise PlanError(f"{path}:{number}: unparsed line, not one instance name: {line.strip()}")
+            if words[0] not in planned:
+                raise PlanError(f"{path}:{number}: {words[0]} is no spare cell of the plan")
+            used.add(words[0])
+    return used
+
+
+def spare_chain(island, domain):
+    """Scan chain of an island's clock domain in its lane: N for clk_rxN, 4+N for a lane's clk_otn, 8, 9."""
+    if island.startswith("spare_register_file"):
+        return 9
+    if island.startswith("spare_shared"):
+        return 8
+    lane = int(re.match(r"^spare_lane([0-3])_", island).group(1))
+    return lane if domain == f"clk_rx{lane}" else LANES + lane
