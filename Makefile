@@ -279,8 +279,8 @@ RESET_MIN_NS = 200
 .PHONY: checks check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
   check-lane-latency check-scan-shift check-four-state
 checks: check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
-  check-lane-latency check-scan-shift check-four-state check-scan-capture check-placed check-placed-used-spare \
-  spare-table pin-table
+  check-lane-latency check-scan-shift check-four-state check-scan-capture check-scan-capture-used-spare check-placed \
+  check-placed-used-spare spare-table pin-table
 
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)
@@ -333,24 +333,62 @@ SCAN_CAPTURE_NETLIST ?= $(B)/final/final.v
 TEST_MODE_GATES = '\.u_fifo\.gen_entry\['
 SCAN_CAPTURE = $(PYTHON) checks/scan_capture.py --chains $(B)/scan_stitch/scan_chains.txt $(SIM_INPUTS) \
   --patterns $(SCAN_CAPTURE_PATTERNS) --test-mode-gates $(TEST_MODE_GATES) --spares $(SPARE_PLAN) --sim '$(GATE_SIM_CMD)'
-.PHONY: check-scan-capture fault-scan-capture
+.PHONY: check-scan-capture fault-scan-capture check-scan-capture-used-spare
 check-scan-capture:
 	@mkdir -p $(CHECK_DIR)
-	$(SCAN_CAPTURE) --netlist $(SCAN_CAPTURE_NETLIST) --work $$(readlink -f $(CHECK_DIR))/scan_capture
+	$(SCAN_CAPTURE) --netlist $(SCAN_CAPTURE_NETLIST) --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_DIR))/scan_capture
+
+# A metal fix that clocks two flip-flops through a spare clock gate, with a
+# list naming the spares it uses, which the check must pass with its
+# simulation; the same netlist with USED_SPARES must still fail
+SCAN_CAPTURE_USED_CASE = tests/cases/used_spares/scan_capture_gate_used.sed
+SCAN_CAPTURE_USED_DIR = $(CHECK_DIR)/scan_capture_used_spare
+check-scan-capture-used-spare:
+	@mkdir -p $(SCAN_CAPTURE_USED_DIR)
+	@echo "=== check-scan-capture-used-spare: $$(sed -n '1s/^# //p' $(SCAN_CAPTURE_USED_CASE))"
+	@sed -f $(SCAN_CAPTURE_USED_CASE) $(SCAN_CAPTURE_NETLIST) > $(SCAN_CAPTURE_USED_DIR)/gate_used.v
+	@if cmp -s $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_USED_DIR)/gate_used.v; then \
+	  echo "$(SCAN_CAPTURE_USED_CASE): the edit changed nothing"; exit 1; fi
+	@$(call case_used_spares,$(SCAN_CAPTURE_USED_CASE),$(SCAN_CAPTURE_USED_DIR)/gate_used.used)
+	$(SCAN_CAPTURE) --netlist $(SCAN_CAPTURE_USED_DIR)/gate_used.v --used-spares $(SCAN_CAPTURE_USED_DIR)/gate_used.used \
+	  --work $$(readlink -f $(SCAN_CAPTURE_USED_DIR))/work
+	@if $(SCAN_CAPTURE) --netlist $(SCAN_CAPTURE_USED_DIR)/gate_used.v --used-spares $(USED_SPARES) \
+	  --work $$(readlink -f $(SCAN_CAPTURE_USED_DIR))/unlisted > $(SCAN_CAPTURE_USED_DIR)/unlisted.log 2>&1; then \
+	  echo "check-scan-capture-used-spare: the check passed the used spares without the list"; exit 1; fi
+	@grep -E "$$(sed -n 's/^# expect unlisted: //p' $(SCAN_CAPTURE_USED_CASE))" $(SCAN_CAPTURE_USED_DIR)/unlisted.log || \
+	  { tail -20 $(SCAN_CAPTURE_USED_DIR)/unlisted.log; \
+	    echo "check-scan-capture-used-spare: without the list the check failed, but not for the expected reason"; exit 1; }
+	@echo "check-scan-capture-used-spare: passed with the spares listed, failed without, as it must"
 
 fault-scan-capture:
 	$(call edited,tests/cases/scan_capture/enable_stuck_low.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/enable_stuck_low.v)
 	$(call expect_failure,scan_capture_enable,tests/cases/scan_capture/enable_stuck_low.sed,\
-	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/enable_stuck_low.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/enable_stuck_low.v --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
 	$(call edited,tests/cases/scan_capture/test_enable_on_test_mode.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/test_enable_on_test_mode.v)
 	$(call expect_failure,scan_capture_test_enable,tests/cases/scan_capture/test_enable_on_test_mode.sed,\
-	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/test_enable_on_test_mode.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/test_enable_on_test_mode.v --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
 	$(call edited,tests/cases/scan_capture/spare_enable_floating.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/spare_enable_floating.v)
 	$(call expect_failure,scan_capture_spare_floating,tests/cases/scan_capture/spare_enable_floating.sed,\
-	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_enable_floating.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_enable_floating.v --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
 	$(call edited,tests/cases/scan_capture/spare_gate_clocks_flop.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/spare_gate_clocks_flop.v)
 	$(call expect_failure,scan_capture_spare_used,tests/cases/scan_capture/spare_gate_clocks_flop.sed,\
-	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_gate_clocks_flop.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_gate_clocks_flop.v --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	$(call edited,tests/cases/scan_capture/spare_nand_used.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/spare_nand_used.v)
+	$(call expect_failure,scan_capture_spare_nand_used,tests/cases/scan_capture/spare_nand_used.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_nand_used.v --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	$(call edited,tests/cases/scan_capture/used_gate_test_enable_tied.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/used_gate_test_enable_tied.v)
+	@$(call case_used_spares,tests/cases/scan_capture/used_gate_test_enable_tied.sed,$(CHECK_FAULTS)/used_gate_test_enable_tied.used)
+	$(call expect_failure,scan_capture_used_gate_test_enable,tests/cases/scan_capture/used_gate_test_enable_tied.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/used_gate_test_enable_tied.v \
+	  --used-spares $(CHECK_FAULTS)/used_gate_test_enable_tied.used --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	@$(call case_used_spares,tests/cases/scan_capture/used_unplanned.sed,$(CHECK_FAULTS)/used_unplanned.used)
+	$(call expect_failure,scan_capture_used_unplanned,tests/cases/scan_capture/used_unplanned.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(SCAN_CAPTURE_NETLIST) --used-spares $(CHECK_FAULTS)/used_unplanned.used \
+	  --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	@$(call case_used_spares,tests/cases/scan_capture/used_stale.sed,$(CHECK_FAULTS)/used_stale.used)
+	$(call expect_failure,scan_capture_used_stale,tests/cases/scan_capture/used_stale.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(SCAN_CAPTURE_NETLIST) --used-spares $(CHECK_FAULTS)/used_stale.used \
+	  --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
 
 check-four-state:
 	@mkdir -p $(CHECK_DIR)

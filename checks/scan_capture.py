@@ -15,7 +15,7 @@ from layout_views import ReadError
 from scan_shift import CLOCKS, LOW_INPUTS, RESETS, escaped, read_chains
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from spare_plan import PlanError, island_cells, island_of, islands, is_spare, read_plan  # noqa: E402
+from spare_plan import PlanError, island_cells, island_of, islands, is_spare, planned_cells, read_plan, read_used  # noqa: E402
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);\s*$", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
@@ -26,6 +26,7 @@ BUFFER_MASTER = re.compile(r"^(BUF|HB\d)")
 INVERTER_MASTER = re.compile(r"^(INV|CKINV)")
 TIE_MASTER = re.compile(r"^TIELO")
 TEST_PORTS = ("scan_en", "test_mode")
+OUTPUT_PINS = ("Y", "GCLK", "QN", "Q", "L", "H")
 HALF_PERIOD_NS = 5
 MISMATCHES_SHOWN = 20
 
@@ -49,7 +50,7 @@ def read_netlist(path):
     loads, drivers = {}, {}
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
-            if pin in ("Y", "GCLK", "QN", "Q", "L", "H") or pin.startswith("rd_out"):
+            if pin in OUTPUT_PINS or pin.startswith("rd_out"):
                 drivers[net] = (name, pin)
             else:
                 loads.setdefault(net, []).append((name, pin))
@@ -147,12 +148,48 @@ def spare_gate_faults(name, pins, domain, instances, loads, drivers, assigns):
     return faults
 
 
-def check_spare_gates(spare_gates, instances, loads, drivers, assigns, plan_path):
-    """Judge the spare clock gates against the plan; return the faults found"""
-    plan_cells, regions = read_plan(plan_path)
+def spare_uses(name, instances, loads, drivers, assigns):
+    """How a spare cell is used: an input off its island's tie cells, a loaded output, a tie net beyond the island"""
+    island = island_of(name)
+    master, pins = instances[name]
+    uses = []
+    for pin, net in sorted(pins.items()):
+        net = assigns.get(net, net)
+        if TIE_MASTER.match(master):
+            strangers = [f"{load}/{load_pin}" for load, load_pin in loads.get(net, []) if island_of(load) != island]
+            if strangers:
+                uses.append(f"its tie net {net} reaches {', '.join(strangers[:3])}")
+        elif pin in OUTPUT_PINS:
+            if loads.get(net):
+                uses.append(f"{pin} drives {', '.join(f'{load}/{load_pin}' for load, load_pin in loads[net][:3])}")
+        elif pin != "CLK":
+            source = drivers.get(net)
+            if source is None or island_of(source[0]) != island or not TIE_MASTER.match(instances[source[0]][0]):
+                uses.append(f"input {pin} is on net {net}, driven by {'/'.join(source) if source else 'no cell'}, "
+                            f"not by a tie cell of {island}")
+    return uses
+
+
+def check_used_spares(instances, loads, drivers, assigns, used):
+    """Faults of the list: a listed spare left unused, and a used spare that is not listed, clock gates aside"""
+    faults = []
+    for name in sorted(used):
+        if name not in instances:
+            faults.append(f"{name} is listed as used, but the netlist holds no such cell")
+        elif not spare_uses(name, instances, loads, drivers, assigns):
+            faults.append(f"{name} is listed as used, but the netlist leaves it tied and open as inserted")
+    for name, (master, _) in sorted(instances.items()):
+        if is_spare(name) and name not in used and not GATE_MASTER.match(master):
+            faults += [f"{name} is used: {use}" for use in spare_uses(name, instances, loads, drivers, assigns)]
+    return faults
+
+
+def check_spare_gates(spare_gates, instances, loads, drivers, assigns, plan_cells, regions, used):
+    """Judge the spare clock gates that no fix uses against the plan; return the faults found"""
     planned = islands(regions)
     per_island = [suffix for suffix, master, _ in island_cells(plan_cells) if GATE_MASTER.match(master)]
-    wanted = {f"{island}_{suffix}": domain for island, domain in planned for suffix in per_island}
+    wanted = {f"{island}_{suffix}": domain for island, domain in planned for suffix in per_island
+              if f"{island}_{suffix}" not in used}
     faults = [f"{name} is a spare clock gate of no planned island" for name in sorted(set(spare_gates) - set(wanted))]
     faults += [f"{name} is missing, a planned spare clock gate" for name in sorted(set(wanted) - set(spare_gates))]
     for name in sorted(set(spare_gates) & set(wanted)):
@@ -386,6 +423,7 @@ def main():
     parser.add_argument("--test-mode-gates", required=True,
                         help="regular expression of the gates whose test enable is test_mode; every other gate's is scan_en")
     parser.add_argument("--spares", required=True, help="spare-cell plan")
+    parser.add_argument("--used-spares", required=True, help="spare cells that metal-only fixes consume")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -400,11 +438,25 @@ def main():
         print(f"scan_capture: FAIL: {error}")
         return 1
 
-    # Judge the spare clock gates by their tie-offs and clock alone; the simulation leaves them out
-    spare_gates = {name: pins for name, (master, pins) in instances.items()
-                   if GATE_MASTER.match(master) and is_spare(name)}
+    # Spares that a fix uses, from the list
     try:
-        faults, planned = check_spare_gates(spare_gates, instances, loads, drivers, assigns, args.spares)
+        plan_cells, regions = read_plan(args.spares)
+        used = read_used(args.used_spares, planned_cells(plan_cells, regions))
+    except PlanError as error:
+        print(f"scan_capture: FAIL: {error}")
+        return 1
+    print(f"scan_capture: {args.used_spares} lists {len(used)} spare cells as used: {', '.join(sorted(used)) or 'none'}")
+    faults = check_used_spares(instances, loads, drivers, assigns, used)
+    for fault in faults:
+        print(f"scan_capture: FAIL: spare {fault}")
+    if faults:
+        return 1
+
+    # Judge the unlisted spare clock gates by their tie-offs and clock alone; the simulation leaves them out
+    spare_gates = {name: pins for name, (master, pins) in instances.items()
+                   if GATE_MASTER.match(master) and is_spare(name) and name not in used}
+    try:
+        faults, planned = check_spare_gates(spare_gates, instances, loads, drivers, assigns, plan_cells, regions, used)
     except PlanError as error:
         print(f"scan_capture: FAIL: {error}")
         return 1
@@ -412,13 +464,13 @@ def main():
         print(f"scan_capture: FAIL: spare gate {fault}")
     if faults:
         return 1
-    print(f"scan_capture: {len(spare_gates)} spare clock gates of {planned} planned, each with ENA and SE on its "
-          "island's tie cell, GCLK open and CLK on its domain's tree; not simulated")
+    print(f"scan_capture: {len(spare_gates)} unused spare clock gates of {planned} planned, each with ENA and SE on "
+          "its island's tie cell, GCLK open and CLK on its domain's tree; not simulated")
 
-    # Every clock gate, what it clocks and what drives its test enable
+    # Every clock gate, what it clocks and what drives its test enable; a listed spare gate counts as the design's
     gates = []
     for name, (master, pins) in sorted(instances.items()):
-        if not GATE_MASTER.match(master) or is_spare(name):
+        if not GATE_MASTER.match(master) or is_spare(name) and name not in used:
             continue
         missing = [pin for pin in ("CLK", "ENA", "SE", "GCLK") if pin not in pins]
         if missing:
