@@ -616,11 +616,19 @@ open in the README with its reason.
        logic fails the placed-design and scan capture checks, which fail on
        a used spare by design (D3).
      - high
-     - Open: the checks gain a list of the spares that a fix consumes,
-       kept with the fix, judge the listed ones as design cells, and keep
-       failing on a used spare that is not listed. Until then section Spare
-       cells says so.
-     - Listed in the README; no fix has used a spare yet.
+     - Fixed: both checks take the list of used spares (``USED_SPARES``,
+       empty for the base release) and judge the listed ones as design
+       cells. A listed flip-flop must be on its domain's chain in its lane,
+       and a listed clock gate must take ``scan_en`` and pass the capture
+       simulation. The checks still fail on a used spare that is not
+       listed, and also on a name outside the spare plan and on a listed
+       spare left unused. Section Spare cells says what is and is not
+       checked.
+     - The new bad cases of ``make check-placed-faults`` and ``make
+       fault-scan-capture``, and ``make check-placed-used-spare`` and
+       ``make check-scan-capture-used-spare``, which pass a sample fix with
+       its spares listed and fail it without. No real fix has used a spare
+       yet.
    * - R3. The rule for using a spare was ambiguous for scan, and the
        written ECO flow would break ``base_layers``.
      - A lane column holds chain N (clk_rxN) and chain 4+N (clk_otn), so

@@ -2304,7 +2304,8 @@ The checks treat the spares as follows:
 - The structure checks see tie cells and open outputs. The placed-design
   check and the scan capture check count the spares apart from the design's
   flip-flops and clock gates, check each island's cells, tie-offs and clocks,
-  and fail on a spare that is used or left untied.
+  and fail on a spare that is left untied, or used without being on the list
+  of used spares below.
 - Power counts the spares: their clock pins load the trees, and the power
   split of ``make power-parts`` gives them a part of their own.
 - The utilization counts them as cells.
@@ -2322,12 +2323,49 @@ exception, since using a spare changes only wires, never a master or a
 place. ``spare_*`` belongs in ``except`` only beside a kept item that the
 rewiring does change, such as ``netlist``.
 
-The placed-design and scan capture checks fail on any spare that is used.
-A fix that uses spares must therefore give them a list of the spares it
-consumes, kept with the fix, so that they judge the listed ones as design
-cells and still fail on a used spare that is not listed. The checks do not
-take such a list yet (*Davangere-MAP design review*, finding R2 of release
-2.0).
+When a fix uses spares, you name every spare cell that it consumes in
+``flow/used_spares.txt``, one instance name a line, where ``#`` starts a
+comment. The base release lists none. The Makefile gives the list to the
+placed-design and scan capture checks as ``USED_SPARES`` (*Davangere-MAP
+design review*, finding R2 of release 2.0). A spare counts as used when an
+input other than its clock leaves its island's tie cells, when an output
+drives a load, or, for a tie cell, when its tie net reaches a cell outside
+the island. Both checks still fail on a used spare that the list does not
+name. They also fail on a list line that holds more than one name, on a name
+that is no cell of the spare plan, and on a listed spare that is left tied
+and open as inserted, so that a stale list cannot hide a later use.
+
+The placed-design check judges a listed spare as a design cell, so its
+inputs need not be tied and its outputs may drive loads. Its master must
+still be the plan's, its placement fixed, and a floating input still fails. A
+listed flip-flop must sit on the chain of its island's clock domain in its
+lane, and that chain's order and clock are checked as for the design's
+flip-flops. Its clock may come through a clock gate. Every other listed
+spare keeps its clock on its domain's tree. The check does not judge what a
+listed gate computes, nor the enables of a listed clock gate. The chain list
+is written by scan stitching, so a fix that links a spare flip-flop must
+also give the chain list with the spare in place, which no flow step writes
+yet.
+
+The scan capture check judges a listed clock gate as one of the design's
+gates. It must clock only flip-flops or macros through buffers, take
+``scan_en`` at its test enable, and pass the capture simulation, in which
+its flip-flops capture as its enable says and its enable forced low changes
+captured bits. A listed flip-flop behind a gate is simulated with the
+others, and its chain is left to the placed-design check. Other listed
+cells are checked only for being used. The check does not judge the clock
+of a listed clock gate, and it finds a floating input only on a spare clock
+gate.
+
+You can run both checks on a sample fix with ``make check-placed-used-spare``
+and ``make check-scan-capture-used-spare``, which ``make checks`` also runs.
+The first drives a spare NAND input from a design net, and the second
+clocks lane 2's two gearbox count flip-flops through a spare clock gate whose
+enable comes from ``scan_en`` through a spare inverter. Each check must pass
+the sample with a list naming its spares and fail it with the base release's
+list. The samples only exercise the checks, and their function, equivalence
+and timing are not checked. No sample links a spare flip-flop into a chain,
+so the chain rule for listed flip-flops has only been seen to fail.
 
 *Davangere-MAP integration notes* give the table of islands (position, cells,
 clock), generated from the final layout.
