@@ -75,6 +75,10 @@ FLOORPLAN_OUTLINE ?=
 SPARE_PLAN = flow/spare_plan.txt
 export FLOORPLAN_OUTLINE
 
+# Spare cells that metal-only fixes consume, which the own checks judge as
+# design cells (specification, section Spare cells)
+USED_SPARES ?= flow/used_spares.txt
+
 $(B)/floorplan/inputs.sha: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_size.py $(FLOORPLAN_OUTLINE) \
     $(SPARE_PLAN) flow/lefsize.py flow/bump_map.py FORCE
 	$(signature)
@@ -178,12 +182,13 @@ CHECK_PLACED_INPUTS = $(PYTHON) flow/check_placed.py $(LEF_OPTIONS) \
   --chains $(B)/scan_stitch/scan_chains.txt --spares $(SPARE_PLAN) --ceiling $(PLACED_CEILING)
 
 .PHONY: check-placed check-faults check-placed-faults
-check-placed: $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb
+check-placed: $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb $(USED_SPARES)
 	$(CHECK_PLACED_INPUTS) --settings $(B)/$(CHECKED_STAGE)/layout_settings.json \
-	  --def $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).def
+	  --def $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).def --used-spares $(USED_SPARES)
 
 # Each case edits a copy of the placed design or its settings, and the check
-# must fail on it for the reason that the case states
+# must fail on it for the reason that the case states. A case's "# used:"
+# lines, if it has any, are its list of used spares in place of USED_SPARES.
 PLACED_CASES = $(wildcard tests/cases/check_placed_*.sed)
 CHECKED_DEF = $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).def
 CHECKED_SETTINGS = $(B)/$(CHECKED_STAGE)/layout_settings.json
@@ -192,20 +197,46 @@ check-placed-faults: $(patsubst tests/cases/%.sed,$(B)/cases/%.log,$(PLACED_CASE
 	@echo "check_placed failed on each of $(words $(PLACED_CASES)) bad designs, as it must"
 
 $(B)/cases/%.log: tests/cases/%.sed $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb flow/check_placed.py flow/defread.py \
-    flow/spare_plan.py $(SPARE_PLAN)
+    flow/spare_plan.py $(SPARE_PLAN) $(USED_SPARES)
 	@mkdir -p $(@D)
 	@echo "=== $*: $$(sed -n '1s/^# //p' $<)"
 	@case $* in \
 	  *settings*) cp $(CHECKED_DEF) $(@D)/$*.def; sed -f $< $(CHECKED_SETTINGS) > $(@D)/$*.json ;; \
 	  *) sed -f $< $(CHECKED_DEF) > $(@D)/$*.def; cp $(CHECKED_SETTINGS) $(@D)/$*.json ;; \
 	esac
-	@if cmp -s $(CHECKED_DEF) $(@D)/$*.def && cmp -s $(CHECKED_SETTINGS) $(@D)/$*.json; then \
-	  echo "$*: the edit changed nothing"; exit 1; fi
-	@if $(CHECK_PLACED_INPUTS) --settings $(@D)/$*.json --def $(@D)/$*.def > $@.out 2>&1; then \
+	@$(call case_used_spares,$<,$(@D)/$*.used)
+	@if cmp -s $(CHECKED_DEF) $(@D)/$*.def && cmp -s $(CHECKED_SETTINGS) $(@D)/$*.json \
+	  && cmp -s $(USED_SPARES) $(@D)/$*.used; then echo "$*: the edit changed nothing"; exit 1; fi
+	@if $(CHECK_PLACED_INPUTS) --settings $(@D)/$*.json --def $(@D)/$*.def --used-spares $(@D)/$*.used > $@.out 2>&1; then \
 	  cat $@.out; echo "$*: the check passed a bad design"; exit 1; fi
 	@grep -E "$$(sed -n 's/^# expect: //p' $<)" $@.out || \
 	  { cat $@.out; echo "$*: the check failed, but not for the expected reason"; exit 1; }
 	@mv $@.out $@
+
+# A case's list of used spares: its "# used:" lines, or USED_SPARES if it has none
+define case_used_spares
+if grep -q '^# used: ' $(1); then sed -n 's/^# used: //p' $(1) > $(2); else cp $(USED_SPARES) $(2); fi
+endef
+
+# A metal fix that wires a spare NAND to a design net, with a list naming the
+# spare, which the check must pass; the same design with USED_SPARES must
+# still fail for the reason that the case states
+PLACED_USED_CASE = tests/cases/used_spares/check_placed_nand_used.sed
+.PHONY: check-placed-used-spare
+check-placed-used-spare: $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb $(USED_SPARES)
+	@mkdir -p $(B)/cases
+	@echo "=== check-placed-used-spare: $$(sed -n '1s/^# //p' $(PLACED_USED_CASE))"
+	@sed -f $(PLACED_USED_CASE) $(CHECKED_DEF) > $(B)/cases/used_spare.def
+	@if cmp -s $(CHECKED_DEF) $(B)/cases/used_spare.def; then echo "$(PLACED_USED_CASE): the edit changed nothing"; exit 1; fi
+	@$(call case_used_spares,$(PLACED_USED_CASE),$(B)/cases/used_spare.used)
+	$(CHECK_PLACED_INPUTS) --settings $(CHECKED_SETTINGS) --def $(B)/cases/used_spare.def \
+	  --used-spares $(B)/cases/used_spare.used | tee $(B)/cases/used_spare.log | grep -E 'listed|PASS|FAIL'
+	@if $(CHECK_PLACED_INPUTS) --settings $(CHECKED_SETTINGS) --def $(B)/cases/used_spare.def \
+	  --used-spares $(USED_SPARES) > $(B)/cases/used_spare_unlisted.log 2>&1; then \
+	  echo "check-placed-used-spare: the check passed the used spare without the list"; exit 1; fi
+	@grep -E "$$(sed -n 's/^# expect unlisted: //p' $(PLACED_USED_CASE))" $(B)/cases/used_spare_unlisted.log || \
+	  { tail -20 $(B)/cases/used_spare_unlisted.log; echo "check-placed-used-spare: without the list the check failed, but not for the expected reason"; exit 1; }
+	@echo "check-placed-used-spare: passed with the spare listed, failed without, as it must"
 
 # Reference model self-checks and its committed vector files
 .PHONY: model-test
@@ -248,7 +279,8 @@ RESET_MIN_NS = 200
 .PHONY: checks check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
   check-lane-latency check-scan-shift check-four-state
 checks: check-clock-tree check-clock-slew check-hold-buffers check-vt-share check-utilization \
-  check-lane-latency check-scan-shift check-four-state check-scan-capture check-placed spare-table pin-table
+  check-lane-latency check-scan-shift check-four-state check-scan-capture check-scan-capture-used-spare check-placed \
+  check-placed-used-spare spare-table pin-table
 
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)
@@ -304,24 +336,62 @@ SCAN_CAPTURE_NETLIST ?= $(B)/final/final.v
 TEST_MODE_GATES = '\.u_fifo\.gen_entry\['
 SCAN_CAPTURE = $(PYTHON) checks/scan_capture.py --chains $(B)/scan_stitch/scan_chains.txt $(SIM_INPUTS) \
   --patterns $(SCAN_CAPTURE_PATTERNS) --test-mode-gates $(TEST_MODE_GATES) --spares $(SPARE_PLAN) --sim '$(GATE_SIM_CMD)'
-.PHONY: check-scan-capture fault-scan-capture
+.PHONY: check-scan-capture fault-scan-capture check-scan-capture-used-spare
 check-scan-capture:
 	@mkdir -p $(CHECK_DIR)
-	$(SCAN_CAPTURE) --netlist $(SCAN_CAPTURE_NETLIST) --work $$(readlink -f $(CHECK_DIR))/scan_capture
+	$(SCAN_CAPTURE) --netlist $(SCAN_CAPTURE_NETLIST) --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_DIR))/scan_capture
+
+# A metal fix that clocks two flip-flops through a spare clock gate, with a
+# list naming the spares it uses, which the check must pass with its
+# simulation; the same netlist with USED_SPARES must still fail
+SCAN_CAPTURE_USED_CASE = tests/cases/used_spares/scan_capture_gate_used.sed
+SCAN_CAPTURE_USED_DIR = $(CHECK_DIR)/scan_capture_used_spare
+check-scan-capture-used-spare:
+	@mkdir -p $(SCAN_CAPTURE_USED_DIR)
+	@echo "=== check-scan-capture-used-spare: $$(sed -n '1s/^# //p' $(SCAN_CAPTURE_USED_CASE))"
+	@sed -f $(SCAN_CAPTURE_USED_CASE) $(SCAN_CAPTURE_NETLIST) > $(SCAN_CAPTURE_USED_DIR)/gate_used.v
+	@if cmp -s $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_USED_DIR)/gate_used.v; then \
+	  echo "$(SCAN_CAPTURE_USED_CASE): the edit changed nothing"; exit 1; fi
+	@$(call case_used_spares,$(SCAN_CAPTURE_USED_CASE),$(SCAN_CAPTURE_USED_DIR)/gate_used.used)
+	$(SCAN_CAPTURE) --netlist $(SCAN_CAPTURE_USED_DIR)/gate_used.v --used-spares $(SCAN_CAPTURE_USED_DIR)/gate_used.used \
+	  --work $$(readlink -f $(SCAN_CAPTURE_USED_DIR))/work
+	@if $(SCAN_CAPTURE) --netlist $(SCAN_CAPTURE_USED_DIR)/gate_used.v --used-spares $(USED_SPARES) \
+	  --work $$(readlink -f $(SCAN_CAPTURE_USED_DIR))/unlisted > $(SCAN_CAPTURE_USED_DIR)/unlisted.log 2>&1; then \
+	  echo "check-scan-capture-used-spare: the check passed the used spares without the list"; exit 1; fi
+	@grep -E "$$(sed -n 's/^# expect unlisted: //p' $(SCAN_CAPTURE_USED_CASE))" $(SCAN_CAPTURE_USED_DIR)/unlisted.log || \
+	  { tail -20 $(SCAN_CAPTURE_USED_DIR)/unlisted.log; \
+	    echo "check-scan-capture-used-spare: without the list the check failed, but not for the expected reason"; exit 1; }
+	@echo "check-scan-capture-used-spare: passed with the spares listed, failed without, as it must"
 
 fault-scan-capture:
 	$(call edited,tests/cases/scan_capture/enable_stuck_low.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/enable_stuck_low.v)
 	$(call expect_failure,scan_capture_enable,tests/cases/scan_capture/enable_stuck_low.sed,\
-	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/enable_stuck_low.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/enable_stuck_low.v --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
 	$(call edited,tests/cases/scan_capture/test_enable_on_test_mode.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/test_enable_on_test_mode.v)
 	$(call expect_failure,scan_capture_test_enable,tests/cases/scan_capture/test_enable_on_test_mode.sed,\
-	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/test_enable_on_test_mode.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/test_enable_on_test_mode.v --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
 	$(call edited,tests/cases/scan_capture/spare_enable_floating.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/spare_enable_floating.v)
 	$(call expect_failure,scan_capture_spare_floating,tests/cases/scan_capture/spare_enable_floating.sed,\
-	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_enable_floating.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_enable_floating.v --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
 	$(call edited,tests/cases/scan_capture/spare_gate_clocks_flop.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/spare_gate_clocks_flop.v)
 	$(call expect_failure,scan_capture_spare_used,tests/cases/scan_capture/spare_gate_clocks_flop.sed,\
-	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_gate_clocks_flop.v --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_gate_clocks_flop.v --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	$(call edited,tests/cases/scan_capture/spare_nand_used.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/spare_nand_used.v)
+	$(call expect_failure,scan_capture_spare_nand_used,tests/cases/scan_capture/spare_nand_used.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/spare_nand_used.v --used-spares $(USED_SPARES) --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	$(call edited,tests/cases/scan_capture/used_gate_test_enable_tied.sed,$(SCAN_CAPTURE_NETLIST),$(CHECK_FAULTS)/used_gate_test_enable_tied.v)
+	@$(call case_used_spares,tests/cases/scan_capture/used_gate_test_enable_tied.sed,$(CHECK_FAULTS)/used_gate_test_enable_tied.used)
+	$(call expect_failure,scan_capture_used_gate_test_enable,tests/cases/scan_capture/used_gate_test_enable_tied.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(CHECK_FAULTS)/used_gate_test_enable_tied.v \
+	  --used-spares $(CHECK_FAULTS)/used_gate_test_enable_tied.used --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	@$(call case_used_spares,tests/cases/scan_capture/used_unplanned.sed,$(CHECK_FAULTS)/used_unplanned.used)
+	$(call expect_failure,scan_capture_used_unplanned,tests/cases/scan_capture/used_unplanned.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(SCAN_CAPTURE_NETLIST) --used-spares $(CHECK_FAULTS)/used_unplanned.used \
+	  --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
+	@$(call case_used_spares,tests/cases/scan_capture/used_stale.sed,$(CHECK_FAULTS)/used_stale.used)
+	$(call expect_failure,scan_capture_used_stale,tests/cases/scan_capture/used_stale.sed,\
+	  $(SCAN_CAPTURE) --patterns 2 --netlist $(SCAN_CAPTURE_NETLIST) --used-spares $(CHECK_FAULTS)/used_stale.used \
+	  --work $$(readlink -f $(CHECK_FAULTS))/scan_capture)
 
 check-four-state:
 	@mkdir -p $(CHECK_DIR)
