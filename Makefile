@@ -173,13 +173,15 @@ $(B)/final/final.gds: $(B)/eco/eco.odb flow/merge_gds.py flow/layout_picture.py
 	  --def $(B)/final/final.def --png $(B)/final/final.png
 
 # Placed design against the floorplan and scan targets. The utilization
-# target is the floorplan's own, and the placed design may not fill the core
-# beyond the density that global placement spreads it to.
+# target of 65% and the ceiling of 70% are the specification's, kept apart
+# from FLOORPLAN_UTILIZATION and PLACEMENT_DENSITY so that an edited setting
+# fails the check.
 CHECKED_STAGE ?= $(if $(wildcard $(B)/detail_place/detail_place.def),detail_place,scan_stitch)
-PLACED_CEILING ?= $(PLACEMENT_DENSITY)
+PLACED_CEILING = 0.70
 CHECK_PLACED_INPUTS = $(PYTHON) flow/check_placed.py $(LEF_OPTIONS) \
   --floorplan $(B)/floorplan/floorplan.json --size $(B)/floorplan/floorplan_size.json \
-  --chains $(B)/scan_stitch/scan_chains.txt --spares $(SPARE_PLAN) --ceiling $(PLACED_CEILING)
+  --chains $(B)/scan_stitch/scan_chains.txt --spares $(SPARE_PLAN) \
+  --target $$(awk 'BEGIN { print $(UTILIZATION_TARGET_PCT) / 100 }') --ceiling $(PLACED_CEILING)
 
 .PHONY: check-placed check-faults check-placed-faults
 check-placed: $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb $(USED_SPARES)
@@ -192,6 +194,7 @@ check-placed: $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb $(USED_SPARES)
 PLACED_CASES = $(wildcard tests/cases/check_placed_*.sed)
 CHECKED_DEF = $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).def
 CHECKED_SETTINGS = $(B)/$(CHECKED_STAGE)/layout_settings.json
+CHECKED_SIZE = $(B)/floorplan/floorplan_size.json
 check-faults: check-placed-faults
 check-placed-faults: $(patsubst tests/cases/%.sed,$(B)/cases/%.log,$(PLACED_CASES))
 	@echo "check_placed failed on each of $(words $(PLACED_CASES)) bad designs, as it must"
@@ -200,14 +203,18 @@ $(B)/cases/%.log: tests/cases/%.sed $(B)/$(CHECKED_STAGE)/$(CHECKED_STAGE).odb f
     flow/spare_plan.py $(SPARE_PLAN) $(USED_SPARES)
 	@mkdir -p $(@D)
 	@echo "=== $*: $$(sed -n '1s/^# //p' $<)"
+	@cp $(CHECKED_DEF) $(@D)/$*.def; cp $(CHECKED_SETTINGS) $(@D)/$*.json; cp $(CHECKED_SIZE) $(@D)/$*.size.json
 	@case $* in \
-	  *settings*) cp $(CHECKED_DEF) $(@D)/$*.def; sed -f $< $(CHECKED_SETTINGS) > $(@D)/$*.json ;; \
-	  *) sed -f $< $(CHECKED_DEF) > $(@D)/$*.def; cp $(CHECKED_SETTINGS) $(@D)/$*.json ;; \
+	  *settings*) sed -f $< $(CHECKED_SETTINGS) > $(@D)/$*.json ;; \
+	  *sizing*) sed -f $< $(CHECKED_SIZE) > $(@D)/$*.size.json ;; \
+	  *) sed -f $< $(CHECKED_DEF) > $(@D)/$*.def ;; \
 	esac
 	@$(call case_used_spares,$<,$(@D)/$*.used)
 	@if cmp -s $(CHECKED_DEF) $(@D)/$*.def && cmp -s $(CHECKED_SETTINGS) $(@D)/$*.json \
-	  && cmp -s $(USED_SPARES) $(@D)/$*.used; then echo "$*: the edit changed nothing"; exit 1; fi
-	@if $(CHECK_PLACED_INPUTS) --settings $(@D)/$*.json --def $(@D)/$*.def --used-spares $(@D)/$*.used > $@.out 2>&1; then \
+	  && cmp -s $(CHECKED_SIZE) $(@D)/$*.size.json && cmp -s $(USED_SPARES) $(@D)/$*.used; then \
+	  echo "$*: the edit changed nothing"; exit 1; fi
+	@if $(CHECK_PLACED_INPUTS) --settings $(@D)/$*.json --def $(@D)/$*.def --size $(@D)/$*.size.json \
+	  --used-spares $(@D)/$*.used > $@.out 2>&1; then \
 	  cat $@.out; echo "$*: the check passed a bad design"; exit 1; fi
 	@grep -E "$$(sed -n 's/^# expect: //p' $<)" $@.out || \
 	  { cat $@.out; echo "$*: the check failed, but not for the expected reason"; exit 1; }

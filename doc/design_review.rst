@@ -698,7 +698,13 @@ open in the README with its reason.
      - An edited ``FLOORPLAN_UTILIZATION`` moves the outline and the check
        together.
      - risk
-     - The die area goal of 18,100 um2 in the sign-off configuration
-       bounds the outline apart from the flow; a denser outline would still
-       pass it, which stays open.
-     - The sign-off's goals. Listed in the README.
+     - The utilization check and the placed-design check take the
+       specification's 65% and 70% from constants of their own, no longer
+       from ``FLOORPLAN_UTILIZATION`` and ``PLACEMENT_DENSITY``. The
+       placed-design check also fails when the floorplan was sized at
+       another target. The die area goal of 18,100 um2 bounds the outline
+       from above as before.
+     - ``make fault-utilization`` builds a floorplan of the same netlist at
+       0.70, which the utilization check fails at 70.13%; the placed-design
+       case ``check_placed_sizing_at_70`` fails on a floorplan sized for
+       70%.

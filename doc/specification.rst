@@ -2244,7 +2244,10 @@ within 0.5 points, as the formula gives. The placed utilization may not pass
 70%, the target density of global placement: above it the rows could not hold
 the cells at the density that the placer spreads them to, and the clock tree
 and repair would have no room. The channel must stay at 14 um or more, as
-before.
+before. Both bounds are fixed in the Makefile (``UTILIZATION_TARGET_PCT`` and
+``PLACED_CEILING``), apart from the flow's ``FLOORPLAN_UTILIZATION`` and
+``PLACEMENT_DENSITY``, so that a floorplan built at another setting fails the
+utilization check and the placed-design check.
 
 Spare cells
 -----------

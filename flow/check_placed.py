@@ -42,9 +42,11 @@ def area(cells, master):
     return cell["width"] * cell["height"]
 
 
-def check_utilization(check, design, cells, plan, size, ceiling):
+def check_utilization(check, design, cells, plan, size, target, ceiling):
     core_x0, core_y0, core_x1, core_y1 = plan["core"]
-    target = size["utilization_target"]
+    check.expect(abs(size["utilization_target"] - target) < 1e-6, "utilization",
+                 f"the floorplan was sized for {100 * size['utilization_target']:.1f}%, "
+                 f"the specification's target is {100 * target:.1f}%")
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     taps = sum(area(cells, c["master"]) for c in design.components.values()
                if cells[c["master"]]["class"] == "CORE WELLTAP")
@@ -465,6 +467,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--spares", required=True, help="spare-cell plan")
     parser.add_argument("--used-spares", required=True, help="spare cells that metal-only fixes consume")
+    parser.add_argument("--target", type=float, required=True, help="utilization as sized, the specification's")
     parser.add_argument("--ceiling", type=float, required=True, help="highest utilization of the placed design")
     args = parser.parse_args()
 
@@ -496,7 +499,7 @@ def main():
 
     check = Check()
     netlist = Netlist(design, cells)
-    check_utilization(check, design, cells, plan, size, args.ceiling)
+    check_utilization(check, design, cells, plan, size, args.target, args.ceiling)
     macros = check_macros(check, design, cells, plan)
     check_keepouts(check, design, cells, plan, macros)
     check_pins(check, design, plan)
