@@ -40,8 +40,8 @@ power or on the specification's 2 mW per macro are estimates.
 | Setup at SS (0.63 V, 100 C) with 5% OCV, both modes | slack >= 0 | +99.0 ps (func); shift +315.2 ps | +75.1 ps (func); shift +311.3 ps | sign-off slack |
 | Hold at SS, TT and FF, both modes | slack >= 0 | +9.9 ps (FF), +31.5 ps (SS) | +9.9 ps (FF), +30.9 ps (SS) | sign-off slack |
 | Lowest lane's blocks per 1,000 clk_rx cycles | >= 249.9 | 249.99 (lane 0), 0 lost, 0 repeated | 249.99 (lane 0), 0 lost, 0 repeated (the RTL is release 1.2's) | sign-off bench |
-| Content held at the frame pulse, per lane | within 65 bits of the depth | 4,157.0 to 4,161.4 bits against 4,160 | 4,159.7 to 4,161.4 bits (register mean by lane); largest deviation 53 bits | sign-off bench |
-| Per-lane latency, mean | stated | 549.7 to 558.4 ns | 550.2 to 558.3 ns | sign-off bench |
+| Content held at the frame pulse, per lane | within 65 bits of the depth | 4,157.0 to 4,161.4 bits against 4,160 | 4,157.0 to 4,161.4 bits | workload run, `make check-lane-latency` |
+| Per-lane latency, mean | stated | 549.7 to 558.4 ns | 549.7 to 558.4 ns | workload run |
 | clk_otn insertion | <= 350 ps | 182.7 to 264.4 ps (SS) | 175.8 to 262.9 ps (SS) | `make check-clock-tree` |
 | clk_otn skew beyond scheduled offsets | <= 80 ps | 47.1 ps (SS), 52.4 ps (FF) | 56.9 ps (SS), 50.5 ps (FF) | `make check-clock-tree` |
 | clk_otn offsets, each | <= 150 ps, within 15 ps of schedule | SRAM clock pins -53.9 to -62.5 ps (SS) against -60 ps | SRAM clock pins -57.0 to -60.8 ps (SS) against -60 ps, -33.6 to -36.5 ps (FF) against -35.0 ps, each driven by its own gate | *Clock offsets* (generated) |
@@ -57,7 +57,7 @@ power or on the specification's 2 mW per macro are estimates.
 | Placed instances | about 50,000 | 48,635 (44,787 cells, 3,840 taps, 8 macros) | 48,499 (45,120 cells with 608 spare cells, 3,371 taps, 8 macros; fill left out) | final DEF |
 | Spare cells | about 1% of standard-cell area | none | 38 islands of 16 cells, 79.8 um2 (1.1%), 76 spare scan flip-flops and 38 spare clock gates, none used | `make check-placed`, *Davangere-MAP spare cells* |
 | Scan shift, scan capture, four-state | every chain shifts, capture follows the gates, no unknown output | pass | pass on the stitched and final netlists | `make check-scan-shift`, `make check-scan-capture`, `make check-four-state` |
-| DRC, LVS | no class beyond a stock block's | none in any of the 232 windows of 10 um (the default draw and 19 seeds); LVS passes | the sign-off's own draw of 42 of the 208 windows passes; the 19 draws of `DRC_SEEDS` that hold the other windows had not all ended at this commit (Open); LVS passes | sign-off drc, lvs; `make drc-windows` |
+| DRC, LVS | no class beyond a stock block's | none in any of the 232 windows of 10 um (the default draw and 19 seeds); LVS passes | none in any of the 208 windows of 9.915 x 8.775 um (the default draw and the 19 seeds of `DRC_SEEDS`); LVS passes | sign-off drc, lvs; `make drc-windows` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.0% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 (the same survivors 12, 13, 14 and 106) | sign-off mutants |
 | Power on the workload at TT (estimate) | goal <= 35.0 mW | 31.15 mW; three instances 93.4 mW | 31.20 mW; three instances 93.6 mW | sign-off power, goals |
@@ -88,9 +88,21 @@ core of 253.476 x 63.450 um at (2.160, 3.510), frozen at the first trial
 ## Status
 
 Release 1.0 (commit 798ef89), release 1.1 (commit 2f9c35a) and release 1.2
-(commit 23d3a48) are **signed off**. Release 2.0 is laid out and its whole sign-off passes, but it is not yet released (Open).
+(commit 23d3a48) are **signed off**. Release 2.0 is laid out and its whole
+sign-off passes under the release bars; this commit is its release
+candidate, and the clean `make signoff` from it is recorded in the commit
+that follows.
 
-Release 2.0, the compact derivative:
+Release 2.0's layout is the one that `make` builds at commit 08702a1 and
+later (final DEF SHA-256 468762f30a05...). `make signoff THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit
+953098b beside the locked copy rebuilt that DEF and ended `SIGNOFF PASS
+davangere_map: 31 passed; not applicable: antenna, levels, faults`, record
+96 of 96 against `runs/signoff.csv`, with every view read back; its one
+failure was the DRC windows check's bad input, whose expected message still
+named release 1.2's 232 windows (fixed at commit 388059c). The sign-off's
+own draw and the 19 seeds of `DRC_SEEDS` held all 208 windows of the die
+clean (run record *Release 2.0 layout*).
 
 Closed for release 2.0:
 - Release 1.2 kept buildable: `make release-1.2` exports commit 23d3a48
@@ -134,9 +146,24 @@ Closed for release 2.0:
   D1 to D5 and the findings of an independent reading of the changed
   documents in *Davangere-MAP design review*, and the integration notes for
   release 2.0.
+- The placed-design and scan capture checks take a list of the spares that
+  a metal-only fix consumes (`USED_SPARES`, `flow/used_spares.txt`, empty
+  for the base release). They judge the listed ones as design cells and
+  still fail on a used spare that is not listed, on a name outside the
+  spare plan and on a listed spare left unused; `make
+  check-placed-used-spare` and `make check-scan-capture-used-spare` pass a
+  sample fix with its spares listed and fail it without (design review R2
+  of release 2.0).
+- The bump map keeps 2 um between every two pads: the register file's pads
+  moved 0.69 um west to x = 9.469 um, 18 um from lane 0's, on the same
+  straps, so the feed points and drop figures are unchanged (R5).
+- The utilization and placed-design checks hold the specification's 65% and
+  70% as constants of their own, and fail a floorplan built or sized at
+  0.70 (R10).
+- `make signoff` also runs `check-faults`, so every own check is seen to
+  fail on its bad input in one run.
 
 Open:
-- Release 2.0 is not released: the DRC draws of `DRC_SEEDS` over every window, the sign-off under the release bars and `make signoff` from a clean checkout of the release commit had not ended at this commit.
 - No single tool proof of the whole synthesized netlist against release
   1.1's RTL (release 1.2's open item, unchanged by release 2.0, whose RTL is
   release 1.2's): each changed unit of release 1.2 is proved by the
@@ -156,21 +183,15 @@ Open:
   view charges on every edge.
 - No metal-only fix has used a spare yet, so the rule of design review D5
   (keep `base_layers` with no exception) has not been run through the
-  frozen check.
-- The placed-design and scan capture checks fail on any used spare; a fix
-  that uses spares needs them to take a list of the spares it consumes,
-  which they do not yet (design review R2 of release 2.0).
+  frozen check, no flow step writes the chain list of a fix that links a
+  spare flip-flop, and the used-spare samples exercise the own checks
+  only: their function, equivalence and timing are not checked, and no
+  sample puts a spare flip-flop on its chain.
 - The register file column was placed at 71.1% of its rows in the outline
   trial, above the placer's target of 0.70: it is sized without its spares
   and taps, and the placed-design check bounds only the whole core (design
   review R1 of release 2.0). Its paths keep over 300 ps of slack and it
   routed without overflow, so release 2.0 keeps it.
-- Two bumps of release 2.0 (the register file's lower VDD pad and lane 0's
-  lower VSS pad) are 16.0 um apart centre to centre, where 16 um pads touch
-  (design review R5 of release 2.0); the chip's bump plan must move one.
-- The utilization checks read their target from the floorplan that they
-  check; the die area goal bounds the outline from above only (design
-  review R10 of release 2.0).
 
 ## Building and testing
 
@@ -184,7 +205,7 @@ command that names them lives in `tools/`.
 | Command | What it does |
 |---|---|
 | `signoff run signoff/davangere_map.toml --only lock,design,bench` | the test command: the locked limits, the design description and every testbench run on the RTL |
-| `.ci/run` | what continuous integration runs, in 15 to 20 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it; 20 min 58 s at commit 615b515, with the unit equivalence, the check of the files outside the units and the read-timing proof added, and an equivalence job beside it; 23 min 22 s at commit fc2713a, with the unit equivalence's three bad inputs and two equivalence jobs beside it): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, equivalence of release 1.2's changed units with release 1.1's, the check of the files outside them and the proof of the lane buffer's read timing, each with its bad input, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
+| `.ci/run` | what continuous integration runs, in 15 to 20 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it; 20 min 58 s at commit 615b515, with the unit equivalence, the check of the files outside the units and the read-timing proof added, and an equivalence job beside it; 23 min 22 s at commit fc2713a, with the unit equivalence's three bad inputs and two equivalence jobs beside it; 28 min 11 s at commit 9828573, release 2.0's, with a whole sign-off and DRC draws beside it): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, equivalence of release 1.2's changed units with release 1.1's, the check of the files outside them and the proof of the lane buffer's read timing, each with its bad input, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
 | `make synth` | synthesis at the slow corner into `build/davangere_map/synth/` |
 | `make place` | floorplan, scan swap, global placement and scan stitching |
 | `make final` | spare-cell islands, global placement, detailed placement with the clock gates at their sinks, clock trees, routing, the ECO stage and the GDS in `build/davangere_map/final/`; the floorplan sizes the core at 65% with the spares counted (`FLOORPLAN_UTILIZATION`) |
@@ -195,7 +216,8 @@ command that names them lives in `tools/`.
 | `make ir-levels` | a diagnosis of where the static drop is spent, by metal and via level |
 | `make equiv` | equivalence of the last placed netlist with the RTL |
 | `make check-scan-capture`, `make fault-scan-capture` | scan capture through the clock gates on the final netlist: eight random loads captured as built and with every `scan_en` gate's enable forced low (about 11 minutes beside other work), and the two bad netlists that it must fail |
-| `make check-placed`, `make check-faults` | the placed design against the floorplan, scan and spare-cell targets (65% as sized, at most 70% placed, every spare tied, clocked and unused), and each own check on its bad inputs |
+| `make check-placed`, `make check-faults` | the placed design against the floorplan, scan and spare-cell targets (65% as sized, at most 70% placed, every spare tied, clocked and unused unless `USED_SPARES` lists it), and each own check on its bad inputs |
+| `make check-placed-used-spare`, `make check-scan-capture-used-spare` | each check on a sample metal-only fix that uses spares: it must pass with the spares named in a list of used spares and fail with the base release's empty `USED_SPARES` |
 | `make drc-windows` | the sign-off's DRC deck on the final layout once for each seed of `DRC_SEEDS`, then the check that the draws hold every window (about 13 minutes a draw at `-j 4`) |
 | `make signoff` | rebuilds the level to GDS, runs the whole sign-off in both modes, the project's own checks with their bad inputs and the hand-off views; pin the thread count (`THREADS=8`) to repeat a layout exactly |
 | `make gating-bench`, `make fault-gating-bench` | the clock gate assertion bench beside the locked testbench: the twelve runs with every gated register checked against release 1.1's next-state logic in every cycle, and the faulty RTL copies that it must fail (about 2 minutes) |
