@@ -1151,7 +1151,9 @@ What you should know before you use release 2.0:
 - Setup at SS has 75.1 ps to spare, 23.9 ps less than in release 1.2, on a
   path inside a lane's GMP mapper.
 - The spare cells are tied off and unused, and their clock pins load the
-  trees. A fix that uses them changes only metal.
+  trees. A fix that uses them changes only metal, and names the spares that
+  it consumes in the list of used spares that the block's own checks read
+  (*Davangere-MAP specification*, section Spare cells).
 - The SRAM's typical-only view still makes the paths through the macros, the
   power and the static drop estimates.
 - Your chip's DRC should run over the whole macro, since the SRAM's layout is
