@@ -281,3 +281,13 @@ that decided something is in the file named in the last column.
      - none in all 208 windows (the sign-off's draw and 19 seeds)
      - 7,761
      - release_2_0_layout.rst
+   * - release-2.0-clean
+     - a72719e
+     - make signoff with --release from a clean checkout of the release commit: SIGNOFF PASS (31 passed), record 96 of 96, every own check and view, exit status 0
+     - +75.1 (all clocks)
+     - 0
+     - +9.9
+     - 0
+     - the same DEF as release-2.0-layout
+     - 7,761
+     - release_2_0_layout.rst

@@ -156,5 +156,49 @@ read them all on the final DEF:
 The map prints the north row first; ``#`` is a window that a passing draw
 held. No window holds a rule beyond a stock block's.
 
+Clean run of the release commit
+===============================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` ran from a
+fresh clone beside the locked copy, with an empty build folder, twice.
+
+The first, at commit 953098b, rebuilt the final DEF (SHA-256
+468762f30a05...) and passed the sign-off, but ``make signoff`` ended with
+exit status 2: the DRC windows check failed on its bad input for the wrong
+reason, because the case still expected release 1.2's 232 windows. The
+check itself reported ``166 of 208 windows were not checked``, as it must.
+Commit 388059c corrected the case. Commits 6161867 to a72719e then added the
+used-spare list, the 2 um gap between bumps, the fixed utilization bounds
+and ``check-faults`` in ``make signoff``. None of them changes the layout,
+and the rebuilt bump map equals the committed one.
+
+The second, at the release commit a72719e, ended with exit status 0 after
+60 min 47 s and left the checkout unchanged:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 128 s
+   PASS  drc          3 of 3 items passed, 1059 s
+   PASS  mutants      2 of 2 items passed, 1557 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       96 of 96 items passed, 0 s
+   SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna, levels, faults
+   clock_tree: PASS: insertion within 350.0 ps, skew within 80.0 ps, offsets within 150.0 ps and within 15.0 ps of their schedule
+   scan_capture: PASS: every flip-flop behind the 94 register gates captured as its gate's enable says, and an enable forced low changed captured bits behind each of the 30 gates on scan_en
+   check-scan-capture-used-spare: passed with the spares listed, failed without, as it must
+   check-placed-used-spare: passed with the spare listed, failed without, as it must
+   check_placed failed on each of 15 bad designs, as it must
+   utilization, bump_map, lane_latency, scan_shift and four_state failed on their bad inputs, as they must
+   clock_tree, clock_slew, hold_buffers, vt_share, drc_windows, scan_capture, spare_table and pin_table failed on their bad inputs, as they must
+   views: every view read back and agreed with the routed block
+   views_liberty, views_layout, views_sdc, views_netlist and views_spef failed on their bad inputs, as they must
+
+Its figures equal the table's: die 18,097.3 um2, power 31.195 mW, setup
++75.1 ps (func, SS), hold +9.9 ps (FF), drop 0.77% (VSS), 67.52%
+utilization. The lane content held at the frame pulse read 4,157.0 to
+4,161.4 bits in ``make check-lane-latency`` (the register mean of the
+sign-off's bench, 4,159.7 to 4,161.4 bits). The DRC draws of section DRC
+windows judged the same DEF, so they stand for the release commit.
+
 .. image:: images/final_2_0.png
    :width: 100%

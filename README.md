@@ -87,22 +87,25 @@ core of 253.476 x 63.450 um at (2.160, 3.510), frozen at the first trial
 
 ## Status
 
-Release 1.0 (commit 798ef89), release 1.1 (commit 2f9c35a) and release 1.2
-(commit 23d3a48) are **signed off**. Release 2.0 is laid out and its whole
-sign-off passes under the release bars; this commit is its release
-candidate, and the clean `make signoff` from it is recorded in the commit
-that follows.
+Release 1.0 (commit 798ef89), release 1.1 (commit 2f9c35a), release 1.2
+(commit 23d3a48) and release 2.0 (commit a72719e) are **signed off**.
 
-Release 2.0's layout is the one that `make` builds at commit 08702a1 and
-later (final DEF SHA-256 468762f30a05...). `make signoff THREADS=8
-SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit
-953098b beside the locked copy rebuilt that DEF and ended `SIGNOFF PASS
-davangere_map: 31 passed; not applicable: antenna, levels, faults`, record
-96 of 96 against `runs/signoff.csv`, with every view read back; its one
-failure was the DRC windows check's bad input, whose expected message still
-named release 1.2's 232 windows (fixed at commit 388059c). The sign-off's
-own draw and the 19 seeds of `DRC_SEEDS` held all 208 windows of the die
-clean (run record *Release 2.0 layout*).
+Release 2.0, the compact derivative, is the layout that `make` builds at
+commit 08702a1 and later (final DEF SHA-256 468762f30a05...). `make signoff
+THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean checkout of
+the release commit a72719e beside the locked copy rebuilt that DEF and ended
+`SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna, levels,
+faults` under the release bars, with record 96 of 96 against
+`runs/signoff.csv`: die 18,097.3 um2 against the goal of 18,100, power
+31.195 mW against 35.0, setup +75.1 ps, hold +9.9 ps, drop 0.77%, as in
+the table. Every own check passed and failed on its bad input, the sample
+fixes passed with their spares listed, every view passed its read-back
+checks, `make signoff` ended with exit status 0 after 60 min 47 s, and the
+checkout was left unchanged (run record *Release 2.0 layout*, section Clean
+run of the release commit). The sign-off's own draw and the 19 seeds of
+`DRC_SEEDS` held all 208 windows of the die clean. Continuous integration
+passed at commit a72719e in 12 min 22 s from a clean clone with an empty
+HOME.
 
 Closed for release 2.0:
 - Release 1.2 kept buildable: `make release-1.2` exports commit 23d3a48
@@ -205,7 +208,7 @@ command that names them lives in `tools/`.
 | Command | What it does |
 |---|---|
 | `signoff run signoff/davangere_map.toml --only lock,design,bench` | the test command: the locked limits, the design description and every testbench run on the RTL |
-| `.ci/run` | what continuous integration runs, in 15 to 20 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it; 20 min 58 s at commit 615b515, with the unit equivalence, the check of the files outside the units and the read-timing proof added, and an equivalence job beside it; 23 min 22 s at commit fc2713a, with the unit equivalence's three bad inputs and two equivalence jobs beside it; 28 min 11 s at commit 9828573, release 2.0's, with a whole sign-off and DRC draws beside it): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, equivalence of release 1.2's changed units with release 1.1's, the check of the files outside them and the proof of the lane buffer's read timing, each with its bad input, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
+| `.ci/run` | what continuous integration runs, in 12 to 30 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it; 20 min 58 s at commit 615b515, with the unit equivalence, the check of the files outside the units and the read-timing proof added, and an equivalence job beside it; 23 min 22 s at commit fc2713a, with the unit equivalence's three bad inputs and two equivalence jobs beside it; 28 min 11 s at commit 9828573, with a whole sign-off and DRC draws beside it; 12 min 22 s at commit a72719e, release 2.0's, with the clean make signoff's own checks beside it): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, equivalence of release 1.2's changed units with release 1.1's, the check of the files outside them and the proof of the lane buffer's read timing, each with its bad input, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
 | `make synth` | synthesis at the slow corner into `build/davangere_map/synth/` |
 | `make place` | floorplan, scan swap, global placement and scan stitching |
 | `make final` | spare-cell islands, global placement, detailed placement with the clock gates at their sinks, clock trees, routing, the ECO stage and the GDS in `build/davangere_map/final/`; the floorplan sizes the core at 65% with the spares counted (`FLOORPLAN_UTILIZATION`) |
