@@ -105,8 +105,9 @@ own checks on that layout.
      - the layout's sign-off's draw and the 19 seeds of ``DRC_SEEDS``
        (``make drc-windows``)
 
-Release 2.0 is signed off only once its release run has passed; the README's
-Status says what is closed and what is open. Every check of the release 2.0
+Release 2.0 is signed off at commit a72719e (section Release 2.0: compact
+derivative); the README's Status says what is closed and what is open. Every
+check of the release 2.0
 layout's sign-off that applies passed
 (section Release 2.0: compact derivative). On the same layout the clock-tree
 check passed, the clock-slew check passed in both modes at SS and FF (worst
@@ -1090,6 +1091,13 @@ lines, 99.0% of branches) and mutant scores (27 of 30, 19 of 20). The
 clock-tree and clock-slew checks passed on the same layout, and the release
 2.0 views run wrote the views and passed every read-back check. Take release
 2.0's views from ``make views`` on that layout.
+
+Release 2.0 is commit a72719e. Built from a clean checkout of that commit,
+``make signoff`` under the sign-off's release bars rebuilt the same final DEF
+and ended ``SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna,
+levels, faults``, with the figures of this guide. The own checks, their bad
+inputs and the views' read-back checks passed in the same command, which
+ended with exit status 0 (run record *Release 2.0 layout*).
 
 Release 2.0 keeps from release 1.2:
 
