@@ -639,7 +639,12 @@ open in the README with its reason.
      - Section Spare cells: a used flip-flop joins the chain of its own
        clock domain in that lane, a used gate's test enable goes to
        ``scan_en``, and a metal-only fix routes without the repair step.
-     - No metal-only fix has been made yet (README, Open).
+     - The own checks enforce the rule on listed spares: the placed-design
+       cases ``check_placed_used_flop_wrong_chain`` and
+       ``check_placed_used_flop_unchained`` and the scan capture case
+       ``used_gate_test_enable_tied`` fail on it. No metal-only fix has been
+       made yet, so the routing of one without the repair step has not run
+       (README, Open).
    * - R4. The integration notes presented release 2.0 as ready.
      - The DRC row covered 42 of 208 windows, a marker was left in the
        file, no release commit was named, and the hold-buffer share and the
