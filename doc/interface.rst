@@ -199,7 +199,8 @@ Lock
      - Every window is searched for K28.5 of either disparity. When one is
        found (the lowest offset wins if several are), the offset is set, the
        aligned word that starts with that K28.5 is word 0 of a hyperframe,
-       and the state becomes VERIFY.
+       and the state becomes VERIFY. The search starts with the window
+       after the check that returned the lane to HUNT.
    * - VERIFY
      - 1
      - At the next word 0 the first symbol must be K28.5 (K flag 1, byte
@@ -214,8 +215,9 @@ A hyperframe counter counts aligned words from 0 to HF_LENGTH - 1, where
 HF_LENGTH is the register value with its two low bits taken as 0, and values
 under 16 count as 16. A new HF_LENGTH is taken at the next wrap of the
 counter, and at once in HUNT. ``rxN_los`` at 1 (as registered) forces HUNT at
-once and counts a lock loss if the state was LOCK. Outside HUNT the offset is
-held.
+once and counts a lock loss if the state was LOCK. It acts on the search and
+the word-0 check of the window whose current word, w[39:20], was registered
+with it. Outside HUNT the offset is held.
 
 Words are grouped in fours from word 0 of each hyperframe, and each group is
 one block. A block is delivered when the state is LOCK at its first word,
@@ -580,7 +582,10 @@ Reset values are those after the reset of the domain that holds the field.
    * - OTN_LATENCY
      - 29:16
      - slots the lane got in the last frame, saturating at 16,383 (at the
-       first pulse after a clk_otn reset, the slots since the reset)
+       first pulse after a clk_otn reset, the slots since the reset). [29:16]
+       changes at the lane's frame strobe and [15:0] four clk_otn cycles
+       later, so a read in between returns the new slot count with the S of
+       the pulse before.
      - 0
    * - OTN_EVENTS
      - 7:0
@@ -639,8 +644,9 @@ of a lane holds DEPTH, SLOTS and CM_NOMINAL, and the clk_rx bundle holds
 HF_LENGTH. A bundle reaches its domain within 100 ns of the acknowledge while
 the domain's clock runs and it is not in reset.
 
-- The clk_otn bundle takes effect at the first frame pulse after it reaches
-  the lane, all three fields at once. It is therefore in use from the first
+- The lane takes the clk_otn bundle at its frame strobe, two edges after a
+  frame pulse, all three fields at once. A bundle that reaches the lane by
+  then takes effect at that pulse. It is therefore in use from the first
   frame pulse that comes 100 ns or more after the acknowledge. A pulse within
   100 ns of the acknowledge may or may not apply it.
 - HF_LENGTH takes effect at the next wrap of the hyperframe counter after it
@@ -902,7 +908,9 @@ until the reset takes effect.
      - Input words are sampled at every edge, in reset too. The lock state
        runs from the 3rd clk_rxN edge (4th if metastable) and starts in
        HUNT. Its first comma search takes the words sampled two and three
-       edges earlier. A comma found there only starts VERIFY.
+       edges earlier. A comma found there only starts VERIFY. Its copy of
+       HF_LENGTH returns to 32,768 until the register file's resend reaches
+       it, so a K28.5 found before then starts a hyperframe of 32,768 words.
    * - ``rst_cfg_n``
      - ``cfg_ack`` and ``cfg_rdata`` are 0 and no request is taken. ALARM
        is cleared, and lane events in this time may be missing from

@@ -410,7 +410,9 @@ next block has already arrived. Here c counts clk_otn cycles since the last
 arrival strobe (0 in the arrival cycle, saturating at 15), and 1873 / 256 is
 the 7.317 client bits per clk_otn cycle in steps of 1/256. The arrivals over
 frame i are measured the same way as A(i) = 65 x (arrival strobes in the
-frame) + frac(end) - frac(start). With this term S moves smoothly between
+frame) + frac(end) - frac(start). Every entry that reaches the FIFO's read end
+is an arrival strobe, also one that is discarded while a cause is active, so
+it counts in A and in the blocks of R. With this term S moves smoothly between
 arrivals, rather than in 65-bit steps against the 96-bit steps of Cm.
 The lane samples S and A in the cycle of its frame strobe (edge 2 after the
 pulse). It takes the FIFO count, the buffer fill, the gearbox fill r and frac
@@ -448,6 +450,10 @@ frame use the last frame alone, and the fourth brings back the sum.
 
    Cm(i+1) = clamp(target, Cm(i) - 64, Cm(i) + 64), then clamped to 0 .. P - 1
 
+The depth and the nominal count are those that pulse i applied. Cm(i+1) is
+clamped to P - 1 of frame i and again to P - 1 of frame i+1, which its own
+pulse applies.
+
 The law predicts the content two pulses ahead. Frame i still runs on Cm(i),
 and both frames are expected to bring half the arrivals of W, so
 S(i+2) = D when Cm(i+1) equals X / 192. With W = 4 x A(i-1) this is the same
@@ -460,8 +466,9 @@ estimate, and the following frames remove the error.
 The target is the programmed nominal count instead when the frame before was
 disturbed or the lane is refilling at the pulse (section Outages and refill).
 A frame is disturbed if any refill cycle, cause, full FIFO or reset happened
-during it. The part-frame from a clk_otn reset to the first pulse counts as
-disturbed.
+during it. For this mark, and for refilling at the pulse, a frame runs from
+the cycle after one frame strobe up to and including the next strobe. The
+part-frame from a clk_otn reset to the first pulse counts as disturbed.
 
 For W the lane keeps the arrival strobe count of each of the last four frames
 (15 bits each, saturating) and frac at the last five pulses. The state
@@ -707,7 +714,9 @@ with offset zero and running disparity negative, and its counters clear. The
 FIFO of the lane is emptied at both ends. The lane's clk_otn side sees the
 reset as a cause, flushes its buffer and fills its data slots with
 replacement blocks until blocks arrive again and the content reaches the
-depth. The other lanes and the shared output are not affected.
+depth. Its copy of HF_LENGTH returns to 32,768 until the register file's
+resend reaches it, so a K28.5 found before then starts a hyperframe of 32,768
+words. The other lanes and the shared output are not affected.
 
 ``rst_cfg_n`` returns the register file to its defaults and clears ALARM.
 While it is asserted the register port acknowledges nothing. The lane ends of
