@@ -601,8 +601,9 @@ Reset values are those after the reset of the domain that holds the field.
      - 0
    * - OTN_EVENTS
      - 31:24
-     - disturbed frames (the part-frame before the first pulse after a
-       clk_otn reset counts as one)
+     - disturbed frames, with refill, a cause or a reset in them (the
+       part-frame before the first pulse after a clk_otn reset counts as
+       one)
      - 0
    * - OTN_RESIDUE
      - 9:0
@@ -627,12 +628,15 @@ at the nominal rates), and change DEPTH by at most 189 blocks in one write.
 With a steady client, OTN_LATENCY[15:0] stays within 65 bits (one block) of
 65 x the effective depth at every pulse whose six frames before it were
 clean, once the content has settled after a disturbance or a change of
-depth. A disturbed frame is one with refill, a cause, a full FIFO or a reset
-in it, and OTN_EVENTS[31:24] counts them. A disturbed frame gives the frame
-after next the nominal count, and the rate is then taken from the last frame
-alone until four clean frames have passed, so the content is held less
-closely in that time. *Davangere-MAP specification*, section Data count
-control, gives the law and the bound.
+depth. A disturbed frame is one with refill, a cause or a reset in it, and
+OTN_EVENTS[31:24] counts them. A disturbed frame gives the frame after next
+the nominal count. A frame that is disturbed, saw a full FIFO, got a slot
+count other than P or was shorter than 33 cycles is not clean. After such a
+frame the rate is taken as the nominal count's until a clean frame has been
+measured, and then from the last frame alone until four clean frames have
+passed, so the content is held less closely in that time. The count stays
+within 64 words of CM_NOMINAL. *Davangere-MAP specification*, section Data
+count control, gives the law and the bound.
 
 Configuration
 =============
@@ -826,12 +830,20 @@ Where requests meet
      - It is grant 0 of the new frame and carries lane 0's count word.
    * - More grants than P in a frame
      - Slots beyond P - 1 carry stuff words (``otn_valid`` = 1). One slot
-       mismatch is counted at the closing pulse.
+       mismatch is counted at the closing pulse. The frame is not clean, so
+       its arrivals stay out of the rate.
    * - Fewer grants than P in a frame
      - The frame ends short and the data words of the missing slots are not
        sent. One slot mismatch is counted at the closing pulse. The stored
        content rises by the words not sent, and the control removes it in
-       the following frames.
+       the following frames. The frame is not clean, so its arrivals stay
+       out of the rate, and the next computation takes the nominal count's
+       arrivals instead.
+   * - Grants stopped for about 2 us or more
+     - The buffer and then the FIFO fill, and the FIFO drops blocks
+       (RX_FIFO[15:0]). The pulse that ends a frame with a full FIFO applies
+       the drain count, and the content falls back to the depth without
+       dropping more.
    * - Two accesses back to back
      - The second is taken only after an edge has sampled ``cfg_req`` low.
    * - A read of a domain while another read to it is outstanding
@@ -848,9 +860,10 @@ Where requests meet
      - Each pulse starts a new frame, with count words, new slot numbers and
        the slot comparison. At 33 cycles or more the next Cm and R are the
        computed values. Closer than that, the lane keeps the current Cm and
-       R, and the frame whose count was cut short is left out of R. A short
-       frame that is not disturbed counts as a clean frame, and its arrivals
-       enter the rate of the next four computations.
+       R, and the frame whose count was cut short is left out of R. A frame
+       shorter than 33 cycles is never clean, so its arrivals stay out of
+       the rate, and the next computation takes the nominal count's arrivals
+       instead.
    * - A lane's count slot in the last four cycles before its next frame
        strobe
      - The count word can carry Cm and R of the next frame. That slot is then
@@ -899,8 +912,10 @@ until the reset takes effect.
        first stage goes metastable). Grants are numbered from the release
        as if a frame had started there, so the first grant gives a word
        tagged lane 0. Until each lane's first frame pulse its words are
-       stuff words (``otn_valid`` = 1). The first pulse is not compared with
-       P, and its frame runs on the nominal count.
+       stuff words (``otn_valid`` = 1), while the lane holds the blocks that
+       arrive at its configured depth and drops the oldest beyond it. The
+       first pulse is not compared with P, its frame runs on the nominal
+       count, and its first data slot reads client blocks.
    * - ``rst_rxN_n``
      - ``rxN_data`` and ``rxN_los`` are ignored and lane N delivers no
        block. Receive status reads of lane N are answered 0 while RESET_STATE

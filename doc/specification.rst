@@ -430,17 +430,22 @@ frame i a small sequential state machine computes the next count. It is not a
 multicycle path. Every step is registered, and it takes 32 cycles.
 
 The rate enters the law as W, the arrivals over four frames. A frame is clean
-when it is not disturbed (see below). When the four frames before pulse i
-were all clean, W is the sum of their arrivals, which telescopes to the
-strobes and two fraction terms.
+when it is not disturbed (see below), the FIFO was never full in it, it held
+exactly P slots of the lane and it lasted 33 cycles or more. Only a clean
+frame's arrivals measure the client: a full FIFO drops blocks before they
+arrive, and a frame of another length brings another number of blocks. When
+the four frames before pulse i were all clean, W is the sum of their
+arrivals, which telescopes to the strobes and two fraction terms.
 
    W = A(i-1) + A(i-2) + A(i-3) + A(i-4)
 
    W = 65 x (arrival strobes in the four frames) + frac(i) - frac(i-4)
 
-Otherwise W = 4 x A(i-1). The count of clean frames starts again from zero
-after each disturbed frame, so the three pulses that follow the first clean
-frame use the last frame alone, and the fourth brings back the sum.
+Otherwise W = 4 x A(i-1) when frame i-1 was clean, and W = 384 x the nominal
+count, the arrivals that the nominal count stands for, when it was not. The
+count of clean frames starts again from zero after each frame that is not
+clean, so the three pulses that follow the first clean frame use the last
+frame alone, and the fourth brings back the sum.
 
    D = 65 x clamp(depth, 8, 240)
 
@@ -448,7 +453,8 @@ frame use the last frame alone, and the fourth brings back the sum.
 
    target = floor((X + 96) / 192), or 0 if negative
 
-   Cm(i+1) = clamp(target, Cm(i) - 64, Cm(i) + 64), then clamped to 0 .. P - 1
+   Cm(i+1) = clamp(target, nominal - 64, nominal + 64), then clamped to
+             Cm(i) - 64 .. Cm(i) + 64, then to 0 .. P - 1
 
 The depth and the nominal count are those that pulse i applied. Cm(i+1) is
 clamped to P - 1 of frame i and again to P - 1 of frame i+1, which its own
@@ -458,28 +464,41 @@ The law predicts the content two pulses ahead. Frame i still runs on Cm(i),
 and both frames are expected to bring half the arrivals of W, so
 S(i+2) = D when Cm(i+1) equals X / 192. With W = 4 x A(i-1) this is the same
 law as floor((S(i) + 2 x A(i-1) - 96 x Cm(i) - D + 48) / 96). The count
-changes by at most 64 words from one frame to the next. The law expects
-frames of equal length, as the ODUflex frame has. A frame of another length
-(a close pulse, missing or extra grants) moves the content and the rate
-estimate, and the following frames remove the error.
+changes by at most 64 words from one frame to the next, and it stays within
+64 words of the nominal count, so that it can always come back to the
+client's mean count in one step once the content reaches the depth. The law
+expects frames of equal length, as the ODUflex frame has. A frame of another
+length (a close pulse, missing or extra grants) moves the content, but its
+arrivals stay out of W, and the following frames remove the error.
 
 The target is the programmed nominal count instead when the frame before was
 disturbed or the lane is refilling at the pulse (section Outages and refill).
-A frame is disturbed if any refill cycle, cause, full FIFO or reset happened
-during it. For this mark, and for refilling at the pulse, a frame runs from
-the cycle after one frame strobe up to and including the next strobe. The
-part-frame from a clk_otn reset to the first pulse counts as disturbed.
+A frame is disturbed if any refill cycle, cause or reset happened during it.
+For this mark, for the full FIFO, and for refilling at the pulse, a frame
+runs from the cycle after one frame strobe up to and including the next
+strobe. The part-frame from a clk_otn reset to the first pulse counts as
+disturbed.
+
+A pulse that ends a frame in which the FIFO was full applies the drain count
+instead of the computed one. It is the highest count that the bounds above
+allow, nominal + 64 held within Cm(i) - 64 .. Cm(i) + 64, and then clamped
+to P - 1 like any count. A full FIFO means that the buffer is at its top and
+that blocks are being dropped, and the count computed before the FIFO filled
+cannot know it. The drain count starts taking the excess out at the next
+pulse, and the law, with the nominal count's W, goes on from there.
 
 For W the lane keeps the arrival strobe count of each of the last four frames
 (15 bits each, saturating) and frac at the last five pulses. The state
 machine adds one term per cycle into a 25-bit sum, ten terms in all. It then
 divides by 192 as a shift by 6 and 18 steps of a restoring division by 3,
-bounds the step and clamps the result to P - 1, one step each.
+applies both bounds and clamps the result to P - 1, one step each. The two
+bounds are merged into one range before the last steps, and where the ranges
+of the nominal count and of Cm(i) miss each other the step bound wins.
 
 The first pulse after a clk_otn reset applies the configuration that the lane
 holds and sets Cm(0) to its nominal count, clamped to P - 1. A later pulse
-that comes 33 or more cycles after the one before applies the computed Cm and
-R. A pulse closer than that keeps the current Cm and R, and the computation
+that comes 33 or more cycles after the one before applies the computed Cm (or
+the drain count) and R. A pulse closer than that keeps the current Cm and R, and the computation
 starts again from it.
 
 Held latency
@@ -509,8 +528,8 @@ and W holds frac only at pulses i and i-4. The terms are:
 
 S is thus held within one block of the depth, 65 bits, with about 4 bits to
 spare. This bound holds for S(i+2) when the six frames before pulse i+2 were
-clean and Cm(i+1) came from the law without the 64-word step or the clamp to
-P - 1 acting. It holds at every clock ratio. The testbench checks it at every
+clean and Cm(i+1) came from the law without the bounds or the clamp to P - 1
+acting. It holds at every clock ratio. The testbench checks it at every
 pulse after settling and reports the largest deviation per lane.
 
 In the frames after a disturbance the content is still settling. There the
@@ -604,13 +623,25 @@ run on the nominal count after a disturbance. Program the nominal count as
 the whole part of the client's mean count (1,269 at the nominal rates). Then
 those frames raise the content by less than one word each and never lower it.
 A nominal count k words above the mean lowers the content by 1.5 x k blocks
-in each such frame, and at small depths that empties the buffer.
+in each such frame, and at small depths that empties the buffer. The count
+also stays within 64 words of the nominal count, so a nominal count far from
+the mean leaves the law too little range to follow the client.
+
+The buffer reaches its top only when grants stop for about 2 us or more. The
+FIFO then fills and drops blocks, which is counted in RX_FIFO[15:0]. The
+pulse after the first frame with a full FIFO applies the drain count, and the
+frames after it run on the nominal count's W until a clean frame has been
+measured, so the content falls to the depth as fast as the bounds and P - 1
+allow and is then held there. At the nominal frame that is P - 1 = 1,280,
+about 16 blocks a frame faster than the client. Where P - 1 lies far above
+the mean count, nominal + 64 limits the fall, and the count can then come
+back to the mean in one step as the content reaches the depth.
 
 A change of depth settles in three frame pulses when it is at most 189 blocks
-(128 words of 96 bits, or two steps of 64). A larger change passes the new
-depth by the excess, up to 43 blocks for a change across the whole range,
-because Cm cannot come back by more than 64 words in one frame. That can run
-the buffer dry or full. Make such a change in two writes at least three frame
+(128 words of 96 bits, or two steps of 64). A larger change takes more
+frames, because the count moves by at most 64 words a frame and stays within
+64 words of the nominal count. The law is analysed here for changes of up to
+189 blocks only, so make a larger change in two writes at least three frame
 pulses apart.
 
 Outages and refill
@@ -639,6 +670,17 @@ depth. That slot and every later one read client blocks, with no replacement
 block between them. Replacement blocks are thus inserted only until the
 stored content reaches the depth, the hyperframe reaches the far end
 unbroken, and the latency is at the depth as soon as the lane runs again.
+
+Until its first frame pulse after a clk_otn reset a lane has no data slot
+that could end REFILL, so its content is held at the depth of the
+configuration that it holds. Whenever the FIFO count plus the buffer fill of
+the cycle before is above that depth and no cause is active, the oldest
+block in the buffer is dropped unread, at most one every other cycle against
+one arrival in about nine. The buffer and the FIFO therefore never fill while
+the lane waits for its first pulse, the oldest blocks go first so that the
+blocks sent from the first data slot follow each other unbroken, and that
+slot already finds the content at the depth. Once the lane has had its first
+pulse nothing is dropped in this way.
 
 A count computed while the lane refills, or just after a disturbed frame, is
 the nominal count. The two frames after the one in which refill ends therefore
@@ -704,13 +746,17 @@ at zero and its event counters cleared. The output ports drive zero, and
 grants and frame pulses are ignored. The clk_otn copies of the configuration
 return to their defaults, and the register file sends the programmed values
 again when it sees the release. After the release each lane sends stuff words
-until its first frame pulse. That pulse applies the configuration that the
-lane then holds and sets Cm to its nominal count (section Control law). The
+until its first frame pulse, while its buffer fills to the depth and is held
+there (section Outages and refill). That pulse applies the configuration that
+the lane then holds and sets Cm to its nominal count (section Control law),
+and the lane's first data slot after it reads client blocks. The
 receive fronts keep their lock and counters. The FIFO write ends drop blocks
 while they are held, and their two block counters clear.
 
 ``rst_rxN_n`` resets the clk_rx logic of lane N. The front returns to hunting
 with offset zero and running disparity negative, and its counters clear. The
+first comma search after the release finds the comma of the lane's first
+group, so that comma is checked at negative disparity. The
 FIFO of the lane is emptied at both ends. The lane's clk_otn side sees the
 reset as a cause, flushes its buffer and fills its data slots with
 replacement blocks until blocks arrive again and the content reaches the

@@ -20,6 +20,7 @@ module gmp_mapper
   output logic              read_first,
   output logic              read_both,
   output logic              flush,
+  output logic              trim,
   output logic              word_data,
   output logic              word_double,
   output logic              word_count,
@@ -64,6 +65,8 @@ module gmp_mapper
   logic        fill_one;
   logic        fill_two;
   logic        underrun;
+  logic [7:0]  depth_bound;
+  logic        trim_last;
 
   // Rate and content measurement
   logic [3:0]  since_arrival;
@@ -82,6 +85,10 @@ module gmp_mapper
   logic        disturbed;
   logic        disturbed_now;
   logic        disturbed_last;
+  logic        full_seen;
+  logic        full_frame;
+  logic        frame_clean;
+  logic        rate_nominal;
   logic        framed;
   logic        residue_valid;
 
@@ -99,8 +106,13 @@ module gmp_mapper
   logic [2:0]  partial;
   logic        partial_ge;
   logic [17:0] target;
-  logic [14:0] cm_high;
-  logic [14:0] cm_low;
+  logic signed [15:0] cm_high;
+  logic signed [15:0] cm_low;
+  logic signed [15:0] nominal_high;
+  logic signed [15:0] nominal_low;
+  logic signed [15:0] bound_high;
+  logic signed [15:0] bound_low;
+  logic [13:0] drain_count;
   logic [14:0] bounded;
   logic [13:0] cm_active;
   logic [7:0]  cm_previous;
@@ -186,8 +198,8 @@ module gmp_mapper
     .gated_clk(slot_clk));
 
   // Gate the per-frame samples and the configuration at the pulse, and
-  // while the frame is being marked disturbed
-  assign frame_clock_enable = frame_strobe | disturbed_now;
+  // while the frame is being marked disturbed or full
+  assign frame_clock_enable = frame_strobe | disturbed_now | fifo_full;
 
   clock_gate u_frame_gate (
     .clk(clk),
@@ -291,6 +303,27 @@ module gmp_mapper
 
   assign flush = cause;
 
+  // Hold the content at the depth of the configuration until the first
+  // pulse, which no data slot before it can end REFILL at. The content
+  // register lags the fill by a cycle, so a trim waits a cycle after the last.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      depth_bound <= 8'(DEPTH_DEFAULT);
+      trim_last <= 1'b0;
+    end else begin
+      if (configuration.depth < 8'(DEPTH_MIN)) begin
+        depth_bound <= 8'(DEPTH_MIN);
+      end else if (configuration.depth > 8'(DEPTH_MAX)) begin
+        depth_bound <= 8'(DEPTH_MAX);
+      end else begin
+        depth_bound <= configuration.depth;
+      end
+      trim_last <= trim;
+    end
+  end
+
+  assign trim = !framed & !cause & !frame_strobe & !trim_last & fill_one & content_blocks > {1'b0, depth_bound};
+
   // Watch the clk_rx divide-by-2 for a lost clock
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -342,8 +375,13 @@ module gmp_mapper
     end
   end
 
-  // Mark a frame disturbed by REFILL, a cause, a full FIFO or a reset
-  assign disturbed_now = refill | cause | fifo_full;
+  // Mark a frame disturbed by REFILL, a cause or a reset
+  assign disturbed_now = refill | cause;
+
+  // A frame measures the client only when nothing disturbed it, the FIFO
+  // never filled, it got its P slots and its computation finished
+  assign full_frame = full_seen | fifo_full;
+  assign frame_clean = !disturbed & !disturbed_now & !full_frame & slots == slots_active & done;
 
   // Sample the frame at its pulse and apply the configuration
   always_ff @(posedge frame_clk) begin
@@ -361,6 +399,7 @@ module gmp_mapper
       clean_frames <= 3'd0;
       disturbed <= 1'b1;
       disturbed_last <= 1'b1;
+      full_seen <= 1'b0;
       framed <= 1'b0;
       residue_valid <= 1'b0;
       slots_last <= 14'd0;
@@ -386,18 +425,20 @@ module gmp_mapper
       bits_at_pulse <= gearbox_bits;
       blocks_at_pulse <= arrivals_total;
       blocks_older <= {blocks_older[1:0], blocks_at_pulse};
-      if (disturbed || disturbed_now) begin
+      if (!frame_clean) begin
         clean_frames <= 3'd0;
       end else if (!window_full) begin
         clean_frames <= clean_frames + 3'd1;
       end
       disturbed <= 1'b0;
       disturbed_last <= disturbed | disturbed_now;
+      full_seen <= 1'b0;
       framed <= 1'b1;
       residue_valid <= framed;
       slots_last <= slots;
     end else begin
       disturbed <= disturbed | disturbed_now;
+      full_seen <= full_frame;
     end
   end
 
@@ -418,8 +459,10 @@ module gmp_mapper
   end
 
   // Sum A over four clean frames, or take four times the last one while
-  // fewer than four frames have passed since a disturbed one
+  // fewer than four have passed, or the nominal count's arrivals after a
+  // frame that measured nothing
   assign window_full = clean_frames[2];
+  assign rate_nominal = clean_frames == 3'd0;
 
   // Fetch each frame count one step before its term, so that the multiply
   // by 65 starts from a register
@@ -451,8 +494,9 @@ module gmp_mapper
       case (step)
         6'd1: operand <= 25'(content_blocks) * 25'(2 * BLOCK_BITS);
         6'd2: operand <= (25'(bits_at_pulse) + 25'(fraction_end)) << 1;
-        6'd3: operand <= window_full ? fraction_four : fraction_one << 2;
-        6'd4: operand <= window_full ? 25'(blocks_bits) : 25'(blocks_bits) << 2;
+        6'd3: operand <= window_full ? fraction_four : rate_nominal ? 25'd0 : fraction_one << 2;
+        6'd4: operand <= window_full ? 25'(blocks_bits) :
+                         rate_nominal ? 25'(nominal_active) * 25'(4 * WORD_BITS) : 25'(blocks_bits) << 2;
         6'd5: operand <= window_full ? 25'(blocks_bits) : 25'd0;
         6'd6: operand <= window_full ? 25'(blocks_bits) : 25'd0;
         6'd7: operand <= window_full ? 25'(blocks_bits) : 25'd0;
@@ -498,25 +542,44 @@ module gmp_mapper
     end
   end
 
-  // Bound the step of Cm, then keep it within P - 1
+  // Keep Cm within a step of the nominal count and of the last Cm, the step
+  // bound first where the two ranges miss each other, then within P - 1
   assign target = disturbed_last ? {4'd0, nominal_active} : quotient;
 
   always_ff @(posedge step_clk) begin
     if (reset) begin
-      cm_high <= 15'd0;
-      cm_low <= 15'd0;
+      cm_high <= 16'sd0;
+      cm_low <= 16'sd0;
+      nominal_high <= 16'sd0;
+      nominal_low <= 16'sd0;
+      bound_high <= 16'sd0;
+      bound_low <= 16'sd0;
+      drain_count <= 14'd0;
       bounded <= 15'd0;
       cm_next <= 14'd0;
     end else begin
       if (step == 6'd2) begin
-        cm_high <= {1'b0, cm_active} + 15'(CM_STEP);
-        cm_low <= {1'b0, cm_active} - 15'(CM_STEP);
+        cm_high <= $signed({2'b00, cm_active}) + $signed(16'(CM_STEP));
+        cm_low <= $signed({2'b00, cm_active}) - $signed(16'(CM_STEP));
+        nominal_high <= $signed({2'b00, nominal_active}) + $signed(16'(CM_STEP));
+        nominal_low <= $signed({2'b00, nominal_active}) - $signed(16'(CM_STEP));
+      end
+      if (step == 6'd3) begin
+        bound_high <= cm_high < (nominal_high > cm_low ? nominal_high : cm_low) ? cm_high :
+                      (nominal_high > cm_low ? nominal_high : cm_low);
+        bound_low <= cm_low > (nominal_low < cm_high ? nominal_low : cm_high) ? cm_low :
+                     (nominal_low < cm_high ? nominal_low : cm_high);
+      end
+
+      // The count that a frame with a full FIFO leads to
+      if (step == 6'd4) begin
+        drain_count <= bound_high > $signed({2'b00, slot_limit}) ? slot_limit : 14'(bound_high);
       end
       if (step == STEP_BOUND) begin
-        if (target > {3'd0, cm_high}) begin
-          bounded <= cm_high;
-        end else if (!cm_low[14] && target < {3'd0, cm_low}) begin
-          bounded <= cm_low;
+        if ($signed({1'b0, target}) > 19'(bound_high)) begin
+          bounded <= 15'(bound_high);
+        end else if ($signed({1'b0, target}) < 19'(bound_low)) begin
+          bounded <= 15'(bound_low);
         end else begin
           bounded <= target[14:0];
         end
@@ -527,8 +590,9 @@ module gmp_mapper
     end
   end
 
-  // Apply Cm at the pulse, the nominal count at the first pulse after reset,
-  // and keep it within the new P - 1. The threshold P - 1 - Cm follows in the
+  // Apply Cm at the pulse, the drain count after a frame with a full FIFO,
+  // the nominal count at the first pulse after reset, and keep it within the
+  // new P - 1. The threshold P - 1 - Cm follows in the
   // same step, so that the prepared accumulator values are ready before the
   // lane's first numbered slot of the frame.
   assign threshold_signed = {1'b0, slot_limit} - {1'b0, cm_active};
@@ -544,7 +608,7 @@ module gmp_mapper
         if (!framed) begin
           cm_active <= configuration.cm_nominal;
         end else if (done) begin
-          cm_active <= cm_next;
+          cm_active <= full_frame ? drain_count : cm_next;
         end
       end else if (step == 6'd1 && threshold_signed[14]) begin
         cm_active <= slot_limit;

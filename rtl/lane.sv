@@ -82,6 +82,7 @@ module lane
   logic        read_first;
   logic        read_both;
   logic        flush;
+  logic        trim;
   logic [8:0]  buffer_fill;
   logic [BLOCK_BITS-1:0] block;
   logic        parity_error;
@@ -252,6 +253,7 @@ module lane
     .read_first(read_first),
     .read_both(read_both),
     .flush(flush),
+    .trim(trim),
     .word_data(word_data),
     .word_double(word_double),
     .word_count(word_count),
@@ -270,6 +272,7 @@ module lane
     .read_first(read_first),
     .read_both(read_both),
     .flush(flush),
+    .trim(trim),
     .fill(buffer_fill),
     .block(block),
     .parity_error(parity_error));

@@ -12,6 +12,7 @@ module lane_buffer
   input  logic                  read_first,
   input  logic                  read_both,
   input  logic                  flush,
+  input  logic                  trim,
   output logic [8:0]            fill,
   output logic [BLOCK_BITS-1:0] block,
   output logic                  parity_error);
@@ -61,7 +62,7 @@ module lane_buffer
 
   // Advance the pointers and count the fill. A flush in the cycle of a second
   // read must win over its pointer advance, because the fill already counts
-  // both blocks of the slot.
+  // both blocks of the slot. A trim drops the oldest block unread.
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= 8'd0;
@@ -75,15 +76,17 @@ module lane_buffer
       end
       if (flush) begin
         read_pointer <= write_pointer;
-      end else if (read_now) begin
+      end else if (read_now || trim) begin
         read_pointer <= read_pointer + 8'd1;
       end
       if (flush) begin
         fill <= 9'd0;
       end else if (read_first) begin
         fill <= read_both ? fill - 9'd2 : fill - 9'd1;
-      end else if (write_issue) begin
+      end else if (write_issue && !trim) begin
         fill <= fill + 9'd1;
+      end else if (trim && !write_issue) begin
+        fill <= fill - 9'd1;
       end
     end
   end

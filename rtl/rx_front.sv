@@ -373,9 +373,25 @@ module rx_front (
     aligned <= align_window[{1'b0, shift} +: 20];
   end
 
+  // Hold the disparity negative at the first edge out of reset too. That edge
+  // decodes the word that the aligner took in reset, and the comma of the
+  // first search is the next word.
+  logic reset_last;
+
+  always_ff @(posedge clk) begin
+    reset_last <= reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || reset_last) begin
+      disparity <= 1'b0;
+    end else begin
+      disparity <= disparity_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      disparity <= 1'b0;
       first_word <= 1'b0;
       deliver_word <= 1'b0;
       hyperframe_word <= 1'b0;
@@ -383,7 +399,6 @@ module rx_front (
       lock_loss_event <= 1'b0;
       hyperframe_event <= 1'b0;
     end else begin
-      disparity <= disparity_next;
       first_word <= block_first;
       deliver_word <= deliver;
       hyperframe_word <= block_first & word_zero;
