@@ -68,10 +68,10 @@ eco: $(B)/eco/eco.odb
 final: $(B)/final/final.gds
 
 # Floorplan: outline from the netlist, macros, pins, taps and grid
-# The derivative sizes its core at 65% utilization with the spare cells
-# counted; a FLOORPLAN_OUTLINE keeps the outline, macros and pins of a DEF
+# The derivative sized its core at 65% utilization with the spare cells
+# counted; FLOORPLAN_OUTLINE keeps release 2.0's outline, macros and pins
 FLOORPLAN_UTILIZATION ?= 0.65
-FLOORPLAN_OUTLINE ?=
+FLOORPLAN_OUTLINE ?= signoff/release_2_0_outline.def
 SPARE_PLAN = flow/spare_plan.txt
 export FLOORPLAN_OUTLINE
 

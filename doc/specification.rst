@@ -481,8 +481,8 @@ disturbed.
 
 A pulse that ends a frame in which the FIFO was full applies the drain count
 instead of the computed one. It is the highest count that the bounds above
-allow, nominal + 64 held within Cm(i) - 64 .. Cm(i) + 64, and then clamped
-to P - 1 like any count. A full FIFO means that the buffer is at its top and
+allow, nominal + 64 held within Cm(i) - 64 .. Cm(i) + 64, clamped only to
+the P - 1 of the frame that it starts. A full FIFO means that the buffer is at its top and
 that blocks are being dropped, and the count computed before the FIFO filled
 cannot know it. The drain count starts taking the excess out at the next
 pulse, and the law, with the nominal count's W, goes on from there.

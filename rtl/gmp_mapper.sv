@@ -65,7 +65,7 @@ module gmp_mapper
   logic        fill_one;
   logic        fill_two;
   logic        underrun;
-  logic [7:0]  depth_bound;
+  logic [7:0]  depth_configured;
   logic        trim_last;
 
   // Rate and content measurement
@@ -106,10 +106,9 @@ module gmp_mapper
   logic [2:0]  partial;
   logic        partial_ge;
   logic [17:0] target;
-  logic signed [15:0] cm_high;
-  logic signed [15:0] cm_low;
-  logic signed [15:0] nominal_high;
-  logic signed [15:0] nominal_low;
+  logic        cm_above;
+  logic        nominal_far_below;
+  logic        nominal_far_above;
   logic signed [15:0] bound_high;
   logic signed [15:0] bound_low;
   logic [13:0] drain_count;
@@ -303,26 +302,22 @@ module gmp_mapper
 
   assign flush = cause;
 
-  // Hold the content at the depth of the configuration until the first
-  // pulse, which no data slot before it can end REFILL at. The content
-  // register lags the fill by a cycle, so a trim waits a cycle after the last.
+  // Clamp the configured depth
+  assign depth_configured = configuration.depth < 8'(DEPTH_MIN) ? 8'(DEPTH_MIN) :
+                            configuration.depth > 8'(DEPTH_MAX) ? 8'(DEPTH_MAX) : configuration.depth;
+
+  // Hold the content at the configured depth until the first pulse, which no
+  // data slot before it can end REFILL at. The content register lags the fill
+  // by a cycle, so a trim waits a cycle after the last.
   always_ff @(posedge clk) begin
     if (reset) begin
-      depth_bound <= 8'(DEPTH_DEFAULT);
       trim_last <= 1'b0;
     end else begin
-      if (configuration.depth < 8'(DEPTH_MIN)) begin
-        depth_bound <= 8'(DEPTH_MIN);
-      end else if (configuration.depth > 8'(DEPTH_MAX)) begin
-        depth_bound <= 8'(DEPTH_MAX);
-      end else begin
-        depth_bound <= configuration.depth;
-      end
       trim_last <= trim;
     end
   end
 
-  assign trim = !framed & !cause & !frame_strobe & !trim_last & fill_one & content_blocks > {1'b0, depth_bound};
+  assign trim = !framed & !cause & !frame_strobe & !trim_last & fill_one & content_blocks > {1'b0, depth_configured};
 
   // Watch the clk_rx divide-by-2 for a lost clock
   always_ff @(posedge clk) begin
@@ -404,13 +399,7 @@ module gmp_mapper
       residue_valid <= 1'b0;
       slots_last <= 14'd0;
     end else if (frame_strobe) begin
-      if (configuration.depth < 8'(DEPTH_MIN)) begin
-        depth_active <= 8'(DEPTH_MIN);
-      end else if (configuration.depth > 8'(DEPTH_MAX)) begin
-        depth_active <= 8'(DEPTH_MAX);
-      end else begin
-        depth_active <= configuration.depth;
-      end
+      depth_active <= depth_configured;
       if (configuration.slots == 14'd0) begin
         slots_active <= 14'd1;
         slot_limit <= 14'd0;
@@ -496,8 +485,8 @@ module gmp_mapper
         6'd2: operand <= (25'(bits_at_pulse) + 25'(fraction_end)) << 1;
         6'd3: operand <= window_full ? fraction_four : rate_nominal ? 25'd0 : fraction_one << 2;
         6'd4: operand <= window_full ? 25'(blocks_bits) :
-                         rate_nominal ? 25'(nominal_active) * 25'(4 * WORD_BITS) : 25'(blocks_bits) << 2;
-        6'd5: operand <= window_full ? 25'(blocks_bits) : 25'd0;
+                         rate_nominal ? 25'(nominal_active) << 8 : 25'(blocks_bits) << 2;
+        6'd5: operand <= window_full ? 25'(blocks_bits) : rate_nominal ? 25'(nominal_active) << 7 : 25'd0;
         6'd6: operand <= window_full ? 25'(blocks_bits) : 25'd0;
         6'd7: operand <= window_full ? 25'(blocks_bits) : 25'd0;
         6'd8: operand <= ~(25'(cm_active) * 25'(2 * WORD_BITS));
@@ -543,38 +532,27 @@ module gmp_mapper
   end
 
   // Keep Cm within a step of the nominal count and of the last Cm, the step
-  // bound first where the two ranges miss each other, then within P - 1
+  // bound first where the two ranges miss each other, then within P - 1.
+  // Both counts hold still from the second step on, so the bounds need no
+  // register of their own.
   assign target = disturbed_last ? {4'd0, nominal_active} : quotient;
+  assign cm_above = cm_active > nominal_active;
+  assign nominal_far_below = {1'b0, nominal_active} + 15'(2 * CM_STEP) < {1'b0, cm_active};
+  assign nominal_far_above = {1'b0, nominal_active} > {1'b0, cm_active} + 15'(2 * CM_STEP);
+  assign bound_high = nominal_far_below ? $signed({2'b00, cm_active}) - $signed(16'(CM_STEP)) :
+                      $signed({2'b00, cm_above ? nominal_active : cm_active}) + $signed(16'(CM_STEP));
+  assign bound_low = nominal_far_above ? $signed({2'b00, cm_active}) + $signed(16'(CM_STEP)) :
+                     $signed({2'b00, cm_above ? cm_active : nominal_active}) - $signed(16'(CM_STEP));
+
+  // A frame with a full FIFO leads to the top of the range, which the new
+  // P - 1 then clamps at the first step
+  assign drain_count = bound_high[15:14] != 2'd0 ? 14'h3FFF : bound_high[13:0];
 
   always_ff @(posedge step_clk) begin
     if (reset) begin
-      cm_high <= 16'sd0;
-      cm_low <= 16'sd0;
-      nominal_high <= 16'sd0;
-      nominal_low <= 16'sd0;
-      bound_high <= 16'sd0;
-      bound_low <= 16'sd0;
-      drain_count <= 14'd0;
       bounded <= 15'd0;
       cm_next <= 14'd0;
     end else begin
-      if (step == 6'd2) begin
-        cm_high <= $signed({2'b00, cm_active}) + $signed(16'(CM_STEP));
-        cm_low <= $signed({2'b00, cm_active}) - $signed(16'(CM_STEP));
-        nominal_high <= $signed({2'b00, nominal_active}) + $signed(16'(CM_STEP));
-        nominal_low <= $signed({2'b00, nominal_active}) - $signed(16'(CM_STEP));
-      end
-      if (step == 6'd3) begin
-        bound_high <= cm_high < (nominal_high > cm_low ? nominal_high : cm_low) ? cm_high :
-                      (nominal_high > cm_low ? nominal_high : cm_low);
-        bound_low <= cm_low > (nominal_low < cm_high ? nominal_low : cm_high) ? cm_low :
-                     (nominal_low < cm_high ? nominal_low : cm_high);
-      end
-
-      // The count that a frame with a full FIFO leads to
-      if (step == 6'd4) begin
-        drain_count <= bound_high > $signed({2'b00, slot_limit}) ? slot_limit : 14'(bound_high);
-      end
       if (step == STEP_BOUND) begin
         if ($signed({1'b0, target}) > 19'(bound_high)) begin
           bounded <= 15'(bound_high);
