@@ -1,0 +1,245 @@
+# Lane control scenarios
+
+import argparse
+import sys
+from dataclasses import dataclass
+
+from parameters import BLOCK_BITS, CLK_OTN_KHZ, CLK_RX_KHZ, REPLACEMENT_BLOCK
+import davangere_model
+import output_calendar
+import transcode
+
+# clk_otn cycles between client blocks at the nominal rates
+BLOCK_PERIOD = 4 * CLK_OTN_KHZ / CLK_RX_KHZ
+
+# A 200 ns clk_otn reset
+RESET_CYCLES = 218
+
+# clk_otn cycles in one microsecond
+CYCLES_PER_US = CLK_OTN_KHZ // 1000
+
+
+@dataclass(frozen=True)
+class Frames:
+    """Frame length, the lane's grants as offsets in each period from the pulse, P and Cm nominal."""
+    cycles: int
+    period: int
+    offsets: tuple
+    slots: int
+    cm_nominal: int
+
+
+# Lane 0 at the nominal frame, grants at 0, 3, 6 and 9 of every 13
+NOMINAL = Frames(16653, 13, (0,), 1281, 1269)
+
+# Lane 1 with a grant in every cycle
+SHORT = Frames(1205, 4, (1,), 301, 91)
+
+# Lane 0 with grants at 0, 2, 5 and 7 of every 10
+MEDIUM = Frames(2600, 10, (0,), 260, 198)
+
+
+@dataclass
+class PulseSeen:
+    cycle: int
+    content: int
+    target: int
+    cm: int
+    full: object
+    clean: object
+
+    def error(self):
+        return self.content - self.target
+
+
+class LaneBench:
+    """One lane behind a FIFO whose write end drops a block that finds it full."""
+
+    def __init__(self, frames, depth):
+        self.frames = frames
+        self.lane = davangere_model.OtnLane(davangere_model.LaneConfig(depth, frames.slots,
+                                                                       frames.cm_nominal))
+        self.cycle = 0
+        self.next_block = 0.0
+        self.block_number = 0
+        self.fifo_drops = []
+        self.reset_drops = 0
+        self.pulses = []
+        self.numbers = []
+        self.sent = []
+        self.replacements = []
+        self.numbered_from = None
+        self.held = False
+        self.release = None
+
+    def step(self, frame=False, grants=True, reset=False):
+        cycle = self.cycle
+        self.cycle += 1
+
+        # Bring the next client block
+        arrival = cycle >= self.next_block
+        word = None
+        if arrival:
+            self.next_block += BLOCK_PERIOD
+            self.block_number += 1
+            word = transcode.fifo_word(self.block_number, False)
+        self.numbers.append(self.block_number)
+
+        # Hold the lane in reset, and drop what arrives meanwhile
+        if reset:
+            self.held = True
+            self.reset_drops += arrival
+            return
+        if self.held:
+            self.held = False
+            self.lane.reset()
+            self.numbered_from = cycle
+            self.release = cycle
+        if arrival and len(self.lane.fifo) >= self.lane.fifo_entries:
+            self.fifo_drops.append(cycle)
+            arrival, word = False, None
+
+        # Number the grants from the pulse, or from the release
+        if frame:
+            self.numbered_from = cycle
+        slot = (grants and self.numbered_from is not None
+                and (cycle - self.numbered_from) % self.frames.period in self.frames.offsets)
+        visible = self.lane.step(arrival, slot, frame, False, word)
+
+        if frame:
+            record = self.lane.pulses[-1]
+            self.pulses.append(PulseSeen(cycle, record.content, record.target, record.cm,
+                                         getattr(record, "full", None),
+                                         getattr(record, "clean", None)))
+        if visible is not None and visible.kind == "data":
+            when = cycle - output_calendar.LANE_WORD_DELAY
+            for block in visible.blocks:
+                if block == REPLACEMENT_BLOCK:
+                    self.replacements.append(when)
+                else:
+                    self.sent.append((when, block))
+
+    def drops_after(self, cycle):
+        return sum(drop >= cycle for drop in self.fifo_drops)
+
+    def first_read_after(self, cycle):
+        return next((when for when, _ in self.sent if when >= cycle), self.cycle)
+
+    def gaps_after(self, cycle):
+        """Blocks missing from the sent stream among those that arrived from cycle on."""
+        oldest = self.numbers[cycle] if cycle < len(self.numbers) else self.block_number
+        numbers = [block for _, block in self.sent if block >= oldest]
+        return sum(max(0, later - earlier - 1) for earlier, later in zip(numbers, numbers[1:]))
+
+    def pulses_after(self, cycle):
+        return [pulse for pulse in self.pulses if pulse.cycle >= cycle]
+
+
+def pulse_cycles(first, frames, count, short_after=None, gap=None):
+    """Pulse cycles of a frame plan, with one pulse gap cycles after pulse short_after."""
+    cycles = [first + number * frames.cycles for number in range(count)]
+    if short_after is None:
+        return cycles
+    short = cycles[short_after] + gap
+    return cycles[:short_after + 1] + [short + number * frames.cycles
+                                       for number in range(count - short_after - 1)]
+
+
+@dataclass
+class Outcome:
+    name: str
+    bench: LaneBench
+    start: int
+    end: int
+
+    def reading(self):
+        """The first cycle after the event that sends a client block."""
+        return self.bench.first_read_after(self.end)
+
+    def lines(self):
+        bench = self.bench
+        after = bench.pulses_after(self.end)
+        reading = self.reading()
+        yield (f"{self.name}: {len(bench.fifo_drops)} blocks dropped at the FIFO, "
+               f"{bench.drops_after(self.end) - bench.drops_after(reading + 1)} from cycle "
+               f"{self.end} to the first block sent at {reading}, "
+               f"{bench.drops_after(reading + 1)} after it, {bench.gaps_after(reading + 1)} "
+               f"missing from the sent stream after it")
+        yield (f"{self.name}: Cm at the pulses after it "
+               f"{' '.join(str(pulse.cm) for pulse in after[:12])}")
+        yield (f"{self.name}: S - D in bits at those pulses "
+               f"{' '.join(str(pulse.error()) for pulse in after[:12])}")
+        if after:
+            yield f"{self.name}: S - D at the last pulse {after[-1].error()} bits"
+
+
+def grant_stop(frames, depth, stopped_cycles, steady=5, after=14, progress=print):
+    """Stop the grants inside frame steady + 1 for stopped_cycles, the pulses going on."""
+    first = 100
+    pulses = set(pulse_cycles(first, frames, steady + after + 1))
+    start = first + steady * frames.cycles + frames.cycles // 4
+    end = start + stopped_cycles
+    progress(f"grant stop: {stopped_cycles} cycles in frame {steady} of {frames.cycles} cycles, "
+             f"P {frames.slots}, Cm nominal {frames.cm_nominal}, depth {depth}")
+    bench = LaneBench(frames, depth)
+    for cycle in range(max(pulses) + 1):
+        bench.step(cycle in pulses, not start <= cycle < end)
+    return Outcome("grant stop", bench, start, end)
+
+
+def short_frame(frames, depth, gap, steady=6, after=12, progress=print):
+    """Send one pulse gap cycles after the one before, then frames of the usual length."""
+    first = 100
+    cycles = pulse_cycles(first, frames, steady + after + 1, steady, gap)
+    pulses = set(cycles)
+    short = cycles[steady + 1]
+    progress(f"short frame: one pulse {gap} cycles after the one before, frames of "
+             f"{frames.cycles} cycles, P {frames.slots}, Cm nominal {frames.cm_nominal}, "
+             f"depth {depth}")
+    bench = LaneBench(frames, depth)
+    for cycle in range(max(pulses) + 1):
+        bench.step(cycle in pulses)
+    return Outcome("short frame", bench, short, short)
+
+
+def otn_reset(frames, depth, lead_cycles, steady=3, after=4, progress=print):
+    """Release a 200 ns clk_otn reset lead_cycles before a pulse, the pulses going on."""
+    first = 100
+    cycles = pulse_cycles(first, frames, steady + after + 1)
+    pulses = set(cycles)
+    release = cycles[steady] - lead_cycles
+    start = release - RESET_CYCLES
+    progress(f"clk_otn reset: released {lead_cycles} cycles "
+             f"({lead_cycles / CYCLES_PER_US:.1f} us) before a pulse, frames of {frames.cycles} "
+             f"cycles, depth {depth}")
+    bench = LaneBench(frames, depth)
+    for cycle in range(max(pulses) + 1):
+        bench.step(cycle in pulses, reset=start <= cycle < release)
+    return Outcome("clk_otn reset", bench, start, release)
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="run one lane through a grant stop, a short "
+                                                 "frame and a clk_otn reset")
+    parser.add_argument("--nominal", action="store_true",
+                        help="use the nominal frame for the grant stop and the short frame")
+    options = parser.parse_args(arguments)
+    if options.nominal:
+        outcomes = [grant_stop(NOMINAL, 100, 3300), short_frame(NOMINAL, 100, 20)]
+    else:
+        outcomes = [grant_stop(SHORT, 40, 12 * SHORT.cycles, after=30),
+                    short_frame(MEDIUM, 211, 20)]
+    outcomes += [otn_reset(NOMINAL, 64, 3 * CYCLES_PER_US // 2),
+                 otn_reset(NOMINAL, 64, 13 * CYCLES_PER_US)]
+    for outcome in outcomes:
+        for line in outcome.lines():
+            print(line)
+    for outcome in outcomes[-2:]:
+        first = outcome.bench.pulses_after(outcome.end)[0]
+        print(f"clk_otn reset: S - D at the first pulse {first.error()} bits "
+              f"({first.content} against {first.target})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
