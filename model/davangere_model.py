@@ -58,6 +58,8 @@ class PulseRecord:
     disturbed: bool
     slots: int
     state: int
+    full: bool = False
+    clean: bool = False
 
 
 class OtnLane:
@@ -99,8 +101,10 @@ class OtnLane:
         self.fraction_at_pulse = 0
         self.clean_arrivals = deque(maxlen=mapper.WINDOW_FRAMES)
         self.disturbed = True
+        self.full_seen = False
         self.cm = self.config.cm_nominal
         self.cm_next = self.cm
+        self.drain_next = 0
         self.residue = 0
         self.residue_next = None
         self.residue_count = mapper.ResidueCount()
@@ -137,22 +141,24 @@ class OtnLane:
         fraction = mapper.fraction_bits(self.cycles_since_arrival)
         fifo_count = len(self.fifo)
 
-        # Note the conditions that disturb a frame
+        # Note the conditions that disturb a frame, and a full FIFO
         full = fifo_count >= self.fifo_entries
         if full and not self.previous_full:
             self.overflow_full = (self.overflow_full + 1) & 0xFF
         self.previous_full = full
-        disturbed_now = self.state == REFILL or cause or full
+        disturbed_now = self.state == REFILL or cause
 
         if frame:
-            self.frame_pulse(fifo_count, fraction, disturbed_now)
+            self.frame_pulse(fifo_count, fraction, disturbed_now, self.full_seen or full)
         else:
             self.disturbed |= disturbed_now
+            self.full_seen |= full
 
+        content_before = self.previous_content
         decided = None
         reads = 0
         if slot:
-            decided, reads = self.decide_slot(cause, self.previous_content)
+            decided, reads = self.decide_slot(cause, content_before)
         self.previous_content = fifo_count + len(self.buffer)
 
         # Move the FIFO head into the buffer unless the SRAM reads in this cycle
@@ -187,7 +193,7 @@ class OtnLane:
         # Take P of 0 as 1
         return max(1, self.config.slots)
 
-    def frame_pulse(self, fifo_count, fraction, disturbed_now):
+    def frame_pulse(self, fifo_count, fraction, disturbed_now, full_frame):
         ending_disturbed = self.disturbed or disturbed_now
         cm_ending = self.cm
         blocks = self.arrivals_in_frame
@@ -200,35 +206,42 @@ class OtnLane:
             self.slot_mismatches = (self.slot_mismatches + 1) & 0xFF
         self.slots_last = self.slots_in_frame
 
+        # Measure the client only over a frame that nothing disturbed, without a full FIFO,
+        # with its P slots and long enough for its computation to finish
+        finished = self.cycle - self.pulse_cycle > CM_LATENCY
+        clean = (not ending_disturbed and not full_frame and self.slots_in_frame == self.slots()
+                 and finished)
+
         # Apply the configuration at the pulse
         if self.pending_config is not None:
             self.config = self.pending_config
             self.pending_config = None
 
-        # Switch to the Cm and residue computed during the ending frame, if it finished
-        finished = self.cycle - self.pulse_cycle > CM_LATENCY
+        # Switch to the Cm and residue computed during the ending frame, if it finished, or to
+        # the drain count after a full FIFO
         if not self.framed:
             self.cm = self.config.cm_nominal
         elif finished:
-            self.cm = self.cm_next
+            self.cm = self.drain_next if full_frame else self.cm_next
             if self.residue_next is not None:
                 self.residue = self.residue_next
                 self.residue_count.carry = self.carry_next
         self.cm = min(self.cm, self.slots() - 1)
 
-        # Keep the arrivals of the clean frames since the last disturbed one
+        # Keep the arrivals of the clean frames since the last frame that was not clean
         law_disturbed = ending_disturbed or self.state == REFILL
-        if law_disturbed:
-            self.clean_arrivals.clear()
-        else:
+        if clean:
             self.clean_arrivals.append(arrivals)
-        window = mapper.arrival_window(self.clean_arrivals) if self.clean_arrivals else 0
+        else:
+            self.clean_arrivals.clear()
+        window = mapper.arrival_window(self.clean_arrivals, self.config.cm_nominal)
 
         # Latch the stored content and compute the next frame's counts
         self.content = (BLOCK_BITS * (fifo_count + len(self.buffer)) + self.gearbox.fill
                         + fraction)
         self.cm_next = mapper.next_cm(self.content, window, self.cm, self.config.depth,
                                       self.config.cm_nominal, self.slots(), law_disturbed)
+        self.drain_next = mapper.drain_count(self.cm, self.config.cm_nominal, self.slots())
 
         # Count the residue only over whole frames, which start at a pulse
         self.residue_next = None
@@ -240,7 +253,7 @@ class OtnLane:
                                        BLOCK_BITS * mapper.effective_depth(self.config.depth),
                                        arrivals, window, blocks, self.cm, self.cm_next,
                                        self.residue, ending_disturbed, self.slots_last,
-                                       self.state))
+                                       self.state, full_frame, clean))
 
         # Start the new frame
         self.framed = True
@@ -250,6 +263,7 @@ class OtnLane:
         self.arrivals_in_frame = 0
         self.fraction_at_pulse = fraction
         self.disturbed = False
+        self.full_seen = False
 
     def decide_slot(self, cause, content_before):
         # Count every slot, but send stuff until the first frame pulse after reset

@@ -117,15 +117,25 @@ def fraction_bits(cycles):
     return min(BLOCK_BITS, (cycles * FRAC_BITS_PER_CYCLE) >> 8)
 
 
-def arrival_window(history):
-    """W in bits from the A of the clean frames since the last disturbed one, newest last.
+def arrival_window(history, cm_nominal):
+    """W in bits from the A of the clean frames since the last frame that was not clean, newest last.
 
-    Four clean frames give the sum of their A. Fewer give four times the newest A.
+    Four clean frames give the sum of their A, fewer give four times the newest A, and none give
+    the arrivals that the nominal count stands for.
     """
     recent = list(history)[-WINDOW_FRAMES:]
+    if not recent:
+        return WINDOW_FRAMES * WORD_BITS * cm_nominal
     if len(recent) == WINDOW_FRAMES:
         return sum(recent)
     return WINDOW_FRAMES * recent[-1]
+
+
+def cm_bounds(cm_active, cm_nominal):
+    """Lowest and highest Cm(i+1), the step from Cm(i) winning where the two ranges miss each other."""
+    low = min(max(cm_nominal - CM_STEP, cm_active - CM_STEP), cm_active + CM_STEP)
+    high = max(min(cm_nominal + CM_STEP, cm_active + CM_STEP), cm_active - CM_STEP)
+    return low, high
 
 
 def next_cm(content, window, cm_active, depth, cm_nominal, slots, disturbed):
@@ -137,9 +147,15 @@ def next_cm(content, window, cm_active, depth, cm_nominal, slots, disturbed):
                   - 2 * BLOCK_BITS * effective_depth(depth))
         target = max(0, (excess + WORD_BITS) // (2 * WORD_BITS))
 
-    # Bound the step, then keep Cm inside the frame
-    cm = min(max(target, cm_active - CM_STEP), cm_active + CM_STEP)
+    # Bound by the nominal count, then by the step, then keep Cm inside the frame
+    cm = min(max(target, cm_nominal - CM_STEP), cm_nominal + CM_STEP)
+    cm = min(max(cm, cm_active - CM_STEP), cm_active + CM_STEP)
     return min(max(cm, 0), max(slots - 1, 0))
+
+
+def drain_count(cm_active, cm_nominal, slots):
+    """Cm applied after a frame in which the FIFO was full."""
+    return min(cm_bounds(cm_active, cm_nominal)[1], max(slots - 1, 0))
 
 
 def refill_ends(cause, blocks, depth):

@@ -344,7 +344,7 @@ class MapperTest(unittest.TestCase):
         self.assertEqual(mapper.next_cm(6500 - 60, window, 1269, 100, 1269, 1281, False), 1269)
         self.assertEqual(mapper.next_cm(17809, window, 1200, 100, 1269, 1281, False), 1264)
         self.assertEqual(mapper.next_cm(0, 0, 1269, 100, 1269, 1281, False), 1205)
-        self.assertEqual(mapper.next_cm(0, 0, 30, 100, 1269, 1281, False), 0)
+        self.assertEqual(mapper.next_cm(0, 0, 30, 100, 1269, 1281, False), 94)
         self.assertEqual(mapper.next_cm(17809, 4 * 130000, 1279, 100, 1269, 1281, False), 1280)
         self.assertEqual(mapper.next_cm(6500, window, 1000, 100, 1269, 1281, True), 1064)
         self.assertEqual(mapper.next_cm(520, 4 * 8868, 92, 0, 92, 101, False),
@@ -357,9 +357,9 @@ class MapperTest(unittest.TestCase):
 
     def test_arrival_window(self):
         print("summing the arrivals of the last clean frames")
-        self.assertEqual(mapper.arrival_window([121850]), 487400)
-        self.assertEqual(mapper.arrival_window([121800, 121850, 121900]), 487600)
-        self.assertEqual(mapper.arrival_window([1, 121800, 121850, 121900, 121830]), 487380)
+        self.assertEqual(mapper.arrival_window([121850], 1269), 487400)
+        self.assertEqual(mapper.arrival_window([121800, 121850, 121900], 1269), 487600)
+        self.assertEqual(mapper.arrival_window([1, 121800, 121850, 121900, 121830], 1269), 487380)
 
     def test_fraction(self):
         print("checking the fractional content term")
@@ -578,7 +578,12 @@ class ControlBoundTest(unittest.TestCase):
 
     def test_one_frame_rate_leaves_one_block(self):
         print("running the same client with the rate taken from the last frame alone")
-        with mock.patch.object(mapper, "arrival_window", lambda history: 4 * list(history)[-1]):
+        window = mapper.arrival_window
+
+        def last_frame(history, cm_nominal):
+            return 4 * list(history)[-1] if history else window(history, cm_nominal)
+
+        with mock.patch.object(mapper, "arrival_window", last_frame):
             deviations = offset_client_pulses(-81.5, 30)
         print(f"  content minus depth from {min(deviations)} to {max(deviations)} bits")
         self.assertGreater(max(abs(value) for value in deviations), BLOCK_BITS)
