@@ -87,6 +87,8 @@ class OtnLane:
         self.previous_cause = False
         self.previous_full = False
         self.previous_content = 0
+        self.depth_bound = mapper.effective_depth(DEPTH_DEFAULT)
+        self.trim_last = False
 
         # Start one below zero, so that the first cycle after reset counts 0 as the RTL does
         self.cycles_since_arrival = -1
@@ -161,13 +163,23 @@ class OtnLane:
             decided, reads = self.decide_slot(cause, content_before)
         self.previous_content = fifo_count + len(self.buffer)
 
+        # Drop the oldest block while the content waits above the depth for the first pulse
+        trim = (not self.framed and not frame and not cause and not self.trim_last
+                and len(self.buffer) > 0 and content_before > self.depth_bound)
+        self.trim_last = trim
+        held = self.pending_config if self.pending_config is not None else self.config
+        self.depth_bound = mapper.effective_depth(held.depth)
+
         # Move the FIFO head into the buffer unless the SRAM reads in this cycle
         read_cycle = reads > 0 or self.second_read_pending
         self.second_read_pending = reads == 2
+        move = not read_cycle and len(self.buffer) < BUFFER_BLOCKS
+        if trim:
+            self.buffer.popleft()
         if self.fifo:
             if cause:
                 self.fifo.popleft()
-            elif not read_cycle and len(self.buffer) < BUFFER_BLOCKS:
+            elif move:
                 self.buffer.append(self.fifo.popleft())
 
         # Flush the buffer when a cause starts

@@ -1,4 +1,4 @@
-# Control law checks
+# Control law and refill hold checks
 
 import sys
 import unittest
@@ -12,7 +12,7 @@ import davangere_model
 import gen_vectors
 import mapper
 import transcode
-from parameters import BLOCK_BITS, CM_STEP, WORD_BITS
+from parameters import BLOCK_BITS, CM_STEP, REPLACEMENT_BLOCK, WORD_BITS
 
 
 def quiet(*_):
@@ -162,6 +162,65 @@ class DrainTest(unittest.TestCase):
         self.assertEqual(pulses[first].cm, mapper.drain_count(pulses[first - 1].cm, 198, 260))
 
 
+def hold_lane(depth=24, arrival_period=9, arrivals_until=None, cycles=3000):
+    lane = davangere_model.OtnLane(davangere_model.LaneConfig(depth, 101, 91))
+    contents = []
+    arrived = []
+    for cycle in range(cycles):
+        arrival = cycle % arrival_period == 0 and (arrivals_until is None or cycle < arrivals_until)
+        word = transcode.fifo_word(len(arrived), False) if arrival else None
+        if arrival:
+            arrived.append(cycle)
+        lane.step(arrival, cycle % 12 == 0, False, False, word)
+        contents.append((len(arrived), len(lane.fifo) + len(lane.buffer)))
+    return lane, contents
+
+
+class HoldTest(unittest.TestCase):
+    def test_content_held_at_depth_before_first_pulse(self):
+        print("bringing blocks for 3000 cycles before the first pulse")
+        lane, contents = hold_lane()
+        stored = [content for _, content in contents]
+        print(f"  stored blocks from {min(stored[500:])} to {max(stored[500:])} after cycle 500")
+        self.assertEqual((min(stored[500:]), max(stored[500:])), (24, 25))
+
+        # Send from the oldest kept block at the pulse, then store past the depth once the
+        # grants stop
+        arrived = contents[-1][0]
+        kept = stored[-1]
+        sent = []
+        for cycle in range(3000, 7000):
+            arrival = cycle % 9 == 0
+            word = transcode.fifo_word(arrived + (cycle - 3000) // 9, False) if arrival else None
+            visible = lane.step(arrival, cycle < 3600 and cycle % 12 == 0, cycle == 3000, False,
+                                word)
+            if visible is not None and visible.kind == "data":
+                sent.extend(visible.blocks)
+        first = lane.pulses[0]
+        print(f"  S - D at the first pulse {first.content - first.target} bits")
+        self.assertLessEqual(0, first.content - first.target)
+        self.assertLessEqual(first.content - first.target, 2 * BLOCK_BITS)
+        print(f"  {len(sent)} blocks sent after it, from block {sent[0]} of {arrived} stored")
+        self.assertEqual(sent, list(range(arrived - kept, arrived - kept + len(sent))))
+        self.assertNotIn(REPLACEMENT_BLOCK, sent)
+        stored = len(lane.fifo) + len(lane.buffer)
+        print(f"  {stored} blocks stored 3400 cycles after the grants stopped")
+        self.assertGreater(stored, 24 + 3300 // 9)
+
+    def test_one_drop_every_other_cycle(self):
+        print("bringing a block in every cycle for 120 cycles at depth 8")
+        lane, contents = hold_lane(depth=8, arrival_period=1, arrivals_until=120, cycles=400)
+        dropped = [arrived - stored for arrived, stored in contents]
+        steps = [later - earlier for earlier, later in zip(dropped, dropped[1:])]
+        cycles = [cycle for cycle, step in enumerate(steps, start=1) if step]
+        print(f"  {dropped[-1]} blocks dropped, {contents[-1][1]} stored at the end")
+        self.assertEqual(set(steps), {0, 1})
+        self.assertEqual([later - earlier for earlier, later in zip(cycles, cycles[1:])
+                          if later < 120], [2] * sum(cycle < 120 for cycle in cycles[1:]))
+        self.assertGreater(dropped[119], 50)
+        self.assertEqual(contents[-1][1], 8)
+
+
 class FaultScenarioTest(unittest.TestCase):
     def assert_falls_to_depth(self, outcome, frames):
         bench = outcome.bench
@@ -217,6 +276,21 @@ class FaultScenarioTest(unittest.TestCase):
             self.assertEqual(bench.gaps_after(0), 0)
             self.assertGreaterEqual(lowest, frames.cm_nominal - 1)
             self.assertLessEqual(max(abs(error) for error in errors[-4:]), BLOCK_BITS)
+
+    def test_otn_reset(self):
+        for lead in (3 * control_scenarios.CYCLES_PER_US // 2, 13 * control_scenarios.CYCLES_PER_US):
+            outcome = control_scenarios.otn_reset(control_scenarios.NOMINAL, 64, lead, steady=1,
+                                                  after=3, progress=quiet)
+            bench = outcome.bench
+            first = bench.pulses_after(outcome.end)[0]
+            print(f"clk_otn reset released {lead} cycles before a pulse: S - D at it "
+                  f"{first.error()} bits, {bench.drops_after(outcome.end)} dropped at the FIFO, "
+                  f"{bench.reset_drops} in reset")
+            self.assertEqual(bench.drops_after(outcome.end), 0)
+            self.assertLessEqual(0, first.error())
+            self.assertLessEqual(first.error(), 2 * BLOCK_BITS)
+            self.assertEqual(bench.gaps_after(outcome.end), 0)
+            self.assertEqual([cycle for cycle in bench.replacements if cycle > first.cycle], [])
 
 
 if __name__ == "__main__":
