@@ -6,7 +6,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-from parameters import BLOCK_BITS, CM_NOMINAL_DEFAULT, DEPTH_DEFAULT, SLOTS_DEFAULT
+from parameters import BLOCK_BITS, CM_NOMINAL_DEFAULT, DEPTH_DEFAULT, SLOTS_DEFAULT, WORD_BITS
 import line_code
 import mapper
 import transcode
@@ -145,6 +145,21 @@ def slot_pattern_values():
     return values
 
 
+def bound_row(generator):
+    """Draw a row whose target lies beyond the nominal range on the side that Cm(i) leans to.
+
+    The client rate is off the nominal one, so W alone moves the target there.
+    """
+    side = 1 if generator.below(2) else -1
+    cm_previous = CM_NOMINAL_DEFAULT + side * generator.below(64)
+    aim = CM_NOMINAL_DEFAULT + side * (65 + generator.below(100))
+    content = BLOCK_BITS * DEPTH_DEFAULT + generator.below(600)
+    window = (2 * WORD_BITS * (aim + cm_previous) - WORD_BITS
+              - 2 * (content - BLOCK_BITS * DEPTH_DEFAULT))
+    slots = 1500 if side > 0 or generator.below(2) else SLOTS_DEFAULT
+    return (content, window - window % 4, cm_previous, DEPTH_DEFAULT, CM_NOMINAL_DEFAULT, slots, 0)
+
+
 def cm_control_rows(generator):
     nominal_arrivals = 121850
     target = BLOCK_BITS * DEPTH_DEFAULT
@@ -167,15 +182,33 @@ def cm_control_rows(generator):
         (15600, nominal_arrivals, 1269, 240, 1269, 1281, 0),
         (15600, nominal_arrivals, 1269, 255, 1269, 1281, 0),
         (5, 200, 1, 8, 1, 2, 0),
+        (target, 96 * 1269, 1269, 100, 1269, 1281, 0),
+        (17809, 96 * 1269, 1200, 100, 1269, 1281, 0),
+        (0, 0, 1250, 100, 1269, 1281, 0),
+        (40000, 130000, 1300, 100, 1269, 1500, 0),
+        (40000, 130000, 1400, 100, 1269, 1500, 0),
+        (0, 0, 1400, 100, 1269, 1500, 0),
+        (40000, 130000, 1000, 100, 1269, 1281, 0),
+        (target, nominal_arrivals, 30, 100, 1269, 1281, 1),
+        (1560, 8868, 20, 24, 92, 101, 0),
     ]
+    for _ in range(8):
+        content, window, *others = bound_row(generator)
+        rows.append((content, window // mapper.WINDOW_FRAMES, *others))
     while len(rows) < 64:
         slots, cm_nominal, depth = SLOTS_DEFAULT, CM_NOMINAL_DEFAULT, DEPTH_DEFAULT
-        if generator.below(4) == 0:
+        draw = generator.below(4)
+        if draw == 0:
             slots, cm_nominal, depth = 101, 92, generator.below(256)
-        content = max(0, BLOCK_BITS * mapper.effective_depth(depth) + generator.below(1200) - 600)
+        elif draw == 1:
+            slots = 1500
+        spread = 40000 if generator.below(2) else 1200
+        content = max(0, BLOCK_BITS * mapper.effective_depth(depth) + generator.below(spread)
+                      - spread // 2)
         scale = slots - 1
+        reach = 64 if generator.below(2) else 120
         arrivals = (cm_nominal * 96 * (950 + generator.below(100))) // 1000
-        cm_previous = max(0, min(scale, cm_nominal + generator.below(161) - 80))
+        cm_previous = max(0, min(scale, cm_nominal + generator.below(2 * reach + 1) - reach))
         disturbed = int(generator.below(6) == 0)
         rows.append((content, arrivals, cm_previous, depth, cm_nominal, slots, disturbed))
     return rows
@@ -217,15 +250,27 @@ def cm_window_rows(generator):
         (15600, nominal_window - 5, 1269, 240, 1269, 1281, 0),
         (15600, nominal_window - 5, 1269, 255, 1269, 1281, 0),
         (5, 801, 1, 8, 1, 2, 0),
+        (0, 0, 1250, 100, 1269, 1281, 0),
+        (40000, 4 * 130000, 1300, 100, 1269, 1500, 0),
+        (40000, 4 * 130000, 1400, 100, 1269, 1500, 0),
+        (0, 0, 1000, 100, 1269, 1281, 0),
+        (target, nominal_window, 1400, 100, 1269, 1500, 1),
     ]
+    rows += [bound_row(generator) for _ in range(8)]
     while len(rows) < 64:
         slots, cm_nominal, depth = SLOTS_DEFAULT, CM_NOMINAL_DEFAULT, DEPTH_DEFAULT
-        if generator.below(4) == 0:
+        draw = generator.below(4)
+        if draw == 0:
             slots, cm_nominal, depth = 101, 92, generator.below(256)
-        content = max(0, BLOCK_BITS * mapper.effective_depth(depth) + generator.below(1200) - 600)
+        elif draw == 1:
+            slots = 1500
+        spread = 40000 if generator.below(2) else 1200
+        content = max(0, BLOCK_BITS * mapper.effective_depth(depth) + generator.below(spread)
+                      - spread // 2)
+        reach = 64 if generator.below(2) else 120
         window = sum((cm_nominal * 96 * (950 + generator.below(100))) // 1000 + generator.below(65)
                      for _ in range(mapper.WINDOW_FRAMES))
-        cm_previous = max(0, min(slots - 1, cm_nominal + generator.below(161) - 80))
+        cm_previous = max(0, min(slots - 1, cm_nominal + generator.below(2 * reach + 1) - reach))
         disturbed = int(generator.below(6) == 0)
         rows.append((content, window, cm_previous, depth, cm_nominal, slots, disturbed))
     return rows
