@@ -1,4 +1,4 @@
-# Control law and refill hold checks
+# Control law, refill hold and reset checks
 
 import sys
 import unittest
@@ -10,7 +10,9 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 import control_scenarios
 import davangere_model
 import gen_vectors
+import line_code
 import mapper
+import receive
 import transcode
 from parameters import BLOCK_BITS, CM_STEP, REPLACEMENT_BLOCK, WORD_BITS
 
@@ -291,6 +293,35 @@ class FaultScenarioTest(unittest.TestCase):
             self.assertLessEqual(first.error(), 2 * BLOCK_BITS)
             self.assertEqual(bench.gaps_after(outcome.end), 0)
             self.assertEqual([cycle for cycle in bench.replacements if cycle > first.cycle], [])
+
+
+def comma_after_reset(comma_group):
+    # Leave the decoder at RD+ after D3.0 with the same word still held, reset, and bring the
+    # comma to the first search. D21.5 is the same code group at either disparity.
+    front = receive.ReceiveFront(64)
+    flip_group, _ = line_code.encode(0x03, line_code.RD_MINUS)
+    neutral_group, _ = line_code.encode(0xB5, line_code.RD_MINUS)
+    front.step(flip_group | (neutral_group << 10))
+    front.step(flip_group | (neutral_group << 10))
+    before = front.decoder.rd
+    front.reset()
+    front.step(comma_group | (neutral_group << 10))
+    front.step(neutral_group | (neutral_group << 10))
+    return before, front
+
+
+class ResetDisparityTest(unittest.TestCase):
+    def test_first_comma_after_reset_checked_at_negative_disparity(self):
+        minus_comma, _ = line_code.encode(line_code.K28_5, line_code.RD_MINUS)
+        plus_comma, _ = line_code.encode(line_code.K28_5, line_code.RD_PLUS)
+        self.assertEqual((minus_comma, plus_comma), (0x17C, 0x283))
+        for group, expected in ((plus_comma, 1), (minus_comma, 0)):
+            before, front = comma_after_reset(group)
+            print(f"  K28.5 as 10'h{group:03X} with RD{'+-'[before == 0]} before the reset: "
+                  f"{front.disparity_errors} disparity errors")
+            self.assertEqual(before, line_code.RD_PLUS)
+            self.assertEqual(front.lock_state, receive.VERIFY)
+            self.assertEqual(front.disparity_errors, expected)
 
 
 if __name__ == "__main__":
