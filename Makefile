@@ -459,14 +459,15 @@ fault-vt-share:
 	$(call expect_failure,vt_share,tests/cases/vt_share/all_slvt.sed,\
 	  $(PYTHON) checks/vt_share.py --def $(CHECK_FAULTS)/all_slvt.def $(LEF_OPTIONS))
 
-# A floorplan of the same netlist at another setting, in a folder of its own
+# A floorplan of the same netlist sized at another setting, without the kept
+# outline, in a folder of its own
 SETTING_CASE_DIR = $(B)/cases/floorplan_70
 
 fault-utilization: $(NETLIST)
 	$(call edited,tests/cases/utilization/rows_removed.sed,$(B)/floorplan/floorplan.def,$(CHECK_FAULTS)/rows_removed.def)
 	$(call expect_failure,utilization,tests/cases/utilization/rows_removed.sed,\
 	  $(UTILIZATION) --stage floorplan=$(CHECK_FAULTS)/rows_removed.def)
-	$(MAKE) --no-print-directory floorplan BUILD_DIR=$(SETTING_CASE_DIR) NETLIST=$(NETLIST) FLOORPLAN_UTILIZATION=0.70 \
+	$(MAKE) --no-print-directory floorplan BUILD_DIR=$(SETTING_CASE_DIR) NETLIST=$(NETLIST) FLOORPLAN_UTILIZATION=0.70 FLOORPLAN_OUTLINE= \
 	  > $(CHECK_FAULTS)/floorplan_70.log 2>&1 || { tail -20 $(CHECK_FAULTS)/floorplan_70.log; exit 1; }
 	$(call expect_failure,utilization_setting,tests/cases/utilization/setting_70.txt,\
 	  $(UTILIZATION) --stage floorplan=$(SETTING_CASE_DIR)/floorplan/floorplan.def)
