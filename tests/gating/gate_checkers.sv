@@ -31,23 +31,32 @@ package gating;
     return {checker_path.substr(0, last), gate};
   endfunction
 
-  // Count a register that leaves release 1.1, and print the first few
-  function automatic longint miss(string gate, string check, string register, logic [255:0] value,
-                                  logic [255:0] expected, longint misses);
+  // References of the next-state expressions. Release 1.1's RTL gives the
+  // expressions that the current control law kept, and section Control law of
+  // the specification those that it changed or added.
+  localparam string RELEASE = "release 1.1";
+  localparam string LAW = "the control law";
+
+  // Count a register that leaves its reference, and print the first few
+  function automatic longint miss(string gate, string check, string register, string reference,
+                                  logic [255:0] value, logic [255:0] expected, longint misses);
     if (misses < 10) begin
-      $error("gating: %s: %s: %s is %0h, release 1.1 gives %0h", gate, check, register, value, expected);
+      $error("gating: %s: %s: %s is %0h, %s gives %0h", gate, check, register, value, reference, expected);
     end
     return misses + 1;
   endfunction
 
-  // Print a gate's line, and fail a gate that the workload never closed. A
-  // macro gate has no register to follow, and gives a negative edge count.
-  function automatic void summarize(string gate, longint cycles, longint closed, longint edges, longint misses);
+  // Print a gate's line with its references, and fail a gate that the
+  // workload never closed. A macro gate has no register to follow, and gives
+  // a negative edge count.
+  function automatic void summarize(string gate, string references, longint cycles, longint closed, longint edges,
+                                    longint misses);
     if (edges < 0) begin
-      $display("gating: %s: closed in %0d of %0d cycles, %0d misses", gate, closed, cycles, misses);
+      $display("gating: %s: against %s: closed in %0d of %0d cycles, %0d misses", gate, references, closed, cycles,
+               misses);
     end else begin
-      $display("gating: %s: closed in %0d of %0d cycles, %0d edges followed, %0d misses", gate, closed, cycles,
-               edges, misses);
+      $display("gating: %s: against %s: closed in %0d of %0d cycles, %0d edges followed, %0d misses", gate,
+               references, closed, cycles, edges, misses);
     end
     if (closed == 0 && workload_run()) begin
       $error("gating: %s was never closed in the workload run, so its registers were never checked", gate);
@@ -56,23 +65,26 @@ package gating;
 
 endpackage
 
-// Check one register against release 1.1. Behind a closed gate its next state
-// must equal its value, and after every edge out of reset it must hold the
-// next state formed before that edge.
-`define GATING_CHECK(register) \
+// Check one register against the next state of its reference. Behind a
+// closed gate that next state must equal its value, and after every edge out
+// of reset it must hold the next state formed before that edge.
+`define GATING_CHECK(register, reference) \
   if (closed) begin \
     assert (register``_next_state === register) \
-      else misses = gating::miss(gate, "closed gate", `"register`", register, register``_next_state, misses); \
+      else misses = gating::miss(gate, "closed gate", `"register`", reference, $unsigned(register), \
+                                 $unsigned(register``_next_state), misses); \
   end \
   if (followed) begin \
     assert (register === register``_expected) \
-      else misses = gating::miss(gate, "after the edge", `"register`", register, register``_expected, misses); \
+      else misses = gating::miss(gate, "after the edge", `"register`", reference, $unsigned(register), \
+                                 $unsigned(register``_expected), misses); \
   end \
   register``_expected = register``_next_state;
 
 // Gate state and counts, one for each gate
 module gate_tally #(
-  parameter string GATE = ""
+  parameter string GATE = "",
+  parameter string REFERENCES = gating::RELEASE
 ) (
   input  logic   clk,
   input  logic   enable,
@@ -114,7 +126,7 @@ module gate_tally #(
   end
 
   final begin
-    gating::summarize(gate, cycles, closed_cycles, edges, misses);
+    gating::summarize(gate, REFERENCES, cycles, closed_cycles, edges, misses);
   end
 
 endmodule
@@ -162,7 +174,7 @@ module macro_gate_checker #(
       if (!macro_edge) begin
         closed_cycles++;
         assert (enable_at_edge === 1'b0)
-          else misses = gating::miss(gate, "closed gate", "ce_in", enable_at_edge, 1'b0, misses);
+          else misses = gating::miss(gate, "closed gate", "ce_in", gating::RELEASE, enable_at_edge, 1'b0, misses);
       end
     end
     free_edge = 1'b0;
@@ -170,7 +182,7 @@ module macro_gate_checker #(
   end
 
   final begin
-    gating::summarize(gate, cycles, closed_cycles, -1, misses);
+    gating::summarize(gate, gating::RELEASE, cycles, closed_cycles, -1, misses);
   end
 
 endmodule
@@ -218,12 +230,12 @@ module block_gate_checker
   always @(posedge clk) begin
     if (followed && sram_read === 1'b1) begin
       assert (enable_last === 1'b1)
-        else misses = gating::miss(gate, "read after a disabled macro edge", "sram_enable", enable_last, 1'b1,
-                                   misses);
+        else misses = gating::miss(gate, "read after a disabled macro edge", "sram_enable", gating::RELEASE,
+                                   enable_last, 1'b1, misses);
     end
     enable_last = sram_enable;
-    `GATING_CHECK(block)
-    `GATING_CHECK(parity_error)
+    `GATING_CHECK(block, gating::RELEASE)
+    `GATING_CHECK(parity_error, gating::RELEASE)
   end
 
 endmodule
@@ -299,9 +311,9 @@ module pack_gate_checker
   end
 
   always @(posedge clk) begin
-    `GATING_CHECK(hold)
-    `GATING_CHECK(fill)
-    `GATING_CHECK(word)
+    `GATING_CHECK(hold, gating::RELEASE)
+    `GATING_CHECK(fill, gating::RELEASE)
+    `GATING_CHECK(word, gating::RELEASE)
   end
 
 endmodule
@@ -381,7 +393,8 @@ module slot_gate_checker #(
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
+  gate_tally #(.GATE(GATE), .REFERENCES({gating::RELEASE, ", ", gating::LAW, " for disturbed_frames"})) u_tally (
+    .clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 slot decision
   assign count_pending = slots == 14'd0 && framed;
@@ -395,9 +408,11 @@ module slot_gate_checker #(
   assign fill_one = buffer_fill != 9'd0;
   assign fill_two = buffer_fill[8:1] != 8'd0;
   assign underrun = run_slot & (two_blocks ? !fill_two : !fill_one);
-  assign disturbed_now = refill | cause | fifo_full;
 
-  // Release 1.1 next state
+  // A full FIFO no longer disturbs a frame (the control law)
+  assign disturbed_now = refill | cause;
+
+  // Release 1.1 next state, and the control law's for disturbed_frames
   always_comb begin
     accumulator_less_next_state = {1'b0, accumulator} - {1'b0, threshold};
     accumulator_more_next_state = accumulator + cm_active;
@@ -442,22 +457,22 @@ module slot_gate_checker #(
   end
 
   always @(posedge clk) begin
-    `GATING_CHECK(accumulator_less)
-    `GATING_CHECK(accumulator_more)
-    `GATING_CHECK(slots)
-    `GATING_CHECK(in_range)
-    `GATING_CHECK(accumulator)
-    `GATING_CHECK(gearbox_bits)
-    `GATING_CHECK(refill)
-    `GATING_CHECK(word_data)
-    `GATING_CHECK(word_double)
-    `GATING_CHECK(word_count)
-    `GATING_CHECK(full_last)
-    `GATING_CHECK(underruns)
-    `GATING_CHECK(parity_errors)
-    `GATING_CHECK(slot_mismatches)
-    `GATING_CHECK(disturbed_frames)
-    `GATING_CHECK(overflow_events)
+    `GATING_CHECK(accumulator_less, gating::RELEASE)
+    `GATING_CHECK(accumulator_more, gating::RELEASE)
+    `GATING_CHECK(slots, gating::RELEASE)
+    `GATING_CHECK(in_range, gating::RELEASE)
+    `GATING_CHECK(accumulator, gating::RELEASE)
+    `GATING_CHECK(gearbox_bits, gating::RELEASE)
+    `GATING_CHECK(refill, gating::RELEASE)
+    `GATING_CHECK(word_data, gating::RELEASE)
+    `GATING_CHECK(word_double, gating::RELEASE)
+    `GATING_CHECK(word_count, gating::RELEASE)
+    `GATING_CHECK(full_last, gating::RELEASE)
+    `GATING_CHECK(underruns, gating::RELEASE)
+    `GATING_CHECK(parity_errors, gating::RELEASE)
+    `GATING_CHECK(slot_mismatches, gating::RELEASE)
+    `GATING_CHECK(disturbed_frames, gating::LAW)
+    `GATING_CHECK(overflow_events, gating::RELEASE)
   end
 
 endmodule
@@ -482,6 +497,7 @@ module frame_gate_checker
   input logic            refill,
   input logic            cause,
   input logic            fifo_full,
+  input logic            done,
   input logic [7:0]      depth_active,
   input logic [13:0]     slots_active,
   input logic [13:0]     slot_limit,
@@ -495,6 +511,7 @@ module frame_gate_checker
   input logic [2:0]      clean_frames,
   input logic            disturbed,
   input logic            disturbed_last,
+  input logic            full_seen,
   input logic            framed,
   input logic            residue_valid,
   input logic [13:0]     slots_last);
@@ -508,6 +525,8 @@ module frame_gate_checker
   logic [14:0]      arrivals_total;
   logic             window_full;
   logic             disturbed_now;
+  logic             full_frame;
+  logic             frame_clean;
   logic [7:0]       depth_active_next_state, depth_active_expected;
   logic [13:0]      slots_active_next_state, slots_active_expected;
   logic [13:0]      slot_limit_next_state, slot_limit_expected;
@@ -521,6 +540,7 @@ module frame_gate_checker
   logic [2:0]       clean_frames_next_state, clean_frames_expected;
   logic             disturbed_next_state, disturbed_expected;
   logic             disturbed_last_next_state, disturbed_last_expected;
+  logic             full_seen_next_state, full_seen_expected;
   logic             framed_next_state, framed_expected;
   logic             residue_valid_next_state, residue_valid_expected;
   logic [13:0]      slots_last_next_state, slots_last_expected;
@@ -536,16 +556,24 @@ module frame_gate_checker
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
+  gate_tally #(.GATE(GATE), .REFERENCES({gating::RELEASE, ", ", gating::LAW,
+                                          " for clean_frames, disturbed, disturbed_last and full_seen"})) u_tally (
+    .clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 measurement at the pulse
   assign cycles_since = fifo_arrival ? 4'd0 : since_arrival;
   assign fraction_now = fraction(cycles_since);
   assign arrivals_total = arrivals == 15'h7FFF ? arrivals : arrivals + {14'd0, fifo_arrival};
   assign window_full = clean_frames[2];
-  assign disturbed_now = refill | cause | fifo_full;
 
-  // Release 1.1 next state
+  // Mark the frame as the control law does. A full FIFO no longer disturbs a
+  // frame but keeps it from being clean, and so do a slot count other than P
+  // and a pulse that came before the computation ended.
+  assign disturbed_now = refill | cause;
+  assign full_frame = fifo_full | full_seen;
+  assign frame_clean = !(disturbed || disturbed_now || full_frame) && slots == slots_active && done;
+
+  // Release 1.1 next state, and the control law's for the frame marks
   always_comb begin
     depth_active_next_state = depth_active;
     slots_active_next_state = slots_active;
@@ -560,6 +588,7 @@ module frame_gate_checker
     clean_frames_next_state = clean_frames;
     disturbed_next_state = disturbed;
     disturbed_last_next_state = disturbed_last;
+    full_seen_next_state = full_seen;
     framed_next_state = framed;
     residue_valid_next_state = residue_valid;
     slots_last_next_state = slots_last;
@@ -585,38 +614,41 @@ module frame_gate_checker
       bits_at_pulse_next_state = gearbox_bits;
       blocks_at_pulse_next_state = arrivals_total;
       blocks_older_next_state = {blocks_older[1:0], blocks_at_pulse};
-      if (disturbed || disturbed_now) begin
+      if (!frame_clean) begin
         clean_frames_next_state = 3'd0;
       end else if (!window_full) begin
         clean_frames_next_state = clean_frames + 3'd1;
       end
       disturbed_next_state = 1'b0;
       disturbed_last_next_state = disturbed | disturbed_now;
+      full_seen_next_state = 1'b0;
       framed_next_state = 1'b1;
       residue_valid_next_state = framed;
       slots_last_next_state = slots;
     end else begin
       disturbed_next_state = disturbed | disturbed_now;
+      full_seen_next_state = full_frame;
     end
   end
 
   always @(posedge clk) begin
-    `GATING_CHECK(depth_active)
-    `GATING_CHECK(slots_active)
-    `GATING_CHECK(slot_limit)
-    `GATING_CHECK(nominal_active)
-    `GATING_CHECK(fraction_end)
-    `GATING_CHECK(fraction_start)
-    `GATING_CHECK(fraction_older)
-    `GATING_CHECK(bits_at_pulse)
-    `GATING_CHECK(blocks_at_pulse)
-    `GATING_CHECK(blocks_older)
-    `GATING_CHECK(clean_frames)
-    `GATING_CHECK(disturbed)
-    `GATING_CHECK(disturbed_last)
-    `GATING_CHECK(framed)
-    `GATING_CHECK(residue_valid)
-    `GATING_CHECK(slots_last)
+    `GATING_CHECK(depth_active, gating::RELEASE)
+    `GATING_CHECK(slots_active, gating::RELEASE)
+    `GATING_CHECK(slot_limit, gating::RELEASE)
+    `GATING_CHECK(nominal_active, gating::RELEASE)
+    `GATING_CHECK(fraction_end, gating::RELEASE)
+    `GATING_CHECK(fraction_start, gating::RELEASE)
+    `GATING_CHECK(fraction_older, gating::RELEASE)
+    `GATING_CHECK(bits_at_pulse, gating::RELEASE)
+    `GATING_CHECK(blocks_at_pulse, gating::RELEASE)
+    `GATING_CHECK(blocks_older, gating::RELEASE)
+    `GATING_CHECK(clean_frames, gating::LAW)
+    `GATING_CHECK(disturbed, gating::LAW)
+    `GATING_CHECK(disturbed_last, gating::LAW)
+    `GATING_CHECK(full_seen, gating::LAW)
+    `GATING_CHECK(framed, gating::RELEASE)
+    `GATING_CHECK(residue_valid, gating::RELEASE)
+    `GATING_CHECK(slots_last, gating::RELEASE)
   end
 
 endmodule
@@ -633,6 +665,7 @@ module step_gate_checker
   input logic             enable,
   input logic             frame_strobe,
   input otn_config_t      configuration,
+  input logic             fifo_full,
   input logic [8:0]       content_blocks,
   input logic [7:0]       depth_active,
   input logic [13:0]      slot_limit,
@@ -645,6 +678,7 @@ module step_gate_checker
   input logic [2:0][14:0] blocks_older,
   input logic [2:0]       clean_frames,
   input logic             disturbed_last,
+  input logic             full_seen,
   input logic             framed,
   input logic             residue_valid,
   input logic [5:0]       step,
@@ -655,8 +689,6 @@ module step_gate_checker
   input logic [15:0]      latency,
   input logic [17:0]      quotient,
   input logic [1:0]       remainder,
-  input logic [14:0]      cm_high,
-  input logic [14:0]      cm_low,
   input logic [14:0]      bounded,
   input logic [13:0]      cm_next,
   input logic [13:0]      cm_active,
@@ -675,6 +707,11 @@ module step_gate_checker
   logic        followed;
   longint      misses;
   logic        window_full;
+  logic        last_clean;
+  logic        full_frame;
+  int          bound_high;
+  int          bound_low;
+  logic [13:0] drain_count;
   logic [21:0] blocks_bits;
   logic [24:0] fraction_four;
   logic [24:0] fraction_one;
@@ -690,8 +727,6 @@ module step_gate_checker
   logic [15:0] latency_next_state, latency_expected;
   logic [17:0] quotient_next_state, quotient_expected;
   logic [1:0]  remainder_next_state, remainder_expected;
-  logic [14:0] cm_high_next_state, cm_high_expected;
-  logic [14:0] cm_low_next_state, cm_low_expected;
   logic [14:0] bounded_next_state, bounded_expected;
   logic [13:0] cm_next_next_state, cm_next_expected;
   logic [13:0] cm_active_next_state, cm_active_expected;
@@ -703,14 +738,30 @@ module step_gate_checker
   logic [9:0]  residue_next_state, residue_expected;
   logic [2:0]  carry_next_state, carry_expected;
 
+  // Hold a value within a range
+  function automatic int clamp(int value, int low, int high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
   initial begin
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE)) u_tally (.clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
+  gate_tally #(.GATE(GATE), .REFERENCES({gating::RELEASE, ", ", gating::LAW,
+                                          " for operand, bounded and cm_active"})) u_tally (
+    .clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
-  // Release 1.1 terms
+  // Release 1.1 terms, and the control law's marks of the last frame
   assign window_full = clean_frames[2];
+  assign last_clean = clean_frames != 3'd0;
+  assign full_frame = fifo_full | full_seen;
+
+  // Range of the next count under the control law: the nominal count's range
+  // held within a step of the present count. The drain count is its top,
+  // clamped to P - 1 only at the first step of the frame that it starts.
+  assign bound_high = clamp(int'(nominal_active) + CM_STEP, int'(cm_active) - CM_STEP, int'(cm_active) + CM_STEP);
+  assign bound_low = clamp(int'(nominal_active) - CM_STEP, int'(cm_active) - CM_STEP, int'(cm_active) + CM_STEP);
+  assign drain_count = 14'(clamp(bound_high, 0, 16'h3FFF));
   assign blocks_bits = 22'(blocks_term) * 22'(BLOCK_BITS);
   assign fraction_four = 25'(fraction_end) - 25'(fraction_older[2]);
   assign fraction_one = 25'(fraction_end) - 25'(fraction_start);
@@ -719,7 +770,8 @@ module step_gate_checker
   assign target = disturbed_last ? {4'd0, nominal_active} : quotient;
   assign threshold_signed = {1'b0, slot_limit} - {1'b0, cm_active};
 
-  // Release 1.1 next state
+  // Release 1.1 next state, and the control law's for W after a frame that
+  // was not clean, the bounded count and Cm itself
   always_comb begin
     step_next_state = step;
     done_next_state = done;
@@ -745,9 +797,13 @@ module step_gate_checker
     case (step)
       6'd1: operand_next_state = 25'(content_blocks) * 25'(2 * BLOCK_BITS);
       6'd2: operand_next_state = (25'(bits_at_pulse) + 25'(fraction_end)) << 1;
-      6'd3: operand_next_state = window_full ? fraction_four : fraction_one << 2;
-      6'd4: operand_next_state = window_full ? 25'(blocks_bits) : 25'(blocks_bits) << 2;
-      6'd5: operand_next_state = window_full ? 25'(blocks_bits) : 25'd0;
+      6'd3: operand_next_state = window_full ? fraction_four : last_clean ? fraction_one << 2 : 25'd0;
+
+      // The nominal count's W, 384 words of bits a count, enters as 256 and 128
+      6'd4: operand_next_state = window_full ? 25'(blocks_bits) : last_clean ? 25'(blocks_bits) << 2 :
+                                 25'(nominal_active) * 25'd256;
+      6'd5: operand_next_state = window_full ? 25'(blocks_bits) : last_clean ? 25'd0 :
+                                 25'(nominal_active) * 25'd128;
       6'd6: operand_next_state = window_full ? 25'(blocks_bits) : 25'd0;
       6'd7: operand_next_state = window_full ? 25'(blocks_bits) : 25'd0;
       6'd8: operand_next_state = ~(25'(cm_active) * 25'(2 * WORD_BITS));
@@ -769,22 +825,10 @@ module step_gate_checker
       remainder_next_state = partial_ge ? 2'(partial - 3'd3) : partial[1:0];
     end
 
-    cm_high_next_state = cm_high;
-    cm_low_next_state = cm_low;
     bounded_next_state = bounded;
     cm_next_next_state = cm_next;
-    if (step == 6'd2) begin
-      cm_high_next_state = {1'b0, cm_active} + 15'(CM_STEP);
-      cm_low_next_state = {1'b0, cm_active} - 15'(CM_STEP);
-    end
     if (step == 6'd31) begin
-      if (target > {3'd0, cm_high}) begin
-        bounded_next_state = cm_high;
-      end else if (!cm_low[14] && target < {3'd0, cm_low}) begin
-        bounded_next_state = cm_low;
-      end else begin
-        bounded_next_state = target[14:0];
-      end
+      bounded_next_state = 15'(clamp(int'(target), bound_low, bound_high));
     end
     if (step == 6'd32) begin
       cm_next_next_state = bounded > {1'b0, slot_limit} ? slot_limit : bounded[13:0];
@@ -798,7 +842,7 @@ module step_gate_checker
       if (!framed) begin
         cm_active_next_state = configuration.cm_nominal;
       end else if (done) begin
-        cm_active_next_state = cm_next;
+        cm_active_next_state = full_frame ? drain_count : cm_next;
       end
     end else if (step == 6'd1 && threshold_signed[14]) begin
       cm_active_next_state = slot_limit;
@@ -831,26 +875,24 @@ module step_gate_checker
   end
 
   always @(posedge clk) begin
-    `GATING_CHECK(step)
-    `GATING_CHECK(done)
-    `GATING_CHECK(blocks_term)
-    `GATING_CHECK(operand)
-    `GATING_CHECK(sum)
-    `GATING_CHECK(latency)
-    `GATING_CHECK(quotient)
-    `GATING_CHECK(remainder)
-    `GATING_CHECK(cm_high)
-    `GATING_CHECK(cm_low)
-    `GATING_CHECK(bounded)
-    `GATING_CHECK(cm_next)
-    `GATING_CHECK(cm_active)
-    `GATING_CHECK(cm_previous)
-    `GATING_CHECK(threshold)
-    `GATING_CHECK(residue_bits)
-    `GATING_CHECK(residue_work)
-    `GATING_CHECK(carry_next)
-    `GATING_CHECK(residue)
-    `GATING_CHECK(carry)
+    `GATING_CHECK(step, gating::RELEASE)
+    `GATING_CHECK(done, gating::RELEASE)
+    `GATING_CHECK(blocks_term, gating::RELEASE)
+    `GATING_CHECK(operand, gating::LAW)
+    `GATING_CHECK(sum, gating::RELEASE)
+    `GATING_CHECK(latency, gating::RELEASE)
+    `GATING_CHECK(quotient, gating::RELEASE)
+    `GATING_CHECK(remainder, gating::RELEASE)
+    `GATING_CHECK(bounded, gating::LAW)
+    `GATING_CHECK(cm_next, gating::RELEASE)
+    `GATING_CHECK(cm_active, gating::LAW)
+    `GATING_CHECK(cm_previous, gating::RELEASE)
+    `GATING_CHECK(threshold, gating::RELEASE)
+    `GATING_CHECK(residue_bits, gating::RELEASE)
+    `GATING_CHECK(residue_work, gating::RELEASE)
+    `GATING_CHECK(carry_next, gating::RELEASE)
+    `GATING_CHECK(residue, gating::RELEASE)
+    `GATING_CHECK(carry, gating::RELEASE)
   end
 
 endmodule
@@ -890,9 +932,9 @@ module config_gate_checker #(
   assign configuration_next_state = request_sync != seen ? data : configuration;
 
   always @(posedge clk) begin
-    `GATING_CHECK(seen)
-    `GATING_CHECK(acknowledge)
-    `GATING_CHECK(configuration)
+    `GATING_CHECK(seen, gating::RELEASE)
+    `GATING_CHECK(acknowledge, gating::RELEASE)
+    `GATING_CHECK(configuration, gating::RELEASE)
   end
 
 endmodule
@@ -941,10 +983,10 @@ module port_gate_checker #(
   assign otn_valid_next_state = tag_valid;
 
   always @(posedge clk) begin
-    `GATING_CHECK(otn_data_half)
+    `GATING_CHECK(otn_data_half, gating::RELEASE)
     if (WITH_TAG) begin
-      `GATING_CHECK(otn_lane)
-      `GATING_CHECK(otn_valid)
+      `GATING_CHECK(otn_lane, gating::RELEASE)
+      `GATING_CHECK(otn_valid, gating::RELEASE)
     end
   end
 

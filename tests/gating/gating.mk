@@ -28,8 +28,8 @@ $(GATING_DIR)/runs/%.log: $(GATING_FILES) $(RTL_FILES) $(wildcard $(BENCH_INCLUD
 	@$(GATING_RUN) '$(GATING_SIM_CMD)' $(GATING_FILES) $* $(GATING_PERIOD_NS) $(GATING_GATES) $@.out
 	@mv $@.out $@
 
-# Each case edits a copy of the RTL, and the workload run must then fail for
-# the reason that the case states
+# Each case edits a copy of the RTL, and the run that it names (the workload
+# run unless it names one) must then fail for the reason that the case states
 GATING_CASES = $(wildcard tests/cases/gating/*.sed)
 fault-gating-bench: $(patsubst tests/cases/gating/%.sed,$(GATING_DIR)/faults/%.log,$(GATING_CASES))
 	@echo "the gating bench failed on each of $(words $(GATING_CASES)) faulty RTL copies, as it must"
@@ -43,8 +43,9 @@ $(GATING_DIR)/faults/%.log: tests/cases/gating/%.sed $(GATING_FILES) $(RTL_FILES
 	done; \
 	if [ $$changed -eq 0 ]; then echo "$*: the edit changed nothing"; exit 1; fi
 	@sed 's|^rtl/|$(@D)/$*/rtl/|' $(GATING_FILES) > $(@D)/$*/files.f
-	@if $(GATING_RUN) '$(GATING_SIM_CMD)' $(@D)/$*/files.f workload $(GATING_PERIOD_NS) $(GATING_GATES) \
-	    $(@D)/$*/workload.log > $@.out 2>&1; then \
+	@run=$$(sed -n 's/^# run: //p' $<); run=$${run:-workload}; \
+	if $(GATING_RUN) '$(GATING_SIM_CMD)' $(@D)/$*/files.f $$run $(GATING_PERIOD_NS) $(GATING_GATES) \
+	    $(@D)/$*/$$run.log > $@.out 2>&1; then \
 	  cat $@.out; echo "$*: the bench passed a faulty RTL"; exit 1; fi
 	@grep -m 1 -E "$$(sed -n 's/^# expect: //p' $<)" $@.out || \
 	  { cat $@.out; echo "$*: the bench failed, but not for the expected reason"; exit 1; }

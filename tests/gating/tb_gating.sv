@@ -22,15 +22,15 @@ bind gmp_mapper slot_gate_checker #(.GATE("u_slot_gate")) u_slot_gate_check (
 
 bind gmp_mapper frame_gate_checker #(.GATE("u_frame_gate")) u_frame_gate_check (
   .clk, .reset, .test_enable(scan_en), .enable(frame_clock_enable), .frame_strobe, .configuration, .fifo_arrival,
-  .since_arrival, .arrivals, .gearbox_bits, .slots, .refill, .cause, .fifo_full, .depth_active, .slots_active,
+  .since_arrival, .arrivals, .gearbox_bits, .slots, .refill, .cause, .fifo_full, .done, .depth_active, .slots_active,
   .slot_limit, .nominal_active, .fraction_end, .fraction_start, .fraction_older, .bits_at_pulse, .blocks_at_pulse,
-  .blocks_older, .clean_frames, .disturbed, .disturbed_last, .framed, .residue_valid, .slots_last);
+  .blocks_older, .clean_frames, .disturbed, .disturbed_last, .full_seen, .framed, .residue_valid, .slots_last);
 
 bind gmp_mapper step_gate_checker #(.GATE("u_step_gate")) u_step_gate_check (
-  .clk, .reset, .test_enable(scan_en), .enable(step_clock_enable), .frame_strobe, .configuration, .content_blocks,
-  .depth_active, .slot_limit, .nominal_active, .fraction_end, .fraction_start, .fraction_older, .bits_at_pulse,
-  .blocks_at_pulse, .blocks_older, .clean_frames, .disturbed_last, .framed, .residue_valid, .step, .done,
-  .blocks_term, .operand, .sum, .latency, .quotient, .remainder, .cm_high, .cm_low, .bounded, .cm_next,
+  .clk, .reset, .test_enable(scan_en), .enable(step_clock_enable), .frame_strobe, .configuration, .fifo_full,
+  .content_blocks, .depth_active, .slot_limit, .nominal_active, .fraction_end, .fraction_start, .fraction_older,
+  .bits_at_pulse, .blocks_at_pulse, .blocks_older, .clean_frames, .disturbed_last, .full_seen, .framed,
+  .residue_valid, .step, .done, .blocks_term, .operand, .sum, .latency, .quotient, .remainder, .bounded, .cm_next,
   .cm_active, .cm_previous, .threshold, .residue_bits, .residue_work, .carry_next, .residue, .carry);
 
 bind config_receiver config_gate_checker #(.GATE("u_config_gate"), .WIDTH(WIDTH)) u_config_gate_check (
