@@ -664,23 +664,40 @@ include checks/power.mk
 include tests/gating/gating.mk
 include tests/formal/formal.mk
 
-# Release 1.1 against the current RTL outside the units that the unit equivalence proves
+# Release 1.1 against the RTL outside the units that the unit equivalence
+# proves. The files that the current control law changed there are read from
+# release 2.0's RTL, which the unit proofs cover as well.
 RELEASE_DIFF_DIR = $(B)/release_diff
 RELEASE_DIFF_PROVED = gearbox.sv gmp_mapper.sv lane_buffer.sv sram_256x34.sv output_calendar.sv config_receiver.sv
 RELEASE_DIFF_OLD_COMMIT = 548bbdd
+RELEASE_DIFF_PINNED_COMMIT = a72719e
+RELEASE_DIFF_PINNED = lane.sv rx_front.sv
+RELEASE_DIFF_OPTIONS = --proved '$(RELEASE_DIFF_PROVED)' --pinned '$(RELEASE_DIFF_PINNED)' \
+  --pinned-label 'release 2.0 ($(RELEASE_DIFF_PINNED_COMMIT))'
 .PHONY: check-release-diff fault-release-diff
 check-release-diff:
-	rm -rf $(RELEASE_DIFF_DIR)/old && mkdir -p $(RELEASE_DIFF_DIR)/old
+	rm -rf $(RELEASE_DIFF_DIR)/old $(RELEASE_DIFF_DIR)/pinned && mkdir -p $(RELEASE_DIFF_DIR)/old $(RELEASE_DIFF_DIR)/pinned
 	git archive --format=tar $(RELEASE_DIFF_OLD_COMMIT) rtl | tar -x -C $(RELEASE_DIFF_DIR)/old
+	git archive --format=tar $(RELEASE_DIFF_PINNED_COMMIT) rtl | tar -x -C $(RELEASE_DIFF_DIR)/pinned
 	$(PYTHON) checks/release_diff.py --old-dir $(RELEASE_DIFF_DIR)/old/rtl --new-files '$(RTL_FILES)' \
-	  --proved '$(RELEASE_DIFF_PROVED)'
+	  --pinned-dir $(RELEASE_DIFF_DIR)/pinned/rtl $(RELEASE_DIFF_OPTIONS)
 
+# One case edits a pinned file of release 2.0, the other a file of the current RTL
 RELEASE_DIFF_CASE = tests/cases/release_diff/lane_sync_stages.sed
+RELEASE_DIFF_CURRENT_CASE = tests/cases/release_diff/otn_reset_stages.sed
 fault-release-diff:
-	rm -rf $(RELEASE_DIFF_DIR)/fault && mkdir -p $(RELEASE_DIFF_DIR)/fault/old $(RELEASE_DIFF_DIR)/fault/rtl
+	rm -rf $(RELEASE_DIFF_DIR)/fault && mkdir -p $(RELEASE_DIFF_DIR)/fault/old $(RELEASE_DIFF_DIR)/fault/pinned
 	git archive --format=tar $(RELEASE_DIFF_OLD_COMMIT) rtl | tar -x -C $(RELEASE_DIFF_DIR)/fault/old
-	cp $(RTL_FILES) $(RELEASE_DIFF_DIR)/fault/rtl/
-	$(call edited,$(RELEASE_DIFF_CASE),rtl/lane.sv,$(RELEASE_DIFF_DIR)/fault/rtl/lane.sv)
+	git archive --format=tar $(RELEASE_DIFF_PINNED_COMMIT) rtl | tar -x -C $(RELEASE_DIFF_DIR)/fault/pinned
+	cp $(RELEASE_DIFF_DIR)/fault/pinned/rtl/lane.sv $(RELEASE_DIFF_DIR)/fault/lane.sv
+	$(call edited,$(RELEASE_DIFF_CASE),$(RELEASE_DIFF_DIR)/fault/lane.sv,$(RELEASE_DIFF_DIR)/fault/pinned/rtl/lane.sv)
 	$(call expect_failure,release_diff,$(RELEASE_DIFF_CASE),\
+	  $(PYTHON) checks/release_diff.py --old-dir $(RELEASE_DIFF_DIR)/fault/old/rtl --new-files '$(RTL_FILES)' \
+	  --pinned-dir $(RELEASE_DIFF_DIR)/fault/pinned/rtl $(RELEASE_DIFF_OPTIONS))
+	mkdir -p $(RELEASE_DIFF_DIR)/fault/rtl && cp $(RTL_FILES) $(RELEASE_DIFF_DIR)/fault/rtl/
+	git archive --format=tar $(RELEASE_DIFF_PINNED_COMMIT) rtl | tar -x -C $(RELEASE_DIFF_DIR)/fault/pinned
+	$(call edited,$(RELEASE_DIFF_CURRENT_CASE),rtl/davangere_map.sv,$(RELEASE_DIFF_DIR)/fault/rtl/davangere_map.sv)
+	$(call expect_failure,release_diff_current,$(RELEASE_DIFF_CURRENT_CASE),\
 	  $(PYTHON) checks/release_diff.py --old-dir $(RELEASE_DIFF_DIR)/fault/old/rtl \
-	  --new-files '$(addprefix $(RELEASE_DIFF_DIR)/fault/rtl/,$(notdir $(RTL_FILES)))' --proved '$(RELEASE_DIFF_PROVED)')
+	  --new-files '$(addprefix $(RELEASE_DIFF_DIR)/fault/rtl/,$(notdir $(RTL_FILES)))' \
+	  --pinned-dir $(RELEASE_DIFF_DIR)/fault/pinned/rtl $(RELEASE_DIFF_OPTIONS))
