@@ -140,62 +140,80 @@ equiv-release: $(SYNTH_DIR)/synth.v
 # Equivalence of each unit that release 1.2 changed with release 1.1's unit,
 # from the unit's reset, the clock gates taken as enables. Each unit is
 # synthesized alone by tools/synth.tcl. The SRAM clock gates of the lane
-# buffer are wired through, as in equiv-release.
+# buffer are wired through, as in equiv-release. The mapper and the lane
+# buffer carry the control-law mend and are no longer release 1.1's, so they
+# are taken from release 2.0's RTL (commit a72719e), which is release 1.2's.
+# The other units come from the current RTL.
 EQUIV_UNITS_DIR ?= $(BUILD_DIR)/equiv_units
-EQUIV_UNITS ?= gearbox gmp_mapper lane_buffer:u_sram_*.u_clock_gate output_calendar \
-  config_receiver_rx config_receiver_otn
+EQUIV_UNITS ?= gearbox output_calendar config_receiver_rx config_receiver_otn
+EQUIV_UNITS_PINNED ?= gmp_mapper lane_buffer:u_sram_*.u_clock_gate
+EQUIV_PINNED_COMMIT ?= a72719e
+EQUIV_PINNED_LABEL = release 2.0 RTL, $(EQUIV_PINNED_COMMIT)
 EQUIV_UNITS_ADDED_PORTS ?= gearbox:scan_en,gmp_mapper:scan_en,lane_buffer:scan_en,output_calendar:scan_en,config_receiver:scan_en
 EQUIV_UNITS_RESET_CYCLES ?= 4
 EQUIV_UNITS_WALL_S ?= 1200
+EQUIV_UNITS_OPTIONS = --extra tools/equiv_unit_wrappers.sv \
+  --add-port '$(EQUIV_UNITS_ADDED_PORTS)' \
+  --libs '$(SLOW_LIBS)' \
+  --lefs '$(SLOW_LEFS)' \
+  --rc $(PLATFORM_DIR)/setRC.tcl \
+  --reset-cycles $(EQUIV_UNITS_RESET_CYCLES) \
+  --hold 'scan_en=0' \
+  --wall $(EQUIV_UNITS_WALL_S) \
+  --threads $(TOOL_THREADS) \
+  --template tools/equiv_unit.yaml.in --own-template tools/equiv.yaml.in \
+  --synth-cmd 'gatesyn tools/synth.tcl' \
+  --ref-cmd '$(EQUIV_REF_CMD)' \
+  --equiv-cmd '$(EQUIV_CMD)'
 .PHONY: equiv-release-units
 equiv-release-units:
-	rm -rf $(EQUIV_UNITS_DIR)/source
-	mkdir -p $(EQUIV_UNITS_DIR)/source
+	rm -rf $(EQUIV_UNITS_DIR)/source $(EQUIV_UNITS_DIR)/pinned
+	mkdir -p $(EQUIV_UNITS_DIR)/source $(EQUIV_UNITS_DIR)/pinned
 	git archive --format=tar $(EQUIV_RELEASE_COMMIT) rtl | tar -x -C $(EQUIV_UNITS_DIR)/source
+	git archive --format=tar $(EQUIV_PINNED_COMMIT) rtl | tar -x -C $(EQUIV_UNITS_DIR)/pinned
 	python3 tools/equiv_units.py \
 	  --units '$(EQUIV_UNITS)' \
+	  --pinned-units '$(EQUIV_UNITS_PINNED)' \
+	  --pinned-dir $(EQUIV_UNITS_DIR)/pinned/rtl \
+	  --pinned-label '$(EQUIV_PINNED_LABEL)' \
 	  --new-files '$(RTL_FILES)' \
 	  --old-dir $(EQUIV_UNITS_DIR)/source/rtl \
-	  --extra tools/equiv_unit_wrappers.sv \
-	  --add-port '$(EQUIV_UNITS_ADDED_PORTS)' \
-	  --libs '$(SLOW_LIBS)' \
-	  --lefs '$(SLOW_LEFS)' \
-	  --rc $(PLATFORM_DIR)/setRC.tcl \
-	  --reset-cycles $(EQUIV_UNITS_RESET_CYCLES) \
-	  --hold 'scan_en=0' \
-	  --wall $(EQUIV_UNITS_WALL_S) \
-	  --threads $(TOOL_THREADS) \
-	  --template tools/equiv_unit.yaml.in --own-template tools/equiv.yaml.in \
-	  --synth-cmd 'gatesyn tools/synth.tcl' \
-	  --ref-cmd '$(EQUIV_REF_CMD)' \
-	  --equiv-cmd '$(EQUIV_CMD)' \
+	  $(EQUIV_UNITS_OPTIONS) \
 	  --work $(EQUIV_UNITS_DIR)/run
 
-# The unit job on each faulty copy of the current RTL must end not equivalent.
-# Each case edits the RTL files and names the unit that it breaks.
+# The unit job on each faulty copy must end not equivalent. Each case edits
+# the RTL files and names the unit that it breaks: a copy of release 2.0's RTL
+# for a unit taken from it, a copy of the current RTL for the others.
 EQUIV_UNITS_CASES = $(wildcard tests/cases/equiv_units/*.sed)
 EQUIV_UNITS_FAULT_DIR = $(EQUIV_UNITS_DIR)/fault
+EQUIV_UNITS_PINNED_NAMES = $(foreach unit,$(EQUIV_UNITS_PINNED),$(firstword $(subst :, ,$(unit))))
 .PHONY: fault-equiv-release-units
 fault-equiv-release-units: $(patsubst tests/cases/equiv_units/%.sed,fault-equiv-units-%,$(EQUIV_UNITS_CASES))
 	@echo "equiv-units: each of $(words $(EQUIV_UNITS_CASES)) faulty RTL copies ended not equivalent, as it must"
 
 fault-equiv-units-%: tests/cases/equiv_units/%.sed
 	rm -rf $(EQUIV_UNITS_FAULT_DIR)/$*
-	mkdir -p $(EQUIV_UNITS_FAULT_DIR)/$*/rtl $(EQUIV_UNITS_FAULT_DIR)/$*/source $(CHECK_FAULTS)
-	@changed=0; for file in $(RTL_FILES); do \
-	  sed -f $< $$file > $(EQUIV_UNITS_FAULT_DIR)/$*/$$file; cmp -s $$file $(EQUIV_UNITS_FAULT_DIR)/$*/$$file || changed=1; \
-	done; test $$changed = 1 || { echo "$<: the edit changed nothing"; exit 1; }
+	mkdir -p $(EQUIV_UNITS_FAULT_DIR)/$*/rtl $(EQUIV_UNITS_FAULT_DIR)/$*/source $(EQUIV_UNITS_FAULT_DIR)/$*/pinned \
+	  $(CHECK_FAULTS)
 	@grep -q '^# unit: ' $< || { echo "$<: no unit line"; exit 1; }
 	git archive --format=tar $(EQUIV_RELEASE_COMMIT) rtl | tar -x -C $(EQUIV_UNITS_FAULT_DIR)/$*/source
+	git archive --format=tar $(EQUIV_PINNED_COMMIT) rtl | tar -x -C $(EQUIV_UNITS_FAULT_DIR)/$*/pinned
+	cp $(RTL_FILES) $(EQUIV_UNITS_FAULT_DIR)/$*/rtl/
+	@unit=$$(sed -n 's/^# unit: //p' $<); folder=$(EQUIV_UNITS_FAULT_DIR)/$*/rtl; source="current RTL"; \
+	for name in $(EQUIV_UNITS_PINNED_NAMES); do \
+	  if [ "$$name" = "$$unit" ]; then folder=$(EQUIV_UNITS_FAULT_DIR)/$*/pinned/rtl; source="$(EQUIV_PINNED_LABEL)"; fi; \
+	done; \
+	changed=0; for file in $(notdir $(RTL_FILES)); do \
+	  sed -f $< $$folder/$$file > $$folder/$$file.edited; cmp -s $$folder/$$file $$folder/$$file.edited || changed=1; \
+	  mv $$folder/$$file.edited $$folder/$$file; \
+	done; test $$changed = 1 || { echo "$<: the edit changed nothing in $$source"; exit 1; }; \
+	echo "$*: $$unit edited in a copy of $$source"
 	$(call expect_failure,equiv_units_$*,$<,\
-	  python3 tools/equiv_units.py --units "$$(sed -n 's/^# unit: //p' $<)" \
-	  --new-files '$(addprefix $(EQUIV_UNITS_FAULT_DIR)/$*/,$(RTL_FILES))' \
-	  --old-dir $(EQUIV_UNITS_FAULT_DIR)/$*/source/rtl --extra tools/equiv_unit_wrappers.sv \
-	  --add-port '$(EQUIV_UNITS_ADDED_PORTS)' \
-	  --libs '$(SLOW_LIBS)' --lefs '$(SLOW_LEFS)' --rc $(PLATFORM_DIR)/setRC.tcl \
-	  --reset-cycles $(EQUIV_UNITS_RESET_CYCLES) --hold 'scan_en=0' --wall $(EQUIV_UNITS_WALL_S) \
-	  --threads $(TOOL_THREADS) --template tools/equiv_unit.yaml.in --own-template tools/equiv.yaml.in \
-	  --synth-cmd 'gatesyn tools/synth.tcl' --ref-cmd '$(EQUIV_REF_CMD)' --equiv-cmd '$(EQUIV_CMD)' \
+	  python3 tools/equiv_units.py --only "$$(sed -n 's/^# unit: //p' $<)" \
+	  --units '$(EQUIV_UNITS)' --pinned-units '$(EQUIV_UNITS_PINNED)' \
+	  --pinned-dir $(EQUIV_UNITS_FAULT_DIR)/$*/pinned/rtl --pinned-label '$(EQUIV_PINNED_LABEL)' \
+	  --new-files '$(addprefix $(EQUIV_UNITS_FAULT_DIR)/$*/rtl/,$(notdir $(RTL_FILES)))' \
+	  --old-dir $(EQUIV_UNITS_FAULT_DIR)/$*/source/rtl $(EQUIV_UNITS_OPTIONS) \
 	  --work $(EQUIV_UNITS_FAULT_DIR)/$*/run)
 
 # Check that every team tool is installed, and print its version
