@@ -799,7 +799,7 @@ module step_gate_checker
       6'd2: operand_next_state = (25'(bits_at_pulse) + 25'(fraction_end)) << 1;
       6'd3: operand_next_state = window_full ? fraction_four : last_clean ? fraction_one << 2 : 25'd0;
 
-      // The nominal count's W, 384 words of bits a count, enters as 256 and 128
+      // The nominal count's W, 384 times the count, enters as 256 and 128 times it
       6'd4: operand_next_state = window_full ? 25'(blocks_bits) : last_clean ? 25'(blocks_bits) << 2 :
                                  25'(nominal_active) * 25'd256;
       6'd5: operand_next_state = window_full ? 25'(blocks_bits) : last_clean ? 25'd0 :
