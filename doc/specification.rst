@@ -1763,6 +1763,12 @@ expression, and only the clock in its event control is the gated one. The
 south port registers are the one exception, because their block is split into
 two halves with the same expressions (section Placement of the gates).
 
+The current RTL changed the next-state expressions of some mapper registers
+behind the frame and step gates and added others (section Control law). For
+those registers the rule holds with the expression of section Control law in
+place of release 1.1's, and the gates keep it (section Clock gate assertions
+lists the registers).
+
 The enable follows from the register's idle next state, that is its next
 state in a cycle without its load condition:
 
@@ -1873,9 +1879,11 @@ interface*, section Fields).
        ``nominal_active``, ``fraction_end``, ``fraction_start``,
        ``fraction_older``, ``bits_at_pulse``, ``blocks_at_pulse``,
        ``blocks_older``, ``clean_frames``, ``disturbed``,
-       ``disturbed_last``, ``framed``, ``residue_valid``, ``slots_last``
-     - 173
-     - ``frame_clock_enable`` = ``frame_strobe | disturbed_now``
+       ``disturbed_last``, ``full_seen``, ``framed``, ``residue_valid``,
+       ``slots_last``
+     - 174
+     - ``frame_clock_enable`` = ``frame_strobe | disturbed_now |
+       fifo_full``
      - ``rst_otn_n``
      - own
      - the defaults (``depth_active``, ``slots_active``, ``nominal_active``,
@@ -1884,11 +1892,10 @@ interface*, section Fields).
    * - ``gmp_mapper``
      - ``u_mapper.u_step_gate``
      - ``step``, ``done``, ``blocks_term``, ``operand``, ``sum``,
-       ``latency``, ``quotient``, ``remainder``, ``cm_high``, ``cm_low``,
-       ``bounded``, ``cm_next``, ``cm_active``, ``cm_previous``,
-       ``threshold``, ``residue_bits``, ``residue_work``, ``carry_next``,
-       ``residue``, ``carry``
-     - 242
+       ``latency``, ``quotient``, ``remainder``, ``bounded``, ``cm_next``,
+       ``cm_active``, ``cm_previous``, ``threshold``, ``residue_bits``,
+       ``residue_work``, ``carry_next``, ``residue``, ``carry``
+     - 212
      - ``step_clock_enable`` = ``frame_strobe | step != 0``
      - ``rst_otn_n``
      - own, constant 0 (``operand``)
@@ -1928,6 +1935,14 @@ interface*, section Fields).
      - ``rst_otn_n``
      - constant 0
      - 0
+
+The counts of the frame and step gates are those of the current mapper at
+commit 8e13591, synthesized alone by the project's synthesis script and
+counted by the clock pin of each flip-flop. The current control law added
+``full_seen`` behind the frame gate and forms the range of the next count
+without registers, so ``cm_high`` and ``cm_low`` are gone from the step
+gate. Release 1.2's netlist has 173 and 242 there, and the totals above are
+release 1.2's.
 
 The gates add three flip-flops to each lane, ``read_last``, ``emit_last``
 and ``slot_last``, each on the free clk_otn and reset by ``rst_otn_n``.
@@ -1989,9 +2004,10 @@ A few enables need a note:
   ``slot_clock_enable`` for the cycle in which ``refill`` loads. The run
   record *Power of release 1.1* gives ``frame_strobe | slot_strobe |
   cause`` as the load condition of the four registers together.
-- ``frame_clock_enable`` opens at the pulse and while ``disturbed_now``
-  (refill, a cause or a full FIFO) can set ``disturbed``. It is open in every
-  cycle of a refill, which costs power only during an outage.
+- ``frame_clock_enable`` opens at the pulse, while ``disturbed_now``
+  (refill or a cause) can set ``disturbed`` and while a full FIFO can set
+  ``full_seen``. It is open in every cycle of a refill or a full FIFO, which
+  costs power only during an outage.
 - The step counter always passes steps 11 to 32 before it stops at 0, and
   those steps load ``operand`` with zero. ``operand`` is therefore zero
   whenever the step gate is shut, and ``sum`` keeps its value there too.
@@ -2013,7 +2029,8 @@ The macro has no reset, so its gate takes none, and ``sram_enable`` is 0
 while ``rst_otn_n`` is applied.
 
 ``make check-macro-read`` proves the read timing that this rests on for all
-runs from a reset, by k-induction with SymbiYosys on ``lane_buffer``: in
+runs from a reset, by k-induction with SymbiYosys on the current
+``lane_buffer``, whose ``trim`` input it leaves free like the others: in
 every cycle in which ``sram_read`` is 1, and the block register can take the
 macros' data, the cycle before had ``sram_enable`` 1 and ``sram_write`` 0,
 so the last macro edge was an enabled read. The clock-gate cells and the
@@ -2901,6 +2918,40 @@ bounds of *Davangere-MAP interface*, not that equality, so a register that
 departs from release 1.1 passes every run as long as the change does not
 reach a port. The checks below stand for the equality.
 
+The control law, the refill before the first pulse and the first comma after
+a clk_rx reset were mended after release 2.0 (sections Control law, Outages
+and refill and Resets). The mend changed ``gmp_mapper``, ``lane_buffer``,
+``lane`` and ``rx_front``, so the current mapper and lane buffer are no
+longer equal to release 1.1's units, and no check compares them with release
+1.1. The checks that compare with release 1.1 read those units and files
+from release 2.0's RTL (``rtl/`` at commit a72719e, extracted into the build
+folder), which is release 1.2's, so they still show what they showed for
+release 1.2 and 2.0. Every unit and file that the mend did not touch is read
+from the current RTL.
+
+.. list-table:: RTL of each check of release 1.2
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - RTL that it reads
+     - Compared with
+   * - clock-gate assertion bench (``make gating-bench``)
+     - the current RTL
+     - release 1.1's next-state expressions, and those of section Control
+       law for the mapper registers that the current law changed or added
+   * - ``make equiv-release-units``
+     - ``gearbox``, ``output_calendar`` and ``config_receiver`` from the
+       current RTL, ``gmp_mapper`` and ``lane_buffer`` from release 2.0's
+     - release 1.1's units, and the RTL that each unit was synthesized from
+   * - ``make check-release-diff``
+     - ``lane.sv`` and ``rx_front.sv`` from release 2.0's RTL, the other nine
+       files outside the proved units from the current RTL
+     - release 1.1's files
+   * - ``make check-macro-read``
+     - the current ``lane_buffer``
+     - the read-timing property alone
+
 A mutant that only makes a gate open more often (an enable term, the reset
 input or the test enable stuck at 1) changes power and nothing else, so it is
 equivalent at the ports. At each extra edge the registers behind the gate
@@ -2912,19 +2963,26 @@ register, and the testbench sees it only where the changed value reaches a
 port.
 
 The clock-gate assertion bench runs beside the locked testbench, on its
-twelve runs and without changing it. It checks every register behind a gate
-of release 1.2 against release 1.1's next-state expression in every cycle of
-every run. The expressions are written from release 1.1's RTL, not taken
-from release 1.2's, so that a fault in the gated RTL is seen. A register
-that departs from release 1.1 fails the run even where no port shows it.
+twelve runs and without changing it. It runs on the current RTL and checks
+every register behind a gate against its ungated next-state expression in
+every cycle of every run. That expression is release 1.1's where the current
+control law kept it, and the one of section Control law for the mapper
+registers that the law changed or added (section Clock gate assertions lists
+them). The expressions are written again in the checkers, from release 1.1's
+RTL and from this specification, not taken from the gated RTL, so that a
+fault in the gated RTL is seen. A register that departs from its reference
+fails the run even where no port shows it.
 
 ``make equiv-release-units`` proves with the equivalence checker each unit
 that release 1.2 changed equal to release 1.1's unit (``rtl/`` at commit
 548bbdd): ``gearbox``, ``gmp_mapper``, ``lane_buffer``, ``output_calendar``
 and ``config_receiver`` with each of the two parameter sets that ``lane``
-gives it. Each unit of the current RTL is synthesized alone by the project's
-synthesis script, without timing constraints, and its netlist goes through
-two jobs:
+gives it. ``gearbox``, ``output_calendar`` and both receivers are taken from
+the current RTL. ``gmp_mapper`` and ``lane_buffer`` are taken from release
+2.0's RTL (commit a72719e), because the current ones carry the mend and are
+not compared with release 1.1. Each unit is synthesized alone by the
+project's synthesis script, without timing constraints, and its netlist goes
+through two jobs:
 
 - against release 1.1's unit, both designs started by four cycles of the
   unit's reset and then run on any inputs, with ``scan_en`` held low and
@@ -2937,15 +2995,16 @@ two jobs:
   through a wrapper that gives them the lane's parameters. The two SRAM
   gates of ``lane_buffer`` are wired through in this job, because the macros
   are compared at their pins and a gated macro clock differs there by design;
-- against the current unit's RTL, as ``make equiv`` does for the whole
-  design, with the SRAM gates in place.
+- against the RTL that the unit was synthesized from, as ``make equiv`` does
+  for the whole design, with the SRAM gates in place.
 
 All twelve jobs ended equivalent, in about a minute at four threads, when
 the target was added on top of commit 18df659 (the RTL of release 1.2);
 continuous integration runs them on every commit. The first job ends not equivalent on each of three faulty copies (``make
 fault-equiv-release-units``): the gearbox without the late term of its
 gate, and mutants 14 and 106 of the sign-off's default draw made in every
-receiver or lane (below). Four reset
+receiver or lane (below). A case edits a copy of the RTL that its unit is
+taken from, so mutant 106 is made in release 2.0's mapper. Four reset
 cycles are needed: with one, the job on ``gmp_mapper`` ended without an
 answer after 13 minutes of its 20-minute budget. Every reset pin stays low for at least 200 ns (section Minimum
 reset length), which holds each changed unit's reset for about 98 cycles of
@@ -2956,23 +3015,31 @@ The two RTLs differ only in these units and in ``lane`` and
 low in the functional mode. ``make check-release-diff`` checks that premise
 on the files: every RTL file outside the proved units differs from release
 1.1's only by an added ``scan_en`` input and ``.scan_en(scan_en)``
-connections, and it fails on a copy of ``lane`` whose link-state
-synchronizer lost a stage (``make fault-release-diff``). Each changed unit of release 1.2 therefore acts
+connections. It reads ``lane.sv`` and ``rx_front.sv``, which the mend
+changed, from release 2.0's RTL, and the other nine files from the current
+RTL. A file read from release 2.0 that the current RTL still has unchanged
+fails the check, so that no file is read from release 2.0 without need. It
+fails on release 2.0's ``lane`` with a link-state synchronizer that lost a
+stage, and on the current ``davangere_map`` with a clk_otn reset
+synchronizer that lost a stage (``make fault-release-diff``). Each changed unit of release 1.2 therefore acts
 as release 1.1's at its ports in every cycle after its reset, and the unchanged
 logic around the units is the same in both, so the block's ports agree cycle
 for cycle after the resets. That step from the units to the block is argued here, on
 the premise that the script checks, and not run by a tool; the unit netlists are synthesized alone, not cut from the
 release's netlist; the release's placed netlist is proved equal to the
-current RTL by ``make equiv``. What the unit jobs leave out rests on other
-checks:
+current RTL by ``make equiv``. The argument is that of release 1.2 and 2.0.
+For the current RTL it covers the four units and nine files that are read
+from it, and not the mended mapper, lane buffer, lane and receive front,
+which rest on ``make equiv``, the testbench and the assertion bench. What the
+unit jobs leave out rests on other checks:
 
 - the eight SRAM gates, wired through: the argument of section Macro gates,
   whose step on the lane buffer's read timing is proved by k-induction
   (``make check-macro-read``, below), the macro gate checkers of the
   assertion bench, and the four-state runs;
 - the registers behind the gates in the runs of the locked testbench: the
-  assertion bench checks each against release 1.1's next-state expression in
-  every cycle, also where no port shows it.
+  assertion bench checks each against its reference's next-state expression
+  in every cycle, also where no port shows it.
 
 ``make equiv-release`` compares the whole synthesized netlist with release
 1.1's RTL in one job, with the SRAM gates wired through, and gives no answer.
@@ -2996,7 +3063,9 @@ with four reset cycles and at 2,444 s with eight, all without an answer; so
 did the lane with its FIFO as a black box, and the top with the four lanes as
 black boxes ended not equivalent at a lane's input pin, which the checker
 compares in every frame (*Tools*, section Make targets, gives the jobs). The whole-design job is not run by continuous
-integration; the unit jobs stand for it as above.
+integration; the unit jobs stand for it as above. It still synthesizes the
+current RTL, so on the current mapper and lane buffer it can only end not
+equivalent, and it was not run after the mend.
 
 The checks below were run by continuous integration at commit 88131c1, on
 the RTL with the new gates on ``scan_en`` and the locked testbench
@@ -3061,6 +3130,42 @@ unchanged, unless the row names another run.
        gate with its enable tied low and on a gate with ``test_mode`` at its
        test enable
 
+The four checks that compare with release 1.1 were run again on the mended
+RTL at commit eb0e232, one target at a time at four threads, with the
+results below. All eight targets in one make call took 164 s.
+
+.. list-table:: Checks of release 1.2 on the mended RTL (commit eb0e232)
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Check
+     - Result
+   * - ``make gating-bench`` (47 s for the twelve runs)
+     - fails. In every run 38 checkers were bound and every gate printed its
+       line with no miss. Eight runs end with ``BENCH PASS``. reset_each,
+       slots, calendar and otn_release end with ``BENCH FAIL`` from the locked
+       testbench's own checks, which still expect release 2.0's law (``Cm
+       159 outside the law's 95..95``) and its restart block after a clk_otn
+       reset (``lane 0 restarts at block 1201, but every block from 1079 on
+       was sent after the reset ended``). The target passes only when the
+       testbench follows the mend
+   * - ``make fault-gating-bench`` (50 s)
+     - each of the 13 faulty RTL copies fails for its stated reason
+   * - ``make equiv-release-units`` (53 s)
+     - all twelve jobs equivalent: ``gearbox``, ``output_calendar`` and both
+       receivers of the current RTL, and ``gmp_mapper`` and ``lane_buffer``
+       of release 2.0's RTL, each against release 1.1's unit from four
+       reset cycles and against its own RTL
+   * - ``make fault-equiv-release-units`` (15 s)
+     - not equivalent against release 1.1 on each of the three faulty copies
+   * - ``make check-release-diff fault-release-diff`` (2 s)
+     - nine files of the current RTL and ``lane.sv`` and ``rx_front.sv`` of
+       release 2.0 differ from release 1.1 only by ``scan_en``; both faulty
+       copies fail
+   * - ``make check-macro-read fault-macro-read`` (4 s)
+     - proved by k-induction on the current ``lane_buffer``; the copy with the
+       read one cycle early fails
+
 .. list-table::
    :header-rows: 1
    :widths: 8 46 46
@@ -3102,10 +3207,10 @@ Both survivors change a register in a cycle in which its gate is open.
 Mutant 14 stays inside the interface's bounds, and mutant 106 reached no
 port in the twelve runs. The testbench is locked, so their test is the
 assertion bench's check after each edge, which compares every gated
-register with release 1.1's next state whether its gate was open or not.
+register with its reference's next state whether its gate was open or not.
 The unit equivalence against release 1.1 also ends not equivalent on both
 (``make fault-equiv-release-units``, cases ``config_loaded_late`` on the
-receiver and ``frame_block_always`` on the mapper). The sign-off's mutant
+receiver and ``frame_block_always`` on release 2.0's mapper). The sign-off's mutant
 check runs neither (section Clock gate assertions), so it still counts both
 as survivors.
 
@@ -3163,9 +3268,43 @@ binds a checker beside each gate of that section's table, in
 ``sram_256x34``, ``lane_buffer``, ``gearbox``, ``gmp_mapper``,
 ``config_receiver`` and ``output_calendar``. A checker reads the gate's
 enable, the reset and ``scan_en`` that open it, the registers behind it
-and the signals that release 1.1's next-state expressions of those registers
-read. The expressions are written again in the checker from release 1.1's
-RTL, so that a changed expression in the gated RTL is seen as well.
+and the signals that the next-state expressions of those registers read.
+Each register has one reference for its expression, written again in the
+checker so that a changed expression in the gated RTL is seen as well. Where
+the current control law kept release 1.1's expression, the checker takes it
+from release 1.1's RTL. For the registers below, which the law changed or
+added, it takes it from section Control law. There the checker forms the
+frame marks, the nominal count's W, the range of the next count and the
+drain count itself, from the registers that the law names, and not from the
+gated RTL's signals or enables.
+
+.. list-table:: Registers checked against section Control law
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Gate
+     - Registers
+     - What the law changed
+   * - ``u_mapper.u_slot_gate``
+     - ``disturbed_frames``
+     - A full FIFO no longer disturbs a frame
+   * - ``u_mapper.u_frame_gate``
+     - ``disturbed``, ``disturbed_last``, ``clean_frames``,
+       ``full_seen`` (new)
+     - The same, and a frame is clean only when it was neither disturbed nor
+       full, held P slots and let the computation finish. ``full_seen``
+       holds a full FIFO from the pulse to the next
+   * - ``u_mapper.u_step_gate``
+     - ``operand``, ``bounded``, ``cm_active``
+     - After a frame that was not clean, W is 384 times the nominal count,
+       entered as 256 and 128 times it at steps 4 and 5. The count is bounded
+       to the nominal count's range held within a step of the present count.
+       A pulse after a frame with a full FIFO applies the top of that range,
+       clamped to P - 1 at step 1
+
+Every other register behind the 38 gates, and the macros, are checked
+against release 1.1. The current RTL has no ``cm_high`` or ``cm_low``, so
+they are no longer checked.
 
 At each rising edge of the free clock, with the gate's reset and
 ``scan_en`` low, a checker makes two immediate assertions for each register
@@ -3180,10 +3319,10 @@ behind its gate.
      - Assertion
    * - Closed gate
      - Every edge with the enable low
-     - Release 1.1's next state equals the register's value
+     - The reference's next state equals the register's value
    * - After the edge
      - Every edge that follows an edge out of reset, open or closed
-     - The register holds the release 1.1 next state formed before that
+     - The register holds the reference's next state formed before that
        edge
 
 A macro has no register to compare. Its checker looks for the edge of the
@@ -3194,9 +3333,11 @@ register's checker also asserts that ``sram_read`` follows an edge with
 ``sram_enable`` high, so that the read data it takes are those of release
 1.1. Every enable must be known out of reset.
 
-At the end of a run each checker prints one line with its gate, the cycles
-out of reset, the closed cycles that it checked, the edges that it followed
-and its misses. A gate that is never closed in the workload run fails that
+At the end of a run each checker prints one line with its gate, its
+references, the cycles out of reset, the closed cycles that it checked, the
+edges that it followed and its misses. A miss names the register, its value,
+the reference and the reference's value (for example ``operand is 0, the
+control law gives 4f00``). A gate that is never closed in the workload run fails that
 run, because its closed-gate check would then have checked nothing. The
 bench also counts its checkers, and a run in which fewer than the 38 new
 gates got one fails, because a checker whose module is missing or renamed is
@@ -3207,8 +3348,10 @@ after another, each with ``+period_ns=0.916`` last. A run passes only when
 the simulator exits without an error, ``BENCH PASS`` is the testbench's last
 line, no error line is printed and each of the 38 gates prints its line with
 no miss. ``make fault-gating-bench`` edits copies of the RTL with the cases
-below and expects the workload run to fail for the reason that each case
-states.
+below and expects a run to fail for the reason that each case states. That
+run is the workload run, unless the case names another in a ``# run:``
+line, because the FIFO fills and the drain count is applied only in a few
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -3242,17 +3385,35 @@ states.
    * - frame_block_always
      - Mutant 106 of the default draw in every lane: the frame block loads
        at every open edge of the frame gate
-     - After the edge, ``disturbed`` differs from release 1.1
+     - After the edge, ``disturbed`` differs from the control law
+   * - frame_gate_full_removed (stopped_clock run)
+     - ``frame_clock_enable`` without ``fifo_full``
+     - Closed gate, ``full_seen`` stays 0 where the control law gives 1
+   * - full_disturbs_frame (stopped_clock run)
+     - ``disturbed_now`` takes ``fifo_full`` again, as in release 2.0
+     - After the edge, ``disturbed`` is 1 where the control law gives 0
+   * - nominal_rate_short
+     - The nominal count's W loses its 128 part at step 5
+     - After the edge, ``operand`` differs from the control law
+   * - bound_without_nominal (ppm run)
+     - The top of the count's range ignores the nominal count
+     - After the edge, ``bounded`` differs from the control law
+   * - drain_count_always
+     - Every pulse applies the drain count
+     - After the edge, ``cm_active`` differs from the control law
 
 The testbench alone fails on every case but block_gate_always_open,
 mapper_unbound and config_loaded_late (the last was seen passing the
-testbench in the sign-off's mutant check, as mutant 14). The first only opens a gate more often and so changes no
+testbench in the sign-off's mutant check, as mutant 14). Of the five cases
+on the control law, the locked testbench, which still expects release 2.0's
+law, failed in the case's run only on drain_count_always. The first only opens a gate more often and so changes no
 register, and the second changes no logic. The check that an
 enable is known failed as well in macro_gate_on_write, where the unknown read
 data reach the slot gate's enable.
 
 The closed cycles below are those of the workload run of ``make
-gating-bench`` at commit ee3613f, on the gated RTL of commit 97b3984. Lanes 1
+gating-bench`` at commit ee3613f, on the gated RTL of commit 97b3984. The
+mended RTL gave the same counts in lane 0 at commit eb0e232. Lanes 1
 to 3 are within 200 closed cycles of lane 0, and every gate had no miss in
 each of the twelve runs. The twelve runs took 67 s in all, from 3 s
 (registers and otn_release) to 9 s (reset_each).
@@ -3346,6 +3507,18 @@ The bench cannot see the following:
   there the check that each enable is known does nothing.
 - It catches no mutant of the sign-off's mutant check, which runs a
   flattened design that no checker can bind to.
+- The FIFO fills only in the registers run (lane 2) and the stopped_clock
+  run, and a pulse applies the drain count only in the registers run, five
+  times on lane 2. There the count is far below the nominal count, so the
+  range of the next count is a single count, and the drain count equals the
+  computed one. Two faulty copies pass the bench for that reason: one whose
+  pulse applies the computed count after a full FIFO (``cm_active <=
+  cm_next``), and one whose drain count is the bottom of the range
+  (``drain_count = 14'(bound_low)``). They are not cases of ``make
+  fault-gating-bench``, because the bench cannot fail on them.
+- Four of the twelve runs end with ``BENCH FAIL`` on the mended RTL, because
+  the locked testbench still checks release 2.0's law and restart block, so
+  ``make gating-bench`` fails there although no checker misses.
 
 Measured figures
 ================
