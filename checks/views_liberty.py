@@ -2,6 +2,7 @@
 # Timing models against the flat routed block
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shlex
@@ -50,7 +51,7 @@ def read_model(path):
     head = re.search(r"^\s*library\s*\(\s*(\S+?)\s*\)", text, re.M)
     if not head:
         fail(f"{path} holds no library group")
-    attributes = {}
+    attributes = {"library": head.group(1).strip('"')}
     for key in ("nom_voltage", "nom_temperature", "time_unit"):
         match = re.search(rf"^\s*{key}\s*:\s*\"?([^\";]+)\"?\s*;", text, re.M)
         if not match:
@@ -132,27 +133,113 @@ def read_slacks(path):
     return slacks
 
 
+def corner_files(items, kind):
+    """Return {corner: file} from CORNER=FILE arguments, one file for each corner."""
+    files = {}
+    for item in items:
+        corner, _, path = item.partition("=")
+        if corner in files:
+            fail(f"two {kind} files for {corner}")
+        files[corner] = path
+    if sorted(files) != sorted(CORNER_ORDER):
+        fail(f"the {kind} files are for {sorted(files)}, not for {list(CORNER_ORDER)}")
+    return files
+
+
+def count_nets(path, design):
+    """Return the nets of a whole SPEF file of the design, failing on a header or end that is not one."""
+    nets = 0
+    last = ""
+    try:
+        with open(path, errors="replace") as handle:
+            header = handle.readline()
+            name = handle.readline()
+            for line in handle:
+                if line.startswith("*D_NET "):
+                    nets += 1
+                if line.strip():
+                    last = line.strip()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not header.startswith("*SPEF"):
+        fail(f"{path} does not begin as a SPEF file")
+    if name.split() != ["*DESIGN", f'"{design}"']:
+        fail(f"{path} is not the parasitics of {design}: {name.strip()}")
+    if nets == 0 or last != "*END":
+        fail(f"{path} holds {nets} nets and ends with '{last[:40]}', not with a whole net")
+    return nets
+
+
+def compare(corner, flat, model, delayed_inputs):
+    """Return the port checks compared, the worst difference each way, the inputs left unclocked and the faults."""
+    faults = []
+    compared = 0
+    unclocked = []
+    worst = {"optimistic": (0.0, ""), "pessimistic": (0.0, "")}
+    for port in sorted(flat):
+        direction = flat[port][0]
+        for index, check in ((1, "setup"), (2, "hold")):
+            block_slack, model_slack = flat[port][index], model[port][index]
+            if block_slack == "none" and model_slack == "none":
+                continue
+            if model_slack == "none" and direction == "input" and port not in delayed_inputs:
+                unclocked.append(port)
+                continue
+            if "none" in (block_slack, model_slack):
+                faults.append(f"{corner}: {port} {check}: block {block_slack} ps, model {model_slack} ps")
+                continue
+            difference = float(model_slack) - float(block_slack)
+            compared += 1
+            side = "optimistic" if difference > 0 else "pessimistic"
+            if abs(difference) > abs(worst[side][0]):
+                worst[side] = (difference, f"{port} {check}")
+            if difference > OPTIMISTIC_PS or -difference > PESSIMISTIC_PS:
+                faults.append(f"{corner}: {port} {check}: block {block_slack} ps, model {model_slack} ps, "
+                              f"{difference:+.2f} ps")
+    return compared, worst, sorted(set(unclocked)), faults
+
+
+def spoken(names):
+    """Join names as a sentence does: ss, tt and ff."""
+    names = list(names)
+    return names[0] if len(names) == 1 else f"{', '.join(names[:-1])} and {names[-1]}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sta", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--spef", required=True, help="the slow corner's parasitics")
+    parser.add_argument("--spef", action="append", required=True, help="CORNER=FILE")
     parser.add_argument("--lib", action="append", required=True, help="CORNER=FILE")
+    parser.add_argument("--jobs", type=int, default=1, help="corners timed at once")
     args = parser.parse_args()
+    sys.stdout.reconfigure(line_buffering=True)
     os.makedirs(args.work, exist_ok=True)
 
     # Read every corner's model
+    libraries = corner_files(args.lib, "model")
+    parasitics = corner_files(args.spef, "parasitics")
     models = {}
-    for item in args.lib:
-        corner, _, path = item.partition("=")
+    for corner in CORNER_ORDER:
+        path = libraries[corner]
         models[corner] = (path,) + read_model(path)
         attributes = models[corner][1]
         print(f"views_liberty: {corner}: {path}: cell {attributes['cell']}, {len(models[corner][2])} pins, "
               f"{attributes['nom_voltage']} V, {attributes['nom_temperature']} C")
-    if sorted(models) != sorted(CORNER_ORDER):
-        fail(f"the models are for {sorted(models)}, not for {list(CORNER_ORDER)}")
+        if attributes["cell"] != models["ss"][1]["cell"]:
+            fail(f"the {corner} model is of {attributes['cell']}, the ss model of {models['ss'][1]['cell']}")
+        if attributes["library"] != f"{attributes['cell']}_{corner}":
+            fail(f"{path} holds the library {attributes['library']}, not the {corner} model")
+
+    # Check that each corner's parasitics are a whole file of the block
+    top = models["ss"][1]["cell"]
+    nets = {corner: count_nets(parasitics[corner], top) for corner in CORNER_ORDER}
+    for corner in CORNER_ORDER:
+        print(f"views_liberty: {corner}: {parasitics[corner]}: {nets[corner]} nets")
+    if len(set(nets.values())) != 1:
+        fail(f"the corners' parasitics hold different nets: {nets}")
 
     # Check that the corners are in order and hold the same arcs
     voltages = [float(models[corner][1]["nom_voltage"]) for corner in CORNER_ORDER]
@@ -235,7 +322,6 @@ def main():
     with open(plain_sdc, "w") as handle:
         handle.write("\n".join(line for line in model_lines if not line.startswith("set_timing_derate")) + "\n")
 
-    top = models["ss"][1]["cell"]
     ports = port_declarations(args.netlist)
     with open(wrapper, "w") as handle:
         handle.write(f"module views_top ({', '.join(name for _, _, name in ports)});\n")
@@ -243,71 +329,72 @@ def main():
             handle.write(f"  {direction} {width} {name};\n")
         handle.write(f"  {top} u_block ({', '.join(f'.{name}({name})' for _, _, name in ports)});\nendmodule\n")
 
-    flat_out = os.path.join(args.work, "flat_slack.txt")
-    model_out = os.path.join(args.work, "model_slack.txt")
-    run_side(args, "flat", {"CHECK_NETLIST": args.netlist, "CHECK_TOP": top, "CHECK_SDC": flat_sdc,
-                            "CHECK_SPEF": args.spef, "CHECK_OUT": flat_out}, os.path.join(args.work, "flat.log"))
-    run_side(args, "model", {"CHECK_NETLIST": wrapper, "CHECK_TOP": "views_top", "CHECK_SDC": model_sdc,
-                             "CHECK_LIBERTY": models["ss"][0], "CHECK_OUT": model_out},
-             os.path.join(args.work, "model.log"))
-    plain_out = os.path.join(args.work, "model_underated_slack.txt")
-    run_side(args, "model", {"CHECK_NETLIST": wrapper, "CHECK_TOP": "views_top", "CHECK_SDC": plain_sdc,
-                             "CHECK_LIBERTY": models["ss"][0], "CHECK_OUT": plain_out},
-             os.path.join(args.work, "model_underated.log"))
-    flat = read_slacks(flat_out)
-    model = read_slacks(model_out)
-    plain = read_slacks(plain_out)
-    if sorted(flat) != sorted(model):
-        fail(f"the model's ports differ from the block's: {sorted(set(flat) ^ set(model))[:5]}")
+    # Time the flat block with each corner's cells and parasitics, and the model of that
+    # corner, the corners side by side
+    def time_corner(corner):
+        print(f"views_liberty: {corner}: timing the flat block with the {corner} cells and {parasitics[corner]}")
+        outputs = {name: os.path.join(args.work, f"{corner}_{name}_slack.txt")
+                   for name in ("flat", "model", "model_underated")}
+        flat_log = os.path.join(args.work, f"{corner}_flat.log")
+        run_side(args, "flat", {"CHECK_NETLIST": args.netlist, "CHECK_TOP": top, "CHECK_SDC": flat_sdc,
+                                "CHECK_CORNER": corner, "CHECK_SPEF": parasitics[corner],
+                                "CHECK_OUT": outputs["flat"]}, flat_log)
+        for name, sdc in (("model", model_sdc), ("model_underated", plain_sdc)):
+            run_side(args, "model", {"CHECK_NETLIST": wrapper, "CHECK_TOP": "views_top", "CHECK_SDC": sdc,
+                                     "CHECK_CORNER": corner, "CHECK_LIBERTY": models[corner][0],
+                                     "CHECK_OUT": outputs[name]}, os.path.join(args.work, f"{corner}_{name}.log"))
+        match = re.search(r"^views_timing: \w+ flat: read .*, (\d+) drivers unannotated$", read_text(flat_log), re.M)
+        if not match:
+            fail(f"no count of unannotated drivers in {flat_log}")
+        return int(match.group(1)), {name: read_slacks(output) for name, output in outputs.items()}
 
-    # Compare each port's worst setup and hold slack
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        timed = dict(zip(CORNER_ORDER, pool.map(time_corner, CORNER_ORDER)))
+
     faults = []
-    compared = 0
-    unclocked = []
-    worst = {"optimistic": (0.0, ""), "pessimistic": (0.0, "")}
-    for port in sorted(flat):
-        direction = flat[port][0]
-        for index, check in ((1, "setup"), (2, "hold")):
-            block_slack, model_slack = flat[port][index], model[port][index]
-            if block_slack == "none" and model_slack == "none":
-                continue
-            if model_slack == "none" and direction == "input" and port not in delayed_inputs:
-                unclocked.append(port)
-                continue
-            if "none" in (block_slack, model_slack):
-                faults.append(f"{port} {check}: block {block_slack} ps, model {model_slack} ps")
-                continue
-            difference = float(model_slack) - float(block_slack)
-            compared += 1
-            side = "optimistic" if difference > 0 else "pessimistic"
-            if abs(difference) > abs(worst[side][0]):
-                worst[side] = (difference, f"{port} {check}")
-            if difference > OPTIMISTIC_PS or -difference > PESSIMISTIC_PS:
-                faults.append(f"{port} {check}: block {block_slack} ps, model {model_slack} ps, "
-                              f"{difference:+.2f} ps")
+    unannotated = {}
+    for corner in CORNER_ORDER:
+        unannotated[corner], slacks = timed[corner]
+        flat, model, plain = slacks["flat"], slacks["model"], slacks["model_underated"]
+        if sorted(flat) != sorted(model):
+            fail(f"the {corner} model's ports differ from the block's: {sorted(set(flat) ^ set(model))[:5]}")
 
-    # Report, without judging it, what the block's derates on the model change
-    shifts = [(float(plain[port][index]) - float(flat[port][index]), port, check)
-              for port in flat for index, check in ((1, "setup"), (2, "hold"))
-              if "none" not in (flat[port][index], plain.get(port, ("", "none", "none"))[index])]
-    if shifts:
-        shift, port, check = max(shifts)
-        print(f"views_liberty: ss: without the block's derates on it the model reads up to {shift:+.2f} ps "
-              f"({port} {check})")
+        # Compare each port's worst setup and hold slack
+        compared, worst, unclocked, corner_faults = compare(corner, flat, model, delayed_inputs)
+        if compared == 0:
+            fail(f"no port check of the {corner} model was compared")
 
-    print(f"views_liberty: ss: {compared} port checks compared against the flat block")
-    for side in ("optimistic", "pessimistic"):
-        difference, where = worst[side]
-        print(f"views_liberty: ss: most {side} model slack {difference:+.2f} ps ({where or 'none'})")
-    if unclocked:
-        print(f"views_liberty: not compared, asynchronous inputs with no input delay: {' '.join(sorted(set(unclocked)))}")
+        # Report, without judging it, what the block's derates change on the model
+        shifts = [(float(plain[port][index]) - float(flat[port][index]), port, check)
+                  for port in flat for index, check in ((1, "setup"), (2, "hold"))
+                  if "none" not in (flat[port][index], plain.get(port, ("", "none", "none"))[index])]
+        if shifts:
+            shift, port, check = max(shifts)
+            print(f"views_liberty: {corner}: without the block's derates on it the model reads up to {shift:+.2f} ps "
+                  f"({port} {check})")
+
+        print(f"views_liberty: {corner}: {compared} port checks compared against the flat block")
+        for side in ("optimistic", "pessimistic"):
+            difference, where = worst[side]
+            print(f"views_liberty: {corner}: most {side} model slack {difference:+.2f} ps ({where or 'none'})")
+        if unclocked:
+            print(f"views_liberty: {corner}: not compared, asynchronous inputs with no input delay: {' '.join(unclocked)}")
+        if corner_faults:
+            print(f"views_liberty: {corner}: {len(corner_faults)} port checks beyond +{OPTIMISTIC_PS} / "
+                  f"-{PESSIMISTIC_PS} ps")
+        faults += corner_faults
+
+    # Judge every corner
+    if len(set(unannotated.values())) != 1:
+        fail(f"the corners' parasitics leave different drivers unannotated: {unannotated}")
     if faults:
-        for fault in faults[:20]:
+        for fault in faults[:30]:
             print(f"views_liberty: {fault}")
-        fail(f"{len(faults)} port checks of the ss model differ from the flat block beyond "
-             f"+{OPTIMISTIC_PS} / -{PESSIMISTIC_PS} ps")
-    print(f"views_liberty: PASS: the ss model times every port within +{OPTIMISTIC_PS} / -{PESSIMISTIC_PS} ps "
-          f"of the flat block")
+        failed = [corner for corner in CORNER_ORDER if any(fault.startswith(f"{corner}:") for fault in faults)]
+        fail(f"{len(faults)} port checks of the {spoken(failed)} model{'s' if len(failed) > 1 else ''} "
+             f"differ from the flat block beyond +{OPTIMISTIC_PS} / -{PESSIMISTIC_PS} ps")
+    print(f"views_liberty: PASS: the {spoken(CORNER_ORDER)} models agreed with the flat block port by port, "
+          f"within +{OPTIMISTIC_PS} / -{PESSIMISTIC_PS} ps")
 
 
 if __name__ == "__main__":

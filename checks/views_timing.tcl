@@ -5,28 +5,40 @@ proc check_fail {message} {
   exit 1
 }
 
-foreach name {CHECK_SIDE CHECK_NETLIST CHECK_TOP CHECK_SDC CHECK_OUT} {
+foreach name {CHECK_SIDE CHECK_CORNER CHECK_NETLIST CHECK_TOP CHECK_SDC CHECK_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     check_fail "$name is not set"
   }
 }
 set side $::env(CHECK_SIDE)
+set corner $::env(CHECK_CORNER)
+set tag "$corner $side"
 foreach file [list $::env(CHECK_NETLIST) $::env(CHECK_SDC)] {
   if {![file readable $file]} {
     check_fail "cannot read $file"
   }
 }
 
-# Read the cells: the flat block takes the flow's slow corner, the model its own file
+# Read the cells: the flat block takes the flow's files of its corner, the model its own file
 if {$side eq "flat"} {
   # OpenSTA alone has no thread setting, which the flow's settings make
   if {[info commands set_thread_count] eq ""} {
     proc set_thread_count {count} {}
   }
   source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
-  foreach lib [corner_libraries ss] {
+
+  # Add the typical corner as the views add it, since no layout stage loads it
+  dict set corner_files tt [list TT 211120 220122 220123]
+  if {![dict exists $corner_files $corner]} {
+    check_fail "$corner is none of the corners [dict keys $corner_files]"
+  }
+  foreach lib [corner_libraries $corner] {
+    if {![file readable $lib]} {
+      check_fail "cannot read $lib"
+    }
     read_liberty $lib
   }
+  puts "views_timing: $tag: read the cells, [llength [corner_libraries $corner]] files"
 } elseif {$side eq "model"} {
   if {![file readable $::env(CHECK_LIBERTY)]} {
     check_fail "cannot read $::env(CHECK_LIBERTY)"
@@ -37,14 +49,34 @@ if {$side eq "flat"} {
 }
 read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_TOP)
-puts "views_timing: $side: linked $::env(CHECK_TOP) from $::env(CHECK_NETLIST)"
+puts "views_timing: $tag: linked $::env(CHECK_TOP) from $::env(CHECK_NETLIST)"
 
+# Read the corner's parasitics: any warning is a name that the netlist lacks or an unread line
 if {$side eq "flat"} {
-  if {![file readable $::env(CHECK_SPEF)]} {
-    check_fail "cannot read $::env(CHECK_SPEF)"
+  set spef $::env(CHECK_SPEF)
+  if {![file readable $spef]} {
+    check_fail "cannot read $spef"
   }
-  read_spef $::env(CHECK_SPEF)
-  puts "views_timing: flat: read $::env(CHECK_SPEF)"
+  sta::redirect_string_begin
+  set status [catch {read_spef $spef} result]
+  set messages [sta::redirect_string_end]
+  if {$status} {
+    check_fail "$spef stops with: $result"
+  }
+  foreach line [split $messages "\n"] {
+    if {[regexp {Warning|Error} $line]} {
+      check_fail "$spef: $line"
+    }
+  }
+
+  # Count the drivers left without parasitics, which the report lists one a line
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set report [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+    check_fail "no count of unannotated drivers in the annotation report of $spef"
+  }
+  puts "views_timing: $tag: read $spef, $unannotated drivers unannotated"
 }
 
 # Fail on a constraint that names nothing
@@ -80,4 +112,4 @@ foreach object [get_ports *] {
   incr ports
 }
 close $out
-puts "views_timing: $side: $ports ports timed"
+puts "views_timing: $tag: $ports ports timed"

@@ -60,19 +60,21 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_WORK)/inputs.sha
 
 # Read-back checks
 VIEW_CHECK_DIR = $(VIEWS_WORK)/checks
-LIBERTY_CHECK = $(PYTHON) checks/views_liberty.py --sta '$(STA)' --work $(VIEW_CHECK_DIR)/liberty
+LIBERTY_CHECK = $(PYTHON) checks/views_liberty.py --sta '$(STA)' --jobs $(THREADS) --work $(VIEW_CHECK_DIR)/liberty
 LAYOUT_CHECK = $(KLAYOUT_PYTHON) checks/views_layout.py --def $(FINAL_DEF) --bumps $(VIEW_BUMPS)
 SDC_CHECK = env CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(STA) checks/views_sdc.tcl
 NETLIST_CHECK = env CHECK_DEF=$(FINAL_DEF) $(OPENROAD) checks/views_netlist.tcl
 SPEF_CHECK = env CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(STA) checks/views_spef.tcl
 
 check-views: check-view-liberty check-view-layout check-view-sdc check-view-netlist check-view-spef
-	@echo "views: every view read back and agreed with the routed block"
+	@echo "views: every view read back, and the ss, tt and ff models agreed with the flat routed block port by port"
 
+# Each corner's model against the flat block timed with that corner's cells and parasitics
+VIEW_PARASITICS = $(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 check-view-liberty: $(VIEW_FILES)
 	$(LIBERTY_CHECK) --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc \
 	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-	  --spef $(VIEWS_DIR)/$(DESIGN)_ss.spef 2>&1 | tee $(VIEWS_WORK)/check_liberty.log
+	  $(VIEW_PARASITICS) 2>&1 | tee $(VIEWS_WORK)/check_liberty.log
 
 check-view-layout: $(VIEW_FILES)
 	cmp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
@@ -104,17 +106,22 @@ fault-views: fault-view-liberty fault-view-layout fault-view-gds fault-view-sdc-
 	@echo "views_liberty, views_layout, views_sdc, views_netlist and views_spef failed on their bad inputs, as they must"
 
 .PHONY: fault-view-liberty fault-view-layout fault-view-gds fault-view-sdc-file fault-view-sdc-object fault-view-netlist fault-view-spef
-LIBERTY_FAULT = $(PYTHON) checks/views_liberty.py --sta '$(STA)' --netlist $(VIEWS_DIR)/$(DESIGN).v \
-  --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc --spef $(VIEWS_DIR)/$(DESIGN)_ss.spef \
-  --lib tt=$(VIEWS_DIR)/$(DESIGN)_tt.lib --lib ff=$(VIEWS_DIR)/$(DESIGN)_ff.lib
+# The Liberty check on a bad input, with the handed models and parasitics of every
+# corner but the one named in models_but or parasitics_but
+LIBERTY_FAULT = $(PYTHON) checks/views_liberty.py --sta '$(STA)' --jobs $(THREADS) --netlist $(VIEWS_DIR)/$(DESIGN).v \
+  --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc
+models_but = $(foreach corner,$(filter-out $(1),$(VIEW_CORNERS)),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+parasitics_but = $(foreach corner,$(filter-out $(1),$(VIEW_CORNERS)),--spef $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 
 fault-view-liberty: $(VIEW_FILES)
 	$(call edited,$(VIEW_CASES)/liberty_no_hold.sed,$(VIEWS_DIR)/$(DESIGN)_ss.lib,$(CHECK_FAULTS)/liberty_no_hold.lib)
 	$(call expect_failure,views_liberty_arcs,$(VIEW_CASES)/liberty_no_hold.sed,\
-	  $(LIBERTY_FAULT) --work $(CHECK_FAULTS)/liberty_no_hold --lib ss=$(CHECK_FAULTS)/liberty_no_hold.lib)
+	  $(LIBERTY_FAULT) $(VIEW_PARASITICS) $(call models_but,ss) --work $(CHECK_FAULTS)/liberty_no_hold \
+	  --lib ss=$(CHECK_FAULTS)/liberty_no_hold.lib)
 	$(call edited,$(VIEW_CASES)/liberty_values_shifted.sed,$(VIEWS_DIR)/$(DESIGN)_ss.lib,$(CHECK_FAULTS)/liberty_values_shifted.lib)
 	$(call expect_failure,views_liberty_timing,$(VIEW_CASES)/liberty_values_shifted.sed,\
-	  $(LIBERTY_FAULT) --work $(CHECK_FAULTS)/liberty_values_shifted --lib ss=$(CHECK_FAULTS)/liberty_values_shifted.lib)
+	  $(LIBERTY_FAULT) $(VIEW_PARASITICS) $(call models_but,ss) --work $(CHECK_FAULTS)/liberty_values_shifted \
+	  --lib ss=$(CHECK_FAULTS)/liberty_values_shifted.lib)
 
 fault-view-layout: $(VIEW_FILES)
 	$(call edited,$(VIEW_CASES)/lef_pin_moved.sed,$(VIEWS_DIR)/$(DESIGN).lef,$(CHECK_FAULTS)/lef_pin_moved.lef)
