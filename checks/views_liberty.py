@@ -199,6 +199,11 @@ def compare(corner, flat, model, delayed_inputs):
     return compared, worst, sorted(set(unclocked)), faults
 
 
+def counted(number, noun):
+    """Return the number with its noun, in the plural unless it is one."""
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
 def spoken(names):
     """Join names as a sentence does: ss, tt and ff."""
     names = list(names)
@@ -380,7 +385,7 @@ def main():
         if unclocked:
             print(f"views_liberty: {corner}: not compared, asynchronous inputs with no input delay: {' '.join(unclocked)}")
         if corner_faults:
-            print(f"views_liberty: {corner}: {len(corner_faults)} port checks beyond +{OPTIMISTIC_PS} / "
+            print(f"views_liberty: {corner}: {counted(len(corner_faults), 'port check')} beyond +{OPTIMISTIC_PS} / "
                   f"-{PESSIMISTIC_PS} ps")
         faults += corner_faults
 
@@ -391,8 +396,9 @@ def main():
         for fault in faults[:30]:
             print(f"views_liberty: {fault}")
         failed = [corner for corner in CORNER_ORDER if any(fault.startswith(f"{corner}:") for fault in faults)]
-        fail(f"{len(faults)} port checks of the {spoken(failed)} model{'s' if len(failed) > 1 else ''} "
-             f"differ from the flat block beyond +{OPTIMISTIC_PS} / -{PESSIMISTIC_PS} ps")
+        verb = "differs" if len(faults) == 1 else "differ"
+        fail(f"{counted(len(faults), 'port check')} of the {spoken(failed)} model{'s' if len(failed) > 1 else ''} "
+             f"{verb} from the flat block beyond +{OPTIMISTIC_PS} / -{PESSIMISTIC_PS} ps")
     print(f"views_liberty: PASS: the {spoken(CORNER_ORDER)} models agreed with the flat block port by port, "
           f"within +{OPTIMISTIC_PS} / -{PESSIMISTIC_PS} ps")
 

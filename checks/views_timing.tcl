@@ -69,7 +69,7 @@ if {$side eq "flat"} {
     }
   }
 
-  # Count the drivers left without parasitics, which the report lists one a line
+  # Count the drivers left without parasitics
   sta::redirect_string_begin
   report_parasitic_annotation
   set report [sta::redirect_string_end]

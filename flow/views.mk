@@ -122,6 +122,25 @@ fault-view-liberty: $(VIEW_FILES)
 	$(call expect_failure,views_liberty_timing,$(VIEW_CASES)/liberty_values_shifted.sed,\
 	  $(LIBERTY_FAULT) $(VIEW_PARASITICS) $(call models_but,ss) --work $(CHECK_FAULTS)/liberty_values_shifted \
 	  --lib ss=$(CHECK_FAULTS)/liberty_values_shifted.lib)
+	$(call edited,$(VIEW_CASES)/liberty_typical_outputs_early.sed,$(VIEWS_DIR)/$(DESIGN)_tt.lib,$(CHECK_FAULTS)/liberty_tt.lib)
+	$(call expect_failure,views_liberty_typical,$(VIEW_CASES)/liberty_typical_outputs_early.sed,\
+	  $(LIBERTY_FAULT) $(VIEW_PARASITICS) $(call models_but,tt) --work $(CHECK_FAULTS)/liberty_typical_outputs_early \
+	  --lib tt=$(CHECK_FAULTS)/liberty_tt.lib)
+	$(call edited,$(VIEW_CASES)/liberty_fast_valid_late.sed,$(VIEWS_DIR)/$(DESIGN)_ff.lib,$(CHECK_FAULTS)/liberty_ff_valid.lib)
+	$(call expect_failure,views_liberty_fast_output,$(VIEW_CASES)/liberty_fast_valid_late.sed,\
+	  $(LIBERTY_FAULT) $(VIEW_PARASITICS) $(call models_but,ff) --work $(CHECK_FAULTS)/liberty_fast_valid_late \
+	  --lib ff=$(CHECK_FAULTS)/liberty_ff_valid.lib)
+	$(call edited,$(VIEW_CASES)/liberty_fast_frame_hold.sed,$(VIEWS_DIR)/$(DESIGN)_ff.lib,$(CHECK_FAULTS)/liberty_ff_frame.lib)
+	$(call expect_failure,views_liberty_fast_input,$(VIEW_CASES)/liberty_fast_frame_hold.sed,\
+	  $(LIBERTY_FAULT) $(VIEW_PARASITICS) $(call models_but,ff) --work $(CHECK_FAULTS)/liberty_fast_frame_hold \
+	  --lib ff=$(CHECK_FAULTS)/liberty_ff_frame.lib)
+	$(call expect_failure,views_liberty_parasitics_missing,$(VIEW_CASES)/liberty_fast_parasitics_missing.txt,\
+	  $(LIBERTY_FAULT) $(call models_but,none) $(call parasitics_but,ff) \
+	  --work $(CHECK_FAULTS)/liberty_fast_parasitics_missing)
+	$(call edited,$(VIEW_CASES)/liberty_fast_parasitics_cut.sed,$(VIEWS_DIR)/$(DESIGN)_ff.spef,$(CHECK_FAULTS)/liberty_ff.spef)
+	$(call expect_failure,views_liberty_parasitics_cut,$(VIEW_CASES)/liberty_fast_parasitics_cut.sed,\
+	  $(LIBERTY_FAULT) $(call models_but,none) $(call parasitics_but,ff) \
+	  --work $(CHECK_FAULTS)/liberty_fast_parasitics_cut --spef ff=$(CHECK_FAULTS)/liberty_ff.spef)
 
 fault-view-layout: $(VIEW_FILES)
 	$(call edited,$(VIEW_CASES)/lef_pin_moved.sed,$(VIEWS_DIR)/$(DESIGN).lef,$(CHECK_FAULTS)/lef_pin_moved.lef)
