@@ -2478,8 +2478,9 @@ You can run config_timing alone, but the sign-off does not.
        reset on each lane, ``rst_otn_n`` at every pointer value of lane 0,
        and ``rst_cfg_n`` twelve times just after a pulse
      - Relock at the confirming hyperframe, blocks lost only within the
-       disturbance bound, the answer to each access, register read-back after
-       each reset
+       disturbance bound, the restart after each ``rst_otn_n`` with the
+       oldest block that the lane held at its depth at the first pulse, the
+       answer to each access, register read-back after each reset
    * - reset_all
      - All six resets together, three times, from random points in the
        traffic
@@ -2524,9 +2525,11 @@ You can run config_timing alone, but the sign-off does not.
        read back above 32,768
    * - otn_release
      - All lanes on one clk_rx phase and one bit offset, and ``rst_otn_n``
-       released in each of the four clk_rx cycles of a block
-     - Every lane restarts after its refill with the same block, so that
-       every write end starts at the same edge
+       released in each of the four clk_rx cycles of a block, about 300 ns
+       before a frame pulse
+     - Every lane restarts after its refill with the same block, the first
+       one written after the release, so that every write end starts at the
+       same edge
    * - config_timing
      - Eight HF_LENGTH writes per lane (32 and 48 words in turn), each while
        the lane hunts on a line without K28.5, the write of trial k taken

@@ -62,6 +62,9 @@
     end else begin
       otn_reset_rise_cycle = otn_cycle;
       otn_reset_rise_time = $realtime;
+      for (int lane = 0; lane < 4; lane++) begin
+        released_block[lane] = block_index[lane];
+      end
       prepulse_tag = 0;
       otn_config_resend();
     end
@@ -342,6 +345,7 @@
       frame_clients[lane][fr(frame_count)] = 0;
       frame_synced[lane][fr(frame_count)] = 1'b0;
       frame_disturbed_bench[lane][fr(frame_count)] = 1'b0;
+      frame_full[lane][fr(frame_count)] = full_marking[lane];
       frame_content_read[lane][fr(frame_count)] = 1'b0;
       frame_content_bench_valid[lane][fr(frame_count)] = 1'b0;
       frame_latency_min[lane][fr(frame_count)] = 1.0e9;
@@ -407,6 +411,7 @@
     disturb_first_expected[lane] = -1;
     disturb_max_gap[lane] = 0;
     disturb_latest_first[lane] = -1;
+    restart_at_depth[lane] = 1'b0;
   endfunction
 
   static function automatic void disturb_end(input int lane, input longint first_expected, input longint max_gap);
@@ -414,6 +419,7 @@
     disturb_first_expected[lane] = first_expected;
     disturb_max_gap[lane] = max_gap;
     disturb_latest_first[lane] = -1;
+    restart_at_depth[lane] = 1'b0;
   endfunction
 
   static function automatic void lane_sync(input int lane, input longint frame);
@@ -444,6 +450,10 @@
     logic [79:0] symbols;
     real latency;
     longint gap;
+    longint held;
+    longint low_held;
+    longint first_pulse;
+    int depth;
     int slot;
     if (!untranscode(block, symbols) || symbols != expected_symbols[lane][index % BLOCK_RING]) begin
       fail($sformatf("lane %0d block %0d decodes to symbols %h, sent %h", lane, index, symbols,
@@ -493,6 +503,25 @@
             count_lost[lane] += index - disturb_latest_first[lane];
             fail_kind("loss after otn reset", $sformatf("lane %0d restarts at block %0d, but every block from %0d on was sent after the reset ended",
                            lane, index, disturb_latest_first[lane]));
+          end
+          // After an otn reset the lane holds its content at the depth until its first pulse, or refills to it
+          // after that pulse when the pulse comes early, and starts with the oldest block held. At that pulse the
+          // content is the depth, or one block more for a cycle, and the receive front holds one or two blocks
+          // that the bench has already sent.
+          if (restart_at_depth[lane]) begin
+            first_pulse = frame;
+            while (first_pulse > 0 && frame_pulse_cycle[fr(first_pulse - 1)] > otn_reset_rise_cycle + 4) begin
+              first_pulse--;
+            end
+            held = frame_blocks_sent[lane][fr(first_pulse)] - index;
+            depth = effective_depth(frame_depth_cfg[lane][fr(first_pulse)]);
+            low_held = frame_blocks_sent[lane][fr(first_pulse)] - released_block[lane] - 5;
+            low_held = low_held < depth + 1 ? low_held : depth + 1;
+            if (held < low_held || held > depth + 4) begin
+              count_lost[lane] += held < low_held ? low_held - held : 0;
+              fail_kind("restart after otn reset", $sformatf("lane %0d restarts at block %0d after an otn reset, %0d blocks before the newest at its first pulse, expected %0d to %0d at depth %0d",
+                                                             lane, index, held, low_held, depth + 4, depth));
+            end
           end
           if (gap > disturb_max_gap[lane]) begin
             count_lost[lane] += gap - disturb_max_gap[lane];
@@ -689,6 +718,18 @@
     return (65 * (frame_rx_cycles[lane][fr(last)] - frame_rx_cycles[lane][fr(first)])) / 4;
   endfunction
 
+  // Whether a lane frame measured the client by its length, its slot count and its FIFO: 0 when it did, 1 when it
+  // did not, and 2 when the bench cannot tell
+  static function automatic int frame_measured(input int lane, input longint frame);
+    int slots;
+    slots = frame_slots_cfg[lane][fr(frame)] > 0 ? frame_slots_cfg[lane][fr(frame)] : 1;
+    if (frame_slots_got[lane][fr(frame)] != slots || frame_pulse_cycle[fr(frame + 1)] - frame_pulse_cycle[fr(frame)] < 33 ||
+        frame_full[lane][fr(frame)] == FULL_SURE) begin
+      return 1;
+    end
+    return frame_full[lane][fr(frame)] == FULL_MAYBE ? 2 : 0;
+  endfunction
+
   // Check a count word and the control law that produced its Cm
   static function automatic void count_word_check(input int lane, input logic [95:0] word, input longint frame);
     int cm;
@@ -710,6 +751,11 @@
     int low_summed;
     int high_summed;
     string form_name;
+    int slots_both;
+    int drain;
+    int full;
+    int last_measured;
+    int earlier_measured;
     cm = int'(word[95:82]);
     residue = int'(word[73:64]);
     if (word != count_word(cm, residue)) begin
@@ -740,13 +786,22 @@
     frame_count_seen[lane][fr(frame)] = 1'b1;
     count_count_words[lane]++;
 
-    // Step bound against the last frame
+    // Bounds against the last frame and the nominal count
     f1 = frame - 1;
     f2 = frame - 2;
     if (frame_synced[lane][fr(f1)] && frame_count_seen[lane][fr(f1)]) begin
       previous_cm = frame_cm[lane][fr(f1)];
+      depth = frame_depth_cfg[lane][fr(f1)];
+      cm_nominal = frame_cm_nominal_cfg[lane][fr(f1)];
+      slots_both = frame_slots_cfg[lane][fr(f1)] < slots ? frame_slots_cfg[lane][fr(f1)] : slots;
       if (!(cm >= previous_cm - 64 && cm <= previous_cm + 64) && !(cm == slots - 1 && previous_cm - 64 > slots - 1)) begin
         fail($sformatf("lane %0d frame %0d Cm %0d steps more than 64 from %0d", lane, frame, cm, previous_cm));
+      end
+      if (frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)] >= 33 &&
+          (cm < cm_bounded(0, previous_cm, cm_nominal, slots_both) || cm > cm_drain(previous_cm, cm_nominal, slots_both))) begin
+        fail($sformatf("lane %0d frame %0d Cm %0d outside %0d..%0d, within 64 of the nominal %0d and of the last Cm %0d and below P",
+                       lane, frame, cm, cm_bounded(0, previous_cm, cm_nominal, slots_both),
+                       cm_drain(previous_cm, cm_nominal, slots_both), cm_nominal, previous_cm));
       end
 
       // A pulse closer than 33 cycles keeps Cm and R
@@ -758,18 +813,21 @@
         close_pulse_checks++;
       end
 
+      // A pulse that ends a frame with a full FIFO applies the drain count
+      drain = cm_drain(previous_cm, cm_nominal, slots_both);
+      full = frame_full[lane][fr(f1)];
+
       // A disturbed frame two frames back, or the part-frame before the first pulse after an otn reset, fixes Cm
       // to the nominal count that the pulse between them applied. Replacement blocks in three or more blocks mean
       // at least two data words, and the later one was decided in REFILL.
-      depth = frame_depth_cfg[lane][fr(f1)];
-      cm_nominal = frame_cm_nominal_cfg[lane][fr(f1)];
       if (((frame_synced[lane][fr(f2)] && frame_replacements[lane][fr(f2)] >= 3) ||
            (sync_first_pulse[lane] && frames_since_sync[lane] == 2)) &&
           frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)] > 60) begin
-        low = cm_law(0, 0, previous_cm, depth, cm_nominal, slots, 1'b1);
-        if (cm != low) begin
-          fail($sformatf("lane %0d frame %0d Cm %0d after a disturbed frame, expected %0d (nominal %0d from %0d)",
-                         lane, frame, cm, low, cm_nominal, previous_cm));
+        low = full == FULL_SURE ? drain : cm_law(0, 0, previous_cm, depth, cm_nominal, slots_both, 1'b1);
+        high = full == FULL_NONE ? low : drain;
+        if (cm != low && cm != high) begin
+          fail($sformatf("lane %0d frame %0d Cm %0d after a disturbed frame, expected %0d (nominal %0d from %0d) or %0d",
+                         lane, frame, cm, low, cm_nominal, previous_cm, high));
         end
         count_law_checks[lane]++;
       end
@@ -781,28 +839,54 @@
         arrivals = arrivals_between(lane, f1 - 1, f1);
         window = arrivals_between(lane, f1 - 4, f1);
 
-        // Pick the lane's form of W. A replacement block that ends in frame k was decided in refill in frame k or
-        // k - 1, so clean frames f1 - 4 to f1 mean four clean frames before pulse f1, and a replacement in
-        // frame f1 - 3 or f1 - 2 means fewer. Anything else allows either form.
-        if (frames_clean(lane, f1 - 4, f1)) begin
+        // Pick the lane's form of W. A frame with a slot count other than P, shorter than 33 cycles or with a full
+        // FIFO measures nothing, and after it W is the nominal count's arrivals. A replacement block that ends in
+        // frame k was decided in refill in frame k or k - 1, so clean frames f1 - 4 to f1 mean four clean frames
+        // before pulse f1, and a replacement in frame f1 - 3 or f1 - 2 means fewer. Anything else allows either
+        // form.
+        last_measured = frame_measured(lane, f1 - 1);
+        earlier_measured = 0;
+        for (longint f = f1 - 4; f <= f1 - 2; f++) begin
+          if (frame_measured(lane, f) > earlier_measured) begin
+            earlier_measured = frame_measured(lane, f);
+          end
+        end
+        if (last_measured == 1) begin
+          form = 3;
+          low = cm_law(content, 384 * longint'(cm_nominal), previous_cm, depth, cm_nominal, slots_both, 1'b0);
+          high = low;
+        end else if (frames_clean(lane, f1 - 4, f1) && last_measured == 0 && earlier_measured == 0) begin
           form = 0;
-          low = cm_law(content, window - 40, previous_cm, depth, cm_nominal, slots, 1'b0);
-          high = cm_law(content, window + 40, previous_cm, depth, cm_nominal, slots, 1'b0);
+          low = cm_law(content, window - 40, previous_cm, depth, cm_nominal, slots_both, 1'b0);
+          high = cm_law(content, window + 40, previous_cm, depth, cm_nominal, slots_both, 1'b0);
         end else begin
-          form = 2;
+          form = earlier_measured == 1 ? 1 : 2;
           for (longint f = f1 - 3; f <= f1 - 2; f++) begin
             if (f >= 0 && frame_synced[lane][fr(f)] && frame_replacements[lane][fr(f)] != 0) begin
               form = 1;
             end
           end
-          low = cm_law(content, 4 * (arrivals - 40), previous_cm, depth, cm_nominal, slots, 1'b0);
-          high = cm_law(content, 4 * (arrivals + 40), previous_cm, depth, cm_nominal, slots, 1'b0);
+          low = cm_law(content, 4 * (arrivals - 40), previous_cm, depth, cm_nominal, slots_both, 1'b0);
+          high = cm_law(content, 4 * (arrivals + 40), previous_cm, depth, cm_nominal, slots_both, 1'b0);
           if (form == 2) begin
-            low_summed = cm_law(content, window - 40, previous_cm, depth, cm_nominal, slots, 1'b0);
-            high_summed = cm_law(content, window + 40, previous_cm, depth, cm_nominal, slots, 1'b0);
+            low_summed = cm_law(content, window - 40, previous_cm, depth, cm_nominal, slots_both, 1'b0);
+            high_summed = cm_law(content, window + 40, previous_cm, depth, cm_nominal, slots_both, 1'b0);
             low = low_summed < low ? low_summed : low;
             high = high_summed > high ? high_summed : high;
           end
+          if (last_measured == 2) begin
+            form = 2;
+            low_summed = cm_law(content, 384 * longint'(cm_nominal), previous_cm, depth, cm_nominal, slots_both, 1'b0);
+            low = low_summed < low ? low_summed : low;
+            high = low_summed > high ? low_summed : high;
+          end
+        end
+        if (full == FULL_SURE) begin
+          low = drain;
+          high = drain;
+        end else if (full == FULL_MAYBE) begin
+          low = drain < low ? drain : low;
+          high = drain > high ? drain : high;
         end
         if (cm < low || cm > high) begin
           form_name = "summed";
@@ -810,6 +894,11 @@
             form_name = "of the last frame";
           end else if (form == 2) begin
             form_name = "of either form";
+          end else if (form == 3) begin
+            form_name = "of the nominal count";
+          end
+          if (full != FULL_NONE) begin
+            form_name = {form_name, " or the drain count"};
           end
           fail($sformatf("lane %0d frame %0d Cm %0d outside the law's %0d..%0d with W %s (S %0d, W about %0d, A about %0d, Cm %0d, depth %0d)",
                          lane, frame, cm, low, high, form_name, content, window, arrivals, previous_cm, depth));
@@ -1248,8 +1337,8 @@
       $display("lane %0d: %0d count words, %0d data words, %0d stuff words, %0d law checks, %0d residue checks",
                lane, count_count_words[lane], count_data_words[lane], count_stuff_words[lane],
                count_law_checks[lane], count_residue_checks[lane]);
-      $display("lane %0d: law checks with W summed %0d, of the last frame %0d, of either form %0d", lane,
-               count_law_forms[lane][0], count_law_forms[lane][1], count_law_forms[lane][2]);
+      $display("lane %0d: law checks with W summed %0d, of the last frame %0d, of either form %0d, of the nominal count %0d",
+               lane, count_law_forms[lane][0], count_law_forms[lane][1], count_law_forms[lane][2], count_law_forms[lane][3]);
       if (count_clients[lane] < minimum_clients) begin
         fail($sformatf("lane %0d delivered %0d client blocks, the run needs at least %0d", lane, count_clients[lane],
                        minimum_clients));

@@ -191,6 +191,21 @@
     return target < 0 ? 0 : target;
   endfunction
 
+  // Keep a count within 64 words of the nominal count and of the active Cm, then within P - 1. Where the two
+  // ranges miss each other the step bound wins.
+  static function automatic int cm_bounded(input longint target, input int cm_active, input int cm_nominal,
+                                           input int slots);
+    longint bounded;
+    bounded = target;
+    if (bounded < longint'(cm_nominal) - 64) begin
+      bounded = longint'(cm_nominal) - 64;
+    end else if (bounded > longint'(cm_nominal) + 64) begin
+      bounded = longint'(cm_nominal) + 64;
+    end
+    bounded = clamp_int(int'(bounded), cm_active - 64, cm_active + 64);
+    return clamp_int(int'(bounded), 0, slots > 1 ? slots - 1 : 0);
+  endfunction
+
   // Next Cm from S(i), W, the active Cm and the depth
   static function automatic int cm_law(input longint content, input longint window, input int cm_active,
                                 input int depth, input int cm_nominal, input int slots, input logic disturbed);
@@ -200,6 +215,10 @@
     end else begin
       target = cm_target(content, window, cm_active, depth);
     end
-    target = clamp_int(int'(target), cm_active - 64, cm_active + 64);
-    return clamp_int(int'(target), 0, slots > 1 ? slots - 1 : 0);
+    return cm_bounded(target, cm_active, cm_nominal, slots);
+  endfunction
+
+  // The count that a pulse applies after a frame with a full FIFO, the highest that the bounds allow
+  static function automatic int cm_drain(input int cm_active, input int cm_nominal, input int slots);
+    return cm_bounded(longint'(cm_nominal) + 64, cm_active, cm_nominal, slots);
   endfunction

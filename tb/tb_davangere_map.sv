@@ -281,6 +281,13 @@ module tb_davangere_map;
   real    frame_latency_max [4][FRAME_RING];
   real    frame_latency_sum [4][FRAME_RING];
 
+  // Whether a lane's FIFO was full in a frame, as the run that stops the grants knows it
+  localparam int FULL_NONE = 0;
+  localparam int FULL_SURE = 1;
+  localparam int FULL_MAYBE = 2;
+  int     frame_full [4][FRAME_RING];
+  int     full_marking [4];
+
   // Expected slot mismatch events per lane, as the lanes must count them
   longint mismatch_expected [4];
   bit     mismatch_compare [4];
@@ -318,7 +325,7 @@ module tb_davangere_map;
   longint count_stuff_words [4];
   longint count_data_words [4];
   longint count_law_checks [4];
-  longint count_law_forms [4][3];
+  longint count_law_forms [4][4];
   longint count_residue_checks [4];
   longint error_symbols_delivered;
   longint close_pulse_checks;
@@ -326,6 +333,8 @@ module tb_davangere_map;
   bit     sync_first_pulse [4];
   int     first_pulse_alignments [4];
   longint disturb_latest_first [4];
+  bit     restart_at_depth [4];
+  longint released_block [4];
 
   // Register port: host driver and protocol monitor
   bit cfg_busy;
@@ -618,6 +627,7 @@ module tb_davangere_map;
         frame_content_read[lane][f] = 1'b0;
         frame_content_bench_valid[lane][f] = 1'b0;
         frame_disturbed_bench[lane][f] = 1'b0;
+        frame_full[lane][f] = FULL_NONE;
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
@@ -680,6 +690,7 @@ module tb_davangere_map;
       disturb_first_expected[lane] = -1;
       disturb_max_gap[lane] = 0;
       disturb_latest_first[lane] = -1;
+      restart_at_depth[lane] = 1'b0;
       frames_since_sync[lane] = 0;
       sync_first_pulse[lane] = 1'b0;
       first_pulse_alignments[lane] = 0;
@@ -698,9 +709,10 @@ module tb_davangere_map;
       count_stuff_words[lane] = 0;
       count_data_words[lane] = 0;
       count_law_checks[lane] = 0;
-      count_law_forms[lane] = '{0, 0, 0};
+      count_law_forms[lane] = '{0, 0, 0, 0};
       count_residue_checks[lane] = 0;
       mismatch_expected[lane] = 0;
+      full_marking[lane] = FULL_NONE;
       mismatch_compare[lane] = 1'b0;
       bundle_time[lane].delete();
       bundle_sure[lane].delete();

@@ -24,7 +24,8 @@
       return;
     end
     for (longint f = f1 - 6; f <= frame; f++) begin
-      if (!frame_count_seen[lane][fr(f)] || frame_depth_cfg[lane][fr(f)] != frame_depth_cfg[lane][fr(frame)] ||
+      if (!frame_count_seen[lane][fr(f)] || frame_full[lane][fr(f)] != FULL_NONE ||
+          frame_depth_cfg[lane][fr(f)] != frame_depth_cfg[lane][fr(frame)] ||
           frame_slots_cfg[lane][fr(f)] != frame_slots_cfg[lane][fr(frame)] ||
           frame_cm_nominal_cfg[lane][fr(f)] != frame_cm_nominal_cfg[lane][fr(frame)]) begin
         return;

@@ -133,6 +133,7 @@
     longint f;
     int slots;
     int cm_last;
+    int nominal;
     longint target;
     if (!frame_content_read[lane][fr(pulse)]) begin
       return 3;
@@ -142,7 +143,7 @@
     end
     for (f = pulse - 6; f < pulse; f++) begin
       if (frame_depth_cfg[lane][fr(f)] != frame_depth_cfg[lane][fr(pulse)] ||
-          frame_slots_cfg[lane][fr(f)] != frame_slots_cfg[lane][fr(pulse)]) begin
+          frame_slots_cfg[lane][fr(f)] != frame_slots_cfg[lane][fr(pulse)] || frame_measured(lane, f) != 0) begin
         return 1;
       end
     end
@@ -150,10 +151,13 @@
       return 1;
     end
 
-    // Leave out a Cm one step from the last, or at P - 1 where the bench's estimate of the target reaches past it
+    // Leave out a Cm one step from the last or from the nominal count, or at P - 1 where the bench's estimate of
+    // the target reaches past it
     slots = frame_slots_cfg[lane][fr(pulse)];
     cm_last = frame_cm[lane][fr(pulse - 2)];
-    if (frame_cm[lane][fr(pulse - 1)] >= cm_last + 64 || frame_cm[lane][fr(pulse - 1)] <= cm_last - 64) begin
+    nominal = frame_cm_nominal_cfg[lane][fr(pulse - 2)];
+    if (frame_cm[lane][fr(pulse - 1)] >= cm_last + 64 || frame_cm[lane][fr(pulse - 1)] <= cm_last - 64 ||
+        frame_cm[lane][fr(pulse - 1)] >= nominal + 64 || frame_cm[lane][fr(pulse - 1)] <= nominal - 64) begin
       return 2;
     end
     if (frame_cm[lane][fr(pulse - 1)] == slots - 1) begin
@@ -826,7 +830,7 @@
           for (int l = 0; l < 4; l++) begin
             demap_sync_after_cycle[l] = otn_cycle + 20;
             disturb_end(l, -1, NEVER);
-            disturb_latest_first[l] = block_index[l] + 5;
+            restart_at_depth[l] = 1'b1;
           end
         end
       join
@@ -1825,7 +1829,9 @@
   // rst_otn_n released in each clk_rx cycle of a block, with the four lanes on one clock phase and one bit offset.
   // The lanes then see the same release edge, because no synchronizer goes metastable in simulation, and each
   // writes the same first block after it. A write end that starts one edge late loses that block when one
-  // arrives in the first cycle after its release.
+  // arrives in the first cycle after its release. The release comes about 300 ns before a frame pulse, so that
+  // the content is still below the depth at the pulse and no block is dropped to hold it there. The lane then
+  // refills from that pulse and sends the first block written after the release.
   static task automatic test_otn_release();
     longint released [4];
     longint first [4];
@@ -1882,7 +1888,7 @@
     latest = -NEVER;
     for (int position = 0; position < 4; position++) begin
       @(frame_pulse_event);
-      #(120.0);
+      #(real'(odu_frame_length) * otn_period - RESET_MIN_NS - 320.0);
       for (int l = 0; l < 4; l++) begin
         disturb_begin(l);
       end
@@ -1901,6 +1907,7 @@
         demap_sync_after_cycle[l] = otn_cycle + 20;
         disturb_end(l, -1, NEVER);
         disturb_latest_first[l] = block_index[l] + 5;
+        restart_at_depth[l] = 1'b1;
       end
       for (int l = 0; l < 4; l++) begin
         wait_restart(l, 8000.0);
