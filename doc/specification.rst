@@ -2451,8 +2451,9 @@ checked against the reference model's vector files at the start of every run.
 
 You choose a run with ``+test=NAME``. A run passes when it ends with ``BENCH
 PASS``. The sign-off runs the twelve runs of the design description, which is
-as many as it allows, so the errors run ends with the trials of config_timing.
-You can run config_timing alone, but the sign-off does not.
+as many as it allows, so the errors run ends with the trials of config_timing
+and then with rx_reset_comma. You can run those two alone, but the sign-off
+does not.
 
 .. list-table::
    :header-rows: 1
@@ -2542,6 +2543,14 @@ You can run config_timing alone, but the sign-off does not.
        LOCK in RX_STATUS after the second K28.5, and in OTN_STATUS the old
        depth before the write and the new one in the frame that the pulse
        starts
+   * - rx_reset_comma
+     - Four ``rst_rxN_n`` pulses on every lane, each released half a clk_rx
+       period after the edge that samples a word holding K28.5, so that the
+       first comma search finds it. The K28.5 is sent as 10'h283 and
+       10'h17C in turn, after valid data
+     - RX_ERRORS[31:16] at 1 after the positive form and at 0 after the
+       negative one, no code violation, VERIFY at the comma's offset, then
+       relock and the register read-back
 
 The otn_release run relies on simulation having no metastability. With equal
 clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same

@@ -388,6 +388,7 @@ module tb_davangere_map;
     `include "tb_alarms.svh"
     `include "tb_mapper_checks.svh"
     `include "tb_control_checks.svh"
+    `include "tb_recovery.svh"
   endclass
 
   initial begin : otn_clock

@@ -379,6 +379,7 @@
       "stopped_clock": test_stopped_clock();
       "otn_release": test_otn_release();
       "config_timing": test_config_timing();
+      "rx_reset_comma": test_rx_reset_comma();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -1204,6 +1205,7 @@
     cfg_expect(ADDR_ALARM, 32'(alarm_expected), "ALARM after clearing the lock losses");
     line_control_checks();
     send_rule_trials();
+    reset_comma_trials();
     finish_run(1500);
   endtask
 
