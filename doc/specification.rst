@@ -2451,9 +2451,9 @@ checked against the reference model's vector files at the start of every run.
 
 You choose a run with ``+test=NAME``. A run passes when it ends with ``BENCH
 PASS``. The sign-off runs the twelve runs of the design description, which is
-as many as it allows, so the errors run ends with the trials of config_timing
-and then with rx_reset_comma. You can run those two alone, but the sign-off
-does not.
+as many as it allows, so some runs end with runs that it does not list: errors
+with the trials of config_timing and then with rx_reset_comma, and
+otn_release with otn_reset_start. You can run each of these alone.
 
 .. list-table::
    :header-rows: 1
@@ -2551,6 +2551,14 @@ does not.
      - RX_ERRORS[31:16] at 1 after the positive form and at 0 after the
        negative one, no code violation, VERIFY at the comma's offset, then
        relock and the register read-back
+   * - otn_reset_start
+     - The nominal frame at depth 64, and ``rst_otn_n`` for 200 ns at a
+       random point of a frame, released 1.5 to 3 us and then 4 to 13 us
+       before the next pulse
+     - S at the first pulse within -65 to +130 bits of 65 x depth, and one
+       frame later within -65 to +226, the first block sent the oldest one
+       held at the depth, no block lost, no block dropped at the FIFO
+       (RX_FIFO[15:0]) and no underrun
 
 The otn_release run relies on simulation having no metastability. With equal
 clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same

@@ -83,3 +83,120 @@
     reset_comma_trials();
     finish_run(500);
   endtask
+
+  // Start the design again from all resets with the run's configuration and frames, following each lane's blocks
+  // across the restart as after a receive reset
+  static task automatic fresh_start();
+    longint mark [4];
+    real started;
+    started = $realtime;
+    for (int l = 0; l < 4; l++) begin
+      disturb_begin(l);
+      mark[l] = block_index[l] + 1;
+    end
+    bring_up();
+    for (int l = 0; l < 4; l++) begin
+      automatic int lane = l;
+      fork
+        expect_relock(lane, mark[lane], started);
+      join_none
+    end
+    for (int l = 0; l < 4; l++) begin
+      wait_restart(l, 10000.0);
+    end
+  endtask
+
+  // Switch to the nominal frame at a depth, from all resets when the run already has traffic
+  static task automatic nominal_start(input int depth);
+    run_depth = depth;
+    run_slots = SLOTS_DEFAULT;
+    run_cm_nominal = CM_NOMINAL_DEFAULT;
+    odu_nominal(run_slots);
+    if (otn_checks_on) begin
+      fresh_start();
+    end else begin
+      bring_up();
+    end
+    content_reader_on = 1'b1;
+    note($sformatf("nominal frames of %0d cycles, P %0d, depth %0d", odu_frame_length, run_slots, depth));
+  endtask
+
+  // Read S of every lane some cycles after a pulse, and check it against 65 x depth
+  static task automatic content_near_depth(input longint frame, input int low, input int high, input string when);
+    logic [31:0] data;
+    int deviation;
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_read(lane_address(lane, REG_OTN_LATENCY), data);
+      deviation = int'(data[15:0]) - 65 * effective_depth(frame_depth_cfg[lane][fr(frame)]);
+      note($sformatf("lane %0d %s: S %0d bits, %0d from 65 x depth", lane, when, data[15:0], deviation));
+      if (frame_count != frame) begin
+        fail($sformatf("bench: S of lane %0d %s read after the next pulse", lane, when));
+      end
+      if (deviation < low || deviation > high) begin
+        fail($sformatf("lane %0d %s: S %0d bits, %0d from 65 x depth %0d, expected %0d..%0d", lane, when, data[15:0],
+                       deviation, effective_depth(frame_depth_cfg[lane][fr(frame)]), low, high));
+      end
+    end
+  endtask
+
+  // rst_otn_n at a random point of a nominal frame, released 1.5 to 3 us and then 4 to 13 us before the next
+  // pulse. Until that pulse the lane holds its content at the depth by dropping the oldest blocks in its buffer,
+  // so S at the pulse is 65 x depth plus at most one block that arrived since the last drop and the fraction
+  // term, and the lane sends the oldest block held from its first data slot on. Nothing is dropped at the FIFO.
+  static task automatic otn_reset_starts();
+    logic [31:0] data;
+    real lead_ns;
+    longint first;
+    if (watchdog_ns < $realtime + 200000.0) begin
+      watchdog_ns = $realtime + 200000.0;
+    end
+    wait_steady(2, 40);
+    for (int trial = 0; trial < 2; trial++) begin
+      lead_ns = trial == 0 ? random_real(1500.0, 3000.0) : random_real(4000.0, 13000.0);
+      @(frame_pulse_event);
+      #(real'(odu_frame_length) * otn_period - lead_ns - RESET_MIN_NS);
+      note($sformatf("rst_otn_n for 200 ns, released %0.0f ns before the next pulse", lead_ns));
+      for (int l = 0; l < 4; l++) begin
+        disturb_begin(l);
+      end
+      set_otn_reset(1'b0);
+      #(RESET_MIN_NS);
+      set_otn_reset(1'b1);
+      for (int l = 0; l < 4; l++) begin
+        demap_sync_after_cycle[l] = otn_cycle + 20;
+        disturb_end(l, -1, NEVER);
+        restart_at_depth[l] = 1'b1;
+      end
+
+      // S at the first pulse and at the next
+      @(frame_pulse_event);
+      first = frame_count;
+      wait_otn_cycles(200);
+      content_near_depth(first, -65, 130, $sformatf("at the first pulse after reset %0d", trial));
+      for (int l = 0; l < 4; l++) begin
+        wait_restart(l, 8000.0);
+      end
+      @(frame_pulse_event);
+      wait_otn_cycles(200);
+      content_near_depth(first + 1, -65, 130 + 96, $sformatf("one frame later, after reset %0d", trial));
+
+      // No block dropped at the FIFO since the reset cleared the counters, and no underrun
+      for (int l = 0; l < 4; l++) begin
+        cfg_read(lane_address(l, REG_RX_FIFO), data);
+        if (data[15:0] != 0) begin
+          fail($sformatf("lane %0d RX_FIFO counts %0d blocks dropped since rst_otn_n %0d", l, data[15:0], trial));
+        end
+        cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+        if (data[7:0] != 0) begin
+          fail($sformatf("lane %0d OTN_EVENTS counts %0d underruns since rst_otn_n %0d", l, data[7:0], trial));
+        end
+      end
+    end
+  endtask
+
+  static task automatic test_otn_reset_start();
+    watchdog_ns = 100000.0;
+    nominal_start(64);
+    otn_reset_starts();
+    finish_run(500);
+  endtask

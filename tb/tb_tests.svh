@@ -380,6 +380,7 @@
       "otn_release": test_otn_release();
       "config_timing": test_config_timing();
       "rx_reset_comma": test_rx_reset_comma();
+      "otn_reset_start": test_otn_reset_start();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -1945,6 +1946,8 @@
         fail($sformatf("lane %0d dropped %0d blocks over the releases", l, data[15:0]));
       end
     end
+    nominal_start(64);
+    otn_reset_starts();
     finish_run(2000);
   endtask
 
