@@ -2452,8 +2452,9 @@ checked against the reference model's vector files at the start of every run.
 You choose a run with ``+test=NAME``. A run passes when it ends with ``BENCH
 PASS``. The sign-off runs the twelve runs of the design description, which is
 as many as it allows, so some runs end with runs that it does not list: errors
-with the trials of config_timing and then with rx_reset_comma, and
-otn_release with otn_reset_start. You can run each of these alone.
+with the trials of config_timing and then with rx_reset_comma, otn_release
+with otn_reset_start, and calendar with close_pulse. You can run each of
+these alone.
 
 .. list-table::
    :header-rows: 1
@@ -2559,6 +2560,16 @@ otn_release with otn_reset_start. You can run each of these alone.
        frame later within -65 to +226, the first block sent the oldest one
        held at the depth, no block lost, no block dropped at the FIFO
        (RX_FIFO[15:0]) and no underrun
+   * - close_pulse
+     - The nominal frame at a random depth of 20 to 100 blocks, with one
+       pulse 2 to 32 cycles after the one before and later one frame of
+       3,060 to 7,257 cycles. Then frames of 2,600 cycles (P = 260, grants
+       at 0, 2, 5 and 7 of every 10) at depth 211, with one pulse 2 to 32
+       cycles after another
+     - S within 170 bits of 65 x depth at the three pulses after each short
+       frame, at the first two also by what the short frame moved, Cm by the
+       law with W of the nominal count after it, no block lost, replaced or
+       dropped (RX_FIFO[15:0]), and the slot mismatches
 
 The otn_release run relies on simulation having no metastability. With equal
 clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same

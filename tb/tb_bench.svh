@@ -387,8 +387,8 @@
     end
     position = odu_cycle_in_frame - odu_grant_start;
     if (position >= 0 && odu_grant_in_frame < odu_grants) begin
-      if (odu_dense || position % 13 == odu_offsets[0] || position % 13 == odu_offsets[1] || position % 13 == odu_offsets[2] ||
-          position % 13 == odu_offsets[3]) begin
+      if (odu_dense || position % odu_period == odu_offsets[0] || position % odu_period == odu_offsets[1] ||
+          position % odu_period == odu_offsets[2] || position % odu_period == odu_offsets[3]) begin
         grant = 1'b1;
       end
     end

@@ -232,6 +232,7 @@ module tb_davangere_map;
   // ODU4 multiplexer side: frame pulses and grants
   bit  odu_run;
   int  odu_offsets [4];
+  int  odu_period;
   int  odu_frame_length;
   int  odu_grants;
   int  odu_grant_start;
@@ -546,6 +547,7 @@ module tb_davangere_map;
       test_name = "workload";
     end
     odu_offsets = '{0, 3, 6, 9};
+    odu_period = 13;
     trace_frames = $test$plusargs("trace_frames");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;

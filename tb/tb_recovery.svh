@@ -106,12 +106,27 @@
     end
   endtask
 
+  // Set the frame shape that the multiplexer repeats: its length, its grants and their pattern
+  static function automatic void odu_shape(input int length, input int grants, input int period, input int offsets [4],
+                                           input bit dense);
+    odu_next_length.delete();
+    odu_next_grants.delete();
+    odu_next_start.delete();
+    odu_next_dense.delete();
+    odu_frame_length = length;
+    odu_grants = grants;
+    odu_grant_start = 0;
+    odu_period = period;
+    odu_offsets = offsets;
+    odu_dense = dense;
+  endfunction
+
   // Switch to the nominal frame at a depth, from all resets when the run already has traffic
   static task automatic nominal_start(input int depth);
     run_depth = depth;
     run_slots = SLOTS_DEFAULT;
     run_cm_nominal = CM_NOMINAL_DEFAULT;
-    odu_nominal(run_slots);
+    odu_shape(13 * run_slots, 4 * run_slots, 13, '{0, 3, 6, 9}, 1'b0);
     if (otn_checks_on) begin
       fresh_start();
     end else begin
@@ -121,8 +136,10 @@
     note($sformatf("nominal frames of %0d cycles, P %0d, depth %0d", odu_frame_length, run_slots, depth));
   endtask
 
-  // Read S of every lane some cycles after a pulse, and check it against 65 x depth
-  static task automatic content_near_depth(input longint frame, input int low, input int high, input string when);
+  // Read S of every lane some cycles after a pulse, and check it against 65 x depth, each lane within its own
+  // bounds
+  static task automatic lane_content_near_depth(input longint frame, input int low [4], input int high [4],
+                                                input string when);
     logic [31:0] data;
     int deviation;
     for (int lane = 0; lane < 4; lane++) begin
@@ -131,12 +148,19 @@
       note($sformatf("lane %0d %s: S %0d bits, %0d from 65 x depth", lane, when, data[15:0], deviation));
       if (frame_count != frame) begin
         fail($sformatf("bench: S of lane %0d %s read after the next pulse", lane, when));
+      end else begin
+        frame_content_register[lane][fr(frame)] = longint'(data[15:0]);
+        frame_content_read[lane][fr(frame)] = 1'b1;
       end
-      if (deviation < low || deviation > high) begin
+      if (deviation < low[lane] || deviation > high[lane]) begin
         fail($sformatf("lane %0d %s: S %0d bits, %0d from 65 x depth %0d, expected %0d..%0d", lane, when, data[15:0],
-                       deviation, effective_depth(frame_depth_cfg[lane][fr(frame)]), low, high));
+                       deviation, effective_depth(frame_depth_cfg[lane][fr(frame)]), low[lane], high[lane]));
       end
     end
+  endtask
+
+  static task automatic content_near_depth(input longint frame, input int low, input int high, input string when);
+    lane_content_near_depth(frame, '{low, low, low, low}, '{high, high, high, high}, when);
   endtask
 
   // rst_otn_n at a random point of a nominal frame, released 1.5 to 3 us and then 4 to 13 us before the next
@@ -198,5 +222,93 @@
     watchdog_ns = 100000.0;
     nominal_start(64);
     otn_reset_starts();
+    finish_run(500);
+  endtask
+
+  // One frame cut short among frames of the run's shape, with the grants going on in their pattern from its pulse.
+  // The short frame moves the content by its arrivals less the data words that it carried, and the frame after it
+  // still runs on the count from before. The short frame measures nothing, so the next count takes the nominal
+  // count's arrivals, and from the third pulse on the content is back within the settling bound of the law with W
+  // from the last frame (-73 to +72 bits), widened by one word for the frame whose W is the nominal count's. At
+  // the first two pulses that bound is widened by the move, as the bench counts it, and 65 bits for its estimate.
+  // No block may be lost or dropped, and the lane must not underrun.
+  static task automatic short_frame_trial(input int length, input string what);
+    logic [31:0] fifo_before [4];
+    logic [31:0] events_before [4];
+    logic [31:0] data;
+    longint expected_before [4];
+    longint short;
+    longint move;
+    int low [4];
+    int high [4];
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), fifo_before[l]);
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events_before[l]);
+      expected_before[l] = mismatch_expected[l];
+    end
+    odu_queue(length, 100000, 0, 1'b0);
+    odu_queue(odu_frame_length, odu_grants, 0, 1'b0);
+    @(frame_pulse_event);
+    short = frame_count;
+    note($sformatf("%s: frame %0d lasts %0d cycles, among frames of %0d", what, short, length, odu_next_length[0]));
+
+    // S at the three pulses after the short frame
+    for (int k = 1; k <= 3; k++) begin
+      @(frame_pulse_event);
+      wait_otn_cycles(200);
+      for (int l = 0; l < 4; l++) begin
+        move = arrivals_between(l, short, short + 1) - 96 * longint'(frame_data_words[l][fr(short)]);
+        low[l] = k < 3 && move < 0 ? -170 + int'(move) - 65 : -170;
+        high[l] = k < 3 && move > 0 ? 170 + int'(move) + 65 : 170;
+      end
+      lane_content_near_depth(short + k, low, high, $sformatf("%0d pulses after the %s", k, what));
+    end
+
+    // Nothing dropped and no underrun, one slot mismatch for each frame whose slots differ from P
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      if (data[15:0] != fifo_before[l][15:0]) begin
+        fail($sformatf("lane %0d RX_FIFO counts %0d blocks dropped after the %s", l, 16'(data[15:0] - fifo_before[l][15:0]),
+                       what));
+      end
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      if (data[7:0] != events_before[l][7:0]) begin
+        fail($sformatf("lane %0d OTN_EVENTS counts %0d underruns after the %s", l, 8'(data[7:0] - events_before[l][7:0]), what));
+      end
+      if (longint'(8'(data[23:16] - events_before[l][23:16])) != mismatch_expected[l] - expected_before[l] ||
+          mismatch_expected[l] == expected_before[l]) begin
+        fail($sformatf("lane %0d slot mismatches moved by %0d after the %s, expected %0d", l,
+                       8'(data[23:16] - events_before[l][23:16]), what, mismatch_expected[l] - expected_before[l]));
+      end
+    end
+  endtask
+
+  // A close pulse and a short frame among nominal frames at a random depth, then a close pulse among frames of
+  // 2,600 cycles at depth 211
+  static task automatic short_frame_trials();
+    if (watchdog_ns < $realtime + 300000.0) begin
+      watchdog_ns = $realtime + 300000.0;
+    end
+    nominal_start(random_range(20, 100));
+    wait_steady(2, 40);
+    wait_otn_cycles(400);
+    short_frame_trial(random_range(2, 32), "close pulse");
+    short_frame_trial(random_range(3060, 7257), "short frame");
+
+    // Frames of 2,600 cycles with grants at 0, 2, 5 and 7 of every 10
+    odu_shape(2600, 4 * 260, 10, '{0, 2, 5, 7}, 1'b0);
+    run_depth = 211;
+    run_slots = 260;
+    run_cm_nominal = 198;
+    fresh_start();
+    note($sformatf("frames of %0d cycles, P %0d, depth %0d", odu_frame_length, run_slots, run_depth));
+    wait_steady(3, 40);
+    wait_otn_cycles(400);
+    short_frame_trial(random_range(2, 32), "close pulse in frames of 2,600 cycles");
+  endtask
+
+  static task automatic test_close_pulse();
+    watchdog_ns = 100000.0;
+    short_frame_trials();
     finish_run(500);
   endtask

@@ -381,6 +381,7 @@
       "config_timing": test_config_timing();
       "rx_reset_comma": test_rx_reset_comma();
       "otn_reset_start": test_otn_reset_start();
+      "close_pulse": test_close_pulse();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -1646,6 +1647,7 @@
     end
     wait_frames(3);
     short_frames(500);
+    short_frame_trials();
     finish_run(3000);
   endtask
 
