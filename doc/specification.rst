@@ -2453,8 +2453,8 @@ You choose a run with ``+test=NAME``. A run passes when it ends with ``BENCH
 PASS``. The sign-off runs the twelve runs of the design description, which is
 as many as it allows, so some runs end with runs that it does not list: errors
 with the trials of config_timing and then with rx_reset_comma, otn_release
-with otn_reset_start, and calendar with close_pulse. You can run each of
-these alone.
+with otn_reset_start, calendar with close_pulse and slots with grant_stop.
+You can run each of these alone.
 
 .. list-table::
    :header-rows: 1
@@ -2570,6 +2570,18 @@ these alone.
        frame, at the first two also by what the short frame moved, Cm by the
        law with W of the nominal count after it, no block lost, replaced or
        dropped (RX_FIFO[15:0]), and the slot mismatches
+   * - grant_stop
+     - The nominal frame at depth 100 with ``otn_grant`` held low for 3,300
+       cycles at a random point inside one frame. Then frames of 1,205
+       cycles with a grant in every cycle but the last (P = 301, CM_NOMINAL
+       = 91) at depth 40, with the grants stopped for twelve whole frames
+     - Blocks dropped only until the pulse that ends the first frame run on
+       the drain count, each dropped block counted in RX_FIFO[15:0] and
+       missing from the stream, and none after. The drain count after the
+       frames with a full FIFO. In the nominal frame S falling by at least
+       970 bits a frame while it is far above the depth. In the short
+       frames S within 170 bits of 65 x depth from the fourth pulse after
+       the grants return, and the content bound once six frames are clean
 
 The otn_release run relies on simulation having no metastability. With equal
 clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same

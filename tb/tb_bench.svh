@@ -375,6 +375,10 @@
       return;
     end
     if (odu_cycle_in_frame == 0) begin
+      odu_holding = odu_hold_frames > 0;
+      if (odu_holding) begin
+        odu_hold_frames--;
+      end
       if (odu_next_length.size() > 0) begin
         odu_frame_length = odu_next_length.pop_front();
         odu_grants = odu_next_grants.pop_front();
@@ -386,7 +390,7 @@
       start_frame();
     end
     position = odu_cycle_in_frame - odu_grant_start;
-    if (position >= 0 && odu_grant_in_frame < odu_grants) begin
+    if (position >= 0 && odu_grant_in_frame < odu_grants && !odu_hold_grants && !odu_holding) begin
       if (odu_dense || position % odu_period == odu_offsets[0] || position % odu_period == odu_offsets[1] ||
           position % odu_period == odu_offsets[2] || position % odu_period == odu_offsets[3]) begin
         grant = 1'b1;
@@ -535,13 +539,19 @@
       seq_next[lane] = index + 1;
       count_restarts[lane]++;
       restart_index[lane] = index;
+      dropped_at_restart[lane] = count_dropped[lane];
       restart_position[lane] = stream_consumed[lane] - 65;
       restart_valid[lane] = 1'b1;
     end else if (index == seq_next[lane]) begin
       seq_next[lane] = index + 1;
     end else if (index > seq_next[lane]) begin
-      count_lost[lane] += index - seq_next[lane];
-      fail($sformatf("lane %0d skips from block %0d to %0d", lane, seq_next[lane], index));
+      // Blocks dropped at a full FIFO leave a gap, which a run allows for blocks sent up to a set time
+      if (expected_time[lane][(index - 1) % BLOCK_RING] <= drop_allowed_until[lane]) begin
+        count_dropped[lane] += index - seq_next[lane];
+      end else begin
+        count_lost[lane] += index - seq_next[lane];
+        fail($sformatf("lane %0d skips from block %0d to %0d", lane, seq_next[lane], index));
+      end
       seq_next[lane] = index + 1;
     end else begin
       count_repeated[lane]++;
@@ -696,7 +706,12 @@
     if (!restart_valid[lane] || seq_in_refill[lane]) begin
       return;
     end
-    bits_in = 65 * (frame_blocks_sent[lane][fr(frame)] - restart_index[lane]);
+
+    // Leave the count out while blocks dropped at a full FIFO may not have shown their gap yet
+    if (drop_allowed_until[lane] >= 0.0 && $realtime < drop_allowed_until[lane] + 5000.0) begin
+      return;
+    end
+    bits_in = 65 * (frame_blocks_sent[lane][fr(frame)] - restart_index[lane] - (count_dropped[lane] - dropped_at_restart[lane]));
     bits_out = stream_appended[lane] - restart_position[lane];
     frame_content_bench[lane][fr(frame)] = bits_in - bits_out;
     frame_content_bench_valid[lane][fr(frame)] = 1'b1;
@@ -906,8 +921,10 @@
         count_law_checks[lane]++;
         count_law_forms[lane][form]++;
 
-        // Residue count: R(i+1) = R(i) + bytes(i-1) - 12 Cm(i-1)
-        if (frames_clean(lane, f1 - 3, f1 - 2) && frame_count_seen[lane][fr(f2)] && frame_count_seen[lane][fr(f1)]) begin
+        // Residue count: R(i+1) = R(i) + bytes(i-1) - 12 Cm(i-1), where the bench knows the arrivals only of a
+        // frame in which the FIFO dropped nothing
+        if (frames_clean(lane, f1 - 3, f1 - 2) && frame_count_seen[lane][fr(f2)] && frame_count_seen[lane][fr(f1)] &&
+            frame_full[lane][fr(f2)] == FULL_NONE) begin
           residue_step = residue - frame_residue[lane][fr(f1)];
           residue_error = residue_step - int'((arrivals / 8) - 12 * frame_cm[lane][fr(f2)]);
           residue_error = ((residue_error % 1024) + 1024 + 512) % 1024 - 512;
@@ -1282,6 +1299,9 @@
       frame = frame_count;
       wait_otn_cycles(150);
       for (int lane = 0; lane < 4; lane++) begin
+        if (!content_reader_on) begin
+          break;
+        end
         cfg_read(lane_address(lane, REG_OTN_LATENCY), data);
         if (frame_count != frame) begin
           break;
@@ -1331,9 +1351,9 @@
 
   static task automatic finish_run(input longint minimum_clients);
     for (int lane = 0; lane < 4; lane++) begin
-      $display("lane %0d: %0d client blocks, %0d replacement, %0d lost, %0d repeated, %0d unknown, %0d lost to disturbances over %0d restarts",
+      $display("lane %0d: %0d client blocks, %0d replacement, %0d lost, %0d repeated, %0d unknown, %0d lost to disturbances over %0d restarts, %0d dropped at a full FIFO",
                lane, count_clients[lane], count_replacements[lane], count_lost[lane], count_repeated[lane],
-               count_unknown[lane], count_own_loss[lane], count_restarts[lane]);
+               count_unknown[lane], count_own_loss[lane], count_restarts[lane], count_dropped[lane]);
       $display("lane %0d: %0d count words, %0d data words, %0d stuff words, %0d law checks, %0d residue checks",
                lane, count_count_words[lane], count_data_words[lane], count_stuff_words[lane],
                count_law_checks[lane], count_residue_checks[lane]);

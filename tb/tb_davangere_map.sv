@@ -233,6 +233,9 @@ module tb_davangere_map;
   bit  odu_run;
   int  odu_offsets [4];
   int  odu_period;
+  bit  odu_hold_grants;
+  int  odu_hold_frames;
+  bit  odu_holding;
   int  odu_frame_length;
   int  odu_grants;
   int  odu_grant_start;
@@ -335,6 +338,9 @@ module tb_davangere_map;
   int     first_pulse_alignments [4];
   longint disturb_latest_first [4];
   bit     restart_at_depth [4];
+  real    drop_allowed_until [4];
+  longint count_dropped [4];
+  longint dropped_at_restart [4];
   longint released_block [4];
 
   // Register port: host driver and protocol monitor
@@ -548,6 +554,9 @@ module tb_davangere_map;
     end
     odu_offsets = '{0, 3, 6, 9};
     odu_period = 13;
+    odu_hold_grants = 1'b0;
+    odu_hold_frames = 0;
+    odu_holding = 1'b0;
     trace_frames = $test$plusargs("trace_frames");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -694,6 +703,9 @@ module tb_davangere_map;
       disturb_max_gap[lane] = 0;
       disturb_latest_first[lane] = -1;
       restart_at_depth[lane] = 1'b0;
+      drop_allowed_until[lane] = -1.0;
+      count_dropped[lane] = 0;
+      dropped_at_restart[lane] = 0;
       frames_since_sync[lane] = 0;
       sync_first_pulse[lane] = 1'b0;
       first_pulse_alignments[lane] = 0;

@@ -66,7 +66,8 @@
     bit [7:0] kept;
 
     // Forget the carry where the arrival estimate or a count word is missing
-    if (frame - 4 < 0 || !frames_clean(lane, frame - 4, frame) || !frame_count_seen[lane][fr(frame - 1)] ||
+    if (frame - 4 < 0 || !frames_clean(lane, frame - 4, frame) || frame_full[lane][fr(frame - 2)] != FULL_NONE ||
+        !frame_count_seen[lane][fr(frame - 1)] ||
         !frame_count_seen[lane][fr(frame - 2)] || frame_pulse_cycle[fr(frame - 1)] - frame_pulse_cycle[fr(frame - 2)] < 33) begin
       residue_carries[lane] = 8'hFF;
       return;

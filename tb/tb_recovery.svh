@@ -89,21 +89,34 @@
   static task automatic fresh_start();
     longint mark [4];
     real started;
+    bit reader;
+
+    // Let a read of the content reader end before the register port is reset
+    reader = content_reader_on;
+    content_reader_on = 1'b0;
+    do begin
+      #(cfg_period);
+    end while (cfg_busy);
     started = $realtime;
     for (int l = 0; l < 4; l++) begin
       disturb_begin(l);
       mark[l] = block_index[l] + 1;
     end
     bring_up();
+    // The resets flush whatever the buffer holds, which may be up to its top after a stop of the grants
     for (int l = 0; l < 4; l++) begin
       automatic int lane = l;
       fork
-        expect_relock(lane, mark[lane], started);
+        begin
+          expect_relock(lane, mark[lane], started);
+          disturb_max_gap[lane] += 256;
+        end
       join_none
     end
     for (int l = 0; l < 4; l++) begin
       wait_restart(l, 10000.0);
     end
+    content_reader_on = reader;
   endtask
 
   // Set the frame shape that the multiplexer repeats: its length, its grants and their pattern
@@ -310,5 +323,204 @@
   static task automatic test_close_pulse();
     watchdog_ns = 100000.0;
     short_frame_trials();
+    finish_run(500);
+  endtask
+
+  // Note each lane's RX_FIFO and the bench's count of blocks dropped, and allow drops until told otherwise
+  static task automatic drops_open(output logic [31:0] fifo [4], output longint dropped [4]);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), fifo[l]);
+      dropped[l] = count_dropped[l];
+      drop_allowed_until[l] = 1.0e18;
+    end
+  endtask
+
+  // Close the drops at a pulse. Every block dropped since they opened leaves one gap in the lane's stream, so once
+  // the lanes have read past the gaps RX_FIFO[15:0] must have moved by the blocks missing from the stream, and must
+  // not move again.
+  static task automatic drops_close(input logic [31:0] fifo [4], input longint dropped [4], input int frames,
+                                    input string what);
+    logic [31:0] data;
+    logic [31:0] closed [4];
+    longint counted;
+    for (int l = 0; l < 4; l++) begin
+      drop_allowed_until[l] = $realtime;
+    end
+    wait_otn_cycles(100);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), closed[l]);
+    end
+    wait_frames(frames);
+    wait_otn_cycles(100);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      counted = longint'(16'(closed[l][15:0] - fifo[l][15:0]));
+      note($sformatf("lane %0d %s: %0d blocks dropped by RX_FIFO, %0d missing from the stream, %0d dropped later", l,
+                     what, counted, count_dropped[l] - dropped[l], 16'(data[15:0] - closed[l][15:0])));
+      if (counted == 0) begin
+        fail($sformatf("bench: lane %0d %s: the FIFO dropped no block, so it never filled", l, what));
+      end
+      if (count_dropped[l] - dropped[l] != counted) begin
+        fail($sformatf("lane %0d %s: RX_FIFO counts %0d blocks dropped, %0d are missing from the stream", l, what, counted,
+                       count_dropped[l] - dropped[l]));
+      end
+      if (data[15:0] != closed[l][15:0]) begin
+        fail($sformatf("lane %0d %s: RX_FIFO counts %0d more blocks dropped once grants were back", l, what,
+                       16'(data[15:0] - closed[l][15:0])));
+      end
+    end
+  endtask
+
+  // S of a lane at a pulse as the content reader took it
+  static function automatic longint content_at(input int lane, input longint frame);
+    if (!frame_content_read[lane][fr(frame)]) begin
+      fail($sformatf("bench: S of lane %0d at pulse %0d was not read", lane, frame));
+    end
+    return frame_content_register[lane][fr(frame)];
+  endfunction
+
+  // Mark the FIFO state of the frame under way and of the frames that follow
+  static function automatic void mark_full(input int state);
+    for (int l = 0; l < 4; l++) begin
+      full_marking[l] = state;
+      frame_full[l][fr(frame_count)] = state;
+    end
+  endfunction
+
+  // Grants held low for 3,300 cycles inside a nominal frame at depth 100. The buffer and the FIFO fill within
+  // about 1,500 cycles, and the FIFO drops blocks. The frame that holds the stop still runs on the count from
+  // before it, which at best matches the client, so a FIFO that is full when grants return stays at its top
+  // until that frame ends. Its closing pulse applies the drain count, P - 1 = 1,280, which reads only about 16
+  // blocks a frame more than arrive, so the first slots of the next frame still find the FIFO at its top. Blocks
+  // may therefore be dropped until the pulse that ends the first frame on the drain count, and never after it.
+  // While S is more than 2,112 bits above D the law keeps P - 1 even with W of the nominal count, so S must fall
+  // by 96 x 1,280 less the 121,845 bits that arrive, 1,035 bits less the fraction term, at each pulse.
+  static task automatic grant_stop_nominal();
+    logic [31:0] fifo [4];
+    longint dropped [4];
+    longint stop;
+    longint earlier;
+    longint later;
+    int start;
+    int depth_bits;
+    int drain;
+    nominal_start(100);
+    wait_steady(3, 40);
+    @(frame_pulse_event);
+    stop = frame_count;
+    drops_open(fifo, dropped);
+    start = random_range(600, odu_frame_length - 3300 - 300);
+    wait_otn_cycles(start - int'(otn_cycle - frame_pulse_cycle[fr(stop)]));
+    note($sformatf("grants held low for 3,300 cycles from cycle %0d of frame %0d", odu_cycle_in_frame, stop));
+    mark_full(FULL_MAYBE);
+    for (int l = 0; l < 4; l++) begin
+      frame_full[l][fr(stop)] = FULL_SURE;
+    end
+    odu_hold_grants = 1'b1;
+    wait_otn_cycles(3300);
+    odu_hold_grants = 1'b0;
+    wait_frames(2);
+    mark_full(FULL_NONE);
+    drops_close(fifo, dropped, 2, "after grants held low for 3,300 cycles");
+    wait_otn_cycles(600);
+
+    // The drain count after the stop, and S falling at each pulse after it
+    depth_bits = 65 * effective_depth(run_depth);
+    for (int l = 0; l < 4; l++) begin
+      drain = cm_drain(frame_cm[l][fr(stop)], run_cm_nominal, run_slots);
+      if (!frame_count_seen[l][fr(stop + 1)] || frame_cm[l][fr(stop + 1)] != drain) begin
+        fail($sformatf("lane %0d: Cm %0d after the frame with the stop, expected the drain count %0d", l,
+                       frame_cm[l][fr(stop + 1)], drain));
+      end
+      for (longint k = stop + 2; k <= stop + 4; k++) begin
+        earlier = content_at(l, k - 1);
+        later = content_at(l, k);
+        note($sformatf("lane %0d pulse %0d after the stop: Cm %0d, S %0d bits, %0d from 65 x depth", l, k - stop,
+                       frame_cm[l][fr(k)], later, later - depth_bits));
+        if (earlier - depth_bits > 2112 + 130 && later > earlier - 900) begin
+          fail($sformatf("lane %0d: S %0d bits at pulse %0d after the stop, %0d at the one before; the drain count takes at least 970 bits a frame",
+                         l, later, k - stop, earlier));
+        end
+      end
+    end
+  endtask
+
+  // Grants stopped for twelve whole frames of 1,205 cycles with a grant in every cycle but the last, P = 301,
+  // CM_NOMINAL = 91 and depth 40. Every stopped frame has a full FIFO from the second on and applies the drain
+  // count, which climbs to nominal + 64 = 155, so the first frame with grants runs on it and reads about 93 blocks
+  // more than arrive. Blocks may be dropped until the pulse that ends that frame. The content then falls to the
+  // depth within four pulses of the grants' return (about 2.4 frames at the drain count, and the law's prediction
+  // two pulses ahead) and stays within 170 bits of it, the settling bound widened by a word, and within the
+  // content bound wherever the six frames before a pulse were clean.
+  static task automatic grant_stop_short_frames();
+    logic [31:0] fifo [4];
+    longint dropped [4];
+    longint back;
+    longint content;
+    int depth_bits;
+    int taken;
+    odu_shape(1205, 4 * 301, 13, '{0, 3, 6, 9}, 1'b1);
+    run_depth = 40;
+    run_slots = 301;
+    run_cm_nominal = 91;
+    fresh_start();
+    note($sformatf("frames of %0d cycles with a grant in every cycle, P %0d, depth %0d", odu_frame_length, run_slots,
+                   run_depth));
+    wait_steady(3, 40);
+    @(frame_pulse_event);
+    drops_open(fifo, dropped);
+    odu_hold_frames = 12;
+    mark_full(FULL_NONE);
+    for (int l = 0; l < 4; l++) begin
+      full_marking[l] = FULL_MAYBE;
+    end
+    wait_frames(3);
+    mark_full(FULL_SURE);
+    wait_frames(10);
+    back = frame_count;
+    note($sformatf("grants stopped for twelve frames, back from frame %0d", back));
+    mark_full(FULL_MAYBE);
+    wait_frames(1);
+    mark_full(FULL_NONE);
+    drops_close(fifo, dropped, 2, "after grants stopped for twelve frames");
+    wait_frames(14);
+    wait_otn_cycles(600);
+
+    // The drain count in the first frame back, then S at the depth from the fourth pulse after the return
+    depth_bits = 65 * effective_depth(run_depth);
+    for (int l = 0; l < 4; l++) begin
+      if (!frame_count_seen[l][fr(back)] || frame_cm[l][fr(back)] != cm_drain(run_cm_nominal + 64, run_cm_nominal, run_slots)) begin
+        fail($sformatf("lane %0d: Cm %0d in the first frame after the stopped frames, expected the drain count %0d", l,
+                       frame_cm[l][fr(back)], cm_drain(run_cm_nominal + 64, run_cm_nominal, run_slots)));
+      end
+      for (longint k = back; k <= frame_count; k++) begin
+        content = content_at(l, k);
+        if (k <= back + 6) begin
+          note($sformatf("lane %0d pulse %0d after the return: Cm %0d, S %0d bits, %0d from 65 x depth", l, k - back,
+                         frame_cm[l][fr(k)], content, content - depth_bits));
+        end
+        if (k >= back + 4 && (content - depth_bits > 170 || content - depth_bits < -170)) begin
+          fail($sformatf("lane %0d: S %0d bits at pulse %0d after the return, %0d from 65 x depth, expected within 170", l,
+                         content, k - back, content - depth_bits));
+        end
+      end
+      content_check(l, back + 4, frame_count, "grant_stop", taken);
+      if (taken < 5) begin
+        fail($sformatf("lane %0d: content bound checked at only %0d pulses after the return", l, taken));
+      end
+    end
+  endtask
+
+  static task automatic grant_stops();
+    if (watchdog_ns < $realtime + 300000.0) begin
+      watchdog_ns = $realtime + 300000.0;
+    end
+    grant_stop_nominal();
+    grant_stop_short_frames();
+  endtask
+
+  static task automatic test_grant_stop();
+    watchdog_ns = 100000.0;
+    grant_stops();
     finish_run(500);
   endtask

@@ -382,6 +382,7 @@
       "rx_reset_comma": test_rx_reset_comma();
       "otn_reset_start": test_otn_reset_start();
       "close_pulse": test_close_pulse();
+      "grant_stop": test_grant_stop();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -1536,6 +1537,7 @@
     burst_underrun();
     wait_frames(3);
     underrun_count_wrap();
+    grant_stops();
     finish_run(3000);
   endtask
 
