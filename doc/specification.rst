@@ -2449,8 +2449,8 @@ a lost, repeated, unknown or misplaced block fails the run. The register port
 protocol is checked at every clk_cfg edge, and the bench's code tables are
 checked against the reference model's vector files at the start of every run.
 
-You choose a run with ``+test=NAME``. A run passes when it ends with ``BENCH
-PASS``. The sign-off runs the twelve runs of the design description, which is
+You choose a run with ``+test=NAME``, and ``make bench-run TEST=NAME`` runs
+one in the simulator. A run passes when it ends with ``BENCH PASS``. The sign-off runs the twelve runs of the design description, which is
 as many as it allows, so some runs end with runs that it does not list: errors
 with the trials of config_timing and then with rx_reset_comma, otn_release
 with otn_reset_start, calendar with close_pulse and slots with grant_stop.
