@@ -103,7 +103,8 @@
       mark[l] = block_index[l] + 1;
     end
     bring_up();
-    // The resets flush whatever the buffer holds, which may be up to its top after a stop of the grants
+
+    // Allow for the blocks that the resets flush, up to a full buffer after a stop of the grants
     for (int l = 0; l < 4; l++) begin
       automatic int lane = l;
       fork
