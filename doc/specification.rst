@@ -2622,12 +2622,13 @@ The runs rx_reset_comma, otn_reset_start, close_pulse and grant_stop check
 the control law, the refill after a clk_otn reset and the first comma after
 a clk_rx reset as mended after release 2.0. Run at the ends of errors,
 otn_release, calendar and slots, they take the twelve runs from 2,293 us to
-2,789 us of simulated time. On commit d3786f5, with the three rows of the
-model's Cm vector files that the nominal bound changes set to the mended law,
-the sign-off's bench check (``signoff run signoff/davangere_map.toml --only
-design,bench -j 4``) passed all twelve runs in 34 s, and the runs took 47 s
-in all, over the 40 s of its guide. Alone, the four runs take 0.7 to 5 s
-each. grant_stop follows the nominal frame for only three pulses after the
+2,789 us of simulated time. Commit d3786f5 merged with commit 5321dac, which
+brings the Cm vector files regenerated for the nominal bound and the
+mapper's later revision, passed the sign-off's bench check (``signoff run
+signoff/davangere_map.toml --only design,bench -j 4``) in 35 s, with the
+runs taking 48 s in all, over the 40 s of its guide, and ``make
+gating-bench`` passed all twelve runs with every gate checked. Alone, the
+four runs take 0.7 to 5 s each. grant_stop follows the nominal frame for only three pulses after the
 first frame on the drain count, because the content needs about eleven
 nominal frames to fall from the top of the buffer to a depth of 100, and it
 follows 16 frames of 1,205 cycles after the grants return, not 30. The
