@@ -2466,10 +2466,12 @@ a lost, repeated, unknown or misplaced block fails the run. The register port
 protocol is checked at every clk_cfg edge, and the bench's code tables are
 checked against the reference model's vector files at the start of every run.
 
-You choose a run with ``+test=NAME``. A run passes when it ends with ``BENCH
-PASS``. The sign-off runs the twelve runs of the design description, which is
-as many as it allows, so the errors run ends with the trials of config_timing.
-You can run config_timing alone, but the sign-off does not.
+You choose a run with ``+test=NAME``, and ``make bench-run TEST=NAME`` runs
+one in the simulator. A run passes when it ends with ``BENCH PASS``. The sign-off runs the twelve runs of the design description, which is
+as many as it allows, so some runs end with runs that it does not list: errors
+with the trials of config_timing and then with rx_reset_comma, otn_release
+with otn_reset_start, calendar with close_pulse and slots with grant_stop.
+You can run each of these alone.
 
 .. list-table::
    :header-rows: 1
@@ -2495,8 +2497,9 @@ You can run config_timing alone, but the sign-off does not.
        reset on each lane, ``rst_otn_n`` at every pointer value of lane 0,
        and ``rst_cfg_n`` twelve times just after a pulse
      - Relock at the confirming hyperframe, blocks lost only within the
-       disturbance bound, the answer to each access, register read-back after
-       each reset
+       disturbance bound, the restart after each ``rst_otn_n`` with the
+       oldest block that the lane held at its depth at the first pulse, the
+       answer to each access, register read-back after each reset
    * - reset_all
      - All six resets together, three times, from random points in the
        traffic
@@ -2541,9 +2544,11 @@ You can run config_timing alone, but the sign-off does not.
        read back above 32,768
    * - otn_release
      - All lanes on one clk_rx phase and one bit offset, and ``rst_otn_n``
-       released in each of the four clk_rx cycles of a block
-     - Every lane restarts after its refill with the same block, so that
-       every write end starts at the same edge
+       released in each of the four clk_rx cycles of a block, about 300 ns
+       before a frame pulse
+     - Every lane restarts after its refill with the same block, the first
+       one written after the release, so that every write end starts at the
+       same edge
    * - config_timing
      - Eight HF_LENGTH writes per lane (32 and 48 words in turn), each while
        the lane hunts on a line without K28.5, the write of trial k taken
@@ -2556,6 +2561,44 @@ You can run config_timing alone, but the sign-off does not.
        LOCK in RX_STATUS after the second K28.5, and in OTN_STATUS the old
        depth before the write and the new one in the frame that the pulse
        starts
+   * - rx_reset_comma
+     - Four ``rst_rxN_n`` pulses on every lane, each released half a clk_rx
+       period after the edge that samples a word holding K28.5, so that the
+       first comma search finds it. The K28.5 is sent as 10'h283 and
+       10'h17C in turn, after valid data
+     - RX_ERRORS[31:16] at 1 after the positive form and at 0 after the
+       negative one, no code violation, VERIFY at the comma's offset, then
+       relock and the register read-back
+   * - otn_reset_start
+     - The nominal frame at depth 64, and ``rst_otn_n`` for 200 ns at a
+       random point of a frame, released 1.5 to 3 us and then 4 to 13 us
+       before the next pulse
+     - S at the first pulse within -65 to +130 bits of 65 x depth, and one
+       frame later within -65 to +226, the first block sent the oldest one
+       held at the depth, no block lost, no block dropped at the FIFO
+       (RX_FIFO[15:0]) and no underrun
+   * - close_pulse
+     - The nominal frame at a random depth of 20 to 100 blocks, with one
+       pulse 2 to 32 cycles after the one before and later one frame of
+       3,060 to 7,257 cycles. Then frames of 2,600 cycles (P = 260, grants
+       at 0, 2, 5 and 7 of every 10) at depth 211, with one pulse 2 to 32
+       cycles after another
+     - S within 170 bits of 65 x depth at the three pulses after each short
+       frame, at the first two also by what the short frame moved, Cm by the
+       law with W of the nominal count after it, no block lost, replaced or
+       dropped (RX_FIFO[15:0]), and the slot mismatches
+   * - grant_stop
+     - The nominal frame at depth 100 with ``otn_grant`` held low for 3,300
+       cycles at a random point inside one frame. Then frames of 1,205
+       cycles with a grant in every cycle but the last (P = 301, CM_NOMINAL
+       = 91) at depth 40, with the grants stopped for twelve whole frames
+     - Blocks dropped only until the pulse that ends the first frame run on
+       the drain count, each dropped block counted in RX_FIFO[15:0] and
+       missing from the stream, and none after. The drain count after the
+       frames with a full FIFO. In the nominal frame S falling by at least
+       970 bits a frame while it is far above the depth. In the short
+       frames S within 170 bits of 65 x depth from the fourth pulse after
+       the grants return, and the content bound once six frames are clean
 
 The otn_release run relies on simulation having no metastability. With equal
 clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same
@@ -2591,6 +2634,22 @@ simulate 1,338 us. The sign-off's bench check
 (``signoff run signoff/davangere_map.toml --only bench -j 4``) took 40 s on
 commit bea3d57 against 36 s on commit a6e8e21. The gate-level check has not
 been run with the new trials.
+
+The runs rx_reset_comma, otn_reset_start, close_pulse and grant_stop check
+the control law, the refill after a clk_otn reset and the first comma after
+a clk_rx reset as mended after release 2.0. Run at the ends of errors,
+otn_release, calendar and slots, they take the twelve runs from 2,293 us to
+2,789 us of simulated time. Commit d3786f5 merged with commit 5321dac, which
+brings the Cm vector files regenerated for the nominal bound and the
+mapper's later revision, passed the sign-off's bench check (``signoff run
+signoff/davangere_map.toml --only design,bench -j 4``) in 35 s, with the
+runs taking 48 s in all, over the 40 s of its guide, and ``make
+gating-bench`` passed all twelve runs with every gate checked. Alone, the
+four runs take 0.7 to 5 s each. grant_stop follows the nominal frame for only three pulses after the
+first frame on the drain count, because the content needs about eleven
+nominal frames to fall from the top of the buffer to a depth of 100, and it
+follows 16 frames of 1,205 cycles after the grants return, not 30. The
+gate-level check has not been run with these runs.
 
 Lane alarm checks
 -----------------

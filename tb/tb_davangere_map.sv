@@ -232,6 +232,10 @@ module tb_davangere_map;
   // ODU4 multiplexer side: frame pulses and grants
   bit  odu_run;
   int  odu_offsets [4];
+  int  odu_period;
+  bit  odu_hold_grants;
+  int  odu_hold_frames;
+  bit  odu_holding;
   int  odu_frame_length;
   int  odu_grants;
   int  odu_grant_start;
@@ -281,6 +285,13 @@ module tb_davangere_map;
   real    frame_latency_max [4][FRAME_RING];
   real    frame_latency_sum [4][FRAME_RING];
 
+  // Whether a lane's FIFO was full in a frame, as the run that stops the grants knows it
+  localparam int FULL_NONE = 0;
+  localparam int FULL_SURE = 1;
+  localparam int FULL_MAYBE = 2;
+  int     frame_full [4][FRAME_RING];
+  int     full_marking [4];
+
   // Expected slot mismatch events per lane, as the lanes must count them
   longint mismatch_expected [4];
   bit     mismatch_compare [4];
@@ -318,7 +329,7 @@ module tb_davangere_map;
   longint count_stuff_words [4];
   longint count_data_words [4];
   longint count_law_checks [4];
-  longint count_law_forms [4][3];
+  longint count_law_forms [4][4];
   longint count_residue_checks [4];
   longint error_symbols_delivered;
   longint close_pulse_checks;
@@ -326,6 +337,11 @@ module tb_davangere_map;
   bit     sync_first_pulse [4];
   int     first_pulse_alignments [4];
   longint disturb_latest_first [4];
+  bit     restart_at_depth [4];
+  real    drop_allowed_until [4];
+  longint count_dropped [4];
+  longint dropped_at_restart [4];
+  longint released_block [4];
 
   // Register port: host driver and protocol monitor
   bit cfg_busy;
@@ -379,6 +395,7 @@ module tb_davangere_map;
     `include "tb_alarms.svh"
     `include "tb_mapper_checks.svh"
     `include "tb_control_checks.svh"
+    `include "tb_recovery.svh"
   endclass
 
   initial begin : otn_clock
@@ -536,6 +553,10 @@ module tb_davangere_map;
       test_name = "workload";
     end
     odu_offsets = '{0, 3, 6, 9};
+    odu_period = 13;
+    odu_hold_grants = 1'b0;
+    odu_hold_frames = 0;
+    odu_holding = 1'b0;
     trace_frames = $test$plusargs("trace_frames");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -618,6 +639,7 @@ module tb_davangere_map;
         frame_content_read[lane][f] = 1'b0;
         frame_content_bench_valid[lane][f] = 1'b0;
         frame_disturbed_bench[lane][f] = 1'b0;
+        frame_full[lane][f] = FULL_NONE;
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
@@ -680,6 +702,10 @@ module tb_davangere_map;
       disturb_first_expected[lane] = -1;
       disturb_max_gap[lane] = 0;
       disturb_latest_first[lane] = -1;
+      restart_at_depth[lane] = 1'b0;
+      drop_allowed_until[lane] = -1.0;
+      count_dropped[lane] = 0;
+      dropped_at_restart[lane] = 0;
       frames_since_sync[lane] = 0;
       sync_first_pulse[lane] = 1'b0;
       first_pulse_alignments[lane] = 0;
@@ -698,9 +724,10 @@ module tb_davangere_map;
       count_stuff_words[lane] = 0;
       count_data_words[lane] = 0;
       count_law_checks[lane] = 0;
-      count_law_forms[lane] = '{0, 0, 0};
+      count_law_forms[lane] = '{0, 0, 0, 0};
       count_residue_checks[lane] = 0;
       mismatch_expected[lane] = 0;
+      full_marking[lane] = FULL_NONE;
       mismatch_compare[lane] = 1'b0;
       bundle_time[lane].delete();
       bundle_sure[lane].delete();

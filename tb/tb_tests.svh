@@ -133,6 +133,7 @@
     longint f;
     int slots;
     int cm_last;
+    int nominal;
     longint target;
     if (!frame_content_read[lane][fr(pulse)]) begin
       return 3;
@@ -142,7 +143,7 @@
     end
     for (f = pulse - 6; f < pulse; f++) begin
       if (frame_depth_cfg[lane][fr(f)] != frame_depth_cfg[lane][fr(pulse)] ||
-          frame_slots_cfg[lane][fr(f)] != frame_slots_cfg[lane][fr(pulse)]) begin
+          frame_slots_cfg[lane][fr(f)] != frame_slots_cfg[lane][fr(pulse)] || frame_measured(lane, f) != 0) begin
         return 1;
       end
     end
@@ -150,10 +151,13 @@
       return 1;
     end
 
-    // Leave out a Cm one step from the last, or at P - 1 where the bench's estimate of the target reaches past it
+    // Leave out a Cm one step from the last or from the nominal count, or at P - 1 where the bench's estimate of
+    // the target reaches past it
     slots = frame_slots_cfg[lane][fr(pulse)];
     cm_last = frame_cm[lane][fr(pulse - 2)];
-    if (frame_cm[lane][fr(pulse - 1)] >= cm_last + 64 || frame_cm[lane][fr(pulse - 1)] <= cm_last - 64) begin
+    nominal = frame_cm_nominal_cfg[lane][fr(pulse - 2)];
+    if (frame_cm[lane][fr(pulse - 1)] >= cm_last + 64 || frame_cm[lane][fr(pulse - 1)] <= cm_last - 64 ||
+        frame_cm[lane][fr(pulse - 1)] >= nominal + 64 || frame_cm[lane][fr(pulse - 1)] <= nominal - 64) begin
       return 2;
     end
     if (frame_cm[lane][fr(pulse - 1)] == slots - 1) begin
@@ -375,6 +379,10 @@
       "stopped_clock": test_stopped_clock();
       "otn_release": test_otn_release();
       "config_timing": test_config_timing();
+      "rx_reset_comma": test_rx_reset_comma();
+      "otn_reset_start": test_otn_reset_start();
+      "close_pulse": test_close_pulse();
+      "grant_stop": test_grant_stop();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -826,7 +834,7 @@
           for (int l = 0; l < 4; l++) begin
             demap_sync_after_cycle[l] = otn_cycle + 20;
             disturb_end(l, -1, NEVER);
-            disturb_latest_first[l] = block_index[l] + 5;
+            restart_at_depth[l] = 1'b1;
           end
         end
       join
@@ -1200,6 +1208,7 @@
     cfg_expect(ADDR_ALARM, 32'(alarm_expected), "ALARM after clearing the lock losses");
     line_control_checks();
     send_rule_trials();
+    reset_comma_trials();
     finish_run(1500);
   endtask
 
@@ -1528,6 +1537,7 @@
     burst_underrun();
     wait_frames(3);
     underrun_count_wrap();
+    grant_stops();
     finish_run(3000);
   endtask
 
@@ -1639,6 +1649,7 @@
     end
     wait_frames(3);
     short_frames(500);
+    short_frame_trials();
     finish_run(3000);
   endtask
 
@@ -1825,7 +1836,9 @@
   // rst_otn_n released in each clk_rx cycle of a block, with the four lanes on one clock phase and one bit offset.
   // The lanes then see the same release edge, because no synchronizer goes metastable in simulation, and each
   // writes the same first block after it. A write end that starts one edge late loses that block when one
-  // arrives in the first cycle after its release.
+  // arrives in the first cycle after its release. The release comes about 300 ns before a frame pulse, so that
+  // the content is still below the depth at the pulse and no block is dropped to hold it there. The lane then
+  // refills from that pulse and sends the first block written after the release.
   static task automatic test_otn_release();
     longint released [4];
     longint first [4];
@@ -1882,7 +1895,7 @@
     latest = -NEVER;
     for (int position = 0; position < 4; position++) begin
       @(frame_pulse_event);
-      #(120.0);
+      #(real'(odu_frame_length) * otn_period - RESET_MIN_NS - 320.0);
       for (int l = 0; l < 4; l++) begin
         disturb_begin(l);
       end
@@ -1901,6 +1914,7 @@
         demap_sync_after_cycle[l] = otn_cycle + 20;
         disturb_end(l, -1, NEVER);
         disturb_latest_first[l] = block_index[l] + 5;
+        restart_at_depth[l] = 1'b1;
       end
       for (int l = 0; l < 4; l++) begin
         wait_restart(l, 8000.0);
@@ -1936,6 +1950,8 @@
         fail($sformatf("lane %0d dropped %0d blocks over the releases", l, data[15:0]));
       end
     end
+    nominal_start(64);
+    otn_reset_starts();
     finish_run(2000);
   endtask
 

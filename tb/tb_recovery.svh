@@ -1,0 +1,527 @@
+// Recovery runs
+
+  // Return within 0.1 ns after a falling edge of a lane's clk_rx, once the source has put its next word on the line
+  static task automatic rx_word_edge(input int lane);
+    longint cycle;
+    cycle = rx_cycles[lane];
+    while (rx_cycles[lane] == cycle) begin
+      #(0.1);
+    end
+  endtask
+
+  // One receive reset whose first comma search finds K28.5 in the chosen form. The reset is released half a clk_rx
+  // period after the edge that samples the word holding K28.5, so that the search of the lane's third edge takes
+  // it. The front starts at negative running disparity, so the positive form is a disparity error and the
+  // negative one is not.
+  static task automatic reset_comma_trial(input int lane, input int trial, input bit plus);
+    logic [31:0] data;
+    real started;
+    real released;
+    longint mark;
+    longint k285_before;
+    int expected;
+    disturb_begin(lane);
+    started = $realtime;
+    k285_quiet_until[lane] = 1.0e18;
+    mark = block_index[lane] + 1;
+    set_rx_reset(lane, 1'b0);
+    #(RESET_MIN_NS);
+
+    // Start a hyperframe with the next word that begins at the wanted running disparity
+    do begin
+      rx_word_edge(lane);
+    end while (line_rd[lane] != plus);
+    k285_before = k285_sent[lane];
+    hyperframe_at[lane] = $realtime;
+    k285_quiet_until[lane] = $realtime;
+    rx_word_edge(lane);
+    if (k285_sent[lane] != k285_before + 1 || hyperframe_at[lane] < 1.0e17) begin
+      fail($sformatf("bench: lane %0d comma trial %0d: K28.5 not put on the line at the planned word", lane, trial));
+    end
+
+    // Release at the next falling edge, half a period after the rising edge that samples the comma word
+    rx_word_edge(lane);
+    set_rx_reset(lane, 1'b1);
+    released = $realtime;
+    if (released - started < RESET_MIN_NS) begin
+      fail($sformatf("bench: lane %0d comma trial %0d: reset held for %0.1f ns only", lane, trial, released - started));
+    end
+
+    // Check the lock state and then the disparity errors counted from the comma on
+    relock_after_default_length(lane, started);
+    cfg_read(lane_address(lane, REG_RX_ERRORS), data);
+    expected = plus ? 1 : 0;
+    note($sformatf("lane %0d comma trial %0d: K28.5 sent as %s after rst_rx%0d_n, RX_ERRORS %h", lane, trial,
+                   plus ? "10'h283" : "10'h17C", lane, data));
+    if (int'(data[31:16]) != expected || data[15:0] != 0) begin
+      fail($sformatf("lane %0d comma trial %0d: RX_ERRORS %h after rst_rx%0d_n and a first comma sent as %s, expected %0d disparity errors and no code violation",
+                     lane, trial, data, lane, plus ? "10'h283" : "10'h17C", expected));
+    end
+    wait_relock(lane, $sformatf("comma trial %0d", trial));
+  endtask
+
+  // Both comma forms twice on every lane, the lanes side by side
+  static task automatic reset_comma_trials();
+    note("rst_rxN_n released just after a K28.5 of each form, so that the first comma search finds it");
+    for (int trial = 0; trial < 4; trial++) begin
+      fork
+        reset_comma_trial(0, trial, trial % 2 == 0);
+        reset_comma_trial(1, trial, trial % 2 == 0);
+        reset_comma_trial(2, trial, trial % 2 == 0);
+        reset_comma_trial(3, trial, trial % 2 == 0);
+      join
+      wait_frames(1);
+    end
+    check_all_registers("after the comma trials");
+  endtask
+
+  static task automatic test_rx_reset_comma();
+    watchdog_ns = 100000.0;
+    bring_up();
+    wait_steady(2, 40);
+    note_dropped();
+    reset_comma_trials();
+    finish_run(500);
+  endtask
+
+  // Start the design again from all resets with the run's configuration and frames, following each lane's blocks
+  // across the restart as after a receive reset
+  static task automatic fresh_start();
+    longint mark [4];
+    real started;
+    bit reader;
+
+    // Let a read of the content reader end before the register port is reset
+    reader = content_reader_on;
+    content_reader_on = 1'b0;
+    do begin
+      #(cfg_period);
+    end while (cfg_busy);
+    started = $realtime;
+    for (int l = 0; l < 4; l++) begin
+      disturb_begin(l);
+      mark[l] = block_index[l] + 1;
+    end
+    bring_up();
+
+    // Allow for the blocks that the resets flush, up to a full buffer after a stop of the grants
+    for (int l = 0; l < 4; l++) begin
+      automatic int lane = l;
+      fork
+        begin
+          expect_relock(lane, mark[lane], started);
+          disturb_max_gap[lane] += 256;
+        end
+      join_none
+    end
+    for (int l = 0; l < 4; l++) begin
+      wait_restart(l, 10000.0);
+    end
+    content_reader_on = reader;
+  endtask
+
+  // Set the frame shape that the multiplexer repeats: its length, its grants and their pattern
+  static function automatic void odu_shape(input int length, input int grants, input int period, input int offsets [4],
+                                           input bit dense);
+    odu_next_length.delete();
+    odu_next_grants.delete();
+    odu_next_start.delete();
+    odu_next_dense.delete();
+    odu_frame_length = length;
+    odu_grants = grants;
+    odu_grant_start = 0;
+    odu_period = period;
+    odu_offsets = offsets;
+    odu_dense = dense;
+  endfunction
+
+  // Switch to the nominal frame at a depth, from all resets when the run already has traffic
+  static task automatic nominal_start(input int depth);
+    run_depth = depth;
+    run_slots = SLOTS_DEFAULT;
+    run_cm_nominal = CM_NOMINAL_DEFAULT;
+    odu_shape(13 * run_slots, 4 * run_slots, 13, '{0, 3, 6, 9}, 1'b0);
+    if (otn_checks_on) begin
+      fresh_start();
+    end else begin
+      bring_up();
+    end
+    content_reader_on = 1'b1;
+    note($sformatf("nominal frames of %0d cycles, P %0d, depth %0d", odu_frame_length, run_slots, depth));
+  endtask
+
+  // Read S of every lane some cycles after a pulse, and check it against 65 x depth, each lane within its own
+  // bounds
+  static task automatic lane_content_near_depth(input longint frame, input int low [4], input int high [4],
+                                                input string when);
+    logic [31:0] data;
+    int deviation;
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_read(lane_address(lane, REG_OTN_LATENCY), data);
+      deviation = int'(data[15:0]) - 65 * effective_depth(frame_depth_cfg[lane][fr(frame)]);
+      note($sformatf("lane %0d %s: S %0d bits, %0d from 65 x depth", lane, when, data[15:0], deviation));
+      if (frame_count != frame) begin
+        fail($sformatf("bench: S of lane %0d %s read after the next pulse", lane, when));
+      end else begin
+        frame_content_register[lane][fr(frame)] = longint'(data[15:0]);
+        frame_content_read[lane][fr(frame)] = 1'b1;
+      end
+      if (deviation < low[lane] || deviation > high[lane]) begin
+        fail($sformatf("lane %0d %s: S %0d bits, %0d from 65 x depth %0d, expected %0d..%0d", lane, when, data[15:0],
+                       deviation, effective_depth(frame_depth_cfg[lane][fr(frame)]), low[lane], high[lane]));
+      end
+    end
+  endtask
+
+  static task automatic content_near_depth(input longint frame, input int low, input int high, input string when);
+    lane_content_near_depth(frame, '{low, low, low, low}, '{high, high, high, high}, when);
+  endtask
+
+  // rst_otn_n at a random point of a nominal frame, released 1.5 to 3 us and then 4 to 13 us before the next
+  // pulse. Until that pulse the lane holds its content at the depth by dropping the oldest blocks in its buffer,
+  // so S at the pulse is 65 x depth plus at most one block that arrived since the last drop and the fraction
+  // term, and the lane sends the oldest block held from its first data slot on. Nothing is dropped at the FIFO.
+  static task automatic otn_reset_starts();
+    logic [31:0] data;
+    real lead_ns;
+    longint first;
+    if (watchdog_ns < $realtime + 200000.0) begin
+      watchdog_ns = $realtime + 200000.0;
+    end
+    wait_steady(2, 40);
+    for (int trial = 0; trial < 2; trial++) begin
+      lead_ns = trial == 0 ? random_real(1500.0, 3000.0) : random_real(4000.0, 13000.0);
+      @(frame_pulse_event);
+      #(real'(odu_frame_length) * otn_period - lead_ns - RESET_MIN_NS);
+      note($sformatf("rst_otn_n for 200 ns, released %0.0f ns before the next pulse", lead_ns));
+      for (int l = 0; l < 4; l++) begin
+        disturb_begin(l);
+      end
+      set_otn_reset(1'b0);
+      #(RESET_MIN_NS);
+      set_otn_reset(1'b1);
+      for (int l = 0; l < 4; l++) begin
+        demap_sync_after_cycle[l] = otn_cycle + 20;
+        disturb_end(l, -1, NEVER);
+        restart_at_depth[l] = 1'b1;
+      end
+
+      // S at the first pulse and at the next
+      @(frame_pulse_event);
+      first = frame_count;
+      wait_otn_cycles(200);
+      content_near_depth(first, -65, 130, $sformatf("at the first pulse after reset %0d", trial));
+      for (int l = 0; l < 4; l++) begin
+        wait_restart(l, 8000.0);
+      end
+      @(frame_pulse_event);
+      wait_otn_cycles(200);
+      content_near_depth(first + 1, -65, 130 + 96, $sformatf("one frame later, after reset %0d", trial));
+
+      // No block dropped at the FIFO since the reset cleared the counters, and no underrun
+      for (int l = 0; l < 4; l++) begin
+        cfg_read(lane_address(l, REG_RX_FIFO), data);
+        if (data[15:0] != 0) begin
+          fail($sformatf("lane %0d RX_FIFO counts %0d blocks dropped since rst_otn_n %0d", l, data[15:0], trial));
+        end
+        cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+        if (data[7:0] != 0) begin
+          fail($sformatf("lane %0d OTN_EVENTS counts %0d underruns since rst_otn_n %0d", l, data[7:0], trial));
+        end
+      end
+    end
+  endtask
+
+  static task automatic test_otn_reset_start();
+    watchdog_ns = 100000.0;
+    nominal_start(64);
+    otn_reset_starts();
+    finish_run(500);
+  endtask
+
+  // One frame cut short among frames of the run's shape, with the grants going on in their pattern from its pulse.
+  // The short frame moves the content by its arrivals less the data words that it carried, and the frame after it
+  // still runs on the count from before. The short frame measures nothing, so the next count takes the nominal
+  // count's arrivals, and from the third pulse on the content is back within the settling bound of the law with W
+  // from the last frame (-73 to +72 bits), widened by one word for the frame whose W is the nominal count's. At
+  // the first two pulses that bound is widened by the move, as the bench counts it, and 65 bits for its estimate.
+  // No block may be lost or dropped, and the lane must not underrun.
+  static task automatic short_frame_trial(input int length, input string what);
+    logic [31:0] fifo_before [4];
+    logic [31:0] events_before [4];
+    logic [31:0] data;
+    longint expected_before [4];
+    longint short;
+    longint move;
+    int low [4];
+    int high [4];
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), fifo_before[l]);
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events_before[l]);
+      expected_before[l] = mismatch_expected[l];
+    end
+    odu_queue(length, 100000, 0, 1'b0);
+    odu_queue(odu_frame_length, odu_grants, 0, 1'b0);
+    @(frame_pulse_event);
+    short = frame_count;
+    note($sformatf("%s: frame %0d lasts %0d cycles, among frames of %0d", what, short, length, odu_next_length[0]));
+
+    // S at the three pulses after the short frame
+    for (int k = 1; k <= 3; k++) begin
+      @(frame_pulse_event);
+      wait_otn_cycles(200);
+      for (int l = 0; l < 4; l++) begin
+        move = arrivals_between(l, short, short + 1) - 96 * longint'(frame_data_words[l][fr(short)]);
+        low[l] = k < 3 && move < 0 ? -170 + int'(move) - 65 : -170;
+        high[l] = k < 3 && move > 0 ? 170 + int'(move) + 65 : 170;
+      end
+      lane_content_near_depth(short + k, low, high, $sformatf("%0d pulses after the %s", k, what));
+    end
+
+    // Nothing dropped and no underrun, one slot mismatch for each frame whose slots differ from P
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      if (data[15:0] != fifo_before[l][15:0]) begin
+        fail($sformatf("lane %0d RX_FIFO counts %0d blocks dropped after the %s", l, 16'(data[15:0] - fifo_before[l][15:0]),
+                       what));
+      end
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      if (data[7:0] != events_before[l][7:0]) begin
+        fail($sformatf("lane %0d OTN_EVENTS counts %0d underruns after the %s", l, 8'(data[7:0] - events_before[l][7:0]), what));
+      end
+      if (longint'(8'(data[23:16] - events_before[l][23:16])) != mismatch_expected[l] - expected_before[l] ||
+          mismatch_expected[l] == expected_before[l]) begin
+        fail($sformatf("lane %0d slot mismatches moved by %0d after the %s, expected %0d", l,
+                       8'(data[23:16] - events_before[l][23:16]), what, mismatch_expected[l] - expected_before[l]));
+      end
+    end
+  endtask
+
+  // A close pulse and a short frame among nominal frames at a random depth, then a close pulse among frames of
+  // 2,600 cycles at depth 211
+  static task automatic short_frame_trials();
+    if (watchdog_ns < $realtime + 300000.0) begin
+      watchdog_ns = $realtime + 300000.0;
+    end
+    nominal_start(random_range(20, 100));
+    wait_steady(2, 40);
+    wait_otn_cycles(400);
+    short_frame_trial(random_range(2, 32), "close pulse");
+    short_frame_trial(random_range(3060, 7257), "short frame");
+
+    // Frames of 2,600 cycles with grants at 0, 2, 5 and 7 of every 10
+    odu_shape(2600, 4 * 260, 10, '{0, 2, 5, 7}, 1'b0);
+    run_depth = 211;
+    run_slots = 260;
+    run_cm_nominal = 198;
+    fresh_start();
+    note($sformatf("frames of %0d cycles, P %0d, depth %0d", odu_frame_length, run_slots, run_depth));
+    wait_steady(3, 40);
+    wait_otn_cycles(400);
+    short_frame_trial(random_range(2, 32), "close pulse in frames of 2,600 cycles");
+  endtask
+
+  static task automatic test_close_pulse();
+    watchdog_ns = 100000.0;
+    short_frame_trials();
+    finish_run(500);
+  endtask
+
+  // Note each lane's RX_FIFO and the bench's count of blocks dropped, and allow drops until told otherwise
+  static task automatic drops_open(output logic [31:0] fifo [4], output longint dropped [4]);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), fifo[l]);
+      dropped[l] = count_dropped[l];
+      drop_allowed_until[l] = 1.0e18;
+    end
+  endtask
+
+  // Close the drops at a pulse. Every block dropped since they opened leaves one gap in the lane's stream, so once
+  // the lanes have read past the gaps RX_FIFO[15:0] must have moved by the blocks missing from the stream, and must
+  // not move again.
+  static task automatic drops_close(input logic [31:0] fifo [4], input longint dropped [4], input int frames,
+                                    input string what);
+    logic [31:0] data;
+    logic [31:0] closed [4];
+    longint counted;
+    for (int l = 0; l < 4; l++) begin
+      drop_allowed_until[l] = $realtime;
+    end
+    wait_otn_cycles(100);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), closed[l]);
+    end
+    wait_frames(frames);
+    wait_otn_cycles(100);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      counted = longint'(16'(closed[l][15:0] - fifo[l][15:0]));
+      note($sformatf("lane %0d %s: %0d blocks dropped by RX_FIFO, %0d missing from the stream, %0d dropped later", l,
+                     what, counted, count_dropped[l] - dropped[l], 16'(data[15:0] - closed[l][15:0])));
+      if (counted == 0) begin
+        fail($sformatf("bench: lane %0d %s: the FIFO dropped no block, so it never filled", l, what));
+      end
+      if (count_dropped[l] - dropped[l] != counted) begin
+        fail($sformatf("lane %0d %s: RX_FIFO counts %0d blocks dropped, %0d are missing from the stream", l, what, counted,
+                       count_dropped[l] - dropped[l]));
+      end
+      if (data[15:0] != closed[l][15:0]) begin
+        fail($sformatf("lane %0d %s: RX_FIFO counts %0d more blocks dropped once grants were back", l, what,
+                       16'(data[15:0] - closed[l][15:0])));
+      end
+    end
+  endtask
+
+  // S of a lane at a pulse as the content reader took it
+  static function automatic longint content_at(input int lane, input longint frame);
+    if (!frame_content_read[lane][fr(frame)]) begin
+      fail($sformatf("bench: S of lane %0d at pulse %0d was not read", lane, frame));
+    end
+    return frame_content_register[lane][fr(frame)];
+  endfunction
+
+  // Mark the FIFO state of the frame under way and of the frames that follow
+  static function automatic void mark_full(input int state);
+    for (int l = 0; l < 4; l++) begin
+      full_marking[l] = state;
+      frame_full[l][fr(frame_count)] = state;
+    end
+  endfunction
+
+  // Grants held low for 3,300 cycles inside a nominal frame at depth 100. The buffer and the FIFO fill within
+  // about 1,500 cycles, and the FIFO drops blocks. The frame that holds the stop still runs on the count from
+  // before it, which at best matches the client, so a FIFO that is full when grants return stays at its top
+  // until that frame ends. Its closing pulse applies the drain count, P - 1 = 1,280, which reads only about 16
+  // blocks a frame more than arrive, so the first slots of the next frame still find the FIFO at its top. Blocks
+  // may therefore be dropped until the pulse that ends the first frame on the drain count, and never after it.
+  // While S is more than 2,112 bits above D the law keeps P - 1 even with W of the nominal count, so S must fall
+  // by 96 x 1,280 less the 121,845 bits that arrive, 1,035 bits less the fraction term, at each pulse.
+  static task automatic grant_stop_nominal();
+    logic [31:0] fifo [4];
+    longint dropped [4];
+    longint stop;
+    longint earlier;
+    longint later;
+    int start;
+    int depth_bits;
+    int drain;
+    nominal_start(100);
+    wait_steady(3, 40);
+    @(frame_pulse_event);
+    stop = frame_count;
+    drops_open(fifo, dropped);
+    start = random_range(600, odu_frame_length - 3300 - 300);
+    wait_otn_cycles(start - int'(otn_cycle - frame_pulse_cycle[fr(stop)]));
+    note($sformatf("grants held low for 3,300 cycles from cycle %0d of frame %0d", odu_cycle_in_frame, stop));
+    mark_full(FULL_MAYBE);
+    for (int l = 0; l < 4; l++) begin
+      frame_full[l][fr(stop)] = FULL_SURE;
+    end
+    odu_hold_grants = 1'b1;
+    wait_otn_cycles(3300);
+    odu_hold_grants = 1'b0;
+    wait_frames(2);
+    mark_full(FULL_NONE);
+    drops_close(fifo, dropped, 2, "after grants held low for 3,300 cycles");
+    wait_otn_cycles(600);
+
+    // The drain count after the stop, and S falling at each pulse after it
+    depth_bits = 65 * effective_depth(run_depth);
+    for (int l = 0; l < 4; l++) begin
+      drain = cm_drain(frame_cm[l][fr(stop)], run_cm_nominal, run_slots);
+      if (!frame_count_seen[l][fr(stop + 1)] || frame_cm[l][fr(stop + 1)] != drain) begin
+        fail($sformatf("lane %0d: Cm %0d after the frame with the stop, expected the drain count %0d", l,
+                       frame_cm[l][fr(stop + 1)], drain));
+      end
+      for (longint k = stop + 2; k <= stop + 4; k++) begin
+        earlier = content_at(l, k - 1);
+        later = content_at(l, k);
+        note($sformatf("lane %0d pulse %0d after the stop: Cm %0d, S %0d bits, %0d from 65 x depth", l, k - stop,
+                       frame_cm[l][fr(k)], later, later - depth_bits));
+        if (earlier - depth_bits > 2112 + 130 && later > earlier - 900) begin
+          fail($sformatf("lane %0d: S %0d bits at pulse %0d after the stop, %0d at the one before; the drain count takes at least 970 bits a frame",
+                         l, later, k - stop, earlier));
+        end
+      end
+    end
+  endtask
+
+  // Grants stopped for twelve whole frames of 1,205 cycles with a grant in every cycle but the last, P = 301,
+  // CM_NOMINAL = 91 and depth 40. Every stopped frame has a full FIFO from the second on and applies the drain
+  // count, which climbs to nominal + 64 = 155, so the first frame with grants runs on it and reads about 93 blocks
+  // more than arrive. Blocks may be dropped until the pulse that ends that frame. The content then falls to the
+  // depth within four pulses of the grants' return (about 2.4 frames at the drain count, and the law's prediction
+  // two pulses ahead) and stays within 170 bits of it, the settling bound widened by a word, and within the
+  // content bound wherever the six frames before a pulse were clean.
+  static task automatic grant_stop_short_frames();
+    logic [31:0] fifo [4];
+    longint dropped [4];
+    longint back;
+    longint content;
+    int depth_bits;
+    int taken;
+    odu_shape(1205, 4 * 301, 13, '{0, 3, 6, 9}, 1'b1);
+    run_depth = 40;
+    run_slots = 301;
+    run_cm_nominal = 91;
+    fresh_start();
+    note($sformatf("frames of %0d cycles with a grant in every cycle, P %0d, depth %0d", odu_frame_length, run_slots,
+                   run_depth));
+    wait_steady(3, 40);
+    @(frame_pulse_event);
+    drops_open(fifo, dropped);
+    odu_hold_frames = 12;
+    mark_full(FULL_NONE);
+    for (int l = 0; l < 4; l++) begin
+      full_marking[l] = FULL_MAYBE;
+    end
+    wait_frames(3);
+    mark_full(FULL_SURE);
+    wait_frames(10);
+    back = frame_count;
+    note($sformatf("grants stopped for twelve frames, back from frame %0d", back));
+    mark_full(FULL_MAYBE);
+    wait_frames(1);
+    mark_full(FULL_NONE);
+    drops_close(fifo, dropped, 2, "after grants stopped for twelve frames");
+    wait_frames(14);
+    wait_otn_cycles(600);
+
+    // The drain count in the first frame back, then S at the depth from the fourth pulse after the return
+    depth_bits = 65 * effective_depth(run_depth);
+    for (int l = 0; l < 4; l++) begin
+      if (!frame_count_seen[l][fr(back)] || frame_cm[l][fr(back)] != cm_drain(run_cm_nominal + 64, run_cm_nominal, run_slots)) begin
+        fail($sformatf("lane %0d: Cm %0d in the first frame after the stopped frames, expected the drain count %0d", l,
+                       frame_cm[l][fr(back)], cm_drain(run_cm_nominal + 64, run_cm_nominal, run_slots)));
+      end
+      for (longint k = back; k <= frame_count; k++) begin
+        content = content_at(l, k);
+        if (k <= back + 6) begin
+          note($sformatf("lane %0d pulse %0d after the return: Cm %0d, S %0d bits, %0d from 65 x depth", l, k - back,
+                         frame_cm[l][fr(k)], content, content - depth_bits));
+        end
+        if (k >= back + 4 && (content - depth_bits > 170 || content - depth_bits < -170)) begin
+          fail($sformatf("lane %0d: S %0d bits at pulse %0d after the return, %0d from 65 x depth, expected within 170", l,
+                         content, k - back, content - depth_bits));
+        end
+      end
+      content_check(l, back + 4, frame_count, "grant_stop", taken);
+      if (taken < 5) begin
+        fail($sformatf("lane %0d: content bound checked at only %0d pulses after the return", l, taken));
+      end
+    end
+  endtask
+
+  static task automatic grant_stops();
+    if (watchdog_ns < $realtime + 300000.0) begin
+      watchdog_ns = $realtime + 300000.0;
+    end
+    grant_stop_nominal();
+    grant_stop_short_frames();
+  endtask
+
+  static task automatic test_grant_stop();
+    watchdog_ns = 100000.0;
+    grant_stops();
+    finish_run(500);
+  endtask
