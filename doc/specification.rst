@@ -3460,13 +3460,19 @@ runs.
    * - drain_count_always
      - Every pulse applies the drain count
      - After the edge, ``cm_active`` differs from the control law
+   * - drain_count_ignored (slots run)
+     - A pulse after a frame with a full FIFO applies the computed count
+     - After the edge, ``cm_active`` differs from the control law
+   * - drain_count_bottom (slots run)
+     - The drain count is the bottom of the count's range
+     - After the edge, ``cm_active`` differs from the control law
 
 The testbench alone fails on every case but block_gate_always_open,
 mapper_unbound and config_loaded_late (the last was seen passing the
-testbench in the sign-off's mutant check, as mutant 14). Of the five cases
-on the control law, the locked testbench, which still expects release 2.0's
-law, failed in the case's run only on drain_count_always. The first only opens a gate more often and so changes no
-register, and the second changes no logic. The check that an
+testbench in the sign-off's mutant check, as mutant 14). The first only
+opens a gate more often and so changes no register, and the second changes
+no logic. The seven cases on the control law were not run against the
+testbench alone. The check that an
 enable is known failed as well in macro_gate_on_write, where the unknown read
 data reach the slot gate's enable.
 
@@ -3566,18 +3572,9 @@ The bench cannot see the following:
   there the check that each enable is known does nothing.
 - It catches no mutant of the sign-off's mutant check, which runs a
   flattened design that no checker can bind to.
-- The FIFO fills only in the registers run (lane 2) and the stopped_clock
-  run, and a pulse applies the drain count only in the registers run, five
-  times on lane 2. There the count is far below the nominal count, so the
-  range of the next count is a single count, and the drain count equals the
-  computed one. Two faulty copies pass the bench for that reason: one whose
-  pulse applies the computed count after a full FIFO (``cm_active <=
-  cm_next``), and one whose drain count is the bottom of the range
-  (``drain_count = 14'(bound_low)``). They are not cases of ``make
-  fault-gating-bench``, because the bench cannot fail on them.
-- Four of the twelve runs end with ``BENCH FAIL`` on the mended RTL, because
-  the locked testbench still checks release 2.0's law and restart block, so
-  ``make gating-bench`` fails there although no checker misses.
+- The drain count is applied with a range wider than one count only in the
+  grant_stop part of the slots run, so the cases on the drain count name
+  that run.
 
 Measured figures
 ================
