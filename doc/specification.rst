@@ -479,10 +479,11 @@ runs from the cycle after one frame strobe up to and including the next
 strobe. The part-frame from a clk_otn reset to the first pulse counts as
 disturbed.
 
-A pulse that ends a frame in which the FIFO was full applies the drain count
-instead of the computed one. It is the highest count that the bounds above
-allow, nominal + 64 held within Cm(i) - 64 .. Cm(i) + 64, clamped only to
-the P - 1 of the frame that it starts. A full FIFO means that the buffer is at its top and
+A pulse that ends a frame in which the FIFO was full, and no cause has
+flushed the buffer since, applies the drain count instead of the computed
+one. It is the highest count that the bounds above allow, nominal + 64 held
+within Cm(i) - 64 .. Cm(i) + 64, with the nominal count that pulse i applied,
+and it is clamped to P - 1 like a computed count. A full FIFO means that the buffer is at its top and
 that blocks are being dropped, and the count computed before the FIFO filled
 cannot know it. The drain count starts taking the excess out at the next
 pulse, and the law, with the nominal count's W, goes on from there.

@@ -150,11 +150,13 @@ class OtnLane:
         self.previous_full = full
         disturbed_now = self.state == REFILL or cause
 
+        # A cause flushes the buffer and so forgets a full FIFO
+        full_frame = (self.full_seen or full) and not cause
         if frame:
-            self.frame_pulse(fifo_count, fraction, disturbed_now, self.full_seen or full)
+            self.frame_pulse(fifo_count, fraction, disturbed_now, full_frame)
         else:
             self.disturbed |= disturbed_now
-            self.full_seen |= full
+            self.full_seen = full_frame
 
         content_before = self.previous_content
         decided = None

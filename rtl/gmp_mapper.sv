@@ -374,8 +374,9 @@ module gmp_mapper
   assign disturbed_now = refill | cause;
 
   // A frame measures the client only when nothing disturbed it, the FIFO
-  // never filled, it got its P slots and its computation finished
-  assign full_frame = full_seen | fifo_full;
+  // never filled, it got its P slots and its computation finished. A flush
+  // forgets a full FIFO, because the buffer then refills only to the depth.
+  assign full_frame = (full_seen | fifo_full) & !cause;
   assign frame_clean = !disturbed & !disturbed_now & !full_frame & slots == slots_active & done;
 
   // Sample the frame at its pulse and apply the configuration
@@ -544,9 +545,8 @@ module gmp_mapper
   assign bound_low = nominal_far_above ? $signed({2'b00, cm_active}) + $signed(16'(CM_STEP)) :
                      $signed({2'b00, cm_above ? cm_active : nominal_active}) - $signed(16'(CM_STEP));
 
-  // A frame with a full FIFO leads to the top of the range, which the new
-  // P - 1 then clamps at the first step
-  assign drain_count = bound_high[15:14] != 2'd0 ? 14'h3FFF : bound_high[13:0];
+  // A frame with a full FIFO leads to the top of the range within P - 1
+  assign drain_count = bound_high > $signed({2'b00, slot_limit}) ? slot_limit : bound_high[13:0];
 
   always_ff @(posedge step_clk) begin
     if (reset) begin

@@ -567,10 +567,11 @@ module frame_gate_checker
   assign window_full = clean_frames[2];
 
   // Mark the frame as the control law does. A full FIFO no longer disturbs a
-  // frame but keeps it from being clean, and so do a slot count other than P
-  // and a pulse that came before the computation ended.
+  // frame but keeps it from being clean, until a cause flushes the buffer,
+  // and so do a slot count other than P and a pulse that came before the
+  // computation ended.
   assign disturbed_now = refill | cause;
-  assign full_frame = fifo_full | full_seen;
+  assign full_frame = (fifo_full | full_seen) & !cause;
   assign frame_clean = !(disturbed || disturbed_now || full_frame) && slots == slots_active && done;
 
   // Release 1.1 next state, and the control law's for the frame marks
@@ -666,6 +667,7 @@ module step_gate_checker
   input logic             frame_strobe,
   input otn_config_t      configuration,
   input logic             fifo_full,
+  input logic             cause,
   input logic [8:0]       content_blocks,
   input logic [7:0]       depth_active,
   input logic [13:0]      slot_limit,
@@ -754,14 +756,14 @@ module step_gate_checker
   // Release 1.1 terms, and the control law's marks of the last frame
   assign window_full = clean_frames[2];
   assign last_clean = clean_frames != 3'd0;
-  assign full_frame = fifo_full | full_seen;
+  assign full_frame = (fifo_full | full_seen) & !cause;
 
   // Range of the next count under the control law: the nominal count's range
   // held within a step of the present count. The drain count is its top,
-  // clamped to P - 1 only at the first step of the frame that it starts.
+  // clamped to P - 1.
   assign bound_high = clamp(int'(nominal_active) + CM_STEP, int'(cm_active) - CM_STEP, int'(cm_active) + CM_STEP);
   assign bound_low = clamp(int'(nominal_active) - CM_STEP, int'(cm_active) - CM_STEP, int'(cm_active) + CM_STEP);
-  assign drain_count = 14'(clamp(bound_high, 0, 16'h3FFF));
+  assign drain_count = 14'(clamp(bound_high, 0, int'(slot_limit)));
   assign blocks_bits = 22'(blocks_term) * 22'(BLOCK_BITS);
   assign fraction_four = 25'(fraction_end) - 25'(fraction_older[2]);
   assign fraction_one = 25'(fraction_end) - 25'(fraction_start);

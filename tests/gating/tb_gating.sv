@@ -27,7 +27,7 @@ bind gmp_mapper frame_gate_checker #(.GATE("u_frame_gate")) u_frame_gate_check (
   .blocks_older, .clean_frames, .disturbed, .disturbed_last, .full_seen, .framed, .residue_valid, .slots_last);
 
 bind gmp_mapper step_gate_checker #(.GATE("u_step_gate")) u_step_gate_check (
-  .clk, .reset, .test_enable(scan_en), .enable(step_clock_enable), .frame_strobe, .configuration, .fifo_full,
+  .clk, .reset, .test_enable(scan_en), .enable(step_clock_enable), .frame_strobe, .configuration, .fifo_full, .cause,
   .content_blocks, .depth_active, .slot_limit, .nominal_active, .fraction_end, .fraction_start, .fraction_older,
   .bits_at_pulse, .blocks_at_pulse, .blocks_older, .clean_frames, .disturbed_last, .full_seen, .framed,
   .residue_valid, .step, .done, .blocks_term, .operand, .sum, .latency, .quotient, .remainder, .bounded, .cm_next,
