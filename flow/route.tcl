@@ -10,14 +10,26 @@ set stage_dir $build/route
 file mkdir $stage_dir
 
 # Route globally, holding back a quarter of the pin layers for the detailed
-# router and a tenth of M5 and M7, which carry the long buses over the macros
-# and few pin vias. M6 keeps all its tracks: the grid's via stacks from M5 to
-# M8 already take some of them near the north edge, where the first run left
-# two M6 edges over the reduced capacity.
-set_global_routing_layer_adjustment M2-M4 0.25
+# router over the core and a tenth of M5 and M7, which carry the long buses
+# over the macros and few pin vias. M6 keeps all its tracks: the grid's via
+# stacks from M5 to M8 already take some of them near the north edge, where
+# the first run left two M6 edges over the reduced capacity. The margins
+# outside the core hold no cell pins, so M2 to M4 keep all their tracks there:
+# the mended netlist filled the north margin over lane 0 with the register
+# file's long nets to lane 1 and left one M4 edge a track over the quarter.
+# The reserve is set over the core as a region, since a layer's adjustment
+# would cover the margins too.
+set_global_routing_layer_adjustment M2-M4 0.0
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+foreach layer {M2 M3 M4} {
+  set_global_routing_region_adjustment $core_box -layer $layer -adjustment 0.25
+}
 foreach old_report [glob -nocomplain $stage_dir/congestion*.rpt] {
   file delete $old_report
 }
