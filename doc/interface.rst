@@ -183,6 +183,10 @@ becomes the group's own disparity when that is not zero, else it stays. A
 valid group that is not valid at the current running disparity is a
 disparity error. A symbol with either error is an error symbol. The twelve
 valid control characters are K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7.
+The groups at the held offset are decoded while the lane hunts as well, so
+the comma that a search finds is checked against the disparity that they
+left, and against negative disparity when the first search after a lane
+reset finds it.
 
 Lock
 ----
@@ -635,7 +639,8 @@ count other than P or was shorter than 33 cycles is not clean. After such a
 frame the rate is taken as the nominal count's until a clean frame has been
 measured, and then from the last frame alone until four clean frames have
 passed, so the content is held less closely in that time. The count stays
-within 64 words of CM_NOMINAL. *Davangere-MAP specification*, section Data
+within 64 words of CM_NOMINAL, except while it steps toward a new CM_NOMINAL
+more than 64 words away and where P - 1 is lower. *Davangere-MAP specification*, section Data
 count control, gives the law and the bound.
 
 Configuration
@@ -839,7 +844,8 @@ Where requests meet
        the following frames. The frame is not clean, so its arrivals stay
        out of the rate, and the next computation takes the nominal count's
        arrivals instead.
-   * - Grants stopped for about 2 us or more
+   * - Grants stopped for (272 - depth) x 8.14 ns or more (1.4 us at the
+       default depth)
      - The buffer and then the FIFO fill, and the FIFO drops blocks
        (RX_FIFO[15:0]). The pulse that ends a frame with a full FIFO applies
        the drain count, and the content falls back to the depth without
@@ -915,7 +921,9 @@ until the reset takes effect.
        stuff words (``otn_valid`` = 1), while the lane holds the blocks that
        arrive at its configured depth and drops the oldest beyond it. The
        first pulse is not compared with P, its frame runs on the nominal
-       count, and its first data slot reads client blocks.
+       count, and its first data slot reads client blocks if the depth's
+       blocks have arrived by then (*Davangere-MAP specification*, section
+       Outages and refill).
    * - ``rst_rxN_n``
      - ``rxN_data`` and ``rxN_los`` are ignored and lane N delivers no
        block. Receive status reads of lane N are answered 0 while RESET_STATE

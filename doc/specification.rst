@@ -233,7 +233,8 @@ that brings the placed instance count nearest to 50,000.
 
 A block that finds the FIFO full is dropped and counted. In normal operation
 the FIFO is never full. It fills only when the lane buffer is full, which
-needs grants to stop for about 2 us.
+needs grants to stop for (272 - depth) block periods of 8.14 ns, 1.4 us at
+the default depth of 100 and 0.26 us at 240.
 
 Lane buffer
 ===========
@@ -626,9 +627,12 @@ those frames raise the content by less than one word each and never lower it.
 A nominal count k words above the mean lowers the content by 1.5 x k blocks
 in each such frame, and at small depths that empties the buffer. The count
 also stays within 64 words of the nominal count, so a nominal count far from
-the mean leaves the law too little range to follow the client.
+the mean leaves the law too little range to follow the client. The count
+leaves that range only while the step bound walks it to a new CM_NOMINAL more
+than 64 words away, and where P - 1 lies below it.
 
-The buffer reaches its top only when grants stop for about 2 us or more. The
+The buffer reaches its top only when grants stop for (272 - depth) block
+periods or more (section Clock-crossing FIFO). The
 FIFO then fills and drops blocks, which is counted in RX_FIFO[15:0]. The
 pulse after the first frame with a full FIFO applies the drain count, and the
 frames after it run on the nominal count's W until a clean frame has been
@@ -638,12 +642,14 @@ about 16 blocks a frame faster than the client. Where P - 1 lies far above
 the mean count, nominal + 64 limits the fall, and the count can then come
 back to the mean in one step as the content reaches the depth.
 
-A change of depth settles in three frame pulses when it is at most 189 blocks
-(128 words of 96 bits, or two steps of 64). A larger change takes more
-frames, because the count moves by at most 64 words a frame and stays within
-64 words of the nominal count. The law is analysed here for changes of up to
-189 blocks only, so make a larger change in two writes at least three frame
-pulses apart.
+A rise of the depth settles in three frame pulses when it is at most 189
+blocks (128 words of 96 bits, or two steps of 64). A fall is limited by the
+highest count, min(P - 1, nominal + 64), and takes about fall x 65 / (96 x
+(min(P - 1, nominal + 64) - mean count)) frames and two more. At the nominal
+frame the content falls about 16 blocks a frame, so a fall of 189 blocks
+takes about 14 pulses. The law is analysed here for rises of up to 189
+blocks only, so make a larger rise in two writes at least three frame pulses
+apart.
 
 Outages and refill
 ==================
@@ -680,8 +686,11 @@ block in the buffer is dropped unread, at most one every other cycle against
 one arrival in about nine. The buffer and the FIFO therefore never fill while
 the lane waits for its first pulse, the oldest blocks go first so that the
 blocks sent from the first data slot follow each other unbroken, and that
-slot already finds the content at the depth. Once the lane has had its first
-pulse nothing is dropped in this way.
+slot finds the content at the depth if the depth's blocks have arrived. That
+needs the first pulse to come at least depth x 8.14 ns and about 0.1 us after
+the release, with no cause and no change of DEPTH in that time. Otherwise
+REFILL goes on after the pulse as after an outage. Once the lane has had its
+first pulse nothing is dropped in this way.
 
 A count computed while the lane refills, or just after a disturbed frame, is
 the nominal count. The two frames after the one in which refill ends therefore
@@ -749,15 +758,18 @@ return to their defaults, and the register file sends the programmed values
 again when it sees the release. After the release each lane sends stuff words
 until its first frame pulse, while its buffer fills to the depth and is held
 there (section Outages and refill). That pulse applies the configuration that
-the lane then holds and sets Cm to its nominal count (section Control law),
-and the lane's first data slot after it reads client blocks. The
+the lane then holds and sets Cm to its nominal count (section Control law).
+If the buffer has reached the depth by then, the lane's first data slot after
+the pulse reads client blocks. The
 receive fronts keep their lock and counters. The FIFO write ends drop blocks
 while they are held, and their two block counters clear.
 
 ``rst_rxN_n`` resets the clk_rx logic of lane N. The front returns to hunting
-with offset zero and running disparity negative, and its counters clear. The
-first comma search after the release finds the comma of the lane's first
-group, so that comma is checked at negative disparity. The
+with offset zero and running disparity negative, and its counters clear. A
+comma that the first search after the release finds is checked at negative
+disparity. While the lane hunts, the groups at offset zero are decoded too
+and the running disparity follows them, so a comma that a later search finds
+is checked against the disparity that they left. The
 FIFO of the lane is emptied at both ends. The lane's clk_otn side sees the
 reset as a cause, flushes its buffer and fills its data slots with
 replacement blocks until blocks arrive again and the content reaches the
