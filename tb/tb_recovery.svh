@@ -446,6 +446,205 @@
     end
   endtask
 
+  // A 100 ns loss of signal in mid-traffic. The lane relocks as after any loss, and the flush may take a full
+  // buffer of 256 blocks on top of what a loss at the depth costs.
+  static task automatic los_flush(input int lane);
+    real started;
+    longint mark;
+    disturb_begin(lane);
+    started = $realtime;
+    drop_allowed_until[lane] = started;
+    k285_quiet_until[lane] = 1.0e18;
+    mark = block_index[lane] + 1;
+    los_request[lane] = 1'b1;
+    #(100.0);
+    k285_quiet_until[lane] = $realtime + 100.0;
+    los_request[lane] = 1'b0;
+    expect_relock(lane, mark, started);
+    disturb_max_gap[lane] += 256;
+  endtask
+
+  // Grants held low for 3,300 cycles from about cycle 4,000 of a nominal frame at depth 8, so that every FIFO
+  // fills, then a 100 ns loss of signal on lanes 0 and 2 at about cycle 9,000 of the same frame. The loss flushes
+  // the buffer, which then refills only to the depth, so it also clears the frame's full mark. The pulse that ends
+  // the frame applies the count computed at its start on lanes 0 and 2, and the drain count on lanes 1 and 3, whose
+  // FIFO stays full. On lanes 0 and 2 the next pulse applies the nominal count after the disturbed frame, no
+  // underrun follows, and replacement blocks come only until the lane restarts after the loss. The word that ends
+  // the refill may leave S up to two blocks below the depth, and the next two frames run on counts set before the
+  // law saw the refill, so S is held within 170 bits of 65 x depth (the settling bound widened by a word) only from
+  // the fourth pulse after the stop, and within the content bound once six frames are clean. The flush hides the
+  // gaps of blocks dropped before it, so RX_FIFO on these lanes is only checked to have moved before the loss and
+  // not after the restart. The bench keeps the frame's full mark on every lane, which its law checks use only
+  // where frames are clean, and the loss leaves this one disturbed.
+  static task automatic grant_stop_los();
+    logic [31:0] data;
+    logic [31:0] fifo [4];
+    logic [31:0] fifo_after [4];
+    logic [31:0] events [4];
+    longint dropped [4];
+    longint replaced [4];
+    longint replaced_after [4];
+    longint stop;
+    longint content;
+    int start;
+    int depth_bits;
+    int low;
+    int high;
+    int summed_low;
+    int summed_high;
+    int drain;
+    int taken;
+    bit los_lane [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
+    if (watchdog_ns < $realtime + 300000.0) begin
+      watchdog_ns = $realtime + 300000.0;
+    end
+    nominal_start(8);
+    wait_steady(3, 40);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events[l]);
+      replaced[l] = count_replacements[l];
+    end
+
+    // Stop the grants inside one frame
+    @(frame_pulse_event);
+    stop = frame_count;
+    drops_open(fifo, dropped);
+    start = random_range(3800, 4200);
+    wait_otn_cycles(start - int'(otn_cycle - frame_pulse_cycle[fr(stop)]));
+    note($sformatf("grants held low for 3,300 cycles from cycle %0d of frame %0d at depth 8", odu_cycle_in_frame, stop));
+    mark_full(FULL_MAYBE);
+    for (int l = 0; l < 4; l++) begin
+      frame_full[l][fr(stop)] = FULL_SURE;
+    end
+    odu_hold_grants = 1'b1;
+    wait_otn_cycles(3300);
+    odu_hold_grants = 1'b0;
+
+    // Lose the signal of lanes 0 and 2 later in the same frame
+    wait_otn_cycles(random_range(8800, 9200) - int'(otn_cycle - frame_pulse_cycle[fr(stop)]));
+    if (frame_count != stop) begin
+      fail("bench: the loss of signal falls after the frame with the grant stop");
+    end
+    note($sformatf("loss of signal for 100 ns on lanes 0 and 2 at cycle %0d of frame %0d", odu_cycle_in_frame, stop));
+    for (int l = 0; l < 4; l++) begin
+      if (los_lane[l]) begin
+        full_marking[l] = FULL_NONE;
+      end
+    end
+    fork
+      los_flush(0);
+      los_flush(2);
+    join
+    alarm_expected = alarm_expected | lock_bit(0) | lock_bit(2);
+    for (int l = 0; l < 4; l += 2) begin
+      wait_restart(l, 8000.0);
+      replaced_after[l] = count_replacements[l];
+      cfg_read(lane_address(l, REG_RX_FIFO), fifo_after[l]);
+    end
+    cfg_write_register(ADDR_ALARM, 32'(lock_bit(0) | lock_bit(2)));
+
+    // Close the drops of lanes 1 and 3 at the pulse that ends their first frame on the drain count
+    wait_frames(2);
+    for (int l = 0; l < 4; l++) begin
+      full_marking[l] = FULL_NONE;
+      frame_full[l][fr(frame_count)] = FULL_NONE;
+      drop_allowed_until[l] = $realtime;
+    end
+    wait_frames(7);
+    wait_otn_cycles(600);
+
+    // Check the counts, the drops and the content of each lane
+    depth_bits = 65 * effective_depth(run_depth);
+    for (int l = 0; l < 4; l++) begin
+      drain = cm_drain(frame_cm[l][fr(stop)], run_cm_nominal, run_slots);
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      note($sformatf("lane %0d: %0d blocks dropped by RX_FIFO, %0d missing from the stream, Cm %0d then %0d after the frame",
+                     l, 16'(data[15:0] - fifo[l][15:0]), count_dropped[l] - dropped[l], frame_cm[l][fr(stop + 1)],
+                     frame_cm[l][fr(stop + 2)]));
+      if (!frame_count_seen[l][fr(stop + 1)] || !frame_count_seen[l][fr(stop + 2)]) begin
+        fail($sformatf("bench: lane %0d count words after the frame with the grant stop not seen", l));
+        continue;
+      end
+      if (data[15:0] == fifo[l][15:0]) begin
+        fail($sformatf("bench: lane %0d: the FIFO dropped no block, so it never filled", l));
+      end
+
+      // Lanes 1 and 3 apply the drain count, and every dropped block leaves a gap
+      if (!los_lane[l]) begin
+        if (count_dropped[l] - dropped[l] != longint'(16'(data[15:0] - fifo[l][15:0]))) begin
+          fail($sformatf("lane %0d: RX_FIFO counts %0d blocks dropped, %0d are missing from the stream", l,
+                         16'(data[15:0] - fifo[l][15:0]), count_dropped[l] - dropped[l]));
+        end
+        if (frame_cm[l][fr(stop + 1)] != drain) begin
+          fail($sformatf("lane %0d: Cm %0d after the frame with the stop, expected the drain count %0d", l,
+                         frame_cm[l][fr(stop + 1)], drain));
+        end
+        continue;
+      end
+      if (data[15:0] != fifo_after[l][15:0]) begin
+        fail($sformatf("lane %0d: RX_FIFO counts %0d blocks dropped after the restart from the loss of signal", l,
+                       16'(data[15:0] - fifo_after[l][15:0])));
+      end
+
+      // Take the law's count with W summed or of the last frame, from S at the pulse that started the frame
+      content = content_at(l, stop);
+      summed_low = cm_law(content, arrivals_between(l, stop - 4, stop) - 40, frame_cm[l][fr(stop)], run_depth,
+                          run_cm_nominal, run_slots, 1'b0);
+      summed_high = cm_law(content, arrivals_between(l, stop - 4, stop) + 40, frame_cm[l][fr(stop)], run_depth,
+                           run_cm_nominal, run_slots, 1'b0);
+      low = cm_law(content, 4 * (arrivals_between(l, stop - 1, stop) - 40), frame_cm[l][fr(stop)], run_depth,
+                   run_cm_nominal, run_slots, 1'b0);
+      high = cm_law(content, 4 * (arrivals_between(l, stop - 1, stop) + 40), frame_cm[l][fr(stop)], run_depth,
+                    run_cm_nominal, run_slots, 1'b0);
+      low = summed_low < low ? summed_low : low;
+      high = summed_high > high ? summed_high : high;
+      if (drain >= low && drain <= high) begin
+        fail($sformatf("bench: lane %0d: the drain count %0d lies within the computed %0d..%0d", l, drain, low, high));
+      end
+      if (frame_cm[l][fr(stop + 1)] < low || frame_cm[l][fr(stop + 1)] > high) begin
+        fail($sformatf("lane %0d: Cm %0d at the pulse that ends the frame with a full FIFO and a loss of signal, expected the computed %0d..%0d, not the drain count %0d",
+                       l, frame_cm[l][fr(stop + 1)], low, high, drain));
+      end
+      if (frame_cm[l][fr(stop + 2)] != cm_law(0, 0, frame_cm[l][fr(stop + 1)], run_depth, run_cm_nominal, run_slots, 1'b1)) begin
+        fail($sformatf("lane %0d: Cm %0d at the pulse after the frame with the loss of signal, expected the nominal count %0d",
+                       l, frame_cm[l][fr(stop + 2)], run_cm_nominal));
+      end
+
+      // No underrun, and replacement blocks only until the restart
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      if (data[7:0] != events[l][7:0]) begin
+        fail($sformatf("lane %0d: OTN_EVENTS counts %0d underruns after a full FIFO and a loss of signal in one frame",
+                       l, 8'(data[7:0] - events[l][7:0])));
+      end
+      note($sformatf("lane %0d: %0d replacement blocks until the restart after the loss of signal, %0d after it", l,
+                     replaced_after[l] - replaced[l], count_replacements[l] - replaced_after[l]));
+      if (replaced_after[l] == replaced[l]) begin
+        fail($sformatf("bench: lane %0d sent no replacement block after the loss of signal", l));
+      end
+      if (count_replacements[l] != replaced_after[l]) begin
+        fail($sformatf("lane %0d: %0d replacement blocks after the restart from the loss of signal", l,
+                       count_replacements[l] - replaced_after[l]));
+      end
+
+      // Hold S near the depth once the law has set the count again
+      for (longint k = stop + 1; k <= frame_count; k++) begin
+        content = content_at(l, k);
+        if (k <= stop + 5) begin
+          note($sformatf("lane %0d pulse %0d after the stop: Cm %0d, S %0d bits, %0d from 65 x depth", l, k - stop,
+                         frame_cm[l][fr(k)], content, content - depth_bits));
+        end
+        if (k >= stop + 4 && (content - depth_bits > 170 || content - depth_bits < -170)) begin
+          fail($sformatf("lane %0d: S %0d bits at pulse %0d after the stop and the loss of signal, %0d from 65 x depth, expected within 170",
+                         l, content, k - stop, content - depth_bits));
+        end
+      end
+      content_check(l, stop + 7, frame_count, "grant_stop_los", taken);
+      if (taken < 2) begin
+        fail($sformatf("lane %0d: content bound checked at only %0d pulses after the loss of signal", l, taken));
+      end
+    end
+  endtask
+
   // Grants stopped for twelve whole frames of 1,205 cycles with a grant in every cycle but the last, P = 301,
   // CM_NOMINAL = 91 and depth 40. Every stopped frame has a full FIFO from the second on and applies the drain
   // count, which climbs to nominal + 64 = 155, so the first frame with grants runs on it and reads about 93 blocks
@@ -517,6 +716,7 @@
       watchdog_ns = $realtime + 300000.0;
     end
     grant_stop_nominal();
+    grant_stop_los();
     grant_stop_short_frames();
   endtask
 
