@@ -64,6 +64,7 @@ class LaneBench:
         self.block_number = 0
         self.fifo_drops = []
         self.reset_drops = 0
+        self.cause_losses = 0
         self.pulses = []
         self.numbers = []
         self.sent = []
@@ -72,7 +73,7 @@ class LaneBench:
         self.held = False
         self.release = None
 
-    def step(self, frame=False, grants=True, reset=False):
+    def step(self, frame=False, grants=True, reset=False, cause=False):
         cycle = self.cycle
         self.cycle += 1
 
@@ -84,6 +85,11 @@ class LaneBench:
             self.block_number += 1
             word = transcode.fifo_word(self.block_number, False)
         self.numbers.append(self.block_number)
+
+        # Lose what arrives while the receive front is out of lock
+        if cause and arrival:
+            self.cause_losses += 1
+            arrival, word = False, None
 
         # Hold the lane in reset, and drop what arrives meanwhile
         if reset:
@@ -104,7 +110,7 @@ class LaneBench:
             self.numbered_from = cycle
         slot = (grants and self.numbered_from is not None
                 and (cycle - self.numbered_from) % self.frames.period in self.frames.offsets)
-        visible = self.lane.step(arrival, slot, frame, False, word)
+        visible = self.lane.step(arrival, slot, frame, cause, word)
 
         if frame:
             record = self.lane.pulses[-1]
@@ -185,6 +191,26 @@ def grant_stop(frames, depth, stopped_cycles, steady=5, after=14, progress=print
     for cycle in range(max(pulses) + 1):
         bench.step(cycle in pulses, not start <= cycle < end)
     return Outcome("grant stop", bench, start, end)
+
+
+def grant_stop_cause(frames, depth, stopped_cycles, cause_at, cause_cycles, steady=5, after=6,
+                     progress=print):
+    """Stop the grants as grant_stop does, then hold a cause from cycle cause_at of the same frame."""
+    first = 100
+    pulses = set(pulse_cycles(first, frames, steady + after + 1))
+    frame_start = first + steady * frames.cycles
+    start = frame_start + frames.cycles // 4
+    end = start + stopped_cycles
+    cause_start = frame_start + cause_at
+    cause_end = cause_start + cause_cycles
+    progress(f"grant stop and cause: {stopped_cycles} cycles without grants from cycle "
+             f"{frames.cycles // 4} and a cause of {cause_cycles} cycles from cycle {cause_at} of "
+             f"frame {steady}, P {frames.slots}, Cm nominal {frames.cm_nominal}, depth {depth}")
+    bench = LaneBench(frames, depth)
+    for cycle in range(max(pulses) + 1):
+        bench.step(cycle in pulses, not start <= cycle < end,
+                   cause=cause_start <= cycle < cause_end)
+    return Outcome("grant stop and cause", bench, start, cause_end)
 
 
 def short_frame(frames, depth, gap, steady=6, after=12, progress=print):

@@ -263,6 +263,38 @@ class FaultScenarioTest(unittest.TestCase):
         self.assert_no_late_drops(outcome)
         self.assert_falls_to_depth(outcome, frames)
 
+    def test_cause_after_full_fifo(self):
+        print("stopping the grants of the nominal frame at depth 8, then a cause in the same frame")
+        frames = control_scenarios.NOMINAL
+        outcome = control_scenarios.grant_stop_cause(frames, 8, 3300, 9000,
+                                                     control_scenarios.CYCLES_PER_US // 2,
+                                                     after=6, progress=quiet)
+        bench = outcome.bench
+        pulses = bench.lane.pulses
+        ending = full_frames(bench)[0]
+        before = pulses[ending - 1]
+        drain = mapper.drain_count(before.cm, frames.cm_nominal, frames.slots)
+        print(f"  {len(bench.fifo_drops)} blocks dropped, Cm {before.cm_next} computed and "
+              f"{pulses[ending].cm} applied at the end of the frame, drain count {drain}, "
+              f"{pulses[ending + 1].cm} at the next pulse")
+        self.assertEqual(full_frames(bench), [ending])
+        self.assertNotEqual(before.cm_next, drain)
+        self.assertEqual(pulses[ending].cm, before.cm_next)
+        self.assertFalse(pulses[ending].full)
+        self.assertEqual(pulses[ending + 1].cm, frames.cm_nominal)
+
+        # No underrun, and replacement blocks only until the first client block after the cause
+        reading = outcome.reading()
+        late = [cycle for cycle in bench.replacements if cycle > reading]
+        errors = [pulse.error() for pulse in bench.pulses[ending + 3:]]
+        print(f"  {bench.lane.underruns} underruns, {len(bench.replacements) - len(late)} replacement "
+              f"blocks before the first client block after the cause, {len(late)} after it, "
+              f"S - D {errors}")
+        self.assertGreater(len(bench.replacements), 0)
+        self.assertEqual(late, [])
+        self.assertEqual(bench.lane.underruns, 0)
+        self.assertLessEqual(max(abs(error) for error in errors), BLOCK_BITS)
+
     def test_short_pulse(self):
         cases = ((control_scenarios.MEDIUM, 211, gap) for gap in (2, 20, 32, 40, 600))
         cases = list(cases) + [(control_scenarios.NOMINAL, 100, 20)]
