@@ -2590,16 +2590,26 @@ You can run each of these alone.
        dropped (RX_FIFO[15:0]), and the slot mismatches
    * - grant_stop
      - The nominal frame at depth 100 with ``otn_grant`` held low for 3,300
-       cycles at a random point inside one frame. Then frames of 1,205
+       cycles at a random point inside one frame. Then the nominal frame at
+       depth 8 with the same stop from about cycle 4,000 of a frame and a
+       100 ns loss of signal on lanes 0 and 2 at about cycle 9,000 of that
+       frame. Then frames of 1,205
        cycles with a grant in every cycle but the last (P = 301, CM_NOMINAL
        = 91) at depth 40, with the grants stopped for twelve whole frames
      - Blocks dropped only until the pulse that ends the first frame run on
        the drain count, each dropped block counted in RX_FIFO[15:0] and
        missing from the stream, and none after. The drain count after the
        frames with a full FIFO. In the nominal frame S falling by at least
-       970 bits a frame while it is far above the depth. In the short
-       frames S within 170 bits of 65 x depth from the fourth pulse after
-       the grants return, and the content bound once six frames are clean
+       970 bits a frame while it is far above the depth. At depth 8 the
+       pulse that ends the frame with the loss applies the count computed
+       at its start on lanes 0 and 2, not the drain count that lanes 1 and
+       3 apply, and the next pulse the nominal count. Lanes 0 and 2 then
+       count no underrun and send replacement blocks only until their
+       restart, with S within 170 bits of 65 x depth from the fourth pulse
+       after the stop and the content bound once six frames are clean. In
+       the short frames S within 170 bits of 65 x depth from the fourth
+       pulse after the grants return, and the content bound once six frames
+       are clean
 
 The otn_release run relies on simulation having no metastability. With equal
 clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same
@@ -2651,6 +2661,24 @@ first frame on the drain count, because the content needs about eleven
 nominal frames to fall from the top of the buffer to a depth of 100, and it
 follows 16 frames of 1,205 cycles after the grants return, not 30. The
 gate-level check has not been run with these runs.
+
+The part of grant_stop at depth 8, in which a loss of signal follows the
+grant stop in the same frame, takes the slots run from 255 us to 471 us of
+simulated time and the twelve runs to 3,005 us. ``make bench-run
+TEST=grant_stop`` then takes 5 to 6 s. The sign-off's bench check passed with it in
+39 s, the runs taking 52 s in all. Commit 3769d0a without it took 41 s and
+65 s on the same machine just after, so the difference lies within the
+machine's load. The slots run of ``make gating-bench`` passed with it, with
+every gate checked, and the other eleven runs of that bench, which the part
+does not change, were not run again. On the RTL of commit 8e13591, in which a flush did not clear
+the full mark, the part fails: lanes 0 and 2 apply the drain count (Cm 1,280)
+at the pulse that ends the frame and count two underruns each in the frames
+after it. grant_stop has no such part in the frames of 1,205 cycles at depth
+40. There the FIFO can fill only over two frames or more, so the count
+computed at the start of the frame with the loss is already at the top of
+the range (155), the same as the drain count. In three trial runs with the
+loss after the FIFO had filled, which are not part of the bench, the RTL of
+both commits underran once on each lane that lost its signal.
 
 Lane alarm checks
 -----------------
