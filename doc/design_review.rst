@@ -713,3 +713,153 @@ open in the README with its reason.
        0.70, which the utilization check fails at 70.13%; the placed-design
        case ``check_placed_sizing_at_70`` fails on a floorplan sized for
        70%.
+
+Release 2.1: control law and start-up repairs
+=============================================
+
+Release 2.1 mends four faults of release 2.0's RTL that were seen at the
+ports (L1 to L4) and lays the block out again in release 2.0's outline. The
+changed control law is part of the plan, so the mended *Davangere-MAP
+specification* and *Davangere-MAP interface* and the mended RTL were then
+read against the requirements by a reader who had not written them, working
+concrete cases in a simulation of the RTL, and ten more findings were shown
+(V1 to V10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1. A lane whose buffer has filled stays at the top and keeps
+       dropping blocks.
+     - Nominal frame at DEPTH 100, grants held low for 3,300 cycles: the
+       frames after the stop all see the FIFO full, so each is disturbed and
+       the next runs on the nominal count, which never lowers the content.
+       S stayed near 17,500 bits against 6,500, and more blocks were dropped
+       3 to 14 frames later; with 1,205-cycle frames the state was
+       permanent.
+     - high
+     - A full FIFO no longer disturbs a frame. Only a clean frame (not
+       disturbed, no full FIFO, P slots, 33 cycles or more) enters W, and
+       after one that is not clean W is the nominal count's arrivals. The
+       pulse after a frame with a full FIFO applies the drain count, and the
+       count stays within 64 words of the nominal count so that it can come
+       back to the client's rate in one step (section Control law).
+     - The grant_stop run (nominal and 1,205-cycle frames); the model's
+       control-law tests; the gating bench's cases on the full mark, the
+       nominal W and the drain count.
+   * - L2. One short frame drops the count for three frames and overflows
+       the buffer.
+     - A pulse 2 to 32 cycles after the one before, or a frame of 3,060 to
+       7,257 cycles: its few arrivals entered W as a clean frame, the count
+       fell by 64 words three times and 87 to 677 blocks were dropped.
+     - high
+     - A frame with a slot count other than P or shorter than 33 cycles is
+       not clean, so its arrivals stay out of W.
+     - The close_pulse run (close pulse, short frame and 2,600-cycle
+       frames); the model's control-law tests.
+   * - L3. After ``rst_otn_n`` a lane fills its buffer before its first
+       pulse.
+     - DEPTH 64 with the first pulse 1.5 to 15 us after the release: S was
+       11,830 bits against 4,160 at the pulse, or the buffer and FIFO filled
+       and 237 to 1,549 blocks were dropped at the FIFO.
+     - high
+     - Until its first pulse the lane holds its content at the configured
+       depth by dropping the oldest buffered block (section Outages and
+       refill).
+     - The otn_reset_start run; otn_release's restart checks; the model's
+       hold tests.
+   * - L4. The first comma after ``rst_rxN_n`` is checked at a disparity
+       left from a word taken in reset.
+     - A K28.5 sent as 10'h283 where the first search finds it was not
+       counted as a disparity error on some lanes, and 10'h17C was.
+     - medium
+     - The running disparity is held negative at the first edge out of
+       reset as well. No other register of the receive front leaves reset
+       ahead of its data: the error and event flags of that edge are not
+       counted.
+     - The rx_reset_comma run.
+   * - V1. The drain count was applied after a flush.
+     - DEPTH 8, a grant stop fills the FIFO, then a 100 ns LOS in the same
+       frame: the lane refilled to its depth, the pulse still applied the
+       drain count, and the next frame underran twice.
+     - medium
+     - A cause clears the full mark, since the buffer then refills only to
+       the depth.
+     - grant_stop's part with a LOS after a full FIFO, which failed on the
+       RTL before the fix; a model test; the gating bench's checker of
+       ``full_seen``.
+   * - V2. The new bound logic adds a long path into ``bounded``.
+     - A stand-in synthesis of the mapper alone with Yosys and ABC, timed
+       with an ideal clock at SS, left the path 136 ps short of 916 ps.
+     - risk
+     - None needed: the project's synthesis and layout met setup at every
+       corner (sign-off slack of the release 2.1 layout).
+     - The sign-off's slack check.
+   * - V3. "The first data slot reads client blocks" was stated without its
+       condition.
+     - DEPTH 240 with the first pulse 1.5 us after the release, a LOS ending
+       just before the pulse, or a DEPTH write shortly before it: the lane
+       is still below the depth at the first data slot.
+     - medium
+     - The documents state the condition: the first pulse at least depth x
+       8.14 ns and about 0.1 us after the release, with no cause and no
+       DEPTH change, else REFILL goes on as after an outage.
+     - Section Outages and refill; interface, Resets at the ports.
+   * - V4. The integration notes and the specification still gave release
+       2.0's RTL as the current one.
+     - Release 2.0 fails the mended interface's rules (L1 to L4).
+     - medium
+     - The mended RTL is release 2.1, and the documents tie release 2.0's
+       statements to its commit.
+     - The README, the integration notes and section Release 2.1.
+   * - V5. Falls of the depth settle far slower than three pulses.
+     - DEPTH 240 to 51 took 14 pulses at the nominal frame, where P - 1
+       allows about 16 blocks a frame.
+     - low
+     - Section Depth range gives the settling time of a fall from the
+       highest count.
+     - Section Depth range.
+   * - V6. "Grants stopped for about 2 us" overstated the stop that fills
+       the buffer.
+     - At DEPTH 240 a stop of 260 cycles filled the FIFO.
+     - low
+     - The documents give (272 - depth) block periods.
+     - Sections Clock-crossing FIFO and Depth range; interface, Where
+       requests meet.
+   * - V7. "The count stays within 64 words of CM_NOMINAL" had exceptions.
+     - A change of CM_NOMINAL by more than 128 words, and P - 1 below the
+       nominal count's range.
+     - low
+     - The exceptions are stated, and the drain count is said to use the
+       nominal count of the pulse before.
+     - Sections Control law and Depth range; interface, OTN registers.
+   * - V8. OTN_STATUS showed the drain count above P - 1 for one cycle.
+     - At the nominal frame it read 1,333 with P - 1 = 1,280 for the cycle
+       after the pulse.
+     - low
+     - The drain count is clamped to P - 1 like a computed count.
+     - The gating bench's check of ``cm_active`` after every edge.
+   * - V9. The first comma after a lane reset is checked at negative
+       disparity only if the first search finds it.
+     - A comma that a later search finds is checked against the disparity
+       of the groups decoded while hunting, and RX_ERRORS[31:16] counted 1
+       in some resets of a clean client.
+     - low
+     - Interface, Decoding, states the rule; the behaviour is release 2.0's.
+     - Interface, Decoding.
+   * - V10. A cause while the count is raised after a grant stop costs an
+       underrun.
+     - 1,205-cycle frames at DEPTH 40: a LOS while the lane drains at 155
+       words, and the pulse after the LOS's frame still applies the count
+       computed before it, so the next frame underruns once.
+     - risk
+     - Open. The pulse after a frame with a cause applies the count
+       computed at that frame's start, as in release 2.0; the nominal count
+       follows one pulse later. At the nominal frame the drain count is
+       only 11 words above the mean and no underrun was seen.
+     - Listed in the README.

@@ -2260,7 +2260,9 @@ Release 2.0 is release 1.2's function in a smaller outline, for a chip whose
 mapper strip is shorter. The RTL, the constraints, the clocks, the modes, the
 port budgets and the register map are release 1.2's, and in RTL simulation
 every port behaves cycle for cycle as in release 1.2. In the built block
-every bound of *Davangere-MAP interface* holds, as for release 1.2. The ports, the edge of each pin and the
+every bound of *Davangere-MAP interface* as it stood at release 2.0's commit
+(a72719e) holds, as for release 1.2. Release 2.1 (next section) mends its
+RTL. The ports, the edge of each pin and the
 order of the pins along each edge are release 1.2's as well, but the outline
 and the pin positions are new, so release 2.0 is not a drop-in for release
 1.x. Release 1.2 stays buildable for the first chip (``make release-1.2``).
@@ -2465,6 +2467,36 @@ so the chain rule for listed flip-flops has only been seen to fail.
 
 *Davangere-MAP integration notes* give the table of islands (position, cells,
 clock), generated from the final layout.
+
+Release 2.1: control law and start-up repairs
+=============================================
+
+Release 2.1 is release 2.0 with four faults of its RTL mended, laid out
+again. The ports, the register map, the constraints, the port budgets, the
+outline, the pins, the macros, the bumps and the spare-cell plan are release
+2.0's, so release 2.1 is a drop-in for release 2.0. The mends change what
+the ports show in four cases, each stated in its own section and in
+*Davangere-MAP interface*:
+
+- A frame with a full FIFO, a slot count other than P or fewer than 33
+  cycles no longer enters the rate W, the count stays within 64 words of the
+  nominal count, and a pulse after a frame with a full FIFO applies the
+  drain count (section Control law). A full FIFO no longer marks a frame
+  disturbed, so OTN_EVENTS[31:24] counts frames with refill, a cause or a
+  reset.
+- Until its first pulse after a clk_otn reset a lane holds its content at
+  the configured depth by dropping the oldest buffered block (section
+  Outages and refill).
+- The comma that the first search after ``rst_rxN_n`` finds is checked at
+  negative disparity (section What each reset does alone).
+
+The mended netlist is sized in release 2.0's outline, which the floorplan
+keeps from ``signoff/release_2_0_outline.def``, an extract of release 2.0's
+final DEF made by ``flow/frozen_extract.py``. Sized with the scan flip-flops
+and the spares it fills 65.42% of the core, within the target of 65% and
+0.5 points, and the die stays at 18,097.3 um2. The register file's long nets
+to lane 1 then crowded the north margin over lane 0, and the routing stage
+now holds back its quarter of M2 to M4 for pin access over the core only.
 
 Verification
 ============
@@ -3232,25 +3264,21 @@ unchanged, unless the row names another run.
 
 The four checks that compare with release 1.1 were run again on the mended
 RTL at commit eb0e232, one target at a time at four threads, with the
-results below. All eight targets in one make call took 164 s.
+results below, and the gating bench again on release 2.1's RTL and
+testbench at commit 0e2d3b2. All eight targets in one make call took 164 s
+at eb0e232.
 
-.. list-table:: Checks of release 1.2 on the mended RTL (commit eb0e232)
+.. list-table:: Checks of release 1.2 on the mended RTL (commits eb0e232 and 0e2d3b2)
    :header-rows: 1
    :widths: 44 56
 
    * - Check
      - Result
-   * - ``make gating-bench`` (47 s for the twelve runs)
-     - fails. In every run 38 checkers were bound and every gate printed its
-       line with no miss. Eight runs end with ``BENCH PASS``. reset_each,
-       slots, calendar and otn_release end with ``BENCH FAIL`` from the locked
-       testbench's own checks, which still expect release 2.0's law (``Cm
-       159 outside the law's 95..95``) and its restart block after a clk_otn
-       reset (``lane 0 restarts at block 1201, but every block from 1079 on
-       was sent after the reset ended``). The target passes only when the
-       testbench follows the mend
-   * - ``make fault-gating-bench`` (50 s)
-     - each of the 13 faulty RTL copies fails for its stated reason
+   * - ``make gating-bench`` (0e2d3b2)
+     - passes: in all twelve runs 38 checkers were bound, every gate printed
+       its line with no miss, and every run ended with ``BENCH PASS``
+   * - ``make fault-gating-bench`` (0e2d3b2)
+     - each of the 15 faulty RTL copies fails for its stated reason
    * - ``make equiv-release-units`` (53 s)
      - all twelve jobs equivalent: ``gearbox``, ``output_calendar`` and both
        receivers of the current RTL, and ``gmp_mapper`` and ``lane_buffer``
@@ -3291,7 +3319,7 @@ results below. All eight targets in one make call took 164 s.
        faulty copy ``config_loaded_late`` makes the same change in every
        configuration receiver, and the workload run fails on
        ``configuration`` after the edge
-   * - 106
+   * - 106 (107 in release 2.1's draw)
      - Lane 1's ``fraction_start`` loads at every edge of its gate, not only
        at the pulse
      - Not equivalent. The frame gate also opens while the frame is
@@ -3304,10 +3332,19 @@ results below. All eight targets in one make call took 164 s.
        running in every lane
 
 Both survivors change a register in a cycle in which its gate is open.
-Mutant 14 stays inside the interface's bounds, and mutant 106 reached no
-port in the twelve runs. The testbench is locked, so their test is the
-assertion bench's check after each edge, which compares every gated
-register with its reference's next state whether its gate was open or not.
+Mutant 14 stays inside the interface's bounds, so no check at the ports can
+fail it. Mutant 106 (107 in release 2.1's draw of the mended RTL) changes
+``fraction_start`` only in cycles in which the frame gate opens between
+pulses, that is in a disturbed frame or one with a full FIFO. The count after
+such a frame is the nominal count or is computed with the nominal count's W,
+which takes no fraction, and the changed value leaves the fraction chain
+before four clean frames bring back the summed W. Only a cause that starts
+in the first three cycles after a pulse that ends a clean frame reaches the
+fraction term of the count computed in that frame, by up to 260 bits of W or
+about a word and a half of Cm, and no run of the testbench places a cause
+so. Their test is the assertion bench's check after
+each edge, which compares every gated register with its reference's next
+state whether its gate was open or not.
 The unit equivalence against release 1.1 also ends not equivalent on both
 (``make fault-equiv-release-units``, cases ``config_loaded_late`` on the
 receiver and ``frame_block_always`` on release 2.0's mapper). The sign-off's mutant
