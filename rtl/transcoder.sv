@@ -114,14 +114,16 @@ module transcoder
 
   // Register the bytes with their places
   logic [7:0] placed_value [8];
-  logic [2:0] placed_at [8];
+  logic [7:0][2:0] placed_at;
   logic       placed_control;
   logic       placed_marker;
   logic       placed_valid;
 
   always_ff @(posedge clk) begin
     placed_value <= value;
-    placed_at <= place;
+    for (int i = 0; i < 8; i++) begin
+      placed_at[i] <= place[i];
+    end
     placed_control <= controls != 8'd0;
     placed_marker <= marker;
   end
