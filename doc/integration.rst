@@ -11,13 +11,15 @@ are specified in *Davangere-MAP specification* and *Davangere-MAP interface*.
 This guide tells you what you need to place, clock, power, time and test the
 macro in the chip, and how to read the views that come with it.
 
-This guide serves release 2.0, the compact derivative of release 1.2 for a
-chip whose mapper strip is shorter. Release 2.0 has release 1.2's RTL, ports,
-constraints, port budgets and register map, but a smaller outline, new pin
-positions, new bumps and 38 islands of spare cells, so it is not a drop-in
-for release 1.2. If you integrate release 1.2 in the first chip, read its
-figures in section Release 1.2 layout and in the release 1.2 columns of the
-tables, and use release 1.2's own views.
+This guide serves release 2.1, the compact derivative of release 1.2 for a
+chip whose mapper strip is shorter, with four faults of release 2.0's RTL
+mended (section Release 2.1: control law and start-up repairs). Release 2.1
+keeps release 2.0's outline, pins, macros, bumps, constraints, port budgets
+and register map, so it is a drop-in for release 2.0. Against release 1.2 it
+has a smaller outline, new pin positions, new bumps and 38 islands of spare
+cells, so it is not a drop-in for release 1.2. If you integrate release 1.2
+in the first chip, read its figures in section Release 1.2 layout and in the
+release 1.2 columns of the tables, and use release 1.2's own views.
 
 Figures of this layout
 ======================
@@ -798,10 +800,12 @@ input.
      - What it compares
      - Result
    * - Liberty (OpenSTA)
-     - Every port's worst setup and hold slack through the slow model, against
-       the flat routed block with the slow parasitics. Also each corner's
-       arcs, clock pins and nominal voltage, and that every clock-to-output
-       arc gets faster from SS to TT to FF.
+     - Every port's worst setup and hold slack through each of the slow,
+       typical and fast models, against the flat routed block timed with
+       that corner's own cell libraries and that corner's own parasitics,
+       within +1.0 ps optimistic and -15.0 ps pessimistic at every corner.
+       Also each corner's arcs, clock pins and nominal voltage, and that
+       every clock-to-output arc gets faster from SS to TT to FF.
      - 504 port checks, all within +0.09 and -0.69 ps. 264 clock-to-output
        arcs in order. The reset pins are not compared.
    * - Layout (KLayout)
@@ -1166,3 +1170,36 @@ What you should know before you use release 2.0:
   power and the static drop estimates.
 - Your chip's DRC should run over the whole macro, since the SRAM's layout is
   yours to merge.
+
+Release 2.1: control law and start-up repairs
+---------------------------------------------
+
+Release 2.1 is release 2.0 with four faults of its RTL mended and laid out
+again in release 2.0's outline (*Davangere-MAP specification*, section
+Release 2.1: control law and start-up repairs). It keeps release 2.0's
+ports, pins, macros, bumps, spare-cell plan, constraints, port budgets and
+register map, so it is a drop-in for release 2.0, and the same software
+drives both. It changes what the ports show in these cases:
+
+- A lane whose buffer and FIFO filled, after grants stopped for (272 -
+  depth) block periods or more, falls back to its depth as fast as P - 1
+  allows and drops no more blocks, where release 2.0 could stay at the top
+  of the buffer.
+- A frame pulse closer than 33 cycles, or a frame of another slot count, no
+  longer lowers the count for three frames; the content stays within the
+  buffer.
+- After ``rst_otn_n`` a lane holds its content at the configured depth
+  until its first frame pulse, dropping the oldest blocks, where release
+  2.0 filled the buffer and the FIFO and dropped blocks at the FIFO.
+- The comma that the first search after ``rst_rxN_n`` finds is checked at
+  negative disparity, so RX_ERRORS[31:16] counts a K28.5 of positive
+  disparity there.
+- OTN_EVENTS[31:24] no longer counts frames whose only mark is a full FIFO,
+  and the count stays within 64 words of CM_NOMINAL but while it steps
+  toward a new one.
+
+Take release 2.1's views from ``make views`` on its layout: the timing
+models, parasitics and netlists change with the layout, while the abstract's
+outline, pins and supply pins equal release 2.0's. The views' Liberty check
+now compares the typical and fast models with the flat block port by port,
+as it did the slow model (section Read-back checks).

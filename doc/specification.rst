@@ -2497,6 +2497,9 @@ and the spares it fills 65.42% of the core, within the target of 65% and
 0.5 points, and the die stays at 18,097.3 um2. The register file's long nets
 to lane 1 then crowded the north margin over lane 0, and the routing stage
 now holds back its quarter of M2 to M4 for pin access over the core only.
+The transcoder keeps its byte places in a packed register, with the same
+flip-flops as before, because the sign-off's register check did not pair
+one bit of the unpacked array in lane 2 of the mended netlist.
 
 Verification
 ============
