@@ -798,7 +798,8 @@ concrete cases in a simulation of the RTL, and ten more findings were shown
        with an ideal clock at SS, left the path 136 ps short of 916 ps.
      - risk
      - None needed: the project's synthesis and layout met setup at every
-       corner (sign-off slack of the release 2.1 layout).
+       corner, +90.3 ps at SS in functional mode (sign-off of the release
+       2.1 layout).
      - The sign-off's slack check.
    * - V3. "The first data slot reads client blocks" was stated without its
        condition.

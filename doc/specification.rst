@@ -2493,7 +2493,7 @@ the ports show in four cases, each stated in its own section and in
 The mended netlist is sized in release 2.0's outline, which the floorplan
 keeps from ``signoff/release_2_0_outline.def``, an extract of release 2.0's
 final DEF made by ``flow/frozen_extract.py``. Sized with the scan flip-flops
-and the spares it fills 65.42% of the core, within the target of 65% and
+and the spares it fills 65.44% of the core, within the target of 65% and
 0.5 points, and the die stays at 18,097.3 um2. The register file's long nets
 to lane 1 then crowded the north margin over lane 0, and the routing stage
 now holds back its quarter of M2 to M4 for pin access over the core only.

@@ -291,3 +291,33 @@ that decided something is in the file named in the last column.
      - the same DEF as release-2.0-layout
      - 7,761
      - release_2_0_layout.rst
+   * - release-2.1-trial
+     - 8e13591
+     - make final with the mended RTL in release 2.0's outline, 65.21% as sized: routed with no overflow; slack, clocks and electrical passed; superseded by V1 and V8
+     - met (sign-off slack)
+     - 0
+     - met
+     - 0
+     - not drawn
+     - 7,821.5 (final)
+     - release_2_1_layout.rst
+   * - release-2.1-route
+     - 3769d0a, 153d859
+     - make final: one M4 edge of the north margin full at the second global route, route stage stopped; routed clean once the pin-access reserve covered the core alone
+     - met
+     - 0
+     - met
+     - 1 edge, then 0
+     - not drawn
+     - not measured
+     - release_2_1_layout.rst
+   * - release-2.1-layout
+     - a37413d
+     - make final, whole sign-off with --record: SIGNOFF PASS (30 passed), die 18,097.3 um2, power 31.33 mW
+     - +90.3 (all clocks)
+     - 0
+     - +9.0
+     - 0
+     - see release_2_1_layout.rst
+     - 7,859
+     - release_2_1_layout.rst
