@@ -678,13 +678,13 @@ include tests/gating/gating.mk
 include tests/formal/formal.mk
 
 # Release 1.1 against the RTL outside the units that the unit equivalence
-# proves. The files that the current control law changed there are read from
-# release 2.0's RTL, which the unit proofs cover as well.
+# proves. The files that the control-law mend and the packed transcoder
+# register changed there are read from release 2.0's RTL.
 RELEASE_DIFF_DIR = $(B)/release_diff
 RELEASE_DIFF_PROVED = gearbox.sv gmp_mapper.sv lane_buffer.sv sram_256x34.sv output_calendar.sv config_receiver.sv
 RELEASE_DIFF_OLD_COMMIT = 548bbdd
 RELEASE_DIFF_PINNED_COMMIT = a72719e
-RELEASE_DIFF_PINNED = lane.sv rx_front.sv
+RELEASE_DIFF_PINNED = lane.sv rx_front.sv transcoder.sv
 RELEASE_DIFF_OPTIONS = --proved '$(RELEASE_DIFF_PROVED)' --pinned '$(RELEASE_DIFF_PINNED)' \
   --pinned-label 'release 2.0 ($(RELEASE_DIFF_PINNED_COMMIT))'
 .PHONY: check-release-diff fault-release-diff

@@ -3080,8 +3080,9 @@ from the current RTL.
        current RTL, ``gmp_mapper`` and ``lane_buffer`` from release 2.0's
      - release 1.1's units, and the RTL that each unit was synthesized from
    * - ``make check-release-diff``
-     - ``lane.sv`` and ``rx_front.sv`` from release 2.0's RTL, the other nine
-       files outside the proved units from the current RTL
+     - ``lane.sv``, ``rx_front.sv`` and ``transcoder.sv`` from release 2.0's
+       RTL, the other eight files outside the proved units from the current
+       RTL
      - release 1.1's files
    * - ``make check-macro-read``
      - the current ``lane_buffer``
@@ -3151,8 +3152,9 @@ low in the functional mode. ``make check-release-diff`` checks that premise
 on the files: every RTL file outside the proved units differs from release
 1.1's only by an added ``scan_en`` input and ``.scan_en(scan_en)``
 connections. It reads ``lane.sv`` and ``rx_front.sv``, which the mend
-changed, from release 2.0's RTL, and the other nine files from the current
-RTL. A file read from release 2.0 that the current RTL still has unchanged
+changed, and ``transcoder.sv``, whose byte places release 2.1 declares as a
+packed register, from release 2.0's RTL, and the other eight files from the
+current RTL. A file read from release 2.0 that the current RTL still has unchanged
 fails the check, so that no file is read from release 2.0 without need. It
 fails on release 2.0's ``lane`` with a link-state synchronizer that lost a
 stage, and on the current ``davangere_map`` with a clk_otn reset
@@ -3163,9 +3165,10 @@ for cycle after the resets. That step from the units to the block is argued here
 the premise that the script checks, and not run by a tool; the unit netlists are synthesized alone, not cut from the
 release's netlist; the release's placed netlist is proved equal to the
 current RTL by ``make equiv``. The argument is that of release 1.2 and 2.0.
-For the current RTL it covers the four units and nine files that are read
-from it, and not the mended mapper, lane buffer, lane and receive front,
-which rest on ``make equiv``, the testbench and the assertion bench. What the
+For the current RTL it covers the four units and eight files that are read
+from it, and not the mended mapper, lane buffer, lane and receive front or
+the transcoder, which rest on ``make equiv``, the testbench and the
+assertion bench. What the
 unit jobs leave out rests on other checks:
 
 - the eight SRAM gates, wired through: the argument of section Macro gates,
@@ -3292,7 +3295,9 @@ at eb0e232.
    * - ``make check-release-diff fault-release-diff`` (2 s)
      - nine files of the current RTL and ``lane.sv`` and ``rx_front.sv`` of
        release 2.0 differ from release 1.1 only by ``scan_en``; both faulty
-       copies fail
+       copies fail. Since the transcoder's packed register (commit e967256)
+       the check reads ``transcoder.sv`` from release 2.0 as well, and eight
+       files of the current RTL
    * - ``make check-macro-read fault-macro-read`` (4 s)
      - proved by k-induction on the current ``lane_buffer``; the copy with the
        read one cycle early fails
