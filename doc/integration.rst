@@ -26,12 +26,14 @@ Figures of this layout
 
 The figures that change with the layout are collected in the table below,
 each with the run that made it, so that you can replace them together when
-the next layout is released. The table and the sections below give release
-2.0's layout, the layout that ``make`` builds at commit 08702a1. The sign-off
-figures come from the whole sign-off of that layout (the release 2.0 layout's
-sign-off), the views' figures from ``make views`` at the same commit on the
-same layout (the release 2.0 views run), and the others from the project's
-own checks on that layout.
+the next layout is released. The table gives release 2.1's layout, the
+layout that ``make`` builds at commit a37413d and later (final DEF SHA-256
+4ce9981b954e...). The sign-off figures come from the whole sign-off of that
+layout (the release 2.1 layout's sign-off), the views' figures from the
+clean ``make signoff`` of commit a37413d (the release 2.1 views run), and
+the others from the project's own checks in the same command. A row marked
+release 2.0 was not measured again, and the sections below give release
+2.0's layout where they are not marked otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -44,78 +46,77 @@ own checks on that layout.
      - 257.796 x 70.200 um (18,097.3 um2)
      - release 2.0 views run (abstract)
    * - core and utilization
-     - 253.476 x 63.450 um at (2.160, 3.510), 67.5% utilization
+     - 253.476 x 63.450 um at (2.160, 3.510), 68.1% utilization
      - the layout's sign-off
    * - placed cells, taps and macros (fill and decap left out)
-     - 48,499 (45,120 cells with the 608 spare cells, 3,371 taps, 8 macros)
+     - 49,685 (46,306 cells with the 608 spare cells, 3,371 taps, 8 macros)
      - final DEF
    * - instances in either netlist (with fill, decap and taps)
-     - 92,468
+     - 92,468 (release 2.0)
      - release 2.0 views run (netlist check)
    * - spare cells
      - 38 islands of 16 cells, 608 cells, 79.8 um2
      - spare-cell stage of the layout
    * - worst setup slack, both modes, every corner
-     - +75.1 ps (func, SS); shift +311.3 ps
+     - +90.3 ps (func, SS); shift +382.0 ps
      - the layout's sign-off
    * - worst hold slack
-     - +9.9 ps (FF)
+     - +9.0 ps (FF)
      - the layout's sign-off
    * - mean clk_otn arrival at the registers, SS / TT / FF
-     - 193.9 / 144.9 / 117.8 ps
-     - release 2.0 views run (ideal edge at the pin)
+     - 199.3 / 149.2 / 121.6 ps
+     - release 2.1 views run (ideal edge at the pin)
    * - mean clk_rx0 to clk_rx3 arrival, SS / TT / FF
-     - 137.0 to 150.7 / 101.6 to 111.4 / 81.7 to 89.2 ps
-     - release 2.0 views run (ideal edge at the pin)
+     - 139.4 to 151.0 / 103.7 to 111.6 / 83.5 to 89.3 ps
+     - release 2.1 views run (ideal edge at the pin)
    * - mean clk_cfg arrival, SS / TT / FF
-     - 81.2 / 61.0 / 49.7 ps
-     - release 2.0 views run (ideal edge at the pin)
+     - 87.3 / 64.5 / 52.0 ps
+     - release 2.1 views run (ideal edge at the pin)
    * - clk_otn insertion, least and largest, at SS
-     - 175.8 to 262.9 ps (with the BUFx4 driver and the 5% derate)
+     - 179.4 to 265.4 ps (with the BUFx4 driver and the 5% derate)
      - ``make check-clock-tree`` on the layout
    * - clk_otn port registers off the mean arrival
-     - 0 of 101 beyond 5% of the period, port skew 28.9 ps (SS)
+     - port skew 42.0 ps (SS); the sign-off's clocks check passed
      - the layout's sign-off
    * - south port slack, setup at SS / hold at FF
-     - inputs +259.0 / +27.1 ps, outputs +290.6 / +20.4 ps
+     - inputs +259.0 / +27.1 ps, outputs +290.6 / +20.4 ps (release 2.0)
      - release 2.0 views run (functional constraints)
    * - static drop, worst rail
-     - 0.77% of the supply (VSS), 0.73% (VDD)
+     - 0.77% of the supply (5.4 mV), worst rail
      - the layout's sign-off
    * - power on the workload, one instance
-     - 31.20 mW, 22.37 mW of it in the eight macros (estimate)
+     - 31.33 mW, 22.38 mW of it in the eight macros (estimate)
      - the layout's sign-off
    * - power on the workload, three instances
-     - 93.6 mW (estimate)
+     - 94.0 mW (estimate)
      - the layout's sign-off
-   * - slow timing model against the flat block
-     - 504 port checks, +0.09 ps most optimistic, -0.69 ps most pessimistic
-     - release 2.0 views run (Liberty check)
+   * - timing models against the flat block, each at its own corner
+     - 504 port checks a model; most optimistic +0.61 (ss), +0.72 (tt),
+       +0.68 ps (ff); most pessimistic -0.81, -0.75, -0.55 ps
+     - release 2.1 views run (Liberty check)
    * - scan chains
-     - 10, of 1,666, 1,103, 147 and 582 flip-flops; no spare flip-flop on
+     - 10, of 1,667, 1,075, 147 and 582 flip-flops; no spare flip-flop on
        a chain
      - scan stitch of the layout
    * - bumps
      - 26 (13 VDD, 13 VSS), 57 supply pin rectangles
      - release 2.0 views run (abstract)
    * - hold buffers, clk_otn skew beyond the offsets
-     - 0.68% of the standard-cell area; 56.9 ps (SS), 50.5 ps (FF)
+     - 0.86% of the standard-cell area; 46.9 ps (SS), 48.8 ps (FF)
      - ``make check-hold-buffers``, ``make check-clock-tree`` on the layout
    * - DRC
-     - no rule beyond a stock block's in any of the die's 208 windows of
-       9.915 x 8.775 um
+     - no rule beyond a stock block's in 206 of the die's 208 windows of
+       9.915 x 8.775 um; windows (2,7) and (21,3) drawn by no seed
      - the layout's sign-off's draw and the 19 seeds of ``DRC_SEEDS``
        (``make drc-windows``)
 
-Release 2.0 is signed off at commit a72719e (section Release 2.0: compact
-derivative); the README's Status says what is closed and what is open. Every
-check of the release 2.0
-layout's sign-off that applies passed
-(section Release 2.0: compact derivative). On the same layout the clock-tree
-check passed, the clock-slew check passed in both modes at SS and FF (worst
-73.9 ps against 80 ps), and the views' read-back checks passed and each
-failed on its bad input. Section Release notes says how each
-release was signed off, and the open items are listed in the README.
+Release 2.1's clean ``make signoff`` under the release bars passed at commit
+a37413d (section Release 2.1: control law and start-up repairs); the
+README's Status says what is closed and what is open. On the same layout the
+clock-tree check passed, the clock-slew check passed in both modes at SS and
+FF (worst 71.3 ps against 80 ps), and the views' read-back checks passed and
+each failed on its bad input. Section Release notes says how each release
+was signed off, and the open items are listed in the README.
 
 Release 1.2 layout
 ------------------
@@ -806,8 +807,13 @@ input.
        within +1.0 ps optimistic and -15.0 ps pessimistic at every corner.
        Also each corner's arcs, clock pins and nominal voltage, and that
        every clock-to-output arc gets faster from SS to TT to FF.
-     - 504 port checks, all within +0.09 and -0.69 ps. 264 clock-to-output
-       arcs in order. The reset pins are not compared.
+     - In the release 2.1 views run, 504 port checks a model, within +0.61
+       and -0.81 ps (ss), +0.72 and -0.75 ps (tt), +0.68 and -0.55 ps (ff).
+       264 clock-to-output arcs in order. The six reset pins are not
+       compared at any corner. The bad inputs of a fast model 19 ps
+       optimistic on ``otn_valid`` hold and 20 ps on ``otn_frame`` hold, a
+       typical model 21 ps optimistic on setup, and fast parasitics missing
+       or cut short each fail.
    * - Layout (KLayout)
      - The abstract's outline, signal pins and layers against the DEF, its
        supply pins against the bump map's feed points, and its M1 to M7
@@ -1197,6 +1203,14 @@ drives both. It changes what the ports show in these cases:
 - OTN_EVENTS[31:24] no longer counts frames whose only mark is a full FIFO,
   and the count stays within 64 words of CM_NOMINAL but while it steps
   toward a new one.
+
+Built from a clean checkout of commit a37413d, ``make signoff`` under the
+sign-off's release bars rebuilt the layout (final DEF SHA-256
+4ce9981b954e...) and ended ``SIGNOFF PASS davangere_map: 31 passed; not
+applicable: antenna, levels, faults``, with the own checks, their bad inputs
+and the views' read-back checks passing in the same command, which ended
+with exit status 0 (run record *Release 2.1 layout*). The DRC draws hold 206
+of the die's 208 windows.
 
 Take release 2.1's views from ``make views`` on its layout: the timing
 models, parasitics and netlists change with the layout, while the abstract's

@@ -321,3 +321,13 @@ that decided something is in the file named in the last column.
      - see release_2_1_layout.rst
      - 7,859
      - release_2_1_layout.rst
+   * - release-2.1-clean
+     - a37413d
+     - make signoff with --release from a clean checkout of the release commit: SIGNOFF PASS (31 passed), record 108 of 108, every own check and view, exit status 0; DRC draws hold 206 of 208 windows
+     - +90.3 (all clocks)
+     - 0
+     - +9.0
+     - 0
+     - the same DEF as release-2.1-layout
+     - 7,859
+     - release_2_1_layout.rst

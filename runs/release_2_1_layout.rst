@@ -164,3 +164,44 @@ to 70 and 73 to 75) were read from runs stopped once their window files
 were written, which judged nothing, and none of them holds either window
 either. No draw of the sign-off's deck has judged them on this layout, so
 the DRC row of the README stays open for these two windows.
+
+Clean run of the release commit
+===============================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` ran from a
+fresh clone of commit a37413d beside the locked copy, with an empty build
+folder. It rebuilt the final DEF (SHA-256 4ce9981b954e...), ended with exit
+status 0 after 103 min 43 s, beside the DRC draws and other runs, and left
+the checkout unchanged:
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed, 91 s
+   PASS  slack        36 of 36 items passed, 202 s
+   PASS  drc          3 of 3 items passed, 1100 s
+   PASS  mutants      2 of 2 items passed, 2488 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       108 of 108 items passed, 0 s
+   SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna, levels, faults
+   clock_tree: PASS: insertion within 350.0 ps, skew within 80.0 ps, offsets within 150.0 ps and within 15.0 ps of their schedule
+   hold_buffers: share 0.86%, limit 8.0%
+   vt_share: SLVT share 1.34%, limit 32.0%
+   utilization: floorplan as sized 65.44%, target 65.0% within 0.5 points
+   lane_latency: PASS: every lane holds its content within one block of the depth
+   views_liberty: PASS: the ss, tt and ff models agreed with the flat block port by port, within +1.0 / -15.0 ps
+   views: every view read back, and the ss, tt and ff models agreed with the flat routed block port by port
+   views_liberty, views_layout, views_sdc, views_netlist and views_spef failed on their bad inputs, as they must
+
+The lane content held at the frame pulse read 4,157.0 to 4,161.4 bits in
+``make check-lane-latency``, and the worst clock-tree slew 71.3 ps (SS,
+``clkbuf_0_u_lane0_u_fifo__0042_/A``). The views' Liberty check compared 504
+port checks through each model: +0.61 / -0.81 ps (ss), +0.72 / -0.75 ps (tt)
+and +0.68 / -0.55 ps (ff), the six reset inputs left out. Continuous
+integration then failed at a37413d on the release diff, which counted the
+transcoder's packed register as a change outside the proved units; commit
+6e75c94 reads ``transcoder.sv`` from release 2.0's RTL there, which changes
+nothing that the layout or the sign-off reads. The DRC draws of section DRC
+windows judged the same DEF.
+
+.. image:: images/final_2_1.png
+   :width: 100%
