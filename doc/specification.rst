@@ -412,8 +412,8 @@ arrival strobe (0 in the arrival cycle, saturating at 15), and 1873 / 256 is
 the 7.317 client bits per clk_otn cycle in steps of 1/256. The arrivals over
 frame i are measured the same way as A(i) = 65 x (arrival strobes in the
 frame) + frac(end) - frac(start). Every entry that reaches the FIFO's read end
-is an arrival strobe, also one that is discarded while a cause is active, so
-it counts in A and in the blocks of R. With this term S moves smoothly between
+while clk_otn runs is an arrival strobe, also one that is discarded while a
+cause is active, so it counts in A and in the blocks of R. With this term S moves smoothly between
 arrivals, rather than in 65-bit steps against the 96-bit steps of Cm.
 The lane samples S and A in the cycle of its frame strobe (edge 2 after the
 pulse). It takes the FIFO count, the buffer fill, the gearbox fill r and frac
@@ -876,9 +876,12 @@ cycles. A domain whose clock has stopped never answers, so the read returns
 Because every reset pin is synchronized directly into clk_cfg and clk_otn,
 RESET_STATE and the lanes' causes see a reset even when the reset's own clock
 is stopped. A stopped clk_otn freezes the output ports at their last values
-and lets the FIFOs fill and drop. A stopped clk_cfg leaves the lanes running
-on their configuration. The host's view is specified in *Davangere-MAP
-interface*, section Status reads.
+and lets the FIFOs fill and drop. When it runs again, the entries written
+during the stop reach the read end in one cycle and make one arrival strobe,
+and the read end need not see the FIFO full, so the frame of the stop can
+count as clean. The law settles again in the frames after it. A stopped
+clk_cfg leaves the lanes running on their configuration. The host's view is
+specified in *Davangere-MAP interface*, section Status reads.
 
 Lane alarms
 ===========
