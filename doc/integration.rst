@@ -395,7 +395,8 @@ minimum leaves more than four times that.
      - 200 ns
      - Resets the receive logic of one lane, which hunts again. Its FIFO is
        emptied, and its data slots carry replacement blocks until the buffer
-       has refilled to its depth. The other lanes and the output are not
+       has refilled to its refill level, the depth in a frame on the
+       nominal count. The other lanes and the output are not
        affected.
    * - ``rst_cfg_n``
      - 200 ns

@@ -378,7 +378,8 @@ Two paths are fixed by this pipeline and bound the timing of the lane.
    acc - (P - 1 - Cm), are registered in the cycles between slots. The slot
    cycle only selects one by the sign of the second. The path then holds that
    select, the one-or-two-block choice from the gearbox fill, the fill check,
-   the refill exit against the content registered in the cycle before, and
+   the refill exit, which compares the content registered in the cycle
+   before with the registered refill level, and
    the pointer increment. The causes also enter the path from one register.
    The threshold P - 1 - Cm is updated in the second cycle after a frame
    strobe, and the first numbered slot of a lane comes at least four cycles
@@ -464,8 +465,8 @@ pulse applies.
 The law predicts the content two pulses ahead. Frame i still runs on Cm(i),
 and both frames are expected to bring half the arrivals of W, so
 S(i+2) = D when Cm(i+1) equals X / 192. With W = 4 x A(i-1) this is the same
-law as floor((S(i) + 2 x A(i-1) - 96 x Cm(i) - D + 48) / 96). The count
-changes by at most 64 words from one frame to the next, and it stays within
+law as floor((S(i) + 2 x A(i-1) - 96 x Cm(i) - D + 48) / 96). A computed
+count changes by at most 64 words from one frame to the next, and it stays within
 64 words of the nominal count, so that it can always come back to the
 client's mean count in one step once the content reaches the depth. The law
 expects frames of equal length, as the ODUflex frame has. A frame of another
@@ -480,9 +481,9 @@ runs from the cycle after one frame strobe up to and including the next
 strobe. The part-frame from a clk_otn reset to the first pulse counts as
 disturbed.
 
-A pulse that ends a frame in which the FIFO was full, and no cause has
-flushed the buffer since, applies the drain count instead of the computed
-one. It is the highest count that the bounds above allow, nominal + 64 held
+A pulse that ends a frame in which the FIFO was full, which is not disturbed
+and in which no cause has flushed the buffer since, applies the drain count
+instead of the computed one. It is the highest count that the bounds above allow, nominal + 64 held
 within Cm(i) - 64 .. Cm(i) + 64, with the nominal count that pulse i applied,
 and it is clamped to P - 1 like a computed count. A full FIFO means that the buffer is at its top and
 that blocks are being dropped, and the count computed before the FIFO filled
@@ -499,9 +500,15 @@ of the nominal count and of Cm(i) miss each other the step bound wins.
 
 The first pulse after a clk_otn reset applies the configuration that the lane
 holds and sets Cm(0) to its nominal count, clamped to P - 1. A later pulse
-that comes 33 or more cycles after the one before applies the computed Cm (or
-the drain count) and R. A pulse closer than that keeps the current Cm and R, and the computation
-starts again from it.
+that ends a disturbed frame applies the nominal count that pulse i applied,
+clamped to P - 1 of frame i and of frame i+1, at any distance from the pulse
+before and without the step bound, as the first pulse does. The count
+computed during frame i was set before the disturbance and does not know the
+content that it left. Any other pulse that comes 33 or more cycles after the
+one before applies the computed Cm (or the drain count) and R. A pulse
+closer than that keeps the current Cm and R, and the computation starts
+again from it. R follows these rules at a pulse that ends a disturbed frame
+too.
 
 Held latency
 ------------
@@ -673,10 +680,30 @@ the missing ones, counts one underrun and enters REFILL.
 
 REFILL ends at a data slot decision when no cause is active and the FIFO
 count plus the buffer fill of the cycle before the decision is at least the
-depth. That slot and every later one read client blocks, with no replacement
-block between them. Replacement blocks are thus inserted only until the
-stored content reaches the depth, the hyperframe reaches the far end
-unbroken, and the latency is at the depth as soon as the lane runs again.
+refill level. That slot and every later one read client blocks, with no
+replacement block between them. The refill level is the depth plus what the
+rest of the frame may read beyond the nominal count, because the frame's Cm
+is already in its count word and may lie above the client's mean count. A
+word is 96 / 65 = 1.48 blocks, so with E = Cm - nominal, taken after Cm's
+clamp to P - 1 and at most 255,
+
+   refill level = min(depth + E + ceil(E / 2), 256) for E > 0, else depth.
+
+The lane sets the level at step 3 after each pulse, before the frame's first
+numbered slot. It covers the whole frame's excess, so from the slot that ends
+REFILL to the end of the frame the content stays at least at the depth, as
+it does in RUN, and the two frames that follow run on the nominal count.
+Replacement blocks are thus inserted only until the stored content reaches
+the refill level, and the hyperframe reaches the far end unbroken. In a
+frame on the nominal count the latency is at the depth when the lane runs
+again. Otherwise the content ends the frame above the depth by up to 1.5
+blocks for each excess word of the part of the frame before the restart, and
+the law takes that out from the third frame on. The level is held at 256
+blocks, the buffer's size, so that the FIFO never fills while the lane
+refills. The guarantee therefore needs depth + 1.5 x E <= 256, which holds
+at the nominal frame (E <= P - 1 - nominal = 11) for every depth below 240,
+and a client that brings at least the nominal count's blocks (section Depth
+range).
 
 Until its first frame pulse after a clk_otn reset a lane has no data slot
 that could end REFILL, so its content is held at the depth of the
@@ -692,10 +719,11 @@ the release, with no cause and no change of DEPTH in that time. Otherwise
 REFILL goes on after the pulse as after an outage. Once the lane has had its
 first pulse nothing is dropped in this way.
 
-A count computed while the lane refills, or just after a disturbed frame, is
-the nominal count. The two frames after the one in which refill ends therefore
-run on it, and the law sets the count again from the third. The count still
-moves by at most 64 words per frame. A 10 us outage in mid-frame
+A pulse that ends a disturbed frame applies the nominal count, and the count
+computed in the frame after a disturbed one is the nominal count too
+(section Control law). The two frames after the one in which refill ends
+therefore run on it, and the law sets the count again from the third. A
+10 us outage in mid-frame
 therefore costs the blocks held at its start and those of the outage, and
 nothing more.
 
@@ -1831,8 +1859,10 @@ once. Instances are given below ``u_laneN`` and ``u_calendar``, and each
 enable is a named signal in its module. The flip-flop counts are those of
 the synthesized netlist, which drops two unused bits of the clk_rx
 configuration copy. With the 64 FIFO entry gates, release 1.2 has 102 clock
-gates, and 3,607 of its 11,805 flip-flops are behind the new ones. The reset
-values are those of release 1.1. The defaults named in the table are the
+gates, and 3,607 of its 11,805 flip-flops are behind the new ones. Release
+2.2 adds the nine flip-flops of ``refill_level`` behind each step gate, and
+the table counts them. The reset values are those of release 1.1, with the
+default depth for ``refill_level``. The defaults named in the table are the
 reset values of DEPTH, SLOTS, CM_NOMINAL and HF_LENGTH (*Davangere-MAP
 interface*, section Fields).
 
@@ -1910,13 +1940,15 @@ interface*, section Fields).
      - ``step``, ``done``, ``blocks_term``, ``operand``, ``sum``,
        ``latency``, ``quotient``, ``remainder``, ``bounded``, ``cm_next``,
        ``cm_active``, ``cm_previous``, ``threshold``, ``residue_bits``,
-       ``residue_work``, ``carry_next``, ``residue``, ``carry``
-     - 212
+       ``residue_work``, ``carry_next``, ``residue``, ``carry``,
+       ``refill_level``
+     - 221
      - ``step_clock_enable`` = ``frame_strobe | step != 0``
      - ``rst_otn_n``
      - own, constant 0 (``operand``)
      - the defaults (``cm_active``, the low 8 bits for ``cm_previous``,
-       and ``threshold`` from SLOTS and CM_NOMINAL), 0 for the rest
+       ``threshold`` from SLOTS and CM_NOMINAL, and DEPTH for
+       ``refill_level``), 0 for the rest
    * - ``config_receiver``
      - ``u_otn_config.u_config_gate``
      - ``configuration``, ``seen``, ``acknowledge``
@@ -1957,8 +1989,9 @@ commit 8e13591, synthesized alone by the project's synthesis script and
 counted by the clock pin of each flip-flop. The current control law added
 ``full_seen`` behind the frame gate and forms the range of the next count
 without registers, so ``cm_high`` and ``cm_low`` are gone from the step
-gate. Release 1.2's netlist has 173 and 242 there, and the totals above are
-release 1.2's.
+gate. Release 2.2 adds ``refill_level`` behind the step gate, 9 flip-flops,
+which the step gate's count includes. Release 1.2's netlist has 173 and 242
+there, and the totals above are release 1.2's.
 
 The gates add three flip-flops to each lane, ``read_last``, ``emit_last``
 and ``slot_last``, each on the free clk_otn and reset by ``rst_otn_n``.
@@ -2330,7 +2363,10 @@ pin's position.
 
 The placed-design check (``make check-placed``) and the utilization check
 take their bounds from this outline. The utilization as sized must be 65%
-within 0.5 points, as the formula gives. The placed utilization may not pass
+within 0.5 points, as the formula gives. A later release that keeps this
+outline (``FLOORPLAN_OUTLINE``) is not sized again, so its netlist may fill
+the outline from 64.5% up to the ceiling below, and both checks read from the
+floorplan's size record whether the outline was kept. The placed utilization may not pass
 70%, the target density of global placement: above it the rows could not hold
 the cells at the density that the placer spreads them to, and the clock tree
 and repair would have no room. The channel must stay at 14 um or more, as
@@ -2503,6 +2539,32 @@ now holds back its quarter of M2 to M4 for pin access over the core only.
 The transcoder keeps its byte places in a packed register, with the same
 flip-flops as before, because the sign-off's register check did not pair
 one bit of the unpacked array in lane 2 of the mended netlist.
+
+Release 2.2: refill after a raised count
+========================================
+
+Release 2.2 is release 2.1 with one fault of the control law mended, laid out
+again in the same outline, with the same ports, register map, constraints,
+pins, macros, bumps and spare-cell plan, so it is a drop-in for release 2.1.
+In release 2.1 a lane whose count lay above the client's mean count (while
+the content fell after a grant stop or a lowered DEPTH) and that lost its
+signal ended REFILL at the depth, although the rest of the frame and, after
+the pulse, the next frame still read at the raised count. At DEPTH 8 the
+lane then counted three or four underruns. Two changes mend it, each stated
+in its section:
+
+- A pulse that ends a disturbed frame applies the nominal count, clamped to
+  P - 1, instead of the count computed before the disturbance (section
+  Control law).
+- REFILL ends at the refill level, the depth plus 1.5 blocks for each word
+  by which the frame's Cm exceeds the nominal count (section Outages and
+  refill).
+
+The mend adds 9 flip-flops and the level's adders to each lane's mapper.
+Sized with the scan flip-flops and the spares, the netlist fills 65.70% of
+release 2.0's outline, above the 65% band that sized it, which a kept
+outline allows up to the ceiling of 70%. The die stays at 18,097.3 um2,
+because growing the outline would pass the goal of 18,100 um2.
 
 Verification
 ============

@@ -67,6 +67,10 @@ module gmp_mapper
   logic        underrun;
   logic [7:0]  depth_configured;
   logic        trim_last;
+  logic [14:0] excess;
+  logic [7:0]  excess_words;
+  logic [9:0]  excess_level;
+  logic [8:0]  refill_level;
 
   // Rate and content measurement
   logic [3:0]  since_arrival;
@@ -112,6 +116,7 @@ module gmp_mapper
   logic signed [15:0] bound_high;
   logic signed [15:0] bound_low;
   logic [13:0] drain_count;
+  logic [13:0] nominal_count;
   logic [14:0] bounded;
   logic [13:0] cm_active;
   logic [7:0]  cm_previous;
@@ -243,8 +248,9 @@ module gmp_mapper
   assign data_slot = numbered_slot & accumulator_wrap;
   assign two_blocks = gearbox_bits < 7'd31;
 
-  // Read client blocks in RUN, or in REFILL once the content reached the depth
-  assign content_ready = content_blocks >= {1'b0, depth_active};
+  // Read client blocks in RUN, or in REFILL once the content reached the
+  // refill level
+  assign content_ready = content_blocks >= refill_level;
   assign run_slot = data_slot & !cause & (!refill | content_ready);
   assign fill_one = buffer_fill != 9'd0;
   assign fill_two = buffer_fill[8:1] != 8'd0;
@@ -568,11 +574,34 @@ module gmp_mapper
     end
   end
 
-  // Apply Cm at the pulse, the drain count after a frame with a full FIFO,
-  // the nominal count at the first pulse after reset, and keep it within the
-  // new P - 1. The threshold P - 1 - Cm follows in the
-  // same step, so that the prepared accumulator values are ready before the
-  // lane's first numbered slot of the frame.
+  // A disturbed frame leads to the nominal count within P - 1, whatever the
+  // count computed before the disturbance
+  assign nominal_count = nominal_active > slot_limit ? slot_limit : nominal_active;
+
+  // Raise the refill level by 1.5 blocks for each word by which Cm exceeds
+  // the nominal count, since the rest of a frame reads at the Cm in its
+  // count word. Cm has its clamp to P - 1 from step 1. The register holds
+  // the excess words after step 2 and the level after step 3, before the
+  // lane's first numbered slot.
+  assign excess = {1'b0, cm_active} - {1'b0, nominal_active};
+  assign excess_words = excess[14] ? 8'd0 : excess[13:8] != 6'd0 ? 8'hFF : excess[7:0];
+  assign excess_level = 10'(depth_active) + 10'(refill_level) + 10'((refill_level + 9'd1) >> 1);
+
+  always_ff @(posedge step_clk) begin
+    if (reset) begin
+      refill_level <= 9'(DEPTH_DEFAULT);
+    end else if (step == 6'd2) begin
+      refill_level <= {1'b0, excess_words};
+    end else if (step == 6'd3) begin
+      refill_level <= excess_level > 10'd256 ? 9'd256 : excess_level[8:0];
+    end
+  end
+
+  // Apply Cm at the pulse, the nominal count after a disturbed frame,
+  // the drain count after a frame with a full FIFO, the nominal count at the
+  // first pulse after reset, and keep it within the new P - 1. The threshold
+  // P - 1 - Cm follows in the same step, so that the prepared accumulator
+  // values are ready before the lane's first numbered slot of the frame.
   assign threshold_signed = {1'b0, slot_limit} - {1'b0, cm_active};
 
   always_ff @(posedge step_clk) begin
@@ -585,6 +614,8 @@ module gmp_mapper
         cm_previous <= cm_active[7:0];
         if (!framed) begin
           cm_active <= configuration.cm_nominal;
+        end else if (disturbed || disturbed_now) begin
+          cm_active <= nominal_count;
         end else if (done) begin
           cm_active <= full_frame ? drain_count : cm_next;
         end
