@@ -313,7 +313,7 @@ check-vt-share:
 # floorplan's setting so that an edited setting fails the check
 UTILIZATION_TARGET_PCT = 65
 UTILIZATION = $(PYTHON) checks/utilization.py $(LEF_OPTIONS) --spares $(SPARE_PLAN) \
-  --target-pct $(UTILIZATION_TARGET_PCT)
+  --target-pct $(UTILIZATION_TARGET_PCT) --ceiling $(PLACED_CEILING)
 check-utilization:
 	$(UTILIZATION) $(addprefix --stage ,$(UTILIZATION_STAGES))
 
@@ -478,7 +478,7 @@ SETTING_CASE_DIR = $(B)/cases/floorplan_70
 fault-utilization: $(NETLIST)
 	$(call edited,tests/cases/utilization/rows_removed.sed,$(B)/floorplan/floorplan.def,$(CHECK_FAULTS)/rows_removed.def)
 	$(call expect_failure,utilization,tests/cases/utilization/rows_removed.sed,\
-	  $(UTILIZATION) --stage floorplan=$(CHECK_FAULTS)/rows_removed.def)
+	  $(UTILIZATION) --stage floorplan=$(CHECK_FAULTS)/rows_removed.def --size $(B)/floorplan/floorplan_size.json)
 	$(MAKE) --no-print-directory floorplan BUILD_DIR=$(SETTING_CASE_DIR) NETLIST=$(NETLIST) FLOORPLAN_UTILIZATION=0.70 FLOORPLAN_OUTLINE= \
 	  > $(CHECK_FAULTS)/floorplan_70.log 2>&1 || { tail -20 $(CHECK_FAULTS)/floorplan_70.log; exit 1; }
 	$(call expect_failure,utilization_setting,tests/cases/utilization/setting_70.txt,\

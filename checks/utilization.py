@@ -2,6 +2,7 @@
 # Core utilization at each stage
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -51,6 +52,18 @@ def stage_figures(layout, cells):
     return figures
 
 
+def kept_outline(size_path):
+    """The frozen outline that the floorplan kept, or an empty string."""
+    try:
+        with open(size_path) as handle:
+            size = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise ReadError(f"cannot read {size_path}: {error}")
+    if "outline" not in size:
+        raise ReadError(f"{size_path} does not say whether the outline was kept")
+    return size["outline"] or ""
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", action="append", required=True, help="NAME=DEF, in flow order")
@@ -58,6 +71,9 @@ def main():
     parser.add_argument("--target-stage", default="floorplan")
     parser.add_argument("--target-pct", type=float, required=True, help="utilization that sized the floorplan")
     parser.add_argument("--tolerance-pct", type=float, default=0.5)
+    parser.add_argument("--ceiling", type=float, required=True,
+                        help="highest utilization as sized in a kept outline, the placement ceiling, as a fraction")
+    parser.add_argument("--size", help="the floorplan's size record, by default the one beside its DEF")
     parser.add_argument("--spares", required=True, help="spare-cell plan, whose islands the outline was sized for")
     args = parser.parse_args()
 
@@ -90,17 +106,31 @@ def main():
         # Hold the outline to its target with the cell area after the scan swap and the
         # planned spares, which a stage before the spare stage does not hold yet
         target_seen = True
+        try:
+            outline = kept_outline(args.size or os.path.join(os.path.dirname(path), "floorplan_size.json"))
+        except ReadError as error:
+            print(f"utilization: FAIL: {stage}: {error}")
+            return 1
         missing_spares = 0.0 if figures["spares"] else planned_spares
         sized = 100.0 * (figures["sized_cells"] + missing_spares + figures["taps"] + figures["macros"]) / figures["core"]
         x0, y0, x1, y1 = figures["core_box"]
         print(f"utilization: {stage} core {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} um, "
               f"cells after the scan swap {figures['sized_cells'] - figures['spares']:.1f} um2, "
               f"spares {figures['spares'] + missing_spares:.1f} um2 ({'placed' if figures['spares'] else 'planned'})")
-        print(f"utilization: {stage} as sized {sized:.2f}%, target {args.target_pct:.1f}% "
-              f"within {args.tolerance_pct:.1f} points")
-        if abs(sized - args.target_pct) > args.tolerance_pct:
-            failures.append(f"{stage} gives {sized:.2f}% with the scan flip-flops and spare cells, not "
-                            f"{args.target_pct:.1f}% within {args.tolerance_pct:.1f} points")
+        # A kept outline was sized for an earlier netlist, so a grown netlist may fill it up to the ceiling
+        if outline:
+            print(f"utilization: {stage} as sized {sized:.2f}% in the outline kept from {outline}, "
+                  f"from {args.target_pct - args.tolerance_pct:.1f}% to the ceiling of {100 * args.ceiling:.1f}%")
+            if sized < args.target_pct - args.tolerance_pct or sized > 100 * args.ceiling:
+                failures.append(f"{stage} gives {sized:.2f}% with the scan flip-flops and spare cells in the kept "
+                                f"outline, not from {args.target_pct - args.tolerance_pct:.1f}% to "
+                                f"{100 * args.ceiling:.1f}%")
+        else:
+            print(f"utilization: {stage} as sized {sized:.2f}%, target {args.target_pct:.1f}% "
+                  f"within {args.tolerance_pct:.1f} points")
+            if abs(sized - args.target_pct) > args.tolerance_pct:
+                failures.append(f"{stage} gives {sized:.2f}% with the scan flip-flops and spare cells, not "
+                                f"{args.target_pct:.1f}% within {args.tolerance_pct:.1f} points")
     if not target_seen:
         failures.append(f"no {args.target_stage} stage given, which holds the target")
     for failure in failures:

@@ -64,9 +64,15 @@ def check_utilization(check, design, cells, plan, size, target, ceiling):
     check.report("utilization", f"{100 * sized:.2f}% as sized (target {100 * target:.1f}%), "
                  f"{100 * (placed + taps + macros) / core_area:.2f}% as placed, "
                  f"{spares:.1f} um2 of it spare cells (sized for {planned_spares:.1f} um2)")
-    check.expect(abs(sized - target) <= UTILIZATION_TOLERANCE, "utilization",
-                 f"the outline gives {100 * sized:.2f}%, not {100 * target:.1f}% within "
-                 f"{100 * UTILIZATION_TOLERANCE:.1f} points")
+    # A kept outline was sized for an earlier netlist, so a grown netlist may fill it up to the ceiling
+    if size.get("outline"):
+        check.expect(target - UTILIZATION_TOLERANCE <= sized <= ceiling, "utilization",
+                     f"the outline kept from {size['outline']} gives {100 * sized:.2f}%, not from "
+                     f"{100 * (target - UTILIZATION_TOLERANCE):.1f}% to the ceiling of {100 * ceiling:.1f}%")
+    else:
+        check.expect(abs(sized - target) <= UTILIZATION_TOLERANCE, "utilization",
+                     f"the outline gives {100 * sized:.2f}%, not {100 * target:.1f}% within "
+                     f"{100 * UTILIZATION_TOLERANCE:.1f} points")
     check.expect(abs(spares - planned_spares) <= SPARE_AREA_TOLERANCE, "utilization",
                  f"the design holds {spares:.3f} um2 of spare cells, the floorplan was sized for {planned_spares:.3f} um2")
     check.expect((placed + taps + macros) / core_area <= ceiling, "utilization",
