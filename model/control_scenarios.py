@@ -1,6 +1,7 @@
 # Lane control scenarios
 
 import argparse
+import random
 import sys
 from dataclasses import dataclass
 
@@ -17,6 +18,9 @@ RESET_CYCLES = 218
 
 # clk_otn cycles in one microsecond
 CYCLES_PER_US = CLK_OTN_KHZ // 1000
+
+# A 100 ns cause
+CAUSE_CYCLES = 110
 
 
 @dataclass(frozen=True)
@@ -72,6 +76,7 @@ class LaneBench:
         self.numbered_from = None
         self.held = False
         self.release = None
+        self.underrun_cycles = []
 
     def step(self, frame=False, grants=True, reset=False, cause=False):
         cycle = self.cycle
@@ -110,7 +115,10 @@ class LaneBench:
             self.numbered_from = cycle
         slot = (grants and self.numbered_from is not None
                 and (cycle - self.numbered_from) % self.frames.period in self.frames.offsets)
+        underruns = self.lane.underruns
         visible = self.lane.step(arrival, slot, frame, cause, word)
+        if self.lane.underruns != underruns:
+            self.underrun_cycles.append(cycle)
 
         if frame:
             record = self.lane.pulses[-1]
@@ -194,23 +202,71 @@ def grant_stop(frames, depth, stopped_cycles, steady=5, after=14, progress=print
 
 
 def grant_stop_cause(frames, depth, stopped_cycles, cause_at, cause_cycles, steady=5, after=6,
-                     progress=print):
-    """Stop the grants as grant_stop does, then hold a cause from cycle cause_at of the same frame."""
+                     later=0, progress=print):
+    """Stop the grants as grant_stop does, then hold a cause from cycle cause_at of the frame later
+    frames on."""
     first = 100
-    pulses = set(pulse_cycles(first, frames, steady + after + 1))
+    pulses = set(pulse_cycles(first, frames, steady + later + after + 1))
     frame_start = first + steady * frames.cycles
     start = frame_start + frames.cycles // 4
     end = start + stopped_cycles
-    cause_start = frame_start + cause_at
+    cause_start = frame_start + later * frames.cycles + cause_at
     cause_end = cause_start + cause_cycles
     progress(f"grant stop and cause: {stopped_cycles} cycles without grants from cycle "
-             f"{frames.cycles // 4} and a cause of {cause_cycles} cycles from cycle {cause_at} of "
-             f"frame {steady}, P {frames.slots}, Cm nominal {frames.cm_nominal}, depth {depth}")
+             f"{frames.cycles // 4} of frame {steady} and a cause of {cause_cycles} cycles from "
+             f"cycle {cause_at} of frame {steady + later}, P {frames.slots}, Cm nominal "
+             f"{frames.cm_nominal}, depth {depth}")
     bench = LaneBench(frames, depth)
     for cycle in range(max(pulses) + 1):
         bench.step(cycle in pulses, not start <= cycle < end,
                    cause=cause_start <= cycle < cause_end)
+    if later:
+        return Outcome("grant stop and later cause", bench, cause_start, cause_end)
     return Outcome("grant stop and cause", bench, start, cause_end)
+
+
+def restart_lines(outcome):
+    """Report the underruns, the counts around the cause and the replacement blocks after it."""
+    bench = outcome.bench
+    reading = outcome.reading()
+    late = [cycle for cycle in bench.replacements if cycle > reading]
+    early = sum(outcome.start <= cycle <= reading for cycle in bench.replacements)
+    underruns = [cycle for cycle in bench.underrun_cycles if cycle >= outcome.start]
+    cycles = [pulse.cycle for pulse in bench.pulses]
+    index = next(number for number, cycle in enumerate(cycles) if cycle > outcome.start) - 1
+    restart = next(((cycle, blocks, level) for cycle, blocks, level in bench.lane.restarts
+                    if cycle >= outcome.end), None)
+    yield (f"{outcome.name}: cause from cycle {outcome.start - cycles[index]} of frame {index}, "
+           f"{len(underruns)} underruns after it, {len(bench.underrun_cycles)} in all")
+    first = max(0, index - 2)
+    around = bench.pulses[first:index + 5]
+    yield (f"{outcome.name}: Cm of frames {first} to {first + len(around) - 1} "
+           f"{' '.join(str(pulse.cm) for pulse in around)}")
+    if restart is not None:
+        yield (f"{outcome.name}: REFILL ended at cycle {restart[0] - cycles[index]} of frame "
+               f"{index} with {restart[1]} blocks against a level of {restart[2]}")
+    yield (f"{outcome.name}: {early} replacement blocks from the cause to the first client block "
+           f"at cycle {reading}, {len(late)} after it")
+
+
+def depth_fall_cause(frames, cause_at, high=100, low=8, steady=8, wait=3, after=5, progress=print):
+    """Lower the depth from high to low at pulse steady, then hold a 100 ns cause from cycle
+    cause_at of the frame wait frames later."""
+    first = 100
+    cycles = pulse_cycles(first, frames, steady + wait + after + 1)
+    pulses = set(cycles)
+    lower = cycles[steady] - frames.cycles // 2
+    start = cycles[steady + wait] + cause_at
+    end = start + CAUSE_CYCLES
+    progress(f"depth fall and cause: depth {high} for {steady} frames, then {low}, and a cause of "
+             f"{CAUSE_CYCLES} cycles from cycle {cause_at} of frame {steady + wait}, frames of "
+             f"{frames.cycles} cycles, P {frames.slots}, Cm nominal {frames.cm_nominal}")
+    bench = LaneBench(frames, high)
+    for cycle in range(max(pulses) + 1):
+        if cycle == lower:
+            bench.lane.configure(davangere_model.LaneConfig(low, frames.slots, frames.cm_nominal))
+        bench.step(cycle in pulses, cause=start <= cycle < end)
+    return Outcome("depth fall and cause", bench, start, end)
 
 
 def short_frame(frames, depth, gap, steady=6, after=12, progress=print):
@@ -246,9 +302,14 @@ def otn_reset(frames, depth, lead_cycles, steady=3, after=4, progress=print):
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="run one lane through a grant stop, a short "
-                                                 "frame and a clk_otn reset")
+                                                 "frame, a clk_otn reset and causes after a fall "
+                                                 "of the content")
     parser.add_argument("--nominal", action="store_true",
                         help="use the nominal frame for the grant stop and the short frame")
+    parser.add_argument("--seed", type=int, default=1,
+                        help="seed of the cycles at which the causes start in their frames")
+    parser.add_argument("--causes", type=int, default=1,
+                        help="cause cycles to draw for each of the two cause scenarios")
     options = parser.parse_args(arguments)
     if options.nominal:
         outcomes = [grant_stop(NOMINAL, 100, 3300), short_frame(NOMINAL, 100, 20)]
@@ -264,7 +325,19 @@ def main(arguments=None):
         first = outcome.bench.pulses_after(outcome.end)[0]
         print(f"clk_otn reset: S - D at the first pulse {first.error()} bits "
               f"({first.content} against {first.target})")
-    return 0
+
+    # Restart after a cause while Cm lies above the nominal count
+    draw = random.Random(options.seed)
+    underruns = 0
+    for _ in range(options.causes):
+        cause_at = draw.randrange(NOMINAL.cycles)
+        for outcome in (depth_fall_cause(NOMINAL, cause_at),
+                        grant_stop_cause(NOMINAL, 8, 3300, cause_at, CAUSE_CYCLES, later=3)):
+            for line in restart_lines(outcome):
+                print(line)
+            underruns += len(outcome.bench.underrun_cycles)
+    print(f"{underruns} underruns in the cause scenarios")
+    return 1 if underruns else 0
 
 
 if __name__ == "__main__":

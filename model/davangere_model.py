@@ -106,6 +106,7 @@ class OtnLane:
         self.full_seen = False
         self.cm = self.config.cm_nominal
         self.cm_next = self.cm
+        self.excess = 0
         self.drain_next = 0
         self.residue = 0
         self.residue_next = None
@@ -123,6 +124,7 @@ class OtnLane:
         self.output_line = output_calendar.DelayLine(output_calendar.LANE_WORD_DELAY)
         self.count_words = []
         self.pulses = []
+        self.restarts = []
 
     def configure(self, config):
         self.pending_config = replace(config)
@@ -227,20 +229,21 @@ class OtnLane:
                  and finished)
 
         # Apply the configuration at the pulse
+        ending = self.config
         if self.pending_config is not None:
             self.config = self.pending_config
             self.pending_config = None
 
-        # Switch to the Cm and residue computed during the ending frame, if it finished, or to
-        # the drain count after a full FIFO
+        # Switch to the counts of the ending frame, then keep Cm within the new frame
         if not self.framed:
             self.cm = self.config.cm_nominal
-        elif finished:
-            self.cm = self.drain_next if full_frame else self.cm_next
-            if self.residue_next is not None:
+        else:
+            self.cm = self.pulse_count(ending, ending_disturbed, finished, full_frame)
+            if finished and self.residue_next is not None:
                 self.residue = self.residue_next
                 self.residue_count.carry = self.carry_next
         self.cm = min(self.cm, self.slots() - 1)
+        self.excess = mapper.frame_excess(self.cm, self.config.cm_nominal)
 
         # Keep the arrivals of the clean frames since the last frame that was not clean
         law_disturbed = ending_disturbed or self.state == REFILL
@@ -279,6 +282,15 @@ class OtnLane:
         self.disturbed = False
         self.full_seen = False
 
+    def pulse_count(self, ending, disturbed, finished, full_frame):
+        """Cm that a pulse after the first applies, before the clamp to the new P - 1."""
+        # The count computed during the ending frame predates the disturbance, so it is not used
+        if disturbed:
+            return mapper.disturbed_count(ending.cm_nominal, max(1, ending.slots))
+        if not finished:
+            return self.cm
+        return self.drain_next if full_frame else self.cm_next
+
     def decide_slot(self, cause, content_before):
         # Count every slot, but send stuff until the first frame pulse after reset
         self.slots_in_frame = min(self.slots_in_frame + 1, SLOTS_SATURATED)
@@ -297,9 +309,12 @@ class OtnLane:
         if not self.accumulator.decide(self.cm, self.slots()):
             return LaneWord("stuff", mapper.STUFF_WORD, slot), 0
 
-        # Leave REFILL at a data slot once the depth was stored in the cycle before
-        if self.state == REFILL and mapper.refill_ends(cause, content_before, self.config.depth):
+        # Leave REFILL at a data slot once the refill level was stored in the cycle before
+        if self.state == REFILL and mapper.refill_ends(cause, content_before, self.config.depth,
+                                                       self.excess):
             self.state = RUN
+            self.restarts.append((self.cycle, content_before,
+                                  mapper.refill_level(self.config.depth, self.excess)))
 
         # Read the blocks of this word, or put replacement blocks in their place
         needed = mapper.blocks_for_word(self.gearbox.fill)

@@ -1,7 +1,7 @@
 # GMP mapper rules
 
-from parameters import (BLOCK_BITS, CM_BITS, CM_STEP, DEPTH_MAX, DEPTH_MIN, FRAC_BITS_PER_CYCLE,
-                        RESIDUE_BITS, WORD_BITS)
+from parameters import (BLOCK_BITS, BUFFER_BLOCKS, CM_BITS, CM_STEP, DEPTH_MAX, DEPTH_MIN,
+                        FRAC_BITS_PER_CYCLE, RESIDUE_BITS, WORD_BITS)
 
 CRC8_POLYNOMIAL = 0x0D
 CRC5_POLYNOMIAL = 0x03
@@ -10,6 +10,9 @@ WORD_MASK = (1 << WORD_BITS) - 1
 
 # Clean frames whose arrivals the Cm law sums
 WINDOW_FRAMES = 4
+
+# Excess words that the refill level saturates at
+EXCESS_MAX = 255
 
 
 def crc(value, width, polynomial, degree):
@@ -158,9 +161,30 @@ def drain_count(cm_active, cm_nominal, slots):
     return min(cm_bounds(cm_active, cm_nominal)[1], max(slots - 1, 0))
 
 
-def refill_ends(cause, blocks, depth):
+def disturbed_count(cm_nominal, slots):
+    """Cm applied at a pulse that ends a disturbed frame, from that frame's nominal count and P.
+
+    The caller clamps it again to P - 1 of the new frame.
+    """
+    return min(cm_nominal, max(slots - 1, 0))
+
+
+def frame_excess(cm, cm_nominal):
+    """E: the words by which the frame's Cm, within P - 1, lies above its nominal count."""
+    return min(max(cm - cm_nominal, 0), EXCESS_MAX)
+
+
+def refill_level(depth, excess):
+    """Blocks that end REFILL in a frame whose Cm lies excess words above the nominal count."""
+    level = effective_depth(depth)
+    if excess > 0:
+        level += excess + (excess + 1) // 2
+    return min(level, BUFFER_BLOCKS)
+
+
+def refill_ends(cause, blocks, depth, excess):
     """blocks: FIFO count plus buffer fill in the cycle before the decision."""
-    return not cause and blocks >= effective_depth(depth)
+    return not cause and blocks >= refill_level(depth, excess)
 
 
 class ResidueCount:

@@ -274,12 +274,14 @@ class FaultScenarioTest(unittest.TestCase):
         ending = full_frames(bench)[0]
         before = pulses[ending - 1]
         drain = mapper.drain_count(before.cm, frames.cm_nominal, frames.slots)
-        print(f"  {len(bench.fifo_drops)} blocks dropped, Cm {before.cm_next} computed and "
-              f"{pulses[ending].cm} applied at the end of the frame, drain count {drain}, "
+        nominal = mapper.disturbed_count(frames.cm_nominal, frames.slots)
+        print(f"  {len(bench.fifo_drops)} blocks dropped, Cm {before.cm} in the frame, "
+              f"{pulses[ending].cm} applied at its end, drain count {drain}, "
               f"{pulses[ending + 1].cm} at the next pulse")
         self.assertEqual(full_frames(bench), [ending])
-        self.assertNotEqual(before.cm_next, drain)
-        self.assertEqual(pulses[ending].cm, before.cm_next)
+        self.assertTrue(pulses[ending].disturbed)
+        self.assertNotEqual(nominal, drain)
+        self.assertEqual(pulses[ending].cm, nominal)
         self.assertFalse(pulses[ending].full)
         self.assertEqual(pulses[ending + 1].cm, frames.cm_nominal)
 

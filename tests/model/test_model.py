@@ -491,12 +491,15 @@ class LaneTest(unittest.TestCase):
                 words[cycle - output_calendar.LANE_WORD_DELAY] = visible
         return words
 
-    def test_close_pulses_keep_cm(self):
-        for gap, expected in ((32, 5), (33, 7)):
-            print(f"pulses {gap} cycles apart")
+    def test_close_pulses_after_disturbed_frames(self):
+        # Without a client every frame is disturbed, so even a close pulse applies the nominal
+        # count that the pulse before it applied
+        for gap in (32, 33):
+            print(f"pulses {gap} cycles apart on a lane without a client")
             lane = davangere_model.OtnLane(davangere_model.LaneConfig(8, 101, 5))
             self.run_pulses(lane, (0, 100, 100 + gap))
-            self.assertEqual([pulse.cm for pulse in lane.pulses], [5, 5, expected])
+            self.assertEqual([pulse.cm for pulse in lane.pulses], [5, 5, 7])
+            self.assertTrue(all(pulse.disturbed for pulse in lane.pulses))
 
     def test_count_word_takes_counts_four_cycles_late(self):
         for slot, expected in ((196, 5), (197, 7)):
