@@ -634,11 +634,15 @@ With a steady client, OTN_LATENCY[15:0] stays within 65 bits (one block) of
 clean, once the content has settled after a disturbance or a change of
 depth. A disturbed frame is one with refill, a cause or a reset in it, and
 OTN_EVENTS[31:24] counts them. The two frames after a disturbed frame run on
-the nominal count. After a cause or an underrun a lane's data slots carry
-replacement blocks until its content reaches the refill level, the depth plus
-1.5 blocks for each word that the frame's count still reads beyond the
-nominal count, and no underrun follows (*Davangere-MAP specification*,
-section Outages and refill). A frame that is disturbed, saw a full FIFO, got a slot
+the nominal count that the disturbed frame's pulse applied, unless the FIFO
+filled after the frame's cause, in which case the drain count follows. After
+a cause or an underrun a lane's data slots carry replacement blocks until its
+content reaches the refill level, the depth plus 1.5 blocks for each word by
+which the frame's count exceeds the nominal count, held at 256 blocks. No
+underrun follows where the depth plus that margin is at most 256 (every
+depth below 240 at the nominal frame) and the client brings at least the
+nominal count's blocks (*Davangere-MAP specification*, section Outages and
+refill). A frame that is disturbed, saw a full FIFO, got a slot
 count other than P or was shorter than 33 cycles is not clean. After such a
 frame the rate is taken as the nominal count's until a clean frame has been
 measured, and then from the last frame alone until four clean frames have

@@ -383,7 +383,12 @@ Two paths are fixed by this pipeline and bound the timing of the lane.
    the pointer increment. The causes also enter the path from one register.
    The threshold P - 1 - Cm is updated in the second cycle after a frame
    strobe, and the first numbered slot of a lane comes at least four cycles
-   after it, so the prepared values are always ready. Because one data word
+   after it, so the prepared values are always ready. The refill level is
+   loaded at the edge that ends step 3 and holds the excess words for the
+   cycle before, so it is ready exactly for the earliest numbered slot, four
+   cycles after the strobe. A lane's count slot is its first slot at or
+   after the strobe, and its next slot comes at least four grants later.
+   Because one data word
    can take two blocks, a slot can issue reads at edges 3 and 4. The next slot
    of the lane is at least four cycles later, so two reads always fit.
 2. From the read address register to the output port register takes at most
@@ -481,11 +486,12 @@ runs from the cycle after one frame strobe up to and including the next
 strobe. The part-frame from a clk_otn reset to the first pulse counts as
 disturbed.
 
-A pulse that ends a frame in which the FIFO was full, which is not disturbed
-and in which no cause has flushed the buffer since, applies the drain count
-instead of the computed one. It is the highest count that the bounds above allow, nominal + 64 held
-within Cm(i) - 64 .. Cm(i) + 64, with the nominal count that pulse i applied,
-and it is clamped to P - 1 like a computed count. A full FIFO means that the buffer is at its top and
+A pulse that ends a frame in which the FIFO was full, and no cause has
+flushed the buffer since, applies the drain count instead of the computed
+one, also when the frame is disturbed. It is the highest count that the
+bounds above allow, nominal + 64 held within Cm(i) - 64 .. Cm(i) + 64, with
+the nominal count that pulse i applied, and it is clamped to P - 1 like a
+computed count. A full FIFO means that the buffer is at its top and
 that blocks are being dropped, and the count computed before the FIFO filled
 cannot know it. The drain count starts taking the excess out at the next
 pulse, and the law, with the nominal count's W, goes on from there.
@@ -500,12 +506,13 @@ of the nominal count and of Cm(i) miss each other the step bound wins.
 
 The first pulse after a clk_otn reset applies the configuration that the lane
 holds and sets Cm(0) to its nominal count, clamped to P - 1. A later pulse
-that ends a disturbed frame applies the nominal count that pulse i applied,
-clamped to P - 1 of frame i and of frame i+1, at any distance from the pulse
-before and without the step bound, as the first pulse does. The count
-computed during frame i was set before the disturbance and does not know the
-content that it left. Any other pulse that comes 33 or more cycles after the
-one before applies the computed Cm (or the drain count) and R. A pulse
+that ends a disturbed frame applies the drain count as above, or else the
+nominal count that pulse i applied, clamped to P - 1 of frame i and of frame
+i+1, at any distance from the pulse before and without the step bound, as
+the first pulse does. The count computed during frame i was set before the
+disturbance and does not know the content that it left. Any other pulse that
+comes 33 or more cycles after the one before applies the computed Cm (or the
+drain count) and R. A pulse
 closer than that keeps the current Cm and R, and the computation starts
 again from it. R follows these rules at a pulse that ends a disturbed frame
 too.
@@ -628,7 +635,11 @@ The upper limit keeps the fill below 256. The content rises above D by at
 most the control bound (65 bits), the count slot (95 bits) and one data word
 before it leaves (96 bits), which is 256 bits or 3.9 blocks. At a depth of 240
 the fill reaches at most 244 blocks. The 12 blocks left cover the frames that
-run on the nominal count after a disturbance. Program the nominal count as
+run on the nominal count after a disturbance. A refill in a frame whose Cm lies E
+words above the nominal count ends with the content up to 1.5 x E blocks
+above the depth, at most at 256 blocks (section Outages and refill), and the
+two frames on the nominal count keep it there, so at the largest depths the
+FIFO's entries are then the only room left before blocks are dropped. Program the nominal count as
 the whole part of the client's mean count (1,269 at the nominal rates). Then
 those frames raise the content by less than one word each and never lower it.
 A nominal count k words above the mean lowers the content by 1.5 x k blocks
@@ -692,15 +703,17 @@ clamp to P - 1 and at most 255,
 The lane sets the level at step 3 after each pulse, before the frame's first
 numbered slot. It covers the whole frame's excess, so from the slot that ends
 REFILL to the end of the frame the content stays at least at the depth, as
-it does in RUN, and the two frames that follow run on the nominal count.
+it does in RUN, and the two frames that follow run on the nominal count,
+unless the FIFO fills in the first of them and its pulse applies the drain
+count.
 Replacement blocks are thus inserted only until the stored content reaches
 the refill level, and the hyperframe reaches the far end unbroken. In a
 frame on the nominal count the latency is at the depth when the lane runs
 again. Otherwise the content ends the frame above the depth by up to 1.5
 blocks for each excess word of the part of the frame before the restart, and
 the law takes that out from the third frame on. The level is held at 256
-blocks, the buffer's size, so that the FIFO never fills while the lane
-refills. The guarantee therefore needs depth + 1.5 x E <= 256, which holds
+blocks, the buffer's size, so that it never asks for more than the buffer
+holds. The guarantee therefore needs depth + 1.5 x E <= 256, which holds
 at the nominal frame (E <= P - 1 - nominal = 11) for every depth below 240,
 and a client that brings at least the nominal count's blocks (section Depth
 range).
@@ -719,10 +732,10 @@ the release, with no cause and no change of DEPTH in that time. Otherwise
 REFILL goes on after the pulse as after an outage. Once the lane has had its
 first pulse nothing is dropped in this way.
 
-A pulse that ends a disturbed frame applies the nominal count, and the count
-computed in the frame after a disturbed one is the nominal count too
-(section Control law). The two frames after the one in which refill ends
-therefore run on it, and the law sets the count again from the third. A
+A pulse that ends a disturbed frame applies the nominal count, unless the
+FIFO was full after the frame's cause, and the count computed in the frame
+after a disturbed one is the nominal count too (section Control law). The
+two frames after the one in which refill ends therefore run on it, and the law sets the count again from the third. A
 10 us outage in mid-frame
 therefore costs the blocks held at its start and those of the outage, and
 nothing more.
@@ -2550,17 +2563,19 @@ In release 2.1 a lane whose count lay above the client's mean count (while
 the content fell after a grant stop or a lowered DEPTH) and that lost its
 signal ended REFILL at the depth, although the rest of the frame and, after
 the pulse, the next frame still read at the raised count. At DEPTH 8 the
-lane then counted three or four underruns. Two changes mend it, each stated
+lane then counted two to four underruns. Two changes mend it, each stated
 in its section:
 
 - A pulse that ends a disturbed frame applies the nominal count, clamped to
-  P - 1, instead of the count computed before the disturbance (section
-  Control law).
+  P - 1, instead of the count computed before the disturbance, or the drain
+  count if the FIFO was full after the frame's last cause, also at a pulse
+  closer than 33 cycles (section Control law).
 - REFILL ends at the refill level, the depth plus 1.5 blocks for each word
   by which the frame's Cm exceeds the nominal count (section Outages and
   refill).
 
-The mend adds 9 flip-flops and the level's adders to each lane's mapper.
+Both change what the ports show only in frames with refill, a cause or a
+reset. The mend adds 9 flip-flops and the level's adders to each lane's mapper.
 Sized with the scan flip-flops and the spares, the netlist fills 65.70% of
 release 2.0's outline, above the 65% band that sized it, which a kept
 outline allows up to the ceiling of 70%. The die stays at 18,097.3 um2,

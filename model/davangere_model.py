@@ -284,12 +284,16 @@ class OtnLane:
 
     def pulse_count(self, ending, disturbed, finished, full_frame):
         """Cm that a pulse after the first applies, before the clamp to the new P - 1."""
+        # A full FIFO since the last cause leads to the drain count, also in a disturbed frame
+        if full_frame and (finished or disturbed):
+            return self.drain_next
+
         # The count computed during the ending frame predates the disturbance, so it is not used
         if disturbed:
             return mapper.disturbed_count(ending.cm_nominal, max(1, ending.slots))
         if not finished:
             return self.cm
-        return self.drain_next if full_frame else self.cm_next
+        return self.cm_next
 
     def decide_slot(self, cause, content_before):
         # Count every slot, but send stuff until the first frame pulse after reset

@@ -597,9 +597,9 @@ module gmp_mapper
     end
   end
 
-  // Apply Cm at the pulse, the nominal count after a disturbed frame,
-  // the drain count after a frame with a full FIFO, the nominal count at the
-  // first pulse after reset, and keep it within the new P - 1. The threshold
+  // Apply Cm at the pulse: the drain count after a frame with a full FIFO,
+  // the nominal count after another disturbed frame and at the first pulse
+  // after reset, and keep it within the new P - 1. The threshold
   // P - 1 - Cm follows in the same step, so that the prepared accumulator
   // values are ready before the lane's first numbered slot of the frame.
   assign threshold_signed = {1'b0, slot_limit} - {1'b0, cm_active};
@@ -614,10 +614,12 @@ module gmp_mapper
         cm_previous <= cm_active[7:0];
         if (!framed) begin
           cm_active <= configuration.cm_nominal;
+        end else if (full_frame && (done || disturbed || disturbed_now)) begin
+          cm_active <= drain_count;
         end else if (disturbed || disturbed_now) begin
           cm_active <= nominal_count;
         end else if (done) begin
-          cm_active <= full_frame ? drain_count : cm_next;
+          cm_active <= cm_next;
         end
       end else if (step == 6'd1 && threshold_signed[14]) begin
         cm_active <= slot_limit;

@@ -125,6 +125,28 @@ class DisturbedCountTest(unittest.TestCase):
             self.assertEqual(calm[9].residue == calm[8].residue, gap < 33)
 
 
+class DrainAfterCauseTest(unittest.TestCase):
+    def test_full_fifo_after_cause(self):
+        print("stopping the grants for 3,000 cycles of 1205-cycle frames with a cause early in the stop")
+        plan = control_scenarios.pulse_cycles(100, SHORT, 9)
+        start = plan[5] + 200
+        bench = control_scenarios.LaneBench(SHORT, 40)
+        for cycle in range(max(plan) + 1):
+            cause = start + 100 <= cycle < start + 210
+            bench.step(cycle in plan, not start <= cycle < start + 3000, cause=cause)
+        pulses = bench.lane.pulses
+        checked = 0
+        for earlier, pulse in zip(pulses, pulses[1:]):
+            if pulse.disturbed and pulse.full:
+                drain = mapper.drain_count(earlier.cm, SHORT.cm_nominal, SHORT.slots)
+                print(f"  pulse at cycle {pulse.cycle}: disturbed, FIFO full after the cause, "
+                      f"Cm {pulse.cm}, drain count {drain}")
+                self.assertEqual(pulse.cm, drain)
+                self.assertNotEqual(drain, SHORT.cm_nominal)
+                checked += 1
+        self.assertGreater(checked, 0, "no disturbed frame held a full FIFO after its cause")
+
+
 class RefillLevelTest(unittest.TestCase):
     def test_excess(self):
         print("taking E from Cm and the nominal count, from 0 to 255")
