@@ -18,7 +18,11 @@ file mkdir $stage_dir
 # the mended netlist filled the north margin over lane 0 with the register
 # file's long nets to lane 1 and left one M4 edge a track over the quarter.
 # The reserve is set over the core as a region, since a layer's adjustment
-# would cover the margins too.
+# would cover the margins too. The region stops two cell rows below the north
+# edge: the router's gcell row there (0.57 um) holds those rows and the lower
+# part of the north margin, where the long nets pass over lane 0's high macro,
+# and with the reserve the second route of release 2.2 left three edges full
+# at that macro's west corner.
 set_global_routing_layer_adjustment M2-M4 0.0
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.0
@@ -27,8 +31,10 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set reserve_box [lreplace $core_box 3 3 [expr {[lindex $core_box 3] - 2 * $row_height}]]
 foreach layer {M2 M3 M4} {
-  set_global_routing_region_adjustment $core_box -layer $layer -adjustment 0.25
+  set_global_routing_region_adjustment $reserve_box -layer $layer -adjustment 0.25
 }
 foreach old_report [glob -nocomplain $stage_dir/congestion*.rpt] {
   file delete $old_report
