@@ -32,10 +32,28 @@ package gating;
   endfunction
 
   // References of the next-state expressions. Release 1.1's RTL gives the
-  // expressions that the current control law kept, and section Control law of
-  // the specification those that it changed or added.
+  // expressions that the current control law kept, and the sections Control
+  // law and Outages and refill of the specification those that it changed or
+  // added.
   localparam string RELEASE = "release 1.1";
   localparam string LAW = "the control law";
+
+  // Excess of a frame's count over the nominal count, E = Cm - nominal after
+  // Cm's clamp to P - 1, at least 0 and at most 255
+  function automatic int excess_words(logic [13:0] cm, logic [13:0] nominal);
+    int excess;
+    excess = int'(cm) - int'(nominal);
+    return excess < 0 ? 0 : excess > 255 ? 255 : excess;
+  endfunction
+
+  // Refill level of a frame, min(depth + E + ceil(E / 2), 256)
+  function automatic int refill_level(logic [7:0] depth, logic [13:0] cm, logic [13:0] nominal);
+    int excess;
+    int level;
+    excess = excess_words(cm, nominal);
+    level = int'(depth) + excess + (excess + 1) / 2;
+    return level > 256 ? 256 : level;
+  endfunction
 
   // Count a register that leaves its reference, and print the first few
   function automatic longint miss(string gate, string check, string register, string reference,
@@ -334,6 +352,7 @@ module slot_gate_checker #(
   input logic [8:0]  buffer_fill,
   input logic [8:0]  content_blocks,
   input logic [7:0]  depth_active,
+  input logic [13:0] nominal_active,
   input logic [13:0] slots_active,
   input logic        framed,
   input logic        disturbed,
@@ -393,7 +412,8 @@ module slot_gate_checker #(
     gate = gating::gate_path($sformatf("%m"), 1, GATE);
   end
 
-  gate_tally #(.GATE(GATE), .REFERENCES({gating::RELEASE, ", ", gating::LAW, " for disturbed_frames"})) u_tally (
+  gate_tally #(.GATE(GATE), .REFERENCES({gating::RELEASE, ", ", gating::LAW,
+                                          " for refill and disturbed_frames"})) u_tally (
     .clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 slot decision
@@ -403,16 +423,21 @@ module slot_gate_checker #(
   assign accumulator_wrap = !accumulator_less[14];
   assign data_slot = numbered_slot & accumulator_wrap;
   assign two_blocks = gearbox_bits < 7'd31;
-  assign content_ready = content_blocks >= {1'b0, depth_active};
   assign run_slot = data_slot & !cause & (!refill | content_ready);
   assign fill_one = buffer_fill != 9'd0;
   assign fill_two = buffer_fill[8:1] != 8'd0;
   assign underrun = run_slot & (two_blocks ? !fill_two : !fill_one);
 
-  // A full FIFO no longer disturbs a frame (the control law)
+  // A full FIFO no longer disturbs a frame, and REFILL ends at the refill
+  // level instead of the depth (the control law). The level is formed here
+  // from the frame's Cm, nominal count and depth, which hold still from step
+  // 1 on, so a data slot that read the step gate's refill_level before its
+  // step 3 would be seen.
   assign disturbed_now = refill | cause;
+  assign content_ready = int'(content_blocks) >= gating::refill_level(depth_active, cm_active, nominal_active);
 
-  // Release 1.1 next state, and the control law's for disturbed_frames
+  // Release 1.1 next state, and the control law's for refill and
+  // disturbed_frames
   always_comb begin
     accumulator_less_next_state = {1'b0, accumulator} - {1'b0, threshold};
     accumulator_more_next_state = accumulator + cm_active;
@@ -463,7 +488,7 @@ module slot_gate_checker #(
     `GATING_CHECK(in_range, gating::RELEASE)
     `GATING_CHECK(accumulator, gating::RELEASE)
     `GATING_CHECK(gearbox_bits, gating::RELEASE)
-    `GATING_CHECK(refill, gating::RELEASE)
+    `GATING_CHECK(refill, gating::LAW)
     `GATING_CHECK(word_data, gating::RELEASE)
     `GATING_CHECK(word_double, gating::RELEASE)
     `GATING_CHECK(word_count, gating::RELEASE)
@@ -668,6 +693,8 @@ module step_gate_checker
   input otn_config_t      configuration,
   input logic             fifo_full,
   input logic             cause,
+  input logic             refill,
+  input logic             disturbed,
   input logic [8:0]       content_blocks,
   input logic [7:0]       depth_active,
   input logic [13:0]      slot_limit,
@@ -700,7 +727,8 @@ module step_gate_checker
   input logic [9:0]       residue_work,
   input logic [2:0]       carry_next,
   input logic [9:0]       residue,
-  input logic [2:0]       carry);
+  input logic [2:0]       carry,
+  input logic [8:0]       refill_level);
 
   localparam logic [24:0] ROUNDING = 25'(WORD_BITS + 2);
 
@@ -711,6 +739,8 @@ module step_gate_checker
   logic        window_full;
   logic        last_clean;
   logic        full_frame;
+  logic        frame_disturbed;
+  logic [13:0] nominal_count;
   int          bound_high;
   int          bound_low;
   logic [13:0] drain_count;
@@ -739,6 +769,7 @@ module step_gate_checker
   logic [2:0]  carry_next_next_state, carry_next_expected;
   logic [9:0]  residue_next_state, residue_expected;
   logic [2:0]  carry_next_state, carry_expected;
+  logic [8:0]  refill_level_next_state, refill_level_expected;
 
   // Hold a value within a range
   function automatic int clamp(int value, int low, int high);
@@ -750,7 +781,7 @@ module step_gate_checker
   end
 
   gate_tally #(.GATE(GATE), .REFERENCES({gating::RELEASE, ", ", gating::LAW,
-                                          " for operand, bounded and cm_active"})) u_tally (
+                                          " for operand, bounded, cm_active and refill_level"})) u_tally (
     .clk, .enable, .reset, .test_enable, .misses, .closed, .followed);
 
   // Release 1.1 terms, and the control law's marks of the last frame
@@ -764,6 +795,16 @@ module step_gate_checker
   assign bound_high = clamp(int'(nominal_active) + CM_STEP, int'(cm_active) - CM_STEP, int'(cm_active) + CM_STEP);
   assign bound_low = clamp(int'(nominal_active) - CM_STEP, int'(cm_active) - CM_STEP, int'(cm_active) + CM_STEP);
   assign drain_count = 14'(clamp(bound_high, 0, int'(slot_limit)));
+
+  // A pulse that ends a disturbed frame applies the drain count if the FIFO
+  // was full after the last cause, or else the nominal count within the
+  // ending frame's P - 1, at any distance from the pulse before and without
+  // the step bound. A refill cycle or cause in the strobe cycle still belongs
+  // to the ending frame.
+  assign frame_disturbed = disturbed | refill | cause;
+  assign nominal_count = 14'(clamp(int'(nominal_active), 0, int'(slot_limit)));
+
+  // Terms of the sum, the division and the bound
   assign blocks_bits = 22'(blocks_term) * 22'(BLOCK_BITS);
   assign fraction_four = 25'(fraction_end) - 25'(fraction_older[2]);
   assign fraction_one = 25'(fraction_end) - 25'(fraction_start);
@@ -773,7 +814,7 @@ module step_gate_checker
   assign threshold_signed = {1'b0, slot_limit} - {1'b0, cm_active};
 
   // Release 1.1 next state, and the control law's for W after a frame that
-  // was not clean, the bounded count and Cm itself
+  // was not clean, the bounded count, Cm itself and the refill level
   always_comb begin
     step_next_state = step;
     done_next_state = done;
@@ -843,8 +884,12 @@ module step_gate_checker
       cm_previous_next_state = cm_active[7:0];
       if (!framed) begin
         cm_active_next_state = configuration.cm_nominal;
+      end else if (full_frame && (done || frame_disturbed)) begin
+        cm_active_next_state = drain_count;
+      end else if (frame_disturbed) begin
+        cm_active_next_state = nominal_count;
       end else if (done) begin
-        cm_active_next_state = full_frame ? drain_count : cm_next;
+        cm_active_next_state = cm_next;
       end
     end else if (step == 6'd1 && threshold_signed[14]) begin
       cm_active_next_state = slot_limit;
@@ -874,6 +919,17 @@ module step_gate_checker
       residue_next_state = residue_work;
       carry_next_state = carry_next;
     end
+
+    // The level is set at step 3. That the register holds E alone after
+    // step 2 and keeps the level until the next step 2 comes from the RTL.
+    // Cm and the nominal count hold still from step 1 on, so the level here
+    // is formed from them and not from that step-2 value.
+    refill_level_next_state = refill_level;
+    if (step == 6'd2) begin
+      refill_level_next_state = 9'(gating::excess_words(cm_active, nominal_active));
+    end else if (step == 6'd3) begin
+      refill_level_next_state = 9'(gating::refill_level(depth_active, cm_active, nominal_active));
+    end
   end
 
   always @(posedge clk) begin
@@ -895,6 +951,7 @@ module step_gate_checker
     `GATING_CHECK(carry_next, gating::RELEASE)
     `GATING_CHECK(residue, gating::RELEASE)
     `GATING_CHECK(carry, gating::RELEASE)
+    `GATING_CHECK(refill_level, gating::LAW)
   end
 
 endmodule

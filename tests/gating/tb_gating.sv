@@ -15,9 +15,9 @@ bind gearbox pack_gate_checker #(.GATE("u_pack_gate")) u_pack_gate_check (
 
 bind gmp_mapper slot_gate_checker #(.GATE("u_slot_gate")) u_slot_gate_check (
   .clk, .reset, .test_enable(scan_en), .enable(slot_clock_enable), .frame_strobe, .slot_strobe, .cause, .parity_error,
-  .fifo_full, .buffer_fill, .content_blocks, .depth_active, .slots_active, .framed, .disturbed, .threshold,
-  .cm_active, .accumulator_less, .accumulator_more, .slots, .in_range, .accumulator, .gearbox_bits, .refill,
-  .word_data, .word_double, .word_count, .full_last, .underruns, .parity_errors, .slot_mismatches,
+  .fifo_full, .buffer_fill, .content_blocks, .depth_active, .nominal_active, .slots_active, .framed, .disturbed,
+  .threshold, .cm_active, .accumulator_less, .accumulator_more, .slots, .in_range, .accumulator, .gearbox_bits,
+  .refill, .word_data, .word_double, .word_count, .full_last, .underruns, .parity_errors, .slot_mismatches,
   .disturbed_frames, .overflow_events);
 
 bind gmp_mapper frame_gate_checker #(.GATE("u_frame_gate")) u_frame_gate_check (
@@ -28,10 +28,11 @@ bind gmp_mapper frame_gate_checker #(.GATE("u_frame_gate")) u_frame_gate_check (
 
 bind gmp_mapper step_gate_checker #(.GATE("u_step_gate")) u_step_gate_check (
   .clk, .reset, .test_enable(scan_en), .enable(step_clock_enable), .frame_strobe, .configuration, .fifo_full, .cause,
-  .content_blocks, .depth_active, .slot_limit, .nominal_active, .fraction_end, .fraction_start, .fraction_older,
-  .bits_at_pulse, .blocks_at_pulse, .blocks_older, .clean_frames, .disturbed_last, .full_seen, .framed,
-  .residue_valid, .step, .done, .blocks_term, .operand, .sum, .latency, .quotient, .remainder, .bounded, .cm_next,
-  .cm_active, .cm_previous, .threshold, .residue_bits, .residue_work, .carry_next, .residue, .carry);
+  .refill, .disturbed, .content_blocks, .depth_active, .slot_limit, .nominal_active, .fraction_end, .fraction_start,
+  .fraction_older, .bits_at_pulse, .blocks_at_pulse, .blocks_older, .clean_frames, .disturbed_last, .full_seen,
+  .framed, .residue_valid, .step, .done, .blocks_term, .operand, .sum, .latency, .quotient, .remainder, .bounded,
+  .cm_next, .cm_active, .cm_previous, .threshold, .residue_bits, .residue_work, .carry_next, .residue, .carry,
+  .refill_level);
 
 bind config_receiver config_gate_checker #(.GATE("u_config_gate"), .WIDTH(WIDTH)) u_config_gate_check (
   .clk, .reset, .test_enable(scan_en), .enable(config_clock_enable), .request_sync, .data, .seen, .acknowledge,
