@@ -3365,6 +3365,13 @@ at eb0e232.
        its line with no miss, and every run ended with ``BENCH PASS``
    * - ``make fault-gating-bench`` (0e2d3b2)
      - each of the 15 faulty RTL copies fails for its stated reason
+   * - ``make gating-bench fault-gating-bench`` (release 2.2, 6c58aa4)
+     - all twelve runs pass with no miss, and each of the 19 faulty RTL
+       copies fails for its stated reason, among them the refill level on
+       the slot clock, the level rounded down, REFILL ending at the depth and
+       the computed count after a disturbed frame. No run has a pulse that
+       ends a disturbed frame with a full FIFO, so the checkers' drain count
+       there is never exercised
    * - ``make equiv-release-units`` (53 s)
      - all twelve jobs equivalent: ``gearbox``, ``output_calendar`` and both
        receivers of the current RTL, and ``gmp_mapper`` and ``lane_buffer``
@@ -3498,10 +3505,10 @@ Each register has one reference for its expression, written again in the
 checker so that a changed expression in the gated RTL is seen as well. Where
 the current control law kept release 1.1's expression, the checker takes it
 from release 1.1's RTL. For the registers below, which the law changed or
-added, it takes it from section Control law. There the checker forms the
-frame marks, the nominal count's W, the range of the next count and the
-drain count itself, from the registers that the law names, and not from the
-gated RTL's signals or enables.
+added, it takes it from sections Control law and Outages and refill. There
+the checker forms the frame marks, the nominal count's W, the range of the
+next count, the drain count and the refill level itself, from the registers
+that the law names, and not from the gated RTL's signals or enables.
 
 .. list-table:: Registers checked against section Control law
    :header-rows: 1
@@ -3511,8 +3518,11 @@ gated RTL's signals or enables.
      - Registers
      - What the law changed
    * - ``u_mapper.u_slot_gate``
-     - ``disturbed_frames``
-     - A full FIFO no longer disturbs a frame
+     - ``disturbed_frames``, ``refill``
+     - A full FIFO no longer disturbs a frame. REFILL ends at the refill
+       level, which the checker forms from the frame's Cm, nominal count and
+       depth, so a data slot that read ``refill_level`` before step 3 would be
+       seen
    * - ``u_mapper.u_frame_gate``
      - ``disturbed``, ``disturbed_last``, ``clean_frames``,
        ``full_seen`` (new)
@@ -3520,12 +3530,15 @@ gated RTL's signals or enables.
        full, held P slots and let the computation finish. ``full_seen``
        holds a full FIFO from the pulse to the next
    * - ``u_mapper.u_step_gate``
-     - ``operand``, ``bounded``, ``cm_active``
+     - ``operand``, ``bounded``, ``cm_active``, ``refill_level`` (new)
      - After a frame that was not clean, W is 384 times the nominal count,
        entered as 256 and 128 times it at steps 4 and 5. The count is bounded
        to the nominal count's range held within a step of the present count.
-       A pulse after a frame with a full FIFO applies the top of that range,
-       clamped to P - 1 at step 1
+       A pulse after a frame with a full FIFO since its last cause applies
+       the top of that range, and a pulse after another disturbed frame the
+       nominal count, each clamped to P - 1 of the ending frame and again at
+       step 1. ``refill_level`` takes the excess words at step 2 and the
+       level at step 3
 
 Every other register behind the 38 gates, and the macros, are checked
 against release 1.1. The current RTL has no ``cm_high`` or ``cm_low``, so
