@@ -542,6 +542,12 @@
       dropped_at_restart[lane] = count_dropped[lane];
       restart_position[lane] = stream_consumed[lane] - 65;
       restart_valid[lane] = 1'b1;
+
+      // Record the restart for the refill level checks
+      restart_held[lane] = block_index[lane] - index;
+      restart_slot[lane] = demap_slot[lane];
+      restart_frame[lane] = frame;
+      restart_replaced[lane] = count_replacements[lane];
     end else if (index == seq_next[lane]) begin
       seq_next[lane] = index + 1;
     end else if (index > seq_next[lane]) begin
@@ -678,10 +684,15 @@
   static function automatic void data_word(input int lane, input logic [95:0] word, input longint frame);
     logic [64:0] block;
     int remainder;
+    longint started;
     remainder = stream_count[lane];
     if (stream_aligned[lane] && remainder < 65) begin
       data_remainders_seen[lane][remainder]++;
     end
+
+    // The first block that this word completes began in the lane's last data word when bits were left over
+    started = stream_aligned[lane] && remainder > 0 ? demap_word_frame[lane] : frame;
+    demap_word_frame[lane] = frame;
     stream_bits[lane] = (stream_bits[lane] << 96) | 512'(word);
     stream_count[lane] += 96;
     stream_appended[lane] += 96;
@@ -695,7 +706,14 @@
       block = stream_bits[lane][stream_count[lane] - 1 -: 65];
       stream_count[lane] -= 65;
       stream_consumed[lane] += 65;
+
+      // A replacement block was decided at an underrun or in REFILL, so the frame of the word that took its first
+      // bits was disturbed, even when the block ends in the next frame
+      if (block == REPLACEMENT) begin
+        frame_disturbed_bench[lane][fr(started)] = 1'b1;
+      end
       take_block(lane, block, frame);
+      started = frame;
     end
   endfunction
 
@@ -771,6 +789,10 @@
     int full;
     int last_measured;
     int earlier_measured;
+    bit disturbed_last;
+    bit bounded;
+    int disturbed_count;
+    longint distance;
     cm = int'(word[95:82]);
     residue = int'(word[73:64]);
     if (word != count_word(cm, residue)) begin
@@ -809,21 +831,30 @@
       depth = frame_depth_cfg[lane][fr(f1)];
       cm_nominal = frame_cm_nominal_cfg[lane][fr(f1)];
       slots_both = frame_slots_cfg[lane][fr(f1)] < slots ? frame_slots_cfg[lane][fr(f1)] : slots;
-      if (!(cm >= previous_cm - 64 && cm <= previous_cm + 64) && !(cm == slots - 1 && previous_cm - 64 > slots - 1)) begin
+
+      // A pulse that ends a disturbed frame applies the nominal count within P - 1 and without the step bound, so
+      // the bounds hold for any other count. Replacement blocks in three or more blocks mean at least two data
+      // words, and the later one was decided in REFILL, so the frame was disturbed. Fewer, or a replacement block
+      // that began in the frame and ended in the next, may mean a disturbed frame too.
+      distance = frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)];
+      disturbed_count = cm_disturbed(cm_nominal, slots_both);
+      disturbed_last = frame_replacements[lane][fr(f1)] >= 3;
+      bounded = !((frame_replacements[lane][fr(f1)] != 0 || frame_disturbed_bench[lane][fr(f1)]) && cm == disturbed_count);
+      if (bounded && !(cm >= previous_cm - 64 && cm <= previous_cm + 64) && !(cm == slots - 1 && previous_cm - 64 > slots - 1)) begin
         fail($sformatf("lane %0d frame %0d Cm %0d steps more than 64 from %0d", lane, frame, cm, previous_cm));
       end
-      if (frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)] >= 33 &&
+      if (bounded && distance >= 33 &&
           (cm < cm_bounded(0, previous_cm, cm_nominal, slots_both) || cm > cm_drain(previous_cm, cm_nominal, slots_both))) begin
         fail($sformatf("lane %0d frame %0d Cm %0d outside %0d..%0d, within 64 of the nominal %0d and of the last Cm %0d and below P",
                        lane, frame, cm, cm_bounded(0, previous_cm, cm_nominal, slots_both),
                        cm_drain(previous_cm, cm_nominal, slots_both), cm_nominal, previous_cm));
       end
 
-      // A pulse closer than 33 cycles keeps Cm and R
-      if (frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)] < 33) begin
+      // A pulse closer than 33 cycles keeps Cm and R, unless it ends a disturbed frame
+      if (distance < 33 && !disturbed_last) begin
         if (cm != previous_cm || residue != frame_residue[lane][fr(f1)]) begin
           fail($sformatf("lane %0d frame %0d after a frame of %0d cycles: Cm %0d R %0d, expected the kept %0d and %0d", lane, frame,
-                         frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)], cm, residue, previous_cm, frame_residue[lane][fr(f1)]));
+                         distance, cm, residue, previous_cm, frame_residue[lane][fr(f1)]));
         end
         close_pulse_checks++;
       end
@@ -832,12 +863,19 @@
       drain = cm_drain(previous_cm, cm_nominal, slots_both);
       full = frame_full[lane][fr(f1)];
 
-      // A disturbed frame two frames back, or the part-frame before the first pulse after an otn reset, fixes Cm
-      // to the nominal count that the pulse between them applied. Replacement blocks in three or more blocks mean
-      // at least two data words, and the later one was decided in REFILL.
-      if (((frame_synced[lane][fr(f2)] && frame_replacements[lane][fr(f2)] >= 3) ||
-           (sync_first_pulse[lane] && frames_since_sync[lane] == 2)) &&
-          frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)] > 60) begin
+      // The nominal count at a pulse that ends a disturbed frame, whatever the count computed before the
+      // disturbance. The count computed in the frame after a disturbed one, or after the part-frame before the
+      // first pulse after an otn reset, is the nominal count too, held within the step bound, or the drain count
+      // where that frame had a full FIFO.
+      if (disturbed_last) begin
+        if (cm != disturbed_count) begin
+          fail($sformatf("lane %0d frame %0d Cm %0d at the pulse that ends a disturbed frame, expected the nominal count %0d",
+                         lane, frame, cm, disturbed_count));
+        end
+        count_law_checks[lane]++;
+      end else if (((frame_synced[lane][fr(f2)] && frame_replacements[lane][fr(f2)] >= 3) ||
+                    (sync_first_pulse[lane] && frames_since_sync[lane] == 2)) &&
+                   frame_pulse_cycle[fr(frame)] - frame_pulse_cycle[fr(f1)] > 60) begin
         low = full == FULL_SURE ? drain : cm_law(0, 0, previous_cm, depth, cm_nominal, slots_both, 1'b1);
         high = full == FULL_NONE ? low : drain;
         if (cm != low && cm != high) begin
@@ -966,6 +1004,7 @@
     if (slot_is_data(slot, demap_cm[lane], slots)) begin
       frame_data_words[lane][fr(frame)]++;
       count_data_words[lane]++;
+      demap_slot[lane] = slot;
       data_word(lane, word, frame);
     end else begin
       count_stuff_words[lane]++;

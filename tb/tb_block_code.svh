@@ -222,3 +222,22 @@
   static function automatic int cm_drain(input int cm_active, input int cm_nominal, input int slots);
     return cm_bounded(longint'(cm_nominal) + 64, cm_active, cm_nominal, slots);
   endfunction
+
+  // The count that a pulse applies when it ends a disturbed frame: the nominal count within P - 1
+  static function automatic int cm_disturbed(input int cm_nominal, input int slots);
+    return clamp_int(cm_nominal, 0, slots > 1 ? slots - 1 : 0);
+  endfunction
+
+  // Content at which REFILL ends in a frame: the depth plus 1.5 blocks, rounded up, for each word by which the
+  // frame's Cm within P - 1 exceeds the nominal count, at most 255 words and 256 blocks
+  static function automatic int refill_level(input int cm, input int cm_nominal, input int slots, input int depth);
+    int excess;
+    int level;
+    excess = clamp_int(cm, 0, slots > 1 ? slots - 1 : 0) - cm_nominal;
+    level = clamp_int(depth, 8, 240);
+    if (excess > 0) begin
+      excess = excess < 255 ? excess : 255;
+      level = level + excess + (excess + 1) / 2;
+    end
+    return level < 256 ? level : 256;
+  endfunction

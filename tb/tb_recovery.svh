@@ -466,16 +466,17 @@
 
   // Grants held low for 3,300 cycles from about cycle 4,000 of a nominal frame at depth 8, so that every FIFO
   // fills, then a 100 ns loss of signal on lanes 0 and 2 at about cycle 9,000 of the same frame. The loss flushes
-  // the buffer, which then refills only to the depth, so it also clears the frame's full mark. The pulse that ends
-  // the frame applies the count computed at its start on lanes 0 and 2, and the drain count on lanes 1 and 3, whose
-  // FIFO stays full. On lanes 0 and 2 the next pulse applies the nominal count after the disturbed frame, no
-  // underrun follows, and replacement blocks come only until the lane restarts after the loss. The word that ends
-  // the refill may leave S up to two blocks below the depth, and the next two frames run on counts set before the
-  // law saw the refill, so S is held within 170 bits of 65 x depth (the settling bound widened by a word) only from
-  // the fourth pulse after the stop, and within the content bound once six frames are clean. The flush hides the
-  // gaps of blocks dropped before it, so RX_FIFO on these lanes is only checked to have moved before the loss and
-  // not after the restart. The bench keeps the frame's full mark on every lane, which its law checks use only
-  // where frames are clean, and the loss leaves this one disturbed.
+  // the buffer, which then refills only to the refill level, so it also clears the frame's full mark. The pulse
+  // that ends the frame applies the nominal count on lanes 0 and 2, whose frame is disturbed, and the drain count
+  // on lanes 1 and 3, whose FIFO stays full. On lanes 0 and 2 the next pulse applies the nominal count too, no
+  // underrun follows, and replacement blocks come only until the lane restarts after the loss, which is no
+  // earlier than the content reaches the refill level. The word that ends the refill may leave S up to two blocks
+  // below the depth, and the next two frames run on the nominal count, not on one that the law set from S, so S
+  // is held within 170 bits of 65 x depth (the settling bound widened by a word) only from the fourth pulse after
+  // the stop, and within the content bound once six frames are clean. The flush hides the gaps of blocks dropped
+  // before it, so RX_FIFO on these lanes is only checked to have moved before the loss and not after the restart.
+  // The bench keeps the frame's full mark on every lane, which its law checks use only where frames are clean, and
+  // the loss leaves this one disturbed.
   static task automatic grant_stop_los();
     logic [31:0] data;
     logic [31:0] fifo [4];
@@ -488,10 +489,7 @@
     longint content;
     int start;
     int depth_bits;
-    int low;
-    int high;
-    int summed_low;
-    int summed_high;
+    int nominal;
     int drain;
     int taken;
     bit los_lane [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
@@ -539,6 +537,7 @@
     for (int l = 0; l < 4; l += 2) begin
       wait_restart(l, 8000.0);
       replaced_after[l] = count_replacements[l];
+      restart_level_check(l, "after the loss of signal in the frame with the grant stop");
       cfg_read(lane_address(l, REG_RX_FIFO), fifo_after[l]);
     end
     cfg_write_register(ADDR_ALARM, 32'(lock_bit(0) | lock_bit(2)));
@@ -586,24 +585,14 @@
                        16'(data[15:0] - fifo_after[l][15:0])));
       end
 
-      // Take the law's count with W summed or of the last frame, from S at the pulse that started the frame
-      content = content_at(l, stop);
-      summed_low = cm_law(content, arrivals_between(l, stop - 4, stop) - 40, frame_cm[l][fr(stop)], run_depth,
-                          run_cm_nominal, run_slots, 1'b0);
-      summed_high = cm_law(content, arrivals_between(l, stop - 4, stop) + 40, frame_cm[l][fr(stop)], run_depth,
-                           run_cm_nominal, run_slots, 1'b0);
-      low = cm_law(content, 4 * (arrivals_between(l, stop - 1, stop) - 40), frame_cm[l][fr(stop)], run_depth,
-                   run_cm_nominal, run_slots, 1'b0);
-      high = cm_law(content, 4 * (arrivals_between(l, stop - 1, stop) + 40), frame_cm[l][fr(stop)], run_depth,
-                    run_cm_nominal, run_slots, 1'b0);
-      low = summed_low < low ? summed_low : low;
-      high = summed_high > high ? summed_high : high;
-      if (drain >= low && drain <= high) begin
-        fail($sformatf("bench: lane %0d: the drain count %0d lies within the computed %0d..%0d", l, drain, low, high));
+      // The nominal count at the pulse that ends the frame with the loss, and again at the next pulse
+      nominal = cm_disturbed(run_cm_nominal, run_slots);
+      if (drain == nominal) begin
+        fail($sformatf("bench: lane %0d: the drain count %0d equals the nominal count", l, drain));
       end
-      if (frame_cm[l][fr(stop + 1)] < low || frame_cm[l][fr(stop + 1)] > high) begin
-        fail($sformatf("lane %0d: Cm %0d at the pulse that ends the frame with a full FIFO and a loss of signal, expected the computed %0d..%0d, not the drain count %0d",
-                       l, frame_cm[l][fr(stop + 1)], low, high, drain));
+      if (frame_cm[l][fr(stop + 1)] != nominal) begin
+        fail($sformatf("lane %0d: Cm %0d at the pulse that ends the frame with a full FIFO and a loss of signal, expected the nominal count %0d, not the drain count %0d",
+                       l, frame_cm[l][fr(stop + 1)], nominal, drain));
       end
       if (frame_cm[l][fr(stop + 2)] != cm_law(0, 0, frame_cm[l][fr(stop + 1)], run_depth, run_cm_nominal, run_slots, 1'b1)) begin
         fail($sformatf("lane %0d: Cm %0d at the pulse after the frame with the loss of signal, expected the nominal count %0d",
@@ -723,5 +712,291 @@
   static task automatic test_grant_stop();
     watchdog_ns = 100000.0;
     grant_stops();
+    finish_run(500);
+  endtask
+
+  // The restart after a refill comes no earlier than the content reaches the refill level. When the lane delivers
+  // the restart block, the blocks that the bench has sent from it on are at least the content at the slot that
+  // ended REFILL, because a block reaches the buffer only after the bench has sent it. The restart block may
+  // complete in the data word after that slot's, so a restart found in the first data word of a frame is held to
+  // the lower level of that frame and the one before.
+  static function automatic void restart_level_check(input int lane, input string what);
+    longint frame;
+    int level;
+    int earlier;
+    bit first_word;
+    frame = restart_frame[lane];
+    if (frame < 1 || !frame_count_seen[lane][fr(frame)]) begin
+      fail($sformatf("bench: lane %0d restarts %s in frame %0d, whose count word was not seen", lane, what, frame));
+      return;
+    end
+    level = refill_level(frame_cm[lane][fr(frame)], frame_cm_nominal_cfg[lane][fr(frame)],
+                         frame_slots_cfg[lane][fr(frame)], frame_depth_cfg[lane][fr(frame)]);
+    first_word = 1'b1;
+    for (int slot = 1; slot < restart_slot[lane]; slot++) begin
+      if (slot_is_data(slot, frame_cm[lane][fr(frame)], frame_slots_cfg[lane][fr(frame)])) begin
+        first_word = 1'b0;
+      end
+    end
+    if (first_word) begin
+      earlier = frame_count_seen[lane][fr(frame - 1)] ?
+                refill_level(frame_cm[lane][fr(frame - 1)], frame_cm_nominal_cfg[lane][fr(frame - 1)],
+                             frame_slots_cfg[lane][fr(frame - 1)], frame_depth_cfg[lane][fr(frame - 1)]) :
+                effective_depth(frame_depth_cfg[lane][fr(frame - 1)]);
+      level = earlier < level ? earlier : level;
+    end
+    note($sformatf("lane %0d restarts %s at slot %0d of frame %0d (Cm %0d): %0d blocks sent from the restart block on, refill level %0d, depth %0d",
+                   lane, what, restart_slot[lane], frame, frame_cm[lane][fr(frame)], restart_held[lane], level,
+                   effective_depth(frame_depth_cfg[lane][fr(frame)])));
+    if (restart_held[lane] < longint'(level)) begin
+      fail($sformatf("lane %0d restarts %s with %0d blocks sent from the restart block on, below the refill level %0d (depth %0d, Cm %0d, nominal %0d)",
+                     lane, what, restart_held[lane], level, effective_depth(frame_depth_cfg[lane][fr(frame)]),
+                     frame_cm[lane][fr(frame)], frame_cm_nominal_cfg[lane][fr(frame)]));
+    end
+  endfunction
+
+  // A 100 ns loss of signal on lanes 0 and 2 at a random cycle of the frame under way, and their restarts. A drop
+  // window that is already closed stays closed.
+  static task automatic refill_loss(input int first_cycle, input int last_cycle, input string what, output longint frame,
+                                    output logic [31:0] fifo [4], output longint replaced [4], output longint dropped [4]);
+    real closed [4];
+    int cycles;
+    frame = frame_count;
+    cycles = random_range(first_cycle, last_cycle) - int'(otn_cycle - frame_pulse_cycle[fr(frame)]);
+    if (cycles < 1) begin
+      fail($sformatf("bench: the loss of signal %s comes %0d cycles late", what, 1 - cycles));
+      cycles = 1;
+    end
+    wait_otn_cycles(cycles);
+    if (frame_count != frame) begin
+      fail($sformatf("bench: the loss of signal %s falls after frame %0d", what, frame));
+    end
+    note($sformatf("loss of signal for 100 ns on lanes 0 and 2 at cycle %0d of frame %0d, %s", odu_cycle_in_frame,
+                   frame_count, what));
+    for (int l = 0; l < 4; l++) begin
+      closed[l] = drop_allowed_until[l];
+    end
+    fork
+      los_flush(0);
+      los_flush(2);
+    join
+    alarm_expected = alarm_expected | lock_bit(0) | lock_bit(2);
+    for (int l = 0; l < 4; l++) begin
+      if (l % 2 == 0) begin
+        drop_allowed_until[l] = closed[l] < drop_allowed_until[l] ? closed[l] : drop_allowed_until[l];
+        wait_restart(l, 8000.0);
+        restart_level_check(l, $sformatf("after the loss of signal %s", what));
+      end
+      replaced[l] = l % 2 == 0 ? restart_replaced[l] : count_replacements[l];
+      dropped[l] = l % 2 == 0 ? dropped_at_restart[l] : count_dropped[l];
+    end
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), fifo[l]);
+    end
+    cfg_write_register(ADDR_ALARM, 32'(lock_bit(0) | lock_bit(2)));
+  endtask
+
+  // Check every lane after a loss of signal on lanes 0 and 2 in frame loss, whose count word carries P - 1. Lanes
+  // 0 and 2 count no underrun, apply the nominal count at the two pulses after the loss, send replacement blocks
+  // only until their restart and miss no block after it. Lanes 1 and 3 count no underrun, send no replacement
+  // block, and while S is more than 2,112 bits above the depth it falls by at least 900 bits a frame from the
+  // pulse of frame falling on. Events, replaced and lost are taken at the start of the case, the rest at the
+  // restarts.
+  static task automatic refill_case_checks(input longint loss, input longint falling, input logic [31:0] events [4],
+                                           input longint replaced [4], input longint lost [4],
+                                           input logic [31:0] fifo [4], input longint restarted [4],
+                                           input longint dropped [4], input string what);
+    logic [31:0] data;
+    longint earlier;
+    longint later;
+    int depth_bits;
+    int expected;
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      note($sformatf("lane %0d %s: %0d underruns, Cm %0d in the frame of the loss, then %0d and %0d", l, what,
+                     8'(data[7:0] - events[l][7:0]), frame_cm[l][fr(loss)], frame_cm[l][fr(loss + 1)],
+                     frame_cm[l][fr(loss + 2)]));
+      if (data[7:0] != events[l][7:0]) begin
+        fail($sformatf("lane %0d %s: OTN_EVENTS counts %0d underruns", l, what, 8'(data[7:0] - events[l][7:0])));
+      end
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      if (data[15:0] != fifo[l][15:0]) begin
+        fail($sformatf("lane %0d %s: RX_FIFO counts %0d blocks dropped after the loss of signal", l, what,
+                       16'(data[15:0] - fifo[l][15:0])));
+      end
+      if (count_lost[l] != lost[l]) begin
+        fail($sformatf("lane %0d %s: %0d blocks missing from the stream", l, what, count_lost[l] - lost[l]));
+      end
+
+      // Lanes 0 and 2: the nominal count at two pulses, and client blocks only from the restart on
+      if (l % 2 == 0) begin
+        if (!frame_count_seen[l][fr(loss)] || !frame_count_seen[l][fr(loss + 1)] || !frame_count_seen[l][fr(loss + 2)]) begin
+          fail($sformatf("bench: lane %0d %s: count words of the frames from the loss on not seen", l, what));
+          continue;
+        end
+        if (frame_cm[l][fr(loss)] != frame_slots_cfg[l][fr(loss)] - 1) begin
+          fail($sformatf("bench: lane %0d %s: Cm %0d in the frame of the loss, not P - 1", l, what, frame_cm[l][fr(loss)]));
+        end
+        for (longint k = loss + 1; k <= loss + 2; k++) begin
+          expected = k == loss + 1 ? cm_disturbed(frame_cm_nominal_cfg[l][fr(loss)], frame_slots_cfg[l][fr(loss)]) :
+                     cm_law(0, 0, frame_cm[l][fr(loss + 1)], frame_depth_cfg[l][fr(loss + 1)],
+                            frame_cm_nominal_cfg[l][fr(loss + 1)], frame_slots_cfg[l][fr(loss + 1)], 1'b1);
+          if (frame_cm[l][fr(k)] != expected) begin
+            fail($sformatf("lane %0d %s: Cm %0d at pulse %0d after the loss of signal, expected the nominal count %0d from Cm %0d",
+                           l, what, frame_cm[l][fr(k)], k - loss, expected, frame_cm[l][fr(k - 1)]));
+          end
+        end
+        note($sformatf("lane %0d %s: %0d replacement blocks until the restart, %0d after it", l, what,
+                       restarted[l] - replaced[l], count_replacements[l] - restarted[l]));
+        if (restarted[l] == replaced[l]) begin
+          fail($sformatf("bench: lane %0d %s sent no replacement block after the loss of signal", l, what));
+        end
+        if (count_replacements[l] != restarted[l]) begin
+          fail($sformatf("lane %0d %s: %0d replacement blocks after the restart from the loss of signal", l, what,
+                         count_replacements[l] - restarted[l]));
+        end
+        if (count_dropped[l] != dropped[l]) begin
+          fail($sformatf("lane %0d %s: %0d blocks missing from the stream after the restart", l, what,
+                         count_dropped[l] - dropped[l]));
+        end
+        continue;
+      end
+
+      // Lanes 1 and 3: no replacement, and S falling at P - 1
+      if (count_replacements[l] != replaced[l] || count_dropped[l] != dropped[l]) begin
+        fail($sformatf("lane %0d %s: %0d replacement blocks on a lane without a loss, %0d blocks missing from the stream after it",
+                       l, what, count_replacements[l] - replaced[l], count_dropped[l] - dropped[l]));
+      end
+      depth_bits = 65 * effective_depth(run_depth);
+      for (longint k = falling; k <= frame_count; k++) begin
+        earlier = content_at(l, k - 1);
+        later = content_at(l, k);
+        if (k <= loss + 2) begin
+          note($sformatf("lane %0d %s, pulse of frame %0d: Cm %0d, S %0d bits, %0d from 65 x depth", l, what, k,
+                         frame_cm[l][fr(k)], later, later - depth_bits));
+        end
+        if (earlier - depth_bits > 2112 + 130 && later > earlier - 900) begin
+          fail($sformatf("lane %0d %s: S %0d bits at the pulse of frame %0d, %0d at the one before; P - 1 takes at least 970 bits a frame",
+                         l, what, later, k, earlier));
+        end
+      end
+    end
+  endtask
+
+  // DEPTH at 100 for eight steady frames, then written to 8 on every lane, a fall of 92 blocks. From the second
+  // pulse after the write the count words carry P - 1 while the content falls, and lanes 0 and 2 lose their
+  // signal at a random cycle of the third frame after the write. The refill level of that frame is the depth plus
+  // 1.5 blocks for each of the P - 1 - CM_NOMINAL = 11 words, 25 blocks at depth 8, so a restart at the depth
+  // alone shows as too few blocks sent from the restart block on.
+  static task automatic refill_after_depth_fall();
+    logic [31:0] events [4];
+    logic [31:0] fifo [4];
+    longint replaced [4];
+    longint lost [4];
+    longint restarted [4];
+    longint dropped [4];
+    longint written;
+    longint loss;
+    nominal_start(100);
+    wait_steady(8, 60);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events[l]);
+      replaced[l] = count_replacements[l];
+      lost[l] = count_lost[l];
+    end
+
+    // Lower the depth early in a frame
+    @(frame_pulse_event);
+    wait_otn_cycles(300);
+    written = frame_count;
+    note($sformatf("DEPTH written from 100 to 8 on every lane in frame %0d", written));
+    for (int l = 0; l < 4; l++) begin
+      cfg_write_register(lane_address(l, REG_DEPTH), 32'd8);
+    end
+    run_depth = 8;
+    wait_frames(3);
+    refill_loss(600, odu_frame_length - 1200, "while the content falls to a lower depth", loss, fifo, restarted, dropped);
+    while (frame_count < loss + 2) begin
+      @(frame_pulse_event);
+    end
+    wait_otn_cycles(600);
+    refill_case_checks(loss, written + 3, events, replaced, lost, fifo, restarted, dropped, "after the depth fall");
+  endtask
+
+  // Grants held low for 3,300 cycles inside a nominal frame at depth 8, so that every buffer and FIFO fills and
+  // the next pulses apply the drain count, P - 1. Blocks may be dropped until the pulse that ends the first frame
+  // on the drain count. Lanes 0 and 2 then lose their signal at a random cycle of the third frame after the stop,
+  // whose count word still carries P - 1.
+  static task automatic refill_after_grant_stop();
+    logic [31:0] events [4];
+    logic [31:0] fifo [4];
+    logic [31:0] after [4];
+    longint dropped [4];
+    longint replaced [4];
+    longint lost [4];
+    longint restarted [4];
+    longint kept [4];
+    longint stop;
+    longint loss;
+    int start;
+    int drain;
+    nominal_start(8);
+    wait_steady(3, 40);
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events[l]);
+      replaced[l] = count_replacements[l];
+      lost[l] = count_lost[l];
+    end
+
+    // Stop the grants inside one frame
+    @(frame_pulse_event);
+    stop = frame_count;
+    drops_open(fifo, dropped);
+    start = random_range(600, odu_frame_length - 3300 - 300);
+    wait_otn_cycles(start - int'(otn_cycle - frame_pulse_cycle[fr(stop)]));
+    note($sformatf("grants held low for 3,300 cycles from cycle %0d of frame %0d at depth 8", odu_cycle_in_frame, stop));
+    mark_full(FULL_MAYBE);
+    for (int l = 0; l < 4; l++) begin
+      frame_full[l][fr(stop)] = FULL_SURE;
+    end
+    odu_hold_grants = 1'b1;
+    wait_otn_cycles(3300);
+    odu_hold_grants = 1'b0;
+    wait_frames(2);
+    mark_full(FULL_NONE);
+    drops_close(fifo, dropped, 1, "after grants held low for 3,300 cycles at depth 8");
+
+    // Lose the signal in the third frame after the stop
+    refill_loss(1000, odu_frame_length - 1200, "three frames after the grant stop", loss, after, restarted, kept);
+    if (loss != stop + 3) begin
+      fail($sformatf("bench: the loss of signal falls in frame %0d, %0d after the stop", loss, loss - stop));
+    end
+    while (frame_count < loss + 2) begin
+      @(frame_pulse_event);
+    end
+    wait_otn_cycles(600);
+
+    // The drain count after the stop on every lane, then the checks of the loss
+    for (int l = 0; l < 4; l++) begin
+      drain = cm_drain(frame_cm[l][fr(stop)], run_cm_nominal, run_slots);
+      if (!frame_count_seen[l][fr(stop + 1)] || frame_cm[l][fr(stop + 1)] != drain) begin
+        fail($sformatf("lane %0d: Cm %0d after the frame with the stop, expected the drain count %0d", l,
+                       frame_cm[l][fr(stop + 1)], drain));
+      end
+    end
+    refill_case_checks(loss, stop + 2, events, replaced, lost, after, restarted, kept, "after the grant stop");
+  endtask
+
+  static task automatic refill_levels();
+    if (watchdog_ns < $realtime + 900000.0) begin
+      watchdog_ns = $realtime + 900000.0;
+    end
+    refill_after_depth_fall();
+    refill_after_grant_stop();
+  endtask
+
+  static task automatic test_refill_level();
+    watchdog_ns = 100000.0;
+    refill_levels();
     finish_run(500);
   endtask

@@ -383,6 +383,7 @@
       "otn_reset_start": test_otn_reset_start();
       "close_pulse": test_close_pulse();
       "grant_stop": test_grant_stop();
+      "refill_level": test_refill_level();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
@@ -1463,6 +1464,14 @@
       end
     end
     register_port_checks();
+
+    // Put CPRI traffic of the run's hyperframe length on every line again for the refill level cases
+    for (int l = 0; l < 4; l++) begin
+      traffic_mode[l] = MODE_CPRI;
+      hf_words[l] = run_hf;
+      hf_words_next[l] = run_hf;
+    end
+    refill_levels();
     finish_run(0);
   endtask
 
@@ -1542,9 +1551,11 @@
   endtask
 
   // A frame whose grants come in every cycle drains the buffers faster than blocks arrive. Each lane counts one
-  // underrun and refills with replacement blocks until its content reaches the depth, then continues with the next
-  // client block, so no block is lost. The burst frame and the refill make the next two counts nominal. A nominal
-  // count written just after the pulse that closes the burst frame must wait for the pulse after that.
+  // underrun and sends replacement blocks until its content reaches the refill level, then continues with the
+  // next client block, so no block is lost. The burst frame has no data slot after its grants, so the refill ends
+  // at the first data slot of the next frame, where the level is the depth because the pulse that ends the burst
+  // frame applies the nominal count. Both frames are disturbed, so the next three pulses apply the nominal count.
+  // A nominal count written just after the pulse that closes the burst frame must wait for the pulse after that.
   static task automatic burst_underrun();
     logic [31:0] events_start [4];
     logic [31:0] data;
@@ -1594,6 +1605,7 @@
       underrun_allowed[l] = 1'b0;
       note($sformatf("lane %0d: %0d replacement blocks in the burst frame, %0d in the next", l,
                      frame_replacements[l][fr(burst_frame)], frame_replacements[l][fr(burst_frame + 1)]));
+      restart_level_check(l, "after the burst");
     end
   endtask
 
