@@ -2598,8 +2598,8 @@ You choose a run with ``+test=NAME``, and ``make bench-run TEST=NAME`` runs
 one in the simulator. A run passes when it ends with ``BENCH PASS``. The sign-off runs the twelve runs of the design description, which is
 as many as it allows, so some runs end with runs that it does not list: errors
 with the trials of config_timing and then with rx_reset_comma, otn_release
-with otn_reset_start, calendar with close_pulse and slots with grant_stop.
-You can run each of these alone.
+with otn_reset_start, calendar with close_pulse, slots with grant_stop and
+registers with refill_level. You can run each of these alone.
 
 .. list-table::
    :header-rows: 1
@@ -2728,15 +2728,28 @@ You can run each of these alone.
        missing from the stream, and none after. The drain count after the
        frames with a full FIFO. In the nominal frame S falling by at least
        970 bits a frame while it is far above the depth. At depth 8 the
-       pulse that ends the frame with the loss applies the count computed
-       at its start on lanes 0 and 2, not the drain count that lanes 1 and
-       3 apply, and the next pulse the nominal count. Lanes 0 and 2 then
+       pulse that ends the frame with the loss applies the nominal count on
+       lanes 0 and 2, not the drain count that lanes 1 and 3 apply, and so
+       does the next pulse. Lanes 0 and 2 then
        count no underrun and send replacement blocks only until their
        restart, with S within 170 bits of 65 x depth from the fourth pulse
        after the stop and the content bound once six frames are clean. In
        the short frames S within 170 bits of 65 x depth from the fourth
        pulse after the grants return, and the content bound once six frames
        are clean
+   * - refill_level
+     - The nominal frame with DEPTH 100 for eight frames, then DEPTH 8 on
+       every lane, and about three frames later a 100 ns loss of signal on
+       lanes 0 and 2 at a random point of a frame. Then the nominal frame at
+       depth 8 with ``otn_grant`` held low for 3,300 cycles in one frame and
+       the same loss three frames later
+     - No underrun on any lane, the nominal count at the two pulses after the
+       frame of the loss on lanes 0 and 2, no replacement block and no
+       missing block after the restart, at least the refill level's blocks
+       sent from the restart block on, and on lanes 1 and 3 the drain count,
+       the drops counted in RX_FIFO[15:0] and S falling. In every run, the
+       nominal count at each pulse that ends a frame with three or more
+       replacement blocks
 
 The otn_release run relies on simulation having no metastability. With equal
 clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same
@@ -2788,6 +2801,17 @@ first frame on the drain count, because the content needs about eleven
 nominal frames to fall from the top of the buffer to a depth of 100, and it
 follows 16 frames of 1,205 cycles after the grants return, not 30. The
 gate-level check has not been run with these runs.
+
+The refill_level run checks the refill level and the count after a
+disturbed frame of release 2.2. Run at the end of registers, the shortest
+run, it takes that run from about 3 s to 6 s alone in the simulator. On
+release 2.1's mapper it fails with 34 errors, among them 3 or 4 underruns on
+lanes 0 and 2 and ``Cm 1280 at the pulse that ends a disturbed frame,
+expected the nominal count 1269``. The bench sees the blocks that it sent,
+not the content at the slot that ends REFILL, so it checks the level as a
+lower bound on the blocks sent from the restart block on, with 3 to 6 blocks
+to spare in the runs seen. A frame with fewer than three replacement blocks
+is left out of the check of the count after a disturbed frame.
 
 The part of grant_stop at depth 8, in which a loss of signal follows the
 grant stop in the same frame, takes the slots run from 255 us to 471 us of
