@@ -859,8 +859,118 @@ concrete cases in a simulation of the RTL, and ten more findings were shown
        words, and the pulse after the LOS's frame still applies the count
        computed before it, so the next frame underruns once.
      - risk
-     - Open. The pulse after a frame with a cause applies the count
-       computed at that frame's start, as in release 2.0; the nominal count
-       follows one pulse later. At the nominal frame the drain count is
-       only 11 words above the mean and no underrun was seen.
-     - Listed in the README.
+     - Mended in release 2.2 (finding L5 below): the pulse after a
+       disturbed frame applies the nominal count, and REFILL ends at the
+       refill level.
+     - The refill_level run (release 2.2).
+
+Release 2.2: refill after a raised count
+========================================
+
+Release 2.2 mends one more fault of the control law (L5) and lays the block
+out again in the same outline. The mended *Davangere-MAP specification* and
+RTL were then read against the specification's own requirements by a reader
+who had not written them, working concrete cases in simulations of the RTL
+and in the reference model, and eight more findings were shown (W1 to W8).
+R11 records what the mend costs in the frozen outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L5. A cause while the count is raised leaves the lane short after
+       its refill.
+     - Nominal frame, DEPTH 100 lowered to 8 (Cm 1,280), or DEPTH 8 after a
+       3,300-cycle grant stop (the drain count, 1,280), and a 100 ns loss of
+       signal on lanes 0 and 2 three frames later: each lane refilled to 8
+       blocks and counted 3 or 4 underruns, because the rest of the frame
+       ran on 1,280 and the pulse that ended it applied 1,280 again, the
+       count computed before the loss.
+     - high
+     - A pulse that ends a disturbed frame applies the nominal count,
+       clamped to P - 1, and REFILL ends at the refill level, min(depth + E
+       + ceil(E / 2), 256) with E = Cm - nominal of the frame (sections
+       Control law and Outages and refill).
+     - The refill_level run, which fails on release 2.1's mapper; the
+       model's tests in ``tests/model/test_restart.py``; the gating bench's
+       cases on the refill level and the count after a disturbed frame.
+   * - W1. A disturbed frame kept the drain count from a FIFO that filled
+       after the cause.
+     - Nominal frame at DEPTH 8, grants held low for 5,200 cycles and a
+       100 ns loss of signal 300 cycles into the stop: the lane refilled
+       while the grants were stopped, the FIFO filled again, and the pulse
+       applied the nominal count, so the FIFO dropped one or two blocks per
+       lane after the restart.
+     - high
+     - The drain count comes before the nominal count after a disturbed
+       frame, also at a close pulse; the refill level covers its excess.
+     - The grant_stop run's part with the loss inside the stop; the model
+       test of a full FIFO after a cause.
+   * - W2. The two frames after a disturbed frame need not run on the
+       nominal count.
+     - In the case of W1 the second frame carries the drain count.
+     - low
+     - The documents state the exception.
+     - Specification, Outages and refill; interface, OTN registers.
+   * - W3. Statements on the drain count were stale.
+     - The interface and section Depth range said the drain count follows
+       every frame with a full FIFO, which the first reading of L5's mend
+       broke for disturbed frames.
+     - low
+     - W1's fix makes them true again.
+     - As W1.
+   * - W4. The content can stand above the depth for two frames after a
+       refill.
+     - DEPTH 239 on the drain count and a loss late in a frame: S at the
+       next three pulses was 256.3 to 256.7 blocks, 17.7 above the depth,
+       which leaves about 15 blocks before the FIFO fills instead of 33.
+     - risk
+     - Section Depth range states it. No block was dropped in the case,
+       also with four FIFO entries.
+     - Specification, Depth range.
+   * - W5. The refill level is ready exactly at the earliest numbered slot.
+     - The register holds the excess words for the cycle before step 3 ends;
+       a numbered slot comes at least four cycles after the strobe, and 500
+       slots of one run came exactly then.
+     - risk
+     - Section Read pipeline gives the argument. The gating bench forms the
+       level itself, so a slot that read the register early would be seen.
+     - Specification, Read pipeline; gating bench.
+   * - W6. The interface left out the conditions of the no-underrun rule.
+     - A depth at which depth + 1.5 x E passes 256, a nominal count above
+       the client's mean, and the nominal count of the pulse before.
+     - low
+     - The interface states them.
+     - Interface, OTN registers.
+   * - W7. The verification text described the old count after the loss.
+     - The grant_stop row said the pulse applies the count computed at the
+       frame's start.
+     - low
+     - The rows of grant_stop and refill_level state the mended checks.
+     - Specification, Verification.
+   * - W8. The level covers the whole frame's excess wherever REFILL ends.
+     - At DEPTH 8 with E = 11 the lane sends about 17 more replacement
+       blocks than a level for the rest of the frame would, and the content
+       stays up to 25 blocks for two frames.
+     - risk
+     - Kept: a level for the rest of the frame needs a second accumulator,
+       81 flip-flops a lane, which the frozen outline has no room for (R11).
+       The specification states the cost.
+     - Specification, Outages and refill.
+   * - R11. The mend fills the frozen outline past its 65% band.
+     - Release 2.2's netlist fills release 2.0's outline to 65.70% as
+       sized, above 65% within 0.5 points; growing the outline by one row
+       or column passes the die goal of 18,100 um2.
+     - risk
+     - A kept outline may be filled from 64.5% up to the placement ceiling
+       of 70%, and both utilization checks read from the floorplan's size
+       record whether the outline was kept. The layout places at 66.76% and
+       routes without overflow once the pin-access reserve stops two cell
+       rows below the north edge.
+     - ``make check-utilization``, ``make check-placed`` and their bad
+       inputs (a kept outline at 72.34% and 77.19%).
