@@ -480,6 +480,12 @@
     slot = fr(frame);
     frame_latency_sum[lane][slot] = frame_latency_sum[lane][slot] + latency;
 
+    // A refill that ended before the lane had a data slot sends no replacement block, so the first gap after it
+    // is the restart
+    if (restart_unmarked[lane] && seq_next[lane] >= 0 && index != seq_next[lane]) begin
+      seq_in_refill[lane] = 1'b1;
+    end
+
     if (seq_next[lane] < 0 || seq_in_refill[lane]) begin
       // A restart after refill, or the first block of the run
       if (seq_next[lane] >= 0) begin
@@ -536,6 +542,7 @@
       end
       disturb_state[lane] = 0;
       seq_in_refill[lane] = 1'b0;
+      restart_unmarked[lane] = 1'b0;
       seq_next[lane] = index + 1;
       count_restarts[lane]++;
       restart_index[lane] = index;

@@ -634,6 +634,150 @@
     end
   endtask
 
+  // Grants held low for 5,200 cycles from about cycle 3,000 of a nominal frame at depth 8, and a 100 ns loss of
+  // signal on lanes 0 and 2 at a random point 100 to 1,500 cycles into the stop. No FIFO is full yet at the loss,
+  // and lanes 0 and 2 relock and fill their buffer and FIFO again while the grants are still stopped, so every
+  // FIFO is full after the last cause of the frame. The pulse that ends the frame must apply the drain count on
+  // every lane, although the frame is disturbed on lanes 0 and 2, and on those lanes the next pulse applies the
+  // nominal count or, where the FIFO was still full, the drain count again. The refill of lanes 0 and 2 ends at
+  // the first data slot after the grants return, so they send no replacement block at all. Blocks may be dropped
+  // until the pulse that ends the first frame on the drain count, every one counted in RX_FIFO[15:0] and missing
+  // from the stream, and never after it. No lane underruns.
+  static task automatic grant_stop_los_inside();
+    logic [31:0] data;
+    logic [31:0] fifo [4];
+    logic [31:0] events [4];
+    longint dropped [4];
+    longint replaced [4];
+    longint stop;
+    longint stop_cycle;
+    int start;
+    int loss;
+    int remaining;
+    int drain;
+    int nominal;
+    bit steady;
+    if (watchdog_ns < $realtime + 200000.0) begin
+      watchdog_ns = $realtime + 200000.0;
+    end
+
+    // Go on from the nominal frames at depth 8 that grant_stop_los leaves, or start them. Lanes 1 and 3 may then
+    // still run on P - 1 well above the depth, so that their count at the stop is the drain count either way.
+    steady = run_depth == 8 && run_slots == SLOTS_DEFAULT && run_cm_nominal == CM_NOMINAL_DEFAULT &&
+             odu_frame_length == 13 * SLOTS_DEFAULT;
+    for (int l = 0; l < 4; l++) begin
+      steady = steady && cfg_depth[l] == 8 && lane_steady(l, 3);
+    end
+    if (!steady) begin
+      nominal_start(8);
+      wait_steady(3, 40);
+    end
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events[l]);
+    end
+
+    // Stop the grants inside the frame under way, or the next one if it is too far on
+    if (odu_cycle_in_frame > 2000) begin
+      @(frame_pulse_event);
+    end
+    stop = frame_count;
+    drops_open(fifo, dropped);
+    for (int l = 0; l < 4; l++) begin
+      replaced[l] = count_replacements[l];
+    end
+    start = random_range(2800, 3200) - int'(otn_cycle - frame_pulse_cycle[fr(stop)]);
+    loss = random_range(100, 1500);
+    if (start < 1) begin
+      fail($sformatf("bench: the grant stop comes %0d cycles late", 1 - start));
+      start = 1;
+    end
+    wait_otn_cycles(start);
+    stop_cycle = otn_cycle;
+    note($sformatf("grants held low for 5,200 cycles from cycle %0d of frame %0d at depth 8", odu_cycle_in_frame, stop));
+    mark_full(FULL_MAYBE);
+    for (int l = 0; l < 4; l++) begin
+      frame_full[l][fr(stop)] = FULL_SURE;
+    end
+    odu_hold_grants = 1'b1;
+
+    // Lose the signal of lanes 0 and 2 early in the stop. The bench knows a disturbed frame and a restart by the
+    // replacement blocks, and this refill sends none, so mark both here. The lanes may drop blocks again once
+    // they relock.
+    wait_otn_cycles(loss);
+    note($sformatf("loss of signal for 100 ns on lanes 0 and 2 at cycle %0d of frame %0d, %0d cycles into the grant stop",
+                   odu_cycle_in_frame, frame_count, int'(otn_cycle - stop_cycle)));
+    fork
+      los_flush(0);
+      los_flush(2);
+    join
+    alarm_expected = alarm_expected | lock_bit(0) | lock_bit(2);
+    for (int l = 0; l < 4; l += 2) begin
+      frame_disturbed_bench[l][fr(frame_count)] = 1'b1;
+      restart_unmarked[l] = 1'b1;
+      drop_allowed_until[l] = 1.0e18;
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      if (data[15:0] != fifo[l][15:0]) begin
+        fail($sformatf("bench: lane %0d dropped %0d blocks before the loss of signal, so its FIFO filled before the cause",
+                       l, 16'(data[15:0] - fifo[l][15:0])));
+      end
+    end
+
+    // Give the grants back within the same frame
+    remaining = 5200 - int'(otn_cycle - stop_cycle);
+    if (remaining < 2700) begin
+      fail($sformatf("bench: lanes 0 and 2 relock only %0d cycles before the grants return, too late to fill again",
+                     remaining));
+    end
+    wait_otn_cycles(remaining);
+    odu_hold_grants = 1'b0;
+    for (int l = 0; l < 4; l += 2) begin
+      wait_restart(l, 8000.0);
+      restart_level_check(l, "after the loss of signal inside the grant stop");
+    end
+    if (frame_count != stop) begin
+      fail($sformatf("bench: the grants return or lanes 0 and 2 restart after frame %0d of the stop", stop));
+    end
+    cfg_write_register(ADDR_ALARM, 32'(lock_bit(0) | lock_bit(2)));
+
+    // Close the drops at the pulse that ends the first frame on the drain count
+    wait_frames(2);
+    mark_full(FULL_NONE);
+    drops_close(fifo, dropped, 1, "after a loss of signal inside a grant stop");
+
+    // Check the counts, underruns and replacement blocks
+    for (int l = 0; l < 4; l++) begin
+      drain = cm_drain(frame_cm[l][fr(stop)], run_cm_nominal, run_slots);
+      note($sformatf("lane %0d: Cm %0d in the frame with the grant stop, then %0d and %0d, drain count %0d", l,
+                     frame_cm[l][fr(stop)], frame_cm[l][fr(stop + 1)], frame_cm[l][fr(stop + 2)], drain));
+      if (drain == cm_disturbed(run_cm_nominal, run_slots)) begin
+        fail($sformatf("bench: lane %0d: the drain count %0d equals the nominal count", l, drain));
+      end
+      if (!frame_count_seen[l][fr(stop)] || !frame_count_seen[l][fr(stop + 1)] || frame_cm[l][fr(stop + 1)] != drain) begin
+        fail($sformatf("lane %0d: Cm %0d at the pulse that ends the frame with the grant stop%s, expected the drain count %0d",
+                       l, frame_cm[l][fr(stop + 1)], l % 2 == 0 ? " and the loss of signal" : "", drain));
+      end
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      if (data[7:0] != events[l][7:0]) begin
+        fail($sformatf("lane %0d: OTN_EVENTS counts %0d underruns after a loss of signal inside a grant stop", l,
+                       8'(data[7:0] - events[l][7:0])));
+      end
+      if (l % 2 == 1) begin
+        continue;
+      end
+      nominal = cm_law(0, 0, frame_cm[l][fr(stop + 1)], run_depth, run_cm_nominal, run_slots, 1'b1);
+      drain = cm_drain(frame_cm[l][fr(stop + 1)], run_cm_nominal, run_slots);
+      if (!frame_count_seen[l][fr(stop + 2)] || (frame_cm[l][fr(stop + 2)] != nominal && frame_cm[l][fr(stop + 2)] != drain)) begin
+        fail($sformatf("lane %0d: Cm %0d at the pulse after the frame with the loss of signal, expected the nominal count %0d or the drain count %0d",
+                       l, frame_cm[l][fr(stop + 2)], nominal, drain));
+      end
+      note($sformatf("lane %0d: %0d replacement blocks from the loss of signal on", l, count_replacements[l] - replaced[l]));
+      if (count_replacements[l] != replaced[l]) begin
+        fail($sformatf("lane %0d: %0d replacement blocks after a loss of signal inside a grant stop, which refills before any data slot",
+                       l, count_replacements[l] - replaced[l]));
+      end
+    end
+  endtask
+
   // Grants stopped for twelve whole frames of 1,205 cycles with a grant in every cycle but the last, P = 301,
   // CM_NOMINAL = 91 and depth 40. Every stopped frame has a full FIFO from the second on and applies the drain
   // count, which climbs to nominal + 64 = 155, so the first frame with grants runs on it and reads about 93 blocks
@@ -706,6 +850,7 @@
     end
     grant_stop_nominal();
     grant_stop_los();
+    grant_stop_los_inside();
     grant_stop_short_frames();
   endtask
 
