@@ -2720,7 +2720,8 @@ registers with refill_level. You can run each of these alone.
        cycles at a random point inside one frame. Then the nominal frame at
        depth 8 with the same stop from about cycle 4,000 of a frame and a
        100 ns loss of signal on lanes 0 and 2 at about cycle 9,000 of that
-       frame. Then frames of 1,205
+       frame, then a 5,200-cycle stop from about cycle 3,000 with the same
+       loss 100 to 1,500 cycles into it. Then frames of 1,205
        cycles with a grant in every cycle but the last (P = 301, CM_NOMINAL
        = 91) at depth 40, with the grants stopped for twelve whole frames
      - Blocks dropped only until the pulse that ends the first frame run on
@@ -2733,7 +2734,11 @@ registers with refill_level. You can run each of these alone.
        does the next pulse. Lanes 0 and 2 then
        count no underrun and send replacement blocks only until their
        restart, with S within 170 bits of 65 x depth from the fourth pulse
-       after the stop and the content bound once six frames are clean. In
+       after the stop and the content bound once six frames are clean. With
+       the loss inside the longer stop, the FIFO fills again after the flush,
+       and every lane applies the drain count at the pulse that ends the
+       frame, counts no underrun, and drops no block after the first frame on
+       the drain count; lanes 0 and 2 send no replacement block. In
        the short frames S within 170 bits of 65 x depth from the fourth
        pulse after the grants return, and the content bound once six frames
        are clean
