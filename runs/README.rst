@@ -331,3 +331,34 @@ that decided something is in the file named in the last column.
      - the same DEF as release-2.1-layout
      - 7,859
      - release_2_1_layout.rst
+   * - release-2.2-trial
+     - 91960c2
+     - make final with the first mend in release 2.0's outline, 65.70% as sized: routed with no overflow, ECO setup +78.0 ps; the utilization checks failed the 65% band, and the reading found W1
+     - +78.0 (ECO)
+     - 0
+     - +9.2
+     - 0
+     - not drawn
+     - 7,911 (final)
+     - release_2_2_layout.rst
+   * - release-2.2-route
+     - c9a0604, 1ba9874
+     - make final: three horizontal edges full at the second global route where the north edge meets lane 0's high macro, route stage stopped; routed clean once the pin-access reserve stopped two cell rows below the north edge
+     - +74.6 (ECO)
+     - 0
+     - +9.4
+     - 3 edges, then 0
+     - not drawn
+     - not measured
+     - release_2_2_layout.rst
+   * - release-2.2-layout
+     - 5d26be7
+     - make final, whole sign-off with --record: SIGNOFF PASS (30 passed), die 18,097.3 um2, power 31.29 mW
+     - +83.6 (all clocks)
+     - 0
+     - +9.2
+     - 0
+     - see release_2_2_layout.rst
+     - 7,915
+     - release_2_2_layout.rst
+

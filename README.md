@@ -10,15 +10,17 @@ calendar shares the south output between the four lanes, and a register port
 on the west edge programs and observes them. The block is one flat level,
 `davangere_map`, with eight fakeram7_256x34 macros.
 
-Release 2.1 is the compact derivative of release 1.2 (release 2.0) with
-four faults of its RTL mended: the control law at the top of the buffer and
-after frames of another length, the start after a clk_otn reset, and the
-first comma after a clk_rx reset. It keeps release 2.0's outline, sized at
-65% utilization instead of release 1.x's 52%, its ports, pins, bumps and 38
-spare-cell islands, so it is a drop-in for release 2.0 but not for release
-1.x; release 1.2 stays buildable from its own commit (`make release-1.2`).
+Release 2.2 is the compact derivative of release 1.2 (release 2.0) with
+the faults of its control law, its start after a clk_otn reset and its first
+comma after a clk_rx reset mended (release 2.1), and with a lane that loses
+its signal while its count is raised now refilling to a level that covers
+the frame's count, so that it never underruns after the refill. It keeps
+release 2.0's outline, sized at 65% utilization instead of release 1.x's
+52%, its ports, pins, bumps and 38 spare-cell islands, so it is a drop-in
+for releases 2.0 and 2.1 but not for release 1.x; release 1.2 stays
+buildable from its own commit (`make release-1.2`).
 
-![Routed layout of release 2.1](runs/images/final_2_1.png)
+![Routed layout of release 2.2](runs/images/final_2_2.png)
 
 The specification, the interface, the integration notes and the design
 review are in `doc/` (*Davangere-MAP specification*, *Davangere-MAP
@@ -27,44 +29,44 @@ records are in `runs/`.
 
 ## Targets and results
 
-Release 2.0 figures were measured on the layout that `make` built at commit
-08702a1 and at the release commit a72719e (final DEF SHA-256
-468762f30a05...), run record *Release 2.0 layout*; release 1.2's are in run
-record *Release 1.2 layout*. Release 2.1 figures were measured on the layout
-that `make` builds at commit a37413d and later (final DEF SHA-256
-4ce9981b954e...): the whole sign-off with `--record` (SIGNOFF PASS
-davangere_map: 30 passed, figures in `runs/signoff.csv`), the clean `make
-signoff` of the release commit and the DRC draws (run record *Release 2.1
-layout*). Figures that rest on the SRAM's typical-only timing view, on its
-Liberty power or on the specification's 2 mW per macro are estimates.
+Release 2.1 figures were measured on the layout that `make` built at commit
+a37413d (final DEF SHA-256 4ce9981b954e...), run record *Release 2.1
+layout*; earlier releases' are in their run records. Release 2.2 figures
+were measured on the layout that `make` builds at commit 5d26be7 and later
+(final DEF SHA-256 ff31630c98e3...): the whole sign-off with `--record`
+(SIGNOFF PASS davangere_map: 30 passed, figures in `runs/signoff.csv`), the
+own checks and the DRC draws (run record *Release 2.2 layout*). Figures that
+rest on the SRAM's typical-only timing view, on its Liberty power or on the
+specification's 2 mW per macro are estimates.
 
-| Target | Limit | Release 2.0 (layout of 08702a1) | Release 2.1 (layout of a37413d) | Source |
+| Target | Limit | Release 2.1 (layout of a37413d) | Release 2.2 (layout of 5d26be7) | Source |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C) with 5% OCV, both modes | slack >= 0 | +75.1 ps (func); shift +311.3 ps | +90.3 ps (func); shift +382.0 ps | sign-off slack |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +9.9 ps (FF), +30.9 ps (SS) | +9.0 ps (FF), +24.2 ps (SS) | sign-off slack |
+| Setup at SS (0.63 V, 100 C) with 5% OCV, both modes | slack >= 0 | +90.3 ps (func); shift +382.0 ps | +83.6 ps (func); shift +338.0 ps | sign-off slack |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +9.0 ps (FF), +24.2 ps (SS) | +9.2 ps (FF), +23.7 ps (SS) | sign-off slack |
 | Lowest lane's blocks per 1,000 clk_rx cycles | >= 249.9 | 249.99 (lane 0), 0 lost, 0 repeated | 249.99 (lane 0), 0 lost, 0 repeated | sign-off bench |
 | Content held at the frame pulse, per lane | within 65 bits of the depth | 4,157.0 to 4,161.4 bits against 4,160 | 4,157.0 to 4,161.4 bits against 4,160 | workload run, `make check-lane-latency` |
 | Per-lane latency, mean | stated | 549.7 to 558.4 ns | 549.7 to 558.4 ns | workload run |
-| Faults of release 2.0's RTL (design review L1 to L4, V1) | mended | seen at the ports | grant_stop, close_pulse, otn_reset_start and rx_reset_comma pass, and each fails on release 2.0's RTL | sign-off bench, run record *Release 2.1 layout* |
-| clk_otn insertion | <= 350 ps | 175.8 to 262.9 ps (SS) | 179.4 to 265.4 ps (SS) | `make check-clock-tree` |
-| clk_otn skew beyond scheduled offsets | <= 80 ps | 56.9 ps (SS), 50.5 ps (FF) | 46.9 ps (SS), 48.8 ps (FF) | `make check-clock-tree` |
-| clk_otn offsets, each | <= 150 ps, within 15 ps of schedule | SRAM clock pins -57.0 to -60.8 ps (SS) against -60 ps, -33.6 to -36.5 ps (FF) against -35.0 ps | SRAM clock pins -56.6 to -63.3 ps (SS) against -60 ps, -33.0 to -37.8 ps (FF) against -35.2 ps, each driven by its own gate | *Clock offsets* (generated) |
-| clk_rx0..3 and clk_cfg insertion and skew | <= 350 ps, <= 80 ps | insertion <= 216.2 ps, skew <= 62.4 ps (clk_rx0, SS); clk_cfg skew 8.9 ps | insertion <= 213.8 ps, skew <= 59.0 ps (clk_rx1, SS); clk_cfg skew 10.2 ps | `make check-clock-tree` |
-| Clock-tree slew, every pin, SS and FF, both modes | <= 80 ps | 73.9 ps (SS, `clkbuf_0_u_lane0_u_fifo__0037_/A`) | 71.3 ps (SS, `clkbuf_0_u_lane0_u_fifo__0042_/A`) | `make check-clock-slew` |
-| Hold buffers | <= 8% of standard-cell area | 0.68% | 0.86% | `make check-hold-buffers` |
-| SLVT share of instances | <= 32% | 0.18% | 1.34% | `make check-vt-share` |
-| Static IR drop per rail | <= 2% | VDD 0.73%, VSS 0.77% (5.4 mV), 26 bumps | 0.77% worst rail (5.4 mV), 26 bumps | sign-off ir |
-| Die area, one instance | goal <= 18,100 um2 | 257.796 x 70.200 um = 18,097.3 um2 | 257.796 x 70.200 um = 18,097.3 um2 (release 2.0's outline kept) | sign-off goals |
-| Die area, three instances | | 54,291.8 um2 | 54,291.8 um2 | |
-| Utilization | 65%, as sized | 64.98% as sized with the spares, 65.97% placed, 67.52% final | 65.44% as sized with the spares, 66.50% placed, 68.13% final | `make check-utilization`, `make check-placed` |
-| Ports and pin order | release 1.2's | the same ports, and every pin on release 1.2's edge in release 1.2's order | release 2.0's pins, at release 2.0's positions | sign-off frozen against `signoff/release_1_2_pins.def`; *Davangere-MAP pin positions* |
-| Placed instances | about 50,000 | 48,499 (45,120 cells with 608 spare cells, 3,371 taps, 8 macros; fill left out) | 49,685 (46,306 cells with 608 spare cells, 3,371 taps, 8 macros; fill left out) | final DEF |
-| Spare cells | about 1% of standard-cell area | 38 islands of 16 cells, 79.8 um2 (1.1%), none used | 38 islands of 16 cells, 79.8 um2 (1.0%), 76 spare scan flip-flops and 38 spare clock gates, none used | `make check-placed`, *Davangere-MAP spare cells* |
+| Faults of release 2.0's RTL (design review L1 to L4, V1) | mended | grant_stop, close_pulse, otn_reset_start and rx_reset_comma pass, and each fails on release 2.0's RTL | pass, as in release 2.1 | sign-off bench, run record *Release 2.1 layout* |
+| Fault of release 2.1's control law (design review L5, W1) | mended | a cause while the count is raised costs underruns (V10) | refill_level and grant_stop pass; refill_level fails on release 2.1's mapper, the grant_stop part with a loss inside the stop on the first mend's | sign-off bench, run record *Release 2.2 layout* |
+| clk_otn insertion | <= 350 ps | 179.4 to 265.4 ps (SS) | 180.8 to 268.2 ps (SS) | `make check-clock-tree` |
+| clk_otn skew beyond scheduled offsets | <= 80 ps | 46.9 ps (SS), 48.8 ps (FF) | 50.2 ps (SS), 48.6 ps (FF) | `make check-clock-tree` |
+| clk_otn offsets, each | <= 150 ps, within 15 ps of schedule | SRAM clock pins -56.6 to -63.3 ps (SS) against -60 ps, -33.0 to -37.8 ps (FF) against -35.2 ps, each driven by its own gate | SRAM clock pins -57.1 to -62.5 ps (SS) against -60 ps, -33.5 to -37.2 ps (FF) against -35.2 ps, each driven by its own gate | *Clock offsets* (generated) |
+| clk_rx0..3 and clk_cfg insertion and skew | <= 350 ps, <= 80 ps | insertion <= 213.8 ps, skew <= 59.0 ps (clk_rx1, SS); clk_cfg skew 10.2 ps | insertion <= 226.6 ps, skew <= 67.3 ps (clk_rx0, SS); clk_cfg skew 11.5 ps | `make check-clock-tree` |
+| Clock-tree slew, every pin, SS and FF, both modes | <= 80 ps | 71.3 ps (SS, `clkbuf_0_u_lane0_u_fifo__0042_/A`) | 70.7 ps (SS, `u_lane3.u_buffer.u_sram_low.u_clock_gate/GCLK`) | `make check-clock-slew` |
+| Hold buffers | <= 8% of standard-cell area | 0.86% | 0.84% | `make check-hold-buffers` |
+| SLVT share of instances | <= 32% | 1.34% | 1.47% | `make check-vt-share` |
+| Static IR drop per rail | <= 2% | 0.77% worst rail (5.4 mV), 26 bumps | 0.76% worst rail (5.3 mV), 26 bumps | sign-off ir |
+| Die area, one instance | goal <= 18,100 um2 | 257.796 x 70.200 um = 18,097.3 um2 (release 2.0's outline kept) | 257.796 x 70.200 um = 18,097.3 um2 (release 2.0's outline kept) | sign-off goals |
+| Die area, three instances |  | 54,291.8 um2 | 54,291.8 um2 |  |
+| Utilization | 65%, as sized | 65.44% as sized with the spares, 66.50% placed, 68.13% final | 65.70% as sized with the spares (a kept outline, design review R11), 66.76% placed, 68.37% final | `make check-utilization`, `make check-placed` |
+| Ports and pin order | release 1.2's | release 2.0's pins, at release 2.0's positions | release 2.0's pins, at release 2.0's positions | sign-off frozen against `signoff/release_1_2_pins.def`; *Davangere-MAP pin positions* |
+| Placed instances | about 50,000 | 49,685 (46,306 cells with 608 spare cells, 3,371 taps, 8 macros; fill left out) | 50,172 (46,793 cells with 608 spare cells, 3,371 taps, 8 macros; fill left out) | final DEF |
+| Spare cells | about 1% of standard-cell area | 38 islands of 16 cells, 79.8 um2 (1.0%), 76 spare scan flip-flops and 38 spare clock gates, none used | 38 islands of 16 cells, 79.8 um2 (1.0%), 76 spare scan flip-flops and 38 spare clock gates, none used | `make check-placed`, *Davangere-MAP spare cells* |
 | Scan shift, scan capture, four-state | every chain shifts, capture follows the gates, no unknown output | pass on the stitched and final netlists | pass on the stitched and final netlists | `make check-scan-shift`, `make check-scan-capture`, `make check-four-state` |
-| DRC, LVS | no class beyond a stock block's | none in any of the 208 windows of 9.915 x 8.775 um (the default draw and the 19 seeds of `DRC_SEEDS`); LVS passes | none in 206 of the 208 windows (the default draw and the 19 seeds); windows (2,7) and (21,3) drawn by no seed (Status); LVS passes | sign-off drc, lvs; `make drc-windows` |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.0% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (survivors 12, 13, 14 and 106) | 27 of 30, 19 of 20 (survivors 12, 13, 14 and 107, release 2.0's 106) | sign-off mutants |
-| Power on the workload at TT (estimate) | goal <= 35.0 mW | 31.20 mW; three instances 93.6 mW | 31.33 mW; three instances 94.0 mW | sign-off power, goals |
+| DRC, LVS | no class beyond a stock block's | none in 206 of the 208 windows (the default draw and the 19 seeds); windows (2,7) and (21,3) drawn by no seed (Status); LVS passes | sign-off drc passes on its default draw; the seed draws in run record *Release 2.2 layout*; LVS passes | sign-off drc, lvs; `make drc-windows` |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 98.8% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (survivors 12, 13, 14 and 107, release 2.0's 106) | 26 of 30, 19 of 20 (survivors 12, 13, 14, 22 and 107) | sign-off mutants |
+| Power on the workload at TT (estimate) | goal <= 35.0 mW | 31.33 mW; three instances 94.0 mW | 31.29 mW; three instances 93.9 mW | sign-off power, goals |
 
 Power by part for release 2.0 is in run record *Release 2.0 layout*; it was
 not split again for release 2.1.
@@ -72,71 +74,47 @@ not split again for release 2.1.
 ## Status
 
 Release 1.0 (commit 798ef89), release 1.1 (commit 2f9c35a), release 1.2
-(commit 23d3a48) and release 2.0 (commit a72719e) are **signed off**.
-Release 2.1 is the layout that `make` builds at commit a37413d and later
-(final DEF SHA-256 4ce9981b954e...), and its release commit is a37413d.
-`make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean
-checkout of a37413d beside the locked copy rebuilt that DEF and ended
-`SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna, levels,
-faults` under the release bars, with record 108 of 108 against
-`runs/signoff.csv`; every own check passed and failed on its bad input, the
-sample fixes passed with their spares listed, the views passed every
-read-back check with the three timing models compared, and `make signoff`
-ended with exit status 0 after 103 min 43 s with the checkout unchanged
-(run record *Release 2.1 layout*). Continuous integration failed at
-a37413d on the release diff, which counted the transcoder's packed register
-(commit e967256) as a change outside the proved units; commit 6e75c94 reads
-that file from release 2.0's RTL, and CI passed there in 20 min 27 s, from a
-clean clone with an empty HOME, beside the clean run's views.
-Between a37413d and the commits after it only that list of the release
-diff and documents changed, nothing that the layout or the sign-off reads.
-Release 2.1 is therefore **signed off** in the sign-off's terms at a37413d,
-with two own items open below: the DRC draws hold 206 of the 208 windows,
-and V10 of the design review.
+(commit 23d3a48), release 2.0 (commit a72719e) and release 2.1 (commit
+a37413d) are **signed off** (run records *Release 2.0 layout* and *Release
+2.1 layout*).
 
-Closed for release 2.1:
-- The four faults of release 2.0's RTL seen at the ports (design review L1
-  to L4): only clean frames enter the rate W, after another frame W is the
-  nominal count's, the count stays within 64 words of the nominal count, a
-  pulse after a frame with a full FIFO applies the drain count, a full FIFO
-  no longer disturbs a frame, a lane holds its content at the configured
-  depth until its first pulse after a clk_otn reset, and the first comma
-  after a clk_rx reset is checked at negative disparity. Each has a run of
-  the testbench that fails on release 2.0's RTL and passes (grant_stop,
-  close_pulse, otn_reset_start, rx_reset_comma), the reference model and its
-  vectors follow the law, and the clock gate assertion bench checks the
-  changed registers against the mended law.
-- The mended law's review (design review V1 to V10): a flush clears the
-  full mark (V1, with its own part of grant_stop), the drain count is
-  clamped to P - 1 (V8), and the documents state the conditions that the
-  reading found missing (V3 to V7, V9).
-- The checks that compared with release 1.1's RTL run honestly on the
-  mended RTL: the gating bench on the current RTL with the mended
-  references, the unit equivalence and the file diff on release 2.0's RTL
-  for the mended mapper, lane buffer, lane and receive front (*Davangere-MAP
-  specification*, section Checks of release 1.2).
-- The views' Liberty check compares the typical and fast models with the
-  flat block port by port, each with its own corner's libraries and
-  parasitics, under the slow model's bounds, and fails on a fast model 20 ps
-  optimistic on `otn_valid` or `otn_frame` hold and on a typical model 21 ps
-  optimistic on setup (*Davangere-MAP integration*, section Read-back
-  checks).
-- The interface and specification state eight facts that a verifier had to
-  guess: HF_LENGTH after `rst_rxN_n`, where HUNT's search starts, which
-  pulse's depth, nominal count and P a count uses, when the OTN_LATENCY
-  fields change, the cycles of a frame for the disturbed mark, discarded
-  entries as arrivals, the pairing of `rxN_los` with its window, and the
-  lane taking the clk_otn bundle at its frame strobe.
+Release 2.2 is the layout that `make` builds at commit 5d26be7 and later
+(final DEF SHA-256 ff31630c98e3...). `signoff run signoff/davangere_map.toml
+--record -j 8` on it ended `SIGNOFF PASS davangere_map: 30 passed; not
+applicable: antenna, levels, faults, record` in 47 min 6 s (run record
+*Release 2.2 layout*). RELEASE_STATUS_PENDING
+
+Closed for release 2.2:
+- The fault of release 2.1's control law (design review L5, which mends
+  V10): a pulse that ends a disturbed frame applies the nominal count,
+  clamped to P - 1, or the drain count if the FIFO filled after the frame's
+  last cause (W1), and REFILL ends at the refill level, the depth plus 1.5
+  blocks for each word by which the frame's count exceeds the nominal count.
+  The refill_level run and the grant_stop part with a loss inside the stop
+  fail on the earlier mappers and pass, the reference model and its tests
+  follow the law, and the clock gate assertion bench checks the refill level
+  and the count after a disturbed frame, with four new faulty copies.
+- The reading of the mended law (design review W1 to W8): W1 mended in the
+  RTL, the documents state what the others found.
+- The specification says which arrivals a frame that holds a clk_otn stop
+  counts (sections Stored content and Stopped clocks).
 
 Open:
+- Release 2.2's netlist fills release 2.0's frozen outline to 65.70% as
+  sized, above the 65% band that sized it; the utilization checks allow a
+  kept outline up to the placement ceiling of 70% (design review R11).
+- The refill level covers the whole frame's excess wherever REFILL ends, so
+  a lane that restarts late in a frame on a raised count sends up to 1.5 E
+  more replacement blocks than needed and holds the content that much above
+  the depth for two frames (design review W8). The no-underrun rule needs
+  depth + 1.5 x E <= 256 and a client that brings at least the nominal
+  count's blocks.
+- Mutant 22 (bit 2 of the nominal count inverted in its clamp to P - 1)
+  survives in the sign-off of 5d26be7. MUTANT22_PENDING
 - Windows (2,7) and (21,3) of the die, mostly over the west macros of lanes
-  0 and 3, were drawn by none of the 20 DRC draws nor by 57 more seeds whose
-  window files were read, so `make check-drc-windows` fails at 206 of 208
-  windows on release 2.1's layout (run record *Release 2.1 layout*). The
+  0 and 3, are drawn by none of the DRC draws (77 seeds on release 2.1's
+  layout), so `make check-drc-windows` fails at 206 of 208 windows. The
   sign-off's own drc check passes.
-- A cause while the count is raised after a grant stop costs one underrun
-  (design review V10): the pulse after the cause's frame applies the count
-  computed before it, as in release 2.0.
 - Release 2.0's mutant 106 survives as 107: it reaches a count only when a
   cause starts in the first three cycles after a pulse that ends a clean
   frame, which no run places; the assertion bench catches it.
@@ -144,6 +122,10 @@ Open:
   that holds a grant stop and in the first frame on the drain count, since
   the lane cannot read faster than its data slots; from the pulse that ends
   that frame no block is dropped (grant_stop checks this).
+- The gating bench's check of the drain count at a pulse that ends a
+  disturbed frame is never exercised by its twelve runs (the grant_stop
+  part that exercises it runs in slots, which the gating bench runs, but the
+  bench found no such pulse there).
 - The views' Liberty check does not compare the six reset inputs at any
   corner, and cannot tell one corner's parasitics given for another's,
   since all three are extracted with the same rules.
@@ -156,8 +138,8 @@ Open:
   the sign-off; mutants 26 and 91 of the seed-2 draw are argued equivalent
   without a tool; power and drop rest on the SRAM's typical-only view and
   are estimates.
-- The runs of the design description take 56 s together against the
-  sign-off's guide of 40 s.
+- The runs of the design description take 81 s together in the sign-off
+  against its guide of 40 s.
 
 ## Building and testing
 
