@@ -3394,13 +3394,14 @@ at eb0e232.
        its line with no miss, and every run ended with ``BENCH PASS``
    * - ``make fault-gating-bench`` (0e2d3b2)
      - each of the 15 faulty RTL copies fails for its stated reason
-   * - ``make gating-bench fault-gating-bench`` (release 2.2, 6c58aa4)
-     - all twelve runs pass with no miss, and each of the 19 faulty RTL
+   * - ``make gating-bench fault-gating-bench`` (release 2.2)
+     - all twelve runs pass with no miss, and each of the 20 faulty RTL
        copies fails for its stated reason, among them the refill level on
-       the slot clock, the level rounded down, REFILL ending at the depth and
-       the computed count after a disturbed frame. No run has a pulse that
-       ends a disturbed frame with a full FIFO, so the checkers' drain count
-       there is never exercised
+       the slot clock, the level rounded down, REFILL ending at the depth,
+       the computed count after a disturbed frame, and the nominal count
+       instead of the drain count after a disturbed frame whose FIFO filled
+       after the cause (in slots, from grant_stop's part with the loss
+       inside the stop). No run has such a frame end at a close pulse
    * - ``make equiv-release-units`` (53 s)
      - all twelve jobs equivalent: ``gearbox``, ``output_calendar`` and both
        receivers of the current RTL, and ``gmp_mapper`` and ``lane_buffer``

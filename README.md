@@ -122,10 +122,9 @@ Open:
   that holds a grant stop and in the first frame on the drain count, since
   the lane cannot read faster than its data slots; from the pulse that ends
   that frame no block is dropped (grant_stop checks this).
-- The gating bench's check of the drain count at a pulse that ends a
-  disturbed frame is never exercised by its twelve runs (the grant_stop
-  part that exercises it runs in slots, which the gating bench runs, but the
-  bench found no such pulse there).
+- No run ends a disturbed frame whose FIFO filled after the cause at a
+  pulse closer than 33 cycles, so the drain count there is checked by
+  reading and by the reference model's tests only.
 - The views' Liberty check does not compare the six reset inputs at any
   corner, and cannot tell one corner's parasitics given for another's,
   since all three are extracted with the same rules.
