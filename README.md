@@ -123,8 +123,8 @@ Open:
   the lane cannot read faster than its data slots; from the pulse that ends
   that frame no block is dropped (grant_stop checks this).
 - No run ends a disturbed frame whose FIFO filled after the cause at a
-  pulse closer than 33 cycles, so the drain count there is checked by
-  reading and by the reference model's tests only.
+  pulse closer than 33 cycles, so the drain count there was only read in
+  the RTL, not simulated.
 - The views' Liberty check does not compare the six reset inputs at any
   corner, and cannot tell one corner's parasitics given for another's,
   since all three are extracted with the same rules.
