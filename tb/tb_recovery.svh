@@ -1132,12 +1132,164 @@
     refill_case_checks(loss, stop + 2, events, replaced, lost, after, restarted, kept, "after the grant stop");
   endtask
 
+  // A 100 ns loss of signal on every lane at a random cycle of the frame under way, and the restarts. A drop window
+  // that is already closed stays closed.
+  static task automatic loss_on_every_lane(input int first_cycle, input int last_cycle, input string what,
+                                           output longint frame);
+    real closed [4];
+    int cycles;
+    frame = frame_count;
+    cycles = random_range(first_cycle, last_cycle) - int'(otn_cycle - frame_pulse_cycle[fr(frame)]);
+    if (cycles < 1) begin
+      fail($sformatf("bench: the loss of signal %s comes %0d cycles late", what, 1 - cycles));
+      cycles = 1;
+    end
+    wait_otn_cycles(cycles);
+    if (frame_count != frame) begin
+      fail($sformatf("bench: the loss of signal %s falls after frame %0d", what, frame));
+    end
+    note($sformatf("loss of signal for 100 ns on every lane at cycle %0d of frame %0d, %s", odu_cycle_in_frame,
+                   frame_count, what));
+    for (int l = 0; l < 4; l++) begin
+      closed[l] = drop_allowed_until[l];
+    end
+    fork
+      los_flush(0);
+      los_flush(1);
+      los_flush(2);
+      los_flush(3);
+    join
+    alarm_expected = alarm_expected | lock_bit(0) | lock_bit(1) | lock_bit(2) | lock_bit(3);
+    for (int l = 0; l < 4; l++) begin
+      drop_allowed_until[l] = closed[l] < drop_allowed_until[l] ? closed[l] : drop_allowed_until[l];
+      wait_restart(l, 8000.0);
+      restart_level_check(l, $sformatf("after the loss of signal %s", what));
+    end
+    cfg_write_register(ADDR_ALARM, 32'(lock_bit(0) | lock_bit(1) | lock_bit(2) | lock_bit(3)));
+  endtask
+
+  // The nominal count near and above P - 1 at the pulse that ends a disturbed frame. Pulse i + 1 ends frame i and
+  // applies the nominal count that pulse i applied, clamped to the P - 1 of frame i and to that of frame i + 1,
+  // which pulse i + 1 applies itself. A write is in use from the first pulse that comes 100 ns or more after it,
+  // and every write below comes microseconds before the pulse that is to apply it.
+  //
+  // Pulse a applies P = 1,284 (frames of 13 x 1,284 = 16,692 cycles), nominal 1,281 and depth 100. A loss of
+  // signal on every lane disturbs frame a, and pulse a + 1 must apply 1,281. The nominal count with bit 2 set
+  // would be 1,285, above P - 1 = 1,283, so a compare that reads that bit wrong shows as 1,283. The depth keeps
+  // the lanes from underrunning while they read 1,281 words a frame against about 1,272 that arrive.
+  //
+  // Pulse a + 1 applies nominal 1,290, written in frame a, with P still 1,284. SLOTS = 1,300 is written in frame
+  // a + 1 and applies at pulse a + 2, with frames of 16,900 cycles. A second loss disturbs frame a + 1, so pulse
+  // a + 2 must apply 1,283, the P - 1 of frame a + 1, where the P - 1 of frame a + 2 alone would allow 1,290.
+  static task automatic disturbed_nominal_near_limit();
+    logic [31:0] events [4];
+    logic [31:0] data;
+    longint first;
+    longint second;
+    longint frame;
+    int slots_plan [3] = '{1284, 1284, 1300};
+    int nominal_plan [2] = '{1281, 1290};
+    int slots_ending;
+    int slots_next;
+    int nominal;
+    int expected;
+    if (watchdog_ns < $realtime + 100000.0) begin
+      watchdog_ns = $realtime + 100000.0;
+    end
+
+    // Switch every lane at the next pulse, leaving time for the writes to reach it
+    if (odu_frame_length - odu_cycle_in_frame < 3000) begin
+      @(frame_pulse_event);
+      wait_otn_cycles(100);
+    end
+    run_depth = 100;
+    run_slots = slots_plan[0];
+    run_cm_nominal = nominal_plan[0];
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events[l]);
+      cfg_write_register(lane_address(l, REG_DEPTH), 32'(run_depth));
+      cfg_write_register(lane_address(l, REG_SLOTS), 32'(run_slots));
+      cfg_write_register(lane_address(l, REG_CM_NOMINAL), 32'(run_cm_nominal));
+    end
+    odu_queue(13 * run_slots, 4 * run_slots, 0, 1'b0);
+    note($sformatf("frames of %0d cycles, P %0d, nominal count %0d, depth %0d from the next pulse", 13 * run_slots,
+                   run_slots, run_cm_nominal, run_depth));
+    @(frame_pulse_event);
+
+    // Disturb the first frame, and raise the nominal count above P - 1 from its closing pulse on
+    loss_on_every_lane(600, 3000, "with the nominal count 2 below P - 1", first);
+    run_cm_nominal = nominal_plan[1];
+    for (int l = 0; l < 4; l++) begin
+      cfg_write_register(lane_address(l, REG_CM_NOMINAL), 32'(run_cm_nominal));
+    end
+    while (frame_count == first) begin
+      @(frame_pulse_event);
+    end
+
+    // Disturb the second frame, and widen P from its closing pulse on
+    loss_on_every_lane(600, 3000, "with the nominal count above P - 1", second);
+    run_slots = slots_plan[2];
+    for (int l = 0; l < 4; l++) begin
+      cfg_write_register(lane_address(l, REG_SLOTS), 32'(run_slots));
+    end
+    odu_queue(13 * run_slots, 4 * run_slots, 0, 1'b0);
+    note($sformatf("P %0d and frames of %0d cycles from the next pulse", run_slots, 13 * run_slots));
+    while (frame_count == second) begin
+      @(frame_pulse_event);
+    end
+    wait_otn_cycles(200);
+    if (second != first + 1) begin
+      fail($sformatf("bench: the second loss of signal falls in frame %0d, %0d after the first", second, second - first));
+    end
+
+    // Check the count at the pulse that ends each disturbed frame
+    for (int l = 0; l < 4; l++) begin
+      for (int step = 0; step < 2; step++) begin
+        frame = first + step;
+        slots_ending = frame_slots_cfg[l][fr(frame)];
+        slots_next = frame_slots_cfg[l][fr(frame + 1)];
+        nominal = frame_cm_nominal_cfg[l][fr(frame)];
+        if (slots_ending != slots_plan[step] || slots_next != slots_plan[step + 1] || nominal != nominal_plan[step]) begin
+          fail($sformatf("bench: lane %0d frame %0d runs on P %0d and nominal %0d before P %0d, planned %0d and %0d before %0d",
+                         l, frame, slots_ending, nominal, slots_next, slots_plan[step], nominal_plan[step],
+                         slots_plan[step + 1]));
+        end
+        expected = nominal;
+        if (expected > slots_ending - 1) begin
+          expected = slots_ending - 1;
+        end
+        if (expected > slots_next - 1) begin
+          expected = slots_next - 1;
+        end
+        if (!frame_count_seen[l][fr(frame + 1)]) begin
+          fail($sformatf("bench: lane %0d: count word of frame %0d not seen", l, frame + 1));
+          continue;
+        end
+        note($sformatf("lane %0d: Cm %0d at the pulse that ends disturbed frame %0d (P %0d, then %0d, nominal %0d), %0d replacement blocks in it",
+                       l, frame_cm[l][fr(frame + 1)], frame, slots_ending, slots_next, nominal,
+                       frame_replacements[l][fr(frame)]));
+        if (frame_cm[l][fr(frame + 1)] != expected) begin
+          fail($sformatf("lane %0d: Cm %0d at the pulse that ends disturbed frame %0d, expected the nominal count %0d within P - 1 = %0d of that frame and %0d of the next",
+                         l, frame_cm[l][fr(frame + 1)], frame, expected, slots_ending - 1, slots_next - 1));
+        end
+      end
+
+      // No underrun on the nominal count
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      if (data[7:0] != events[l][7:0]) begin
+        fail($sformatf("lane %0d: OTN_EVENTS counts %0d underruns with the nominal count near P - 1", l,
+                       8'(data[7:0] - events[l][7:0])));
+      end
+    end
+  endtask
+
   static task automatic refill_levels();
     if (watchdog_ns < $realtime + 900000.0) begin
       watchdog_ns = $realtime + 900000.0;
     end
     refill_after_depth_fall();
     refill_after_grant_stop();
+    disturbed_nominal_near_limit();
   endtask
 
   static task automatic test_refill_level();
