@@ -2752,9 +2752,14 @@ registers with refill_level. You can run each of these alone.
        frame of the loss on lanes 0 and 2, no replacement block and no
        missing block after the restart, at least the refill level's blocks
        sent from the restart block on, and on lanes 1 and 3 the drain count,
-       the drops counted in RX_FIFO[15:0] and S falling. In every run, the
-       nominal count at each pulse that ends a frame with three or more
-       replacement blocks
+       the drops counted in RX_FIFO[15:0] and S falling. Then P = 1,284
+       (frames of 16,692 cycles) with CM_NOMINAL 1,281 at DEPTH 100 and a
+       loss on every lane, then CM_NOMINAL 1,290 and SLOTS 1,300 written
+       around a second loss: the pulse after each disturbed frame applies
+       the nominal count clamped to P - 1 of the ending frame and of the next
+       (1,281, then 1,283), and no lane underruns. In every run, the nominal
+       count at each pulse that ends a frame with three or more replacement
+       blocks
 
 The otn_release run relies on simulation having no metastability. With equal
 clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same

@@ -109,8 +109,6 @@ Open:
   the depth for two frames (design review W8). The no-underrun rule needs
   depth + 1.5 x E <= 256 and a client that brings at least the nominal
   count's blocks.
-- Mutant 22 (bit 2 of the nominal count inverted in its clamp to P - 1)
-  survives in the sign-off of 5d26be7. MUTANT22_PENDING
 - Windows (2,7) and (21,3) of the die, mostly over the west macros of lanes
   0 and 3, are drawn by none of the DRC draws (77 seeds on release 2.1's
   layout), so `make check-drc-windows` fails at 206 of 208 windows. The
