@@ -11,11 +11,13 @@ are specified in *Davangere-MAP specification* and *Davangere-MAP interface*.
 This guide tells you what you need to place, clock, power, time and test the
 macro in the chip, and how to read the views that come with it.
 
-This guide serves release 2.1, the compact derivative of release 1.2 for a
+This guide serves release 2.2, the compact derivative of release 1.2 for a
 chip whose mapper strip is shorter, with four faults of release 2.0's RTL
-mended (section Release 2.1: control law and start-up repairs). Release 2.1
-keeps release 2.0's outline, pins, macros, bumps, constraints, port budgets
-and register map, so it is a drop-in for release 2.0. Against release 1.2 it
+mended (section Release 2.1: control law and start-up repairs) and the
+refill after a raised count mended (section Release 2.2: refill after a
+raised count). Release 2.2 keeps release 2.0's outline, pins, macros, bumps,
+constraints, port budgets and register map, so it is a drop-in for releases
+2.0 and 2.1. Against release 1.2 it
 has a smaller outline, new pin positions, new bumps and 38 islands of spare
 cells, so it is not a drop-in for release 1.2. If you integrate release 1.2
 in the first chip, read its figures in section Release 1.2 layout and in the
@@ -26,12 +28,12 @@ Figures of this layout
 
 The figures that change with the layout are collected in the table below,
 each with the run that made it, so that you can replace them together when
-the next layout is released. The table gives release 2.1's layout, the
-layout that ``make`` builds at commit a37413d and later (final DEF SHA-256
-4ce9981b954e...). The sign-off figures come from the whole sign-off of that
-layout (the release 2.1 layout's sign-off), the views' figures from the
-clean ``make signoff`` of commit a37413d (the release 2.1 views run), and
-the others from the project's own checks in the same command. A row marked
+the next layout is released. The table gives release 2.2's layout, the
+layout that ``make`` builds at commit 5d26be7 and later (final DEF SHA-256
+ff31630c98e3...). The sign-off figures come from the whole sign-off of that
+layout with ``--record`` (the layout's sign-off), the views' figures from the
+clean ``make signoff`` of commit 3c43b17 (the release 2.2 views run), and
+the others from the project's own checks on the same layout. A row marked
 release 2.0 was not measured again, and the sections below give release
 2.0's layout where they are not marked otherwise.
 
@@ -46,10 +48,10 @@ release 2.0 was not measured again, and the sections below give release
      - 257.796 x 70.200 um (18,097.3 um2)
      - release 2.0 views run (abstract)
    * - core and utilization
-     - 253.476 x 63.450 um at (2.160, 3.510), 68.1% utilization
+     - 253.476 x 63.450 um at (2.160, 3.510), 68.5% utilization
      - the layout's sign-off
    * - placed cells, taps and macros (fill and decap left out)
-     - 49,685 (46,306 cells with the 608 spare cells, 3,371 taps, 8 macros)
+     - 50,172 (46,793 cells with the 608 spare cells, 3,371 taps, 8 macros)
      - final DEF
    * - instances in either netlist (with fill, decap and taps)
      - 92,468 (release 2.0)
@@ -58,10 +60,10 @@ release 2.0 was not measured again, and the sections below give release
      - 38 islands of 16 cells, 608 cells, 79.8 um2
      - spare-cell stage of the layout
    * - worst setup slack, both modes, every corner
-     - +90.3 ps (func, SS); shift +382.0 ps
+     - +83.6 ps (func, SS); shift +338.0 ps
      - the layout's sign-off
    * - worst hold slack
-     - +9.0 ps (FF)
+     - +9.2 ps (FF)
      - the layout's sign-off
    * - mean clk_otn arrival at the registers, SS / TT / FF
      - 199.3 / 149.2 / 121.6 ps
@@ -73,36 +75,36 @@ release 2.0 was not measured again, and the sections below give release
      - 87.3 / 64.5 / 52.0 ps
      - release 2.1 views run (ideal edge at the pin)
    * - clk_otn insertion, least and largest, at SS
-     - 179.4 to 265.4 ps (with the BUFx4 driver and the 5% derate)
+     - 180.8 to 268.2 ps (with the BUFx4 driver and the 5% derate)
      - ``make check-clock-tree`` on the layout
    * - clk_otn port registers off the mean arrival
-     - port skew 42.0 ps (SS); the sign-off's clocks check passed
+     - port skew 38.4 ps (SS); the sign-off's clocks check passed
      - the layout's sign-off
    * - south port slack, setup at SS / hold at FF
      - inputs +259.0 / +27.1 ps, outputs +290.6 / +20.4 ps (release 2.0)
      - release 2.0 views run (functional constraints)
    * - static drop, worst rail
-     - 0.77% of the supply (5.4 mV), worst rail
+     - 0.76% of the supply (5.3 mV), worst rail
      - the layout's sign-off
    * - power on the workload, one instance
-     - 31.33 mW, 22.38 mW of it in the eight macros (estimate)
+     - 31.29 mW, 22.38 mW of it in the eight macros (estimate)
      - the layout's sign-off
    * - power on the workload, three instances
-     - 94.0 mW (estimate)
+     - 93.9 mW (estimate)
      - the layout's sign-off
    * - timing models against the flat block, each at its own corner
      - 504 port checks a model; most optimistic +0.61 (ss), +0.72 (tt),
        +0.68 ps (ff); most pessimistic -0.81, -0.75, -0.55 ps
      - release 2.1 views run (Liberty check)
    * - scan chains
-     - 10, of 1,667, 1,075, 147 and 582 flip-flops; no spare flip-flop on
+     - 10, of 1,667, 1,084, 147 and 582 flip-flops; no spare flip-flop on
        a chain
      - scan stitch of the layout
    * - bumps
      - 26 (13 VDD, 13 VSS), 57 supply pin rectangles
      - release 2.0 views run (abstract)
    * - hold buffers, clk_otn skew beyond the offsets
-     - 0.86% of the standard-cell area; 46.9 ps (SS), 48.8 ps (FF)
+     - 0.84% of the standard-cell area; 50.2 ps (SS), 48.6 ps (FF)
      - ``make check-hold-buffers``, ``make check-clock-tree`` on the layout
    * - DRC
      - no rule beyond a stock block's in 206 of the die's 208 windows of
@@ -1218,3 +1220,25 @@ models, parasitics and netlists change with the layout, while the abstract's
 outline, pins and supply pins equal release 2.0's. The views' Liberty check
 now compares the typical and fast models with the flat block port by port,
 as it did the slow model (section Read-back checks).
+
+Release 2.2: refill after a raised count
+----------------------------------------
+
+Release 2.2 is release 2.1 with the refill after a raised count mended and
+laid out again in release 2.0's outline (*Davangere-MAP specification*,
+section Release 2.2: refill after a raised count). It keeps release 2.0's
+ports, pins, macros, bumps, spare-cell plan, constraints, port budgets and
+register map, so it is a drop-in for releases 2.0 and 2.1, and the same
+software drives them. It changes what the ports show only in frames with
+refill, a cause or a reset:
+
+- A lane that loses its signal, or underruns, while its count lies above
+  the nominal count sends replacement blocks until its content reaches the
+  refill level, the depth plus 1.5 blocks for each word of that excess, and
+  then runs without underrun, where release 2.1 counted two to four
+  underruns at DEPTH 8.
+- The pulse that ends a disturbed frame applies CM_NOMINAL, clamped to
+  P - 1, or the drain count if the FIFO filled after the frame's cause,
+  where release 2.1 applied the count computed before the disturbance.
+
+RELEASE_2_2_SIGNOFF_PENDING
