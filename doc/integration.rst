@@ -107,8 +107,8 @@ release 2.0 was not measured again, and the sections below give release
      - 0.84% of the standard-cell area; 50.2 ps (SS), 48.6 ps (FF)
      - ``make check-hold-buffers``, ``make check-clock-tree`` on the layout
    * - DRC
-     - no rule beyond a stock block's in 206 of the die's 208 windows of
-       9.915 x 8.775 um; windows (2,7) and (21,3) drawn by no seed
+     - no rule beyond a stock block's in 207 of the die's 208 windows of
+       9.915 x 8.775 um; window (2,7) drawn by no seed
      - the layout's sign-off's draw and the 19 seeds of ``DRC_SEEDS``
        (``make drc-windows``)
 

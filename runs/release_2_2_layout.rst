@@ -143,5 +143,26 @@ frame, which no run reached with the nominal count within four words of P -
 ``u_lane3.u_buffer.u_sram_low.u_clock_gate/GCLK``) and the lane content
 4,157.0 to 4,161.4 bits at the frame pulse.
 
+DRC windows
+===========
+
+``DRC_SEEDS`` was run in full on this layout, two draws side by side at
+``-j 3`` beside the clean run (462 to 696 s each). Every draw passed, and
+with the default draw of the sign-off they hold 207 of the 208 windows:
+
+.. code-block:: text
+
+   drc_windows: die 257.796 x 70.200 um, 26 x 8 windows of 9.915 x 8.775 um, layout ff31630c98e3
+   drc_windows: davangere_map: drc pass, 42 windows, 42 new, 42 checked so far
+   drc_windows: drc_seed3: drc pass, 42 windows, 35 new, 77 checked so far
+   ...
+   drc_windows: drc_seed80: drc pass, 42 windows, 3 new, 207 checked so far
+   drc_windows: FAIL: 1 of 208 windows were not checked: (2,7)
+
+Window (21,3), which no draw reached on release 2.1's layout, is drawn now,
+so the draws depend on the layout as well as on the seed. Window (2,7), at
+the north edge over lane 0's west macro, is drawn by none of them, and no
+further seed was scouted for it.
+
 .. image:: images/final_2_2.png
    :width: 100%

@@ -63,7 +63,7 @@ specification's 2 mW per macro are estimates.
 | Placed instances | about 50,000 | 49,685 (46,306 cells with 608 spare cells, 3,371 taps, 8 macros; fill left out) | 50,172 (46,793 cells with 608 spare cells, 3,371 taps, 8 macros; fill left out) | final DEF |
 | Spare cells | about 1% of standard-cell area | 38 islands of 16 cells, 79.8 um2 (1.0%), 76 spare scan flip-flops and 38 spare clock gates, none used | 38 islands of 16 cells, 79.8 um2 (1.0%), 76 spare scan flip-flops and 38 spare clock gates, none used | `make check-placed`, *Davangere-MAP spare cells* |
 | Scan shift, scan capture, four-state | every chain shifts, capture follows the gates, no unknown output | pass on the stitched and final netlists | pass on the stitched and final netlists | `make check-scan-shift`, `make check-scan-capture`, `make check-four-state` |
-| DRC, LVS | no class beyond a stock block's | none in 206 of the 208 windows (the default draw and the 19 seeds); windows (2,7) and (21,3) drawn by no seed (Status); LVS passes | sign-off drc passes on its default draw; the seed draws in run record *Release 2.2 layout*; LVS passes | sign-off drc, lvs; `make drc-windows` |
+| DRC, LVS | no class beyond a stock block's | none in 206 of the 208 windows (the default draw and the 19 seeds); windows (2,7) and (21,3) drawn by no seed (Status); LVS passes | none in 207 of the 208 windows (the default draw and the 19 seeds); window (2,7) drawn by no seed (Status); LVS passes | sign-off drc, lvs; `make drc-windows` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 98.8% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (survivors 12, 13, 14 and 107, release 2.0's 106) | 26 of 30, 19 of 20 (survivors 12, 13, 14, 22 and 107) | sign-off mutants |
 | Power on the workload at TT (estimate) | goal <= 35.0 mW | 31.33 mW; three instances 94.0 mW | 31.29 mW; three instances 93.9 mW | sign-off power, goals |
@@ -109,10 +109,11 @@ Open:
   the depth for two frames (design review W8). The no-underrun rule needs
   depth + 1.5 x E <= 256 and a client that brings at least the nominal
   count's blocks.
-- Windows (2,7) and (21,3) of the die, mostly over the west macros of lanes
-  0 and 3, are drawn by none of the DRC draws (77 seeds on release 2.1's
-  layout), so `make check-drc-windows` fails at 206 of 208 windows. The
-  sign-off's own drc check passes.
+- Window (2,7) of the die, at the north edge over lane 0's west macro, is
+  drawn by none of the 20 DRC draws of release 2.2's layout (nor by 77 seeds
+  on release 2.1's), so `make check-drc-windows` fails at 207 of 208
+  windows (run record *Release 2.2 layout*). The sign-off's own drc check
+  passes.
 - Release 2.0's mutant 106 survives as 107: it reaches a count only when a
   cause starts in the first three cycles after a pulse that ends a clean
   frame, which no run places; the assertion bench catches it.
