@@ -963,13 +963,13 @@ R11 records what the mend costs in the frozen outline.
        The specification states the cost.
      - Specification, Outages and refill.
    * - R11. The mend fills the frozen outline past its 65% band.
-     - Release 2.2's netlist fills release 2.0's outline to 65.70% as
+     - Release 2.2's netlist fills release 2.0's outline to 65.75% as
        sized, above 65% within 0.5 points; growing the outline by one row
        or column passes the die goal of 18,100 um2.
      - risk
      - A kept outline may be filled from 64.5% up to the placement ceiling
        of 70%, and both utilization checks read from the floorplan's size
-       record whether the outline was kept. The layout places at 66.76% and
+       record whether the outline was kept. The layout places at 66.81% and
        routes without overflow once the pin-access reserve stops two cell
        rows below the north edge.
      - ``make check-utilization``, ``make check-placed`` and their bad

@@ -66,14 +66,14 @@ release 2.0 was not measured again, and the sections below give release
      - +9.2 ps (FF)
      - the layout's sign-off
    * - mean clk_otn arrival at the registers, SS / TT / FF
-     - 199.3 / 149.2 / 121.6 ps
-     - release 2.1 views run (ideal edge at the pin)
+     - 199.8 / 149.5 / 122.0 ps
+     - release 2.2 views run (ideal edge at the pin)
    * - mean clk_rx0 to clk_rx3 arrival, SS / TT / FF
-     - 139.4 to 151.0 / 103.7 to 111.6 / 83.5 to 89.3 ps
-     - release 2.1 views run (ideal edge at the pin)
+     - 135.3 to 147.3 / 100.6 to 109.2 / 81.0 to 87.7 ps
+     - release 2.2 views run (ideal edge at the pin)
    * - mean clk_cfg arrival, SS / TT / FF
-     - 87.3 / 64.5 / 52.0 ps
-     - release 2.1 views run (ideal edge at the pin)
+     - 98.6 / 74.5 / 61.0 ps
+     - release 2.2 views run (ideal edge at the pin)
    * - clk_otn insertion, least and largest, at SS
      - 180.8 to 268.2 ps (with the BUFx4 driver and the 5% derate)
      - ``make check-clock-tree`` on the layout
@@ -93,9 +93,9 @@ release 2.0 was not measured again, and the sections below give release
      - 93.9 mW (estimate)
      - the layout's sign-off
    * - timing models against the flat block, each at its own corner
-     - 504 port checks a model; most optimistic +0.61 (ss), +0.72 (tt),
-       +0.68 ps (ff); most pessimistic -0.81, -0.75, -0.55 ps
-     - release 2.1 views run (Liberty check)
+     - 504 port checks a model; most optimistic +0.09 (ss), +0.12 (tt),
+       +0.12 ps (ff); most pessimistic -0.96, -0.62, -0.52 ps
+     - release 2.2 views run (Liberty check)
    * - scan chains
      - 10, of 1,667, 1,084, 147 and 582 flip-flops; no spare flip-flop on
        a chain
@@ -112,11 +112,11 @@ release 2.0 was not measured again, and the sections below give release
      - the layout's sign-off's draw and the 19 seeds of ``DRC_SEEDS``
        (``make drc-windows``)
 
-Release 2.1's clean ``make signoff`` under the release bars passed at commit
-a37413d (section Release 2.1: control law and start-up repairs); the
-README's Status says what is closed and what is open. On the same layout the
+Release 2.2's clean ``make signoff`` under the release bars passed at commit
+3c43b17 (section Release 2.2: refill after a raised count); the README's
+Status says what is closed and what is open. On the same layout the
 clock-tree check passed, the clock-slew check passed in both modes at SS and
-FF (worst 71.3 ps against 80 ps), and the views' read-back checks passed and
+FF (worst 70.7 ps against 80 ps), and the views' read-back checks passed and
 each failed on its bad input. Section Release notes says how each release
 was signed off, and the open items are listed in the README.
 
@@ -810,8 +810,8 @@ input.
        within +1.0 ps optimistic and -15.0 ps pessimistic at every corner.
        Also each corner's arcs, clock pins and nominal voltage, and that
        every clock-to-output arc gets faster from SS to TT to FF.
-     - In the release 2.1 views run, 504 port checks a model, within +0.61
-       and -0.81 ps (ss), +0.72 and -0.75 ps (tt), +0.68 and -0.55 ps (ff).
+     - In the release 2.2 views run, 504 port checks a model, within +0.09
+       and -0.96 ps (ss), +0.12 and -0.62 ps (tt), +0.12 and -0.52 ps (ff).
        264 clock-to-output arcs in order. The six reset pins are not
        compared at any corner. The bad inputs of a fast model 19 ps
        optimistic on ``otn_valid`` hold and 20 ps on ``otn_frame`` hold, a
@@ -1241,4 +1241,14 @@ refill, a cause or a reset:
   P - 1, or the drain count if the FIFO filled after the frame's cause,
   where release 2.1 applied the count computed before the disturbance.
 
-RELEASE_2_2_SIGNOFF_PENDING
+Built from a clean checkout of commit 3c43b17, ``make signoff`` under the
+sign-off's release bars rebuilt the layout (final DEF SHA-256
+ff31630c98e3...) and ended ``SIGNOFF PASS davangere_map: 31 passed; not
+applicable: antenna, levels, faults``, with the own checks, their bad inputs
+and the views' read-back checks passing in the same command, which ended
+with exit status 0 (run record *Release 2.2 layout*). The DRC draws hold 207
+of the die's 208 windows.
+
+Take release 2.2's views from ``make views`` on its layout: the timing
+models, parasitics and netlists change with the layout, while the abstract's
+outline, pins and supply pins equal release 2.0's.

@@ -2576,7 +2576,7 @@ in its section:
 
 Both change what the ports show only in frames with refill, a cause or a
 reset. The mend adds 9 flip-flops and the level's adders to each lane's mapper.
-Sized with the scan flip-flops and the spares, the netlist fills 65.70% of
+Sized with the scan flip-flops and the spares, the netlist fills 65.75% of
 release 2.0's outline, above the 65% band that sized it, which a kept
 outline allows up to the ceiling of 70%. The die stays at 18,097.3 um2,
 because growing the outline would pass the goal of 18,100 um2.

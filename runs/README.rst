@@ -361,4 +361,13 @@ that decided something is in the file named in the last column.
      - see release_2_2_layout.rst
      - 7,915
      - release_2_2_layout.rst
-
+   * - release-2.2-clean
+     - 3c43b17
+     - make signoff with --release from a clean checkout of the release commit: SIGNOFF PASS (31 passed), record 108 of 108, every own check and view, exit status 0; DRC draws hold 207 of 208 windows
+     - +83.6 (all clocks)
+     - 0
+     - +9.2
+     - 0
+     - the same DEF as release-2.2-layout
+     - 7,915
+     - release_2_2_layout.rst

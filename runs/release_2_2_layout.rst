@@ -98,10 +98,10 @@ Stages
    * - synthesis
      - 42,445 cells (sign-off count), 11,733 flip-flops
    * - floorplan
-     - 65.70% as sized with the scan flip-flops and the spares, in release
+     - 65.75% as sized with the scan flip-flops and the spares, in release
        2.0's outline
    * - detailed placement
-     - 66.76% placed; clk_otn +110.8 ps with ideal clocks
+     - 66.81% placed; clk_otn +110.8 ps with ideal clocks
    * - clock trees
      - 149 hold buffers (0.14% of standard-cell area); clk_otn +70.1 ps
    * - global route after repair
@@ -163,6 +163,41 @@ Window (21,3), which no draw reached on release 2.1's layout, is drawn now,
 so the draws depend on the layout as well as on the seed. Window (2,7), at
 the north edge over lane 0's west macro, is drawn by none of them, and no
 further seed was scouted for it.
+
+Clean run of the release commit
+===============================
+
+Commit 3c43b17 adds the refill_level part that kills mutant 22 to the tests,
+on top of the layout's commit 5d26be7. ``make signoff THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` ran from a fresh clone of 3c43b17
+beside the locked copy, with an empty build folder. It rebuilt the final DEF
+(SHA-256 ff31630c98e3...), ended with exit status 0 after 121 min 14 s,
+beside the DRC draws, and left the checkout unchanged:
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed, 129 s
+   PASS  slack        36 of 36 items passed, 223 s
+   PASS  bench        20 of 20 items passed, 1104 s
+           note: the runs took 77 s in all; over 40 s makes gatesim and mutants slow
+   PASS  drc          3 of 3 items passed, 1564 s
+   PASS  mutants      2 of 2 items passed, 3096 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       108 of 108 items passed, 0 s
+   SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna, levels, faults
+   clock_tree: PASS: insertion within 350.0 ps, skew within 80.0 ps, offsets within 150.0 ps and within 15.0 ps of their schedule
+   hold_buffers: share 0.84%, limit 8.0%
+   vt_share: SLVT share 1.47%, limit 32.0%
+   utilization: floorplan as sized 65.75% in the outline kept from signoff/release_2_0_outline.def, from 64.5% to the ceiling of 70.0%
+   lane_latency: PASS: every lane holds its content within one block of the depth
+   views_liberty: PASS: the ss, tt and ff models agreed with the flat block port by port, within +1.0 / -15.0 ps
+   views: every view read back, and the ss, tt and ff models agreed with the flat routed block port by port
+   views_liberty, views_layout, views_sdc, views_netlist and views_spef failed on their bad inputs, as they must
+
+The mutants read 27 of 30 and 19 of 20, with survivors 12, 13, 14 and 107;
+mutant 22 of the record run is killed. The views' Liberty check compared 504
+port checks through each model: +0.09 / -0.96 ps (ss), +0.12 / -0.62 ps
+(tt) and +0.12 / -0.52 ps (ff), the six reset inputs left out.
 
 .. image:: images/final_2_2.png
    :width: 100%

@@ -58,14 +58,14 @@ specification's 2 mW per macro are estimates.
 | Static IR drop per rail | <= 2% | 0.77% worst rail (5.4 mV), 26 bumps | 0.76% worst rail (5.3 mV), 26 bumps | sign-off ir |
 | Die area, one instance | goal <= 18,100 um2 | 257.796 x 70.200 um = 18,097.3 um2 (release 2.0's outline kept) | 257.796 x 70.200 um = 18,097.3 um2 (release 2.0's outline kept) | sign-off goals |
 | Die area, three instances |  | 54,291.8 um2 | 54,291.8 um2 |  |
-| Utilization | 65%, as sized | 65.44% as sized with the spares, 66.50% placed, 68.13% final | 65.70% as sized with the spares (a kept outline, design review R11), 66.76% placed, 68.37% final | `make check-utilization`, `make check-placed` |
+| Utilization | 65%, as sized | 65.44% as sized with the spares, 66.50% placed, 68.13% final | 65.75% as sized with the spares (a kept outline, design review R11), 66.81% placed, 68.48% final | `make check-utilization`, `make check-placed` |
 | Ports and pin order | release 1.2's | release 2.0's pins, at release 2.0's positions | release 2.0's pins, at release 2.0's positions | sign-off frozen against `signoff/release_1_2_pins.def`; *Davangere-MAP pin positions* |
 | Placed instances | about 50,000 | 49,685 (46,306 cells with 608 spare cells, 3,371 taps, 8 macros; fill left out) | 50,172 (46,793 cells with 608 spare cells, 3,371 taps, 8 macros; fill left out) | final DEF |
 | Spare cells | about 1% of standard-cell area | 38 islands of 16 cells, 79.8 um2 (1.0%), 76 spare scan flip-flops and 38 spare clock gates, none used | 38 islands of 16 cells, 79.8 um2 (1.0%), 76 spare scan flip-flops and 38 spare clock gates, none used | `make check-placed`, *Davangere-MAP spare cells* |
 | Scan shift, scan capture, four-state | every chain shifts, capture follows the gates, no unknown output | pass on the stitched and final netlists | pass on the stitched and final netlists | `make check-scan-shift`, `make check-scan-capture`, `make check-four-state` |
 | DRC, LVS | no class beyond a stock block's | none in 206 of the 208 windows (the default draw and the 19 seeds); windows (2,7) and (21,3) drawn by no seed (Status); LVS passes | none in 207 of the 208 windows (the default draw and the 19 seeds); window (2,7) drawn by no seed (Status); LVS passes | sign-off drc, lvs; `make drc-windows` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 98.8% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (survivors 12, 13, 14 and 107, release 2.0's 106) | 26 of 30, 19 of 20 (survivors 12, 13, 14, 22 and 107) | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (survivors 12, 13, 14 and 107, release 2.0's 106) | 27 of 30, 19 of 20 (survivors 12, 13, 14 and 107) in the clean run of 3c43b17; mutant 22 survived the record run of 5d26be7 and a test now kills it | sign-off mutants |
 | Power on the workload at TT (estimate) | goal <= 35.0 mW | 31.33 mW; three instances 94.0 mW | 31.29 mW; three instances 93.9 mW | sign-off power, goals |
 
 Power by part for release 2.0 is in run record *Release 2.0 layout*; it was
@@ -82,7 +82,18 @@ Release 2.2 is the layout that `make` builds at commit 5d26be7 and later
 (final DEF SHA-256 ff31630c98e3...). `signoff run signoff/davangere_map.toml
 --record -j 8` on it ended `SIGNOFF PASS davangere_map: 30 passed; not
 applicable: antenna, levels, faults, record` in 47 min 6 s (run record
-*Release 2.2 layout*). RELEASE_STATUS_PENDING
+*Release 2.2 layout*). Its release commit is 3c43b17, which adds tests only.
+`make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean
+checkout of 3c43b17 beside the locked copy rebuilt the same DEF and ended
+`SIGNOFF PASS davangere_map: 31 passed; not applicable: antenna, levels,
+faults` under the release bars, with record 108 of 108 against
+`runs/signoff.csv` and mutants 27 of 30 and 19 of 20 (mutant 22 of the
+record run killed by the new part of refill_level); every own check passed
+and failed on its bad input, the views passed every read-back check with the
+three timing models compared, and `make signoff` ended with exit status 0
+after 121 min 14 s with the checkout unchanged. Between 3c43b17 and the
+commits after it only documents changed. Release 2.2 is therefore **signed
+off** in the sign-off's terms at 3c43b17, with the own items open below.
 
 Closed for release 2.2:
 - The fault of release 2.1's control law (design review L5, which mends
@@ -100,7 +111,7 @@ Closed for release 2.2:
   counts (sections Stored content and Stopped clocks).
 
 Open:
-- Release 2.2's netlist fills release 2.0's frozen outline to 65.70% as
+- Release 2.2's netlist fills release 2.0's frozen outline to 65.75% as
   sized, above the 65% band that sized it; the utilization checks allow a
   kept outline up to the placement ceiling of 70% (design review R11).
 - The refill level covers the whole frame's excess wherever REFILL ends, so
