@@ -104,7 +104,8 @@ Closed for release 2.2:
   The refill_level run and the grant_stop part with a loss inside the stop
   fail on the earlier mappers and pass, the reference model and its tests
   follow the law, and the clock gate assertion bench checks the refill level
-  and the count after a disturbed frame, with four new faulty copies.
+  and the count after a disturbed frame, with five new faulty copies (20 in
+  all).
 - The reading of the mended law (design review W1 to W8): W1 mended in the
   RTL, the documents state what the others found.
 - The specification says which arrivals a frame that holds a clk_otn stop
@@ -147,8 +148,8 @@ Open:
   the sign-off; mutants 26 and 91 of the seed-2 draw are argued equivalent
   without a tool; power and drop rest on the SRAM's typical-only view and
   are estimates.
-- The runs of the design description take 81 s together in the sign-off
-  against its guide of 40 s.
+- The runs of the design description take 77 to 81 s together in the
+  sign-off against its guide of 40 s.
 
 ## Building and testing
 
