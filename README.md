@@ -92,8 +92,10 @@ record run killed by the new part of refill_level); every own check passed
 and failed on its bad input, the views passed every read-back check with the
 three timing models compared, and `make signoff` ended with exit status 0
 after 121 min 14 s with the checkout unchanged. Between 3c43b17 and the
-commits after it only documents changed. Release 2.2 is therefore **signed
-off** in the sign-off's terms at 3c43b17, with the own items open below.
+commits after it only documents changed, and continuous integration passed
+at 4b33b07 in 23 min 11 s from a clean clone with an empty HOME. Release 2.2
+is therefore **signed off** in the sign-off's terms at 3c43b17, with the own
+items open below.
 
 Closed for release 2.2:
 - The fault of release 2.1's control law (design review L5, which mends
@@ -163,7 +165,7 @@ command that names them lives in `tools/`.
 | Command | What it does |
 |---|---|
 | `signoff run signoff/davangere_map.toml --only lock,design,bench` | the test command: the locked limits, the design description and every testbench run on the RTL |
-| `.ci/run` | what continuous integration runs, in 12 to 30 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it; 20 min 58 s at commit 615b515, with the unit equivalence, the check of the files outside the units and the read-timing proof added, and an equivalence job beside it; 23 min 22 s at commit fc2713a, with the unit equivalence's three bad inputs and two equivalence jobs beside it; 28 min 11 s at commit 9828573, with a whole sign-off and DRC draws beside it; 12 min 22 s at commit a72719e, release 2.0's, with the clean make signoff's own checks beside it; 20 min 27 s at commit 6e75c94, release 2.1's, with the clean make signoff's views beside it): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, equivalence of release 1.2's changed units with release 1.1's, the check of the files outside them and the proof of the lane buffer's read timing, each with its bad input, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
+| `.ci/run` | what continuous integration runs, in 12 to 30 minutes on this machine (14 min 41 s at commit 5d983a5 with nothing else running; 18 min 46 s at commit bdc751d, with the ECO's checks added and two DRC draws running beside it; 16 min 59 s at commit 9559380, with the added checks for other mutant draws; 26 min 31 s at commit 88131c1, with the gated RTL's slower runs and a whole sign-off running beside it; 21 min 6 s at commit efcb8e6, with an equivalence job beside it; 20 min 58 s at commit 615b515, with the unit equivalence, the check of the files outside the units and the read-timing proof added, and an equivalence job beside it; 23 min 22 s at commit fc2713a, with the unit equivalence's three bad inputs and two equivalence jobs beside it; 28 min 11 s at commit 9828573, with a whole sign-off and DRC draws beside it; 12 min 22 s at commit a72719e, release 2.0's, with the clean make signoff's own checks beside it; 20 min 27 s at commit 6e75c94, release 2.1's, with the clean make signoff's views beside it; 23 min 11 s at commit 4b33b07, release 2.2's, with nothing else running): the model and FIFO tests, the sign-off's function checks with coverage and mutants, the clock gate assertion bench with its faulty copies, the flow through global placement, scan stitching and legal placement, equivalence of the placed netlist with the RTL, equivalence of release 1.2's changed units with release 1.1's, the check of the files outside them and the proof of the lane buffer's read timing, each with its bad input, the early sign-off on the placed design, and the floorplan and scan checks with their bad cases; the ECO's lock, design and bench left CI with the ECO machinery when release 1.1 was folded into the source |
 | `make synth` | synthesis at the slow corner into `build/davangere_map/synth/` |
 | `make place` | floorplan, scan swap, global placement and scan stitching |
 | `make final` | spare-cell islands, global placement, detailed placement with the clock gates at their sinks, clock trees, routing, the ECO stage and the GDS in `build/davangere_map/final/`; the floorplan keeps release 2.0's outline, macros and pins (`FLOORPLAN_OUTLINE`, `signoff/release_2_0_outline.def`), and sizes the core at 65% with the spares counted (`FLOORPLAN_UTILIZATION`) when `FLOORPLAN_OUTLINE` is empty |
