@@ -2559,12 +2559,10 @@ Release 2.2: refill after a raised count
 Release 2.2 is release 2.1 with one fault of the control law mended, laid out
 again in the same outline, with the same ports, register map, constraints,
 pins, macros, bumps and spare-cell plan, so it is a drop-in for release 2.1.
-In release 2.1 a lane whose count lay above the client's mean count (while
-the content fell after a grant stop or a lowered DEPTH) and that lost its
-signal ended REFILL at the depth, although the rest of the frame and, after
-the pulse, the next frame still read at the raised count. At DEPTH 8 the
-lane then counted two to four underruns. Two changes mend it, each stated
-in its section:
+A lane whose count lies above the client's mean count when a cause or an
+underrun makes it refill no longer underruns after the refill
+(*Davangere-MAP design review*, finding L5). Two changes, each stated in its
+section, make it so:
 
 - A pulse that ends a disturbed frame applies the nominal count, clamped to
   P - 1, instead of the count computed before the disturbance, or the drain
@@ -2575,8 +2573,8 @@ in its section:
   refill).
 
 Both change what the ports show only in frames with refill, a cause or a
-reset. The mend adds 9 flip-flops and the level's adders to each lane's mapper.
-Sized with the scan flip-flops and the spares, the netlist fills 65.75% of
+reset. The mend adds 9 flip-flops and the level's adders to each lane's
+mapper. Sized with the scan flip-flops and the spares, the netlist fills 65.75% of
 release 2.0's outline, above the 65% band that sized it, which a kept
 outline allows up to the ceiling of 70%. The die stays at 18,097.3 um2,
 because growing the outline would pass the goal of 18,100 um2.
