@@ -486,15 +486,16 @@ runs from the cycle after one frame strobe up to and including the next
 strobe. The part-frame from a clk_otn reset to the first pulse counts as
 disturbed.
 
-A pulse that ends a frame in which the FIFO was full, and no cause has
-flushed the buffer since, applies the drain count instead of the computed
-one, also when the frame is disturbed. It is the highest count that the
-bounds above allow, nominal + 64 held within Cm(i) - 64 .. Cm(i) + 64, with
-the nominal count that pulse i applied, and it is clamped to P - 1 like a
-computed count. A full FIFO means that the buffer is at its top and
-that blocks are being dropped, and the count computed before the FIFO filled
-cannot know it. The drain count starts taking the excess out at the next
-pulse, and the law, with the nominal count's W, goes on from there.
+A pulse that ends a frame in which the FIFO was full, and no cause has flushed
+the buffer since, applies the drain count instead of the computed one, also
+when the frame is disturbed. It is the highest count that the bounds above
+allow, nominal + 64 held within Cm(i) - 64 .. Cm(i) + 64, with the nominal
+count that pulse i applied, and it is clamped to P - 1 like a computed count.
+Outside a clk_otn stop (section Stopped clocks), a full FIFO means that the
+buffer is at its top and that blocks are being dropped, and the count computed
+before the FIFO filled cannot know it. The drain count starts taking the
+excess out at the next pulse, and the law, with the nominal count's W, goes on
+from there.
 
 For W the lane keeps the arrival strobe count of each of the last four frames
 (15 bits each, saturating) and frac at the last five pulses. The state
@@ -920,9 +921,11 @@ is stopped. A stopped clk_otn freezes the output ports at their last values
 and lets the FIFOs fill and drop. When it runs again, the entries written
 during the stop reach the read end in one cycle and make one arrival strobe,
 and the read end need not see the FIFO full, so the frame of the stop can
-count as clean. The law settles again in the frames after it. A stopped
-clk_cfg leaves the lanes running on their configuration. The host's view is
-specified in *Davangere-MAP interface*, section Status reads.
+count as clean. If it does see the FIFO full, the next pulse applies the drain
+count with the buffer near its depth, and the lane may underrun and refill
+once. The law settles again in the frames after it. A stopped clk_cfg leaves
+the lanes running on their configuration. The host's view is specified in
+*Davangere-MAP interface*, section Status reads.
 
 Lane alarms
 ===========
