@@ -327,15 +327,23 @@ $(CHECK_DIR)/workload/workload.log: $(RTL_FILES) $(wildcard $(BENCH_INCLUDE)/*.s
 	{ echo +incdir+$(BENCH_INCLUDE); cat $(@D)/cells.f; printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(BENCH_TOP_FILE); } > $(@D)/files.f
 	$(BENCH_SIM_CMD) $(@D)/files.f +test=workload +period_ns=0.916 > $@ 2>&1 || echo "simulator exit $$?" >> $@
 
-# Run one testbench run on the RTL, chosen with TEST=NAME
-BENCH_RUN_DIR = $(CHECK_DIR)/bench_run
+# Run one testbench run on the RTL, chosen with TEST=NAME. BENCH_FIFO_ENTRIES
+# builds the FIFO with another even depth from 4 to 16, and BENCH_ARGS adds
+# plusargs such as +seed=N.
+BENCH_RUN_DIR ?= $(CHECK_DIR)/bench_run
+BENCH_FIFO_ENTRIES ?=
+BENCH_ARGS ?=
+BENCH_PACKAGE = $(if $(BENCH_FIFO_ENTRIES),$(BENCH_RUN_DIR)/davangere_pkg.sv,rtl/davangere_pkg.sv)
 .PHONY: bench-run
 bench-run:
 	@test -n "$(TEST)" || { echo "bench-run: give the run as TEST=NAME"; exit 1; }
 	@mkdir -p $(BENCH_RUN_DIR)
 	$(PYTHON) checks/cell_models.py $(SIM_CELLS) --out $(BENCH_RUN_DIR)/cells.v --list $(BENCH_RUN_DIR)/cells.f
-	{ echo +incdir+$(BENCH_INCLUDE); cat $(BENCH_RUN_DIR)/cells.f; printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(BENCH_TOP_FILE); } > $(BENCH_RUN_DIR)/files.f
-	$(BENCH_SIM_CMD) $(BENCH_RUN_DIR)/files.f +test=$(TEST) +period_ns=0.916 > $(BENCH_RUN_DIR)/$(TEST).log 2>&1 || true
+	$(if $(BENCH_FIFO_ENTRIES),sed 's/localparam int FIFO_ENTRIES = [0-9]*;/localparam int FIFO_ENTRIES = $(BENCH_FIFO_ENTRIES);/' \
+	  rtl/davangere_pkg.sv > $(BENCH_PACKAGE) && grep -q 'FIFO_ENTRIES = $(BENCH_FIFO_ENTRIES);' $(BENCH_PACKAGE))
+	{ echo +incdir+$(BENCH_INCLUDE); cat $(BENCH_RUN_DIR)/cells.f; \
+	  printf '%s\n' $(CHECK_MODELS) $(patsubst rtl/davangere_pkg.sv,$(BENCH_PACKAGE),$(RTL_FILES)) $(BENCH_TOP_FILE); } > $(BENCH_RUN_DIR)/files.f
+	$(BENCH_SIM_CMD) $(BENCH_RUN_DIR)/files.f +test=$(TEST) +period_ns=0.916 $(BENCH_ARGS) > $(BENCH_RUN_DIR)/$(TEST).log 2>&1 || true
 	@grep -E '^(ERROR|BENCH)' $(BENCH_RUN_DIR)/$(TEST).log | head -n 20
 	@test "$$(grep -E '^BENCH' $(BENCH_RUN_DIR)/$(TEST).log | tail -n 1)" = "BENCH PASS"
 

@@ -637,12 +637,12 @@ OTN_EVENTS[31:24] counts them. The two frames after a disturbed frame run on
 the nominal count that the disturbed frame's pulse applied, unless the FIFO
 filled after the frame's cause, in which case the drain count follows. After
 a cause or an underrun a lane's data slots carry replacement blocks until its
-content reaches the refill level, the depth plus 1.5 blocks for each word by
-which the frame's count exceeds the nominal count, held at 256 blocks. No
-underrun follows where the depth plus that margin is at most 256 (every
-depth below 240 at the nominal frame) and the client brings at least the
-nominal count's blocks (*Davangere-MAP specification*, section Outages and
-refill). A frame that is disturbed, saw a full FIFO, got a slot
+content reaches the refill level, the depth moved by 1.5 blocks for each word
+by which the frame's count lies above or below the nominal count, within 8
+to 248 blocks. From then until the next cause the lane neither underruns nor
+drops a block, at every depth, where CM_NOMINAL is the whole part of the
+client's mean count and the frame's count lies within 160 words of it
+(*Davangere-MAP specification*, section Outages and refill). A frame that is disturbed, saw a full FIFO, got a slot
 count other than P or was shorter than 33 cycles is not clean. After such a
 frame the rate is taken as the nominal count's until a clean frame has been
 measured, and then from the last frame alone until four clean frames have

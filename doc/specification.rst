@@ -632,23 +632,23 @@ blocks. The limit of 8 leaves 1.2 blocks of margin. It also covers the end of
 a refill, where the content is counted with the FIFO, which holds at most one
 visible block.
 
-The upper limit keeps the fill below 256. The content rises above D by at
-most the control bound (65 bits), the count slot (95 bits) and one data word
-before it leaves (96 bits), which is 256 bits or 3.9 blocks. At a depth of 240
-the fill reaches at most 244 blocks. The 12 blocks left cover the frames that
-run on the nominal count after a disturbance. A refill in a frame whose Cm lies E
-words above the nominal count ends with the content up to 1.5 x E blocks
-above the depth, at most at 256 blocks (section Outages and refill), and the
-two frames on the nominal count keep it there, so at the largest depths the
-FIFO's entries are then the only room left before blocks are dropped. Program the nominal count as
-the whole part of the client's mean count (1,269 at the nominal rates). Then
-those frames raise the content by less than one word each and never lower it.
-A nominal count k words above the mean lowers the content by 1.5 x k blocks
-in each such frame, and at small depths that empties the buffer. The count
-also stays within 64 words of the nominal count, so a nominal count far from
-the mean leaves the law too little range to follow the client. The count
-leaves that range only while the step bound walks it to a new CM_NOMINAL more
-than 64 words away, and where P - 1 lies below it.
+The upper limit keeps the fill below 256. The content rises above D by at most
+the control bound (65 bits), the count slot (95 bits) and one data word before
+it leaves (96 bits), which is 256 bits or 3.9 blocks. At a depth of 240 the
+fill reaches at most 244 blocks. The 12 blocks left cover the frames that run
+on the nominal count after a disturbance. A refill in a frame whose Cm lies E
+words above the nominal count ends with the content up to 1.5 x E blocks above
+the depth, at most at 248 blocks (section Outages and refill). The two frames
+on the nominal count keep it there, and with the frames' own rise it stays
+below 255 blocks. Program the nominal count as the whole part of the client's
+mean count (1,269 at the nominal rates). Then those frames raise the content
+by less than one word each and never lower it. A nominal count k words above
+the mean lowers the content by 1.5 x k blocks in each such frame, and at small
+depths that empties the buffer. The count also stays within 64 words of the
+nominal count, so a nominal count far from the mean leaves the law too little
+range to follow the client. The count leaves that range only while the step
+bound walks it to a new CM_NOMINAL more than 64 words away, and where P - 1
+lies below it.
 
 The buffer reaches its top only when grants stop for (272 - depth) block
 periods or more (section Clock-crossing FIFO). The
@@ -693,31 +693,47 @@ the missing ones, counts one underrun and enters REFILL.
 REFILL ends at a data slot decision when no cause is active and the FIFO
 count plus the buffer fill of the cycle before the decision is at least the
 refill level. That slot and every later one read client blocks, with no
-replacement block between them. The refill level is the depth plus what the
-rest of the frame may read beyond the nominal count, because the frame's Cm
-is already in its count word and may lie above the client's mean count. A
-word is 96 / 65 = 1.48 blocks, so with E = Cm - nominal, taken after Cm's
-clamp to P - 1 and at most 255,
+replacement block between them. The frame's Cm is already in its count word,
+so the rest of the frame reads at that count, above or below the client's
+mean count. The refill level moves the depth by what the frame reads beyond
+or short of the nominal count. A word is 96 / 65 = 1.48 blocks, so with
+E = Cm - nominal, taken after Cm's clamp to P - 1 and held within -255 ..
+255,
 
-   refill level = min(depth + E + ceil(E / 2), 256) for E > 0, else depth.
+   refill level = clamp(depth + E + ceil(E / 2), 8, 248).
 
 The lane sets the level at step 3 after each pulse, before the frame's first
-numbered slot. It covers the whole frame's excess, so from the slot that ends
-REFILL to the end of the frame the content stays at least at the depth, as
-it does in RUN, and the two frames that follow run on the nominal count,
-unless the FIFO fills in the first of them and its pulse applies the drain
-count.
-Replacement blocks are thus inserted only until the stored content reaches
-the refill level, and the hyperframe reaches the far end unbroken. In a
-frame on the nominal count the latency is at the depth when the lane runs
-again. Otherwise the content ends the frame above the depth by up to 1.5
-blocks for each excess word of the part of the frame before the restart, and
-the law takes that out from the third frame on. The level is held at 256
-blocks, the buffer's size, so that it never asks for more than the buffer
-holds. The guarantee therefore needs depth + 1.5 x E <= 256, which holds
-at the nominal frame (E <= P - 1 - nominal = 11) for every depth below 240,
-and a client that brings at least the nominal count's blocks (section Depth
-range).
+numbered slot. It covers the whole frame's excess wherever REFILL ends, and
+the two frames that follow run on the nominal count, unless the FIFO fills
+in the first of them and its pulse applies the drain count. Replacement
+blocks are thus inserted only until the stored content reaches the refill
+level, and the hyperframe reaches the far end unbroken.
+
+With the nominal count programmed as the whole part of the client's mean
+count (section Depth range) and |E| <= 160, a lane that has ended REFILL
+neither underruns nor drops a block until the next cause:
+
+- No underrun. After the restart the content stays at least at min(depth,
+  248 - 1.5 x E) for E > 0, and at least at the level for E <= 0, so never
+  below 8 blocks. A restart early in the frame leaves it at the depth at the
+  frame's end (below it by depth + 1.5 x E - 248 where the top acts), and a
+  later one up to 1.5 x |E| blocks above or below it. The law takes that out
+  from the third frame on.
+- No drop. At the restart the content is at most one block above the level.
+  For E > 0 the rest of the frame reads more than the client brings. For
+  E <= 0 it raises the content by less than 1.48 x (|E| + 1) blocks, which
+  the level's 1.5 x |E| blocks below the depth take up, so the frame ends
+  below depth + 3 blocks, or below 8 + 1 + 1.48 x (|E| + 1) where the floor
+  acts. The two frames on the nominal count raise the content by less than
+  one word each, and a frame's count slot and one data word by 2.94 blocks
+  more. The content thus stays below 248 + 1 + 2.95 + 2.94 = 254.9 blocks,
+  the buffer never reaches its top, and the FIFO holds no more than its
+  round trip, at every ``FIFO_ENTRIES``.
+
+The top of 248 leaves the 6.9 blocks of that rise and one more below the
+buffer's 256. E lies within 64 words of zero except while the step bound
+walks the count to a new CM_NOMINAL far away, and where P - 1 lies below the
+nominal count.
 
 Until its first frame pulse after a clk_otn reset a lane has no data slot
 that could end REFILL, so its content is held at the depth of the

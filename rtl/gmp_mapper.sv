@@ -67,9 +67,11 @@ module gmp_mapper
   logic        underrun;
   logic [7:0]  depth_configured;
   logic        trim_last;
-  logic [14:0] excess;
-  logic [7:0]  excess_words;
-  logic [9:0]  excess_level;
+  logic signed [14:0] excess;
+  logic signed [8:0]  excess_words;
+  logic signed [10:0] level_excess;
+  logic signed [10:0] level_half;
+  logic signed [10:0] excess_level;
   logic [8:0]  refill_level;
 
   // Rate and content measurement
@@ -578,22 +580,26 @@ module gmp_mapper
   // count computed before the disturbance
   assign nominal_count = nominal_active > slot_limit ? slot_limit : nominal_active;
 
-  // Raise the refill level by 1.5 blocks for each word by which Cm exceeds
-  // the nominal count, since the rest of a frame reads at the Cm in its
-  // count word. Cm has its clamp to P - 1 from step 1. The register holds
-  // the excess words after step 2 and the level after step 3, before the
-  // lane's first numbered slot.
-  assign excess = {1'b0, cm_active} - {1'b0, nominal_active};
-  assign excess_words = excess[14] ? 8'd0 : excess[13:8] != 6'd0 ? 8'hFF : excess[7:0];
-  assign excess_level = 10'(depth_active) + 10'(refill_level) + 10'((refill_level + 9'd1) >> 1);
+  // Move the refill level by 1.5 blocks for each word by which Cm lies above
+  // or below the nominal count, since the rest of a frame reads at the Cm in
+  // its count word, and keep it within DEPTH_MIN .. REFILL_LEVEL_MAX. Cm has
+  // its clamp to P - 1 from step 1. The register holds the excess words,
+  // signed and within +-255, after step 2 and the level after step 3, before
+  // the lane's first numbered slot.
+  assign excess = $signed({1'b0, cm_active}) - $signed({1'b0, nominal_active});
+  assign excess_words = excess > 15'sd255 ? 9'sd255 : excess < -15'sd255 ? -9'sd255 : excess[8:0];
+  assign level_excess = 11'($signed(refill_level));
+  assign level_half = (level_excess + 11'sd1) >>> 1;
+  assign excess_level = $signed({3'd0, depth_active}) + level_excess + level_half;
 
   always_ff @(posedge step_clk) begin
     if (reset) begin
       refill_level <= 9'(DEPTH_DEFAULT);
     end else if (step == 6'd2) begin
-      refill_level <= {1'b0, excess_words};
+      refill_level <= excess_words;
     end else if (step == 6'd3) begin
-      refill_level <= excess_level > 10'd256 ? 9'd256 : excess_level[8:0];
+      refill_level <= excess_level < $signed(11'(DEPTH_MIN)) ? 9'(DEPTH_MIN) :
+                      excess_level > $signed(11'(REFILL_LEVEL_MAX)) ? 9'(REFILL_LEVEL_MAX) : excess_level[8:0];
     end
   end
 
