@@ -392,7 +392,8 @@
     position = odu_cycle_in_frame - odu_grant_start;
     if (position >= 0 && odu_grant_in_frame < odu_grants && !odu_hold_grants && !odu_holding) begin
       if (odu_dense || position % odu_period == odu_offsets[0] || position % odu_period == odu_offsets[1] ||
-          position % odu_period == odu_offsets[2] || position % odu_period == odu_offsets[3]) begin
+          position % odu_period == odu_offsets[2] || position % odu_period == odu_offsets[3] ||
+          position % odu_period == odu_offsets[4]) begin
         grant = 1'b1;
       end
     end

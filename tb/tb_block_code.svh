@@ -228,16 +228,15 @@
     return clamp_int(cm_nominal, 0, slots > 1 ? slots - 1 : 0);
   endfunction
 
-  // Content at which REFILL ends in a frame: the depth plus 1.5 blocks, rounded up, for each word by which the
-  // frame's Cm within P - 1 exceeds the nominal count, at most 255 words and 256 blocks
+  // Words by which a frame's Cm within P - 1 lies above the nominal count, negative below it, held within -255..255
+  static function automatic int refill_excess(input int cm, input int cm_nominal, input int slots);
+    return clamp_int(clamp_int(cm, 0, slots > 1 ? slots - 1 : 0) - cm_nominal, -255, 255);
+  endfunction
+
+  // Content at which REFILL ends in a frame: the depth moved by E + ceil(E / 2) blocks for the frame's excess
+  // words E, within 8..248
   static function automatic int refill_level(input int cm, input int cm_nominal, input int slots, input int depth);
     int excess;
-    int level;
-    excess = clamp_int(cm, 0, slots > 1 ? slots - 1 : 0) - cm_nominal;
-    level = clamp_int(depth, 8, 240);
-    if (excess > 0) begin
-      excess = excess < 255 ? excess : 255;
-      level = level + excess + (excess + 1) / 2;
-    end
-    return level < 256 ? level : 256;
+    excess = refill_excess(cm, cm_nominal, slots);
+    return clamp_int(clamp_int(depth, 8, 240) + excess + floor_div(excess + 1, 2), 8, 248);
   endfunction

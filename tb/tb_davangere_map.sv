@@ -231,7 +231,7 @@ module tb_davangere_map;
 
   // ODU4 multiplexer side: frame pulses and grants
   bit  odu_run;
-  int  odu_offsets [4];
+  int  odu_offsets [5];
   int  odu_period;
   bit  odu_hold_grants;
   int  odu_hold_frames;
@@ -291,6 +291,15 @@ module tb_davangere_map;
   localparam int FULL_MAYBE = 2;
   int     frame_full [4][FRAME_RING];
   int     full_marking [4];
+
+  // Blocks that the bench may have sent beyond the refill level when a lane delivers its restart block, with the
+  // 13-cycle slot period of the frames that check it. The slot that ends REFILL finds at most 2 blocks above the
+  // level, because the lane's data slot before it, which found less, lies at most two slot periods earlier. Up to
+  // 2 more sit in the receive front and the FIFO synchronizer, and up to 4 more arrive while the restart block
+  // passes the read pipeline and, when the gearbox still held part of a replacement block, waits for the next data
+  // word. A restart in the first data word of a frame may follow a count slot and a stuff slot, so it is allowed 2
+  // blocks more.
+  localparam int RESTART_SPARE = 8;
 
   // Expected slot mismatch events per lane, as the lanes must count them
   longint mismatch_expected [4];
@@ -559,7 +568,7 @@ module tb_davangere_map;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    odu_offsets = '{0, 3, 6, 9};
+    odu_offsets = '{0, 3, 6, 9, -1};
     odu_period = 13;
     odu_hold_grants = 1'b0;
     odu_hold_frames = 0;

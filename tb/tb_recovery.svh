@@ -120,8 +120,9 @@
     content_reader_on = reader;
   endtask
 
-  // Set the frame shape that the multiplexer repeats: its length, its grants and their pattern
-  static function automatic void odu_shape(input int length, input int grants, input int period, input int offsets [4],
+  // Set the frame shape that the multiplexer repeats: its length, its grants and their pattern. An offset of -1
+  // leaves that place of the pattern unused.
+  static function automatic void odu_shape(input int length, input int grants, input int period, input int offsets [5],
                                            input bit dense);
     odu_next_length.delete();
     odu_next_grants.delete();
@@ -140,7 +141,7 @@
     run_depth = depth;
     run_slots = SLOTS_DEFAULT;
     run_cm_nominal = CM_NOMINAL_DEFAULT;
-    odu_shape(13 * run_slots, 4 * run_slots, 13, '{0, 3, 6, 9}, 1'b0);
+    odu_shape(13 * run_slots, 4 * run_slots, 13, '{0, 3, 6, 9, -1}, 1'b0);
     if (otn_checks_on) begin
       fresh_start();
     end else begin
@@ -310,7 +311,7 @@
     short_frame_trial(random_range(3060, 7257), "short frame");
 
     // Frames of 2,600 cycles with grants at 0, 2, 5 and 7 of every 10
-    odu_shape(2600, 4 * 260, 10, '{0, 2, 5, 7}, 1'b0);
+    odu_shape(2600, 4 * 260, 10, '{0, 2, 5, 7, -1}, 1'b0);
     run_depth = 211;
     run_slots = 260;
     run_cm_nominal = 198;
@@ -537,7 +538,7 @@
     for (int l = 0; l < 4; l += 2) begin
       wait_restart(l, 8000.0);
       replaced_after[l] = count_replacements[l];
-      restart_level_check(l, "after the loss of signal in the frame with the grant stop");
+      restart_level_check(l, "after the loss of signal in the frame with the grant stop", 1'b1);
       cfg_read(lane_address(l, REG_RX_FIFO), fifo_after[l]);
     end
     cfg_write_register(ADDR_ALARM, 32'(lock_bit(0) | lock_bit(2)));
@@ -732,7 +733,7 @@
     odu_hold_grants = 1'b0;
     for (int l = 0; l < 4; l += 2) begin
       wait_restart(l, 8000.0);
-      restart_level_check(l, "after the loss of signal inside the grant stop");
+      restart_level_check(l, "after the loss of signal inside the grant stop", 1'b0);
     end
     if (frame_count != stop) begin
       fail($sformatf("bench: the grants return or lanes 0 and 2 restart after frame %0d of the stop", stop));
@@ -792,7 +793,7 @@
     longint content;
     int depth_bits;
     int taken;
-    odu_shape(1205, 4 * 301, 13, '{0, 3, 6, 9}, 1'b1);
+    odu_shape(1205, 4 * 301, 13, '{0, 3, 6, 9, -1}, 1'b1);
     run_depth = 40;
     run_slots = 301;
     run_cm_nominal = 91;
@@ -860,23 +861,25 @@
     finish_run(500);
   endtask
 
-  // The restart after a refill comes no earlier than the content reaches the refill level. When the lane delivers
-  // the restart block, the blocks that the bench has sent from it on are at least the content at the slot that
-  // ended REFILL, because a block reaches the buffer only after the bench has sent it. The restart block may
-  // complete in the data word after that slot's, so a restart found in the first data word of a frame is held to
-  // the lower level of that frame and the one before.
-  static function automatic void restart_level_check(input int lane, input string what);
+  // Find the refill levels that may have ended a lane's last refill. The restart block may complete in the data
+  // word after the slot that ended REFILL, and REFILL may go on past a pulse, so a restart found in the first data
+  // word of a frame may belong to the level of that frame or of the one before. A level that the bench cannot
+  // know is taken as 8 for the low end and 248 for the high end.
+  static function automatic bit restart_levels(input int lane, input string what, output int low, output int high,
+                                               output bit first_word);
     longint frame;
-    int level;
     int earlier;
-    bit first_word;
     frame = restart_frame[lane];
+    low = 8;
+    high = 248;
+    first_word = 1'b0;
     if (frame < 1 || !frame_count_seen[lane][fr(frame)]) begin
       fail($sformatf("bench: lane %0d restarts %s in frame %0d, whose count word was not seen", lane, what, frame));
-      return;
+      return 1'b0;
     end
-    level = refill_level(frame_cm[lane][fr(frame)], frame_cm_nominal_cfg[lane][fr(frame)],
-                         frame_slots_cfg[lane][fr(frame)], frame_depth_cfg[lane][fr(frame)]);
+    low = refill_level(frame_cm[lane][fr(frame)], frame_cm_nominal_cfg[lane][fr(frame)],
+                       frame_slots_cfg[lane][fr(frame)], frame_depth_cfg[lane][fr(frame)]);
+    high = low;
     first_word = 1'b1;
     for (int slot = 1; slot < restart_slot[lane]; slot++) begin
       if (slot_is_data(slot, frame_cm[lane][fr(frame)], frame_slots_cfg[lane][fr(frame)])) begin
@@ -884,18 +887,46 @@
       end
     end
     if (first_word) begin
-      earlier = frame_count_seen[lane][fr(frame - 1)] ?
-                refill_level(frame_cm[lane][fr(frame - 1)], frame_cm_nominal_cfg[lane][fr(frame - 1)],
-                             frame_slots_cfg[lane][fr(frame - 1)], frame_depth_cfg[lane][fr(frame - 1)]) :
-                effective_depth(frame_depth_cfg[lane][fr(frame - 1)]);
-      level = earlier < level ? earlier : level;
+      if (frame_count_seen[lane][fr(frame - 1)]) begin
+        earlier = refill_level(frame_cm[lane][fr(frame - 1)], frame_cm_nominal_cfg[lane][fr(frame - 1)],
+                               frame_slots_cfg[lane][fr(frame - 1)], frame_depth_cfg[lane][fr(frame - 1)]);
+        low = earlier < low ? earlier : low;
+        high = earlier > high ? earlier : high;
+      end else begin
+        low = 8;
+        high = 248;
+      end
     end
-    note($sformatf("lane %0d restarts %s at slot %0d of frame %0d (Cm %0d): %0d blocks sent from the restart block on, refill level %0d, depth %0d",
-                   lane, what, restart_slot[lane], frame, frame_cm[lane][fr(frame)], restart_held[lane], level,
-                   effective_depth(frame_depth_cfg[lane][fr(frame)])));
-    if (restart_held[lane] < longint'(level)) begin
+    return 1'b1;
+  endfunction
+
+  // The restart after a refill comes no earlier than the content reaches the refill level. When the lane delivers
+  // the restart block, the blocks that the bench has sent from it on are at least the content at the slot that
+  // ended REFILL, because a block reaches the buffer only after the bench has sent it. Where the grants run in
+  // their pattern while the lane refills, the restart also comes no later than RESTART_SPARE blocks above the
+  // level, so a lane that refills to the depth where the level lies below it fails.
+  static function automatic void restart_level_check(input int lane, input string what, input bit near_level);
+    longint frame;
+    int low;
+    int high;
+    int spare;
+    bit first_word;
+    if (!restart_levels(lane, what, low, high, first_word)) begin
+      return;
+    end
+    frame = restart_frame[lane];
+    note($sformatf("lane %0d restarts %s at slot %0d of frame %0d (Cm %0d): %0d blocks sent from the restart block on, refill level %0d%s, depth %0d",
+                   lane, what, restart_slot[lane], frame, frame_cm[lane][fr(frame)], restart_held[lane], low,
+                   high != low ? $sformatf(" or %0d", high) : "", effective_depth(frame_depth_cfg[lane][fr(frame)])));
+    if (restart_held[lane] < longint'(low)) begin
       fail($sformatf("lane %0d restarts %s with %0d blocks sent from the restart block on, below the refill level %0d (depth %0d, Cm %0d, nominal %0d)",
-                     lane, what, restart_held[lane], level, effective_depth(frame_depth_cfg[lane][fr(frame)]),
+                     lane, what, restart_held[lane], low, effective_depth(frame_depth_cfg[lane][fr(frame)]),
+                     frame_cm[lane][fr(frame)], frame_cm_nominal_cfg[lane][fr(frame)]));
+    end
+    spare = first_word ? RESTART_SPARE + 2 : RESTART_SPARE;
+    if (near_level && restart_held[lane] > longint'(high + spare)) begin
+      fail($sformatf("lane %0d restarts %s with %0d blocks sent from the restart block on, more than %0d above the refill level %0d (depth %0d, Cm %0d, nominal %0d)",
+                     lane, what, restart_held[lane], spare, high, effective_depth(frame_depth_cfg[lane][fr(frame)]),
                      frame_cm[lane][fr(frame)], frame_cm_nominal_cfg[lane][fr(frame)]));
     end
   endfunction
@@ -930,7 +961,7 @@
       if (l % 2 == 0) begin
         drop_allowed_until[l] = closed[l] < drop_allowed_until[l] ? closed[l] : drop_allowed_until[l];
         wait_restart(l, 8000.0);
-        restart_level_check(l, $sformatf("after the loss of signal %s", what));
+        restart_level_check(l, $sformatf("after the loss of signal %s", what), 1'b1);
       end
       replaced[l] = l % 2 == 0 ? restart_replaced[l] : count_replacements[l];
       dropped[l] = l % 2 == 0 ? dropped_at_restart[l] : count_dropped[l];
@@ -1163,7 +1194,7 @@
     for (int l = 0; l < 4; l++) begin
       drop_allowed_until[l] = closed[l] < drop_allowed_until[l] ? closed[l] : drop_allowed_until[l];
       wait_restart(l, 8000.0);
-      restart_level_check(l, $sformatf("after the loss of signal %s", what));
+      restart_level_check(l, $sformatf("after the loss of signal %s", what), 1'b1);
     end
     cfg_write_register(ADDR_ALARM, 32'(lock_bit(0) | lock_bit(1) | lock_bit(2) | lock_bit(3)));
   endtask
@@ -1283,13 +1314,319 @@
     end
   endtask
 
+  // Bound on S at the three pulses after a lane's last restart, from the specification's No drop guarantee. The
+  // content (FIFO count plus buffer fill) is at most level + 1 blocks at the restart. For E > 0 the rest of the
+  // frame reads more than arrives, and for E <= 0 it raises the content by less than 96 x (|E| + 1) bits. The two
+  // frames after it run on the nominal count and raise S by less than one word (96 bits) each. S adds the gearbox
+  // fill (up to 64 bits) and the fraction term (up to 65 bits):
+  //
+  //   S < 65 x (level + 1) + 96 x (1 - E if E <= 0, else 0) + 2 x 96 + 64 + 65 bits.
+  //
+  // At the level's top of 248 that is 16,506 bits (253.9 blocks). A restart in the first data word of a frame may
+  // belong to the frame before, so the larger bound of the two frames is taken. The bound leaves out how far an
+  // E > 0 frame lowers the content after a restart, so it is loose for a restart early in such a frame.
+  static function automatic longint restart_content_bound(input int lane);
+    longint frame;
+    longint top;
+    longint bound;
+    int excess;
+    int low;
+    int high;
+    bit first_word;
+    if (!restart_levels(lane, "before the content bound", low, high, first_word)) begin
+      return 0;
+    end
+    frame = restart_frame[lane];
+    bound = 0;
+    for (longint f = first_word ? frame - 1 : frame; f <= frame; f++) begin
+      if (!frame_count_seen[lane][fr(f)]) begin
+        fail($sformatf("bench: lane %0d: count word of frame %0d not seen, so the content bound after the restart is unknown",
+                       lane, f));
+        return 0;
+      end
+      excess = refill_excess(frame_cm[lane][fr(f)], frame_cm_nominal_cfg[lane][fr(f)], frame_slots_cfg[lane][fr(f)]);
+      top = 65 * longint'(refill_level(frame_cm[lane][fr(f)], frame_cm_nominal_cfg[lane][fr(f)],
+                                       frame_slots_cfg[lane][fr(f)], frame_depth_cfg[lane][fr(f)]) + 1);
+      if (excess <= 0) begin
+        top += 96 * longint'(1 - excess);
+      end
+      bound = top > bound ? top : bound;
+    end
+    return bound + 2 * 96 + 64 + 65;
+  endfunction
+
+  // Write the frame shape's configuration to every lane and switch the multiplexer to the shape at the next pulse,
+  // leaving the writes time to reach it
+  static task automatic switch_frames(input int slots, input int cm_nominal, input int depth, input int length,
+                                      input int grants, input int offsets [5]);
+    if (odu_frame_length - odu_cycle_in_frame < 3000) begin
+      @(frame_pulse_event);
+      wait_otn_cycles(100);
+    end
+    run_slots = slots;
+    run_cm_nominal = cm_nominal;
+    run_depth = depth;
+    for (int l = 0; l < 4; l++) begin
+      cfg_write_register(lane_address(l, REG_DEPTH), 32'(depth));
+      cfg_write_register(lane_address(l, REG_SLOTS), 32'(slots));
+      cfg_write_register(lane_address(l, REG_CM_NOMINAL), 32'(cm_nominal));
+    end
+    @(frame_pulse_event);
+    odu_shape(length, grants, 13, offsets, 1'b0);
+    note($sformatf("frames of %0d cycles with %0d grants in pattern %0d %0d %0d %0d %0d of 13, P %0d, nominal count %0d, depth %0d from frame %0d",
+                   length, grants, offsets[0], offsets[1], offsets[2], offsets[3], offsets[4], slots, cm_nominal, depth,
+                   frame_count));
+  endtask
+
+  // Checks after the restarts of lanes 0 and 2, once the third pulse after the later one has passed: no underrun on
+  // any lane since the case began, and on lanes 0 and 2 no block dropped or missing after the restart, no
+  // replacement block after it and S at those three pulses below restart_content_bound
+  static task automatic restart_content_checks(input logic [31:0] events [4], input logic [31:0] fifo [4],
+                                               input longint replaced [4], input longint lost [4], input string what);
+    logic [31:0] data;
+    longint bound;
+    longint content;
+    longint frame;
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), data);
+      if (data[7:0] != events[l][7:0]) begin
+        fail($sformatf("lane %0d %s: OTN_EVENTS counts %0d underruns", l, what, 8'(data[7:0] - events[l][7:0])));
+      end
+      if (l % 2 == 1) begin
+        continue;
+      end
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      note($sformatf("lane %0d %s: RX_FIFO counts %0d blocks dropped after the restart", l, what,
+                     16'(data[15:0] - fifo[l][15:0])));
+      if (data[15:0] != fifo[l][15:0]) begin
+        fail($sformatf("lane %0d %s: RX_FIFO counts %0d blocks dropped after the restart", l, what,
+                       16'(data[15:0] - fifo[l][15:0])));
+      end
+      if (count_lost[l] != lost[l] || count_replacements[l] != replaced[l]) begin
+        fail($sformatf("lane %0d %s: %0d blocks missing from the stream and %0d replacement blocks after the restart", l,
+                       what, count_lost[l] - lost[l], count_replacements[l] - replaced[l]));
+      end
+      frame = restart_frame[l];
+      bound = restart_content_bound(l);
+      for (longint k = frame + 1; k <= frame + 3; k++) begin
+        content = content_at(l, k);
+        note($sformatf("lane %0d %s, pulse %0d after the restart: Cm %0d, S %0d bits (%0.1f blocks), bound %0d",
+                       l, what, k - frame, frame_cm[l][fr(k)], content, real'(content) / 65.0, bound));
+        if (content >= bound) begin
+          fail($sformatf("lane %0d %s: S %0d bits at pulse %0d after the restart in frame %0d (Cm %0d, nominal %0d, depth %0d), not below %0d",
+                         l, what, content, k - frame, frame, frame_cm[l][fr(frame)], frame_cm_nominal_cfg[l][fr(frame)],
+                         effective_depth(frame_depth_cfg[l][fr(frame)]), bound));
+        end
+      end
+    end
+  endtask
+
+  // Wait for the third pulse after the later restart of lanes 0 and 2, and for S to be read there
+  static task automatic wait_after_restarts();
+    longint last;
+    last = restart_frame[0] > restart_frame[2] ? restart_frame[0] : restart_frame[2];
+    while (frame_count < last + 3) begin
+      @(frame_pulse_event);
+    end
+    wait_otn_cycles(600);
+  endtask
+
+  // DEPTH raised by 189 blocks, from 8 to 197, on every lane with the nominal frame, so that the law runs the lanes
+  // at nominal - 64 while the content rises. Lanes 0 and 2 lose their signal early in a frame whose count word
+  // carries nominal - 64 (E = -64). Its refill level is the depth less 96 blocks, 101, and the rest of the frame
+  // reads 64 words (about 95 blocks) fewer than the client brings, so the frame ends near the depth. A lane that
+  // refilled to the depth would end it near 278 blocks, above the 272 that the buffer and a FIFO of 16 entries
+  // hold. The case goes on from the nominal frames at depth 8 that refill_after_grant_stop leaves, whose lanes 0
+  // and 2 run on the nominal count after their refill, or starts them.
+  static task automatic refill_below_nominal();
+    logic [31:0] events [4];
+    logic [31:0] fifo_start [4];
+    logic [31:0] fifo [4];
+    logic [31:0] data;
+    longint replaced [4];
+    longint dropped [4];
+    longint lost [4];
+    longint written;
+    longint loss;
+    bit running;
+    string what;
+    what = "after a loss of signal in a frame on nominal - 64";
+    running = run_depth == 8 && run_slots == SLOTS_DEFAULT && run_cm_nominal == CM_NOMINAL_DEFAULT &&
+              odu_frame_length == 13 * SLOTS_DEFAULT;
+    for (int l = 0; l < 4; l++) begin
+      running = running && cfg_depth[l] == 8 && disturb_state[l] == 0 && !seq_in_refill[l] && seq_next[l] >= 0;
+    end
+    if (!running) begin
+      nominal_start(8);
+      wait_steady(3, 40);
+    end
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events[l]);
+      cfg_read(lane_address(l, REG_RX_FIFO), fifo_start[l]);
+      lost[l] = count_lost[l];
+    end
+
+    // Raise the depth early enough for the next pulse to apply it
+    if (odu_frame_length - odu_cycle_in_frame < 3000) begin
+      @(frame_pulse_event);
+      wait_otn_cycles(100);
+    end
+    written = frame_count;
+    run_depth = 197;
+    for (int l = 0; l < 4; l++) begin
+      cfg_write_register(lane_address(l, REG_DEPTH), 32'(run_depth));
+    end
+    note($sformatf("DEPTH written from 8 to %0d on every lane in frame %0d", run_depth, written));
+
+    // Find the first frame whose count word carries nominal - 64 on lanes 0 and 2
+    do begin
+      @(frame_pulse_event);
+      wait_otn_cycles(60);
+    end while (frame_count < written + 4 &&
+               !(frame_count_seen[0][fr(frame_count)] && frame_cm[0][fr(frame_count)] == run_cm_nominal - 64 &&
+                 frame_count_seen[2][fr(frame_count)] && frame_cm[2][fr(frame_count)] == run_cm_nominal - 64));
+    if (frame_cm[0][fr(frame_count)] != run_cm_nominal - 64 || frame_cm[2][fr(frame_count)] != run_cm_nominal - 64) begin
+      fail($sformatf("bench: lanes 0 and 2 carry Cm %0d and %0d in frame %0d, %0d after the DEPTH write, not nominal - 64",
+                     frame_cm[0][fr(frame_count)], frame_cm[2][fr(frame_count)], frame_count, frame_count - written));
+    end
+    refill_loss(200, 800, "early in a frame on nominal - 64", loss, fifo, replaced, dropped);
+    for (int l = 0; l < 4; l += 2) begin
+      if (restart_frame[l] != loss) begin
+        fail($sformatf("bench: lane %0d restarts in frame %0d, after frame %0d of the loss of signal", l,
+                       restart_frame[l], loss));
+      end
+    end
+    wait_after_restarts();
+
+    // Check underruns, drops and S, and that lanes 1 and 3 drop nothing
+    restart_content_checks(events, fifo, replaced, lost, what);
+    for (int l = 1; l < 4; l += 2) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      if (data[15:0] != fifo_start[l][15:0] || count_lost[l] != lost[l]) begin
+        fail($sformatf("lane %0d %s on lanes 0 and 2: RX_FIFO counts %0d blocks dropped, %0d missing from the stream",
+                       l, what, 16'(data[15:0] - fifo_start[l][15:0]), count_lost[l] - lost[l]));
+      end
+    end
+  endtask
+
+  // Grants held low for 3,300 cycles inside one frame of the run's shape, so that every buffer and FIFO fills and
+  // drops blocks and the pulse that ends the frame applies the drain count. Lanes 0 and 2 then lose their signal
+  // 2,700 to 4,000 cycles before the end of the frame on the drain count and refill to its level, which the
+  // excess of both callers puts at the top of 248. The level then covers the excess only as far as the top allows,
+  // and the frame's reads above the client's mean take the rest. Lanes 1 and 3 may drop blocks until the pulse that
+  // ends the frame on the drain count.
+  static task automatic refill_on_drain_count(input string what);
+    logic [31:0] events [4];
+    logic [31:0] fifo [4];
+    logic [31:0] after [4];
+    logic [31:0] closed [4];
+    logic [31:0] data;
+    longint dropped [4];
+    longint replaced [4];
+    longint kept [4];
+    longint lost [4];
+    longint stop;
+    longint loss;
+    int start;
+    int drain;
+    int excess;
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(lane_address(l, REG_OTN_EVENTS), events[l]);
+    end
+
+    // Stop the grants in the frame under way, or the next one if it is too far on
+    if (odu_cycle_in_frame > odu_frame_length - 3300 - 1500) begin
+      @(frame_pulse_event);
+    end
+    stop = frame_count;
+    drops_open(fifo, dropped);
+    start = random_range(odu_cycle_in_frame + 300, odu_frame_length - 3300 - 300);
+    wait_otn_cycles(start - int'(otn_cycle - frame_pulse_cycle[fr(stop)]));
+    note($sformatf("grants held low for 3,300 cycles from cycle %0d of frame %0d at depth %0d", odu_cycle_in_frame, stop,
+                   run_depth));
+    mark_full(FULL_MAYBE);
+    for (int l = 0; l < 4; l++) begin
+      frame_full[l][fr(stop)] = FULL_SURE;
+    end
+    odu_hold_grants = 1'b1;
+    wait_otn_cycles(3300);
+    odu_hold_grants = 1'b0;
+
+    // Lose the signal of lanes 0 and 2 late in the frame on the drain count
+    @(frame_pulse_event);
+    refill_loss(odu_frame_length - 4000, odu_frame_length - 2700, what, loss, after, replaced, kept);
+    for (int l = 0; l < 4; l += 2) begin
+      full_marking[l] = FULL_NONE;
+      lost[l] = count_lost[l];
+    end
+
+    // Close the drops of lanes 1 and 3 at the pulse that ends the frame on the drain count
+    while (frame_count < stop + 2) begin
+      @(frame_pulse_event);
+    end
+    mark_full(FULL_NONE);
+    for (int l = 1; l < 4; l += 2) begin
+      drop_allowed_until[l] = $realtime;
+      cfg_read(lane_address(l, REG_RX_FIFO), closed[l]);
+      lost[l] = count_lost[l];
+    end
+    wait_after_restarts();
+
+    // Check the drain count on every lane and the excess of the frame of the loss on lanes 0 and 2
+    if (loss != stop + 1) begin
+      fail($sformatf("bench: the loss of signal %s falls in frame %0d, %0d after the stop", what, loss, loss - stop));
+    end
+    for (int l = 0; l < 4; l++) begin
+      drain = cm_drain(frame_cm[l][fr(stop)], run_cm_nominal, run_slots);
+      if (!frame_count_seen[l][fr(stop + 1)] || frame_cm[l][fr(stop + 1)] != drain) begin
+        fail($sformatf("lane %0d %s: Cm %0d after the frame with the stop, expected the drain count %0d", l, what,
+                       frame_cm[l][fr(stop + 1)], drain));
+      end
+      if (l % 2 == 1) begin
+        continue;
+      end
+      excess = refill_excess(frame_cm[l][fr(loss)], run_cm_nominal, run_slots);
+      note($sformatf("lane %0d %s: Cm %0d in the frame of the loss (E = %0d), refill level %0d, restart in frame %0d",
+                     l, what, frame_cm[l][fr(loss)], excess,
+                     refill_level(frame_cm[l][fr(loss)], run_cm_nominal, run_slots, run_depth), restart_frame[l]));
+      if (excess <= 0) begin
+        fail($sformatf("bench: lane %0d %s: Cm %0d in the frame of the loss lies no higher than the nominal count %0d",
+                       l, what, frame_cm[l][fr(loss)], run_cm_nominal));
+      end
+    end
+    restart_content_checks(events, after, replaced, lost, what);
+    for (int l = 1; l < 4; l += 2) begin
+      cfg_read(lane_address(l, REG_RX_FIFO), data);
+      if (data[15:0] != closed[l][15:0] || count_lost[l] != lost[l]) begin
+        fail($sformatf("lane %0d %s: RX_FIFO counts %0d blocks dropped after the frame on the drain count, %0d missing from the stream",
+                       l, what, 16'(data[15:0] - closed[l][15:0]), count_lost[l] - lost[l]));
+      end
+    end
+  endtask
+
+  // The nominal frame at depth 240, with the grants stopped in the frame that the switch starts, then frames of the
+  // same length with P = 1,601 and grants at 0, 2, 5, 7 and 10 of every 13 at depth 200, whose drain count is
+  // nominal + 64 = 1,333. Without the top the two levels would be 256 and 296 blocks.
+  static task automatic refill_at_level_top();
+    switch_frames(SLOTS_DEFAULT, CM_NOMINAL_DEFAULT, 240, 13 * SLOTS_DEFAULT, 4 * SLOTS_DEFAULT, '{0, 3, 6, 9, -1});
+    refill_on_drain_count("on the drain count 1,280 at depth 240");
+
+    // Stop the grants one frame after the switch, so that the stopped frame runs on a count that the law set at
+    // depth 200 and its drain count is nominal + 64
+    switch_frames(1601, CM_NOMINAL_DEFAULT, 200, 13 * SLOTS_DEFAULT, 4 * 1601, '{0, 2, 5, 7, 10});
+    @(frame_pulse_event);
+    refill_on_drain_count("on the drain count 1,333 at depth 200 and P 1,601");
+  endtask
+
   static task automatic refill_levels();
-    if (watchdog_ns < $realtime + 900000.0) begin
-      watchdog_ns = $realtime + 900000.0;
+    if (watchdog_ns < $realtime + 1200000.0) begin
+      watchdog_ns = $realtime + 1200000.0;
     end
     refill_after_depth_fall();
     refill_after_grant_stop();
+    refill_below_nominal();
     disturbed_nominal_near_limit();
+    refill_at_level_top();
   endtask
 
   static task automatic test_refill_level();

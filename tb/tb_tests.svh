@@ -1605,7 +1605,7 @@
       underrun_allowed[l] = 1'b0;
       note($sformatf("lane %0d: %0d replacement blocks in the burst frame, %0d in the next", l,
                      frame_replacements[l][fr(burst_frame)], frame_replacements[l][fr(burst_frame + 1)]));
-      restart_level_check(l, "after the burst");
+      restart_level_check(l, "after the burst", 1'b0);
     end
   endtask
 
