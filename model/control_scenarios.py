@@ -5,7 +5,8 @@ import random
 import sys
 from dataclasses import dataclass
 
-from parameters import BLOCK_BITS, CLK_OTN_KHZ, CLK_RX_KHZ, REPLACEMENT_BLOCK
+from parameters import (BLOCK_BITS, BUFFER_BLOCKS, CLK_OTN_KHZ, CLK_RX_KHZ, FIFO_ENTRIES,
+                        REPLACEMENT_BLOCK)
 import davangere_model
 import output_calendar
 import transcode
@@ -43,6 +44,11 @@ SHORT = Frames(1205, 4, (1,), 301, 91)
 MEDIUM = Frames(2600, 10, (0,), 260, 198)
 
 
+# Lane 1 of the nominal frame with P 1,601, when grants at 0, 2, 5, 7 and 10 of every 13 go to
+# the four lanes in turn
+WIDE = Frames(16653, 52, (2, 13, 23, 33, 44), 1601, 1269)
+
+
 @dataclass
 class PulseSeen:
     cycle: int
@@ -59,10 +65,11 @@ class PulseSeen:
 class LaneBench:
     """One lane behind a FIFO whose write end drops a block that finds it full."""
 
-    def __init__(self, frames, depth):
+    def __init__(self, frames, depth, fifo_entries=FIFO_ENTRIES):
         self.frames = frames
         self.lane = davangere_model.OtnLane(davangere_model.LaneConfig(depth, frames.slots,
-                                                                       frames.cm_nominal))
+                                                                       frames.cm_nominal),
+                                            fifo_entries)
         self.cycle = 0
         self.next_block = 0.0
         self.block_number = 0
@@ -71,6 +78,9 @@ class LaneBench:
         self.cause_losses = 0
         self.pulses = []
         self.numbers = []
+        self.contents = []
+        self.fills = []
+        self.full = []
         self.sent = []
         self.replacements = []
         self.numbered_from = None
@@ -100,6 +110,9 @@ class LaneBench:
         if reset:
             self.held = True
             self.reset_drops += arrival
+            self.contents.append(0)
+            self.fills.append(0)
+            self.full.append(False)
             return
         if self.held:
             self.held = False
@@ -119,6 +132,9 @@ class LaneBench:
         visible = self.lane.step(arrival, slot, frame, cause, word)
         if self.lane.underruns != underruns:
             self.underrun_cycles.append(cycle)
+        self.contents.append(len(self.lane.fifo) + len(self.lane.buffer))
+        self.fills.append(len(self.lane.buffer))
+        self.full.append(self.lane.previous_full)
 
         if frame:
             record = self.lane.pulses[-1]
@@ -147,6 +163,18 @@ class LaneBench:
 
     def pulses_after(self, cycle):
         return [pulse for pulse in self.pulses if pulse.cycle >= cycle]
+
+    def peak_after(self, cycle):
+        """Largest FIFO count plus buffer fill from cycle on."""
+        return max(self.contents[cycle:], default=0)
+
+    def top_cycles_after(self, cycle):
+        """Cycles from cycle on in which the buffer held its whole size."""
+        return sum(fill >= BUFFER_BLOCKS for fill in self.fills[cycle:])
+
+    def full_cycles_after(self, cycle):
+        """Cycles from cycle on in which the FIFO was full."""
+        return sum(self.full[cycle:])
 
 
 def pulse_cycles(first, frames, count, short_after=None, gap=None):
@@ -202,7 +230,7 @@ def grant_stop(frames, depth, stopped_cycles, steady=5, after=14, progress=print
 
 
 def grant_stop_cause(frames, depth, stopped_cycles, cause_at, cause_cycles, steady=5, after=6,
-                     later=0, progress=print):
+                     later=0, fifo_entries=FIFO_ENTRIES, progress=print):
     """Stop the grants as grant_stop does, then hold a cause from cycle cause_at of the frame later
     frames on."""
     first = 100
@@ -215,8 +243,8 @@ def grant_stop_cause(frames, depth, stopped_cycles, cause_at, cause_cycles, stea
     progress(f"grant stop and cause: {stopped_cycles} cycles without grants from cycle "
              f"{frames.cycles // 4} of frame {steady} and a cause of {cause_cycles} cycles from "
              f"cycle {cause_at} of frame {steady + later}, P {frames.slots}, Cm nominal "
-             f"{frames.cm_nominal}, depth {depth}")
-    bench = LaneBench(frames, depth)
+             f"{frames.cm_nominal}, depth {depth}, {fifo_entries} FIFO entries")
+    bench = LaneBench(frames, depth, fifo_entries)
     for cycle in range(max(pulses) + 1):
         bench.step(cycle in pulses, not start <= cycle < end,
                    cause=cause_start <= cycle < cause_end)
@@ -249,24 +277,50 @@ def restart_lines(outcome):
            f"at cycle {reading}, {len(late)} after it")
 
 
+def content_lines(outcome):
+    """Report the restart's level and the content, the buffer's top and the FIFO after it."""
+    bench = outcome.bench
+    restart = next(((cycle, blocks, level) for cycle, blocks, level in bench.lane.restarts
+                    if cycle >= outcome.end), None)
+    if restart is None:
+        yield f"{outcome.name}: REFILL did not end after cycle {outcome.end}"
+        return
+    cycle, blocks, level = restart
+    yield (f"{outcome.name}: REFILL ended at cycle {cycle} with {blocks} blocks against a level "
+           f"of {level}, {bench.lane.fifo_entries} FIFO entries")
+    yield (f"{outcome.name}: after it the content peaks at {bench.peak_after(cycle)} blocks, the "
+           f"buffer is at its top in {bench.top_cycles_after(cycle)} cycles, the FIFO full in "
+           f"{bench.full_cycles_after(cycle)}, {bench.drops_after(cycle)} blocks dropped, "
+           f"{sum(when >= cycle for when in bench.underrun_cycles)} underruns")
+
+
+def depth_change_cause(frames, cause_at, before, after, steady=8, wait=3, frames_after=5,
+                       fifo_entries=FIFO_ENTRIES, progress=print):
+    """Change the depth from before to after at pulse steady, then hold a 100 ns cause from cycle
+    cause_at of the frame wait frames later."""
+    first = 100
+    cycles = pulse_cycles(first, frames, steady + wait + frames_after + 1)
+    pulses = set(cycles)
+    change = cycles[steady] - frames.cycles // 2
+    start = cycles[steady + wait] + cause_at
+    end = start + CAUSE_CYCLES
+    name = "depth fall and cause" if after < before else "depth rise and cause"
+    progress(f"{name}: depth {before} for {steady} frames, then {after}, and a cause of "
+             f"{CAUSE_CYCLES} cycles from cycle {cause_at} of frame {steady + wait}, frames of "
+             f"{frames.cycles} cycles, P {frames.slots}, Cm nominal {frames.cm_nominal}, "
+             f"{fifo_entries} FIFO entries")
+    bench = LaneBench(frames, before, fifo_entries)
+    for cycle in range(max(pulses) + 1):
+        if cycle == change:
+            bench.lane.configure(davangere_model.LaneConfig(after, frames.slots, frames.cm_nominal))
+        bench.step(cycle in pulses, cause=start <= cycle < end)
+    return Outcome(name, bench, start, end)
+
+
 def depth_fall_cause(frames, cause_at, high=100, low=8, steady=8, wait=3, after=5, progress=print):
     """Lower the depth from high to low at pulse steady, then hold a 100 ns cause from cycle
     cause_at of the frame wait frames later."""
-    first = 100
-    cycles = pulse_cycles(first, frames, steady + wait + after + 1)
-    pulses = set(cycles)
-    lower = cycles[steady] - frames.cycles // 2
-    start = cycles[steady + wait] + cause_at
-    end = start + CAUSE_CYCLES
-    progress(f"depth fall and cause: depth {high} for {steady} frames, then {low}, and a cause of "
-             f"{CAUSE_CYCLES} cycles from cycle {cause_at} of frame {steady + wait}, frames of "
-             f"{frames.cycles} cycles, P {frames.slots}, Cm nominal {frames.cm_nominal}")
-    bench = LaneBench(frames, high)
-    for cycle in range(max(pulses) + 1):
-        if cycle == lower:
-            bench.lane.configure(davangere_model.LaneConfig(low, frames.slots, frames.cm_nominal))
-        bench.step(cycle in pulses, cause=start <= cycle < end)
-    return Outcome("depth fall and cause", bench, start, end)
+    return depth_change_cause(frames, cause_at, high, low, steady, wait, after, progress=progress)
 
 
 def short_frame(frames, depth, gap, steady=6, after=12, progress=print):
@@ -300,6 +354,36 @@ def otn_reset(frames, depth, lead_cycles, steady=3, after=4, progress=print):
     return Outcome("clk_otn reset", bench, start, release)
 
 
+def refill_content(progress=print):
+    """Restart after a cause late in a frame on the drain count (4 FIFO entries) and early in a
+    frame below the nominal count after a rise of the depth, and fail on content at 255 blocks
+    or more, a full buffer, a drop or an underrun after the restart."""
+    outcomes = [
+        grant_stop_cause(NOMINAL, 240, 3300, NOMINAL.cycles - 3300, CAUSE_CYCLES, steady=8,
+                         after=4, later=1, fifo_entries=4, progress=progress),
+        grant_stop_cause(WIDE, 200, 3300, WIDE.cycles - 3300, CAUSE_CYCLES, steady=8, after=4,
+                         later=1, fifo_entries=4, progress=progress),
+        depth_change_cause(NOMINAL, 300, 100, 200, wait=1, frames_after=4, progress=progress),
+        depth_change_cause(NOMINAL, 300, 100, 240, wait=1, frames_after=4, progress=progress),
+    ]
+    failed = 0
+    for outcome in outcomes:
+        for line in content_lines(outcome):
+            progress(line)
+        bench = outcome.bench
+        restart = next((cycle for cycle, _, _ in bench.lane.restarts if cycle >= outcome.end),
+                       None)
+        if restart is None:
+            failed += 1
+            continue
+        failed += (bench.peak_after(restart) >= 255 or bench.top_cycles_after(restart) > 0
+                   or bench.drops_after(outcome.end) > 0
+                   or any(cycle >= outcome.start for cycle in bench.underrun_cycles))
+    progress(f"{failed} of {len(outcomes)} restarts reached 255 blocks, the buffer's top, a drop "
+             f"or an underrun")
+    return 1 if failed else 0
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="run one lane through a grant stop, a short "
                                                  "frame, a clk_otn reset and causes after a fall "
@@ -310,7 +394,12 @@ def main(arguments=None):
                         help="seed of the cycles at which the causes start in their frames")
     parser.add_argument("--causes", type=int, default=1,
                         help="cause cycles to draw for each of the two cause scenarios")
+    parser.add_argument("--refill-content", action="store_true",
+                        help="only restart late in a frame on the drain count and early in one "
+                             "below the nominal count, and report the content after it")
     options = parser.parse_args(arguments)
+    if options.refill_content:
+        return refill_content()
     if options.nominal:
         outcomes = [grant_stop(NOMINAL, 100, 3300), short_frame(NOMINAL, 100, 20)]
     else:

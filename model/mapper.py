@@ -1,7 +1,7 @@
 # GMP mapper rules
 
-from parameters import (BLOCK_BITS, BUFFER_BLOCKS, CM_BITS, CM_STEP, DEPTH_MAX, DEPTH_MIN,
-                        FRAC_BITS_PER_CYCLE, RESIDUE_BITS, WORD_BITS)
+from parameters import (BLOCK_BITS, CM_BITS, CM_STEP, DEPTH_MAX, DEPTH_MIN, FRAC_BITS_PER_CYCLE,
+                        REFILL_LEVEL_MAX, RESIDUE_BITS, WORD_BITS)
 
 CRC8_POLYNOMIAL = 0x0D
 CRC5_POLYNOMIAL = 0x03
@@ -11,7 +11,7 @@ WORD_MASK = (1 << WORD_BITS) - 1
 # Clean frames whose arrivals the Cm law sums
 WINDOW_FRAMES = 4
 
-# Excess words that the refill level saturates at
+# Excess words that the refill level saturates at, either side of zero
 EXCESS_MAX = 255
 
 
@@ -170,16 +170,17 @@ def disturbed_count(cm_nominal, slots):
 
 
 def frame_excess(cm, cm_nominal):
-    """E: the words by which the frame's Cm, within P - 1, lies above its nominal count."""
-    return min(max(cm - cm_nominal, 0), EXCESS_MAX)
+    """E: the words by which the frame's Cm, within P - 1, lies above (or below) its nominal count."""
+    return min(max(cm - cm_nominal, -EXCESS_MAX), EXCESS_MAX)
 
 
 def refill_level(depth, excess):
-    """Blocks that end REFILL in a frame whose Cm lies excess words above the nominal count."""
-    level = effective_depth(depth)
-    if excess > 0:
-        level += excess + (excess + 1) // 2
-    return min(level, BUFFER_BLOCKS)
+    """Blocks that end REFILL in a frame whose Cm lies excess words off the nominal count.
+
+    (excess + 1) // 2 is ceil(excess / 2) for either sign, as the RTL's arithmetic shift gives.
+    """
+    level = effective_depth(depth) + excess + (excess + 1) // 2
+    return min(max(level, DEPTH_MIN), REFILL_LEVEL_MAX)
 
 
 def refill_ends(cause, blocks, depth, excess):

@@ -39,20 +39,23 @@ package gating;
   localparam string LAW = "the control law";
 
   // Excess of a frame's count over the nominal count, E = Cm - nominal after
-  // Cm's clamp to P - 1, at least 0 and at most 255
+  // Cm's clamp to P - 1, signed and held within -255 .. 255
   function automatic int excess_words(logic [13:0] cm, logic [13:0] nominal);
     int excess;
     excess = int'(cm) - int'(nominal);
-    return excess < 0 ? 0 : excess > 255 ? 255 : excess;
+    return excess < -255 ? -255 : excess > 255 ? 255 : excess;
   endfunction
 
-  // Refill level of a frame, min(depth + E + ceil(E / 2), 256)
+  // Refill level of a frame, clamp(depth + E + ceil(E / 2), 8, 248). The
+  // division truncates toward zero, so a negative E takes its half from -E.
   function automatic int refill_level(logic [7:0] depth, logic [13:0] cm, logic [13:0] nominal);
     int excess;
+    int half;
     int level;
     excess = excess_words(cm, nominal);
-    level = int'(depth) + excess + (excess + 1) / 2;
-    return level > 256 ? 256 : level;
+    half = excess >= 0 ? (excess + 1) / 2 : -(-excess / 2);
+    level = int'(depth) + excess + half;
+    return level < 8 ? 8 : level > 248 ? 248 : level;
   endfunction
 
   // Count a register that leaves its reference, and print the first few
@@ -921,9 +924,9 @@ module step_gate_checker
     end
 
     // The level is set at step 3. That the register holds E alone after
-    // step 2 and keeps the level until the next step 2 comes from the RTL.
-    // Cm and the nominal count hold still from step 1 on, so the level here
-    // is formed from them and not from that step-2 value.
+    // step 2, in two's complement, and keeps the level until the next step 2
+    // comes from the RTL. Cm and the nominal count hold still from step 1 on,
+    // so the level here is formed from them and not from that step-2 value.
     refill_level_next_state = refill_level;
     if (step == 6'd2) begin
       refill_level_next_state = 9'(gating::excess_words(cm_active, nominal_active));

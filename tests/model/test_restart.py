@@ -26,9 +26,9 @@ def quiet(*_):
 
 def expected_level(depth, excess):
     depth = min(max(depth, 8), 240)
-    if excess <= 0:
-        return depth
-    return min(depth + excess + (excess + 1) // 2, BUFFER_BLOCKS)
+    excess = min(max(excess, -255), 255)
+    half = -(-excess // 2)
+    return min(max(depth + excess + half, 8), 248)
 
 
 class FormerLane(davangere_model.OtnLane):
@@ -38,16 +38,24 @@ class FormerLane(davangere_model.OtnLane):
 
 
 def depth_level(depth, excess):
+    """Release 2.1's refill level, the depth alone."""
     return mapper.effective_depth(depth)
 
 
-def former_rules(count=True, level=True):
-    """Put back the former pulse count, the former refill level, or both."""
+def release_2_2_level(depth, excess):
+    """Release 2.2's refill level: E taken at least 0, the level held at the buffer's size."""
+    excess = min(max(excess, 0), 255)
+    return min(mapper.effective_depth(depth) + excess + (excess + 1) // 2, BUFFER_BLOCKS)
+
+
+def former_rules(count=True, level=depth_level):
+    """Put back the former pulse count, a former refill level (None keeps the current one), or
+    both."""
     stack = contextlib.ExitStack()
     if count:
         stack.enter_context(mock.patch.object(davangere_model, "OtnLane", FormerLane))
-    if level:
-        stack.enter_context(mock.patch.object(mapper, "refill_level", depth_level))
+    if level is not None:
+        stack.enter_context(mock.patch.object(mapper, "refill_level", level))
     return stack
 
 
@@ -149,27 +157,72 @@ class DrainAfterCauseTest(unittest.TestCase):
 
 class RefillLevelTest(unittest.TestCase):
     def test_excess(self):
-        print("taking E from Cm and the nominal count, from 0 to 255")
+        print("taking E from Cm and the nominal count, signed and within -255 .. 255")
         self.assertEqual(mapper.frame_excess(1280, 1269), 11)
         self.assertEqual(mapper.frame_excess(1269, 1269), 0)
-        self.assertEqual(mapper.frame_excess(1205, 1269), 0)
-        self.assertEqual(mapper.frame_excess(1280, 1300), 0)
+        self.assertEqual(mapper.frame_excess(1205, 1269), -64)
+        self.assertEqual(mapper.frame_excess(1280, 1300), -20)
         self.assertEqual(mapper.frame_excess(300, 45), 255)
         self.assertEqual(mapper.frame_excess(300, 44), 255)
+        self.assertEqual(mapper.frame_excess(45, 300), -255)
+        self.assertEqual(mapper.frame_excess(44, 300), -255)
+        self.assertEqual(mapper.frame_excess(0, 16383), -255)
 
     def test_level(self):
-        print("adding 1.5 blocks a word of E to the depth, up to 256")
+        print("moving the depth by 1.5 blocks a word of E, within 8 .. 248")
         self.assertEqual(mapper.refill_level(100, 11), 117)
         self.assertEqual(mapper.refill_level(100, 1), 102)
         self.assertEqual(mapper.refill_level(100, 2), 103)
         self.assertEqual(mapper.refill_level(3, 4), 14)
         self.assertEqual(mapper.refill_level(100, 0), 100)
-        self.assertEqual(mapper.refill_level(100, -7), 100)
         self.assertEqual(mapper.refill_level(255, 0), 240)
-        self.assertEqual(mapper.refill_level(238, 11), 255)
-        self.assertEqual(mapper.refill_level(239, 11), 256)
-        self.assertEqual(mapper.refill_level(240, 11), 256)
-        self.assertEqual(mapper.refill_level(8, 255), 256)
+        self.assertEqual(mapper.refill_level(100, -7), 90)
+
+    def test_top(self):
+        print("holding the level at 248")
+        self.assertEqual(mapper.refill_level(240, 11), 248)
+        self.assertEqual(mapper.refill_level(231, 11), 248)
+        self.assertEqual(mapper.refill_level(230, 11), 247)
+        self.assertEqual(mapper.refill_level(200, 64), 248)
+
+    def test_floor(self):
+        print("holding the level at 8")
+        self.assertEqual(mapper.refill_level(100, -64), 8)
+        self.assertEqual(mapper.refill_level(8, -1), 8)
+        self.assertEqual(mapper.refill_level(20, -8), 8)
+        self.assertEqual(mapper.refill_level(21, -8), 9)
+
+    def test_below_depth(self):
+        print("lowering the level for a Cm below the nominal count")
+        self.assertEqual(mapper.refill_level(200, -64), 104)
+        self.assertEqual(mapper.refill_level(240, -64), 144)
+        self.assertEqual(mapper.refill_level(200, -63), 106)
+
+    def test_negative_odd_rounding(self):
+        print("rounding half of an odd negative E toward plus infinity")
+        self.assertEqual(mapper.refill_level(100, -11), 84)
+        self.assertEqual(mapper.refill_level(200, -11), 184)
+        self.assertEqual(mapper.refill_level(100, -1), 99)
+        self.assertEqual(mapper.refill_level(100, -3), 96)
+        self.assertEqual(mapper.refill_level(100, 3), 105)
+
+    def test_saturation(self):
+        print("saturating E at +-255 before the level is formed")
+        for cm, nominal in ((16383, 0), (300, 45), (1000, 300)):
+            excess = mapper.frame_excess(cm, nominal)
+            self.assertEqual(excess, 255)
+            self.assertEqual(mapper.refill_level(8, excess), 248)
+        for cm, nominal in ((0, 16383), (45, 300), (300, 1000)):
+            excess = mapper.frame_excess(cm, nominal)
+            self.assertEqual(excess, -255)
+            self.assertEqual(mapper.refill_level(240, excess), 8)
+
+    def test_every_value(self):
+        print("checking every depth from 0 to 255 and E from -300 to 300 against the rule")
+        for depth in range(256):
+            for excess in range(-300, 301):
+                self.assertEqual(mapper.refill_level(depth, mapper.frame_excess(excess, 0)),
+                                 expected_level(depth, excess), (depth, excess))
 
     def test_refill_ends(self):
         print("ending REFILL at the level, never while a cause is active")
@@ -178,8 +231,11 @@ class RefillLevelTest(unittest.TestCase):
         self.assertFalse(mapper.refill_ends(True, 272, 100, 11))
         self.assertFalse(mapper.refill_ends(False, 99, 100, 0))
         self.assertTrue(mapper.refill_ends(False, 100, 100, 0))
-        self.assertFalse(mapper.refill_ends(False, 255, 240, 20))
-        self.assertTrue(mapper.refill_ends(False, 256, 240, 20))
+        self.assertFalse(mapper.refill_ends(False, 247, 240, 20))
+        self.assertTrue(mapper.refill_ends(False, 248, 240, 20))
+        self.assertFalse(mapper.refill_ends(False, 103, 200, -64))
+        self.assertTrue(mapper.refill_ends(False, 104, 200, -64))
+        self.assertTrue(mapper.refill_ends(False, 8, 100, -64))
 
 
 def refill_lane(depth, nominal_before, nominal_after, arrival_period, arrivals_from, slots=101,
@@ -239,17 +295,29 @@ class RefillExitTest(unittest.TestCase):
             exit_cycle, depth_cycle = self.check_exit(8, 92, 84, 9, arrivals_from, excess=8)
             self.assertGreater(exit_cycle, depth_cycle)
 
-    def test_level_at_depth(self):
-        print("refilling with Cm eight words below the nominal count")
+    def test_level_below_depth(self):
+        print("refilling at depth 40 with Cm eight words below the nominal count")
+        for arrivals_from in (1212, 1219):
+            exit_cycle, _ = self.check_exit(40, 84, 92, 9, arrivals_from, excess=-8)
+            with former_rules(count=False):
+                _, at_depth, _ = refill_lane(40, 84, 92, 9, arrivals_from)
+            print(f"  with the depth as the level REFILL ends at {at_depth}")
+            self.assertLess(exit_cycle, at_depth)
+
+    def test_level_at_floor(self):
+        print("refilling at depth 8 with Cm eight words below the nominal count")
         for arrivals_from in (1212, 1219):
             exit_cycle, depth_cycle = self.check_exit(8, 84, 92, 9, arrivals_from, excess=-8)
             self.assertEqual(exit_cycle, depth_cycle)
 
-    def test_level_held_at_buffer_size(self):
+    def test_level_held_at_top(self):
         print("refilling at depth 240 with Cm twelve words above the nominal count")
         for arrivals_from in (1212, 1215):
             exit_cycle, depth_cycle = self.check_exit(240, 92, 80, 2, arrivals_from, excess=12)
             self.assertGreater(exit_cycle, depth_cycle)
+            top_cycle = expected_exit(248, 92, refill_lane(240, 92, 80, 2, arrivals_from)[2], 101,
+                                      1212)
+            self.assertEqual(exit_cycle, top_cycle)
 
     def test_excess_after_clamp(self):
         print("refilling with Cm clamped to a new P - 1 of 89 and a nominal count of 84")
@@ -262,9 +330,9 @@ class RestartScenarioTest(unittest.TestCase):
 
     def run_rules(self, run):
         outcomes = {}
-        for rules, count, level in (("new", False, False), ("former", True, True),
-                                    ("former count only", True, False),
-                                    ("former level only", False, True)):
+        for rules, count, level in (("new", False, None), ("former", True, depth_level),
+                                    ("former count only", True, None),
+                                    ("former level only", False, depth_level)):
             with former_rules(count, level):
                 outcome = run()
             for line in control_scenarios.restart_lines(outcome):
@@ -314,6 +382,108 @@ class RestartScenarioTest(unittest.TestCase):
         outcomes = self.run_rules(lambda: control_scenarios.grant_stop_cause(
             NOMINAL, 8, 3300, cause_at, control_scenarios.CAUSE_CYCLES, later=3, progress=quiet))
         self.check_restart(outcomes)
+
+
+class RefillContentTest(unittest.TestCase):
+    """Content once REFILL has ended, under the current level and release 2.2's."""
+
+    def run_rules(self, run):
+        outcomes = {}
+        for rules, level in (("current", None), ("release 2.2", release_2_2_level)):
+            with former_rules(count=False, level=level):
+                outcome = run()
+            for line in control_scenarios.content_lines(outcome):
+                print(f"  {rules}: {line}")
+            outcomes[rules] = outcome
+        return outcomes
+
+    def restart(self, outcome):
+        restart = next((entry for entry in outcome.bench.lane.restarts
+                        if entry[0] >= outcome.end), None)
+        self.assertIsNotNone(restart, "REFILL did not end after the cause")
+        return restart
+
+    def check_current(self, outcome, level):
+        bench = outcome.bench
+        cycle, blocks, restart_level = self.restart(outcome)
+        self.assertEqual(restart_level, level)
+        self.assertGreaterEqual(blocks, level)
+        self.assertLess(bench.peak_after(cycle), 255)
+        self.assertEqual(bench.top_cycles_after(cycle), 0)
+        self.assertEqual(bench.full_cycles_after(cycle), 0)
+        self.assertEqual(bench.drops_after(outcome.end), 0)
+        self.assertEqual([when for when in bench.underrun_cycles if when >= outcome.start], [])
+        reading = outcome.reading()
+        self.assertEqual([when for when in bench.replacements if when > reading], [])
+        self.assertEqual(bench.gaps_after(reading + 1), 0)
+        return bench.peak_after(cycle)
+
+    def check_release_2_2(self, outcome, level):
+        bench = outcome.bench
+        cycle, _, restart_level = self.restart(outcome)
+        self.assertEqual(restart_level, level)
+        self.assertTrue(bench.top_cycles_after(cycle) > 0 or bench.drops_after(cycle) > 0,
+                        "release 2.2's level neither reached the buffer's top nor dropped a block")
+        return bench.peak_after(cycle)
+
+    def check_drain_restart(self, frames, depth, drain, before_end):
+        outcomes = self.run_rules(lambda: control_scenarios.grant_stop_cause(
+            frames, depth, 3300, frames.cycles - before_end, control_scenarios.CAUSE_CYCLES,
+            steady=8, after=4, later=1, fifo_entries=4, progress=quiet))
+        for outcome in outcomes.values():
+            pulse = outcome.bench.pulses[9]
+            self.assertTrue(pulse.full)
+            self.assertEqual(pulse.cm, drain)
+        excess = drain - frames.cm_nominal
+        current = self.check_current(outcomes["current"], 248)
+        former = self.check_release_2_2(outcomes["release 2.2"],
+                                        min(depth + excess + (excess + 1) // 2, 256))
+        print(f"  peak content {current} blocks, {former} under release 2.2's level")
+        return current, former
+
+    def test_late_restart_on_drain_count(self):
+        for before_end in (2700, 3300, 4000):
+            print(f"depth 240, 4 FIFO entries, grants stopped for 3300 cycles, then a 100 ns cause "
+                  f"{before_end} cycles before the end of the frame on the drain count 1280")
+            self.check_drain_restart(NOMINAL, 240, 1280, before_end)
+
+    def test_late_restart_on_wide_frame(self):
+        for before_end in (2700, 3300, 4000):
+            print(f"P 1601, depth 200, 4 FIFO entries, grants stopped for 3300 cycles, then a "
+                  f"100 ns cause {before_end} cycles before the end of the frame on the drain "
+                  f"count 1333")
+            self.check_drain_restart(control_scenarios.WIDE, 200, 1333, before_end)
+
+    def test_restart_after_depth_rise(self):
+        for depth in (200, 240):
+            for cause_at in (300, 1500):
+                print(f"depth 100, then {depth}, and a 100 ns cause at cycle {cause_at} of the "
+                      f"frame that runs below the nominal count")
+                outcomes = self.run_rules(lambda: control_scenarios.depth_change_cause(
+                    NOMINAL, cause_at, 100, depth, wait=1, frames_after=4, progress=quiet))
+                for outcome in outcomes.values():
+                    self.assertEqual(outcome.bench.pulses[9].cm, NOMINAL.cm_nominal - 63)
+                current = self.check_current(outcomes["current"], depth - 63 - 31)
+                former = self.check_release_2_2(outcomes["release 2.2"], depth)
+                dropped = outcomes["release 2.2"].bench.drops_after(outcomes["release 2.2"].end)
+                self.assertGreater(dropped, 0)
+                print(f"  peak content {current} blocks, {former} under release 2.2's level")
+
+                # The current level also holds with the smallest FIFO
+                with former_rules(count=False, level=None):
+                    small = control_scenarios.depth_change_cause(
+                        NOMINAL, cause_at, 100, depth, wait=1, frames_after=4, fifo_entries=4,
+                        progress=quiet)
+                for line in control_scenarios.content_lines(small):
+                    print(f"  current: {line}")
+                self.check_current(small, depth - 63 - 31)
+
+    def test_content_command(self):
+        print("running the content report of the scenarios, which must fail under release 2.2's "
+              "level")
+        self.assertEqual(control_scenarios.refill_content(progress=quiet), 0)
+        with former_rules(count=False, level=release_2_2_level):
+            self.assertEqual(control_scenarios.refill_content(progress=quiet), 1)
 
 
 if __name__ == "__main__":
