@@ -16,7 +16,7 @@ CM_STEP = 64
 FRAC_BITS_PER_CYCLE = 1873
 
 # Top of the refill level, which leaves room for the rise after a refill
-REFILL_LEVEL_MAX = 248
+REFILL_LEVEL_MAX = 244
 
 BUFFER_BLOCKS = 256
 REPLACEMENT_BLOCK = 0x1_8D9DADBDCDDDED7D

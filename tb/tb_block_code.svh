@@ -234,9 +234,9 @@
   endfunction
 
   // Content at which REFILL ends in a frame: the depth moved by E + ceil(E / 2) blocks for the frame's excess
-  // words E, within 8..248
+  // words E, within 8..244
   static function automatic int refill_level(input int cm, input int cm_nominal, input int slots, input int depth);
     int excess;
     excess = refill_excess(cm, cm_nominal, slots);
-    return clamp_int(clamp_int(depth, 8, 240) + excess + floor_div(excess + 1, 2), 8, 248);
+    return clamp_int(clamp_int(depth, 8, 240) + excess + floor_div(excess + 1, 2), 8, 244);
   endfunction

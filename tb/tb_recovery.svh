@@ -864,14 +864,14 @@
   // Find the refill levels that may have ended a lane's last refill. The restart block may complete in the data
   // word after the slot that ended REFILL, and REFILL may go on past a pulse, so a restart found in the first data
   // word of a frame may belong to the level of that frame or of the one before. A level that the bench cannot
-  // know is taken as 8 for the low end and 248 for the high end.
+  // know is taken as 8 for the low end and 244 for the high end.
   static function automatic bit restart_levels(input int lane, input string what, output int low, output int high,
                                                output bit first_word);
     longint frame;
     int earlier;
     frame = restart_frame[lane];
     low = 8;
-    high = 248;
+    high = 244;
     first_word = 1'b0;
     if (frame < 1 || !frame_count_seen[lane][fr(frame)]) begin
       fail($sformatf("bench: lane %0d restarts %s in frame %0d, whose count word was not seen", lane, what, frame));
@@ -894,7 +894,7 @@
         high = earlier > high ? earlier : high;
       end else begin
         low = 8;
-        high = 248;
+        high = 244;
       end
     end
     return 1'b1;
@@ -1315,14 +1315,14 @@
   endtask
 
   // Bound on S at the three pulses after a lane's last restart, from the specification's No drop guarantee. The
-  // content (FIFO count plus buffer fill) is at most level + 1 blocks at the restart. For E > 0 the rest of the
+  // content (FIFO count plus buffer fill) is at most level + 4 blocks at the restart. For E > 0 the rest of the
   // frame reads more than arrives, and for E <= 0 it raises the content by less than 96 x (|E| + 1) bits. The two
   // frames after it run on the nominal count and raise S by less than one word (96 bits) each. S adds the gearbox
   // fill (up to 64 bits) and the fraction term (up to 65 bits):
   //
-  //   S < 65 x (level + 1) + 96 x (1 - E if E <= 0, else 0) + 2 x 96 + 64 + 65 bits.
+  //   S < 65 x (level + 4) + 96 x (1 - E if E <= 0, else 0) + 2 x 96 + 64 + 65 bits.
   //
-  // At the level's top of 248 that is 16,506 bits (253.9 blocks). A restart in the first data word of a frame may
+  // At the level's top of 244 that is 16,441 bits (252.9 blocks). A restart in the first data word of a frame may
   // belong to the frame before, so the larger bound of the two frames is taken. The bound leaves out how far an
   // E > 0 frame lowers the content after a restart, so it is loose for a restart early in such a frame.
   static function automatic longint restart_content_bound(input int lane);
@@ -1346,7 +1346,7 @@
       end
       excess = refill_excess(frame_cm[lane][fr(f)], frame_cm_nominal_cfg[lane][fr(f)], frame_slots_cfg[lane][fr(f)]);
       top = 65 * longint'(refill_level(frame_cm[lane][fr(f)], frame_cm_nominal_cfg[lane][fr(f)],
-                                       frame_slots_cfg[lane][fr(f)], frame_depth_cfg[lane][fr(f)]) + 1);
+                                       frame_slots_cfg[lane][fr(f)], frame_depth_cfg[lane][fr(f)]) + 4);
       if (excess <= 0) begin
         top += 96 * longint'(1 - excess);
       end
@@ -1512,7 +1512,7 @@
   // Grants held low for 3,300 cycles inside one frame of the run's shape, so that every buffer and FIFO fills and
   // drops blocks and the pulse that ends the frame applies the drain count. Lanes 0 and 2 then lose their signal
   // 2,700 to 4,000 cycles before the end of the frame on the drain count and refill to its level, which the
-  // excess of both callers puts at the top of 248. The level then covers the excess only as far as the top allows,
+  // excess of both callers puts at the top of 244. The level then covers the excess only as far as the top allows,
   // and the frame's reads above the client's mean take the rest. Lanes 1 and 3 may drop blocks until the pulse that
   // ends the frame on the drain count.
   static task automatic refill_on_drain_count(input string what);

@@ -46,7 +46,7 @@ package gating;
     return excess < -255 ? -255 : excess > 255 ? 255 : excess;
   endfunction
 
-  // Refill level of a frame, clamp(depth + E + ceil(E / 2), 8, 248). The
+  // Refill level of a frame, clamp(depth + E + ceil(E / 2), 8, 244). The
   // division truncates toward zero, so a negative E takes its half from -E.
   function automatic int refill_level(logic [7:0] depth, logic [13:0] cm, logic [13:0] nominal);
     int excess;
@@ -55,7 +55,7 @@ package gating;
     excess = excess_words(cm, nominal);
     half = excess >= 0 ? (excess + 1) / 2 : -(-excess / 2);
     level = int'(depth) + excess + half;
-    return level < 8 ? 8 : level > 248 ? 248 : level;
+    return level < 8 ? 8 : level > 244 ? 244 : level;
   endfunction
 
   // Count a register that leaves its reference, and print the first few

@@ -28,7 +28,7 @@ def expected_level(depth, excess):
     depth = min(max(depth, 8), 240)
     excess = min(max(excess, -255), 255)
     half = -(-excess // 2)
-    return min(max(depth + excess + half, 8), 248)
+    return min(max(depth + excess + half, 8), 244)
 
 
 class FormerLane(davangere_model.OtnLane):
@@ -169,7 +169,7 @@ class RefillLevelTest(unittest.TestCase):
         self.assertEqual(mapper.frame_excess(0, 16383), -255)
 
     def test_level(self):
-        print("moving the depth by 1.5 blocks a word of E, within 8 .. 248")
+        print("moving the depth by 1.5 blocks a word of E, within 8 .. 244")
         self.assertEqual(mapper.refill_level(100, 11), 117)
         self.assertEqual(mapper.refill_level(100, 1), 102)
         self.assertEqual(mapper.refill_level(100, 2), 103)
@@ -179,11 +179,11 @@ class RefillLevelTest(unittest.TestCase):
         self.assertEqual(mapper.refill_level(100, -7), 90)
 
     def test_top(self):
-        print("holding the level at 248")
-        self.assertEqual(mapper.refill_level(240, 11), 248)
-        self.assertEqual(mapper.refill_level(231, 11), 248)
-        self.assertEqual(mapper.refill_level(230, 11), 247)
-        self.assertEqual(mapper.refill_level(200, 64), 248)
+        print("holding the level at 244")
+        self.assertEqual(mapper.refill_level(240, 11), 244)
+        self.assertEqual(mapper.refill_level(227, 11), 244)
+        self.assertEqual(mapper.refill_level(226, 11), 243)
+        self.assertEqual(mapper.refill_level(200, 64), 244)
 
     def test_floor(self):
         print("holding the level at 8")
@@ -211,7 +211,7 @@ class RefillLevelTest(unittest.TestCase):
         for cm, nominal in ((16383, 0), (300, 45), (1000, 300)):
             excess = mapper.frame_excess(cm, nominal)
             self.assertEqual(excess, 255)
-            self.assertEqual(mapper.refill_level(8, excess), 248)
+            self.assertEqual(mapper.refill_level(8, excess), 244)
         for cm, nominal in ((0, 16383), (45, 300), (300, 1000)):
             excess = mapper.frame_excess(cm, nominal)
             self.assertEqual(excess, -255)
@@ -231,8 +231,8 @@ class RefillLevelTest(unittest.TestCase):
         self.assertFalse(mapper.refill_ends(True, 272, 100, 11))
         self.assertFalse(mapper.refill_ends(False, 99, 100, 0))
         self.assertTrue(mapper.refill_ends(False, 100, 100, 0))
-        self.assertFalse(mapper.refill_ends(False, 247, 240, 20))
-        self.assertTrue(mapper.refill_ends(False, 248, 240, 20))
+        self.assertFalse(mapper.refill_ends(False, 243, 240, 20))
+        self.assertTrue(mapper.refill_ends(False, 244, 240, 20))
         self.assertFalse(mapper.refill_ends(False, 103, 200, -64))
         self.assertTrue(mapper.refill_ends(False, 104, 200, -64))
         self.assertTrue(mapper.refill_ends(False, 8, 100, -64))
@@ -313,11 +313,13 @@ class RefillExitTest(unittest.TestCase):
     def test_level_held_at_top(self):
         print("refilling at depth 240 with Cm twelve words above the nominal count")
         for arrivals_from in (1212, 1215):
-            exit_cycle, depth_cycle = self.check_exit(240, 92, 80, 2, arrivals_from, excess=12)
-            self.assertGreater(exit_cycle, depth_cycle)
-            top_cycle = expected_exit(248, 92, refill_lane(240, 92, 80, 2, arrivals_from)[2], 101,
-                                      1212)
+            exit_cycle, _ = self.check_exit(240, 92, 80, 2, arrivals_from, excess=12)
+            stored = refill_lane(240, 92, 80, 2, arrivals_from)[2]
+            top_cycle = expected_exit(244, 92, stored, 101, 1212)
             self.assertEqual(exit_cycle, top_cycle)
+            unclamped = expected_exit(240 + 12 + 6, 92, stored, 101, 1212)
+            print(f"  at the unclamped level of 258 REFILL would end at {unclamped}")
+            self.assertTrue(unclamped is None or unclamped > exit_cycle)
 
     def test_excess_after_clamp(self):
         print("refilling with Cm clamped to a new P - 1 of 89 and a nominal count of 84")
@@ -435,7 +437,7 @@ class RefillContentTest(unittest.TestCase):
             self.assertTrue(pulse.full)
             self.assertEqual(pulse.cm, drain)
         excess = drain - frames.cm_nominal
-        current = self.check_current(outcomes["current"], 248)
+        current = self.check_current(outcomes["current"], 244)
         former = self.check_release_2_2(outcomes["release 2.2"],
                                         min(depth + excess + (excess + 1) // 2, 256))
         print(f"  peak content {current} blocks, {former} under release 2.2's level")
