@@ -930,9 +930,11 @@ R11 records what the mend costs in the frozen outline.
        next three pulses was 256.3 to 256.7 blocks, 17.7 above the depth,
        which leaves about 15 blocks before the FIFO fills instead of 33.
      - risk
-     - Section Depth range states it. No block was dropped in the case,
-       also with four FIFO entries.
-     - Specification, Depth range.
+     - Release 2.3 holds the level at 244 blocks, so the content stays
+       below 255.4 blocks after a refill (finding L6). At DEPTH 239 on the
+       drain count the level is 244, so a grant stop that fills the FIFO
+       finds about 24 blocks of room instead of 33 for two frames (X1).
+     - Specification, Depth range and Outages and refill.
    * - W5. The refill level is ready exactly at the earliest numbered slot.
      - The register holds the excess words for the cycle before step 3 ends;
        a numbered slot comes at least four cycles after the strobe, and 500
@@ -960,7 +962,11 @@ R11 records what the mend costs in the frozen outline.
      - risk
      - Kept: a level for the rest of the frame needs a second accumulator,
        81 flip-flops a lane, which the frozen outline has no room for (R11).
-       The specification states the cost.
+       Since release 2.3 the level is signed and held within 8 to 244
+       blocks, so a late restart leaves the content up to 1.5 x \|E\| blocks
+       above or below the depth, at most 248 at the restart, for two frames.
+       Above the depth that takes room from a grant gap (finding X1). The
+       specification states the cost.
      - Specification, Outages and refill.
    * - R11. The mend fills the frozen outline past its 65% band.
      - Release 2.2's netlist fills release 2.0's outline to 65.75% as
@@ -974,3 +980,104 @@ R11 records what the mend costs in the frozen outline.
        rows below the north edge.
      - ``make check-utilization``, ``make check-placed`` and their bad
        inputs (a kept outline at 72.34% and 77.19%).
+
+Release 2.3: refill level within the buffer
+===========================================
+
+Release 2.3 mends two faults of release 2.2's refill level (L6 and L7) and
+lays the block out again in the same outline. The mended *Davangere-MAP
+specification* and RTL were then read against the specification's own
+requirements by a reader who had not written them, working concrete cases
+in simulations of the RTL and in the reference model, and five more
+findings were shown (X1 to X5). The first mend held the level at 248
+blocks, and X2 brought it to 244.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L6. A late restart on a raised count fills a FIFO of four entries.
+     - Nominal frame at DEPTH 240, a 3,300-cycle grant stop, and a 100 ns
+       loss of signal on lanes 0 and 2 2,700 to 4,000 cycles before the end
+       of the frame on the drain count (1,280): REFILL ended at the level of
+       256 blocks shortly before the pulse, S stood at 256.1 to 256.8 blocks
+       at the next pulses, and with ``FIFO_ENTRIES`` = 4 a client block was
+       dropped after the restart in 9 of 12 seeds.
+     - high
+     - The level's top is 244 blocks, which leaves the rise after a restart
+       below the buffer's 256 (section Outages and refill).
+     - The refill_level parts on the level's top at DEPTH 240 and at P
+       1,601, DEPTH 200 (S bound at 16 entries; drops at 4 entries with
+       ``make bench-run BENCH_FIFO_ENTRIES=4``); the model's content
+       scenarios; the gating bench's case refill_level_top_256.
+   * - L7. A restart on a count below the nominal count overfills the
+       buffer.
+     - DEPTH 8 raised to 197, so that the law runs the lane at nominal - 64,
+       and a loss of signal early in that frame: REFILL ended at the depth,
+       the rest of the frame read about 95 blocks fewer than arrived, and 7
+       to 9 blocks a lane were dropped after the restart with the build's 16
+       entries (18 to 21 with four).
+     - high
+     - The excess is signed, held within -255 to 255, and a negative one
+       lowers the level, no lower than 8 blocks.
+     - The refill_level part on a count below the nominal; the model's
+       scenario on a DEPTH rise; the gating bench's cases
+       refill_excess_at_zero, refill_level_no_floor and
+       refill_level_logical_shift.
+   * - X1. After a raised-level restart a grant gap has less room.
+     - Frames of 16,783 cycles with P 1,601 and grants in 5 of every 13
+       cycles, so that more grants than P come and the lane's slots end
+       about 130 cycles before the pulse, CM_NOMINAL 1,279 against a mean of
+       1,279.17, DEPTH 200 and E = 64: after a
+       late restart at the top the content rose by the gap's arrivals and a
+       block was dropped at four entries; with a 300-cycle gap 5 blocks
+       were dropped at 16 entries.
+     - low
+     - The guarantee names its condition: the grants spread the lane's P
+       slots over the frame, with no more grants than P, as section Depth
+       range assumes. Such a gap raises the content in RUN too. After a
+       late restart the room for it is 256 + ``FIFO_ENTRIES`` minus the
+       level instead of minus the depth, for two frames (W8).
+     - Specification, Outages and refill; interface, OTN registers.
+   * - X2. The bound on the content after a restart left out two terms.
+     - At the restart the content can be up to 4 blocks above the level,
+       after a count slot and a stuff slot, and REFILL that goes on past a
+       pulse adds a third frame on the nominal count. With the level's top
+       at 248 a lane restarted at 252 blocks and held the buffer at its top
+       for 6 cycles (P 1,315, DEPTH 240, E = 12), and another reached 255.
+     - low
+     - The top is 244: 244 + 4 + 3 x 1.48 + 2.94 = 255.4 blocks. The
+       no-underrun condition becomes \|E\| <= 157.
+     - Specification, Outages and refill; the refill_level parts' S bound
+       takes the level plus 4.
+   * - X3. A grant stop during REFILL was not left out of the guarantee.
+     - W1's case: grants held low for 5,200 cycles and a loss 300 cycles
+       into the stop. REFILL ends at the first data slot after the grants
+       return with the FIFO full, and 2 or 3 blocks a lane are dropped
+       after the restart.
+     - low
+     - The guarantee needs the grants to run on from the cause to the
+       restart. The drops end at the pulse that ends the frame on the drain
+       count, as grant_stop checks.
+     - Specification, Outages and refill; grant_stop.
+   * - X4. The conditions left out P - 1 below the client's mean count.
+     - P - 1 = 1,264 against CM_NOMINAL 1,269: the lane cannot carry the
+       client, and every frame raises the content by 7.8 blocks, in RUN as
+       well.
+     - low
+     - The condition is stated.
+     - Specification, Outages and refill; interface, OTN registers.
+   * - X5. Statements were stale.
+     - The grant stop that fills the FIFO was given as (272 - depth) block
+       periods, true only of 16 entries; W4's fix and the Depth range gave
+       the old top; the interface left out the nominal count of the frame's
+       own pulse and the P - 1 condition.
+     - low
+     - The statements now give 256 + ``FIFO_ENTRIES`` - depth, the top of
+       244 and the conditions. W4 and W8 state the mended RTL.
+     - Specification, Clock-crossing FIFO, Depth range; interface.

@@ -634,15 +634,20 @@ With a steady client, OTN_LATENCY[15:0] stays within 65 bits (one block) of
 clean, once the content has settled after a disturbance or a change of
 depth. A disturbed frame is one with refill, a cause or a reset in it, and
 OTN_EVENTS[31:24] counts them. The two frames after a disturbed frame run on
-the nominal count that the disturbed frame's pulse applied, unless the FIFO
-filled after the frame's cause, in which case the drain count follows. After
+the nominal count, each on the one that the pulse before its own applied,
+unless the FIFO filled after the frame's cause, in which case the drain
+count follows. After
 a cause or an underrun a lane's data slots carry replacement blocks until its
 content reaches the refill level, the depth moved by 1.5 blocks for each word
 by which the frame's count lies above or below the nominal count, within 8
-to 248 blocks. From then until the next cause the lane neither underruns nor
-drops a block, at every depth, where CM_NOMINAL is the whole part of the
-client's mean count and the frame's count lies within 160 words of it
-(*Davangere-MAP specification*, section Outages and refill). A frame that is disturbed, saw a full FIFO, got a slot
+to 244 blocks. The nominal count there, and at the pulse that ends a
+disturbed frame, is the one that the pulse that starts the frame applied.
+From the restart until the next cause the lane neither underruns nor drops
+a block, at every depth, where CM_NOMINAL is the whole part of the client's
+mean count, P - 1 is at least that mean, the frame's count lies within 157
+words of CM_NOMINAL, and the grants spread the lane's P slots over the
+frame, with no more grants than P in a frame, and run on from the cause to
+the restart (*Davangere-MAP specification*, section Outages and refill). A frame that is disturbed, saw a full FIFO, got a slot
 count other than P or was shorter than 33 cycles is not clean. After such a
 frame the rate is taken as the nominal count's until a clean frame has been
 measured, and then from the last frame alone until four clean frames have
@@ -852,12 +857,15 @@ Where requests meet
        the following frames. The frame is not clean, so its arrivals stay
        out of the rate, and the next computation takes the nominal count's
        arrivals instead.
-   * - Grants stopped for (272 - depth) x 8.14 ns or more (1.4 us at the
-       default depth)
+   * - Grants stopped for about (256 + FIFO_ENTRIES - depth) x 8.14 ns or
+       more (1.4 us at the default depth and 16 entries)
      - The buffer and then the FIFO fill, and the FIFO drops blocks
        (RX_FIFO[15:0]). The pulse that ends a frame with a full FIFO applies
        the drain count, and the content falls back to the depth without
-       dropping more.
+       dropping more. For two frames after a late restart on a count E
+       words above the nominal count, the content stands up to 1.5 x E
+       blocks above the depth, and the stop that fills the FIFO is that much
+       shorter (*Davangere-MAP specification*, section Outages and refill).
    * - Two accesses back to back
      - The second is taken only after an edge has sampled ``cfg_req`` low.
    * - A read of a domain while another read to it is outstanding

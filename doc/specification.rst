@@ -233,8 +233,10 @@ that brings the placed instance count nearest to 50,000.
 
 A block that finds the FIFO full is dropped and counted. In normal operation
 the FIFO is never full. It fills only when the lane buffer is full, which
-needs grants to stop for (272 - depth) block periods of 8.14 ns, 1.4 us at
-the default depth of 100 and 0.26 us at 240.
+needs grants to stop for about (256 + N - depth) block periods of 8.14 ns,
+up to 6 fewer for the content's rise above the depth and the FIFO's round
+trip. With the build's 16 entries that is about 1.4 us at the default depth
+of 100 and 0.26 us at 240.
 
 Lane buffer
 ===========
@@ -638,9 +640,9 @@ it leaves (96 bits), which is 256 bits or 3.9 blocks. At a depth of 240 the
 fill reaches at most 244 blocks. The 12 blocks left cover the frames that run
 on the nominal count after a disturbance. A refill in a frame whose Cm lies E
 words above the nominal count ends with the content up to 1.5 x E blocks above
-the depth, at most at 248 blocks (section Outages and refill). The two frames
-on the nominal count keep it there, and with the frames' own rise it stays
-below 255 blocks. Program the nominal count as the whole part of the client's
+the depth, at most 4 blocks above the level's top of 244 (section Outages
+and refill). The frames on the nominal count keep it there, and with their
+own rise it stays below 256 blocks. Program the nominal count as the whole part of the client's
 mean count (1,269 at the nominal rates). Then those frames raise the content
 by less than one word each and never lower it. A nominal count k words above
 the mean lowers the content by 1.5 x k blocks in each such frame, and at small
@@ -650,9 +652,10 @@ range to follow the client. The count leaves that range only while the step
 bound walks it to a new CM_NOMINAL more than 64 words away, and where P - 1
 lies below it.
 
-The buffer reaches its top only when grants stop for (272 - depth) block
-periods or more (section Clock-crossing FIFO). The
-FIFO then fills and drops blocks, which is counted in RX_FIFO[15:0]. The
+The buffer and then the FIFO fill only when grants stop for about
+(256 + N - depth) block periods or more, N being ``FIFO_ENTRIES`` (section
+Clock-crossing FIFO). The FIFO then drops blocks, which is counted in
+RX_FIFO[15:0]. The
 pulse after the first frame with a full FIFO applies the drain count, and the
 frames after it run on the nominal count's W until a clean frame has been
 measured, so the content falls to the depth as fast as the bounds and P - 1
@@ -700,40 +703,63 @@ or short of the nominal count. A word is 96 / 65 = 1.48 blocks, so with
 E = Cm - nominal, taken after Cm's clamp to P - 1 and held within -255 ..
 255,
 
-   refill level = clamp(depth + E + ceil(E / 2), 8, 248).
+   refill level = clamp(depth + E + ceil(E / 2), 8, 244).
 
 The lane sets the level at step 3 after each pulse, before the frame's first
-numbered slot. It covers the whole frame's excess wherever REFILL ends, and
-the two frames that follow run on the nominal count, unless the FIFO fills
-in the first of them and its pulse applies the drain count. Replacement
-blocks are thus inserted only until the stored content reaches the refill
-level, and the hyperframe reaches the far end unbroken.
+numbered slot. It covers the whole frame's excess wherever REFILL ends.
+REFILL that goes on past a pulse ends at the new frame's level. A pulse
+that ends a disturbed frame applies the nominal count (section Control law),
+so the frame after the one in which REFILL ends and the frame after that run
+on it, unless the FIFO fills in the first of them and its pulse applies the
+drain count. Replacement blocks are thus inserted only until the stored
+content reaches the refill level, and the hyperframe reaches the far end
+unbroken.
 
-With the nominal count programmed as the whole part of the client's mean
-count (section Depth range) and |E| <= 160, a lane that has ended REFILL
-neither underruns nor drops a block until the next cause:
+A lane that has ended REFILL neither underruns nor drops a block until the
+next cause, at every depth and ``FIFO_ENTRIES``, under these conditions:
 
-- No underrun. After the restart the content stays at least at min(depth,
-  248 - 1.5 x E) for E > 0, and at least at the level for E <= 0, so never
-  below 8 blocks. A restart early in the frame leaves it at the depth at the
-  frame's end (below it by depth + 1.5 x E - 248 where the top acts), and a
-  later one up to 1.5 x |E| blocks above or below it. The law takes that out
-  from the third frame on.
-- No drop. At the restart the content is at most one block above the level.
+- CM_NOMINAL is the whole part of the client's mean count, and P - 1 is at
+  least the client's mean count (section Depth range).
+- \|E\| <= 157. E lies within 64 words of zero except while the step bound
+  walks the count to a new CM_NOMINAL far away.
+- The grants spread the lane's P slots over the frame as section Depth range
+  assumes, with no more grants than P in a frame, and they run on from the
+  cause to the restart. A grant stop during REFILL raises the content past
+  the level by the stop's arrivals, and a long one fills the buffer, so that
+  the lane may drop blocks after the restart until the pulse that ends the
+  frame on the drain count (section Depth range).
+
+The bounds are these:
+
+- No underrun. After the restart the content stays at least at
+  min(depth, 244 - 1.5 x E) for E > 0, and at least at the level for
+  E <= 0, so never below 8 blocks. A restart early in the frame leaves it at
+  the depth at the frame's end (below it by depth + 1.5 x E - 244 where the
+  top acts, and above it by 8 + 1.5 x \|E\| - depth where the floor acts),
+  and a later one up to 1.5 x \|E\| blocks above or below it. The
+  law takes that out from the third frame after the restart on.
+- No drop. At the restart the content is at most 4 blocks above the level:
+  the arrivals while the lane waits for its first data slot after the
+  content reached the level, which can follow a count slot and a stuff slot.
   For E > 0 the rest of the frame reads more than the client brings. For
-  E <= 0 it raises the content by less than 1.48 x (|E| + 1) blocks, which
-  the level's 1.5 x |E| blocks below the depth take up, so the frame ends
-  below depth + 3 blocks, or below 8 + 1 + 1.48 x (|E| + 1) where the floor
-  acts. The two frames on the nominal count raise the content by less than
-  one word each, and a frame's count slot and one data word by 2.94 blocks
-  more. The content thus stays below 248 + 1 + 2.95 + 2.94 = 254.9 blocks,
-  the buffer never reaches its top, and the FIFO holds no more than its
-  round trip, at every ``FIFO_ENTRIES``.
+  E <= 0 it raises the content by less than 1.48 x (\|E\| + 1) blocks, which
+  the level's \|E\| + floor(\|E\| / 2) blocks below the depth take up to
+  within 2 blocks, and the level is then at most 240. Up to three frames
+  then run on the nominal count, the rest of the frame of the restart
+  included when REFILL went on past a pulse, and each raises the content by
+  less than one word. A frame's count slot and one data word add 2.94
+  blocks more within the frame. The content thus stays below
+  244 + 4 + 3 x 1.48 + 2.94 = 255.4 blocks, or below
+  8 + 4 + 1.48 x 158 + 4.44 + 2.94 = 253.2 where the floor acts, so the
+  buffer never reaches its top and the FIFO holds no more than its round
+  trip, at every ``FIFO_ENTRIES``.
 
-The top of 248 leaves the 6.9 blocks of that rise and one more below the
-buffer's 256. E lies within 64 words of zero except while the step bound
-walks the count to a new CM_NOMINAL far away, and where P - 1 lies below the
-nominal count.
+The top of 244 leaves the 11.4 blocks of that rise below the buffer's 256.
+A late restart leaves the content up to 1.5 x \|E\| blocks away from the
+depth for the two frames on the nominal count. Above the depth that takes
+the same blocks from the room that a grant gap has in RUN, 256 +
+``FIFO_ENTRIES`` - depth (section Clock-crossing FIFO), and below it from
+the latency.
 
 Until its first frame pulse after a clk_otn reset a lane has no data slot
 that could end REFILL, so its content is held at the depth of the
@@ -2598,6 +2624,25 @@ release 2.0's outline, above the 65% band that sized it, which a kept
 outline allows up to the ceiling of 70%. The die stays at 18,097.3 um2,
 because growing the outline would pass the goal of 18,100 um2.
 
+Release 2.3: refill level within the buffer
+===========================================
+
+Release 2.3 is release 2.2 with the refill level mended, laid out again in
+the same outline, with the same ports, register map, constraints, pins,
+macros, bumps and spare-cell plan, so it is a drop-in for release 2.2. The
+level now follows the frame's excess of either sign and stays within 8 to
+244 blocks (section Outages and refill), so that a lane that has ended
+REFILL drops no block at any ``FIFO_ENTRIES`` and still does not underrun,
+under the conditions of that section (*Davangere-MAP design review*,
+findings L6 and L7).
+
+The change shows at the ports from the frame in which REFILL ends, in the
+restart and in the content, S and counts of the frames after it. The
+level's register keeps its 9 flip-flops, and the signed excess and the two
+clamps add 76 cells to the synthesized netlist (42,521 against 42,445). The
+netlist fills 65.82% of release 2.0's outline as
+sized, within the band that a kept outline allows.
+
 Verification
 ============
 
@@ -2764,7 +2809,13 @@ registers with refill_level. You can run each of these alone.
        every lane, and about three frames later a 100 ns loss of signal on
        lanes 0 and 2 at a random point of a frame. Then the nominal frame at
        depth 8 with ``otn_grant`` held low for 3,300 cycles in one frame and
-       the same loss three frames later
+       the same loss three frames later. Then DEPTH 8 raised to 197 and a
+       loss on lanes 0 and 2 200 to 800 cycles into the first frame on
+       nominal - 64, where the level is 101. Then DEPTH 240 on the nominal
+       frame, and P = 1,601 with grants in cycles 0, 2, 5, 7 and 10 of every
+       13 at DEPTH 200, each with a 3,300-cycle grant stop and a loss on
+       lanes 0 and 2 2,700 to 4,000 cycles before the end of the frame on the
+       drain count (1,280 and 1,333)
      - No underrun on any lane, the nominal count at the two pulses after the
        frame of the loss on lanes 0 and 2, no replacement block and no
        missing block after the restart, at least the refill level's blocks
@@ -2774,9 +2825,14 @@ registers with refill_level. You can run each of these alone.
        loss on every lane, then CM_NOMINAL 1,290 and SLOTS 1,300 written
        around a second loss: the pulse after each disturbed frame applies
        the nominal count clamped to P - 1 of the ending frame and of the next
-       (1,281, then 1,283), and no lane underruns. In every run, the nominal
-       count at each pulse that ends a frame with three or more replacement
-       blocks
+       (1,281, then 1,283), and no lane underruns. In the last three parts,
+       no block dropped after the restart (RX_FIFO[15:0]), no underrun, the
+       restart at most 8 blocks above the level (10 in a frame's first data
+       word), and S at the three pulses after the restart below
+       65 x (level + 4) + 2 x 96 + 64 + 65 bits, plus 96 x (1 - E) where
+       E <= 0, with the higher of two frames' levels when the restart falls
+       in a frame's first data word. In every run, the nominal count at each
+       pulse that ends a frame with three or more replacement blocks
 
 The otn_release run relies on simulation having no metastability. With equal
 clocks each lane's synchronizer of ``rst_otn_n`` then releases at the same
@@ -2830,14 +2886,25 @@ follows 16 frames of 1,205 cycles after the grants return, not 30. The
 gate-level check has not been run with these runs.
 
 The refill_level run checks the refill level and the count after a
-disturbed frame of release 2.2. Run at the end of registers, the shortest
-run, it takes that run from about 3 s to 6 s alone in the simulator. On
+disturbed frame. Run at the end of registers, the shortest run, it takes
+that run from 539,371 to 823,170 clk_otn cycles with the three parts on the
+level's top and on a count below the nominal, about 30 s to 44 s alone in a
+Verilator build. On release 2.2's mapper those parts fail at 16 FIFO
+entries: S reaches 256.1 to 256.8 blocks after the late restart at DEPTH
+240, and 7 to 9 blocks are dropped per lane after the restart on
+nominal - 64. ``make bench-run TEST=refill_level BENCH_FIFO_ENTRIES=4`` runs
+the same parts at four entries, where release 2.2's mapper dropped a block
+after the late restart in 9 of 12 seeds and the mended one none. On
 release 2.1's mapper it fails with 34 errors, among them 3 or 4 underruns on
 lanes 0 and 2 and ``Cm 1280 at the pulse that ends a disturbed frame,
 expected the nominal count 1269``. The bench sees the blocks that it sent,
 not the content at the slot that ends REFILL, so it checks the level as a
-lower bound on the blocks sent from the restart block on, with 3 to 6 blocks
-to spare in the runs seen. A frame with fewer than three replacement blocks
+lower bound on the blocks sent from the restart block on, and the level plus
+8 as an upper bound where grants run normally. The blocks sent count, on
+top of the content at the restart, up to 2 blocks in the receive front and
+the FIFO synchronizer and those that arrive while the restart block passes
+the read pipeline. In 234 restarts of the mended mapper the blocks sent lay
+3 to 6 above the level. A frame with fewer than three replacement blocks
 is left out of the check of the count after a disturbed frame.
 
 The part of grant_stop at depth 8, in which a loss of signal follows the
@@ -3697,13 +3764,44 @@ runs.
    * - drain_count_bottom (slots run)
      - The drain count is the bottom of the count's range
      - After the edge, ``cm_active`` differs from the control law
+   * - disturbed_frame_computed (outage run)
+     - A pulse that ends a disturbed frame applies the count computed before
+       the disturbance
+     - After the edge, ``cm_active`` differs from the control law
+   * - drain_count_disturbed_ignored (slots run)
+     - A disturbed frame whose FIFO filled after the cause gets the nominal
+       count instead of the drain count
+     - After the edge, ``cm_active`` differs from the control law
+   * - refill_exit_at_depth (min_depth run)
+     - REFILL ends at the depth, as in release 2.1
+     - After the edge, ``refill`` differs from the control law
+   * - refill_level_half_floor
+     - The level adds floor(E / 2) instead of ceil(E / 2)
+     - After the edge, ``refill_level`` differs from the control law
+   * - refill_level_on_slot_clock
+     - ``refill_level`` behind the slot gate, which is shut at step 3
+     - After the edge, ``refill_level`` keeps the excess words
+   * - refill_excess_at_zero (ppm run)
+     - The excess held at 0 below the nominal count, as in release 2.2
+     - After the edge, ``refill_level`` is 0 where the law gives a signed
+       excess
+   * - refill_level_no_floor (ppm run)
+     - The level without its floor of 8
+     - After the edge, ``refill_level`` is below 8 or wraps where the law
+       gives 8
+   * - refill_level_logical_shift (errors run)
+     - A logical shift in the half term of a negative excess
+     - After the edge, ``refill_level`` leaves the law's value
+   * - refill_level_top_256 (registers run)
+     - The level's top at 256 blocks, as in release 2.2
+     - After the edge, ``refill_level`` is 256 where the law gives 244
 
 The testbench alone fails on every case but block_gate_always_open,
 mapper_unbound and config_loaded_late (the last was seen passing the
 testbench in the sign-off's mutant check, as mutant 14). The first only
 opens a gate more often and so changes no register, and the second changes
-no logic. The seven cases on the control law were not run against the
-testbench alone. The check that an
+no logic. The sixteen cases on the control law and the refill level were
+not run against the testbench alone. The check that an
 enable is known failed as well in macro_gate_on_write, where the unknown read
 data reach the slot gate's enable.
 
