@@ -80,6 +80,39 @@ foreach line $upsized {
   puts "eco:   $line"
 }
 
+# Buffer an input port that the repairs left driving logic from its pin. A
+# setup repair before the tree can move a port's loads back onto the port
+# net, where sign-off's port check wants a buffer between pin and logic.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr logic
+    }
+  }
+  if {$logic == 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ suffix
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name port_buffer_$suffix
+  lappend port_buffers [format "%s, %d loads" [$bterm getName] [llength $loads]]
+}
+puts "eco: [llength $port_buffers] input ports buffered again"
+foreach line $port_buffers {
+  puts "eco:   $line"
+}
+
 # Place new and resized cells; every other cell stays where it was
 set held {}
 foreach inst [$block getInsts] {
