@@ -92,19 +92,19 @@ davangere_map,bench_workload_lane2_content_largest_deviation_bits,53
 davangere_map,bench_workload_lane2_content_pulses_checked,70
 davangere_map,bench_workload_lane3_content_largest_deviation_bits,-50
 davangere_map,bench_workload_lane3_content_pulses_checked,70
-davangere_map,cell_area_um2,7915.07
+davangere_map,cell_area_um2,7924.81
 davangere_map,core_area_um2,16083.1
 davangere_map,die_area_um2,18097.3
 davangere_map,excepted_endpoints,3054
 davangere_map,exceptions,31
-davangere_map,hold_slack_ns,0.009223
+davangere_map,hold_slack_ns,0.009172
 davangere_map,max_delays_ns,0.9
 davangere_map,period_ns,0.916
-davangere_map,power_mw,31.286
-davangere_map,setup_slack_ns,0.08362
-davangere_map,synth_cells,42445
+davangere_map,power_mw,31.2559
+davangere_map,setup_slack_ns,0.067165
+davangere_map,synth_cells,42528
 davangere_map,timed_endpoints,47870
-davangere_map,wire_length_um,351814
+davangere_map,wire_length_um,341340
 davangere_map_eco,bench_cycles,168530
 davangere_map_eco,bench_depth_bits,4160
 davangere_map_eco,bench_lane0_blocks_per_kcycle,249.992
