@@ -21,10 +21,6 @@ package davangere_pkg;
   localparam int DEPTH_MAX = 240;
   localparam int CM_STEP = 64;
 
-  // Top of the refill level: the content may rise 11.4 blocks above it in
-  // the frames after a refill, which leaves the buffer short of its 256
-  localparam int REFILL_LEVEL_MAX = 244;
-
   // Client bits per clk_otn cycle, times 256
   localparam int FRAC_BITS_PER_CYCLE = 1873;
 

@@ -37,6 +37,10 @@ module gmp_mapper
   // Half a word, and one for each of the two inverted terms
   localparam logic [24:0] ROUNDING = 25'(WORD_BITS + 2);
 
+  // Top of the refill level: the content may rise 11.4 blocks above it in
+  // the frames after a refill, which leaves the buffer short of its 256
+  localparam int REFILL_LEVEL_MAX = 244;
+
   // Active configuration
   logic [7:0]  depth_active;
   logic [13:0] slots_active;
