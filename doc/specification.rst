@@ -2639,9 +2639,9 @@ findings L6 and L7).
 The change shows at the ports from the frame in which REFILL ends, in the
 restart and in the content, S and counts of the frames after it. The
 level's register keeps its 9 flip-flops, and the signed excess and the two
-clamps add 76 cells to the synthesized netlist (42,521 against 42,445). The
-netlist fills 65.82% of release 2.0's outline as
-sized, within the band that a kept outline allows.
+clamps add 83 cells to the synthesized netlist (42,528 against 42,445). The
+netlist fills 65.79% of release 2.0's outline as sized, within the band that
+a kept outline allows.
 
 Verification
 ============
