@@ -916,7 +916,7 @@ R11 records what the mend costs in the frozen outline.
      - In the case of W1 the second frame carries the drain count.
      - low
      - The documents state the exception.
-     - Specification, Outages and refill; interface, OTN registers.
+     - Specification, Outages and refill; interface, section Fields.
    * - W3. Statements on the drain count were stale.
      - The interface and section Depth range said the drain count follows
        every frame with a full FIFO, which the first reading of L5's mend
@@ -990,7 +990,10 @@ specification* and RTL were then read against the specification's own
 requirements by a reader who had not written them, working concrete cases
 in simulations of the RTL and in the reference model, and five more
 findings were shown (X1 to X5). The first mend held the level at 248
-blocks, and X2 brought it to 244.
+blocks, and X2 brought it to 244. A second reading of the documents for the
+top of 244, by arithmetic and against the RTL, corrected bounds and wording
+in sections Clock-crossing FIFO, Depth range and Outages and refill, in the
+interface and in rows W4, W8 and X1.
 
 .. list-table::
    :header-rows: 1
@@ -1043,7 +1046,7 @@ blocks, and X2 brought it to 244.
        range assumes. Such a gap raises the content in RUN too. After a
        late restart the room for it is 256 + ``FIFO_ENTRIES`` minus the
        level instead of minus the depth, for two frames (W8).
-     - Specification, Outages and refill; interface, OTN registers.
+     - Specification, Outages and refill; interface, section Fields.
    * - X2. The bound on the content after a restart left out two terms.
      - At the restart the content can be up to 4 blocks above the level,
        after a count slot and a stuff slot, and REFILL that goes on past a
@@ -1071,7 +1074,7 @@ blocks, and X2 brought it to 244.
        well.
      - low
      - The condition is stated.
-     - Specification, Outages and refill; interface, OTN registers.
+     - Specification, Outages and refill; interface, section Fields.
    * - X5. Statements were stale.
      - The grant stop that fills the FIFO was given as (272 - depth) block
        periods, true only of 16 entries; W4's fix and the Depth range gave

@@ -11,13 +11,14 @@ are specified in *Davangere-MAP specification* and *Davangere-MAP interface*.
 This guide tells you what you need to place, clock, power, time and test the
 macro in the chip, and how to read the views that come with it.
 
-This guide serves release 2.2, the compact derivative of release 1.2 for a
+This guide serves release 2.3, the compact derivative of release 1.2 for a
 chip whose mapper strip is shorter, with four faults of release 2.0's RTL
-mended (section Release 2.1: control law and start-up repairs) and the
-refill after a raised count mended (section Release 2.2: refill after a
-raised count). Release 2.2 keeps release 2.0's outline, pins, macros, bumps,
-constraints, port budgets and register map, so it is a drop-in for releases
-2.0 and 2.1. Against release 1.2 it
+mended (section Release 2.1: control law and start-up repairs), the refill
+after a raised count mended (section Release 2.2: refill after a raised
+count) and the refill level held within the buffer (section Release 2.3:
+refill level within the buffer). Release 2.3 keeps release 2.0's outline,
+pins, macros, bumps, constraints, port budgets and register map, so it is a
+drop-in for releases 2.0 to 2.2. Against release 1.2 it
 has a smaller outline, new pin positions, new bumps and 38 islands of spare
 cells, so it is not a drop-in for release 1.2. If you integrate release 1.2
 in the first chip, read its figures in section Release 1.2 layout and in the
@@ -28,12 +29,12 @@ Figures of this layout
 
 The figures that change with the layout are collected in the table below,
 each with the run that made it, so that you can replace them together when
-the next layout is released. The table gives release 2.2's layout, the
-layout that ``make`` builds at commit 5d26be7 and later (final DEF SHA-256
-ff31630c98e3...). The sign-off figures come from the whole sign-off of that
-layout with ``--record`` (the layout's sign-off), the views' figures from the
-clean ``make signoff`` of commit 3c43b17 (the release 2.2 views run), and
-the others from the project's own checks on the same layout. A row marked
+the next layout is released. The table gives release 2.3's layout, the
+layout that ``make`` builds at commit c67bea6 and later (final DEF SHA-256
+27dd800c50bc...). The sign-off figures and the views' figures come from the
+clean ``make signoff`` of commit d2bc29e under the release bars (the layout's
+sign-off and the release 2.3 views run), and the others from the project's
+own checks on the same layout. A row marked
 release 2.0 was not measured again, and the sections below give release
 2.0's layout where they are not marked otherwise.
 
@@ -51,7 +52,7 @@ release 2.0 was not measured again, and the sections below give release
      - 253.476 x 63.450 um at (2.160, 3.510), 68.5% utilization
      - the layout's sign-off
    * - placed cells, taps and macros (fill and decap left out)
-     - 50,172 (46,793 cells with the 608 spare cells, 3,371 taps, 8 macros)
+     - 50,351 (46,972 cells with the 608 spare cells, 3,371 taps, 8 macros)
      - final DEF
    * - instances in either netlist (with fill, decap and taps)
      - 92,468 (release 2.0)
@@ -60,42 +61,42 @@ release 2.0 was not measured again, and the sections below give release
      - 38 islands of 16 cells, 608 cells, 79.8 um2
      - spare-cell stage of the layout
    * - worst setup slack, both modes, every corner
-     - +83.6 ps (func, SS); shift +338.0 ps
+     - +67.2 ps (func, SS); shift +343.5 ps
      - the layout's sign-off
    * - worst hold slack
      - +9.2 ps (FF)
      - the layout's sign-off
    * - mean clk_otn arrival at the registers, SS / TT / FF
-     - 199.8 / 149.5 / 122.0 ps
-     - release 2.2 views run (ideal edge at the pin)
+     - 199.6 / 149.2 / 121.6 ps
+     - release 2.3 views run (ideal edge at the pin)
    * - mean clk_rx0 to clk_rx3 arrival, SS / TT / FF
-     - 135.3 to 147.3 / 100.6 to 109.2 / 81.0 to 87.7 ps
-     - release 2.2 views run (ideal edge at the pin)
+     - 139.1 to 143.2 / 103.6 to 106.3 / 83.4 to 85.4 ps
+     - release 2.3 views run (ideal edge at the pin)
    * - mean clk_cfg arrival, SS / TT / FF
-     - 98.6 / 74.5 / 61.0 ps
-     - release 2.2 views run (ideal edge at the pin)
+     - 86.9 / 65.3 / 53.6 ps
+     - release 2.3 views run (ideal edge at the pin)
    * - clk_otn insertion, least and largest, at SS
-     - 180.8 to 268.2 ps (with the BUFx4 driver and the 5% derate)
+     - 176.8 to 269.3 ps (with the BUFx4 driver and the 5% derate)
      - ``make check-clock-tree`` on the layout
    * - clk_otn port registers off the mean arrival
-     - port skew 38.4 ps (SS); the sign-off's clocks check passed
+     - port skew 25.6 ps (SS); the sign-off's clocks check passed
      - the layout's sign-off
    * - south port slack, setup at SS / hold at FF
      - inputs +259.0 / +27.1 ps, outputs +290.6 / +20.4 ps (release 2.0)
      - release 2.0 views run (functional constraints)
    * - static drop, worst rail
-     - 0.76% of the supply (5.3 mV), worst rail
+     - 0.77% of the supply (5.4 mV), worst rail
      - the layout's sign-off
    * - power on the workload, one instance
-     - 31.29 mW, 22.38 mW of it in the eight macros (estimate)
+     - 31.26 mW, 22.38 mW of it in the eight macros (estimate)
      - the layout's sign-off
    * - power on the workload, three instances
-     - 93.9 mW (estimate)
+     - 93.8 mW (estimate)
      - the layout's sign-off
    * - timing models against the flat block, each at its own corner
-     - 504 port checks a model; most optimistic +0.09 (ss), +0.12 (tt),
-       +0.12 ps (ff); most pessimistic -0.96, -0.62, -0.52 ps
-     - release 2.2 views run (Liberty check)
+     - 504 port checks a model; most optimistic +0.12 (ss), +0.05 (tt),
+       +0.13 ps (ff); most pessimistic -0.55, -0.27, -0.19 ps
+     - release 2.3 views run (Liberty check)
    * - scan chains
      - 10, of 1,667, 1,084, 147 and 582 flip-flops; no spare flip-flop on
        a chain
@@ -104,16 +105,16 @@ release 2.0 was not measured again, and the sections below give release
      - 26 (13 VDD, 13 VSS), 57 supply pin rectangles
      - release 2.0 views run (abstract)
    * - hold buffers, clk_otn skew beyond the offsets
-     - 0.84% of the standard-cell area; 50.2 ps (SS), 48.6 ps (FF)
+     - 0.93% of the standard-cell area; 53.3 ps (SS), 51.1 ps (FF)
      - ``make check-hold-buffers``, ``make check-clock-tree`` on the layout
    * - DRC
-     - no rule beyond a stock block's in 207 of the die's 208 windows of
-       9.915 x 8.775 um; window (2,7) drawn by no seed
+     - no rule beyond a stock block's in 205 of the die's 208 windows of
+       9.915 x 8.775 um; windows (2,7), (21,3) and (25,7) drawn by no seed
      - the layout's sign-off's draw and the 19 seeds of ``DRC_SEEDS``
        (``make drc-windows``)
 
-Release 2.2's clean ``make signoff`` under the release bars passed at commit
-3c43b17 (section Release 2.2: refill after a raised count); the README's
+Release 2.3's clean ``make signoff`` under the release bars passed at commit
+d2bc29e (section Release 2.3: refill level within the buffer); the README's
 Status says what is closed and what is open. On the same layout the
 clock-tree check passed, the clock-slew check passed in both modes at SS and
 FF (worst 70.7 ps against 80 ps), and the views' read-back checks passed and
@@ -810,8 +811,8 @@ input.
        within +1.0 ps optimistic and -15.0 ps pessimistic at every corner.
        Also each corner's arcs, clock pins and nominal voltage, and that
        every clock-to-output arc gets faster from SS to TT to FF.
-     - In the release 2.2 views run, 504 port checks a model, within +0.09
-       and -0.96 ps (ss), +0.12 and -0.62 ps (tt), +0.12 and -0.52 ps (ff).
+     - In the release 2.3 views run, 504 port checks a model, within +0.12
+       and -0.55 ps (ss), +0.05 and -0.27 ps (tt), +0.13 and -0.19 ps (ff).
        264 clock-to-output arcs in order. The six reset pins are not
        compared at any corner. The bad inputs of a fast model 19 ps
        optimistic on ``otn_valid`` hold and 20 ps on ``otn_frame`` hold, a
@@ -1250,5 +1251,37 @@ with exit status 0 (run record *Release 2.2 layout*). The DRC draws hold 207
 of the die's 208 windows.
 
 Take release 2.2's views from ``make views`` on its layout: the timing
+models, parasitics and netlists change with the layout, while the abstract's
+outline, pins and supply pins equal release 2.0's.
+
+Release 2.3: refill level within the buffer
+-------------------------------------------
+
+Release 2.3 is release 2.2 with the refill level mended and laid out again
+in release 2.0's outline (*Davangere-MAP specification*, section Release
+2.3: refill level within the buffer). It keeps release 2.0's ports, pins,
+macros, bumps, spare-cell plan, constraints, port budgets and register map,
+so it is a drop-in for releases 2.0 to 2.2, and the same software drives
+them. It changes what the ports show only in frames in which a lane ends
+REFILL and in the frames after them:
+
+- A lane restarts at the refill level, the depth moved by 1.5 blocks for
+  each word by which the frame's count lies above or below CM_NOMINAL, held
+  within 8 to 244 blocks. Release 2.2 held the level at 256 blocks, so that
+  a late restart on the drain count could drop a block with four FIFO
+  entries, and used the depth for a count below CM_NOMINAL, so that a
+  restart after a DEPTH rise dropped 7 to 9 blocks a lane.
+- From the restart to the next cause the lane neither underruns nor drops a
+  block under the conditions that *Davangere-MAP interface*, section Fields,
+  lists.
+
+Built from a clean checkout of commit d2bc29e, ``make signoff`` under the
+sign-off's release bars rebuilt the layout (final DEF SHA-256
+27dd800c50bc...) and ended ``SIGNOFF PASS davangere_map: 31 passed; not
+applicable: antenna, levels, faults``, with the own checks, their bad inputs
+and the views' read-back checks passing in the same command, which ended
+with exit status 0 (run record *Release 2.3 layout*). The DRC draws hold 205 of the die's 208 windows.
+
+Take release 2.3's views from ``make views`` on its layout: the timing
 models, parasitics and netlists change with the layout, while the abstract's
 outline, pins and supply pins equal release 2.0's.

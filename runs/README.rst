@@ -371,3 +371,43 @@ that decided something is in the file named in the last column.
      - the same DEF as release-2.2-layout
      - 7,915
      - release_2_2_layout.rst
+   * - release-2.3-trial
+     - 8827ac7
+     - make final with the level signed and held within 8 to 248 blocks, 65.82% as sized: routed with no violation; the reading of the mend found the top too high (X2) and the sign-off run was stopped
+     - +82.2 (flow's final report)
+     - 0
+     - not timed by the sign-off
+     - 0
+     - not drawn
+     - 7,906 (final)
+     - release_2_3_layout.rst
+   * - release-2.3-record
+     - 26fb00c
+     - make final with the top at 244, whole sign-off with --record: SIGNOFF FAIL (29 passed), electrical failed on rst_rx0_n's port buffer, die 18,097.3 um2, power 31.26 mW
+     - +67.2 (all clocks)
+     - 0
+     - +9.2
+     - 0
+     - see release_2_3_layout.rst
+     - 7,925
+     - release_2_3_layout.rst
+   * - release-2.3-layout
+     - c67bea6
+     - the ECO stage buffers rst_rx0_n again; signoff run --only electrical,slack,power,routing,record passed, the record's figures unchanged
+     - +67.2 (all clocks)
+     - 0
+     - +9.2
+     - 0
+     - see release_2_3_layout.rst
+     - 7,925
+     - release_2_3_layout.rst
+   * - release-2.3-clean
+     - d2bc29e
+     - make signoff with --release from a clean checkout of the release commit: SIGNOFF PASS (31 passed), record 108 of 108, every own check and view, exit status 0; DRC draws hold 205 of 208 windows
+     - +67.2 (all clocks)
+     - 0
+     - +9.2
+     - 0
+     - the same DEF as release-2.3-layout
+     - 7,925
+     - release_2_3_layout.rst
